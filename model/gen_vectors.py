@@ -389,6 +389,7 @@ def workload(rng):
     # pages round robin over the groups
     for turn in range(12):
         if turn == 6:
+            page(3, 5)
             table(3, 5, new_entry())
             page(3, 5)
         for group in range(model.SLICES):

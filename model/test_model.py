@@ -166,13 +166,20 @@ def exp_ulp_error(x):
 
 def test_exp_accuracy():
     rng = random.Random(11)
-    arguments = [fp(-rng.uniform(0.0, 87.3)) for _ in range(60000)]
-    arguments += [(1 << 31) | rng.randrange(1 << 23, 133 << 23) for _ in range(30000)]
+    arguments = [fp(-rng.uniform(0.0, 87.3)) for _ in range(100000)]
+    arguments += [(1 << 31) | rng.randrange(1 << 23, 133 << 23) for _ in range(100000)]
     worst = 0.0
+    worst_argument = 0
+    checked = 0
     for x in arguments:
         if math.exp(model.fp_to_float(x)) < 2.0 ** -126 * (1 + 2.0 ** -20):
             continue
-        worst = max(worst, exp_ulp_error(x))
+        error = exp_ulp_error(x)
+        checked += 1
+        if error > worst:
+            worst = error
+            worst_argument = x
+    print("      exp against math.exp: max %.3f ulp at x = 0x%08X over %d arguments" % (worst, worst_argument, checked))
     assert worst <= EXP_ULP_LIMIT, worst
 
 
