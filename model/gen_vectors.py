@@ -358,11 +358,19 @@ def merge_vectors(rng):
 
 # Pages
 
-def workload(rng):
+SHARING_GROUPS = (0, 0, 2, 2, 2, 2, 6, 7)
+
+
+def head_group_register(groups):
+    return sum(group << (3 * slice_number) for slice_number, group in enumerate(groups))
+
+
+def workload(rng, groups=tuple(range(model.SLICES)), turns=12, rewrite_group=3, invalid_group=None):
     descriptors = []
     pages = []
     tables = [[0] * 256 for _ in range(model.SLICES)]
     used = set()
+    active = sorted(set(groups))
 
     def new_entry():
         while True:
@@ -381,21 +389,30 @@ def workload(rng):
         descriptors.append(model.descriptor(model.DESC_PAGE, group=group, payload=index))
 
     # tables of every group
-    for group in range(model.SLICES):
+    for group in active:
         for index in range(32):
             table(group, index, new_entry())
         table(group, 255, model.table_entry(1, 2, 3, valid=False))
 
     # pages round robin over the groups
-    for turn in range(12):
-        if turn == 6:
-            page(3, 5)
-            table(3, 5, new_entry())
-            page(3, 5)
-        for group in range(model.SLICES):
+    for turn in range(turns):
+        if turn == turns // 2:
+            page(rewrite_group, 5)
+            table(rewrite_group, 5, new_entry())
+            page(rewrite_group, 5)
+        for group in active:
             page(group, rng.randrange(32))
-    page(3, 5)
+    page(rewrite_group, 5)
+
+    # an invalid entry leaves the half pointer where it was
+    if invalid_group is not None:
+        page(invalid_group, 255)
+        page(invalid_group, 0)
     return descriptors, pages
+
+
+def sharing_workload(rng):
+    return workload(rng, SHARING_GROUPS, turns=6, rewrite_group=2, invalid_group=2)
 
 
 def page_data(rng, pages):
@@ -437,6 +454,14 @@ def main():
     write_words(os.path.join(args.out, "page_data.hex"), 304,
                 "[303:264] request address, [263:256] beat, [255:0] beat data",
                 page_data(rng, pages))
+    register = head_group_register(SHARING_GROUPS)
+    descriptors, pages = sharing_workload(rng)
+    write_words(os.path.join(args.out, "sharing.hex"), 64,
+                "desc_data words in send order, for HEAD_GROUP = 0x%08X" % register,
+                descriptors)
+    write_words(os.path.join(args.out, "sharing_pages.hex"), 64,
+                "per PAGE: [63] valid entry, [59:57] group, [47:40] index, [39:0] page base address",
+                pages)
 
 
 if __name__ == "__main__":

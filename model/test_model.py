@@ -356,6 +356,46 @@ def test_vectors_consistent():
     assert flushes > 20 and all(state.empty for state in states)
 
 
+def test_workloads_consistent():
+    """Replaying each workload through the engine model gives its pages file."""
+    cases = os.path.join(ROOT, "tests", "cases")
+
+    def words(name):
+        with open(os.path.join(cases, name)) as handle:
+            lines = handle.read().splitlines()
+        data = [int(line, 16) for line in lines if line.strip() and not line.startswith("//")]
+        assert data[0] == len(data) - 1, name
+        return lines[1], data[1:]
+
+    for name, register in (("workload", model.HEAD_GROUP_RESET), ("sharing", 0x00F92480)):
+        layout, descriptors = words(name + ".hex")
+        if name == "sharing":
+            assert "HEAD_GROUP = 0x00F92480" in layout, layout
+        _, pages = words(name + "_pages.hex")
+        engine = model.Engine(register)
+        expected = iter(pages)
+        errors = 0
+        for word in descriptors:
+            before = len(engine.events)
+            engine.descriptor(word)
+            if (word >> 60) != model.DESC_PAGE:
+                continue
+            page = next(expected)
+            group = (word >> 57) & 7
+            members = engine.members(group)
+            events = engine.events[before:]
+            assert (page >> 57) & 7 == group and (page >> 40) & 0xFF == word & 0xFF
+            if page >> 63:
+                assert events[0][:2] == ("request", page & ((1 << 40) - 1))
+                assert events[0][2] >> 5 == members[0]
+                assert [event[1] for event in events if event[0] == "page"] == members
+            else:
+                assert events == [("error", member) for member in members]
+                errors += 1
+        assert next(expected, None) is None
+        assert errors == (1 if name == "sharing" else 0)
+
+
 def main():
     tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
     failed = 0
