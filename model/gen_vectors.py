@@ -2,7 +2,6 @@
 """Write the testbench's vector files into tests/cases/."""
 
 import argparse
-import math
 import os
 import random
 import sys
@@ -222,7 +221,7 @@ def random_partial(rng, centre=0.0):
     return fp(centre + rng.uniform(-10.0, 10.0)), fp(rng.uniform(1.0, 100.0)), random_values(rng)
 
 
-def empty_partial(rng):
+def empty_partial():
     return model.FP_NEG_INF, model.FP_POS_ZERO, [model.FP_POS_ZERO] * model.ELEMENTS
 
 
@@ -231,13 +230,13 @@ def merge_vectors(rng):
 
     # empty partial into empty state
     merge.next_case()
-    merge.partial(0, *empty_partial(rng))
+    merge.partial(0, *empty_partial())
     merge.flush(0)
 
     # empty partial into non-empty state
     merge.next_case()
     merge.partial(1, *random_partial(rng))
-    merge.partial(1, *empty_partial(rng))
+    merge.partial(1, *empty_partial())
     merge.partial(1, *random_partial(rng))
     merge.flush(1)
 
@@ -251,7 +250,7 @@ def merge_vectors(rng):
 
     # first partial after a skipped empty one
     merge.next_case()
-    merge.partial(2, *empty_partial(rng))
+    merge.partial(2, *empty_partial())
     merge.partial(2, *random_partial(rng))
     merge.flush(2)
 
@@ -347,7 +346,7 @@ def merge_vectors(rng):
         centre = rng.uniform(-20.0, 20.0)
         for _ in range(rng.randint(2, 5)):
             if rng.random() < 0.15:
-                merge.partial(slice_number, *empty_partial(rng))
+                merge.partial(slice_number, *empty_partial())
             else:
                 merge.partial(slice_number, *random_partial(rng, centre))
         merge.flush(slice_number)

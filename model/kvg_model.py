@@ -1,5 +1,7 @@
 """Bit-exact reference model of the KV gather and reduction engine."""
 
+import math
+import struct
 import sys
 
 MASK32 = 0xFFFFFFFF
@@ -54,12 +56,10 @@ def fp_is_zero(bits):
 
 
 def fp_from_float(value):
-    import struct
     return struct.unpack("<I", struct.pack("<f", value))[0]
 
 
 def fp_to_float(bits):
-    import struct
     return struct.unpack("<f", struct.pack("<I", bits & MASK32))[0]
 
 
@@ -180,18 +180,13 @@ def exp_constants(guard=160):
     high = 2 << guard
     constants = []
     for _ in range(EXP_STEPS):
-        low = _isqrt(low << guard)
-        high = _isqrt(high << guard) + 1
+        low = math.isqrt(low << guard)
+        high = math.isqrt(high << guard) + 1
         constant = _round_half_up_scaled(low, guard)
         if constant != _round_half_up_scaled(high, guard):
             raise ArithmeticError("guard too small to round C_%d" % (len(constants) + 1))
         constants.append(constant)
     return constants
-
-
-def _isqrt(value):
-    import math
-    return math.isqrt(value)
 
 
 EXP_CONSTANTS = exp_constants()
