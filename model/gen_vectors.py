@@ -20,8 +20,12 @@ CLEAR = 3
 
 def write_words(path, width, layout, words):
     digits = width // 4
-    lines = [GENERATED, "// " + layout, "%0*x" % (digits, len(words))]
+    count = sum(1 for word in words if not isinstance(word, str))
+    lines = [GENERATED, "// " + layout, "%0*x" % (digits, count)]
     for word in words:
+        if isinstance(word, str):
+            lines.append("// " + word)
+            continue
         assert 0 <= word < (1 << width), (path, hex(word))
         lines.append("%0*x" % (digits, word))
     with open(path, "w") as handle:
@@ -189,8 +193,9 @@ class MergeFile:
         self.states = [model.MergeState() for _ in range(model.SLICES)]
         self.case = 0
 
-    def next_case(self):
+    def next_case(self, title):
         self.case += 1
+        self.words.append("case %d: %s" % (self.case, title))
 
     def control(self, kind, slice_number, count=0):
         return ((self.case & 0xFFFF) << 16) | ((slice_number & 7) << 8) | ((count & 15) << 4) | kind
@@ -229,19 +234,19 @@ def merge_vectors(rng):
     merge = MergeFile()
 
     # empty partial into empty state
-    merge.next_case()
+    merge.next_case("empty partial into an empty state")
     merge.partial(0, *empty_partial())
     merge.flush(0)
 
     # empty partial into non-empty state
-    merge.next_case()
+    merge.next_case("empty partial into a non-empty state")
     merge.partial(1, *random_partial(rng))
     merge.partial(1, *empty_partial())
     merge.partial(1, *random_partial(rng))
     merge.flush(1)
 
     # first partial is copied bit for bit
-    merge.next_case()
+    merge.next_case("first partial copied bit for bit")
     values = random_values(rng)
     values[0:8] = [0x00000001, 0x807FFFFF, model.FP_NEG_ZERO, model.FP_POS_ZERO,
                    0x00400000, 0x80000010, model.FP_POS_INF, model.FP_NEG_INF]
@@ -249,24 +254,24 @@ def merge_vectors(rng):
     merge.flush(2)
 
     # first partial after a skipped empty one
-    merge.next_case()
+    merge.next_case("first partial after a skipped empty one")
     merge.partial(2, *empty_partial())
     merge.partial(2, *random_partial(rng))
     merge.flush(2)
 
     # ties m == mp
-    merge.next_case()
+    merge.next_case("tie of m and mp")
     merge.partial(3, fp(2.5), fp(7.0), random_values(rng))
     merge.partial(3, fp(2.5), fp(3.0), random_values(rng))
     merge.flush(3)
-    merge.next_case()
+    merge.next_case("ties of -0, +0 and a subnormal maximum")
     merge.partial(3, model.FP_NEG_ZERO, fp(1.0), random_values(rng))
     merge.partial(3, model.FP_POS_ZERO, fp(2.0), random_values(rng))
     merge.partial(3, 0x80000001, fp(4.0), random_values(rng))
     merge.flush(3)
 
     # large gaps: exp underflow in either factor
-    merge.next_case()
+    merge.next_case("gaps that underflow exp on either side")
     merge.partial(4, fp(0.0), fp(10.0), random_values(rng))
     merge.partial(4, fp(-100.0), fp(20.0), random_values(rng))
     merge.partial(4, fp(50.0), fp(30.0), random_values(rng))
@@ -275,29 +280,29 @@ def merge_vectors(rng):
 
     # gaps across the DR-4 range, larger maximum first and last
     for gap in (87.0, 87.33, 87.3365, 87.34, 88.0, 95.5, 103.9, 104.0):
-        merge.next_case()
+        merge.next_case("gap of %g, larger maximum first" % gap)
         merge.partial(5, fp(3.0), fp(1.0), random_values(rng))
         merge.partial(5, fp(3.0 - gap), fp(2.0), random_values(rng))
         merge.partial(5, fp(3.0 + 1.0), fp(3.0), random_values(rng))
         merge.flush(5)
-        merge.next_case()
+        merge.next_case("gap of %g, larger maximum second" % gap)
         merge.partial(5, fp(-gap), fp(1.0), random_values(rng))
         merge.partial(5, fp(0.0), fp(2.0), random_values(rng))
         merge.flush(5)
 
     # subtraction overflowing to -inf
-    merge.next_case()
+    merge.next_case("subtraction of maxima overflowing to -inf")
     merge.partial(6, fp(3.0e38), fp(1.0), random_values(rng))
     merge.partial(6, fp(-3.0e38), fp(2.0), random_values(rng))
     merge.partial(6, fp(3.0e38), fp(3.0), random_values(rng))
     merge.flush(6)
-    merge.next_case()
+    merge.next_case("the same with the larger maximum second")
     merge.partial(6, fp(-3.0e38), fp(1.0), random_values(rng))
     merge.partial(6, fp(3.0e38), fp(2.0), random_values(rng))
     merge.flush(6)
 
     # output overflow to inf on a tie
-    merge.next_case()
+    merge.next_case("elements overflowing to infinity on a tie")
     first = random_values(rng)
     second = random_values(rng)
     first[5] = fp(3.0e38)
@@ -309,7 +314,7 @@ def merge_vectors(rng):
     merge.flush(6)
 
     # CLEAR between partials
-    merge.next_case()
+    merge.next_case("CLEAR between partials")
     merge.partial(7, *random_partial(rng))
     merge.partial(7, *random_partial(rng))
     merge.clear(7)
@@ -317,32 +322,32 @@ def merge_vectors(rng):
     merge.flush(7)
 
     # flush of an empty state
-    merge.next_case()
+    merge.next_case("FLUSH(0) of an empty state")
     merge.flush(0, 0)
-    merge.next_case()
+    merge.next_case("FLUSH(0) after a CLEAR")
     merge.partial(0, *random_partial(rng))
     merge.clear(0)
     merge.flush(0, 0)
-    merge.next_case()
+    merge.next_case("CLEAR of an empty state, then one partial")
     merge.clear(1)
     merge.partial(1, *random_partial(rng))
     merge.flush(1)
 
     # FLUSH(0) after partials that were taken
-    merge.next_case()
+    merge.next_case("FLUSH(0) after two partials that were taken")
     merge.partial(2, *random_partial(rng))
     merge.partial(2, *random_partial(rng))
     merge.flush(2, 0)
 
     # eight back-to-back partials into one slice
-    merge.next_case()
+    merge.next_case("eight back-to-back partials into one slice")
     for _ in range(8):
         merge.partial(1, *random_partial(rng))
     merge.flush(1)
 
     # random sequences on every slice
     for slice_number in range(model.SLICES):
-        merge.next_case()
+        merge.next_case("random sequence on slice %d" % slice_number)
         centre = rng.uniform(-20.0, 20.0)
         for _ in range(rng.randint(2, 5)):
             if rng.random() < 0.15:
