@@ -1,0 +1,612 @@
+// Merge unit of a slice: folds partial results into the running output
+//
+// Beats of the partial link wait in a small buffer. A header moves to its own
+// register as soon as it reaches the buffer head, and the factors (a, b) of
+// that partial are prepared (max, subtract, exp, new sum l) while the lanes
+// still work on the previous one. Each data beat is then split into register
+// file words that pass through the lanes as read, scale-and-add, write back.
+// A FLUSH streams the running output and statistics out and empties the state.
+module merge_ctrl
+  import kvg_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         part_valid,
+  input  logic         part_first,
+  input  logic         part_last,
+  input  logic [255:0] part_data,
+  output logic         part_credit,
+  input  logic         cmd_valid,
+  input  logic         cmd_clear,
+  input  logic [3:0]   cmd_count,
+  output logic         cmd_ready,
+  output logic         out_valid,
+  output logic [7:0]   out_beat,
+  output logic         out_last,
+  output logic [255:0] out_data,
+  input  logic         out_ready,
+  output logic         busy
+);
+
+  localparam int DEPTH = PART_CREDITS;
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int LANES = MERGE_LANES;
+  localparam int LANE_BITS = 32 * LANES;
+  localparam int GROUPS = 2 / LANES;
+  localparam int OPS_PER_BEAT = 8 / LANES;
+  localparam int OP_BITS = $clog2(OPS_PER_BEAT);
+  localparam int LANE_STAGES = 7;
+  localparam int SUB_CYCLES = 4;
+  localparam int MUL_CYCLES = 3;
+  localparam int ADD_CYCLES = 4;
+
+  typedef enum logic [1:0] {
+    KIND_SKIP,
+    KIND_COPY,
+    KIND_MERGE
+  } kind_t;
+
+  typedef enum logic [2:0] {
+    PREP_IDLE,
+    PREP_SUB,
+    PREP_EXP,
+    PREP_MUL,
+    PREP_ADD
+  } prep_t;
+
+  // Partial buffer
+  logic [257:0]            buffer_entry [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   buffer_count;
+  logic                    head_valid;
+  logic                    head_first;
+  logic                    head_last;
+  logic [255:0]            head_data;
+  logic                    pop;
+
+  assign head_valid = (buffer_count != '0);
+  assign head_first = buffer_entry[read_pointer][257];
+  assign head_last = buffer_entry[read_pointer][256];
+  assign head_data = buffer_entry[read_pointer][255:0];
+
+  always_ff @(posedge clk) begin
+    if (part_valid) begin
+      buffer_entry[write_pointer] <= {part_first, part_last, part_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      buffer_count <= '0;
+    end else begin
+      if (part_valid) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      buffer_count <= buffer_count + {POINTER_BITS'(0), part_valid} - {POINTER_BITS'(0), pop};
+    end
+  end
+
+  assign part_credit = pop;
+
+  // Running state
+  logic        empty;
+  logic [31:0] state_m;
+  logic [31:0] state_l;
+  logic [3:0]  taken;
+
+  // Command register
+  logic       command_valid;
+  logic       command_clear;
+  logic [3:0] command_count;
+  logic       blocked;
+
+  assign cmd_ready = !command_valid;
+  assign blocked = command_valid && (command_clear || (taken >= command_count));
+
+  // Header register
+  logic        header_valid;
+  logic [31:0] header_m;
+  logic [31:0] header_l;
+  logic        header_load;
+
+  assign header_load = head_valid && head_first && !header_valid;
+
+  // Preparation of the next partial's factors
+  prep_t       prep_state;
+  logic [2:0]  prep_timer;
+  logic        prep_ge;
+  logic [31:0] prep_lp;
+  logic [31:0] product_hold;
+  logic        prep_start;
+  logic        next_valid;
+  kind_t       next_kind;
+  logic [31:0] next_a;
+  logic [31:0] next_b;
+
+  assign prep_start = header_valid && !blocked && (prep_state == PREP_IDLE) && !next_valid;
+
+  // FP order of state m against the header's m, subnormals taken as zero
+  logic        m_nan;
+  logic        mp_nan;
+  logic [31:0] m_key;
+  logic [31:0] mp_key;
+  logic        m_ge_mp;
+
+  assign m_nan = (state_m[30:23] == 8'hFF) && (state_m[22:0] != 23'd0);
+  assign mp_nan = (header_m[30:23] == 8'hFF) && (header_m[22:0] != 23'd0);
+  assign m_key = (state_m[30:23] == 8'd0) ? 32'h8000_0000 : (state_m[31] ? ~state_m : {1'b1, state_m[30:0]});
+  assign mp_key = (header_m[30:23] == 8'd0) ? 32'h8000_0000 : (header_m[31] ? ~header_m : {1'b1, header_m[30:0]});
+  assign m_ge_mp = !m_nan && !mp_nan && (m_key >= mp_key);
+
+  // Shared adder, multiplier and exp unit of the preparation
+  logic [31:0] add_x;
+  logic [31:0] add_y;
+  logic [31:0] add_sum;
+  logic [31:0] mul_x;
+  logic [31:0] mul_y;
+  logic [31:0] mul_product;
+  logic        exp_start;
+  logic        exp_busy;
+  logic        exp_done;
+  logic [31:0] exp_result;
+
+  merge_fp_add u_add (
+    .clk (clk),
+    .x   (add_x),
+    .y   (add_y),
+    .sum (add_sum)
+  );
+
+  merge_fp_mul u_mul (
+    .clk     (clk),
+    .x       (mul_x),
+    .y       (mul_y),
+    .product (mul_product)
+  );
+
+  merge_exp u_exp (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (exp_start),
+    .magnitude (add_sum[30:0]),
+    .busy      (exp_busy),
+    .done      (exp_done),
+    .result    (exp_result)
+  );
+
+  assign exp_start = (prep_state == PREP_SUB) && (prep_timer == 3'd0);
+
+  // Current partial, work beat and issue
+  logic               current_valid;
+  kind_t              current_kind;
+  logic [31:0]        current_a;
+  logic [31:0]        current_b;
+  logic [4:0]         current_loaded;
+  logic               work_valid;
+  logic [255:0]       work_data;
+  logic [3:0]         work_beat;
+  logic [OP_BITS-1:0] work_op;
+  logic               work_finishing;
+  logic               current_ending;
+  logic               switch_partial;
+  logic               work_load;
+  logic               orphan_drop;
+  logic               drained;
+
+  assign work_finishing = work_valid && ((current_kind == KIND_SKIP) || (work_op == OP_BITS'(OPS_PER_BEAT - 1)));
+  assign current_ending = current_valid && (current_loaded == 5'd16) && (!work_valid || work_finishing);
+  assign switch_partial = next_valid && (!current_valid || current_ending);
+  assign work_load = head_valid && !head_first && (!work_valid || work_finishing)
+                     && ((current_valid && (current_loaded != 5'd16)) || switch_partial);
+  assign orphan_drop = head_valid && !head_first && !current_valid && !next_valid && !header_valid
+                       && (prep_state == PREP_IDLE);
+  assign pop = header_load || work_load || orphan_drop;
+
+  // Read stage (register file address) and lane stage (register file data)
+  logic                 read_valid;
+  kind_t                read_kind;
+  logic                 read_flush;
+  logic [5:0]           read_word;
+  logic                 read_group;
+  logic [LANE_BITS-1:0] read_y;
+  logic [31:0]          read_a;
+  logic [31:0]          read_b;
+  logic                 lane_valid;
+  logic                 lane_flush;
+  logic [5:0]           lane_word;
+  logic                 lane_group;
+  logic [LANE_BITS-1:0] lane_y;
+  logic [31:0]          lane_a;
+  logic [31:0]          lane_b;
+
+  // Write-back tracking, one entry per lane stage
+  logic [LANE_STAGES:1] track_valid;
+  logic [5:0]           track_word [LANE_STAGES:1];
+  logic                 track_group [LANE_STAGES:1];
+
+  logic [5:0] op_word;
+  logic       op_group;
+  logic       issue;
+
+  assign op_word = {work_beat, 2'(work_op >> (GROUPS - 1))};
+  assign op_group = (GROUPS == 2) ? work_op[0] : 1'b0;
+  assign issue = work_valid && (current_kind != KIND_SKIP);
+
+  // Flush stream
+  logic       flush_active;
+  logic       flush_empty;
+  logic [4:0] flush_beat;
+  logic [2:0] flush_issued;
+  logic       flush_read;
+  logic       flush_start;
+
+  assign drained = (prep_state == PREP_IDLE) && !next_valid && !current_valid && !work_valid
+                   && !read_valid && !lane_valid && (track_valid == '0);
+  assign flush_start = command_valid && !command_clear && blocked && drained && !flush_active;
+  assign flush_read = flush_active && !flush_empty && (flush_beat != 5'd16) && !out_valid
+                      && (flush_issued != 3'd4);
+
+  // Control registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty <= 1'b1;
+      taken <= 4'd0;
+      command_valid <= 1'b0;
+      header_valid <= 1'b0;
+      prep_state <= PREP_IDLE;
+      next_valid <= 1'b0;
+      current_valid <= 1'b0;
+      work_valid <= 1'b0;
+      read_valid <= 1'b0;
+      read_flush <= 1'b0;
+      lane_valid <= 1'b0;
+      lane_flush <= 1'b0;
+      track_valid <= '0;
+      flush_active <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      // commands
+      if (cmd_valid && cmd_ready) begin
+        command_valid <= 1'b1;
+      end
+
+      // header
+      if (header_load) begin
+        header_valid <= 1'b1;
+      end else if (prep_start) begin
+        header_valid <= 1'b0;
+      end
+
+      // preparation sequence
+      case (prep_state)
+        PREP_IDLE: begin
+          if (prep_start && (header_m != FP_NEG_INF) && !empty) begin
+            prep_state <= PREP_SUB;
+          end
+        end
+        PREP_SUB: begin
+          if (prep_timer == 3'd0) begin
+            prep_state <= PREP_EXP;
+          end
+        end
+        PREP_EXP: begin
+          if (exp_done) begin
+            prep_state <= PREP_MUL;
+          end
+        end
+        PREP_MUL: begin
+          if (prep_timer == 3'd0) begin
+            prep_state <= PREP_ADD;
+          end
+        end
+        PREP_ADD: begin
+          if (prep_timer == 3'd0) begin
+            prep_state <= PREP_IDLE;
+          end
+        end
+        default: begin
+          prep_state <= PREP_IDLE;
+        end
+      endcase
+
+      if (prep_start) begin
+        taken <= (taken == 4'd15) ? taken : taken + 4'd1;
+        if (header_m != FP_NEG_INF && empty) begin
+          empty <= 1'b0;
+        end
+      end
+
+      // factors ready for the lanes
+      if (prep_start && ((header_m == FP_NEG_INF) || empty)) begin
+        next_valid <= 1'b1;
+      end else if ((prep_state == PREP_EXP) && exp_done) begin
+        next_valid <= 1'b1;
+      end else if (switch_partial) begin
+        next_valid <= 1'b0;
+      end
+
+      // current partial
+      if (switch_partial) begin
+        current_valid <= 1'b1;
+      end else if (current_ending) begin
+        current_valid <= 1'b0;
+      end
+
+      // work beat
+      if (work_load) begin
+        work_valid <= 1'b1;
+      end else if (work_finishing) begin
+        work_valid <= 1'b0;
+      end
+
+      // read and lane stages
+      read_valid <= issue;
+      read_flush <= flush_read;
+      lane_valid <= read_valid && (read_kind == KIND_MERGE);
+      lane_flush <= read_flush;
+      track_valid <= {track_valid[LANE_STAGES-1:1], lane_valid};
+
+      // flush stream and state clear
+      if (flush_start) begin
+        flush_active <= 1'b1;
+      end
+
+      if (out_valid && out_ready) begin
+        out_valid <= 1'b0;
+        if (out_last) begin
+          flush_active <= 1'b0;
+          command_valid <= 1'b0;
+          empty <= 1'b1;
+          taken <= 4'd0;
+        end
+      end else if (flush_active && !out_valid) begin
+        if (flush_empty || (flush_beat == 5'd16)) begin
+          out_valid <= 1'b1;
+        end else if (lane_flush && (lane_word[1:0] == 2'd3)) begin
+          out_valid <= 1'b1;
+        end
+      end
+
+      if (command_valid && command_clear && drained) begin
+        command_valid <= 1'b0;
+        empty <= 1'b1;
+        taken <= 4'd0;
+      end
+    end
+  end
+
+  // Datapath registers
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      command_clear <= cmd_clear;
+      command_count <= cmd_count;
+    end
+
+    if (header_load) begin
+      header_m <= head_data[31:0];
+      header_l <= head_data[63:32];
+    end
+
+    // state m and l of a first partial, and the order of a merge
+    if (prep_start) begin
+      prep_lp <= header_l;
+      prep_ge <= m_ge_mp;
+      if (empty) begin
+        state_m <= header_m;
+        state_l <= header_l;
+      end else if (!m_ge_mp) begin
+        state_m <= header_m;
+      end
+      if (m_ge_mp) begin
+        add_x <= header_m;
+        add_y <= {~state_m[31], state_m[30:0]};
+      end else begin
+        add_x <= state_m;
+        add_y <= {~header_m[31], header_m[30:0]};
+      end
+      prep_timer <= 3'(SUB_CYCLES);
+      next_kind <= (header_m == FP_NEG_INF) ? KIND_SKIP : (empty ? KIND_COPY : KIND_MERGE);
+    end
+
+    // subtract, then exp, then l' = add(mul(a, l), mul(b, lp))
+    if ((prep_state == PREP_SUB) && (prep_timer != 3'd0)) begin
+      prep_timer <= prep_timer - 3'd1;
+    end
+
+    if ((prep_state == PREP_EXP) && exp_done) begin
+      next_a <= prep_ge ? FP_ONE : exp_result;
+      next_b <= prep_ge ? exp_result : FP_ONE;
+      mul_x <= prep_ge ? FP_ONE : exp_result;
+      mul_y <= state_l;
+      prep_timer <= 3'(MUL_CYCLES + 1);
+    end
+
+    if (prep_state == PREP_MUL) begin
+      mul_x <= next_b;
+      mul_y <= prep_lp;
+      if (prep_timer != 3'd0) begin
+        prep_timer <= prep_timer - 3'd1;
+      end
+      if (prep_timer == 3'd1) begin
+        product_hold <= mul_product;
+      end
+      if (prep_timer == 3'd0) begin
+        add_x <= product_hold;
+        add_y <= mul_product;
+        prep_timer <= 3'(ADD_CYCLES);
+      end
+    end
+
+    if (prep_state == PREP_ADD) begin
+      if (prep_timer != 3'd0) begin
+        prep_timer <= prep_timer - 3'd1;
+      end else begin
+        state_l <= add_sum;
+      end
+    end
+
+    // current partial
+    if (switch_partial) begin
+      current_kind <= next_kind;
+      current_a <= next_a;
+      current_b <= next_b;
+    end
+
+    if (switch_partial) begin
+      current_loaded <= work_load ? 5'd1 : 5'd0;
+    end else if (work_load) begin
+      current_loaded <= current_loaded + 5'd1;
+    end
+
+    // work beat
+    if (work_load) begin
+      work_data <= head_data;
+      work_beat <= switch_partial ? 4'd0 : current_loaded[3:0];
+      work_op <= '0;
+    end else if (issue) begin
+      work_op <= work_op + 1'b1;
+    end
+
+    // read stage
+    if (issue) begin
+      read_kind <= current_kind;
+      read_word <= op_word;
+      read_group <= op_group;
+      read_y <= work_data[LANE_BITS * work_op +: LANE_BITS];
+      read_a <= current_a;
+      read_b <= current_b;
+    end else if (flush_read) begin
+      read_word <= {flush_beat[3:0], flush_issued[1:0]};
+    end
+
+    // lane stage
+    lane_word <= read_word;
+    lane_group <= read_group;
+    lane_y <= read_y;
+    lane_a <= read_a;
+    lane_b <= read_b;
+
+    // write-back tracking
+    track_word[1] <= lane_word;
+    track_group[1] <= lane_group;
+    for (int k = 2; k <= LANE_STAGES; k++) begin
+      track_word[k] <= track_word[k-1];
+      track_group[k] <= track_group[k-1];
+    end
+
+    // flush stream
+    if (flush_start) begin
+      flush_empty <= empty;
+      flush_beat <= 5'd0;
+      flush_issued <= 3'd0;
+    end else begin
+      if (flush_read) begin
+        flush_issued <= flush_issued + 3'd1;
+      end
+      if (out_valid && out_ready) begin
+        flush_beat <= flush_beat + 5'd1;
+        flush_issued <= 3'd0;
+      end
+    end
+
+    if (lane_flush) begin
+      out_data[64 * lane_word[1:0] +: 64] <= read_data;
+    end else if (flush_active && !out_valid) begin
+      if (flush_beat == 5'd16) begin
+        out_data <= flush_empty ? {192'd0, 32'd0, FP_NEG_INF} : {192'd0, state_l, state_m};
+      end else if (flush_empty) begin
+        out_data <= 256'd0;
+      end
+    end
+  end
+
+  assign out_beat = {3'd0, flush_beat};
+  assign out_last = (flush_beat == 5'd16);
+
+  // Lanes behind their own clock gate
+  logic                 lane_clk;
+  logic                 lane_enable;
+  logic [63:0]          read_data;
+  logic [LANE_BITS-1:0] lane_result;
+
+  assign lane_enable = lane_valid || (track_valid[LANE_STAGES-1:1] != '0) || !rst_n;
+
+  kvg_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [31:0] lane_x;
+
+    assign lane_x = (LANES == 1 && lane_group) ? read_data[63:32] : read_data[32 * i +: 32];
+
+    merge_lane u_lane (
+      .clk    (lane_clk),
+      .a      (lane_a),
+      .x      (lane_x),
+      .b      (lane_b),
+      .y      (lane_y[32 * i +: 32]),
+      .result (lane_result[32 * i +: 32])
+    );
+  end
+
+  // Register file ports
+  logic        copy_write;
+  logic        rf_write_enable;
+  logic [5:0]  rf_write_address;
+  logic [63:0] rf_write_data;
+  logic [63:0] rf_write_mask;
+
+  assign copy_write = read_valid && (read_kind == KIND_COPY);
+  assign rf_write_enable = copy_write || track_valid[LANE_STAGES];
+  assign rf_write_address = copy_write ? read_word : track_word[LANE_STAGES];
+
+  if (LANES == 2) begin : g_write_two
+    assign rf_write_data = copy_write ? read_y : lane_result;
+    assign rf_write_mask = {64{1'b1}};
+  end else begin : g_write_one
+    logic write_group;
+
+    assign write_group = copy_write ? read_group : track_group[LANE_STAGES];
+    assign rf_write_data = copy_write ? {2{read_y}} : {2{lane_result}};
+    assign rf_write_mask = write_group ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  end
+
+  kvg_rf_64x64 u_rf (
+    .clk           (clk),
+    .read_enable   ((read_valid && (read_kind == KIND_MERGE)) || read_flush),
+    .read_address  (read_word),
+    .read_data     (read_data),
+    .write_enable  (rf_write_enable),
+    .write_address (rf_write_address),
+    .write_data    (rf_write_data),
+    .write_mask    (rf_write_mask)
+  );
+
+  assign busy = head_valid || header_valid || (prep_state != PREP_IDLE) || exp_busy || next_valid
+                || current_valid || work_valid || read_valid || read_flush || lane_valid || lane_flush
+                || (track_valid != '0) || command_valid || flush_active || out_valid;
+
+  // Protocol checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(copy_write && track_valid[LANE_STAGES]))
+        else $error("merge_ctrl: copy write meets a lane write");
+      assert (!(work_load && (head_last != ((switch_partial ? 5'd0 : current_loaded) == 5'd15))))
+        else $error("merge_ctrl: part_last not on the sixteenth data beat");
+      assert (!(part_valid && (buffer_count == (POINTER_BITS + 1)'(DEPTH)) && !pop))
+        else $error("merge_ctrl: partial beat without a credit");
+    end
+  end
+
+endmodule
