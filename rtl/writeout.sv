@@ -1,0 +1,160 @@
+// Write-out: streams FULL halves, alternating from half 0, row by row, and the merge unit's flush
+// beats onto the write port, one stream at a time with a page first when both wait. SRAM reads run
+// one cycle ahead into a 2-entry queue, and the output register loads from the queue head whenever
+// a write credit is there, so a beat can leave every cycle.
+module writeout (
+  input logic clk,
+  input logic rst_n,
+  input logic [1:0] half_full,
+  output logic [1:0] drain_start,
+  output logic [1:0] drain_done,
+  output logic read_valid,
+  output logic read_half,
+  output logic [7:0] read_row,
+  input logic [255:0] read_data,
+  input logic merge_valid,
+  input logic [7:0] merge_beat,
+  input logic merge_last,
+  input logic [255:0] merge_data,
+  output logic merge_ready,
+  input logic write_credit,
+  output logic wr_valid,
+  output logic wr_kind,
+  output logic [7:0] wr_beat,
+  output logic wr_last,
+  output logic [255:0] wr_data,
+  output logic busy
+);
+
+  import kvg_pkg::*;
+
+  // Queue entry: {half, kind, last, beat[7:0], data[255:0]}
+  localparam int WIDTH = 267;
+
+  logic page_active;
+  logic flush_active;
+  logic drain_half;
+  logic [7:0] row;
+  logic inflight;
+  logic inflight_half;
+  logic [7:0] inflight_row;
+  logic [WIDTH-1:0] queue [2];
+  logic read_pointer;
+  logic write_pointer;
+  logic [1:0] count;
+  logic [1:0] credits;
+  logic credit_available;
+  logic pop;
+  logic [2:0] level;
+  logic start_page;
+  logic take_merge;
+  logic push;
+  logic [WIDTH-1:0] push_entry;
+  logic [WIDTH-1:0] head;
+
+  // Queue level after this edge, before a new read
+  assign credit_available = (credits != 2'd0) | write_credit;
+  assign pop = (count != 2'd0) & credit_available;
+  assign level = {1'b0, count} - {2'd0, pop} + {2'd0, inflight};
+
+  // Page stream
+  assign start_page = ~page_active & ~flush_active & half_full[drain_half];
+  assign read_valid = (page_active | start_page) & (level <= 3'd1);
+  assign read_half = drain_half;
+  assign read_row = row;
+  assign drain_start[0] = start_page & read_valid & ~drain_half;
+  assign drain_start[1] = start_page & read_valid & drain_half;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_active <= 1'b0;
+      drain_half <= 1'b0;
+      row <= 8'd0;
+      inflight <= 1'b0;
+    end else begin
+      inflight <= read_valid;
+      if (read_valid) begin
+        row <= row + 8'd1;
+        page_active <= row != 8'd255;
+        if (row == 8'd255) begin
+          drain_half <= ~drain_half;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      inflight_half <= drain_half;
+      inflight_row <= row;
+    end
+  end
+
+  // Flush stream. It waits out a page read still in flight, so the queue takes one push an edge.
+  assign merge_ready = ~page_active & ~inflight & (flush_active | ~half_full[drain_half])
+                       & ({1'b0, count} - {2'd0, pop} <= 3'd1);
+  assign take_merge = merge_valid & merge_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_active <= 1'b0;
+    end else if (take_merge) begin
+      flush_active <= ~merge_last;
+    end
+  end
+
+  // Output queue
+  assign push = inflight | take_merge;
+  assign push_entry = inflight ? {inflight_half, WR_KIND_PAGE, inflight_row == 8'd255, inflight_row, read_data}
+                               : {1'b0, WR_KIND_MERGE, merge_last, merge_beat, merge_data};
+  assign head = queue[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[write_pointer] <= push_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
+      count <= 2'd0;
+      credits <= WR_CREDITS[1:0];
+    end else begin
+      if (push) begin
+        write_pointer <= ~write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= ~read_pointer;
+      end
+      count <= count + {1'b0, push} - {1'b0, pop};
+      credits <= credits - {1'b0, pop} + {1'b0, write_credit};
+    end
+  end
+
+  // Output register. The data field loads every cycle and counts only with wr_valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+    end else begin
+      wr_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      wr_kind <= head[265];
+      wr_last <= head[264];
+      wr_beat <= head[263:256];
+    end
+    wr_data <= head[255:0];
+  end
+
+  // A page half is free again once its last beat is on the port
+  assign drain_done[0] = pop & (head[265] == WR_KIND_PAGE) & head[264] & ~head[266];
+  assign drain_done[1] = pop & (head[265] == WR_KIND_PAGE) & head[264] & head[266];
+
+  assign busy = page_active | flush_active | inflight | (count != 2'd0) | wr_valid;
+
+endmodule
