@@ -1,0 +1,163 @@
+// Descriptor ingress: decodes each descriptor and hands it to every slice that must see it
+//
+// PAGE and TABLE go to every member of the named head group in the same cycle, and only when every member
+// holds a descriptor credit. FLUSH and CLEAR go to the one named slice. A bad descriptor is dropped and
+// flagged. The broadcast leaves through a dispatch register and one register a column.
+module desc_ingress (
+  input logic clk,
+  input logic rst_n,
+  input logic hold,
+  input logic desc_valid,
+  input logic [63:0] desc_data,
+  output logic desc_ready,
+  input logic [23:0] head_group,
+  output logic [7:0] slice_desc_valid,
+  output logic [15:0] slice_desc_op,
+  output logic [63:0] slice_desc_index,
+  output logic [255:0] slice_desc_payload,
+  input logic [7:0] slice_desc_credit,
+  output logic [7:0] credits_full,
+  output logic busy,
+  output logic bad_desc
+);
+
+  import kvg_pkg::*;
+
+  logic head_valid;
+  logic [63:0] head;
+  logic head_pop;
+  logic skid_occupied;
+  logic [3:0] op;
+  logic [2:0] group;
+  logic [2:0] slice;
+  logic [7:0] members;
+  logic [7:0] targets;
+  logic [7:0] has_credit;
+  logic is_page;
+  logic is_table;
+  logic is_slice_op;
+  logic bad;
+  logic deliver;
+  logic [2:0] credit [SLICES];
+
+  logic [7:0] dispatch_valid;
+  logic [1:0] dispatch_op;
+  logic [7:0] dispatch_index;
+  logic [31:0] dispatch_payload;
+  logic [7:0] column_valid;
+  logic [1:0] column_op [COLUMNS];
+  logic [7:0] column_index [COLUMNS];
+  logic [31:0] column_payload [COLUMNS];
+
+  // Pin register and skid buffer
+  input_skid #(
+    .WIDTH(64)
+  ) u_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hold(hold),
+    .in_valid(desc_valid),
+    .in_data(desc_data),
+    .in_ready(desc_ready),
+    .out_valid(head_valid),
+    .out_data(head),
+    .out_pop(head_pop),
+    .occupied(skid_occupied)
+  );
+
+  // Decode
+  assign op = head[63:60];
+  assign group = head[59:57];
+  assign slice = head[50:48];
+  assign is_page = op == DESC_PAGE;
+  assign is_table = op == DESC_TABLE;
+  assign is_slice_op = (op == DESC_FLUSH) || (op == DESC_CLEAR);
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      members[s] = head_group[3*s +: 3] == group;
+      has_credit[s] = credit[s] != 3'd0;
+    end
+  end
+
+  always_comb begin
+    targets = 8'h00;
+    if (is_page || is_table) begin
+      targets = members;
+    end else if (is_slice_op) begin
+      targets[slice] = 1'b1;
+    end
+  end
+
+  assign bad = !(is_page || is_table || is_slice_op) || (targets == 8'h00) || (is_page && (head[31:8] != 24'h0));
+
+  // A descriptor leaves the buffer when it is bad or when every target holds a credit.
+  assign deliver = head_valid && !hold && !bad && ((targets & ~has_credit) == 8'h00);
+  assign head_pop = head_valid && !hold && (bad || deliver);
+
+  // Dispatch register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dispatch_valid <= 8'h00;
+      bad_desc <= 1'b0;
+    end else begin
+      dispatch_valid <= deliver ? targets : 8'h00;
+      bad_desc <= head_valid && !hold && bad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (deliver) begin
+      dispatch_op <= op[1:0] - 2'd1;
+      dispatch_index <= head[47:40];
+      dispatch_payload <= head[31:0];
+    end
+  end
+
+  // Column registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_valid <= 8'h00;
+    end else begin
+      column_valid <= dispatch_valid;
+    end
+  end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    always_ff @(posedge clk) begin
+      if (dispatch_valid[c] || dispatch_valid[c+4]) begin
+        column_op[c] <= dispatch_op;
+        column_index[c] <= dispatch_index;
+        column_payload[c] <= dispatch_payload;
+      end
+    end
+  end
+
+  assign slice_desc_valid = column_valid;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_desc_op[2*s +: 2] = column_op[s % COLUMNS];
+      slice_desc_index[8*s +: 8] = column_index[s % COLUMNS];
+      slice_desc_payload[32*s +: 32] = column_payload[s % COLUMNS];
+    end
+  end
+
+  // Descriptor credits, four a slice
+  for (genvar s = 0; s < SLICES; s++) begin : g_credit
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit[s] <= 3'(DESC_CREDITS);
+      end else if (deliver && targets[s] && !slice_desc_credit[s]) begin
+        credit[s] <= credit[s] - 3'd1;
+      end else if (!(deliver && targets[s]) && slice_desc_credit[s]) begin
+        credit[s] <= credit[s] + 3'd1;
+      end
+    end
+
+    assign credits_full[s] = credit[s] == 3'(DESC_CREDITS);
+  end
+
+  assign busy = skid_occupied || (dispatch_valid != 8'h00) || (column_valid != 8'h00);
+
+endmodule

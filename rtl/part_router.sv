@@ -1,0 +1,135 @@
+// Partial router: sends each partial (a header beat and 16 data beats) to the slice named in its header
+//
+// A header (part_first) names the slice in data[66:64], and the beats up to part_last follow it there. A
+// beat leaves the skid buffer only when its slice holds a partial credit, so one busy slice stalls the link.
+// Beats outside a partial, which after a core reset means every beat up to the first header, are dropped.
+module part_router (
+  input logic clk,
+  input logic rst_n,
+  input logic part_valid,
+  input logic [255:0] part_data,
+  input logic part_first,
+  input logic part_last,
+  output logic part_ready,
+  output logic [7:0] slice_part_valid,
+  output logic [7:0] slice_part_first,
+  output logic [7:0] slice_part_last,
+  output logic [2047:0] slice_part_data,
+  input logic [7:0] slice_part_credit
+);
+
+  import kvg_pkg::*;
+
+  logic head_valid;
+  logic [257:0] head;
+  logic head_pop;
+  logic head_first;
+  logic head_last;
+  logic [255:0] head_data;
+  logic in_partial;
+  logic [2:0] target;
+  logic [2:0] destination;
+  logic [1:0] credit [SLICES];
+  logic [7:0] has_credit;
+  logic drop;
+  logic send;
+  logic [7:0] send_slice;
+  logic [7:0] column_valid;
+  logic column_first [COLUMNS];
+  logic column_last [COLUMNS];
+  logic [255:0] column_data [COLUMNS];
+
+  // Pin register and skid buffer
+  input_skid #(
+    .WIDTH(258)
+  ) u_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hold(1'b0),
+    .in_valid(part_valid),
+    .in_data({part_first, part_last, part_data}),
+    .in_ready(part_ready),
+    .out_valid(head_valid),
+    .out_data(head),
+    .out_pop(head_pop),
+    .occupied()
+  );
+
+  assign head_first = head[257];
+  assign head_last = head[256];
+  assign head_data = head[255:0];
+
+  // Destination: the header's slice, or the slice of the partial in progress
+  assign destination = head_first ? head_data[66:64] : target;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      has_credit[s] = credit[s] != 2'd0;
+    end
+  end
+
+  assign drop = head_valid && !head_first && !in_partial;
+  assign send = head_valid && (head_first || in_partial) && has_credit[destination];
+  assign head_pop = drop || send;
+
+  always_comb begin
+    send_slice = 8'h00;
+    send_slice[destination] = send;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_partial <= 1'b0;
+    end else if (send) begin
+      in_partial <= !head_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send && head_first) begin
+      target <= destination;
+    end
+  end
+
+  // Column registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_valid <= 8'h00;
+    end else begin
+      column_valid <= send_slice;
+    end
+  end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    always_ff @(posedge clk) begin
+      if (send_slice[c] || send_slice[c+4]) begin
+        column_first[c] <= head_first;
+        column_last[c] <= head_last;
+        column_data[c] <= head_data;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_part_valid[s] = column_valid[s];
+      slice_part_first[s] = column_first[s % COLUMNS];
+      slice_part_last[s] = column_last[s % COLUMNS];
+      slice_part_data[256*s +: 256] = column_data[s % COLUMNS];
+    end
+  end
+
+  // Partial credits, two a slice
+  for (genvar s = 0; s < SLICES; s++) begin : g_credit
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit[s] <= 2'(PART_CREDITS);
+      end else if (send_slice[s] && !slice_part_credit[s]) begin
+        credit[s] <= credit[s] - 2'd1;
+      end else if (!send_slice[s] && slice_part_credit[s]) begin
+        credit[s] <= credit[s] + 2'd1;
+      end
+    end
+  end
+
+endmodule
