@@ -60,19 +60,23 @@ module merge_ctrl
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   buffer_count;
+  logic [POINTER_BITS:0]   buffer_headers;
   logic                    head_valid;
   logic                    head_first;
   logic                    head_last;
   logic [255:0]            head_data;
+  logic                    push;
   logic                    pop;
+  logic                    header_direct;
 
   assign head_valid = (buffer_count != '0);
   assign head_first = buffer_entry[read_pointer][257];
   assign head_last = buffer_entry[read_pointer][256];
   assign head_data = buffer_entry[read_pointer][255:0];
+  assign push = part_valid && !header_direct;
 
   always_ff @(posedge clk) begin
-    if (part_valid) begin
+    if (push) begin
       buffer_entry[write_pointer] <= {part_first, part_last, part_data};
     end
   end
@@ -82,18 +86,22 @@ module merge_ctrl
       write_pointer <= '0;
       read_pointer <= '0;
       buffer_count <= '0;
+      buffer_headers <= '0;
     end else begin
-      if (part_valid) begin
+      if (push) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      buffer_count <= buffer_count + {POINTER_BITS'(0), part_valid} - {POINTER_BITS'(0), pop};
+      buffer_count <= buffer_count + {POINTER_BITS'(0), push} - {POINTER_BITS'(0), pop};
+      buffer_headers <= buffer_headers + {POINTER_BITS'(0), push && part_first} - {POINTER_BITS'(0), header_load};
     end
   end
 
-  assign part_credit = pop;
+  // A header that finds the header register free and no older header waiting
+  // skips the buffer, so its factors start while earlier data beats still wait.
+  assign part_credit = pop || header_direct;
 
   // Running state
   logic        empty;
@@ -117,6 +125,7 @@ module merge_ctrl
   logic        header_load;
 
   assign header_load = head_valid && head_first && !header_valid;
+  assign header_direct = part_valid && part_first && !header_valid && (buffer_headers == '0);
 
   // Preparation of the next partial's factors
   prep_t       prep_state;
@@ -278,7 +287,7 @@ module merge_ctrl
       end
 
       // header
-      if (header_load) begin
+      if (header_load || header_direct) begin
         header_valid <= 1'b1;
       end else if (prep_start) begin
         header_valid <= 1'b0;
@@ -392,6 +401,9 @@ module merge_ctrl
     if (header_load) begin
       header_m <= head_data[31:0];
       header_l <= head_data[63:32];
+    end else if (header_direct) begin
+      header_m <= part_data[31:0];
+      header_l <= part_data[63:32];
     end
 
     // state m and l of a first partial, and the order of a merge
@@ -604,7 +616,7 @@ module merge_ctrl
         else $error("merge_ctrl: copy write meets a lane write");
       assert (!(work_load && (head_last != ((switch_partial ? 5'd0 : current_loaded) == 5'd15))))
         else $error("merge_ctrl: part_last not on the sixteenth data beat");
-      assert (!(part_valid && (buffer_count == (POINTER_BITS + 1)'(DEPTH)) && !pop))
+      assert (!(push && (buffer_count == (POINTER_BITS + 1)'(DEPTH)) && !pop))
         else $error("merge_ctrl: partial beat without a credit");
     end
   end
