@@ -1,0 +1,42 @@
+# kvg_slice: sign-off configuration of the hardened slice
+include = "signoff/kvg_slice.limits.toml"
+design = "designs/kvg_slice.json"
+
+[files]
+synth = "build/kvg_slice/synth.v"
+def = "build/kvg_slice/final.def"
+gds = "build/kvg_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvg_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvg_slice/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Slice port budget: 60% of the period outside for inputs, 70% for outputs, from the mean clock arrival
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
