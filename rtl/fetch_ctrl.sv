@@ -105,13 +105,14 @@ module fetch_ctrl (
   assign land_half = beat_half;
   assign land_row = {beat_request, beat_count[beat_slot]};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < 32; slot++) begin
+  // Each counter steps on its own, which keeps the row mux off the update path
+  for (genvar slot = 0; slot < 32; slot++) begin : g_count
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         beat_count[slot] <= 4'd0;
+      end else if (land_valid & (beat_slot == slot)) begin
+        beat_count[slot] <= beat_count[slot] + 4'd1;
       end
-    end else if (land_valid) begin
-      beat_count[beat_slot] <= beat_count[beat_slot] + 4'd1;
     end
   end
 

@@ -45,21 +45,27 @@ module writeout (
   logic [1:0] credits;
   logic credit_available;
   logic pop;
-  logic [2:0] level;
+  logic room;
   logic start_page;
   logic take_merge;
   logic push;
   logic [WIDTH-1:0] push_entry;
   logic [WIDTH-1:0] head;
 
-  // Queue level after this edge, before a new read
+  // Room for a read: the queue holds at most one entry after this edge, counting the read in flight
   assign credit_available = (credits != 2'd0) | write_credit;
   assign pop = (count != 2'd0) & credit_available;
-  assign level = {1'b0, count} - {2'd0, pop} + {2'd0, inflight};
+  always_comb begin
+    case (count)
+      2'd0: room = 1'b1;
+      2'd1: room = ~inflight | pop;
+      default: room = ~inflight & pop;
+    endcase
+  end
 
   // Page stream
   assign start_page = ~page_active & ~flush_active & half_full[drain_half];
-  assign read_valid = (page_active | start_page) & (level <= 3'd1);
+  assign read_valid = (page_active | start_page) & room;
   assign read_half = drain_half;
   assign read_row = row;
   assign drain_start[0] = start_page & read_valid & ~drain_half;
