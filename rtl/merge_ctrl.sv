@@ -38,7 +38,6 @@ module merge_ctrl
   localparam int OP_BITS = $clog2(OPS_PER_BEAT);
   localparam int LANE_STAGES = 7;
   localparam int SUB_CYCLES = 4;
-  localparam int MUL_CYCLES = 3;
   localparam int ADD_CYCLES = 4;
 
   typedef enum logic [1:0] {
@@ -51,7 +50,8 @@ module merge_ctrl
     PREP_IDLE,
     PREP_SUB,
     PREP_EXP,
-    PREP_MUL,
+    PREP_MUL_A,
+    PREP_MUL_B,
     PREP_ADD
   } prep_t;
 
@@ -154,17 +154,18 @@ module merge_ctrl
   assign mp_key = (header_m[30:23] == 8'd0) ? 32'h8000_0000 : (header_m[31] ? ~header_m : {1'b1, header_m[30:0]});
   assign m_ge_mp = !m_nan && !mp_nan && (m_key >= mp_key);
 
-  // Shared adder, multiplier and exp unit of the preparation
+  // Shared adder, and the exp unit that also multiplies
   logic [31:0] add_x;
   logic [31:0] add_y;
   logic [31:0] add_sum;
-  logic [31:0] mul_x;
-  logic [31:0] mul_y;
-  logic [31:0] mul_product;
   logic        exp_start;
+  logic        multiply_start;
+  logic [31:0] exp_x;
+  logic [31:0] exp_y;
   logic        exp_busy;
   logic        exp_done;
   logic [31:0] exp_result;
+  logic [31:0] factor_a;
 
   merge_fp_add u_add (
     .clk (clk),
@@ -173,24 +174,24 @@ module merge_ctrl
     .sum (add_sum)
   );
 
-  merge_fp_mul u_mul (
-    .clk     (clk),
-    .x       (mul_x),
-    .y       (mul_y),
-    .product (mul_product)
-  );
-
   merge_exp u_exp (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (exp_start),
-    .magnitude (add_sum[30:0]),
-    .busy      (exp_busy),
-    .done      (exp_done),
-    .result    (exp_result)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start_exp      (exp_start),
+    .start_multiply (multiply_start),
+    .x              (exp_x),
+    .y              (exp_y),
+    .busy           (exp_busy),
+    .done           (exp_done),
+    .result         (exp_result)
   );
 
+  // exp(sub), then l' = add(mul(a, l), mul(b, lp)) with both products from the exp unit
+  assign factor_a = prep_ge ? FP_ONE : exp_result;
   assign exp_start = (prep_state == PREP_SUB) && (prep_timer == 3'd0);
+  assign multiply_start = exp_done && ((prep_state == PREP_EXP) || (prep_state == PREP_MUL_A));
+  assign exp_x = (prep_state == PREP_SUB) ? add_sum : ((prep_state == PREP_EXP) ? factor_a : next_b);
+  assign exp_y = (prep_state == PREP_EXP) ? state_l : prep_lp;
 
   // Current partial, work beat and issue
   logic               current_valid;
@@ -307,11 +308,16 @@ module merge_ctrl
         end
         PREP_EXP: begin
           if (exp_done) begin
-            prep_state <= PREP_MUL;
+            prep_state <= PREP_MUL_A;
           end
         end
-        PREP_MUL: begin
-          if (prep_timer == 3'd0) begin
+        PREP_MUL_A: begin
+          if (exp_done) begin
+            prep_state <= PREP_MUL_B;
+          end
+        end
+        PREP_MUL_B: begin
+          if (exp_done) begin
             prep_state <= PREP_ADD;
           end
         end
@@ -427,33 +433,24 @@ module merge_ctrl
       next_kind <= (header_m == FP_NEG_INF) ? KIND_SKIP : (empty ? KIND_COPY : KIND_MERGE);
     end
 
-    // subtract, then exp, then l' = add(mul(a, l), mul(b, lp))
+    // subtract, exp, the two products of l', their sum
     if ((prep_state == PREP_SUB) && (prep_timer != 3'd0)) begin
       prep_timer <= prep_timer - 3'd1;
     end
 
     if ((prep_state == PREP_EXP) && exp_done) begin
-      next_a <= prep_ge ? FP_ONE : exp_result;
+      next_a <= factor_a;
       next_b <= prep_ge ? exp_result : FP_ONE;
-      mul_x <= prep_ge ? FP_ONE : exp_result;
-      mul_y <= state_l;
-      prep_timer <= 3'(MUL_CYCLES + 1);
     end
 
-    if (prep_state == PREP_MUL) begin
-      mul_x <= next_b;
-      mul_y <= prep_lp;
-      if (prep_timer != 3'd0) begin
-        prep_timer <= prep_timer - 3'd1;
-      end
-      if (prep_timer == 3'd1) begin
-        product_hold <= mul_product;
-      end
-      if (prep_timer == 3'd0) begin
-        add_x <= product_hold;
-        add_y <= mul_product;
-        prep_timer <= 3'(ADD_CYCLES);
-      end
+    if ((prep_state == PREP_MUL_A) && exp_done) begin
+      product_hold <= exp_result;
+    end
+
+    if ((prep_state == PREP_MUL_B) && exp_done) begin
+      add_x <= product_hold;
+      add_y <= exp_result;
+      prep_timer <= 3'(ADD_CYCLES);
     end
 
     if (prep_state == PREP_ADD) begin

@@ -1,21 +1,25 @@
-// exp(x) for x <= 0 in FP32, by shift-and-multiply over the bits of the fraction
+// exp(x) for x <= 0 and the FP32 multiply of the merge preparation
 //
-// The unit takes |x| (the sign is implied), and the argument is scaled by log2(e) into n + f/2^24, and 2^(f/2^24) is built
-// as a product of up to 24 constants 2^(2^-i), one per set bit of f, each
-// product rounded back to 31 bits. One multiplier serves the scaling and every
-// step, and zero bits of f are skipped, so a result takes 4 + popcount(f)
-// cycles after start.
+// exp takes |x| in x (the sign is implied), scales it by log2(e) into
+// n + f/2^24 and builds 2^(f/2^24) as a product of up to 24 constants
+// 2^(2^-i), one per set bit of f, each product rounded back to 31 bits. Zero
+// bits of f are skipped, so exp takes 4 + popcount(f) cycles from start_exp
+// to done. The same multiplier also rounds x * y to FP32 (RNE, flush to zero)
+// in 3 cycles from start_multiply, for the running sum l of the merge.
 module merge_exp (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        start,
-  input  logic [30:0] magnitude,
+  input  logic        start_exp,
+  input  logic        start_multiply,
+  input  logic [31:0] x,
+  input  logic [31:0] y,
   output logic        busy,
   output logic        done,
   output logic [31:0] result
 );
 
   localparam logic [31:0] FP_ONE = 32'h3F80_0000;
+  localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
   localparam logic [30:0] LOG2E = 31'd1549082005;
   localparam logic [30:0] P_ONE = 31'h4000_0000;
 
@@ -24,7 +28,9 @@ module merge_exp (
     SCALE,
     SPLIT,
     STEP,
-    ROUND
+    ROUND,
+    PRODUCT,
+    PACK
   } state_t;
 
   state_t state;
@@ -67,8 +73,8 @@ module merge_exp (
   logic [7:0]  right_shift;
   logic [30:0] fixed_point;
 
-  assign exp_field = magnitude[30:23];
-  assign significand = {1'b1, magnitude[22:0]};
+  assign exp_field = x[30:23];
+  assign significand = {1'b1, x[22:0]};
   assign left_shift = 3'(exp_field - 8'd126);
   assign right_shift = 8'd126 - exp_field;
 
@@ -126,6 +132,43 @@ module merge_exp (
   assign mantissa = {1'b0, operand[29:7]} + {23'd0, mantissa_up};
   assign biased = 10'sd127 - $signed({1'b0, n_magnitude}) + $signed({9'd0, mantissa[23]});
 
+  // FP32 multiply: operand fields, then normalize and round the product
+  logic              zero_x;
+  logic              zero_y;
+  logic              inf_x;
+  logic              inf_y;
+  logic              nan_x;
+  logic              nan_y;
+  logic              product_sign;
+  logic              product_nan;
+  logic              product_inf;
+  logic              product_zero;
+  logic signed [9:0] product_exp;
+  logic              low_nonzero;
+  logic              top;
+  logic [22:0]       product_fraction;
+  logic              guard;
+  logic              sticky;
+  logic              product_up;
+  logic [23:0]       fraction_rounded;
+  logic signed [9:0] exp_final;
+
+  assign zero_x = (x[30:23] == 8'd0);
+  assign zero_y = (y[30:23] == 8'd0);
+  assign inf_x = (x[30:23] == 8'hFF) && (x[22:0] == 23'd0);
+  assign inf_y = (y[30:23] == 8'hFF) && (y[22:0] == 23'd0);
+  assign nan_x = (x[30:23] == 8'hFF) && (x[22:0] != 23'd0);
+  assign nan_y = (y[30:23] == 8'hFF) && (y[22:0] != 23'd0);
+
+  // scaled holds product bits 47:16 here; bits 15:0 only count for sticky
+  assign top = scaled[31];
+  assign product_fraction = top ? scaled[30:8] : scaled[29:7];
+  assign guard = top ? scaled[7] : scaled[6];
+  assign sticky = low_nonzero || (top ? (scaled[6:0] != 7'd0) : (scaled[5:0] != 6'd0));
+  assign product_up = guard && (sticky || product_fraction[0]);
+  assign fraction_rounded = {1'b0, product_fraction} + {23'd0, product_up};
+  assign exp_final = product_exp + $signed({9'd0, top}) + $signed({9'd0, fraction_rounded[23]});
+
   // Sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,7 +178,16 @@ module merge_exp (
       done <= 1'b0;
       case (state)
         IDLE: begin
-          if (start) begin
+          if (start_multiply) begin
+            operand <= {7'd0, 1'b1, x[22:0]};
+            constant <= {7'd0, 1'b1, y[22:0]};
+            product_sign <= x[31] ^ y[31];
+            product_nan <= nan_x || nan_y || (inf_x && zero_y) || (zero_x && inf_y);
+            product_inf <= inf_x || inf_y;
+            product_zero <= zero_x || zero_y;
+            product_exp <= $signed({2'b00, x[30:23]}) + $signed({2'b00, y[30:23]}) - 10'sd127;
+            state <= PRODUCT;
+          end else if (start_exp) begin
             if (exp_field == 8'd0) begin
               result <= FP_ONE;
               done <= 1'b1;
@@ -177,6 +229,24 @@ module merge_exp (
             result <= 32'd0;
           end else begin
             result <= {1'b0, biased[7:0], mantissa[22:0]};
+          end
+          done <= 1'b1;
+          state <= IDLE;
+        end
+        PRODUCT: begin
+          scaled <= full_product[47:16];
+          low_nonzero <= (full_product[15:0] != 16'd0);
+          state <= PACK;
+        end
+        PACK: begin
+          if (product_nan) begin
+            result <= QUIET_NAN;
+          end else if (product_inf || ((exp_final > 10'sd254) && !product_zero)) begin
+            result <= {product_sign, 8'hFF, 23'd0};
+          end else if (product_zero || (exp_final < 10'sd1)) begin
+            result <= {product_sign, 31'd0};
+          end else begin
+            result <= {product_sign, exp_final[7:0], fraction_rounded[22:0]};
           end
           done <= 1'b1;
           state <= IDLE;
