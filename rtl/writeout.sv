@@ -143,17 +143,20 @@ module writeout (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
+      wr_kind <= 1'b0;
+      wr_last <= 1'b0;
+      wr_beat <= 8'd0;
     end else begin
       wr_valid <= pop;
+      if (pop) begin
+        wr_kind <= head[265];
+        wr_last <= head[264];
+        wr_beat <= head[263:256];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      wr_kind <= head[265];
-      wr_last <= head[264];
-      wr_beat <= head[263:256];
-    end
     wr_data <= head[255:0];
   end
 
