@@ -226,8 +226,7 @@ module merge_ctrl
   logic [5:0]           read_word;
   logic                 read_group;
   logic [LANE_BITS-1:0] read_y;
-  logic [31:0]          read_a;
-  logic [31:0]          read_b;
+  logic                 read_first;
   logic                 lane_valid;
   logic                 lane_flush;
   logic [5:0]           lane_word;
@@ -474,13 +473,22 @@ module merge_ctrl
       current_loaded <= current_loaded + 5'd1;
     end
 
-    // work beat
+    // work beat, which also assembles the flush beats because no partial
+    // is in progress while a flush streams
     if (work_load) begin
       work_data <= head_data;
       work_beat <= switch_partial ? 4'd0 : current_loaded[3:0];
       work_op <= '0;
     end else if (issue) begin
       work_op <= work_op + 1'b1;
+    end else if (lane_flush) begin
+      work_data[64 * lane_word[1:0] +: 64] <= read_data;
+    end else if (flush_active && !out_valid) begin
+      if (flush_beat == 5'd16) begin
+        work_data <= flush_empty ? {192'd0, 32'd0, FP_NEG_INF} : {192'd0, state_l, state_m};
+      end else if (flush_empty) begin
+        work_data <= 256'd0;
+      end
     end
 
     // read stage
@@ -489,8 +497,7 @@ module merge_ctrl
       read_word <= op_word;
       read_group <= op_group;
       read_y <= work_data[LANE_BITS * work_op +: LANE_BITS];
-      read_a <= current_a;
-      read_b <= current_b;
+      read_first <= (work_beat == 4'd0) && (work_op == '0);
     end else if (flush_read) begin
       read_word <= {flush_beat[3:0], flush_issued[1:0]};
     end
@@ -499,8 +506,13 @@ module merge_ctrl
     lane_word <= read_word;
     lane_group <= read_group;
     lane_y <= read_y;
-    lane_a <= read_a;
-    lane_b <= read_b;
+
+    // factors change only with the first word of a partial, when the current
+    // partial is already the one in the read stage
+    if (read_valid && read_first) begin
+      lane_a <= current_a;
+      lane_b <= current_b;
+    end
 
     // write-back tracking
     track_word[1] <= lane_word;
@@ -524,18 +536,9 @@ module merge_ctrl
         flush_issued <= 3'd0;
       end
     end
-
-    if (lane_flush) begin
-      out_data[64 * lane_word[1:0] +: 64] <= read_data;
-    end else if (flush_active && !out_valid) begin
-      if (flush_beat == 5'd16) begin
-        out_data <= flush_empty ? {192'd0, 32'd0, FP_NEG_INF} : {192'd0, state_l, state_m};
-      end else if (flush_empty) begin
-        out_data <= 256'd0;
-      end
-    end
   end
 
+  assign out_data = work_data;
   assign out_beat = {3'd0, flush_beat};
   assign out_last = (flush_beat == 5'd16);
 
