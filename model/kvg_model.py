@@ -166,30 +166,35 @@ def lane(a, x, b, y):
 # exp constants
 
 LOG2E = 1549082005
-EXP_STEPS = 24
+EXP_DIGITS = 4
+EXP_DIGIT_BITS = 6
 
 
-def _round_half_up_scaled(value, guard):
-    """floor(value / 2**guard * 2**30 + 1/2)"""
-    return (value * (1 << 31) + (1 << guard)) >> (guard + 1)
-
-
-def exp_constants(guard=160):
-    """C_i = round(2**(2**-i) * 2**30), i = 1..24, from nested integer square roots with bounds."""
-    low = 2 << guard
-    high = 2 << guard
-    constants = []
-    for _ in range(EXP_STEPS):
+def _power_of_two_scaled(numerator, denominator_log2, guard=200):
+    """round(2**(numerator / 2**denominator_log2) * 2**30), half up, by integer roots with bounds."""
+    # 2**(n / 2**k) is the (2**k)-th root of 2**n: take k nested square roots of 2**n
+    low = (1 << numerator) << guard
+    high = low
+    for _ in range(denominator_log2):
         low = math.isqrt(low << guard)
         high = math.isqrt(high << guard) + 1
-        constant = _round_half_up_scaled(low, guard)
-        if constant != _round_half_up_scaled(high, guard):
-            raise ArithmeticError("guard too small to round C_%d" % (len(constants) + 1))
-        constants.append(constant)
-    return constants
+    rounded_low = (low * (1 << 31) + (1 << guard)) >> (guard + 1)
+    rounded_high = (high * (1 << 31) + (1 << guard)) >> (guard + 1)
+    if rounded_low != rounded_high:
+        raise ArithmeticError("guard too small for 2^(%d/2^%d)" % (numerator, denominator_log2))
+    return rounded_low
 
 
-EXP_CONSTANTS = exp_constants()
+def exp_tables():
+    """T_k[j] = round(2**(j / 2**(6*(k+1))) * 2**30), k = 0..3, j = 0..63."""
+    tables = []
+    for digit in range(EXP_DIGITS):
+        bits = EXP_DIGIT_BITS * (digit + 1)
+        tables.append([_power_of_two_scaled(j, bits) for j in range(1 << EXP_DIGIT_BITS)])
+    return tables
+
+
+EXP_TABLES = exp_tables()
 
 
 def exp_steps(x):
@@ -226,11 +231,12 @@ def exp_steps(x):
     steps["power"] = power
     steps["fraction"] = fraction
 
-    # 2^fraction as a product of C_i
-    product = 1 << 30
-    for step in range(1, EXP_STEPS + 1):
-        if (fraction >> (EXP_STEPS - step)) & 1:
-            product = (product * EXP_CONSTANTS[step - 1] + (1 << 29)) >> 30
+    # 2^fraction as a product of four table entries, one per 6-bit digit
+    digits = [(fraction >> (EXP_DIGIT_BITS * (EXP_DIGITS - 1 - k))) & 0x3F for k in range(EXP_DIGITS)]
+    steps["digits"] = digits
+    product = EXP_TABLES[0][digits[0]]
+    for k in range(1, EXP_DIGITS):
+        product = (product * EXP_TABLES[k][digits[k]] + (1 << 29)) >> 30
     assert (1 << 30) <= product < (1 << 31)
     steps["product"] = product
 
@@ -488,9 +494,10 @@ class Engine:
 
 
 def constants_table():
-    lines = ["i  C_i (decimal)  C_i (hex)"]
-    for step, constant in enumerate(EXP_CONSTANTS, start=1):
-        lines.append("%2d %11d  0x%08X" % (step, constant, constant))
+    lines = ["k  j   T_k[j] (decimal)  T_k[j] (hex)"]
+    for digit, table in enumerate(EXP_TABLES):
+        for index, constant in enumerate(table):
+            lines.append("%d %2d %11d  0x%08X" % (digit, index, constant, constant))
     return "\n".join(lines)
 
 

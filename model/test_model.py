@@ -118,24 +118,28 @@ def test_against_numpy():
 # exp
 
 def test_exp_constants():
-    getcontext().prec = 60
-    for step, constant in enumerate(model.EXP_CONSTANTS, start=1):
-        value = Decimal(2) ** (Decimal(1) / Decimal(2 ** step)) * Decimal(2 ** 30)
-        if constant != int(value + Decimal("0.5")):
-            raise AssertionError("C_%d = %d, decimal gives %s" % (step, constant, value))
-    expect(model.EXP_CONSTANTS[0], 0x5A82799A, "C_1")
-    expect(model.EXP_CONSTANTS[23], 0x4000002C, "C_24")
+    getcontext().prec = 70
+    for digit, table in enumerate(model.EXP_TABLES):
+        for index, constant in enumerate(table):
+            exponent = Decimal(index) / Decimal(2 ** (6 * (digit + 1)))
+            value = (exponent * Decimal(2).ln()).exp() * Decimal(2 ** 30)
+            if constant != int(value + Decimal("0.5")):
+                raise AssertionError("T_%d[%d] = %d, decimal gives %s" % (digit, index, constant, value))
+    expect(model.EXP_TABLES[0][0], 0x40000000, "T_0[0]")
+    expect(model.EXP_TABLES[0][32], 0x5A82799A, "T_0[32]")
+    expect(model.EXP_TABLES[3][1], 0x4000002C, "T_3[1]")
     expect(model.LOG2E, int(Decimal(1).exp().ln() / Decimal(2).ln() * 2 ** 30 + Decimal("0.5")), "LOG2E")
 
 
 def test_exp_product_range():
     """Every 24-bit fraction keeps the product in [2^30, 2^31 - 64), so the mantissa never carries."""
     import numpy
-    fraction = numpy.arange(1 << 24, dtype=numpy.int64)
-    product = numpy.full(fraction.shape, 1 << 30, dtype=numpy.int64)
-    for step, constant in enumerate(model.EXP_CONSTANTS, start=1):
-        selected = ((fraction >> (24 - step)) & 1).astype(bool)
-        product = numpy.where(selected, (product * constant + (1 << 29)) >> 30, product)
+    fraction = numpy.arange(1 << 24, dtype=numpy.uint64)
+    tables = [numpy.array(table, dtype=numpy.uint64) for table in model.EXP_TABLES]
+    digits = [(fraction >> numpy.uint64(6 * (3 - k))) & numpy.uint64(63) for k in range(4)]
+    product = tables[0][digits[0]]
+    for k in range(1, 4):
+        product = (product * tables[k][digits[k]] + numpy.uint64(1 << 29)) >> numpy.uint64(30)
     assert int(product.min()) == 1 << 30
     assert int(product.max()) < (1 << 31) - 64, hex(int(product.max()))
 
