@@ -10,7 +10,8 @@ package kvg_pkg;
 
   // Credits between slice and top
   parameter int DESC_CREDITS = 4;
-  parameter int PART_CREDITS = 2;
+  // Six partial beats let the next header arrive while the lanes still have about 20 cycles of work
+  parameter int PART_CREDITS = 6;
   parameter int REQ_CREDITS = 2;
   parameter int WR_CREDITS = 2;
 
