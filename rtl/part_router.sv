@@ -29,7 +29,7 @@ module part_router (
   logic in_partial;
   logic [2:0] target;
   logic [2:0] destination;
-  logic [1:0] credit [SLICES];
+  logic [2:0] credit [SLICES];
   logic [7:0] has_credit;
   logic drop;
   logic send;
@@ -64,7 +64,7 @@ module part_router (
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      has_credit[s] = credit[s] != 2'd0;
+      has_credit[s] = credit[s] != 3'd0;
     end
   end
 
@@ -119,15 +119,15 @@ module part_router (
     end
   end
 
-  // Partial credits, two a slice
+  // Partial credits, six a slice
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit[s] <= 2'(PART_CREDITS);
+        credit[s] <= 3'(PART_CREDITS);
       end else if (send_slice[s] && !slice_part_credit[s]) begin
-        credit[s] <= credit[s] - 2'd1;
+        credit[s] <= credit[s] - 3'd1;
       end else if (!send_slice[s] && slice_part_credit[s]) begin
-        credit[s] <= credit[s] + 2'd1;
+        credit[s] <= credit[s] + 3'd1;
       end
     end
   end
