@@ -63,20 +63,21 @@ set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max 4000 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
-# Scan ports, idle in this mode: bits 0 to 33 shift on clk and bit 34 on ring_clk
+# Scan ports, idle in this mode: bits 0 to 33 belong to clk and bit 34 to ring_clk. They get 20% of their
+# clock's period outside.
 set core_bits {}
 for {set bit 0} {$bit < 34} {incr bit} {
     lappend core_bits $bit
 }
 set core_scan_in [get_ports [concat scan_en [lmap bit $core_bits {format {scan_in[%d]} $bit}]]]
 set core_scan_out [get_ports [lmap bit $core_bits {format {scan_out[%d]} $bit}]]
-set_input_delay {*}$core_outside -max 250 $core_scan_in
+set_input_delay {*}$core_outside -max [expr {0.20 * $core_period}] $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 250 $core_scan_out
+set_output_delay {*}$core_outside -max [expr {0.20 * $core_period}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$ring_outside -max 250 [get_ports {scan_in[34]}]
+set_input_delay {*}$ring_outside -max [expr {0.20 * $ring_period}] [get_ports {scan_in[34]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$ring_outside -max 250 [get_ports {scan_out[34]}]
+set_output_delay {*}$ring_outside -max [expr {0.20 * $ring_period}] [get_ports {scan_out[34]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[34]}]
 
 # Resets

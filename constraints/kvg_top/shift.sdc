@@ -1,11 +1,10 @@
 # kvg_top scan shift mode (times in ps, loads in fF)
 
-set core_period 10000
-set ring_period 10000
+set period 10000
 
 # Clocks
-create_clock -name clk -period $core_period [get_ports clk]
-create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name ring_clk -period $period [get_ports ring_clk]
 set_clock_uncertainty -setup 40 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
 
@@ -20,79 +19,50 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the port registers, which the tree keeps together, so the
-# minimum delays are 0.
+# Port budgets
+# Every port, shifting or idle, gets 40% of the period outside, counted from the mean clock arrival at the port
+# registers. Bit 34 of the scan ports and the ring ports belong to ring_clk, the rest to clk.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
-
-# Descriptor link
-set desc_in [get_ports {desc_valid desc_data[*]}]
-set_input_delay {*}$core_outside -max 500 $desc_in
-set_input_delay {*}$core_outside -min 0 $desc_in
-set_output_delay {*}$core_outside -max 500 [get_ports desc_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports desc_ready]
-
-# Fabric read requests and responses
-set fabric_in [get_ports {fab_req_ready fab_rsp_valid fab_rsp_data[*] fab_rsp_tag[*] fab_rsp_last}]
-set fabric_out [get_ports {fab_req_valid fab_req_addr[*] fab_req_tag[*] fab_rsp_ready}]
-set_input_delay {*}$core_outside -max 560 $fabric_in
-set_input_delay {*}$core_outside -min 0 $fabric_in
-set_output_delay {*}$core_outside -max 560 $fabric_out
-set_output_delay {*}$core_outside -min 0 $fabric_out
-
-# Partial-result link
-set part_in [get_ports {part_valid part_data[*] part_first part_last}]
-set_input_delay {*}$core_outside -max 685 $part_in
-set_input_delay {*}$core_outside -min 0 $part_in
-set_output_delay {*}$core_outside -max 685 [get_ports part_ready]
-set_output_delay {*}$core_outside -min 0 [get_ports part_ready]
-
-# Write stream
-set_input_delay {*}$core_outside -max 625 [get_ports wr_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports wr_ready]
-set write_out [get_ports {wr_valid wr_data[*] wr_tag[*] wr_last}]
-set_output_delay {*}$core_outside -max 625 $write_out
-set_output_delay {*}$core_outside -min 0 $write_out
-
-# Register ring
-set ring_in [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
-set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
-set_input_delay {*}$ring_outside -max 4000 $ring_in
-set_input_delay {*}$ring_outside -min 0 $ring_in
-set_output_delay {*}$ring_outside -max 4000 $ring_out
-set_output_delay {*}$ring_outside -min 0 $ring_out
-
-# Scan chains: bits 0 to 33 shift on clk and bit 34 on ring_clk. The tester gets 40% of the period each way.
-set scan_outside [expr {0.40 * $core_period}]
+set outside [expr {0.40 * $period}]
 set core_bits {}
 for {set bit 0} {$bit < 34} {incr bit} {
     lappend core_bits $bit
 }
-set core_scan_in [get_ports [concat scan_en [lmap bit $core_bits {format {scan_in[%d]} $bit}]]]
-set core_scan_out [get_ports [lmap bit $core_bits {format {scan_out[%d]} $bit}]]
-set_input_delay {*}$core_outside -max $scan_outside $core_scan_in
-set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max $scan_outside $core_scan_out
-set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$ring_outside -max $scan_outside [get_ports {scan_in[34]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$ring_outside -max $scan_outside [get_ports {scan_out[34]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[34]}]
+
+# Core clock ports
+set core_in [get_ports [concat scan_en desc_valid {desc_data[*]} fab_req_ready fab_rsp_valid {fab_rsp_data[*]} \
+    {fab_rsp_tag[*]} fab_rsp_last part_valid {part_data[*]} part_first part_last wr_ready \
+    [lmap bit $core_bits {format {scan_in[%d]} $bit}]]]
+set core_out [get_ports [concat desc_ready fab_req_valid {fab_req_addr[*]} {fab_req_tag[*]} fab_rsp_ready part_ready \
+    wr_valid {wr_data[*]} {wr_tag[*]} wr_last [lmap bit $core_bits {format {scan_out[%d]} $bit}]]]
+set_input_delay {*}$core_outside -max $outside $core_in
+set_input_delay {*}$core_outside -min 0 $core_in
+set_output_delay {*}$core_outside -max $outside $core_out
+set_output_delay {*}$core_outside -min 0 $core_out
+
+# Ring clock ports
+set ring_in [get_ports {ring_in_valid ring_in_data[*] ring_out_ready scan_in[34]}]
+set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data[*] scan_out[34]}]
+set_input_delay {*}$ring_outside -max $outside $ring_in
+set_input_delay {*}$ring_outside -min 0 $ring_in
+set_output_delay {*}$ring_outside -max $outside $ring_out
+set_output_delay {*}$ring_outside -min 0 $ring_out
 
 # Resets
 # Both reset pins are asynchronous and enter through a two-flop synchronizer of their own clock. The bound of
-# one core period leaves the synchronizer its whole settling time, and hold does not apply to an asynchronous
+# one period leaves the synchronizer its whole settling time, and hold does not apply to an asynchronous
 # pin. The input delays only give each pin its clock.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring node to register file and back: a four-phase handshake whose request and acknowledge pass kvg_sync while
-# address, data and response are held stable. The bound of one core period keeps the held words ahead of the
+# address, data and response are held stable. The bound of one period keeps the held words ahead of the
 # synchronized strobe that qualifies them. The clocks are asynchronous, so hold does not apply.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
