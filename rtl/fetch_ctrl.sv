@@ -41,7 +41,9 @@ module fetch_ctrl (
   logic [27:0] page_entry;
   logic fill_half;
   logic [3:0] request_number;
-  logic [1:0] credits;
+  localparam int CREDIT_BITS = $clog2(REQ_CREDITS + 1);
+
+  logic [CREDIT_BITS-1:0] credits;
   logic credit_available;
   logic page_live;
   logic start_ready;
@@ -62,7 +64,7 @@ module fetch_ctrl (
   end
 
   // Request issue, leader only
-  assign credit_available = (credits != 2'd0) | request_credit;
+  assign credit_available = (credits != '0) | request_credit;
   assign start_ready = (half_state[fill_half] == FREE) & group_half_free[fill_half];
   assign issue = page_live & ((request_number != 4'd0) | start_ready) & credit_available;
 
@@ -71,7 +73,7 @@ module fetch_ctrl (
       page_valid <= 1'b0;
       fill_half <= 1'b0;
       request_number <= 4'd0;
-      credits <= REQ_CREDITS[1:0];
+      credits <= CREDIT_BITS'(REQ_CREDITS);
       request_valid <= 1'b0;
     end else begin
       if (lookup_done) begin
@@ -87,7 +89,7 @@ module fetch_ctrl (
           fill_half <= ~fill_half;
         end
       end
-      credits <= credits - {1'b0, issue} + {1'b0, request_credit};
+      credits <= credits - CREDIT_BITS'(issue) + CREDIT_BITS'(request_credit);
       request_valid <= issue;
     end
   end

@@ -42,7 +42,9 @@ module writeout (
   logic read_pointer;
   logic write_pointer;
   logic [1:0] count;
-  logic [1:0] credits;
+  localparam int CREDIT_BITS = $clog2(WR_CREDITS + 1);
+
+  logic [CREDIT_BITS-1:0] credits;
   logic credit_available;
   logic pop;
   logic room;
@@ -53,7 +55,7 @@ module writeout (
   logic [WIDTH-1:0] head;
 
   // Room for a read: the queue holds at most one entry after this edge, counting the read in flight
-  assign credit_available = (credits != 2'd0) | write_credit;
+  assign credit_available = (credits != '0) | write_credit;
   assign pop = (count != 2'd0) & credit_available;
   always_comb begin
     case (count)
@@ -126,7 +128,7 @@ module writeout (
       read_pointer <= 1'b0;
       write_pointer <= 1'b0;
       count <= 2'd0;
-      credits <= WR_CREDITS[1:0];
+      credits <= CREDIT_BITS'(WR_CREDITS);
     end else begin
       if (push) begin
         write_pointer <= ~write_pointer;
@@ -135,7 +137,7 @@ module writeout (
         read_pointer <= ~read_pointer;
       end
       count <= count + {1'b0, push} - {1'b0, pop};
-      credits <= credits - {1'b0, pop} + {1'b0, write_credit};
+      credits <= credits - CREDIT_BITS'(pop) + CREDIT_BITS'(write_credit);
     end
   end
 
