@@ -23,6 +23,7 @@ module fetch_ctrl (
   input logic [1:0] drain_done,
   output logic [1:0] half_full,
   output logic [1:0] half_free,
+  output logic [1:0] half_open,
   output logic error,
   output logic busy
 );
@@ -103,7 +104,7 @@ module fetch_ctrl (
   // Beat landing. A beat for a half that is FULL or DRAINING cannot come from a request of ours,
   // so it is dropped rather than written over data that write-out still reads.
   assign beat_slot = {beat_half, beat_request};
-  assign land_valid = beat_valid & ((half_state[beat_half] == FREE) | (half_state[beat_half] == FILLING));
+  assign land_valid = beat_valid & half_open[beat_half];
   assign land_half = beat_half;
   assign land_row = {beat_request, beat_count[beat_slot]};
 
@@ -161,6 +162,7 @@ module fetch_ctrl (
 
     assign half_full[half] = half_state[half] == FULL;
     assign half_free[half] = half_state[half] == FREE;
+    assign half_open[half] = (half_state[half] == FREE) | (half_state[half] == FILLING);
   end
 
   assign busy = page_valid | lookup_done | ~half_free[0] | ~half_free[1];

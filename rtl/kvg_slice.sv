@@ -92,6 +92,7 @@ module kvg_slice (
   logic [1:0] drain_done;
   logic [1:0] half_full;
   logic [1:0] half_free;
+  logic [1:0] half_open;
   logic fetch_error;
   logic fetch_busy;
   logic read_valid;
@@ -223,6 +224,7 @@ module kvg_slice (
     .drain_done(drain_done),
     .half_full(half_full),
     .half_free(half_free),
+    .half_open(half_open),
     .error(fetch_error),
     .busy(fetch_busy)
   );
@@ -231,6 +233,7 @@ module kvg_slice (
     .clk(core_clk),
     .rst_n(rst_n_q),
     .scan_en(scan_en),
+    .half_open(half_open),
     .write_valid(land_valid),
     .write_half(land_half),
     .write_row(land_row),

@@ -5,6 +5,7 @@ module prefetch_buf (
   input logic clk,
   input logic rst_n,
   input logic scan_en,
+  input logic [1:0] half_open,
   input logic write_valid,
   input logic write_half,
   input logic [7:0] write_row,
@@ -26,7 +27,9 @@ module prefetch_buf (
 
     assign writing = write_valid & (write_half == half);
     assign access = writing | (read_valid & (read_half == half));
-    assign address = writing ? write_row : read_row;
+    // A half open to landing is never read, so the state picks the address and the late beat valid
+    // only reaches the enables.
+    assign address = half_open[half] ? write_row : read_row;
 
     kvg_clock_gate u_gate (
       .clk(clk),
