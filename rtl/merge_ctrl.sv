@@ -68,6 +68,7 @@ module merge_ctrl
   logic                    push;
   logic                    pop;
   logic                    header_direct;
+  logic                    header_load;
 
   assign head_valid = (buffer_count != '0);
   assign head_first = buffer_entry[read_pointer][257];
@@ -122,7 +123,6 @@ module merge_ctrl
   logic        header_valid;
   logic [31:0] header_m;
   logic [31:0] header_l;
-  logic        header_load;
 
   assign header_load = head_valid && head_first && !header_valid;
   assign header_direct = part_valid && part_first && !header_valid && (buffer_headers == '0);
@@ -220,6 +220,7 @@ module merge_ctrl
   assign pop = header_load || work_load || orphan_drop;
 
   // Read stage (register file address) and lane stage (register file data)
+  logic [63:0]          read_data;
   logic                 read_valid;
   kind_t                read_kind;
   logic                 read_flush;
@@ -279,6 +280,7 @@ module merge_ctrl
       lane_flush <= 1'b0;
       track_valid <= '0;
       flush_active <= 1'b0;
+      flush_beat <= 5'd0;
       out_valid <= 1'b0;
     end else begin
       // commands
@@ -370,6 +372,9 @@ module merge_ctrl
       // flush stream and state clear
       if (flush_start) begin
         flush_active <= 1'b1;
+        flush_beat <= 5'd0;
+      end else if (out_valid && out_ready && !out_last) begin
+        flush_beat <= flush_beat + 5'd1;
       end
 
       if (out_valid && out_ready) begin
@@ -525,14 +530,12 @@ module merge_ctrl
     // flush stream
     if (flush_start) begin
       flush_empty <= empty;
-      flush_beat <= 5'd0;
       flush_issued <= 3'd0;
     end else begin
       if (flush_read) begin
         flush_issued <= flush_issued + 3'd1;
       end
       if (out_valid && out_ready) begin
-        flush_beat <= flush_beat + 5'd1;
         flush_issued <= 3'd0;
       end
     end
@@ -545,7 +548,6 @@ module merge_ctrl
   // Lanes behind their own clock gate
   logic                 lane_clk;
   logic                 lane_enable;
-  logic [63:0]          read_data;
   logic [LANE_BITS-1:0] lane_result;
 
   assign lane_enable = lane_valid || (track_valid[LANE_STAGES-1:1] != '0) || !rst_n;
