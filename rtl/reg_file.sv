@@ -42,7 +42,7 @@ module reg_file (
   localparam logic [31:0] ID_VALUE = 32'h4B56_4701;
   localparam logic [23:0] HEAD_GROUP_RESET = 24'hFA_C688;
   localparam logic [31:0] RST_KEY = 32'h0000_000A;
-  localparam int SOFT_RESET_CYCLES = 16;
+  localparam int SOFT_RESET_CYCLES = 8;
 
   localparam logic [11:0] ADDR_RST = 12'h000;
   localparam logic [11:0] ADDR_ID = 12'h004;
