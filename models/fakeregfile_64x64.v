@@ -1,9 +1,4 @@
 // Simulation model of the fakeregfile_64x64 macro, written from its LEF pins
-//
-// Read: registered on rclk when ren_in is high; the output is unknown after an
-// edge with ren_in low. Write: on wclk when wen_in is high, bit by bit under
-// wmask_in. A read of the word written at the same edge returns the old word.
-// Contents start unknown; +rf_fill=random or +rf_fill=nan preloads them.
 module fakeregfile_64x64 (
   output reg  [63:0] rdata_out,
   input  wire [63:0] wdata_in,
@@ -18,6 +13,7 @@ module fakeregfile_64x64 (
 
   reg [63:0] mem [0:63];
 
+  // Contents start unknown, or preloaded by +rf_fill=nan or +rf_fill=random
   initial begin : fill
     reg [8*16-1:0] mode;
     integer i;
@@ -35,6 +31,7 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Registered read, unknown after an edge with ren_in low
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
@@ -43,6 +40,7 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Write under the bit mask, after any read at the same edge
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);

@@ -1,11 +1,11 @@
-// Merge unit of a slice: folds partial results into the running output
+// Merge unit of a slice, which folds partial results into the running output
 //
-// Beats of the partial link wait in a small buffer. A header moves to its own
-// register as soon as it reaches the buffer head, and the factors (a, b) of
-// that partial are prepared (max, subtract, exp, new sum l) while the lanes
-// still work on the previous one. Each data beat is then split into register
-// file words that pass through the lanes as read, scale-and-add, write back.
-// A FLUSH streams the running output and statistics out and empties the state.
+// A partial's header goes to the header register on arrival when that is free
+// (else through the beat buffer), and its factors (a, b) and new sum l are
+// prepared while the lanes still work on the previous partial. Each data beat
+// then passes word by word through the lanes (register file read, scale and
+// add, write back eight cycles later), long before the next partial reads the
+// same word. A FLUSH streams the output and statistics and empties the state.
 module merge_ctrl
   import kvg_pkg::*;
 (

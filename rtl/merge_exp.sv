@@ -132,7 +132,7 @@ module merge_exp (
   assign mantissa = {1'b0, operand[29:7]} + {23'd0, mantissa_up};
   assign biased = 10'sd127 - $signed({1'b0, n_magnitude}) + $signed({9'd0, mantissa[23]});
 
-  // FP32 multiply: operand fields, then normalize and round the product
+  // FP32 multiply, operand fields and the rounding of the product
   logic              zero_x;
   logic              zero_y;
   logic              inf_x;
@@ -160,7 +160,7 @@ module merge_exp (
   assign nan_x = (x[30:23] == 8'hFF) && (x[22:0] != 23'd0);
   assign nan_y = (y[30:23] == 8'hFF) && (y[22:0] != 23'd0);
 
-  // scaled holds product bits 47:16 here; bits 15:0 only count for sticky
+  // Here scaled holds product bits 47:16, and bits 15:0 only count as sticky
   assign top = scaled[31];
   assign product_fraction = top ? scaled[30:8] : scaled[29:7];
   assign guard = top ? scaled[7] : scaled[6];

@@ -43,7 +43,7 @@ module merge_fp_add (
   assign zero_greater = x_is_greater ? zero_x : zero_y;
   assign zero_lesser = x_is_greater ? zero_y : zero_x;
 
-  // Stage 1: order by magnitude
+  // Stage 1, order by magnitude
   logic        s1_sign;
   logic        s1_subtract;
   logic        s1_nan;
@@ -66,7 +66,7 @@ module merge_fp_add (
     s1_sig_lesser <= zero_lesser ? 24'd0 : {1'b1, lesser[22:0]};
   end
 
-  // Stage 2: align the smaller operand and add
+  // Stage 2, align the smaller operand and add
   logic [4:0]  shift_capped;
   logic [53:0] wide;
   logic [26:0] aligned;
@@ -99,7 +99,7 @@ module merge_fp_add (
     end
   end
 
-  // Stage 3: normalize so that the leading one sits at bit 27
+  // Stage 3, normalize so that the leading one sits at bit 27
   logic [4:0]  leading_zeros;
   logic [27:0] normalized;
 
@@ -138,7 +138,7 @@ module merge_fp_add (
     s3_sticky <= (normalized[2:0] != 3'd0);
   end
 
-  // Stage 4: round and pack
+  // Stage 4, round and pack
   logic              round_up;
   logic [23:0]       fraction_rounded;
   logic signed [9:0] exp_final;

@@ -40,7 +40,7 @@ module merge_fp_mul (
   assign sig_x = {1'b1, x[22:0]};
   assign sig_y = {1'b1, y[22:0]};
 
-  // Stage 1: special cases, exponent sum, partial products
+  // Stage 1, special cases, exponent sum, partial products
   logic              s1_sign;
   logic              s1_nan;
   logic              s1_inf;
@@ -61,7 +61,7 @@ module merge_fp_mul (
     s1_high <= sig_x * sig_y[23:16];
   end
 
-  // Stage 2: full significand product
+  // Stage 2, full significand product
   logic              s2_sign;
   logic              s2_nan;
   logic              s2_inf;
@@ -78,7 +78,7 @@ module merge_fp_mul (
     s2_product <= {s1_high, 16'd0} + {8'd0, s1_middle, 8'd0} + {16'd0, s1_low};
   end
 
-  // Stage 3: normalize, round, pack
+  // Stage 3, normalize, round, pack
   logic              top;
   logic [22:0]       fraction;
   logic              guard;

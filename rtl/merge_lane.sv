@@ -1,4 +1,4 @@
-// One merge lane: result = add(mul(a, x), mul(b, y)) in FP32
+// One merge lane, result = add(mul(a, x), mul(b, y)) in FP32
 //
 // Both products are rounded to FP32 before the add, exactly as the reference
 // arithmetic does, so the lane is two multipliers feeding one adder rather
