@@ -1,0 +1,742 @@
+Interfaces of the KV gather engine
+==================================
+
+The engine (``kvg_top``) sits between the die fabric and the attention cores. Descriptors come in from the
+south, read requests leave and tagged responses come back on the west edge, partial attention results
+arrive from the die-to-die adapter in the north, and pages and merge results leave on the write stream in
+the east. Software reaches the registers over a daisy-chained ring that runs on its own clock. Inside, eight
+copies of the hardened slice (``kvg_slice``, instances ``u_slice_0`` to ``u_slice_7``) do the work, and
+this document also gives the slice's ports, since they are the budgeted boundary of the hierarchy.
+
+Every data interface of ``kvg_top`` is valid/ready. A beat moves on a rising edge of its clock at which
+both valid and ready are high, and a sender keeps valid and its payload steady until then. Between the top
+and a slice there is no ready. The receiver returns a credit pulse (high for one cycle) for every slot it
+frees, the sender's counter starts full after reset and the receiver's buffer starts empty.
+
+Ports of kvg_top
+----------------
+
+Each port is registered at the pin. The three ready inputs of output interfaces (``fab_req_ready``,
+``wr_ready``, ``ring_out_ready``) are the only pins that also reach logic directly, namely the load enable
+of their own output register, so a beat refused for a cycle is neither lost nor sent twice. The ready
+outputs are flops and are decided a cycle ahead, with a two-entry buffer behind each input register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 9 61
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 800 MHz (1.25 ns). Scan shift runs it at 100 MHz.
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock, 100 MHz (10 ns), asynchronous to ``clk``.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low. Synchronized inside. Minimum length in the plan, section Resets.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low. Synchronized inside. Minimum length in the plan, section Resets.
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - Scan shift enable. Held low in functional mode.
+   * - ``scan_in``
+     - in
+     - 35
+     - clk, ring_clk
+     - Chain inputs. Bit 4s+k is chain k of slice s (wired through to the slice), bits 32 and 33 are the
+       top's two core chains, bit 34 is the top's ring chain (``ring_clk``).
+   * - ``scan_out``
+     - out
+     - 35
+     - clk, ring_clk
+     - Chain outputs, numbered as ``scan_in``.
+   * - ``desc_valid``
+     - in
+     - 1
+     - clk
+     - A descriptor is offered.
+   * - ``desc_data``
+     - in
+     - 64
+     - clk
+     - Descriptor (format below).
+   * - ``desc_ready``
+     - out
+     - 1
+     - clk
+     - The engine takes a descriptor. Low in reset and from an accepted RST write until the soft reset
+       ends.
+   * - ``fab_req_valid``
+     - out
+     - 1
+     - clk
+     - A read request of 512 bytes (16 beats) is offered.
+   * - ``fab_req_addr``
+     - out
+     - 40
+     - clk
+     - Byte address of the request.
+   * - ``fab_req_tag``
+     - out
+     - 8
+     - clk
+     - Read tag, returned with every beat of the response.
+   * - ``fab_req_ready``
+     - in
+     - 1
+     - clk
+     - The fabric takes the request.
+   * - ``fab_rsp_valid``
+     - in
+     - 1
+     - clk
+     - A response beat is offered.
+   * - ``fab_rsp_data``
+     - in
+     - 256
+     - clk
+     - Response beat.
+   * - ``fab_rsp_tag``
+     - in
+     - 8
+     - clk
+     - Tag of the request the beat belongs to.
+   * - ``fab_rsp_last``
+     - in
+     - 1
+     - clk
+     - Marks the sixteenth beat of a request.
+   * - ``fab_rsp_ready``
+     - out
+     - 1
+     - clk
+     - Low in core reset, high at every other time. The engine never pushes back on responses.
+   * - ``part_valid``
+     - in
+     - 1
+     - clk
+     - A partial-result beat is offered.
+   * - ``part_data``
+     - in
+     - 256
+     - clk
+     - Header or data beat of a partial.
+   * - ``part_first``
+     - in
+     - 1
+     - clk
+     - Marks the header beat.
+   * - ``part_last``
+     - in
+     - 1
+     - clk
+     - Marks the sixteenth data beat.
+   * - ``part_ready``
+     - out
+     - 1
+     - clk
+     - The engine takes a beat. Low in core reset.
+   * - ``wr_valid``
+     - out
+     - 1
+     - clk
+     - A write-stream beat is offered.
+   * - ``wr_data``
+     - out
+     - 256
+     - clk
+     - Page row or merge output beat.
+   * - ``wr_tag``
+     - out
+     - 12
+     - clk
+     - Slice, kind and beat number (format below).
+   * - ``wr_last``
+     - out
+     - 1
+     - clk
+     - Marks the last beat of a page (row 255) or of a flush (beat 16).
+   * - ``wr_ready``
+     - in
+     - 1
+     - clk
+     - The attention cores take the beat.
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - A flit arrives from upstream.
+   * - ``ring_in_data``
+     - in
+     - 64
+     - ring_clk
+     - Ring flit (format below).
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - ring_clk
+     - The node takes a flit. Low in ring reset.
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - A flit goes downstream.
+   * - ``ring_out_data``
+     - out
+     - 64
+     - ring_clk
+     - Ring flit.
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - ring_clk
+     - Downstream takes the flit.
+
+Ports of kvg_slice
+------------------
+
+Every slice port is a flop inside the slice, and every port runs on ``clk``. The top drives
+``rst_n`` from its reset tree, so it is already synchronous. The slice ports carry no ready. A leader sends
+requests only while it holds request credits, and a slice takes every response beat it is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 70
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, ungated. The slice gates it internally.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous core reset, active low.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the test enable of every clock gate.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - Four scan chains.
+   * - ``cfg_leader``
+     - in
+     - 1
+     - Level. This slice is the leader of its head group and issues the group's reads.
+   * - ``grp_half_free``
+     - in
+     - 2
+     - Level. Bit h is high when half h is FREE in every member of the group. Registered in the top and
+       a few cycles stale.
+   * - ``table_sweep``
+     - in
+     - 1
+     - Pulse. Write every block-table entry invalid (after an accepted head-group change).
+   * - ``desc_valid``
+     - in
+     - 1
+     - A descriptor arrives.
+   * - ``desc_op``
+     - in
+     - 2
+     - 0 PAGE, 1 TABLE, 2 FLUSH, 3 CLEAR.
+   * - ``desc_index``
+     - in
+     - 8
+     - Table entry number of a TABLE.
+   * - ``desc_payload``
+     - in
+     - 32
+     - Logical page index in [7:0] (PAGE), entry value (TABLE), partial count in [3:0] (FLUSH).
+   * - ``desc_credit``
+     - out
+     - 1
+     - Pulse. One of the 4 descriptor slots is free again.
+   * - ``rsp_valid``
+     - in
+     - 1
+     - A response beat for this slice's group.
+   * - ``rsp_half``
+     - in
+     - 1
+     - Half field of the beat's tag.
+   * - ``rsp_request``
+     - in
+     - 4
+     - Request field of the beat's tag.
+   * - ``rsp_data``
+     - in
+     - 256
+     - Response beat.
+   * - ``part_valid``
+     - in
+     - 1
+     - A partial beat for this slice.
+   * - ``part_first``, ``part_last``
+     - in
+     - 1, 1
+     - Header beat, sixteenth data beat.
+   * - ``part_data``
+     - in
+     - 256
+     - Partial beat.
+   * - ``part_credit``
+     - out
+     - 1
+     - Pulse. One of the 6 partial-beat slots is free again.
+   * - ``req_valid``
+     - out
+     - 1
+     - One read request (leaders only).
+   * - ``req_data``
+     - out
+     - 32
+     - Request word (format below).
+   * - ``req_credit``
+     - in
+     - 1
+     - Pulse. One of the 2 slots of the top's request queue for this slice is free again.
+   * - ``wr_valid``
+     - out
+     - 1
+     - One write-stream beat.
+   * - ``wr_kind``
+     - out
+     - 1
+     - 0 page, 1 merge.
+   * - ``wr_beat``
+     - out
+     - 8
+     - Row 0 to 255 (page) or beat 0 to 16 (flush).
+   * - ``wr_last``
+     - out
+     - 1
+     - Last beat of the page or flush.
+   * - ``wr_data``
+     - out
+     - 256
+     - Beat data.
+   * - ``wr_credit``
+     - in
+     - 1
+     - Pulse. One of the slice's 2 write slots in the top is free again.
+   * - ``stat_half_free``
+     - out
+     - 2
+     - Level. Bit h is high while half h is FREE. Both high after reset.
+   * - ``stat_busy``
+     - out
+     - 1
+     - Level. The descriptor queue, fetch, write-out or merge holds work.
+   * - ``stat_error``
+     - out
+     - 1
+     - Pulse. A PAGE looked up an invalid block-table entry.
+   * - ``stat_ready``
+     - out
+     - 1
+     - Level. No block-table sweep is running. Low after reset for the first sweep.
+
+Formats
+-------
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [63:60]
+     - op
+     - 1 PAGE, 2 TABLE, 3 FLUSH, 4 CLEAR. Any other value is a bad descriptor.
+   * - [59:57]
+     - group
+     - Head group of a PAGE or TABLE.
+   * - [56:51]
+     - reserved
+     - Write 0. Ignored.
+   * - [50:48]
+     - slice
+     - Slice of a FLUSH or CLEAR.
+   * - [47:40]
+     - index
+     - Block-table entry of a TABLE.
+   * - [39:32]
+     - reserved
+     - Write 0. Ignored.
+   * - [31:0]
+     - payload
+     - PAGE: logical page index in [7:0], [31:8] must be 0. TABLE: the new entry. FLUSH: the number of
+       partials to wait for in [3:0], [31:4] ignored. CLEAR: ignored.
+
+A PAGE or TABLE goes to every member of its group, so every member holds the same table and steps through
+the same pages. A FLUSH or CLEAR goes to one slice. A bad descriptor (unknown op, a PAGE or TABLE for a
+group with no member, a PAGE with a nonzero payload[31:8]) is dropped and sets ERROR[8].
+
+Block-table entry
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31]
+     - valid
+     - The entry maps a page. A PAGE of an invalid entry fetches nothing and sets ERROR[s] in every member.
+   * - [30:27]
+     - reserved
+     - Ignored.
+   * - [26:25]
+     - die
+     -
+   * - [24:21]
+     - tile
+     -
+   * - [20:0]
+     - ppage
+     - Physical page.
+
+Every entry of a slice is invalid after a core reset and after an accepted head-group change that involves
+the slice.
+
+Read request and response
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A page is 8 KB, fetched as 16 requests of 512 bytes, and a request returns 16 beats of 32 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 15 63
+
+   * - Word
+     - Bits
+     - Field
+   * - ``fab_req_addr``
+     - [39:38]
+     - die
+   * -
+     - [37:34]
+     - tile
+   * -
+     - [33:13]
+     - ppage
+   * -
+     - [12:9]
+     - request r, 0 to 15
+   * -
+     - [8:0]
+     - 0
+   * - ``fab_req_tag``, ``fab_rsp_tag``
+     - [7:5]
+     - leader slice of the group
+   * -
+     - [4]
+     - half
+   * -
+     - [3:0]
+     - request r
+   * - ``req_data`` (slice)
+     - [31:30]
+     - die
+   * -
+     - [29:26]
+     - tile
+   * -
+     - [25:5]
+     - ppage
+   * -
+     - [4]
+     - half
+   * -
+     - [3:0]
+     - request r
+
+The fabric returns the 16 beats of one request in order, with ``fab_rsp_last`` on the sixteenth. Beats of
+different requests may interleave in any way, and requests may complete in any order. A beat of request r
+lands in row r * 16 + b of its half, where b counts the beats of that request so far. A tag is used again
+only after its half is FREE in every member, so a tag never names two live requests.
+
+After every core reset the engine takes and drops response beats, and holds back new requests, until no beat
+has arrived for 1024 consecutive cycles of ``clk``. The fabric must therefore never hold a response beat for
+more than 1024 cycles while ``fab_rsp_ready`` is high. With a beat taken at edge E and no other after it,
+the window ends at edge E + 1025, and the first new request can be valid after edge E + 1026. STATUS[10]
+shows the window.
+
+Partial result
+~~~~~~~~~~~~~~
+
+A partial is a header beat (``part_first``) followed by exactly 16 data beats, the last with ``part_last``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Beat
+     - Bits
+     - Field
+   * - header
+     - [31:0]
+     - mp, the partial's running maximum (FP32)
+   * -
+     - [63:32]
+     - lp, the partial's running sum (FP32)
+   * -
+     - [66:64]
+     - slice that merges it
+   * -
+     - [255:67]
+     - ignored
+   * - data beat b
+     - [32k+31:32k]
+     - element 8b + k of Op (FP32), k = 0 to 7
+
+A partial with ``mp`` = -inf (0xFF800000) is empty and is skipped. The engine drops every beat outside a
+partial, that is before the first header after a core reset and between a ``part_last`` and the next
+header. A partial with more or fewer than 16 data beats is an error of the sender, and the merge results
+of that slice are undefined until the next core reset.
+
+Write stream
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits of ``wr_tag``
+     - Field
+     - Meaning
+   * - [11:9]
+     - slice
+     - Slice that sends the beat.
+   * - [8]
+     - kind
+     - 0 page, 1 merge output.
+   * - [7:0]
+     - beat
+     - Page: row 0 to 255. Merge: beat 0 to 16.
+
+A page is sent as rows 0 to 255 in order, with ``wr_last`` on row 255. Rows 0 to 127 hold K and rows 128
+to 255 hold V, and row r is beat r mod 16 of request r / 16, exactly as the fabric delivered it. A flush
+sends beats 0 to 15 with the running output O in the element layout of a partial data beat, then beat 16
+with the statistics (m in [31:0], l in [63:32], 0 above), and ``wr_last`` on beat 16. The arithmetic is in
+the plan, section Merge arithmetic.
+
+Ring flit
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [63:62]
+     - op
+     - 0 read request, 1 write request, 2 read response, 3 write response.
+   * - [61:56]
+     - node
+     - Hops to go. A request with node 0 is for this node.
+   * - [55:44]
+     - address
+     - Register byte address.
+   * - [43]
+     - error
+     - Set in a response when the access failed.
+   * - [42:32]
+     - reserved
+     - Passed unchanged.
+   * - [31:0]
+     - data
+     - Write data, or read data in a read response.
+
+A request with node 0 is answered in place. The node turns it into its response (op 0 to 2, or 1 to 3),
+fills in the error bit and, for a read, the data, and sends it downstream in the same slot. A write response
+carries the written data back. A request with any other node value goes downstream with node lowered by
+one, and a response passes unchanged. The node never creates a flit, so the ring cannot deadlock. While a
+local access crosses to the core, the flits behind it wait in the node.
+
+If the core has not answered a local access after 256 cycles of ``ring_clk``, the node answers it with the
+error bit (read data 0) and drops its request to the core.
+
+Registers
+---------
+
+The registers are in the core domain, 32 bits wide, at 12-bit byte addresses. Reads of an address that is
+not listed, or not a multiple of 4, return 0 with the error bit. Writes there are ignored with the error
+bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 13 8 13 57
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - RST
+     - W
+     - 0
+     - A write of 0x0000000A starts a soft reset of the core domain and is answered without error. Any
+       other value is answered with the error bit and does nothing. Reads return 0 without error. (IPIF-DMA
+       Controller notes, section Software Reset Register.)
+   * - 0x004
+     - ID
+     - R
+     - 0x4B564701
+     - Identification.
+   * - 0x008
+     - HEAD_GROUP
+     - R/W
+     - 0x00FAC688
+     - Bits [3s+2:3s] give the head group of slice s (reset: slice s in group s). Bits [31:24] read 0 and
+       are ignored. See below for when a write is taken.
+   * - 0x00C
+     - STATUS
+     - R
+     -
+     - [7:0] slice s busy, [8] descriptor ingress busy, [9] soft reset in progress, [10] response drop
+       window active, [23:16] block table of slice s ready (no sweep running). Other bits 0.
+   * - 0x010
+     - ERROR
+     - R/W1C
+     - 0
+     - [7:0] slice s looked up an invalid block-table entry, [8] bad descriptor dropped, [9] HEAD_GROUP
+       write refused. Sticky. Writing 1 clears a bit, and an event in the same cycle as the clear wins.
+   * - 0x014
+     - PAGES
+     - R
+     - 0
+     - Pages written out, counted at the ``wr_last`` handshake of kind 0. Wraps at 2^32.
+   * - 0x018
+     - FLUSHES
+     - R
+     - 0
+     - Flushes written out, counted at the ``wr_last`` handshake of kind 1. Wraps at 2^32.
+
+Writes to ID, STATUS, PAGES and FLUSHES are answered with the error bit and change nothing. The data of any
+response with the error bit set has no meaning. The group leader is the lowest-numbered member. A slice is
+idle when ``stat_busy`` is low and all four of its descriptor credits are home.
+
+A HEAD_GROUP write is taken only if the descriptor ingress is idle and every slice of the old and the new
+group of each slice that moves is idle. Otherwise it is answered with the error bit, sets ERROR[9] and
+changes nothing. A taken write that moves slices sweeps the block tables of all those slices invalid, so
+software reloads them. A write of the current value is taken whenever the ingress is idle, and sweeps
+nothing.
+
+Soft reset
+~~~~~~~~~~
+
+A write of 0x0000000A to RST is answered first. The engine then stops granting read requests and taking
+descriptors (``desc_ready`` low), waits until every request the fabric has accepted has seen its
+``fab_rsp_last``, and resets the core domain for the length given in the plan, section Resets. The ring
+node and the core side of the ring crossing are not reset. From the RST write until the core registers
+have left reset, every ring access is answered at once with the error bit and has no effect, a second RST
+write included. After the soft reset the engine behaves as after ``rst_n``: tables are swept and the
+response drop window runs.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or resource, or says that the
+order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - TABLE and PAGE of one entry in one group
+     - They take effect in descriptor order in every member. A PAGE sent after a TABLE of its entry
+       fetches from the new entry, and one sent before fetches from the old entry.
+   * - Two TABLE of one entry
+     - The later one stays.
+   * - Descriptors of different groups
+     - The ingress is in order. A descriptor waits until every slice it goes to holds a credit, and every
+       later descriptor waits behind it, whatever its group.
+   * - PAGE while the next half of the leader is not free in the whole group
+     - The PAGE waits, and the slice's later descriptors wait behind it.
+   * - Beats of two requests for one half
+     - Their order is free. Each request lands by its own beat counter, so every interleaving fills the
+       half the same way.
+   * - A beat for a half that is FULL or DRAINING in a slice
+     - That slice drops it. It cannot come from a live request.
+   * - A beat whose tag names a slice that is not a leader
+     - Taken at the pin and dropped.
+   * - Responses during the drop window after a core reset
+     - Taken and dropped.
+   * - Pages and flushes of one slice on the write stream
+     - Pages leave in descriptor order and flushes in descriptor order, but a flush and a page are not
+       ordered against each other. A slice sends one stream at a time, and the page goes first when both
+       are ready.
+   * - Beats of different slices on the write stream
+     - They interleave beat by beat, round robin over the slices. The tag names the slice.
+   * - FLUSH(c) and partials of its slice
+     - The flush takes in every partial merged or skipped since the last FLUSH or CLEAR, waiting until
+       there are c of them. Partials that arrive after the count is reached wait until the flush has
+       streamed. If more than c partials were already taken when the FLUSH reaches the merge unit, it
+       flushes them all at once.
+   * - FLUSH(0)
+     - Flushes what has been taken, at once.
+   * - CLEAR and partials of its slice
+     - The partial being merged finishes, then the state is emptied. Later partials wait until then.
+   * - FLUSH of an empty state
+     - Sends 16 beats of +0 and the statistics m = 0xFF800000, l = +0.
+   * - Partials for a slice with no free partial slot
+     - The partial link stalls for every slice until the slot frees.
+   * - HEAD_GROUP write under traffic
+     - Refused (see Registers).
+   * - HEAD_GROUP write and a descriptor sent at about the same time
+     - Order free. Either the descriptor makes the ingress busy and the write is refused, or the write is
+       taken and the descriptor is decoded with the new groups.
+   * - PAGE or TABLE for a group with no member
+     - Dropped, ERROR[8] set.
+   * - Invalid-entry error and an ERROR clear in the same cycle
+     - The error bit stays set.
+   * - Descriptors during a block-table sweep
+     - They are taken into the slice queue while credits last and wait for the sweep to end.
+   * - Two ring accesses during a soft reset
+     - The RST write is answered without error. Every access after it, until the core registers leave
+       reset, is answered with the error bit and has no effect.
+   * - Ring access during a core reset
+     - Answered with the error bit, by the core once ``rst_n`` has been released (its registers are then
+       still in reset) or by the node's timeout. An access that was crossing when the reset began is
+       answered normally if its acknowledge got through, and with the error bit otherwise. It is never done
+       twice, and the reset undoes every register write made before it.
+   * - Ring access in the first core cycles after a reset
+     - Answered with the error bit until one cycle after the core registers have left reset, then served
+       normally.
+   * - Ring reset during an access
+     - The node loses the flits it holds (at most four). An access that already reached the core is done
+       there once, and its answer is lost. The node starts its next access only after the core has dropped
+       the previous acknowledge.
