@@ -1,0 +1,166 @@
+# kvg_top floorplan: two rows of four slices across the spine, ports by edge, power mesh
+
+set start_netlist $::env(START_NETLIST)
+source flow/kvg_top/setup.tcl
+
+set block [ord::get_db_block]
+proc microns {dbu} {
+    ord::dbu_to_microns $dbu
+}
+proc snap_up {value grid} {
+    expr {ceil($value / $grid - 1e-6) * $grid}
+}
+proc snap_down {value grid} {
+    expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+# Slices
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend slices $inst
+    }
+}
+if {[llength $slices] != 8} {
+    error "floorplan: expected 8 slice instances, found [llength $slices]"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+
+# Sizes
+# A slice origin must sit on the sites (0.054 um) and on the M3 and M5 tracks (0.036, 0.048 um) that its pins
+# use, which meet every 0.432 um. Rows go in pairs so that the mirrored row keeps its rail order.
+set column_grid 0.432
+set row_pair 0.54
+set column_pitch [snap_up [expr {$slice_width + 10.0}] $column_grid]
+set channel [expr {$column_pitch - $slice_width}]
+if {$channel > 12.0} {
+    error "floorplan: channel of $channel um is over 12 um"
+}
+set spine_target 57.0
+set die_height [snap_up [expr {2 * $slice_height + $spine_target}] $row_pair]
+set die_width [expr {2 * $die_height}]
+set spine [expr {$die_height - 2 * $slice_height}]
+set slice_span [expr {4 * $column_pitch - $channel}]
+set west_margin [snap_down [expr {($die_width - $slice_span) / 2}] $column_grid]
+set east_margin [expr {$die_width - $west_margin - $slice_span}]
+puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um, channel %.3f um, spine %.3f um, margins %.3f / %.3f um" \
+    $die_width $die_height $slice_width $slice_height $channel $spine $west_margin $east_margin]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
+    -site asap7sc7p5t
+source $::env(KIT_TRACKS)
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+# Scan flops
+set twins {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+puts "scan: [swap_scan_flops $twins scan_en] flops swapped for scan flops"
+
+# Slice placement
+# Slice s sits in column s mod 4. The upper row keeps its own orientation, so its pin edge faces the spine below
+# it, and the lower row is mirrored about the x axis to face the spine from below.
+set spine_bottom $slice_height
+set spine_top [expr {$die_height - $slice_height}]
+foreach inst $slices {
+    if {![regexp {u_slice_([0-7])$} [$inst getName] -> slice]} {
+        error "floorplan: unexpected block instance [$inst getName]"
+    }
+    set x [expr {$west_margin + ($slice % 4) * $column_pitch}]
+    if {$slice < 4} {
+        place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x 0] -orientation MX -exact
+    }
+    $inst setPlacementStatus LOCKED
+}
+
+# Taps, with rows cut 1.08 um short of each slice's pin edge to leave the pin escape free of cells
+set slice_halo_x 0.54
+set slice_halo_y 1.08
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $slice_halo_x -halo_width_y $slice_halo_y
+
+# Keep-outs
+# Beside the slices only the middle channel keeps its rows, for the port registers of the north and south
+# links and the clock trunk, and the side bays where they are wide enough for taps (14 um), for the fabric end
+# in the west and the write-stream end in the east. The rows of the other channels and of narrow bays are
+# removed with their taps, since no top logic belongs there.
+set middle_left [expr {$west_margin + 2 * $column_pitch - $channel}]
+set middle_right [expr {$middle_left + $channel}]
+set middle [expr {($middle_left + $middle_right) / 2}]
+set open_columns [list [list $middle_left $middle_right]]
+if {$west_margin >= 14.0} {
+    lappend open_columns [list 0 $west_margin]
+}
+if {$east_margin >= 14.0} {
+    lappend open_columns [list [expr {$die_width - $east_margin}] $die_width]
+}
+proc kept_out {box} {
+    global spine_bottom spine_top open_columns
+    set bottom [microns [$box yMin]]
+    if {$bottom >= $spine_bottom && $bottom < $spine_top} {
+        return 0
+    }
+    foreach column $open_columns {
+        lassign $column left right
+        if {[microns [$box xMin]] >= $left - 1e-3 && [microns [$box xMax]] <= $right + 1e-3} {
+            return 0
+        }
+    }
+    return 1
+}
+set removed_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_L" && [kept_out [$inst getBBox]]} {
+        odb::dbInst_destroy $inst
+        incr removed_taps
+    }
+}
+set removed_rows 0
+foreach row [$block getRows] {
+    if {[kept_out [$row getBBox]]} {
+        odb::dbRow_destroy $row
+        incr removed_rows
+    }
+}
+puts "floorplan: removed $removed_rows rows and $removed_taps taps beside the slices"
+
+# Power grid
+source flow/kvg_top/pdn.tcl
+
+# Pins
+# Fabric port west and write stream east, both across the spine; partial link north and descriptors, ring,
+# clocks, resets and scan south, both centred on the middle channel. Pins take every track of M5 and M7 there,
+# and those beyond the channel lie on M7, which passes over the slices.
+set spine_low [expr {$spine_bottom + $slice_halo_y}]
+set spine_high [expr {$spine_top - $slice_halo_y}]
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return $names
+}
+set_io_pin_constraint -region left:$spine_low-$spine_high -pin_names [port_names {fab_*}]
+set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [port_names {wr_*}]
+set_io_pin_constraint -region top:[expr {$middle - 30}]-[expr {$middle + 30}] -pin_names [port_names {part_*}]
+set_io_pin_constraint -region bottom:[expr {$middle - 36}]-[expr {$middle + 36}] \
+    -pin_names [port_names {desc_* ring_* rst_n scan_*}]
+
+# The core clock enters at the centre of the south edge and runs up the middle channel to the spine.
+set m7_pitch 0.064
+set m7_track_offset 0.016
+set clock_x [expr {[snap_down [expr {$middle - $m7_track_offset}] $m7_pitch] + $m7_track_offset}]
+place_pin -pin_name clk -layer M7 -location [list $clock_x 0.5] -pin_size {0.032 1.0}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+# Checks and database
+fail_on_illegal_macros
+save_stage $block_dir 2_floorplan

@@ -1,0 +1,18 @@
+# kvg_top: picture of the placed layout
+
+source flow/lib.tcl
+
+set block_dir [env_or BLOCK_DIR build/kvg_top]
+set stage [env_or PICTURE_STAGE 3_place]
+set slice_views [env_or SLICE_VIEWS build/kvg_slice/views]
+
+read_layout_views
+read_lef $slice_views/kvg_slice.lef
+read_def $block_dir/$stage.def
+
+# The supply grid hides the cells, so it is left out of the picture.
+set hidden {}
+foreach item {Nets/Power Nets/Ground} {
+    lappend hidden -display_option [list $item false]
+}
+save_image -resolution 0.2 {*}$hidden $block_dir/$stage.png

@@ -1,0 +1,146 @@
+# kvg_top placement at the slow corner with ideal clocks
+
+set start_db $::env(BLOCK_DIR)/2_floorplan.odb
+source flow/kvg_top/setup.tcl
+set reports $block_dir/reports
+file mkdir $reports
+
+# Global placement
+# The top's cells fill about a third of the spine. A density target above that keeps each unit close to the
+# slice pins and ports that it serves instead of spreading it along the spine.
+set density 0.55
+global_placement -timing_driven -density $density
+
+# Scan chains
+# Two chains of clk flops on bits 32 and 33 of the scan ports, split at the median x, and one of ring_clk flops
+# on bit 34. Each chain loops out from its scan pins at the south end of the middle channel and back.
+source flow/kvg_top/scan.tcl
+set scan_masters {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
+set domains [dict create clk {} ring_clk {}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    set clock [get_full_name [get_nets -of_objects [get_pins [$inst getName]/CLK]]]
+    if {![dict exists $domains $clock]} {
+        error "scan: [$inst getName] is clocked by $clock, which is no top clock"
+    }
+    dict lappend domains $clock $inst
+}
+set spine_middle [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]] / 2}]
+set core_flops [lsort -integer -index 1 [lmap inst [dict get $domains clk] {list $inst [lindex [inst_center $inst] 0]}]]
+set half [expr {[llength $core_flops] / 2}]
+set chains [dict create]
+dict set chains 32 [spine_chain_order [lmap flop [lrange $core_flops 0 [expr {$half - 1}]] {lindex $flop 0}] \
+    -1 $spine_middle 4.0 {*sync*}]
+dict set chains 33 [spine_chain_order [lmap flop [lrange $core_flops $half end] {lindex $flop 0}] \
+    1 $spine_middle 4.0 {*sync*}]
+dict set chains 34 [spine_chain_order [dict get $domains ring_clk] 1 $spine_middle 4.0 {*sync*}]
+dict for {bit walk} $chains {
+    stitch_top_chain $walk $bit
+    puts "scan: chain $bit has [llength $walk] flops, from [[lindex $walk 0] getName] to [[lindex $walk end] getName]"
+}
+global_placement -timing_driven -incremental -density $density
+
+# Electrical repair
+# Every port gets a buffer. scan_en reaches every flop, so a fan-out limit gives it a buffer tree.
+estimate_parasitics -placement
+buffer_ports
+set_max_fanout 24 [current_design]
+repair_design
+detailed_placement
+
+# Timing repair with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
+report_worst_slack -max -digits 1 > $reports/place_summary.txt
+report_tns -digits 1 >> $reports/place_summary.txt
+report_design_area >> $reports/place_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+fail_on_unconstrained $reports/place_check_setup.txt
+fail_on_illegal_macros
+fail_on_open_supplies {VDD VSS}
+
+save_stage $block_dir 3_place
+
+# Spine route estimate
+# Global routing with the full track capacity of every layer, then the use of M4 and M6 in the spine, which the
+# spine's track budget holds under 85%. Use counts wires and the tracks that the grid's straps take. The
+# database's gcells are 0.57 um, so they are summed into windows of 7 by 7 (about 4 um), near the router's own
+# gcell size, and into whole cuts across the spine.
+set_global_routing_layer_adjustment M2-M7 0.0
+global_route -allow_congestion
+set block [ord::get_db_block]
+set spine_bottom 0
+set spine_top [[$block getDieArea] yMax]
+foreach inst [macros_of kvg_slice] {
+    set box [$inst getBBox]
+    if {[$box yMin] == 0} {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
+}
+set grid [$block getGCellGrid]
+set columns [$grid getGridX]
+set spine_rows {}
+set row 0
+foreach y [$grid getGridY] {
+    if {$y >= $spine_bottom && $y < $spine_top} {
+        lappend spine_rows $row
+    }
+    incr row
+}
+set window 7
+set report [open $reports/spine_congestion.txt w]
+puts $report [format "spine from %.2f to %.2f um, windows of %d x %d gcells of %.2f um" \
+    [ord::dbu_to_microns $spine_bottom] [ord::dbu_to_microns $spine_top] $window $window \
+    [ord::dbu_to_microns [expr {[lindex $columns 1] - [lindex $columns 0]}]]]
+puts $report "layer  windows  mean %  max %  windows over 85%  worst cut %  at x um"
+foreach name {M4 M6} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set windows 0
+    set total 0.0
+    set worst 0.0
+    set over 0
+    set worst_cut 0.0
+    set worst_cut_x 0
+    for {set column 0} {$column < [llength $columns]} {incr column $window} {
+        set cut_capacity 0.0
+        set cut_use 0.0
+        for {set first 0} {$first < [llength $spine_rows]} {incr first $window} {
+            set capacity 0.0
+            set use 0.0
+            foreach row [lrange $spine_rows $first [expr {$first + $window - 1}]] {
+                for {set x $column} {$x < min($column + $window, [llength $columns])} {incr x} {
+                    set capacity [expr {$capacity + [$grid getCapacity $layer $x $row]}]
+                    set use [expr {$use + [$grid getUsage $layer $x $row]}]
+                }
+            }
+            if {$capacity == 0} continue
+            set percent [expr {100.0 * $use / $capacity}]
+            incr windows
+            set total [expr {$total + $percent}]
+            set worst [expr {max($worst, $percent)}]
+            if {$percent > 85.0} {
+                incr over
+            }
+            set cut_capacity [expr {$cut_capacity + $capacity}]
+            set cut_use [expr {$cut_use + $use}]
+        }
+        if {$cut_capacity > 0 && 100.0 * $cut_use / $cut_capacity > $worst_cut} {
+            set worst_cut [expr {100.0 * $cut_use / $cut_capacity}]
+            set worst_cut_x [ord::dbu_to_microns [lindex $columns $column]]
+        }
+    }
+    puts $report [format "%-5s  %7d  %6.1f  %5.1f  %16d  %11.1f  %7.1f" $name $windows \
+        [expr {$total / max($windows, 1)}] $worst $over $worst_cut $worst_cut_x]
+}
+close $report
+puts [exec cat $reports/spine_congestion.txt]
