@@ -31,13 +31,15 @@ top-picture: $(TOP_DIR)/3_place.png
 $(TOP_DIR)/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb: THREADS := $(TOP_THREADS)
 
 # Synthesis, with each slice a black box timed by its Liberty view
-$(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_SS.lib $(SYNTH_SCRIPT)
+$(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNTH_SCRIPT)
 	@mkdir -p $(TOP_DIR)
 	@echo "kvg_top: synthesis, log in $(TOP_DIR)/synth.log"
 	@SYNTH_TOP=kvg_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=kvg_slice \
-	SYNTH_LIBS="$(KIT_LIBS_SS) $(TOP_EXTRA_LIBS_SS)" SYNTH_MACRO_LIBS="$(SLICE_VIEWS)/kvg_slice_SS.lib" \
+	SYNTH_LIBS="$(KIT_LIBS_SS) $(TOP_EXTRA_LIBS_SS)" SYNTH_MACRO_LIBS="$(SLICE_VIEWS)/kvg_slice_ss.lib" \
 	SYNTH_DONT_USE="$(KIT_DONT_USE)" SYNTH_SDC=$(firstword $(TOP_SDC)) SYNTH_OUT=$@ THREADS=$(THREADS) \
 	$(synth_run) > $(TOP_DIR)/synth.log 2>&1 || (tail -20 $(TOP_DIR)/synth.log; exit 1)
+	@! $(synth_unmatched) $(TOP_DIR)/synth.log
+	@grep -h "cells\|area\|slack" $(TOP_DIR)/synth_results.txt
 
 # Floorplan: slices, keep-outs, taps, power grid, pins and the scan swap
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS)/kvg_slice.lef $(TOP_SDC) $(TOP_SCRIPTS) \
@@ -45,12 +47,17 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS)/kvg_slice.lef $(TO
 	@echo "kvg_top: floorplan, log in $(TOP_DIR)/2_floorplan.log"
 	@$(top_env) START_NETLIST=$< $(pnr_run) flow/kvg_top/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/2_floorplan.log; exit 1)
+	@! $(pnr_unmatched) $(TOP_DIR)/2_floorplan.log
+	@grep -h "^floorplan:\|^scan:" $(TOP_DIR)/2_floorplan.log
 
 # Placement: global placement, scan stitch, repair, legal placement and the spine's route estimate
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_SCRIPTS) flow/kvg_top/place.tcl flow/kvg_top/scan.tcl
 	@echo "kvg_top: placement, log in $(TOP_DIR)/3_place.log"
 	@$(top_env) $(pnr_run) flow/kvg_top/place.tcl > $(TOP_DIR)/3_place.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/3_place.log; exit 1)
+	@! $(pnr_unmatched) $(TOP_DIR)/3_place.log
+	@grep -h "^scan:" $(TOP_DIR)/3_place.log
+	@cat $(TOP_DIR)/reports/place_summary.txt $(TOP_DIR)/reports/spine_congestion.txt
 
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/kvg_top/picture.tcl
 	@echo "kvg_top: picture of the placed layout"

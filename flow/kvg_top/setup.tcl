@@ -14,7 +14,7 @@ read_timing_views $corner
 foreach lib [env_or TOP_EXTRA_LIBS_$corner ""] {
     read_liberty $lib
 }
-read_liberty $slice_views/kvg_slice_$corner.lib
+read_liberty $slice_views/kvg_slice_[string tolower $corner].lib
 if {[info exists start_db]} {
     read_db $start_db
 } else {
