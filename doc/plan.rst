@@ -1,0 +1,727 @@
+KV gather and reduction engine
+==============================
+
+The engine feeds the attention cores of one LLM decode accelerator die. Software loads a block table into
+each slice, which maps the logical pages of a KV head group to pages on the fabric, and then sends page
+descriptors. A slice looks the page up, issues sixteen 16-beat reads for the 8 KB page, and lands the beats
+in one half of its double-buffered prefetch buffer. When the half is full, write-out streams its 256 rows to
+the attention cores while fetch fills the other half. Alongside, partial attention results from the other
+three dies arrive on the partial link, and each slice's merge unit folds them into a running output by
+online-softmax rescaling. A flush descriptor sends that running output out on the same write stream.
+
+The engine is ``kvg_top``. It holds eight copies of the hardened slice ``kvg_slice`` (``u_slice_0`` to
+``u_slice_7``) in two rows of four across a horizontal spine, and the spine holds what the slices share:
+descriptor ingress, the read-request arbiter, the response router, the partial router, the write-stream
+multiplexer, the register file and the ring node. The core runs at 800 MHz (1.25 ns) at SS, 0.63 V,
+100 C. The register ring runs at 100 MHz, asynchronous to the core. Every port, format and register is
+given in the interface notes (Interfaces of the KV gather engine), and this document does not repeat
+them.
+
+Data flow
+---------
+
+Slice s sits in column s mod 4, slices 0 to 3 in the upper row from west to east and slices 4 to 7 in the
+lower row, which is mirrored so that every slice pin faces the spine. The fabric port is at the west end of
+the spine, the write stream at the east end, and the descriptor link, the ring and the partial link meet
+the spine at the middle channel between columns 1 and 2.
+
+Let us follow one page. A PAGE descriptor enters at the south pins, passes the ingress and reaches every
+member of its head group on the same cycle. Each member looks the logical page up in its block table. The
+group's leader, its lowest-numbered member, turns the entry into 16 request words and sends them to the
+column request stage above it in the spine. The requests travel west to per-slice queues, where a round-robin
+arbiter hands one a cycle to the fabric. The fabric's response beats enter at the west end and travel east
+one column a cycle, and each column hands a beat to those of its two slices whose leader matches the tag,
+so a page fetched once lands in every member. Each member writes the beat into the row given by its request
+and beat counters. After 256 beats the half is full, and write-out reads it row by row into the slice's
+write slots in the spine, from where a chain of column stages carries the beats east to the write port.
+
+A partial takes the other way. It arrives at the north pins as a header and 16 data beats, and the partial
+router sends it, by the slice number in its header, to one slice. There the header goes to its own register
+and the merge unit prepares the two scale factors (a, b) while its lanes still work on the previous partial.
+Each data beat then passes the lanes as a read, scale-and-add, write-back of the running output in the
+slice's 64x64 register file. A FLUSH streams that output and its statistics onto the write stream.
+
+Units and pipeline
+------------------
+
+.. list-table:: Units of the slice
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - What it does
+   * - ``slice_clock``
+     - Root clock gate of the slice, and the gates of the payload port registers.
+   * - ``slice_desc``
+     - Four-entry descriptor queue, in order. PAGE goes to a block-table lookup, TABLE to a block-table
+       write, FLUSH and CLEAR to the merge unit's command register. Every descriptor that leaves returns a
+       credit. While the queue is empty, the port register drives the table directly.
+   * - ``block_table``
+     - The 256x32 table SRAM, one access a cycle, and the invalidation sweep.
+   * - ``fetch_ctrl``
+     - Half ownership, the 16 requests of a page (leader), and the 32 beat counters that place landing
+       beats (every member).
+   * - ``prefetch_buf``
+     - Two halves, each a pair of 256x128 SRAMs side by side, with a clock gate per half.
+   * - ``writeout``
+     - Drains full halves, one row a cycle, and passes the merge unit's flush beats through the same port.
+   * - ``merge_ctrl``
+     - Partial buffer (six beats), header register, factor preparation, command register, flush, and the
+       64x64 register file that holds the running output.
+   * - ``merge_lane`` x MERGE_LANES
+     - ``add(mul(a, x), mul(b, y))`` in FP32, seven register stages, behind a clock gate of its own.
+   * - ``merge_exp``
+     - exp of the merge and the two multiplies of the running sum, on one shared multiplier.
+
+.. list-table:: Units of the top
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - What it does
+   * - ``reset_pipe``
+     - Core reset synchronizer and the pipelined reset tree, one register a column.
+   * - ``desc_ingress``
+     - Pin register and skid buffer, decode, group lookup, four credits a slice, a dispatch register and
+       one register a column.
+   * - ``req_arbiter``, ``req_column``
+     - A request stage in each column that forwards its two slices' requests in turn, two-entry queues per
+       slice at the west end, a round-robin grant in one cycle, the ``fab_req_`` output register and the
+       count of outstanding requests.
+   * - ``rsp_router``
+     - Root register at the west pins, the drop window after a reset, one register a column eastward and
+       the multicast to the group.
+   * - ``part_router``
+     - Pin register and skid buffer, header decode, six credits a slice, one register a column.
+   * - ``out_mux``, ``wr_column``
+     - Two write slots per slice in each column, a two-entry stage buffer per column chained eastward, round
+       robin over slices by beat, and the ``wr_`` output register.
+   * - ``reg_file``
+     - Registers, soft reset, the core side of the ring crossing, and each slice's leader flag and group
+       free halves.
+   * - ``ring_node``
+     - Ring protocol in ``ring_clk`` and the ring side of the crossing.
+
+The main sizes are estimates until the flow reports them. We planned 26,000 cells a slice at two merge
+lanes and 12,000 at the top. The first synthesis of the slice gave 26,452 cells, 5,855 of them flops
+(synthesis report of the slice flow, before the first recorded run). MERGE_LANES lives in ``kvg_pkg`` and
+may be 1 or 2. With one lane the slice loses about one lane's multipliers and adder, and a partial takes
+128 cycles instead of 64.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 10 44
+
+   * - Instance in the slice
+     - Macro
+     - Count
+     - Use
+   * - ``u_buffer.g_half[h].u_low``, ``u_high``
+     - ``fakeram_256x128``
+     - 4
+     - Prefetch half h. A row is 256 bits, bits 127:0 in ``u_low`` and 255:128 in ``u_high``.
+   * - ``u_table.u_table``
+     - ``fakeram7_256x32``
+     - 1
+     - Block table, one entry per logical page index.
+   * - ``u_merge.u_rf.u_macro``
+     - ``fakeregfile_64x64``
+     - 1
+     - Running output O. Word w holds element 2w in bits 31:0 and element 2w+1 in bits 63:32.
+
+That is six macros a slice and 48 in the engine. Every macro sits behind a wrapper (``kvg_sram_256x128``,
+``kvg_sram_256x32``, ``kvg_rf_64x64``). A read at an edge gives its data after that edge, valid until the
+next edge that enables the macro, so the logic captures read data only in the cycle right after the read.
+The register file returns the old word when one word is read and written in the same cycle. Every macro
+holds random data after power-up, which is why the block table is swept and the merge state starts empty.
+
+The two ports of a prefetch half never run in the same cycle. A half is written only while it is FREE or
+FILLING and read only while it is DRAINING, so single-port SRAMs are enough. The clock gate of a half opens
+only in cycles that access it.
+
+Merge arithmetic
+----------------
+
+Every value is FP32 and every operation rounds exactly as below, so the reference model (model/) and the
+RTL agree bit for bit.
+
+Rounding rules
+~~~~~~~~~~~~~~
+
+- An operand whose exponent field is 0 is read as zero of its sign (subnormals are flushed).
+- A product or a sum is rounded to 24 significant bits, to nearest with ties to even, with an unbounded
+  exponent. Only then is a result below 2^-126 in magnitude replaced by zero of its sign, and a result above
+  the largest finite value by infinity of its sign. So ``mul(0x3F7FFFFE, 0x00800001)`` gives ``0x00800000``,
+  because it rounds up to 2^-126.
+- ``mul(x, y)`` and ``add(x, y)`` are the rounded product and sum. ``sub(x, y)`` is ``add(x, -y)``.
+- An exact zero sum is +0, except that (-0) + (-0) is -0. A zero operand of ``add`` returns the other
+  operand unchanged.
+- A NaN operand gives 0x7FC00000. So do inf x 0 and inf - inf. A NaN never arises from valid inputs.
+- ``mul(1.0, x)`` still flushes a subnormal x, so a lane never passes x through when a is 1.0.
+
+Running state and partials
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice keeps an empty flag, the running maximum m, the running sum l and the running output O[0..127].
+Reset, CLEAR and the end of every flush set the empty flag. A partial brings mp, lp and Op[0..127], and is
+folded in as follows.
+
+1. If mp is exactly 0xFF800000 (-inf), the partial is empty. Its 16 data beats are consumed, the state does
+   not change, and it counts as taken for FLUSH.
+2. Otherwise, if the state is empty, m = mp, l = lp and O = Op bit for bit, without reading the register
+   file, and the empty flag clears. Subnormals, zeros of both signs and infinities in Op reach the output
+   unchanged in this case only. Because nothing is read, old register-file contents (NaN, or X in a
+   four-state simulation) never reach a result.
+3. Otherwise we compare m with mp as values, with subnormals read as zero and -0 equal to +0. A comparison
+   with a NaN is false. If m >= mp, then M = m (its bits unchanged), a = 1.0 exactly and
+   b = exp(sub(mp, m)). Otherwise M = mp, a = exp(sub(m, mp)) and b = 1.0 exactly.
+4. l' = add(mul(a, l), mul(b, lp)), O'[i] = add(mul(a, O[i]), mul(b, Op[i])) for every i, and m' = M.
+
+The factor of the larger maximum is exactly 1, ties included, and the exp argument is never positive. When
+the subtraction overflows to -inf, exp returns +0, so no NaN can come from ``-inf - -inf``. On a tie the
+state keeps its own bits, so a state with m = -0 keeps -0 after a partial with mp = +0.
+
+For example, with m = 2.0 (0x40000000) and mp = 1.0 (0x3F800000) we get M = 2.0, a = 1.0 and
+b = exp(-1.0) = 0x3EBC5AB2, so every element becomes ``add(O[i], mul(0x3EBC5AB2, Op[i]))``.
+
+exp
+~~~
+
+exp(x) is defined for x <= 0 and does not read the sign bit of x. It runs in these steps, all in integers.
+
+1. If the exponent field of x is 0 (a zero or a subnormal), return 1.0 (0x3F800000).
+2. If the exponent field is 134 or more (abs(x) >= 128, infinity and NaN included), return +0.
+3. X = floor(abs(x) * 2^24), by shifting the 24-bit significand and dropping the bits shifted out. X < 2^31.
+4. T = floor(X * LOG2E / 2^30) with LOG2E = 1549082005, which is round(log2(e) * 2^30). T is
+   abs(x) * log2(e) in units of 2^-24.
+5. q = T >> 24 and r = T mod 2^24. If r = 0, then n = -q and f = 0. Otherwise n = -q - 1 and
+   f = 2^24 - r. Now x * log2(e) = n + f / 2^24 with 0 <= f < 2^24.
+6. Split f into four 6-bit digits, d0 = f[23:18], d1 = f[17:12], d2 = f[11:6] and d3 = f[5:0]. Start with
+   P = T_0[d0], then for k = 1, 2, 3 set P = floor((P * T_k[dk] + 2^29) / 2^30). The tables hold
+   T_k[j] = round(2^(j / 2^(6(k+1))) * 2^30) for j = 0 to 63, rounded half up from the exact value.
+   P ends in [2^30, 0x7FFFFFA6] for every f.
+7. Round P to 23 fraction bits, m23 = P[29:7], adding 1 if P[6:0] > 64, or if P[6:0] = 64 and P[7] = 1.
+   If that carries out to 2^23, set m23 = 0 and n = n + 1 (this never happens, since P never exceeds
+   0x7FFFFFA6). Then E = n + 127. If E <= 0 return +0, else return {0, E[7:0], m23}.
+
+``python3 model/kvg_model.py --constants`` prints all 256 table entries. A few for checking a copy:
+
+========  ==========  ========  ==========
+Entry     Value       Entry     Value
+========  ==========  ========  ==========
+T_0[0]    0x40000000  T_1[1]    0x4002C5D8
+T_0[1]    0x40B268FA  T_2[1]    0x40000B17
+T_0[32]   0x5A82799A  T_3[1]    0x4000002C
+T_0[63]   0x7E9F0606  T_3[63]   0x40000AEB
+========  ==========  ========  ==========
+
+As a worked case, take x = -1.0 (0xBF800000). Then X = 0x1000000, T = 0x1715476, q = 1, r = 0x715476,
+n = -2 and f = 0x8EAB8A, whose digits are 35, 42, 46 and 10. The product is P = 0x5E2D58EF, so m23 =
+0x3C5AB2 and E = 125, and the result is 0x3EBC5AB2.
+
+The model's self-test finds the result within 2.1 units in the last place of the true exp over 200,000
+random arguments with a normal result (Reference model and vectors, section Arithmetic). In hardware step 6 takes
+three multiplies on the exp unit's shared multiplier, which also forms the two products of l'.
+
+Flush output
+~~~~~~~~~~~~
+
+A flush sends O[0..127] as 16 beats and then m and l. If the state is empty when the flush starts, it sends
+16 beats of +0 and the statistics m = 0xFF800000, l = +0 without reading the register file. The state is
+then empty again.
+
+Read protocol
+-------------
+
+Tags and beats
+~~~~~~~~~~~~~~
+
+A read tag is {leader, half, request}. The leader's number stands for its whole group, since every member
+lands the same beats. Beats of one request arrive in order, and beats of different requests may interleave
+freely, so every slice keeps a 4-bit beat counter for each of its 32 (half, request) pairs. A beat of
+request r in half h lands in row r * 16 + counter, and the counter steps. After 16 beats it is back at 0.
+Rows 0 to 127 of a page are K and rows 128 to 255 are V.
+
+Multicast
+~~~~~~~~~
+
+The response router's root register at the west pins compares the tag's slice with each slice's leader
+and marks every slice of the group. The beat then moves east one column stage a cycle, and a stage loads the
+256 data bits only when some slice at or east of it takes the beat. A beat accepted at the pins at edge E
+is in the port register of a slice in column c at edge E + c + 2. A slice takes every beat it is given,
+so the router has no back-pressure and ``fab_rsp_ready`` is a plain register.
+
+Half ownership
+~~~~~~~~~~~~~~
+
+Each half of each slice is FREE, FILLING, FULL or DRAINING.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - From
+     - To, and when
+   * - FREE
+     - FILLING when the leader issues request 0 of a page into it, or, in any member, when a beat for it
+       lands. A follower's half fills from the beats alone.
+   * - FILLING
+     - FULL on its 256th landed beat.
+   * - FULL
+     - DRAINING when write-out starts it. Write-out takes the halves in turn from half 0.
+   * - DRAINING
+     - FREE when row 255 leaves the slice's write port.
+
+The leader issues a page into its next half h only when h is FREE in itself and in every member
+(``grp_half_free``, an AND over the members' ``stat_half_free`` that the top registers). That bit is a few
+cycles stale. It is safe because a member's half can only leave FREE by a beat of the leader's own
+request, and the leader's half is then FILLING for at least 512 cycles before it can be free again, far
+longer than the staleness. So a beat never lands in a half that some member still drains, the router never
+needs back-pressure, and a tag is used again only after its half is free everywhere. A beat that finds its
+half FULL or DRAINING cannot come from a live request and is dropped.
+
+Leader and follower
+~~~~~~~~~~~~~~~~~~~
+
+Every member looks every PAGE up, so an invalid entry raises the same error in every member. An invalid
+entry fetches nothing and leaves the leader's next half where it was. With a valid entry the leader holds
+the page until its half is free in the group, marks the half FILLING, issues requests 0 to 15 as its two
+request credits allow, and then moves its next half on. A follower drops the page after the lookup. While
+a page waits for its half, the slice takes no further descriptor from its queue.
+
+Order
+~~~~~
+
+A slice fetches and writes out its pages in descriptor order, alternating halves. Its flushes leave in
+descriptor order too, but a flush and a page go out in whichever order they become ready, one whole stream
+at a time, and a page goes first when both are ready. Under sustained page traffic a flush therefore waits
+until write-out finds no full half to start. The write stream interleaves slices beat by beat.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models in proto/ check this protocol (``make model``, outside CI). The messages model has a
+leader and a follower, two halves, pages of 2 requests of 2 beats, a fabric that returns any outstanding
+request's next beat, a ``grp_half_free`` register that may lag for any time, and a core reset with requests
+outstanding. The fetch model follows the leader's and follower's pipelines edge by edge with their queues,
+the table port with its bypass and sweep, the request and write credits, and the landing counters. They
+check that a half is never issued while a member holds it, that every beat lands in a FILLING half of its
+own page and in order, that no beat of a request from before a reset lands, that pages leave in descriptor
+order, that the table port is used once a cycle, and that the group can always return to idle. Each of
+these checks is also run against a broken copy of the model that must fail it.
+
+Writing them fixed two rules that the RTL follows. First, ``grp_half_free`` may lag for any time, except
+that a member's half that has left FREE must show as not free before the leader can free the same half
+again. In the design that takes a few cycles against at least 512, and the messages model keeps it true by
+letting one of its rows stand for 64 rows of the design. Second, the drop window must outlast the fabric's
+longest hold of a beat, which is the fabric's promise in the interface notes, section Read request and
+response. The models leave out the merge unit, the partial link, more than one group, and more than two
+outstanding requests.
+
+Descriptors, flush and clear
+----------------------------
+
+The ingress takes descriptors in order. It hands a PAGE or TABLE to every member of the group on the same
+cycle, and only when every member holds one of its four descriptor credits, so one full member stalls every
+later descriptor. Inside a slice the queue is in order too, so a TABLE and a later PAGE of the same entry take
+effect in that order. A table write at one edge and a lookup at the next see the new entry.
+
+FLUSH and CLEAR go to the merge unit's one-entry command register and wait in the queue while it is full.
+A partial is taken when the merge unit starts to prepare its factors, skipped partials included. Let us
+call the number taken since the last flush or CLEAR ``taken``.
+
+- FLUSH(c) holds until ``taken`` >= c, and from then on no further partial is taken. When every taken
+  partial is through the lanes, the 17 beats stream out and the state empties (empty flag set, ``taken`` =
+  0). Later partials wait in the partial buffer and the link until then.
+- FLUSH(0) therefore flushes at once whatever was taken. If more than c partials were already taken when the
+  FLUSH arrives, it flushes them all, so software sends FLUSH(c) no later than its c-th partial.
+- CLEAR stops new partials at once, lets the partial in progress finish, and empties the state.
+- A flush of an empty state sends the empty beats of the Flush output section.
+
+For example, software that sends FLUSH(3) and then four partials to one slice gets the first three merged
+and flushed, and the fourth becomes the first partial of the next flush.
+
+Block-table sweep
+-----------------
+
+After every core reset, and after an accepted HEAD_GROUP write that involves the slice, the block table
+writes every entry invalid, one a cycle for 256 cycles. ``stat_ready`` is low meanwhile and STATUS[23:16]
+shows it. Descriptors still arrive into the four-entry queue while credits last, but none leaves it until
+the sweep ends, so no lookup can see an old entry. A HEAD_GROUP write is taken only when every affected
+slice is idle, so the sweep never meets a page in flight. Software then reloads the tables of the slices
+that moved.
+
+Register ring
+-------------
+
+Ring flits are addressed by hop count, so a node needs no strap. A request whose node field is 0 is for
+this node, a request with any other value goes on with the field lowered by one, and responses pass
+unchanged. Our node answers a local request in the slot it came in, so it never adds a flit.
+
+A local access crosses to the core by a four-phase handshake. The node raises its request with the address,
+write flag and data held steady. The core synchronizes the request with ``kvg_sync``, captures the access,
+answers in the next cycle and holds the answer with its acknowledge until it sees the request fall. The
+node synchronizes the acknowledge, takes the held answer, drops its request, and starts a new access only
+after it has seen the acknowledge low, so a late acknowledge is never taken for the next access. A local
+access takes about four ring cycles, and the flits behind it wait in the node meanwhile. The held words are
+timed to one core period against the synchronized strobes that qualify them.
+
+If no acknowledge arrives within 256 ring cycles, the node answers with the error bit and drops its request.
+This covers a core held in reset. After a core reset the core side takes a request only once it has seen
+the request low, so an access that a reset cut is never done twice.
+
+Resets
+------
+
+Each reset pin enters through a two-flop ``kvg_sync`` of its own clock, and every flop is reset
+synchronously or not at all (the kit's scan flops have no asynchronous reset). Each reset clears its own
+domain only, and no port accepts a transfer while the logic behind it is in reset.
+
+The core reset runs from the synchronizer into a hard-reset register, which alone clears the core side of
+the ring crossing and the soft-reset sequencer. Then comes the tree root, where the soft reset joins, one
+register per column, and the port flop of each slice. The top's own units leave reset four cycles after the
+slices, so that no transfer reaches a slice whose units are still in reset. The reset is ORed into the
+enable of every clock gate, and the reset, valid and credit flops of the slice ports run on the ungated
+clock, so a reset always reaches an idle slice.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Reset
+     - In its own clock
+     - In the other clock
+     - Both clocks must run
+   * - ``rst_n``
+     - 8 ``clk`` cycles (10 ns)
+     - 1 ``ring_clk`` cycle
+     - The ring domain needs nothing from it.
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles (80 ns)
+     - 64 ``clk`` cycles
+     - The core side drops its acknowledge within 6 ``clk`` cycles of the request falling.
+   * - soft reset
+     - exactly 8 ``clk`` cycles at the tree root
+     -
+     - Started by the RST write, see below.
+
+We derive the core figure from the depth of the reset path, which we read from ``reset_pipe`` and
+``kvg_slice``. Two synchronizer flops, the hard-reset register, the tree root, the column register, the
+slice's port flop and the first unit flop behind the root gate make seven edges from the pin to the deepest
+flop, and the pin's asynchronous edge can miss one more. With the pin low for 8 cycles, there is an edge at
+which every register of the tree holds the reset at once, so no transfer between two units can outlive it,
+whatever was in flight. The ring figure counts the node's three edges (two synchronizer flops and its reset
+register), one for the synchronizer, and a margin of twice that, which also covers the core side's release
+of a pending acknowledge. The soft reset holds the root for the same 8 cycles as a pin reset.
+
+Each reset alone and together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears the top's units, every slice and the register file. ``desc_ready``,
+``part_ready`` and ``fab_rsp_ready`` are low and ``fab_req_valid`` and ``wr_valid`` are low until the top
+leaves reset. Afterwards the tables sweep for 256 cycles, the response drop window runs for at least 1024
+cycles, and ring accesses are answered with the error bit until one cycle after the core registers have left
+reset. The ring keeps running and passes flits for other nodes, and a local access waits or times out.
+
+A ring reset alone clears the ring node. ``ring_in_ready`` and ``ring_out_valid`` are low, and up to four
+flits held in the node are lost. The core keeps running. An access that already reached the core is done
+there once and its answer is lost.
+
+Both resets together clear both domains, in any order of release, and each domain then behaves as after its
+own reset. The crossing needs no order between them, because the core side re-arms on a low request and
+the node waits for a low acknowledge.
+
+Soft reset and the drop window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After an RST write the register file answers the write, then stops new grants and new descriptors, waits
+until every request the fabric accepted has seen its last beat, and resets the core domain through the tree
+root. The order matters because draining up to 256 outstanding requests can take over 4,096 cycles, longer
+than the ring's timeout, so the write must not wait for it.
+
+After every core reset the fabric may still return beats of requests issued before it, under tags that the
+next pages will use again. The response router takes and drops every beat until no beat has come for 1024
+consecutive cycles, and grants no request meanwhile. This relies on the fabric never holding a beat longer
+than that (interface notes, section Read request and response). The partial router likewise drops beats
+until the first header, so a partial cut by the reset is never read as a new one.
+
+Clocking and floorplan
+----------------------
+
+Clocks
+~~~~~~
+
+The ``clk`` pin is at the centre of the south edge on M7. The trunk runs up the middle channel to the clock
+root at the centre of the spine, then west and east along the spine to four column taps. Each tap drives
+the clock pins of its upper and lower slice with equal wire and the same buffer, and the top flops of its
+column through a local tree delayed to match the slices' own insertion. The top's port registers are
+balanced among themselves. In a slice the clock passes the root gate, and a second gate for the merge lanes
+and for each prefetch half. The SRAM clock pins hang on the register tree.
+
+.. list-table:: Insertion budget at SS, flat, at the latest sink
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - ps
+   * - Trunk from the pin to the farthest slice pin (354 um in the first outline, large buffers,
+       double-width wire on M6 and M7)
+     - 180
+   * - Two gate levels in the slice
+     - 100
+   * - Slice tree
+     - 240
+   * - Total, against the specification's 600
+     - 520
+
+That leaves 80 ps. The skew limit of 100 ps holds across the whole core domain, and each slice's modeled
+clock latency must be within 25 ps of its flat value in all eight placements. The ring clock reaches only
+the ring node and its chain. In scan shift both clocks run at 100 MHz and ``scan_en`` opens every gate.
+
+Floorplan
+~~~~~~~~~
+
+The engine is a 2:1 rectangle. The slice rows stand close to the north and south edges with a spine of
+about 57 um between them, and the lower row is mirrored about the x axis. The fabric pins are on the west
+edge and the write stream on the east edge, both across the spine. The partial link comes in on the north
+edge and the descriptors, ring, clocks, resets and scan on the south edge, both at the middle channel. The
+north and south pins reach the spine over the slices on M7. The fabric end, the centre units and the
+write-stream end keep their rows in the spine and the side bays, and the other channels hold no cells.
+
+In a slice every pin is on the edge that faces the spine. The four prefetch SRAMs stand against the far
+edge in two bit lanes (the low 128 bits of both halves, and the high 128 bits), the two SRAMs of a lane
+facing each other across a 14 um channel. The table SRAM and the register file stand in a column east of
+the lanes, the register file nearer the merge logic. Each lane's response and write-stream pins lie under
+that lane, control and scan under the macro column, and the partial link under the merge logic. Slices
+route on M2 to M6 and the top on M2 to M7. M8 and M9 carry power only.
+
+Utilization is standard-cell area over core area less macro area, and a slice starts at 52%. The macros
+take 6,203 um2 (four of 16.72 x 84 um, 8.36 x 42 and 8.36 x 28). Our estimate of 3,300 um2 of cells then
+gives a core of about 12,550 um2, that is 122.04 um wide and about 103 um high in an even number of rows.
+The slice width is fixed at 122.04 um. The columns stand on a pitch of the slice width plus 10 um, rounded
+up to the 0.432 um grid where sites and pin tracks meet, so the channels are about 10.2 um against the 12 um
+allowed. The engine's height is two slices plus the spine, and its width is twice that.
+
+.. list-table:: Outline (estimates until the flow reports)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Slice outline, um
+     - Engine outline, um
+   * - Cell area from the first estimate (3,300 um2)
+     - 122.04 x 102.6
+     - 524.88 x 262.44
+   * - Cell area from the first synthesis (4,445 um2, flops at their scan-flop area)
+     - 123.12 x 122.04
+     - 602.64 x 301.32
+
+The second row is what the floorplan scripts give for the first synthesized slice, before placement has
+been tuned. The spine stays 57.24 um and the channels 10.2 to 10.4 um in both cases.
+
+Spine tracks by cut
+~~~~~~~~~~~~~~~~~~~
+
+The spine buses run east and west on M4 and M6. We count the wires of each bus that pass each cut between
+two columns, from the port widths as built. The fabric end is west of column 0, the centre units sit at the
+middle channel (cut 1-2, where we count each of their buses once), and the write port is east of column 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Bus
+     - Cut 0-1
+     - Cut 1-2
+     - Cut 2-3
+   * - Responses (256 data, 5 tag, a valid per slice further east)
+     - 267
+     - 265
+     - 263
+   * - Requests westward (34 per column further east) and credits back
+     - 108
+     - 72
+     - 36
+   * - Write-stream chain (269 beat bits, valid, pop)
+     - 271
+     - 271
+     - 271
+   * - Partials (258 beat bits, a valid and a credit per slice)
+     - 262
+     - 266
+     - 262
+   * - Descriptors (42 bits, a valid and a credit per slice)
+     - 46
+     - 50
+     - 46
+   * - Slice status and group settings (9 per slice)
+     - 18
+     - 36
+     - 18
+   * - Leaders, drop window, soft reset and fabric quiet between centre and west end
+     - 27
+     - 27
+     -
+   * - Write counters from the east end
+     -
+     - 2
+     - 2
+   * - Resets
+     - 2
+     - 3
+     - 2
+   * - Scan (8 per slice, scan enable, the top's chains)
+     - 19
+     - 35
+     - 19
+   * - Total
+     - 1,020
+     - 1,027
+     - 919
+
+The spine is 57.24 um high, which gives 1,192 M4 tracks (0.048 um pitch) and 894 M6 tracks (0.064 um
+pitch). The M6 power straps take about 130 of those, which leaves about 1,960 tracks, and at 70% routing
+efficiency about 1,370 are usable. The busiest cut then uses 75%, under the 85% that we allow a spine
+gcell. The centre cut also carries the centre units' own wiring, which is why its margin matters most.
+
+Power grid and IR drop
+----------------------
+
+A slice has M1 and M2 rails along the rows, M5 straps across the core and over the macros, where they meet
+the macros' M4 supply stripes, and M6 straps, which are the slice's supply pins. Both strap layers are on a
+5.4 um pitch. The top has rails in its rows, M5 and M6 straps in the spine on the same pitch, M7 straps on a
+10.8 um pitch, so that every M7 strap crosses the slices' M6 pins, and an M8 and M9 mesh on 10.8 um over the
+whole engine. The M7 pairs stand 5.4 um either side of the middle channel's centre line, which stays free
+for the clock trunk. The top's supply pins are its M9 straps.
+
+The specification allows a static drop of 3% per rail. Since the drops of the two levels add, we give 1.0%
+to the inside of a slice and 2.0% to the path from the bumps to the slice pins. The drop is computed with
+5 mW per 256x128 SRAM, 2 mW per 256x32 SRAM and 1 mW per 64x64 register file. Our estimate of full-load power
+is about 38 mW a slice and 15 mW for the top, about 2.3 W/mm2 over the first outline, which needs bumps on
+about a 50 um pitch per rail. The kit gives M8 and M9 no resistance, so the top's share rests on the grid
+run and not on a hand check.
+
+Budgets
+-------
+
+Request latency
+~~~~~~~~~~~~~~~
+
+The specification allows seven cycles from the page index at a slice to the read request leaving the
+engine, without contention. We count edges after the edge at which the slice's descriptor port register
+captures a PAGE, with the queue empty and the table free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 1
+     - The block-table SRAM captures the index, driven straight from the port register.
+   * - 2
+     - The entry is registered in ``fetch_ctrl`` after the SRAM's clock-to-output.
+   * - 3
+     - The slice's request output register (leader only).
+   * - 4
+     - The column request stage in the spine.
+   * - 5
+     - The request enters its slice's queue at the west end.
+   * - 6
+     - The arbiter grants and loads the fabric output register, so ``fab_req_valid`` is high.
+   * - 7
+     - Spare.
+
+Ahead of the slice, the ingress takes four edges from the pin handshake to the slice's port register (pin
+register, skid buffer, dispatch register, column register), so a PAGE accepted at the pins at edge A gives
+``fab_req_valid`` high after edge A + 10. When both slices of a column send a request in the same cycle,
+one waits a cycle in the column stage.
+
+Throughput
+~~~~~~~~~~
+
+The fabric port moves one beat a cycle, a page per 256 cycles for the engine, and the write stream moves one
+beat a cycle. With sharing, write-out sends a page once per member, so the write stream and not the fabric
+bounds a shared group. A partial merges in 64 cycles on two lanes, since each data beat is four register-file
+words and the lanes take one word a cycle. Back-to-back partials keep that rate because the factors of the
+next partial are ready before the lanes finish the current one.
+
+Slice port budget
+~~~~~~~~~~~~~~~~~
+
+One budget serves all eight copies. Every slice port is a flop at the pin, and we give the top 60% of the
+period on slice inputs and 70% on slice outputs, counted from the mean clock arrival at the slice's port
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Direction
+     - Top, ps
+     - Slice, ps
+     - What uses it
+   * - Top register to slice input
+     - 750
+     - 500
+     - Column registers to the slice pins (under 60 um), hold buffers on the slice's input side
+   * - Slice output to top register
+     - 875
+     - 375
+     - Credit and status pins to the centre (up to about 260 um in the first outline), request and write
+       pins to their column
+
+The top's paths are short because every top register that talks to a slice sits in the slice's column,
+except the credit and status paths to the centre. The hard part is hold, since the slice flops sit behind
+two gate levels and the top flops near the clock root. Hold buffers therefore go inside the slice on its
+input side, sized from the budget's minimum input delay.
+
+Credits
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Link
+     - Credits
+     - Loop, cycles
+     - Why this depth
+   * - Descriptors
+     - 4
+     - 5
+     - The ingress runs ahead of a slice, and table loads stream at four descriptors per five cycles.
+   * - Partial beats
+     - 6
+     - 4
+     - DR-3. The next header must reach the merge unit while the lanes still have work. With six beats the
+       header arrives when up to five data beats of the current partial wait, about 20 lane cycles, which
+       covers the subtraction and the exp, so back-to-back partials take 64 cycles. Two beats left the lanes
+       idle for the exp's whole latency.
+   * - Requests
+     - 2
+     - 5
+     - A page needs 16 requests in 256 cycles, and two credits give a leader up to two requests per five
+       cycles, enough to cover a column stage's turn-taking.
+   * - Write slots
+     - 2
+     - 4
+     - Two slots keep a steady stream at one beat a cycle when two or more slices send. A slice that sends
+       alone gets two beats per four cycles, so its page takes 512 cycles to write out.
+
+The loop is the number of cycles from a credit's use to its return to the sender, without contention.
+
+Not built yet
+-------------
+
+Scan flops are swapped in after the floorplan, but the chains are not stitched yet, so the scan ports are
+tied off in the RTL until the layout flow stitches them. The clock tree, routing, extraction and the flat
+timing run across both levels do not exist yet, so the insertion, skew, drop and track figures above are
+budgets and estimates, not measurements. The exp unit of the RTL still has to move from a bit-serial product
+to the table product of step 6.
