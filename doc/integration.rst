@@ -1,0 +1,137 @@
+Integration notes
+=================
+
+The KV gather and reduction engine (``kvg_top``) is one hard block of the die, placed four times. It is a
+2:1 rectangle with eight hardened slices (``kvg_slice``) inside, built in ASAP7 for 800 MHz at SS, 0.63 V,
+100 C. Its ports and registers are specified in the interface notes (Interfaces of the KV gather engine),
+and its design, budgets and reset lengths in the specification (KV gather and reduction engine).
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - View
+     - Level
+     - State
+   * - RTL (``rtl/``), one module per file
+     - both
+     - Delivered. ``kvg_top`` instantiates the eight slices without parameter overrides.
+   * - Constraints (``constraints/kvg_top``, ``constraints/kvg_slice``)
+     - both
+     - Delivered, one file per mode (``func.sdc``, ``shift.sdc``).
+   * - Abstract LEF and Liberty (SS, TT, FF) of the slice
+     - slice
+     - Built by the flow from the placed slice, with estimated wires and ideal clocks. They serve the top's
+       floorplan and placement, not sign-off.
+   * - GDS, routed netlist, SPEF, abstract LEF and Liberty of the engine
+     - top
+     - Not delivered yet. The flow stops after global placement.
+
+Clocks
+------
+
+``clk`` is the core clock, 1.25 ns in functional mode. ``ring_clk`` is the register ring's clock, 10 ns,
+asynchronous to ``clk``. In scan shift both run at 10 ns. The ``clk`` pin is on M7 at the centre of the
+south edge, and the engine's own tree takes it from there. Both clocks must run while either reset is
+asserted. The only paths between the two domains are the reset synchronizers and the ring crossing, whose
+request and acknowledge pass two-flop synchronizers while their data is held stable.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted and released at any time,
+since each passes a two-flop synchronizer inside the engine. Each clears its own domain only. Their minimum
+lengths are in the specification, section Resets. Software can also reset the core domain through the RST
+register.
+
+Scan
+----
+
+Scan is full scan with muxed scan flops and no lockup latches, and every chain stays in one clock domain.
+``scan_en`` high selects shift and opens every clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - ``scan_in`` / ``scan_out`` bit
+     - Clock
+     - Chain
+   * - 4s + k (s = 0 to 7, k = 0 to 3)
+     - ``clk``
+     - Chain k of slice s, wired straight through the top.
+   * - 32, 33
+     - ``clk``
+     - The top's core chains.
+   * - 34
+     - ``ring_clk``
+     - The top's ring chain.
+
+The chains are stitched by location after global placement. That step is not done yet, so chain lengths
+are not known and the RTL ties ``scan_out`` to 0.
+
+Port timing
+-----------
+
+Every port is registered at the pin. The exceptions are ``fab_req_ready``, ``wr_ready`` and
+``ring_out_ready``, which also drive the load enable of their own output register. The budgets below are
+the share of the period outside the engine, counted from the mean clock arrival at the engine's port
+registers, with a minimum delay of 0. They assume a BUFx4_ASAP7_75t_R driver on every input and a 5 fF load
+on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Interface
+     - Edge
+     - Outside, functional
+     - Clock
+   * - Descriptors (``desc_``)
+     - south
+     - 500 ps
+     - ``clk``
+   * - Fabric requests and responses (``fab_``)
+     - west
+     - 560 ps
+     - ``clk``
+   * - Partial link (``part_``)
+     - north
+     - 685 ps
+     - ``clk``
+   * - Write stream (``wr_``)
+     - east
+     - 625 ps
+     - ``clk``
+   * - Register ring (``ring_in_``, ``ring_out_``)
+     - south
+     - 4 ns
+     - ``ring_clk``
+   * - Scan ports, idle
+     - south
+     - 20% of their clock's period
+     - ``clk``, bit 34 ``ring_clk``
+
+In scan shift every port gets 40% of the 10 ns period outside. The path from a reset pin to its
+synchronizer is bounded to one core period in functional mode (one 10 ns period in shift), and hold does
+not apply to it.
+
+Power
+-----
+
+The supply nets are VDD and VSS. The engine's supply pins are its M9 straps, 1.6 um wide on a 10.8 um pitch,
+over an M8 mesh of the same pitch. M8 and M9 carry power only, and the engine routes signals on M2 to M7.
+The static drop limit of 3% per rail is shared as 2.0% from the bumps to the slice pins and 1.0% inside a
+slice. The top's share assumes bumps on about a 50 um pitch per rail landing on the M9 straps, and the
+chip's bump plan must be at least that dense over the engine. The kit gives M8 and M9 no resistance, so the
+drop in them is not modelled.
+
+Not delivered yet
+-----------------
+
+The clock tree, scan stitching, routing, extraction and sign-off of both levels, and with them the GDS,
+SPEF, routed netlists and the engine's abstract. The figures of the specification are budgets and
+estimates until those runs exist.
