@@ -723,5 +723,4 @@ Not built yet
 Scan flops are swapped in after the floorplan, but the chains are not stitched yet, so the scan ports are
 tied off in the RTL until the layout flow stitches them. The clock tree, routing, extraction and the flat
 timing run across both levels do not exist yet, so the insertion, skew, drop and track figures above are
-budgets and estimates, not measurements. The exp unit of the RTL still has to move from a bit-serial product
-to the table product of step 6.
+budgets and estimates, not measurements. The top's flow ends at global placement.
