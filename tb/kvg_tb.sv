@@ -1,0 +1,1618 @@
+// Self-checking testbench of kvg_top
+module kvg_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import kvg_tb_pkg::*;
+
+  // Figures stated by the design
+  localparam int DESC_INGRESS_EDGES = 3;
+  localparam int RST_MIN_CYCLES = 16;
+  localparam int RST_MIN_RING_CYCLES = 2;
+  localparam int RING_RST_MIN_CYCLES = 4;
+  localparam int RING_RST_MIN_CORE_CYCLES = 8;
+  localparam int FAB_QUIET = 1024;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int RING_TIMEOUT_CYCLES = 256;
+
+  // Edges after a reset pin falls by which every ready behind it must be low (synchronizer and one
+  // register stage), and edges after it rises during which they must stay low.
+  localparam int READY_LOW_AFTER_FALL = 4;
+  localparam int READY_LOW_AFTER_RISE = 2;
+
+  // ---------------------------------------------------------------------------------------------
+  // Run options
+
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.25;
+  real ring_period_ns = 10.0;
+  real ring_phase_ns = 3.137;
+  real ring_stretch_ns = 0.0;
+  int drop_percent = 0;
+  bit clocks_started = 1'b0;
+
+  // ---------------------------------------------------------------------------------------------
+  // Clocks and cycle counters
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  initial begin
+    wait (clocks_started);
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock can be stretched once by ring_stretch_ns to step its phase against clk
+  initial begin
+    wait (clocks_started);
+    #(ring_phase_ns);
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period_ns / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period_ns / 2.0 + ring_stretch_ns);
+      ring_stretch_ns = 0.0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // ---------------------------------------------------------------------------------------------
+  // Design under test
+
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [34:0] scan_in = '0;
+  wire [34:0] scan_out;
+  logic desc_valid = 1'b0;
+  logic [63:0] desc_data = '0;
+  wire desc_ready;
+  wire fab_req_valid;
+  wire [39:0] fab_req_addr;
+  wire [7:0] fab_req_tag;
+  logic fab_req_ready = 1'b0;
+  logic fab_rsp_valid = 1'b0;
+  logic [255:0] fab_rsp_data = '0;
+  logic [7:0] fab_rsp_tag = '0;
+  logic fab_rsp_last = 1'b0;
+  wire fab_rsp_ready;
+  logic part_valid = 1'b0;
+  logic [255:0] part_data = '0;
+  logic part_first = 1'b0;
+  logic part_last = 1'b0;
+  wire part_ready;
+  wire wr_valid;
+  wire [255:0] wr_data;
+  wire [11:0] wr_tag;
+  wire wr_last;
+  logic wr_ready = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [63:0] ring_in_data = '0;
+  wire ring_in_ready;
+  wire ring_out_valid;
+  wire [63:0] ring_out_data;
+  logic ring_out_ready = 1'b0;
+
+  kvg_top dut (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .desc_valid(desc_valid),
+    .desc_data(desc_data),
+    .desc_ready(desc_ready),
+    .fab_req_valid(fab_req_valid),
+    .fab_req_addr(fab_req_addr),
+    .fab_req_tag(fab_req_tag),
+    .fab_req_ready(fab_req_ready),
+    .fab_rsp_valid(fab_rsp_valid),
+    .fab_rsp_data(fab_rsp_data),
+    .fab_rsp_tag(fab_rsp_tag),
+    .fab_rsp_last(fab_rsp_last),
+    .fab_rsp_ready(fab_rsp_ready),
+    .part_valid(part_valid),
+    .part_data(part_data),
+    .part_first(part_first),
+    .part_last(part_last),
+    .part_ready(part_ready),
+    .wr_valid(wr_valid),
+    .wr_data(wr_data),
+    .wr_tag(wr_tag),
+    .wr_last(wr_last),
+    .wr_ready(wr_ready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_in_ready(ring_in_ready),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_ready(ring_out_ready)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // Reference model, errors and random numbers
+
+  kvg_reference model = new();
+
+  function automatic void fail(input string message);
+    model.fail(message);
+  endfunction
+
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit drop();
+    return drop_percent != 0 && random_below(100) < drop_percent;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Reset bookkeeping
+
+  bit core_armed = 1'b0;
+  bit ring_armed = 1'b0;
+  int core_low_edges = 0;
+  int core_high_edges = 1000;
+  int ring_low_edges = 0;
+  int ring_high_edges = 1000;
+  longint last_reset_cycle = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low_edges <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      core_low_edges <= 0;
+      core_high_edges <= core_high_edges + 1;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_low_edges <= ring_low_edges + 1;
+      ring_high_edges <= 0;
+    end else begin
+      ring_low_edges <= 0;
+      ring_high_edges <= ring_high_edges + 1;
+    end
+  end
+
+  // No port takes a transfer while the logic behind it is in reset
+  always @(posedge clk) begin
+    if (core_armed && ((!rst_n && core_low_edges >= READY_LOW_AFTER_FALL)
+                       || (rst_n && core_high_edges < READY_LOW_AFTER_RISE))) begin
+      if (desc_ready)
+        fail("desc_ready high while the core is in reset");
+      if (part_ready)
+        fail("part_ready high while the core is in reset");
+      if (fab_rsp_ready)
+        fail("fab_rsp_ready high while the core is in reset");
+      if (wr_valid)
+        fail("wr_valid high while the core is in reset");
+      if (fab_req_valid)
+        fail("fab_req_valid high while the core is in reset");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_armed && ((!ring_rst_n && ring_low_edges >= READY_LOW_AFTER_FALL)
+                       || (ring_rst_n && ring_high_edges < READY_LOW_AFTER_RISE))) begin
+      if (ring_in_ready)
+        fail("ring_in_ready high while the ring is in reset");
+      if (ring_out_valid)
+        fail("ring_out_valid high while the ring is in reset");
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Descriptor link
+
+  logic [63:0] desc_queue [$];
+  longint desc_accept_cycle = -1;
+  longint descriptors_sent = 0;
+
+  always @(posedge clk) begin
+    if (core_armed && desc_valid && desc_ready) begin
+      model.descriptor(desc_data);
+      desc_accept_cycle = cycle;
+      descriptors_sent++;
+    end
+    if (!desc_valid || desc_ready) begin
+      if (desc_queue.size() != 0 && !drop()) begin
+        desc_valid <= 1'b1;
+        desc_data <= desc_queue.pop_front();
+      end else begin
+        desc_valid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic send_desc(input logic [63:0] word);
+    desc_queue.push_back(word);
+  endtask
+
+  task automatic load_entry(input int group, input int index, input logic [31:0] entry);
+    send_desc(desc_word(OP_TABLE, 3'(group), 3'd0, 8'(index), entry));
+  endtask
+
+  task automatic send_page(input int group, input int index);
+    send_desc(desc_word(OP_PAGE, 3'(group), 3'd0, 8'd0, 32'(index)));
+  endtask
+
+  task automatic send_flush(input int slice, input int count);
+    send_desc(desc_word(OP_FLUSH, 3'd0, 3'(slice), 8'd0, 32'(count)));
+  endtask
+
+  task automatic send_clear(input int slice);
+    send_desc(desc_word(OP_CLEAR, 3'd0, 3'(slice), 8'd0, 32'd0));
+  endtask
+
+  function automatic logic [31:0] random_entry();
+    return table_entry(1'b1, 2'(random32()), 4'(random32()), 21'(random32()));
+  endfunction
+
+  // Entries first..first+count-1 of a group, valid and random
+  task automatic load_entries(input int group, input int first, input int count);
+    /*verilator unroll_disable*/ for (int e = first; e < first + count; e++)
+      load_entry(group, e, random_entry());
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Partial link
+
+  logic [255:0] part_queue_data [$];
+  logic [1:0] part_queue_mark [$];
+  int part_queue_id [$];
+  int part_present_id = 0;
+  int part_open_id = -1;
+  longint part_beats_sent = 0;
+  longint partials_sent = 0;
+  longint header_accept_cycle = -1;
+
+  always @(posedge clk) begin
+    if (core_armed && part_valid && part_ready) begin
+      part_beats_sent++;
+      if (part_first) begin
+        part_open_id = part_present_id;
+        if (header_accept_cycle < 0)
+          header_accept_cycle = cycle;
+      end
+      if (part_last && part_open_id == part_present_id) begin
+        part_open_id = -1;
+        model.partial_taken(part_present_id);
+      end
+    end
+    if (!part_valid || part_ready) begin
+      if (part_queue_data.size() != 0 && !drop()) begin
+        part_valid <= 1'b1;
+        part_data <= part_queue_data.pop_front();
+        {part_first, part_last} <= part_queue_mark.pop_front();
+        part_present_id <= part_queue_id.pop_front();
+      end else begin
+        part_valid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic send_partial_words(input logic [255:0] beats [17]);
+    int id;
+    id = model.new_partial(beats);
+    /*verilator unroll_disable*/ for (int b = 0; b < 17; b++) begin
+      part_queue_data.push_back(beats[b]);
+      part_queue_mark.push_back({b == 0, b == 16});
+      part_queue_id.push_back(id);
+    end
+    partials_sent++;
+  endtask
+
+  // Values of ordinary size, a few binades around one
+  function automatic logic [31:0] random_value();
+    return {random32() % 8 == 0, 8'(8'd120 + random_below(14)), 23'(random32())};
+  endfunction
+
+  task automatic send_random_partial(input int slice, input bit may_be_empty);
+    logic [255:0] beats [17];
+    logic [31:0] m;
+    m = {random32() % 2 == 0, 8'(8'd124 + random_below(8)), 23'(random32())};
+    if (may_be_empty && random_below(6) == 0)
+      m = FP_NEG_INF;
+    beats[0] = '0;
+    beats[0][31:0] = m;
+    beats[0][63:32] = {1'b0, 8'(8'd127 + random_below(6)), 23'(random32())};
+    beats[0][66:64] = 3'(slice);
+    /*verilator unroll_disable*/ for (int b = 1; b < 17; b++)
+      for (int k = 0; k < 8; k++)
+        beats[b][32*k +: 32] = random_value();
+    send_partial_words(beats);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Fabric: takes requests and returns their beats, in order within a request and interleaved across
+
+  logic [39:0] fab_address [$];
+  logic [7:0] fab_tag [$];
+  int fab_beat [$];
+  longint fab_ready_cycle [$];
+  bit fab_old [$];
+  int fab_index = -1;
+  int fab_latency_min = 8;
+  int fab_latency_span = 24;
+  bit fab_interleave = 1'b1;
+  int fab_old_pending = 0;
+  longint beats_returned = 0;
+  longint beats_old = 0;
+  bit fab_req_stall = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_armed && fab_req_valid && fab_req_ready) begin
+      if (fab_old_pending != 0 && rst_n)
+        fail($sformatf("request %h tag %h granted while %0d requests from before the reset still return beats",
+                       fab_req_addr, fab_req_tag, fab_old_pending));
+      /*verilator unroll_disable*/ for (int i = 0; i < fab_tag.size(); i++)
+        if (!fab_old[i] && fab_tag[i] == fab_req_tag)
+          fail($sformatf("tag %h reused while still outstanding", fab_req_tag));
+      model.request(fab_req_addr, fab_req_tag);
+      fab_address.push_back(fab_req_addr);
+      fab_tag.push_back(fab_req_tag);
+      fab_beat.push_back(0);
+      fab_ready_cycle.push_back(cycle + fab_latency_min + random_below(fab_latency_span + 1));
+      fab_old.push_back(!rst_n);
+      if (!rst_n)
+        fab_old_pending++;
+    end
+
+    if (fab_rsp_valid && fab_rsp_ready) begin
+      beats_returned++;
+      if (fab_old[fab_index])
+        beats_old++;
+      fab_beat[fab_index]++;
+      if (fab_beat[fab_index] == 16) begin
+        if (fab_old[fab_index])
+          fab_old_pending--;
+        fab_address.delete(fab_index);
+        fab_tag.delete(fab_index);
+        fab_beat.delete(fab_index);
+        fab_ready_cycle.delete(fab_index);
+        fab_old.delete(fab_index);
+      end
+      fab_index = -1;
+    end
+
+    if (fab_index < 0) begin
+      int candidates [$];
+      candidates.delete();
+      /*verilator unroll_disable*/ for (int i = 0; i < fab_address.size(); i++)
+        if (fab_ready_cycle[i] <= cycle)
+          candidates.push_back(i);
+      if (candidates.size() != 0 && !drop()) begin
+        fab_index = fab_interleave ? candidates[random_below(candidates.size())] : candidates[0];
+        fab_rsp_valid <= 1'b1;
+        fab_rsp_data <= beat_data(fab_address[fab_index], 4'(fab_beat[fab_index]));
+        fab_rsp_tag <= fab_tag[fab_index];
+        fab_rsp_last <= fab_beat[fab_index] == 15;
+      end else begin
+        fab_rsp_valid <= 1'b0;
+        fab_rsp_data <= '0;
+        fab_rsp_tag <= '0;
+        fab_rsp_last <= 1'b0;
+      end
+    end
+
+    fab_req_ready <= core_armed && !fab_req_stall && !drop();
+  end
+
+  // Requests open at a core reset keep returning. With spacing, the first four start that many cycles
+  // apart, which keeps every gap just under the quiet time the design waits for.
+  function automatic void fabric_mark_old(input int spacing);
+    /*verilator unroll_disable*/ for (int i = 0; i < fab_address.size(); i++) begin
+      if (!fab_old[i]) begin
+        fab_old[i] = 1'b1;
+        fab_old_pending++;
+      end
+      if (spacing > 0 && i != fab_index && i < 4)
+        fab_ready_cycle[i] = cycle + RST_MIN_CYCLES + longint'(spacing) * (i + 1);
+    end
+  endfunction
+
+  // Cycle of the edge at which fab_req_valid was first seen high after being low
+  longint request_rise_cycle = -1;
+  logic request_valid_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (fab_req_valid && !request_valid_before)
+      request_rise_cycle = cycle;
+    request_valid_before = fab_req_valid;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Write stream
+
+  longint wr_hold_until = 0;
+
+  always @(posedge clk) begin
+    if (core_armed && wr_valid && wr_ready)
+      model.write(wr_tag, wr_data, wr_last, cycle);
+    wr_ready <= core_armed && cycle + 1 >= wr_hold_until && !drop();
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Register ring
+
+  logic [63:0] ring_queue [$];
+  int ring_queue_id [$];
+  int ring_present_id = 0;
+  logic [63:0] ring_sent [$];
+  int ring_sent_id [$];
+  int ring_next_id = 1;
+  logic [31:0] ring_result_data [int];
+  bit ring_result_error [int];
+  bit ring_result_lost [int];
+  longint ring_accept_cycle [int];
+  bit ring_out_stall = 1'b0;
+  longint flits_seen = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_armed && ring_out_valid && ring_out_ready)
+      check_flit(ring_out_data);
+    if (ring_armed && ring_in_valid && ring_in_ready) begin
+      ring_sent.push_back(ring_in_data);
+      ring_sent_id.push_back(ring_present_id);
+      ring_accept_cycle[ring_present_id] = ring_cycle;
+    end
+    if (!ring_in_valid || ring_in_ready) begin
+      if (ring_queue.size() != 0 && !drop()) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_queue.pop_front();
+        ring_present_id <= ring_queue_id.pop_front();
+      end else begin
+        ring_in_valid <= 1'b0;
+      end
+    end
+    ring_out_ready <= ring_armed && !ring_out_stall && !drop();
+  end
+
+  function automatic void check_flit(input logic [63:0] flit);
+    logic [63:0] sent;
+    int id;
+    flits_seen++;
+    if (ring_sent.size() == 0) begin
+      fail($sformatf("ring flit %h that was never sent", flit));
+      return;
+    end
+    sent = ring_sent.pop_front();
+    id = ring_sent_id.pop_front();
+    ring_result_data[id] = flit[31:0];
+    ring_result_error[id] = flit[43];
+    if (sent[63] == 1'b0 && sent[61:56] == 0) begin
+      if (flit[63:62] != {1'b1, sent[62]} || flit[61:56] != 0 || flit[55:44] != sent[55:44])
+        fail($sformatf("ring response %h to request %h", flit, sent));
+    end else if (sent[63] == 1'b0) begin
+      if (flit != {sent[63:62], sent[61:56] - 6'd1, sent[55:0]})
+        fail($sformatf("ring request %h passed on as %h", sent, flit));
+    end else if (flit != sent) begin
+      fail($sformatf("ring response %h passed on as %h", sent, flit));
+    end
+  endfunction
+
+  function automatic int ring_post(input logic [63:0] flit);
+    int id;
+    id = ring_next_id++;
+    ring_queue.push_back(flit);
+    ring_queue_id.push_back(id);
+    return id;
+  endfunction
+
+  function automatic bit ring_answered(input int id);
+    return ring_result_data.exists(id) || ring_result_lost.exists(id);
+  endfunction
+
+  task automatic ring_wait(input int id, output logic [31:0] data, output logic error, output bit lost);
+    longint give_up;
+    give_up = ring_cycle + 4 * RING_TIMEOUT_CYCLES;
+    while (!ring_answered(id) && ring_cycle < give_up)
+      @(posedge ring_clk);
+    lost = ring_result_lost.exists(id);
+    data = '0;
+    error = 1'b1;
+    if (ring_result_data.exists(id)) begin
+      data = ring_result_data[id];
+      error = ring_result_error[id];
+      ring_result_data.delete(id);
+      ring_result_error.delete(id);
+    end else if (!lost) begin
+      fail($sformatf("ring access %0d never answered", id));
+    end
+    ring_result_lost.delete(id);
+  endtask
+
+  task automatic ring_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    bit lost;
+    ring_wait(ring_post(ring_flit(RING_READ, 6'd0, address, 32'd0)), data, error, lost);
+  endtask
+
+  task automatic ring_write(input logic [11:0] address, input logic [31:0] data, output logic error);
+    logic [31:0] unused;
+    bit lost;
+    ring_wait(ring_post(ring_flit(RING_WRITE, 6'd0, address, data)), unused, error, lost);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    logic error;
+    ring_read(address, data, error);
+    if (error)
+      fail($sformatf("%s: read of %h returned the error bit", what, address));
+    else if (data != expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // Flits lost in a ring reset
+  function automatic void ring_drop_sent();
+    while (ring_sent.size() != 0) begin
+      void'(ring_sent.pop_front());
+      ring_result_lost[ring_sent_id.pop_front()] = 1'b1;
+    end
+  endfunction
+
+  // HEAD_GROUP write; expect_accept 1 accepted, 0 refused, -1 either
+  task automatic write_head_group(input logic [31:0] value, input int expect_accept);
+    logic error;
+    ring_write(REG_HEAD_GROUP, value, error);
+    if (!error)
+      model.new_head_group(value);
+    else
+      model.error_bits[9] = 1'b1;
+    if (expect_accept == 1 && error)
+      fail($sformatf("HEAD_GROUP write %h refused", value));
+    if (expect_accept == 0 && !error)
+      fail($sformatf("HEAD_GROUP write %h accepted although a group that changes is busy", value));
+  endtask
+
+  function automatic logic [31:0] groups_value(input int group0, input int group1, input int group2,
+                                               input int group3, input int group4, input int group5,
+                                               input int group6, input int group7);
+    return {8'd0, 3'(group7), 3'(group6), 3'(group5), 3'(group4), 3'(group3), 3'(group2), 3'(group1),
+            3'(group0)};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Sequencing helpers
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(input int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  function automatic bit engine_settled();
+    if (desc_queue.size() != 0 || desc_valid || part_queue_data.size() != 0 || part_valid)
+      return 1'b0;
+    if (fab_address.size() != 0)
+      return 1'b0;
+    return model.settled();
+  endfunction
+
+  task automatic wait_settled(input int limit, input string what);
+    longint give_up;
+    give_up = cycle + limit;
+    while (!engine_settled() && cycle < give_up)
+      @(posedge clk);
+    if (!engine_settled()) begin
+      fail($sformatf("%s: the engine did not finish within %0d cycles", what, limit));
+      model.show();
+      $display("  %0d descriptors and %0d partial beats queued, %0d fabric requests open",
+               desc_queue.size(), part_queue_data.size(), fab_address.size());
+    end
+    wait_cycles(24);
+  endtask
+
+  // Every partial taken and every command and write of one slice done
+  task automatic wait_slice_settled(input int slice, input int limit);
+    longint give_up;
+    give_up = cycle + limit;
+    while (cycle < give_up && (part_queue_data.size() != 0 || part_valid || !model.slice_settled(slice)))
+      @(posedge clk);
+    if (!model.slice_settled(slice))
+      fail($sformatf("slice %0d did not finish its merge commands within %0d cycles", slice, limit));
+    wait_cycles(24);
+  endtask
+
+  // A CLEAR or FLUSH(0) acts on what the slice has taken, so it goes only once the slice has merged every
+  // partial sent to it: 64 cycles a partial and two in its buffer.
+  task automatic wait_partials_taken(input int slice);
+    wait_slice_settled(slice, 20000);
+    wait_cycles(300);
+  endtask
+
+  // Register state of an idle engine
+  function automatic logic [11:0] checked_register(input int index);
+    case (index)
+      0: return REG_ID;
+      1: return REG_HEAD_GROUP;
+      2: return REG_ERROR;
+      3: return REG_PAGES;
+      4: return REG_FLUSHES;
+      default: return REG_STATUS;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] checked_value(input int index);
+    case (index)
+      0: return ID_VALUE;
+      1: return model.head_group;
+      2: return {22'd0, model.error_bits};
+      3: return model.pages;
+      4: return model.flushes;
+      default: return 32'h00FF_0000;
+    endcase
+  endfunction
+
+  // STATUS of an idle engine: nothing busy, no drop window, every table ready
+  task automatic check_registers(input string what);
+    logic [31:0] data;
+    logic error;
+    /*verilator unroll_disable*/ for (int i = 0; i < 6; i++) begin
+      ring_read(checked_register(i), data, error);
+      if (i == 5)
+        data = data & 32'h00FF_07FF;
+      if (error)
+        fail($sformatf("%s: read of %h returned the error bit", what, checked_register(i)));
+      else if (data != checked_value(i))
+        fail($sformatf("%s: register %h reads %h, expected %h", what, checked_register(i), data, checked_value(i)));
+    end
+  endtask
+
+  task automatic clear_errors(input logic [31:0] bits);
+    logic error;
+    ring_write(REG_ERROR, bits, error);
+    if (error)
+      fail("ERROR write-one-to-clear returned the error bit");
+    model.error_bits = model.error_bits & ~bits[9:0];
+  endtask
+
+  function automatic void core_reset_done();
+    model.reset();
+    if (part_open_id >= 0)
+      model.part_void[part_open_id] = 1'b1;
+    part_open_id = -1;
+    last_reset_cycle = cycle;
+  endfunction
+
+  // Core reset asserted and released between clock edges, for the given number of clk cycles
+  task automatic core_reset(input int cycles, input int spread);
+    @(posedge clk);
+    #(period_ns * (0.15 + 0.7 * random_below(100) / 100.0));
+    rst_n = 1'b0;
+    fabric_mark_old(spread);
+    repeat (cycles) @(posedge clk);
+    #(period_ns * (0.15 + 0.7 * random_below(100) / 100.0));
+    core_reset_done();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(input int ring_cycles);
+    @(posedge ring_clk);
+    #(ring_period_ns * (0.15 + 0.7 * random_below(100) / 100.0));
+    ring_rst_n = 1'b0;
+    repeat (ring_cycles) @(posedge ring_clk);
+    #(ring_period_ns * (0.15 + 0.7 * random_below(100) / 100.0));
+    ring_drop_sent();
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Minimum lengths in both clocks
+  task automatic core_reset_minimum(input int spread);
+    int cycles;
+    cycles = RST_MIN_CYCLES;
+    if (RST_MIN_RING_CYCLES * ring_period_ns > cycles * period_ns)
+      cycles = int'(RST_MIN_RING_CYCLES * ring_period_ns / period_ns) + 1;
+    core_reset(cycles, spread);
+  endtask
+
+  task automatic ring_reset_minimum();
+    int cycles;
+    cycles = RING_RST_MIN_CYCLES;
+    if (RING_RST_MIN_CORE_CYCLES * period_ns > cycles * ring_period_ns)
+      cycles = int'(RING_RST_MIN_CORE_CYCLES * period_ns / ring_period_ns) + 1;
+    ring_reset(cycles);
+  endtask
+
+  // Tables swept and the response drop window over
+  task automatic wait_core_ready();
+    wait_cycles(FAB_QUIET + 96);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Vector files
+
+  logic [255:0] merge_words [0:8191];
+  logic [63:0] exp_words [0:2047];
+  logic [159:0] lane_words [0:2047];
+  logic [303:0] page_words [0:255];
+  logic [63:0] desc_words [0:2047];
+  logic [63:0] page_list_words [0:2047];
+
+  // The bench arithmetic and fabric data against the model's vectors
+  task automatic check_bench_arithmetic();
+    int count;
+    int bad;
+    logic [31:0] result;
+    $readmemh("tests/cases/exp.hex", exp_words);
+    $readmemh("tests/cases/lane.hex", lane_words);
+    $readmemh("tests/cases/page_data.hex", page_words);
+
+    count = int'(exp_words[0]);
+    bad = 0;
+    if (count == 0)
+      fail("tests/cases/exp.hex holds no vectors");
+    /*verilator unroll_disable*/ for (int i = 1; i <= count; i++) begin
+      result = fp_exp(exp_words[i][63:32]);
+      if (result != exp_words[i][31:0]) begin
+        bad++;
+        if (bad <= 5)
+          fail($sformatf("bench exp(%h) = %h, the vector says %h", exp_words[i][63:32], result, exp_words[i][31:0]));
+      end
+    end
+    $display("bench arithmetic: %0d exp vectors, %0d differ", count, bad);
+
+    count = int'(lane_words[0]);
+    bad = 0;
+    if (count == 0)
+      fail("tests/cases/lane.hex holds no vectors");
+    /*verilator unroll_disable*/ for (int i = 1; i <= count; i++) begin
+      result = fp_add(fp_mul(lane_words[i][159:128], lane_words[i][127:96]),
+                      fp_mul(lane_words[i][95:64], lane_words[i][63:32]));
+      if (result != lane_words[i][31:0]) begin
+        bad++;
+        if (bad <= 5)
+          fail($sformatf("bench lane %h gives %h", lane_words[i], result));
+      end
+    end
+    $display("bench arithmetic: %0d lane vectors, %0d differ", count, bad);
+
+    count = int'(page_words[0]);
+    bad = 0;
+    if (count == 0)
+      fail("tests/cases/page_data.hex holds no vectors");
+    /*verilator unroll_disable*/ for (int i = 1; i <= count; i++)
+      if (beat_data(page_words[i][303:264], page_words[i][259:256]) != page_words[i][255:0])
+        bad++;
+    if (bad != 0)
+      fail($sformatf("bench fabric data differs from %0d of %0d page-data vectors", bad, count));
+    $display("bench fabric data: %0d page-data vectors, %0d differ", count, bad);
+  endtask
+
+  // The model's merge events in file order; a flush or clear waits for its slice to settle
+  task automatic run_merge_vectors();
+    int count;
+    int position;
+    int kind;
+    int slice;
+    int flush_count;
+    logic [255:0] beats [17];
+    $readmemh("tests/cases/merge.hex", merge_words);
+    count = int'(merge_words[0]);
+    if (count == 0)
+      fail("tests/cases/merge.hex holds no events");
+    position = 1;
+    while (position <= count) begin
+      kind = int'(merge_words[position][3:0]);
+      slice = int'(merge_words[position][10:8]);
+      flush_count = int'(merge_words[position][7:4]);
+      position++;
+      case (kind)
+        1: begin
+          /*verilator unroll_disable*/ for (int b = 0; b < 17; b++)
+            beats[b] = merge_words[position + b];
+          position += 17;
+          send_partial_words(beats);
+        end
+        2: begin
+          /*verilator unroll_disable*/ for (int b = 0; b < 17; b++)
+            model.vector_flush[slice].push_back(merge_words[position + b]);
+          position += 17;
+          if (flush_count == 0)
+            wait_partials_taken(slice);
+          send_flush(slice, flush_count);
+          wait_slice_settled(slice, 20000);
+        end
+        3: begin
+          wait_partials_taken(slice);
+          send_clear(slice);
+          wait_cycles(40);
+        end
+        default: begin
+          fail($sformatf("merge.hex event kind %0d at word %0d", kind, position - 1));
+          return;
+        end
+      endcase
+    end
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      if (model.vector_flush[s].size() != 0)
+        fail($sformatf("slice %0d: %0d expected flush beats from the vector file never compared", s,
+                       model.vector_flush[s].size()));
+  endtask
+
+  // Descriptors of a model workload file, with its page list checked against the bench's model
+  task automatic run_desc_vectors(input string file, input string page_file);
+    int count;
+    int pages;
+    int fetched [8];
+    int expected [8];
+    $readmemh(file, desc_words);
+    $readmemh(page_file, page_list_words);
+    count = int'(desc_words[0]);
+    pages = int'(page_list_words[0]);
+    if (count == 0 || pages == 0)
+      fail($sformatf("%s or %s holds no words", file, page_file));
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
+      fetched[s] = 0;
+      expected[s] = 0;
+    end
+    /*verilator unroll_disable*/ for (int i = 1; i <= pages; i++)
+      if (page_list_words[i][63])
+        expected[model.leader_of_group(page_list_words[i][59:57])]++;
+    /*verilator unroll_disable*/ for (int i = 1; i <= count; i++)
+      send_desc(desc_words[i]);
+    $display("%s: %0d descriptors, %0d pages", file, count, pages);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      if (expected[s] != 0)
+        $display("  leader %0d fetches %0d pages", s, expected[s]);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Figures
+
+  function automatic longint ceil_divide(input longint value, input longint divisor);
+    return (value + divisor - 1) / divisor;
+  endfunction
+
+  // Edges from the top's descriptor handshake to fab_req_valid, less the ingress latency
+  task automatic measure_request_latency(input int group, input int index);
+    longint sent_before;
+    longint rise_before;
+    longint give_up;
+    longint edges;
+    sent_before = descriptors_sent;
+    rise_before = request_rise_cycle;
+    send_page(group, index);
+    give_up = cycle + 400;
+    while (cycle < give_up && (descriptors_sent == sent_before || request_rise_cycle == rise_before))
+      @(posedge clk);
+    if (descriptors_sent == sent_before || request_rise_cycle == rise_before) begin
+      fail("request latency: no request seen");
+      return;
+    end
+    edges = request_rise_cycle - 1 - desc_accept_cycle;
+    $display("FIGURE request_latency %0d", edges - DESC_INGRESS_EDGES);
+    $display("request path: %0d edges from the descriptor handshake to fab_req_valid, %0d of them in the ingress",
+             edges, DESC_INGRESS_EDGES);
+  endtask
+
+  // Cycles from the first header taken to the first flush beat, for count partials into one slice
+  task automatic merge_timed(input int slice, input int count, output longint span);
+    longint start;
+    longint give_up;
+    longint flushes_before;
+    wait_settled(4000, "before merge timing");
+    send_flush(slice, count);
+    wait_cycles(40);
+    flushes_before = model.flushes_written;
+    header_accept_cycle = -1;
+    /*verilator unroll_disable*/ for (int i = 0; i < count; i++)
+      send_random_partial(slice, 1'b0);
+    give_up = cycle + 1000 * count + 1000;
+    while (cycle < give_up && model.flushes_written == flushes_before)
+      @(posedge clk);
+    start = header_accept_cycle;
+    span = -1;
+    if (start >= 0 && model.flushes_written != flushes_before)
+      span = model.flush_start_cycle[slice] - start;
+    else
+      fail("merge timing: no flush seen");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Test: sustained workload, every slice its own group
+
+  task automatic test_workload();
+    int pages;
+    longint first;
+    longint last;
+    longint single;
+    longint nine;
+    longint beats;
+
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      load_entries(s, 200, 4);
+    wait_core_ready();
+    wait_settled(4000, "table load");
+    measure_request_latency(3, 201);
+    wait_settled(4000, "latency page");
+
+    // Phase one: the model's workload
+    model.page_done_cycle.delete();
+    model.page_done_beats.delete();
+    run_desc_vectors("tests/cases/workload.hex", "tests/cases/workload_pages.hex");
+    wait_settled(400000, "workload");
+    pages = model.page_done_cycle.size();
+    if (pages < 40) begin
+      fail($sformatf("the workload wrote only %0d pages", pages));
+    end else begin
+      first = model.page_done_cycle[8];
+      last = model.page_done_cycle[pages - 9];
+      beats = model.page_done_beats[pages - 9] - model.page_done_beats[8];
+      $display("FIGURE page_cycles %0d", ceil_divide((last - first) * 256, beats));
+      $display("page rate: %0d page beats in %0d cycles, between the ends of page 9 and page %0d of %0d", beats,
+               last - first, pages - 8, pages);
+    end
+
+    // Merge rate: one partial, then nine back to back
+    merge_timed(1, 1, single);
+    merge_timed(1, 9, nine);
+    if (single > 0 && nine > 0) begin
+      $display("FIGURE merge_cycles %0d", ceil_divide(nine - single, 8));
+      $display("merge rate: %0d cycles from the first header to the flush for one partial, %0d for nine",
+               single, nine);
+    end
+
+    // Idle window between two busy phases
+    wait_settled(4000, "before the idle window");
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    wait_cycles(2400);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+
+    // Phase two: pages on every slice, partials into four
+    model.page_done_cycle.delete();
+    model.page_done_beats.delete();
+    /*verilator unroll_disable*/ for (int round = 0; round < 7; round++) begin
+      /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+        send_page(s, 200 + random_below(4));
+      /*verilator unroll_disable*/ for (int s = 0; s < 4; s++) begin
+        send_flush(s, 1);
+        send_random_partial(s, 1'b0);
+      end
+    end
+    while (model.page_done_cycle.size() < 8 && !engine_settled())
+      @(posedge clk);
+    $display("FIGURE busy_start_ns %0d", longint'($realtime));
+    while (model.page_done_cycle.size() < 48 && !engine_settled())
+      @(posedge clk);
+    $display("FIGURE busy_end_ns %0d", longint'($realtime));
+    wait_settled(100000, "second busy phase");
+    check_registers("after the workload");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Test: groups of two and four slices
+
+  task automatic test_sharing();
+    logic [31:0] shared;
+    wait_core_ready();
+
+    // The model's sharing case: slices 0 and 1 in group 0, 2 to 5 in group 2
+    shared = 32'h00F9_2480;
+    write_head_group(shared, 1);
+    run_desc_vectors("tests/cases/sharing.hex", "tests/cases/sharing_pages.hex");
+    wait_settled(200000, "sharing vectors");
+    if (model.error_bits[5:2] != 4'hF)
+      fail($sformatf("an invalid entry in group 2 raised errors %b in slices 5..2", model.error_bits[5:2]));
+    check_registers("after the sharing vectors");
+    clear_errors(32'h3FF);
+
+    // Partials into members, pages to every group, an invalid entry and a TABLE to a group
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s += 3) begin
+      send_flush(s, 2);
+      send_random_partial(s, 1'b1);
+      send_random_partial(s, 1'b1);
+    end
+    load_entries(0, 10, 3);
+    load_entries(2, 10, 3);
+    load_entries(6, 10, 3);
+    load_entries(7, 10, 3);
+    /*verilator unroll_disable*/ for (int round = 0; round < 4; round++) begin
+      send_page(0, 10 + random_below(3));
+      send_page(2, 10 + random_below(3));
+      send_page(6, 10 + random_below(3));
+      send_page(7, 10 + random_below(3));
+    end
+    load_entry(0, 11, 32'h0);
+    send_page(0, 11);
+    send_page(0, 12);
+    send_page(1, 10);
+    wait_settled(100000, "pages to groups of two and four");
+    if (model.error_bits[1:0] != 2'b11 || !model.error_bits[8])
+      fail($sformatf("ERROR model %h after an invalid entry in group 0 and a page to an empty group",
+                     model.error_bits));
+    check_registers("after pages to shared groups");
+    clear_errors(32'h3FF);
+
+    // Two groups of four
+    write_head_group(groups_value(0, 0, 0, 0, 4, 4, 4, 4), 1);
+    load_entries(0, 0, 4);
+    load_entries(4, 0, 4);
+    /*verilator unroll_disable*/ for (int round = 0; round < 3; round++) begin
+      send_page(0, random_below(4));
+      send_page(4, random_below(4));
+    end
+    send_page(4, 9);
+    wait_settled(100000, "two groups of four");
+    check_registers("after two groups of four");
+
+    write_head_group(HEAD_GROUP_RESET, 1);
+    load_entries(5, 0, 2);
+    send_page(5, 1);
+    wait_settled(20000, "back to single groups");
+    check_registers("after the sharing test");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Test: every register over the ring, pass-through flits, soft reset
+
+  task automatic test_ring();
+    logic [31:0] data;
+    logic error;
+    logic [31:0] shared;
+    int ids [$];
+    int errors_during;
+    int spare;
+    bit lost;
+
+    wait_core_ready();
+    check_registers("after reset");
+    expect_read(REG_RST, 32'd0, "RST read");
+
+    // Addresses outside the map
+    /*verilator unroll_disable*/ for (int i = 0; i < 6; i++) begin
+      logic [11:0] address;
+      address = (i == 0) ? 12'h01C : (i == 1) ? 12'h002 : (i == 2) ? 12'hFFC : 12'(12'h020 + 4 * random_below(900));
+      ring_read(address, data, error);
+      if (!error || data != 0)
+        fail($sformatf("read of unmapped %h gave %h with error %0d", address, data, error));
+      ring_write(address, random32(), error);
+      if (!error)
+        fail($sformatf("write of unmapped %h without the error bit", address));
+    end
+
+    // Writes to read-only registers change nothing
+    ring_write(REG_ID, 32'h1234_5678, error);
+    ring_write(REG_STATUS, 32'hFFFF_FFFF, error);
+    ring_write(REG_PAGES, 32'h55, error);
+    ring_write(REG_FLUSHES, 32'h66, error);
+    check_registers("after writes to read-only registers");
+
+    // HEAD_GROUP read back, then traffic for PAGES, FLUSHES and ERROR
+    shared = groups_value(0, 0, 2, 3, 4, 5, 6, 6);
+    write_head_group(shared, 1);
+    expect_read(REG_HEAD_GROUP, shared, "HEAD_GROUP read back");
+    load_entries(0, 0, 2);
+    load_entries(6, 0, 2);
+    send_page(0, 0);
+    send_page(6, 1);
+    send_page(3, 7);
+    send_desc(desc_word(4'd9, 3'd0, 3'd0, 8'd0, 32'd0));
+    send_flush(2, 0);
+    wait_settled(20000, "ring test traffic");
+    check_registers("after pages, a flush and two errors");
+    clear_errors(32'h008);
+    expect_read(REG_ERROR, {22'd0, model.error_bits}, "ERROR after clearing bit 3");
+    clear_errors(32'h3FF);
+    expect_read(REG_ERROR, 32'd0, "ERROR after clearing every bit");
+    write_head_group(HEAD_GROUP_RESET, 1);
+
+    // Pass-through and local flits back to back, with drops on both ring ports
+    drop_percent = 30;
+    /*verilator unroll_disable*/ for (int i = 0; i < 48; i++) begin
+      logic [1:0] op;
+      op = 2'(random_below(4));
+      case (random_below(3))
+        0: ids.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_ID, 32'd0)));
+        1: ids.push_back(ring_post(ring_flit(op, 6'(1 + random_below(63)), 12'(random32()), random32())));
+        default: ids.push_back(ring_post({op, 6'(random32()), 12'(random32()), 1'b0, 11'd0, random32()}
+                                         | {2'b10, 62'd0}));
+      endcase
+    end
+    while (ids.size() != 0) begin
+      ring_wait(ids.pop_front(), data, error, lost);
+    end
+    drop_percent = 0;
+
+    // Soft reset with the ring clock stepped over one core period in sixteen steps
+    errors_during = 0;
+    /*verilator unroll_disable*/ for (int step = 0; step < 16; step++) begin
+      int first;
+      int second;
+      logic [31:0] second_data;
+      logic second_error;
+      ring_stretch_ns = period_ns / 16.0;
+      write_head_group(shared, 1);
+      load_entries(0, 3, 1);
+      wait_settled(2000, "before soft reset");
+      wait_ring_cycles(1 + random_below(3));
+
+      first = ring_post(ring_flit(RING_WRITE, 6'd0, REG_RST, RST_KEY));
+      wait_ring_cycles(step % 4);
+      second = ring_post(ring_flit(RING_READ, 6'd0, REG_HEAD_GROUP, 32'd0));
+      ring_wait(first, data, error, lost);
+      if (error)
+        fail($sformatf("soft reset step %0d: the RST write returned the error bit", step));
+      core_reset_done();
+      ring_wait(second, second_data, second_error, lost);
+      if (second_error)
+        errors_during++;
+      else if (second_data != HEAD_GROUP_RESET)
+        fail($sformatf("soft reset step %0d: HEAD_GROUP %h read after the RST write", step, second_data));
+
+      // Exactly one reset: a value written after it stays
+      /*verilator unroll_disable*/ for (int tries = 0; tries < 20; tries++) begin
+        ring_read(REG_HEAD_GROUP, data, error);
+        if (!error)
+          break;
+      end
+      if (error || data != HEAD_GROUP_RESET)
+        fail($sformatf("soft reset step %0d: HEAD_GROUP %h (error %0d) after the reset", step, data, error));
+      write_head_group(shared, 1);
+      wait_cycles(400);
+      expect_read(REG_HEAD_GROUP, shared, "HEAD_GROUP some time after the soft reset");
+      expect_read(REG_PAGES, 32'd0, "PAGES after the soft reset");
+    end
+    $display("soft reset: %0d of 16 accesses right behind the RST write were answered with the error bit",
+             errors_during);
+
+    // A wrong key is refused and resets nothing
+    /*verilator unroll_disable*/ for (int i = 0; i < 3; i++) begin
+      logic [31:0] key;
+      key = (i == 0) ? 32'h0000_0005 : (i == 1) ? 32'h0000_000B : 32'h0001_000A;
+      ring_write(REG_RST, key, error);
+      if (!error)
+        fail($sformatf("RST write of %h without the error bit", key));
+    end
+    wait_cycles(100);
+    expect_read(REG_HEAD_GROUP, shared, "HEAD_GROUP after wrong RST values");
+    load_entries(0, 5, 1);
+    send_page(0, 5);
+    wait_settled(20000, "page after the soft resets");
+    write_head_group(HEAD_GROUP_RESET, 1);
+    check_registers("after the ring test");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Test: each reset alone and together, in mid-traffic and in every cycle of a ring crossing
+
+  // Some pages and partials that must come out right after a reset
+  task automatic traffic_after_reset(input string what);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      load_entries(s, 20, 2);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      send_page(s, 20 + random_below(2));
+    send_flush(2, 1);
+    send_random_partial(2, 1'b0);
+    wait_settled(200000, what);
+    check_registers(what);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic error;
+    bit lost;
+    int id;
+    longint target;
+
+    wait_core_ready();
+
+    // rst_n with many requests open; the fabric keeps returning them with gaps near its limit
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      load_entries(s, 0, 4);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      for (int p = 0; p < 3; p++)
+        send_page(s, p);
+    target = model.requests_seen + 24 + random_below(40);
+    while (model.requests_seen < target)
+      @(posedge clk);
+    wait_cycles(random_below(8));
+    $display("resets: rst_n with %0d requests open", fab_address.size());
+    core_reset_minimum(FAB_QUIET - 128);
+    load_entry(3, 7, random_entry());
+    traffic_after_reset("after rst_n in mid-page");
+    $display("resets: %0d old beats dropped", beats_old);
+
+    // rst_n in mid-partial; the sender goes on with the beats it had left
+    send_flush(5, 1);
+    send_random_partial(5, 1'b0);
+    target = part_beats_sent + 1 + random_below(15);
+    while (part_beats_sent < target)
+      @(posedge clk);
+    core_reset_minimum(0);
+    wait_core_ready();
+    traffic_after_reset("after rst_n in mid-partial");
+
+    // ring_rst_n in mid-access, then an access in the first ring cycle after it
+    id = ring_post(ring_flit(RING_READ, 6'd0, REG_ID, 32'd0));
+    while (!ring_accept_cycle.exists(id))
+      @(posedge ring_clk);
+    wait_ring_cycles(random_below(4));
+    ring_reset_minimum();
+    ring_wait(id, data, error, lost);
+    expect_read(REG_ID, ID_VALUE, "first ring access after ring_rst_n");
+    check_registers("after ring_rst_n in mid-access");
+
+    // Both resets together, with an access queued for the first cycle after them
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      send_page(s, 20);
+    wait_cycles(200 + random_below(200));
+    id = ring_post(ring_flit(RING_READ, 6'd0, REG_ID, 32'd0));
+    fork
+      core_reset_minimum(0);
+      ring_reset_minimum();
+    join
+    send_page(0, 20);
+    expect_read(REG_ID, ID_VALUE, "first ring access after both resets");
+    ring_wait(id, data, error, lost);
+    wait_core_ready();
+    traffic_after_reset("after both resets");
+
+    // rst_n in each cycle of a ring access to a core register: the access is answered once, and a write
+    // answered with the error bit never takes effect
+    /*verilator unroll_disable*/ for (int offset = 0; offset < 48; offset += 2) begin
+      logic [31:0] value;
+      value = groups_value(0, 0, 2, 3, 4, 5, 6, 7);
+      id = ring_post(ring_flit(RING_WRITE, 6'd0, REG_HEAD_GROUP, value));
+      while (!ring_accept_cycle.exists(id))
+        @(posedge ring_clk);
+      wait_cycles(offset);
+      core_reset_minimum(0);
+      ring_wait(id, data, error, lost);
+      wait_cycles(64);
+      /*verilator unroll_disable*/ for (int tries = 0; tries < 20; tries++) begin
+        ring_read(REG_HEAD_GROUP, data, error);
+        if (!error)
+          break;
+      end
+      if (error)
+        fail($sformatf("reset %0d cycles into a ring access: the core never answers again", offset));
+      else if (data != HEAD_GROUP_RESET)
+        fail($sformatf("reset %0d cycles into a ring write: HEAD_GROUP %h afterwards", offset, data));
+    end
+    wait_core_ready();
+    traffic_after_reset("after resets in a ring crossing");
+
+    // ring_rst_n in each quarter of a ring access
+    /*verilator unroll_disable*/ for (int offset = 0; offset < 16; offset++) begin
+      id = ring_post(ring_flit(RING_READ, 6'd0, REG_ID, 32'd0));
+      while (!ring_accept_cycle.exists(id))
+        @(posedge ring_clk);
+      wait_cycles(offset * 2);
+      ring_reset_minimum();
+      ring_wait(id, data, error, lost);
+      expect_read(REG_ID, ID_VALUE, "ring access after ring_rst_n in a crossing");
+    end
+    check_registers("after ring resets in a crossing");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Test: random ready and valid drops on every port
+
+  task automatic test_stalls();
+    int ids [$];
+    logic [31:0] data;
+    logic error;
+    bit lost;
+
+    wait_core_ready();
+    if (seed % 2 == 0)
+      write_head_group(groups_value(0, 0, 2, 2, 2, 2, 6, 7), 1);
+    drop_percent = 25;
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      load_entries(s, 0, 6);
+    /*verilator unroll_disable*/ for (int round = 0; round < 5; round++) begin
+      /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+        send_page(s, random_below(6));
+      /*verilator unroll_disable*/ for (int s = round % 2; s < 8; s += 2) begin
+        send_flush(s, 2);
+        send_random_partial(s, 1'b1);
+        send_random_partial(s, 1'b1);
+      end
+      /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) begin
+        if (random_below(2) == 0)
+          ids.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_ID, 32'd0)));
+        else
+          ids.push_back(ring_post(ring_flit(2'(random_below(4)), 6'(1 + random_below(63)), 12'(random32()),
+                                            random32())));
+      end
+    end
+    wait_settled(400000, "traffic with stalls");
+    while (ids.size() != 0)
+      ring_wait(ids.pop_front(), data, error, lost);
+    drop_percent = 0;
+    check_registers("after stalls");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Test: error cases
+
+  task automatic test_errors();
+    logic error;
+    logic [31:0] data;
+    wait_core_ready();
+
+    // Invalid entry: error bit, nothing fetched, nothing written
+    load_entries(3, 0, 2);
+    load_entry(3, 2, table_entry(1'b0, 2'd1, 4'd2, 21'd3));
+    send_page(3, 2);
+    send_page(3, 200);
+    send_page(3, 1);
+    wait_settled(20000, "invalid entries");
+    check_registers("after invalid entries");
+
+    // Operations outside the table
+    send_desc(desc_word(4'd0, 3'd1, 3'd1, 8'd0, 32'd0));
+    send_desc(desc_word(4'd5, 3'd1, 3'd1, 8'd0, 32'd0));
+    send_desc(desc_word(4'd15, 3'd1, 3'd1, 8'd0, 32'd0));
+    wait_settled(2000, "bad descriptor operations");
+    check_registers("after bad descriptor operations");
+    clear_errors(32'h108);
+    check_registers("after clearing the errors");
+
+    // PAGE and TABLE to a group without members
+    write_head_group(groups_value(0, 0, 2, 3, 4, 5, 6, 7), 1);
+    send_page(1, 0);
+    load_entry(1, 0, random_entry());
+    wait_settled(2000, "descriptors to an empty group");
+    check_registers("after descriptors to an empty group");
+    clear_errors(32'h3FF);
+
+    // HEAD_GROUP writes under traffic: refused when a changing group is busy
+    load_entries(2, 0, 4);
+    fab_latency_min = 300;
+    /*verilator unroll_disable*/ for (int p = 0; p < 4; p++)
+      send_page(2, p);
+    while (model.requests_seen == 0 || fab_address.size() == 0)
+      @(posedge clk);
+    write_head_group(groups_value(0, 0, 3, 3, 4, 5, 6, 7), 0);
+    write_head_group(groups_value(0, 0, 2, 2, 4, 5, 6, 7), 0);
+    expect_read(REG_HEAD_GROUP, model.head_group, "HEAD_GROUP after refused writes");
+    write_head_group(groups_value(0, 0, 2, 3, 4, 4, 6, 7), 1);
+    wait_settled(40000, "pages under refused writes");
+    fab_latency_min = 8;
+    check_registers("after refused HEAD_GROUP writes");
+    clear_errors(32'h200);
+
+    // Wrong soft-reset key
+    ring_write(REG_RST, 32'h0000_000B, error);
+    if (!error)
+      fail("RST write of 0xB without the error bit");
+    wait_cycles(100);
+    expect_read(REG_HEAD_GROUP, model.head_group, "HEAD_GROUP after a wrong RST key");
+
+    // Still working
+    write_head_group(HEAD_GROUP_RESET, 1);
+    traffic_after_reset("after the error cases");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Test: merge sequences
+
+  task automatic test_merge();
+    check_bench_arithmetic();
+    wait_core_ready();
+    run_merge_vectors();
+    wait_settled(20000, "merge vectors");
+
+    // FLUSH(3) with a late partial
+    send_flush(4, 3);
+    wait_cycles(40);
+    send_random_partial(4, 1'b0);
+    send_random_partial(4, 1'b0);
+    wait_cycles(600);
+    if (model.flushes_written != model.flushes)
+      fail("merge: flush counts disagree");
+    send_random_partial(4, 1'b0);
+    wait_slice_settled(4, 4000);
+
+    // Partials past the count wait for the flush
+    send_flush(5, 2);
+    wait_cycles(40);
+    /*verilator unroll_disable*/ for (int i = 0; i < 4; i++)
+      send_random_partial(5, 1'b0);
+    send_flush(5, 2);
+    wait_slice_settled(5, 8000);
+
+    // Flush of an empty state, CLEAR, then a flush
+    send_flush(6, 0);
+    wait_slice_settled(6, 2000);
+    send_flush(6, 1);
+    wait_cycles(40);
+    send_random_partial(6, 1'b0);
+    wait_slice_settled(6, 4000);
+    send_random_partial(6, 1'b0);
+    wait_partials_taken(6);
+    send_clear(6);
+    wait_cycles(60);
+    send_flush(6, 0);
+    wait_slice_settled(6, 2000);
+
+    // Empty partials and back-to-back partials on every slice at once
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
+      send_flush(s, 8);
+    end
+    wait_cycles(60);
+    /*verilator unroll_disable*/ for (int i = 0; i < 8; i++)
+      for (int s = 0; s < 8; s++)
+        send_random_partial(s, 1'b1);
+    wait_settled(40000, "back-to-back partials on every slice");
+    check_registers("after the merge test");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Test: a slice woken right after it went idle
+
+  task automatic test_idle_wake();
+    longint pages_before;
+    load_entries(0, 0, 4);
+    load_entries(5, 0, 4);
+    wait_core_ready();
+    /*verilator unroll_disable*/ for (int offset = 0; offset < 14; offset++) begin
+      int slice;
+      slice = (offset % 2 == 0) ? 0 : 5;
+      pages_before = model.pages_written;
+      send_page(slice, offset % 4);
+      send_flush(slice, 1);
+
+      // Hold the write stream near the end of the page so that the last credit comes back late
+      while (model.write_kind[slice] != 0 || model.write_next[slice] < 250)
+        @(posedge clk);
+      wr_hold_until = cycle + (offset % 4) * 3;
+      while (model.pages_written == pages_before)
+        @(posedge clk);
+      wait_cycles(offset);
+
+      // Partial header, page descriptor and a write credit right after the slice went idle
+      send_random_partial(slice, 1'b0);
+      send_page(slice, (offset + 1) % 4);
+      wr_hold_until = cycle + 2;
+      wait_settled(20000, $sformatf("slice woken %0d cycles after going idle", offset));
+    end
+    check_registers("after the idle wake test");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Test: table sweep after reset and after a group change
+
+  task automatic test_sweep();
+    // Never-written entries right after reset, while the sweep runs
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      send_page(s, random_below(256));
+    wait_settled(4000, "pages of never-written entries");
+    if (model.error_bits[7:0] != 8'hFF)
+      fail("sweep: the model expects an error in every slice");
+    wait_core_ready();
+    check_registers("after pages of never-written entries");
+    clear_errors(32'h3FF);
+
+    // Groups of two: never-written entries raise the error in both members
+    write_head_group(groups_value(0, 0, 2, 2, 4, 4, 6, 6), 1);
+    /*verilator unroll_disable*/ for (int g = 0; g < 8; g += 2)
+      send_page(g, 100 + g);
+    wait_settled(4000, "never-written entries in groups of two");
+    check_registers("after never-written entries in groups of two");
+    clear_errors(32'h3FF);
+
+    // Load, fetch, change the groups, fetch the old entries (swept), reload and fetch again
+    /*verilator unroll_disable*/ for (int g = 0; g < 8; g += 2)
+      load_entries(g, 0, 3);
+    /*verilator unroll_disable*/ for (int g = 0; g < 8; g += 2)
+      send_page(g, 1);
+    wait_settled(20000, "pages before the group change");
+    write_head_group(groups_value(0, 0, 0, 0, 4, 4, 6, 7), 1);
+    send_page(0, 1);
+    send_page(4, 2);
+    send_page(6, 0);
+    send_page(7, 0);
+    wait_settled(20000, "pages after the group change");
+    check_registers("after the group change");
+    clear_errors(32'h3FF);
+    load_entries(0, 0, 3);
+    load_entries(6, 0, 3);
+    load_entries(7, 0, 3);
+    send_page(0, 1);
+    send_page(4, 2);
+    send_page(6, 0);
+    send_page(7, 2);
+    wait_settled(20000, "pages after the reload");
+    write_head_group(HEAD_GROUP_RESET, 1);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      send_page(s, 0);
+    wait_settled(20000, "pages after the return to single groups");
+    check_registers("after the sweep test");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = random_state ^ (64'(seed) * 64'hD134_2543_DE82_EF95);
+    void'(random32());
+    ring_phase_ns = 0.137 + 0.613 * (seed % 16);
+    $display("bench: test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns at phase %0.3f ns", test_name, seed,
+             period_ns, ring_period_ns, ring_phase_ns);
+    clocks_started = 1'b1;
+
+    // Both resets from power-up, at their minimum lengths
+    repeat (RST_MIN_CYCLES) @(posedge clk);
+    repeat (RING_RST_MIN_CYCLES) @(posedge ring_clk);
+    #(period_ns * 0.37);
+    core_reset_done();
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    core_armed = 1'b1;
+    ring_armed = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "sharing": test_sharing();
+      "ring": test_ring();
+      "resets": test_resets();
+      "stalls": test_stalls();
+      "errors": test_errors();
+      "merge": test_merge();
+      "idle_wake": test_idle_wake();
+      "sweep": test_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("bench: %0d descriptors, %0d requests, %0d response beats (%0d after a reset), %0d write beats (%0d pages, %0d flushes), %0d partials, %0d ring flits",
+             descriptors_sent, model.requests_seen, beats_returned, beats_old, model.beats_written,
+             model.pages_written, model.flushes_written, partials_sent, flits_seen);
+    $display("bench: simulated %0.1f us", $realtime / 1000.0);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", model.errors);
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    wait (clocks_started);
+    #(3000000.0);
+    fail("watchdog: the run did not end within 3 ms");
+    finish_run();
+  end
+
+  always @(posedge clk)
+    if (model.errors > 200)
+      finish_run();
+
+endmodule
