@@ -50,6 +50,7 @@ module writeout (
   logic room;
   logic start_page;
   logic take_merge;
+  logic page_turn_taken;
   logic push;
   logic [WIDTH-1:0] push_entry;
   logic [WIDTH-1:0] head;
@@ -65,8 +66,8 @@ module writeout (
     endcase
   end
 
-  // Page stream
-  assign start_page = ~page_active & ~flush_active & half_full[drain_half];
+  // Page stream. A page and a waiting flush take turns, so neither stream starves the other.
+  assign start_page = ~page_active & ~flush_active & half_full[drain_half] & ~(merge_valid & page_turn_taken);
   assign read_valid = (page_active | start_page) & room;
   assign read_half = drain_half;
   assign read_row = row;
@@ -99,7 +100,7 @@ module writeout (
   end
 
   // Flush stream. It waits out a page read still in flight, so the queue takes one push an edge.
-  assign merge_ready = ~page_active & ~inflight & (flush_active | ~half_full[drain_half])
+  assign merge_ready = ~page_active & ~inflight & (flush_active | ~half_full[drain_half] | page_turn_taken)
                        & ({1'b0, count} - {2'd0, pop} <= 3'd1);
   assign take_merge = merge_valid & merge_ready;
 
@@ -108,6 +109,17 @@ module writeout (
       flush_active <= 1'b0;
     end else if (take_merge) begin
       flush_active <= ~merge_last;
+    end
+  end
+
+  // Turn between the streams
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_turn_taken <= 1'b0;
+    end else if (start_page & read_valid) begin
+      page_turn_taken <= 1'b1;
+    end else if (take_merge) begin
+      page_turn_taken <= 1'b0;
     end
   end
 
