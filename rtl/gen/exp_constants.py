@@ -1,57 +1,83 @@
 #!/usr/bin/env python3
-"""Step constants of the merge exp unit: C_i = round(2^(2^-i) * 2^30), i = 1..24.
+"""Power-of-two tables of the merge exp unit: T_k[j] = round(2^(j / 2^(6(k+1))) * 2^30), k = 0..3, j = 0..63.
 
-Prints the case items of merge_exp's constant table. With --check FILE it
-instead compares the table in FILE with the computed one and exits 1 on any
-difference.
+Prints the four table functions of merge_exp.sv. With --check FILE it instead
+compares the tables in FILE with the computed ones and exits 1 on any difference.
 """
 import argparse
 import re
 import sys
 from decimal import Decimal, ROUND_FLOOR, getcontext
 
-STEPS = 24
+TABLES = 4
+DIGIT_BITS = 6
+ENTRIES = 1 << DIGIT_BITS
 FRACTION_BITS = 30
 
+# Entries of tables 1 to 3 exceed 2^30 by less than 2^(24 - 6k), and the unit keeps only those bits
+DELTA_BITS = [31, 24, 18, 12]
 
-def constants():
-    # 80 digits decide the rounding with a wide margin: no C_i lies near a half
+
+def tables():
+    # 80 digits; every entry must lie far from a rounding half, which the margin check below confirms
     getcontext().prec = 80
     log_two = Decimal(2).ln()
-    table = []
-    for i in range(1, STEPS + 1):
-        exact = (log_two / (Decimal(2) ** i)).exp() * (Decimal(2) ** FRACTION_BITS)
-        table.append(int((exact + Decimal("0.5")).to_integral_value(rounding=ROUND_FLOOR)))
-    return table
+    margin = Decimal(10) ** -40
+    result = []
+    for k in range(TABLES):
+        denominator = Decimal(2) ** (DIGIT_BITS * (k + 1))
+        table = []
+        for j in range(ENTRIES):
+            exact = (log_two * j / denominator).exp() * (Decimal(2) ** FRACTION_BITS)
+            shifted = exact + Decimal("0.5")
+            rounded = int(shifted.to_integral_value(rounding=ROUND_FLOOR))
+            if shifted - rounded < margin or rounded + 1 - shifted < margin:
+                raise ArithmeticError("T_%d[%d] lies too near a rounding half" % (k, j))
+            if k > 0 and rounded - (1 << FRACTION_BITS) >= 1 << DELTA_BITS[k]:
+                raise ArithmeticError("T_%d[%d] exceeds its %d stored bits" % (k, j, DELTA_BITS[k]))
+            table.append(rounded)
+        result.append(table)
+    return result
 
 
-def case_items(table):
-    return ["      5'd%d: step_constant = 31'd%d;" % (i, c) for i, c in enumerate(table, start=1)]
+def functions(values):
+    lines = []
+    for k, table in enumerate(values):
+        name = "power_table_%d" % k
+        lines.append("  function automatic logic [30:0] %s(input logic [5:0] digit);" % name)
+        lines.append("    case (digit)")
+        for j, entry in enumerate(table):
+            lines.append("      6'd%d: %s = 31'h%08X;" % (j, name, entry))
+        lines.append("    endcase")
+        lines.append("  endfunction")
+        if k != len(values) - 1:
+            lines.append("")
+    return lines
 
 
-def check(path, table):
+def check(path, values):
     text = open(path).read()
     found = {}
-    for match in re.finditer(r"5'd(\d+):\s*step_constant\s*=\s*31'd(\d+);", text):
-        found[int(match.group(1))] = int(match.group(2))
-    expected = dict(enumerate(table, start=1))
+    for match in re.finditer(r"6'd(\d+):\s*power_table_(\d)\s*=\s*31'h([0-9A-Fa-f]+);", text):
+        found[(int(match.group(2)), int(match.group(1)))] = int(match.group(3), 16)
+    expected = {(k, j): entry for k, table in enumerate(values) for j, entry in enumerate(table)}
     if found != expected:
-        for i in sorted(set(found) | set(expected)):
-            if found.get(i) != expected.get(i):
-                print("C_%d: file %s, computed %s" % (i, found.get(i), expected.get(i)))
+        for key in sorted(set(found) | set(expected)):
+            if found.get(key) != expected.get(key):
+                print("T_%d[%d]: file %s, computed %s" % (key[0], key[1], found.get(key), expected.get(key)))
         return 1
-    print("constant table of %s matches (%d entries)" % (path, len(table)))
+    print("power tables of %s match (%d entries)" % (path, len(expected)))
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--check", metavar="FILE", help="compare the table in FILE")
+    parser.add_argument("--check", metavar="FILE", help="compare the tables in FILE")
     args = parser.parse_args()
-    table = constants()
+    values = tables()
     if args.check:
-        return check(args.check, table)
-    print("\n".join(case_items(table)))
+        return check(args.check, values)
+    print("\n".join(functions(values)))
     return 0
 
 
