@@ -6,6 +6,7 @@
 module desc_ingress (
   input logic clk,
   input logic rst_n,
+  input logic scan_en,
   input logic hold,
   input logic desc_valid,
   input logic [63:0] desc_data,
@@ -48,6 +49,8 @@ module desc_ingress (
   logic [1:0] column_op [COLUMNS];
   logic [7:0] column_index [COLUMNS];
   logic [31:0] column_payload [COLUMNS];
+  logic dispatch_clk;
+  logic [COLUMNS-1:0] column_clk;
 
   // Pin register and skid buffer
   input_skid #(
@@ -55,6 +58,7 @@ module desc_ingress (
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .hold(hold),
     .in_valid(desc_valid),
     .in_data(desc_data),
@@ -106,12 +110,17 @@ module desc_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (deliver) begin
-      dispatch_op <= op[1:0] - 2'd1;
-      dispatch_index <= head[47:40];
-      dispatch_payload <= head[31:0];
-    end
+  kvg_clock_gate u_dispatch_gate (
+    .clk(clk),
+    .enable(deliver || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk) begin
+    dispatch_op <= op[1:0] - 2'd1;
+    dispatch_index <= head[47:40];
+    dispatch_payload <= head[31:0];
   end
 
   // Column registers
@@ -124,13 +133,26 @@ module desc_ingress (
   end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-    always_ff @(posedge clk) begin
-      if (dispatch_valid[c] || dispatch_valid[c+4]) begin
-        column_op[c] <= dispatch_op;
-        column_index[c] <= dispatch_index;
-        column_payload[c] <= dispatch_payload;
-      end
+    kvg_clock_gate u_column_gate (
+      .clk(clk),
+      .enable(dispatch_valid[c] || dispatch_valid[c+4] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(column_clk[c])
+    );
+
+    logic [1:0] op_q;
+    logic [7:0] index_q;
+    logic [31:0] payload_q;
+
+    always_ff @(posedge column_clk[c]) begin
+      op_q <= dispatch_op;
+      index_q <= dispatch_index;
+      payload_q <= dispatch_payload;
     end
+
+    assign column_op[c] = op_q;
+    assign column_index[c] = index_q;
+    assign column_payload[c] = payload_q;
   end
 
   assign slice_desc_valid = column_valid;

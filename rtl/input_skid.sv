@@ -8,6 +8,7 @@ module input_skid #(
 ) (
   input logic clk,
   input logic rst_n,
+  input logic scan_en,
   input logic hold,
   input logic in_valid,
   input logic [WIDTH-1:0] in_data,
@@ -25,6 +26,7 @@ module input_skid #(
   logic pop;
   logic [1:0] count;
   logic [2:0] occupancy;
+  logic pin_clk;
 
   assign accept = in_valid & in_ready;
   assign pop = out_pop & out_valid;
@@ -39,10 +41,15 @@ module input_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      pin_data <= in_data;
-    end
+  kvg_clock_gate u_pin_gate (
+    .clk(clk),
+    .enable(accept || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data <= in_data;
   end
 
   // Skid entries
@@ -51,6 +58,7 @@ module input_skid #(
   ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(push),
     .push_data(pin_data),
     .pop(pop),

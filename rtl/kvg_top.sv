@@ -111,6 +111,7 @@ module kvg_top (
   desc_ingress u_desc_ingress (
     .clk(clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .hold(soft_pending),
     .desc_valid(desc_valid),
     .desc_data(desc_data),
@@ -129,6 +130,7 @@ module kvg_top (
   req_arbiter u_req_arbiter (
     .clk(clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .hold(soft_pending || dropping),
     .slice_req_valid(slice_req_valid),
     .slice_req_data(slice_req_data),
@@ -144,6 +146,7 @@ module kvg_top (
   rsp_router u_rsp_router (
     .clk(clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .fab_rsp_valid(fab_rsp_valid),
     .fab_rsp_data(fab_rsp_data),
     .fab_rsp_tag(fab_rsp_tag),
@@ -161,6 +164,7 @@ module kvg_top (
   part_router u_part_router (
     .clk(clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .part_valid(part_valid),
     .part_data(part_data),
     .part_first(part_first),
@@ -176,6 +180,7 @@ module kvg_top (
   out_mux u_out_mux (
     .clk(clk),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .slice_wr_valid(slice_wr_valid),
     .slice_wr_kind(slice_wr_kind),
     .slice_wr_beat(slice_wr_beat),
@@ -195,6 +200,7 @@ module kvg_top (
     .clk(clk),
     .hard_rst_n(hard_rst_n),
     .rst_n(top_rst_n),
+    .scan_en(scan_en),
     .ring_req(core_req),
     .ring_addr(core_addr),
     .ring_write(core_write),
@@ -225,6 +231,7 @@ module kvg_top (
   ring_node u_ring_node (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_in_ready(ring_in_ready),

@@ -6,6 +6,7 @@
 module out_mux (
   input logic clk,
   input logic rst_n,
+  input logic scan_en,
   input logic [7:0] slice_wr_valid,
   input logic [7:0] slice_wr_kind,
   input logic [63:0] slice_wr_beat,
@@ -29,6 +30,7 @@ module out_mux (
   logic [COLUMNS:0] chain_pop;
   logic load;
   logic [268:0] last_beat;
+  logic output_clk;
 
   // Slice beats as {kind, beat, last, data}
   always_comb begin
@@ -47,6 +49,7 @@ module out_mux (
     ) u_column (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .upper_valid(slice_wr_valid[c]),
       .upper_beat(slice_beat[c]),
       .upper_credit(slice_wr_credit[c]),
@@ -76,12 +79,17 @@ module out_mux (
   end
 
   // {slice, kind, beat}
-  always_ff @(posedge clk) begin
-    if (load && chain_valid[COLUMNS]) begin
-      wr_tag <= {last_beat[268:266], last_beat[265], last_beat[264:257]};
-      wr_last <= last_beat[256];
-      wr_data <= last_beat[255:0];
-    end
+  kvg_clock_gate u_output_gate (
+    .clk(clk),
+    .enable((load && chain_valid[COLUMNS]) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    wr_tag <= {last_beat[268:266], last_beat[265], last_beat[264:257]};
+    wr_last <= last_beat[256];
+    wr_data <= last_beat[255:0];
   end
 
   // Completed streams for the PAGES and FLUSHES counters

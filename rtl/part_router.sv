@@ -6,6 +6,7 @@
 module part_router (
   input logic clk,
   input logic rst_n,
+  input logic scan_en,
   input logic part_valid,
   input logic [255:0] part_data,
   input logic part_first,
@@ -38,6 +39,7 @@ module part_router (
   logic column_first [COLUMNS];
   logic column_last [COLUMNS];
   logic [255:0] column_data [COLUMNS];
+  logic [COLUMNS-1:0] column_clk;
 
   // Pin register and skid buffer
   input_skid #(
@@ -45,6 +47,7 @@ module part_router (
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .hold(1'b0),
     .in_valid(part_valid),
     .in_data({part_first, part_last, part_data}),
@@ -101,13 +104,26 @@ module part_router (
   end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-    always_ff @(posedge clk) begin
-      if (send_slice[c] || send_slice[c+4]) begin
-        column_first[c] <= head_first;
-        column_last[c] <= head_last;
-        column_data[c] <= head_data;
-      end
+    kvg_clock_gate u_column_gate (
+      .clk(clk),
+      .enable(send_slice[c] || send_slice[c+4] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(column_clk[c])
+    );
+
+    logic first_q;
+    logic last_q;
+    logic [255:0] data_q;
+
+    always_ff @(posedge column_clk[c]) begin
+      first_q <= head_first;
+      last_q <= head_last;
+      data_q <= head_data;
     end
+
+    assign column_first[c] = first_q;
+    assign column_last[c] = last_q;
+    assign column_data[c] = data_q;
   end
 
   always_comb begin

@@ -10,6 +10,7 @@ module reg_file (
   input logic clk,
   input logic hard_rst_n,
   input logic rst_n,
+  input logic scan_en,
   input logic ring_req,
   input logic [11:0] ring_addr,
   input logic ring_write,
@@ -61,6 +62,7 @@ module reg_file (
   logic [11:0] access_addr;
   logic access_write;
   logic [31:0] access_wdata;
+  logic access_clk;
 
   // Soft reset
   logic [4:0] soft_count;
@@ -123,12 +125,17 @@ module reg_file (
   end
 
   // The ring side holds these stable while its request is high.
-  always_ff @(posedge clk) begin
-    if (take) begin
-      access_addr <= ring_addr;
-      access_write <= ring_write;
-      access_wdata <= ring_wdata;
-    end
+  kvg_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(take || !hard_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_addr <= ring_addr;
+    access_write <= ring_write;
+    access_wdata <= ring_wdata;
   end
 
   // The answer is held without reset, so a ring side that sees ack reads a whole answer.

@@ -8,6 +8,7 @@
 module req_arbiter (
   input logic clk,
   input logic rst_n,
+  input logic scan_en,
   input logic hold,
   input logic [7:0] slice_req_valid,
   input logic [255:0] slice_req_data,
@@ -29,7 +30,11 @@ module req_arbiter (
   logic [7:0] queue_pop;
   logic [7:0] queue_valid;
   logic [31:0] queue_head [SLICES];
-  logic [2:0] pointer;
+  logic [7:0] eligible;
+  logic [7:0] masked;
+  logic [7:0] first_masked;
+  logic [7:0] first_any;
+  logic [7:0] one_hot;
   logic [2:0] winner;
   logic found;
   logic load;
@@ -37,12 +42,14 @@ module req_arbiter (
   logic [31:0] request;
   logic accepted;
   logic [8:0] outstanding;
+  logic output_clk;
 
   // Column stages
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     req_column u_column (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .upper_valid(slice_req_valid[c]),
       .upper_data(slice_req_data[32*c +: 32]),
       .lower_valid(slice_req_valid[c+4]),
@@ -65,6 +72,7 @@ module req_arbiter (
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .push(queue_push[s]),
       .push_data(column_data[C]),
       .pop(queue_pop[s]),
@@ -74,46 +82,52 @@ module req_arbiter (
     );
   end
 
-  // Round robin from the pointer
+  // Round robin: the lowest waiting slice at or above the turn, else the lowest waiting slice
+  assign masked = queue_valid & eligible;
+  assign first_masked = masked & (~masked + 8'd1);
+  assign first_any = queue_valid & (~queue_valid + 8'd1);
+  assign one_hot = (masked != 8'h00) ? first_masked : first_any;
+  assign found = queue_valid != 8'h00;
+
   always_comb begin
-    found = 1'b0;
-    winner = pointer;
-    for (int k = 0; k < SLICES; k++) begin
-      if (!found && queue_valid[3'(pointer + 3'(k))]) begin
-        found = 1'b1;
-        winner = 3'(pointer + 3'(k));
+    winner = 3'd0;
+    request = 32'h0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (one_hot[s]) begin
+        winner = winner | 3'(s);
       end
+      request = request | ({32{one_hot[s]}} & queue_head[s]);
     end
   end
 
   // The fabric's ready goes straight into the output register's load enable.
   assign load = !fab_req_valid || fab_req_ready;
   assign grant = load && found && !hold;
-  assign request = queue_head[winner];
-
-  always_comb begin
-    queue_pop = 8'h00;
-    queue_pop[winner] = grant;
-  end
+  assign queue_pop = {8{grant}} & one_hot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_req_valid <= 1'b0;
-      pointer <= 3'd0;
+      eligible <= 8'hFF;
     end else if (load) begin
       fab_req_valid <= grant;
       if (grant) begin
-        pointer <= winner + 3'd1;
+        eligible <= ~((one_hot << 1) - 8'd1);
       end
     end
   end
 
   // Address {die, tile, ppage, request, 9'b0} and tag {slice, half, request}
-  always_ff @(posedge clk) begin
-    if (grant) begin
-      fab_req_addr <= {request[31:5], request[3:0], 9'h000};
-      fab_req_tag <= {winner, request[4], request[3:0]};
-    end
+  kvg_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(grant || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    fab_req_addr <= {request[31:5], request[3:0], 9'h000};
+    fab_req_tag <= {winner, request[4], request[3:0]};
   end
 
   // Credit pulses back to the slices

@@ -7,6 +7,7 @@
 module req_column (
   input logic clk,
   input logic rst_n,
+  input logic scan_en,
   input logic upper_valid,
   input logic [31:0] upper_data,
   input logic lower_valid,
@@ -26,6 +27,9 @@ module req_column (
   logic grant_any;
   logic grant_lower;
   logic [1:0] granted;
+  logic column_clk;
+  logic [1:0] hold_load;
+  logic [1:0] hold_clk;
 
   assign in_valid = {lower_valid, upper_valid};
   assign in_data[0] = upper_data;
@@ -59,19 +63,36 @@ module req_column (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_any) begin
-      column_lower <= grant_lower;
-      column_data <= candidate_data[grant_lower];
-    end
+  kvg_clock_gate u_column_gate (
+    .clk(clk),
+    .enable(grant_any || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_lower <= grant_lower;
+    column_data <= candidate_data[grant_lower];
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (in_valid[i] && !(granted[i] && !hold_valid[i])) begin
-        hold_data[i] <= in_data[i];
-      end
+  // A request that is not forwarded at once waits here
+  for (genvar i = 0; i < 2; i++) begin : g_hold
+    assign hold_load[i] = in_valid[i] && !(granted[i] && !hold_valid[i]);
+
+    kvg_clock_gate u_hold_gate (
+      .clk(clk),
+      .enable(hold_load[i] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(hold_clk[i])
+    );
+
+    logic [31:0] data_q;
+
+    always_ff @(posedge hold_clk[i]) begin
+      data_q <= in_data[i];
     end
+
+    assign hold_data[i] = data_q;
   end
 
 endmodule

@@ -9,6 +9,7 @@
 module ring_node (
   input logic ring_clk,
   input logic ring_rst_n,
+  input logic scan_en,
   input logic ring_in_valid,
   input logic [63:0] ring_in_data,
   output logic ring_in_ready,
@@ -49,6 +50,11 @@ module ring_node (
   logic [7:0] wait_cycles;
   logic [31:0] answer_data;
   logic answer_error;
+  logic start;
+  logic answer_load;
+  logic output_clk;
+  logic held_clk;
+  logic answer_clk;
 
   // Ring reset synchronizer
   kvg_sync u_reset_sync (
@@ -67,6 +73,7 @@ module ring_node (
   ) u_skid (
     .clk(ring_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .hold(1'b0),
     .in_valid(ring_in_valid),
     .in_data(ring_in_data),
@@ -98,10 +105,15 @@ module ring_node (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (head_pop) begin
-      ring_out_data <= is_local ? answer : forward;
-    end
+  kvg_clock_gate u_output_gate (
+    .clk(ring_clk),
+    .enable(head_pop || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    ring_out_data <= is_local ? answer : forward;
   end
 
   // Ack synchronizer
@@ -112,6 +124,8 @@ module ring_node (
   );
 
   // Handshake to the core
+  assign start = (state == IDLE) && head_valid && is_local && !ack_seen;
+
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -120,7 +134,7 @@ module ring_node (
     end else begin
       case (state)
         IDLE: begin
-          if (head_valid && is_local && !ack_seen) begin
+          if (start) begin
             state <= WAIT;
             core_req <= 1'b1;
             wait_cycles <= 8'd0;
@@ -143,25 +157,32 @@ module ring_node (
   end
 
   // Held access toward the core
-  always_ff @(posedge ring_clk) begin
-    if ((state == IDLE) && head_valid && is_local && !ack_seen) begin
-      core_addr <= head[55:44];
-      core_write <= op == RING_WRITE;
-      core_wdata <= head[31:0];
-    end
+  kvg_clock_gate u_held_gate (
+    .clk(ring_clk),
+    .enable(start || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    core_addr <= head[55:44];
+    core_write <= op == RING_WRITE;
+    core_wdata <= head[31:0];
   end
 
   // Answer, taken from the core's held registers once ack is seen
-  always_ff @(posedge ring_clk) begin
-    if (state == WAIT) begin
-      if (ack_seen) begin
-        answer_data <= core_rdata;
-        answer_error <= core_error;
-      end else if (wait_cycles == 8'd255) begin
-        answer_data <= 32'h0;
-        answer_error <= 1'b1;
-      end
-    end
+  assign answer_load = (state == WAIT) && (ack_seen || (wait_cycles == 8'd255));
+
+  kvg_clock_gate u_answer_gate (
+    .clk(ring_clk),
+    .enable(answer_load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_data <= ack_seen ? core_rdata : 32'h0;
+    answer_error <= ack_seen ? core_error : 1'b1;
   end
 
 endmodule

@@ -9,6 +9,7 @@
 module rsp_router (
   input logic clk,
   input logic rst_n,
+  input logic scan_en,
   input logic fab_rsp_valid,
   input logic [255:0] fab_rsp_data,
   input logic [7:0] fab_rsp_tag,
@@ -34,6 +35,8 @@ module rsp_router (
   logic [7:0] stage_targets [COLUMNS];
   logic [4:0] stage_tag [COLUMNS];
   logic [255:0] stage_data [COLUMNS];
+  logic root_clk;
+  logic [COLUMNS-1:0] stage_clk;
 
   // Root register at the pins
   always_ff @(posedge clk) begin
@@ -46,12 +49,17 @@ module rsp_router (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fab_rsp_valid && fab_rsp_ready) begin
-      root_data <= fab_rsp_data;
-      root_tag <= fab_rsp_tag;
-      root_last <= fab_rsp_last;
-    end
+  kvg_clock_gate u_root_gate (
+    .clk(clk),
+    .enable((fab_rsp_valid && fab_rsp_ready) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
+    root_data <= fab_rsp_data;
+    root_tag <= fab_rsp_tag;
+    root_last <= fab_rsp_last;
   end
 
   // Drop window: restarts at every beat, ends after FAB_QUIET quiet cycles
@@ -109,12 +117,23 @@ module rsp_router (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if ((upstream_targets & reach) != 8'h00) begin
-        stage_tag[c] <= upstream_tag;
-        stage_data[c] <= upstream_data;
-      end
+    kvg_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(((upstream_targets & reach) != 8'h00) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[c])
+    );
+
+    logic [4:0] tag_q;
+    logic [255:0] data_q;
+
+    always_ff @(posedge stage_clk[c]) begin
+      tag_q <= upstream_tag;
+      data_q <= upstream_data;
     end
+
+    assign stage_tag[c] = tag_q;
+    assign stage_data[c] = data_q;
   end
 
   // Slice ports

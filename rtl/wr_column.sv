@@ -10,6 +10,7 @@ module wr_column #(
 ) (
   input logic clk,
   input logic rst_n,
+  input logic scan_en,
   input logic upper_valid,
   input logic [265:0] upper_beat,
   output logic upper_credit,
@@ -47,10 +48,12 @@ module wr_column #(
 
   // Write slots
   two_entry_fifo #(
-    .WIDTH(266)
+    .WIDTH(266),
+    .SHIFT(1'b0)
   ) u_upper_slot (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(upper_valid),
     .push_data(upper_beat),
     .pop(slot_pop[0]),
@@ -60,10 +63,12 @@ module wr_column #(
   );
 
   two_entry_fifo #(
-    .WIDTH(266)
+    .WIDTH(266),
+    .SHIFT(1'b0)
   ) u_lower_slot (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(lower_valid),
     .push_data(lower_beat),
     .pop(slot_pop[1]),
@@ -116,10 +121,12 @@ module wr_column #(
 
   // Stage buffer
   two_entry_fifo #(
-    .WIDTH(269)
+    .WIDTH(269),
+    .SHIFT(1'b0)
   ) u_stage (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(push),
     .push_data(push_beat),
     .pop(east_pop),
