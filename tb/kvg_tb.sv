@@ -6,18 +6,18 @@ module kvg_tb;
   import kvg_tb_pkg::*;
 
   // Figures stated by the design
-  localparam int DESC_INGRESS_EDGES = 3;
-  localparam int RST_MIN_CYCLES = 16;
-  localparam int RST_MIN_RING_CYCLES = 2;
-  localparam int RING_RST_MIN_CYCLES = 4;
-  localparam int RING_RST_MIN_CORE_CYCLES = 8;
+  localparam int DESC_INGRESS_EDGES = 4;
+  localparam int RST_MIN_CYCLES = 8;
+  localparam int RST_MIN_RING_CYCLES = 1;
+  localparam int RING_RST_MIN_CYCLES = 8;
+  localparam int RING_RST_MIN_CORE_CYCLES = 64;
   localparam int FAB_QUIET = 1024;
   localparam int SWEEP_CYCLES = 256;
   localparam int RING_TIMEOUT_CYCLES = 256;
 
-  // Edges after a reset pin falls by which every ready behind it must be low (synchronizer and one
-  // register stage), and edges after it rises during which they must stay low.
-  localparam int READY_LOW_AFTER_FALL = 4;
+  // A reset pin low for its minimum length holds every register of its tree in reset at its last edge,
+  // so the readies behind it must be low from that edge on, and for the synchronizer's edges after it rises.
+  localparam int READY_LOW_AFTER_FALL = 7;
   localparam int READY_LOW_AFTER_RISE = 2;
 
   // ---------------------------------------------------------------------------------------------
@@ -508,7 +508,8 @@ module kvg_tb;
     ring_result_data[id] = flit[31:0];
     ring_result_error[id] = flit[43];
     if (sent[63] == 1'b0 && sent[61:56] == 0) begin
-      if (flit[63:62] != {1'b1, sent[62]} || flit[61:56] != 0 || flit[55:44] != sent[55:44])
+      if (flit[63:62] != {1'b1, sent[62]} || flit[61:56] != 0 || flit[55:44] != sent[55:44]
+          || (sent[62] && flit[31:0] != sent[31:0]))
         fail($sformatf("ring response %h to request %h", flit, sent));
     end else if (sent[63] == 1'b0) begin
       if (flit != {sent[63:62], sent[61:56] - 6'd1, sent[55:0]})
@@ -679,8 +680,6 @@ module kvg_tb;
     logic error;
     /*verilator unroll_disable*/ for (int i = 0; i < 6; i++) begin
       ring_read(checked_register(i), data, error);
-      if (i == 5)
-        data = data & 32'h00FF_07FF;
       if (error)
         fail($sformatf("%s: read of %h returned the error bit", what, checked_register(i)));
       else if (data != checked_value(i))
@@ -991,13 +990,13 @@ module kvg_tb;
     // Phase two: pages on every slice, partials into four
     model.page_done_cycle.delete();
     model.page_done_beats.delete();
+    /*verilator unroll_disable*/ for (int s = 0; s < 4; s++)
+      send_flush(s, 7);
     /*verilator unroll_disable*/ for (int round = 0; round < 7; round++) begin
       /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
         send_page(s, 200 + random_below(4));
-      /*verilator unroll_disable*/ for (int s = 0; s < 4; s++) begin
-        send_flush(s, 1);
+      /*verilator unroll_disable*/ for (int s = 0; s < 4; s++)
         send_random_partial(s, 1'b0);
-      end
     end
     while (model.page_done_cycle.size() < 8 && !engine_settled())
       @(posedge clk);
@@ -1100,11 +1099,14 @@ module kvg_tb;
         fail($sformatf("write of unmapped %h without the error bit", address));
     end
 
-    // Writes to read-only registers change nothing
-    ring_write(REG_ID, 32'h1234_5678, error);
-    ring_write(REG_STATUS, 32'hFFFF_FFFF, error);
-    ring_write(REG_PAGES, 32'h55, error);
-    ring_write(REG_FLUSHES, 32'h66, error);
+    // Writes to read-only registers are answered with the error bit and change nothing
+    /*verilator unroll_disable*/ for (int i = 0; i < 4; i++) begin
+      logic [11:0] address;
+      address = (i == 0) ? REG_ID : (i == 1) ? REG_STATUS : (i == 2) ? REG_PAGES : REG_FLUSHES;
+      ring_write(address, random32(), error);
+      if (!error)
+        fail($sformatf("write of read-only %h without the error bit", address));
+    end
     check_registers("after writes to read-only registers");
 
     // HEAD_GROUP read back, then traffic for PAGES, FLUSHES and ERROR
@@ -1330,14 +1332,15 @@ module kvg_tb;
     drop_percent = 25;
     /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
       load_entries(s, 0, 6);
+
+    // One FLUSH a slice for all its partials: a FLUSH can reach the slice after partials that follow it
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      send_flush(s, 5);
     /*verilator unroll_disable*/ for (int round = 0; round < 5; round++) begin
       /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
         send_page(s, random_below(6));
-      /*verilator unroll_disable*/ for (int s = round % 2; s < 8; s += 2) begin
-        send_flush(s, 2);
+      /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
         send_random_partial(s, 1'b1);
-        send_random_partial(s, 1'b1);
-      end
       /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) begin
         if (random_below(2) == 0)
           ids.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_ID, 32'd0)));

@@ -678,8 +678,11 @@ package kvg_tb_pkg;
         expected = beat < 17 ? write_flush[slice][beat] : '0;
         expected_last = beat == 16;
       end
-      if (data != expected)
+      if (data != expected) begin
         fail($sformatf("slice %0d kind %0d beat %0d data %h, expected %h", slice, kind, beat, data, expected));
+        if (kind == 0)
+          explain_page(slice, beat, data);
+      end
       if (last != expected_last)
         fail($sformatf("slice %0d kind %0d beat %0d wr_last %0d", slice, kind, beat, last));
 
@@ -695,6 +698,20 @@ package kvg_tb_pkg;
           flushes_written++;
           flushes++;
         end
+      end
+    endfunction
+
+    // Which page the data belongs to, among those the slice still has to write and its table
+    function void explain_page(input int slice, input int beat, input logic [255:0] data);
+      logic [39:0] address;
+      /*verilator unroll_disable*/ for (int i = 0; i < page_expect[slice].size(); i++)
+        if (beat_data(page_address(page_expect[slice][i], 4'(beat / 16)), 4'(beat % 16)) == data)
+          $display("  the data is beat %0d of the page %0d places later in the slice's queue (entry %h)", beat,
+                   i + 1, page_expect[slice][i]);
+      /*verilator unroll_disable*/ for (int e = 0; e < 256; e++) begin
+        /*verilator unroll_disable*/ for (int r = 0; r < 256; r++)
+          if (beat_data(page_address(tables[slice][e], 4'(r / 16)), 4'(r % 16)) == data)
+            $display("  the data is row %0d of table entry %0d (%h) of slice %0d", r, e, tables[slice][e], slice);
       end
     endfunction
 
