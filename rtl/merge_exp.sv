@@ -3,9 +3,10 @@
 // exp scales |x| by log2(e) into n + f/2^24 and builds 2^(f/2^24) from four
 // table entries, one per 6-bit digit of f. The first entry starts the product
 // and each of the other three multiplies it in two cycles on a shared
-// multiplier, rounded back to 31 bits, so exp takes 10 cycles from start_exp
-// to done. The multiplier also rounds x * y to FP32 (RNE, flush to zero) in 4
-// cycles from start_multiply, for the running sum l of the merge.
+// multiplier, rounded back to 31 bits. The last of these also rounds the
+// result to FP32, so exp takes 9 cycles from start_exp to done. The same
+// multiplier forms x * y rounded to FP32 (RNE, flush to zero) in 4 cycles from
+// start_multiply, for the running sum l of the merge.
 module merge_exp (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,7 +29,6 @@ module merge_exp (
     LOOKUP,
     MULTIPLY,
     ACCUMULATE,
-    ROUND,
     PACK
   } state_t;
 
@@ -356,14 +356,16 @@ module merge_exp (
   assign accumulated = (exp_mode ? {operand, 30'h2000_0000} : 61'd0)
                        + {18'd0, low_product} + {6'd0, high_product, 12'd0};
 
-  // Final rounding of the 31-bit product to 23 fraction bits
+  // Rounding of the last product to 23 fraction bits
   logic [8:0]        n_magnitude;
+  logic [29:0]       power;
   logic              mantissa_up;
   logic [23:0]       mantissa;
   logic signed [9:0] biased;
 
-  assign mantissa_up = operand[6] && (operand[7] || (operand[5:0] != 6'd0));
-  assign mantissa = {1'b0, operand[29:7]} + {23'd0, mantissa_up};
+  assign power = accumulated[59:30];
+  assign mantissa_up = power[6] && (power[7] || (power[5:0] != 6'd0));
+  assign mantissa = {1'b0, power[29:7]} + {23'd0, mantissa_up};
   assign biased = 10'sd127 - $signed({1'b0, n_magnitude}) + $signed({9'd0, mantissa[23]});
 
   // FP32 multiply, operand fields and the rounding of the product
@@ -463,7 +465,13 @@ module merge_exp (
             factor_2 <= {6'd0, factor_3};
             step <= step + 2'd1;
             if (step == 2'd3) begin
-              state <= ROUND;
+              if (biased < 10'sd1) begin
+                result <= 32'd0;
+              end else begin
+                result <= {1'b0, biased[7:0], mantissa[22:0]};
+              end
+              done <= 1'b1;
+              state <= IDLE;
             end else begin
               state <= MULTIPLY;
             end
@@ -472,15 +480,6 @@ module merge_exp (
             low_nonzero <= (accumulated[15:0] != 16'd0);
             state <= PACK;
           end
-        end
-        ROUND: begin
-          if (biased < 10'sd1) begin
-            result <= 32'd0;
-          end else begin
-            result <= {1'b0, biased[7:0], mantissa[22:0]};
-          end
-          done <= 1'b1;
-          state <= IDLE;
         end
         PACK: begin
           if (product_nan) begin
