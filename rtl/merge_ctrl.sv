@@ -102,7 +102,21 @@ module merge_ctrl
 
   // A header that finds the header register free and no older header waiting
   // skips the buffer, so its factors start while earlier data beats still wait.
-  assign part_credit = pop || header_direct;
+  // A pop and a skipped header in one cycle free two slots, but the port sends
+  // one pulse a cycle, so the second credit is owed and sent in a later cycle.
+  logic [1:0] credits_owed;
+  logic [2:0] credit_events;
+
+  assign credit_events = {2'b0, pop} + {2'b0, header_direct} + {1'b0, credits_owed};
+  assign part_credit = credit_events != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_owed <= 2'd0;
+    end else if (credit_events != 3'd0) begin
+      credits_owed <= 2'(credit_events - 3'd1);
+    end
+  end
 
   // Running state
   logic        empty;
