@@ -17,13 +17,18 @@ global_placement -timing_driven -density $density
 source flow/kvg_top/scan.tcl
 set scan_masters {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
 set domains [dict create clk {} ring_clk {}]
+set clock_of [dict create]
+foreach clock [dict keys $domains] {
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        dict set clock_of [[sta::sta_to_db_inst $cell] getName] $clock
+    }
+}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
-    set clock [get_full_name [get_nets -of_objects [get_pins [$inst getName]/CLK]]]
-    if {![dict exists $domains $clock]} {
-        error "scan: [$inst getName] is clocked by $clock, which is no top clock"
+    if {![dict exists $clock_of [$inst getName]]} {
+        error "scan: [$inst getName] is clocked by no top clock"
     }
-    dict lappend domains $clock $inst
+    dict lappend domains [dict get $clock_of [$inst getName]] $inst
 }
 set spine_middle [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]] / 2}]
 set core_flops [lsort -integer -index 1 [lmap inst [dict get $domains clk] {list $inst [lindex [inst_center $inst] 0]}]]
