@@ -195,6 +195,11 @@ module xprop_tb;
   bit core_done = 1'b0;
   bit ring_done = 1'b0;
 
+  // Bound helpers that reached their cell, counted to fail on a bind that found no target
+  int wide_arrays = 0;
+  int table_arrays = 0;
+  int gate_cells = 0;
+
   // Core window, sampled mid-cycle
   initial begin
     logic [CORE_OUTPUTS-1:0] unknown;
@@ -246,6 +251,11 @@ module xprop_tb;
     int failures;
     wait (core_done && ring_done);
     failures = 0;
+    $display("xcheck: %0d 256x128 and %0d 256x32 arrays cleared to X, %0d clock gate cells", wide_arrays, table_arrays,
+             gate_cells);
+    if (wide_arrays == 0 || table_arrays == 0 || gate_cells == 0) begin
+      $fatal(1, "xcheck: a macro or cell model was not found by its bind");
+    end
     for (int index = 0; index < CORE_OUTPUTS; index++) begin
       if (core_misses[index] != 0) begin
         $display("xcheck: %s unknown in %0d of %0d clk cycles, first at cycle %0d", core_name[index],
@@ -293,6 +303,7 @@ module xprop_clear_256x128;
     for (int row = 0; row < 256; row++) begin
       fakeram_256x128.mem[row] = 'x;
     end
+    xprop_tb.wide_arrays++;
   end
 
 endmodule
@@ -307,6 +318,7 @@ module xprop_clear_256x32;
     for (int row = 0; row < 256; row++) begin
       fakeram7_256x32.mem[row] = 'x;
     end
+    xprop_tb.table_arrays++;
   end
 
 endmodule
@@ -323,6 +335,7 @@ module xprop_gate_closed;
   timeprecision 1ps;
 
   initial begin
+    xprop_tb.gate_cells++;
     if ($test$plusargs("xcheck_gate_closed")) begin
       forever begin
         if ($isunknown(ICGx1_ASAP7_75t_R.enable_latched)) begin
