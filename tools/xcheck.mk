@@ -49,8 +49,10 @@ xcheck-mutants:
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck XCHECK_RTL=$(XCHECK_MUTANTS)/$$mutant/rtl \
 	       XCHECK_OUT=$(XCHECK_MUTANTS)/$$mutant/run > $(XCHECK_MUTANTS)/$$mutant/xcheck.log 2>&1; then \
 	    echo "xcheck: mutant $$mutant SURVIVED"; survived=1; \
-	  else \
+	  elif grep -qE '^xcheck: .*unknown in' $(XCHECK_MUTANTS)/$$mutant/xcheck.log; then \
 	    echo "xcheck: mutant $$mutant caught"; grep -E '^xcheck: .*unknown in' $(XCHECK_MUTANTS)/$$mutant/xcheck.log | sort -u; \
+	  else \
+	    echo "xcheck: mutant $$mutant failed without an unknown output"; tail -n 5 $(XCHECK_MUTANTS)/$$mutant/xcheck.log; survived=1; \
 	  fi; \
 	done; \
 	[ $$survived -eq 0 ] && echo "XCHECK MUTANTS CAUGHT" || { echo "XCHECK MUTANTS FAIL"; exit 1; }
