@@ -145,6 +145,14 @@ module xprop_tb;
     rst_n = 1'b1;
   end
 
+  // The design's assertions are off until rst_n rises. From a random start, a unit's own reset flop can read
+  // high before the pin's reset reaches it, and its checks would then fire on power-up state.
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   initial begin
     ring_rst_n = 1'b0;
     #(RING_RST_CYCLES * 2 * RING_HALF + RELEASE_SKEW);
@@ -195,6 +203,10 @@ module xprop_tb;
   bit core_done = 1'b0;
   bit ring_done = 1'b0;
 
+  // Idle values: with no input valid, no output valid may rise in the window, and every ready must be high
+  // at its end (after the table sweep and the drop window).
+  int wrong_values = 0;
+
   // Bound helpers that reached their cell, counted to fail on a bind that found no target
   int wide_arrays = 0;
   int table_arrays = 0;
@@ -219,6 +231,17 @@ module xprop_tb;
           core_misses[index]++;
         end
       end
+      if (cycle > CORE_WAIT && (fab_req_valid === 1'b1 || wr_valid === 1'b1)) begin
+        if (wrong_values == 0) begin
+          $error("xcheck: fab_req_valid %b wr_valid %b at clk cycle %0d with no input", fab_req_valid, wr_valid, cycle);
+        end
+        wrong_values++;
+      end
+    end
+    if (desc_ready !== 1'b1 || part_ready !== 1'b1 || fab_rsp_ready !== 1'b1) begin
+      wrong_values++;
+      $error("xcheck: readys at the end of the window desc %b part %b fab_rsp %b, expected 1", desc_ready, part_ready,
+             fab_rsp_ready);
     end
     core_done = 1'b1;
   end
@@ -242,6 +265,16 @@ module xprop_tb;
           ring_misses[index]++;
         end
       end
+      if (cycle > RING_WAIT && ring_out_valid === 1'b1) begin
+        if (wrong_values == 0) begin
+          $error("xcheck: ring_out_valid high at ring_clk cycle %0d with no input", cycle);
+        end
+        wrong_values++;
+      end
+    end
+    if (ring_in_ready !== 1'b1) begin
+      wrong_values++;
+      $error("xcheck: ring_in_ready %b at the end of the window, expected 1", ring_in_ready);
     end
     ring_done = 1'b1;
   end
@@ -274,9 +307,10 @@ module xprop_tb;
              CORE_OUTPUTS, CORE_WAIT + 1, CORE_WAIT + CORE_WINDOW, core_last_unknown);
     $display("xcheck: %0d ring outputs in ring_clk cycles %0d to %0d after ring_rst_n rose, last unknown at cycle %0d",
              RING_OUTPUTS, RING_WAIT + 1, RING_WAIT + RING_WINDOW, ring_last_unknown);
-    $display("xcheck: %0d of %0d outputs unknown, clock gates with an unknown enable %s",
-             failures, CORE_OUTPUTS + RING_OUTPUTS, $test$plusargs("xcheck_gate_closed") ? "closed" : "as modelled");
-    if (failures != 0) begin
+    $display("xcheck: %0d of %0d outputs unknown, %0d wrong idle values, clock gates with an unknown enable %s",
+             failures, CORE_OUTPUTS + RING_OUTPUTS, wrong_values,
+             $test$plusargs("xcheck_gate_closed") ? "closed" : "as modelled");
+    if (failures != 0 || wrong_values != 0) begin
       $fatal(1, "XCHECK FAIL");
     end
     $display("XCHECK PASS");
