@@ -1,0 +1,54 @@
+# KV gather and reduction engine: build, check and hand-off targets
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+ROOT := $(CURDIR)
+BUILD := build
+PYTHON ?= python3
+THREADS ?= 8
+
+.PHONY: all model vectors model-test ci ci-source top-early lock clean
+
+all: ci
+
+# tool commands and options
+include tools/tools.mk
+
+# four-state reset check of the engine's ports
+include tools/xcheck.mk
+
+# flow of each level
+-include flow/slice.mk
+-include flow/top.mk
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C proto
+
+# reference model and the bench's vectors
+vectors:
+	$(PYTHON) model/gen_vectors.py --out tests/cases
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+lock:
+	signoff lock
+
+clean:
+	rm -rf $(BUILD)/kvg_slice $(BUILD)/kvg_top $(BUILD)/signoff
+
+# CI: sign-off's source checks of both levels, the slice through global placement with its checks
+# (equivalence, floorplan and scan targets, early sign-off), and early sign-off of the top's netlist
+SOURCE_CHECKS ?= lock,design,bench,mutants
+
+ci: ci-source slice-ci top-early
+
+ci-source:
+	signoff run signoff/kvg_slice.toml --only $(SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-kvg_slice
+	signoff run signoff/kvg_top.toml --only $(SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-kvg_top
+
+top-early: $(BUILD)/kvg_top/synth.v
+	signoff run signoff/kvg_top.toml --early $< > $(BUILD)/kvg_top/early.log 2>&1 \
+	  || { tail -15 $(BUILD)/kvg_top/early.log; exit 1; }
+	@tail -1 $(BUILD)/kvg_top/early.log
