@@ -23,6 +23,14 @@ sed -e '/^module /,/;/s/\bscan_out\b,\?//' -e 's/^\( *\)output \(\[[0-9]*:0\] \)
     "$netlist" > "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
+# Where the RTL leaves a value open (x, undriven, full_case, parallel_case), golden_x: free asks the netlist to
+# match every value of that x, which no synthesis does; dont_care lets any value pass there, and the findings
+# that made it so are printed.
+golden_x=free
+if grep -E '^(x|undriven|full_case|parallel_case)\s' "$work/in/ref.findings"; then
+    golden_x=dont_care
+fi
+
 lib_list=$(printf "'%s', " $libs)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -32,7 +40,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
@@ -41,7 +49,7 @@ hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: ${THREADS:-8}
-budget_wall_s: ${EQCHECK_WALL:-1200}
+budget_wall_s: ${EQCHECK_WALL:-600}
 JOB
 
 cd "$work"
