@@ -1,0 +1,51 @@
+# kvg_slice placement at the slow corner with ideal clocks
+
+set start_db $::env(BLOCK_DIR)/2_floorplan.odb
+source flow/kvg_slice/setup.tcl
+set reports $block_dir/reports
+file mkdir $reports
+
+# Global placement
+# The band under the macros and the channels hold all the logic, so the density target sits a little above the
+# 52% of the floorplan, with taps and the repair buffers still to come.
+global_placement -timing_driven -density 0.62
+
+# Scan chains
+# Four chains stitched by place. The chain may not end on a synchronizer's first stage, whose output would
+# then leave the slice straight from an asynchronous capture.
+set scan_masters {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
+set chains [scan_chain_order $scan_masters 4 4.0 {*sync*}]
+stitch_scan_chains $chains scan_in scan_out
+set chain 0
+foreach walk $chains {
+    puts "scan: chain $chain has [llength $walk] flops, from [[lindex $walk 0] getName] to [[lindex $walk end] getName]"
+    incr chain
+}
+global_placement -timing_driven -incremental -density 0.62
+
+# Electrical repair
+# Every port gets a buffer. scan_en reaches every flop, so a fan-out limit gives it a buffer tree.
+estimate_parasitics -placement
+buffer_ports
+set_max_fanout 24 [current_design]
+repair_design
+detailed_placement
+
+# Timing repair with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -sequence "sizeup,swap,buffer,clone,split"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
+report_worst_slack -max -digits 1 > $reports/place_summary.txt
+report_tns -digits 1 >> $reports/place_summary.txt
+report_design_area >> $reports/place_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+fail_on_unconstrained $reports/place_check_setup.txt
+
+save_stage $block_dir 3_place

@@ -1,0 +1,15 @@
+# kvg_slice views for the top: abstract and timing model of the placed slice, one corner a session
+
+set start_db $::env(BLOCK_DIR)/3_place.odb
+set writing_views 1
+source flow/kvg_slice/setup.tcl
+set view_dir $block_dir/views
+file mkdir $view_dir
+
+estimate_parasitics -placement
+write_timing_model -library_name kvg_slice_[string tolower $corner] -cell_name kvg_slice \
+    $view_dir/kvg_slice_[string tolower $corner].lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/kvg_slice.lef
+}

@@ -1,0 +1,285 @@
+# Procedures shared by the layout flows of both levels
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Views
+proc read_layout_views {} {
+    read_lef $::env(KIT_TECH_LEF)
+    foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
+        read_lef $lef
+    }
+}
+
+proc read_timing_views {corner} {
+    foreach lib [concat $::env(KIT_LIBS_$corner) $::env(KIT_MACRO_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+# Reads an SDC without its set_driving_cell lines, for the views of a hardened block. The timing model would
+# otherwise count the driver of the clock port into every arc.
+proc read_sdc_without_drivers {sdc work_dir} {
+    set source [open $sdc]
+    set kept [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\s}]
+    close $source
+    set copy [file join $work_dir [file rootname [file tail $sdc]]_no_drivers.sdc]
+    set target [open $copy w]
+    puts $target [join $kept "\n"]
+    close $target
+    read_sdc $copy
+}
+
+proc save_stage {dir name} {
+    write_db $dir/$name.odb
+    write_def $dir/$name.def
+    write_verilog $dir/$name.v
+}
+
+# Macros
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc place_macro_fixed {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# Output ports that a macro's read data reach within a few stages of logic and registers. The floorplan sorts
+# the SRAMs into the bit lanes of the data path by it.
+proc ports_reached_from {inst mterm_pattern depth} {
+    set frontier {}
+    foreach iterm [$inst getITerms] {
+        if {[string match $mterm_pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend frontier [$iterm getNet]
+        }
+    }
+    set seen [dict create]
+    set ports {}
+    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    lappend ports [$bterm getName]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[[$load getMaster] isBlock]} continue
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    lsort -unique $ports
+}
+
+# Scan insertion
+proc iterm_of {inst name} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq $name} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Replaces each plain flop by its scan twin (a dict of masters), keeping name, place and nets. SE goes to the
+# scan enable and SI to the flop's own output until the chains are stitched. swapMaster refuses masters with
+# other pins, so the instance is made anew.
+proc swap_scan_flops {twins enable_port} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [port_net $enable_port]
+    set count 0
+    foreach inst [$block getInsts] {
+        set old_master [[$inst getMaster] getName]
+        if {![dict exists $twins $old_master]} continue
+        set master [$db findMaster [dict get $twins $old_master]]
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $master $name]
+        dict for {pin net} $nets {
+            [iterm_of $scan $pin] connect $net
+        }
+        [iterm_of $scan SE] connect $enable
+        [iterm_of $scan SI] connect [dict get $nets QN]
+        incr count
+    }
+    return $count
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Orders the scan flops into chains by place: the flops are cut into as many vertical strips as chains, of equal
+# counts, and each strip into columns that the chain walks up and down, so that it starts and ends at the
+# south edge, where the scan ports are. A flop that matches no_end_pattern (a synchronizer's first stage) never
+# ends a chain. Each chain is one clock domain, since a level has one scan clock.
+proc scan_chain_order {masters chains column_width no_end_pattern} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $masters} {
+            lassign [inst_center $inst] x y
+            lappend flops [list $inst $x $y]
+        }
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set total [llength $flops]
+    set width [ord::microns_to_dbu $column_width]
+    set order {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set strip [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+        set left [lindex $strip 0 1]
+        set columns [dict create]
+        foreach flop $strip {
+            dict lappend columns [expr {([lindex $flop 1] - $left) / $width}] $flop
+        }
+        set walk {}
+        set up 1
+        foreach column [lsort -integer [dict keys $columns]] {
+            set sorted [lsort -integer -index 2 [dict get $columns $column]]
+            if {!$up} {
+                set sorted [lreverse $sorted]
+            }
+            lappend walk {*}[lmap flop $sorted {lindex $flop 0}]
+            set up [expr {!$up}]
+        }
+        if {$up} {
+            set walk [lreverse $walk]
+        }
+        for {set last [expr {[llength $walk] - 1}]} {$last > 0} {incr last -1} {
+            if {![string match $no_end_pattern [[lindex $walk $last] getName]]} break
+        }
+        set walk [concat [lreplace $walk $last $last] [list [lindex $walk $last]]]
+        lappend order $walk
+    }
+    return $order
+}
+
+# Wires each chain from scan_in[k] through SI and QN to scan_out[k]. The RTL ties scan_out low, so the tie is
+# taken off the port first.
+proc stitch_scan_chains {order in_port out_port} {
+    set block [ord::get_db_block]
+    set chain 0
+    foreach walk $order {
+        set previous [port_net "$in_port\[$chain\]"]
+        foreach inst $walk {
+            set si [iterm_of $inst SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[iterm_of $inst QN] getNet]
+        }
+        set out [$block findBTerm "$out_port\[$chain\]"]
+        set tied [$out getNet]
+        if {$tied ne "NULL"} {
+            $out disconnect
+            if {[llength [$tied getITerms]] + [llength [$tied getBTerms]] == 1} {
+                foreach iterm [$tied getITerms] {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+                odb::dbNet_destroy $tied
+            }
+        }
+        $out connect $previous
+        incr chain
+    }
+}
+
+# Checks that stop the flow
+proc fail_on_unconstrained {report} {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+    set text [string trim [exec cat $report]]
+    if {$text ne ""} {
+        puts $text
+        error "timing constraints have gaps, see $report"
+    }
+}
+
+proc fail_on_illegal_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+            error "macro [$inst getName] is not placed and fixed"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro [$inst getName] lies outside the core"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+                && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                error "macros [$inst getName] and $other overlap"
+            }
+        }
+        lappend boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc fail_on_open_supplies {nets} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are not connected"
+    }
+    foreach net $nets {
+        check_power_grid -net $net
+    }
+}
