@@ -107,12 +107,13 @@ set report [open $reports/spine_congestion.txt w]
 puts $report [format "spine from %.2f to %.2f um, windows of %d x %d gcells of %.2f um" \
     [ord::dbu_to_microns $spine_bottom] [ord::dbu_to_microns $spine_top] $window $window \
     [ord::dbu_to_microns [expr {[lindex $columns 1] - [lindex $columns 0]}]]]
-puts $report "layer  windows  mean %  max %  windows over 85%  worst cut %  at x um"
+puts $report "layer  windows  mean %  max %  at x, y um  windows over 85%  worst cut %  at x um"
 foreach name {M4 M6} {
     set layer [[ord::get_db_tech] findLayer $name]
     set windows 0
     set total 0.0
     set worst 0.0
+    set worst_at {0 0}
     set over 0
     set worst_cut 0.0
     set worst_cut_x 0
@@ -132,7 +133,11 @@ foreach name {M4 M6} {
             set percent [expr {100.0 * $use / $capacity}]
             incr windows
             set total [expr {$total + $percent}]
-            set worst [expr {max($worst, $percent)}]
+            if {$percent > $worst} {
+                set worst $percent
+                set worst_at [list [ord::dbu_to_microns [lindex $columns $column]] \
+                    [ord::dbu_to_microns [lindex [$grid getGridY] [lindex $spine_rows $first]]]]
+            }
             if {$percent > 85.0} {
                 incr over
             }
@@ -144,8 +149,8 @@ foreach name {M4 M6} {
             set worst_cut_x [ord::dbu_to_microns [lindex $columns $column]]
         }
     }
-    puts $report [format "%-5s  %7d  %6.1f  %5.1f  %16d  %11.1f  %7.1f" $name $windows \
-        [expr {$total / max($windows, 1)}] $worst $over $worst_cut $worst_cut_x]
+    puts $report [format "%-5s  %7d  %6.1f  %5.1f  %5.1f, %5.1f  %16d  %11.1f  %7.1f" $name $windows \
+        [expr {$total / max($windows, 1)}] $worst {*}$worst_at $over $worst_cut $worst_cut_x]
 }
 close $report
 puts [exec cat $reports/spine_congestion.txt]
