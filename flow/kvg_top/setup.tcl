@@ -5,7 +5,7 @@ source flow/lib.tcl
 set design kvg_top
 set block_dir [env_or BLOCK_DIR build/kvg_top]
 set corner [env_or CORNER SS]
-set sdc constraints/kvg_top/func.sdc
+set sdc [env_or TOP_FUNC_SDC constraints/kvg_top/func.sdc]
 set slice_views [env_or SLICE_VIEWS build/kvg_slice/views]
 file mkdir $block_dir
 
