@@ -181,6 +181,9 @@ module kvg_tb;
   int ring_high_edges = 1000;
   longint last_reset_cycle = 0;
 
+  // Lookups wait for a block-table sweep, so errors can come that long after a reset or a group change
+  longint sweep_until = 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       core_low_edges <= core_low_edges + 1;
@@ -428,15 +431,34 @@ module kvg_tb;
   // Requests open at a core reset keep returning. With spacing, the first four start that many cycles
   // apart, which keeps every gap just under the quiet time the design waits for.
   function automatic void fabric_mark_old(input int spacing);
+    int spread;
+    spread = 0;
     /*verilator unroll_disable*/ for (int i = 0; i < fab_address.size(); i++) begin
       if (!fab_old[i]) begin
         fab_old[i] = 1'b1;
         fab_old_pending++;
       end
-      if (spacing > 0 && i != fab_index && i < 4)
-        fab_ready_cycle[i] = cycle + RST_MIN_CYCLES + longint'(spacing) * (i + 1);
+      if (spacing > 0 && i != fab_index && spread < 4) begin
+        spread++;
+        fab_ready_cycle[i] = cycle + RST_MIN_CYCLES + longint'(spacing) * spread;
+      end
     end
   endfunction
+
+  // A soft reset shows as fab_rsp_ready falling; every request still open then must have returned
+  longint rsp_ready_falls = 0;
+  logic rsp_ready_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_armed && rst_n && rsp_ready_before && !fab_rsp_ready) begin
+      rsp_ready_falls++;
+      if (fab_address.size() != 0) begin
+        fail($sformatf("soft reset began with %0d read requests still open", fab_address.size()));
+        fabric_mark_old(0);
+      end
+    end
+    rsp_ready_before = fab_rsp_ready;
+  end
 
   // Cycle of the edge at which fab_req_valid was first seen high after being low
   longint request_rise_cycle = -1;
@@ -583,8 +605,10 @@ module kvg_tb;
   task automatic write_head_group(input logic [31:0] value, input int expect_accept);
     logic error;
     ring_write(REG_HEAD_GROUP, value, error);
-    if (!error)
+    if (!error) begin
       model.new_head_group(value);
+      sweep_until = cycle + SWEEP_CYCLES + 64;
+    end
     else
       model.error_bits[9] = 1'b1;
     if (expect_accept == 1 && error)
@@ -612,6 +636,8 @@ module kvg_tb;
   endtask
 
   function automatic bit engine_settled();
+    if (cycle < sweep_until)
+      return 1'b0;
     if (desc_queue.size() != 0 || desc_valid || part_queue_data.size() != 0 || part_valid)
       return 1'b0;
     if (fab_address.size() != 0)
@@ -701,7 +727,22 @@ module kvg_tb;
       model.part_void[part_open_id] = 1'b1;
     part_open_id = -1;
     last_reset_cycle = cycle;
+    sweep_until = cycle + SWEEP_CYCLES + 64;
   endfunction
+
+  // The soft reset runs after the RST write is answered, once the open requests are back. It shows at the
+  // pins as fab_rsp_ready low, and the reference model is reset when it rises again.
+  task automatic soft_reset_done(input longint falls_before);
+    longint give_up;
+    give_up = cycle + 20000;
+    while (rsp_ready_falls == falls_before && cycle < give_up)
+      @(posedge clk);
+    while (!fab_rsp_ready && cycle < give_up)
+      @(posedge clk);
+    if (cycle >= give_up)
+      fail("soft reset: fab_rsp_ready did not fall and rise again within 20000 cycles");
+    core_reset_done();
+  endtask
 
   // Core reset asserted and released between clock edges, for the given number of clk cycles
   task automatic core_reset(input int cycles, input int spread);
@@ -1080,7 +1121,7 @@ module kvg_tb;
     logic [31:0] shared;
     int ids [$];
     int errors_during;
-    int spare;
+    longint falls;
     bit lost;
 
     wait_core_ready();
@@ -1158,13 +1199,14 @@ module kvg_tb;
       wait_settled(2000, "before soft reset");
       wait_ring_cycles(1 + random_below(3));
 
+      falls = rsp_ready_falls;
       first = ring_post(ring_flit(RING_WRITE, 6'd0, REG_RST, RST_KEY));
       wait_ring_cycles(step % 4);
       second = ring_post(ring_flit(RING_READ, 6'd0, REG_HEAD_GROUP, 32'd0));
       ring_wait(first, data, error, lost);
       if (error)
         fail($sformatf("soft reset step %0d: the RST write returned the error bit", step));
-      core_reset_done();
+      soft_reset_done(falls);
       ring_wait(second, second_data, second_error, lost);
       if (second_error)
         errors_during++;
@@ -1225,6 +1267,7 @@ module kvg_tb;
     bit lost;
     int id;
     longint target;
+    longint falls;
 
     wait_core_ready();
 
@@ -1243,6 +1286,25 @@ module kvg_tb;
     load_entry(3, 7, random_entry());
     traffic_after_reset("after rst_n in mid-page");
     $display("resets: %0d old beats dropped", beats_old);
+
+    // Soft reset with pages and a partial in flight: the RST write waits for the open requests
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      load_entries(s, 0, 2);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      send_page(s, s % 2);
+    send_flush(6, 1);
+    send_random_partial(6, 1'b0);
+    target = model.requests_seen + 8 + random_below(60);
+    while (model.requests_seen < target)
+      @(posedge clk);
+    falls = rsp_ready_falls;
+    id = ring_post(ring_flit(RING_WRITE, 6'd0, REG_RST, RST_KEY));
+    ring_wait(id, data, error, lost);
+    if (error)
+      fail("RST write under traffic returned the error bit");
+    soft_reset_done(falls);
+    wait_core_ready();
+    traffic_after_reset("after a soft reset under traffic");
 
     // rst_n in mid-partial; the sender goes on with the beats it had left
     send_flush(5, 1);
