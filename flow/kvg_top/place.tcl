@@ -80,7 +80,7 @@ save_stage $block_dir 3_place
 # database's gcells are 0.57 um, so they are summed into windows of 7 by 7 (about 4 um), near the router's own
 # gcell size, and into whole cuts across the spine.
 set_global_routing_layer_adjustment M2-M7 0.0
-global_route -allow_congestion
+global_route -allow_congestion -verbose
 set block [ord::get_db_block]
 set spine_bottom 0
 set spine_top [[$block getDieArea] yMax]
