@@ -78,7 +78,7 @@ slice-check: $(SLICE_BUILD)/3_place.odb
 	@grep "^utilization\|^scan\|^targets" $(SLICE_BUILD)/check_targets.log
 
 slice-early: $(SLICE_BUILD)/3_place.odb
-	signoff run signoff/kvg_slice.toml --early $(SLICE_BUILD)/3_place.def > $(SLICE_BUILD)/early.log 2>&1 \
+	signoff run signoff/kvg_slice.toml --early $(SLICE_BUILD)/3_place.def --out $(SLICE_BUILD)/early -j $(THREADS) > $(SLICE_BUILD)/early.log 2>&1 \
 	  || { tail -15 $(SLICE_BUILD)/early.log; exit 1; }
 	@tail -1 $(SLICE_BUILD)/early.log
 
