@@ -5,6 +5,9 @@ module kvg_tb;
 
   import kvg_tb_pkg::*;
 
+  // Loops carry a pragma that keeps the simulator from unrolling them, because unrolled they made the
+  // generated C++ take minutes to compile.
+
   // Figures stated by the design
   localparam int DESC_INGRESS_EDGES = 4;
   localparam int RST_MIN_CYCLES = 8;
@@ -625,7 +628,7 @@ module kvg_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing tasks
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);

@@ -1,6 +1,9 @@
 // Reference arithmetic and encodings for the engine testbench
 package kvg_tb_pkg;
 
+  // Loops carry a pragma that keeps the simulator from unrolling them, because unrolled they made the
+  // generated C++ take minutes to compile.
+
   localparam logic [31:0] FP_ONE = 32'h3F80_0000;
   localparam logic [31:0] FP_NEG_INF = 32'hFF80_0000;
   localparam logic [31:0] FP_QNAN = 32'h7FC0_0000;
