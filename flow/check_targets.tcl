@@ -136,8 +136,8 @@ if {$lowest ne "M2" || $highest ne "M6"} {
 }
 
 # Scan: four chains from scan_in[k] to scan_out[k] through every scan flop once, of near equal length, none
-# ending on a synchronizer's stage, and scan_en reaching every SE pin through buffers alone. Repair may have
-# put buffers or inverter pairs into any of these nets.
+# ending on a synchronizer's first stage (kvg_sync's meta register), and scan_en reaching every SE pin through
+# buffers alone. Repair may have put buffers or inverter pairs into any of these nets.
 proc next_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -221,7 +221,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     if {!$ends} {
         miss "chain $chain does not end on scan_out\[$chain\]"
     }
-    if {[string match *sync* $last]} {
+    if {[string match *.meta* $last]} {
         miss "chain $chain ends on the synchronizer stage $last"
     }
     puts "scan: chain $chain has $length flops and ends at $last"

@@ -11,10 +11,10 @@ file mkdir $reports
 global_placement -timing_driven -density 0.62
 
 # Scan chains
-# Four chains stitched by place. The chain may not end on a synchronizer's first stage, whose output would
-# then leave the slice straight from an asynchronous capture.
+# Four chains stitched by place. No chain may end on a synchronizer's first stage (the meta register of
+# kvg_sync), whose output would then leave the slice straight from an asynchronous capture.
 set scan_masters {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
-set chains [scan_chain_order $scan_masters 4 4.0 {*sync*}]
+set chains [scan_chain_order $scan_masters 4 4.0 {*.meta*}]
 stitch_scan_chains $chains scan_in scan_out
 set chain 0
 foreach walk $chains {
