@@ -176,7 +176,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+
+# The wide power vias would stand their cuts 34 nm apart, under the deck's 45 nm; a pitch of 80 nm leaves 56.
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.08 0.08}
 
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo {1.08 0.54}
 add_pdn_connect -grid macros -layers {M4 M5}
