@@ -484,6 +484,23 @@ module kvg_tb;
     wr_ready <= core_armed && cycle + 1 >= wr_hold_until && !drop();
   end
 
+  // An output offered and not taken stays, unchanged, until it is taken
+  logic wr_waiting = 1'b0;
+  logic [268:0] wr_offer = '0;
+  logic request_waiting = 1'b0;
+  logic [47:0] request_offer = '0;
+
+  always @(posedge clk) begin
+    if (core_armed && rst_n && wr_waiting && (!wr_valid || {wr_tag, wr_last, wr_data} != wr_offer))
+      fail($sformatf("write beat with tag %h changed or withdrawn before wr_ready", wr_offer[268:257]));
+    if (core_armed && rst_n && request_waiting && (!fab_req_valid || {fab_req_tag, fab_req_addr} != request_offer))
+      fail($sformatf("read request with tag %h changed or withdrawn before fab_req_ready", request_offer[47:40]));
+    wr_waiting = core_armed && rst_n && wr_valid && !wr_ready;
+    wr_offer = {wr_tag, wr_last, wr_data};
+    request_waiting = core_armed && rst_n && fab_req_valid && !fab_req_ready;
+    request_offer = {fab_req_tag, fab_req_addr};
+  end
+
   // ---------------------------------------------------------------------------------------------
   // Register ring
 
@@ -518,6 +535,16 @@ module kvg_tb;
       end
     end
     ring_out_ready <= ring_armed && !ring_out_stall && !drop();
+  end
+
+  logic ring_waiting = 1'b0;
+  logic [63:0] ring_offer = '0;
+
+  always @(posedge ring_clk) begin
+    if (ring_armed && ring_rst_n && ring_waiting && (!ring_out_valid || ring_out_data != ring_offer))
+      fail($sformatf("ring flit %h changed or withdrawn before ring_out_ready", ring_offer));
+    ring_waiting = ring_armed && ring_rst_n && ring_out_valid && !ring_out_ready;
+    ring_offer = ring_out_data;
   end
 
   function automatic void check_flit(input logic [63:0] flit);
