@@ -204,7 +204,7 @@ proc scan_chain_order {masters chains column_width no_end_pattern} {
 }
 
 # Wires each chain from scan_in[k] through SI and QN to scan_out[k]. The RTL ties scan_out low, so the tie is
-# taken off the port first.
+# taken off the port first. The kit's scan flops have QN alone, so every stage inverts the shifted bit.
 proc stitch_scan_chains {order in_port out_port} {
     set block [ord::get_db_block]
     set chain 0
