@@ -164,8 +164,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Power grid
 # M1 and M2 rails along the rows, M5 straps across the core and over the macros, whose M4 supply stripes they
 # meet, and M6 straps, which are the slice's supply pins for the top's M7 straps. With a strap pair every
-# 5.4 um, no cell sits more than 2.7 um of rail from a strap, and the rails' own drop stays near 0.1% of the
-# supply at the slice's estimated 38 mW.
+# 5.4 um, no cell sits more than 2.7 um of rail from a strap, and a hand estimate puts the rails' own drop near
+# 0.1% of the supply at the slice's estimated 38 mW.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
