@@ -62,6 +62,8 @@
       "+test=sharing",
       "+test=ring",
       "+test=resets +seed=1",
+      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=errors",
       "+test=merge",

@@ -7,6 +7,7 @@ module fetch_ctrl (
   input logic rst_n,
   input logic leader,
   input logic [1:0] group_half_free,
+  input logic group_restart,
   input logic lookup_done,
   input logic [31:0] lookup_entry,
   output logic page_ready,
@@ -89,6 +90,10 @@ module fetch_ctrl (
         if (request_number == 4'd15) begin
           fill_half <= ~fill_half;
         end
+      end
+      // A new group starts every member at half 0, so the leader's fills and each member's drains agree
+      if (group_restart) begin
+        fill_half <= 1'b0;
       end
       credits <= credits - CREDIT_BITS'(issue) + CREDIT_BITS'(request_credit);
       request_valid <= issue;

@@ -1,11 +1,12 @@
 // Write-out: streams FULL halves, alternating from half 0, row by row, and the merge unit's flush
-// beats onto the write port, one stream at a time with a page first when both wait. SRAM reads run
+// beats onto the write port, one stream at a time, taking turns when both wait. SRAM reads run
 // one cycle ahead into a 2-entry queue, and the output register loads from the queue head whenever
 // a write credit is there, so a beat can leave every cycle.
 module writeout (
   input logic clk,
   input logic rst_n,
   input logic [1:0] half_full,
+  input logic group_restart,
   output logic [1:0] drain_start,
   output logic [1:0] drain_done,
   output logic read_valid,
@@ -88,6 +89,9 @@ module writeout (
         if (row == 8'd255) begin
           drain_half <= ~drain_half;
         end
+      end
+      if (group_restart) begin
+        drain_half <= 1'b0;
       end
     end
   end

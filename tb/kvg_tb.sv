@@ -1661,6 +1661,9 @@ module kvg_tb;
              period_ns, ring_period_ns, ring_phase_ns);
     clocks_started = 1'b1;
 
+    // The design's assertions read its state, which is random until the reset has reached every flop
+    $assertoff;
+
     // Both resets from power-up, at their minimum lengths
     repeat (RST_MIN_CYCLES) @(posedge clk);
     repeat (RING_RST_MIN_CYCLES) @(posedge ring_clk);
@@ -1670,6 +1673,8 @@ module kvg_tb;
     ring_rst_n = 1'b1;
     core_armed = 1'b1;
     ring_armed = 1'b1;
+    repeat (16) @(posedge clk);
+    $asserton;
 
     case (test_name)
       "workload": test_workload();
