@@ -52,3 +52,11 @@ top-early: $(BUILD)/kvg_top/synth.v
 	signoff run signoff/kvg_top.toml --early $< > $(BUILD)/kvg_top/early.log 2>&1 \
 	  || { tail -15 $(BUILD)/kvg_top/early.log; exit 1; }
 	@tail -1 $(BUILD)/kvg_top/early.log
+
+# Layout pictures for the documents, made from the placed databases
+figures: doc/figures/kvg_slice_place.png doc/figures/kvg_top_place.png
+
+doc/figures/kvg_slice_place.png: $(BUILD)/kvg_slice/3_place.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	$(slice_env) LAYOUT_DEF=$(BUILD)/kvg_slice/3_place.def LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=0.2 \
+	  $(picture_run) flow/picture.tcl > $(BUILD)/kvg_slice/figure.log 2>&1 || { tail -20 $(BUILD)/kvg_slice/figure.log; exit 1; }

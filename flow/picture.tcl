@@ -4,4 +4,9 @@ foreach lef [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_
     read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
-save_image -resolution 0.05 $::env(LAYOUT_IMAGE)
+# um per pixel
+set resolution 0.05
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+    set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution $::env(LAYOUT_IMAGE)
