@@ -1,0 +1,41 @@
+Runs
+====
+
+One row a run that decided something, failed ones too. Slack is at the slow corner (SS, 0.63 V, 100 C) with
+5% derates and 40 ps of setup uncertainty, in ns. Until the clock tree is built, slack is taken with ideal
+clocks and the SRAMs' typical-only views, so every figure below is an estimate. Each run has a record
+beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `001 <001-slice-first-synthesis.rst>`_
+     - 5be9b9d
+     - kvg_slice
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,896 (25,815 cells)
+   * - `002 <002-slice-placement.rst>`_
+     - 6085b6d
+     - kvg_slice
+     - detailed placement
+     - +0.034
+     - 0
+     - +0.005
+     - not run
+     - not run
+     - 11,101 (27,285 cells)
