@@ -70,10 +70,14 @@ module merge_ctrl
   logic                    header_direct;
   logic                    header_load;
 
+  logic [257:0]            head_entry;
+
+  // The pointer never passes DEPTH - 1, but the guard keeps the read defined for every pointer value
+  assign head_entry = (32'(read_pointer) < DEPTH) ? buffer_entry[read_pointer] : '0;
   assign head_valid = (buffer_count != '0);
-  assign head_first = buffer_entry[read_pointer][257];
-  assign head_last = buffer_entry[read_pointer][256];
-  assign head_data = buffer_entry[read_pointer][255:0];
+  assign head_first = head_entry[257];
+  assign head_last = head_entry[256];
+  assign head_data = head_entry[255:0];
   assign push = part_valid && !header_direct;
 
   always_ff @(posedge clk) begin
@@ -501,7 +505,12 @@ module merge_ctrl
     end else if (issue) begin
       work_op <= work_op + 1'b1;
     end else if (lane_flush) begin
-      work_data[64 * lane_word[1:0] +: 64] <= read_data;
+      case (lane_word[1:0])
+        2'd0: work_data[63:0] <= read_data;
+        2'd1: work_data[127:64] <= read_data;
+        2'd2: work_data[191:128] <= read_data;
+        default: work_data[255:192] <= read_data;
+      endcase
     end else if (flush_active && !out_valid) begin
       if (flush_beat == 5'd16) begin
         work_data <= flush_empty ? {192'd0, 32'd0, FP_NEG_INF} : {192'd0, state_l, state_m};
@@ -515,7 +524,7 @@ module merge_ctrl
       read_kind <= current_kind;
       read_word <= op_word;
       read_group <= op_group;
-      read_y <= work_data[LANE_BITS * work_op +: LANE_BITS];
+      read_y <= work_data[LANE_BITS * 32'(work_op) +: LANE_BITS];
       read_first <= (work_beat == 4'd0) && (work_op == '0);
     end else if (flush_read) begin
       read_word <= {flush_beat[3:0], flush_issued[1:0]};
