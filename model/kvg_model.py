@@ -263,7 +263,8 @@ def fp_exp(x):
 
 def merge_factors(m, mp):
     """(M, a, b) for a non-empty state with maximum m and a non-empty partial with maximum mp."""
-    if fp_order_key(m) >= fp_order_key(mp):
+    # A comparison with a NaN is false, so a NaN on either side gives the partial's maximum
+    if not fp_is_nan(m) and not fp_is_nan(mp) and fp_order_key(m) >= fp_order_key(mp):
         return m, FP_ONE, fp_exp(fp_sub(mp, m))
     return mp, fp_exp(fp_sub(m, mp)), FP_ONE
 
