@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and worked only from the
+requirements and the plan. Each row below is a fault that they could show with a concrete case, the fix that
+went into the specification, and the test or run that covers it. Rows DR-1 to DR-10 come from that review.
+Rows SR-1 to SR-5 come from a second reading of the plan, and rows OR-1 onwards from our own review of the
+specification while it was written. Test names are the bench's runs (``+test=NAME``); a run that does not
+pass yet is listed in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Every top port registered at the pin, ready included. When ``wr_ready`` drops for one cycle the
+       output register has already loaded the next beat, so a beat is lost or repeated. The same holds on
+       ``fab_req_`` (a repeated tag returns 32 beats), on ``ring_out_`` and on every slice output.
+     - The ready input of an output interface also drives the load enable of its output register. Slice
+       ports use credits, so every slice port is a plain flop.
+     - ``stalls`` (random single-cycle ready drops on ``wr_``, ``fab_req_`` and ``ring_out_``, scoreboards
+       count every beat, request and flit once); ``workload`` reports ``page_cycles``.
+   * - DR-2
+     - medium
+     - ``{slice, kind[1:0], beat}`` needs 13 bits in a 12-bit ``wr_tag``, so slice 5 row 200 arrives as
+       another slice or as a K row.
+     - Kind is one bit (page or merge). K or V follows from the row.
+     - ``stalls`` and ``workload`` check every ``wr_tag`` field against the reference model.
+   * - DR-3
+     - medium
+     - With the header taking a lane cycle and (a, b) computed after it, back-to-back partials take 66 to
+       68 cycles instead of 64.
+     - Header register, two-beat input buffer, and (a, b) of the next partial computed while the lanes
+       finish the current one.
+     - ``merge`` (eight back-to-back partials into one slice), figure ``merge_cycles``.
+   * - DR-4
+     - medium
+     - An empty partial into an empty state computes exp(-inf - -inf) = NaN, and a first partial after
+       reset multiplies old register-file contents (NaN or X) by zero.
+     - The factor of the larger maximum is exactly one, ties included. exp returns +0 below its underflow
+       point. An empty partial is skipped, and an empty flag makes the first partial write without a read.
+     - ``merge`` (CLEAR, empty partial, real partial, exp arguments from -87 to -104 and -inf), ``resets``
+       (first partial after reset).
+   * - DR-5
+     - high
+     - A core reset in mid-page. The fabric still returns beats of the old page under the same tags into
+       the next page, and the partial link resumes mid-partial so that a data beat is decoded as a header.
+     - The response router drops beats after a core reset until the fabric has been quiet for its stated
+       maximum hold time. The soft reset first lets outstanding responses land. ``part_first`` marks
+       headers and the partial router drops beats until one arrives.
+     - ``resets`` (``rst_n`` and soft reset in mid-page with many requests outstanding, reset in
+       mid-partial).
+   * - DR-6
+     - high
+     - A synchronous reset behind a closed root clock gate never reaches an idle slice, which keeps old
+       merge state and unknown half states.
+     - The reset is ORed into every gate enable for the domain's reset depth. The reset, valid and credit
+       flops of the slice ports sit ahead of the root gate.
+     - Four-state simulation from all-X with every slice idle (no control output unknown after reset);
+       ``resets`` (reset during a merge).
+   * - DR-7
+     - medium
+     - The soft reset clears the core side of the ring handshake that carries it, so the RST write returns
+       an error or the core resets twice.
+     - The core side of the crossing and the soft-reset counter are reset by ``rst_n`` only. The RST write
+       is answered first, then the reset runs for exactly its length. Core-register accesses during the
+       soft reset are answered at once with the error bit.
+     - ``ring`` (RST write with the ring clock's phase stepped, a second access in each ring cycle of the
+       reset).
+   * - DR-8
+     - medium
+     - The insertion estimate left out a second gate level in the slice, took the root gate too fast and
+       the trunk too short. The latest sink can reach 586 ps against the 600 ps limit.
+     - Insertion budget of 520 ps at SS at the latest sink. Port registers are balanced among themselves.
+     - Flat clock report of insertion and skew by slice and macro, flat timing to every output port at SS
+       (first full pass, not run yet).
+   * - DR-9
+     - medium
+     - At the cut between columns 0 and 1 the spine needs more wires than it has tracks.
+     - Requests narrowed to 32 bits with a column request stage, slice rows close to the north and south
+       edges, and a track table for every cut.
+     - Global route of ``kvg_top`` with the slice abstracts (first full pass, not run yet);
+       ``workload`` figure ``request_latency``.
+   * - DR-10
+     - medium
+     - A head-group change under traffic, or an invalid entry in a shared group, strands a page in some
+       members or raises the error in the leader alone.
+     - A HEAD_GROUP write is refused with the ring's error bit unless the groups involved and the
+       descriptor ingress are idle. Followers look each page up too.
+     - ``errors`` (group write under traffic), ``sharing`` (invalid entry in a shared group).
+   * - SR-1
+     - high
+     - An idle slice has its root clock gate closed. A partial header, a PAGE descriptor or a credit
+       reaches its pins with valid, and the registered valid opens the gate only for the next edge, when the
+       payload has already left the pins. The slice takes stale data and write-out can hang on lost credits.
+     - The reset, valid and credit flops of every slice port run on the ungated clock, and each payload
+       port register has its own clock gate, enabled by the pin's valid, ahead of the root gate.
+     - ``idle_wake`` (an idle slice takes a header, a descriptor and a credit at 14 offsets after it goes
+       idle).
+   * - SR-2
+     - high
+     - After a core reset with 256 requests outstanding the fabric still holds about 3,000 beats. A drop
+       window of one fixed length lets the rest land in new pages under reused tags.
+     - The drop window restarts at every dropped beat and ends only after 1024 cycles without a beat. The
+       specification states that the fabric never goes quiet for 1024 cycles while it holds a beat.
+     - ``resets`` (32 to 61 requests open at ``rst_n``, old beats returned at gaps just under 1024
+       cycles); the message model with a window that does not restart fails.
+   * - SR-3
+     - medium
+     - FLUSH and CLEAR travel on the descriptor link and partials on their own link, so a FLUSH can overtake
+       a late partial of the same set or a partial of the next set can be merged and then erased.
+     - FLUSH carries the number of partials to wait for, then streams and clears the state in one step.
+       Partials beyond that number wait in the buffer until the flush ends.
+     - ``merge`` (late partial behind its FLUSH, partials past the count).
+   * - SR-4
+     - medium
+     - A FLUSH of a state that no partial has reached streams old or random register-file contents, NaN
+       included.
+     - An empty state flushes sixteen beats of +0 and a statistics beat of m = -inf and l = +0 without
+       reading the register file.
+     - ``merge`` (flush of an empty state, after CLEAR and after only empty partials).
+   * - SR-5
+     - medium
+     - Block-table valid bits are random after power-up, and differ between members of a group, so a
+       never-written entry can fetch from a random address or hang a follower.
+     - After every core reset and every accepted head-group change each affected slice writes all 256
+       entries invalid before it takes a descriptor. Software reloads the tables.
+     - ``sweep`` (PAGE of never-written entries after reset and in groups of two, group change, reload).
+   * - OR-1
+     - medium
+     - A follower whose descriptor queue is held up (a FLUSH waiting for its count) looks a PAGE up late,
+       while the leader has already fetched into the group's next half, so the follower's half state
+       would not follow its beats.
+     - A follower's half goes FILLING at its first beat and FULL at its 256th, whatever its descriptor queue
+       holds. Only the leader claims halves.
+     - ``sharing``; the fetch pipeline model.
+   * - OR-2
+     - medium
+     - Two partial credits let the next header reach the merge unit only a few cycles before the lanes
+       finish, and the bit-serial exp took up to 24 more, so back-to-back partials took about 77 cycles.
+     - Six partial credits, exp by four 64-entry tables (nine cycles), and a partial's second freed credit
+       sent one cycle later instead of lost.
+     - ``workload`` figure ``merge_cycles`` (65 at this writing against 64; open).
+   * - OR-3
+     - medium
+     - After a head-group change the new leader fills its next half while a member that has drained an odd
+       number of pages waits on the other half, so the group's first page never comes out.
+     - The sweep pulse of a group change also sets every affected slice's fill and drain half to 0.
+     - ``sharing``, ``sweep``.
+   * - OR-4
+     - medium
+     - The soft reset released its hold on grants once the fabric was quiet, a few cycles before the reset
+       reached the arbiter, so requests went out into the reset.
+     - The hold lasts until the reset itself.
+     - ``resets`` (soft reset under traffic).
+   * - OR-5
+     - low
+     - A flush waited behind page write-out for as long as pages kept arriving.
+     - Pages and flushes take turns on a slice's write port.
+     - ``workload`` (flushes during page traffic).
+   * - OR-6
+     - low
+     - With two write credits and a four-cycle credit loop a slice writes at most one beat every two
+       cycles, so a slice writing alone takes 512 cycles a page. The engine's rate is not affected when two or
+       more slices write.
+     - None yet. Four credits a slice would cost about 4,300 more flops at the top.
+     - Open.
+   * - OR-7
+     - low
+     - The ring node holds its slot while a local access crosses to the core, so a core held in reset stalls
+       the whole ring for up to its 256-cycle timeout on each access.
+     - None. The timeout bounds the stall, and the access is answered with the error bit.
+     - ``resets`` (ring access during a core reset).
