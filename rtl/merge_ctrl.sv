@@ -226,6 +226,7 @@ module merge_ctrl
   logic               switch_partial;
   logic               work_load;
   logic               orphan_drop;
+  logic               issued;
   logic               drained;
 
   assign work_finishing = work_valid && ((current_kind == KIND_SKIP) || (work_op == OP_BITS'(OPS_PER_BEAT - 1)));
@@ -275,9 +276,13 @@ module merge_ctrl
   logic       flush_read;
   logic       flush_start;
 
-  assign drained = (prep_state == PREP_IDLE) && !next_valid && !current_valid && !work_valid
-                   && !read_valid && !lane_valid && (track_valid == '0);
-  assign flush_start = command_valid && !command_clear && blocked && drained && !flush_active;
+  // A flush starts once the last word has issued, while the lanes still write
+  // back. Words are written in issue order and read by the flush in the same
+  // order and far more slowly, so each read comes after its word's write.
+  // CLEAR waits for the write-backs, because a copy could follow at once.
+  assign issued = (prep_state == PREP_IDLE) && !next_valid && !current_valid && !work_valid;
+  assign drained = issued && !read_valid && !lane_valid && (track_valid == '0);
+  assign flush_start = command_valid && !command_clear && blocked && issued && !flush_active;
   assign flush_read = flush_active && !flush_empty && (flush_beat != 5'd16) && !out_valid
                       && (flush_issued != 3'd4);
 
@@ -634,6 +639,18 @@ module merge_ctrl
                 || current_valid || work_valid || read_valid || read_flush || lane_valid || lane_flush
                 || (track_valid != '0) || command_valid || flush_active || out_valid;
 
+  // Flush read against pending write-backs
+  logic flush_hazard;
+
+  always_comb begin
+    flush_hazard = read_flush && lane_valid && (lane_word == read_word);
+    for (int k = 1; k <= LANE_STAGES; k++) begin
+      if (read_flush && track_valid[k] && (track_word[k] == read_word)) begin
+        flush_hazard = 1'b1;
+      end
+    end
+  end
+
   // Protocol checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -643,6 +660,8 @@ module merge_ctrl
         else $error("merge_ctrl: part_last not on the sixteenth data beat");
       assert (!(push && (buffer_count == (POINTER_BITS + 1)'(DEPTH)) && !pop))
         else $error("merge_ctrl: partial beat without a credit");
+      assert (!flush_hazard)
+        else $error("merge_ctrl: flush reads a word before its write-back");
     end
   end
 
