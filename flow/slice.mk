@@ -1,8 +1,9 @@
-# kvg_slice: synthesis, floorplan, placement, views and the CI run of the hardened slice
+# kvg_slice: the hardened slice from synthesis to GDS, its views, sign-off and the CI run
 
 include flow/kit.mk
 
 PYTHON ?= python3
+KLAYOUT ?= klayout
 SLICE_BUILD ?= $(BUILD)/kvg_slice
 SLICE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/kvg_slice.json"))["files"]))')
 SLICE_SDC := constraints/kvg_slice/func.sdc constraints/kvg_slice/shift.sdc
@@ -12,13 +13,20 @@ SLICE_FLOW := flow/lib.tcl flow/kvg_slice/setup.tcl
 slice_env = BLOCK_DIR=$(SLICE_BUILD) SYNTH_NETLIST=$(SLICE_BUILD)/synth.v \
 	KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
 	KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_TT="$(KIT_LIBS_TT)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
-	KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) KIT_DONT_USE="$(KIT_DONT_USE)"
+	KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) KIT_DONT_USE="$(KIT_DONT_USE)" \
+	KIT_RCX=$(PLATFORM)/rcx_patterns.rules
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-picture slice-ci slice-eqcheck slice-check slice-early
+SLICE_LATE_FLOW := flow/lib.tcl flow/kvg_slice/corners.tcl
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-picture \
+	slice-route-picture slice-signoff slice-ci slice-eqcheck slice-check slice-early
 
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
+slice-cts: $(SLICE_BUILD)/4_cts.odb
+slice-route: $(SLICE_BUILD)/5_route.odb
+slice-final: $(SLICE_BUILD)/final.gds
 slice-views: $(SLICE_BUILD)/views/kvg_slice.lef
 
 # Synthesis at the slow corner
@@ -48,9 +56,43 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_floorplan.odb flow/kvg_slice/place.
 	@! $(pnr_unmatched) $(SLICE_BUILD)/3_place.log
 	@cat $(SLICE_BUILD)/reports/place_summary.txt
 
-# Abstract and timing views of the placed slice, each corner in a session of its own so that no corner's
+# Clock tree and timing repair at both corners
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/3_place.odb flow/kvg_slice/clock.tcl $(SLICE_LATE_FLOW) $(SLICE_SDC)
+	@echo "$(@F): see $(SLICE_BUILD)/$(basename $(@F)).log"
+	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/4_cts.log flow/kvg_slice/clock.tcl > /dev/null \
+	|| { tail -20 $(SLICE_BUILD)/4_cts.log; exit 1; }
+	@! $(pnr_unmatched) $(SLICE_BUILD)/4_cts.log
+	@cat $(SLICE_BUILD)/reports/cts_summary.txt
+
+# Global and detailed routing, fill
+$(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/4_cts.odb flow/kvg_slice/route.tcl $(SLICE_LATE_FLOW) $(SLICE_SDC)
+	@echo "$(@F): see $(SLICE_BUILD)/$(basename $(@F)).log"
+	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/5_route.log flow/kvg_slice/route.tcl > /dev/null \
+	|| { tail -20 $(SLICE_BUILD)/5_route.log; exit 1; }
+	@! $(pnr_unmatched) $(SLICE_BUILD)/5_route.log
+	@cat $(SLICE_BUILD)/reports/groute_summary.txt
+
+# Final database, extraction and sign-off reports of the flow
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_route.odb flow/kvg_slice/final.tcl $(SLICE_LATE_FLOW) $(SLICE_SDC)
+	@echo "$(@F): see $(SLICE_BUILD)/final.log"
+	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/final.log flow/kvg_slice/final.tcl > /dev/null \
+	|| { tail -20 $(SLICE_BUILD)/final.log; exit 1; }
+	@! $(pnr_unmatched) $(SLICE_BUILD)/final.log
+	@grep -h "^worst\|^tns\|^antenna" $(SLICE_BUILD)/reports/final_summary.txt $(SLICE_BUILD)/final.log
+
+# GDS: the final DEF merged with the cells' layouts. The kit draws no SRAM or register file, so those cells
+# stay empty.
+SLICE_CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/stream_gds.py
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(SLICE_BUILD)/final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" \
+	  -rd cells="$(SLICE_CELL_GDS)" -rd empty="fake(ram|regfile).*" > $(SLICE_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/gds.log; exit 1; }
+	@tail -1 $(SLICE_BUILD)/gds.log
+
+# Abstract and timing views of the routed slice, each corner in a session of its own so that no corner's
 # delays leak into another's view
-$(SLICE_BUILD)/views/kvg_slice.lef: $(SLICE_BUILD)/3_place.odb flow/kvg_slice/views.tcl $(SLICE_FLOW) $(SLICE_SDC)
+$(SLICE_BUILD)/views/kvg_slice.lef: $(SLICE_BUILD)/final.odb flow/kvg_slice/views.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	@mkdir -p $(@D)
 	@for corner in FF TT SS; do \
 	  $(slice_env) CORNER=$$corner $(pnr_run) -log $(@D)/views_$$corner.log flow/kvg_slice/views.tcl > /dev/null \
@@ -64,6 +106,17 @@ slice-picture: $(SLICE_BUILD)/kvg_slice_place.png
 $(SLICE_BUILD)/kvg_slice_place.png: $(SLICE_BUILD)/3_place.odb flow/picture.tcl
 	$(slice_env) LAYOUT_DEF=$(SLICE_BUILD)/3_place.def LAYOUT_IMAGE=$@ $(picture_run) flow/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1 \
 	|| { tail -20 $(SLICE_BUILD)/picture.log; exit 1; }
+
+# Routed layout picture
+slice-route-picture: $(SLICE_BUILD)/kvg_slice_route.png
+$(SLICE_BUILD)/kvg_slice_route.png: $(SLICE_BUILD)/final.odb flow/picture.tcl
+	$(slice_env) LAYOUT_DEF=$(SLICE_BUILD)/final.def LAYOUT_IMAGE=$@ $(picture_run) flow/picture.tcl > $(SLICE_BUILD)/route_picture.log 2>&1 \
+	|| { tail -20 $(SLICE_BUILD)/route_picture.log; exit 1; }
+
+# Whole sign-off of the slice, which reads the files of the default build folder (signoff/kvg_slice.toml)
+slice-signoff: $(SLICE_BUILD)/final.gds
+	signoff run signoff/kvg_slice.toml --out $(BUILD)/signoff/kvg_slice -j $(THREADS) > $(SLICE_BUILD)/signoff.log 2>&1; \
+	  status=$$?; grep "^[A-Z]\+ \|^SIGNOFF" $(SLICE_BUILD)/signoff.log; exit $$status
 
 # Checks of CI on the placed slice
 slice-eqcheck: $(SLICE_BUILD)/3_place.odb

@@ -1,12 +1,16 @@
-# kvg_slice views for the top: abstract and timing model of the placed slice, one corner a session
+# kvg_slice views for the top: abstract and timing model of the routed slice, one corner a session
 
-set start_db $::env(BLOCK_DIR)/3_place.odb
+set start_db $::env(BLOCK_DIR)/final.odb
 set writing_views 1
+set clock_tree_built 1
 source flow/kvg_slice/setup.tcl
 set view_dir $block_dir/views
 file mkdir $view_dir
 
-estimate_parasitics -placement
+# Extracted wires, and the port budgets read again against the clock arrival on them
+read_spef $block_dir/final.spef
+read_sdc_without_drivers $sdc $block_dir
+
 write_timing_model -library_name kvg_slice_[string tolower $corner] -cell_name kvg_slice \
     $view_dir/kvg_slice_[string tolower $corner].lib
 

@@ -1,0 +1,43 @@
+# kvg_slice routing to M6, with repair on the global routes, and row fill
+
+set start_db $::env(BLOCK_DIR)/4_cts.odb
+set clock_tree_built 1
+source flow/kvg_slice/corners.tcl
+
+# Global route
+# A quarter of every layer's tracks is held back, as for the kit's stock blocks, which leaves the detailed
+# router room at the SRAM pins in the channels.
+set_global_routing_layer_adjustment $routing_layers 0.25
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/groute_summary.txt
+report_worst_slack -min -digits 1 >> $reports/groute_summary.txt
+report_tns -digits 1 >> $reports/groute_summary.txt
+
+# Detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/route_drc.rpt -verbose 1
+
+# Antennas
+# The kit's technology LEF has no antenna rules and the library no diode, so the count is only checked.
+set antennas [check_antennas -report_file $reports/route_antenna.txt]
+if {$antennas > 0} {
+    error "$antennas nets break antenna rules, see $reports/route_antenna.txt"
+}
+
+# Row fill
+# The clock gates are RVT cells, and a gap beside one takes an RVT filler.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+save_stage $block_dir 5_route
