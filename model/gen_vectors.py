@@ -356,6 +356,35 @@ def merge_vectors(rng):
                 merge.partial(slice_number, *random_partial(rng, centre))
         merge.flush(slice_number)
 
+    # A factor that underflows to zero against a large l or lp, or against lp = 0, so that mul(0, l) must
+    # give zero rather than a scaled l. These cases draw from their own generator to leave the later files
+    # unchanged.
+    local = random.Random(SEED + 1)
+    merge.next_case("a = 0 by a gap of 100 against l = 2^110")
+    merge.partial(2, fp(0.0), fp(2.0 ** 110), random_values(local))
+    merge.partial(2, fp(100.0), fp(1.5), random_values(local))
+    merge.flush(2)
+    merge.next_case("b = 0 by a gap of 100 against lp = 3 * 2^110")
+    merge.partial(3, fp(100.0), fp(1.25), random_values(local))
+    merge.partial(3, fp(0.0), fp(3.0 * 2.0 ** 110), random_values(local))
+    merge.flush(3)
+    merge.next_case("a = 0 by a gap of 300 against l = 2^120")
+    merge.partial(4, fp(-200.0), fp(2.0 ** 120), random_values(local))
+    merge.partial(4, fp(100.0), fp(2.0), random_values(local))
+    merge.flush(4)
+    merge.next_case("b = 0 by a gap of 300 against lp = 2^126")
+    merge.partial(5, fp(150.0), fp(3.0), random_values(local))
+    merge.partial(5, fp(-150.0), fp(2.0 ** 126), random_values(local))
+    merge.flush(5)
+    merge.next_case("a = 0 against l = 4 and lp = +0")
+    merge.partial(6, fp(-50.0), fp(4.0), random_values(local))
+    merge.partial(6, fp(50.0), model.FP_POS_ZERO, random_values(local))
+    merge.flush(6)
+    merge.next_case("b = 0 against lp = 6, l = +0")
+    merge.partial(7, fp(60.0), model.FP_POS_ZERO, random_values(local))
+    merge.partial(7, fp(-60.0), fp(6.0), random_values(local))
+    merge.flush(7)
+
     assert all(state.empty and state.taken == 0 for state in merge.states)
     return merge.words
 
