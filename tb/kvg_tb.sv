@@ -240,9 +240,12 @@ module kvg_tb;
   logic [63:0] desc_queue [$];
   longint desc_accept_cycle = -1;
   longint descriptors_sent = 0;
+  bit desc_closed = 1'b0;
 
   always @(posedge clk) begin
     if (core_armed && desc_valid && desc_ready) begin
+      if (desc_closed)
+        fail($sformatf("descriptor %h taken between the answer to an RST write and the soft reset", desc_data));
       model.descriptor(desc_data);
       desc_accept_cycle = cycle;
       descriptors_sent++;
@@ -323,6 +326,26 @@ module kvg_tb;
       end
     end
   end
+
+  // A partial of a header and data beats 1..last only, which is an error of the sender
+  task automatic send_short_partial(input int slice, input int last);
+    logic [255:0] beats [17];
+    int id;
+    beats[0] = '0;
+    beats[0][31:0] = 32'h3F80_0000;
+    beats[0][63:32] = 32'h4000_0000;
+    beats[0][66:64] = 3'(slice);
+    /*verilator unroll_disable*/ for (int b = 1; b < 17; b++)
+      for (int k = 0; k < 8; k++)
+        beats[b][32*k +: 32] = random_value();
+    id = model.new_partial(beats);
+    /*verilator unroll_disable*/ for (int b = 0; b <= last; b++) begin
+      part_queue_data.push_back(beats[b]);
+      part_queue_mark.push_back({b == 0, b == last});
+      part_queue_id.push_back(id);
+    end
+    partials_sent++;
+  endtask
 
   task automatic send_partial_words(input logic [255:0] beats [17]);
     int id;
@@ -477,10 +500,14 @@ module kvg_tb;
   // Write stream
 
   longint wr_hold_until = 0;
+  bit wr_pauses = 1'b0;
 
+  // With wr_pauses, wr_ready drops for 16 to 80 cycles at random starts, which runs every write credit out
   always @(posedge clk) begin
     if (core_armed && wr_valid && wr_ready)
       model.write(wr_tag, wr_data, wr_last, cycle);
+    if (wr_pauses && cycle >= wr_hold_until && random_below(24) == 0)
+      wr_hold_until = cycle + 16 + random_below(65);
     wr_ready <= core_armed && cycle + 1 >= wr_hold_until && !drop();
   end
 
@@ -1291,6 +1318,69 @@ module kvg_tb;
     check_registers(what);
   endtask
 
+  // Soft reset while descriptors keep coming and the fabric holds its responses back. The ingress closes
+  // at the RST write, and what it holds then is lost with the reset. Nothing is taken from the answer to the
+  // write until the reset, and the descriptors still offered are taken and done after it. The model is reset
+  // when fab_rsp_ready falls, because desc_ready can rise on the edge where fab_rsp_ready rises again.
+  task automatic soft_reset_with_descriptors();
+    logic [31:0] unused;
+    logic error;
+    bit lost;
+    int id;
+    longint falls;
+    longint sent;
+    longint taken_before;
+    longint flushes_before;
+    longint give_up;
+
+    /*verilator unroll_disable*/ for (int s = 0; s < 4; s++)
+      load_entries(s, 30, 1);
+    wait_settled(20000, "before the soft reset with descriptors offered");
+
+    // Requests that stay open, then FLUSH(0) descriptors and pages behind them
+    fab_latency_min = 300;
+    /*verilator unroll_disable*/ for (int s = 0; s < 4; s++)
+      send_page(s, 30);
+    while (fab_address.size() < 4)
+      @(posedge clk);
+    sent = descriptors_sent;
+    /*verilator unroll_disable*/ for (int i = 0; i < 48; i++)
+      send_flush(4 + i % 4, 0);
+    /*verilator unroll_disable*/ for (int s = 4; s < 8; s++) begin
+      load_entry(s, 40, random_entry());
+      send_page(s, 40);
+    end
+    while (descriptors_sent < sent + 6 + random_below(10))
+      @(posedge clk);
+
+    falls = rsp_ready_falls;
+    flushes_before = model.flushes_written;
+    id = ring_post(ring_flit(RING_WRITE, 6'd0, REG_RST, RST_KEY));
+    ring_wait(id, unused, error, lost);
+    if (error)
+      fail("RST write with descriptors offered returned the error bit");
+    desc_closed = 1'b1;
+    taken_before = descriptors_sent - sent;
+
+    give_up = cycle + 20000;
+    while (rsp_ready_falls == falls && cycle < give_up)
+      @(posedge clk);
+    desc_closed = 1'b0;
+    if (rsp_ready_falls == falls)
+      fail("soft reset with descriptors offered: fab_rsp_ready did not fall within 20000 cycles");
+    $display("resets: %0d descriptors taken before the RST write was answered, %0d flushes written before the reset, %0d descriptors left for after it",
+             taken_before, model.flushes_written - flushes_before, desc_queue.size() + int'(desc_valid));
+    core_reset_done();
+    while (!fab_rsp_ready && cycle < give_up)
+      @(posedge clk);
+    fab_latency_min = 8;
+    wait_settled(40000, "descriptors offered through a soft reset");
+    check_registers("after descriptors offered through a soft reset");
+    if (descriptors_sent - sent < 56)
+      fail($sformatf("only %0d of 56 descriptors offered through a soft reset were taken", descriptors_sent - sent));
+    traffic_after_reset("after a soft reset with descriptors offered");
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic error;
@@ -1335,6 +1425,8 @@ module kvg_tb;
     soft_reset_done(falls);
     wait_core_ready();
     traffic_after_reset("after a soft reset under traffic");
+
+    soft_reset_with_descriptors();
 
     // rst_n in mid-partial; the sender goes on with the beats it had left
     send_flush(5, 1);
@@ -1446,6 +1538,20 @@ module kvg_tb;
       ring_wait(ids.pop_front(), data, error, lost);
     drop_percent = 0;
     check_registers("after stalls");
+
+    // Pages and flushes with wr_ready low for tens of cycles at a time
+    wr_pauses = 1'b1;
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      send_flush(s, 3);
+    /*verilator unroll_disable*/ for (int round = 0; round < 3; round++) begin
+      /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+        send_page(s, random_below(6));
+      /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+        send_random_partial(s, 1'b0);
+    end
+    wait_settled(400000, "pages and flushes under long write stalls");
+    wr_pauses = 1'b0;
+    check_registers("after long write stalls");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1562,6 +1668,37 @@ module kvg_tb;
         send_random_partial(s, 1'b1);
     wait_settled(40000, "back-to-back partials on every slice");
     check_registers("after the merge test");
+
+    // The second partial's header waits in the header register behind a FLUSH(1) while the third follows
+    send_flush(3, 1);
+    wait_cycles(40);
+    /*verilator unroll_disable*/ for (int i = 0; i < 3; i++)
+      send_random_partial(3, 1'b0);
+    send_flush(3, 2);
+    wait_slice_settled(3, 8000);
+
+    // A partial with a single data beat lets the next one's data complete it, so the third header reaches
+    // the partial buffer while the second waits behind the FLUSH(1). Slice 2's results are undefined until
+    // a core reset, but the link must go on carrying partials to the other slices. Assertions stay off
+    // until the reset because the design's own check stops the run at the misplaced part_last.
+    $assertoff;
+    model.merge_undefined[2] = 1'b1;
+    send_flush(2, 1);
+    wait_cycles(40);
+    send_short_partial(2, 1);
+    send_random_partial(2, 1'b0);
+    send_random_partial(2, 1'b0);
+    send_flush(4, 1);
+    send_random_partial(4, 1'b0);
+    wait_slice_settled(4, 8000);
+    core_reset_minimum(0);
+    wait_cycles(16);
+    $asserton;
+    wait_core_ready();
+    send_flush(2, 1);
+    send_random_partial(2, 1'b0);
+    wait_slice_settled(2, 4000);
+    check_registers("after a short partial and a core reset");
   endtask
 
   // ---------------------------------------------------------------------------------------------

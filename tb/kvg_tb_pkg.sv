@@ -333,6 +333,10 @@ package kvg_tb_pkg;
     int merge_waiting [8][$];
     logic [255:0] vector_flush [8][$];
 
+    // A sender error leaves a slice's merge results undefined until the next core reset
+    bit merge_undefined [8];
+    bit write_unchecked [8];
+
     // Partials by slot
     logic [2:0] part_slice [PART_SLOTS];
     logic [31:0] part_m [PART_SLOTS];
@@ -411,6 +415,8 @@ package kvg_tb_pkg;
         merge_l[s] = '0;
         merge_command[s].delete();
         merge_waiting[s].delete();
+        merge_undefined[s] = 1'b0;
+        write_unchecked[s] = 1'b0;
       end
     endfunction
 
@@ -502,7 +508,7 @@ package kvg_tb_pkg;
 
     // A partial whose last beat the engine took
     function void partial_taken(input int id);
-      if (part_void[id])
+      if (part_void[id] || merge_undefined[part_slice[id]])
         return;
       merge_waiting[part_slice[id]].push_back(id);
       merge_progress(int'(part_slice[id]));
@@ -561,12 +567,16 @@ package kvg_tb_pkg;
                 tables[s][index] = payload;
         end
         OP_FLUSH: begin
-          merge_command[slice].push_back(int'(payload[3:0]));
-          merge_progress(slice);
+          if (!merge_undefined[slice]) begin
+            merge_command[slice].push_back(int'(payload[3:0]));
+            merge_progress(slice);
+          end
         end
         OP_CLEAR: begin
-          merge_command[slice].push_back(-1);
-          merge_progress(slice);
+          if (!merge_undefined[slice]) begin
+            merge_command[slice].push_back(-1);
+            merge_progress(slice);
+          end
         end
         default: error_bits[8] = 1'b1;
       endcase
@@ -653,6 +663,8 @@ package kvg_tb_pkg;
             return;
           end
           write_entry[slice] = page_expect[slice].pop_front();
+        end else if (merge_undefined[slice]) begin
+          write_unchecked[slice] = 1'b1;
         end else begin
           if (flush_expect[slice].size() < 17) begin
             fail($sformatf("slice %0d writes a flush that was not asked for", slice));
@@ -681,6 +693,8 @@ package kvg_tb_pkg;
         expected = beat < 17 ? write_flush[slice][beat] : '0;
         expected_last = beat == 16;
       end
+      if (kind == 1 && write_unchecked[slice])
+        expected = data;
       if (data != expected) begin
         fail($sformatf("slice %0d kind %0d beat %0d data %h, expected %h", slice, kind, beat, data, expected));
         if (kind == 0)
@@ -692,6 +706,7 @@ package kvg_tb_pkg;
       write_next[slice] = beat + 1;
       if (expected_last || last) begin
         write_kind[slice] = -1;
+        write_unchecked[slice] = 1'b0;
         if (kind == 0) begin
           pages_written++;
           pages++;
