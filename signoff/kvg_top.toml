@@ -20,7 +20,7 @@ sdc = ["constraints/kvg_top/shift.sdc"]
 name = "kvg_slice"
 lef = "build/kvg_slice/views/kvg_slice.lef"
 gds = "build/kvg_slice/final.gds"
-lib = { slow = "build/kvg_slice/views/kvg_slice_SS.lib", typical = "build/kvg_slice/views/kvg_slice_TT.lib", fast = "build/kvg_slice/views/kvg_slice_FF.lib" }
+lib = { slow = "build/kvg_slice/views/kvg_slice_ss.lib", typical = "build/kvg_slice/views/kvg_slice_tt.lib", fast = "build/kvg_slice/views/kvg_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -45,3 +45,17 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pin and pass a two-flop synchronizer"
+
+# Scan ports in functional mode, a share of their clock's period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+# Every port in shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
