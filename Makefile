@@ -48,10 +48,20 @@ ci-source:
 	signoff run signoff/kvg_slice.toml --only $(SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-kvg_slice
 	signoff run signoff/kvg_top.toml --only $(SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-kvg_top
 
-top-early: $(BUILD)/kvg_top/synth.v
-	signoff run signoff/kvg_top.toml --early $< > $(BUILD)/kvg_top/early.log 2>&1 \
-	  || { tail -15 $(BUILD)/kvg_top/early.log; exit 1; }
-	@tail -1 $(BUILD)/kvg_top/early.log
+# The top's netlist for CI, with each slice a black box without timing, since CI does not route the slice
+TOP_EARLY_DIR := $(BUILD)/kvg_top_early
+
+top-early: $(TOP_EARLY_DIR)/synth.v
+	signoff run signoff/kvg_top.toml --early $< --out $(TOP_EARLY_DIR)/early > $(TOP_EARLY_DIR)/early.log 2>&1 \
+	  || { tail -15 $(TOP_EARLY_DIR)/early.log; exit 1; }
+	@tail -1 $(TOP_EARLY_DIR)/early.log
+
+$(TOP_EARLY_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	SYNTH_TOP=kvg_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=kvg_slice \
+	SYNTH_LIBS="$(KIT_LIBS_SS) $(TOP_EXTRA_LIBS_SS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" \
+	SYNTH_SDC=$(firstword $(TOP_SDC)) SYNTH_OUT=$@ THREADS=$(THREADS) \
+	$(synth_run) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 # Layout pictures for the documents, made from the placed databases
 figures: doc/figures/kvg_slice_place.png doc/figures/kvg_top_place.png
