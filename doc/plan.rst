@@ -71,7 +71,8 @@ Units and pipeline
    * - ``merge_lane`` x MERGE_LANES
      - ``add(mul(a, x), mul(b, y))`` in FP32, seven register stages, behind a clock gate of its own.
    * - ``merge_exp``
-     - exp of the merge and the two multiplies of the running sum, on one shared multiplier.
+     - exp of the merge factors in nine cycles from four 64-entry tables, and the FP32 multiply (four
+       cycles) that forms the two products of the running sum.
 
 .. list-table:: Units of the top
    :header-rows: 1
@@ -102,11 +103,16 @@ Units and pipeline
    * - ``ring_node``
      - Ring protocol in ``ring_clk`` and the ring side of the crossing.
 
-The main sizes are estimates until the flow reports them. We planned 26,000 cells a slice at two merge
-lanes and 12,000 at the top. The first synthesis of the slice gave 26,452 cells, 5,855 of them flops
-(synthesis report of the slice flow, before the first recorded run). MERGE_LANES lives in ``kvg_pkg`` and
-may be 1 or 2. With one lane the slice loses about one lane's multipliers and adder, and a partial takes
-128 cycles instead of 64.
+We planned 26,000 cells a slice at two merge lanes and 12,000 at the top. The first synthesis of the whole
+slice gave 25,815 cells and 5,391 registers, and the slice of the current RTL synthesizes to 27,285 cells and
+5,946 registers (Runs, records 001 and 002). MERGE_LANES lives in ``kvg_pkg`` and may be 1 or 2. One lane
+gives 22,769 cells, 3,231 under the target against 1,402 over for two lanes, and a partial would take 128
+cycles instead of 64, so MERGE_LANES is 2. The merge unit alone is about 23,000 cells of the slice.
+
+The top synthesizes to about 23,700 cells and 12,001 registers with the slices as black boxes, 81 of the
+cells being clock gates of its wide registers. The write-stream multiplexer takes about half of that, and its
+16 write slots of 266 bits alone about 6,600 cells, so the plan's 12,000 does not hold at these credit
+depths.
 
 Memories
 --------
@@ -175,9 +181,10 @@ folded in as follows.
    file, and the empty flag clears. Subnormals, zeros of both signs and infinities in Op reach the output
    unchanged in this case only. Because nothing is read, old register-file contents (NaN, or X in a
    four-state simulation) never reach a result.
-3. Otherwise we compare m with mp as values, with subnormals read as zero and -0 equal to +0. A comparison
-   with a NaN is false. If m >= mp, then M = m (its bits unchanged), a = 1.0 exactly and
-   b = exp(sub(mp, m)). Otherwise M = mp, a = exp(sub(m, mp)) and b = 1.0 exactly.
+3. Otherwise we compare m with mp as values, with subnormals read as zero and -0 equal to +0. If m >= mp,
+   then M = m (its bits unchanged), a = 1.0 exactly and b = exp(sub(mp, m)). Otherwise M = mp,
+   a = exp(sub(m, mp)) and b = 1.0 exactly. A comparison with a NaN is false, so when either maximum is
+   NaN the partial's maximum wins. The subtraction then gives 0x7FC00000, whose exp is +0.
 4. l' = add(mul(a, l), mul(b, lp)), O'[i] = add(mul(a, O[i]), mul(b, Op[i])) for every i, and m' = M.
 
 The factor of the larger maximum is exactly 1, ties included, and the exp argument is never positive. When
@@ -223,8 +230,9 @@ n = -2 and f = 0x8EAB8A, whose digits are 35, 42, 46 and 10. The product is P = 
 0x3C5AB2 and E = 125, and the result is 0x3EBC5AB2.
 
 The model's self-test finds the result within 2.1 units in the last place of the true exp over 200,000
-random arguments with a normal result (Reference model and vectors, section Arithmetic). In hardware step 6 takes
-three multiplies on the exp unit's shared multiplier, which also forms the two products of l'.
+random arguments with a normal result (Reference model and vectors, section Arithmetic). In hardware the exp
+takes nine cycles for every argument, and one cycle for the two cases of steps 1 and 2. Step 6 uses three
+multiplies on the exp unit's multiplier, which also forms the two products of l'.
 
 Flush output
 ~~~~~~~~~~~~
@@ -266,60 +274,160 @@ Each half of each slice is FREE, FILLING, FULL or DRAINING.
    * - From
      - To, and when
    * - FREE
-     - FILLING when the leader issues request 0 of a page into it, or, in any member, when a beat for it
-       lands. A follower's half fills from the beats alone.
+     - FILLING when the leader claims it for a page, or, in a follower, when the first beat for it lands. A
+       follower's half fills from the beats alone.
    * - FILLING
-     - FULL on its 256th landed beat.
+     - FULL at the edge that lands its 256th beat. Every beat counter of the half is then back at 0.
    * - FULL
      - DRAINING when write-out starts it. Write-out takes the halves in turn from half 0.
    * - DRAINING
-     - FREE when row 255 leaves the slice's write port.
+     - FREE when row 255 is loaded into the slice's write output register. The next beat into that half is
+       at least 7 edges later.
 
 The leader issues a page into its next half h only when h is FREE in itself and in every member
-(``grp_half_free``, an AND over the members' ``stat_half_free`` that the top registers). That bit is a few
-cycles stale. It is safe because a member's half can only leave FREE by a beat of the leader's own
-request, and the leader's half is then FILLING for at least 512 cycles before it can be free again, far
-longer than the staleness. So a beat never lands in a half that some member still drains, the router never
-needs back-pressure, and a tag is used again only after its half is free everywhere. A beat that finds its
-half FULL or DRAINING cannot come from a live request and is dropped.
+(``grp_half_free``, an AND over the members' ``stat_half_free`` that the top registers). That input is
+stale. The slice's status flop, the top's AND register and the slice's input flop take 3 cycles, and for a
+follower the router's column stages add up to 3 more. The protocol is safe only because of this timing
+fact: a member's half that has left FREE shows as not free in the leader's ``grp_half_free`` before the
+leader's own copy of the same half can be FREE again. The leader's half needs at least 256 cycles to fill
+and 256 to drain, so the margin is 512 cycles against a lag of 6. With that, a beat never lands in a half
+that some member still drains, the router needs no back-pressure, and a tag is used again only after its
+half is free everywhere. A beat that finds its half FULL or DRAINING cannot come from a live request and
+is dropped.
 
 Leader and follower
 ~~~~~~~~~~~~~~~~~~~
 
 Every member looks every PAGE up, so an invalid entry raises the same error in every member. An invalid
-entry fetches nothing and leaves the leader's next half where it was. With a valid entry the leader holds
-the page until its half is free in the group, marks the half FILLING, issues requests 0 to 15 as its two
-request credits allow, and then moves its next half on. A follower drops the page after the lookup. While
-a page waits for its half, the slice takes no further descriptor from its queue.
+entry fetches nothing and leaves the leader's next half where it was. A follower takes the looked-up entry
+at once and drops the page, since its half fills from the beats.
+
+The leader keeps a valid entry in its entry register until it can claim the next half, which needs the
+half free in the group and a request credit. At the claiming edge the half goes FILLING and request 0 is
+loaded into the slice's request register. Requests 1 to 15 follow as request credits return, and the leader
+claims no further half until all 16 have been sent, so one page is issued at a time. Then the next half
+pointer toggles. While a page waits in the entry register, the next PAGE stays at the head of the queue and
+every descriptor behind it waits.
+
+The block-table SRAM has one port and takes one access an edge. The sweep goes first, then the queue head,
+then the port register (the bypass, taken only when the queue is empty and the sweep has ended). A PAGE
+leaves the queue for its lookup only when the SRAM read stage is empty and the entry register is empty or
+emptied at that edge. A TABLE at the queue head may be written while an earlier PAGE waits in the entry
+register, because that PAGE's lookup is already done, so the descriptor order holds.
 
 Order
 ~~~~~
 
 A slice fetches and writes out its pages in descriptor order, alternating halves. Its flushes leave in
-descriptor order too, but a flush and a page go out in whichever order they become ready, one whole stream
-at a time, and a page goes first when both are ready. Under sustained page traffic a flush therefore waits
-until write-out finds no full half to start. The write stream interleaves slices beat by beat.
+descriptor order too. When a page and a flush both wait, write-out lets them take turns, one whole stream
+at a time, so neither can hold the other back for more than one page or one flush. The write stream
+interleaves slices beat by beat.
+
+Drop window after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After every core reset the fabric may still return beats of requests issued before it, under tags that the
+next pages will use again. The response router takes and drops every beat until a quiet timer reaches
+1024 (``FAB_QUIET``), and no request is granted meanwhile. The timer counts only cycles in which
+``fab_rsp_ready`` is high. It starts when ready rises after the reset, it restarts at every dropped beat,
+and a reset during the window restarts the window.
+
+This needs a promise from the fabric, stated strictly: while ``fab_rsp_ready`` is high and the fabric
+holds a beat, it never lets 1024 consecutive cycles pass without a beat. The gap between two beats is then
+at most 1024 cycles, that is at most 1023 quiet cycles. A looser "never holds a beat longer than 1024
+cycles" leaves one cycle open, and the messages model shows an old beat landing in a new page through it.
+
+A core reset also clears the top's request queues and the ``fab_req_`` output register, so requests
+queued but not yet accepted by the fabric are lost. Software sends its pages again after a reset.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models in proto/ check this protocol (``make model``, outside CI). The messages model has a
-leader and a follower, two halves, pages of 2 requests of 2 beats, a fabric that returns any outstanding
-request's next beat, a ``grp_half_free`` register that may lag for any time, and a core reset with requests
-outstanding. The fetch model follows the leader's and follower's pipelines edge by edge with their queues,
+Two Murphi models in ``proto/`` check the read protocol, at the smallest size at which requests collide.
+``messages.m`` has a leader and a follower, two halves, pages of 2 requests of 2 beats, a fabric that
+returns any outstanding request's next beat, the lagging ``grp_half_free``, and a core reset with requests
+outstanding. ``fetch.m`` follows the leader's and the follower's pipelines edge by edge with their queues,
 the table port with its bypass and sweep, the request and write credits, and the landing counters. They
-check that a half is never issued while a member holds it, that every beat lands in a FILLING half of its
-own page and in order, that no beat of a request from before a reset lands, that pages leave in descriptor
-order, that the table port is used once a cycle, and that the group can always return to idle. Each of
-these checks is also run against a broken copy of the model that must fail it.
+check that a half is never issued while a member holds it, that every beat lands in a FILLING half of the
+page next in descriptor order for that half in that member, that no beat of a request from before a reset
+lands, that the table port is used once an edge, and that the group always returns to idle. The rules of
+Half ownership, Leader and follower, and Drop window after a reset are the ones the models needed, and the two
+timing facts are what the models fail without.
 
-Writing them fixed two rules that the RTL follows. First, ``grp_half_free`` may lag for any time, except
-that a member's half that has left FREE must show as not free before the leader can free the same half
-again. In the design that takes a few cycles against at least 512, and the messages model keeps it true by
-letting one of its rows stand for 64 rows of the design. Second, the drop window must outlast the fabric's
-longest hold of a beat, which is the fabric's promise in the interface notes, section Read request and
-response. The models leave out the merge unit, the partial link, more than one group, and more than two
-outstanding requests.
+``make model`` runs both with rumur, compiled with ``-O2 -mcx16`` and 4 threads, each under a limit of
+300 s (output in ``build/proto``). It then runs eight broken variants, and each must fail on the check
+named in ``proto/Makefile``. The target fails if a model finds an error or does not finish in time, and
+if a variant passes or fails on another check. The run at commit c97842f gave these results, in 5 min 9 s for the whole target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Model
+     - Result
+     - States
+     - Time
+   * - ``messages``
+     - no error (safety, deadlock, liveness)
+     - 9,371,352
+     - 158 s
+   * - ``fetch``, 4 descriptors
+     - no error (safety, liveness)
+     - 242,927
+     - 27 s
+   * - ``fetch``, 5 descriptors (run once)
+     - no error
+     - 1,284,433
+     - 152 s
+   * - ``fetch``, 6 descriptors (run once)
+     - undecided after 600 s, not a pass
+     -
+     -
+
+.. list-table:: Broken variants
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Variant
+     - Change
+     - Fails on
+   * - messages 1
+     - The leader issues without ``grp_half_free``.
+     - half issued while a member holds it
+   * - messages 2
+     - The quiet timer does not restart at a dropped beat.
+     - beat of a request from before the reset lands
+   * - messages 3
+     - The fabric may stay quiet for the whole window while it holds a beat.
+     - beat of a request from before the reset lands
+   * - messages 4
+     - ``grp_half_free`` may stay stale for any time.
+     - half issued while a member holds it
+   * - fetch 1
+     - The leader claims without ``grp_half_free``.
+     - half issued while a member holds it
+   * - fetch 2
+     - Bypass while the queue is not empty.
+     - table port used twice in one cycle
+   * - fetch 3
+     - A half goes FULL one beat early.
+     - beat lands in a half that is not filling
+   * - fetch 4
+     - Bypass during the sweep.
+     - table port used twice in one cycle
+
+The messages model leaves out invalid block-table entries, the soft reset (it waits for no outstanding
+request, so no old beat exists), more than one group, the arbiter's round robin, the partial link, the merge
+unit, flush streams and the write-stream multiplexer (each member's write-out runs freely). Its descriptor
+credits are exact queue room, and its router stages are one beat each, so a follower is at most about one
+beat behind the leader. The fetch model has one table entry, a sweep of 2 cycles, a descriptor queue of 2,
+4 descriptors a run, at most 2 outstanding requests, ``fab_rsp_ready`` always high and no reset after the
+start. The leader's write slots free at once and the follower's at random, the ingress is the slice's port
+register itself, and FLUSH, CLEAR, the merge command register and HEAD_GROUP changes are left out.
+
+Write-out frees a half in the fetch model at the edge of its last row's read, a few edges earlier than the
+RTL, which frees it when that row reaches the output register, so the model allows the half to be reused
+sooner than the design does.
 
 Descriptors, flush and clear
 ----------------------------
@@ -333,16 +441,53 @@ FLUSH and CLEAR go to the merge unit's one-entry command register and wait in th
 A partial is taken when the merge unit starts to prepare its factors, skipped partials included. Let us
 call the number taken since the last flush or CLEAR ``taken``.
 
-- FLUSH(c) holds until ``taken`` >= c, and from then on no further partial is taken. When every taken
-  partial is through the lanes, the 17 beats stream out and the state empties (empty flag set, ``taken`` =
-  0). Later partials wait in the partial buffer and the link until then.
+- FLUSH(c) holds until ``taken`` >= c, and from then on no further partial is taken. Once the last word of
+  every taken partial has entered the lanes, the 17 beats stream out and the state empties (empty flag
+  set, ``taken`` = 0). Later partials wait in the partial buffer and the link until then.
 - FLUSH(0) therefore flushes at once whatever was taken. If more than c partials were already taken when the
   FLUSH arrives, it flushes them all, so software sends FLUSH(c) no later than its c-th partial.
-- CLEAR stops new partials at once, lets the partial in progress finish, and empties the state.
+- CLEAR stops new partials at once, lets the partial in progress finish and its words be written back,
+  and empties the state.
 - A flush of an empty state sends the empty beats of the Flush output section.
 
 For example, software that sends FLUSH(3) and then four partials to one slice gets the first three merged
 and flushed, and the fourth becomes the first partial of the next flush.
+
+Merge unit
+----------
+
+A partial's header goes straight from the slice's port register to the header register when that is free
+and no older header waits, and otherwise through the six-beat partial buffer. The factors are then prepared
+in a fixed sequence: the compare of m with mp (1 cycle), the subtraction on the unit's adder (5), the exp
+(9), and the hand-over to the lanes (1). So the lanes can start a partial about 16 cycles after its header
+arrives. The two products of l' (four cycles each on the exp unit's multiplier) and their sum run after
+the lanes have switched to the new partial, while its first words pass the lanes. A skipped or copied
+partial needs no factors and is handed over at once.
+
+Each data beat is four register-file words. A word is read, passes a lane's seven stages, and is written
+back nine cycles after its read, long before the next partial reads the same word. Back-to-back partials
+take 64 cycles each because the next header arrives, with six partial credits, while up to five data beats
+of the current partial still wait. The engine testbench's workload run measured 64 cycles a partial
+(``merge_cycles``, 85 cycles for one partial and 597 for nine).
+
+A data beat that leaves the buffer and a header that skips it in the same cycle free two slots, but the
+credit port carries one pulse a cycle, so the merge unit counts the second credit as owed and sends it in a
+following cycle. No credit is ever lost, and the sender ends every run with all six.
+
+A flush starts as soon as the last word of the last taken partial has issued to the lanes, without waiting
+for the lanes' write-backs. It reads the words in issue order, at most one a cycle, and each read comes well
+after its word's write-back, which a simulation assertion checks. A flush sends about one beat every 7 cycles
+(four reads, the read and lane stages, and the handshake with write-out), so the 17 beats take about 120
+cycles. CLEAR waits for the write-backs, because a copied partial could follow it at once and race them.
+
+A partial with more or fewer than 16 data beats is an error of the sender. After one, the merge results of
+that slice are undefined until the next core reset. A short partial takes the data beats of the partials
+after it, so every later merge of that slice is wrong, and a FLUSH or CLEAR may wait for data beats that
+never come. The slice's ``stat_busy`` can then stay high, its descriptor queue stops behind the command,
+and when the slice stops taking beats the partial link stalls for every slice. The surplus beats of a long
+partial are dropped when the merge unit holds no other partial, and are otherwise taken as data of the next
+one. The other slices' results stay correct as long as the link moves. A simulation assertion stops the
+simulation when ``part_last`` is not on the sixteenth data beat.
 
 Block-table sweep
 -----------------
@@ -353,6 +498,10 @@ shows it. Descriptors still arrive into the four-entry queue while credits last,
 the sweep ends, so no lookup can see an old entry. A HEAD_GROUP write is taken only when every affected
 slice is idle, so the sweep never meets a page in flight. Software then reloads the tables of the slices
 that moved.
+
+The sweep pulse of a group change also restarts the fill half and the drain half of every affected slice
+at half 0. Without that, a new leader could fill its next half while a member that had drained an odd
+number of pages waited on the other half, and the group's first page would never come out.
 
 Register ring
 -------------
@@ -437,19 +586,20 @@ Both resets together clear both domains, in any order of release, and each domai
 own reset. The crossing needs no order between them, because the core side re-arms on a low request and
 the node waits for a low acknowledge.
 
-Soft reset and the drop window
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Soft reset
+~~~~~~~~~~
 
-After an RST write the register file answers the write, then stops new grants and new descriptors, waits
-until every request the fabric accepted has seen its last beat, and resets the core domain through the tree
-root. The order matters because draining up to 256 outstanding requests can take over 4,096 cycles, longer
-than the ring's timeout, so the write must not wait for it.
+An RST write is answered first. From then on the register file holds back new grants and new descriptors,
+waits until every request the fabric has accepted has seen its last beat and the ``fab_req_`` output
+register is empty, and then holds the tree root low for exactly 8 cycles. The hold on grants and
+descriptors lasts through the reset itself, since a hold released when the fabric went quiet let requests
+out a few cycles before the reset reached the arbiter. The answer comes first because draining up to 256
+outstanding requests can take over 4,096 cycles, longer than the ring's timeout of 256 ring cycles, so the
+write must not wait for it. What a soft reset loses is given in the interface notes, section Soft reset.
 
-After every core reset the fabric may still return beats of requests issued before it, under tags that the
-next pages will use again. The response router takes and drops every beat until no beat has come for 1024
-consecutive cycles, and grants no request meanwhile. This relies on the fabric never holding a beat longer
-than that (interface notes, section Read request and response). The partial router likewise drops beats
-until the first header, so a partial cut by the reset is never read as a new one.
+After the soft reset, as after a pin reset, the tables sweep and the response drop window runs (section
+Drop window after a reset). The partial router drops beats until the first header, so a partial cut by the
+reset is never read as a new one.
 
 Clocking and floorplan
 ----------------------
@@ -457,12 +607,21 @@ Clocking and floorplan
 Clocks
 ~~~~~~
 
-The ``clk`` pin is at the centre of the south edge on M7. The trunk runs up the middle channel to the clock
-root at the centre of the spine, then west and east along the spine to four column taps. Each tap drives
-the clock pins of its upper and lower slice with equal wire and the same buffer, and the top flops of its
-column through a local tree delayed to match the slices' own insertion. The top's port registers are
-balanced among themselves. In a slice the clock passes the root gate, and a second gate for the merge lanes
-and for each prefetch half. The SRAM clock pins hang on the register tree.
+The ``clk`` pin is at the centre of the south edge on M7. The top's tree is planned as follows and is not
+built yet. The trunk runs up the middle channel to the clock root at the centre of the spine, then west and
+east along the spine to four column taps. Each tap drives the clock pins of its upper and lower slice with
+equal wire and the same buffer, and the top flops of its column through a local tree delayed to match the
+slices' own insertion. The top's port registers are balanced among themselves.
+
+In a slice the clock passes the root gate, and a second gate for the merge lanes and for each prefetch
+half. The slice's clock tree stage is written, and it handles the SRAMs as follows. The prefetch SRAMs keep
+their half gates to themselves. The table SRAM and the register file are taken off the root net while the
+tree is built, because the builder would give them a tree of their own that clocks them well ahead of the
+flops. Afterwards each joins the register tree one level above the leaf whose driver stands nearest its
+clock pins, through a buffer of its own. Clock wires are estimated on M5, where most of the tree is routed,
+and hold is repaired to 10 ps past zero at SS and FF, the margin that the engine's flat timing takes from
+a slice. No insertion or skew of a tree in the current slice outline has been measured yet, so the table
+below is a budget.
 
 .. list-table:: Insertion budget at SS, flat, at the latest sink
    :header-rows: 1
@@ -487,43 +646,61 @@ the ring node and its chain. In scan shift both clocks run at 100 MHz and ``scan
 Floorplan
 ~~~~~~~~~
 
-The engine is a 2:1 rectangle. The slice rows stand close to the north and south edges with a spine of
-about 57 um between them, and the lower row is mirrored about the x axis. The fabric pins are on the west
-edge and the write stream on the east edge, both across the spine. The partial link comes in on the north
-edge and the descriptors, ring, clocks, resets and scan on the south edge, both at the middle channel. The
-north and south pins reach the spine over the slices on M7. The fabric end, the centre units and the
-write-stream end keep their rows in the spine and the side bays, and the other channels hold no cells.
+The engine is a 2:1 rectangle. The slice rows stand against the north and south edges with a spine of at
+least 57 um between them. The upper row keeps its orientation and the lower row is mirrored about the x
+axis, so every slice's pin edge faces the spine. The fabric pins are on the west edge and the write stream
+on the east edge, both across the spine. The partial link comes in on the north edge and the descriptors,
+ring, clocks, resets and scan on the south edge, both at the middle channel. The north and south pins reach
+the spine over the slices on M7. The fabric end, the centre units and the write-stream end keep their rows
+in the spine, the middle channel and the end bays, and the other channels hold no cells.
 
-In a slice every pin is on the edge that faces the spine. The four prefetch SRAMs stand against the far
-edge in two bit lanes (the low 128 bits of both halves, and the high 128 bits), the two SRAMs of a lane
-facing each other across a 14 um channel. The table SRAM and the register file stand in a column east of
-the lanes, the register file nearer the merge logic. Each lane's response and write-stream pins lie under
-that lane, control and scan under the macro column, and the partial link under the merge logic. Slices
-route on M2 to M6 and the top on M2 to M7. M8 and M9 carry power only.
+Every signal pin of a slice is on its south edge, on M3 and M5, and its supply pins are its M6 straps. The
+four prefetch SRAMs stand against the north edge, away from the spine, in two bit lanes (the low 128 bits of
+both halves, and the high 128 bits). The two SRAMs of a lane face each other across a 14 um channel, where
+the lane's write data fan out to both and its read data meet in the drain multiplexer. That channel keeps
+11.8 um of rows between the keep-outs and about 680 M3 and M5 tracks for the 540 SRAM pins that open into
+it. The table SRAM and the register file stand in one column east of the lanes, the register file lower
+and nearer the merge lanes. Each lane's response and write-stream pins lie under that lane, control and scan
+under the macro column, and the partial link under the merge logic. Slices route on M2 to M6 and the top on
+M2 to M7. M8 and M9 carry power only.
 
-Utilization is standard-cell area over core area less macro area, and a slice starts at 52%. The macros
-take 6,203 um2 (four of 16.72 x 84 um, 8.36 x 42 and 8.36 x 28). Our estimate of 3,300 um2 of cells then
-gives a core of about 12,550 um2, that is 122.04 um wide and about 103 um high in an even number of rows.
-The slice width is fixed at 122.04 um. The columns stand on a pitch of the slice width plus 10 um, rounded
-up to the 0.432 um grid where sites and pin tracks meet, so the channels are about 10.2 um against the 12 um
-allowed. The engine's height is two slices plus the spine, and its width is twice that.
+Utilization is standard-cell area over core area less macro area, and a slice starts at 52%. We size the
+slice from the engine. Four slices of width w and three channels of about 10.4 um must fit in the width of
+a 2:1 die whose height is two slices of height h and a 57 um spine, so 4w + 31 um = 2 (2h + 57 um), and w
+is about 21 um more than h. The macros take 6,203 um2 (four of 16.72 x 84 um, 8.36 x 42 and 8.36 x 28). The
+synthesized slice has 4,565 um2 of cells, counting flops at their scan-flop area, so at 52% the core needs
+6,203 + 4,565 / 0.52 = 14,982 um2. We fixed the core width at 134.136 um (2,484 sites), and the height
+follows as 414 rows (an even number, so that the mirrored row keeps its rail order) of 0.27 um, 111.78 um.
+Utilization at the floorplan is 51.9%. With a 0.54 um margin the slice outline is 135.22 x 112.86 um.
 
-.. list-table:: Outline (estimates until the flow reports)
+That width is 22.4 um more than the height, 1.6 um more than the equation asks. The columns stand on a
+pitch of the slice width plus 10 um, rounded up to the 0.432 um grid where sites and pin tracks meet, which
+gives 145.584 um and channels of 10.368 um against the 12 um allowed. The four slices then span 571.97 um,
+while a 2:1 die with a 57 um spine is only 565.92 um wide. The die must therefore follow the slice span. We
+estimate it at 572.4 x 286.2 um (the height rounded up to row pairs), with a spine of 60.48 um and end bays
+of 0.22 um. The top's floorplan has not been run with this slice. Its script still sets the height from the
+57 um spine, which would place the outer slices 3.02 um beyond the west and east edges, so that script must
+take the height from the span before the figures below can be replaced by a run.
+
+.. list-table:: Outlines
    :header-rows: 1
    :widths: 40 30 30
 
    * - Case
      - Slice outline, um
-     - Engine outline, um
-   * - Cell area from the first estimate (3,300 um2)
+     - Engine die, um
+   * - First estimate (3,300 um2 of cells, 122.04 um wide)
      - 122.04 x 102.6
-     - 524.88 x 262.44
-   * - Cell area from the first synthesis (4,445 um2, flops at their scan-flop area)
-     - 123.12 x 122.04
-     - 602.64 x 301.32
+     - 524.88 x 262.44, estimate
+   * - First synthesis, 122.04 um wide (placed top)
+     - 123.12 x 124.20
+     - 611.28 x 305.64, with end bays of 43.6 and 44.1 um
+   * - Current slice (134.136 um wide)
+     - 135.22 x 112.86
+     - 572.4 x 286.2, estimate
 
-The second row is what the floorplan scripts give for the first synthesized slice, before placement has
-been tuned. The spine stays 57.24 um and the channels 10.2 to 10.4 um in both cases.
+The second row is what the top's flow placed. Its end bays held rows but almost no cells, about 13% of the
+die, which is why the slice was widened.
 
 Spine tracks by cut
 ~~~~~~~~~~~~~~~~~~~
@@ -590,13 +767,21 @@ pitch). The M6 power straps take about 130 of those, which leaves about 1,960 tr
 efficiency about 1,370 are usable. The busiest cut then uses 75%, under the 85% that we allow a spine
 gcell. The centre cut also carries the centre units' own wiring, which is why its margin matters most.
 
+The top's flow checks this with the global router's estimate after placement, window by window along the
+spine. With the slice of the first synthesis (123.12 x 124.20 um) the busiest M4 window used 77.6% and the
+busiest M6 window 76.0%, and the worst cut 63.0% of M4 and 59.1% of M6 (at x = 283 um). With the earlier
+123.12 x 122.04 um slice the figures were 79.5% and 83.7%. No window was over 85% in either run. These rest
+on placement with ideal clocks. The spine of the current slice is slightly taller (60.48 um, estimate), so
+it has more tracks, but no run with it exists yet.
+
 Power grid and IR drop
 ----------------------
 
 A slice has M1 and M2 rails along the rows, M5 straps across the core and over the macros, where they meet
 the macros' M4 supply stripes, and M6 straps, which are the slice's supply pins. Both strap layers are on a
-5.4 um pitch. The top has rails in its rows, M5 and M6 straps in the spine on the same pitch, M7 straps on a
-10.8 um pitch, so that every M7 strap crosses the slices' M6 pins, and an M8 and M9 mesh on 10.8 um over the
+5.4 um pitch. The top has rails in its rows, M5 straps in the spine on the same pitch, M6 straps in the
+spine on 10.8 um (M6 carries most of the spine's wires and the top draws little current), M7 straps on
+10.8 um, so that every M7 strap crosses the slices' M6 pins, and an M8 and M9 mesh on 10.8 um over the
 whole engine. The M7 pairs stand 5.4 um either side of the middle channel's centre line, which stays free
 for the clock trunk. The top's supply pins are its M9 straps.
 
@@ -648,9 +833,22 @@ Throughput
 
 The fabric port moves one beat a cycle, a page per 256 cycles for the engine, and the write stream moves one
 beat a cycle. With sharing, write-out sends a page once per member, so the write stream and not the fabric
-bounds a shared group. A partial merges in 64 cycles on two lanes, since each data beat is four register-file
-words and the lanes take one word a cycle. Back-to-back partials keep that rate because the factors of the
-next partial are ready before the lanes finish the current one.
+bounds a shared group. The engine testbench's workload run, with every slice busy, measured 256.0 cycles a
+page at the write port (``page_cycles``) and 6 edges of request latency.
+
+A single slice is slower. It holds two write credits and the credit loop is four cycles (write-out's pop,
+the slice's output flop, the write slot in the column, the credit flop back to the slice), so a slice
+writes at most one beat every two cycles. A slice that writes alone therefore needs 512 cycles a page,
+while the engine still moves one beat a cycle as soon as two or more slices write. Fill and drain of the two
+halves, at one beat a cycle each, would give a lone slice a page every 256 + L/2 cycles, where L is the time
+from a half going FREE to the first beat landing in it (status flop, the top's AND register, the slice's
+input flop, the request path, the fabric's latency, the router stages and the port flop). The slice's own
+testbench, whose write credits return at once, measured 260 cycles with L of about 8. Four write credits a
+slice would give a lone slice that rate, at a cost of about 4,300 flops in the top.
+
+A partial merges in 64 cycles on two lanes, since each data beat is four register-file words and the lanes
+take one word a cycle (section Merge unit). A flush sends about one beat every 7 cycles. Pages and flushes
+of one slice take turns on its write port.
 
 Slice port budget
 ~~~~~~~~~~~~~~~~~
@@ -717,10 +915,18 @@ Credits
 
 The loop is the number of cycles from a credit's use to its return to the sender, without contention.
 
-Not built yet
--------------
+Not built or not run yet
+------------------------
 
-Scan flops are swapped in after the floorplan, but the chains are not stitched yet, so the scan ports are
-tied off in the RTL until the layout flow stitches them. The clock tree, routing, extraction and the flat
-timing run across both levels do not exist yet, so the insertion, skew, drop and track figures above are
-budgets and estimates, not measurements. The top's flow ends at global placement.
+The slice's flow runs through synthesis, the floorplan, scan insertion and stitching (four chains of 1,486 to
+1,487 flops), placement and timing repair with ideal clocks (Runs, record 002, on the slice of the first
+synthesis). Its clock tree, routing and final stages are written, but detailed routing stops because the
+router finds no access point on the macro pins. The macros are placed at heights that put their M4 pins
+off the M4 tracks, and a macro's height must be a multiple of 0.048 um. No routed slice of the current
+outline exists, so no clock insertion, skew, extracted timing, DRC or IR drop of the slice is measured.
+
+The top's flow ends at placement, with its three chains stitched (5,823, 5,823 and 355 flops in the last
+run) and the spine estimate above. It has not been run with the current slice outline. The flat timing
+run across both levels, the engine's clock tree and its IR drop do not exist yet, so the insertion, skew,
+drop, outline and track figures above are budgets and estimates, not measurements. In the RTL the scan
+outputs are tied to 0 and the layout flow stitches the chains.
