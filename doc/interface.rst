@@ -347,7 +347,7 @@ requests only while it holds request credits, and a slice takes every response b
    * - ``stat_busy``
      - out
      - 1
-     - Level. The descriptor queue, fetch, write-out or merge holds work.
+     - Level. The descriptor queue, fetch, write-out or merge holds work. A sweep alone does not set it.
    * - ``stat_error``
      - out
      - 1
@@ -484,10 +484,15 @@ lands in row r * 16 + b of its half, where b counts the beats of that request so
 only after its half is FREE in every member, so a tag never names two live requests.
 
 After every core reset the engine takes and drops response beats, and holds back new requests, until no beat
-has arrived for 1024 consecutive cycles of ``clk``. The fabric must therefore never hold a response beat for
-more than 1024 cycles while ``fab_rsp_ready`` is high. With a beat taken at edge E and no other after it,
-the window ends at edge E + 1025, and the first new request can be valid after edge E + 1026. STATUS[10]
-shows the window.
+has arrived for 1024 consecutive cycles of ``clk`` with ``fab_rsp_ready`` high. The count starts when
+``fab_rsp_ready`` rises after the reset and starts again at every dropped beat, and a reset during the
+window starts the window again. With a beat taken at edge E and no other after it, the window ends at edge
+E + 1025, and the first new request can be valid after edge E + 1026. STATUS[10] shows the window.
+
+The fabric must promise the following. While ``fab_rsp_ready`` is high and the fabric holds a response
+beat, it never lets 1024 consecutive cycles pass without offering a beat, so two beats are at most 1024
+cycles apart (at most 1023 quiet cycles between them). Read requests that the engine had queued but the
+fabric had not accepted are lost at a core reset, and software sends those pages again.
 
 Partial result
 ~~~~~~~~~~~~~~
@@ -520,7 +525,11 @@ A partial is a header beat (``part_first``) followed by exactly 16 data beats, t
 A partial with ``mp`` = -inf (0xFF800000) is empty and is skipped. The engine drops every beat outside a
 partial, that is before the first header after a core reset and between a ``part_last`` and the next
 header. A partial with more or fewer than 16 data beats is an error of the sender, and the merge results
-of that slice are undefined until the next core reset.
+of that slice are undefined until the next core reset. A short partial takes the data beats of the
+partials after it, and the slice may then wait for data beats that never come. Its STATUS busy bit can stay
+set, its FLUSH, CLEAR and later descriptors can wait until the next core reset, and once its six partial
+slots are full the partial link stalls for every slice. The surplus beats of a long partial are dropped
+when the slice holds no other partial, and otherwise become data of the next one.
 
 Write stream
 ~~~~~~~~~~~~
@@ -650,19 +659,37 @@ idle when ``stat_busy`` is low and all four of its descriptor credits are home.
 A HEAD_GROUP write is taken only if the descriptor ingress is idle and every slice of the old and the new
 group of each slice that moves is idle. Otherwise it is answered with the error bit, sets ERROR[9] and
 changes nothing. A taken write that moves slices sweeps the block tables of all those slices invalid, so
-software reloads them. A write of the current value is taken whenever the ingress is idle, and sweeps
+software reloads them, and starts each of those slices' next fill and next drain at half 0. A write of the current value is taken whenever the ingress is idle, and sweeps
 nothing.
 
 Soft reset
 ~~~~~~~~~~
 
-A write of 0x0000000A to RST is answered first. The engine then stops granting read requests and taking
-descriptors (``desc_ready`` low), waits until every request the fabric has accepted has seen its
-``fab_rsp_last``, and resets the core domain for the length given in the plan, section Resets. The ring
-node and the core side of the ring crossing are not reset. From the RST write until the core registers
-have left reset, every ring access is answered at once with the error bit and has no effect, a second RST
-write included. After the soft reset the engine behaves as after ``rst_n``: tables are swept and the
-response drop window runs.
+A write of 0x0000000A to RST is answered first. If the core raises its acknowledge of the write at edge A,
+``desc_ready`` is low from edge A + 1 until the top leaves reset, so no descriptor is taken after edge A.
+From edge A the engine grants no read request. It waits until every request the fabric has accepted has seen
+its ``fab_rsp_last`` and the ``fab_req_`` output register is empty, and then resets the core domain for
+exactly 8 cycles at the root of the reset tree, keeping grants and descriptors held through the reset. The
+ring node and the core side of the ring crossing are not reset. From the RST write until the core
+registers have left reset, every ring access is answered at once with the error bit and has no effect, a
+second RST write included. After the soft reset the engine behaves as after ``rst_n``. Tables are swept
+and the response drop window runs.
+
+A soft reset loses whatever work has not been done when the reset reaches the slices:
+
+- up to three descriptors that the ingress took before edge A but had not handed on, one in its pin
+  register and two in its skid buffer, which are never delivered,
+- descriptors in the ingress's dispatch and column registers and in the slices' queues (at most four a
+  slice, the slice's descriptor credits), which reach their slice but are lost if it has not carried them
+  out by then,
+- read requests queued in the top and not yet accepted by the fabric, and with them their pages,
+- partial beats in flight, partials being merged and the running merge state of every slice,
+- a page or flush stream that is on the write port, which stops without its ``wr_last``.
+
+The reset also sweeps every block table and empties every merge state. Software therefore reloads the
+tables, and sends again every page, and every set of partials with its FLUSH, whose ``wr_last`` it had not
+seen before the reset. In the testbench's soft reset under descriptor traffic (run ``resets``, seeds 1 and
+2), 23 descriptors were taken before the answer, 20 flushes were written before the reset and 3 were lost.
 
 Where requests meet
 -------------------
@@ -697,8 +724,8 @@ order is free.
      - Taken and dropped.
    * - Pages and flushes of one slice on the write stream
      - Pages leave in descriptor order and flushes in descriptor order, but a flush and a page are not
-       ordered against each other. A slice sends one stream at a time, and the page goes first when both
-       are ready.
+       ordered against each other. A slice sends one whole stream at a time, and when a page and a flush
+       both wait they take turns.
    * - Beats of different slices on the write stream
      - They interleave beat by beat, round robin over the slices. The tag names the slice.
    * - FLUSH(c) and partials of its slice
@@ -725,6 +752,8 @@ order is free.
      - The error bit stays set.
    * - Descriptors during a block-table sweep
      - They are taken into the slice queue while credits last and wait for the sweep to end.
+   * - Descriptors in flight when an RST write is answered
+     - Lost unless carried out before the reset reaches their slice (see Soft reset).
    * - Two ring accesses during a soft reset
      - The RST write is answered without error. Every access after it, until the core registers leave
        reset, is answered with the error bit and has no effect.
