@@ -3,7 +3,9 @@ Integration notes
 
 The KV gather and reduction engine (``kvg_top``) is one hard block of the die, placed four times. It is a
 2:1 rectangle with eight hardened slices (``kvg_slice``) inside, built in ASAP7 for 800 MHz at SS, 0.63 V,
-100 C. Its ports and registers are specified in the interface notes (Interfaces of the KV gather engine),
+100 C. The slice outline is 135.22 x 112.86 um, and the engine's die with it is estimated at 572.4 x
+286.2 um (specification, section Floorplan). The die is not final until the top's floorplan has been run
+with this slice. Its ports and registers are specified in the interface notes (Interfaces of the KV gather engine),
 and its design, budgets and reset lengths in the specification (KV gather and reduction engine).
 
 Views
@@ -24,11 +26,15 @@ Views
      - Delivered, one file per mode (``func.sdc``, ``shift.sdc``).
    * - Abstract LEF and Liberty (SS, TT, FF) of the slice
      - slice
-     - Built by the flow from the placed slice, with estimated wires and ideal clocks. They serve the top's
-       floorplan and placement, not sign-off.
+     - The flow writes them from the routed slice with its extracted wires. No routed slice of the
+       current outline exists yet, so neither do its views. The top's last placement used views of the
+       previous outline.
+   * - GDS, routed netlist and SPEF of the slice
+     - slice
+     - Written by the flow's final stage, which is not reached for the current outline.
    * - GDS, routed netlist, SPEF, abstract LEF and Liberty of the engine
      - top
-     - Not delivered yet. The flow stops after global placement.
+     - Not delivered yet. The flow stops after placement.
 
 Clocks
 ------
@@ -45,7 +51,10 @@ Resets
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted and released at any time,
 since each passes a two-flop synchronizer inside the engine. Each clears its own domain only. Their minimum
 lengths are in the specification, section Resets. Software can also reset the core domain through the RST
-register.
+register. A soft reset loses the descriptors, requests and write streams that are not finished when it
+reaches the slices (interface notes, section Soft reset), so the software that drives the engine must
+resend that work. The fabric must keep the quiet-time promise of the interface notes, section Read
+request and response, or beats of requests from before a core reset can land in new pages.
 
 Scan
 ----
@@ -70,8 +79,10 @@ Scan is full scan with muxed scan flops and no lockup latches, and every chain s
      - ``ring_clk``
      - The top's ring chain.
 
-The chains are stitched by location after global placement. That step is not done yet, so chain lengths
-are not known and the RTL ties ``scan_out`` to 0.
+The chains are stitched by location after global placement, and the RTL ties ``scan_out`` to 0 until
+then. In the last placement runs each slice had four chains of 1,486 to 1,487 flops, and the top's chains
+32, 33 and 34 had 5,823, 5,823 and 355 flops. Both runs used the slice of the first synthesis, and the
+lengths will move a little with the current RTL.
 
 Port timing
 -----------
@@ -132,6 +143,8 @@ drop in them is not modelled.
 Not delivered yet
 -----------------
 
-The clock tree, scan stitching, routing, extraction and sign-off of both levels, and with them the GDS,
-SPEF, routed netlists and the engine's abstract. The figures of the specification are budgets and
-estimates until those runs exist.
+The routed slice of the current outline, and with it the slice's clock report, GDS, SPEF and views.
+Detailed routing of the previous outline stopped on macro pins that lie off the M4 tracks, and the
+floorplan still places the macros that way. The engine's clock tree, routing,
+extraction and sign-off, its GDS, SPEF, routed netlist and abstract, and the flat timing and IR drop runs.
+The figures of the specification are budgets and estimates until those runs exist.

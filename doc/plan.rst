@@ -920,9 +920,10 @@ Not built or not run yet
 
 The slice's flow runs through synthesis, the floorplan, scan insertion and stitching (four chains of 1,486 to
 1,487 flops), placement and timing repair with ideal clocks (Runs, record 002, on the slice of the first
-synthesis). Its clock tree, routing and final stages are written, but detailed routing stops because the
-router finds no access point on the macro pins. The macros are placed at heights that put their M4 pins
-off the M4 tracks, and a macro's height must be a multiple of 0.048 um. No routed slice of the current
+synthesis). Its clock tree, routing and final stages are written, but detailed routing of that slice stopped
+because the router found no access point on the macro pins. The floorplan places the macros at heights
+that put their M4 pins off the M4 tracks, and a macro's height must be a multiple of 0.048 um for them to
+line up. No routed slice of the current
 outline exists, so no clock insertion, skew, extracted timing, DRC or IR drop of the slice is measured.
 
 The top's flow ends at placement, with its three chains stitched (5,823, 5,823 and 355 flops in the last
