@@ -8,13 +8,14 @@ set block [ord::get_db_block]
 # The width is the slice column of the top's floorplan. The height follows from 52% utilization (standard-cell
 # area over core area less macro area) in an even number of rows, so that the copies mirrored into the lower row
 # keep the row pattern. Flops count at the area of their scan twins.
-# The engine is a 2:1 rectangle of four slice columns and a 57 um spine between two slice rows, so its width
-# 4w + 31 um must equal 4h + 114 um: a slice about 22 um wider than tall fills the die without empty bays at
-# the west and east ends. At about 15,000 um2 of core that is 134.1 um by 111.8 um (2,484 sites).
+# The engine is a 2:1 rectangle of four slice columns with three 10.4 um channels, and a 57 um spine between
+# two slice rows, so its width 4w + 31 um must come to 4h + 114 um: a slice about 21 um wider than tall fills
+# the die but for bays of a few um at the west and east ends. At about 15,000 um2 of core that is 132.7 um by
+# 113.4 um (2,458 sites, 420 rows).
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set core_width 134.136
+set core_width 132.732
 set margin 0.54
 set utilization 0.52
 set twins {
