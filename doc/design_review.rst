@@ -24,8 +24,8 @@ pass yet is listed in ``tb/pending``.
        ``fab_req_`` (a repeated tag returns 32 beats), on ``ring_out_`` and on every slice output.
      - The ready input of an output interface also drives the load enable of its output register. Slice
        ports use credits, so every slice port is a plain flop.
-     - ``stalls`` (random single-cycle ready drops on ``wr_``, ``fab_req_`` and ``ring_out_``, scoreboards
-       count every beat, request and flit once); ``workload`` reports ``page_cycles``.
+     - ``stalls`` (random single-cycle ready and valid drops on every port and ``wr_ready`` held low for 16 to
+       80 cycles, scoreboards count every beat, request and flit once); ``workload`` reports ``page_cycles``.
    * - DR-2
      - medium
      - ``{slice, kind[1:0], beat}`` needs 13 bits in a 12-bit ``wr_tag``, so slice 5 row 200 arrives as
@@ -144,9 +144,9 @@ pass yet is listed in ``tb/pending``.
      - medium
      - Two partial credits let the next header reach the merge unit only a few cycles before the lanes
        finish, and the bit-serial exp took up to 24 more, so back-to-back partials took about 77 cycles.
-     - Six partial credits, exp by four 64-entry tables (nine cycles), and a partial's second freed credit
-       sent one cycle later instead of lost.
-     - ``workload`` figure ``merge_cycles`` (65 at this writing against 64; open).
+     - Six partial credits, exp by four 64-entry tables (nine cycles), a partial's second freed credit sent
+       one cycle later instead of lost, and a flush that starts once the last word has issued.
+     - ``workload`` figure ``merge_cycles`` (64).
    * - OR-3
      - medium
      - After a head-group change the new leader fills its next half while a member that has drained an odd
