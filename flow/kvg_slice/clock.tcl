@@ -126,7 +126,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -5,9 +5,9 @@ set clock_tree_built 1
 source flow/kvg_slice/corners.tcl
 
 # Global route
-# A quarter of every layer's tracks is held back, as for the kit's stock blocks, which leaves the detailed
-# router room at the SRAM pins in the channels.
-set_global_routing_layer_adjustment $routing_layers 0.25
+# A tenth of every layer's tracks is held back. With the kit's stock quarter, 20 to 30 gcell edges at the
+# mouths of the SRAM channels stayed over capacity, which the detailed router cleared all the same.
+set_global_routing_layer_adjustment $routing_layers 0.10
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # Repair on the global routes
@@ -15,7 +15,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental
 
