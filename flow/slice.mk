@@ -78,7 +78,7 @@ $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_route.odb flow/kvg_slice/final.tcl $(
 	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/final.log flow/kvg_slice/final.tcl > /dev/null \
 	|| { tail -20 $(SLICE_BUILD)/final.log; exit 1; }
 	@! $(pnr_unmatched) $(SLICE_BUILD)/final.log
-	@grep -h "^worst\|^tns\|^antenna" $(SLICE_BUILD)/reports/final_summary.txt $(SLICE_BUILD)/final.log
+	@cat $(SLICE_BUILD)/reports/final_summary.txt
 
 # GDS: the final DEF merged with the cells' layouts. The kit draws no SRAM or register file, so those cells
 # stay empty.

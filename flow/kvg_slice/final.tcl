@@ -22,13 +22,14 @@ read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 
 # Reports
-report_worst_slack -max -digits 1 > $reports/final_summary.txt
-report_worst_slack -min -digits 1 >> $reports/final_summary.txt
-report_tns -digits 1 >> $reports/final_summary.txt
-report_design_area >> $reports/final_summary.txt
+set summary [open $reports/final_summary.txt w]
 foreach corner {SS FF} {
     set name [string tolower $corner]
-    report_check_types -corner $corner -max_delay -min_delay -digits 1 >> $reports/final_summary.txt
+    foreach {check delay} {setup max hold min} {
+        set path [find_timing_paths -corner $corner -path_delay $delay]
+        puts $summary [format "%s %s %.1f ps at %s" $check $corner [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
     report_checks -corner $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
         > $reports/final_setup_$name.txt
     report_checks -corner $corner -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 \
@@ -36,5 +37,8 @@ foreach corner {SS FF} {
     report_clock_latency -corner $corner -digits 1 > $reports/final_latency_$name.txt
     report_clock_skew -corner $corner -digits 1 > $reports/final_skew_$name.txt
 }
+puts $summary "antenna violations $antennas"
+close $summary
+report_tns -digits 1 >> $reports/final_summary.txt
+report_design_area >> $reports/final_summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
-puts "antenna violations: $antennas"
