@@ -389,6 +389,157 @@ def merge_vectors(rng):
     return merge.words
 
 
+# Merge stream: many short merges spread over the slices
+
+def tie_operand(rng, factor, low_exponent, high_exponent):
+    """An operand y whose exact product with factor lies on, or one set bit off, a rounding tie."""
+    factor_significand = (1 << 23) | (factor & 0x7FFFFF)
+    zeros = (factor_significand & -factor_significand).bit_length() - 1
+    if zeros >= 23 or (factor >> 23) & 0xFF == 0:
+        return None
+    odd = factor_significand >> zeros
+    width = 23 - zeros
+    inverse = pow(odd, -1, 1 << width)
+    for _ in range(200):
+        top = rng.getrandbits(1)
+        guard = 22 + top
+        offset = rng.choice((0, 0, 1, -1)) * (1 << rng.randrange(guard))
+        remainder = (1 << guard) + offset
+        target = remainder & ((1 << 23) - 1)
+        if target & ((1 << zeros) - 1):
+            continue
+        low = ((target >> zeros) * inverse) & ((1 << width) - 1)
+        fraction = low | (rng.getrandbits(zeros) << width) if zeros else low
+        product = factor_significand * ((1 << 23) | fraction)
+        if product >> 47 != top or product & ((1 << (guard + 1)) - 1) != remainder:
+            continue
+        factor_exponent = (factor >> 23) & 0xFF
+        exponent = rng.randint(low_exponent, high_exponent) - factor_exponent + 127
+        if not 1 <= exponent <= 254:
+            continue
+        return (rng.getrandbits(1) << 31) | (exponent << 23) | fraction
+    return None
+
+
+def partner_operand(rng, scale_exponent):
+    """The element on the exact side of a lane: a zero, a value far below the product, or one near it."""
+    pick = rng.random()
+    if pick < 0.35:
+        return rng.getrandbits(1) << 31
+    if pick < 0.6:
+        return random_fp(rng, max(1, scale_exponent - 60), max(1, scale_exponent - 26))
+    return random_fp(rng, max(1, scale_exponent - 3), min(254, scale_exponent + 3))
+
+
+def special_pair(rng):
+    """Element pairs (old, new) for signed zero sums, exponent 0xFB, overflow and infinities."""
+    big = 0x7D800000
+    choice = rng.randrange(9)
+    if choice == 0:
+        return model.FP_NEG_ZERO, model.FP_NEG_ZERO
+    if choice == 1:
+        return rng.choice((0x80000010, 0x807FFFFF, model.FP_NEG_ZERO)), rng.choice((0x80000001, model.FP_NEG_ZERO))
+    if choice == 2:
+        return random_fp(rng, 1, 3, negative=True), random_fp(rng, 1, 3, negative=True)
+    if choice == 3:
+        return rng.getrandbits(1) << 31, big | (rng.getrandbits(1) << 31)
+    if choice == 4:
+        return big | (rng.getrandbits(1) << 31), rng.getrandbits(1) << 31
+    if choice == 5:
+        return random_fp(rng, 0xFB, 0xFB), random_fp(rng, 0xFB, 0xFB)
+    if choice == 6:
+        return random_fp(rng, 253, 254, negative=False), random_fp(rng, 253, 254, negative=False)
+    if choice == 7:
+        return random_fp(rng, 253, 254, negative=True), random_fp(rng, 253, 254, negative=True)
+    return rng.choice((model.FP_POS_INF, model.FP_NEG_INF, big)), rng.choice((model.FP_POS_ZERO, big, random_fp(rng, 100, 150)))
+
+
+def stream_pair(rng, slice_number, merge):
+    """A case of two partials: the first is copied, the second scales one side by a factor below one."""
+    first_m = fp(rng.uniform(-30.0, 30.0))
+    pick = rng.random()
+    if pick < 0.75:
+        gap = rng.uniform(0.01, 20.0)
+    elif pick < 0.88:
+        gap = rng.uniform(20.0, 86.0)
+    else:
+        gap = rng.uniform(105.0, 140.0)
+    scale_new = rng.getrandbits(1) == 1
+    second_m = fp_sub_float(first_m, gap if scale_new else -gap)
+    _, a, b = model.merge_factors(first_m, second_m)
+    factor = b if scale_new else a
+    old_values = []
+    new_values = []
+    for _ in range(model.ELEMENTS):
+        pick = rng.random()
+        if pick < 0.12:
+            old, new = special_pair(rng)
+        elif factor == model.FP_POS_ZERO and pick < 0.7:
+            # a zero factor against a large element must still give zero
+            scaled = random_fp(rng, 128, 254)
+            exact = partner_operand(rng, rng.randint(20, 120))
+            old, new = (exact, scaled) if scale_new else (scaled, exact)
+        else:
+            scaled = tie_operand(rng, factor, 30, 225)
+            if scaled is None:
+                scaled = random_fp(rng, 60, 190)
+            exact = partner_operand(rng, (model.fp_mul(factor, scaled) >> 23) & 0xFF)
+            old, new = (exact, scaled) if scale_new else (scaled, exact)
+        old_values.append(old)
+        new_values.append(new)
+    merge.partial(slice_number, first_m, random_fp(rng, 100, 160, negative=False), old_values)
+    merge.partial(slice_number, second_m, random_fp(rng, 100, 160, negative=False), new_values)
+    merge.flush(slice_number)
+
+
+def fp_sub_float(bits, value):
+    return fp(model.fp_to_float(bits) - value)
+
+
+def stream_run(rng, slice_number, merge):
+    """A longer case of varied magnitudes, with the last partial scaled and tied against the state."""
+    centre = rng.uniform(-20.0, 20.0)
+    count = rng.randint(3, 8)
+    for _ in range(count - 1):
+        if rng.random() < 0.1:
+            merge.partial(slice_number, *empty_partial())
+            continue
+        values = [random_fp(rng, 90, 170) if rng.random() < 0.8 else special_pair(rng)[0]
+                  for _ in range(model.ELEMENTS)]
+        merge.partial(slice_number, fp(centre + rng.uniform(-8.0, 8.0)), random_fp(rng, 110, 150, negative=False),
+                      values)
+    state = merge.states[slice_number]
+    values = []
+    if state.empty:
+        merge.partial(slice_number, fp(centre), fp(1.0), [random_fp(rng, 90, 170) for _ in range(model.ELEMENTS)])
+        merge.flush(slice_number)
+        return
+    last_m = fp_sub_float(state.m, rng.uniform(0.01, 12.0))
+    _, _, b = model.merge_factors(state.m, last_m)
+    for old in state.output:
+        old_exponent = (old >> 23) & 0xFF
+        scaled = tie_operand(rng, b, min(254, old_exponent + 26), min(254, old_exponent + 60))
+        if scaled is None:
+            scaled = random_fp(rng, 90, 170)
+        values.append(scaled)
+    merge.partial(slice_number, last_m, random_fp(rng, 110, 150, negative=False), values)
+    merge.flush(slice_number)
+
+
+def merge_stream_vectors(rng):
+    merge = MergeFile()
+    for round_number in range(12):
+        for slice_number in range(model.SLICES):
+            if round_number % 4 == 3:
+                merge.next_case("mixed magnitudes and a tied last partial on slice %d" % slice_number)
+                stream_run(rng, slice_number, merge)
+            else:
+                merge.next_case("two partials with tied products on slice %d" % slice_number)
+                stream_pair(rng, slice_number, merge)
+    assert all(state.empty and state.taken == 0 for state in merge.states)
+    return merge.words
+
+
 # Pages
 
 SHARING_GROUPS = (0, 0, 2, 2, 2, 2, 6, 7)
@@ -477,6 +628,9 @@ def main():
                 "control word [31:16] case, [10:8] slice, [7:4] count, [3:0] kind (1 partial + 17 link beats, "
                 "2 flush + 17 expected beats, 3 clear)",
                 merge_vectors(rng))
+    write_words(os.path.join(args.out, "merge_stream.hex"), 256,
+                "control word as in merge.hex; cases of all slices interleaved, each ends with its FLUSH",
+                merge_stream_vectors(random.Random(SEED + 2)))
     descriptors, pages = workload(rng)
     write_words(os.path.join(args.out, "workload.hex"), 64,
                 "desc_data words in send order",
