@@ -501,6 +501,7 @@ module kvg_tb;
 
   longint wr_hold_until = 0;
   bit wr_pauses = 1'b0;
+  bit wr_half_rate = 1'b0;
 
   // With wr_pauses, wr_ready drops for 16 to 80 cycles at random starts, which runs every write credit out
   always @(posedge clk) begin
@@ -508,7 +509,31 @@ module kvg_tb;
       model.write(wr_tag, wr_data, wr_last, cycle);
     if (wr_pauses && cycle >= wr_hold_until && random_below(24) == 0)
       wr_hold_until = cycle + 16 + random_below(65);
-    wr_ready <= core_armed && cycle + 1 >= wr_hold_until && !drop();
+    wr_ready <= core_armed && cycle + 1 >= wr_hold_until && !drop() && !(wr_half_rate && cycle % 2 == 0);
+  end
+
+  // Pages started by each slice, and that count when each of its flushes started
+  int page_starts [8];
+  int pages_before_flush [8];
+  longint flush_starts [8];
+
+  initial begin
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
+      page_starts[s] = 0;
+      pages_before_flush[s] = 0;
+      flush_starts[s] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_armed && wr_valid && wr_ready && wr_tag[7:0] == 8'd0) begin
+      if (wr_tag[8] == 1'b0) begin
+        page_starts[wr_tag[11:9]]++;
+      end else begin
+        pages_before_flush[wr_tag[11:9]] = page_starts[wr_tag[11:9]];
+        flush_starts[wr_tag[11:9]]++;
+      end
+    end
   end
 
   // An output offered and not taken stays, unchanged, until it is taken
@@ -854,6 +879,7 @@ module kvg_tb;
   logic [303:0] page_words [0:255];
   logic [63:0] desc_words [0:2047];
   logic [63:0] page_list_words [0:2047];
+  logic [255:0] stream_words [0:16383];
 
   // The bench arithmetic and fabric data against the model's vectors
   task automatic check_bench_arithmetic();
@@ -954,6 +980,68 @@ module kvg_tb;
       if (model.vector_flush[s].size() != 0)
         fail($sformatf("slice %0d: %0d expected flush beats from the vector file never compared", s,
                        model.vector_flush[s].size()));
+  endtask
+
+  // The model's merge stream, cases of all slices at once. Each case's FLUSH is sent ahead of its partials,
+  // once the slice has at most one earlier flush outstanding, so later partials never overtake it.
+  task automatic run_merge_stream();
+    int count;
+    int position;
+    int ahead;
+    int kind;
+    int slice;
+    int cases;
+    int partials;
+    bit open [8];
+    logic [255:0] beats [17];
+    $readmemh("tests/cases/merge_stream.hex", stream_words);
+    count = int'(stream_words[0]);
+    if (count == 0)
+      fail("tests/cases/merge_stream.hex holds no events");
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      open[s] = 1'b0;
+    cases = 0;
+    partials = 0;
+    position = 1;
+    while (position <= count) begin
+      kind = int'(stream_words[position][3:0]);
+      slice = int'(stream_words[position][10:8]);
+      if (kind == 1) begin
+        if (!open[slice]) begin
+          ahead = position + 18;
+          while (ahead <= count && !(stream_words[ahead][3:0] == 4'd2 && int'(stream_words[ahead][10:8]) == slice))
+            ahead += 18;
+          if (ahead > count) begin
+            fail($sformatf("merge_stream.hex: the case at word %0d has no FLUSH", position));
+            return;
+          end
+          while (model.merge_command[slice].size() > 1)
+            @(posedge clk);
+          /*verilator unroll_disable*/ for (int b = 0; b < 17; b++)
+            model.vector_flush[slice].push_back(stream_words[ahead + 1 + b]);
+          send_flush(slice, int'(stream_words[ahead][7:4]));
+          while (desc_queue.size() != 0 || desc_valid)
+            @(posedge clk);
+          wait_cycles(16);
+          open[slice] = 1'b1;
+          cases++;
+        end
+        while (part_queue_data.size() > 17 * 32)
+          @(posedge clk);
+        /*verilator unroll_disable*/ for (int b = 0; b < 17; b++)
+          beats[b] = stream_words[position + 1 + b];
+        send_partial_words(beats);
+        partials++;
+        position += 18;
+      end else if (kind == 2) begin
+        open[slice] = 1'b0;
+        position += 18;
+      end else begin
+        fail($sformatf("merge_stream.hex event kind %0d at word %0d", kind, position));
+        return;
+      end
+    end
+    $display("merge stream: %0d cases, %0d partials", cases, partials);
   endtask
 
   // Descriptors of a model workload file, with its page list checked against the bench's model
@@ -1103,7 +1191,66 @@ module kvg_tb;
       @(posedge clk);
     $display("FIGURE busy_end_ns %0d", longint'($realtime));
     wait_settled(100000, "second busy phase");
+
+    // Phase three: flushes against a queue of full halves
+    /*verilator unroll_disable*/ for (int round = 0; round < 3; round++)
+      flush_between_pages(round);
     check_registers("after the workload");
+  endtask
+
+  // A flush that becomes ready while its slice has full halves waiting must start after the page in progress,
+  // or after one more page if none is in progress. With wr_ready high every other cycle and two slices
+  // writing, each slice drains at a quarter of the fabric rate, so its other half is full at every page end.
+  localparam int MERGE_READY_CYCLES = 200;
+
+  task automatic flush_between_pages(input int round);
+    int slices [2];
+    int started [2];
+    int flushes [2];
+    int pages [2];
+    longint ready_by;
+    longint give_up;
+    slices[0] = 2;
+    slices[1] = 6;
+    wait_settled(4000, "before the page and flush turns");
+    wr_half_rate = 1'b1;
+    /*verilator unroll_disable*/ for (int i = 0; i < 2; i++) begin
+      send_flush(slices[i], 1);
+      pages[i] = page_starts[slices[i]] + 7;
+      flushes[i] = flush_starts[slices[i]];
+    end
+    /*verilator unroll_disable*/ for (int p = 0; p < 7; p++)
+      for (int i = 0; i < 2; i++)
+        send_page(slices[i], 200 + random_below(4));
+
+    // The partial goes once the second page is out and a third is draining
+    give_up = cycle + 20000;
+    while (cycle < give_up && page_starts[slices[1]] < pages[1] - 4)
+      @(posedge clk);
+    wait_cycles(round * 300);
+    /*verilator unroll_disable*/ for (int i = 0; i < 2; i++)
+      send_random_partial(slices[i], 1'b0);
+    while (part_queue_data.size() != 0 || part_valid)
+      @(posedge clk);
+    ready_by = cycle + MERGE_READY_CYCLES;
+    wait_cycles(MERGE_READY_CYCLES);
+    /*verilator unroll_disable*/ for (int i = 0; i < 2; i++)
+      started[i] = page_starts[slices[i]];
+
+    wait_settled(100000, "page and flush turns");
+    wr_half_rate = 1'b0;
+    /*verilator unroll_disable*/ for (int i = 0; i < 2; i++) begin
+      if (flush_starts[slices[i]] != flushes[i] + 1)
+        fail($sformatf("page and flush turns: slice %0d wrote %0d flushes, expected 1", slices[i],
+                       flush_starts[slices[i]] - flushes[i]));
+      else if (pages_before_flush[slices[i]] - started[i] > 1)
+        fail($sformatf("page and flush turns: slice %0d started %0d pages while its flush waited", slices[i],
+                       pages_before_flush[slices[i]] - started[i]));
+      else if (pages_before_flush[slices[i]] >= pages[i])
+        fail($sformatf("page and flush turns: slice %0d had no page queued behind its flush", slices[i]));
+      $display("page and flush turns, round %0d: slice %0d started %0d of 7 pages before its flush, %0d of them after it was ready",
+               round, slices[i], 7 - (pages[i] - pages_before_flush[slices[i]]), pages_before_flush[slices[i]] - started[i]);
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1624,6 +1771,8 @@ module kvg_tb;
     wait_core_ready();
     run_merge_vectors();
     wait_settled(20000, "merge vectors");
+    run_merge_stream();
+    wait_settled(100000, "merge stream");
 
     // FLUSH(3) with a late partial
     send_flush(4, 3);
