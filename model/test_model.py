@@ -330,7 +330,12 @@ def test_vectors_consistent():
     for word in words("page_data.hex"):
         assert model.fabric_beat(word >> 264, (word >> 256) & 0xFF) == word & ((1 << 256) - 1)
 
-    stream = words("merge.hex")
+    for name in ("merge.hex", "merge_stream.hex"):
+        replay_merge_stream(words(name), name)
+
+
+def replay_merge_stream(stream, name):
+    """Replay a merge event stream through the model and compare every flush with the stored beats."""
     states = [model.MergeState() for _ in range(model.SLICES)]
     position = 0
     flushes = 0
@@ -356,8 +361,8 @@ def test_vectors_consistent():
             state.clear()
             position += 1
         else:
-            raise AssertionError("bad control word 0x%x" % control)
-    assert flushes > 20 and all(state.empty for state in states)
+            raise AssertionError("%s: bad control word 0x%x" % (name, control))
+    assert flushes > 20 and all(state.empty for state in states), name
 
 
 def test_workloads_consistent():
