@@ -51,7 +51,11 @@ proc macros_of {master_name} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# The kit's macros have their M4 pins 0.060 um plus whole 0.048 um pitches above their lower edge, and the M4
+# tracks lie at 0.012 um plus whole pitches, so a macro stands on a multiple of 0.048 um or its pins miss
+# the tracks and the router finds no access to them.
 proc place_macro_fixed {inst x y orient} {
+    set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
