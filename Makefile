@@ -70,3 +70,9 @@ doc/figures/kvg_slice_place.png: $(BUILD)/kvg_slice/3_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	$(slice_env) LAYOUT_DEF=$(BUILD)/kvg_slice/3_place.def LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=0.2 \
 	  $(picture_run) flow/picture.tcl > $(BUILD)/kvg_slice/figure.log 2>&1 || { tail -20 $(BUILD)/kvg_slice/figure.log; exit 1; }
+
+doc/figures/kvg_top_place.png: $(BUILD)/kvg_top/3_place.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	$(top_env) KIT_MACRO_LEFS="$(KIT_MACRO_LEFS) $(SLICE_VIEWS)/kvg_slice.lef" LAYOUT_DEF=$(BUILD)/kvg_top/3_place.def \
+	  LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=0.6 $(picture_run) flow/picture.tcl > $(BUILD)/kvg_top/figure.log 2>&1 \
+	  || { tail -20 $(BUILD)/kvg_top/figure.log; exit 1; }

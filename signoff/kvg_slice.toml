@@ -40,3 +40,8 @@ input_pct = [0, 60]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 6
+
+[[allow]]
+what = "unread_input"
+names = ["part_last"]
+reason = "the merge unit ends each partial by its count of sixteen data beats; part_last is read only by an assertion that checks the sender"
