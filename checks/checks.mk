@@ -4,32 +4,42 @@ CHECK_THREADS ?= 4
 CHECK_BUILD ?= $(BUILD)/checks
 CHECK_SLICE_DIR ?= $(BUILD)/signoff/kvg_slice
 CHECK_TOP_DIR ?= $(BUILD)/signoff/kvg_top
+CHECK_SLICE_VIEWS ?= $(BUILD)/kvg_slice/views
 CHECK_LEVEL ?= kvg_top
 
 check_env = KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_TT="$(KIT_LIBS_TT)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
 	KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" TOP_EXTRA_LIBS_SS="$(TOP_EXTRA_LIBS_SS)" \
 	TOP_EXTRA_LIBS_TT="$(TOP_EXTRA_LIBS_TT)" TOP_EXTRA_LIBS_FF="$(TOP_EXTRA_LIBS_FF)" \
-	CHECK_SLICE_DIR=$(CHECK_SLICE_DIR) CHECK_TOP_DIR=$(CHECK_TOP_DIR)
+	CHECK_SLICE_DIR=$(CHECK_SLICE_DIR) CHECK_TOP_DIR=$(CHECK_TOP_DIR) CHECK_SLICE_VIEWS=$(CHECK_SLICE_VIEWS)
 
 CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir
 
-.PHONY: signoff checks $(CHECKS) check-flat-slice
+.PHONY: signoff checks $(CHECKS) check-flat-slice check-clock-slice
 
-$(CHECKS) check-flat-slice: THREADS := $(CHECK_THREADS)
+$(CHECKS) check-flat-slice check-clock-slice: THREADS := $(CHECK_THREADS)
 
-# Flat setup and hold, one session for each corner and mode
-check_flat = failed=0; \
-	for corner in SS FF; do for mode in func shift; do \
-	  out=$(CHECK_BUILD)/$(1)/flat_$${corner}_$$mode; mkdir -p $$out; \
-	  $(check_env) CHECK_LEVEL=$(1) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_OUT=$$out \
-	    $(pnr_run) checks/flat_timing.tcl > $$out/run.log 2>&1 || failed=1; \
+# A timing script at one level, one session for each corner and mode: $(1) script, $(2) level, $(3) corners,
+# $(4) modes
+check_sessions = failed=0; \
+	for corner in $(3); do for mode in $(4); do \
+	  out=$(CHECK_BUILD)/$(2)/$(basename $(notdir $(1)))_$${corner}_$$mode; mkdir -p $$out; \
+	  $(check_env) CHECK_LEVEL=$(2) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_OUT=$$out \
+	    $(pnr_run) $(1) > $$out/run.log 2>&1 || failed=1; \
 	  ! $(pnr_unmatched) $$out/run.log || failed=1; \
-	  grep -h "^$(1) \|^FAIL\|^flat_timing" $$out/run.log || tail -5 $$out/run.log; \
+	  grep -h "^$(2) \|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
 	done; done; \
-	[ $$failed -eq 0 ] && echo "flat timing of $(1): PASS" || { echo "flat timing of $(1): FAIL"; exit 1; }
+	[ $$failed -eq 0 ] && echo "$(basename $(notdir $(1))) of $(2): PASS" || { echo "$(basename $(notdir $(1))) of $(2): FAIL"; exit 1; }
 
+# Flat setup and hold
 check-flat:
-	@$(call check_flat,$(CHECK_LEVEL))
+	@$(call check_sessions,checks/flat_timing.tcl,$(CHECK_LEVEL),SS FF,func shift)
 
 check-flat-slice:
-	@$(call check_flat,kvg_slice)
+	@$(call check_sessions,checks/flat_timing.tcl,kvg_slice,SS FF,func shift)
+
+# Clock insertion, skew and the slice's modelled latency
+check-clock:
+	@$(call check_sessions,checks/clock_report.tcl,$(CHECK_LEVEL),SS FF,func)
+
+check-clock-slice:
+	@$(call check_sessions,checks/clock_report.tcl,kvg_slice,SS FF,func)

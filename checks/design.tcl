@@ -1,11 +1,6 @@
 # Routed netlists of both levels, linked flat, with their extracted parasitics at one corner
 
-proc env_or {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source flow/lib.tcl
 
 proc read_file {path} {
     set channel [open $path]
