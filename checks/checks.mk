@@ -7,7 +7,8 @@ CHECK_TOP_DIR ?= $(BUILD)/signoff/kvg_top
 CHECK_SLICE_VIEWS ?= $(BUILD)/kvg_slice/views
 CHECK_LEVEL ?= kvg_top
 
-check_env = KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_TT="$(KIT_LIBS_TT)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
+check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
+	KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_TT="$(KIT_LIBS_TT)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
 	KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" TOP_EXTRA_LIBS_SS="$(TOP_EXTRA_LIBS_SS)" \
 	TOP_EXTRA_LIBS_TT="$(TOP_EXTRA_LIBS_TT)" TOP_EXTRA_LIBS_FF="$(TOP_EXTRA_LIBS_FF)" \
 	CHECK_SLICE_DIR=$(CHECK_SLICE_DIR) CHECK_TOP_DIR=$(CHECK_TOP_DIR) CHECK_SLICE_VIEWS=$(CHECK_SLICE_VIEWS)
@@ -43,3 +44,13 @@ check-clock:
 
 check-clock-slice:
 	@$(call check_sessions,checks/clock_report.tcl,kvg_slice,SS FF,func)
+
+# Cell mix of each level, the slice first, since the top's engine figure counts its eight copies
+check-cells:
+	@failed=0; \
+	for level in kvg_slice kvg_top; do \
+	  out=$(CHECK_BUILD)/$$level/cell_mix; mkdir -p $$out; \
+	  $(check_env) CHECK_LEVEL=$$level CHECK_OUT=$$out $(pnr_run) checks/cell_mix.tcl > $$out/run.log 2>&1 || failed=1; \
+	  grep -h "^kvg_\|^engine\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
+	done; \
+	[ $$failed -eq 0 ] && echo "cell_mix: PASS" || { echo "cell_mix: FAIL"; exit 1; }
