@@ -1,5 +1,7 @@
 # The project's own sign-off scripts: targets that the sign-off command does not measure
 
+include tools/checks.mk
+
 CHECK_THREADS ?= 4
 CHECK_BUILD ?= $(BUILD)/checks
 CHECK_SLICE_DIR ?= $(BUILD)/signoff/kvg_slice
@@ -54,3 +56,23 @@ check-cells:
 	  grep -h "^kvg_\|^engine\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
 	done; \
 	[ $$failed -eq 0 ] && echo "cell_mix: PASS" || { echo "cell_mix: FAIL"; exit 1; }
+
+# Zero-delay cell models for the simulations, from the kit's Liberty functions
+CHECK_MODELS := $(CHECK_BUILD)/models/cells.v
+CHECK_MACRO_MODELS := models/fakeram_256x128.v models/fakeram7_256x32.v models/fakeregfile_64x64.v
+
+$(CHECK_MODELS): checks/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/cell_models.py --out $@ $(KIT_LIBS_TT) $(TOP_EXTRA_LIBS_TT)
+
+# Scan shift through every chain of each level's routed netlist
+check-scan: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_BUILD); failed=0; \
+	$(PYTHON) checks/scan_shift.py --level kvg_slice --netlists $(CHECK_SLICE_DIR)/layout/final.v \
+	  --models $(CHECK_MODELS) $(CHECK_MACRO_MODELS) --simulator "$(check_sim)" --out $(CHECK_BUILD)/kvg_slice/scan_shift \
+	  > $(CHECK_BUILD)/scan_shift_kvg_slice.log 2>&1 || failed=1; \
+	$(PYTHON) checks/scan_shift.py --level kvg_top --netlists $(CHECK_SLICE_DIR)/layout/final.v $(CHECK_TOP_DIR)/layout/final.v \
+	  --models $(CHECK_MODELS) $(CHECK_MACRO_MODELS) --simulator "$(check_sim)" --out $(CHECK_BUILD)/kvg_top/scan_shift \
+	  > $(CHECK_BUILD)/scan_shift_kvg_top.log 2>&1 || failed=1; \
+	grep -h "chain\|->\|^FAIL\|^scan_shift\|^simulation" $(CHECK_BUILD)/scan_shift_kvg_slice.log $(CHECK_BUILD)/scan_shift_kvg_top.log; \
+	[ $$failed -eq 0 ] && echo "scan_shift: PASS" || { echo "scan_shift: FAIL"; exit 1; }
