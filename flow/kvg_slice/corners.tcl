@@ -24,7 +24,7 @@ unset_case_analysis [get_ports scan_en]
 set_dont_use [lsearch -all -inline -not $::env(KIT_DONT_USE) SDF*]
 
 # Hold repair alone may take the kit's delay cells, which the tiny cells' pattern bars: they pad a path with
-# half the area of buffers.
+# less area than buffers do.
 set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 
 set routing_layers M2-M6
