@@ -76,3 +76,16 @@ check-scan: $(CHECK_MODELS)
 	  > $(CHECK_BUILD)/scan_shift_kvg_top.log 2>&1 || failed=1; \
 	grep -h "chain\|->\|^FAIL\|^scan_shift\|^simulation" $(CHECK_BUILD)/scan_shift_kvg_slice.log $(CHECK_BUILD)/scan_shift_kvg_top.log; \
 	[ $$failed -eq 0 ] && echo "scan_shift: PASS" || { echo "scan_shift: FAIL"; exit 1; }
+
+# Idle against full-load standard-cell power, from the workload's two windows on each level's routed netlists
+check-power: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_BUILD); failed=0; \
+	for level in kvg_slice kvg_top; do \
+	  netlists="$(CHECK_SLICE_DIR)/layout/final.v"; \
+	  [ $$level = kvg_top ] && netlists="$$netlists $(CHECK_TOP_DIR)/layout/final.v"; \
+	  $(check_env) $(PYTHON) checks/idle_power.py --level $$level --netlists $$netlists \
+	    --models $(CHECK_MODELS) $(CHECK_MACRO_MODELS) --simulator "$(check_sim)" --timer "$(pnr_run)" \
+	    --out $(CHECK_BUILD)/$$level/idle_power > $(CHECK_BUILD)/idle_power_$$level.log 2>&1 || failed=1; \
+	  cat $(CHECK_BUILD)/idle_power_$$level.log; \
+	done; \
+	[ $$failed -eq 0 ] && echo "idle_power: PASS" || { echo "idle_power: FAIL"; exit 1; }
