@@ -56,7 +56,8 @@ foreach inst $macros {
     }
     if {$name eq "fakeram_256x128"} {
         lappend srams [list [$box xMin] $orient $inst]
-        if {[$box yMax] != [$core yMax]} {
+        # Within one M4 track pitch (0.048 um), to which the floorplan snaps each macro
+        if {[$core yMax] - [$box yMax] < 0 || [um [expr {[$core yMax] - [$box yMax]}]] >= 0.048} {
             miss "SRAM [$inst getName] does not stand against the north edge"
         }
     } elseif {$orient ne "MY"} {
