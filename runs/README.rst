@@ -39,3 +39,23 @@ beside this file.
      - not run
      - not run
      - 11,101 (27,285 cells)
+   * - `003 <003-top-placement.rst>`_
+     - 6085b6d
+     - kvg_top
+     - detailed placement
+     - +0.230
+     - 0
+     - +0.011
+     - 0 (estimate)
+     - not run
+     - 186,800 die (23,747 cells)
+   * - `004 <004-slice-signoff.rst>`_
+     - 3110fcb
+     - kvg_slice
+     - whole sign-off
+     - +0.055
+     - 0
+     - +0.006 (FF)
+     - 0
+     - 0
+     - 15,052 core (132.73 x 113.40)
