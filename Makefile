@@ -38,9 +38,10 @@ lock:
 clean:
 	rm -rf $(BUILD)/kvg_slice $(BUILD)/kvg_top $(BUILD)/signoff
 
-# CI: sign-off's source checks of both levels, the slice through global placement with its checks
-# (equivalence, floorplan and scan targets, early sign-off), and early sign-off of the top's netlist
-SOURCE_CHECKS ?= lock,design,bench,mutants
+# CI: sign-off's source checks of both levels (lock, design, bench, coverage, mutants), the slice flow
+# through global placement with its checks (equivalence, floorplan and scan targets, early sign-off), and
+# the early sign-off of the top's netlist
+SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-source slice-ci top-early
 
