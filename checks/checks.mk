@@ -89,3 +89,28 @@ check-power: $(CHECK_MODELS)
 	  cat $(CHECK_BUILD)/idle_power_$$level.log; \
 	done; \
 	[ $$failed -eq 0 ] && echo "idle_power: PASS" || { echo "idle_power: FAIL"; exit 1; }
+
+# Clock-path slew limits in the constraints
+check-slew:
+	@$(PYTHON) checks/clock_slew.py
+
+# Static drop of each level, as the sign-off's ir check judged it
+check-ir:
+	@$(PYTHON) checks/ir_report.py kvg_slice=$(CHECK_SLICE_DIR) kvg_top=$(CHECK_TOP_DIR)
+
+# Every check, each run whatever the others gave
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] && echo "CHECKS PASS" || { echo "CHECKS FAIL:$$failed"; exit 1; }
+
+# Both levels from a clean build through the sign-off command, then the project's own checks
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-signoff || failed="$$failed slice-signoff"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-signoff || failed="$$failed top-signoff"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks || failed="$$failed checks"; \
+	[ -z "$$failed" ] && echo "SIGNOFF AND CHECKS PASS" || { echo "SIGNOFF OR CHECKS FAIL:$$failed"; exit 1; }
