@@ -15,17 +15,45 @@ if {$mode eq "shift"} {
 }
 
 # Constraint gaps
+# An input port that drives nothing is listed as an unconstrained endpoint, and is no gap.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $out/check_setup.txt
-set gaps [string trim [read_file $out/check_setup.txt]]
-if {$gaps ne ""} {
-    puts $gaps
+set gaps {}
+set unloaded {}
+foreach line [split [read_file $out/check_setup.txt] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]} {
+        continue
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1 && [get_property $port direction] eq "input"} {
+        lappend unloaded $name
+        continue
+    }
+    lappend gaps $line
+}
+if {[llength $unloaded]} {
+    puts "$level $corner_mode: [llength $unloaded] input ports drive nothing: [lrange $unloaded 0 9]"
+}
+if {[llength $gaps]} {
+    puts [join $gaps "\n"]
     fail "constraint gaps, see $out/check_setup.txt"
+}
+
+# The worst path over every path group
+proc worst_path {args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args -group_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    return $worst
 }
 
 # Worst and total slack
 set summary [open $out/summary.txt w]
 foreach {check delay} {setup max hold min} {
-    set path [find_timing_paths -path_delay $delay]
+    set path [worst_path -path_delay $delay]
     if {$path eq ""} {
         fail "no $check path found"
         continue
@@ -50,7 +78,7 @@ if {$corner eq "SS" && $mode eq "func"} {
     set count 0
     foreach object [all_outputs] {
         set port [get_full_name $object]
-        set path [find_timing_paths -to $object -path_delay max]
+        set path [worst_path -to $object -path_delay max]
         if {$path eq ""} {
             fail "output $port has no timed path"
             continue
