@@ -107,7 +107,7 @@ checks:
 	done; \
 	[ -z "$$failed" ] && echo "CHECKS PASS" || { echo "CHECKS FAIL:$$failed"; exit 1; }
 
-# Both levels from a clean build through the sign-off command, then the project's own checks
+# Each level's flow and sign-off, the slice first, then the project's own checks
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-signoff || failed="$$failed slice-signoff"; \
