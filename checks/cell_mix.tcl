@@ -1,29 +1,7 @@
 # SLVT share, hold-buffer area and utilization of one level's routed layout
 
-source flow/lib.tcl
-
-set failures {}
-proc fail {text} {
-    lappend ::failures $text
-    puts "FAIL: $text"
-}
-
-proc finish {} {
-    if {[llength $::failures]} {
-        puts "cell_mix: FAIL ([llength $::failures] misses)"
-        exit 1
-    }
-    puts "cell_mix: PASS"
-    exit 0
-}
-
-proc need_file {path} {
-    if {![file readable $path]} {
-        fail "missing $path"
-        finish
-    }
-    return $path
-}
+set check_name cell_mix
+source checks/common.tcl
 
 set level [env_or CHECK_LEVEL kvg_slice]
 set out [env_or CHECK_OUT build/checks/$level/cell_mix]
@@ -104,8 +82,7 @@ if {$share > $slvt_limit} {
 # Engine share, the top's cells with eight slices'
 if {$level eq "kvg_top"} {
     set slice_figures [need_file [file dirname $out]/../kvg_slice/cell_mix/figures.txt]
-    set slice_counts [string trim [read [set channel [open $slice_figures]]]]
-    close $channel
+    set slice_counts [string trim [read_file $slice_figures]]
     set engine_cells [expr {$cells + 8 * [dict get $slice_counts cells]}]
     set engine_slvt [expr {$slvt + 8 * [dict get $slice_counts slvt]}]
     set engine_share [expr {100.0 * $engine_slvt / $engine_cells}]

@@ -1,41 +1,7 @@
 # Routed netlists of both levels, linked flat, with their extracted parasitics at one corner
 
-source flow/lib.tcl
+source checks/common.tcl
 
-proc read_file {path} {
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-# A check collects its misses and ends with PASS or FAIL; a missing input ends it at once.
-set failures {}
-proc fail {text} {
-    lappend ::failures $text
-    puts "FAIL: $text"
-}
-
-proc finish {} {
-    if {[llength $::failures]} {
-        puts "$::check_name: FAIL ([llength $::failures] misses)"
-        exit 1
-    }
-    puts "$::check_name: PASS"
-    exit 0
-}
-
-proc need_file {path} {
-    if {![file readable $path]} {
-        fail "missing $path"
-        finish
-    }
-    return $path
-}
-
-if {![info exists check_name]} {
-    set check_name [file rootname [file tail [info script]]]
-}
 set level [env_or CHECK_LEVEL kvg_top]
 set corner [env_or CHECK_CORNER SS]
 set mode [env_or CHECK_MODE func]
