@@ -36,15 +36,19 @@ proc group_of {name} {
 
 set groups [dict create]
 set macros {}
+set every_sink [open $out/sinks.txt w]
 foreach pin $sinks {
     set name [get_full_name $pin]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
+    puts $every_sink [format "%-64s %8.1f %8.1f" $name $early $late]
     dict lappend groups [group_of $name] [list $name $late $early]
     if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
         lappend macros [list $name $late $early]
     }
 }
+
+close $every_sink
 
 proc spread {entries} {
     set late [lmap entry $entries {lindex $entry 1}]
