@@ -10,6 +10,10 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import read_modules  # noqa: E402
+from scan_shift import write_stubs  # noqa: E402
+
 LIMIT_PCT = 15.0
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "busy": ("busy_start_ns", "busy_end_ns")}
 SCOPES = {"kvg_slice": "power_window.bench.dut.u_slice_0", "kvg_top": "power_window.bench.dut"}
@@ -69,9 +73,12 @@ def main():
         rtl = [path for path in design["files"] if os.path.basename(path) != "kvg_slice.sv"]
     else:
         rtl = [path for path in design["files"] if os.path.basename(path) == "kvg_pkg.sv"]
+    stubs = write_stubs(os.path.join(arguments.out, "physical_cells.v"), read_modules(arguments.netlists),
+                        arguments.models)
     gate_list = os.path.join(arguments.out, "gates.f")
     with open(gate_list, "w") as handle:
-        handle.write("\n".join(arguments.models + rtl + arguments.netlists + bench + ["checks/power_window.sv"]) + "\n")
+        handle.write("\n".join(arguments.models + [stubs] + rtl + arguments.netlists + bench +
+                               ["checks/power_window.sv"]) + "\n")
     for window, (start, end) in WINDOWS.items():
         saif = os.path.join(arguments.out, f"{window}.saif")
         if os.path.exists(saif):
