@@ -1,4 +1,4 @@
-# kvg_top: synthesis, floorplan and placement of the engine around eight hardened slices
+# kvg_top: the engine around eight hardened slices, from synthesis to GDS and sign-off
 
 ifndef KIT_TECH_LEF
 include flow/kit.mk
@@ -21,14 +21,19 @@ top_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MA
 	TOP_EXTRA_LIBS_SS="$(TOP_EXTRA_LIBS_SS)" TOP_EXTRA_LIBS_TT="$(TOP_EXTRA_LIBS_TT)" \
 	TOP_EXTRA_LIBS_FF="$(TOP_EXTRA_LIBS_FF)" SLICE_VIEWS="$(SLICE_VIEWS)" BLOCK_DIR="$(TOP_DIR)"
 
-.PHONY: top-synth top-floorplan top-place top-picture
+.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-final top-route-picture top-signoff
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-picture: $(TOP_DIR)/3_place.png
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/final.gds
+top-route-picture: $(TOP_DIR)/kvg_top_route.png
 
-$(TOP_DIR)/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb: THREADS := $(TOP_THREADS)
+$(TOP_DIR)/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_route.odb \
+	$(TOP_DIR)/final.odb: THREADS := $(TOP_THREADS)
 
 # Synthesis, with each slice a black box timed by its Liberty view
 $(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNTH_SCRIPT)
@@ -63,3 +68,56 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/kvg_top/picture.tcl
 	@echo "kvg_top: picture of the placed layout"
 	@$(top_env) $(picture_run) flow/kvg_top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/picture.log; exit 1)
+
+TOP_LATE_FLOW := flow/lib.tcl flow/kvg_top/corners.tcl
+TOP_VIEWS := $(SLICE_VIEWS)/kvg_slice_ss.lib $(SLICE_VIEWS)/kvg_slice_ff.lib
+
+# Clock trunk, trees and delay matching, then repair at SS and FF
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/kvg_top/clock.tcl flow/kvg_top/clock_groups.tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+	@echo "kvg_top: clock tree, log in $(TOP_DIR)/4_cts.log"
+	@$(top_env) $(pnr_run) flow/kvg_top/clock.tcl > $(TOP_DIR)/4_cts.log 2>&1 \
+		|| (tail -20 $(TOP_DIR)/4_cts.log; exit 1)
+	@! $(pnr_unmatched) $(TOP_DIR)/4_cts.log
+	@tail -5 $(TOP_DIR)/reports/cts_groups.txt; cat $(TOP_DIR)/reports/cts_summary.txt
+
+# Global route with repair, the spine's track use, detailed route to M7 and row fill
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/kvg_top/route.tcl flow/kvg_top/spine_use.tcl flow/kvg_top/clock_groups.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
+	@echo "kvg_top: routing, log in $(TOP_DIR)/5_route.log"
+	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules $(pnr_run) flow/kvg_top/route.tcl > $(TOP_DIR)/5_route.log 2>&1 \
+		|| (tail -20 $(TOP_DIR)/5_route.log; exit 1)
+	@! $(pnr_unmatched) $(TOP_DIR)/5_route.log
+	@cat $(TOP_DIR)/reports/groute_summary.txt
+
+# Final database, extraction and the flow's own timing reports
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/kvg_top/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
+	@echo "kvg_top: final database, log in $(TOP_DIR)/final.log"
+	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules $(pnr_run) flow/kvg_top/final.tcl > $(TOP_DIR)/final.log 2>&1 \
+		|| (tail -20 $(TOP_DIR)/final.log; exit 1)
+	@! $(pnr_unmatched) $(TOP_DIR)/final.log
+	@cat $(TOP_DIR)/reports/final_summary.txt
+
+# GDS: the final DEF with the cells' layouts and the routed slice's GDS in place of its abstract
+KLAYOUT ?= klayout
+SLICE_GDS ?= $(BUILD)/kvg_slice/final.gds
+TOP_CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/stream_gds.py $(SLICE_GDS)
+	@echo "kvg_top: GDS, log in $(TOP_DIR)/gds.log"
+	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(TOP_DIR)/final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SLICE_VIEWS)/kvg_slice.lef" \
+	  -rd cells="$(TOP_CELL_GDS) $(SLICE_GDS)" -rd empty="" > $(TOP_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/gds.log; exit 1)
+	@tail -1 $(TOP_DIR)/gds.log
+
+$(TOP_DIR)/kvg_top_route.png: $(TOP_DIR)/final.odb flow/picture.tcl
+	@$(top_env) KIT_MACRO_LEFS="$(KIT_MACRO_LEFS) $(SLICE_VIEWS)/kvg_slice.lef" LAYOUT_DEF=$(TOP_DIR)/final.def \
+	  LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=0.25 $(picture_run) flow/picture.tcl > $(TOP_DIR)/route_picture.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/route_picture.log; exit 1)
+
+# Whole sign-off of the engine from the files of the default build folder (signoff/kvg_top.toml). Its levels
+# check reads the slice's own run, which is made first where it is missing or older than the slice's GDS.
+SLICE_SIGNOFF_RUN := $(BUILD)/signoff/kvg_slice/report.json
+top-signoff: $(TOP_DIR)/final.gds
+	@if [ ! -f $(SLICE_SIGNOFF_RUN) ] || [ $(SLICE_SIGNOFF_RUN) -ot $(SLICE_GDS) ]; then \
+	  $(MAKE) --no-print-directory slice-signoff; fi
+	signoff run signoff/kvg_top.toml --out $(BUILD)/signoff/kvg_top -j $(THREADS) > $(TOP_DIR)/signoff.log 2>&1; \
+	  status=$$?; grep "^[A-Z]\+ \|^SIGNOFF" $(TOP_DIR)/signoff.log; exit $$status
