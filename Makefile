@@ -21,6 +21,9 @@ include tools/xcheck.mk
 -include flow/slice.mk
 -include flow/top.mk
 
+# the project's own checks after sign-off, and make signoff
+-include checks/checks.mk
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C proto
