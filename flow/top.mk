@@ -96,22 +96,27 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/kvg_top/final.tcl $(TOP_LATE_F
 	@! $(pnr_unmatched) $(TOP_DIR)/final.log
 	@cat $(TOP_DIR)/reports/final_summary.txt
 
-# GDS: the final DEF with the cells' layouts and the routed slice's GDS in place of its abstract
+# GDS: the final DEF streamed with the cells' layouts and an empty slice cell, into which the routed slice's
+# GDS is then read. The slice's LEF is named by its full path, since the technology file reads LEFs from the
+# DEF's folder. The slice's GDS is no prerequisite, so that this rule never rebuilds it; the slice's LEF, which
+# comes with it, is one of the floorplan's.
 KLAYOUT ?= klayout
 SLICE_GDS ?= $(BUILD)/kvg_slice/final.gds
 TOP_CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/stream_gds.py $(SLICE_GDS)
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/stream_gds.py flow/kvg_top/merge_gds.py
+	@test -f $(SLICE_GDS) || (echo "kvg_top: no slice GDS at $(SLICE_GDS)"; exit 1)
 	@echo "kvg_top: GDS, log in $(TOP_DIR)/gds.log"
-	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(TOP_DIR)/final.def -rd out=$@ \
-	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SLICE_VIEWS)/kvg_slice.lef" \
-	  -rd cells="$(TOP_CELL_GDS) $(SLICE_GDS)" -rd empty="" > $(TOP_DIR)/gds.log 2>&1 \
-	  || (tail -20 $(TOP_DIR)/gds.log; exit 1)
-	@tail -1 $(TOP_DIR)/gds.log
+	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(TOP_DIR)/final.def -rd out=$(TOP_DIR)/final_cells.gds \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(abspath $(SLICE_VIEWS)/kvg_slice.lef)" \
+	  -rd cells="$(TOP_CELL_GDS)" -rd empty="kvg_slice" > $(TOP_DIR)/gds.log 2>&1 \
+	  && $(KLAYOUT) -zz -r flow/kvg_top/merge_gds.py -rd top=$(TOP_DIR)/final_cells.gds -rd block=$(SLICE_GDS) \
+	  -rd out=$@ >> $(TOP_DIR)/gds.log 2>&1 || (tail -20 $(TOP_DIR)/gds.log; exit 1)
+	@tail -2 $(TOP_DIR)/gds.log
 
-$(TOP_DIR)/kvg_top_route.png: $(TOP_DIR)/final.odb flow/picture.tcl
-	@$(top_env) KIT_MACRO_LEFS="$(KIT_MACRO_LEFS) $(SLICE_VIEWS)/kvg_slice.lef" LAYOUT_DEF=$(TOP_DIR)/final.def \
-	  LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=0.25 $(picture_run) flow/picture.tcl > $(TOP_DIR)/route_picture.log 2>&1 \
+$(TOP_DIR)/kvg_top_route.png: $(TOP_DIR)/final.odb flow/kvg_top/picture.tcl
+	@$(top_env) PICTURE_STAGE=final $(picture_run) flow/kvg_top/picture.tcl > $(TOP_DIR)/route_picture.log 2>&1 \
 	  || (tail -20 $(TOP_DIR)/route_picture.log; exit 1)
+	@mv $(TOP_DIR)/final.png $@
 
 # Whole sign-off of the engine from the files of the default build folder (signoff/kvg_top.toml). Its levels
 # check reads the slice's own run, which is made first where it is missing or older than the slice's GDS.
