@@ -91,9 +91,10 @@ puts "route: [llength $moved] pins moved off the slices' edges onto M7: $moved"
 
 # Global route
 # A tenth of every layer's tracks is held back, as in the slice, for the detailed router's pin access.
-set_global_routing_layer_adjustment $routing_layers 0.10
+set track_adjustment 0.10
+set_global_routing_layer_adjustment $routing_layers $track_adjustment
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
-set spine_worst [report_spine_use $reports/route_spine.txt]
+report_spine_use $reports/route_spine.txt $track_adjustment
 puts [exec cat $reports/route_spine.txt]
 
 # Repair on the global routes
@@ -108,7 +109,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/groute_summary.txt
 report_worst_slack -min -digits 1 >> $reports/groute_summary.txt
 report_tns -digits 1 >> $reports/groute_summary.txt
-report_spine_use $reports/groute_spine.txt
+report_spine_use $reports/groute_spine.txt $track_adjustment
 exec cat $reports/groute_spine.txt >> $reports/groute_summary.txt
 
 # Detailed route

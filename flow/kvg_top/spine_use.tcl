@@ -1,9 +1,10 @@
 # kvg_top: use of the spine's tracks after global routing
 
 # Writes the use of M4 and M6 in the spine, in windows of 7 by 7 database gcells (about 4 um, near the router's
-# own gcell), and in whole cuts across the spine, with the count of gcells over capacity on every layer of the
-# die's signal layers. Use counts wires and the tracks that the grid's straps take.
-proc report_spine_use {file} {
+# own gcell), and in whole cuts across the spine, with the count of gcells over capacity on the die's signal
+# layers. Use counts wires and the tracks that the grid's straps take. It is given as a share of all tracks:
+# the router's capacity leaves out the share held back (adjustment), which is put back here.
+proc report_spine_use {file {adjustment 0.0}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set spine_bottom 0
@@ -31,6 +32,7 @@ proc report_spine_use {file} {
     puts $report [format "spine from %.2f to %.2f um, windows of %d x %d gcells of %.2f um" \
         [ord::dbu_to_microns $spine_bottom] [ord::dbu_to_microns $spine_top] $window $window \
         [ord::dbu_to_microns [expr {[lindex $columns 1] - [lindex $columns 0]}]]]
+    puts $report [format "share of all tracks, with the router's %.0f%% held back put back" [expr {100 * $adjustment}]]
     puts $report "layer  windows  mean %  max %  at x, y um  windows over 85%  worst cut %  at x um"
     set worst_of_all 0.0
     foreach name {M4 M6} {
@@ -50,7 +52,7 @@ proc report_spine_use {file} {
                 set use 0.0
                 foreach row [lrange $spine_rows $first [expr {$first + $window - 1}]] {
                     for {set x $column} {$x < min($column + $window, [llength $columns])} {incr x} {
-                        set capacity [expr {$capacity + [$grid getCapacity $layer $x $row]}]
+                        set capacity [expr {$capacity + [$grid getCapacity $layer $x $row] / (1.0 - $adjustment)}]
                         set use [expr {$use + [$grid getUsage $layer $x $row]}]
                     }
                 }
@@ -93,7 +95,7 @@ proc report_spine_use {file} {
         }
         lappend overflow "$name $count"
     }
-    puts $report "gcells over capacity: [join $overflow {, }]"
+    puts $report "gcells over the router's capacity: [join $overflow {, }]"
     close $report
     return $worst_of_all
 }
