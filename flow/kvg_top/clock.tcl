@@ -69,7 +69,8 @@ puts "clock: [llength $slice_pins] slice pins and [llength $top_sinks] top sinks
 
 # Trunk
 # Every stage is a BUFx16f at a given place, driving one net of at most stage_length um. The cells are
-# legalized with the rest and then fixed and kept out of repair.
+# legalized with the rest and then fixed and kept out of repair. A net takes its driver's name with _net, since
+# a netlist may not give a cell and a wire one name.
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set stage_length 90.0
 set trunk_cells {}
@@ -84,7 +85,7 @@ proc trunk_stage {name x y input} {
     set inst [odb::dbInst_create $block $trunk_master $name]
     place_cell $inst $x $y
     [iterm_of $inst A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [iterm_of $inst Y] connect $output
     lappend trunk_cells $inst
@@ -168,7 +169,7 @@ proc column_root {name x y input {master BUFx4_ASAP7_75t_L}} {
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     place_cell $inst $x $y
     [iterm_of $inst A] connect $input
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [iterm_of $inst Y] connect $net
     return $inst
@@ -201,9 +202,6 @@ foreach inst $trunk_cells {
     $inst setPlacementStatus FIRM
 }
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]
-foreach net $trunk_nets {
-    set_dont_touch [$net getName]
-}
 
 # Trees
 # The builder works below the column roots, the ring clock's port and every clock gate, and leaves the trunk

@@ -168,7 +168,7 @@ proc match_round {groups targets} {
             }
             set name clk_delay_$index
             lappend added [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $load] \
-                -location $location -buffer_name $name -net_name $name]
+                -location $location -buffer_name $name -net_name ${name}_net]
         }
     }
     return $added
