@@ -67,16 +67,20 @@ $(TOP_EARLY_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
 	SYNTH_SDC=$(firstword $(TOP_SDC)) SYNTH_OUT=$@ THREADS=$(THREADS) \
 	$(synth_run) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-# Layout pictures for the documents, made from the placed databases
-figures: doc/figures/kvg_slice_place.png doc/figures/kvg_top_place.png
+# Layout pictures for the documents, made from the placed and routed databases
+figures: doc/figures/kvg_slice_place.png doc/figures/kvg_slice_route.png doc/figures/kvg_top_route.png
 
 doc/figures/kvg_slice_place.png: $(BUILD)/kvg_slice/3_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	$(slice_env) LAYOUT_DEF=$(BUILD)/kvg_slice/3_place.def LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=0.2 \
 	  $(picture_run) flow/picture.tcl > $(BUILD)/kvg_slice/figure.log 2>&1 || { tail -20 $(BUILD)/kvg_slice/figure.log; exit 1; }
 
-doc/figures/kvg_top_place.png: $(BUILD)/kvg_top/3_place.odb flow/picture.tcl
+doc/figures/kvg_slice_route.png: $(BUILD)/kvg_slice/final.odb flow/picture.tcl
 	@mkdir -p $(@D)
-	$(top_env) KIT_MACRO_LEFS="$(KIT_MACRO_LEFS) $(SLICE_VIEWS)/kvg_slice.lef" LAYOUT_DEF=$(BUILD)/kvg_top/3_place.def \
-	  LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=0.6 $(picture_run) flow/picture.tcl > $(BUILD)/kvg_top/figure.log 2>&1 \
-	  || { tail -20 $(BUILD)/kvg_top/figure.log; exit 1; }
+	$(slice_env) LAYOUT_DEF=$(BUILD)/kvg_slice/final.def LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=0.2 \
+	  $(picture_run) flow/picture.tcl > $(BUILD)/kvg_slice/figure.log 2>&1 || { tail -20 $(BUILD)/kvg_slice/figure.log; exit 1; }
+
+doc/figures/kvg_top_route.png: $(BUILD)/kvg_top/final.odb flow/kvg_top/picture.tcl
+	@mkdir -p $(@D)
+	$(top_env) PICTURE_STAGE=final PICTURE_RESOLUTION=0.6 PICTURE_FILE=$@ $(picture_run) flow/kvg_top/picture.tcl \
+	  > $(BUILD)/kvg_top/figure.log 2>&1 || { tail -20 $(BUILD)/kvg_top/figure.log; exit 1; }

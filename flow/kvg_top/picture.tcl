@@ -15,4 +15,7 @@ set hidden {}
 foreach item {Nets/Power Nets/Ground} {
     lappend hidden -display_option [list $item false]
 }
-save_image -resolution 0.2 {*}$hidden $block_dir/$stage.png
+# um per pixel, and the file
+set resolution [env_or PICTURE_RESOLUTION 0.2]
+set image [env_or PICTURE_FILE $block_dir/$stage.png]
+save_image -resolution $resolution {*}$hidden $image
