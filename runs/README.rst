@@ -59,3 +59,13 @@ beside this file.
      - 0
      - 0
      - 15,052 core (132.73 x 113.40)
+   * - `005 <005-slice-signoff-pass.rst>`_
+     - fa19cce
+     - kvg_slice
+     - SIGNOFF PASS
+     - +0.055
+     - 0
+     - +0.006 (FF)
+     - 0
+     - 0
+     - 15,052 core (27,450 cells)
