@@ -177,3 +177,12 @@ pass yet is listed in ``tb/pending``.
        the whole ring for up to its 256-cycle timeout on each access.
      - None. The timeout bounds the stall, and the access is answered with the error bit.
      - ``resets`` (ring access during a core reset).
+   * - OR-8
+     - low
+     - Two mutants of the slice survive every bench run. Bits 30 to 27 of a block-table entry are reserved
+       and never read, so a stuck write-data bit there changes nothing that any port shows. A root clock gate
+       held open only adds clock edges while the slice is idle, and every flop under it then reloads its own
+       value.
+     - None in the design. The first shows only in the table SRAM's contents, the second only in idle power,
+       which the project's idle power check measures (1.8% of full load for one slice, runs/005).
+     - Listed here as a weakness of the bench.
