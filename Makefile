@@ -7,7 +7,7 @@ BUILD := build
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all model vectors model-test ci ci-source top-early lock clean
+.PHONY: all model vectors model-test ci ci-source top-early top-views handoff figures lock clean
 
 all: ci
 
@@ -84,3 +84,25 @@ doc/figures/kvg_top_route.png: $(BUILD)/kvg_top/final.odb flow/kvg_top/picture.t
 	@mkdir -p $(@D)
 	$(top_env) PICTURE_STAGE=final PICTURE_RESOLUTION=0.6 PICTURE_FILE=$@ $(picture_run) flow/kvg_top/picture.tcl \
 	  > $(BUILD)/kvg_top/figure.log 2>&1 || { tail -20 $(BUILD)/kvg_top/figure.log; exit 1; }
+
+# Hand-off views of the routed engine, each corner in a session of its own
+top-views: $(BUILD)/kvg_top/views/kvg_top.lef
+
+$(BUILD)/kvg_top/views/kvg_top.lef: $(BUILD)/kvg_top/final.odb flow/kvg_top/views.tcl flow/kvg_top/setup.tcl
+	@mkdir -p $(@D)
+	@for corner in FF TT SS; do \
+	  $(top_env) CORNER=$$corner $(pnr_run) -log $(@D)/views_$$corner.log flow/kvg_top/views.tcl > /dev/null \
+	  || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(@D)
+
+# Hand-off to chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in one folder
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(BUILD)/kvg_top/views/kvg_top.lef $(BUILD)/kvg_top/final.gds $(BUILD)/kvg_slice/views/kvg_slice.lef
+	@mkdir -p $(HANDOFF_DIR)/kvg_top $(HANDOFF_DIR)/kvg_slice
+	cp $(BUILD)/kvg_top/final.gds $(BUILD)/kvg_top/final.v $(BUILD)/kvg_top/final.spef $(BUILD)/kvg_top/views/*.lef \
+	  $(BUILD)/kvg_top/views/*.lib constraints/kvg_top/*.sdc $(HANDOFF_DIR)/kvg_top/
+	cp $(BUILD)/kvg_slice/final.gds $(BUILD)/kvg_slice/final.v $(BUILD)/kvg_slice/final.spef \
+	  $(BUILD)/kvg_slice/views/*.lef $(BUILD)/kvg_slice/views/*.lib constraints/kvg_slice/*.sdc $(HANDOFF_DIR)/kvg_slice/
+	@ls $(HANDOFF_DIR)/*
