@@ -377,6 +377,22 @@ set ::clock_tree_built 1
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 
+# Port buffers
+# Repair took the buffer off part_valid as if it served no purpose, and sign-off wants one at every port.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [$inst getName] ni $tree_cells} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
+set_dont_touch [lsort -unique $port_buffers]
+puts "clock: [llength [lsort -unique $port_buffers]] port buffers kept"
+
 # Timing repair
 # Hold waits for the extracted routes, where the trees' arrivals are known.
 estimate_parasitics -placement
