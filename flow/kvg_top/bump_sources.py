@@ -9,7 +9,7 @@ import sys
 
 PITCH = 50.0
 PAD = 16.0
-ALONG = (-6.0, 0.0, 6.0)
+ALONG = (-8.0, -6.0, -4.0, -2.0, 0.0, 2.0, 4.0, 6.0, 8.0)
 
 
 def m9_straps(def_path):
@@ -55,9 +55,10 @@ def centres(length, shift):
 
 
 def bumps(width, height, shift):
-    """Bump centres of one rail. The other rail's grid is shifted by half a pitch both ways."""
-    for y in centres(height, shift):
-        for x in centres(width, shift):
+    """Bump centres of one rail. The other rail's grid is shifted by half a pitch both ways, and each rail
+    takes the longer set of centres along one side, so that both have about as many bumps."""
+    for y in centres(height, shift[1]):
+        for x in centres(width, shift[0]):
             yield x, y
 
 
@@ -67,9 +68,9 @@ def main():
     straps, (width, height) = m9_straps(sys.argv[1])
     print("[power]")
     print(f"# Package bumps on a {PITCH:.0f} um grid for each rail, the two grids half a pitch apart. Each bump is")
-    print(f"# a {PAD:.0f} um pad, fed at three points on every M9 strap of its rail under it. Written by")
+    print(f"# a {PAD:.0f} um pad, fed every 2 um along every M9 strap of its rail under it. Written by")
     print("# flow/kvg_top/bump_sources.py from the routed DEF.")
-    for net, shift in (("VDD", 0.0), ("VSS", PITCH / 2)):
+    for net, shift in (("VDD", (0.0, PITCH / 2)), ("VSS", (PITCH / 2, 0.0))):
         points = []
         for x, y in bumps(width, height, shift):
             for strap in straps[net]:
