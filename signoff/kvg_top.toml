@@ -487,3 +487,26 @@ sources.VSS = [
     ["M9", 563.6, 241.1], ["M9", 563.6, 243.1], ["M9", 563.6, 245.1], ["M9", 563.6, 247.1],
     ["M9", 563.6, 249.1], ["M9", 563.6, 251.1]
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[32]", "desc_data[33]", "desc_data[34]", "desc_data[35]", "desc_data[36]", "desc_data[37]", "desc_data[38]", "desc_data[39]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]"]
+reason = "reserved fields of the descriptor, bits 39 to 32 and 56 to 51, which the interface says are ignored"
+
+# Ring crossing: a four-phase handshake between the ring node (ring_clk) and the register file (clk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.ring_ack", "u_ring_node.core_req"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_write", "u_ring_node.core_wdata", "u_ring_node.core_addr"]
+to = ["u_reg_file.access_write", "u_reg_file.access_wdata", "u_reg_file.access_addr"]
+reason = "held stable while the request is high, and taken by the core when its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.ring_error", "u_reg_file.ring_rdata"]
+to = ["u_ring_node.answer_error", "u_ring_node.answer_data"]
+reason = "held stable while the acknowledge is high, and taken by the ring node when its synchronized acknowledge rises"
