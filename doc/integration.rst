@@ -3,9 +3,8 @@ Integration notes
 
 The KV gather and reduction engine (``kvg_top``) is one hard block of the die, placed four times. It is a
 2:1 rectangle with eight hardened slices (``kvg_slice``) inside, built in ASAP7 for 800 MHz at SS, 0.63 V,
-100 C. The slice outline is 135.22 x 112.86 um, and the engine's die with it is estimated at 572.4 x
-286.2 um (specification, section Floorplan). The die is not final until the top's floorplan has been run
-with this slice. Its ports and registers are specified in the interface notes (Interfaces of the KV gather engine),
+100 C. The slice outline is 133.81 x 114.48 um, and the engine's die is 572.4 x 286.2 um (specification,
+section Clocking and floorplan). Its ports and registers are specified in the interface notes (Interfaces of the KV gather engine),
 and its design, budgets and reset lengths in the specification (KV gather and reduction engine).
 
 Views

@@ -669,18 +669,14 @@ slice from the engine. Four slices of width w and three channels of about 10.4 u
 a 2:1 die whose height is two slices of height h and a 57 um spine, so 4w + 31 um = 2 (2h + 57 um), and w
 is about 21 um more than h. The macros take 6,203 um2 (four of 16.72 x 84 um, 8.36 x 42 and 8.36 x 28). The
 synthesized slice has 4,565 um2 of cells, counting flops at their scan-flop area, so at 52% the core needs
-6,203 + 4,565 / 0.52 = 14,982 um2. We fixed the core width at 134.136 um (2,484 sites), and the height
-follows as 414 rows (an even number, so that the mirrored row keeps its rail order) of 0.27 um, 111.78 um.
-Utilization at the floorplan is 51.9%. With a 0.54 um margin the slice outline is 135.22 x 112.86 um.
+6,203 + 4,565 / 0.52 = 14,982 um2. We fixed the core width at 132.732 um (2,458 sites), and the height
+follows as 420 rows (an even number, so that the mirrored row keeps its rail order) of 0.27 um, 113.40 um.
+Utilization at the floorplan is 51.6%. With a 0.54 um margin the slice outline is 133.81 x 114.48 um.
 
-That width is 22.4 um more than the height, 1.6 um more than the equation asks. The columns stand on a
-pitch of the slice width plus 10 um, rounded up to the 0.432 um grid where sites and pin tracks meet, which
-gives 145.584 um and channels of 10.368 um against the 12 um allowed. The four slices then span 571.97 um,
-while a 2:1 die with a 57 um spine is only 565.92 um wide. The die must therefore follow the slice span. We
-estimate it at 572.4 x 286.2 um (the height rounded up to row pairs), with a spine of 60.48 um and end bays
-of 0.22 um. The top's floorplan has not been run with this slice. Its script still sets the height from the
-57 um spine, which would place the outer slices 3.02 um beyond the west and east edges, so that script must
-take the height from the span before the figures below can be replaced by a run.
+The top's floorplan takes the die from the slice outline. With two slice rows and a 57.24 um spine the 2:1
+die is 572.4 x 286.2 um (0.164 mm2). The four columns stand 10.044 um apart, against the 12 um allowed, and
+leave margins of 3.46 and 3.56 um at the west and east ends for the port cells. These are the figures of the
+routed engine.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -695,9 +691,9 @@ take the height from the span before the figures below can be replaced by a run.
    * - First synthesis, 122.04 um wide (placed top)
      - 123.12 x 124.20
      - 611.28 x 305.64, with end bays of 43.6 and 44.1 um
-   * - Current slice (134.136 um wide)
-     - 135.22 x 112.86
-     - 572.4 x 286.2, estimate
+   * - Current slice (132.732 um wide, routed)
+     - 133.81 x 114.48
+     - 572.4 x 286.2
 
 The second row is what the top's flow placed. Its end bays held rows but almost no cells, about 13% of the
 die, which is why the slice was widened.
@@ -771,8 +767,8 @@ The top's flow checks this with the global router's estimate after placement, wi
 spine. With the slice of the first synthesis (123.12 x 124.20 um) the busiest M4 window used 77.6% and the
 busiest M6 window 76.0%, and the worst cut 63.0% of M4 and 59.1% of M6 (at x = 283 um). With the earlier
 123.12 x 122.04 um slice the figures were 79.5% and 83.7%. No window was over 85% in either run. These rest
-on placement with ideal clocks. The spine of the current slice is slightly taller (60.48 um, estimate), so
-it has more tracks, but no run with it exists yet.
+on placement with ideal clocks. On the routed engine with the current slice, the global router's use at the
+worst window is 83.6% of M4 and 83.4% of M6, counted against all tracks, none over 85%.
 
 Power grid and IR drop
 ----------------------
@@ -915,19 +911,21 @@ Credits
 
 The loop is the number of cycles from a credit's use to its return to the sender, without contention.
 
-Not built or not run yet
-------------------------
+State of the implementation
+---------------------------
 
-The slice's flow runs through synthesis, the floorplan, scan insertion and stitching (four chains of 1,486 to
-1,487 flops), placement and timing repair with ideal clocks (Runs, record 002, on the slice of the first
-synthesis). Its clock tree, routing and final stages are written, but detailed routing of that slice stopped
-because the router found no access point on the macro pins. The floorplan places the macros at heights
-that put their M4 pins off the M4 tracks, and a macro's height must be a multiple of 0.048 um for them to
-line up. No routed slice of the current
-outline exists, so no clock insertion, skew, extracted timing, DRC or IR drop of the slice is measured.
+The RTL is frozen at commit b7edbb8. From there on an RTL change needs a reason from a report, a review or
+a failing test.
 
-The top's flow ends at placement, with its three chains stitched (5,823, 5,823 and 355 flops in the last
-run) and the spine estimate above. It has not been run with the current slice outline. The flat timing
-run across both levels, the engine's clock tree and its IR drop do not exist yet, so the insertion, skew,
-drop, outline and track figures above are budgets and estimates, not measurements. In the RTL the scan
-outputs are tied to 0 and the layout flow stitches the chains.
+The slice is built to GDS and signed off (Runs, record 005): the whole sign-off passes with setup +55.4 ps at
+SS and hold +5.7 ps at FF, a clock insertion of 274 ps and a skew of 27.7 ps with the slice alone, and a
+static drop of 0.88% against its 1.0% share. Its clock tree has the root gate and the port gates at the clock
+pin and the unit gates below the root gate, with the table SRAM and the register file buffered onto the
+register tree. Hold repair uses delay cells, 4.9% of the slice's cell area.
+
+The engine is routed with the eight slices and its GDS merged with the slice's. A hand-placed trunk takes
+``clk`` from the south pin up the middle channel to the spine centre and along the spine to four column
+taps. Its whole sign-off and the project's own checks across both levels (flat timing, the clock report by
+slice and macro, the cell mix, idle power and the scan shift) are recorded in Runs, record 006, with every
+miss in ``signoff/pending``. In the RTL the scan outputs are tied to 0 and the layout flow stitches the
+chains.
