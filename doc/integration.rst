@@ -25,15 +25,16 @@ Views
      - Delivered, one file per mode (``func.sdc``, ``shift.sdc``).
    * - Abstract LEF and Liberty (SS, TT, FF) of the slice
      - slice
-     - The flow writes them from the routed slice with its extracted wires. No routed slice of the
-       current outline exists yet, so neither do its views. The top's last placement used views of the
-       previous outline.
+     - Written from the routed slice with its extracted wires, each corner in a session of its own and
+       from an SDC without driving cells (``make slice-views``).
    * - GDS, routed netlist and SPEF of the slice
      - slice
-     - Written by the flow's final stage, which is not reached for the current outline.
-   * - GDS, routed netlist, SPEF, abstract LEF and Liberty of the engine
+     - Written by the flow's final stage (``make slice-final``). The slice's whole sign-off passes on them.
+   * - GDS (with the slices merged), routed netlist, SPEF, abstract LEF and Liberty of the engine
      - top
-     - Not delivered yet. The flow stops after placement.
+     - Written by ``make top-final top-views``. ``make handoff`` gathers the views of both levels with
+       their SDC files. The engine's timing views leave out path exceptions that are given with
+       ``-through`` or ``-to``, so they may be slightly tighter than the engine itself.
 
 Clocks
 ------
@@ -142,8 +143,5 @@ drop in them is not modelled.
 Not delivered yet
 -----------------
 
-The routed slice of the current outline, and with it the slice's clock report, GDS, SPEF and views.
-Detailed routing of the previous outline stopped on macro pins that lie off the M4 tracks, and the
-floorplan still places the macros that way. The engine's clock tree, routing,
-extraction and sign-off, its GDS, SPEF, routed netlist and abstract, and the flat timing and IR drop runs.
-The figures of the specification are budgets and estimates until those runs exist.
+Everything listed above is built by make from the repository. What the engine's sign-off and the project's
+own checks still report as open is listed in ``signoff/pending`` and in the runs, with its figure.
