@@ -69,3 +69,13 @@ beside this file.
      - 0
      - 0
      - 15,052 core (27,450 cells)
+   * - `006 <006-top-signoff.rst>`_
+     - f0b7b22
+     - kvg_top
+     - SIGNOFF OPEN (ir)
+     - +0.124
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 163,821 die (243,329 cells, both levels)
