@@ -78,15 +78,15 @@ pass yet is listed in ``tb/pending``.
      - The insertion estimate left out a second gate level in the slice, took the root gate too fast and
        the trunk too short. The latest sink can reach 586 ps against the 600 ps limit.
      - Insertion budget of 520 ps at SS at the latest sink. Port registers are balanced among themselves.
-     - Flat clock report of insertion and skew by slice and macro, flat timing to every output port at SS
-       (first full pass, not run yet).
+     - Flat clock report (Runs, record 007): insertion 472 to 550 ps and skew 78.1 ps at SS at every flop
+       and SRAM pin. Flat timing to every output port at SS: worst +213.5 ps (``part_ready``).
    * - DR-9
      - medium
      - At the cut between columns 0 and 1 the spine needs more wires than it has tracks.
      - Requests narrowed to 32 bits with a column request stage, slice rows close to the north and south
        edges, and a track table for every cut.
-     - Global route of ``kvg_top`` with the slice abstracts (first full pass, not run yet);
-       ``workload`` figure ``request_latency``.
+     - Global route of the routed engine: worst spine window 83.6% of M4 and 83.4% of M6, no overflow;
+       ``workload`` figure ``request_latency`` 6.
    * - DR-10
      - medium
      - A head-group change under traffic, or an invalid entry in a shared group, strands a page in some

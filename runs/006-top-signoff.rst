@@ -39,7 +39,7 @@ configuration (the descriptor's reserved bits, the ring handshake and the data i
 stage's repair had removed the port buffer of ``part_valid``, and the flow now keeps every port buffer. The
 drop read 2.32% on VDD and 2.14% on VSS with one feed point for each bump.
 
-Three layouts of the bump model and the mesh were tried against the top's 2.0%:
+Two feeds of the bump model were tried in whole runs against the top's 2.0%:
 
 ============================================== =========== ===========
 Feed                                           VDD         VSS
@@ -48,6 +48,8 @@ one point a bump, 50 um pitch                  2.32%       2.14%
 points every 2 um under each 16 um pad         2.10%       2.10%
 ============================================== =========== ===========
 
-The worst drop sits inside the slices farthest from a bump, so more metal between the M9 straps and the
-slices' M6 pins, or bumps placed over the slice corners, is the next step. The drop stays listed in
+The worst drop sits where each slice's current enters the middle of its M6 supply strips, inside the slices
+farthest from a bump. After this run a bump grid locked to the slices, a VDD and a VSS bump 12 um either
+side of each slice centre, was committed (4c12dfa, 5cf7f16). Its whole run did not finish in this session,
+so the figure above is still that of the earlier feed. The drop stays listed in
 ``signoff/pending`` with its figure. The project's own checks across both levels are in runs/007.

@@ -79,3 +79,13 @@ beside this file.
      - 0
      - 0
      - 163,821 die (243,329 cells, both levels)
+   * - `007 <007-own-checks.rst>`_
+     - f0b7b22
+     - both, flat
+     - own checks
+     - +0.055
+     - 0
+     - -0.0045 (FF)
+     - n/a
+     - n/a
+     - n/a
