@@ -19,7 +19,7 @@ slice_env = BLOCK_DIR=$(SLICE_BUILD) SYNTH_NETLIST=$(SLICE_BUILD)/synth.v \
 SLICE_LATE_FLOW := flow/lib.tcl flow/kvg_slice/corners.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-picture \
-	slice-route-picture slice-signoff slice-ci slice-eqcheck slice-check slice-early
+	slice-route-picture slice-signoff slice-ci slice-equiv slice-check slice-early
 
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
@@ -119,11 +119,11 @@ slice-signoff: $(SLICE_BUILD)/final.gds
 	  status=$$?; grep "^[A-Z]\+ \|^SIGNOFF" $(SLICE_BUILD)/signoff.log; exit $$status
 
 # Checks of CI on the placed slice
-slice-eqcheck: $(SLICE_BUILD)/3_place.odb
-	THREADS=$(THREADS) $(equiv_run) kvg_slice $(SLICE_BUILD)/3_place.v $(SLICE_BUILD)/stages $(SLICE_BUILD)/eqcheck \
-	  "$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)" $(SLICE_RTL) > $(SLICE_BUILD)/eqcheck.log 2>&1 \
-	  || { tail -5 $(SLICE_BUILD)/eqcheck.log; exit 1; }
-	@tail -1 $(SLICE_BUILD)/eqcheck.log
+slice-equiv: $(SLICE_BUILD)/3_place.odb
+	THREADS=$(THREADS) $(equiv_run) kvg_slice $(SLICE_BUILD)/3_place.v $(SLICE_BUILD)/stages $(SLICE_BUILD)/equiv \
+	  "$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)" $(SLICE_RTL) > $(SLICE_BUILD)/equiv.log 2>&1 \
+	  || { tail -5 $(SLICE_BUILD)/equiv.log; exit 1; }
+	@tail -1 $(SLICE_BUILD)/equiv.log
 
 slice-check: $(SLICE_BUILD)/3_place.odb
 	CHECK_DB=$< $(pnr_run) -log $(SLICE_BUILD)/check_targets.log flow/check_targets.tcl > /dev/null \
@@ -137,4 +137,4 @@ slice-early: $(SLICE_BUILD)/3_place.odb
 
 # The flow through global placement, with its checks; the CI run starts it from a clean slice build
 slice-ci: slice-place
-	$(MAKE) --no-print-directory slice-eqcheck slice-check slice-early
+	$(MAKE) --no-print-directory slice-equiv slice-check slice-early
