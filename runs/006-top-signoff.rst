@@ -48,8 +48,9 @@ one point a bump, 50 um pitch                  2.32%       2.14%
 points every 2 um under each 16 um pad         2.10%       2.10%
 ============================================== =========== ===========
 
-The worst drop sits where each slice's current enters the middle of its M6 supply strips, inside the slices
-farthest from a bump. After this run a bump grid locked to the slices, a VDD and a VSS bump 12 um either
-side of each slice centre, was committed (4c12dfa, 5cf7f16). Its whole run did not finish in this session,
-so the figure above is still that of the earlier feed. The drop stays listed in
+The worst drop sits where each slice's 46 mA enters the middle of its M6 supply strips, inside the slices
+farthest from a bump. A third feed, a grid locked to the slices with a bump of each rail 12 um from every
+slice centre but only 48 bumps a rail, read 2.45% and 2.40% in a run of its own and was dropped again, so the
+committed feed is the one of the table's second row. More metal between the M9 straps and the slices' M6
+pins is the next step. The drop stays listed in
 ``signoff/pending`` with its figure. The project's own checks across both levels are in runs/007.

@@ -15,6 +15,9 @@ Modelled slice latency against flat            24.7 ps at most, 8 placements  25
 SLVT share                                     0% of 326,172 cells            25%
 Hold buffers, slice and top                    4.89%, 3.62% of cell area      8%
 Idle against full-load power, a slice          1.8% (0.129 against 7.370 mW)  15%
+Idle against full-load power, the top          4.1% (standard cells)          15%
+Scan shift through every chain, both levels    no bit wrong or unknown        all chains
+Static drop as sign-off reads it               2.10% (top), 0.88% (slice)     2.0%, 1.0%
 Slice alone, flat setup and hold               +55.0 ps, +5.8 ps              0 ns
 ============================================== ============================== ==========
 
@@ -29,5 +32,5 @@ The hold miss sits on the write-stream outputs, whose output register is clocked
 while the top's own run (a slice as its Liberty view) read +8.9 ps. Hold buffers on those outputs, as an
 ECO on the routed engine, are the next step; it stands in ``signoff/pending`` under ``flat_timing``. The
 modelled slice latency lies 24.7 ps above its flat value at the earliest sink, within the 25 ps but with no
-margin. The idle power of the whole engine and the engine's scan shift check had not finished when this
-record was written; the slice's scan shift passed earlier on its own netlist (four chains, every bit).
+margin. ``make checks`` ended ``CHECKS FAIL: check-flat check-ir``, the two misses above, with every other check
+passing.
