@@ -28,8 +28,10 @@ Slice alone, flat setup and hold               +55.0 ps, +5.8 ps              0 
     kvg_top SS skew: 78.1 ps
     kvg_top SS model u_slice_0: min 242.8 against 218.1 flat, max 286.4 against 287.9 flat
 
-The hold miss sits on the write-stream outputs, whose output register is clocked early in flat timing,
-while the top's own run (a slice as its Liberty view) read +8.9 ps. Hold buffers on those outputs, as an
+The hold miss sits on the write-stream outputs. The top's own run reads +33.5 ps on those ports, because
+sign-off counts port budgets from the mean clock arrival at the top's registers, while the flat run takes
+the mean over every register of both levels, slice flops included, which arrive 30 to 40 ps later. Which
+reference the flat check should use for the engine's ports is not settled, so the miss stands. Hold buffers on those outputs, as an
 ECO on the routed engine, are the next step; it stands in ``signoff/pending`` under ``flat_timing``. The
 modelled slice latency lies 24.7 ps above its flat value at the earliest sink, within the 25 ps but with no
 margin. ``make checks`` ended ``CHECKS FAIL: check-flat check-ir``, the two misses above, with every other check
