@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# Outline at RTL freeze: 133.81 x 114.48 um, the slice at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15319

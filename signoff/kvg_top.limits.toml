@@ -90,3 +90,8 @@ max = 64
 [[goal]]
 figure = "bench_request_latency"
 max = 7
+
+# Outline at RTL freeze: 572.4 x 286.2 um, the 2:1 engine of eight slices at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 163821
