@@ -2,10 +2,14 @@
 include = "signoff/kvg_slice.limits.toml"
 design = "designs/kvg_slice.json"
 
+# Build folder, which a layout experiment can redirect with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/kvg_slice/synth.v"
-def = "build/kvg_slice/final.def"
-gds = "build/kvg_slice/final.gds"
+synth = "$build/kvg_slice/synth.v"
+def = "$build/kvg_slice/final.def"
+gds = "$build/kvg_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,10 +3,14 @@ include = "signoff/kvg_top.limits.toml"
 design = "designs/kvg_top.json"
 patience = 4
 
+# Build folder, which a layout experiment can redirect with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/kvg_top/synth.v"
-def = "build/kvg_top/final.def"
-gds = "build/kvg_top/final.gds"
+synth = "$build/kvg_top/synth.v"
+def = "$build/kvg_top/final.def"
+gds = "$build/kvg_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -18,9 +22,9 @@ sdc = ["constraints/kvg_top/shift.sdc"]
 
 [[macro]]
 name = "kvg_slice"
-lef = "build/kvg_slice/views/kvg_slice.lef"
-gds = "build/kvg_slice/final.gds"
-lib = { slow = "build/kvg_slice/views/kvg_slice_ss.lib", typical = "build/kvg_slice/views/kvg_slice_tt.lib", fast = "build/kvg_slice/views/kvg_slice_ff.lib" }
+lef = "$build/kvg_slice/views/kvg_slice.lef"
+gds = "$build/kvg_slice/final.gds"
+lib = { slow = "$build/kvg_slice/views/kvg_slice_ss.lib", typical = "$build/kvg_slice/views/kvg_slice_tt.lib", fast = "$build/kvg_slice/views/kvg_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
