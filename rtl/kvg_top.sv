@@ -5,8 +5,8 @@ module kvg_top (
   input logic rst_n,
   input logic ring_rst_n,
   input logic scan_en,
-  input logic [34:0] scan_in,
-  output logic [34:0] scan_out,
+  input logic [40:0] scan_in,
+  output logic [40:0] scan_out,
   input logic desc_valid,
   input logic [63:0] desc_data,
   output logic desc_ready,
@@ -552,7 +552,7 @@ module kvg_top (
     .stat_ready(stat_ready[7])
   );
 
-  // The top's own chains (32 to 34) are stitched after placement.
-  assign scan_out[34:32] = 3'b000;
+  // The top's own chains (32 to 40) are stitched after placement.
+  assign scan_out[40:32] = '0;
 
 endmodule

@@ -63,11 +63,14 @@ set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max 4000 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
-# Scan ports, idle in this mode: bits 0 to 33 belong to clk and bit 34 to ring_clk. They get 20% of their
-# clock's period outside.
+# Scan ports, idle in this mode: bit 34 belongs to ring_clk and every other bit of 0 to 40 to clk. They get 20%
+# of their clock's period outside.
+set ring_bit 34
 set core_bits {}
-for {set bit 0} {$bit < 34} {incr bit} {
-    lappend core_bits $bit
+for {set bit 0} {$bit <= 40} {incr bit} {
+    if {$bit != $ring_bit} {
+        lappend core_bits $bit
+    }
 }
 set core_scan_in [get_ports [concat scan_en [lmap bit $core_bits {format {scan_in[%d]} $bit}]]]
 set core_scan_out [get_ports [lmap bit $core_bits {format {scan_out[%d]} $bit}]]
@@ -75,10 +78,12 @@ set_input_delay {*}$core_outside -max [expr {0.20 * $core_period}] $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max [expr {0.20 * $core_period}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$ring_outside -max [expr {0.20 * $ring_period}] [get_ports {scan_in[34]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$ring_outside -max [expr {0.20 * $ring_period}] [get_ports {scan_out[34]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[34]}]
+set ring_scan_in [get_ports [format {scan_in[%d]} $ring_bit]]
+set ring_scan_out [get_ports [format {scan_out[%d]} $ring_bit]]
+set_input_delay {*}$ring_outside -max [expr {0.20 * $ring_period}] $ring_scan_in
+set_input_delay {*}$ring_outside -min 0 $ring_scan_in
+set_output_delay {*}$ring_outside -max [expr {0.20 * $ring_period}] $ring_scan_out
+set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 
 # Resets
 # Both reset pins are asynchronous and enter through a two-flop synchronizer of their own clock. The bound of

@@ -26,9 +26,12 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 set outside [expr {0.40 * $period}]
+set ring_bit 34
 set core_bits {}
-for {set bit 0} {$bit < 34} {incr bit} {
-    lappend core_bits $bit
+for {set bit 0} {$bit <= 40} {incr bit} {
+    if {$bit != $ring_bit} {
+        lappend core_bits $bit
+    }
 }
 
 # Core clock ports
@@ -43,8 +46,8 @@ set_output_delay {*}$core_outside -max $outside $core_out
 set_output_delay {*}$core_outside -min 0 $core_out
 
 # Ring clock ports
-set ring_in [get_ports {ring_in_valid ring_in_data[*] ring_out_ready scan_in[34]}]
-set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data[*] scan_out[34]}]
+set ring_in [get_ports [list ring_in_valid {ring_in_data[*]} ring_out_ready [format {scan_in[%d]} $ring_bit]]]
+set ring_out [get_ports [list ring_in_ready ring_out_valid {ring_out_data[*]} [format {scan_out[%d]} $ring_bit]]]
 set_input_delay {*}$ring_outside -max $outside $ring_in
 set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max $outside $ring_out
