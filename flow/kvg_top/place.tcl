@@ -12,8 +12,9 @@ set density 0.55
 global_placement -timing_driven -density $density
 
 # Scan chains
-# Two chains of clk flops on bits 32 and 33 of the scan ports, split at the median x, and one of ring_clk flops
-# on bit 34. Each chain loops out from its scan pins at the south end of the middle channel and back.
+# Eight chains of clk flops, in strips of equal count from west to east on bits 32, 33 and 35 to 40 of the scan
+# ports, and one chain of ring_clk flops on bit 34. Each chain loops out from the end of its strip nearer the
+# middle channel, where the scan pins are, and back.
 source flow/kvg_top/scan.tcl
 set scan_masters {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
 set domains [dict create clk {} ring_clk {}]
@@ -30,14 +31,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     dict lappend domains [dict get $clock_of [$inst getName]] $inst
 }
-set spine_middle [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]] / 2}]
+set die [[ord::get_db_block] getDieArea]
+set spine_middle [expr {[ord::dbu_to_microns [$die yMax]] / 2}]
+set middle_x [expr {[$die xMax] / 2}]
+set core_bits {32 33 35 36 37 38 39 40}
 set core_flops [lsort -integer -index 1 [lmap inst [dict get $domains clk] {list $inst [lindex [inst_center $inst] 0]}]]
-set half [expr {[llength $core_flops] / 2}]
+set count [llength $core_flops]
+set strips [llength $core_bits]
 set chains [dict create]
-dict set chains 32 [spine_chain_order [lmap flop [lrange $core_flops 0 [expr {$half - 1}]] {lindex $flop 0}] \
-    -1 $spine_middle 4.0 {*sync*}]
-dict set chains 33 [spine_chain_order [lmap flop [lrange $core_flops $half end] {lindex $flop 0}] \
-    1 $spine_middle 4.0 {*sync*}]
+for {set strip 0} {$strip < $strips} {incr strip} {
+    set flops [lrange $core_flops [expr {$strip * $count / $strips}] [expr {($strip + 1) * $count / $strips - 1}]]
+    set direction [expr {[lindex $flops [expr {[llength $flops] / 2}] 1] < $middle_x ? -1 : 1}]
+    dict set chains [lindex $core_bits $strip] \
+        [spine_chain_order [lmap flop $flops {lindex $flop 0}] $direction $spine_middle 4.0 {*sync*}]
+}
 dict set chains 34 [spine_chain_order [dict get $domains ring_clk] 1 $spine_middle 4.0 {*sync*}]
 dict for {bit walk} $chains {
     stitch_top_chain $walk $bit

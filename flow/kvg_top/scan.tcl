@@ -1,9 +1,9 @@
 # kvg_top scan chains: order by place along the spine and stitch onto the top's own scan ports
 
-# Orders one chain's flops as a loop that leaves the scan pins along the lower half of the spine and comes back
-# along the upper half, so that both ends lie near the pins. Each half is walked in columns of column_width um,
-# up and down in turn. direction is -1 for a chain that runs west and 1 for one that runs east. A flop that
-# matches no_end_pattern (a synchronizer's first stage) never ends the chain.
+# Orders one chain's flops as a loop that runs out along the lower half of the spine and comes back along the
+# upper half, so that both ends lie at the end nearer the scan pins. Each half is walked in columns of
+# column_width um, up and down in turn. direction is -1 for a chain that runs west and 1 for one that runs east.
+# A flop that matches no_end_pattern (a synchronizer's first stage) never ends the chain.
 proc spine_chain_order {flops direction spine_middle column_width no_end_pattern} {
     set width [ord::microns_to_dbu $column_width]
     set middle [ord::microns_to_dbu $spine_middle]
