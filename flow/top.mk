@@ -48,7 +48,7 @@ $(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNT
 
 # Floorplan: slices, keep-outs, taps, power grid, pins and the scan swap
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS)/kvg_slice.lef $(TOP_SDC) $(TOP_SCRIPTS) \
-		flow/kvg_top/floorplan.tcl flow/kvg_top/pdn.tcl
+		flow/kvg_top/floorplan.tcl flow/kvg_top/pdn.tcl flow/kvg_top/pins.tcl
 	@echo "kvg_top: floorplan, log in $(TOP_DIR)/2_floorplan.log"
 	@$(top_env) START_NETLIST=$< $(pnr_run) flow/kvg_top/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/2_floorplan.log; exit 1)
@@ -81,7 +81,8 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/kvg_top/clock.tcl flow/kvg_top
 	@tail -5 $(TOP_DIR)/reports/cts_groups.txt; cat $(TOP_DIR)/reports/cts_summary.txt
 
 # Global route with repair, the spine's track use, detailed route to M7 and row fill
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/kvg_top/route.tcl flow/kvg_top/spine_use.tcl flow/kvg_top/clock_groups.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/kvg_top/route.tcl flow/kvg_top/pins.tcl flow/kvg_top/spine_use.tcl \
+		flow/kvg_top/clock_groups.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
 	@echo "kvg_top: routing, log in $(TOP_DIR)/5_route.log"
 	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules $(pnr_run) flow/kvg_top/route.tcl > $(TOP_DIR)/5_route.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/5_route.log; exit 1)

@@ -159,7 +159,32 @@ set m7_pitch 0.064
 set m7_track_offset 0.016
 set clock_x [expr {[snap_down [expr {$middle - $m7_track_offset}] $m7_pitch] + $m7_track_offset}]
 place_pin -pin_name clk -layer M7 -location [list $clock_x 0.5] -pin_size {0.032 1.0}
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+# Pins keep clear of the slices' edges. The closed stretches count from the pins' centres, so they take half the
+# widest pin as well.
+source flow/kvg_top/pins.tcl
+set reach [expr {$pin_clearance + 0.016}]
+set die [$block getDieArea]
+set closed {}
+foreach inst $slices {
+    set box [$inst getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+        if {$x > [$die xMin] && $x < [$die xMax]} {
+            set stretch [list [expr {[microns $x] - $reach}] [expr {[microns $x] + $reach}]]
+            lappend closed bottom $stretch top $stretch
+        }
+    }
+    foreach y [list [$box yMin] [$box yMax]] {
+        if {$y > [$die yMin] && $y < [$die yMax]} {
+            set stretch [list [expr {[microns $y] - $reach}] [expr {[microns $y] + $reach}]]
+            lappend closed left $stretch right $stretch
+        }
+    }
+}
+set regions [lsort -unique [lmap {edge stretch} $closed {format "%s:%.3f-%.3f" $edge {*}$stretch}]]
+set excludes [concat {*}[lmap region $regions {list -exclude $region}]]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks {*}$excludes
+fail_on_pins_near_edges kvg_slice $pin_clearance
 
 # Checks and database
 fail_on_illegal_macros

@@ -7,87 +7,10 @@ source flow/kvg_top/spine_use.tcl
 source flow/kvg_top/clock_groups.tcl
 
 # Pins at the slices' edges
-# The floorplan fills every M5 track of the middle channel with pins, and its last track and the first M7 track
-# beyond lie within a via's reach of a slice's outline, whose abstract blocks M1 to M6 whole. The router then
-# cannot leave such a pin without a spacing fault or a short. Each of these pins moves onto the nearest free M7
-# track at least 1 um inside the slice and clear of the grid's straps, on the same edge.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set m7 [$tech findLayer M7]
-set m7_pitch 64
-set m7_offset 16
-set clearance [ord::microns_to_dbu 0.1]
-set slice_edges {}
-foreach inst [macros_of kvg_slice] {
-    set box [$inst getBBox]
-    lappend slice_edges [list [$box xMin] 1] [list [$box xMax] -1]
-}
-set used [dict create]
-set sizes [dict create]
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] ne "M7"} continue
-            dict set used [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] == 0}]] 1
-            dict incr sizes [list [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]
-        }
-    }
-}
-set pin_size [lindex [lsort -stride 2 -index 1 -integer -decreasing $sizes] 0]
-set straps {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-            if {[$sbox getTechLayer] eq $m7} {
-                lappend straps [list [expr {[$sbox xMin] - 4 * $clearance}] [expr {[$sbox xMax] + 4 * $clearance}]]
-            }
-        }
-    }
-}
-proc on_strap {x} {
-    foreach strap $::straps {
-        if {$x > [lindex $strap 0] && $x < [lindex $strap 1]} {
-            return 1
-        }
-    }
-    return 0
-}
-set moved {}
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        set boxes [$bpin getBoxes]
-        if {[llength $boxes] != 1} continue
-        set box [lindex $boxes 0]
-        if {[[$box getTechLayer] getName] ni {M5 M7}} continue
-        set inward ""
-        foreach edge $slice_edges {
-            lassign $edge x side
-            if {[$box xMax] > $x - $clearance && [$box xMin] < $x + $clearance} {
-                set inward [list $x $side]
-            }
-        }
-        if {$inward eq ""} continue
-        lassign $inward x side
-        set track [expr {(($x + $side * [ord::microns_to_dbu 1.0] - $m7_offset) / $m7_pitch) * $m7_pitch + $m7_offset}]
-        set bottom [expr {[$box yMin] == 0}]
-        while {[dict exists $used [list $track $bottom]] || [on_strap $track]} {
-            incr track [expr {$side * $m7_pitch}]
-        }
-        lassign $pin_size width height
-        set y0 [$box yMin]
-        set y1 [expr {$y0 + $height}]
-        if {[$box yMax] >= [[$block getDieArea] yMax]} {
-            set y1 [$box yMax]
-            set y0 [expr {$y1 - $height}]
-        }
-        odb::dbBox_destroy $box
-        odb::dbBox_create $bpin $m7 [expr {$track - $width / 2}] $y0 [expr {$track + $width / 2}] $y1
-        dict set used [list $track $bottom] 1
-        lappend moved [$bterm getName]
-    }
-}
-puts "route: [llength $moved] pins moved off the slices' edges onto M7: $moved"
+# The floorplan keeps every pin clear of the slices' outlines. One that is not stops the flow here, since the
+# router cannot leave it cleanly.
+source flow/kvg_top/pins.tcl
+fail_on_pins_near_edges kvg_slice $pin_clearance
 
 # Global route
 # A tenth of every layer's tracks is held back, as in the slice, for the detailed router's pin access.
