@@ -286,7 +286,7 @@ proc chain_successor {net} {
     return ""
 }
 
-foreach bit {32 33 34} {
+foreach bit {32 33 34 35 36 37 38 39 40} {
     set in_net [port_net "scan_in\[$bit\]"]
     set first [chain_successor $in_net]
     set head [[iterm_of $first SI] getNet]
