@@ -49,7 +49,12 @@ set ::clock_tree_built 1
 # In shift mode scan_en opens every clock gate by its test enable. A clock gate whose test enable is a constant
 # 1 passes no clock edge in the timer, which would leave every gated register untimed, so the constant is
 # put on the scan flops' own enable pins instead and the clock gates see scan_en as data.
+set shift_held 0
 proc hold_shift_at_flops {} {
+    if {$::shift_held} {
+        return
+    }
+    set ::shift_held 1
     unset_case_analysis [get_ports scan_en]
     set enables [get_pins -hierarchical -filter "lib_pin_name == SE" *]
     set flop_enables {}
