@@ -103,16 +103,56 @@ Units and pipeline
    * - ``ring_node``
      - Ring protocol in ``ring_clk`` and the ring side of the crossing.
 
-We planned 26,000 cells a slice at two merge lanes and 12,000 at the top. The first synthesis of the whole
-slice gave 25,815 cells and 5,391 registers, and the slice of the current RTL synthesizes to 27,285 cells and
-5,946 registers (Runs, records 001 and 002). MERGE_LANES lives in ``kvg_pkg`` and may be 1 or 2. One lane
-gives 22,769 cells, 3,231 under the target against 1,402 over for two lanes, and a partial would take 128
-cycles instead of 64, so MERGE_LANES is 2. The merge unit alone is about 23,000 cells of the slice.
+Sizes
+~~~~~
 
-The top synthesizes to about 23,700 cells and 12,001 registers with the slices as black boxes, 81 of the
-cells being clock gates of its wide registers. The write-stream multiplexer takes about half of that, and its
-16 write slots of 266 bits alone about 6,600 cells, so the plan's 12,000 does not hold at these credit
-depths.
+We first estimated 26,000 cells a slice at two merge lanes and 12,000 at the top, about 220,000 placed
+cells for the engine. The first synthesis of the whole slice gave 25,815 cells and 5,391 registers (Runs,
+record 001). MERGE_LANES lives in ``kvg_pkg`` and may be 1 or 2. One lane gives 22,769 cells, 3,231 under
+the estimate against 1,402 over for two lanes, and a partial would take 128 cycles instead of 64, so
+MERGE_LANES is 2, its largest value. The merge unit alone is about 23,000 cells of the slice.
+
+The top is near twice its estimate. It synthesizes to 23,729 cells and 12,001 registers with the slices as
+black boxes, and most of those registers are the buffers behind the write and partial credits. The
+write-stream multiplexer holds 6,476 of them (two write slots of 266 bits for each slice and a two-entry
+stage buffer of 269 bits in each column), and the partial router 1,840 (its pin register, skid buffer and
+column registers, 258 bits each).
+
+Placement adds buffers on the long spine nets and at the ports, and the clock and hold steps add the trees,
+the delay matching of the top's columns and the hold buffers. At the top, buffers and delay cells are 12,367
+of the placed cells after placement and 24,061 at the end. We therefore plan from here on with the sizes of
+the signed-off slice (Runs, record 005) and the routed engine (Runs, record 006), both with MERGE_LANES = 2.
+
+.. list-table:: Planned sizes in cells
+   :header-rows: 1
+   :widths: 16 18 18 24 24
+
+   * - Level
+     - First estimate
+     - Synthesized
+     - Placed, after placement
+     - Placed, final database
+   * - Slice
+     - 26,000
+     - 27,450
+     - 31,027
+     - 34,795
+   * - Top
+     - 12,000
+     - 23,729
+     - 36,117
+     - 47,812
+   * - Engine
+     - 220,000
+     - 243,329
+     - 284,333
+     - 326,172
+
+Synthesized counts are the sign-off's, without buffers and ties. Placed counts are the standard cells in the
+flow's ``3_place.odb`` and ``final.odb`` of each level, without tap cells (2,525 a slice and 4,458 at the
+top) and without fill (110,507 and 902,876 in the final databases). The engine counts eight slices and the
+top. The sign-off's size check allows 1.5 times the cells setting of its limits, which is 52,000 a slice and
+24,000 at the top, so 78,000 and 36,000 synthesized cells.
 
 Memories
 --------
