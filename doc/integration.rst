@@ -89,9 +89,34 @@ Port timing
 
 Every port is registered at the pin. The exceptions are ``fab_req_ready``, ``wr_ready`` and
 ``ring_out_ready``, which also drive the load enable of their own output register. The budgets below are
-the share of the period outside the engine, counted from the mean clock arrival at the engine's port
-registers, with a minimum delay of 0. They assume a BUFx4_ASAP7_75t_R driver on every input and a 5 fF load
-on every output.
+the share of the period outside the engine, counted from the engine's port clock latency, with a minimum
+delay of 0. They assume a BUFx4_ASAP7_75t_R driver on every input and a 5 fF load on every output.
+
+The port clock latency of a clock is the mean arrival at the engine's own registers, from the clock pin
+(specification, section Port reference). The chip balances the registers that face the engine's ports to
+it. The flat timing across both levels at commit b9d83d1 measured it on the layout of Runs, record 006, at
+SS and FF with ``make check-flat`` and at TT with the same script.
+
+.. list-table:: Port clock latency
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``clk``, ps (11,646 registers)
+     - ``ring_clk``, ps (355 registers)
+   * - SS
+     - 458.1
+     - 136.9
+   * - TT
+     - 343.6
+     - 97.7
+   * - FF
+     - 279.5
+     - 76.3
+
+The engine's registers on port paths lie within 15 ps of the ``clk`` figure at every corner. On
+``ring_clk`` they spread from 82 ps before to 9 ps after it at SS, because some of the ring node's registers,
+such as that of ``ring_out_valid``, take the clock ahead of the node's clock gate.
 
 .. list-table::
    :header-rows: 1

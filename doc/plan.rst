@@ -886,12 +886,36 @@ A partial merges in 64 cycles on two lanes, since each data beat is four registe
 take one word a cycle (section Merge unit). A flush sends about one beat every 7 cycles. Pages and flushes
 of one slice take turns on its write port.
 
+Port reference
+~~~~~~~~~~~~~~
+
+Every port budget of either level counts from that level's port reference, the mean clock arrival at the
+level's own registers at the corner being timed. These are the registers that the clock triggers on its
+rising edge in the level's own netlist, without SRAMs and clock gates, and at the top without anything inside
+a slice. Each register counts at the midpoint of its early and late arrival, and the constraints give every
+port delay the register nearest that mean as its reference pin. This is the set that the sign-off averages,
+because it times each slice by its view, and its port check keeps every register on a port path within 5%
+of the period of the mean.
+
+The tree keeps the port registers together, so they alone would give nearly the same mean. At FF the 939
+port registers of ``clk`` at the top average 279.8 ps, against 279.5 ps for all 11,646 of the top's
+registers (flat timing at commit b9d83d1 on the layout of Runs, record 006). The flat timing across both
+levels takes the same reference for the engine's ports and times the paths between the levels with
+propagated clocks. A mean over the slice flops as well, which sit behind the slice's own tree, moved the
+reference register's clock 28 ps later at FF and took about that much hold margin from the engine's outputs.
+
+Note that a timer checks a port against the reference register's own clock path and not against the mean
+itself. For hold at an output, the flat timing takes that register's late arrival less the clock path that
+it shares with the launching register, while the sign-off's figures match its early arrival. The two can
+therefore read the same port far apart. At ``wr_data[3]`` at FF the flat timing reads +23.5 ps and the top's
+sign-off of Runs, record 006 reads +58.1 ps, while against the mean itself plus the hold uncertainty the
+output holds by 38 ps.
+
 Slice port budget
 ~~~~~~~~~~~~~~~~~
 
 One budget serves all eight copies. Every slice port is a flop at the pin, and we give the top 60% of the
-period on slice inputs and 70% on slice outputs, counted from the mean clock arrival at the slice's port
-registers.
+period on slice inputs and 70% on slice outputs, counted from the slice's port reference.
 
 .. list-table::
    :header-rows: 1
