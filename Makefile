@@ -106,3 +106,15 @@ handoff: $(BUILD)/kvg_top/views/kvg_top.lef $(BUILD)/kvg_top/final.gds $(BUILD)/
 	cp $(BUILD)/kvg_slice/final.gds $(BUILD)/kvg_slice/final.v $(BUILD)/kvg_slice/final.spef \
 	  $(BUILD)/kvg_slice/views/*.lef $(BUILD)/kvg_slice/views/*.lib constraints/kvg_slice/*.sdc $(HANDOFF_DIR)/kvg_slice/
 	@ls $(HANDOFF_DIR)/*
+
+.PHONY: check-lef
+
+# $(1) level, $(2) LEF, $(3) GDS
+lef_check = $(KLAYOUT) -zz -r checks/lef_gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd cell=$(1) -rd lef=$(2) -rd gds=$(3)
+
+# Each level's abstract LEF against its GDS: outline, extent and pins
+check-lef:
+	@failed=0; \
+	$(call lef_check,kvg_slice,$(SLICE_BUILD)/views/kvg_slice.lef,$(SLICE_BUILD)/final.gds) || failed=1; \
+	$(call lef_check,kvg_top,$(TOP_DIR)/views/kvg_top.lef,$(TOP_DIR)/final.gds) || failed=1; \
+	[ $$failed -eq 0 ] && echo "lef_gds: PASS" || { echo "lef_gds: FAIL"; exit 1; }
