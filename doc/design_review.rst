@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and worked only from the
 requirements and the plan. Each row below is a fault that they could show with a concrete case, the fix that
 went into the specification, and the test or run that covers it. Rows DR-1 to DR-10 come from that review.
-Rows SR-1 to SR-5 come from a second reading of the plan, and rows OR-1 onwards from our own review of the
-specification while it was written. Test names are the bench's runs (``+test=NAME``); a run that does not
-pass yet is listed in ``tb/pending``.
+Rows SR-1 to SR-5 come from a second reading of the plan, rows OR-1 onwards from our own review of the
+specification while it was written, and rows CR-1 onwards from a design review of the closure. Test names
+are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in ``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +186,12 @@ pass yet is listed in ``tb/pending``.
      - None in the design. The first shows only in the table SRAM's contents, the second only in idle power,
        which the project's idle power check measures (1.8% of full load for one slice, runs/005).
      - Listed here as a weakness of the bench.
+   * - CR-1
+     - medium
+     - The top's two core scan chains hold 5,823 flops each against 1,486 in every slice chain, so the
+       engine's shift time is set by the top and is four times what balanced chains need.
+     - After the RTL freeze, ``scan_in`` and ``scan_out`` widened to 41 bits. The top's core flops form eight
+       chains stitched by place along the spine, on bits 32, 33 and 35 to 40, and bit 34 keeps the ring chain.
+     - The project's scan shift check on the placed engine at commit 290408b: all 41 chains shift without a
+       wrong or unknown bit, the top's core chains hold 1,455 to 1,456 flops and the longest chain is a
+       slice's 1,487. The routed engine is not checked yet.

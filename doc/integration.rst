@@ -60,29 +60,66 @@ Scan
 ----
 
 Scan is full scan with muxed scan flops and no lockup latches, and every chain stays in one clock domain.
-``scan_en`` high selects shift and opens every clock gate.
+``scan_en`` high selects shift and opens every clock gate. The engine has 41 chains, and the longest one
+sets the shift length of a pattern, 1,487 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 55
+   :widths: 22 14 46 18
 
    * - ``scan_in`` / ``scan_out`` bit
      - Clock
      - Chain
+     - Flops
    * - 4s + k (s = 0 to 7, k = 0 to 3)
      - ``clk``
      - Chain k of slice s, wired straight through the top.
-   * - 32, 33
+     - 1,486 (k = 0, 2), 1,487 (k = 1, 3)
+   * - 32
      - ``clk``
-     - The top's core chains.
+     - The top's core chain of strip 1 of 8, the westmost.
+     - 1,455
+   * - 33
+     - ``clk``
+     - Core chain, strip 2.
+     - 1,456
    * - 34
      - ``ring_clk``
      - The top's ring chain.
+     - 355
+   * - 35
+     - ``clk``
+     - Core chain, strip 3.
+     - 1,456
+   * - 36
+     - ``clk``
+     - Core chain, strip 4.
+     - 1,456
+   * - 37
+     - ``clk``
+     - Core chain, strip 5.
+     - 1,455
+   * - 38
+     - ``clk``
+     - Core chain, strip 6.
+     - 1,456
+   * - 39
+     - ``clk``
+     - Core chain, strip 7.
+     - 1,456
+   * - 40
+     - ``clk``
+     - Core chain, strip 8, the eastmost.
+     - 1,456
 
 The chains are stitched by location after global placement, and the RTL ties ``scan_out`` to 0 until
-then. In the last placement runs each slice had four chains of 1,486 to 1,487 flops, and the top's chains
-32, 33 and 34 had 5,823, 5,823 and 355 flops. Both runs used the slice of the first synthesis, and the
-lengths will move a little with the current RTL.
+then. The slice chains are those of the routed slice's netlist (Runs, record 005), and the top's chains
+those of the placement at commit 290408b. The clock stage orders each of the top's chains again by clock
+leaf but keeps its flops and its ends, so the lengths hold for the routed engine. No chain ends on a
+synchronizer's first stage.
+
+Bits 35 to 40 were added after the RTL freeze, when the top's two core chains of 5,823 flops each were split
+into eight (specification, section State of the implementation). Bit 34 kept the ring chain.
 
 Port timing
 -----------

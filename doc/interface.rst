@@ -57,13 +57,13 @@ outputs are flops and are decided a cycle ahead, with a two-entry buffer behind 
      - Scan shift enable. Held low in functional mode.
    * - ``scan_in``
      - in
-     - 35
+     - 41
      - clk, ring_clk
-     - Chain inputs. Bit 4s+k is chain k of slice s (wired through to the slice), bits 32 and 33 are the
-       top's two core chains, bit 34 is the top's ring chain (``ring_clk``).
+     - Chain inputs. Bit 4s+k is chain k of slice s (wired through to the slice), bits 32, 33 and 35 to 40
+       are the top's eight core chains, bit 34 is the top's ring chain (``ring_clk``).
    * - ``scan_out``
      - out
-     - 35
+     - 41
      - clk, ring_clk
      - Chain outputs, numbered as ``scan_in``.
    * - ``desc_valid``

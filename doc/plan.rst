@@ -694,6 +694,13 @@ ring, clocks, resets and scan on the south edge, both at the middle channel. The
 the spine over the slices on M7. The fabric end, the centre units and the write-stream end keep their rows
 in the spine, the middle channel and the end bays, and the other channels hold no cells.
 
+Every top pin stands at least 0.3 um clear of a slice's outline. A slice's abstract blocks M1 to M6 whole,
+and beside it the kit's wide-metal spacing (0.072 um) and a via's landing take about 0.1 um, so the router
+cannot leave a pin that lies right at a slice's edge. The floorplan closes 0.3 um either side of every slice
+edge to the pin placer, and the routing stage stops on any pin that is nearer. In the placement at commit
+290408b the 285 south pins and 260 north signal pins all fit into the middle channel on M5 and M7, and the
+nearest stands 0.336 um from a slice edge.
+
 Every signal pin of a slice is on its south edge, on M3 and M5, and its supply pins are its M6 straps. The
 four prefetch SRAMs stand against the north edge, away from the spine, in two bit lanes (the low 128 bits of
 both halves, and the high 128 bits). The two SRAMs of a lane face each other across a 14 um channel, where
@@ -789,14 +796,14 @@ middle channel (cut 1-2, where we count each of their buses once), and the write
      - 2
      - 3
      - 2
-   * - Scan (8 per slice, scan enable, the top's chains)
-     - 19
-     - 35
-     - 19
+   * - Scan (8 per slice, scan enable, two for each of the top's chains that passes the cut)
+     - 21
+     - 41
+     - 21
    * - Total
-     - 1,020
-     - 1,027
-     - 919
+     - 1,022
+     - 1,033
+     - 921
 
 The spine is 57.24 um high, which gives 1,192 M4 tracks (0.048 um pitch) and 894 M6 tracks (0.064 um
 pitch). The M6 power straps take about 130 of those, which leaves about 1,960 tracks, and at 70% routing
@@ -808,7 +815,9 @@ spine. With the slice of the first synthesis (123.12 x 124.20 um) the busiest M4
 busiest M6 window 76.0%, and the worst cut 63.0% of M4 and 59.1% of M6 (at x = 283 um). With the earlier
 123.12 x 122.04 um slice the figures were 79.5% and 83.7%. No window was over 85% in either run. These rest
 on placement with ideal clocks. On the routed engine with the current slice, the global router's use at the
-worst window is 83.6% of M4 and 83.4% of M6, counted against all tracks, none over 85%.
+worst window is 83.6% of M4 and 83.4% of M6, counted against all tracks, none over 85%. With the top's core
+flops in eight scan chains instead of two, the estimate after placement reads 82.6% of M4 and 83.6% of M6 at
+the worst window (placement at commit 290408b), against 82.4% and 83.4% in the placement of Runs, record 006.
 
 Power grid and IR drop
 ----------------------
@@ -980,6 +989,16 @@ State of the implementation
 
 The RTL is frozen at commit b7edbb8. From there on an RTL change needs a reason from a report, a review or
 a failing test.
+
+One RTL change has been made since the freeze, and its reason is a design review of the closure (Design
+review, row CR-1). The review found that the top's two core scan chains held 5,823 flops each, four times
+the 1,486 of a slice chain, so the top's chains alone set the engine's shift time. We therefore widened
+``scan_in`` and ``scan_out`` from 35 to 41 bits. The top's core flops now form eight chains of 1,455 and
+1,456 flops on bits 32, 33 and 35 to 40, cut into strips of equal count along the spine, and bit 34 keeps
+the ring chain, so no bit that existed before changed its meaning. The longest chain of the engine is now a
+slice chain of 1,487 flops, against 5,823 before. The chain lengths are listed in the integration notes,
+section Scan. The engine has been placed with this change (commit 290408b) but not routed yet, so Runs,
+records 006 and 007 describe the engine before it.
 
 The slice is built to GDS and signed off (Runs, record 005): the whole sign-off passes with setup +55.4 ps at
 SS and hold +5.7 ps at FF, a clock insertion of 274 ps and a skew of 27.7 ps with the slice alone, and a
