@@ -96,21 +96,53 @@ $(BUILD)/kvg_top/views/kvg_top.lef: $(BUILD)/kvg_top/final.odb flow/kvg_top/view
 	done
 	@ls $(@D)
 
-# Hand-off to chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in one folder
+# Hand-off to chip integration, gathered from the build. It builds nothing, so a view that is missing, or older
+# than its level's final database, stops it before anything is copied.
 HANDOFF_DIR := $(BUILD)/handoff
-
-handoff: $(BUILD)/kvg_top/views/kvg_top.lef $(BUILD)/kvg_top/final.gds $(BUILD)/kvg_slice/views/kvg_slice.lef
-	@mkdir -p $(HANDOFF_DIR)/kvg_top $(HANDOFF_DIR)/kvg_slice
-	cp $(BUILD)/kvg_top/final.gds $(BUILD)/kvg_top/final.v $(BUILD)/kvg_top/final.spef $(BUILD)/kvg_top/views/*.lef \
-	  $(BUILD)/kvg_top/views/*.lib constraints/kvg_top/*.sdc $(HANDOFF_DIR)/kvg_top/
-	cp $(BUILD)/kvg_slice/final.gds $(BUILD)/kvg_slice/final.v $(BUILD)/kvg_slice/final.spef \
-	  $(BUILD)/kvg_slice/views/*.lef $(BUILD)/kvg_slice/views/*.lib constraints/kvg_slice/*.sdc $(HANDOFF_DIR)/kvg_slice/
-	@ls $(HANDOFF_DIR)/*
+HANDOFF_CORNERS := ss tt ff
 
 .PHONY: check-lef
 
+# $(1) level, $(2) its build folder. The Liberty must come from the functional SDC as it stands now, which the
+# views session left beside the database without its driving cells.
+define handoff_ready
+@for file in final.gds final.v final.spef views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),views/$(1)_$(corner).lib); do \
+  test -f $(2)/$$file || { echo "handoff: $(2)/$$file is missing"; exit 1; }; \
+  test ! $(2)/$$file -ot $(2)/final.odb || { echo "handoff: $(2)/$$file is older than $(2)/final.odb"; exit 1; }; \
+done
+@grep -v '^\s*set_driving_cell\s' constraints/$(1)/func.sdc | diff -B -q - $(2)/func_no_drivers.sdc > /dev/null \
+  || { echo "handoff: the Liberty of $(1) was written from another constraints/$(1)/func.sdc"; exit 1; }
+endef
+
+# The kit has one set of extraction rules, so the SPEF of every corner is a copy of the one extraction, as in
+# the sign-off's own runs. The corners differ only in the cells' Liberty.
+define handoff_level
+@rm -rf $(HANDOFF_DIR)/$(1)
+@mkdir -p $(HANDOFF_DIR)/$(1)
+cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+cp $(2)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+cp $(2)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+$(foreach corner,$(HANDOFF_CORNERS),cp $(2)/final.spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef;)
+$(foreach mode,func shift,cp constraints/$(1)/$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc;)
+@cd $(HANDOFF_DIR)/$(1) && sha256sum $(1)* > SHA256SUMS
+endef
+
 # $(1) level, $(2) LEF, $(3) GDS
 lef_check = $(KLAYOUT) -zz -r checks/lef_gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd cell=$(1) -rd lef=$(2) -rd gds=$(3)
+
+handoff:
+	$(call handoff_ready,kvg_slice,$(SLICE_BUILD))
+	$(call handoff_ready,kvg_top,$(TOP_DIR))
+	@test ! $(TOP_DIR)/final.gds -ot $(SLICE_BUILD)/final.gds \
+	  || { echo "handoff: $(TOP_DIR)/final.gds is older than the slice's GDS"; exit 1; }
+	$(call handoff_level,kvg_slice,$(SLICE_BUILD))
+	$(call handoff_level,kvg_top,$(TOP_DIR))
+	@ls -l $(HANDOFF_DIR)/*
+	@failed=0; \
+	for level in kvg_slice kvg_top; do \
+	  $(call lef_check,$$level,$(HANDOFF_DIR)/$$level/$$level.lef,$(HANDOFF_DIR)/$$level/$$level.gds) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] && echo "handoff: PASS" || { echo "handoff: gathered, but a LEF does not match its GDS"; exit 1; }
 
 # Each level's abstract LEF against its GDS: outline, extent and pins
 check-lef:
