@@ -10,31 +10,85 @@ and its design, budgets and reset lengths in the specification (KV gather and re
 Views
 -----
 
+The RTL (``rtl/``, one module per file) is delivered, and ``kvg_top`` instantiates the eight slices without
+parameter overrides. ``make handoff`` gathers the views of both levels into
+``build/handoff`` (or the folder that HANDOFF_DIR names), one folder a level, each file named by its level.
+It builds nothing. A view that is missing, older than its level's final database, or written from another
+functional SDC than the one checked out stops it before anything is copied. The targets in the table build
+the views, and ``make signoff`` runs them all. ``make handoff`` then checks each LEF against its GDS, and
+``SHA256SUMS`` in each folder lists the checksums of its files.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 20 7 28 45
 
-   * - View
+   * - File
      - Level
-     - State
-   * - RTL (``rtl/``), one module per file
-     - both
-     - Delivered. ``kvg_top`` instantiates the eight slices without parameter overrides.
-   * - Constraints (``constraints/kvg_top``, ``constraints/kvg_slice``)
-     - both
-     - Delivered, one file per mode (``func.sdc``, ``shift.sdc``).
-   * - Abstract LEF and Liberty (SS, TT, FF) of the slice
+     - Built by
+     - Checked
+   * - ``kvg_slice.gds``
      - slice
-     - Written from the routed slice with its extracted wires, each corner in a session of its own and
-       from an SDC without driving cells (``make slice-views``).
-   * - GDS, routed netlist and SPEF of the slice
-     - slice
-     - Written by the flow's final stage (``make slice-final``). The slice's whole sign-off passes on them.
-   * - GDS (with the slices merged), routed netlist, SPEF, abstract LEF and Liberty of the engine
+     - ``make slice-final``, the final DEF streamed with the cells' layouts. The SRAMs and the register file
+       stay empty cells, since the kit draws none.
+     - The sign-off's drc and lvs of the slice (runs/005). The engine's lvs traces its wires to the slice's
+       pins in it (runs/006).
+   * - ``kvg_top.gds``
      - top
-     - Written by ``make top-final top-views``. ``make handoff`` gathers the views of both levels with
-       their SDC files. The engine's timing views leave out path exceptions that are given with
-       ``-through`` or ``-to``, so they may be slightly tighter than the engine itself.
+     - ``make top-final``, the engine's final DEF streamed, with the routed slice's GDS read into its empty
+       slice cell.
+     - The sign-off's drc and lvs of the engine, each slice traced to its pins and not checked inside
+       (runs/006).
+   * - ``kvg_slice.lef``
+     - slice
+     - ``make slice-views``, in the SS session.
+     - ``make check-lef``, against the GDS. Outline, extent and every pin shape and label agree. The
+       engine's sign-off compares its pins with the slice's Liberty and model (runs/006).
+   * - ``kvg_top.lef``
+     - top
+     - ``make top-views``, in the SS session.
+     - ``make check-lef``. Every pin shape and label agrees with the GDS, but the check fails on the
+       outline (section Limitations).
+   * - ``kvg_slice_ss.lib``, ``kvg_slice_tt.lib``, ``kvg_slice_ff.lib``
+     - slice
+     - ``make slice-views``, one corner a session, with the extracted wires and the functional SDC without
+       its driving cells.
+     - The modelled clock latency against flat timing in each of the eight placements at SS and FF, at
+       most 24.7 ps apart against the 25 ps allowed (runs/007). The engine is synthesized, laid out and
+       signed off with them (runs/006). Their data arcs are not compared with flat timing, but flat setup
+       and hold across both levels are checked on their own (runs/007).
+   * - ``kvg_top_ss.lib``, ``kvg_top_tt.lib``, ``kvg_top_ff.lib``
+     - top
+     - ``make top-views``, one corner a session. The session reads the SDC with its driving cells before the
+       copy without them, and a session that read only the copy wrote the same Liberty at SS (compared
+       once). The views leave out path exceptions given with ``-through`` or ``-to``, so they may be
+       slightly tighter than the engine.
+     - Not checked.
+   * - ``kvg_slice.v``, ``kvg_top.v``
+     - both
+     - ``make slice-final``, ``make top-final``, written from the final database with its tap and fill cells.
+     - The sign-off exports its own netlist from the same database, without tap and fill cells, proves it
+       equal to the synthesized netlist and the RTL, and runs the testbench on it (runs/005, runs/006). The
+       file handed off is not compared with that export.
+   * - ``kvg_slice_ss.spef`` and the others of each corner and level
+     - both
+     - ``make slice-final``, ``make top-final``, one extraction with the kit's rules, copied for each corner
+       by ``make handoff``.
+     - The sign-off checks its own extraction, not this one (see below).
+   * - ``kvg_slice_func.sdc``, ``kvg_slice_shift.sdc``, and the same of ``kvg_top``
+     - both
+     - ``constraints/``, one file a mode.
+     - The sign-off's sdc, constrained and exceptions checks in each mode (runs/005, runs/006). The files
+       source the sign-off's helper to find the reference pin of the port budgets. A chip timer without
+       it takes the port clock latency of section Port timing instead.
+
+The kit has one set of extraction rules, so each level has a single extraction, and its three SPEF files
+are the same file under each corner's name. The sign-off does the same. It extracts once, from its own
+export of the final database and with a resistance set on each via layer, and times SS, TT and FF on that
+one extraction, so wire delay is the same at every corner and the corners differ only in the cells'
+Liberty. The two extractions are not equal. On the layouts of runs/005 and runs/006 the flow's files, which
+the hand-off and the Liberty views carry, hold 51.3 pF of net capacitance for the slice against the
+sign-off's 47.6 pF, and 176.8 against 164.3 pF for the top, about 8% more, with 1 to 2% less resistance. The
+sign-off's timing and the flat timing of runs/007 use the sign-off's extraction.
 
 Clocks
 ------
