@@ -103,12 +103,65 @@ Resets
 ------
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted and released at any time,
-since each passes a two-flop synchronizer inside the engine. Each clears its own domain only. Their minimum
-lengths are in the specification, section Resets. Software can also reset the core domain through the RST
-register. A soft reset loses the descriptors, requests and write streams that are not finished when it
-reaches the slices (interface notes, section Soft reset), so the software that drives the engine must
-resend that work. The fabric must keep the quiet-time promise of the interface notes, section Read
-request and response, or beats of requests from before a core reset can land in new pages.
+since each passes a two-flop synchronizer inside the engine. Each clears its own domain only, and both
+clocks must run while either reset is asserted. The chip needs no order between the two, neither when they
+are asserted nor when they are released, because the ring crossing waits for a low request on the core side
+and a low acknowledge on the ring side before it starts again. The lengths below are derived in the
+specification, section Resets.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Asserted for at least
+     - While the other clock runs for at least
+   * - ``rst_n``
+     - 8 ``clk`` cycles (10 ns)
+     - 1 ``ring_clk`` cycle
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles (80 ns)
+     - 64 ``clk`` cycles
+
+After ``rst_n`` the reset tree releases the slices first and the top's own units four cycles later.
+``desc_ready``, ``part_ready`` and ``fab_rsp_ready`` stay low until the top leaves reset. Then every block
+table sweeps for 256 cycles, the response drop window runs for at least 1,024 cycles, and ring accesses are
+answered with the error bit until one cycle after the core registers have left reset. Descriptors are taken
+during the sweep and wait in the slices' queues. After ``ring_rst_n`` the ring node takes flits again once
+``ring_in_ready`` rises, and up to four flits that it held are lost.
+
+Software and the fabric
+-----------------------
+
+The engine relies on the following. The interface notes give each rule in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Who
+     - Obligation
+   * - Software, soft reset
+     - A write of 0x0000000A to RST (offset 0x000) starts a soft reset and is answered at once. The engine
+       then waits until every request that the fabric has accepted has seen its last beat, and holds the
+       core in reset for exactly 8 cycles. Until the core registers leave reset every ring access is
+       answered with the error bit and has no effect. Software then reloads the block tables and sends
+       again every page, and every set of partials with its FLUSH, whose ``wr_last`` it had not seen
+       before the reset (interface notes, section Soft reset).
+   * - Software, after ``rst_n``
+     - The same reload and resend, since the tables are swept and all queued work is lost.
+   * - Fabric, quiet time
+     - While ``fab_rsp_ready`` is high and the fabric holds a response beat, it never lets 1,024
+       consecutive ``clk`` cycles pass without offering one, so at most 1,023 quiet cycles lie between two
+       beats. Otherwise a beat of a request from before a core reset can land in a new page (interface
+       notes, section Read request and response).
+   * - Fabric, responses
+     - The 16 beats of a request come in order, with ``fab_rsp_last`` on the sixteenth. Beats of different
+       requests may interleave in any way.
+   * - Partial sender
+     - Every partial is a header beat and exactly 16 data beats. A partial of another length leaves the
+       merge results of its slice undefined until the next core reset and can stall the partial link for
+       every slice.
 
 Scan
 ----
