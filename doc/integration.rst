@@ -309,8 +309,69 @@ slice. The top's share assumes bumps on about a 50 um pitch per rail landing on 
 chip's bump plan must be at least that dense over the engine. The kit gives M8 and M9 no resistance, so the
 drop in them is not modelled.
 
-Not delivered yet
------------------
+Bump plan
+~~~~~~~~~
 
-Everything listed above is built by make from the repository. What the engine's sign-off and the project's
-own checks still report as open is listed in ``signoff/pending`` and in the runs, with its figure.
+The engine's drop figures assume the bumps below, which the sign-off feeds as points on the M9 straps
+(``flow/kvg_top/bump_sources.py`` writes them into the engine's sign-off configuration). Each rail has a
+grid of its own on a 50 um pitch, and each bump is a 16 um pad that feeds every M9 strap of its rail under
+it at points 2 um apart along the strap. Centres are given from the engine's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Rail
+     - Bumps
+     - Centres in x, um
+     - Centres in y, um
+   * - VDD
+     - 66 (11 x 6)
+     - 36.2 to 536.2, every 50
+     - 18.1 to 268.1, every 50
+   * - VSS
+     - 60 (12 x 5)
+     - 11.2 to 561.2, every 50
+     - 43.1 to 243.1, every 50
+
+With these bumps the static drop is 2.10% on each rail against the top's 2.0% share (runs/006), so the
+drop is still open, and the chip's bumps over the engine must be at least this dense. One feed point at the
+centre of each bump read 2.32% on VDD and 2.14% on VSS, and a grid locked to the slices with 48 bumps a rail
+read 2.45% and 2.40% (runs/006).
+
+Limitations
+-----------
+
+Everything above is built by make from the repository. These limitations stay, each with its figure.
+What the sign-off and the project's own checks still report as open, the drop above among it, is listed in
+``signoff/pending`` and in the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Item
+     - Limitation
+     - Figure and run
+   * - OR-6
+     - A slice holds two write credits against a credit loop of four cycles, so a slice that writes alone
+       sends one beat every two cycles. The engine's rate is not affected when two or more slices write.
+     - 512 cycles a page for a lone slice, from the credit loop. No run measures a lone slice in the
+       engine. With every slice busy the workload measured 256 cycles a page (bench ``workload``,
+       runs/006).
+   * - OR-7
+     - The ring node holds its slot while a local access crosses to the core, so a core held in reset
+       stalls the whole ring on each access to this node until the node's timeout answers it with the
+       error bit.
+     - Up to 256 ``ring_clk`` cycles (2.56 us) an access. The bench run ``resets`` covers it and passes in
+       the sign-off of runs/006.
+   * - OR-8
+     - Two mutants of the slice survive every bench run, a stuck write-data bit in the reserved bits 30 to
+       27 of a block-table entry, and a root clock gate held open.
+     - The bench catches 90% of all mutants and 95% in control logic at the slice (runs/005). The open
+       gate shows only in idle power, 1.8% of full load for one slice (runs/007).
+   * - Engine outline
+     - The engine's GDS reaches past its north and south edges, where the rows run up to the die edge. The
+       cells of the edge rows, their rails and a few vias and wires there stand outside the LEF's SIZE,
+       so a neighbour must keep that clearance.
+     - Up to 0.023 um on M5, 0.009 um on M1 and M2 (``make check-lef`` on the GDS of runs/006).
