@@ -949,6 +949,155 @@ except the credit and status paths to the centre. The hard part is hold, since t
 two gate levels and the top flops near the clock root. Hold buffers therefore go inside the slice on its
 input side, sized from the budget's minimum input delay.
 
+The budgets are part of the slice's hand-off and hold for each of its eight placements. The table gives them
+by port group as the slice's constraints and its sign-off configuration hold them. In scan shift the same
+shares apply to the 10 ns period, 6,000 ps on inputs and 7,000 ps on outputs.
+
+.. list-table:: Slice budget by port group, functional mode
+   :header-rows: 1
+   :widths: 15 37 11 8 15 14
+
+   * - Group
+     - Ports
+     - Outside the slice, ps
+     - Minimum, ps
+     - Driver or load
+     - Clock reference
+   * - Reset and group settings
+     - ``rst_n``, ``cfg_leader``, ``grp_half_free``, ``table_sweep`` in
+     - 750 in
+     - 0
+     - BUFx4_ASAP7_75t_L driver
+     - ``clk``, the slice's port reference
+   * - Descriptors
+     - ``desc_valid``, ``desc_op``, ``desc_index``, ``desc_payload`` in, ``desc_credit`` out
+     - 750 in, 875 out
+     - 0
+     - BUFx4_ASAP7_75t_L driver, 6 fF load
+     - ``clk``, the slice's port reference
+   * - Responses
+     - ``rsp_valid``, ``rsp_half``, ``rsp_request``, ``rsp_data`` in
+     - 750 in
+     - 0
+     - BUFx4_ASAP7_75t_L driver
+     - ``clk``, the slice's port reference
+   * - Partials
+     - ``part_valid``, ``part_first``, ``part_last``, ``part_data`` in, ``part_credit`` out
+     - 750 in, 875 out
+     - 0
+     - BUFx4_ASAP7_75t_L driver, 6 fF load
+     - ``clk``, the slice's port reference
+   * - Read requests
+     - ``req_credit`` in, ``req_valid``, ``req_data`` out
+     - 750 in, 875 out
+     - 0
+     - BUFx4_ASAP7_75t_L driver, 6 fF load
+     - ``clk``, the slice's port reference
+   * - Write stream
+     - ``wr_credit`` in, ``wr_valid``, ``wr_kind``, ``wr_beat``, ``wr_last``, ``wr_data`` out
+     - 750 in, 875 out
+     - 0
+     - BUFx4_ASAP7_75t_L driver, 6 fF load
+     - ``clk``, the slice's port reference
+   * - Status
+     - ``stat_half_free``, ``stat_busy``, ``stat_error``, ``stat_ready`` out
+     - 875 out
+     - 0
+     - 6 fF load
+     - ``clk``, the slice's port reference
+   * - Scan
+     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - 750 in, 875 out
+     - 0
+     - BUFx4_ASAP7_75t_L driver, 6 fF load
+     - ``clk``, the slice's port reference
+
+Slice clock latency
+~~~~~~~~~~~~~~~~~~~
+
+The top times each slice by its view, which models the slice's clock latency as its earliest and latest
+clock tree path from the ``clk`` pin, each a table over the slew at that pin. The top's tree balances the
+column registers to that latency, and the specification allows each placement's modelled latency to lie
+within 25 ps of its flat value. With a sharp edge at the pin the views of the signed-off slice (Runs, record
+005) give the following.
+
+.. list-table:: Modelled slice latency at a sharp edge, ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock tree path
+     - SS
+     - TT
+     - FF
+   * - Early (minimum)
+     - 232.6
+     - 171.0
+     - 135.7
+   * - Late (maximum)
+     - 276.1
+     - 206.8
+     - 167.4
+
+In the engine each placement has its own slew at the pin, 74.5 to 77.9 ps at SS. The flat latency of a
+placement is the earliest early and the latest late arrival at its sinks less the arrival at its pin,
+timed on the routed netlists and extracted wires of both levels. The clock check (``make check-clock``)
+compares model and flat at SS and FF. It does not run at TT, so the flat latency at TT is not measured.
+The figures are those of Runs, record 007, the slice of record 005 in the engine of record 006.
+
+.. list-table:: Modelled against flat slice latency by placement, model / flat, ps
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Placement
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - ``u_slice_0``
+     - 242.8 / 218.1
+     - 286.4 / 287.9
+     - 140.1 / 122.2
+     - 171.8 / 169.0
+   * - ``u_slice_1``
+     - 242.9 / 218.2
+     - 286.5 / 288.0
+     - 140.1 / 122.2
+     - 171.8 / 169.1
+   * - ``u_slice_2``
+     - 242.6 / 218.0
+     - 286.3 / 287.7
+     - 140.0 / 122.0
+     - 171.7 / 168.9
+   * - ``u_slice_3``
+     - 242.6 / 217.9
+     - 286.2 / 287.6
+     - 140.0 / 122.0
+     - 171.7 / 168.9
+   * - ``u_slice_4``
+     - 242.7 / 218.1
+     - 286.4 / 287.8
+     - 140.0 / 122.1
+     - 171.8 / 169.0
+   * - ``u_slice_5``
+     - 242.9 / 218.3
+     - 286.6 / 288.1
+     - 140.1 / 122.2
+     - 171.9 / 169.1
+   * - ``u_slice_6``
+     - 242.7 / 218.0
+     - 286.3 / 287.7
+     - 140.0 / 122.1
+     - 171.7 / 168.9
+   * - ``u_slice_7``
+     - 242.6 / 217.9
+     - 286.2 / 287.6
+     - 140.0 / 122.1
+     - 171.7 / 168.9
+
+The early latency is the tight side. Its model lies 24.6 to 24.7 ps above flat at SS and 17.9 to 18.0 ps at
+FF, within the 25 ps but with almost no margin at SS. The late latency agrees within 3 ps in every
+placement.
+
 Credits
 ~~~~~~~
 
