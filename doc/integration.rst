@@ -15,8 +15,9 @@ parameter overrides. ``make handoff`` gathers the views of both levels into
 ``build/handoff`` (or the folder that HANDOFF_DIR names), one folder a level, each file named by its level.
 It builds nothing. A view that is missing, older than its level's final database, or written from another
 functional SDC than the one checked out stops it before anything is copied. The targets in the table build
-the views, and ``make signoff`` runs them all. ``make handoff`` then checks each LEF against its GDS, and
-``SHA256SUMS`` in each folder lists the checksums of its files.
+the views. ``make signoff`` builds all of them but the engine's LEF and Liberty, which ``make top-views``
+writes afterwards. ``make handoff`` then checks each LEF against its GDS, and ``SHA256SUMS`` in each folder
+lists the checksums of its files.
 
 .. list-table::
    :header-rows: 1
