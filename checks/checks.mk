@@ -40,8 +40,10 @@ check-flat:
 check-flat-slice:
 	@$(call check_sessions,checks/flat_timing.tcl,kvg_slice,SS FF,func shift)
 
-# Clock insertion, skew and the slice's modelled latency
+# Clock insertion, skew and the slice's modelled latency. At the top, the slice pins' arrival and slew come from
+# a session of their own, with the slices linked as their views.
 check-clock:
+	@$(if $(filter kvg_top,$(CHECK_LEVEL)),$(call check_sessions,checks/slice_pins.tcl,kvg_top,SS FF,func))
 	@$(call check_sessions,checks/clock_report.tcl,$(CHECK_LEVEL),SS FF,func)
 
 check-clock-slice:
