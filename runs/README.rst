@@ -89,3 +89,13 @@ beside this file.
      - n/a
      - n/a
      - n/a
+   * - `008 <008-slice-clock-model.rst>`_
+     - bbd582f
+     - both, flat
+     - clock report
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
