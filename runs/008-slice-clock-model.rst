@@ -27,13 +27,14 @@ Check and views                              SS early SS late  FF early FF late
 ============================================ ======== ======== ======== ========
 runs/007 check, views of runs/006            +24.7    -1.5     +18.0    +2.8
 runs/007 check, derated views                +12.6    +13.0    +11.0    +11.4
-new check, views of runs/006                 +14.7    -13.3    +7.5     -9.4
+new check, views of runs/006                 +14.6    -13.3    +7.5     -9.3
 new check, derated views                     +2.6     +1.2     +0.6     -0.8
 slice alone, views of runs/006               +12.3    -14.8    +6.7     -9.8
 slice alone, derated views                   +0.6     -1.0     -0.1     -1.4
 ============================================ ======== ======== ======== ========
 
-Either fix alone would have left 13 to 15 ps at SS. From ``clock_report.txt`` at SS:
+Either fix alone would have left 13 to 15 ps at SS. The gaps of the runs/007 check come from its printed
+figures and may be 0.1 ps off. From ``clock_report.txt`` at SS:
 
 .. code-block:: text
 
