@@ -24,7 +24,13 @@ if {[info exists start_db]} {
     link_design $design
 }
 
-read_sdc $sdc
+# A timing model counts the clock port's driving cell into every arc, so the views read the constraints
+# without their drivers.
+if {[info exists writing_views]} {
+    read_sdc_without_drivers $sdc $block_dir
+} else {
+    read_sdc $sdc
+}
 source $::env(KIT_RC)
 
 # The flow leaves scan_en free, so that shift paths are repaired too; sign-off holds it in each mode.

@@ -3,17 +3,16 @@
 source flow/lib.tcl
 set start_db [env_or BLOCK_DIR build/kvg_top]/final.odb
 set clock_tree_built 1
+set writing_views 1
 source flow/kvg_top/setup.tcl
 set view_dir $block_dir/views
 file mkdir $view_dir
 
-# Extracted wires, and the port budgets read again against the clock arrival on them. The drivers come out
-# because a timing model counts the clock port's driving cell into every arc.
+# Extracted wires, and the port budgets read again against the clock arrival on them
 read_spef $block_dir/final.spef
 read_sdc_without_drivers $sdc $block_dir
 
-write_timing_model -library_name kvg_top_[string tolower $corner] -cell_name kvg_top \
-    $view_dir/kvg_top_[string tolower $corner].lib
+write_derated_timing_model kvg_top $corner $view_dir/kvg_top_[string tolower $corner].lib {clk ring_clk}
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/kvg_top.lef
