@@ -92,7 +92,8 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/stream_gds.py
 
 # Abstract and timing views of the routed slice, each corner in a session of its own so that no corner's
 # delays leak into another's view
-$(SLICE_BUILD)/views/kvg_slice.lef: $(SLICE_BUILD)/final.odb flow/kvg_slice/views.tcl $(SLICE_FLOW) $(SLICE_SDC)
+SLICE_VIEW_FILES := $(addprefix $(SLICE_BUILD)/views/,kvg_slice.lef kvg_slice_ss.lib kvg_slice_tt.lib kvg_slice_ff.lib)
+$(SLICE_VIEW_FILES) &: $(SLICE_BUILD)/final.odb flow/kvg_slice/views.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	@mkdir -p $(@D)
 	@for corner in FF TT SS; do \
 	  $(slice_env) CORNER=$$corner $(pnr_run) -log $(@D)/views_$$corner.log flow/kvg_slice/views.tcl > /dev/null \
