@@ -4,8 +4,9 @@ include tools/checks.mk
 
 CHECK_THREADS ?= 4
 CHECK_BUILD ?= $(BUILD)/checks
-CHECK_SLICE_DIR ?= $(BUILD)/signoff/kvg_slice
-CHECK_TOP_DIR ?= $(BUILD)/signoff/kvg_top
+CHECK_RUNS ?= $(BUILD)/signoff
+CHECK_SLICE_DIR ?= $(CHECK_RUNS)/kvg_slice
+CHECK_TOP_DIR ?= $(CHECK_RUNS)/kvg_top
 CHECK_SLICE_VIEWS ?= $(BUILD)/kvg_slice/views
 CHECK_LEVEL ?= kvg_top
 
@@ -17,7 +18,7 @@ check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_
 
 CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir
 
-.PHONY: signoff checks $(CHECKS) check-flat-slice check-clock-slice
+.PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice
 
 $(CHECKS) check-flat-slice check-clock-slice: THREADS := $(CHECK_THREADS)
 
@@ -49,12 +50,17 @@ check-clock:
 check-clock-slice:
 	@$(call check_sessions,checks/clock_report.tcl,kvg_slice,SS FF,func)
 
-# Cell mix of each level, the slice first, since the top's engine figure counts its eight copies
+# Cell mix of each level, the slice first, since the top's engine figure counts its eight copies. The kit's
+# SLVT cells are read as well, so that a layout holding any is counted instead of failing to load, and an
+# earlier run's figures are removed so that the engine figure never counts a stale slice.
+CHECK_CELL_LEFS := $(KIT_CELL_LEFS) $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
 check-cells:
 	@failed=0; \
 	for level in kvg_slice kvg_top; do \
-	  out=$(CHECK_BUILD)/$$level/cell_mix; mkdir -p $$out; \
-	  $(check_env) CHECK_LEVEL=$$level CHECK_OUT=$$out $(pnr_run) checks/cell_mix.tcl > $$out/run.log 2>&1 || failed=1; \
+	  out=$(CHECK_BUILD)/$$level/cell_mix; mkdir -p $$out; rm -f $$out/figures.txt; \
+	  $(check_env) KIT_CELL_LEFS="$(CHECK_CELL_LEFS)" CHECK_LEVEL=$$level CHECK_OUT=$$out $(pnr_run) checks/cell_mix.tcl \
+	    > $$out/run.log 2>&1 || failed=1; \
 	  grep -h "^kvg_\|^engine\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
 	done; \
 	[ $$failed -eq 0 ] && echo "cell_mix: PASS" || { echo "cell_mix: FAIL"; exit 1; }
@@ -79,10 +85,13 @@ check-scan: $(CHECK_MODELS)
 	grep -h "chain\|->\|^FAIL\|^scan_shift\|^simulation" $(CHECK_BUILD)/scan_shift_kvg_slice.log $(CHECK_BUILD)/scan_shift_kvg_top.log; \
 	[ $$failed -eq 0 ] && echo "scan_shift: PASS" || { echo "scan_shift: FAIL"; exit 1; }
 
-# Idle against full-load standard-cell power, from the workload's two windows on each level's routed netlists
+# Idle against full-load standard-cell power, from the workload's two windows on each level's routed netlists.
+# The engine's windows take about 20 minutes, the slice's about 2.
+CHECK_POWER_LEVELS ?= kvg_slice kvg_top
+
 check-power: $(CHECK_MODELS)
 	@mkdir -p $(CHECK_BUILD); failed=0; \
-	for level in kvg_slice kvg_top; do \
+	for level in $(CHECK_POWER_LEVELS); do \
 	  netlists="$(CHECK_SLICE_DIR)/layout/final.v"; \
 	  [ $$level = kvg_top ] && netlists="$$netlists $(CHECK_TOP_DIR)/layout/final.v"; \
 	  $(check_env) $(PYTHON) checks/idle_power.py --level $$level --netlists $$netlists \
@@ -100,9 +109,29 @@ check-slew:
 check-ir:
 	@$(PYTHON) checks/ir_report.py kvg_slice=$(CHECK_SLICE_DIR) kvg_top=$(CHECK_TOP_DIR)
 
+# What the checks read of both levels' sign-off runs, linked into a folder that is no run folder. The sign-off
+# copies only the report of a run folder when it plants a fault, so the faults of signoff/kvg_top.toml run
+# the checks on this folder (CHECK_RUNS=$(CHECK_INPUTS)).
+CHECK_INPUTS := $(BUILD)/checks/inputs
+CHECK_INPUT_FILES := report.json layout/final.v layout/final.def parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef
+
+check-inputs:
+	@failed=0; \
+	for level in kvg_slice kvg_top; do \
+	  source=$(CHECK_SLICE_DIR); [ $$level = kvg_top ] && source=$(CHECK_TOP_DIR); \
+	  [ "$$(realpath -m $$source)" = "$$(realpath -m $(CHECK_INPUTS)/$$level)" ] && continue; \
+	  for file in $(CHECK_INPUT_FILES); do \
+	    target=$(CHECK_INPUTS)/$$level/$$file; mkdir -p $$(dirname $$target); rm -f $$target; \
+	    if [ ! -f $$source/$$file ]; then echo "check_inputs: missing $$source/$$file"; failed=1; continue; fi; \
+	    ln $$source/$$file $$target 2> /dev/null || cp $$source/$$file $$target || failed=1; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ] && echo "check_inputs: both levels' runs in $(CHECK_INPUTS)" || { echo "check_inputs: FAIL"; exit 1; }
+
 # Every check, each run whatever the others gave
 checks:
 	@failed=""; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-inputs || failed=" check-inputs"; \
 	for check in $(CHECKS); do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \

@@ -30,7 +30,11 @@ def judge(level, folder):
 
     # The report must be of the layout that stands in the build now.
     for path, recorded in report.get("inputs", {}).items():
-        if path.endswith(".def") and os.path.isfile(path) and digest(path) != recorded:
+        if not path.endswith(".def"):
+            continue
+        if not os.path.isfile(path):
+            failures.append(f"{level}: {path}, the layout of the report, is missing")
+        elif digest(path) != recorded:
             failures.append(f"{level}: the report is of an older {path}")
 
     check = report.get("checks", {}).get("ir")
