@@ -307,8 +307,9 @@ The supply nets are VDD and VSS. The engine's supply pins are its M9 straps, 1.6
 over an M8 mesh of the same pitch. M8 and M9 carry power only, and the engine routes signals on M2 to M7.
 The static drop limit of 3% per rail is shared as 2.0% from the bumps to the slice pins and 1.0% inside a
 slice. The top's share assumes bumps on about a 50 um pitch per rail landing on the M9 straps, and the
-chip's bump plan must be at least that dense over the engine. The kit gives M8 and M9 no resistance, so the
-drop in them is not modelled.
+chip's bump plan must be at least that dense over the engine. The kit's technology file gives M8 and M9 no
+resistance, but the sign-off's drop check sets 0.401 ohm per square on M7, M8 and M9, so the drop in them is
+modelled. They held about half of the drop at the worst slice in runs/009.
 
 Bump plan
 ~~~~~~~~~
@@ -335,10 +336,11 @@ it at points 2 um apart along the strap. Centres are given from the engine's low
      - 11.2 to 561.2, every 50
      - 43.1 to 243.1, every 50
 
-With these bumps the static drop is 2.10% on each rail against the top's 2.0% share (runs/006), so the
-drop is still open, and the chip's bumps over the engine must be at least this dense. One feed point at the
-centre of each bump read 2.32% on VDD and 2.14% on VSS, and a grid locked to the slices with 48 bumps a rail
-read 2.45% and 2.40% (runs/006).
+With these bumps the routed engine of runs/006 read 2.10% of static drop on each rail against the top's 2.0%
+share. Its grid rebuilt with an M7 pair over every slice centre read 1.64% on VDD and 1.53% on VSS (runs/009),
+but no whole sign-off of that grid has been run yet, so the drop is still open, and the chip's bumps over the
+engine must be at least this dense. One feed point at the centre of each bump read 2.32% on VDD and 2.14% on
+VSS, and a grid locked to the slices with 48 bumps a rail read 2.45% and 2.40% (runs/006).
 
 Limitations
 -----------

@@ -99,3 +99,13 @@ beside this file.
      - n/a
      - n/a
      - n/a
+   * - `009 <009-top-grid.rst>`_
+     - d45ffb5
+     - kvg_top
+     - ir check only, grid rebuilt on the engine of 006
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - drop 1.64% (VDD), 1.53% (VSS)

@@ -11,7 +11,7 @@ set_voltage_domain -power VDD -ground VSS
 # wires and the top draws little current.
 # The M7 pitch is a thirteenth of the slice column pitch, with a VSS and VDD pair centred on each slice. The
 # drop check draws a slice's current at the middle of its M6 strips, and on a 10.8 um pitch the nearest M7 strap
-# could lie 5.4 um away, which was over half of the drop (runs/008). Thirteen pitches a column also put the
+# could lie 5.4 um away, which was over half of the drop (runs/009). Thirteen pitches a column also put the
 # middle channel's centre line half a pitch from the nearest pairs, which keeps it free for the clock trunk.
 set m7_width 0.544
 set m7_spacing 0.512
