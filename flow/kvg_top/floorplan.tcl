@@ -89,7 +89,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Beside the slices only the middle channel keeps its rows, for the port registers of the north and south
 # links and the clock trunk, and the side bays where they are wide enough for taps (14 um), for the fabric end
 # in the west and the write-stream end in the east. The rows of the other channels and of narrow bays are
-# removed with their taps, since no top logic belongs there.
+# removed with their taps, since no top logic belongs there. The row pair at the north and south edges goes too,
+# because the rails and vias of a row on the die's edge stand a few nanometres past the outline.
 set middle_left [expr {$west_margin + 2 * $column_pitch - $channel}]
 set middle_right [expr {$middle_left + $channel}]
 set middle [expr {($middle_left + $middle_right) / 2}]
@@ -101,8 +102,11 @@ if {$east_margin >= 14.0} {
     lappend open_columns [list [expr {$die_width - $east_margin}] $die_width]
 }
 proc kept_out {box} {
-    global spine_bottom spine_top open_columns
+    global spine_bottom spine_top open_columns die_height row_pair
     set bottom [microns [$box yMin]]
+    if {$bottom < $row_pair - 1e-3 || [microns [$box yMax]] > $die_height - $row_pair + 1e-3} {
+        return 1
+    }
     if {$bottom >= $spine_bottom && $bottom < $spine_top} {
         return 0
     }
