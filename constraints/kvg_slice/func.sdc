@@ -24,8 +24,8 @@ set_load 6 [all_outputs]
 
 # Port budgets
 # Every port is a register at the pin. The top gets 60% of the period on inputs and 70% on outputs, counted from
-# the mean clock arrival at the slice's port registers. The top's registers are balanced to that arrival, so the
-# minimum delays are 0.
+# the mean clock arrival at the slice's own registers, SRAMs left out. The top's registers are balanced to that
+# arrival, so the minimum delays are 0.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_max [expr {0.60 * $period}]

@@ -20,8 +20,8 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the port registers, which the tree keeps together, so the
-# minimum delays are 0.
+# Port budgets count from the mean clock arrival at the top's own registers, slices and SRAMs left out. The tree
+# keeps the port registers at that mean, so the minimum delays are 0.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]

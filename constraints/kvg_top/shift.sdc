@@ -20,8 +20,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets
-# Every port, shifting or idle, gets 40% of the period outside, counted from the mean clock arrival at the port
-# registers. Bit 34 of the scan ports and the ring ports belong to ring_clk, the rest to clk.
+# Every port, shifting or idle, gets 40% of the period outside, counted from the mean clock arrival at the top's
+# own registers. Bit 34 of the scan ports and the ring ports belong to ring_clk, the rest to clk.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
