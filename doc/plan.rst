@@ -825,17 +825,21 @@ Power grid and IR drop
 A slice has M1 and M2 rails along the rows, M5 straps across the core and over the macros, where they meet
 the macros' M4 supply stripes, and M6 straps, which are the slice's supply pins. Both strap layers are on a
 5.4 um pitch. The top has rails in its rows, M5 straps in the spine on the same pitch, M6 straps in the
-spine on 10.8 um (M6 carries most of the spine's wires and the top draws little current), M7 straps on
-10.8 um, so that every M7 strap crosses the slices' M6 pins, and an M8 and M9 mesh on 10.8 um over the
-whole engine. The M7 pairs stand 5.4 um either side of the middle channel's centre line, which stays free
-for the clock trunk. The top's supply pins are its M9 straps.
+spine on 10.8 um (M6 carries most of the spine's wires and the top draws little current), M7 straps over
+the whole engine, and an M8 and M9 mesh on 10.8 um. Every M7 strap crosses the slices' M6 pins. The M7 pitch
+is a thirteenth of the slice column pitch (143.856 / 13 = 11.066 um), with a VSS and a VDD strap 0.53 um
+either side of every slice's centre line. The drop check draws a slice's current at the middle of each of
+its M6 strips, and on the first 10.8 um pitch the nearest strap could lie 5.4 um away, which was over half of
+the drop (Runs, record 009). Since 13 is odd, the middle channel's centre line lies half a pitch from the
+nearest pairs and stays free for the clock trunk. The top's supply pins are its M9 straps.
 
 The specification allows a static drop of 3% per rail. Since the drops of the two levels add, we give 1.0%
 to the inside of a slice and 2.0% to the path from the bumps to the slice pins. The drop is computed with
 5 mW per 256x128 SRAM, 2 mW per 256x32 SRAM and 1 mW per 64x64 register file. Our estimate of full-load power
 is about 38 mW a slice and 15 mW for the top, about 2.3 W/mm2 over the first outline, which needs bumps on
-about a 50 um pitch per rail. The kit gives M8 and M9 no resistance, so the top's share rests on the grid
-run and not on a hand check.
+about a 50 um pitch per rail. The kit's flow gives M8 and M9 no resistance, but the sign-off's drop check
+takes 0.401 ohm per square on M7, M8 and M9, 0.38 on M6, 8.2 ohm a cut on V6 and V7 and 6.3 on V8, so every
+layer of the top's share is modelled (Runs, record 009).
 
 Budgets
 -------
