@@ -49,3 +49,12 @@ load_ff = 6
 what = "unread_input"
 names = ["part_last"]
 reason = "the merge unit ends each partial by its count of sixteen data beats; part_last is read only by an assertion that checks the sender"
+
+# Fault of the floorplan and scan target check: the east SRAM of each bit lane mirrored like the west one.
+# The placed database is rebuilt from the patched floorplan, and the synthesized netlist is kept.
+[[fault]]
+patch = "tests/faults/sram_pair_mirrored.patch"
+build = "make --no-print-directory slice-place THREADS=4 -o build/kvg_slice/synth.v"
+command = "make --no-print-directory slice-check THREADS=4 -o build/kvg_slice/3_place.odb"
+says = "do not face each other"
+needs = ["build/kvg_slice/synth.v", "build/kvg_slice/3_place.odb"]

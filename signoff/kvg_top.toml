@@ -514,3 +514,81 @@ scheme = "qualified"
 from = ["u_reg_file.ring_error", "u_reg_file.ring_rdata"]
 to = ["u_ring_node.answer_error", "u_ring_node.answer_data"]
 reason = "held stable while the acknowledge is high, and taken by the ring node when its synchronized acknowledge rises"
+
+# Faults of the project's own checks. The checks read the sign-off's netlists, parasitics and reports, of
+# which a fault's copy of the project holds only the reports, so those that need a layout run on the copies
+# that make check-inputs links into build/checks/inputs. make checks makes them first, and it must have run
+# on the current layouts of both levels before a release run.
+
+# Flat timing: a branch of the slice's clock tree built of the smallest buffer, so its flops clock late
+[[fault]]
+name = "slice_clock_branch_downsized"
+build = '''sed -i 's/^ BUFx12f_ASAP7_75t_L clkbuf_5_2__f__06555_ / BUFx2_ASAP7_75t_L clkbuf_5_2__f__06555_ /' build/checks/inputs/kvg_slice/layout/final.v && grep -q ' BUFx2_ASAP7_75t_L clkbuf_5_2__f__06555_ ' build/checks/inputs/kvg_slice/layout/final.v'''
+command = "make --no-print-directory check-flat CHECK_RUNS=build/checks/inputs"
+says = "FAIL: hold misses by"
+release = true
+needs = ["build/checks/inputs/kvg_slice/layout/final.v", "build/checks/inputs/kvg_top/layout/final.v",
+    "build/checks/inputs/kvg_slice/parasitics/SS.spef", "build/checks/inputs/kvg_slice/parasitics/FF.spef",
+    "build/checks/inputs/kvg_top/parasitics/SS.spef", "build/checks/inputs/kvg_top/parasitics/FF.spef"]
+
+# Clock report: the clock tap of slices 2 and 6 sized down from BUFx16f to BUFx2
+[[fault]]
+name = "column_tap_downsized"
+build = '''sed -i 's/^ BUFx16f_ASAP7_75t_L clk_tap_2 / BUFx2_ASAP7_75t_L clk_tap_2 /' build/checks/inputs/kvg_top/layout/final.v && grep -q ' BUFx2_ASAP7_75t_L clk_tap_2 ' build/checks/inputs/kvg_top/layout/final.v'''
+command = "make --no-print-directory check-clock CHECK_RUNS=build/checks/inputs"
+says = "FAIL: skew"
+release = true
+needs = ["build/checks/inputs/kvg_slice/layout/final.v", "build/checks/inputs/kvg_top/layout/final.v",
+    "build/checks/inputs/kvg_slice/parasitics/SS.spef", "build/checks/inputs/kvg_slice/parasitics/FF.spef",
+    "build/checks/inputs/kvg_top/parasitics/SS.spef", "build/checks/inputs/kvg_top/parasitics/FF.spef",
+    "build/kvg_slice/views/kvg_slice_ss.lib", "build/kvg_slice/views/kvg_slice_ff.lib"]
+
+# Clock slew: a clock-path slew limit in the engine's constraints
+[[fault]]
+patch = "tests/faults/clock_slew_limit.patch"
+command = "make --no-print-directory check-slew"
+says = "FAIL: clock-path slew limit set but not measured"
+
+# Cell mix: the slice's buffers, inverters and hold cells taken from the SLVT library
+[[fault]]
+name = "slice_repair_cells_slvt"
+build = '''sed -i 's/ \(INV\|BUF\|HB\)\([0-9a-z]*\)_ASAP7_75t_L / \1\2_ASAP7_75t_SL /' build/checks/inputs/kvg_slice/layout/final.def && grep -q '_ASAP7_75t_SL ' build/checks/inputs/kvg_slice/layout/final.def'''
+command = "make --no-print-directory check-cells CHECK_RUNS=build/checks/inputs"
+says = "FAIL: SLVT share"
+release = true
+needs = ["build/checks/inputs/kvg_slice/layout/final.def", "build/checks/inputs/kvg_top/layout/final.def"]
+
+# Idle power: the slice's root clock gate tied open, judged on the slice alone, since the engine's windows take
+# about 20 minutes
+[[fault]]
+name = "slice_root_gate_open"
+build = '''sed -i "/u_clock\.u_root_gate\.u_cell /s/\.ENA([^)]*)/.ENA(1'b1)/" build/checks/inputs/kvg_slice/layout/final.v && grep -q "u_root_gate.u_cell  (.ENA(1'b1)" build/checks/inputs/kvg_slice/layout/final.v'''
+command = "make --no-print-directory check-power CHECK_RUNS=build/checks/inputs CHECK_POWER_LEVELS=kvg_slice"
+says = "FAIL: idle standard-cell power"
+release = true
+needs = ["build/checks/inputs/kvg_slice/layout/final.v", "build/checks/inputs/kvg_slice/parasitics/TT.spef"]
+
+# Scan shift: one scan flop of the slice with its scan enable tied low
+[[fault]]
+name = "slice_scan_enable_tied_low"
+build = '''sed -i "/u_writeout\.wr_data\[100\]\\\$_DFF_P_ /,/;/s/\.SE([^)]*)/.SE(1'b0)/" build/checks/inputs/kvg_slice/layout/final.v && grep -q "SE(1'b0)" build/checks/inputs/kvg_slice/layout/final.v'''
+command = "make --no-print-directory check-scan CHECK_RUNS=build/checks/inputs"
+says = "FAIL: scan_in[0]: "
+release = true
+needs = ["build/checks/inputs/kvg_slice/layout/final.v", "build/checks/inputs/kvg_top/layout/final.v"]
+
+# Drop report: one buffer of the routed slice resized after its sign-off run. The engine's run plants it, when
+# the slice's report is complete.
+[[fault]]
+name = "slice_changed_after_signoff"
+build = "sed -i '0,/ BUFx2_ASAP7_75t_L /s// BUFx4_ASAP7_75t_L /' build/kvg_slice/final.def"
+command = "python3 checks/ir_report.py kvg_slice=build/signoff/kvg_slice"
+says = "FAIL: kvg_slice: the report is of an older build/kvg_slice/final.def"
+release = true
+needs = ["build/kvg_slice/final.def"]
+
+# Four-state reset check: the request arbiter's valid register without reset
+[[fault]]
+patch = "tests/faults/arbiter_valid_reset.patch"
+command = "make --no-print-directory xcheck"
+says = "xcheck: fab_req_valid unknown"
