@@ -34,6 +34,35 @@ proc read_sdc_without_drivers {sdc work_dir} {
     read_sdc $copy
 }
 
+# Reads an SDC whose minimum port delays of 0 become -margin ps, so that hold repair leaves that much hold at
+# every port: inputs then may change margin earlier, and outputs must hold margin longer.
+proc read_sdc_with_port_hold_margin {sdc work_dir margin} {
+    set source [open $sdc]
+    set lines [split [read $source] "\n"]
+    close $source
+    set moved 0
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^(\s*set_input_delay\s.*-min\s+)0(\s.*)$} $line -> head tail]} {
+            set line "$head-$margin$tail"
+            incr moved
+        } elseif {[regexp {^(\s*set_output_delay\s.*-min\s+)0(\s.*)$} $line -> head tail]} {
+            set line "$head-$margin$tail"
+            incr moved
+        }
+        lappend kept $line
+    }
+    if {!$moved} {
+        error "no minimum port delay of 0 in $sdc"
+    }
+    set copy [file join $work_dir [file rootname [file tail $sdc]]_hold_margin.sdc]
+    set target [open $copy w]
+    puts $target [join $kept "\n"]
+    close $target
+    read_sdc $copy
+    puts "constraints: $moved minimum port delays moved by $margin ps for hold repair"
+}
+
 # Writes a hardened block's timing model with its clock tree paths derated. The model is written without the
 # derates. A parent derates the model's arcs as cell delays, but adds the min and max clock tree paths to the
 # arrival at the clock pin as they stand, so the earliest sink came out late and the latest early by the

@@ -114,9 +114,10 @@ $(SLICE_BUILD)/kvg_slice_route.png: $(SLICE_BUILD)/final.odb flow/picture.tcl
 	$(slice_env) LAYOUT_DEF=$(SLICE_BUILD)/final.def LAYOUT_IMAGE=$@ $(picture_run) flow/picture.tcl > $(SLICE_BUILD)/route_picture.log 2>&1 \
 	|| { tail -20 $(SLICE_BUILD)/route_picture.log; exit 1; }
 
-# Whole sign-off of the slice, which reads the files of the default build folder (signoff/kvg_slice.toml)
+# Whole sign-off of the slice from the files of the build folder (signoff/kvg_slice.toml). SIGNOFF_FLAGS adds
+# options, such as --record or --release.
 slice-signoff: $(SLICE_BUILD)/final.gds
-	signoff run signoff/kvg_slice.toml --out $(BUILD)/signoff/kvg_slice -j $(THREADS) > $(SLICE_BUILD)/signoff.log 2>&1; \
+	signoff run signoff/kvg_slice.toml -D build=$(BUILD) --out $(BUILD)/signoff/kvg_slice -j $(THREADS) $(SIGNOFF_FLAGS) > $(SLICE_BUILD)/signoff.log 2>&1; \
 	  status=$$?; grep "^[A-Z]\+ \|^SIGNOFF" $(SLICE_BUILD)/signoff.log; exit $$status
 
 # Checks of CI on the placed slice

@@ -119,11 +119,12 @@ $(TOP_DIR)/kvg_top_route.png: $(TOP_DIR)/final.odb flow/kvg_top/picture.tcl
 	  || (tail -20 $(TOP_DIR)/route_picture.log; exit 1)
 	@mv $(TOP_DIR)/final.png $@
 
-# Whole sign-off of the engine from the files of the default build folder (signoff/kvg_top.toml). Its levels
-# check reads the slice's own run, which is made first where it is missing or older than the slice's GDS.
+# Whole sign-off of the engine from the files of the build folder (signoff/kvg_top.toml), with SIGNOFF_FLAGS as
+# for the slice. Its levels check reads the slice's own run, which is made first where it is missing or older
+# than the slice's GDS.
 SLICE_SIGNOFF_RUN := $(BUILD)/signoff/kvg_slice/report.json
 top-signoff: $(TOP_DIR)/final.gds
 	@if [ ! -f $(SLICE_SIGNOFF_RUN) ] || [ $(SLICE_SIGNOFF_RUN) -ot $(SLICE_GDS) ]; then \
 	  $(MAKE) --no-print-directory slice-signoff; fi
-	signoff run signoff/kvg_top.toml --out $(BUILD)/signoff/kvg_top -j $(THREADS) > $(TOP_DIR)/signoff.log 2>&1; \
+	signoff run signoff/kvg_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/kvg_top -j $(THREADS) $(SIGNOFF_FLAGS) > $(TOP_DIR)/signoff.log 2>&1; \
 	  status=$$?; grep "^[A-Z]\+ \|^SIGNOFF" $(TOP_DIR)/signoff.log; exit $$status

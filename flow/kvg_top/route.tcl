@@ -121,6 +121,14 @@ proc worst_hold {} {
     }
     return $worst
 }
+
+# Port hold margin
+# The ports get 12 ps of hold beyond their budgets, since chip integration balances its registers to the
+# engine's port clock latency and the repair alone leaves a port path with as little as 3 ps. The constraints
+# are read again as they stand once hold is repaired.
+set port_hold_margin 12
+read_sdc_with_port_hold_margin $sdc $block_dir $port_hold_margin
+unset_case_analysis [get_ports scan_en]
 for {set round 1} {$round <= 4} {incr round} {
     extract_for_timing
     set worst [worst_hold]
@@ -133,6 +141,8 @@ for {set round 1} {$round <= 4} {incr round} {
     detailed_placement
     puts "route: [route_changes $before] nets routed again after hold repair"
 }
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
 
 # Antennas
 # The kit's technology LEF has no antenna rules and the library no diode, so the count is only checked.
