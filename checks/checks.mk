@@ -16,7 +16,7 @@ check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_
 	TOP_EXTRA_LIBS_TT="$(TOP_EXTRA_LIBS_TT)" TOP_EXTRA_LIBS_FF="$(TOP_EXTRA_LIBS_FF)" \
 	CHECK_SLICE_DIR=$(CHECK_SLICE_DIR) CHECK_TOP_DIR=$(CHECK_TOP_DIR) CHECK_SLICE_VIEWS=$(CHECK_SLICE_VIEWS)
 
-CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir
+CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef
 
 .PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice
 
@@ -138,10 +138,11 @@ checks:
 	done; \
 	[ -z "$$failed" ] && echo "CHECKS PASS" || { echo "CHECKS FAIL:$$failed"; exit 1; }
 
-# Each level's flow and sign-off, the slice first, then the project's own checks
+# Each level's flow and sign-off, the slice first, the engine's views, then the project's own checks
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-signoff || failed="$$failed slice-signoff"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-signoff || failed="$$failed top-signoff"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-views || failed="$$failed top-views"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks || failed="$$failed checks"; \
 	[ -z "$$failed" ] && echo "SIGNOFF AND CHECKS PASS" || { echo "SIGNOFF OR CHECKS FAIL:$$failed"; exit 1; }
