@@ -109,3 +109,23 @@ beside this file.
      - n/a
      - not run
      - drop 1.64% (VDD), 1.53% (VSS)
+   * - `010 <010-clean-signoff.rst>`_
+     - 63e4fc1
+     - kvg_slice
+     - whole sign-off from a clean checkout
+     - +0.055
+     - 0
+     - +0.006 (FF)
+     - 0
+     - 0
+     - 15,319 die (34,795 cells)
+   * - `010 <010-clean-signoff.rst>`_
+     - 63e4fc1
+     - kvg_top
+     - whole sign-off from a clean checkout
+     - +0.128
+     - 0
+     - +0.008 (FF)
+     - 0
+     - 0
+     - 163,821 die (47,775 cells)
