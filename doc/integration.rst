@@ -31,44 +31,42 @@ lists the checksums of its files.
      - slice
      - ``make slice-final``, the final DEF streamed with the cells' layouts. The SRAMs and the register file
        stay empty cells, since the kit draws none.
-     - The sign-off's drc and lvs of the slice (runs/005). The engine's lvs traces its wires to the slice's
-       pins in it (runs/006).
+     - The sign-off's drc and lvs of the slice. The engine's lvs traces its wires to the slice's pins in it
+       (runs/010).
    * - ``kvg_top.gds``
      - top
      - ``make top-final``, the engine's final DEF streamed, with the routed slice's GDS read into its empty
        slice cell.
      - The sign-off's drc and lvs of the engine, each slice traced to its pins and not checked inside
-       (runs/006).
+       (runs/010).
    * - ``kvg_slice.lef``
      - slice
      - ``make slice-views``, in the SS session.
      - ``make check-lef``, against the GDS. Outline, extent and every pin shape and label agree. The
-       engine's sign-off compares its pins with the slice's Liberty and model (runs/006).
+       engine's sign-off compares its pins with the slice's Liberty and model (runs/010).
    * - ``kvg_top.lef``
      - top
      - ``make top-views``, in the SS session.
-     - ``make check-lef``. Every pin shape and label agrees with the GDS, but the check fails on the
-       outline (section Limitations).
+     - ``make check-lef``. Outline, extent and every pin shape and label agree with the GDS (runs/010).
    * - ``kvg_slice_ss.lib``, ``kvg_slice_tt.lib``, ``kvg_slice_ff.lib``
      - slice
      - ``make slice-views``, one corner a session, with the extracted wires and the functional SDC without
        its driving cells.
      - The modelled clock latency against flat timing in each of the eight placements at SS and FF, at
-       most 24.7 ps apart against the 25 ps allowed (runs/007). The engine is synthesized, laid out and
-       signed off with them (runs/006). Their data arcs are not compared with flat timing, but flat setup
-       and hold across both levels are checked on their own (runs/007).
+       most 2.6 ps apart against the 25 ps allowed (runs/010). The engine is synthesized, laid out and
+       signed off with them (runs/010). Their data arcs are not compared with flat timing, but flat setup
+       and hold across both levels are checked on their own (runs/010).
    * - ``kvg_top_ss.lib``, ``kvg_top_tt.lib``, ``kvg_top_ff.lib``
      - top
-     - ``make top-views``, one corner a session. The session reads the SDC with its driving cells before the
-       copy without them, and a session that read only the copy wrote the same Liberty at SS (compared
-       once). The views leave out path exceptions given with ``-through`` or ``-to``, so they may be
-       slightly tighter than the engine.
+     - ``make top-views``, one corner a session, from the functional SDC without its driving cells, with the
+       clock tree paths derated as in the slice's views. The views leave out path exceptions given with
+       ``-through`` or ``-to``, so they may be slightly tighter than the engine.
      - Not checked.
    * - ``kvg_slice.v``, ``kvg_top.v``
      - both
      - ``make slice-final``, ``make top-final``, written from the final database with its tap and fill cells.
      - The sign-off exports its own netlist from the same database, without tap and fill cells, proves it
-       equal to the synthesized netlist and the RTL, and runs the testbench on it (runs/005, runs/006). The
+       equal to the synthesized netlist and the RTL, and runs the testbench on it (runs/010). The
        file handed off is not compared with that export.
    * - ``kvg_slice_ss.spef`` and the others of each corner and level
      - both
@@ -78,7 +76,7 @@ lists the checksums of its files.
    * - ``kvg_slice_func.sdc``, ``kvg_slice_shift.sdc``, and the same of ``kvg_top``
      - both
      - ``constraints/``, one file a mode.
-     - The sign-off's sdc, constrained and exceptions checks in each mode (runs/005, runs/006). The files
+     - The sign-off's sdc, constrained and exceptions checks in each mode (runs/010). The files
        source the sign-off's helper to find the reference pin of the port budgets. A chip timer without
        it takes the port clock latency of section Port timing instead.
 
@@ -221,9 +219,9 @@ sets the shift length of a pattern, 1,487 cycles.
      - 1,456
 
 The chains are stitched by location after global placement, and the RTL ties ``scan_out`` to 0 until
-then. The slice chains are those of the routed slice's netlist (Runs, record 005), and the top's chains
-those of the placement at commit 290408b. The clock stage orders each of the top's chains again by clock
-leaf but keeps its flops and its ends, so the lengths hold for the routed engine. No chain ends on a
+then. The lengths are those of the routed netlists of both levels, which the project's scan shift check
+traced and shifted without a wrong or unknown bit in Runs, record 010 (commit 63e4fc1). The clock stage
+orders each of the top's chains again by clock leaf but keeps its flops and its ends. No chain ends on a
 synchronizer's first stage.
 
 Bits 35 to 40 were added after the RTL freeze, when the top's two core chains of 5,823 flops each were split
@@ -239,8 +237,8 @@ delay of 0. They assume a BUFx4_ASAP7_75t_R driver on every input and a 5 fF loa
 
 The port clock latency of a clock is the mean arrival at the engine's own registers, from the clock pin
 (specification, section Port reference). The chip balances the registers that face the engine's ports to
-it. The flat timing across both levels at commit b9d83d1 measured it on the layout of Runs, record 006, at
-SS and FF with ``make check-flat`` and at TT with the same script.
+it. The flat timing across both levels measured it at SS and FF with ``make check-flat`` on the released
+layout (Runs, record 010, commit 63e4fc1), and at TT the sign-off's own run of that layout.
 
 .. list-table:: Port clock latency
    :header-rows: 1
@@ -250,14 +248,14 @@ SS and FF with ``make check-flat`` and at TT with the same script.
      - ``clk``, ps (11,646 registers)
      - ``ring_clk``, ps (355 registers)
    * - SS
-     - 458.1
-     - 136.9
+     - 462.5
+     - 143.6
    * - TT
-     - 343.6
-     - 97.7
+     - 349.3
+     - 102.1
    * - FF
-     - 279.5
-     - 76.3
+     - 282.8
+     - 79.5
 
 The engine's registers on port paths lie within 15 ps of the ``clk`` figure at every corner. On
 ``ring_clk`` they spread from 82 ps before to 9 ps after it at SS, because some of the ring node's registers,
@@ -309,7 +307,7 @@ The static drop limit of 3% per rail is shared as 2.0% from the bumps to the sli
 slice. The top's share assumes bumps on about a 50 um pitch per rail landing on the M9 straps, and the
 chip's bump plan must be at least that dense over the engine. The kit's technology file gives M8 and M9 no
 resistance, but the sign-off's drop check sets 0.401 ohm per square on M7, M8 and M9, so the drop in them is
-modelled. They held about half of the drop at the worst slice in runs/009.
+modelled. They hold about half of the drop at the worst slice in runs/010.
 
 Bump plan
 ~~~~~~~~~
@@ -336,18 +334,18 @@ it at points 2 um apart along the strap. Centres are given from the engine's low
      - 11.2 to 561.2, every 50
      - 43.1 to 243.1, every 50
 
-With these bumps the routed engine of runs/006 read 2.10% of static drop on each rail against the top's 2.0%
-share. Its grid rebuilt with an M7 pair over every slice centre read 1.64% on VDD and 1.53% on VSS (runs/009),
-but no whole sign-off of that grid has been run yet, so the drop is still open, and the chip's bumps over the
-engine must be at least this dense. One feed point at the centre of each bump read 2.32% on VDD and 2.14% on
-VSS, and a grid locked to the slices with 48 bumps a rail read 2.45% and 2.40% (runs/006).
+With these bumps the released engine reads 1.64% of static drop on VDD and 1.53% on VSS against the top's
+2.0% share (runs/010, whole sign-off), so the chip's bumps over the engine must be at least this dense. The
+earlier grid with M7 on a 10.8 um pitch read 2.10% on each rail (runs/006). One feed point at the centre of
+each bump read 2.32% on VDD and 2.14% on VSS on that grid, and a grid locked to the slices with 48 bumps a
+rail read 2.45% and 2.40% (runs/006).
 
 Limitations
 -----------
 
 Everything above is built by make from the repository. These limitations stay, each with its figure.
-What the sign-off and the project's own checks still report as open, the drop above among it, is listed in
-``signoff/pending`` and in the runs.
+The sign-off and the project's own checks report nothing open for the released layout (runs/010), and
+``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -361,20 +359,17 @@ What the sign-off and the project's own checks still report as open, the drop ab
        sends one beat every two cycles. The engine's rate is not affected when two or more slices write.
      - 512 cycles a page for a lone slice, from the credit loop. No run measures a lone slice in the
        engine. With every slice busy the workload measured 256 cycles a page (bench ``workload``,
-       runs/006).
+       runs/010).
    * - OR-7
      - The ring node holds its slot while a local access crosses to the core, so a core held in reset
        stalls the whole ring on each access to this node until the node's timeout answers it with the
        error bit.
      - Up to 256 ``ring_clk`` cycles (2.56 us) an access. The bench run ``resets`` covers it and passes in
-       the sign-off of runs/006.
+       the sign-off of runs/010.
    * - OR-8
-     - Two mutants of the slice survive every bench run, a stuck write-data bit in the reserved bits 30 to
-       27 of a block-table entry, and a root clock gate held open.
+     - Three mutants of the slice survive every bench run, a stuck write-data bit in the reserved bits 30 to
+       27 of a block-table entry, a root clock gate held open, and a response payload gate held open out of
+       reset.
      - The bench catches 90% of all mutants and 95% in control logic at the slice (runs/005). The open
-       gate shows only in idle power, 1.8% of full load for one slice (runs/007).
-   * - Engine outline
-     - The engine's GDS reaches past its north and south edges, where the rows run up to the die edge. The
-       cells of the edge rows, their rails and a few vias and wires there stand outside the LEF's SIZE,
-       so a neighbour must keep that clearance.
-     - Up to 0.023 um on M5, 0.009 um on M1 and M2 (``make check-lef`` on the GDS of runs/006).
+       gates show only in clock power, the root gate's 1.8% of full load in idle power for one slice
+       (runs/007).
