@@ -1020,12 +1020,14 @@ Slice clock latency
 ~~~~~~~~~~~~~~~~~~~
 
 The top times each slice by its view, which models the slice's clock latency as its earliest and latest
-clock tree path from the ``clk`` pin, each a table over the slew at that pin. The top's tree balances the
+clock tree path from the ``clk`` pin, each a table over the slew at that pin. The timing model is written
+without derates, and the top adds these two paths to its arrival at the pin as they stand, so the views
+scale them by the early and late derates (0.95 and 1.05, Runs, record 008). The top's tree balances the
 column registers to that latency, and the specification allows each placement's modelled latency to lie
-within 25 ps of its flat value. With a sharp edge at the pin the views of the signed-off slice (Runs, record
-005) give the following.
+within 25 ps of its flat value. With a sharp edge at the pin the views of the released slice (Runs, record
+010) give the following.
 
-.. list-table:: Modelled slice latency at a sharp edge, ps
+.. list-table:: Modelled slice latency at a sharp edge, derated, ps
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1034,19 +1036,20 @@ within 25 ps of its flat value. With a sharp edge at the pin the views of the si
      - TT
      - FF
    * - Early (minimum)
-     - 232.6
-     - 171.0
-     - 135.7
+     - 220.9
+     - 162.5
+     - 129.0
    * - Late (maximum)
-     - 276.1
-     - 206.8
-     - 167.4
+     - 289.9
+     - 217.1
+     - 175.8
 
-In the engine each placement has its own slew at the pin, 74.5 to 77.9 ps at SS. The flat latency of a
-placement is the earliest early and the latest late arrival at its sinks less the arrival at its pin,
-timed on the routed netlists and extracted wires of both levels. The clock check (``make check-clock``)
-compares model and flat at SS and FF. It does not run at TT, so the flat latency at TT is not measured.
-The figures are those of Runs, record 007, the slice of record 005 in the engine of record 006.
+In the engine each placement has its own slew at the pin, 49.0 to 53.0 ps at SS and 35.4 to 38.2 ps at FF, as
+the top timed on the views gives it (``checks/slice_pins.tcl``). The flat latency of a placement is the
+earliest early and the latest late arrival at its sinks less that arrival at its pin, timed on the routed
+netlists and extracted wires of both levels. The clock check (``make check-clock``) compares model and flat
+at SS and FF. It does not run at TT, so the flat latency at TT is not measured. The figures are those of
+Runs, record 010 (commit 63e4fc1).
 
 .. list-table:: Modelled against flat slice latency by placement, model / flat, ps
    :header-rows: 1
@@ -1058,49 +1061,49 @@ The figures are those of Runs, record 007, the slice of record 005 in the engine
      - FF early
      - FF late
    * - ``u_slice_0``
-     - 242.8 / 218.1
-     - 286.4 / 287.9
-     - 140.1 / 122.2
-     - 171.8 / 169.0
+     - 228.3 / 225.7
+     - 298.0 / 296.9
+     - 131.7 / 131.2
+     - 178.9 / 179.6
    * - ``u_slice_1``
-     - 242.9 / 218.2
-     - 286.5 / 288.0
-     - 140.1 / 122.2
-     - 171.8 / 169.1
+     - 228.4 / 225.9
+     - 298.1 / 297.1
+     - 131.8 / 131.2
+     - 178.9 / 179.6
    * - ``u_slice_2``
-     - 242.6 / 218.0
-     - 286.3 / 287.7
-     - 140.0 / 122.0
-     - 171.7 / 168.9
+     - 228.3 / 225.8
+     - 298.1 / 297.0
+     - 131.7 / 131.3
+     - 178.9 / 179.7
    * - ``u_slice_3``
-     - 242.6 / 217.9
-     - 286.2 / 287.6
-     - 140.0 / 122.0
-     - 171.7 / 168.9
+     - 228.2 / 225.6
+     - 297.9 / 296.7
+     - 131.7 / 131.2
+     - 178.8 / 179.6
    * - ``u_slice_4``
-     - 242.7 / 218.1
-     - 286.4 / 287.8
-     - 140.0 / 122.1
-     - 171.8 / 169.0
+     - 228.3 / 225.8
+     - 298.1 / 296.9
+     - 131.7 / 131.2
+     - 178.9 / 179.6
    * - ``u_slice_5``
-     - 242.9 / 218.3
-     - 286.6 / 288.1
-     - 140.1 / 122.2
-     - 171.9 / 169.1
+     - 228.4 / 225.8
+     - 298.1 / 297.0
+     - 131.7 / 131.2
+     - 178.9 / 179.6
    * - ``u_slice_6``
-     - 242.7 / 218.0
-     - 286.3 / 287.7
-     - 140.0 / 122.1
-     - 171.7 / 168.9
+     - 228.4 / 225.9
+     - 298.1 / 297.1
+     - 131.8 / 131.3
+     - 179.0 / 179.7
    * - ``u_slice_7``
-     - 242.6 / 217.9
-     - 286.2 / 287.6
-     - 140.0 / 122.1
-     - 171.7 / 168.9
+     - 228.2 / 225.7
+     - 297.9 / 296.8
+     - 131.7 / 131.2
+     - 178.9 / 179.6
 
-The early latency is the tight side. Its model lies 24.6 to 24.7 ps above flat at SS and 17.9 to 18.0 ps at
-FF, within the 25 ps but with almost no margin at SS. The late latency agrees within 3 ps in every
-placement.
+The model lies at most 2.6 ps from flat in any placement and corner, against the 25 ps allowed. Before the
+views carried the derates, and while the check read the pin's arrival past the slice's input wire, the early
+model lay 24.7 ps above flat at SS (Runs, records 007 and 008).
 
 Credits
 ~~~~~~~
