@@ -179,12 +179,18 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - ``resets`` (ring access during a core reset).
    * - OR-8
      - low
-     - Two mutants of the slice survive every bench run. Bits 30 to 27 of a block-table entry are reserved
-       and never read, so a stuck write-data bit there changes nothing that any port shows. A root clock gate
-       held open only adds clock edges while the slice is idle, and every flop under it then reloads its own
-       value.
-     - None in the design. The first shows only in the table SRAM's contents, the second only in idle power,
-       which the project's idle power check measures (1.8% of full load for one slice, runs/005).
+     - Three mutants of the slice survive every bench run, because no port can see them. Bits 30 to 27 of
+       a block-table entry are reserved and fetch keeps only bits 31 and 26 to 0, so a stuck write-data bit
+       there changes only the table SRAM's contents. A root clock gate held open only adds clock edges while
+       the slice is idle. The flops under it then reload their own value, except the merge unit's lane and
+       write-back stage registers, which shift words that are read only behind their valid bits, and those
+       are low while the slice is idle. The response payload gate with its reset term inverted (enable
+       ``rsp_valid | rst_n``) opens in every cycle out of reset and, in reset, only on a beat. The payload
+       registers are read only while the registered valid beside them is high, which needs a beat on the
+       pins out of reset at the edge before, and both enables open the gate for that beat.
+     - None in the design. The first shows only in the table SRAM's contents, the other two only in clock
+       power, which the project's idle power check measures for the root gate (1.8% of full load for one
+       slice, runs/005).
      - Listed here as a weakness of the bench.
    * - CR-1
      - medium

@@ -327,9 +327,10 @@ module kvg_tb;
     end
   end
 
-  // A partial of a header and data beats 1..last only, which is an error of the sender
-  task automatic send_short_partial(input int slice, input int last);
+  // A partial of a header and data_beats data beats other than 16, which is an error of the sender
+  task automatic send_malformed_partial(input int slice, input int data_beats);
     logic [255:0] beats [17];
+    logic [255:0] beat;
     int id;
     beats[0] = '0;
     beats[0][31:0] = 32'h3F80_0000;
@@ -339,9 +340,16 @@ module kvg_tb;
       for (int k = 0; k < 8; k++)
         beats[b][32*k +: 32] = random_value();
     id = model.new_partial(beats);
-    /*verilator unroll_disable*/ for (int b = 0; b <= last; b++) begin
-      part_queue_data.push_back(beats[b]);
-      part_queue_mark.push_back({b == 0, b == last});
+    /*verilator unroll_disable*/ for (int b = 0; b <= data_beats; b++) begin
+      // Surplus beats get fresh data. Keep the begin and end, because Verilator ran a loop with the unroll
+      // pragma after a bare if on every pass.
+      beat = beats[b < 17 ? b : 16];
+      if (b >= 17) begin
+        for (int k = 0; k < 8; k++)
+          beat[32*k +: 32] = random_value();
+      end
+      part_queue_data.push_back(beat);
+      part_queue_mark.push_back({b == 0, b == data_beats});
       part_queue_id.push_back(id);
     end
     partials_sent++;
@@ -362,6 +370,19 @@ module kvg_tb;
   function automatic logic [31:0] random_value();
     return {random32() % 8 == 0, 8'(8'd120 + random_below(14)), 23'(random32())};
   endfunction
+
+  // A partial with the given statistics and random data
+  task automatic send_partial_stats(input int slice, input logic [31:0] m, input logic [31:0] l);
+    logic [255:0] beats [17];
+    beats[0] = '0;
+    beats[0][31:0] = m;
+    beats[0][63:32] = l;
+    beats[0][66:64] = 3'(slice);
+    /*verilator unroll_disable*/ for (int b = 1; b < 17; b++)
+      for (int k = 0; k < 8; k++)
+        beats[b][32*k +: 32] = random_value();
+    send_partial_words(beats);
+  endtask
 
   task automatic send_random_partial(input int slice, input bit may_be_empty);
     logic [255:0] beats [17];
@@ -757,6 +778,21 @@ module kvg_tb;
   task automatic wait_partials_taken(input int slice);
     wait_slice_settled(slice, 20000);
     wait_cycles(300);
+  endtask
+
+  // Every partial beat offered so far taken by the engine
+  task automatic wait_link_drained(input int limit, input string what);
+    longint give_up;
+    give_up = cycle + limit;
+    while (cycle < give_up && (part_queue_data.size() != 0 || part_valid))
+      @(posedge clk);
+    if (part_queue_data.size() != 0 || part_valid) begin
+      fail($sformatf("%s: the partial link stalled with %0d beats left to send, the next for slice %0d", what,
+                     part_queue_data.size() + int'(part_valid), model.part_slice[part_present_id]));
+      part_queue_data.delete();
+      part_queue_mark.delete();
+      part_queue_id.delete();
+    end
   endtask
 
   // Register state of an idle engine
@@ -1192,8 +1228,8 @@ module kvg_tb;
     $display("FIGURE busy_end_ns %0d", longint'($realtime));
     wait_settled(100000, "second busy phase");
 
-    // Phase three: flushes against a queue of full halves
-    /*verilator unroll_disable*/ for (int round = 0; round < 3; round++)
+    // Phase three: flushes against a queue of full halves, one column of slices a round
+    /*verilator unroll_disable*/ for (int round = 0; round < 4; round++)
       flush_between_pages(round);
     check_registers("after the workload");
   endtask
@@ -1210,8 +1246,8 @@ module kvg_tb;
     int pages [2];
     longint ready_by;
     longint give_up;
-    slices[0] = 2;
-    slices[1] = 6;
+    slices[0] = (round == 0) ? 2 : (round == 1) ? 0 : (round == 2) ? 3 : 1;
+    slices[1] = slices[0] + 4;
     wait_settled(4000, "before the page and flush turns");
     wr_half_rate = 1'b1;
     /*verilator unroll_disable*/ for (int i = 0; i < 2; i++) begin
@@ -1227,7 +1263,7 @@ module kvg_tb;
     give_up = cycle + 20000;
     while (cycle < give_up && page_starts[slices[1]] < pages[1] - 4)
       @(posedge clk);
-    wait_cycles(round * 300);
+    wait_cycles((round % 3) * 300);
     /*verilator unroll_disable*/ for (int i = 0; i < 2; i++)
       send_random_partial(slices[i], 1'b0);
     while (part_queue_data.size() != 0 || part_valid)
@@ -1818,6 +1854,17 @@ module kvg_tb;
     wait_settled(40000, "back-to-back partials on every slice");
     check_registers("after the merge test");
 
+    // A running sum of -0 stays -0 whichever maximum wins, since both products of l' are then -0
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      send_flush(s, 3);
+    wait_cycles(40);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
+      send_partial_stats(s, 32'h3F80_0000, 32'h8000_0000);
+      send_partial_stats(s, 32'h3F00_0000, 32'h8000_0000);
+      send_partial_stats(s, 32'h4000_0000, 32'h8000_0000);
+    end
+    wait_settled(20000, "running sums of -0");
+
     // The second partial's header waits in the header register behind a FLUSH(1) while the third follows
     send_flush(3, 1);
     wait_cycles(40);
@@ -1834,7 +1881,7 @@ module kvg_tb;
     model.merge_undefined[2] = 1'b1;
     send_flush(2, 1);
     wait_cycles(40);
-    send_short_partial(2, 1);
+    send_malformed_partial(2, 1);
     send_random_partial(2, 1'b0);
     send_random_partial(2, 1'b0);
     send_flush(4, 1);
@@ -1848,6 +1895,50 @@ module kvg_tb;
     send_random_partial(2, 1'b0);
     wait_slice_settled(2, 4000);
     check_registers("after a short partial and a core reset");
+
+    // The same in every slice at once. Each third header waits in the partial buffer and is then loaded
+    // while the second partial takes its data beats, so the link carries every beat once the FLUSH(1) of
+    // each slice has streamed.
+    $assertoff;
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
+      model.merge_undefined[s] = 1'b1;
+      send_flush(s, 1);
+    end
+    wait_cycles(40);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
+      send_malformed_partial(s, 1);
+      send_random_partial(s, 1'b0);
+      send_random_partial(s, 1'b0);
+    end
+    wait_link_drained(20000, "short partials in every slice");
+    core_reset_minimum(0);
+    wait_cycles(16);
+    $asserton;
+    wait_core_ready();
+
+    // Six surplus data beats behind a partial into each idle slice fill its six slots. They are dropped
+    // once the partial has merged, because the slice holds no other partial, so the next partial of every
+    // slice gets through.
+    $assertoff;
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
+      model.merge_undefined[s] = 1'b1;
+      send_malformed_partial(s, 22);
+    end
+    wait_link_drained(4000, "partials with surplus beats");
+    wait_cycles(300);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      send_random_partial(s, 1'b0);
+    wait_link_drained(4000, "partials after surplus beats");
+    core_reset_minimum(0);
+    wait_cycles(16);
+    $asserton;
+    wait_core_ready();
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
+      send_flush(s, 1);
+      send_random_partial(s, 1'b0);
+    end
+    wait_settled(8000, "partials after malformed ones and a core reset");
+    check_registers("after malformed partials in every slice");
   endtask
 
   // ---------------------------------------------------------------------------------------------
