@@ -533,6 +533,13 @@ module kvg_tb;
     wr_ready <= core_armed && cycle + 1 >= wr_hold_until && !drop() && !(wr_half_rate && cycle % 2 == 0);
   end
 
+  // With turn_hold set, wr_ready drops for that many cycles whenever a page beat of row 248 is taken
+  int turn_hold = 0;
+
+  always @(posedge clk)
+    if (turn_hold != 0 && wr_valid && wr_ready && wr_tag[8] == 1'b0 && wr_tag[7:0] == 8'd248)
+      wr_hold_until = cycle + turn_hold;
+
   // Pages started by each slice, and that count when each of its flushes started
   int page_starts [8];
   int pages_before_flush [8];
@@ -1230,52 +1237,65 @@ module kvg_tb;
 
     // Phase three: flushes against a queue of full halves, one column of slices a round
     /*verilator unroll_disable*/ for (int round = 0; round < 4; round++)
-      flush_between_pages(round);
+      flush_between_pages(round, -1);
+
+    // The same for each slice writing alone. The write port stops for 20 or 21 cycles near the end of every
+    // page, so the page ends fall on either parity of the cycle count.
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
+      /*verilator unroll_disable*/ for (int hold = 20; hold < 22; hold++) begin
+        turn_hold = hold;
+        flush_between_pages(0, s);
+      end
+    end
+    turn_hold = 0;
     check_registers("after the workload");
   endtask
 
   // A flush that becomes ready while its slice has full halves waiting must start after the page in progress,
   // or after one more page if none is in progress. With wr_ready high every other cycle and two slices
   // writing, each slice drains at a quarter of the fabric rate, so its other half is full at every page end.
+  // A lone slice (lone >= 0) with wr_ready high drains at half the fabric rate, which does the same.
   localparam int MERGE_READY_CYCLES = 200;
 
-  task automatic flush_between_pages(input int round);
+  task automatic flush_between_pages(input int round, input int lone);
     int slices [2];
     int started [2];
     int flushes [2];
     int pages [2];
+    int count;
     longint ready_by;
     longint give_up;
-    slices[0] = (round == 0) ? 2 : (round == 1) ? 0 : (round == 2) ? 3 : 1;
+    count = (lone >= 0) ? 1 : 2;
+    slices[0] = (lone >= 0) ? lone : (round == 0) ? 2 : (round == 1) ? 0 : (round == 2) ? 3 : 1;
     slices[1] = slices[0] + 4;
     wait_settled(4000, "before the page and flush turns");
-    wr_half_rate = 1'b1;
-    /*verilator unroll_disable*/ for (int i = 0; i < 2; i++) begin
+    wr_half_rate = lone < 0;
+    /*verilator unroll_disable*/ for (int i = 0; i < count; i++) begin
       send_flush(slices[i], 1);
       pages[i] = page_starts[slices[i]] + 7;
       flushes[i] = flush_starts[slices[i]];
     end
     /*verilator unroll_disable*/ for (int p = 0; p < 7; p++)
-      for (int i = 0; i < 2; i++)
+      for (int i = 0; i < count; i++)
         send_page(slices[i], 200 + random_below(4));
 
     // The partial goes once the second page is out and a third is draining
     give_up = cycle + 20000;
-    while (cycle < give_up && page_starts[slices[1]] < pages[1] - 4)
+    while (cycle < give_up && page_starts[slices[count - 1]] < pages[count - 1] - 4)
       @(posedge clk);
     wait_cycles((round % 3) * 300);
-    /*verilator unroll_disable*/ for (int i = 0; i < 2; i++)
+    /*verilator unroll_disable*/ for (int i = 0; i < count; i++)
       send_random_partial(slices[i], 1'b0);
     while (part_queue_data.size() != 0 || part_valid)
       @(posedge clk);
     ready_by = cycle + MERGE_READY_CYCLES;
     wait_cycles(MERGE_READY_CYCLES);
-    /*verilator unroll_disable*/ for (int i = 0; i < 2; i++)
+    /*verilator unroll_disable*/ for (int i = 0; i < count; i++)
       started[i] = page_starts[slices[i]];
 
     wait_settled(100000, "page and flush turns");
     wr_half_rate = 1'b0;
-    /*verilator unroll_disable*/ for (int i = 0; i < 2; i++) begin
+    /*verilator unroll_disable*/ for (int i = 0; i < count; i++) begin
       if (flush_starts[slices[i]] != flushes[i] + 1)
         fail($sformatf("page and flush turns: slice %0d wrote %0d flushes, expected 1", slices[i],
                        flush_starts[slices[i]] - flushes[i]));
