@@ -80,7 +80,8 @@
       "+test=errors",
       "+test=merge",
       "+test=idle_wake",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=turns"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1235,20 +1235,36 @@ module kvg_tb;
     $display("FIGURE busy_end_ns %0d", longint'($realtime));
     wait_settled(100000, "second busy phase");
 
-    // Phase three: flushes against a queue of full halves, one column of slices a round
-    /*verilator unroll_disable*/ for (int round = 0; round < 4; round++)
-      flush_between_pages(round, -1);
+    // Phase three: flushes against a queue of full halves
+    /*verilator unroll_disable*/ for (int round = 0; round < 3; round++)
+      flush_between_pages(round, 2, -1);
+    check_registers("after the workload");
+  endtask
 
-    // The same for each slice writing alone. The write port stops for 20 or 21 cycles near the end of every
-    // page, so the page ends fall on either parity of the cycle count.
+  // ---------------------------------------------------------------------------------------------
+  // Test: page and flush turns on every column of slices and in each slice writing alone. It is a run of
+  // its own, so that the workload run, whose activity gives the power figures, stays a sustained workload.
+
+  task automatic test_turns();
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      load_entries(s, 200, 4);
+    wait_core_ready();
+    wait_settled(4000, "table load");
+
+    // Two slices of one column a round
+    /*verilator unroll_disable*/ for (int round = 0; round < 4; round++)
+      flush_between_pages(round, (round == 0) ? 2 : (round == 1) ? 0 : (round == 2) ? 3 : 1, -1);
+
+    // Each slice writing alone. The write port stops for 20 or 21 cycles near the end of every page, so the
+    // page ends fall on either parity of the cycle count.
     /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
       /*verilator unroll_disable*/ for (int hold = 20; hold < 22; hold++) begin
         turn_hold = hold;
-        flush_between_pages(0, s);
+        flush_between_pages(0, 0, s);
       end
     end
     turn_hold = 0;
-    check_registers("after the workload");
+    check_registers("after the page and flush turns");
   endtask
 
   // A flush that becomes ready while its slice has full halves waiting must start after the page in progress,
@@ -1257,7 +1273,7 @@ module kvg_tb;
   // A lone slice (lone >= 0) with wr_ready high drains at half the fabric rate, which does the same.
   localparam int MERGE_READY_CYCLES = 200;
 
-  task automatic flush_between_pages(input int round, input int lone);
+  task automatic flush_between_pages(input int round, input int column, input int lone);
     int slices [2];
     int started [2];
     int flushes [2];
@@ -1266,7 +1282,7 @@ module kvg_tb;
     longint ready_by;
     longint give_up;
     count = (lone >= 0) ? 1 : 2;
-    slices[0] = (lone >= 0) ? lone : (round == 0) ? 2 : (round == 1) ? 0 : (round == 2) ? 3 : 1;
+    slices[0] = (lone >= 0) ? lone : column;
     slices[1] = slices[0] + 4;
     wait_settled(4000, "before the page and flush turns");
     wr_half_rate = lone < 0;
@@ -2083,6 +2099,7 @@ module kvg_tb;
       "merge": test_merge();
       "idle_wake": test_idle_wake();
       "sweep": test_sweep();
+      "turns": test_turns();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
