@@ -163,7 +163,8 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - low
      - A flush waited behind page write-out for as long as pages kept arriving.
      - Pages and flushes take turns on a slice's write port.
-     - ``workload`` (flushes during page traffic).
+     - ``workload`` (flushes during page traffic), and ``turns`` (every column of slices, and each slice
+       writing alone with page ends on either cycle parity).
    * - OR-6
      - low
      - With two write credits and a four-cycle credit loop a slice writes at most one beat every two
