@@ -129,3 +129,13 @@ beside this file.
      - 0
      - 0
      - 163,821 die (47,775 cells)
+   * - `011 <011-release.rst>`_
+     - 6a83c14
+     - both
+     - release sign-off on the build of 010
+     - +0.055 / +0.128
+     - 0
+     - +0.006 / +0.008 (FF)
+     - 0
+     - 0
+     - as 010
