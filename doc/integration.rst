@@ -370,6 +370,6 @@ The sign-off and the project's own checks report nothing open for the released l
      - Three mutants of the slice survive every bench run, a stuck write-data bit in the reserved bits 30 to
        27 of a block-table entry, a root clock gate held open, and a response payload gate held open out of
        reset.
-     - The bench catches 90% of all mutants and 95% in control logic at the slice (runs/005). The open
-       gates show only in clock power, the root gate's 1.8% of full load in idle power for one slice
-       (runs/007).
+     - The bench catches 93.3% of all mutants and 100% in control logic at the slice, 96.7% and 100% at
+       the engine (runs/011). The open gates show only in clock power, the root gate's 1.8% of full load in
+       idle power for one slice (runs/010).
