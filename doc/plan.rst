@@ -1153,18 +1153,19 @@ the 1,486 of a slice chain, so the top's chains alone set the engine's shift tim
 1,456 flops on bits 32, 33 and 35 to 40, cut into strips of equal count along the spine, and bit 34 keeps
 the ring chain, so no bit that existed before changed its meaning. The longest chain of the engine is now a
 slice chain of 1,487 flops, against 5,823 before. The chain lengths are listed in the integration notes,
-section Scan. The engine has been placed with this change (commit 290408b) but not routed yet, so Runs,
-records 006 and 007 describe the engine before it.
+section Scan. Runs, records 006 and 007 describe the engine before this change, and records 010 and 011 the
+released engine with it.
 
-The slice is built to GDS and signed off (Runs, record 005): the whole sign-off passes with setup +55.4 ps at
-SS and hold +5.7 ps at FF, a clock insertion of 274 ps and a skew of 27.7 ps with the slice alone, and a
-static drop of 0.88% against its 1.0% share. Its clock tree has the root gate and the port gates at the clock
+The slice is built to GDS and signed off (Runs, records 005, 010 and 011). The whole sign-off passes with
+setup +55.4 ps at SS and hold +5.7 ps at FF, a clock insertion of 274 ps and a skew of 27.7 ps with the
+slice alone, and a static drop of 0.88% against its 1.0% share. Its clock tree has the root gate and the port gates at the clock
 pin and the unit gates below the root gate, with the table SRAM and the register file buffered onto the
 register tree. Hold repair uses delay cells, 4.9% of the slice's cell area.
 
 The engine is routed with the eight slices and its GDS merged with the slice's. A hand-placed trunk takes
 ``clk`` from the south pin up the middle channel to the spine centre and along the spine to four column
-taps. Its whole sign-off and the project's own checks across both levels (flat timing, the clock report by
-slice and macro, the cell mix, idle power and the scan shift) are recorded in Runs, record 006, with every
-miss in ``signoff/pending``. In the RTL the scan outputs are tied to 0 and the layout flow stitches the
-chains.
+taps. From a clean checkout of commit 63e4fc1, ``make signoff`` rebuilt both levels, both whole sign-offs
+passed and every own check across both levels passed (flat timing, the clock report by slice and macro, the
+cell mix, idle power, the scan shift, the drop report and the LEF against the GDS), in Runs, record 010. The
+release sign-off of both levels on that build passed in Runs, record 011, and ``signoff/pending`` is empty.
+In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.
