@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 requirements and the plan. Each row below is a fault that they could show with a concrete case, the fix that
 went into the specification, and the test or run that covers it. Rows DR-1 to DR-10 come from that review.
 Rows SR-1 to SR-5 come from a second reading of the plan, rows OR-1 onwards from our own review of the
-specification while it was written, and rows CR-1 onwards from a design review of the closure. Test names
+specification while it was written, and rows CR-1 onwards from a design review of the closure. Rows ER-1
+to ER-4 come from a fault hunt on the release 1.1 change (the core down flag, OR-7), worked cycle by cycle
+from the requirements and the changed sections alone, before the RTL was changed. Test names
 are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in ``tb/pending``.
 
 .. list-table::
@@ -176,8 +178,11 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - low
      - The ring node holds its slot while a local access crosses to the core, so a core held in reset stalls
        the whole ring for up to its 256-cycle timeout on each access.
-     - None. The timeout bounds the stall, and the access is answered with the error bit.
-     - ``resets`` (ring access during a core reset).
+     - Fixed in release 1.1 by the core down flag (specification, section Core down flag): a local access
+       while the core is in reset is answered with the error bit within three ring edges, and never
+       performed. The timeout stays for a core that fails to answer for any other reason.
+     - ``ring`` and ``resets`` (accesses around every edge of the core reset, answer latency against the
+       bound, flits for other nodes passing meanwhile).
    * - OR-8
      - low
      - Three mutants of the slice survive every bench run, because no port can see them. Bits 30 to 27 of
@@ -202,3 +207,43 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - The project's scan shift check on the placed engine at commit 290408b: all 41 chains shift without a
        wrong or unknown bit, the top's core chains hold 1,455 to 1,456 flops and the longest chain is a
        slice's 1,487. The routed engine is not checked yet.
+   * - ER-1
+     - high
+     - A pin reset of 7 to 12 ``clk`` cycles. The node reads ``down_seen`` low at the edge where it rises
+       and sends a write W to the core. The core is out of reset, takes and performs W, and the flag clears
+       as the echo arrives. One ring edge later the waiting node sees ``down_seen`` high, drops its request
+       and answers W with the error bit. W was performed after the reset and is reported as failed, so
+       software's retry does it twice. A stopped ``ring_clk`` during the reset gives the same case at any
+       reset length, from the synchronizers' stale contents.
+     - While the flag is high the core side answers every access with the error bit and performs none. The
+       echo is taken one ring flop after ``down_seen``, so it reaches the core at least one ring cycle after
+       any request raised at the edge where ``down_seen`` rose, and that request is refused.
+     - ``resets`` (minimum-length core resets with a local write sent at every ring phase; the write is
+       either answered without error and done once, or answered with the error bit and not done).
+   * - ER-2
+     - medium
+     - "``down_seen`` rising ends the wait" built as an edge detector, checked only while waiting. With the
+       request raised at the very edge where ``down_seen`` rises, the wait never sees the edge, the core
+       never arms because it never saw the request low, and the ring stalls for the whole timeout.
+     - The text says a level: ``down_seen`` high at any edge ends the wait.
+     - ``resets`` (accesses taken in each ring cycle around the reset's rise, every one answered within
+       eight edges).
+   * - ER-3
+     - medium
+     - The plan did not say whether the hard reset clears the core side's request synchronizer. If it
+       does, the core re-arms after a short reset, takes the same request again and rewrites the held
+       answer 1 ns before the node reads it, so the node can take a torn answer for an access whose
+       acknowledge got through.
+     - The request synchronizer has no reset, and the core side arms only on a low request, so an answer
+       whose acknowledge got through is never rewritten.
+     - ``resets`` (core resets while a read's acknowledge is crossing; the read is answered with its
+       register's value or with the error bit, never with other data).
+   * - ER-4
+     - low
+     - The sections disagreed on windows and counts: "within three ring edges during a reset" was false for
+       the two ring edges before the node sees the flag, one row keyed the outcome to the edge that takes
+       the request and the rule to the edge at the head, the time until ``down_seen`` falls counted a reset
+       tree that the register file does not have, and one sentence had flits passing a waiting access.
+     - One decision edge (edge 1, request at the head), the flag's clear time derived once from the
+       register file's reset depth (two to five ring cycles), and flits behind a waiting access wait.
+     - ``resets`` (latency of every refused access against its edge count).

@@ -592,8 +592,15 @@ carries the written data back. A request with any other node value goes downstre
 one, and a response passes unchanged. The node never creates a flit, so the ring cannot deadlock. While a
 local access crosses to the core, the flits behind it wait in the node.
 
-If the core has not answered a local access after 256 cycles of ``ring_clk``, the node answers it with the
-error bit (read data 0) and drops its request to the core.
+While the core is held in reset, and until two to five ring cycles after it leaves reset, the node answers a
+local access with the error bit (read data 0) without passing it to the core: three ``ring_clk`` edges after
+the edge that takes it at ``ring_in``, with nothing ahead of it and ``ring_out_ready`` high. In the first two
+ring edges after a reset begins the node may not see it yet. An access that it passes to the core then, or
+that is crossing when the reset begins, is answered within eight such edges: normally if the core had
+answered it, and with the error bit otherwise. The specification (sections Core down flag and Each reset
+alone and together) gives every case. If the core has not answered a local access after 256 cycles of
+``ring_clk`` for any other reason, the node answers it with the error bit (read data 0) and drops its
+request to the core.
 
 Registers
 ---------
@@ -758,13 +765,14 @@ order is free.
      - The RST write is answered without error. Every access after it, until the core registers leave
        reset, is answered with the error bit and has no effect.
    * - Ring access during a core reset
-     - Answered with the error bit, by the core once ``rst_n`` has been released (its registers are then
-       still in reset) or by the node's timeout. An access that was crossing when the reset began is
-       answered normally if its acknowledge got through, and with the error bit otherwise. It is never done
-       twice, and the reset undoes every register write made before it.
+     - Answered with the error bit within eight ring edges, and within three once the node sees the reset,
+       two ring edges after it begins. Only an access that was crossing when the reset began can have been
+       performed: it is answered normally if its acknowledge got through, and with the error bit otherwise.
+       It is never done twice, and the reset undoes every register write made before it.
    * - Ring access in the first core cycles after a reset
-     - Answered with the error bit until one cycle after the core registers have left reset, then served
-       normally.
+     - Answered by the node with the error bit until its synchronized copy of the core down flag falls,
+       two to five ring cycles after the core's hard reset ends and only once the core registers have left
+       reset. The first access after that is served normally.
    * - Ring reset during an access
      - The node loses the flits it holds (at most four). An access that already reached the core is done
        there once, and its answer is lost. The node starts its next access only after the core has dropped

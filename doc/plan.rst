@@ -556,11 +556,46 @@ answers in the next cycle and holds the answer with its acknowledge until it see
 node synchronizes the acknowledge, takes the held answer, drops its request, and starts a new access only
 after it has seen the acknowledge low, so a late acknowledge is never taken for the next access. A local
 access takes about four ring cycles, and the flits behind it wait in the node meanwhile. The held words are
-timed to one core period against the synchronized strobes that qualify them.
+timed to one core period against the synchronized strobes that qualify them. The answer words are held
+without reset, so an answer whose acknowledge got through stays whole even if a core reset follows.
 
-If no acknowledge arrives within 256 ring cycles, the node answers with the error bit and drops its request.
-This covers a core held in reset. After a core reset the core side takes a request only once it has seen
-the request low, so an access that a reset cut is never done twice.
+Core down flag
+~~~~~~~~~~~~~~
+
+A core held in reset cannot answer, so the node has to learn of the reset from a signal of its own. The
+register file keeps a core-down flag, ``ring_down``, in the core domain:
+
+- it is set in every cycle in which the hard-reset register holds the reset, so every pin reset sets it;
+- it is cleared only when three things hold at once: the hard reset has ended, the register file's
+  registers have left reset one cycle or more before (the same condition that ends the error answers of the
+  core side), and the node's echo of the flag, synchronized into the core domain, is high;
+- while it is high, the core side answers every access it takes with the error bit and performs none.
+
+The node synchronizes the flag into ``ring_clk`` (``down_seen``, two flops), delays it by one more ring flop
+and sends that flop's output back as the echo, which the register file synchronizes with two ``clk`` flops.
+The flag therefore falls only after the node has seen it high, however short the reset was and even if
+``ring_clk`` stopped during it. The extra ring flop makes the echo reach the core at least one ring cycle
+after a request that the node raised at the edge where ``down_seen`` rose, so the core side takes that
+request while the flag is still high and refuses it. The soft reset does not set the flag: the core side is
+not reset by it, and answers every access with the error bit, as before.
+
+The node decides at the edge where a local request is at the head of its buffer and its state is idle (edge
+1 below, with nothing ahead of it):
+
+- with ``down_seen`` high, it answers with the error bit and read data 0 and sends nothing to the core, so
+  the access is never performed;
+- with ``down_seen`` and the synchronized acknowledge both low, it raises its request;
+- while it waits for the acknowledge, ``down_seen`` high at any edge ends the wait (a level, not an edge):
+  the node drops its request and answers with the error bit. An acknowledge seen at the same edge wins,
+  because the answer words are held without reset and the core finished the access before the reset reached
+  it;
+- with no acknowledge and no flag after 256 ring cycles, it answers with the error bit and drops its
+  request, for a core that fails to answer for any other reason (a stopped ``clk``, say).
+
+The core side's request synchronizer has no reset. After a hard reset the core side takes a request only
+once it has seen the request low, so an access that a reset cut is never done twice, and an answer whose
+acknowledge already got through is never overwritten by a second take of the same request. While a local
+access waits, the flits behind it wait in the node, as before.
 
 Resets
 ------
@@ -590,7 +625,9 @@ Minimum lengths
    * - ``rst_n``
      - 8 ``clk`` cycles (10 ns)
      - 1 ``ring_clk`` cycle
-     - The ring domain needs nothing from it.
+     - ``ring_clk`` need not run during the reset. The node serves local accesses again only once
+       ``ring_clk`` has run two to five cycles after the hard reset ends, since the core down flag falls only
+       after the node has seen it.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (80 ns)
      - 64 ``clk`` cycles
@@ -614,9 +651,46 @@ Each reset alone and together
 
 A core reset alone clears the top's units, every slice and the register file. ``desc_ready``,
 ``part_ready`` and ``fab_rsp_ready`` are low and ``fab_req_valid`` and ``wr_valid`` are low until the top
-leaves reset. Afterwards the tables sweep for 256 cycles, the response drop window runs for at least 1024
-cycles, and ring accesses are answered with the error bit until one cycle after the core registers have left
-reset. The ring keeps running and passes flits for other nodes, and a local access waits or times out.
+leaves reset. Afterwards the tables sweep for 256 cycles and the response drop window runs for at least 1024
+cycles. The ring keeps running and passes flits for other nodes, and the core down flag (section Core down flag)
+answers local accesses with the error bit until it falls. The table gives the outcome of a local access at
+each edge of the core reset. Edges are ``ring_clk`` edges, counted from the edge that takes the request at
+``ring_in`` (edge 0) with nothing ahead of it in the node and ``ring_out_ready`` high. The decision falls at
+edge 1, and "answered at edge n" means the response is in the output register after edge n. A flit that
+passes the node is there after edge 2, and a served access after edge 6 or 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - The access meets
+     - Outcome
+   * - ``down_seen`` high at edge 1
+     - Answered with the error bit and read data 0 at edge 3. Never performed: no request goes to the core.
+       This holds from two ring edges after the flag rises, about 5 ns after ``rst_n`` falls, until
+       ``down_seen`` falls after the reset.
+   * - ``down_seen`` low at edge 1 while the core is in reset or its flag is high
+     - The request goes to the core, which refuses it while its flag is high. ``down_seen`` rises at the
+       latest two ring edges after the flag did, ends the wait, and the access is answered with the error
+       bit by edge 6. Never performed.
+   * - the reset rising while the request to the core is high
+     - If the acknowledge reached the node's first synchronizer flop before the reset cleared it, the access
+       was performed and is answered normally (edge 6 or 7), and the reset then returns every register that
+       it could change to its reset value. Otherwise ``down_seen`` ends the wait and the access is answered
+       with the error bit by edge 8. The core may have performed it before the reset reached it, and the
+       reset then undoes it. Free: whether the core had performed it.
+   * - the first access whose edge 1 sees ``down_seen`` low after the reset
+     - Served normally. The flag fell only after the register file had left reset, and the core side is
+       armed since the request has been low throughout, so the access is performed once.
+   * - the ring reset alone
+     - See below: the node's state is lost, the flag and its echo keep running.
+   * - both resets together
+     - See below.
+
+``down_seen`` falls two to five ring cycles after the hard-reset register releases. The register file leaves
+reset 6 ``clk`` cycles after that register, the flag clears 2 cycles later when the echo is already high,
+and the node's synchronizer takes one to two ring edges more. After a reset shorter than about 20 ``clk``
+cycles, the echo arrives later than that and sets the upper end.
 
 A ring reset alone clears the ring node. ``ring_in_ready`` and ``ring_out_valid`` are low, and up to four
 flits held in the node are lost. The core keeps running. An access that already reached the core is done
@@ -624,7 +698,11 @@ there once and its answer is lost.
 
 Both resets together clear both domains, in any order of release, and each domain then behaves as after its
 own reset. The crossing needs no order between them, because the core side re-arms on a low request and
-the node waits for a low acknowledge.
+the node waits for a low acknowledge. The core down flag and its echo pass through synchronizers without
+reset, so the flag's handshake runs while ``ring_clk`` runs, with the node in reset or not. A node that
+leaves its reset while ``down_seen`` is high answers every local access with the error bit until it falls,
+and one that leaves it after the flag has fallen serves accesses at once. A ring reset never holds the
+flag up: the echo follows ``down_seen``, which follows the flag whatever the node's reset does.
 
 Soft reset
 ~~~~~~~~~~
