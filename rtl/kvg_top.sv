@@ -71,6 +71,8 @@ module kvg_top (
   logic core_write;
   logic [31:0] core_wdata;
   logic core_ack;
+  logic core_down;
+  logic core_down_echo;
   logic [31:0] core_rdata;
   logic core_error;
 
@@ -208,6 +210,8 @@ module kvg_top (
     .ring_ack(core_ack),
     .ring_rdata(core_rdata),
     .ring_error(core_error),
+    .ring_down(core_down),
+    .ring_down_echo(core_down_echo),
     .soft_reset(soft_reset),
     .soft_pending(soft_pending),
     .fabric_quiet(fabric_quiet),
@@ -244,7 +248,9 @@ module kvg_top (
     .core_wdata(core_wdata),
     .core_ack(core_ack),
     .core_rdata(core_rdata),
-    .core_error(core_error)
+    .core_error(core_error),
+    .core_down(core_down),
+    .down_echo(core_down_echo)
   );
 
   // Slices: s and s+4 share column s, slices 4 to 7 form the lower (mirrored) row

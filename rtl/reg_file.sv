@@ -3,9 +3,12 @@
 // The ring node holds an access stable behind a four-phase handshake. We synchronize its request, capture
 // the access, answer it one cycle later and hold the answer with ack until the request falls. After a hard
 // reset the crossing takes a request only once it has seen the request low, so an access cut by the reset
-// is never done twice. A write of 0x0000000A to RST is answered at once, then new grants and descriptors
-// stop, and once the fabric has no request outstanding the core is reset for SOFT_RESET_CYCLES cycles.
-// The crossing and the soft-reset sequencer are reset by the pin reset only.
+// is never done twice. The down flag tells the ring node that the core is in reset. It is set by the hard
+// reset and falls only once the core registers are out of reset and the node's echo of it is seen, so the
+// node sees every reset, however short, and every access taken while it is up is refused. A write of
+// 0x0000000A to RST is answered at once, then new grants and descriptors stop, and once the fabric has no
+// request outstanding the core is reset for SOFT_RESET_CYCLES cycles. The crossing, the down flag and the
+// soft-reset sequencer are reset by the pin reset only.
 module reg_file (
   input logic clk,
   input logic hard_rst_n,
@@ -18,6 +21,8 @@ module reg_file (
   output logic ring_ack,
   output logic [31:0] ring_rdata,
   output logic ring_error,
+  output logic ring_down,
+  input logic ring_down_echo,
   output logic soft_reset,
   output logic soft_pending,
   input logic fabric_quiet,
@@ -63,10 +68,12 @@ module reg_file (
   logic access_write;
   logic [31:0] access_wdata;
   logic access_clk;
+  logic down_echo;
 
   // Soft reset
   logic [4:0] soft_count;
   logic in_soft;
+  logic refused;
   logic core_rst_n_prev;
 
   // Access decode
@@ -124,6 +131,17 @@ module reg_file (
     end
   end
 
+  // Down flag and its echo from the ring node
+  kvg_sync u_down_echo_sync (
+    .clk(clk),
+    .d(ring_down_echo),
+    .q(down_echo)
+  );
+
+  always_ff @(posedge clk) begin
+    ring_down <= !hard_rst_n || (ring_down && !(down_echo && rst_n && core_rst_n_prev));
+  end
+
   // The ring side holds these stable while its request is high.
   kvg_clock_gate u_access_gate (
     .clk(clk),
@@ -152,7 +170,8 @@ module reg_file (
   end
 
   assign in_soft = soft_pending || soft_reset || !rst_n || !core_rst_n_prev;
-  assign write_rst = access && access_write && (access_addr == ADDR_RST) && !in_soft && (access_wdata == RST_KEY);
+  assign refused = in_soft || ring_down;
+  assign write_rst = access && access_write && (access_addr == ADDR_RST) && !refused && (access_wdata == RST_KEY);
 
   always_ff @(posedge clk) begin
     if (!hard_rst_n) begin
@@ -204,7 +223,7 @@ module reg_file (
   end
 
   assign group_accept = !ingress_busy && ((affected & ~slice_idle) == 8'h00);
-  assign write_head_group = access && access_write && (access_addr == ADDR_HEAD_GROUP) && !in_soft;
+  assign write_head_group = access && access_write && (access_addr == ADDR_HEAD_GROUP) && !refused;
 
   // Error answer
   always_comb begin
@@ -218,7 +237,7 @@ module reg_file (
   end
 
   always_comb begin
-    if (in_soft) begin
+    if (refused) begin
       access_error = 1'b1;
     end else if (access_write) begin
       access_error = write_error;
@@ -246,7 +265,7 @@ module reg_file (
     if (!rst_n) begin
       error_bits <= 10'h000;
     end else begin
-      if (access && access_write && (access_addr == ADDR_ERROR) && !in_soft) begin
+      if (access && access_write && (access_addr == ADDR_ERROR) && !refused) begin
         error_bits <= (error_bits & ~access_wdata[9:0]) | {write_head_group && !group_accept, bad_desc, error_q};
       end else begin
         error_bits <= error_bits | {write_head_group && !group_accept, bad_desc, error_q};

@@ -4,8 +4,9 @@
 // by a four-phase handshake: address, write flag and data are loaded with the request and held while it is
 // high, and the core holds its answer while ack is high. With no ack after 256 ring cycles we answer with
 // the error bit and drop the request. A new request starts only once ack has been seen low, so a late ack
-// is never taken for the next access. Every other flit passes with its hop count lowered by one (requests)
-// or unchanged (responses).
+// is never taken for the next access. While the core's down flag is seen high, a local request is answered
+// with the error bit at once, and a wait for ack ends with it. Every other flit passes with its hop count
+// lowered by one (requests) or unchanged (responses).
 module ring_node (
   input logic ring_clk,
   input logic ring_rst_n,
@@ -22,7 +23,9 @@ module ring_node (
   output logic [31:0] core_wdata,
   input logic core_ack,
   input logic [31:0] core_rdata,
-  input logic core_error
+  input logic core_error,
+  input logic core_down,
+  output logic down_echo
 );
 
   import kvg_pkg::*;
@@ -50,7 +53,10 @@ module ring_node (
   logic [7:0] wait_cycles;
   logic [31:0] answer_data;
   logic answer_error;
+  logic down_seen;
   logic start;
+  logic refuse;
+  logic wait_done;
   logic answer_load;
   logic output_clk;
   logic held_clk;
@@ -123,8 +129,24 @@ module ring_node (
     .q(ack_seen)
   );
 
+  // Core down flag and its echo
+  // The echo leaves one ring cycle after down_seen, so that a request raised at the edge where down_seen
+  // rises reaches the core while its flag is still up and is refused there.
+  kvg_sync u_down_sync (
+    .clk(ring_clk),
+    .d(core_down),
+    .q(down_seen)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    down_echo <= down_seen;
+  end
+
   // Handshake to the core
-  assign start = (state == IDLE) && head_valid && is_local && !ack_seen;
+  // An ack seen in the same cycle as the down flag wins, since the core's answer is held without reset.
+  assign start = (state == IDLE) && head_valid && is_local && !ack_seen && !down_seen;
+  assign refuse = (state == IDLE) && head_valid && is_local && down_seen;
+  assign wait_done = ack_seen || down_seen || (wait_cycles == 8'd255);
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
@@ -138,10 +160,12 @@ module ring_node (
             state <= WAIT;
             core_req <= 1'b1;
             wait_cycles <= 8'd0;
+          end else if (refuse) begin
+            state <= ANSWER;
           end
         end
         WAIT: begin
-          if (ack_seen || (wait_cycles == 8'd255)) begin
+          if (wait_done) begin
             state <= ANSWER;
             core_req <= 1'b0;
           end
@@ -171,7 +195,7 @@ module ring_node (
   end
 
   // Answer, taken from the core's held registers once ack is seen
-  assign answer_load = (state == WAIT) && (ack_seen || (wait_cycles == 8'd255));
+  assign answer_load = ((state == WAIT) && wait_done) || refuse;
 
   kvg_clock_gate u_answer_gate (
     .clk(ring_clk),
@@ -181,8 +205,8 @@ module ring_node (
   );
 
   always_ff @(posedge answer_clk) begin
-    answer_data <= ack_seen ? core_rdata : 32'h0;
-    answer_error <= ack_seen ? core_error : 1'b1;
+    answer_data <= (state == WAIT) && ack_seen ? core_rdata : 32'h0;
+    answer_error <= (state == WAIT) && ack_seen ? core_error : 1'b1;
   end
 
 endmodule

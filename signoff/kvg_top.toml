@@ -500,8 +500,8 @@ reason = "reserved fields of the descriptor, bits 39 to 32 and 56 to 51, which t
 # Ring crossing: a four-phase handshake between the ring node (ring_clk) and the register file (clk)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_file.ring_ack", "u_ring_node.core_req"]
-reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchronizer"
+from = ["u_reg_file.ring_ack", "u_ring_node.core_req", "u_reg_file.ring_down", "u_ring_node.down_echo"]
+reason = "request and acknowledge of the four-phase handshake, and the core down flag and its echo, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
