@@ -1234,6 +1234,21 @@ slice chain of 1,487 flops, against 5,823 before. The chain lengths are listed i
 section Scan. Runs, records 006 and 007 describe the engine before this change, and records 010 and 011 the
 released engine with it.
 
+The second change is the core down flag of release 1.1 (section Core down flag), whose reason is review
+finding OR-7. It changes only the ring node and the register file, and it is made as a functional ECO on the
+routed engine of release 1.0 (``flow/kvg_top/eco.tcl``), which ``make`` rebuilds from the release commit's own
+files. The ECO copies the changed cones of the new synthesized netlist into that database, removes the
+logic that no longer drives anything, places the new cells in free sites near their loads with every
+start cell locked, clocks each new register from the leaf net of a register beside it, routes only the
+touched nets again and repairs timing on the patched paths.
+
+The six new registers (the flag, its two-flop synchronizer in the ring node, the echo flop and the echo's
+two-flop synchronizer in the register file) are on no scan chain. Joining a chain would rewire the scan
+inputs of released cells and change chain lengths that chip integration already holds, and four of the six
+are synchronizer flops whose first stage must not end a chain. In shift and capture their values are not
+controlled, so the refusal logic behind ``down_seen`` and ``ring_down`` is covered by the testbench and the
+equivalence checks, not by the scan patterns. Every released chain keeps its length and order.
+
 The slice is built to GDS and signed off (Runs, records 005, 010 and 011). The whole sign-off passes with
 setup +55.4 ps at SS and hold +5.7 ps at FF, a clock insertion of 274 ps and a skew of 27.7 ps with the
 slice alone, and a static drop of 0.88% against its 1.0% share. Its clock tree has the root gate and the port gates at the clock

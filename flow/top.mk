@@ -33,7 +33,7 @@ top-final: $(TOP_DIR)/final.gds
 top-route-picture: $(TOP_DIR)/kvg_top_route.png
 
 $(TOP_DIR)/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_route.odb \
-	$(TOP_DIR)/final.odb: THREADS := $(TOP_THREADS)
+	$(TOP_DIR)/6_eco.odb $(TOP_DIR)/final.odb: THREADS := $(TOP_THREADS)
 
 # Synthesis, with each slice a black box timed by its Liberty view
 $(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNTH_SCRIPT)
@@ -89,10 +89,51 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/kvg_top/route.tcl flow/kvg_top
 	@! $(pnr_unmatched) $(TOP_DIR)/5_route.log
 	@cat $(TOP_DIR)/reports/groute_summary.txt
 
-# Final database, extraction and the flow's own timing reports
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/kvg_top/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
+# Release 1.0 of the engine, the start of the ECO: its layout rebuilt from the release commit's own files,
+# taken by git archive, around the slice of this checkout, whose files have not changed since that commit.
+RELEASE_COMMIT := 6a83c14
+RELEASE_DIR := $(BUILD)/release-1.0
+RELEASE_TOP := $(RELEASE_DIR)/build/kvg_top
+
+.PHONY: release-top
+release-top: $(RELEASE_TOP)/final.odb
+
+$(RELEASE_DIR)/source/Makefile:
+	@rm -rf $(RELEASE_DIR)/source && mkdir -p $(RELEASE_DIR)/source
+	git archive --format=tar $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/source
+
+$(RELEASE_TOP)/final.odb: $(RELEASE_DIR)/source/Makefile $(SLICE_VIEWS)/kvg_slice.lef $(TOP_VIEWS)
+	@echo "kvg_top: release 1.0 layout from commit $(RELEASE_COMMIT), log in $(RELEASE_DIR)/build.log"
+	@$(MAKE) --no-print-directory -C $(RELEASE_DIR)/source $(abspath $@) BUILD=$(abspath $(RELEASE_DIR)/build) \
+	  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) > $(RELEASE_DIR)/build.log 2>&1 || (tail -20 $(RELEASE_DIR)/build.log; exit 1)
+	@grep -A3 "^kvg_top: final database" $(RELEASE_DIR)/build.log | tail -3
+
+# Functional ECO on release 1.0: the cones that the changed RTL alters, found by comparing the new synthesis
+# with the release's, are copied into the release's routed database, which is neither placed nor routed again.
+ECO_DIR := $(TOP_DIR)/eco
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/6_eco.odb
+
+$(ECO_DIR)/patch.tcl: $(TOP_DIR)/synth.v $(RELEASE_TOP)/final.odb flow/kvg_top/eco_diff.py
+	@mkdir -p $(ECO_DIR)
+	@echo "kvg_top: ECO patch against release 1.0, report in $(ECO_DIR)/diff.txt"
+	@$(PYTHON) flow/kvg_top/eco_diff.py --old $(RELEASE_TOP)/synth.v --new $(TOP_DIR)/synth.v \
+	  --lib $(KIT_LIBS_SS) $(TOP_EXTRA_LIBS_SS) $(SLICE_VIEWS)/kvg_slice_ss.lib --out $@ --report $(ECO_DIR)/diff.txt
+
+$(TOP_DIR)/6_eco.odb: $(ECO_DIR)/patch.tcl flow/kvg_top/eco.tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+	@echo "kvg_top: ECO on the routed release 1.0 engine, log in $(TOP_DIR)/6_eco.log"
+	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules ECO_START=$(RELEASE_TOP)/final.odb ECO_PATCH=$< \
+	  $(pnr_run) flow/kvg_top/eco.tcl > $(TOP_DIR)/6_eco.log 2>&1 || (tail -20 $(TOP_DIR)/6_eco.log; exit 1)
+	@! $(pnr_unmatched) $(TOP_DIR)/6_eco.log
+	@grep -h "^eco:" $(TOP_DIR)/6_eco.log
+	@$(PYTHON) flow/kvg_top/frozen_toml.py $(TOP_DIR)/reports/eco_changes.txt $(ECO_DIR)/frozen.toml
+	@diff -q $(ECO_DIR)/frozen.toml signoff/kvg_top.frozen.toml > /dev/null \
+	  || (echo "kvg_top: the ECO's changes differ from signoff/kvg_top.frozen.toml; see $(ECO_DIR)/frozen.toml"; exit 1)
+
+# Final database, extraction and the flow's own timing reports, from the ECO's database
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_eco.odb flow/kvg_top/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
 	@echo "kvg_top: final database, log in $(TOP_DIR)/final.log"
-	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules $(pnr_run) flow/kvg_top/final.tcl > $(TOP_DIR)/final.log 2>&1 \
+	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules FINAL_START=$< $(pnr_run) flow/kvg_top/final.tcl > $(TOP_DIR)/final.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/final.log; exit 1)
 	@! $(pnr_unmatched) $(TOP_DIR)/final.log
 	@cat $(TOP_DIR)/reports/final_summary.txt
