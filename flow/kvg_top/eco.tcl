@@ -388,12 +388,15 @@ proc cell_places {} {
     return $cells
 }
 
+# Setup is repaired to 40 ps on the patched paths, since the released engine held +128 ps and the patch's cells
+# come unsized from synthesis, placed where the legalizer found room.
+set setup_margin 40
 for {set round 1} {$round <= 3} {incr round} {
     extract_for_timing
     set setup [worst_slack max]
     set hold [worst_slack min]
     puts [format "eco: timing round %d, worst setup %.1f ps, worst hold %.1f ps" $round $setup $hold]
-    if {$setup >= 0 && $hold >= 0.2} break
+    if {$setup >= $setup_margin && $hold >= 0.2} break
     set before [cell_places]
     incr fill_removed [clear_fill $new_cells 3000 600]
     foreach inst [$block getInsts] {
@@ -401,8 +404,8 @@ for {set round 1} {$round <= 3} {incr round} {
             $inst setPlacementStatus LOCKED
         }
     }
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin 5
+    if {$setup < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin
     }
     if {$hold < 0.2} {
         unset_dont_use $delay_cells
