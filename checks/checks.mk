@@ -8,15 +8,17 @@ CHECK_RUNS ?= $(BUILD)/signoff
 CHECK_SLICE_DIR ?= $(CHECK_RUNS)/kvg_slice
 CHECK_TOP_DIR ?= $(CHECK_RUNS)/kvg_top
 CHECK_SLICE_VIEWS ?= $(BUILD)/kvg_slice/views
+CHECK_TOP_VIEWS ?= $(BUILD)/kvg_top/views
 CHECK_LEVEL ?= kvg_top
 
 check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
 	KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_TT="$(KIT_LIBS_TT)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
 	KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" TOP_EXTRA_LIBS_SS="$(TOP_EXTRA_LIBS_SS)" \
 	TOP_EXTRA_LIBS_TT="$(TOP_EXTRA_LIBS_TT)" TOP_EXTRA_LIBS_FF="$(TOP_EXTRA_LIBS_FF)" \
-	CHECK_SLICE_DIR=$(CHECK_SLICE_DIR) CHECK_TOP_DIR=$(CHECK_TOP_DIR) CHECK_SLICE_VIEWS=$(CHECK_SLICE_VIEWS)
+	CHECK_SLICE_DIR=$(CHECK_SLICE_DIR) CHECK_TOP_DIR=$(CHECK_TOP_DIR) CHECK_SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
+	CHECK_TOP_VIEWS=$(CHECK_TOP_VIEWS)
 
-CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef
+CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view
 
 .PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice
 
@@ -49,6 +51,12 @@ check-clock:
 
 check-clock-slice:
 	@$(call check_sessions,checks/clock_report.tcl,kvg_slice,SS FF,func)
+
+# The engine's Liberty views against flat timing of its ports. The ports are timed first on a wrapper that holds
+# the view as its one instance, each corner in a session of its own, then flat with the same constraints.
+check-view:
+	@$(call check_sessions,checks/view_ports.tcl,kvg_top,SS FF,func)
+	@$(call check_sessions,checks/engine_view.tcl,kvg_top,SS FF,func)
 
 # Cell mix of each level, the slice first, since the top's engine figure counts its eight copies. The kit's
 # SLVT cells are read as well, so that a layout holding any is counted instead of failing to load, and an

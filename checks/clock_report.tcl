@@ -103,29 +103,6 @@ puts [format "%s %s clock slew: largest %.1f ps at %s" $level $corner $worst_sle
 # views (slice_pins.tcl), since flat timing gives the pin those of the buffer behind it, past the slice's own
 # input wire, which the view counts already. Flat, each placement's latency is the earliest early and latest
 # late arrival at its sinks less the arrival at its pin.
-proc liberty_table {text timing_type} {
-    set pattern {timing_type\s*:\s*TYPE;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
-    if {![regexp [string map [list TYPE $timing_type] $pattern] $text -> template values]} {
-        return {}
-    }
-    set pattern {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}
-    if {![regexp [string map [list TEMPLATE $template] $pattern] $text -> index]} {
-        return {}
-    }
-    list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]
-}
-
-proc look_up {table slew} {
-    lassign $table index values
-    set last [expr {[llength $index] - 1}]
-    for {set i 0} {$i < $last - 1 && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
-    set x0 [lindex $index $i]
-    set x1 [lindex $index [expr {$i + 1}]]
-    set y0 [lindex $values $i]
-    set y1 [lindex $values [expr {$i + 1}]]
-    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
-}
-
 set view [need_file [env_or CHECK_SLICE_VIEWS build/kvg_slice/views]/kvg_slice_[string tolower $corner].lib]
 set liberty [read_file $view]
 set model_min [liberty_table $liberty min_clock_tree_path]

@@ -32,3 +32,32 @@ proc need_file {path} {
     }
     return $path
 }
+
+# Clock tree path tables of a Liberty timing model
+# {index values} of the first rising table of timing_type in text, with its template looked up in templates,
+# which is the whole library where text is one pin's group.
+proc liberty_table {text timing_type {templates ""}} {
+    if {$templates eq ""} {
+        set templates $text
+    }
+    set pattern {timing_type\s*:\s*TYPE;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
+    if {![regexp [string map [list TYPE $timing_type] $pattern] $text -> template values]} {
+        return {}
+    }
+    set pattern {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}
+    if {![regexp [string map [list TEMPLATE $template] $pattern] $templates -> index]} {
+        return {}
+    }
+    list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]
+}
+
+proc look_up {table slew} {
+    lassign $table index values
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last - 1 && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}

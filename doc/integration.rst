@@ -61,7 +61,13 @@ lists the checksums of its files.
      - ``make top-views``, one corner a session, from the functional SDC without its driving cells, with the
        clock tree paths derated as in the slice's views. The views leave out path exceptions given with
        ``-through`` or ``-to``, so they may be slightly tighter than the engine.
-     - Not checked.
+     - ``make check-view``, against flat timing of the routed engine on the sign-off's netlists and extraction
+       at SS and FF, port by port, with a tolerance of 5 ps. It fails on the release build. The views are
+       written on the flow's extraction, and the ports lie up to 15 ps from flat on the functional interfaces
+       and up to 31 ps on the slices' scan ports, optimistic for input hold and output setup. The two resets
+       are bounded with ``-ignore_clock_latency``, which the view's arcs cannot carry, so a parent that applies
+       the same bound reads the clock latency (420 ps at SS on ``rst_n``) as margin. A chip timer must time the
+       resets against the view's setup arc, which counts from the clock pin, not with that bound (runs/012).
    * - ``kvg_slice.v``, ``kvg_top.v``
      - both
      - ``make slice-final``, ``make top-final``, written from the final database with its tap and fill cells.

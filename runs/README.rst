@@ -139,3 +139,13 @@ beside this file.
      - 0
      - 0
      - as 010
+   * - `012 <012-engine-view.rst>`_
+     - 63e4fc1 (build of 010)
+     - kvg_top, view and flat
+     - engine view against flat timing, check fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

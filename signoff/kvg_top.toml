@@ -602,3 +602,16 @@ says = "FAIL: pin desc_data[0]: M5"
 release = true
 needs = ["build/kvg_top/views/kvg_top.lef", "build/kvg_top/final.gds", "build/kvg_slice/views/kvg_slice.lef",
     "build/kvg_slice/final.gds"]
+
+# Engine view against flat: the clock-to-output tables of ring_out_valid in the engine's SS Liberty cut by 10%,
+# about 25 ps. The file is replaced, not rewritten, so that no hard link to the built view is written through.
+[[fault]]
+name = "engine_view_arc_scaled"
+build = '''python3 -c "import os, re; p='build/kvg_top/views/kvg_top_ss.lib'; s=open(p).read(); a=s.index('pin(\"ring_out_valid\")'); b=s.index('\n    }\n', a); scale=lambda m: m.group(1) + re.sub(r'[0-9.]+', lambda v: '%.2f' % (0.9 * float(v.group())), m.group(2)) + m.group(3); open(p + '.new', 'w').write(s[:a] + re.sub(r'(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^;]*)(\);)', scale, s[a:b]) + s[b:]); os.replace(p + '.new', p)" && grep -q 'values("221.51,228.01,' build/kvg_top/views/kvg_top_ss.lib'''
+command = "make --no-print-directory check-view CHECK_RUNS=build/checks/inputs"
+says = "FAIL: ring_out_valid: setup view"
+release = true
+needs = ["build/kvg_top/views/kvg_top_ss.lib", "build/kvg_top/views/kvg_top_ff.lib",
+    "build/checks/inputs/kvg_slice/layout/final.v", "build/checks/inputs/kvg_top/layout/final.v",
+    "build/checks/inputs/kvg_slice/parasitics/SS.spef", "build/checks/inputs/kvg_slice/parasitics/FF.spef",
+    "build/checks/inputs/kvg_top/parasitics/SS.spef", "build/checks/inputs/kvg_top/parasitics/FF.spef"]
