@@ -100,28 +100,36 @@ $(BUILD)/kvg_top/views/kvg_top.lef: $(BUILD)/kvg_top/final.odb flow/kvg_top/view
 # than its level's final database, stops it before anything is copied.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_RUNS ?= $(BUILD)/signoff
 
 .PHONY: check-lef
 
-# $(1) level, $(2) its build folder. The Liberty must come from the functional SDC as it stands now, which the
-# views session left beside the database without its driving cells.
+# $(1) level, $(2) its build folder, $(3) its sign-off run. The Liberty must come from the functional SDC as it
+# stands now, which the views session left beside the database without its driving cells. Both netlists are
+# the sign-off's export of the final database, and the logical one is what its equivalence check proved.
 define handoff_ready
-@for file in final.gds final.v final.spef views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),views/$(1)_$(corner).lib); do \
-  test -f $(2)/$$file || { echo "handoff: $(2)/$$file is missing"; exit 1; }; \
-  test ! $(2)/$$file -ot $(2)/final.odb || { echo "handoff: $(2)/$$file is older than $(2)/final.odb"; exit 1; }; \
+@for file in $(2)/final.gds $(2)/final.spef $(2)/views/$(1).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).lib) $(3)/layout/final.v $(3)/layout/final.pg.v; do \
+  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; \
+  test ! $$file -ot $(2)/final.odb || { echo "handoff: $$file is older than $(2)/final.odb"; exit 1; }; \
 done
+@$(PYTHON) -c "import json, sys; sys.exit(json.load(open('$(3)/report.json'))['checks']['equiv']['status'] != 'pass')" \
+  || { echo "handoff: the sign-off run in $(3) has not proved its netlist equal to the RTL"; exit 1; }
 @grep -v '^\s*set_driving_cell\s' constraints/$(1)/func.sdc | diff -B -q - $(2)/func_no_drivers.sdc > /dev/null \
   || { echo "handoff: the Liberty of $(1) was written from another constraints/$(1)/func.sdc"; exit 1; }
 endef
 
 # The kit has one set of extraction rules, so the SPEF of every corner is a copy of the one extraction, as in
-# the sign-off's own runs. The corners differ only in the cells' Liberty.
+# the sign-off's own runs. The corners differ only in the cells' Liberty. The LVS netlist is the one with power
+# and ground pins. It leaves out the fill and tap cells, which hold no devices and have no subcircuit in the
+# kit's CDL.
 define handoff_level
 @rm -rf $(HANDOFF_DIR)/$(1)
 @mkdir -p $(HANDOFF_DIR)/$(1)
 cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 cp $(2)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
-cp $(2)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+cp $(3)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1)_logical.v
+cp $(3)/layout/final.pg.v $(HANDOFF_DIR)/$(1)/$(1)_pg.v
 $(foreach corner,$(HANDOFF_CORNERS),cp $(2)/final.spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef;)
 $(foreach mode,func shift,cp constraints/$(1)/$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc;)
 @cd $(HANDOFF_DIR)/$(1) && sha256sum $(1)* > SHA256SUMS
@@ -131,12 +139,12 @@ endef
 lef_check = $(KLAYOUT) -zz -r checks/lef_gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd cell=$(1) -rd lef=$(2) -rd gds=$(3)
 
 handoff:
-	$(call handoff_ready,kvg_slice,$(SLICE_BUILD))
-	$(call handoff_ready,kvg_top,$(TOP_DIR))
+	$(call handoff_ready,kvg_slice,$(SLICE_BUILD),$(HANDOFF_RUNS)/kvg_slice)
+	$(call handoff_ready,kvg_top,$(TOP_DIR),$(HANDOFF_RUNS)/kvg_top)
 	@test ! $(TOP_DIR)/final.gds -ot $(SLICE_BUILD)/final.gds \
 	  || { echo "handoff: $(TOP_DIR)/final.gds is older than the slice's GDS"; exit 1; }
-	$(call handoff_level,kvg_slice,$(SLICE_BUILD))
-	$(call handoff_level,kvg_top,$(TOP_DIR))
+	$(call handoff_level,kvg_slice,$(SLICE_BUILD),$(HANDOFF_RUNS)/kvg_slice)
+	$(call handoff_level,kvg_top,$(TOP_DIR),$(HANDOFF_RUNS)/kvg_top)
 	@ls -l $(HANDOFF_DIR)/*
 	@failed=0; \
 	for level in kvg_slice kvg_top; do \

@@ -14,10 +14,11 @@ The RTL (``rtl/``, one module per file) is delivered, and ``kvg_top`` instantiat
 parameter overrides. ``make handoff`` gathers the views of both levels into
 ``build/handoff`` (or the folder that HANDOFF_DIR names), one folder a level, each file named by its level.
 It builds nothing. A view that is missing, older than its level's final database, or written from another
-functional SDC than the one checked out stops it before anything is copied. The targets in the table build
-the views. ``make signoff`` builds all of them but the engine's LEF and Liberty, which ``make top-views``
-writes afterwards. ``make handoff`` then checks each LEF against its GDS, and ``SHA256SUMS`` in each folder
-lists the checksums of its files.
+functional SDC than the one checked out stops it before anything is copied, and so does a sign-off run
+(``build/signoff/LEVEL``, or the folder that HANDOFF_RUNS names) whose equivalence check did not pass, since
+both netlists come from that run. The targets in the table build the views. ``make signoff`` builds all of
+them but the engine's LEF and Liberty, which ``make top-views`` writes afterwards. ``make handoff`` then
+checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the checksums of its files.
 
 .. list-table::
    :header-rows: 1
@@ -68,12 +69,24 @@ lists the checksums of its files.
        are bounded with ``-ignore_clock_latency``, which the view's arcs cannot carry, so a parent that applies
        the same bound reads the clock latency (420 ps at SS on ``rst_n``) as margin. A chip timer must time the
        resets against the view's setup arc, which counts from the clock pin, not with that bound (runs/012).
-   * - ``kvg_slice.v``, ``kvg_top.v``
+   * - ``kvg_slice_logical.v``, ``kvg_top_logical.v``
      - both
-     - ``make slice-final``, ``make top-final``, written from the final database with its tap and fill cells.
-     - The sign-off exports its own netlist from the same database, without tap and fill cells, proves it
-       equal to the synthesized netlist and the RTL, and runs the testbench on it (runs/010). The
-       file handed off is not compared with that export.
+     - The sign-off's export of the final database (``layout/final.v`` of each level's run), without tap and
+       fill cells and without supply pins.
+     - The sign-off proves this netlist equal to the synthesized netlist and the RTL, and runs the testbench
+       on it (runs/010). ``make handoff`` takes it from a run whose equivalence check passed and that is no
+       older than the level's final database.
+   * - ``kvg_slice_pg.v``, ``kvg_top_pg.v``
+     - both
+     - The sign-off's export of the same database with supply pins (``layout/final.pg.v``), for LVS. Every cell,
+       SRAM and slice has its ``VDD`` and ``VSS`` pins wired to the level's ``VDD`` and ``VSS`` ports.
+     - On the build of runs/010 its instances and signal pins agree with those of the logical netlist and of
+       the flow's ``final.v`` less its fill and tap cells. That was a one-off comparison when the hand-off
+       took this netlist, and ``make handoff`` does not repeat it. The fill and tap cells (908,868 in the
+       engine, 113,032 in a slice) are left out because they hold no devices and have no subcircuit in the
+       kit's CDL, so an LVS source that named them would need empty stubs for them. The flow's own
+       ``final.v`` holds them but has no supply pins. The kit has no LVS deck, and no LVS was run on this
+       netlist.
    * - ``kvg_slice_ss.spef`` and the others of each corner and level
      - both
      - ``make slice-final``, ``make top-final``, one extraction with the kit's rules, copied for each corner
