@@ -85,13 +85,20 @@ doc/figures/kvg_top_route.png: $(BUILD)/kvg_top/final.odb flow/kvg_top/picture.t
 	$(top_env) PICTURE_STAGE=final PICTURE_RESOLUTION=0.6 PICTURE_FILE=$@ $(picture_run) flow/kvg_top/picture.tcl \
 	  > $(BUILD)/kvg_top/figure.log 2>&1 || { tail -20 $(BUILD)/kvg_top/figure.log; exit 1; }
 
-# Hand-off views of the routed engine, each corner in a session of its own
+# Hand-off views of the routed engine, each corner in a session of its own, on the sign-off's extraction of that
+# corner, so they follow the engine's whole sign-off run
+TOP_SIGNOFF_RUN := $(BUILD)/signoff/kvg_top
 top-views: $(BUILD)/kvg_top/views/kvg_top.lef
 
-$(BUILD)/kvg_top/views/kvg_top.lef: $(BUILD)/kvg_top/final.odb flow/kvg_top/views.tcl flow/kvg_top/setup.tcl
+$(BUILD)/kvg_top/views/kvg_top.lef: $(BUILD)/kvg_top/final.odb $(TOP_SIGNOFF_RUN)/report.json flow/kvg_top/views.tcl \
+		flow/kvg_top/setup.tcl
 	@mkdir -p $(@D)
 	@for corner in FF TT SS; do \
-	  $(top_env) CORNER=$$corner $(pnr_run) -log $(@D)/views_$$corner.log flow/kvg_top/views.tcl > /dev/null \
+	  test -f $(TOP_SIGNOFF_RUN)/parasitics/$$corner.spef || { echo "top-views: no $(TOP_SIGNOFF_RUN)/parasitics/$$corner.spef"; exit 1; }; \
+	  test ! $(TOP_SIGNOFF_RUN)/parasitics/$$corner.spef -ot $(BUILD)/kvg_top/final.odb \
+	    || { echo "top-views: the sign-off's parasitics are older than the engine's final database"; exit 1; }; \
+	  $(top_env) CORNER=$$corner VIEW_SPEF=$(TOP_SIGNOFF_RUN)/parasitics/$$corner.spef \
+	    $(pnr_run) -log $(@D)/views_$$corner.log flow/kvg_top/views.tcl > /dev/null \
 	  || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	@ls $(@D)

@@ -58,7 +58,8 @@ proc report_line {line} {
 # A positive gap is a view more optimistic than the layout. A port that neither side times is listed, and one
 # that only one side times fails. Hold does not apply to the asynchronous resets, and the reserved descriptor
 # bits and scan_en in functional mode reach no register. The resets are bounded by set_max_delay
-# -ignore_clock_latency, which an arc that counts from the clock pin cannot carry, so they are kept apart.
+# -ignore_clock_latency, which an arc that counts from the clock pin cannot carry, so they are printed but not
+# judged; the integration notes give their bound as a maximum delay from the pin.
 set worst [dict create]
 set counts [dict create]
 set untimed [dict create]
@@ -85,7 +86,7 @@ foreach name [lsort -dictionary [dict keys $flat]] {
             dict set worst "$kind $check" [list $name $gap]
         }
         dict incr counts "$kind $check"
-        if {abs($gap) > $tolerance} {
+        if {abs($gap) > $tolerance && $kind ne "reset"} {
             lappend misses [format "%s view %.1f flat %.1f (%+.1f)" $check $view_slack $flat_slack $gap]
         }
     }

@@ -78,11 +78,21 @@ proc source_net {source} {
             return $net
         }
         port {
+            # An input port keeps its one buffer, so the patch reads the buffer's output.
             set bterm [[ord::get_db_block] findBTerm [lindex $source 1]]
             if {$bterm eq "NULL"} {
                 error "eco: no port [lindex $source 1]"
             }
-            return [$bterm getNet]
+            set net [$bterm getNet]
+            set loads [$net getITerms]
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        return [$iterm getNet]
+                    }
+                }
+            }
+            return $net
         }
         const { return [tie_net [lindex $source 1]] }
         default { error "eco: unknown source $source" }
@@ -110,6 +120,7 @@ proc disconnect_pin {iterm} {
 
 set new_cells {}
 set touched_nets {}
+set held_cells {}
 
 # New registers
 # Each is clocked from the leaf net of the register that the patch names beside it, so that it joins the
@@ -390,19 +401,28 @@ proc cell_places {} {
 
 # Setup is repaired to 40 ps on the patched paths, since the released engine held +128 ps and the patch's cells
 # come unsized from synthesis, placed where the legalizer found room.
+# Slew and load are repaired too: the patch's cells hang new loads on released nets. Start cells are
+# dont_touch meanwhile, so that only the patch's own cells are sized and new buffers are added.
 set setup_margin 40
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]
+            && ![string match FILLER* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
 for {set round 1} {$round <= 3} {incr round} {
     extract_for_timing
     set setup [worst_slack max]
     set hold [worst_slack min]
-    puts [format "eco: timing round %d, worst setup %.1f ps, worst hold %.1f ps" $round $setup $hold]
-    if {$setup >= $setup_margin && $hold >= 0.2} break
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    puts [format "eco: timing round %d, worst setup %.1f ps, worst hold %.1f ps, %d slew and %d load misses" \
+        $round $setup $hold $slews $loads]
+    if {$setup >= $setup_margin && $hold >= 0.2 && $slews == 0 && $loads == 0} break
     set before [cell_places]
-    incr fill_removed [clear_fill $new_cells 3000 600]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-        }
+    if {$slews || $loads} {
+        repair_design
     }
     if {$setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin
@@ -411,6 +431,17 @@ for {set round 1} {$round <= 3} {incr round} {
         unset_dont_use $delay_cells
         repair_timing -hold -hold_margin 0.5
         set_dont_use $delay_cells
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend new_cells $inst
+        }
+    }
+    incr fill_removed [clear_fill $new_cells 3000 600]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
     }
     detailed_placement
     foreach inst [$block getInsts] {
@@ -423,6 +454,9 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: [reroute [changed_nets $before]] nets routed again after repair"
 }
 puts "eco: $fill_removed fill cells gave way in all"
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
 
 set antennas [check_antennas -report_file $reports/eco_antenna.txt]
 if {$antennas > 0} {
