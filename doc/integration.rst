@@ -380,11 +380,11 @@ The sign-off and the project's own checks report nothing open for the released l
        engine. With every slice busy the workload measured 256 cycles a page (bench ``workload``,
        runs/010).
    * - OR-7
-     - The ring node holds its slot while a local access crosses to the core, so a core held in reset
-       stalls the whole ring on each access to this node until the node's timeout answers it with the
-       error bit.
-     - Up to 256 ``ring_clk`` cycles (2.56 us) an access. The bench run ``resets`` covers it and passes in
-       the sign-off of runs/010.
+     - Fixed in release 1.1. While the core is in reset, the node answers a local access with the error
+       bit three ``ring_clk`` edges after taking it and never passes it to the core (specification, section
+       Core down flag). In the first two ring edges after a reset begins, an access can still reach the
+       core; it is answered within eight edges.
+     - The bench runs ``ring`` and ``resets`` check every edge of the core reset (release 1.1 runs).
    * - OR-8
      - Three mutants of the slice survive every bench run, a stuck write-data bit in the reserved bits 30 to
        27 of a block-table entry, a root clock gate held open, and a response payload gate held open out of

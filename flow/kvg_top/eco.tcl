@@ -299,35 +299,49 @@ proc clear_fill {cells x_window y_window} {
 # The window is 1.5 um either side and the cell's own row and the next.
 set fill_removed [clear_fill $new_cells 1500 300]
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] >= 0} {
-        $inst setPlacementStatus PLACED
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Every start cell is locked while the legalizer runs and gets its own status back afterwards, and a start cell
+# that moved anyway stops the stage.
+proc legalize_new_cells {} {
+    global start_cells reports
+    set block [ord::get_db_block]
+    set returned 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_cells $name] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+            # The repair commands may shift a cell by a site or two; it goes back where it was.
+            set place [lindex [dict get $start_cells $name] 0]
+            if {$place ne [$inst getLocation]} {
+                $inst setLocation {*}$place
+                incr returned
+            }
+            $inst setPlacementStatus LOCKED
+        } elseif {![dict exists $start_cells [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
     }
+    if {$returned} {
+        puts "eco: $returned start cells that a repair had shifted went back to their places"
+    }
+    detailed_placement
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} continue
+        lassign [dict get $start_cells $name] place master status
+        $inst setPlacementStatus $status
+        if {$place ne [$inst getLocation]} {
+            lappend moved $name
+        }
+    }
+    if {[llength $moved]} {
+        error "eco: [llength $moved] start cells moved in legalization: [lrange $moved 0 9]"
+    }
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    global_connect
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-global_connect
-check_placement -verbose
 
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name]
-            && [lindex [dict get $start_cells $name] 0] ne [$inst getLocation]} {
-        incr moved
-        puts $eco_log "moved $name"
-    }
-}
-if {$moved} {
-    error "eco: $moved start cells moved in placement, see $reports/eco_changes.txt"
-}
+legalize_new_cells
+check_placement -verbose
 puts "eco: new cells legalized, $fill_removed fill cells gave way, no start cell moved"
 
 # Routing
@@ -438,19 +452,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     incr fill_removed [clear_fill $new_cells 3000 600]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-    global_connect
+    legalize_new_cells
     puts "eco: [reroute [changed_nets $before]] nets routed again after repair"
 }
 puts "eco: $fill_removed fill cells gave way in all"
