@@ -607,7 +607,7 @@ needs = ["build/kvg_top/views/kvg_top.lef", "build/kvg_top/final.gds", "build/kv
 # about 25 ps. The file is replaced, not rewritten, so that no hard link to the built view is written through.
 [[fault]]
 name = "engine_view_arc_scaled"
-build = '''python3 -c "import os, re; p='build/kvg_top/views/kvg_top_ss.lib'; s=open(p).read(); a=s.index('pin(\"ring_out_valid\")'); b=s.index('\n    }\n', a); scale=lambda m: m.group(1) + re.sub(r'[0-9.]+', lambda v: '%.2f' % (0.9 * float(v.group())), m.group(2)) + m.group(3); open(p + '.new', 'w').write(s[:a] + re.sub(r'(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^;]*)(\);)', scale, s[a:b]) + s[b:]); os.replace(p + '.new', p)" && grep -q 'values("221.51,228.01,' build/kvg_top/views/kvg_top_ss.lib'''
+build = '''python3 -c "import os, re; p='build/kvg_top/views/kvg_top_ss.lib'; s=open(p).read(); a=s.index('pin(\"ring_out_valid\")'); b=s.index('\n    }\n', a); scale=lambda m: m.group(1) + re.sub(r'[0-9.]+', lambda v: '%.2f' % (0.9 * float(v.group())), m.group(2)) + m.group(3); t=s[:a] + re.sub(r'(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^;]*)(\);)', scale, s[a:b]) + s[b:]; assert t != s, 'no table of ring_out_valid was scaled'; open(p + '.new', 'w').write(t); os.replace(p + '.new', p)"'''
 command = "make --no-print-directory check-view CHECK_RUNS=build/checks/inputs"
 says = "FAIL: ring_out_valid: setup view"
 release = true
