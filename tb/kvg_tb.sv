@@ -43,11 +43,18 @@ module kvg_tb;
   longint cycle = 0;
   longint ring_cycle = 0;
 
+  // Either clock can be stopped low. Its edges stay on their grid, so a stop leaves the phase unchanged.
+  bit clk_stopped = 1'b0;
+  bit ring_clk_stopped = 1'b0;
+  bit clk_phase = 1'b0;
+  realtime ring_start_ns = 0.0;
+
   initial begin
     wait (clocks_started);
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      clk_phase = ~clk_phase;
+      clk = clk_phase && !clk_stopped;
     end
   end
 
@@ -56,7 +63,11 @@ module kvg_tb;
     wait (clocks_started);
     #(ring_phase_ns);
     forever begin
-      ring_clk = 1'b1;
+      if (ring_clk_stopped)
+        ring_start_ns = -1.0;
+      else if (ring_start_ns < 0.0)
+        ring_start_ns = $realtime;
+      ring_clk = !ring_clk_stopped;
       #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
       #(ring_period_ns / 2.0 + ring_stretch_ns);
@@ -67,8 +78,17 @@ module kvg_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  always @(posedge ring_clk)
+  // Times of the last 4096 ring edges, by edge number
+  realtime ring_edge_ns [4096];
+
+  always @(posedge ring_clk) begin
+    ring_edge_ns[ring_cycle % 4096] = $realtime;
     ring_cycle <= ring_cycle + 1;
+  end
+
+  function automatic realtime ring_edge_time(input longint number);
+    return ring_edge_ns[number % 4096];
+  endfunction
 
   // ---------------------------------------------------------------------------------------------
   // Design under test
@@ -186,6 +206,33 @@ module kvg_tb;
 
   // Lookups wait for a block-table sweep, so errors can come that long after a reset or a group change
   longint sweep_until = 0;
+
+  // The last core reset as the ring node sees it: the pin's two synchronizer flops and the hard-reset
+  // register, the core down flag one clk edge later, and down_seen two ring edges after the flag. Before the
+  // first pin edge the power-up reset stands for it.
+  realtime core_fall_ns = 0.0;
+  realtime hard_on_ns = 0.0;
+  realtime hard_off_ns = 0.0;
+  longint down_rise_cycle = 0;
+
+  initial forever begin
+    @(negedge rst_n);
+    core_fall_ns = $realtime;
+    hard_on_ns = 1.0e15;
+    down_rise_cycle = 64'h3FFF_FFFF_FFFF_FFFF;
+    repeat (3) @(posedge clk);
+    hard_on_ns = $realtime;
+    @(posedge clk);
+    @(posedge ring_clk);
+    down_rise_cycle = ring_cycle + 1;
+  end
+
+  initial forever begin
+    @(posedge rst_n);
+    hard_off_ns = 1.0e15;
+    repeat (3) @(posedge clk);
+    hard_off_ns = $realtime;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -596,8 +643,21 @@ module kvg_tb;
   longint ring_accept_cycle [int];
   bit ring_out_stall = 1'b0;
   longint flits_seen = 0;
+  int power_up_read = 0;
+
+  // Edge numbers of each flit: the edge that loaded it into ring_out, and its edge 1, where it reached the
+  // head of the node with nothing ahead. Edge 1 is the edge after it was taken, or the edge that sent the
+  // flit ahead of it, whichever is later; the edge counts hold while ring_out_ready stays high.
+  longint ring_head_cycle [int];
+  longint ring_load_cycle [int];
+  longint out_load_cycle = -1;
+  longint last_load_cycle = -1;
+  bit out_free = 1'b1;
 
   always @(posedge ring_clk) begin
+    if (ring_out_valid && out_free)
+      out_load_cycle = ring_cycle - 1;
+    out_free = !ring_out_valid || ring_out_ready;
     if (ring_armed && ring_out_valid && ring_out_ready)
       check_flit(ring_out_data);
     if (ring_armed && ring_in_valid && ring_in_ready) begin
@@ -605,7 +665,7 @@ module kvg_tb;
       ring_sent_id.push_back(ring_present_id);
       ring_accept_cycle[ring_present_id] = ring_cycle;
     end
-    if (!ring_in_valid || ring_in_ready) begin
+    if (!ring_in_valid || (ring_armed && ring_in_ready)) begin
       if (ring_queue.size() != 0 && !drop()) begin
         ring_in_valid <= 1'b1;
         ring_in_data <= ring_queue.pop_front();
@@ -637,6 +697,11 @@ module kvg_tb;
     end
     sent = ring_sent.pop_front();
     id = ring_sent_id.pop_front();
+    ring_head_cycle[id] = ring_accept_cycle[id] + 1;
+    if (last_load_cycle > ring_head_cycle[id])
+      ring_head_cycle[id] = last_load_cycle;
+    ring_load_cycle[id] = out_load_cycle;
+    last_load_cycle = out_load_cycle;
     ring_result_data[id] = flit[31:0];
     ring_result_error[id] = flit[43];
     if (sent[63] == 1'b0 && sent[61:56] == 0) begin
@@ -709,6 +774,134 @@ module kvg_tb;
       void'(ring_sent.pop_front());
       ring_result_lost[ring_sent_id.pop_front()] = 1'b1;
     end
+    last_load_cycle = -1;
+  endfunction
+
+  // Edges from edge 0 of a flit to the edge that loaded it into ring_out
+  function automatic int ring_edges(input int id);
+    if (!ring_load_cycle.exists(id))
+      return -1;
+    return int'(ring_load_cycle[id] - ring_head_cycle[id] + 1);
+  endfunction
+
+  // Local accesses judged against a core reset, by outcome
+  int judged_refused = 0;
+  int judged_ended = 0;
+  int judged_served = 0;
+  int judged_lost = 0;
+  int refused_worst = 0;
+  int ended_worst = 0;
+  int served_first = 1000;
+  int served_worst = 0;
+  real down_high_latest = -1.0e9;
+  real down_low_earliest = 1.0e9;
+
+  // A local access to HEAD_GROUP, or a read of it, against the outcome table for the last core reset.
+  // Edge 1 is where the node decides. down_seen is high there from down_rise_cycle until it falls,
+  // two to five ring cycles after the hard reset ends, or after the ring clock restarts if it was stopped
+  // through the reset. A read served before the reset returns held, one served after it reset_value.
+  // Returns 1 for an access performed after the reset.
+  function automatic bit judge_access(input int id, input bit write, input logic [31:0] data, input logic error,
+                                      input logic [31:0] held, input logic [31:0] reset_value, input string what);
+    longint head;
+    int edges;
+    realtime edge1;
+    realtime edge2;
+    realtime edge3;
+    realtime down_end;
+    real since;
+    bit seen;
+    if (!ring_load_cycle.exists(id))
+      return 1'b0;
+    head = ring_head_cycle[id];
+    edges = ring_edges(id);
+    edge1 = ring_edge_time(head);
+    edge2 = ring_edge_time(head + 1);
+    edge3 = ring_edge_time(head + 2);
+    down_end = (ring_start_ns > hard_off_ns) ? ring_start_ns : hard_off_ns;
+    since = (hard_off_ns < core_fall_ns) ? -1.0e9 : (edge1 - down_end) / ring_period_ns;
+    seen = head >= down_rise_cycle;
+
+    // Which outcomes the table allows
+    if (edge3 < core_fall_ns && error)
+      fail($sformatf("%s: access %0d answered with the error bit, although its acknowledge was due before rst_n fell",
+                     what, id));
+    if (edge2 > hard_on_ns && since < 2.0 && !error)
+      fail($sformatf("%s: access %0d with edge 1 %0.2f ring cycles after the hard reset served without the error bit",
+                     what, id, since));
+    if (since >= 5.0 && error)
+      fail($sformatf("%s: access %0d with edge 1 %0.2f ring cycles after the hard reset answered with the error bit",
+                     what, id, since));
+
+    // Error answers: refused by the node at edge 3, or a wait ended by the flag
+    if (error) begin
+      if (seen) begin
+        judged_refused++;
+        if (edges > refused_worst)
+          refused_worst = edges;
+        if (since > down_high_latest)
+          down_high_latest = since;
+        if (edges != 3)
+          fail($sformatf("%s: access %0d refused at edge %0d, expected edge 3", what, id, edges));
+        if (!write && data != 0)
+          fail($sformatf("%s: access %0d refused with read data %h", what, id, data));
+      end else begin
+        judged_ended++;
+        if (edges > ended_worst)
+          ended_worst = edges;
+        if (edges > 8 || (edge1 > hard_on_ns && edges > 6))
+          fail($sformatf("%s: access %0d answered with the error bit at edge %0d, expected by edge %0d", what, id,
+                         edges, (edge1 > hard_on_ns) ? 6 : 8));
+      end
+      return 1'b0;
+    end
+
+    // Served: at edge 6 or 7, before the reset or once down_seen has fallen
+    judged_served++;
+    if (edges < served_first)
+      served_first = edges;
+    if (edges > served_worst)
+      served_worst = edges;
+    if (edges < 6 || edges > 7)
+      fail($sformatf("%s: access %0d served at edge %0d, expected edge 6 or 7", what, id, edges));
+    if (edge2 > hard_on_ns) begin
+      if (since < down_low_earliest)
+        down_low_earliest = since;
+      if (!write && data != reset_value)
+        fail($sformatf("%s: read %0d after the reset returned %h, expected %h", what, id, data, reset_value));
+      return 1'b1;
+    end
+    if (!write && data != held)
+      fail($sformatf("%s: read %0d before the reset returned %h, expected %h", what, id, data, held));
+    return 1'b0;
+  endfunction
+
+  function automatic void report_judged(input string what);
+    string served;
+    served = (judged_served == 0) ? "" : $sformatf(" (edges %0d to %0d)", served_first, served_worst);
+    $display("%s: %0d local accesses judged against a core reset: %0d refused by the node (edge %0d at worst), %0d ended by the down flag (edge %0d at worst), %0d served%s, %0d lost in a ring reset",
+             what, judged_refused + judged_ended + judged_served + judged_lost, judged_refused, refused_worst,
+             judged_ended, ended_worst, judged_served, served, judged_lost);
+    if (down_high_latest > -1.0e8 && down_low_earliest < 1.0e8)
+      $display("%s: over all resets, edge 1 saw down_seen high up to %0.2f and low from %0.2f ring cycles after the hard reset ended",
+               what, down_high_latest, down_low_earliest);
+  endfunction
+
+  // Until down_seen has surely fallen after the last core reset, five ring cycles after the hard reset ends.
+  // The clk edges come first, so that the rise of rst_n has reached the bookkeeping.
+  task automatic wait_down_fallen();
+    repeat (4) @(posedge clk);
+    while ($realtime < hard_off_ns + 6.0 * ring_period_ns)
+      @(posedge ring_clk);
+  endtask
+
+  // HEAD_GROUP with every slice moved r groups up, for values distinct from the reset value
+  function automatic logic [31:0] rotated_groups(input int r);
+    logic [31:0] value;
+    value = '0;
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      value[3*s +: 3] = 3'(s + r);
+    return value;
   endfunction
 
   // HEAD_GROUP write; expect_accept 1 accepted, 0 refused, -1 either
@@ -877,6 +1070,16 @@ module kvg_tb;
     fabric_mark_old(spread);
     repeat (cycles) @(posedge clk);
     #(period_ns * (0.15 + 0.7 * random_below(100) / 100.0));
+    core_reset_done();
+    rst_n = 1'b1;
+  endtask
+
+  // rst_n low from now until a fraction of a period after the given number of clk edges
+  task automatic core_reset_pulse(input int cycles, input real fraction);
+    rst_n = 1'b0;
+    fabric_mark_old(0);
+    repeat (cycles) @(posedge clk);
+    #(period_ns * fraction);
     core_reset_done();
     rst_n = 1'b1;
   endtask
@@ -1520,6 +1723,136 @@ module kvg_tb;
     wait_settled(20000, "page after the soft resets");
     write_head_group(HEAD_GROUP_RESET, 1);
     check_registers("after the ring test");
+
+    ring_during_core_reset();
+    ring_timeout_stopped_clock();
+    wait_core_ready();
+    check_registers("after the core down and timeout checks");
+    report_judged("ring");
+  endtask
+
+  // Core held in reset: every local access is refused at edge 3 and changes nothing, while flits for other
+  // nodes pass in two edges and everything leaves in order. An RST write among them starts no soft reset.
+  task automatic ring_during_core_reset();
+    int ids [$];
+    bit local_access [$];
+    bit local_write [$];
+    logic [31:0] data;
+    logic error;
+    bit lost;
+    int edges;
+    int locals;
+    int passed;
+    int pass_worst;
+    longint falls;
+    wait_settled(4000, "before the core reset under ring traffic");
+    write_head_group(rotated_groups(3), 1);
+    wait_ring_cycles(2);
+
+    // rst_n low until the stream is through; down_seen is high within three ring edges
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    fabric_mark_old(0);
+    wait_ring_cycles(4);
+
+    /*verilator unroll_disable*/ for (int i = 0; i < 64; i++) begin
+      logic [63:0] flit;
+      case (random_below(8))
+        0: flit = ring_flit(RING_READ, 6'd0, checked_register(random_below(6)), 32'd0);
+        1: flit = ring_flit(RING_WRITE, 6'd0, REG_HEAD_GROUP, rotated_groups(1 + random_below(7)));
+        2: flit = ring_flit(RING_WRITE, 6'd0, REG_ERROR, 32'h0000_03FF);
+        3: flit = ring_flit(RING_WRITE, 6'd0, REG_RST, RST_KEY);
+        4, 5: flit = ring_flit(2'(random_below(2)), 6'(1 + random_below(63)), 12'(random32()), random32());
+        default: flit = ring_flit(2'(2 + random_below(2)), 6'(random32()), 12'(random32()), random32());
+      endcase
+      ids.push_back(ring_post(flit));
+      local_access.push_back(flit[63] == 1'b0 && flit[61:56] == 6'd0);
+      local_write.push_back(flit[62]);
+    end
+    falls = rsp_ready_falls;
+
+    locals = 0;
+    passed = 0;
+    pass_worst = 0;
+    while (ids.size() != 0) begin
+      int id;
+      bit is_local;
+      bit is_write;
+      id = ids.pop_front();
+      is_local = local_access.pop_front();
+      is_write = local_write.pop_front();
+      ring_wait(id, data, error, lost);
+      if (lost) begin
+        fail($sformatf("ring access %0d lost during a core reset", id));
+        continue;
+      end
+      edges = ring_edges(id);
+      if (is_local) begin
+        locals++;
+        void'(judge_access(id, is_write, data, error, 32'd0, 32'd0, "local access while the core is in reset"));
+      end else begin
+        passed++;
+        if (edges > pass_worst)
+          pass_worst = edges;
+        if (edges != 2)
+          fail($sformatf("flit %0d for another node left at edge %0d while the core was in reset, expected 2", id,
+                         edges));
+      end
+    end
+    $display("ring: %0d local accesses and %0d flits for other nodes while the core was in reset, the latter at edge %0d at worst",
+             locals, passed, pass_worst);
+
+    // Released: nothing of the refused writes remains
+    core_reset_done();
+    rst_n = 1'b1;
+    wait_down_fallen();
+    expect_read(REG_HEAD_GROUP, HEAD_GROUP_RESET, "HEAD_GROUP after writes during a core reset");
+    expect_read(REG_ERROR, {22'd0, model.error_bits}, "ERROR after writes during a core reset");
+    wait_cycles(200);
+    if (rsp_ready_falls != falls)
+      fail("an RST write during a core reset started a soft reset");
+  endtask
+
+  // Core clock stopped: with no acknowledge and no down flag, the node's timeout answers a local write with
+  // the error bit once it has waited 256 ring cycles, and the flits behind it wait. The core never saw the
+  // request, so the write leaves no trace when clk runs again.
+  task automatic ring_timeout_stopped_clock();
+    int first;
+    int behind [2];
+    logic [31:0] data;
+    logic error;
+    bit lost;
+    int edges;
+    wait_settled(4000, "before the core clock stops");
+    wait_ring_cycles(2);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    clk_stopped = 1'b1;
+
+    first = ring_post(ring_flit(RING_WRITE, 6'd0, REG_HEAD_GROUP, rotated_groups(5)));
+    behind[0] = ring_post(ring_flit(RING_READ, 6'd7, REG_ID, 32'd0));
+    behind[1] = ring_post(ring_flit(RING_READ_RSP, 6'd2, REG_ID, ID_VALUE));
+    ring_wait(first, data, error, lost);
+    edges = ring_edges(first);
+    if (lost || !error)
+      fail("ring access with clk stopped answered without the error bit");
+    else if (edges < RING_TIMEOUT_CYCLES + 3 || edges > RING_TIMEOUT_CYCLES + 5)
+      fail($sformatf("ring access with clk stopped answered at edge %0d, expected the timeout at edge %0d to %0d",
+                     edges, RING_TIMEOUT_CYCLES + 3, RING_TIMEOUT_CYCLES + 5));
+    /*verilator unroll_disable*/ for (int i = 0; i < 2; i++) begin
+      ring_wait(behind[i], data, error, lost);
+      if (lost || ring_edges(behind[i]) != 2)
+        fail($sformatf("flit %0d behind a timed-out access left at edge %0d, expected 2", behind[i],
+                       ring_edges(behind[i])));
+      else if (ring_load_cycle[behind[i]] <= ring_load_cycle[first])
+        fail($sformatf("flit %0d left before the timed-out access ahead of it", behind[i]));
+    end
+    $display("ring: with clk stopped the timeout answered at edge %0d", edges);
+
+    clk_stopped = 1'b0;
+    wait_cycles(64);
+    expect_read(REG_HEAD_GROUP, model.head_group, "HEAD_GROUP after a write that timed out");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1600,6 +1933,245 @@ module kvg_tb;
     traffic_after_reset("after a soft reset with descriptors offered");
   endtask
 
+  // A core reset against one local access to HEAD_GROUP: rst_n falls offset_ns after the access's edge 1
+  // and stays low for the given number of clk edges. HEAD_GROUP holds held when the access is taken and
+  // is read back once down_seen has surely fallen, so a written value shows only if the write was performed
+  // after the reset.
+  task automatic reset_against_access(input bit write, input real offset_ns, input int cycles, input real fraction,
+                                      input logic [31:0] held, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    logic error;
+    bit lost;
+    bit performed;
+    int id;
+    int lead;
+    lead = 3 + int'($ceil(-offset_ns / ring_period_ns));
+    if (lead < 5)
+      lead = 5;
+    write_head_group(held, 1);
+    wait_ring_cycles(3);
+
+    // The access is posted so that its edge 1 is lead edges after this one
+    @(posedge ring_clk);
+    fork
+      begin
+        #(ring_period_ns * (lead - 2.75));
+        id = ring_post(ring_flit(write ? RING_WRITE : RING_READ, 6'd0, REG_HEAD_GROUP, write ? value : 32'd0));
+      end
+      begin
+        #(ring_period_ns * lead + offset_ns);
+        core_reset_pulse(cycles, fraction);
+      end
+    join
+
+    ring_wait(id, data, error, lost);
+    wait_down_fallen();
+    if (lost)
+      return;
+    if (ring_head_cycle[id] != ring_accept_cycle[id] + 1)
+      fail($sformatf("%s: access %0d did not find the node empty", what, id));
+    performed = judge_access(id, write, data, error, held, HEAD_GROUP_RESET, what);
+    if (write && performed)
+      model.new_head_group(value);
+    expect_read(REG_HEAD_GROUP, (write && performed) ? value : HEAD_GROUP_RESET, what);
+  endtask
+
+  // Local reads of HEAD_GROUP nine ring cycles apart, each with a request for another node and a response
+  // behind it, and among them the resets of one case, each at its minimum length unless said:
+  //   0  rst_n alone
+  //   1  ring_rst_n alone
+  //   2  both from about the same edge, so that the node leaves its reset after the flag has fallen
+  //   3  rst_n falling about a ring cycle before ring_rst_n rises, so that the flag's handshake runs while
+  //      the node is in its reset
+  //   4  ring_rst_n falling while down_seen is high
+  //   5  rst_n of 64 cycles falling about two ring cycles before ring_rst_n rises, so that the node leaves
+  //      its reset while down_seen is high
+  // No read is posted while ring_rst_n is low, so that two reads never queue back to back, and the next
+  // read goes as soon as it rises.
+  task automatic resets_under_ring_traffic(input int variant, input string what);
+    int reads [$];
+    int others [$];
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    bit lost;
+    value = rotated_groups(1 + variant);
+    write_head_group(value, 1);
+    wait_ring_cycles(3);
+    @(posedge ring_clk);
+    fork
+      begin
+        /*verilator unroll_disable*/ for (int slot = 0; slot < 12; slot++) begin
+          while (!ring_rst_n)
+            @(posedge ring_clk);
+          #(ring_period_ns / 4.0);
+          reads.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_HEAD_GROUP, 32'd0)));
+          others.push_back(ring_post(ring_flit(2'(random_below(2)), 6'(1 + random_below(63)), 12'(random32()),
+                                               random32())));
+          others.push_back(ring_post(ring_flit(2'(2 + random_below(2)), 6'(random32()), 12'(random32()), random32())));
+          /*verilator unroll_disable*/ for (int wait_edges = 0; wait_edges < 9 && ring_rst_n; wait_edges++)
+            @(posedge ring_clk);
+        end
+      end
+      begin
+        #(ring_period_ns * (38.0 + 0.09 * random_below(100)));
+        case (variant)
+          0: core_reset_pulse(RST_MIN_CYCLES, 0.5);
+          1: ring_reset_minimum();
+          2: fork
+            core_reset_pulse(RST_MIN_CYCLES, 0.5);
+            ring_reset_minimum();
+          join
+          3: fork
+            ring_reset_minimum();
+            begin
+              #(ring_period_ns * 7.0);
+              core_reset_pulse(RST_MIN_CYCLES, 0.5);
+            end
+          join
+          4: fork
+            core_reset_pulse(RST_MIN_CYCLES, 0.5);
+            begin
+              #(ring_period_ns * 2.5);
+              ring_reset_minimum();
+            end
+          join
+          default: fork
+            ring_reset_minimum();
+            begin
+              #(ring_period_ns * 6.5);
+              core_reset_pulse(64, 0.5);
+            end
+          join
+        endcase
+      end
+    join
+    wait_down_fallen();
+
+    while (reads.size() != 0) begin
+      int id;
+      id = reads.pop_front();
+      ring_wait(id, data, error, lost);
+      if (lost && variant == 0)
+        fail($sformatf("%s: read %0d lost without a ring reset", what, id));
+      else if (lost)
+        judged_lost++;
+      else
+        void'(judge_access(id, 1'b0, data, error, value, (variant == 1) ? value : HEAD_GROUP_RESET, what));
+    end
+    while (others.size() != 0) begin
+      int id;
+      id = others.pop_front();
+      ring_wait(id, data, error, lost);
+      if (!lost && ring_edges(id) != 2)
+        fail($sformatf("%s: flit %0d for another node left at edge %0d, expected 2", what, id, ring_edges(id)));
+    end
+    expect_read(REG_HEAD_GROUP, model.head_group, what);
+  endtask
+
+  // A minimum-length core reset with ring_clk stopped throughout. A write taken just before the stop is
+  // decided from the synchronizers' stale contents when the clock runs again, so it goes to a core whose
+  // flag is still high: it must be answered with the error bit and leave no trace. Two reads queued behind
+  // it meet down_seen high and then fallen, and a last one is served.
+  task automatic core_reset_ring_stopped(input string what);
+    int ids [$];
+    int served;
+    logic [31:0] data;
+    logic error;
+    bit lost;
+    bit performed;
+    write_head_group(rotated_groups(2), 1);
+    wait_ring_cycles(3);
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
+    ids.push_back(ring_post(ring_flit(RING_WRITE, 6'd0, REG_HEAD_GROUP, rotated_groups(6))));
+    wait_ring_cycles(2);
+    #(ring_period_ns / 4.0);
+    ring_clk_stopped = 1'b1;
+    wait_cycles(12);
+    #(period_ns * 0.3);
+    core_reset_pulse(RST_MIN_CYCLES, 0.5);
+    wait_cycles(24);
+    ids.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_HEAD_GROUP, 32'd0)));
+    ids.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_HEAD_GROUP, 32'd0)));
+    ring_clk_stopped = 1'b0;
+
+    ring_wait(ids[0], data, error, lost);
+    performed = lost ? 1'b0 : judge_access(ids[0], 1'b1, data, error, 32'd0, 32'd0, what);
+    if (lost)
+      fail($sformatf("%s: write lost", what));
+    if (performed)
+      model.new_head_group(rotated_groups(6));
+    served = 0;
+    /*verilator unroll_disable*/ for (int i = 1; i < 4; i++) begin
+      if (i == 3)
+        ids.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_HEAD_GROUP, 32'd0)));
+      ring_wait(ids[i], data, error, lost);
+      if (lost) begin
+        fail($sformatf("%s: read lost", what));
+      end else begin
+        if (!error)
+          served++;
+        else if (served != 0)
+          fail($sformatf("%s: read %0d refused after one was served", what, ids[i]));
+        void'(judge_access(ids[i], 1'b0, data, error, 32'd0, model.head_group, what));
+      end
+    end
+    if (served == 0)
+      fail($sformatf("%s: the node served no read after the ring clock restarted", what));
+    expect_read(REG_HEAD_GROUP, model.head_group, what);
+  endtask
+
+  // Reads posted before both power-up resets are released, each next one once the last is answered, until
+  // two are served. The node leaves its reset at about the time the flag falls, so the first may be refused
+  // or served, but none is refused after one was served.
+  task automatic power_up_reads();
+    int id;
+    int served;
+    logic [31:0] data;
+    logic error;
+    bit lost;
+    id = power_up_read;
+    served = 0;
+    /*verilator unroll_disable*/ for (int i = 0; i < 16 && served < 2; i++) begin
+      if (i != 0)
+        id = ring_post(ring_flit(RING_READ, 6'd0, REG_HEAD_GROUP, 32'd0));
+      ring_wait(id, data, error, lost);
+      if (lost) begin
+        fail("power-up read lost");
+      end else begin
+        if (!error)
+          served++;
+        else if (served != 0)
+          fail($sformatf("power-up read %0d refused after one was served", id));
+        void'(judge_access(id, 1'b0, data, error, HEAD_GROUP_RESET, HEAD_GROUP_RESET, "power-up read"));
+      end
+    end
+    if (served < 2)
+      fail("no read served after the power-up resets");
+  endtask
+
+  // The core down flag against every edge of the core reset
+  task automatic core_down_resets();
+    // Minimum-length resets falling from seven ring cycles before edge 1 of the access to eight after it, in
+    // half clk periods: writes on whole periods, reads between them
+    /*verilator unroll_disable*/ for (int step = 0; step < 240; step++)
+      reset_against_access(step % 2 == 0, -7.0 * ring_period_ns + step * period_ns / 2.0, RST_MIN_CYCLES,
+                           0.2 + 0.3 * (step % 3), rotated_groups(1 + step % 7), rotated_groups(1 + (step + 3) % 7),
+                           "minimum-length reset against an access");
+
+    // Resets of 32 clk cycles, from falling three ring cycles after edge 1 to rising six ring cycles before
+    // it, in clk periods. The core is still in reset when down_seen rises.
+    /*verilator unroll_disable*/ for (int step = 0; step < 105; step++)
+      reset_against_access(step % 2 == 0, 3.0 * ring_period_ns - step * period_ns, 32, 0.5,
+                           rotated_groups(1 + step % 7), rotated_groups(1 + (step + 3) % 7),
+                           "32-cycle reset against an access");
+
+    core_reset_ring_stopped("core reset with ring_clk stopped");
+    /*verilator unroll_disable*/ for (int variant = 0; variant < 6; variant++)
+      resets_under_ring_traffic(variant, $sformatf("resets under ring traffic, case %0d", variant));
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic error;
@@ -1608,6 +2180,7 @@ module kvg_tb;
     longint target;
     longint falls;
 
+    power_up_reads();
     wait_core_ready();
 
     // rst_n with many requests open; the fabric keeps returning them with gaps near its limit
@@ -1718,6 +2291,11 @@ module kvg_tb;
       expect_read(REG_ID, ID_VALUE, "ring access after ring_rst_n in a crossing");
     end
     check_registers("after ring resets in a crossing");
+
+    core_down_resets();
+    wait_core_ready();
+    traffic_after_reset("after the core down flag checks");
+    report_judged("resets");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2078,6 +2656,8 @@ module kvg_tb;
     $assertoff;
 
     // Both resets from power-up, at their minimum lengths
+    if (test_name == "resets")
+      power_up_read = ring_post(ring_flit(RING_READ, 6'd0, REG_HEAD_GROUP, 32'd0));
     repeat (RST_MIN_CYCLES) @(posedge clk);
     repeat (RING_RST_MIN_CYCLES) @(posedge ring_clk);
     #(period_ns * 0.37);
