@@ -654,6 +654,11 @@ module kvg_tb;
   longint last_load_cycle = -1;
   bit out_free = 1'b1;
 
+  // A flit queued behind a local access that left no earlier than the edge that took it: the node may still
+  // see that access's acknowledge when it decides, so the edge counts of the table do not hold for it
+  bit ring_queued [int];
+  bit last_local = 1'b0;
+
   always @(posedge ring_clk) begin
     if (ring_out_valid && out_free)
       out_load_cycle = ring_cycle - 1;
@@ -701,7 +706,9 @@ module kvg_tb;
     if (last_load_cycle > ring_head_cycle[id])
       ring_head_cycle[id] = last_load_cycle;
     ring_load_cycle[id] = out_load_cycle;
+    ring_queued[id] = last_local && last_load_cycle >= ring_accept_cycle[id];
     last_load_cycle = out_load_cycle;
+    last_local = sent[63] == 1'b0 && sent[61:56] == 0;
     ring_result_data[id] = flit[31:0];
     ring_result_error[id] = flit[43];
     if (sent[63] == 1'b0 && sent[61:56] == 0) begin
@@ -775,6 +782,7 @@ module kvg_tb;
       ring_result_lost[ring_sent_id.pop_front()] = 1'b1;
     end
     last_load_cycle = -1;
+    last_local = 1'b0;
   endfunction
 
   // Edges from edge 0 of a flit to the edge that loaded it into ring_out
@@ -793,6 +801,8 @@ module kvg_tb;
   int ended_worst = 0;
   int served_first = 1000;
   int served_worst = 0;
+  int queued_count = 0;
+  int queued_worst = 0;
   real down_high_latest = -1.0e9;
   real down_low_earliest = 1.0e9;
 
@@ -800,6 +810,7 @@ module kvg_tb;
   // Edge 1 is where the node decides. down_seen is high there from down_rise_cycle until it falls,
   // two to five ring cycles after the hard reset ends, or after the ring clock restarts if it was stopped
   // through the reset. A read served before the reset returns held, one served after it reset_value.
+  // Behind a local access only the refusal at edge 3 is timed, and the outcome is judged as usual.
   // Returns 1 for an access performed after the reset.
   function automatic bit judge_access(input int id, input bit write, input logic [31:0] data, input logic error,
                                       input logic [31:0] held, input logic [31:0] reset_value, input string what);
@@ -811,8 +822,10 @@ module kvg_tb;
     realtime down_end;
     real since;
     bit seen;
+    bit queued;
     if (!ring_load_cycle.exists(id))
       return 1'b0;
+    queued = ring_queued[id];
     head = ring_head_cycle[id];
     edges = ring_edges(id);
     edge1 = ring_edge_time(head);
@@ -821,9 +834,14 @@ module kvg_tb;
     down_end = (ring_start_ns > hard_off_ns) ? ring_start_ns : hard_off_ns;
     since = (hard_off_ns < core_fall_ns) ? -1.0e9 : (edge1 - down_end) / ring_period_ns;
     seen = head >= down_rise_cycle;
+    if (queued) begin
+      queued_count++;
+      if (edges > queued_worst)
+        queued_worst = edges;
+    end
 
     // Which outcomes the table allows
-    if (edge3 < core_fall_ns && error)
+    if (edge3 < core_fall_ns && error && !queued)
       fail($sformatf("%s: access %0d answered with the error bit, although its acknowledge was due before rst_n fell",
                      what, id));
     if (edge2 > hard_on_ns && since < 2.0 && !error)
@@ -847,9 +865,9 @@ module kvg_tb;
           fail($sformatf("%s: access %0d refused with read data %h", what, id, data));
       end else begin
         judged_ended++;
-        if (edges > ended_worst)
+        if (edges > ended_worst && !queued)
           ended_worst = edges;
-        if (edges > 8 || (edge1 > hard_on_ns && edges > 6))
+        if (!queued && (edges > 8 || (edge1 > hard_on_ns && edges > 6)))
           fail($sformatf("%s: access %0d answered with the error bit at edge %0d, expected by edge %0d", what, id,
                          edges, (edge1 > hard_on_ns) ? 6 : 8));
       end
@@ -858,11 +876,11 @@ module kvg_tb;
 
     // Served: at edge 6 or 7, before the reset or once down_seen has fallen
     judged_served++;
-    if (edges < served_first)
+    if (edges < served_first && !queued)
       served_first = edges;
-    if (edges > served_worst)
+    if (edges > served_worst && !queued)
       served_worst = edges;
-    if (edges < 6 || edges > 7)
+    if (!queued && (edges < 6 || edges > 7))
       fail($sformatf("%s: access %0d served at edge %0d, expected edge 6 or 7", what, id, edges));
     if (edge2 > hard_on_ns) begin
       if (since < down_low_earliest)
@@ -878,10 +896,14 @@ module kvg_tb;
 
   function automatic void report_judged(input string what);
     string served;
-    served = (judged_served == 0) ? "" : $sformatf(" (edges %0d to %0d)", served_first, served_worst);
+    served = (served_first > served_worst) ? "" : $sformatf(" (edges %0d to %0d with nothing ahead)", served_first,
+                                                               served_worst);
     $display("%s: %0d local accesses judged against a core reset: %0d refused by the node (edge %0d at worst), %0d ended by the down flag (edge %0d at worst), %0d served%s, %0d lost in a ring reset",
              what, judged_refused + judged_ended + judged_served + judged_lost, judged_refused, refused_worst,
              judged_ended, ended_worst, judged_served, served, judged_lost);
+    if (queued_count != 0)
+      $display("%s: %0d of them queued behind a local access, answered at edge %0d at worst", what, queued_count,
+               queued_worst);
     if (down_high_latest > -1.0e8 && down_low_earliest < 1.0e8)
       $display("%s: over all resets, edge 1 saw down_seen high up to %0.2f and low from %0.2f ring cycles after the hard reset ended",
                what, down_high_latest, down_low_earliest);
@@ -1936,7 +1958,8 @@ module kvg_tb;
   // A core reset against one local access to HEAD_GROUP: rst_n falls offset_ns after the access's edge 1
   // and stays low for the given number of clk edges. HEAD_GROUP holds held when the access is taken and
   // is read back once down_seen has surely fallen, so a written value shows only if the write was performed
-  // after the reset.
+  // after the reset. A read queued right behind the access meets the node while it may still see the
+  // access's acknowledge.
   task automatic reset_against_access(input bit write, input real offset_ns, input int cycles, input real fraction,
                                       input logic [31:0] held, input logic [31:0] value, input string what);
     logic [31:0] data;
@@ -1944,6 +1967,7 @@ module kvg_tb;
     bit lost;
     bit performed;
     int id;
+    int queued_id;
     int lead;
     lead = 3 + int'($ceil(-offset_ns / ring_period_ns));
     if (lead < 5)
@@ -1957,6 +1981,7 @@ module kvg_tb;
       begin
         #(ring_period_ns * (lead - 2.75));
         id = ring_post(ring_flit(write ? RING_WRITE : RING_READ, 6'd0, REG_HEAD_GROUP, write ? value : 32'd0));
+        queued_id = ring_post(ring_flit(RING_READ, 6'd0, REG_HEAD_GROUP, 32'd0));
       end
       begin
         #(ring_period_ns * lead + offset_ns);
@@ -1973,7 +1998,11 @@ module kvg_tb;
     performed = judge_access(id, write, data, error, held, HEAD_GROUP_RESET, what);
     if (write && performed)
       model.new_head_group(value);
-    expect_read(REG_HEAD_GROUP, (write && performed) ? value : HEAD_GROUP_RESET, what);
+    ring_wait(queued_id, data, error, lost);
+    if (!lost)
+      void'(judge_access(queued_id, 1'b0, data, error, (write && !error && !performed) ? value : held,
+                         model.head_group, {what, ", queued read"}));
+    expect_read(REG_HEAD_GROUP, model.head_group, what);
   endtask
 
   // Local reads of HEAD_GROUP nine ring cycles apart, each with a request for another node and a response
@@ -2070,28 +2099,40 @@ module kvg_tb;
   endtask
 
   // A minimum-length core reset with ring_clk stopped throughout. A write taken just before the stop is
-  // decided from the synchronizers' stale contents when the clock runs again, so it goes to a core whose
-  // flag is still high: it must be answered with the error bit and leave no trace. Two reads queued behind
-  // it meet down_seen high and then fallen, and a last one is served.
-  task automatic core_reset_ring_stopped(input string what);
+  // decided from the synchronizers' stale contents when the clock runs again, so it goes to a core that has
+  // left its reset but whose flag is still high: it must be answered with the error bit and leave no trace.
+  // The write is to HEAD_GROUP, an RST key, which must start no soft reset, or a clear of ERROR after a bad
+  // descriptor has set ERROR[8] behind the reset. Two reads queued behind it meet down_seen high and then
+  // fallen, and a last one is served.
+  task automatic core_reset_ring_stopped(input int target, input string what);
     int ids [$];
     int served;
     logic [31:0] data;
     logic error;
     bit lost;
     bit performed;
+    longint falls;
+    logic [63:0] flit;
+    case (target)
+      0: flit = ring_flit(RING_WRITE, 6'd0, REG_HEAD_GROUP, rotated_groups(6));
+      1: flit = ring_flit(RING_WRITE, 6'd0, REG_RST, RST_KEY);
+      default: flit = ring_flit(RING_WRITE, 6'd0, REG_ERROR, 32'h0000_03FF);
+    endcase
     write_head_group(rotated_groups(2), 1);
     wait_ring_cycles(3);
+    falls = rsp_ready_falls;
     @(posedge ring_clk);
     #(ring_period_ns / 4.0);
-    ids.push_back(ring_post(ring_flit(RING_WRITE, 6'd0, REG_HEAD_GROUP, rotated_groups(6))));
+    ids.push_back(ring_post(flit));
     wait_ring_cycles(2);
     #(ring_period_ns / 4.0);
     ring_clk_stopped = 1'b1;
     wait_cycles(12);
     #(period_ns * 0.3);
     core_reset_pulse(RST_MIN_CYCLES, 0.5);
-    wait_cycles(24);
+    if (target == 2)
+      send_desc(desc_word(4'd9, 3'd0, 3'd0, 8'd0, 32'd0));
+    wait_cycles(40);
     ids.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_HEAD_GROUP, 32'd0)));
     ids.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_HEAD_GROUP, 32'd0)));
     ring_clk_stopped = 1'b0;
@@ -2100,7 +2141,7 @@ module kvg_tb;
     performed = lost ? 1'b0 : judge_access(ids[0], 1'b1, data, error, 32'd0, 32'd0, what);
     if (lost)
       fail($sformatf("%s: write lost", what));
-    if (performed)
+    if (performed && target == 0)
       model.new_head_group(rotated_groups(6));
     served = 0;
     /*verilator unroll_disable*/ for (int i = 1; i < 4; i++) begin
@@ -2120,6 +2161,12 @@ module kvg_tb;
     if (served == 0)
       fail($sformatf("%s: the node served no read after the ring clock restarted", what));
     expect_read(REG_HEAD_GROUP, model.head_group, what);
+    expect_read(REG_ERROR, {22'd0, model.error_bits}, what);
+    wait_cycles(200);
+    if (rsp_ready_falls != falls)
+      fail($sformatf("%s: a soft reset started", what));
+    if (target == 2)
+      clear_errors(32'h3FF);
   endtask
 
   // Reads posted before both power-up resets are released, each next one once the last is answered, until
@@ -2167,7 +2214,8 @@ module kvg_tb;
                            rotated_groups(1 + step % 7), rotated_groups(1 + (step + 3) % 7),
                            "32-cycle reset against an access");
 
-    core_reset_ring_stopped("core reset with ring_clk stopped");
+    /*verilator unroll_disable*/ for (int target = 0; target < 3; target++)
+      core_reset_ring_stopped(target, $sformatf("core reset with ring_clk stopped, write %0d", target));
     /*verilator unroll_disable*/ for (int variant = 0; variant < 6; variant++)
       resets_under_ring_traffic(variant, $sformatf("resets under ring traffic, case %0d", variant));
   endtask
