@@ -1621,6 +1621,7 @@ module kvg_tb;
     logic error;
     logic [31:0] shared;
     int ids [$];
+    int id_reads [$];
     int errors_during;
     longint falls;
     bit lost;
@@ -1670,20 +1671,31 @@ module kvg_tb;
     expect_read(REG_ERROR, 32'd0, "ERROR after clearing every bit");
     write_head_group(HEAD_GROUP_RESET, 1);
 
-    // Pass-through and local flits back to back, with drops on both ring ports
+    // Pass-through and local flits back to back, with drops on both ring ports. A local read of ID must
+    // come back whole however long its answer waits for ring_out_ready.
     drop_percent = 30;
     /*verilator unroll_disable*/ for (int i = 0; i < 48; i++) begin
       logic [1:0] op;
       op = 2'(random_below(4));
       case (random_below(3))
-        0: ids.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_ID, 32'd0)));
+        0: begin
+          ids.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_ID, 32'd0)));
+          id_reads.push_back(ids[ids.size() - 1]);
+        end
         1: ids.push_back(ring_post(ring_flit(op, 6'(1 + random_below(63)), 12'(random32()), random32())));
         default: ids.push_back(ring_post({op, 6'(random32()), 12'(random32()), 1'b0, 11'd0, random32()}
                                          | {2'b10, 62'd0}));
       endcase
     end
     while (ids.size() != 0) begin
-      ring_wait(ids.pop_front(), data, error, lost);
+      int id;
+      id = ids.pop_front();
+      ring_wait(id, data, error, lost);
+      if (id_reads.size() != 0 && id_reads[0] == id) begin
+        void'(id_reads.pop_front());
+        if (lost || error || data != ID_VALUE)
+          fail($sformatf("ID read %0d with drops on the ring ports answered %h, error %0d", id, data, error));
+      end
     end
     drop_percent = 0;
 
@@ -2351,6 +2363,7 @@ module kvg_tb;
 
   task automatic test_stalls();
     int ids [$];
+    int id_reads [$];
     logic [31:0] data;
     logic error;
     bit lost;
@@ -2371,16 +2384,26 @@ module kvg_tb;
       /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
         send_random_partial(s, 1'b1);
       /*verilator unroll_disable*/ for (int i = 0; i < 8; i++) begin
-        if (random_below(2) == 0)
+        if (random_below(2) == 0) begin
           ids.push_back(ring_post(ring_flit(RING_READ, 6'd0, REG_ID, 32'd0)));
-        else
+          id_reads.push_back(ids[ids.size() - 1]);
+        end else begin
           ids.push_back(ring_post(ring_flit(2'(random_below(4)), 6'(1 + random_below(63)), 12'(random32()),
                                             random32())));
+        end
       end
     end
     wait_settled(400000, "traffic with stalls");
-    while (ids.size() != 0)
-      ring_wait(ids.pop_front(), data, error, lost);
+    while (ids.size() != 0) begin
+      int id;
+      id = ids.pop_front();
+      ring_wait(id, data, error, lost);
+      if (id_reads.size() != 0 && id_reads[0] == id) begin
+        void'(id_reads.pop_front());
+        if (lost || error || data != ID_VALUE)
+          fail($sformatf("ID read %0d under stalls answered %h, error %0d", id, data, error));
+      end
+    end
     drop_percent = 0;
     check_registers("after stalls");
 
