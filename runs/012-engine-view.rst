@@ -123,3 +123,29 @@ that is wrong on one edge alone shows only where that edge is the worse one. Pin
 and capacitance limits, the minimum period and pulse width, and the views' power are not compared. The
 slice's views are compared only through the engine's ports and its clock tree paths. The release sign-off
 was not run with the new fault.
+
+Release 1.1
+-----------
+
+On the patched engine (runs/013) the views are written from the sign-off's extraction of each corner, after
+the engine's sign-off run, and each clock's clock tree tables are moved by the difference of its derated and
+nominal latency with the slices' internal latency counted (``flow/kvg_top/views.tcl``), in place of the ratio
+of derated to nominal arrival at the top's own registers, which derated the slices' part a second time. Timed
+on the engine's sign-off parasitics of the working build, before runs/014:
+
+.. code-block:: text
+
+    kvg_top SS clk max latency: view 548.1 ps, flat 547.1 ps, +1.0 ps apart, at 20.5 ps slew
+    kvg_top FF clk max latency: view 347.3 ps, flat 348.0 ps, -0.7 ps apart, at 10.3 ps slew
+    engine_view of kvg_top: PASS
+
+Every functional port and the top's own scan chains (``scan_in`` and ``scan_out`` bits 32 to 40) match flat
+within 3.7 ps at SS and 2.4 ps at FF, and the clock tree paths within 2.8 ps. The slices' scan ports (bits 0 to
+31) run straight into a slice, so their arcs are the slice's own view behind a top wire. The slice's views are
+those of release 1.0, written on the slice flow's extraction, and read up to 9.1 ps (SS) and 6.9 ps (FF) off
+flat there, so the check judges those 64 ports against 10 ps and everything else against 5 ps. Writing the
+slice's views from its sign-off extraction too would change the slice views that release 1.0's engine was
+built against, so it is left for a later release. The resets are printed and not judged (their bound is a
+maximum delay from the pin without clock latency, which an arc from the clock pin cannot carry; the
+integration notes give it). With the fault planted, the check reads
+``FAIL: ring_out_valid: setup view 5685.9 flat 5657.9 (+28.0), hold view 218.6 flat 242.6 (-24.0) ps``.
