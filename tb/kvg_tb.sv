@@ -554,6 +554,38 @@ module kvg_tb;
     rsp_ready_before = fab_rsp_ready;
   end
 
+  // Read requests newly offered: fab_req_valid high after an edge where it was low or taken. From the answer
+  // to an RST write until the soft reset has ended none may be offered, and only the request already in
+  // the output register may still be taken.
+  realtime offer_last_ns = -1.0;
+  logic [7:0] offer_last_tag = '0;
+  realtime offer_edge_ns = 0.0;
+  logic offer_valid_before = 1'b0;
+  logic offer_ready_before = 1'b0;
+  bit offers_closed = 1'b0;
+  bit offers_reset_seen = 1'b0;
+  realtime offers_closed_ns = 0.0;
+  longint offers_taken_closed = 0;
+
+  always @(posedge clk) begin
+    if (core_armed && rst_n && fab_req_valid && (!offer_valid_before || offer_ready_before)) begin
+      offer_last_ns = offer_edge_ns;
+      offer_last_tag = fab_req_tag;
+      if (offers_closed && offer_edge_ns > offers_closed_ns)
+        fail($sformatf("read request %h tag %h offered at %0.3f ns, after the answer to an RST write (edge A before %0.3f ns) and before the soft reset ended",
+                       fab_req_addr, fab_req_tag, offer_edge_ns, offers_closed_ns));
+    end
+    if (offers_closed && fab_req_valid && fab_req_ready)
+      offers_taken_closed++;
+    if (offers_closed && !fab_rsp_ready)
+      offers_reset_seen = 1'b1;
+    else if (offers_closed && offers_reset_seen && fab_rsp_ready)
+      offers_closed = 1'b0;
+    offer_valid_before = fab_req_valid;
+    offer_ready_before = fab_req_ready;
+    offer_edge_ns = $realtime;
+  end
+
   // Cycle of the edge at which fab_req_valid was first seen high after being low
   longint request_rise_cycle = -1;
   logic request_valid_before = 1'b0;
@@ -790,6 +822,23 @@ module kvg_tb;
     if (!ring_load_cycle.exists(id))
       return -1;
     return int'(ring_load_cycle[id] - ring_head_cycle[id] + 1);
+  endfunction
+
+  // Called once the answer to an RST write has been taken. The node loads the answer into ring_out at edge
+  // L, and the acknowledge has passed the node's two synchronizer flops before that, so the core raised it
+  // (edge A) before ring edge L - 2. Every clk edge after that ring edge comes after edge A.
+  function automatic void close_offers(input int id);
+    if (!ring_load_cycle.exists(id)) begin
+      fail($sformatf("RST write %0d: no ring edge recorded for its answer", id));
+      return;
+    end
+    offers_closed_ns = ring_edge_time(ring_load_cycle[id] - 2);
+    if (offer_last_ns > offers_closed_ns)
+      fail($sformatf("read request tag %h offered at %0.3f ns, after the answer to an RST write (edge A before %0.3f ns)",
+                     offer_last_tag, offer_last_ns, offers_closed_ns));
+    offers_closed = 1'b1;
+    offers_reset_seen = 1'b0;
+    offers_taken_closed = 0;
   endfunction
 
   // Local accesses judged against a core reset, by outcome
@@ -1945,6 +1994,8 @@ module kvg_tb;
     ring_wait(id, unused, error, lost);
     if (error)
       fail("RST write with descriptors offered returned the error bit");
+    else
+      close_offers(id);
     desc_closed = 1'b1;
     taken_before = descriptors_sent - sent;
 
@@ -1965,6 +2016,62 @@ module kvg_tb;
     if (descriptors_sent - sent < 56)
       fail($sformatf("only %0d of 56 descriptors offered through a soft reset were taken", descriptors_sent - sent));
     traffic_after_reset("after a soft reset with descriptors offered");
+  endtask
+
+  // Soft reset with read requests queued behind a fabric that has stopped taking them. The fabric first
+  // accepts a few requests and holds their beats back, so it is not quiet when the RST write is answered,
+  // and the queues and the output register are full by then. Once the answer is in, the fabric takes
+  // requests again: the one waiting in the output register may go, no other may be offered, and the
+  // accepted ones still return before the reset.
+  task automatic soft_reset_with_requests_queued();
+    logic [31:0] unused;
+    logic error;
+    bit lost;
+    int id;
+    int open_at_answer;
+    longint falls;
+    longint seen_before;
+    longint give_up;
+
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      load_entries(s, 50, 1);
+    wait_settled(20000, "before the soft reset with requests queued");
+
+    // A few requests accepted and held open, then the request port stalled
+    fab_latency_min = 400;
+    seen_before = model.requests_seen;
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      send_page(s, 50);
+    while (fab_address.size() < 4)
+      @(posedge clk);
+    fab_req_stall = 1'b1;
+    wait_cycles(64);
+
+    falls = rsp_ready_falls;
+    id = ring_post(ring_flit(RING_WRITE, 6'd0, REG_RST, RST_KEY));
+    ring_wait(id, unused, error, lost);
+    if (error)
+      fail("RST write with requests queued returned the error bit");
+    else
+      close_offers(id);
+    open_at_answer = fab_address.size();
+    if (!fab_req_valid)
+      fail("soft reset with requests queued: no read request waiting when the RST write was answered");
+    fab_req_stall = 1'b0;
+
+    give_up = cycle + 20000;
+    while (rsp_ready_falls == falls && cycle < give_up)
+      @(posedge clk);
+    if (rsp_ready_falls == falls)
+      fail("soft reset with requests queued: fab_rsp_ready did not fall within 20000 cycles");
+    $display("resets: %0d read requests open when the RST write was answered, %0d taken after the answer, %0d of the pages' 128 never taken",
+             open_at_answer, offers_taken_closed, 128 - (model.requests_seen - seen_before));
+    core_reset_done();
+    while (!fab_rsp_ready && cycle < give_up)
+      @(posedge clk);
+    fab_latency_min = 8;
+    wait_core_ready();
+    traffic_after_reset("after a soft reset with requests queued");
   endtask
 
   // A core reset against one local access to HEAD_GROUP: rst_n falls offset_ns after the access's edge 1
@@ -2274,6 +2381,8 @@ module kvg_tb;
     ring_wait(id, data, error, lost);
     if (error)
       fail("RST write under traffic returned the error bit");
+    else
+      close_offers(id);
     soft_reset_done(falls);
     wait_core_ready();
     traffic_after_reset("after a soft reset under traffic");
@@ -2355,6 +2464,7 @@ module kvg_tb;
     core_down_resets();
     wait_core_ready();
     traffic_after_reset("after the core down flag checks");
+    soft_reset_with_requests_queued();
     report_judged("resets");
   endtask
 
