@@ -247,3 +247,14 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - One decision edge (edge 1, request at the head), the flag's clear time derived once from the
        register file's reset depth (two to five ring cycles), and flits behind a waiting access wait.
      - ``resets`` (latency of every refused access against its edge count).
+   * - ER-5
+     - low
+     - Two mutants outside the judged draws survived every run in probe draws of the mutant check (seeds 2
+       and 3) on the release 1.1 bench: the register file's hard-reset edge detector inverted (the
+       ``hard_rst_n_prev`` register of ``reg_file.sv``), which only changes the data of an answer that already
+       carries the error bit, and the arbiter's hold with the pending soft reset stuck at 0 (``kvg_top.sv``).
+     - None in the design. The first cannot be seen at any port, since the data of an error answer has no
+       meaning. For the second, the ``resets`` run now holds read requests back while an RST write is answered
+       and fails on any request offered after the answer until the soft reset ends.
+     - ``resets`` catches the second in the simulator (seeds 1 and 2: 144 and 136 errors on the mutant, a pass
+       on the design). The first stays listed.

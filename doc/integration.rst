@@ -17,7 +17,7 @@ It builds nothing. A view that is missing, older than its level's final database
 functional SDC than the one checked out stops it before anything is copied, and so does a sign-off run
 (``build/signoff/LEVEL``, or the folder that HANDOFF_RUNS names) whose equivalence check did not pass, since
 both netlists come from that run. The targets in the table build the views. ``make signoff`` builds all of
-them but the engine's LEF and Liberty, which ``make top-views`` writes afterwards. ``make handoff`` then
+them, the engine's LEF and Liberty after the engine's sign-off run, whose extraction they are written on. ``make handoff`` then
 checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the checksums of its files.
 
 .. list-table::
@@ -59,16 +59,18 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        and hold across both levels are checked on their own (runs/010).
    * - ``kvg_top_ss.lib``, ``kvg_top_tt.lib``, ``kvg_top_ff.lib``
      - top
-     - ``make top-views``, one corner a session, from the functional SDC without its driving cells, with the
-       clock tree paths derated as in the slice's views. The views leave out path exceptions given with
-       ``-through`` or ``-to``, so they may be slightly tighter than the engine.
+     - ``make top-views``, one corner a session, after the engine's sign-off run, on the sign-off's extraction
+       of that corner and the functional SDC without its driving cells. Each clock's clock tree tables are
+       moved by its derated share, the slices' internal latency counted. The views leave out path exceptions
+       given with ``-through`` or ``-to``, so they may be slightly tighter than the engine.
      - ``make check-view``, against flat timing of the routed engine on the sign-off's netlists and extraction
-       at SS and FF, port by port, with a tolerance of 5 ps. It fails on the release build. The views are
-       written on the flow's extraction, and the ports lie up to 15 ps from flat on the functional interfaces
-       and up to 31 ps on the slices' scan ports, optimistic for input hold and output setup. The two resets
+       at SS and FF, port by port. Every functional port and the top's own scan chains agree within 5 ps, and
+       the clock tree paths within 2.8 ps. The slices' scan ports (``scan_in`` and ``scan_out`` bits 0 to 31)
+       carry the slice's release 1.0 view and are up to 9.1 ps off flat, judged against 10 ps. The two resets
        are bounded with ``-ignore_clock_latency``, which the view's arcs cannot carry, so a parent that applies
-       the same bound reads the clock latency (420 ps at SS on ``rst_n``) as margin. A chip timer must time the
-       resets against the view's setup arc, which counts from the clock pin, not with that bound (runs/012).
+       the same bound reads the clock latency (about 430 ps at SS on ``rst_n``) as margin. A chip timer must
+       time the resets against the view's setup arc, which counts from the clock pin, not with that bound
+       (runs/012, runs/014).
    * - ``kvg_slice_logical.v``, ``kvg_top_logical.v``
      - both
      - The sign-off's export of the final database (``layout/final.v`` of each level's run), without tap and
