@@ -1260,5 +1260,10 @@ The engine is routed with the eight slices and its GDS merged with the slice's. 
 taps. From a clean checkout of commit 63e4fc1, ``make signoff`` rebuilt both levels, both whole sign-offs
 passed and every own check across both levels passed (flat timing, the clock report by slice and macro, the
 cell mix, idle power, the scan shift, the drop report and the LEF against the GDS), in Runs, record 010. The
-release sign-off of both levels on that build passed in Runs, record 011, and ``signoff/pending`` is empty.
+release sign-off of both levels on that build passed in Runs, record 011. Release 1.1 (the core down flag)
+was built the same way from a clean checkout of commit 00f65ab, which rebuilt release 1.0's engine from its
+own commit and applied the ECO: both whole sign-offs passed, the engine's ``frozen`` check against release
+1.0's database among them, and every own check passed (Runs, records 013 and 014). The engine's setup at SS
+went from +127.9 ps to +97.3 ps, set by the patched head-group path, and every other figure of the
+specification's targets stayed within 0.6 ps of release 1.0. ``signoff/pending`` is empty.
 In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.

@@ -142,10 +142,50 @@ beside this file.
    * - `012 <012-engine-view.rst>`_
      - 63e4fc1 (build of 010)
      - kvg_top, view and flat
-     - engine view against flat timing, check fails
+     - engine view against flat timing; fails on release 1.0, passes on 1.1 (014)
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
+   * - `013 <013-eco.rst>`_
+     - 00f65ab
+     - kvg_top
+     - functional ECO on release 1.0's routed engine
+     - +0.071 (flow)
+     - 0
+     - +0.010 (flow, FF)
+     - n/a
+     - not run (see 014)
+     - 625 cells added, 419 removed
+   * - `014 <014-clean-signoff.rst>`_
+     - 00f65ab
+     - kvg_slice
+     - whole sign-off from a clean checkout
+     - +0.055
+     - 0
+     - +0.006 (FF)
+     - 0
+     - 0
+     - 15,319 die (34,795 cells)
+   * - `014 <014-clean-signoff.rst>`_
+     - 00f65ab
+     - kvg_top
+     - whole sign-off from a clean checkout, release 1.1 ECO
+     - +0.097
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0
+     - 163,821 die (47,981 cells)
+   * - `015 <015-release.rst>`_
+     - 4705aca
+     - both
+     - release 1.1 sign-off on the build of 014
+     - +0.055 / +0.097
+     - 0
+     - +0.006 / +0.009 (FF)
+     - 0
+     - 0
+     - as 014

@@ -25,16 +25,16 @@ kvg_top,bench_idle_start_ns,42062
 kvg_top,bench_merge_cycles,64
 kvg_top,bench_page_cycles,256
 kvg_top,bench_request_latency,6
-kvg_top,cell_area_um2,7405.81
+kvg_top,cell_area_um2,7426.31
 kvg_top,core_area_um2,163203
 kvg_top,die_area_um2,163821
-kvg_top,excepted_endpoints,328
+kvg_top,excepted_endpoints,336
 kvg_top,exceptions,14
-kvg_top,hold_slack_ns,0.008235
+kvg_top,hold_slack_ns,0.009311
 kvg_top,max_delays_ns,11.25
 kvg_top,period_ns,1.25
-kvg_top,power_mw,269.885
-kvg_top,setup_slack_ns,0.127932
-kvg_top,synth_cells,23736
-kvg_top,timed_endpoints,58166
-kvg_top,wire_length_um,937501
+kvg_top,power_mw,269.896
+kvg_top,setup_slack_ns,0.097319
+kvg_top,synth_cells,23754
+kvg_top,timed_endpoints,58178
+kvg_top,wire_length_um,945930
