@@ -4,7 +4,7 @@
 Release 1.1 changes the ring node and the register file for review finding OR-7 (specification, section Core
 down flag). The slice and its layout are those of release 1.0. The engine is not placed or routed again:
 ``make top-eco`` takes release 1.0's routed engine and patches the changed logic into it. These are the
-stage's figures on the build of runs/014 (a clean clone of commit e32012d); the same stage gave the same
+stage's figures on the build of runs/014 (a clean clone, layouts of commit 00f65ab); the same stage gave the same
 figures in the working build before.
 
 Release 1.0 rebuilt

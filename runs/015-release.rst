@@ -37,3 +37,7 @@ The engine's faults are the nine of release 1.0 and ``engine_view_arc_scaled``, 
 tables of ``ring_out_valid`` in the SS view by 10%; the view check catches each. The record check compared
 every figure with those that runs/014 recorded in ``runs/signoff.csv``. The three surviving mutants are those
 of OR-8, which no port can see.
+
+After the release runs, ``make handoff`` on the same build gathered both levels' views, the logical netlists
+that the equivalence checks proved and the netlists with supply pins, and checked each LEF against its GDS:
+``handoff: PASS``.
