@@ -10,8 +10,11 @@ this document also gives the slice's ports, since they are the budgeted boundary
 
 Every data interface of ``kvg_top`` is valid/ready. A beat moves on a rising edge of its clock at which
 both valid and ready are high, and a sender keeps valid and its payload steady until then. Between the top
-and a slice there is no ready. The receiver returns a credit pulse (high for one cycle) for every slot it
-frees, the sender's counter starts full after reset and the receiver's buffer starts empty.
+and a slice there is no ready. On the descriptor, partial and request links the receiver returns a credit
+pulse (high for one cycle) for every slot it frees, the sender's counter starts full after reset and the
+receiver's buffer starts empty. On the write stream the slice asks for a slot for each beat
+(``wr_request``) and the top grants slots (``wr_grant``), and the slice sends one beat, at a fixed time,
+for every grant.
 
 Ports of kvg_top
 ----------------
@@ -316,10 +319,19 @@ requests only while it holds request credits, and a slice takes every response b
      - in
      - 1
      - Pulse. One of the 2 slots of the top's request queue for this slice is free again.
+   * - ``wr_request``
+     - out
+     - 1
+     - Pulse. The slice asks for one write slot. It asks once for every beat it will send, in order.
+   * - ``wr_grant``
+     - in
+     - 1
+     - Pulse. One slot is granted. The slice takes it in its input flop and its write output register holds
+       the queue head after the next edge (``wr_valid`` high two edges after the pin).
    * - ``wr_valid``
      - out
      - 1
-     - One write-stream beat.
+     - One write-stream beat, only in answer to a grant.
    * - ``wr_kind``
      - out
      - 1
@@ -336,10 +348,6 @@ requests only while it holds request credits, and a slice takes every response b
      - out
      - 256
      - Beat data.
-   * - ``wr_credit``
-     - in
-     - 1
-     - Pulse. One of the slice's 2 write slots in the top is free again.
    * - ``stat_half_free``
      - out
      - 2
@@ -557,6 +565,15 @@ sends beats 0 to 15 with the running output O in the element layout of a partial
 with the statistics (m in [31:0], l in [63:32], 0 above), and ``wr_last`` on beat 16. The arithmetic is in
 the plan, section Merge arithmetic.
 
+The attention cores see each slice's beats in its own order: whole pages and whole flushes, each in beat
+order, a page and a waiting flush of one slice taking turns. Beats of different slices interleave, and
+between two beats of one slice any number of other slices' beats can come. A slice that writes alone sends
+one beat a cycle for the whole of a page while ``wr_ready`` is high. The first beat of a page leaves the
+port 13 cycles after its half turned FULL at the earliest, and a flush beat about 12 cycles after the merge
+unit offered it. ``wr_ready`` may stay low for any number of cycles and may toggle on every cycle, and the
+engine neither drops nor repeats a beat. After a core or soft reset the first beat at the port belongs to a
+stream that started after the reset, beat 0 of a page or of a flush.
+
 Ring flit
 ~~~~~~~~~
 
@@ -691,7 +708,8 @@ A soft reset loses whatever work has not been done when the reset reaches the sl
   out by then,
 - read requests queued in the top and not yet accepted by the fabric, and with them their pages,
 - partial beats in flight, partials being merged and the running merge state of every slice,
-- a page or flush stream that is on the write port, which stops without its ``wr_last``.
+- a page or flush stream that is on the write port, which stops without its ``wr_last``, and with it up to
+  ten beats in the port buffer and the beats in flight along the spine.
 
 The reset also sweeps every block table and empties every merge state. Software therefore reloads the
 tables, and sends again every page, and every set of partials with its FLUSH, whose ``wr_last`` it had not
@@ -734,7 +752,14 @@ order is free.
        ordered against each other. A slice sends one whole stream at a time, and when a page and a flush
        both wait they take turns.
    * - Beats of different slices on the write stream
-     - They interleave beat by beat, round robin over the slices. The tag names the slice.
+     - They interleave beat by beat, round robin over the slices that have beats waiting. The tag names
+       the slice. A slice that writes alone sends one beat a cycle while ``wr_ready`` is high.
+   * - ``wr_ready`` low for any number of cycles
+     - Nothing is lost or repeated. The beat on the port waits, up to ten more wait in the port buffer
+       and the slices hold the rest. When ``wr_ready`` rises the stream continues in the same order.
+   * - Group members writing the same page
+     - Each member sends its own copy, under its own slice number, and the copies interleave beat by beat
+       like any other streams.
    * - FLUSH(c) and partials of its slice
      - The flush takes in every partial merged or skipped since the last FLUSH or CLEAR, waiting until
        there are c of them. Partials that arrive after the count is reached wait until the flush has

@@ -32,8 +32,9 @@ column request stage above it in the spine. The requests travel west to per-slic
 arbiter hands one a cycle to the fabric. The fabric's response beats enter at the west end and travel east
 one column a cycle, and each column hands a beat to those of its two slices whose leader matches the tag,
 so a page fetched once lands in every member. Each member writes the beat into the row given by its request
-and beat counters. After 256 beats the half is full, and write-out reads it row by row into the slice's
-write slots in the spine, from where a chain of column stages carries the beats east to the write port.
+and beat counters. After 256 beats the half is full, and write-out asks the write port for a slot for each
+row. The port grants slots ahead, one a cycle, and each granted row leaves the slice a fixed time later and
+moves east through the column stages to the port's buffer.
 
 A partial takes the other way. It arrives at the north pins as a header and 16 data beats, and the partial
 router sends it, by the slice number in its header, to one slice. There the header goes to its own register
@@ -65,6 +66,7 @@ Units and pipeline
      - Two halves, each a pair of 256x128 SRAMs side by side, with a clock gate per half.
    * - ``writeout``
      - Drains full halves, one row a cycle, and passes the merge unit's flush beats through the same port.
+       Asks for a write slot for each beat and sends the queue head on each grant.
    * - ``merge_ctrl``
      - Partial buffer (six beats), header register, factor preparation, command register, flush, and the
        64x64 register file that holds the running output.
@@ -95,8 +97,9 @@ Units and pipeline
    * - ``part_router``
      - Pin register and skid buffer, header decode, six credits a slice, one register a column.
    * - ``out_mux``, ``wr_column``
-     - Two write slots per slice in each column, a two-entry stage buffer per column chained eastward, round
-       robin over slices by beat, and the ``wr_`` output register.
+     - A request and a grant register for each slice and one stage register in each column, chained
+       eastward. At the port the waiting requests of each slice, the round-robin grant and its delay line,
+       the ten-entry port buffer and the ``wr_`` output register (section Write path).
    * - ``reg_file``
      - Registers, soft reset, the core side of the ring crossing, and each slice's leader flag and group
        free halves.
@@ -468,6 +471,169 @@ register itself, and FLUSH, CLEAR, the merge command register and HEAD_GROUP cha
 Write-out frees a half in the fetch model at the edge of its last row's read, a few edges earlier than the
 RTL, which frees it when that row reaches the output register, so the model allows the half to be reused
 sooner than the design does.
+
+Write path
+----------
+
+Every slice writes its pages and flushes to the one ``wr_`` port at the east end of the spine. The port
+grants write slots ahead of the beats, and every granted beat travels a fixed number of cycles from
+the grant to the port, whatever its column. A slice asks for one slot per beat (``wr_request``) and puts
+the beat on its write output register at a fixed time after each grant (``wr_grant``), so the spine has
+no back-pressure and the only buffer in the top is a ten-entry buffer at the port. A slice that writes
+alone gets a grant every cycle and moves one beat a cycle. The design replaces release 1.x's two write
+slots a slice in each column (review finding OR-6).
+
+Grant loop
+~~~~~~~~~~
+
+The table follows one beat, with G the edge at which the port's grant register loads for slice s in
+column c. Column c takes the beats of slices c and c + 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Stage
+   * - G
+     - Grant register at the port: one slice number and a valid bit.
+   * - G + c
+     - Grant delay line at the port, stage c (stage 0 is the grant register).
+   * - G + c + 1
+     - Column c's grant register for the slice, which drives the slice's ``wr_grant`` pin.
+   * - G + c + 2
+     - The slice's grant input flop. Write-out pops its queue head in the next cycle.
+   * - G + c + 3
+     - The slice's write output register (``wr_valid`` and the beat).
+   * - G + c + 4
+     - Column c's stage register.
+   * - G + 7
+     - Column 3's stage register, after 3 - c further column stages.
+   * - G + 8
+     - Entry of the port buffer.
+   * - G + 9
+     - The ``wr_`` output register, at the earliest.
+
+The delay line makes the loop the same for every column. A nearer column's beat needs fewer stages to
+reach the port, so its grant waits longer, and the grant for column 0, the farthest, goes straight from the
+port to that column's grant register. Exactly one grant register loads per edge, so every spine stage holds
+at most one beat at a time, and a stage register simply loads the beat of one of its two slices or the beat
+from the west. No beat can meet another in the spine.
+
+Port buffer
+~~~~~~~~~~~
+
+The port counts the places it has promised: every grant from the edge its grant register loads until its
+beat leaves the port buffer for the output register. The arbiter grants only while fewer than 10 places
+are promised. A granted beat reaches the buffer 8 edges after its grant, and with ``wr_ready`` high it
+leaves one edge later, so a steady stream holds 9 places (8 in flight, one in the buffer), and 10 entries
+let a grant go out every cycle. The buffer has 10 entries of 269 bits. It can never overflow, because a
+beat in flight always has its place, and ``wr_ready`` can stay low for any time: grants stop once 10 places
+are promised, and resume as the output register empties the buffer.
+
+A slot whose beat did not come is freed when it reaches the buffer. The port knows when each slot arrives
+from an 8-stage copy of its grant valid, so a grant that a slice could not answer costs one slot and never
+a place. In normal operation every grant is answered, and the testbench asserts that.
+
+``wr_ready`` reaches only the output register's load enable, as before. The buffer pops when the output
+register loads, and the arbiter reads the promised count from registers only.
+
+Requests and grants
+~~~~~~~~~~~~~~~~~~~
+
+A slice asks for a slot for every beat it will send, one request a cycle at most. Write-out asks for the
+256 rows of a page one a cycle from the cycle it starts the half, and for a flush beat in the cycle it
+takes the beat from the merge unit into its queue. A request reaches the port through the slice's request
+output flop and a request register in its column, and the port adds it to the slice's count of waiting
+requests (nine bits, since at most 258 can wait). Each cycle the arbiter takes the slice with waiting
+requests nearest at or after its round-robin pointer, if fewer than 10 places are promised, loads the grant
+register and moves the pointer past that slice. Beats of several slices therefore interleave beat by beat
+in slice order, and a lone slice gets a grant every cycle.
+
+A slice must have its beat at the head of its queue when the grant arrives, and it does so by asking only
+for beats that are sure to be there. A page row is asked for in the same cycle as or before its read from
+the prefetch buffer, and reads keep the two-entry queue full, so with grants at most one a cycle the head
+is always present. A flush beat is asked for only once it is in the queue. Write-out pops exactly one beat
+for every grant, and the pop sets the same half-done and row logic as before. A page and a waiting flush
+still take turns, and neither stream asks for the other's beats while it runs, so the requests of one
+slice come in the order in which its beats leave the queue.
+
+Resets
+~~~~~~
+
+A core reset and a soft reset clear the whole write path. The top's part (column request, grant and stage
+registers, delay lines, counts, buffer and output register) is reset with the top's units, one edge before
+the slices' units and four cycles after them on release. Beats, requests and grants in flight are lost,
+and a stream on the port stops without its ``wr_last``, as the interface notes say. The slices leave reset
+four cycles before the top, but a slice cannot ask for a slot then: its halves are FREE, its merge state is
+empty and descriptors come only through the top's ingress, which is still in reset. The testbench asserts
+that no slice raises ``wr_request`` while the top's write path is in reset, and a grant that reaches a slice
+in reset is not taken, since the slice's grant flop clears with its pin reset, so its slot passes empty.
+
+Designs compared
+~~~~~~~~~~~~~~~~
+
+We compared three ways to let a lone slice write one beat a cycle. Register counts are for the write path
+of the top, against 6,476 in release 1.1 (two slots of 266 bits a slice in each column and a two-entry
+stage buffer of 269 bits a column).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Figure
+     - Four credits a slice
+     - Four slots a column, lent by demand
+     - Grants ahead, buffer at the port (chosen)
+   * - Registers of the write path
+     - about 10,760 (slots 8,512, stages 2,152)
+     - about 6,500 (slots 4,256, stages 2,152, demand and lending)
+     - about 4,180 (buffer 2,690, output 270, stages 1,080, control about 140)
+   * - Top registers against 12,001
+     - about 16,300
+     - about 12,000
+     - about 9,700
+   * - Spine wires across each column cut
+     - 269 beat, 8 credits
+     - 269 beat, 8 credits, 8 demand
+     - 270 beat, 8 requests, 8 grants
+   * - Boundary paths
+     - as release 1.1
+     - as release 1.1, plus a demand output
+     - ``wr_grant`` from the column's grant register, ``wr_request`` to the column's request register,
+       the beat to the column stage register
+   * - Hold at FF on boundary paths
+     - as release 1.1 (at least +24.3 ps at the ports)
+     - as release 1.1
+     - the same short flop-to-flop paths inside a column as the credit paths of release 1.1
+   * - Lone slice
+     - one beat a cycle
+     - one beat a cycle, half rate with both slices of a column writing
+     - one beat a cycle
+   * - Half FULL to its first beat on ``wr_valid``
+     - 6 to 9 cycles by column
+     - 7 to 10 cycles
+     - 13 cycles for every column
+   * - Back-pressure along the spine
+     - pop from each stage to the next, as release 1.1
+     - as release 1.1
+     - none
+
+More credits alone would make the top larger still, and lending keeps the register count but adds a
+lending rule in each column and still halves a slice whose neighbour writes. Grants ahead make the loop
+longer, which costs a few cycles on the first beat of each stream, but the loop is the same for every
+slice, the buffer sits once at the port and the spine loses its handshake. We therefore build the third.
+
+Write path model
+~~~~~~~~~~~~~~~~
+
+``proto/write.m`` follows the write path edge by edge at the smallest size at which two slices and a stalled
+port collide: two slices in different columns, each with its queue of two, its reads and its request
+rule, the grant delay lines, the column stages and the port buffer with its promised count, and
+``wr_ready`` chosen freely every cycle. Each slice writes a short page and a flush beat in turn, with
+sequence numbers. It checks that no beat is lost, repeated or reordered within a slice, that no buffer or
+queue overflows, that every grant finds its beat, and that every beat reaches the port once ``wr_ready``
+stays high. The model's sizes, what it leaves out and its results are given in section Protocol models.
 
 Descriptors, flush and clear
 ----------------------------
@@ -963,15 +1129,22 @@ beat a cycle. With sharing, write-out sends a page once per member, so the write
 bounds a shared group. The engine testbench's workload run, with every slice busy, measured 256.0 cycles a
 page at the write port (``page_cycles``) and 6 edges of request latency.
 
-A single slice is slower. It holds two write credits and the credit loop is four cycles (write-out's pop,
-the slice's output flop, the write slot in the column, the credit flop back to the slice), so a slice
-writes at most one beat every two cycles. A slice that writes alone therefore needs 512 cycles a page,
-while the engine still moves one beat a cycle as soon as two or more slices write. Fill and drain of the two
-halves, at one beat a cycle each, would give a lone slice a page every 256 + L/2 cycles, where L is the time
-from a half going FREE to the first beat landing in it (status flop, the top's AND register, the slice's
-input flop, the request path, the fabric's latency, the router stages and the port flop). The slice's own
-testbench, whose write credits return at once, measured 260 cycles with L of about 8. Four write credits a
-slice would give a lone slice that rate, at a cost of about 4,300 flops in the top.
+A slice that writes alone gets a grant every cycle (section Write path), so it also moves one beat a cycle
+through the whole of a half. Its pages then come at the rate at which it can fill and drain its two
+halves, which alternate. Each half spends 512 cycles per round moving beats (256 landing, 256 leaving) and
+L cycles more, where L is the sum of two latencies:
+
+- from the half going FREE to its first beat landing again (the slice's status flop, the top's AND
+  register, the slice's input flop, the leader's claim and request register, the column request stage,
+  the request queue, the arbiter and ``fab_req_`` register, the fabric's latency F, the router's root and
+  column registers and the slice's port flop), which is 12 + c + F cycles for a slice in column c,
+- from the half going FULL to it being FREE, less 256 (the first request's three edges to the arbiter, the
+  grant loop to the slice's output register and the last row), which is 6 + c cycles.
+
+With the two halves overlapped, a lone slice writes a page every 256 + L / 2 cycles, as long as L / 2 is
+above the gap between the last grant of one half and the first of the next, which it is. The bench's
+fabric answers the lone-slice runs at its shortest latency of 8 cycles, so L is 26 + 2c, at most 32 for
+column 3, and a lone slice takes at most 272 cycles a page (``lone_page_cycles``).
 
 A partial merges in 64 cycles on two lanes, since each data beat is four register-file words and the lanes
 take one word a cycle (section Merge unit). A flush sends about one beat every 7 cycles. Pages and flushes
@@ -1076,7 +1249,7 @@ shares apply to the 10 ns period, 6,000 ps on inputs and 7,000 ps on outputs.
      - BUFx4_ASAP7_75t_L driver, 6 fF load
      - ``clk``, the slice's port reference
    * - Write stream
-     - ``wr_credit`` in, ``wr_valid``, ``wr_kind``, ``wr_beat``, ``wr_last``, ``wr_data`` out
+     - ``wr_grant`` in, ``wr_request``, ``wr_valid``, ``wr_kind``, ``wr_beat``, ``wr_last``, ``wr_data`` out
      - 750 in, 875 out
      - 0
      - BUFx4_ASAP7_75t_L driver, 6 fF load
@@ -1211,12 +1384,14 @@ Credits
      - A page needs 16 requests in 256 cycles, and two credits give a leader up to two requests per five
        cycles, enough to cover a column stage's turn-taking.
    * - Write slots
-     - 2
-     - 4
-     - Two slots keep a steady stream at one beat a cycle when two or more slices send. A slice that sends
-       alone gets two beats per four cycles, so its page takes 512 cycles to write out.
+     - 10, shared
+     - 10
+     - The port buffer's places, granted ahead by the port to any slice. A granted beat reaches the buffer
+       8 edges after its grant and leaves it one edge later, so 10 places let a grant go out every cycle
+       (section Write path).
 
-The loop is the number of cycles from a credit's use to its return to the sender, without contention.
+The loop is the number of cycles from a credit's use to its return to the sender, without contention. For
+the write slots it counts from the grant to the beat leaving the port buffer.
 
 State of the implementation
 ---------------------------
