@@ -1,4 +1,4 @@
-# Murphi models of the read protocol
+# Murphi models of the read and write protocols
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -10,10 +10,11 @@ THREADS ?= 4
 LIMIT := 300
 OUT := $(abspath ../build/proto)
 
-# The fetch model ends after its descriptors, so its idle end state stutters. Progress is
+# The fetch and write models end after their work, so their idle end states stutter. Progress is
 # checked there by its liveness property alone.
 messages.flags := --deadlock-detection stuttering
 fetch.flags := --deadlock-detection off
+write.flags := --deadlock-detection off
 
 # broken variants and the check each must fail
 messages_m1 := half issued while a member holds it
@@ -24,9 +25,18 @@ fetch_m1 := half issued while a member holds it
 fetch_m2 := table port used twice in one cycle
 fetch_m3 := beat lands in a half that is not filling
 fetch_m4 := table port used twice in one cycle
+write_m1 := port buffer overflows
+write_m2 := two beats meet in a spine stage
+write_m3 := grant finds no beat
+write_m4 := grant finds no beat
 
-MODELS := messages fetch
-MUTANTS := messages_m1 messages_m2 messages_m3 messages_m4 fetch_m1 fetch_m2 fetch_m3 fetch_m4
+# Variant 2 also breaks the promised count one edge later, so it runs breadth first on one
+# thread to report the first error reached.
+write_m2.threads := 1
+
+MODELS := messages fetch write
+MUTANTS := messages_m1 messages_m2 messages_m3 messages_m4 fetch_m1 fetch_m2 fetch_m3 fetch_m4 \
+  write_m1 write_m2 write_m3 write_m4
 
 .PHONY: all clean
 all: $(MODELS:%=$(OUT)/%.pass) $(MUTANTS:%=$(OUT)/%.fail)
@@ -46,7 +56,7 @@ $(OUT)/%.pass: %.m | $(OUT)
 $(OUT)/%.fail: $$(firstword $$(subst _m, ,$$*)).m | $(OUT)
 	sed 's/MUTATION: 0;/MUTATION: $(lastword $(subst _m, ,$*));/' $< > $(OUT)/$*.m
 	grep -q 'MUTATION: $(lastword $(subst _m, ,$*));' $(OUT)/$*.m
-	$(RUMUR) --quiet --threads $(THREADS) $($(firstword $(subst _m, ,$*)).flags) --output $(OUT)/$*.c $(OUT)/$*.m
+	$(RUMUR) --quiet --threads $(or $($*.threads),$(THREADS)) $($(firstword $(subst _m, ,$*)).flags) --output $(OUT)/$*.c $(OUT)/$*.m
 	$(CC) $(CFLAGS) -o $(OUT)/$* $(OUT)/$*.c -lpthread
 	timeout $(LIMIT) $(OUT)/$* > $(OUT)/$*.log 2>&1; rc=$$?; \
 	  if [ $$rc -ne 1 ]; then echo "$*: exit $$rc, a failing check was expected"; exit 1; fi
