@@ -5,7 +5,9 @@
 -- gets: grant register at G, beat in the port buffer at G + 6 (G + 8 with four columns).
 -- A steady stream holds LOOP + 1 places, so the buffer has LOOP + 2 entries (10 in the
 -- design) and a lone slice still gets a grant every edge. Pages have 4 rows (256), a flush
--- has 2 beats, and the slices stay in reset for one edge.
+-- has 2 beats, and the slices stay in reset for one edge. Each slice gets one page and one
+-- flush at free times and the core reset comes at most once, because with unbounded
+-- arrivals the state space passed 12 million states without finishing in 300 s.
 const
   ROWS: 4;
   FLUSH_BEATS: 2;
