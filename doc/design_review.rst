@@ -7,7 +7,8 @@ went into the specification, and the test or run that covers it. Rows DR-1 to DR
 Rows SR-1 to SR-5 come from a second reading of the plan, rows OR-1 onwards from our own review of the
 specification while it was written, and rows CR-1 onwards from a design review of the closure. Rows ER-1
 to ER-4 come from a fault hunt on the release 1.1 change (the core down flag, OR-7), worked cycle by cycle
-from the requirements and the changed sections alone, before the RTL was changed. Test names
+from the requirements and the changed sections alone, before the RTL was changed. Rows WR-1 onwards come
+from the same kind of fault hunt on the write path of release 2.0 (OR-6), before its RTL was written. Test names
 are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in ``tb/pending``.
 
 .. list-table::
@@ -172,8 +173,10 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - With two write credits and a four-cycle credit loop a slice writes at most one beat every two
        cycles, so a slice writing alone takes 512 cycles a page. The engine's rate is not affected when two or
        more slices write.
-     - None yet. Four credits a slice would cost about 4,300 more flops at the top.
-     - Open.
+     - Fixed in release 2.0 by the write path of the specification (section Write path): the write port
+       grants slots ahead of the beats from one ten-entry buffer, so a lone slice gets a grant every cycle,
+       and the top holds fewer registers than before.
+     - ``turns`` (each slice writing pages alone, ``lone_page_cycles`` against the plan's bound).
    * - OR-7
      - low
      - The ring node holds its slot while a local access crosses to the core, so a core held in reset stalls
@@ -258,3 +261,34 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        and fails on any request offered after the answer until the soft reset ends.
      - ``resets`` catches the second in the simulator (seeds 1 and 2: 144 and 136 errors on the mutant, a pass
        on the design). The first stays listed.
+   * - WR-1
+     - medium
+     - The plan said reads keep the two-entry queue full. At one pop a cycle it holds one row and one read
+       in flight, and with a read rule taken from registers alone the third of three grants on consecutive
+       edges after the queue sat full finds it empty. What a slice does with such a grant was not said.
+     - The plan states the read rule: a read is issued when the queue, counting the read in flight and
+       less the pop that the grant flop announces, holds fewer than two rows, and its row is written at the
+       next edge. Every grant is answered, and the RTL asserts that a grant never finds the queue empty and
+       that no slot reaches the port empty.
+     - ``stalls`` (``wr_ready`` low long enough to fill every queue, then grants every cycle), with the
+       RTL's protocol checks in every run.
+   * - WR-2
+     - high
+     - The end of a stream's turn was not defined. Ended at the read of row 255, a flush beat could take the
+       queue place of row 255 in flight and leave ahead of it. Ended at the last request, the next half's
+       256 requests could join the first half's while the port was full, and the nine-bit waiting count
+       could wrap to 0 and never grant the slice again.
+     - A page's turn ends when its last row is written into the queue, the next half starts only after the
+       previous half's last read, and a read in flight holds a queue place. At most 258 requests wait for
+       a slice, which the RTL asserts.
+     - ``turns`` (the page-to-flush turn at every cycle offset around row 255, with ``wr_ready`` low 0 to 3
+       cycles) and ``stalls`` (``wr_ready`` low for 600 cycles with every queue and both halves full).
+   * - WR-3
+     - low
+     - Lesser faults of wording and counting: the credit table gave the write loop as 10 cycles (it is 9),
+       "exactly one grant register loads per edge" is false for the column registers, the promised count
+       must be able to fall by two on one edge, the interface timed the first beat from events that the
+       ports do not show, the soft reset's losses left out the output register and FULL halves not yet
+       started, and the two one-cycle paths along the whole spine had no figure.
+     - Each corrected in the plan and the interface notes. The two long paths are reported by the layout.
+     - The RTL's protocol checks (every run), and the engine's sign-off for the long paths.

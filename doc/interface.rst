@@ -568,9 +568,9 @@ the plan, section Merge arithmetic.
 The attention cores see each slice's beats in its own order: whole pages and whole flushes, each in beat
 order, a page and a waiting flush of one slice taking turns. Beats of different slices interleave, and
 between two beats of one slice any number of other slices' beats can come. A slice that writes alone sends
-one beat a cycle for the whole of a page while ``wr_ready`` is high. The first beat of a page leaves the
-port 13 cycles after its half turned FULL at the earliest, and a flush beat about 12 cycles after the merge
-unit offered it. ``wr_ready`` may stay low for any number of cycles and may toggle on every cycle, and the
+one beat a cycle for the whole of a page while ``wr_ready`` is high. A stream's first beat is on
+``wr_valid`` at the earliest 13 cycles after the slice starts the stream, since the slice first asks the
+port for a slot. ``wr_ready`` may stay low for any number of cycles and may toggle on every cycle, and the
 engine neither drops nor repeats a beat. After a core or soft reset the first beat at the port belongs to a
 stream that started after the reset, beat 0 of a page or of a flush.
 
@@ -708,8 +708,9 @@ A soft reset loses whatever work has not been done when the reset reaches the sl
   out by then,
 - read requests queued in the top and not yet accepted by the fabric, and with them their pages,
 - partial beats in flight, partials being merged and the running merge state of every slice,
-- a page or flush stream that is on the write port, which stops without its ``wr_last``, and with it up to
-  ten beats in the port buffer and the beats in flight along the spine.
+- a page or flush stream that is on the write port, which stops without its ``wr_last``, with the beat in
+  the ``wr_`` output register, up to ten beats in the port buffer and the beats in flight along the spine,
+- every FULL half whose write-out had not started.
 
 The reset also sweeps every block table and empties every merge state. Software therefore reloads the
 tables, and sends again every page, and every set of partials with its FLUSH, whose ``wr_last`` it had not

@@ -386,7 +386,8 @@ queued but not yet accepted by the fabric are lost. Software sends its pages aga
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models in ``proto/`` check the read protocol, at the smallest size at which requests collide.
+Three Murphi models in ``proto/`` check the read protocol and the write path, each at the smallest size at
+which requests collide. The first two are about reads.
 ``messages.m`` has a leader and a follower, two halves, pages of 2 requests of 2 beats, a fabric that
 returns any outstanding request's next beat, the lagging ``grp_half_free``, and a core reset with requests
 outstanding. ``fetch.m`` follows the leader's and the follower's pipelines edge by edge with their queues,
@@ -397,8 +398,8 @@ lands, that the table port is used once an edge, and that the group always retur
 Half ownership, Leader and follower, and Drop window after a reset are the ones the models needed, and the two
 timing facts are what the models fail without.
 
-``make model`` runs both with rumur, compiled with ``-O2 -mcx16`` and 4 threads, each under a limit of
-300 s (output in ``build/proto``). It then runs eight broken variants, and each must fail on the check
+``make model`` runs all three with rumur, compiled with ``-O2 -mcx16`` and 4 threads, each under a limit of
+300 s (output in ``build/proto``). It then runs twelve broken variants, and each must fail on the check
 named in ``proto/Makefile``. The target fails if a model finds an error or does not finish in time, and
 if a variant passes or fails on another check. The run at commit c97842f gave these results, in 5 min 9 s for the whole target.
 
@@ -470,7 +471,79 @@ register itself, and FLUSH, CLEAR, the merge command register and HEAD_GROUP cha
 
 Write-out frees a half in the fetch model at the edge of its last row's read, a few edges earlier than the
 RTL, which frees it when that row reaches the output register, so the model allows the half to be reused
-sooner than the design does.
+sooner than the design does. Its write slots stand for release 2.0's grants, which the third model
+follows in full.
+
+``write.m`` follows the write path of release 2.0 edge by edge. It has two slices in columns 0 and 1, so
+column 0's beats pass column 1's stage register, where the two slices can meet, and the loop is as short as
+it gets. The spine ends at column 1, so a beat reaches the port buffer 6 edges after its grant (8 with four
+columns), and the buffer has 8 entries (10 in the design) to keep the rule that a lone slice gets a grant
+every edge. Each slice has write-out as in the RTL with its two-entry queue, the read in flight, the ``room``
+rule, the page and flush streams taking turns and the pop on its registered grant. The top has the column
+request registers, the waiting counts, the round-robin arbiter, the grant register, the delay line, the
+column grant registers, the column stages, the buffer with its promised count, the copy of the grant valid
+that frees an unanswered slot and the ``wr_`` output register. ``wr_ready`` is chosen freely every edge.
+Beats carry a sequence number modulo 4 from their push into the slice queue, checked against an expected
+count per slice at the port. A core reset comes at a free time, the top one edge before the slices and
+released four edges after them.
+
+The model checks that no beat is lost, repeated or reordered within a slice, that neither the port buffer
+nor a slice queue overflows, that every grant finds its beat, that no two beats meet in a spine stage, that
+the promised count never underflows and always covers the buffer, that no slice requests while the top is
+in reset, and that the write path can always drain (a liveness property, so a path on which everything
+reaches the port exists from every state). It does not check that the drain happens on every path with
+``wr_ready`` held high.
+
+Pages have 4 rows (256 in the design) and a flush has 2 beats. Each slice gets one page and one flush, and
+the reset comes at most once. With pages and flushes arriving without limit the run passed 12 million states
+without finishing in 300 s (also with sequence numbers modulo 2), so the model ends after its work and runs
+with deadlock detection off, like ``fetch``. The model leaves out the other six slices, columns 2 and 3, the
+second slice of each column, the soft reset, ``group_restart``, the data and the ``wr_last`` of the port,
+and the fetch side (halves turn FULL at free times).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Model
+     - Result
+     - States
+     - Time
+   * - ``write``, one page and one flush a slice
+     - no error (safety, liveness)
+     - 250,362
+     - 14 s
+   * - ``write``, two pages and one flush a slice (run once, sharing the machine with other runs)
+     - undecided after 300 s, not a pass
+     -
+     -
+   * - ``write``, free arrivals (run once)
+     - undecided after 300 s, not a pass
+     -
+     -
+
+.. list-table:: Broken variants
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Variant
+     - Change
+     - Fails on
+   * - write 1
+     - The arbiter also grants with 8 places promised.
+     - port buffer overflows
+   * - write 2
+     - No delay line, so column 1's grant comes as early as column 0's.
+     - two beats meet in a spine stage
+   * - write 3
+     - A slice asks for a flush beat while the merge unit offers it, before taking it.
+     - grant finds no beat
+   * - write 4
+     - The ``room`` rule with one entry in the queue no longer counts the pop.
+     - grant finds no beat
+
+Variant 2 also breaks the promised count one edge later, so it runs on one thread, breadth first, to
+report the first error reached. The figures are from ``make model`` with 4 threads, started at commit 8b576d1 (the model at 355d787 differs only in its header comment), which passed in 5 min 23 s for the whole target.
 
 Write path
 ----------
@@ -516,27 +589,38 @@ column c. Column c takes the beats of slices c and c + 4.
 
 The delay line makes the loop the same for every column. A nearer column's beat needs fewer stages to
 reach the port, so its grant waits longer, and the grant for column 0, the farthest, goes straight from the
-port to that column's grant register. Exactly one grant register loads per edge, so every spine stage holds
-at most one beat at a time, and a stage register simply loads the beat of one of its two slices or the beat
-from the west. No beat can meet another in the spine.
+port to that column's grant register. The port's grant register loads at most once an edge and every
+granted beat enters the port buffer exactly 8 edges later, so two beats that share a spine stage would
+have had to share a port grant. A stage register therefore simply loads the beat of one of its two slices
+or the beat from the west, and no beat can meet another in the spine (column grant registers of different
+columns can load on the same edge, for grants made on different edges).
+
+Two grant paths are one cycle long across the spine: the port's grant register to column 0's grant
+register, and column 0's request registers to the port's waiting counts, about 450 um each. They are single
+bits with a whole cycle, and the layout reports their slack (a stage more would make the loop 9 and the
+buffer 11 places).
 
 Port buffer
 ~~~~~~~~~~~
 
 The port counts the places it has promised: every grant from the edge its grant register loads until its
-beat leaves the port buffer for the output register. The arbiter grants only while fewer than 10 places
-are promised. A granted beat reaches the buffer 8 edges after its grant, and with ``wr_ready`` high it
-leaves one edge later, so a steady stream holds 9 places (8 in flight, one in the buffer), and 10 entries
-let a grant go out every cycle. The buffer has 10 entries of 269 bits. It can never overflow, because a
+beat leaves the port buffer for the output register. It keeps two counts, the grants in flight (up at a
+grant, down when the slot reaches the buffer) and the beats in the buffer (up at a push, down at a pop), so
+the sum can fall by two on one edge. The arbiter grants only while their sum, read from registers, is
+below 10. A granted beat reaches the buffer 8 edges after its grant, and with ``wr_ready`` high it
+leaves one edge later, so a steady stream holds 9 places (the grants of edges G - 7 to G in flight, the
+grant of G - 8 in the buffer), and 10 entries let a grant go out every cycle. The buffer has 10 entries of 269 bits. It can never overflow, because a
 beat in flight always has its place, and ``wr_ready`` can stay low for any time: grants stop once 10 places
 are promised, and resume as the output register empties the buffer.
 
-A slot whose beat did not come is freed when it reaches the buffer. The port knows when each slot arrives
-from an 8-stage copy of its grant valid, so a grant that a slice could not answer costs one slot and never
-a place. In normal operation every grant is answered, and the testbench asserts that.
+The port knows when each slot arrives from an 8-stage copy of its grant valid (the grant register and
+seven more flops, all reset with the top), and the slot leaves the in-flight count then, with or without
+its beat. Every grant is answered by design, and the RTL asserts that no slot arrives empty, no beat
+arrives without a slot and the buffer never overflows.
 
-``wr_ready`` reaches only the output register's load enable, as before. The buffer pops when the output
-register loads, and the arbiter reads the promised count from registers only.
+``wr_ready`` drives the output register's load enable, and through it the buffer's pop, read pointer and
+count, as the stage buffer's pop did before. The arbiter reads the promised count from registers only, so
+``wr_ready`` never reaches a grant in the same cycle.
 
 Requests and grants
 ~~~~~~~~~~~~~~~~~~~
@@ -551,24 +635,36 @@ register and moves the pointer past that slice. Beats of several slices therefor
 in slice order, and a lone slice gets a grant every cycle.
 
 A slice must have its beat at the head of its queue when the grant arrives, and it does so by asking only
-for beats that are sure to be there. A page row is asked for in the same cycle as or before its read from
-the prefetch buffer, and reads keep the two-entry queue full, so with grants at most one a cycle the head
-is always present. A flush beat is asked for only once it is in the queue. Write-out pops exactly one beat
-for every grant, and the pop sets the same half-done and row logic as before. A page and a waiting flush
-still take turns, and neither stream asks for the other's beats while it runs, so the requests of one
-slice come in the order in which its beats leave the queue.
+for beats that are sure to be there. A prefetch-buffer read is issued in one cycle and its row is written
+into the queue at the next edge, and a read in flight holds a queue place. Write-out issues the next read
+in a cycle when the queue, counting the read in flight and less the pop that its grant flop announces in
+that cycle, holds fewer than two rows. With grants at most one a cycle the queue then settles at one row and
+one read in flight, and the head is present at every pop, also when grants arrive every cycle after the
+queue sat full. A page row is asked for in the same cycle as or before its read, so its grant, at least 7
+edges later, finds it queued. A flush beat is asked for only once it is in the queue.
+
+A page's turn ends at the edge at which its last row is written into the queue. Only then can the merge
+unit hand write-out a flush beat, and the next half starts only after the previous half's last read has been
+issued, so a stream never asks for a beat before every beat of the stream ahead of it has been asked for.
+The requests of one slice therefore come in the order in which its beats leave the queue, and at most two
+rows of the previous stream and the 256 rows of the current one wait at the port for one slice, 258 in
+all, which the nine-bit count holds and the RTL asserts. Write-out pops exactly one beat for every grant,
+and the pop sets the same half-done and row logic as before.
 
 Resets
 ~~~~~~
 
 A core reset and a soft reset clear the whole write path. The top's part (column request, grant and stage
-registers, delay lines, counts, buffer and output register) is reset with the top's units, one edge before
-the slices' units and four cycles after them on release. Beats, requests and grants in flight are lost,
-and a stream on the port stops without its ``wr_last``, as the interface notes say. The slices leave reset
-four cycles before the top, but a slice cannot ask for a slot then: its halves are FREE, its merge state is
-empty and descriptors come only through the top's ingress, which is still in reset. The testbench asserts
-that no slice raises ``wr_request`` while the top's write path is in reset, and a grant that reaches a slice
-in reset is not taken, since the slice's grant flop clears with its pin reset, so its slot passes empty.
+registers, delay lines, the 8-stage copy of the grant valid, counts, buffer and output register) is
+reset with the top's units, which enter reset on the same edge as the column reset registers, one edge
+before the slices' units, and leave it four cycles after them. The reset's minimum length of 8 cycles
+therefore clears every stage of the copy. Beats, requests and grants in flight are lost, and a stream on
+the port stops without its ``wr_last``, as the interface notes say. Because the top enters reset first,
+no grant ever reaches a slice in reset. The slices leave reset four cycles before the top, but a slice
+cannot ask for a slot then: its halves are FREE, its merge state is empty and descriptors come only through
+the top's ingress, which is still in reset. The RTL asserts that no slice raises ``wr_request`` between
+the slices' release and the top's. Write grants go on during the soft reset's drain until the reset
+itself, since the drain waits only for read requests.
 
 Designs compared
 ~~~~~~~~~~~~~~~~
@@ -632,8 +728,8 @@ port collide: two slices in different columns, each with its queue of two, its r
 rule, the grant delay lines, the column stages and the port buffer with its promised count, and
 ``wr_ready`` chosen freely every cycle. Each slice writes a short page and a flush beat in turn, with
 sequence numbers. It checks that no beat is lost, repeated or reordered within a slice, that no buffer or
-queue overflows, that every grant finds its beat, and that every beat reaches the port once ``wr_ready``
-stays high. The model's sizes, what it leaves out and its results are given in section Protocol models.
+queue overflows, that every grant finds its beat, and that the write path can always drain. The model's
+sizes, what it leaves out and its results are given in section Protocol models.
 
 Descriptors, flush and clear
 ----------------------------
@@ -1385,13 +1481,14 @@ Credits
        cycles, enough to cover a column stage's turn-taking.
    * - Write slots
      - 10, shared
-     - 10
+     - 9
      - The port buffer's places, granted ahead by the port to any slice. A granted beat reaches the buffer
        8 edges after its grant and leaves it one edge later, so 10 places let a grant go out every cycle
        (section Write path).
 
 The loop is the number of cycles from a credit's use to its return to the sender, without contention. For
-the write slots it counts from the grant to the beat leaving the port buffer.
+the write slots it counts from the grant register to the beat leaving the port buffer (G to G + 9). Since
+the arbiter reads the promised count from registers, a loop of 9 needs 10 places.
 
 State of the implementation
 ---------------------------
