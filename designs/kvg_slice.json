@@ -48,6 +48,7 @@
       "rtl/ring_node.sv",
       "rtl/rsp_router.sv",
       "rtl/two_entry_fifo.sv",
+      "rtl/wr_buffer.sv",
       "rtl/wr_column.sv",
       "tb/kvg_tb_pkg.sv",
       "tb/kvg_tb.sv"

@@ -30,6 +30,7 @@
     "rtl/slice_clock.sv",
     "rtl/slice_desc.sv",
     "rtl/two_entry_fifo.sv",
+    "rtl/wr_buffer.sv",
     "rtl/wr_column.sv",
     "rtl/writeout.sv"
   ],

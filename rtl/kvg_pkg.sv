@@ -13,7 +13,10 @@ package kvg_pkg;
   // Six partial beats let the next header arrive while the lanes still have about 20 cycles of work
   parameter int PART_CREDITS = 6;
   parameter int REQ_CREDITS = 2;
-  parameter int WR_CREDITS = 2;
+
+  // Write slots: edges from the port's grant register to the port buffer, and the buffer's places
+  parameter int WR_LOOP = 8;
+  parameter int WR_BUFFER_DEPTH = 10;
 
   // Scan chains
   parameter int SLICE_CHAINS = 4;

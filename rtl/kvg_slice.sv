@@ -36,7 +36,8 @@ module kvg_slice (
   output logic [7:0] wr_beat,
   output logic wr_last,
   output logic [255:0] wr_data,
-  input logic wr_credit,
+  input logic wr_grant,
+  output logic wr_request,
   output logic [1:0] stat_half_free,
   output logic stat_busy,
   output logic stat_error,
@@ -54,7 +55,7 @@ module kvg_slice (
   logic rsp_valid_q;
   logic part_valid_q;
   logic req_credit_q;
-  logic wr_credit_q;
+  logic wr_grant_q;
   logic table_sweep_q;
   logic cfg_leader_q;
   logic [1:0] grp_half_free_q;
@@ -120,7 +121,7 @@ module kvg_slice (
     rsp_valid_q <= rst_n & rsp_valid;
     part_valid_q <= rst_n & part_valid;
     req_credit_q <= rst_n & req_credit;
-    wr_credit_q <= rst_n & wr_credit;
+    wr_grant_q <= rst_n & wr_grant;
     table_sweep_q <= rst_n & table_sweep;
     cfg_leader_q <= rst_n & cfg_leader;
     grp_half_free_q <= {2{rst_n}} & grp_half_free;
@@ -146,7 +147,7 @@ module kvg_slice (
   end
 
   // Clock gates
-  assign wake = desc_valid_q | rsp_valid_q | part_valid_q | req_credit_q | wr_credit_q | table_sweep_q
+  assign wake = desc_valid_q | rsp_valid_q | part_valid_q | req_credit_q | wr_grant_q | table_sweep_q
                 | desc_credit | part_credit | req_valid | stat_error | stat_busy | ~stat_ready;
   assign busy = desc_busy | table_sweeping | fetch_busy | writeout_busy | merge_busy;
 
@@ -262,7 +263,8 @@ module kvg_slice (
     .merge_last(merge_out_last),
     .merge_data(merge_out_data),
     .merge_ready(merge_out_ready),
-    .write_credit(wr_credit_q),
+    .write_grant(wr_grant_q),
+    .wr_request(wr_request),
     .wr_valid(wr_valid),
     .wr_kind(wr_kind),
     .wr_beat(wr_beat),

@@ -99,7 +99,8 @@ module kvg_top (
   logic [63:0] slice_wr_beat;
   logic [7:0] slice_wr_last;
   logic [2047:0] slice_wr_data;
-  logic [7:0] slice_wr_credit;
+  logic [7:0] slice_wr_request;
+  logic [7:0] slice_wr_grant;
 
   reset_pipe u_reset_pipe (
     .clk(clk),
@@ -183,12 +184,13 @@ module kvg_top (
     .clk(clk),
     .rst_n(top_rst_n),
     .scan_en(scan_en),
+    .slice_wr_request(slice_wr_request),
+    .slice_wr_grant(slice_wr_grant),
     .slice_wr_valid(slice_wr_valid),
     .slice_wr_kind(slice_wr_kind),
     .slice_wr_beat(slice_wr_beat),
     .slice_wr_last(slice_wr_last),
     .slice_wr_data(slice_wr_data),
-    .slice_wr_credit(slice_wr_credit),
     .wr_valid(wr_valid),
     .wr_data(wr_data),
     .wr_tag(wr_tag),
@@ -285,7 +287,8 @@ module kvg_top (
     .wr_beat(slice_wr_beat[7:0]),
     .wr_last(slice_wr_last[0]),
     .wr_data(slice_wr_data[255:0]),
-    .wr_credit(slice_wr_credit[0]),
+    .wr_grant(slice_wr_grant[0]),
+    .wr_request(slice_wr_request[0]),
     .stat_half_free(stat_half_free[1:0]),
     .stat_busy(stat_busy[0]),
     .stat_error(stat_error[0]),
@@ -323,7 +326,8 @@ module kvg_top (
     .wr_beat(slice_wr_beat[15:8]),
     .wr_last(slice_wr_last[1]),
     .wr_data(slice_wr_data[511:256]),
-    .wr_credit(slice_wr_credit[1]),
+    .wr_grant(slice_wr_grant[1]),
+    .wr_request(slice_wr_request[1]),
     .stat_half_free(stat_half_free[3:2]),
     .stat_busy(stat_busy[1]),
     .stat_error(stat_error[1]),
@@ -361,7 +365,8 @@ module kvg_top (
     .wr_beat(slice_wr_beat[23:16]),
     .wr_last(slice_wr_last[2]),
     .wr_data(slice_wr_data[767:512]),
-    .wr_credit(slice_wr_credit[2]),
+    .wr_grant(slice_wr_grant[2]),
+    .wr_request(slice_wr_request[2]),
     .stat_half_free(stat_half_free[5:4]),
     .stat_busy(stat_busy[2]),
     .stat_error(stat_error[2]),
@@ -399,7 +404,8 @@ module kvg_top (
     .wr_beat(slice_wr_beat[31:24]),
     .wr_last(slice_wr_last[3]),
     .wr_data(slice_wr_data[1023:768]),
-    .wr_credit(slice_wr_credit[3]),
+    .wr_grant(slice_wr_grant[3]),
+    .wr_request(slice_wr_request[3]),
     .stat_half_free(stat_half_free[7:6]),
     .stat_busy(stat_busy[3]),
     .stat_error(stat_error[3]),
@@ -437,7 +443,8 @@ module kvg_top (
     .wr_beat(slice_wr_beat[39:32]),
     .wr_last(slice_wr_last[4]),
     .wr_data(slice_wr_data[1279:1024]),
-    .wr_credit(slice_wr_credit[4]),
+    .wr_grant(slice_wr_grant[4]),
+    .wr_request(slice_wr_request[4]),
     .stat_half_free(stat_half_free[9:8]),
     .stat_busy(stat_busy[4]),
     .stat_error(stat_error[4]),
@@ -475,7 +482,8 @@ module kvg_top (
     .wr_beat(slice_wr_beat[47:40]),
     .wr_last(slice_wr_last[5]),
     .wr_data(slice_wr_data[1535:1280]),
-    .wr_credit(slice_wr_credit[5]),
+    .wr_grant(slice_wr_grant[5]),
+    .wr_request(slice_wr_request[5]),
     .stat_half_free(stat_half_free[11:10]),
     .stat_busy(stat_busy[5]),
     .stat_error(stat_error[5]),
@@ -513,7 +521,8 @@ module kvg_top (
     .wr_beat(slice_wr_beat[55:48]),
     .wr_last(slice_wr_last[6]),
     .wr_data(slice_wr_data[1791:1536]),
-    .wr_credit(slice_wr_credit[6]),
+    .wr_grant(slice_wr_grant[6]),
+    .wr_request(slice_wr_request[6]),
     .stat_half_free(stat_half_free[13:12]),
     .stat_busy(stat_busy[6]),
     .stat_error(stat_error[6]),
@@ -551,7 +560,8 @@ module kvg_top (
     .wr_beat(slice_wr_beat[63:56]),
     .wr_last(slice_wr_last[7]),
     .wr_data(slice_wr_data[2047:1792]),
-    .wr_credit(slice_wr_credit[7]),
+    .wr_grant(slice_wr_grant[7]),
+    .wr_request(slice_wr_request[7]),
     .stat_half_free(stat_half_free[15:14]),
     .stat_busy(stat_busy[7]),
     .stat_error(stat_error[7]),
@@ -561,4 +571,13 @@ module kvg_top (
   // The top's own chains (32 to 40) are stitched after placement.
   assign scan_out[40:32] = '0;
 
+  // The slices leave reset four cycles before the top and have no beat to ask a slot for until then.
+  always_ff @(posedge clk) begin
+    if (slice_rst_n[0] && !top_rst_n) begin
+      assert (slice_wr_request == '0)
+        else $error("kvg_top: a slice asks for a write slot while the write path is in reset");
+    end
+  end
+
 endmodule
+

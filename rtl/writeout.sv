@@ -1,7 +1,8 @@
 // Write-out: streams FULL halves, alternating from half 0, row by row, and the merge unit's flush
 // beats onto the write port, one stream at a time, taking turns when both wait. SRAM reads run
-// one cycle ahead into a 2-entry queue, and the output register loads from the queue head whenever
-// a write credit is there, so a beat can leave every cycle.
+// one cycle ahead into a 2-entry queue. Write-out asks the top for a slot for every beat, the rows of a
+// page one a cycle from the start of the half and a flush beat once it is queued, and the output
+// register loads the queue head on every grant, so a beat can leave every cycle.
 module writeout (
   input logic clk,
   input logic rst_n,
@@ -18,7 +19,8 @@ module writeout (
   input logic merge_last,
   input logic [255:0] merge_data,
   output logic merge_ready,
-  input logic write_credit,
+  input logic write_grant,
+  output logic wr_request,
   output logic wr_valid,
   output logic wr_kind,
   output logic [7:0] wr_beat,
@@ -43,10 +45,8 @@ module writeout (
   logic read_pointer;
   logic write_pointer;
   logic [1:0] count;
-  localparam int CREDIT_BITS = $clog2(WR_CREDITS + 1);
-
-  logic [CREDIT_BITS-1:0] credits;
-  logic credit_available;
+  logic [7:0] requests_left;
+  logic page_requesting;
   logic pop;
   logic room;
   logic start_page;
@@ -56,9 +56,10 @@ module writeout (
   logic [WIDTH-1:0] push_entry;
   logic [WIDTH-1:0] head;
 
+  // Every grant answers a request for a beat that is queued by then, so a grant always finds a head.
+  assign pop = write_grant;
+
   // Room for a read: the queue holds at most one entry after this edge, counting the read in flight
-  assign credit_available = (credits != '0) | write_credit;
-  assign pop = (count != 2'd0) & credit_available;
   always_comb begin
     case (count)
       2'd0: room = 1'b1;
@@ -144,7 +145,6 @@ module writeout (
       read_pointer <= 1'b0;
       write_pointer <= 1'b0;
       count <= 2'd0;
-      credits <= CREDIT_BITS'(WR_CREDITS);
     end else begin
       if (push) begin
         write_pointer <= ~write_pointer;
@@ -153,7 +153,25 @@ module writeout (
         read_pointer <= ~read_pointer;
       end
       count <= count + {1'b0, push} - {1'b0, pop};
-      credits <= credits - CREDIT_BITS'(pop) + CREDIT_BITS'(write_credit);
+    end
+  end
+
+  // Slot requests: the rows of a page one a cycle from its start, never ahead of their reads, and each
+  // flush beat as it is queued. The two never overlap, since a flush is taken only after the page's last read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_requesting <= 1'b0;
+      requests_left <= 8'd0;
+      wr_request <= 1'b0;
+    end else begin
+      if (start_page & read_valid) begin
+        page_requesting <= 1'b1;
+        requests_left <= 8'd254;
+      end else if (page_requesting) begin
+        page_requesting <= requests_left != 8'd0;
+        requests_left <= requests_left - 8'd1;
+      end
+      wr_request <= (start_page & read_valid) | page_requesting | take_merge;
     end
   end
 
@@ -183,5 +201,15 @@ module writeout (
   assign drain_done[1] = pop & (head[265] == WR_KIND_PAGE) & head[264] & head[266];
 
   assign busy = page_active | flush_active | inflight | (count != 2'd0) | wr_valid;
+
+  // Protocol checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_grant && (count == 2'd0)))
+        else $error("writeout: grant finds no queued beat");
+      assert (!((start_page & read_valid) && (page_requesting || take_merge)))
+        else $error("writeout: two slot requests in one cycle");
+    end
+  end
 
 endmodule

@@ -57,10 +57,10 @@ set_output_delay {*}$outside -max $output_max [get_ports {req_valid req_data*}]
 set_output_delay {*}$outside -min $output_min [get_ports {req_valid req_data*}]
 
 # Write stream
-set_input_delay {*}$outside -max $input_max [get_ports {wr_credit}]
-set_input_delay {*}$outside -min $input_min [get_ports {wr_credit}]
-set_output_delay {*}$outside -max $output_max [get_ports {wr_valid wr_kind wr_beat* wr_last wr_data*}]
-set_output_delay {*}$outside -min $output_min [get_ports {wr_valid wr_kind wr_beat* wr_last wr_data*}]
+set_input_delay {*}$outside -max $input_max [get_ports {wr_grant}]
+set_input_delay {*}$outside -min $input_min [get_ports {wr_grant}]
+set_output_delay {*}$outside -max $output_max [get_ports {wr_request wr_valid wr_kind wr_beat* wr_last wr_data*}]
+set_output_delay {*}$outside -min $output_min [get_ports {wr_request wr_valid wr_kind wr_beat* wr_last wr_data*}]
 
 # Status
 set_output_delay {*}$outside -max $output_max [get_ports {stat_half_free* stat_busy stat_error stat_ready}]

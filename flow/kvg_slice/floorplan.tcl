@@ -152,7 +152,7 @@ set_io_pin_constraint -region bottom:0-$lane_end(low) \
 set_io_pin_constraint -region bottom:$lane_end(low)-$lane_end(high) \
     -pin_names [concat [bits rsp_data 128 255] [bits wr_data 128 255]]
 set_io_pin_constraint -region bottom:$lane_end(high)-$control_end \
-    -pin_names [port_names {clk rst_n scan_* cfg_* grp_* table_* desc_* req_* stat_* rsp_valid rsp_half rsp_request* wr_valid wr_kind wr_beat* wr_last wr_credit}]
+    -pin_names [port_names {clk rst_n scan_* cfg_* grp_* table_* desc_* req_* stat_* rsp_valid rsp_half rsp_request* wr_request wr_valid wr_kind wr_beat* wr_last wr_grant}]
 set_io_pin_constraint -region bottom:$control_end-$die_width \
     -pin_names [port_names {part_*}]
 place_pins -hor_layers M4 -ver_layers {M3 M5} -exclude left:* -exclude right:* -exclude top:*
