@@ -189,3 +189,13 @@ beside this file.
      - 0
      - 0
      - as 014
+   * - `016 <016-write-path-placement.rst>`_
+     - ec30b06
+     - kvg_top
+     - release 2.0 placement against release 1.1's
+     - +0.167
+     - 0
+     - n/a
+     - not run
+     - not run
+     - 128,043 (31,717 cells)
