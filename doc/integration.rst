@@ -252,7 +252,9 @@ Port timing
 -----------
 
 Every port is registered at the pin. The exceptions are ``fab_req_ready``, ``wr_ready`` and
-``ring_out_ready``, which also drive the load enable of their own output register. The budgets below are
+``ring_out_ready``, which also drive the load enable of their own output register. ``wr_ready`` also pops the
+write port's ten-entry buffer behind that register, so it reaches the buffer's read pointer and count in the
+same cycle. The budgets below are
 the share of the period outside the engine, counted from the engine's port clock latency, with a minimum
 delay of 0. They assume a BUFx4_ASAP7_75t_R driver on every input and a 5 fF load on every output.
 
@@ -376,11 +378,11 @@ The sign-off and the project's own checks report nothing open for the released l
      - Limitation
      - Figure and run
    * - OR-6
-     - A slice holds two write credits against a credit loop of four cycles, so a slice that writes alone
-       sends one beat every two cycles. The engine's rate is not affected when two or more slices write.
-     - 512 cycles a page for a lone slice, from the credit loop. No run measures a lone slice in the
-       engine. With every slice busy the workload measured 256 cycles a page (bench ``workload``,
-       runs/010).
+     - Fixed in release 2.0. A slice that writes alone moves one beat a cycle through a whole page, and its
+       pages come at the rate at which it can fill and drain its two halves (specification, sections Write
+       path and Throughput).
+     - With the bench's fabric at its shortest latency, 268 to 271 cycles a page by column against the
+       specification's 272 (bench ``turns``, ``lone_page_cycles``).
    * - OR-7
      - Fixed in release 1.1. While the core is in reset, the node answers a local access with the error
        bit three ``ring_clk`` edges after taking it and never passes it to the core (specification, section

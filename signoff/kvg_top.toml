@@ -515,6 +515,12 @@ from = ["u_reg_file.ring_error", "u_reg_file.ring_rdata"]
 to = ["u_ring_node.answer_error", "u_ring_node.answer_data"]
 reason = "held stable while the acknowledge is high, and taken by the ring node when its synchronized acknowledge rises"
 
+# A slice writing pages alone, with the bench's fabric at its shortest latency: 256 + L / 2 cycles a page with
+# L = 26 + 2c for column c (specification, section Throughput), 272 for column 3
+[[goal]]
+figure = "bench_lone_page_cycles"
+max = 272
+
 # Faults of the project's own checks. The checks read the sign-off's netlists, parasitics and reports, of
 # which a fault's copy of the project holds only the reports, so those that need a layout run on the copies
 # that make check-inputs links into build/checks/inputs. make checks makes them first, and it must have run
