@@ -87,10 +87,10 @@ doc/figures/kvg_top_route.png: $(BUILD)/kvg_top/final.odb flow/kvg_top/picture.t
 
 # Hand-off views of the routed engine, each corner in a session of its own, on the sign-off's extraction of that
 # corner, so they follow the engine's whole sign-off run
-TOP_SIGNOFF_RUN := $(BUILD)/signoff/kvg_top
+TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/kvg_top
 top-views: $(BUILD)/kvg_top/views/kvg_top.lef
 
-$(BUILD)/kvg_top/views/kvg_top.lef: $(BUILD)/kvg_top/final.odb $(TOP_SIGNOFF_RUN)/report.json flow/kvg_top/views.tcl \
+$(BUILD)/kvg_top/views/kvg_top.lef: $(BUILD)/kvg_top/final.odb $(TOP_SIGNOFF_RUN)/report.json flow/kvg_top/views.tcl flow/views.tcl \
 		flow/kvg_top/setup.tcl
 	@mkdir -p $(@D)
 	@for corner in FF TT SS; do \
@@ -100,6 +100,7 @@ $(BUILD)/kvg_top/views/kvg_top.lef: $(BUILD)/kvg_top/final.odb $(TOP_SIGNOFF_RUN
 	  $(top_env) CORNER=$$corner VIEW_SPEF=$(TOP_SIGNOFF_RUN)/parasitics/$$corner.spef \
 	    $(pnr_run) -log $(@D)/views_$$corner.log flow/kvg_top/views.tcl > /dev/null \
 	  || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	  grep -h "^views:" $(@D)/views_$$corner.log; \
 	done
 	@ls $(@D)
 

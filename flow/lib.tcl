@@ -63,63 +63,6 @@ proc read_sdc_with_port_hold_margin {sdc work_dir margin} {
     puts "constraints: $moved minimum port delays moved by $margin ps for hold repair"
 }
 
-# Writes a hardened block's timing model with its clock tree paths derated. The model is written without the
-# derates. A parent derates the model's arcs as cell delays, but adds the min and max clock tree paths to the
-# arrival at the clock pin as they stand, so the earliest sink came out late and the latest early by the
-# derates' share. Both tables are scaled here by the derates, taken as the ratio of the earliest early and
-# latest late sink arrival with and without them. The derates are gone from the session afterwards.
-proc sink_extremes {clocks} {
-    set early {}
-    set late {}
-    foreach pin [all_registers -clock_pins -clock [get_clocks $clocks]] {
-        lappend early [get_property $pin arrival_min_rise]
-        lappend late [get_property $pin arrival_max_rise]
-    }
-    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
-}
-
-proc write_derated_timing_model {cell corner view clocks} {
-    write_timing_model -library_name ${cell}_[string tolower $corner] -cell_name $cell $view
-
-    lassign [sink_extremes $clocks] early late
-    unset_timing_derate
-    lassign [sink_extremes $clocks] nominal_early nominal_late
-    set scales [dict create min_clock_tree_path [expr {$early / $nominal_early}] \
-        max_clock_tree_path [expr {$late / $nominal_late}]]
-
-    set source [open $view]
-    set lines [split [read $source] "\n"]
-    close $source
-    set scale 0
-    set scaled [dict create min_clock_tree_path 0 max_clock_tree_path 0]
-    set kept {}
-    foreach line $lines {
-        if {[regexp {^\s*(pin|bus|timing|internal_power)\s*\(} $line]} {
-            set scale 0
-        } elseif {[regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
-            set scale [expr {[dict exists $scales $type] ? [dict get $scales $type] : 0}]
-        } elseif {$scale != 0 && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
-            set values [lmap value [split $values ,] {format %.2f [expr {$value * $scale}]}]
-            set line "$head[join $values ,]$tail"
-            dict incr scaled $type
-        }
-        lappend kept $line
-    }
-
-    # A rise and a fall table of each kind for every clock
-    set tables [expr {2 * [llength $clocks]}]
-    dict for {type count} $scaled {
-        if {$count != $tables} {
-            error "views: $count tables of $type in $view, expected $tables"
-        }
-    }
-    set target [open $view w]
-    puts -nonewline $target [join $kept "\n"]
-    close $target
-    puts [format "views: clock tree paths scaled by %.4f (min) and %.4f (max)" [dict get $scales min_clock_tree_path] \
-        [dict get $scales max_clock_tree_path]]
-}
-
 proc save_stage {dir name} {
     write_db $dir/$name.odb
     write_def $dir/$name.def

@@ -90,15 +90,23 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/stream_gds.py
 	  || { tail -20 $(SLICE_BUILD)/gds.log; exit 1; }
 	@tail -1 $(SLICE_BUILD)/gds.log
 
-# Abstract and timing views of the routed slice, each corner in a session of its own so that no corner's
-# delays leak into another's view
+# Abstract and timing views of the routed slice for the top, on the sign-off's extraction of each corner, so
+# that the top is timed against the same wires as the slice's own sign-off. Each corner is written in a session
+# of its own, so that no corner's delays leak into another's view.
+SLICE_SIGNOFF_DIR := $(BUILD)/signoff/kvg_slice
 SLICE_VIEW_FILES := $(addprefix $(SLICE_BUILD)/views/,kvg_slice.lef kvg_slice_ss.lib kvg_slice_tt.lib kvg_slice_ff.lib)
-$(SLICE_VIEW_FILES) &: $(SLICE_BUILD)/final.odb flow/kvg_slice/views.tcl $(SLICE_FLOW) $(SLICE_SDC)
+$(SLICE_VIEW_FILES) &: $(SLICE_BUILD)/final.odb $(SLICE_SIGNOFF_DIR)/report.json flow/kvg_slice/views.tcl flow/views.tcl \
+		$(SLICE_FLOW) $(SLICE_SDC)
 	@mkdir -p $(@D)
 	@for corner in FF TT SS; do \
-	  $(slice_env) CORNER=$$corner $(pnr_run) -log $(@D)/views_$$corner.log flow/kvg_slice/views.tcl > /dev/null \
+	  spef=$(SLICE_SIGNOFF_DIR)/parasitics/$$corner.spef; \
+	  test -f $$spef || { echo "slice-views: no $$spef"; exit 1; }; \
+	  test ! $$spef -ot $(SLICE_BUILD)/final.odb \
+	    || { echo "slice-views: the sign-off's parasitics are older than the slice's final database"; exit 1; }; \
+	  $(slice_env) CORNER=$$corner VIEW_SPEF=$$spef $(pnr_run) -log $(@D)/views_$$corner.log flow/kvg_slice/views.tcl > /dev/null \
 	  || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	  ! $(pnr_unmatched) $(@D)/views_$$corner.log || exit 1; \
+	  grep -h "^views:" $(@D)/views_$$corner.log; \
 	done
 	@ls $(@D)
 
@@ -115,10 +123,17 @@ $(SLICE_BUILD)/kvg_slice_route.png: $(SLICE_BUILD)/final.odb flow/picture.tcl
 	|| { tail -20 $(SLICE_BUILD)/route_picture.log; exit 1; }
 
 # Whole sign-off of the slice from the files of the build folder (signoff/kvg_slice.toml). SIGNOFF_FLAGS adds
-# options, such as --record or --release.
+# options, such as --record or --release. make slice-signoff always runs it; the views ask for a run only
+# where there is none newer than the GDS. A failed run's report is kept for reading.
+slice_signoff = signoff run signoff/kvg_slice.toml -D build=$(BUILD) --out $(SLICE_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	> $(SLICE_BUILD)/signoff.log 2>&1; status=$$?; grep "^[A-Z]\+ \|^SIGNOFF" $(SLICE_BUILD)/signoff.log; exit $$status
+
+.PRECIOUS: $(SLICE_SIGNOFF_DIR)/report.json
+$(SLICE_SIGNOFF_DIR)/report.json: $(SLICE_BUILD)/final.gds
+	$(slice_signoff)
+
 slice-signoff: $(SLICE_BUILD)/final.gds
-	signoff run signoff/kvg_slice.toml -D build=$(BUILD) --out $(BUILD)/signoff/kvg_slice -j $(THREADS) $(SIGNOFF_FLAGS) > $(SLICE_BUILD)/signoff.log 2>&1; \
-	  status=$$?; grep "^[A-Z]\+ \|^SIGNOFF" $(SLICE_BUILD)/signoff.log; exit $$status
+	$(slice_signoff)
 
 # Checks of CI on the placed slice
 slice-equiv: $(SLICE_BUILD)/3_place.odb

@@ -4,15 +4,11 @@ set start_db $::env(BLOCK_DIR)/final.odb
 set writing_views 1
 set clock_tree_built 1
 source flow/kvg_slice/setup.tcl
-set view_dir $block_dir/views
-file mkdir $view_dir
+source flow/views.tcl
 
 # Extracted wires, and the port budgets read again against the clock arrival on them
-read_spef $block_dir/final.spef
+# The views are written on the sign-off's extraction of this corner, which the top's sign-off reads with them.
+read_spef $::env(VIEW_SPEF)
 read_sdc_without_drivers $sdc $block_dir
 
-write_derated_timing_model kvg_slice $corner $view_dir/kvg_slice_[string tolower $corner].lib clk
-
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/kvg_slice.lef
-}
+write_block_views kvg_slice $corner $block_dir/views clk
