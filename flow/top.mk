@@ -89,54 +89,45 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/kvg_top/route.tcl flow/kvg_top
 	@! $(pnr_unmatched) $(TOP_DIR)/5_route.log
 	@cat $(TOP_DIR)/reports/groute_summary.txt
 
-# Release 1.0 of the engine, the start of the ECO: its layout rebuilt from the release commit's own files,
-# taken by git archive, around the slice of this checkout, whose files have not changed since that commit.
-RELEASE_COMMIT := 6a83c14
-RELEASE_DIR := $(BUILD)/release-1.0
-RELEASE_TOP := $(RELEASE_DIR)/build/kvg_top
-
-.PHONY: release-top
-release-top: $(RELEASE_TOP)/final.odb
-
-$(RELEASE_DIR)/source/Makefile:
-	@rm -rf $(RELEASE_DIR)/source && mkdir -p $(RELEASE_DIR)/source
-	git archive --format=tar $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)/source
-
-$(RELEASE_TOP)/final.odb: $(RELEASE_DIR)/source/Makefile $(SLICE_VIEWS)/kvg_slice.lef $(TOP_VIEWS)
-	@echo "kvg_top: release 1.0 layout from commit $(RELEASE_COMMIT), log in $(RELEASE_DIR)/build.log"
-	@$(MAKE) --no-print-directory -C $(RELEASE_DIR)/source $(abspath $@) BUILD=$(abspath $(RELEASE_DIR)/build) \
-	  SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) > $(RELEASE_DIR)/build.log 2>&1 || (tail -20 $(RELEASE_DIR)/build.log; exit 1)
-	@grep -A3 "^kvg_top: final database" $(RELEASE_DIR)/build.log | tail -3
-
-# Functional ECO on release 1.0: the cones that the changed RTL alters, found by comparing the new synthesis
-# with the release's, are copied into the release's routed database, which is neither placed nor routed again.
-ECO_DIR := $(TOP_DIR)/eco
-.PHONY: top-eco
-top-eco: $(TOP_DIR)/6_eco.odb
-
-$(ECO_DIR)/patch.tcl: $(TOP_DIR)/synth.v $(RELEASE_TOP)/final.odb flow/kvg_top/eco_diff.py
-	@mkdir -p $(ECO_DIR)
-	@echo "kvg_top: ECO patch against release 1.0, report in $(ECO_DIR)/diff.txt"
-	@$(PYTHON) flow/kvg_top/eco_diff.py --old $(RELEASE_TOP)/synth.v --new $(TOP_DIR)/synth.v \
-	  --lib $(KIT_LIBS_SS) $(TOP_EXTRA_LIBS_SS) $(SLICE_VIEWS)/kvg_slice_ss.lib --out $@ --report $(ECO_DIR)/diff.txt
-
-$(TOP_DIR)/6_eco.odb: $(ECO_DIR)/patch.tcl flow/kvg_top/eco.tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_VIEWS)
-	@echo "kvg_top: ECO on the routed release 1.0 engine, log in $(TOP_DIR)/6_eco.log"
-	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules ECO_START=$(RELEASE_TOP)/final.odb ECO_PATCH=$< \
-	  $(pnr_run) flow/kvg_top/eco.tcl > $(TOP_DIR)/6_eco.log 2>&1 || (tail -20 $(TOP_DIR)/6_eco.log; exit 1)
-	@! $(pnr_unmatched) $(TOP_DIR)/6_eco.log
-	@grep -h "^eco:" $(TOP_DIR)/6_eco.log
-	@$(PYTHON) flow/kvg_top/frozen_toml.py $(TOP_DIR)/reports/eco_changes.txt $(ECO_DIR)/frozen.toml
-	@diff -q $(ECO_DIR)/frozen.toml signoff/kvg_top.frozen.toml > /dev/null \
-	  || (echo "kvg_top: the ECO's changes differ from signoff/kvg_top.frozen.toml; see $(ECO_DIR)/frozen.toml"; exit 1)
-
-# Final database, extraction and the flow's own timing reports, from the ECO's database
-$(TOP_DIR)/final.odb: $(TOP_DIR)/6_eco.odb flow/kvg_top/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
-	@echo "kvg_top: final database, log in $(TOP_DIR)/final.log"
+# Final database, extraction and the flow's own timing reports, from routing or, where ECO_START_DIR is set,
+# from the functional ECO below
+FINAL_START = $(if $(ECO_START_DIR),$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/5_route.odb)
+$(TOP_DIR)/final.odb: $(FINAL_START) flow/kvg_top/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
+	@echo "kvg_top: final database from $(notdir $<), log in $(TOP_DIR)/final.log"
 	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules FINAL_START=$< $(pnr_run) flow/kvg_top/final.tcl > $(TOP_DIR)/final.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/final.log; exit 1)
 	@! $(pnr_unmatched) $(TOP_DIR)/final.log
 	@cat $(TOP_DIR)/reports/final_summary.txt
+
+# Functional ECO on a routed engine: the cones that the changed RTL alters, found by comparing the new netlist
+# (ECO_NETLIST) with the one the start was built from, are copied into the start's routed database, which is
+# neither placed nor routed again. ECO_START_DIR holds that layout's final.odb, final.def and synth.v, for
+# example the build folder of a released commit built by git archive in a folder of its own (release 1.1 was
+# made so on release 1.0, commit 6a83c14). The ECO writes the [frozen] section that its sign-off must include.
+ECO_START_DIR ?=
+ECO_NETLIST ?= $(TOP_DIR)/synth.v
+ECO_DIR := $(TOP_DIR)/eco
+ECO_FROZEN_START ?= $(abspath $(ECO_START_DIR))/final.def
+
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/6_eco.odb
+
+$(ECO_DIR)/patch.tcl: $(ECO_NETLIST) $(if $(ECO_START_DIR),$(ECO_START_DIR)/synth.v $(ECO_START_DIR)/final.odb) \
+		flow/kvg_top/eco_diff.py
+	@test -n "$(ECO_START_DIR)" || (echo "kvg_top: set ECO_START_DIR to the routed start of the ECO"; exit 1)
+	@mkdir -p $(ECO_DIR)
+	@echo "kvg_top: ECO patch against $(ECO_START_DIR), report in $(ECO_DIR)/diff.txt"
+	@$(PYTHON) flow/kvg_top/eco_diff.py --old $(ECO_START_DIR)/synth.v --new $(ECO_NETLIST) \
+	  --lib $(KIT_LIBS_SS) $(TOP_EXTRA_LIBS_SS) $(SLICE_VIEWS)/kvg_slice_ss.lib --out $@ --report $(ECO_DIR)/diff.txt
+
+$(TOP_DIR)/6_eco.odb: $(ECO_DIR)/patch.tcl flow/kvg_top/eco.tcl flow/kvg_top/frozen_toml.py $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+	@echo "kvg_top: ECO on $(ECO_START_DIR)/final.odb, log in $(TOP_DIR)/6_eco.log"
+	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules ECO_START=$(ECO_START_DIR)/final.odb ECO_PATCH=$< \
+	  $(pnr_run) flow/kvg_top/eco.tcl > $(TOP_DIR)/6_eco.log 2>&1 || (tail -20 $(TOP_DIR)/6_eco.log; exit 1)
+	@! $(pnr_unmatched) $(TOP_DIR)/6_eco.log
+	@grep -h "^eco:" $(TOP_DIR)/6_eco.log
+	@$(PYTHON) flow/kvg_top/frozen_toml.py --start $(ECO_FROZEN_START) $(TOP_DIR)/reports/eco_changes.txt $(ECO_DIR)/frozen.toml
+	@echo "kvg_top: the sign-off's [frozen] section for this ECO is $(ECO_DIR)/frozen.toml"
 
 # GDS: the final DEF streamed with the cells' layouts and an empty slice cell, into which the routed slice's
 # GDS is then read. The slice's LEF is named by its full path, since the technology file reads LEFs from the
@@ -161,11 +152,7 @@ $(TOP_DIR)/kvg_top_route.png: $(TOP_DIR)/final.odb flow/kvg_top/picture.tcl
 	@mv $(TOP_DIR)/final.png $@
 
 # Whole sign-off of the engine from the files of the build folder (signoff/kvg_top.toml), with SIGNOFF_FLAGS as
-# for the slice. Its levels check reads the slice's own run, which is made first where it is missing or older
-# than the slice's GDS.
-SLICE_SIGNOFF_RUN := $(BUILD)/signoff/kvg_slice/report.json
+# for the slice. Its levels check reads the slice's own run, which the slice's views already need.
 top-signoff: $(TOP_DIR)/final.gds
-	@if [ ! -f $(SLICE_SIGNOFF_RUN) ] || [ $(SLICE_SIGNOFF_RUN) -ot $(SLICE_GDS) ]; then \
-	  $(MAKE) --no-print-directory slice-signoff; fi
 	signoff run signoff/kvg_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/kvg_top -j $(THREADS) $(SIGNOFF_FLAGS) > $(TOP_DIR)/signoff.log 2>&1; \
 	  status=$$?; grep "^[A-Z]\+ \|^SIGNOFF" $(TOP_DIR)/signoff.log; exit $$status

@@ -1,5 +1,5 @@
 # kvg_top: sign-off configuration of the engine with eight hardened slices
-include = ["signoff/kvg_top.limits.toml", "signoff/kvg_top.frozen.toml"]
+include = ["signoff/kvg_top.limits.toml"]
 design = "designs/kvg_top.json"
 patience = 4
 

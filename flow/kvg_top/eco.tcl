@@ -1,4 +1,4 @@
-# kvg_top functional ECO: the changed cones of the new netlist patched into the routed release 1.0 engine
+# kvg_top functional ECO: the changed cones of the new netlist patched into a routed engine
 
 set start_db $::env(ECO_START)
 set clock_tree_built 1
@@ -413,8 +413,8 @@ proc cell_places {} {
     return $cells
 }
 
-# Setup is repaired to 40 ps on the patched paths, since the released engine held +128 ps and the patch's cells
-# come unsized from synthesis, placed where the legalizer found room.
+# Setup is repaired to 40 ps on the patched paths, since the patch's cells come unsized from synthesis, placed
+# where the legalizer found room, and a released engine holds far more than that.
 # Slew and load are repaired too: the patch's cells hang new loads on released nets. Start cells are
 # dont_touch meanwhile, so that only the patch's own cells are sized and new buffers are added.
 set setup_margin 40

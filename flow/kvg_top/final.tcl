@@ -1,6 +1,6 @@
 # kvg_top final database, then its extracted timing and clock reports
 
-# The engine's final database comes from the ECO stage (FINAL_START), or from routing for a layout of its own.
+# The final database comes from routing, or from the ECO stage where make names it (FINAL_START).
 set start_db $::env(BLOCK_DIR)/5_route.odb
 if {[info exists ::env(FINAL_START)]} {
     set start_db $::env(FINAL_START)
