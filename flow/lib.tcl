@@ -191,6 +191,14 @@ proc inst_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Moves the last flop of a chain that does not match no_end_pattern to its end
+proc chain_end_off {walk no_end_pattern} {
+    for {set last [expr {[llength $walk] - 1}]} {$last > 0} {incr last -1} {
+        if {![string match $no_end_pattern [[lindex $walk $last] getName]]} break
+    }
+    concat [lreplace $walk $last $last] [list [lindex $walk $last]]
+}
+
 # Orders the scan flops into chains by place: the flops are cut into as many vertical strips as chains, of equal
 # counts, and each strip into columns that the chain walks up and down, so that it starts and ends at the
 # south edge, where the scan ports are. A flop that matches no_end_pattern (a synchronizer's first stage) never
@@ -227,21 +235,20 @@ proc scan_chain_order {masters chains column_width no_end_pattern} {
         if {$up} {
             set walk [lreverse $walk]
         }
-        for {set last [expr {[llength $walk] - 1}]} {$last > 0} {incr last -1} {
-            if {![string match $no_end_pattern [[lindex $walk $last] getName]]} break
-        }
-        set walk [concat [lreplace $walk $last $last] [list [lindex $walk $last]]]
-        lappend order $walk
+        lappend order [chain_end_off $walk $no_end_pattern]
     }
     return $order
 }
 
-# Wires each chain from scan_in[k] through SI and QN to scan_out[k]. The RTL ties scan_out low, so the tie is
-# taken off the port first. The kit's scan flops have QN alone, so every stage inverts the shifted bit.
-proc stitch_scan_chains {order in_port out_port} {
+# Wires each chain from in_port[bit] through SI and QN to out_port[bit], the bits counting from 0 unless given.
+# The RTL ties the scan outputs low, so the tie is taken off the port first. The kit's scan flops have QN
+# alone, so every stage inverts the shifted bit.
+proc stitch_scan_chains {order in_port out_port {bits {}}} {
     set block [ord::get_db_block]
-    set chain 0
-    foreach walk $order {
+    if {![llength $bits]} {
+        set bits [lsearch -all $order *]
+    }
+    foreach walk $order chain $bits {
         set previous [port_net "$in_port\[$chain\]"]
         foreach inst $walk {
             set si [iterm_of $inst SI]
@@ -261,7 +268,6 @@ proc stitch_scan_chains {order in_port out_port} {
             }
         }
         $out connect $previous
-        incr chain
     }
 }
 

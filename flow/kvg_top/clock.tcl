@@ -3,6 +3,8 @@
 set start_db $::env(BLOCK_DIR)/3_place.odb
 source flow/kvg_top/corners.tcl
 source flow/kvg_top/clock_groups.tcl
+source flow/kvg_top/scan.tcl
+source flow/kvg_top/spine_use.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -27,16 +29,9 @@ proc check_unconstrained {report} {
 }
 
 # Geometry
-set spine_bottom 0
-set spine_top [[$block getDieArea] yMax]
+lassign [spine_span] spine_bottom spine_top
 set taps [dict create]
 foreach inst [macros_of kvg_slice] {
-    set box [$inst getBBox]
-    if {[$box yMin] == 0} {
-        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
-    } else {
-        set spine_top [expr {min($spine_top, [$box yMin])}]
-    }
     set pin [[iterm_of $inst clk] getBBox]
     dict lappend taps [expr {([$pin xMin] + [$pin xMax]) / 2}] $inst
 }
@@ -318,11 +313,8 @@ foreach bit {32 33 34 35 36 37 38 39 40} {
         lappend keyed [list [expr {double([tcl::mathop::+ {*}$indices]) / [llength $indices]}] $index $flop]
         incr index
     }
-    set order [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
-    for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
-        if {![string match *sync* [[lindex $order $last] getName]]} break
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    set order [chain_end_off [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}] \
+        $no_chain_end]
 
     set previous $head
     foreach flop $order {

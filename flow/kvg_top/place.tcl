@@ -14,7 +14,7 @@ global_placement -timing_driven -density $density
 # Scan chains
 # Eight chains of clk flops, in strips of equal count from west to east on bits 32, 33 and 35 to 40 of the scan
 # ports, and one chain of ring_clk flops on bit 34. Each chain loops out from the end of its strip nearer the
-# middle channel, where the scan pins are, and back.
+# middle channel, where the scan pins are, and back. Every scan flop of the top joins a chain.
 source flow/kvg_top/scan.tcl
 set scan_masters {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
 set domains [dict create clk {} ring_clk {}]
@@ -25,7 +25,11 @@ foreach clock [dict keys $domains] {
     }
 }
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFF} $master]} {
+        error "scan: [$inst getName] is a $master, which has no scan twin"
+    }
+    if {$master ni $scan_masters} continue
     if {![dict exists $clock_of [$inst getName]]} {
         error "scan: [$inst getName] is clocked by no top clock"
     }
@@ -43,11 +47,11 @@ for {set strip 0} {$strip < $strips} {incr strip} {
     set flops [lrange $core_flops [expr {$strip * $count / $strips}] [expr {($strip + 1) * $count / $strips - 1}]]
     set direction [expr {[lindex $flops [expr {[llength $flops] / 2}] 1] < $middle_x ? -1 : 1}]
     dict set chains [lindex $core_bits $strip] \
-        [spine_chain_order [lmap flop $flops {lindex $flop 0}] $direction $spine_middle 4.0 {*sync*}]
+        [spine_chain_order [lmap flop $flops {lindex $flop 0}] $direction $spine_middle 4.0 $no_chain_end]
 }
-dict set chains 34 [spine_chain_order [dict get $domains ring_clk] 1 $spine_middle 4.0 {*sync*}]
+dict set chains 34 [spine_chain_order [dict get $domains ring_clk] 1 $spine_middle 4.0 $no_chain_end]
+stitch_scan_chains [dict values $chains] scan_in scan_out [dict keys $chains]
 dict for {bit walk} $chains {
-    stitch_top_chain $walk $bit
     puts "scan: chain $bit has [llength $walk] flops, from [[lindex $walk 0] getName] to [[lindex $walk end] getName]"
 }
 global_placement -timing_driven -incremental -density $density
@@ -83,81 +87,9 @@ save_stage $block_dir 3_place
 
 # Spine route estimate
 # Global routing with the full track capacity of every layer, then the use of M4 and M6 in the spine, which the
-# spine's track budget holds under 85%. Use counts wires and the tracks that the grid's straps take. The
-# database's gcells are 0.57 um, so they are summed into windows of 7 by 7 (about 4 um), near the router's own
-# gcell size, and into whole cuts across the spine.
+# spine's track budget holds under 85%.
+source flow/kvg_top/spine_use.tcl
 set_global_routing_layer_adjustment M2-M7 0.0
 global_route -allow_congestion -verbose
-set block [ord::get_db_block]
-set spine_bottom 0
-set spine_top [[$block getDieArea] yMax]
-foreach inst [macros_of kvg_slice] {
-    set box [$inst getBBox]
-    if {[$box yMin] == 0} {
-        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
-    } else {
-        set spine_top [expr {min($spine_top, [$box yMin])}]
-    }
-}
-set grid [$block getGCellGrid]
-set columns [$grid getGridX]
-set spine_rows {}
-set row 0
-foreach y [$grid getGridY] {
-    if {$y >= $spine_bottom && $y < $spine_top} {
-        lappend spine_rows $row
-    }
-    incr row
-}
-set window 7
-set report [open $reports/spine_congestion.txt w]
-puts $report [format "spine from %.2f to %.2f um, windows of %d x %d gcells of %.2f um" \
-    [ord::dbu_to_microns $spine_bottom] [ord::dbu_to_microns $spine_top] $window $window \
-    [ord::dbu_to_microns [expr {[lindex $columns 1] - [lindex $columns 0]}]]]
-puts $report "layer  windows  mean %  max %  at x, y um  windows over 85%  worst cut %  at x um"
-foreach name {M4 M6} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    set windows 0
-    set total 0.0
-    set worst 0.0
-    set worst_at {0 0}
-    set over 0
-    set worst_cut 0.0
-    set worst_cut_x 0
-    for {set column 0} {$column < [llength $columns]} {incr column $window} {
-        set cut_capacity 0.0
-        set cut_use 0.0
-        for {set first 0} {$first < [llength $spine_rows]} {incr first $window} {
-            set capacity 0.0
-            set use 0.0
-            foreach row [lrange $spine_rows $first [expr {$first + $window - 1}]] {
-                for {set x $column} {$x < min($column + $window, [llength $columns])} {incr x} {
-                    set capacity [expr {$capacity + [$grid getCapacity $layer $x $row]}]
-                    set use [expr {$use + [$grid getUsage $layer $x $row]}]
-                }
-            }
-            if {$capacity == 0} continue
-            set percent [expr {100.0 * $use / $capacity}]
-            incr windows
-            set total [expr {$total + $percent}]
-            if {$percent > $worst} {
-                set worst $percent
-                set worst_at [list [ord::dbu_to_microns [lindex $columns $column]] \
-                    [ord::dbu_to_microns [lindex [$grid getGridY] [lindex $spine_rows $first]]]]
-            }
-            if {$percent > 85.0} {
-                incr over
-            }
-            set cut_capacity [expr {$cut_capacity + $capacity}]
-            set cut_use [expr {$cut_use + $use}]
-        }
-        if {$cut_capacity > 0 && 100.0 * $cut_use / $cut_capacity > $worst_cut} {
-            set worst_cut [expr {100.0 * $cut_use / $cut_capacity}]
-            set worst_cut_x [ord::dbu_to_microns [lindex $columns $column]]
-        }
-    }
-    puts $report [format "%-5s  %7d  %6.1f  %5.1f  %5.1f, %5.1f  %16d  %11.1f  %7.1f" $name $windows \
-        [expr {$total / max($windows, 1)}] $worst {*}$worst_at $over $worst_cut $worst_cut_x]
-}
-close $report
+report_spine_use $reports/spine_congestion.txt
 puts [exec cat $reports/spine_congestion.txt]

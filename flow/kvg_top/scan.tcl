@@ -1,4 +1,8 @@
-# kvg_top scan chains: order by place along the spine and stitch onto the top's own scan ports
+# kvg_top scan chains: order by place along the spine
+
+# A synchronizer's first stage (the meta register of kvg_sync) never ends a chain, whose scan output would then
+# leave the engine straight from an asynchronous capture.
+set no_chain_end {*.meta*}
 
 # Orders one chain's flops as a loop that runs out along the lower half of the spine and comes back along the
 # upper half, so that both ends lie at the end nearer the scan pins. Each half is walked in columns of
@@ -33,33 +37,5 @@ proc spine_chain_order {flops direction spine_middle column_width no_end_pattern
             set up [expr {!$up}]
         }
     }
-    for {set last [expr {[llength $walk] - 1}]} {$last > 0} {incr last -1} {
-        if {![string match $no_end_pattern [[lindex $walk $last] getName]]} break
-    }
-    concat [lreplace $walk $last $last] [list [lindex $walk $last]]
-}
-
-# Wires a chain from scan_in[bit] through SI and QN to scan_out[bit]. The RTL ties the top's own scan outputs
-# low, so the tie comes off the port first.
-proc stitch_top_chain {walk bit} {
-    set block [ord::get_db_block]
-    set previous [port_net "scan_in\[$bit\]"]
-    foreach inst $walk {
-        set si [iterm_of $inst SI]
-        $si disconnect
-        $si connect $previous
-        set previous [[iterm_of $inst QN] getNet]
-    }
-    set out [$block findBTerm "scan_out\[$bit\]"]
-    set tied [$out getNet]
-    if {$tied ne "NULL"} {
-        $out disconnect
-        if {[llength [$tied getITerms]] + [llength [$tied getBTerms]] == 1} {
-            foreach iterm [$tied getITerms] {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-            odb::dbNet_destroy $tied
-        }
-    }
-    $out connect $previous
+    chain_end_off $walk $no_end_pattern
 }

@@ -1,5 +1,20 @@
 # kvg_top: use of the spine's tracks after global routing
 
+# Lower and upper edge of the spine between the two slice rows, in database units
+proc spine_span {} {
+    set bottom 0
+    set top [[[ord::get_db_block] getDieArea] yMax]
+    foreach inst [macros_of kvg_slice] {
+        set box [$inst getBBox]
+        if {[$box yMin] == 0} {
+            set bottom [expr {max($bottom, [$box yMax])}]
+        } else {
+            set top [expr {min($top, [$box yMin])}]
+        }
+    }
+    list $bottom $top
+}
+
 # Writes the use of M4 and M6 in the spine, in windows of 7 by 7 database gcells (about 4 um, near the router's
 # own gcell), and in whole cuts across the spine, with the count of gcells over capacity on the die's signal
 # layers. Use counts wires and the tracks that the grid's straps take. It is given as a share of all tracks:
@@ -7,16 +22,7 @@
 proc report_spine_use {file {adjustment 0.0}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
-    set spine_bottom 0
-    set spine_top [[$block getDieArea] yMax]
-    foreach inst [macros_of kvg_slice] {
-        set box [$inst getBBox]
-        if {[$box yMin] == 0} {
-            set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
-        } else {
-            set spine_top [expr {min($spine_top, [$box yMin])}]
-        }
-    }
+    lassign [spine_span] spine_bottom spine_top
     set grid [$block getGCellGrid]
     set columns [$grid getGridX]
     set rows [$grid getGridY]
