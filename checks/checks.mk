@@ -146,10 +146,11 @@ checks:
 	done; \
 	[ -z "$$failed" ] && echo "CHECKS PASS" || { echo "CHECKS FAIL:$$failed"; exit 1; }
 
-# Each level's flow and sign-off, the slice first, the engine's views, then the project's own checks
+# The slice's flow, sign-off and views, the engine's flow, sign-off and views, then the project's own checks
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-signoff || failed="$$failed slice-signoff"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice-views || failed="$$failed slice-views"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-signoff || failed="$$failed top-signoff"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-views || failed="$$failed top-views"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks || failed="$$failed checks"; \

@@ -33,6 +33,21 @@ proc need_file {path} {
     return $path
 }
 
+# Reads a level's constraints without the line that sources the sign-off's port reference, from a copy in out.
+# The caller defines at_mean_arrival in its place.
+proc read_sdc_without_port_reference {sdc out} {
+    set lines [split [read_file $sdc] "\n"]
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*source\s+\S*/signoff/sdc\.tcl\s*$}]
+    if {[llength $kept] == [llength $lines]} {
+        fail "$sdc does not source the sign-off's port reference"
+        finish
+    }
+    set copy [open $out/constraints.sdc w]
+    puts $copy [join $kept "\n"]
+    close $copy
+    read_sdc $out/constraints.sdc
+}
+
 # Clock tree path tables of a Liberty timing model
 # {index values} of the first rising table of timing_type in text, with its template looked up in templates,
 # which is the whole library where text is one pin's group.

@@ -4,24 +4,11 @@ set check_name engine_view
 source checks/design.tcl
 source checks/port_timing.tcl
 
-# The view is written from the routed engine itself, so its arcs can differ from flat only by its tables'
-# interpolation. Timed flat on the extraction that the view was written on, every data port matched within
+# The view is written from the routed engine itself, and the slices' views below it from the routed slice, each
+# on its own sign-off's extraction, so its arcs can differ from flat only by its tables' interpolation. Timed flat on the extraction that the view was written on, every data port matched within
 # 3.3 ps at SS and 3.5 ps at FF (runs/012), and the slice's clock model matches within 2.6 ps. 5 ps leaves
 # room for that and no more.
 set tolerance 5.0
-
-# The slices' scan ports (scan_in and scan_out bits 0 to 31) run straight into a slice, so their arcs in the
-# engine's view are the slice view's own arcs behind a top wire. The slice's views are those of release 1.0,
-# written on the slice flow's extraction, and they read up to 9.1 ps off the slice's sign-off extraction on
-# these pins (runs/012). These ports are judged against 10 ps, and the gap is listed in the integration notes.
-set slice_port_tolerance 10.0
-proc port_tolerance {name} {
-    global tolerance slice_port_tolerance
-    if {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction bit] && $bit < 32} {
-        return $slice_port_tolerance
-    }
-    return $tolerance
-}
 
 set view [need_file [env_or CHECK_TOP_VIEWS build/kvg_top/views]/kvg_top_[string tolower $corner].lib]
 set view_dir [file dirname $out]/view_ports_${corner}_$mode
@@ -70,9 +57,8 @@ proc report_line {line} {
 # Port by port
 # A positive gap is a view more optimistic than the layout. A port that neither side times is listed, and one
 # that only one side times fails. Hold does not apply to the asynchronous resets, and the reserved descriptor
-# bits and scan_en in functional mode reach no register. The resets are bounded by set_max_delay
-# -ignore_clock_latency, which an arc that counts from the clock pin cannot carry, so they are printed but not
-# judged; the integration notes give their bound as a maximum delay from the pin.
+# bits and scan_en in functional mode reach no register. The resets are timed with their clock latency
+# counted (checks/port_timing.tcl) and listed apart.
 set worst [dict create]
 set counts [dict create]
 set untimed [dict create]
@@ -99,7 +85,7 @@ foreach name [lsort -dictionary [dict keys $flat]] {
             dict set worst "$kind $check" [list $name $gap]
         }
         dict incr counts "$kind $check"
-        if {abs($gap) > [port_tolerance $name] && $kind ne "reset"} {
+        if {abs($gap) > $tolerance} {
             lappend misses [format "%s view %.1f flat %.1f (%+.1f)" $check $view_slack $flat_slack $gap]
         }
     }

@@ -63,17 +63,7 @@ proc at_mean_arrival {clock} {
 # Constraints
 # The SRAM and register-file views are typical only. The slice's own constraints derate their arcs by 10%,
 # and the engine's do not name them, so the flat run adds the same derate to time them as the slice does.
-set helper_line {^\s*source\s+\S*/signoff/sdc\.tcl\s*$}
-set lines [split [read_file $sdc] "\n"]
-set kept [lsearch -all -inline -not -regexp $lines $helper_line]
-if {[llength $kept] == [llength $lines]} {
-    fail "$sdc does not source the sign-off's port reference"
-    finish
-}
-set copy [open $out/constraints.sdc w]
-puts $copy [join $kept "\n"]
-close $copy
-read_sdc $out/constraints.sdc
+read_sdc_without_port_reference $sdc $out
 if {![dict size $references]} {
     fail "the constraints set no port reference"
     finish

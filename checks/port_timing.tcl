@@ -8,18 +8,16 @@ proc at_mean_arrival {clock} {
     list -clock $clock
 }
 
+# Resets
+# The constraints bound the reset ports by set_max_delay -ignore_clock_latency, which an arc that counts from
+# the view's clock pin cannot carry. Both sessions bound them instead by the same delay with the clock latency
+# counted, so the view's reset arcs are judged like every other input. Hold stays false on them.
 proc read_port_constraints {sdc out} {
-    set lines [split [read_file $sdc] "\n"]
-    set kept [lsearch -all -inline -not -regexp $lines {^\s*source\s+\S*/signoff/sdc\.tcl\s*$}]
-    if {[llength $kept] == [llength $lines]} {
-        fail "$sdc does not source the sign-off's port reference"
-        finish
-    }
-    set copy [open $out/constraints.sdc w]
-    puts $copy [join $kept "\n"]
-    close $copy
-    read_sdc $out/constraints.sdc
+    read_sdc_without_port_reference $sdc $out
     set_propagated_clock [all_clocks]
+    set resets [get_ports {rst_n ring_rst_n}]
+    unset_path_exceptions -setup -from $resets
+    set_max_delay [get_property [get_clocks clk] period] -from $resets
 }
 
 proc clock_ports {} {

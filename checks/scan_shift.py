@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import read_modules  # noqa: E402
 
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_\w+$")
+PLAIN_FLOP = re.compile(r"DFF\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"INV\w*_ASAP7_75t_\w+$")
 EXTRA_CYCLES = 200
@@ -108,14 +109,14 @@ def chains_of(module, blocks):
     return chains
 
 
-def scan_flops_in(module, modules):
-    count = 0
+def flops_in(module, modules, kind):
+    found = []
     for cell, name, pins in module.instances:
-        if SCAN_FLOP.match(cell):
-            count += 1
+        if kind.match(cell):
+            found.append(name)
         elif cell in modules:
-            count += scan_flops_in(modules[cell], modules)
-    return count
+            found += [f"{name}/{inner}" for inner in flops_in(modules[cell], modules, kind)]
+    return found
 
 
 def write_stubs(path, modules, model_files):
@@ -214,7 +215,10 @@ def main():
         print(f"{arguments.level} chain {chain.port}: {len(chain.flops)} flops, {chain.inversions} inversions, "
               f"out at {chain.end}")
     on_chains = [flop for chain in chains for flop in chain.flops]
-    total = scan_flops_in(module, modules)
+    total = len(flops_in(module, modules, SCAN_FLOP))
+    plain = flops_in(module, modules, PLAIN_FLOP)
+    if plain:
+        failures.append(f"{len(plain)} flops without scan stand on no chain: {', '.join(sorted(plain)[:6])}")
     if len(set(on_chains)) != len(on_chains):
         failures.append(f"{len(on_chains) - len(set(on_chains))} flops stand on more than one chain")
     if len(on_chains) != total:
