@@ -205,7 +205,7 @@ sets the shift length of a pattern, 1,487 cycles.
    * - 32
      - ``clk``
      - The top's core chain of strip 1 of 8, the westmost.
-     - 1,455
+     - 1,456
    * - 33
      - ``clk``
      - Core chain, strip 2.
@@ -213,7 +213,7 @@ sets the shift length of a pattern, 1,487 cycles.
    * - 34
      - ``ring_clk``
      - The top's ring chain.
-     - 355
+     - 358
    * - 35
      - ``clk``
      - Core chain, strip 3.
@@ -225,7 +225,7 @@ sets the shift length of a pattern, 1,487 cycles.
    * - 37
      - ``clk``
      - Core chain, strip 5.
-     - 1,455
+     - 1,456
    * - 38
      - ``clk``
      - Core chain, strip 6.
@@ -237,13 +237,14 @@ sets the shift length of a pattern, 1,487 cycles.
    * - 40
      - ``clk``
      - Core chain, strip 8, the eastmost.
-     - 1,456
+     - 1,457
 
 The chains are stitched by location after global placement, and the RTL ties ``scan_out`` to 0 until
-then. The lengths are those of the routed netlists of both levels, which the project's scan shift check
-traced and shifted without a wrong or unknown bit in Runs, record 010 (commit 63e4fc1). The clock stage
-orders each of the top's chains again by clock leaf but keeps its flops and its ends. No chain ends on a
-synchronizer's first stage.
+then. Every flop of both levels is a scan flop on a chain, the six registers of the core down flag included.
+The lengths are those of the routed netlists of both levels, which the project's scan shift check traced and
+shifted without a wrong or unknown bit in Runs, record 016 (both levels laid out anew from the RTL of
+release 1.1). The clock stage orders each of the top's chains again by clock leaf but keeps its flops and its
+ends. No chain ends on a synchronizer's first stage.
 
 Bits 35 to 40 were added after the RTL freeze, when the top's two core chains of 5,823 flops each were split
 into eight (specification, section State of the implementation). Bit 34 kept the ring chain.

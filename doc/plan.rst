@@ -1402,9 +1402,9 @@ a failing test.
 One RTL change has been made since the freeze, and its reason is a design review of the closure (Design
 review, row CR-1). The review found that the top's two core scan chains held 5,823 flops each, four times
 the 1,486 of a slice chain, so the top's chains alone set the engine's shift time. We therefore widened
-``scan_in`` and ``scan_out`` from 35 to 41 bits. The top's core flops now form eight chains of 1,455 and
-1,456 flops on bits 32, 33 and 35 to 40, cut into strips of equal count along the spine, and bit 34 keeps
-the ring chain, so no bit that existed before changed its meaning. The longest chain of the engine is now a
+``scan_in`` and ``scan_out`` from 35 to 41 bits. The top's core flops now form eight chains on bits 32, 33
+and 35 to 40, cut into strips of equal count along the spine (1,456 and 1,457 flops in Runs, record 016),
+and bit 34 keeps the ring chain, so no bit that existed before changed its meaning. The longest chain of the engine is now a
 slice chain of 1,487 flops, against 5,823 before. The chain lengths are listed in the integration notes,
 section Scan. Runs, records 006 and 007 describe the engine before this change, and records 010 and 011 the
 released engine with it.
@@ -1417,12 +1417,12 @@ logic that no longer drives anything, places the new cells in free sites near th
 start cell locked, clocks each new register from the leaf net of a register beside it, routes only the
 touched nets again and repairs timing on the patched paths.
 
-The six new registers (the flag, its two-flop synchronizer in the ring node, the echo flop and the echo's
-two-flop synchronizer in the register file) are on no scan chain. Joining a chain would rewire the scan
-inputs of released cells and change chain lengths that chip integration already holds, and four of the six
-are synchronizer flops whose first stage must not end a chain. In shift and capture their values are not
-controlled, so the refusal logic behind ``down_seen`` and ``ring_down`` is covered by the testbench and the
-equivalence checks, not by the scan patterns. Every released chain keeps its length and order.
+In release 1.1 the six new registers (the flag, its two-flop synchronizer in the ring node, the echo flop
+and the echo's two-flop synchronizer in the register file) are on no scan chain, because the ECO kept every
+released chain as it was. From release 2.0 on, the engine is laid out anew from its RTL and the six join the
+chains like every other flop: the ring node's three the ring chain and the register file's three a core
+chain. No chain ends on a synchronizer's first stage. A layout of the current RTL in the new flow shifts
+every chain through without a wrong bit (Runs, record 016).
 
 The slice is built to GDS and signed off (Runs, records 005, 010 and 011). The whole sign-off passes with
 setup +55.4 ps at SS and hold +5.7 ps at FF, a clock insertion of 274 ps and a skew of 27.7 ps with the

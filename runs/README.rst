@@ -189,3 +189,23 @@ beside this file.
      - 0
      - 0
      - as 014
+   * - `016 <016-flow-trial.rst>`_
+     - a91eb02
+     - kvg_slice
+     - whole sign-off, RTL of release 1.1 in the flow of release 2.0
+     - +0.055
+     - 0
+     - +0.006 (FF)
+     - 0
+     - 0
+     - 15,319 die (34,795 cells)
+   * - `016 <016-flow-trial.rst>`_
+     - a91eb02
+     - kvg_top
+     - routed from its own RTL; sign-off's slack, electrical and crossings only
+     - +0.123
+     - 0
+     - +0.008 (FF)
+     - 0 (global route)
+     - not run
+     - 163,821 die
