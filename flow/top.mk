@@ -109,7 +109,9 @@ $(TOP_DIR)/final.odb: $(FINAL_START) flow/kvg_top/final.tcl $(TOP_LATE_FLOW) $(T
 ECO_START_DIR ?=
 ECO_NETLIST ?= $(TOP_DIR)/synth.v
 ECO_DIR := $(TOP_DIR)/eco
-ECO_FROZEN_START ?= $(abspath $(ECO_START_DIR))/final.def
+
+# The start as the sign-off reads it, by its [vars] entry build where it lies in the build folder
+ECO_FROZEN_START ?= $(patsubst $(BUILD)/%,$$build/%,$(ECO_START_DIR)/final.def)
 
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/6_eco.odb
@@ -128,7 +130,7 @@ $(TOP_DIR)/6_eco.odb: $(ECO_DIR)/patch.tcl flow/kvg_top/eco.tcl flow/kvg_top/fro
 	  $(pnr_run) flow/kvg_top/eco.tcl > $(TOP_DIR)/6_eco.log 2>&1 || (tail -20 $(TOP_DIR)/6_eco.log; exit 1)
 	@! $(pnr_unmatched) $(TOP_DIR)/6_eco.log
 	@grep -h "^eco:" $(TOP_DIR)/6_eco.log
-	@$(PYTHON) flow/kvg_top/frozen_toml.py --start $(ECO_FROZEN_START) $(TOP_DIR)/reports/eco_changes.txt $(ECO_DIR)/frozen.toml
+	@$(PYTHON) flow/kvg_top/frozen_toml.py --start '$(ECO_FROZEN_START)' $(TOP_DIR)/reports/eco_changes.txt $(ECO_DIR)/frozen.toml
 	@echo "kvg_top: the sign-off's [frozen] section for this ECO is $(ECO_DIR)/frozen.toml"
 
 # GDS: the final DEF streamed with the cells' layouts and an empty slice cell, into which the routed slice's
