@@ -115,5 +115,24 @@ Not run
 -------
 
 The engine's whole sign-off, the source checks of ``make ci`` (bench, coverage and mutants), and the own
-checks other than ``check-view``, ``check-scan`` and ``check-flat``. No ECO was run: ``make top-eco`` was
-left without a start.
+checks other than ``check-view``, ``check-scan`` and ``check-flat``.
+
+ECO stage
+---------
+
+The ECO stage no longer has a start of its own, so we gave it one. Release 1.0's engine was built from commit
+6a83c14 by ``git archive`` around this run's slice views, which are not those of release 1.0, so the start is
+not the released layout byte for byte. Then:
+
+.. code-block:: text
+
+    make top-eco TOP_DIR=build/eco-try ECO_START_DIR=build/release-1.0/build/kvg_top ECO_NETLIST=build/kvg_top/synth.v
+
+    roots whose cone differs in structure 2644, of which differ in value 95
+    added roots 6, new registers 6
+    eco: 574 cells added, 426 removed, 426 nets without pins removed
+    eco: new cells legalized, 8180 fill cells gave way, no start cell moved
+    eco: timing round 2, worst setup 63.3 ps, worst hold 8.6 ps, 0 slew and 0 load misses
+
+It wrote a ``[frozen]`` section of 6 registers and 426 removed cells. Neither the ECO's final stage nor a
+sign-off of it was run.
