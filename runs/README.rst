@@ -199,3 +199,23 @@ beside this file.
      - not run
      - not run
      - 128,043 (31,717 cells)
+   * - `017 <017-flow-trial.rst>`_
+     - a91eb02
+     - kvg_slice
+     - whole sign-off, RTL of release 1.1 in the flow of release 2.0
+     - +0.055
+     - 0
+     - +0.006 (FF)
+     - 0
+     - 0
+     - 15,319 die (34,795 cells)
+   * - `017 <017-flow-trial.rst>`_
+     - a91eb02
+     - kvg_top
+     - routed from its own RTL; sign-off's slack, electrical and crossings only
+     - +0.123
+     - 0
+     - +0.008 (FF)
+     - 0 (global route)
+     - not run
+     - 163,821 die
