@@ -602,6 +602,7 @@ module kvg_tb;
   longint wr_hold_until = 0;
   bit wr_pauses = 1'b0;
   bit wr_half_rate = 1'b0;
+  int wr_low_left = 0;
 
   // With wr_pauses, wr_ready drops for 16 to 80 cycles at random starts, which runs every write credit out
   always @(posedge clk) begin
@@ -609,8 +610,27 @@ module kvg_tb;
       model.write(wr_tag, wr_data, wr_last, cycle);
     if (wr_pauses && cycle >= wr_hold_until && random_below(24) == 0)
       wr_hold_until = cycle + 16 + random_below(65);
-    wr_ready <= core_armed && cycle + 1 >= wr_hold_until && !drop() && !(wr_half_rate && cycle % 2 == 0);
+    wr_ready <= core_armed && cycle + 1 >= wr_hold_until && wr_low_left == 0 && !drop()
+                && !(wr_half_rate && cycle % 2 == 0);
+    if (wr_low_left > 0)
+      wr_low_left--;
   end
+
+  // wr_ready low for exactly cycles, from the next edge on. It is set between edges so that the count
+  // cannot race the block above.
+  task automatic hold_write_port(input int cycles);
+    @(negedge clk);
+    wr_low_left = cycles;
+  endtask
+
+  // A slice that writes alone gets a grant every cycle, so once beat 0 of one of its pages is taken, wr_valid
+  // stays high until the last beat is taken, whatever wr_ready does.
+  int gapless_slice = -1;
+
+  always @(posedge clk)
+    if (core_armed && rst_n && gapless_slice >= 0 && model.write_kind[gapless_slice] == 0 && !wr_valid)
+      fail($sformatf("slice %0d writing alone left a gap in its page at beat %0d", gapless_slice,
+                     model.write_next[gapless_slice]));
 
   // With turn_hold set, wr_ready drops for that many cycles whenever a page beat of row 248 is taken
   int turn_hold = 0;
@@ -1516,6 +1536,53 @@ module kvg_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Lone-slice page rate: each slice writes pages back to back with wr_ready high and the fabric at its
+  // shortest latency. The first pages start with both halves empty, so the rate counts from the end of
+  // page LONE_SKIP. A slice in column c may take 256 + (26 + 2c) / 2 cycles a page.
+
+  localparam int LONE_PAGES = 8;
+  localparam int LONE_SKIP = 2;
+
+  task automatic measure_lone_pages();
+    int latency_min;
+    int latency_span;
+    int pages;
+    longint rate;
+    longint bound;
+    longint worst;
+    latency_min = fab_latency_min;
+    latency_span = fab_latency_span;
+    fab_latency_min = 8;
+    fab_latency_span = 0;
+    worst = 0;
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
+      wait_settled(4000, "before the lone pages");
+      model.page_done_cycle.delete();
+      gapless_slice = s;
+      /*verilator unroll_disable*/ for (int p = 0; p < LONE_PAGES; p++)
+        send_page(s, 200 + random_below(4));
+      wait_settled(20000, $sformatf("lone pages of slice %0d", s));
+      gapless_slice = -1;
+      pages = model.page_done_cycle.size();
+      if (pages != LONE_PAGES) begin
+        fail($sformatf("lone pages: slice %0d wrote %0d pages, expected %0d", s, pages, LONE_PAGES));
+        continue;
+      end
+      rate = ceil_divide(model.page_done_cycle[pages - 1] - model.page_done_cycle[LONE_SKIP], pages - 1 - LONE_SKIP);
+      bound = 256 + (26 + 2 * (s % 4)) / 2;
+      if (rate > bound)
+        fail($sformatf("lone pages: slice %0d takes %0d cycles a page, above its bound of %0d", s, rate, bound));
+      if (rate > worst)
+        worst = rate;
+      $display("lone pages: slice %0d, %0d cycles a page (%0d cycles for the last %0d pages, bound %0d)", s, rate,
+               model.page_done_cycle[pages - 1] - model.page_done_cycle[LONE_SKIP], pages - 1 - LONE_SKIP, bound);
+    end
+    $display("FIGURE lone_page_cycles %0d", worst);
+    fab_latency_min = latency_min;
+    fab_latency_span = latency_span;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Test: page and flush turns on every column of slices and in each slice writing alone. It is a run of
   // its own, so that the workload run, whose activity gives the power figures, stays a sustained workload.
 
@@ -1524,6 +1591,7 @@ module kvg_tb;
       load_entries(s, 200, 4);
     wait_core_ready();
     wait_settled(4000, "table load");
+    measure_lone_pages();
 
     // Two slices of one column a round
     /*verilator unroll_disable*/ for (int round = 0; round < 4; round++)
@@ -2530,6 +2598,109 @@ module kvg_tb;
     wait_settled(400000, "pages and flushes under long write stalls");
     wr_pauses = 1'b0;
     check_registers("after long write stalls");
+
+    // Set write stalls with one, two and eight slices writing, and every place held by another slice
+    if (seed % 2 == 0) begin
+      write_head_group(HEAD_GROUP_RESET, 1);
+      /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+        load_entries(s, 0, 6);
+    end
+    hold_sweep('{(seed + 2) % 8});
+    hold_sweep((seed % 2 == 1) ? '{1, 5} : '{2, 7});
+    hold_sweep('{0, 1, 2, 3, 4, 5, 6, 7});
+    hold_with_places_taken(seed % 2 == 1 ? 2 : 6, seed % 2 == 1 ? 1 : 3);
+    check_registers("after set write stalls");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // wr_ready low for each length of HOLD_LENGTHS, once on each cycle parity, while every given slice has a
+  // stream on the port and a beat is offered. Each slice is kept two pages ahead. Up to 12 cycles the hold
+  // ends before the port stops granting or just after, and 20 cycles and more fill every place.
+
+  localparam int HOLDS = 15;
+  localparam int HOLD_LENGTHS [HOLDS] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 20, 40, 300};
+
+  task automatic hold_sweep(input int slices [$]);
+    int sent [8];
+    longint give_up;
+    int open;
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      sent[s] = page_starts[s];
+    wait_settled(4000, "before the set write stalls");
+    if (slices.size() == 1)
+      gapless_slice = slices[0];
+    /*verilator unroll_disable*/ for (int parity = 0; parity < 2; parity++) begin
+      /*verilator unroll_disable*/ for (int h = 0; h < HOLDS; h++) begin
+        /*verilator unroll_disable*/ foreach (slices[i]) begin
+          while (sent[slices[i]] - page_starts[slices[i]] < 2) begin
+            send_page(slices[i], random_below(6));
+            sent[slices[i]]++;
+          end
+        end
+        give_up = cycle + 8000;
+        do begin
+          @(negedge clk);
+          open = 0;
+          /*verilator unroll_disable*/ foreach (slices[i])
+            if (model.write_kind[slices[i]] >= 0)
+              open++;
+        end while (cycle < give_up && !(open == slices.size() && wr_valid && cycle % 2 == parity));
+        if (cycle >= give_up) begin
+          fail($sformatf("set write stalls: %0d of %0d slices writing, none held %0d cycles", open, slices.size(),
+                         HOLD_LENGTHS[h]));
+          break;
+        end
+        wr_low_left = HOLD_LENGTHS[h];
+        while (wr_low_left != 0)
+          @(posedge clk);
+        wait_cycles(random_below(16));
+      end
+    end
+    wait_settled(40000, $sformatf("set write stalls with %0d slices writing", slices.size()));
+    gapless_slice = -1;
+    $display("set write stalls: %0d holds of 1 to 300 cycles with %0d slices writing", 2 * HOLDS, slices.size());
+  endtask
+
+  // wr_ready low for 600 cycles while the writer holds every place of the port and the slice under test
+  // fills both its halves: the tested slice asks for a whole half and is granted nothing until the hold ends.
+  task automatic hold_with_places_taken(input int writer, input int tested);
+    longint returned;
+    longint full_cycle;
+    longint writer_beats;
+    longint give_up;
+    wait_settled(4000, "before the hold with every place taken");
+    returned = beats_returned;
+    send_page(writer, 0);
+    while (beats_returned - returned < 256)
+      @(posedge clk);
+    returned = beats_returned;
+    send_page(tested, 1);
+    send_page(tested, 2);
+    while (model.write_kind[writer] != 0 || model.write_next[writer] < 8)
+      @(posedge clk);
+    hold_write_port(600);
+    full_cycle = -1;
+    while (wr_low_left != 0) begin
+      @(posedge clk);
+      if (full_cycle < 0 && beats_returned - returned >= 512)
+        full_cycle = cycle;
+    end
+    if (full_cycle < 0 || cycle - full_cycle < 16)
+      fail($sformatf("hold with every place taken: slice %0d had %0d of 512 beats when wr_ready rose", tested,
+                     beats_returned - returned));
+
+    // The first beats after the hold are the writer's, out of the places it held
+    writer_beats = 0;
+    give_up = cycle + 4000;
+    while (model.write_kind[tested] < 0 && cycle < give_up) begin
+      @(posedge clk);
+      if (wr_valid && wr_ready && wr_tag[11:9] == 3'(writer))
+        writer_beats++;
+    end
+    if (writer_beats < 10)
+      fail($sformatf("hold with every place taken: slice %0d wrote after %0d beats of slice %0d", tested,
+                     writer_beats, writer));
+    wait_settled(20000, "hold with every place taken");
   endtask
 
   // ---------------------------------------------------------------------------------------------
