@@ -463,6 +463,34 @@ module kvg_tb;
   longint beats_returned = 0;
   longint beats_old = 0;
   bit fab_req_stall = 1'b0;
+  longint fab_last_beat_cycle = -1;
+
+  // The last beat of request 15 of a held page waits until its mark is released. Marks 1 and 2 name the
+  // table entries in fab_hold_entry.
+  int fab_hold [$];
+  logic [31:0] fab_hold_entry [3];
+  bit fab_hold_valid [3];
+
+  initial begin
+    /*verilator unroll_disable*/ for (int m = 0; m < 3; m++) begin
+      fab_hold_entry[m] = '0;
+      fab_hold_valid[m] = 1'b0;
+    end
+  end
+
+  function automatic int fab_hold_mark(input logic [39:0] address);
+    /*verilator unroll_disable*/ for (int m = 1; m < 3; m++)
+      if (fab_hold_valid[m] && address == page_address(fab_hold_entry[m], 4'd15))
+        return m;
+    return 0;
+  endfunction
+
+  function automatic void fab_release(input int mark);
+    fab_hold_valid[mark] = 1'b0;
+    /*verilator unroll_disable*/ for (int i = 0; i < fab_hold.size(); i++)
+      if (fab_hold[i] == mark)
+        fab_hold[i] = 0;
+  endfunction
 
   always @(posedge clk) begin
     if (core_armed && fab_req_valid && fab_req_ready) begin
@@ -478,12 +506,14 @@ module kvg_tb;
       fab_beat.push_back(0);
       fab_ready_cycle.push_back(cycle + fab_latency_min + random_below(fab_latency_span + 1));
       fab_old.push_back(!rst_n);
+      fab_hold.push_back(fab_hold_mark(fab_req_addr));
       if (!rst_n)
         fab_old_pending++;
     end
 
     if (fab_rsp_valid && fab_rsp_ready) begin
       beats_returned++;
+      fab_last_beat_cycle = cycle;
       if (fab_old[fab_index])
         beats_old++;
       fab_beat[fab_index]++;
@@ -495,6 +525,7 @@ module kvg_tb;
         fab_beat.delete(fab_index);
         fab_ready_cycle.delete(fab_index);
         fab_old.delete(fab_index);
+        fab_hold.delete(fab_index);
       end
       fab_index = -1;
     end
@@ -503,7 +534,7 @@ module kvg_tb;
       int candidates [$];
       candidates.delete();
       /*verilator unroll_disable*/ for (int i = 0; i < fab_address.size(); i++)
-        if (fab_ready_cycle[i] <= cycle)
+        if (fab_ready_cycle[i] <= cycle && !(fab_hold[i] != 0 && fab_beat[i] == 15))
           candidates.push_back(i);
       if (candidates.size() != 0 && !drop()) begin
         fab_index = fab_interleave ? candidates[random_below(candidates.size())] : candidates[0];
@@ -541,6 +572,7 @@ module kvg_tb;
 
   // A soft reset shows as fab_rsp_ready falling; every request still open then must have returned
   longint rsp_ready_falls = 0;
+  longint rsp_low_cycle = 0;
   logic rsp_ready_before = 1'b0;
 
   always @(posedge clk) begin
@@ -551,6 +583,8 @@ module kvg_tb;
         fabric_mark_old(0);
       end
     end
+    if (rsp_low_cycle < 0 && rsp_ready_before && !fab_rsp_ready)
+      rsp_low_cycle = cycle;
     rsp_ready_before = fab_rsp_ready;
   end
 
@@ -643,12 +677,24 @@ module kvg_tb;
   int page_starts [8];
   int pages_before_flush [8];
   longint flush_starts [8];
+  longint page_start_cycle [8];
+
+  // The first beat taken after first_beat_watch is set
+  bit first_beat_watch = 1'b0;
+  logic [11:0] first_beat_tag = '0;
+
+  always @(posedge clk)
+    if (core_armed && first_beat_watch && wr_valid && wr_ready) begin
+      first_beat_tag = wr_tag;
+      first_beat_watch = 1'b0;
+    end
 
   initial begin
     /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
       page_starts[s] = 0;
       pages_before_flush[s] = 0;
       flush_starts[s] = 0;
+      page_start_cycle[s] = 0;
     end
   end
 
@@ -656,6 +702,7 @@ module kvg_tb;
     if (core_armed && wr_valid && wr_ready && wr_tag[7:0] == 8'd0) begin
       if (wr_tag[8] == 1'b0) begin
         page_starts[wr_tag[11:9]]++;
+        page_start_cycle[wr_tag[11:9]] = cycle;
       end else begin
         pages_before_flush[wr_tag[11:9]] = page_starts[wr_tag[11:9]];
         flush_starts[wr_tag[11:9]]++;
@@ -2529,11 +2576,152 @@ module kvg_tb;
     end
     check_registers("after ring resets in a crossing");
 
+    resets_in_grant_loop((seed % 2 == 1) ? 3 : 4, seed % 2, 2);
+
     core_down_resets();
     wait_core_ready();
     traffic_after_reset("after the core down flag checks");
     soft_reset_with_requests_queued();
     report_judged("resets");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // A core reset and a soft reset at each offset of the grant loop. G is the edge at which the port grants
+  // beat 0 of a page of the writing slice, FIRST_BEAT_EDGES before that beat is taken at wr_valid, and R is
+  // the first edge at which fab_rsp_ready reads low, where the top's units enter reset. A half turns full a
+  // fixed time after its last fabric beat, so a page without reset gives G from that beat. Each reset is
+  // aimed at R = G + offset and tried again with the lead it showed, up to RESET_TRIES times. The page after
+  // every reset is the first stream on the port and must be whole.
+
+  localparam int FIRST_BEAT_EDGES = 9;
+  localparam int RESET_TRIES = 3;
+
+  // A page of its own to the slice, and the cycle of its last fabric beat
+  task automatic page_landed(input int slice, input int index, output longint landed);
+    longint returned;
+    longint give_up;
+    returned = beats_returned;
+    send_page(slice, index);
+    give_up = cycle + 4000;
+    while (beats_returned - returned < 256 && cycle < give_up)
+      @(posedge clk);
+    if (beats_returned - returned < 256)
+      fail($sformatf("reset in the grant loop: page %0d of slice %0d did not land", index, slice));
+    landed = fab_last_beat_cycle;
+  endtask
+
+  task automatic resets_in_grant_loop(input int slice, input int first_offset, input int step);
+    int lead [2];
+    int placed;
+    int id;
+    bit lost;
+    logic error;
+    logic [31:0] unused;
+    longint landed;
+    longint grant;
+    longint falls;
+    longint returned;
+    longint give_up;
+    longint target;
+    string placed_list [2];
+    lead[0] = 4;
+    lead[1] = 4;
+    placed_list[0] = "";
+    placed_list[1] = "";
+    wait_core_ready();
+    /*verilator unroll_disable*/ for (int kind = 0; kind < 2; kind++) begin
+      /*verilator unroll_disable*/ for (int offset = first_offset; offset <= 12; offset += step) begin
+        placed = -100;
+        /*verilator unroll_disable*/ for (int attempt = 0; attempt < RESET_TRIES && placed != offset; attempt++) begin
+          // The page's gap from its last fabric beat to beat 0 on the port
+          load_entries(slice, 60, 3);
+          wait_settled(4000, "before a reset in the grant loop");
+          first_beat_watch = 1'b1;
+          page_landed(slice, 60, landed);
+          wait_settled(4000, "page before a reset in the grant loop");
+          if (first_beat_watch || first_beat_tag != {3'(slice), 1'b0, 8'd0})
+            fail($sformatf("reset in the grant loop: first beat %h after the reset, expected %h", first_beat_tag,
+                           {3'(slice), 1'b0, 8'd0}));
+          grant = page_start_cycle[slice] - landed - FIRST_BEAT_EDGES;
+
+          if (kind == 0) begin
+            // The pin leads the top's reset by more than the last beat leads G, so that beat is held until the
+            // pin's time is known
+            fab_hold_entry[1] = model.tables[slice][61];
+            fab_hold_valid[1] = 1'b1;
+            returned = beats_returned;
+            send_page(slice, 61);
+            give_up = cycle + 4000;
+            while (beats_returned - returned < 255 && cycle < give_up)
+              @(posedge clk);
+            landed = cycle + 16;
+            target = landed + grant + offset - lead[0];
+            rsp_low_cycle = -1;
+            fork
+              begin
+                while (cycle < landed - 1)
+                  @(posedge clk);
+                fab_release(1);
+              end
+              begin
+                while (cycle < target)
+                  @(posedge clk);
+                core_reset_minimum(0);
+              end
+            join
+            if (beats_returned - returned == 256)
+              landed = fab_last_beat_cycle;
+          end else begin
+            // Requests held open, the RST write answered, then the last beat of each page
+            fab_hold_entry[1] = model.tables[slice][61];
+            fab_hold_entry[2] = model.tables[slice][62];
+            fab_hold_valid[1] = 1'b1;
+            fab_hold_valid[2] = 1'b1;
+            returned = beats_returned;
+            send_page(slice, 61);
+            send_page(slice, 62);
+            give_up = cycle + 4000;
+            while (beats_returned - returned < 510 && cycle < give_up)
+              @(posedge clk);
+            falls = rsp_ready_falls;
+            id = ring_post(ring_flit(RING_WRITE, 6'd0, REG_RST, RST_KEY));
+            ring_wait(id, unused, error, lost);
+            if (error)
+              fail("RST write in the grant loop returned the error bit");
+            else
+              close_offers(id);
+            fab_release(1);
+            while (beats_returned - returned < 511 && cycle < give_up)
+              @(posedge clk);
+            landed = fab_last_beat_cycle;
+            target = landed + grant + offset - lead[1];
+            while (cycle < target)
+              @(posedge clk);
+            rsp_low_cycle = -1;
+            fab_release(2);
+            soft_reset_done(falls);
+          end
+          placed = int'(rsp_low_cycle - landed - grant);
+          lead[kind] += placed - offset;
+          wait_core_ready();
+        end
+        if (placed != offset)
+          fail($sformatf("%s reset aimed at grant loop offset %0d fell at offset %0d", (kind == 0) ? "core" : "soft",
+                         offset, placed));
+        placed_list[kind] = {placed_list[kind], $sformatf(" %0d", placed)};
+      end
+    end
+
+    // The first stream after the last reset
+    load_entries(slice, 60, 1);
+    first_beat_watch = 1'b1;
+    page_landed(slice, 60, landed);
+    wait_settled(4000, "page after the resets in the grant loop");
+    if (first_beat_watch || first_beat_tag != {3'(slice), 1'b0, 8'd0})
+      fail($sformatf("reset in the grant loop: first beat %h after the reset, expected %h", first_beat_tag,
+                     {3'(slice), 1'b0, 8'd0}));
+    $display("resets in the grant loop of slice %0d: core resets at offsets%s, soft resets at offsets%s, leads %0d and %0d edges",
+             slice, placed_list[0], placed_list[1], lead[0], lead[1]);
   endtask
 
   // ---------------------------------------------------------------------------------------------
