@@ -673,6 +673,14 @@ module kvg_tb;
     if (turn_hold != 0 && wr_valid && wr_ready && wr_tag[8] == 1'b0 && wr_tag[7:0] == 8'd248)
       wr_hold_until = cycle + turn_hold;
 
+  // With turn_low set, wr_ready drops for that many cycles when row 248 of a page of turn_slice is taken
+  int turn_low = 0;
+  int turn_slice = -1;
+
+  always @(negedge clk)
+    if (turn_low != 0 && wr_valid && wr_ready && wr_tag == {3'(turn_slice), 1'b0, 8'd248})
+      wr_low_left = turn_low;
+
   // Pages started by each slice, and that count when each of its flushes started
   int page_starts [8];
   int pages_before_flush [8];
@@ -695,12 +703,24 @@ module kvg_tb;
       pages_before_flush[s] = 0;
       flush_starts[s] = 0;
       page_start_cycle[s] = 0;
+      flush_end_cycle[s] = 0;
+      page_after_flush[s] = 0;
     end
   end
+
+  // Cycles from the last beat of each slice's latest flush to beat 0 of the page after it
+  longint flush_end_cycle [8];
+  longint page_after_flush [8];
+
+  always @(posedge clk)
+    if (core_armed && wr_valid && wr_ready && wr_tag[8] == 1'b1 && wr_last)
+      flush_end_cycle[wr_tag[11:9]] = cycle;
 
   always @(posedge clk) begin
     if (core_armed && wr_valid && wr_ready && wr_tag[7:0] == 8'd0) begin
       if (wr_tag[8] == 1'b0) begin
+        if (flush_end_cycle[wr_tag[11:9]] > page_start_cycle[wr_tag[11:9]])
+          page_after_flush[wr_tag[11:9]] = cycle - flush_end_cycle[wr_tag[11:9]];
         page_starts[wr_tag[11:9]]++;
         page_start_cycle[wr_tag[11:9]] = cycle;
       end else begin
@@ -1630,6 +1650,74 @@ module kvg_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // A flush that becomes ready around the read of a page's last row. With the fabric at a fixed latency, a
+  // page alone and a flush alone give the times of row 255 and of flush beat 0 on the port after their
+  // descriptor and partial. The partial is then sent so that the flush alone would reach the port 0 to
+  // TURN_SPAN cycles after row 255, with wr_ready low 0 to 3 cycles from row 248. A flush cannot follow a page
+  // on the port by fewer than about 7 cycles, so this moves the flush's first beat from ahead of the read of
+  // row 255 to after it. The model checks that neither stream takes a beat of the other.
+
+  localparam int TURN_SPAN = 12;
+
+  task automatic turns_at_last_row(input int slice);
+    int latency_min;
+    int latency_span;
+    longint sent;
+    longint row_delay;
+    longint flush_delay;
+    longint gap_min;
+    longint gap_max;
+    string gaps;
+    gaps = "";
+    latency_min = fab_latency_min;
+    latency_span = fab_latency_span;
+    fab_latency_min = 8;
+    fab_latency_span = 0;
+
+    wait_settled(4000, "before the turns at the last row");
+    sent = cycle;
+    send_page(slice, 200);
+    wait_settled(4000, "page alone");
+    row_delay = model.page_done_cycle[model.page_done_cycle.size() - 1] - sent;
+    send_flush(slice, 1);
+    wait_cycles(40);
+    sent = cycle;
+    send_random_partial(slice, 1'b0);
+    wait_settled(4000, "flush alone");
+    flush_delay = model.flush_start_cycle[slice] - sent;
+
+    gap_min = 1000;
+    gap_max = -1000;
+    turn_slice = slice;
+    /*verilator unroll_disable*/ for (int low = 0; low < 4; low++) begin
+      /*verilator unroll_disable*/ for (int offset = 0; offset <= TURN_SPAN; offset++) begin
+        longint page_end;
+        turn_low = low;
+        send_flush(slice, 1);
+        wait_cycles(40);
+        sent = cycle;
+        send_page(slice, 201 + (offset & 1));
+        wait_cycles(int'(row_delay - flush_delay + offset));
+        send_random_partial(slice, 1'b0);
+        wait_settled(4000, $sformatf("flush %0d cycles from the last row, wr_ready low %0d cycles", offset, low));
+        page_end = model.page_done_cycle[model.page_done_cycle.size() - 1];
+        if (model.flush_start_cycle[slice] - page_end < gap_min)
+          gap_min = model.flush_start_cycle[slice] - page_end;
+        if (model.flush_start_cycle[slice] - page_end > gap_max)
+          gap_max = model.flush_start_cycle[slice] - page_end;
+        gaps = {gaps, $sformatf(" %0d", model.flush_start_cycle[slice] - page_end)};
+      end
+      gaps = {gaps, " /"};
+    end
+    turn_low = 0;
+    turn_slice = -1;
+    $display("turns at the last row: slice %0d, row 255 %0d cycles after its page, flush beat 0 %0d cycles after its partial, flush beat 0 %0d to %0d cycles after row 255 (by wr_ready low and offset:%s)",
+             slice, row_delay, flush_delay, gap_min, gap_max, gaps);
+    fab_latency_min = latency_min;
+    fab_latency_span = latency_span;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Test: page and flush turns on every column of slices and in each slice writing alone. It is a run of
   // its own, so that the workload run, whose activity gives the power figures, stays a sustained workload.
 
@@ -1639,13 +1727,14 @@ module kvg_tb;
     wait_core_ready();
     wait_settled(4000, "table load");
     measure_lone_pages();
+    turns_at_last_row(5);
 
     // Two slices of one column a round
     /*verilator unroll_disable*/ for (int round = 0; round < 4; round++)
       flush_between_pages(round, (round == 0) ? 2 : (round == 1) ? 0 : (round == 2) ? 3 : 1, -1);
 
-    // Each slice writing alone. The write port stops for 20 or 21 cycles near the end of every page, so the
-    // page ends fall on either parity of the cycle count.
+    // Each slice writing alone. The write port stops for 20 or 21 cycles near the end of every page, which
+    // lets the next half fill before the page ends, and the page ends fall on either parity of the cycle count.
     /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
       /*verilator unroll_disable*/ for (int hold = 20; hold < 22; hold++) begin
         turn_hold = hold;
@@ -1659,7 +1748,9 @@ module kvg_tb;
   // A flush that becomes ready while its slice has full halves waiting must start after the page in progress,
   // or after one more page if none is in progress. With wr_ready high every other cycle and two slices
   // writing, each slice drains at a quarter of the fabric rate, so its other half is full at every page end.
-  // A lone slice (lone >= 0) with wr_ready high drains at half the fabric rate, which does the same.
+  // A lone slice (lone >= 0) with wr_ready high drains as fast as the fabric fills, and its next half turns
+  // full 13 + c cycles after a page ends. The stop of turn_hold cycles near the end of every page covers that,
+  // so the next half waits full there too.
   localparam int MERGE_READY_CYCLES = 200;
 
   task automatic flush_between_pages(input int round, input int column, input int lone);
@@ -1709,8 +1800,9 @@ module kvg_tb;
                        pages_before_flush[slices[i]] - started[i]));
       else if (pages_before_flush[slices[i]] >= pages[i])
         fail($sformatf("page and flush turns: slice %0d had no page queued behind its flush", slices[i]));
-      $display("page and flush turns, round %0d: slice %0d started %0d of 7 pages before its flush, %0d of them after it was ready",
-               round, slices[i], 7 - (pages[i] - pages_before_flush[slices[i]]), pages_before_flush[slices[i]] - started[i]);
+      $display("page and flush turns, round %0d: slice %0d started %0d of 7 pages before its flush, %0d of them after it was ready, the next page %0d cycles after it",
+               round, slices[i], 7 - (pages[i] - pages_before_flush[slices[i]]), pages_before_flush[slices[i]] - started[i],
+               page_after_flush[slices[i]]);
     end
   endtask
 
