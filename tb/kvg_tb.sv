@@ -16,6 +16,7 @@ module kvg_tb;
   localparam int RING_RST_MIN_CORE_CYCLES = 64;
   localparam int FAB_QUIET = 1024;
   localparam int SWEEP_CYCLES = 256;
+  localparam int WR_PLACES = 10;
   localparam int RING_TIMEOUT_CYCLES = 256;
 
   // A reset pin low for its minimum length holds every register of its tree in reset at its last edge,
@@ -657,15 +658,6 @@ module kvg_tb;
     wr_low_left = cycles;
   endtask
 
-  // A slice that writes alone gets a grant every cycle, so once beat 0 of one of its pages is taken, wr_valid
-  // stays high until the last beat is taken, whatever wr_ready does.
-  int gapless_slice = -1;
-
-  always @(posedge clk)
-    if (core_armed && rst_n && gapless_slice >= 0 && model.write_kind[gapless_slice] == 0 && !wr_valid)
-      fail($sformatf("slice %0d writing alone left a gap in its page at beat %0d", gapless_slice,
-                     model.write_next[gapless_slice]));
-
   // With turn_hold set, wr_ready drops for that many cycles whenever a page beat of row 248 is taken
   int turn_hold = 0;
 
@@ -729,6 +721,19 @@ module kvg_tb;
       end
     end
   end
+
+  // A slice that writes alone gets a grant every cycle, so once beat 0 of one of its pages is taken, wr_valid
+  // stays high until the last beat is taken, whatever wr_ready does. The first gap of a page is reported.
+  int gapless_slice = -1;
+  int gap_page = -1;
+
+  always @(posedge clk)
+    if (core_armed && rst_n && gapless_slice >= 0 && model.write_kind[gapless_slice] == 0 && !wr_valid
+        && gap_page != page_starts[gapless_slice]) begin
+      gap_page = page_starts[gapless_slice];
+      fail($sformatf("slice %0d writing alone left a gap in its page at beat %0d", gapless_slice,
+                     model.write_next[gapless_slice]));
+    end
 
   // An output offered and not taken stays, unchanged, until it is taken
   logic wr_waiting = 1'b0;
@@ -2969,7 +2974,7 @@ module kvg_tb;
       fail($sformatf("hold with every place taken: slice %0d had %0d of 512 beats when wr_ready rose", tested,
                      beats_returned - returned));
 
-    // The first beats after the hold are the writer's, out of the places it held
+    // The first beats after the hold are the writer's, out of the places it held and the output register
     writer_beats = 0;
     give_up = cycle + 4000;
     while (model.write_kind[tested] < 0 && cycle < give_up) begin
@@ -2977,7 +2982,7 @@ module kvg_tb;
       if (wr_valid && wr_ready && wr_tag[11:9] == 3'(writer))
         writer_beats++;
     end
-    if (writer_beats < 10)
+    if (writer_beats < WR_PLACES + 1)
       fail($sformatf("hold with every place taken: slice %0d wrote after %0d beats of slice %0d", tested,
                      writer_beats, writer));
     wait_settled(20000, "hold with every place taken");
