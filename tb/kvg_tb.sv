@@ -1722,6 +1722,30 @@ module kvg_tb;
     fab_latency_span = latency_span;
   endtask
 
+  // Row 255 and flush beat 0 granted on consecutive edges. A flush gets ready while the page runs, and from
+  // the given row on the port wr_ready is high two cycles in every fourteen, so that two grants follow each
+  // other and the queue holds row 255 and the flush beat when one pair is granted. Starting rows of both
+  // parities put that pair on row 255 and flush beat 0 once.
+  task automatic flush_behind_last_row(input int slice, input int row);
+    longint give_up;
+    wait_settled(4000, "before a flush behind the last row");
+    send_flush(slice, 1);
+    send_page(slice, 200 + row % 2);
+    give_up = cycle + 4000;
+    while (model.write_kind[slice] != 0 && cycle < give_up)
+      @(posedge clk);
+    send_random_partial(slice, 1'b0);
+    while ((model.write_kind[slice] != 0 || model.write_next[slice] <= row) && cycle < give_up)
+      @(posedge clk);
+    /*verilator unroll_disable*/ for (int pulse = 0; pulse < 8; pulse++) begin
+      hold_write_port(12);
+      while (wr_low_left != 0)
+        @(posedge clk);
+      @(posedge clk);
+    end
+    wait_settled(4000, $sformatf("flush behind the last row of slice %0d", slice));
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Test: page and flush turns on every column of slices and in each slice writing alone. It is a run of
   // its own, so that the workload run, whose activity gives the power figures, stays a sustained workload.
@@ -1733,6 +1757,9 @@ module kvg_tb;
     wait_settled(4000, "table load");
     measure_lone_pages();
     turns_at_last_row(5);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      for (int row = 239; row < 241; row++)
+        flush_behind_last_row(s, row);
 
     // Two slices of one column a round
     /*verilator unroll_disable*/ for (int round = 0; round < 4; round++)
@@ -2985,6 +3012,8 @@ module kvg_tb;
     if (writer_beats < WR_PLACES + 1)
       fail($sformatf("hold with every place taken: slice %0d wrote after %0d beats of slice %0d", tested,
                      writer_beats, writer));
+    $display("hold with every place taken: %0d beats of slice %0d before the first of slice %0d", writer_beats,
+             writer, tested);
     wait_settled(20000, "hold with every place taken");
   endtask
 
