@@ -658,11 +658,12 @@ module kvg_tb;
     wr_low_left = cycles;
   endtask
 
-  // With turn_hold set, wr_ready drops for that many cycles whenever a page beat of row 248 is taken
+  // With turn_hold set, wr_ready drops for that many cycles whenever a page beat of row 232 is taken. The
+  // port's ten places then hold rows up to about 242, so the stop also holds back the reads of the last rows.
   int turn_hold = 0;
 
   always @(posedge clk)
-    if (turn_hold != 0 && wr_valid && wr_ready && wr_tag[8] == 1'b0 && wr_tag[7:0] == 8'd248)
+    if (turn_hold != 0 && wr_valid && wr_ready && wr_tag[8] == 1'b0 && wr_tag[7:0] == 8'd232)
       wr_hold_until = cycle + turn_hold;
 
   // With turn_low set, wr_ready drops for that many cycles when row 248 of a page of turn_slice is taken
@@ -1781,7 +1782,7 @@ module kvg_tb;
   // or after one more page if none is in progress. With wr_ready high every other cycle and two slices
   // writing, each slice drains at a quarter of the fabric rate, so its other half is full at every page end.
   // A lone slice (lone >= 0) with wr_ready high drains as fast as the fabric fills, and its next half turns
-  // full 13 + c cycles after a page ends. The stop of turn_hold cycles near the end of every page covers that,
+  // full 13 + c cycles after a page ends. The stop of turn_hold cycles before the read of row 255 covers that,
   // so the next half waits full there too.
   localparam int MERGE_READY_CYCLES = 200;
 
