@@ -16,6 +16,7 @@ module kvg_tb;
   localparam int RING_RST_MIN_CORE_CYCLES = 64;
   localparam int FAB_QUIET = 1024;
   localparam int SWEEP_CYCLES = 256;
+  localparam int WR_PLACES = 10;
   localparam int RING_TIMEOUT_CYCLES = 256;
 
   // A reset pin low for its minimum length holds every register of its tree in reset at its last edge,
@@ -463,6 +464,34 @@ module kvg_tb;
   longint beats_returned = 0;
   longint beats_old = 0;
   bit fab_req_stall = 1'b0;
+  longint fab_last_beat_cycle = -1;
+
+  // The last beat of request 15 of a held page waits until its mark is released. Marks 1 and 2 name the
+  // table entries in fab_hold_entry.
+  int fab_hold [$];
+  logic [31:0] fab_hold_entry [3];
+  bit fab_hold_valid [3];
+
+  initial begin
+    /*verilator unroll_disable*/ for (int m = 0; m < 3; m++) begin
+      fab_hold_entry[m] = '0;
+      fab_hold_valid[m] = 1'b0;
+    end
+  end
+
+  function automatic int fab_hold_mark(input logic [39:0] address);
+    /*verilator unroll_disable*/ for (int m = 1; m < 3; m++)
+      if (fab_hold_valid[m] && address == page_address(fab_hold_entry[m], 4'd15))
+        return m;
+    return 0;
+  endfunction
+
+  function automatic void fab_release(input int mark);
+    fab_hold_valid[mark] = 1'b0;
+    /*verilator unroll_disable*/ for (int i = 0; i < fab_hold.size(); i++)
+      if (fab_hold[i] == mark)
+        fab_hold[i] = 0;
+  endfunction
 
   always @(posedge clk) begin
     if (core_armed && fab_req_valid && fab_req_ready) begin
@@ -478,12 +507,14 @@ module kvg_tb;
       fab_beat.push_back(0);
       fab_ready_cycle.push_back(cycle + fab_latency_min + random_below(fab_latency_span + 1));
       fab_old.push_back(!rst_n);
+      fab_hold.push_back(fab_hold_mark(fab_req_addr));
       if (!rst_n)
         fab_old_pending++;
     end
 
     if (fab_rsp_valid && fab_rsp_ready) begin
       beats_returned++;
+      fab_last_beat_cycle = cycle;
       if (fab_old[fab_index])
         beats_old++;
       fab_beat[fab_index]++;
@@ -495,6 +526,7 @@ module kvg_tb;
         fab_beat.delete(fab_index);
         fab_ready_cycle.delete(fab_index);
         fab_old.delete(fab_index);
+        fab_hold.delete(fab_index);
       end
       fab_index = -1;
     end
@@ -503,7 +535,7 @@ module kvg_tb;
       int candidates [$];
       candidates.delete();
       /*verilator unroll_disable*/ for (int i = 0; i < fab_address.size(); i++)
-        if (fab_ready_cycle[i] <= cycle)
+        if (fab_ready_cycle[i] <= cycle && !(fab_hold[i] != 0 && fab_beat[i] == 15))
           candidates.push_back(i);
       if (candidates.size() != 0 && !drop()) begin
         fab_index = fab_interleave ? candidates[random_below(candidates.size())] : candidates[0];
@@ -541,6 +573,7 @@ module kvg_tb;
 
   // A soft reset shows as fab_rsp_ready falling; every request still open then must have returned
   longint rsp_ready_falls = 0;
+  longint rsp_low_cycle = 0;
   logic rsp_ready_before = 1'b0;
 
   always @(posedge clk) begin
@@ -551,6 +584,8 @@ module kvg_tb;
         fabric_mark_old(0);
       end
     end
+    if (rsp_low_cycle < 0 && rsp_ready_before && !fab_rsp_ready)
+      rsp_low_cycle = cycle;
     rsp_ready_before = fab_rsp_ready;
   end
 
@@ -602,6 +637,7 @@ module kvg_tb;
   longint wr_hold_until = 0;
   bit wr_pauses = 1'b0;
   bit wr_half_rate = 1'b0;
+  int wr_low_left = 0;
 
   // With wr_pauses, wr_ready drops for 16 to 80 cycles at random starts, which runs every write credit out
   always @(posedge clk) begin
@@ -609,39 +645,96 @@ module kvg_tb;
       model.write(wr_tag, wr_data, wr_last, cycle);
     if (wr_pauses && cycle >= wr_hold_until && random_below(24) == 0)
       wr_hold_until = cycle + 16 + random_below(65);
-    wr_ready <= core_armed && cycle + 1 >= wr_hold_until && !drop() && !(wr_half_rate && cycle % 2 == 0);
+    wr_ready <= core_armed && cycle + 1 >= wr_hold_until && wr_low_left == 0 && !drop()
+                && !(wr_half_rate && cycle % 2 == 0);
+    if (wr_low_left > 0)
+      wr_low_left--;
   end
 
-  // With turn_hold set, wr_ready drops for that many cycles whenever a page beat of row 248 is taken
+  // wr_ready low for exactly cycles, from the next edge on. It is set between edges so that the count
+  // cannot race the block above.
+  task automatic hold_write_port(input int cycles);
+    @(negedge clk);
+    wr_low_left = cycles;
+  endtask
+
+  // With turn_hold set, wr_ready drops for that many cycles whenever a page beat of row 232 is taken. The
+  // port's ten places then hold rows up to about 242, so the stop also holds back the reads of the last rows.
   int turn_hold = 0;
 
   always @(posedge clk)
-    if (turn_hold != 0 && wr_valid && wr_ready && wr_tag[8] == 1'b0 && wr_tag[7:0] == 8'd248)
+    if (turn_hold != 0 && wr_valid && wr_ready && wr_tag[8] == 1'b0 && wr_tag[7:0] == 8'd232)
       wr_hold_until = cycle + turn_hold;
+
+  // With turn_low set, wr_ready drops for that many cycles when row 248 of a page of turn_slice is taken
+  int turn_low = 0;
+  int turn_slice = -1;
+
+  always @(negedge clk)
+    if (turn_low != 0 && wr_valid && wr_ready && wr_tag == {3'(turn_slice), 1'b0, 8'd248})
+      wr_low_left = turn_low;
 
   // Pages started by each slice, and that count when each of its flushes started
   int page_starts [8];
   int pages_before_flush [8];
   longint flush_starts [8];
+  longint page_start_cycle [8];
+
+  // The first beat taken after first_beat_watch is set
+  bit first_beat_watch = 1'b0;
+  logic [11:0] first_beat_tag = '0;
+
+  always @(posedge clk)
+    if (core_armed && first_beat_watch && wr_valid && wr_ready) begin
+      first_beat_tag = wr_tag;
+      first_beat_watch = 1'b0;
+    end
 
   initial begin
     /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
       page_starts[s] = 0;
       pages_before_flush[s] = 0;
       flush_starts[s] = 0;
+      page_start_cycle[s] = 0;
+      flush_end_cycle[s] = 0;
+      page_after_flush[s] = 0;
     end
   end
+
+  // Cycles from the last beat of each slice's latest flush to beat 0 of the page after it
+  longint flush_end_cycle [8];
+  longint page_after_flush [8];
+
+  always @(posedge clk)
+    if (core_armed && wr_valid && wr_ready && wr_tag[8] == 1'b1 && wr_last)
+      flush_end_cycle[wr_tag[11:9]] = cycle;
 
   always @(posedge clk) begin
     if (core_armed && wr_valid && wr_ready && wr_tag[7:0] == 8'd0) begin
       if (wr_tag[8] == 1'b0) begin
+        if (flush_end_cycle[wr_tag[11:9]] > page_start_cycle[wr_tag[11:9]])
+          page_after_flush[wr_tag[11:9]] = cycle - flush_end_cycle[wr_tag[11:9]];
         page_starts[wr_tag[11:9]]++;
+        page_start_cycle[wr_tag[11:9]] = cycle;
       end else begin
         pages_before_flush[wr_tag[11:9]] = page_starts[wr_tag[11:9]];
         flush_starts[wr_tag[11:9]]++;
       end
     end
   end
+
+  // A slice that writes alone gets a grant every cycle, so once beat 0 of one of its pages is taken, wr_valid
+  // stays high until the last beat is taken, whatever wr_ready does. The first gap of a page is reported.
+  int gapless_slice = -1;
+  int gap_page = -1;
+
+  always @(posedge clk)
+    if (core_armed && rst_n && gapless_slice >= 0 && model.write_kind[gapless_slice] == 0 && !wr_valid
+        && gap_page != page_starts[gapless_slice]) begin
+      gap_page = page_starts[gapless_slice];
+      fail($sformatf("slice %0d writing alone left a gap in its page at beat %0d", gapless_slice,
+                     model.write_next[gapless_slice]));
+    end
 
   // An output offered and not taken stays, unchanged, until it is taken
   logic wr_waiting = 1'b0;
@@ -1516,6 +1609,145 @@ module kvg_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Lone-slice page rate: each slice writes pages back to back with wr_ready high and the fabric at its
+  // shortest latency. The first pages start with both halves empty, so the rate counts from the end of
+  // page LONE_SKIP. A slice in column c may take 256 + (26 + 2c) / 2 cycles a page.
+
+  localparam int LONE_PAGES = 8;
+  localparam int LONE_SKIP = 2;
+
+  task automatic measure_lone_pages();
+    int latency_min;
+    int latency_span;
+    int pages;
+    longint rate;
+    longint bound;
+    longint worst;
+    latency_min = fab_latency_min;
+    latency_span = fab_latency_span;
+    fab_latency_min = 8;
+    fab_latency_span = 0;
+    worst = 0;
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
+      wait_settled(4000, "before the lone pages");
+      model.page_done_cycle.delete();
+      gapless_slice = s;
+      /*verilator unroll_disable*/ for (int p = 0; p < LONE_PAGES; p++)
+        send_page(s, 200 + random_below(4));
+      wait_settled(20000, $sformatf("lone pages of slice %0d", s));
+      gapless_slice = -1;
+      pages = model.page_done_cycle.size();
+      if (pages != LONE_PAGES) begin
+        fail($sformatf("lone pages: slice %0d wrote %0d pages, expected %0d", s, pages, LONE_PAGES));
+        continue;
+      end
+      rate = ceil_divide(model.page_done_cycle[pages - 1] - model.page_done_cycle[LONE_SKIP], pages - 1 - LONE_SKIP);
+      bound = 256 + (26 + 2 * (s % 4)) / 2;
+      if (rate > bound)
+        fail($sformatf("lone pages: slice %0d takes %0d cycles a page, above its bound of %0d", s, rate, bound));
+      if (rate > worst)
+        worst = rate;
+      $display("lone pages: slice %0d, %0d cycles a page (%0d cycles for the last %0d pages, bound %0d)", s, rate,
+               model.page_done_cycle[pages - 1] - model.page_done_cycle[LONE_SKIP], pages - 1 - LONE_SKIP, bound);
+    end
+    $display("FIGURE lone_page_cycles %0d", worst);
+    fab_latency_min = latency_min;
+    fab_latency_span = latency_span;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // A flush that becomes ready around the read of a page's last row. With the fabric at a fixed latency, a
+  // page alone and a flush alone give the times of row 255 and of flush beat 0 on the port after their
+  // descriptor and partial. The partial is then sent so that the flush alone would reach the port 0 to
+  // TURN_SPAN cycles after row 255, with wr_ready low 0 to 3 cycles from row 248. A flush cannot follow a page
+  // on the port by fewer than about 7 cycles, so this moves the flush's first beat from ahead of the read of
+  // row 255 to after it. The model checks that neither stream takes a beat of the other.
+
+  localparam int TURN_SPAN = 12;
+
+  task automatic turns_at_last_row(input int slice);
+    int latency_min;
+    int latency_span;
+    longint sent;
+    longint row_delay;
+    longint flush_delay;
+    longint gap_min;
+    longint gap_max;
+    string gaps;
+    gaps = "";
+    latency_min = fab_latency_min;
+    latency_span = fab_latency_span;
+    fab_latency_min = 8;
+    fab_latency_span = 0;
+
+    wait_settled(4000, "before the turns at the last row");
+    sent = cycle;
+    send_page(slice, 200);
+    wait_settled(4000, "page alone");
+    row_delay = model.page_done_cycle[model.page_done_cycle.size() - 1] - sent;
+    send_flush(slice, 1);
+    wait_cycles(40);
+    sent = cycle;
+    send_random_partial(slice, 1'b0);
+    wait_settled(4000, "flush alone");
+    flush_delay = model.flush_start_cycle[slice] - sent;
+
+    gap_min = 1000;
+    gap_max = -1000;
+    turn_slice = slice;
+    /*verilator unroll_disable*/ for (int low = 0; low < 4; low++) begin
+      /*verilator unroll_disable*/ for (int offset = 0; offset <= TURN_SPAN; offset++) begin
+        longint page_end;
+        turn_low = low;
+        send_flush(slice, 1);
+        wait_cycles(40);
+        sent = cycle;
+        send_page(slice, 201 + (offset & 1));
+        wait_cycles(int'(row_delay - flush_delay + offset));
+        send_random_partial(slice, 1'b0);
+        wait_settled(4000, $sformatf("flush %0d cycles from the last row, wr_ready low %0d cycles", offset, low));
+        page_end = model.page_done_cycle[model.page_done_cycle.size() - 1];
+        if (model.flush_start_cycle[slice] - page_end < gap_min)
+          gap_min = model.flush_start_cycle[slice] - page_end;
+        if (model.flush_start_cycle[slice] - page_end > gap_max)
+          gap_max = model.flush_start_cycle[slice] - page_end;
+        gaps = {gaps, $sformatf(" %0d", model.flush_start_cycle[slice] - page_end)};
+      end
+      gaps = {gaps, " /"};
+    end
+    turn_low = 0;
+    turn_slice = -1;
+    $display("turns at the last row: slice %0d, row 255 %0d cycles after its page, flush beat 0 %0d cycles after its partial, flush beat 0 %0d to %0d cycles after row 255 (by wr_ready low and offset:%s)",
+             slice, row_delay, flush_delay, gap_min, gap_max, gaps);
+    fab_latency_min = latency_min;
+    fab_latency_span = latency_span;
+  endtask
+
+  // Row 255 and flush beat 0 granted on consecutive edges. A flush gets ready while the page runs, and from
+  // the given row on the port wr_ready is high two cycles in every fourteen, so that two grants follow each
+  // other and the queue holds row 255 and the flush beat when one pair is granted. Starting rows of both
+  // parities put that pair on row 255 and flush beat 0 once.
+  task automatic flush_behind_last_row(input int slice, input int row);
+    longint give_up;
+    wait_settled(4000, "before a flush behind the last row");
+    send_flush(slice, 1);
+    send_page(slice, 200 + row % 2);
+    give_up = cycle + 4000;
+    while (model.write_kind[slice] != 0 && cycle < give_up)
+      @(posedge clk);
+    send_random_partial(slice, 1'b0);
+    while ((model.write_kind[slice] != 0 || model.write_next[slice] <= row) && cycle < give_up)
+      @(posedge clk);
+    /*verilator unroll_disable*/ for (int pulse = 0; pulse < 8; pulse++) begin
+      hold_write_port(12);
+      while (wr_low_left != 0)
+        @(posedge clk);
+      @(posedge clk);
+    end
+    wait_settled(4000, $sformatf("flush behind the last row of slice %0d", slice));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Test: page and flush turns on every column of slices and in each slice writing alone. It is a run of
   // its own, so that the workload run, whose activity gives the power figures, stays a sustained workload.
 
@@ -1524,13 +1756,18 @@ module kvg_tb;
       load_entries(s, 200, 4);
     wait_core_ready();
     wait_settled(4000, "table load");
+    measure_lone_pages();
+    turns_at_last_row(5);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      for (int row = 239; row < 241; row++)
+        flush_behind_last_row(s, row);
 
     // Two slices of one column a round
     /*verilator unroll_disable*/ for (int round = 0; round < 4; round++)
       flush_between_pages(round, (round == 0) ? 2 : (round == 1) ? 0 : (round == 2) ? 3 : 1, -1);
 
-    // Each slice writing alone. The write port stops for 20 or 21 cycles near the end of every page, so the
-    // page ends fall on either parity of the cycle count.
+    // Each slice writing alone. The write port stops for 20 or 21 cycles near the end of every page, which
+    // lets the next half fill before the page ends, and the page ends fall on either parity of the cycle count.
     /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
       /*verilator unroll_disable*/ for (int hold = 20; hold < 22; hold++) begin
         turn_hold = hold;
@@ -1544,7 +1781,9 @@ module kvg_tb;
   // A flush that becomes ready while its slice has full halves waiting must start after the page in progress,
   // or after one more page if none is in progress. With wr_ready high every other cycle and two slices
   // writing, each slice drains at a quarter of the fabric rate, so its other half is full at every page end.
-  // A lone slice (lone >= 0) with wr_ready high drains at half the fabric rate, which does the same.
+  // A lone slice (lone >= 0) with wr_ready high drains as fast as the fabric fills, and its next half turns
+  // full 13 + c cycles after a page ends. The stop of turn_hold cycles before the read of row 255 covers that,
+  // so the next half waits full there too.
   localparam int MERGE_READY_CYCLES = 200;
 
   task automatic flush_between_pages(input int round, input int column, input int lone);
@@ -1594,8 +1833,9 @@ module kvg_tb;
                        pages_before_flush[slices[i]] - started[i]));
       else if (pages_before_flush[slices[i]] >= pages[i])
         fail($sformatf("page and flush turns: slice %0d had no page queued behind its flush", slices[i]));
-      $display("page and flush turns, round %0d: slice %0d started %0d of 7 pages before its flush, %0d of them after it was ready",
-               round, slices[i], 7 - (pages[i] - pages_before_flush[slices[i]]), pages_before_flush[slices[i]] - started[i]);
+      $display("page and flush turns, round %0d: slice %0d started %0d of 7 pages before its flush, %0d of them after it was ready, the next page %0d cycles after it",
+               round, slices[i], 7 - (pages[i] - pages_before_flush[slices[i]]), pages_before_flush[slices[i]] - started[i],
+               page_after_flush[slices[i]]);
     end
   endtask
 
@@ -2461,11 +2701,152 @@ module kvg_tb;
     end
     check_registers("after ring resets in a crossing");
 
+    resets_in_grant_loop((seed % 2 == 1) ? 3 : 4, seed % 2, 2);
+
     core_down_resets();
     wait_core_ready();
     traffic_after_reset("after the core down flag checks");
     soft_reset_with_requests_queued();
     report_judged("resets");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // A core reset and a soft reset at each offset of the grant loop. G is the edge at which the port grants
+  // beat 0 of a page of the writing slice, FIRST_BEAT_EDGES before that beat is taken at wr_valid, and R is
+  // the first edge at which fab_rsp_ready reads low, where the top's units enter reset. A half turns full a
+  // fixed time after its last fabric beat, so a page without reset gives G from that beat. Each reset is
+  // aimed at R = G + offset and tried again with the lead it showed, up to RESET_TRIES times. The page after
+  // every reset is the first stream on the port and must be whole.
+
+  localparam int FIRST_BEAT_EDGES = 9;
+  localparam int RESET_TRIES = 3;
+
+  // A page of its own to the slice, and the cycle of its last fabric beat
+  task automatic page_landed(input int slice, input int index, output longint landed);
+    longint returned;
+    longint give_up;
+    returned = beats_returned;
+    send_page(slice, index);
+    give_up = cycle + 4000;
+    while (beats_returned - returned < 256 && cycle < give_up)
+      @(posedge clk);
+    if (beats_returned - returned < 256)
+      fail($sformatf("reset in the grant loop: page %0d of slice %0d did not land", index, slice));
+    landed = fab_last_beat_cycle;
+  endtask
+
+  task automatic resets_in_grant_loop(input int slice, input int first_offset, input int step);
+    int lead [2];
+    int placed;
+    int id;
+    bit lost;
+    logic error;
+    logic [31:0] unused;
+    longint landed;
+    longint grant;
+    longint falls;
+    longint returned;
+    longint give_up;
+    longint target;
+    string placed_list [2];
+    lead[0] = 4;
+    lead[1] = 4;
+    placed_list[0] = "";
+    placed_list[1] = "";
+    wait_core_ready();
+    /*verilator unroll_disable*/ for (int kind = 0; kind < 2; kind++) begin
+      /*verilator unroll_disable*/ for (int offset = first_offset; offset <= 12; offset += step) begin
+        placed = -100;
+        /*verilator unroll_disable*/ for (int attempt = 0; attempt < RESET_TRIES && placed != offset; attempt++) begin
+          // The page's gap from its last fabric beat to beat 0 on the port
+          load_entries(slice, 60, 3);
+          wait_settled(4000, "before a reset in the grant loop");
+          first_beat_watch = 1'b1;
+          page_landed(slice, 60, landed);
+          wait_settled(4000, "page before a reset in the grant loop");
+          if (first_beat_watch || first_beat_tag != {3'(slice), 1'b0, 8'd0})
+            fail($sformatf("reset in the grant loop: first beat %h after the reset, expected %h", first_beat_tag,
+                           {3'(slice), 1'b0, 8'd0}));
+          grant = page_start_cycle[slice] - landed - FIRST_BEAT_EDGES;
+
+          if (kind == 0) begin
+            // The pin leads the top's reset by more than the last beat leads G, so that beat is held until the
+            // pin's time is known
+            fab_hold_entry[1] = model.tables[slice][61];
+            fab_hold_valid[1] = 1'b1;
+            returned = beats_returned;
+            send_page(slice, 61);
+            give_up = cycle + 4000;
+            while (beats_returned - returned < 255 && cycle < give_up)
+              @(posedge clk);
+            landed = cycle + 16;
+            target = landed + grant + offset - lead[0];
+            rsp_low_cycle = -1;
+            fork
+              begin
+                while (cycle < landed - 1)
+                  @(posedge clk);
+                fab_release(1);
+              end
+              begin
+                while (cycle < target)
+                  @(posedge clk);
+                core_reset_minimum(0);
+              end
+            join
+            if (beats_returned - returned == 256)
+              landed = fab_last_beat_cycle;
+          end else begin
+            // Requests held open, the RST write answered, then the last beat of each page
+            fab_hold_entry[1] = model.tables[slice][61];
+            fab_hold_entry[2] = model.tables[slice][62];
+            fab_hold_valid[1] = 1'b1;
+            fab_hold_valid[2] = 1'b1;
+            returned = beats_returned;
+            send_page(slice, 61);
+            send_page(slice, 62);
+            give_up = cycle + 4000;
+            while (beats_returned - returned < 510 && cycle < give_up)
+              @(posedge clk);
+            falls = rsp_ready_falls;
+            id = ring_post(ring_flit(RING_WRITE, 6'd0, REG_RST, RST_KEY));
+            ring_wait(id, unused, error, lost);
+            if (error)
+              fail("RST write in the grant loop returned the error bit");
+            else
+              close_offers(id);
+            fab_release(1);
+            while (beats_returned - returned < 511 && cycle < give_up)
+              @(posedge clk);
+            landed = fab_last_beat_cycle;
+            target = landed + grant + offset - lead[1];
+            while (cycle < target)
+              @(posedge clk);
+            rsp_low_cycle = -1;
+            fab_release(2);
+            soft_reset_done(falls);
+          end
+          placed = int'(rsp_low_cycle - landed - grant);
+          lead[kind] += placed - offset;
+          wait_core_ready();
+        end
+        if (placed != offset)
+          fail($sformatf("%s reset aimed at grant loop offset %0d fell at offset %0d", (kind == 0) ? "core" : "soft",
+                         offset, placed));
+        placed_list[kind] = {placed_list[kind], $sformatf(" %0d", placed)};
+      end
+    end
+
+    // The first stream after the last reset
+    load_entries(slice, 60, 1);
+    first_beat_watch = 1'b1;
+    page_landed(slice, 60, landed);
+    wait_settled(4000, "page after the resets in the grant loop");
+    if (first_beat_watch || first_beat_tag != {3'(slice), 1'b0, 8'd0})
+      fail($sformatf("reset in the grant loop: first beat %h after the reset, expected %h", first_beat_tag,
+                     {3'(slice), 1'b0, 8'd0}));
+    $display("resets in the grant loop of slice %0d: core resets at offsets%s, soft resets at offsets%s, leads %0d and %0d edges",
+             slice, placed_list[0], placed_list[1], lead[0], lead[1]);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2530,6 +2911,111 @@ module kvg_tb;
     wait_settled(400000, "pages and flushes under long write stalls");
     wr_pauses = 1'b0;
     check_registers("after long write stalls");
+
+    // Set write stalls with one, two and eight slices writing, and every place held by another slice
+    if (seed % 2 == 0) begin
+      write_head_group(HEAD_GROUP_RESET, 1);
+      /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+        load_entries(s, 0, 6);
+    end
+    hold_sweep('{(seed + 2) % 8});
+    hold_sweep((seed % 2 == 1) ? '{1, 5} : '{2, 7});
+    hold_sweep('{0, 1, 2, 3, 4, 5, 6, 7});
+    hold_with_places_taken(seed % 2 == 1 ? 2 : 6, seed % 2 == 1 ? 1 : 3);
+    check_registers("after set write stalls");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // wr_ready low for each length of HOLD_LENGTHS, once on each cycle parity, while every given slice has a
+  // stream on the port and a beat is offered. Each slice is kept two pages ahead. Up to 12 cycles the hold
+  // ends before the port stops granting or just after, and 20 cycles and more fill every place.
+
+  localparam int HOLDS = 15;
+  localparam int HOLD_LENGTHS [HOLDS] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 20, 40, 300};
+
+  task automatic hold_sweep(input int slices [$]);
+    int sent [8];
+    longint give_up;
+    int open;
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      sent[s] = page_starts[s];
+    wait_settled(4000, "before the set write stalls");
+    if (slices.size() == 1)
+      gapless_slice = slices[0];
+    /*verilator unroll_disable*/ for (int parity = 0; parity < 2; parity++) begin
+      /*verilator unroll_disable*/ for (int h = 0; h < HOLDS; h++) begin
+        /*verilator unroll_disable*/ foreach (slices[i]) begin
+          while (sent[slices[i]] - page_starts[slices[i]] < 2) begin
+            send_page(slices[i], random_below(6));
+            sent[slices[i]]++;
+          end
+        end
+        give_up = cycle + 8000;
+        do begin
+          @(negedge clk);
+          open = 0;
+          /*verilator unroll_disable*/ foreach (slices[i])
+            if (model.write_kind[slices[i]] >= 0)
+              open++;
+        end while (cycle < give_up && !(open == slices.size() && wr_valid && cycle % 2 == parity));
+        if (cycle >= give_up) begin
+          fail($sformatf("set write stalls: %0d of %0d slices writing, none held %0d cycles", open, slices.size(),
+                         HOLD_LENGTHS[h]));
+          break;
+        end
+        wr_low_left = HOLD_LENGTHS[h];
+        while (wr_low_left != 0)
+          @(posedge clk);
+        wait_cycles(random_below(16));
+      end
+    end
+    wait_settled(40000, $sformatf("set write stalls with %0d slices writing", slices.size()));
+    gapless_slice = -1;
+    $display("set write stalls: %0d holds of 1 to 300 cycles with %0d slices writing", 2 * HOLDS, slices.size());
+  endtask
+
+  // wr_ready low for 600 cycles while the writer holds every place of the port and the slice under test
+  // fills both its halves: the tested slice asks for a whole half and is granted nothing until the hold ends.
+  task automatic hold_with_places_taken(input int writer, input int tested);
+    longint returned;
+    longint full_cycle;
+    longint writer_beats;
+    longint give_up;
+    wait_settled(4000, "before the hold with every place taken");
+    returned = beats_returned;
+    send_page(writer, 0);
+    while (beats_returned - returned < 256)
+      @(posedge clk);
+    returned = beats_returned;
+    send_page(tested, 1);
+    send_page(tested, 2);
+    while (model.write_kind[writer] != 0 || model.write_next[writer] < 8)
+      @(posedge clk);
+    hold_write_port(600);
+    full_cycle = -1;
+    while (wr_low_left != 0) begin
+      @(posedge clk);
+      if (full_cycle < 0 && beats_returned - returned >= 512)
+        full_cycle = cycle;
+    end
+    if (full_cycle < 0 || cycle - full_cycle < 16)
+      fail($sformatf("hold with every place taken: slice %0d had %0d of 512 beats when wr_ready rose", tested,
+                     beats_returned - returned));
+
+    // The first beats after the hold are the writer's, out of the places it held and the output register
+    writer_beats = 0;
+    give_up = cycle + 4000;
+    while (model.write_kind[tested] < 0 && cycle < give_up) begin
+      @(posedge clk);
+      if (wr_valid && wr_ready && wr_tag[11:9] == 3'(writer))
+        writer_beats++;
+    end
+    if (writer_beats < WR_PLACES + 1)
+      fail($sformatf("hold with every place taken: slice %0d wrote after %0d beats of slice %0d", tested,
+                     writer_beats, writer));
+    $display("hold with every place taken: %0d beats of slice %0d before the first of slice %0d", writer_beats,
+             writer, tested);
+    wait_settled(20000, "hold with every place taken");
   endtask
 
   // ---------------------------------------------------------------------------------------------
