@@ -261,6 +261,16 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        and fails on any request offered after the answer until the soft reset ends.
      - ``resets`` catches the second in the simulator (seeds 1 and 2: 144 and 136 errors on the mutant, a pass
        on the design). The first stays listed.
+   * - OR-9
+     - low
+     - The mutant check of release 2.0's RTL leaves two survivors at each level (28 of 30 caught, 20 of 20
+       control mutants caught), four in all: the reset term of a port buffer entry's clock gate enable
+       (``wr_buffer.sv``), which only adds clock edges in reset to entries that are read behind their
+       count, the reset term of a gate enable in ``slice_clock.sv``, an unused bit of the table SRAM's
+       wrapper and the slice's root gate held open, which show only in power or in the table SRAM's
+       contents, as in OR-8.
+     - None in the design.
+     - Listed here as a weakness of the bench.
    * - WR-1
      - medium
      - The plan said reads keep the two-entry queue full. At one pop a cycle it holds one row and one read
@@ -270,8 +280,9 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        less the pop that the grant flop announces, holds fewer than two rows, and its row is written at the
        next edge. Every grant is answered, and the RTL asserts that a grant never finds the queue empty and
        that no slot reaches the port empty.
-     - ``stalls`` (``wr_ready`` low long enough to fill every queue, then grants every cycle), with the
-       RTL's protocol checks in every run.
+     - ``stalls`` (``wr_ready`` low for 1 to 12, 20, 40 and 300 cycles on both cycle parities with one, two
+       and eight slices writing; a lone slice's page shows no gap after a 300-cycle hold), with the RTL's
+       protocol checks in every run.
    * - WR-2
      - high
      - The end of a stream's turn was not defined. Ended at the read of row 255, a flush beat could take the
@@ -281,8 +292,10 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - A page's turn ends when its last row is written into the queue, the next half starts only after the
        previous half's last read, and a read in flight holds a queue place. At most 258 requests wait for
        a slice, which the RTL asserts.
-     - ``turns`` (the page-to-flush turn at every cycle offset around row 255, with ``wr_ready`` low 0 to 3
-       cycles) and ``stalls`` (``wr_ready`` low for 600 cycles with every queue and both halves full).
+     - ``turns`` (a flush reaching the port 0 to 12 cycles after row 255 with ``wr_ready`` low 0 to 3
+       cycles, 52 cases, and row 255 and flush beat 0 granted on consecutive edges) and ``stalls``
+       (``wr_ready`` low for 600 cycles while one slice holds every place of the port and another fills
+       both its halves).
    * - WR-3
      - low
      - Lesser faults of wording and counting: the credit table gave the write loop as 10 cycles (it is 9),
