@@ -263,12 +263,10 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        on the design). The first stays listed.
    * - OR-9
      - low
-     - The mutant check of release 2.0's RTL leaves two survivors at each level (28 of 30 caught, 20 of 20
-       control mutants caught), four in all: the reset term of a port buffer entry's clock gate enable
-       (``wr_buffer.sv``), which only adds clock edges in reset to entries that are read behind their
-       count, the reset term of a gate enable in ``slice_clock.sv``, an unused bit of the table SRAM's
-       wrapper and the slice's root gate held open, which show only in power or in the table SRAM's
-       contents, as in OR-8.
+     - The mutant check of release 2.0 leaves two survivors at each level (28 of 30 caught, 20 of 20 control
+       mutants). Three are the mutants of OR-8. The new one is the reset term of a port buffer entry's
+       clock gate enable stuck at 0 (``wr_buffer.sv``), which only takes away clock edges in reset from
+       entries that have no reset and are read only behind the buffer's count.
      - None in the design.
      - Listed here as a weakness of the bench.
    * - WR-1

@@ -51,12 +51,12 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
      - ``make check-lef``. Outline, extent and every pin shape and label agree with the GDS (runs/010).
    * - ``kvg_slice_ss.lib``, ``kvg_slice_tt.lib``, ``kvg_slice_ff.lib``
      - slice
-     - ``make slice-views``, one corner a session, with the extracted wires and the functional SDC without
-       its driving cells.
+     - ``make slice-views``, one corner a session, after the slice's sign-off run, on the sign-off's
+       extraction of that corner and the functional SDC without its driving cells.
      - The modelled clock latency against flat timing in each of the eight placements at SS and FF, at
-       most 2.6 ps apart against the 25 ps allowed (runs/010). The engine is synthesized, laid out and
-       signed off with them (runs/010). Their data arcs are not compared with flat timing, but flat setup
-       and hold across both levels are checked on their own (runs/010).
+       most 1.9 ps apart against the 25 ps allowed (runs/018). The engine is synthesized, laid out and
+       signed off with them, and ``make check-view`` compares the engine's ports, which pass through them,
+       with flat timing (runs/018).
    * - ``kvg_top_ss.lib``, ``kvg_top_tt.lib``, ``kvg_top_ff.lib``
      - top
      - ``make top-views``, one corner a session, after the engine's sign-off run, on the sign-off's extraction
@@ -64,13 +64,11 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        moved by its derated share, the slices' internal latency counted. The views leave out path exceptions
        given with ``-through`` or ``-to``, so they may be slightly tighter than the engine.
      - ``make check-view``, against flat timing of the routed engine on the sign-off's netlists and extraction
-       at SS and FF, port by port. Every functional port and the top's own scan chains agree within 5 ps, and
-       the clock tree paths within 2.8 ps. The slices' scan ports (``scan_in`` and ``scan_out`` bits 0 to 31)
-       carry the slice's release 1.0 view and are up to 9.1 ps off flat, judged against 10 ps. The two resets
-       are bounded with ``-ignore_clock_latency``, which the view's arcs cannot carry, so a parent that applies
-       the same bound reads the clock latency (about 430 ps at SS on ``rst_n``) as margin. A chip timer must
-       time the resets against the view's setup arc, which counts from the clock pin, not with that bound
-       (runs/012, runs/014).
+       at SS and FF, port by port, every port judged at 5 ps, the resets with their clock latency counted on
+       both sides. In release 2.0 every port agrees within 3.0 ps and the clock tree paths within 2.4 ps,
+       except the setup of ``scan_in[11]``, which the view gives 5.9 ps more than flat timing at SS and
+       5.0 ps more at FF, so the check fails there (runs/018). A chip timer should allow 6 ps on that scan
+       input.
    * - ``kvg_slice_logical.v``, ``kvg_top_logical.v``
      - both
      - The sign-off's export of the final database (``layout/final.v`` of each level's run), without tap and
@@ -188,7 +186,7 @@ Scan
 
 Scan is full scan with muxed scan flops and no lockup latches, and every chain stays in one clock domain.
 ``scan_en`` high selects shift and opens every clock gate. The engine has 41 chains, and the longest one
-sets the shift length of a pattern, 1,487 cycles.
+sets the shift length of a pattern, 1,489 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -201,15 +199,15 @@ sets the shift length of a pattern, 1,487 cycles.
    * - 4s + k (s = 0 to 7, k = 0 to 3)
      - ``clk``
      - Chain k of slice s, wired straight through the top.
-     - 1,486 (k = 0, 2), 1,487 (k = 1, 3)
+     - 1,488 (k = 0, 2), 1,489 (k = 1, 3)
    * - 32
      - ``clk``
      - The top's core chain of strip 1 of 8, the westmost.
-     - 1,456
+     - 1,135
    * - 33
      - ``clk``
      - Core chain, strip 2.
-     - 1,456
+     - 1,135
    * - 34
      - ``ring_clk``
      - The top's ring chain.
@@ -217,33 +215,32 @@ sets the shift length of a pattern, 1,487 cycles.
    * - 35
      - ``clk``
      - Core chain, strip 3.
-     - 1,456
+     - 1,136
    * - 36
      - ``clk``
      - Core chain, strip 4.
-     - 1,456
+     - 1,135
    * - 37
      - ``clk``
      - Core chain, strip 5.
-     - 1,456
+     - 1,135
    * - 38
      - ``clk``
      - Core chain, strip 6.
-     - 1,456
+     - 1,136
    * - 39
      - ``clk``
      - Core chain, strip 7.
-     - 1,456
+     - 1,135
    * - 40
      - ``clk``
      - Core chain, strip 8, the eastmost.
-     - 1,457
+     - 1,136
 
 The chains are stitched by location after global placement, and the RTL ties ``scan_out`` to 0 until
 then. Every flop of both levels is a scan flop on a chain, the six registers of the core down flag included.
 The lengths are those of the routed netlists of both levels, which the project's scan shift check traced and
-shifted without a wrong or unknown bit in Runs, record 017 (both levels laid out anew from the RTL of
-release 1.1). The clock stage orders each of the top's chains again by clock leaf but keeps its flops and its
+shifted without a wrong or unknown bit in Runs, record 018 (release 2.0). The clock stage orders each of the top's chains again by clock leaf but keeps its flops and its
 ends. No chain ends on a synchronizer's first stage.
 
 Bits 35 to 40 were added after the RTL freeze, when the top's two core chains of 5,823 flops each were split

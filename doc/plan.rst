@@ -115,45 +115,51 @@ record 001). MERGE_LANES lives in ``kvg_pkg`` and may be 1 or 2. One lane gives 
 the estimate against 1,402 over for two lanes, and a partial would take 128 cycles instead of 64, so
 MERGE_LANES is 2, its largest value. The merge unit alone is about 23,000 cells of the slice.
 
-The top is near twice its estimate. It synthesizes to 23,729 cells and 12,001 registers with the slices as
-black boxes, and most of those registers are the buffers behind the write and partial credits. The
-write-stream multiplexer holds 6,476 of them (two write slots of 266 bits for each slice and a two-entry
+In release 1.x the top came to near twice its estimate, 23,736 cells and 12,001 registers with the slices
+as black boxes, and most of those registers were the buffers behind the write and partial credits. The
+write-stream multiplexer held 6,476 of them (two write slots of 266 bits for each slice and a two-entry
 stage buffer of 269 bits in each column), and the partial router 1,840 (its pin register, skid buffer and
-column registers, 258 bits each).
+column registers, 258 bits each). Release 2.0's write path (section Write path) holds 4,182 registers
+(the port buffer's 2,690, the output register's 270, four stage registers of 269 bits with their valid
+bits, and 142 grant, request, count and pointer registers), so the top now synthesizes to 21,484 cells
+and 9,441 registers.
 
 Placement adds buffers on the long spine nets and at the ports, and the clock and hold steps add the trees,
-the delay matching of the top's columns and the hold buffers. At the top, buffers and delay cells are 12,367
-of the placed cells after placement and 24,061 at the end. We therefore plan from here on with the sizes of
-the signed-off slice (Runs, record 005) and the routed engine (Runs, record 006), both with MERGE_LANES = 2.
+the delay matching of the top's columns and the hold buffers. At the top, buffers and delay cells are
+10,224 of the placed cells after placement and 19,776 at the end. The table gives release 1.0's sizes
+(Runs, record 010, whose layouts release 1.1 kept but for its ECO) and release 2.0's (Runs, record 018),
+both with MERGE_LANES = 2.
 
-.. list-table:: Planned sizes in cells
+.. list-table:: Sizes in cells
    :header-rows: 1
-   :widths: 16 18 18 24 24
+   :widths: 16 18 22 22 22
 
    * - Level
      - First estimate
-     - Synthesized
-     - Placed, after placement
-     - Placed, final database
+     - Synthesized, 1.0 and 2.0
+     - Placed after placement, 1.0 and 2.0
+     - Placed in the final database, 1.0 and 2.0
    * - Slice
      - 26,000
-     - 27,450
-     - 31,027
-     - 34,795
+     - 27,456 and 27,628
+     - 31,027 and 30,677
+     - 34,795 and 33,995
    * - Top
      - 12,000
-     - 23,729
-     - 36,117
-     - 47,812
+     - 23,736 and 21,484
+     - 36,066 and 31,716
+     - 47,775 and 41,270
    * - Engine
      - 220,000
-     - 243,329
-     - 284,333
-     - 326,172
+     - 243,384 and 242,508
+     - 284,282 and 277,132
+     - 326,135 and 313,230
+
+The engine is still about 42% over the first estimate, because the slice's merge unit and the spine's
+repair and hold buffers came out larger than planned, and no limit binds the engine's total.
 
 Synthesized counts are the sign-off's, without buffers and ties. Placed counts are the standard cells in the
-flow's ``3_place.odb`` and ``final.odb`` of each level, without tap cells (2,525 a slice and 4,458 at the
-top) and without fill (110,507 and 902,876 in the final databases). The engine counts eight slices and the
+flow's ``3_place.odb`` and ``final.odb`` of each level, without tap cells and fill. The engine counts eight slices and the
 top. The sign-off's size check allows 1.5 times the cells setting of its limits, which is 52,000 a slice and
 24,000 at the top, so 78,000 and 36,000 synthesized cells.
 
@@ -1500,42 +1506,37 @@ One RTL change has been made since the freeze, and its reason is a design review
 review, row CR-1). The review found that the top's two core scan chains held 5,823 flops each, four times
 the 1,486 of a slice chain, so the top's chains alone set the engine's shift time. We therefore widened
 ``scan_in`` and ``scan_out`` from 35 to 41 bits. The top's core flops now form eight chains on bits 32, 33
-and 35 to 40, cut into strips of equal count along the spine (1,456 and 1,457 flops in Runs, record 017),
+and 35 to 40, cut into strips of equal count along the spine (1,135 and 1,136 flops in release 2.0, Runs, record 018),
 and bit 34 keeps the ring chain, so no bit that existed before changed its meaning. The longest chain of the engine is now a
-slice chain of 1,487 flops, against 5,823 before. The chain lengths are listed in the integration notes,
+slice chain of 1,489 flops in release 2.0, against 5,823 before. The chain lengths are listed in the integration notes,
 section Scan. Runs, records 006 and 007 describe the engine before this change, and records 010 and 011 the
 released engine with it.
 
 The second change is the core down flag of release 1.1 (section Core down flag), whose reason is review
-finding OR-7. It changes only the ring node and the register file, and it is made as a functional ECO on the
-routed engine of release 1.0 (``flow/kvg_top/eco.tcl``), which ``make`` rebuilds from the release commit's own
-files. The ECO copies the changed cones of the new synthesized netlist into that database, removes the
-logic that no longer drives anything, places the new cells in free sites near their loads with every
-start cell locked, clocks each new register from the leaf net of a register beside it, routes only the
-touched nets again and repairs timing on the patched paths.
+finding OR-7. It changed only the ring node and the register file, and release 1.1 made it as a functional
+ECO on the routed engine of release 1.0 (``flow/kvg_top/eco.tcl``, Runs, record 013). In release 1.1 its six
+new registers were on no scan chain, because the ECO kept every released chain as it was.
 
-In release 1.1 the six new registers (the flag, its two-flop synchronizer in the ring node, the echo flop
-and the echo's two-flop synchronizer in the register file) are on no scan chain, because the ECO kept every
-released chain as it was. From release 2.0 on, the engine is laid out anew from its RTL and the six join the
-chains like every other flop: the ring node's three the ring chain and the register file's three a core
-chain. No chain ends on a synchronizer's first stage. A layout of the current RTL in the new flow shifts
-every chain through without a wrong bit (Runs, record 017).
+The third change is the write path of release 2.0 (section Write path), whose reason is review finding
+OR-6. It changes write-out in the slice, the slice's write ports (``wr_request`` and ``wr_grant`` in place
+of ``wr_credit``) and the top's write-stream multiplexer and column stages. No other RTL changed. Both
+levels are laid out anew from the RTL. The six registers of the core down flag now join the chains like
+every other flop, the ring node's three the ring chain and the register file's three a core chain, and no
+chain ends on a synchronizer's first stage. The ECO stage stays for a later functional change on a routed
+engine (``make top-eco`` with ``ECO_START_DIR``).
 
-The slice is built to GDS and signed off (Runs, records 005, 010 and 011). The whole sign-off passes with
-setup +55.4 ps at SS and hold +5.7 ps at FF, a clock insertion of 274 ps and a skew of 27.7 ps with the
-slice alone, and a static drop of 0.88% against its 1.0% share. Its clock tree has the root gate and the port gates at the clock
-pin and the unit gates below the root gate, with the table SRAM and the register file buffered onto the
-register tree. Hold repair uses delay cells, 4.9% of the slice's cell area.
+The slice is built to GDS and signed off (Runs, record 018). Its whole sign-off passes with setup +64.8 ps at
+SS and hold +6.1 ps at FF, a clock insertion of 242 ps and a skew of 26.1 ps with the slice alone, and a
+static drop of 0.88% against its 1.0% share. Its clock tree has the root gate and the port gates at the
+clock pin and the unit gates below the root gate, with the table SRAM and the register file buffered onto
+the register tree.
 
 The engine is routed with the eight slices and its GDS merged with the slice's. A hand-placed trunk takes
 ``clk`` from the south pin up the middle channel to the spine centre and along the spine to four column
-taps. From a clean checkout of commit 63e4fc1, ``make signoff`` rebuilt both levels, both whole sign-offs
-passed and every own check across both levels passed (flat timing, the clock report by slice and macro, the
-cell mix, idle power, the scan shift, the drop report and the LEF against the GDS), in Runs, record 010. The
-release sign-off of both levels on that build passed in Runs, record 011. Release 1.1 (the core down flag)
-was built the same way from a clean checkout of commit 00f65ab, which rebuilt release 1.0's engine from its
-own commit and applied the ECO: both whole sign-offs passed, the engine's ``frozen`` check against release
-1.0's database among them, and every own check passed (Runs, records 013 and 014). The engine's setup at SS
-went from +127.9 ps to +97.3 ps, set by the patched head-group path, and every other figure of the
-specification's targets stayed within 0.6 ps of release 1.0. ``signoff/pending`` is empty.
-In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.
+taps. From a clean checkout of commit b26dd9f, ``make signoff`` built both levels and both whole sign-offs
+passed (Runs, record 018). The own checks passed (flat timing, the clock report by slice and macro, the cell
+mix, idle power, the scan shift, the drop report and the LEF against the GDS) except the engine's views
+against flat timing, which are 5.9 ps off on the setup of one scan input, ``scan_in[11]``, against the
+project's 5 ps. The engine's setup at SS is +149.2 ps and its hold at FF
++7.6 ps. ``signoff/pending`` is empty. Releases 1.0 and 1.1 are rebuilt from their own commits, as the
+README says. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.

@@ -219,3 +219,13 @@ beside this file.
      - 0 (global route)
      - not run
      - 163,821 die
+   * - `018 <018-clean-signoff.rst>`_
+     - b26dd9f
+     - both
+     - release 2.0 from a clean checkout, whole sign-off of both levels and every own check
+     - +0.065 / +0.149
+     - 0
+     - +0.006 / +0.008 (FF)
+     - 0
+     - 0
+     - 15,319 / 163,821 die (33,995 / 41,270 cells)
