@@ -117,7 +117,7 @@ MERGE_LANES is 2, its largest value. The merge unit alone is about 23,000 cells 
 
 In release 1.x the top came to near twice its estimate, 23,736 cells and 12,001 registers with the slices
 as black boxes, and most of those registers were the buffers behind the write and partial credits. The
-write-stream multiplexer held 6,476 of them (two write slots of 266 bits for each slice and a two-entry
+write-stream multiplexer held 6,748 of them (two write slots of 266 bits for each slice and a two-entry
 stage buffer of 269 bits in each column), and the partial router 1,840 (its pin register, skid buffer and
 column registers, 258 bits each). Release 2.0's write path (section Write path) holds 4,182 registers
 (the port buffer's 2,690, the output register's 270, four stage registers of 269 bits with their valid
@@ -676,7 +676,7 @@ Designs compared
 ~~~~~~~~~~~~~~~~
 
 We compared three ways to let a lone slice write one beat a cycle. Register counts are for the write path
-of the top, against 6,476 in release 1.1 (two slots of 266 bits a slice in each column and a two-entry
+of the top, against 6,748 in release 1.1 (two slots of 266 bits a slice in each column and a two-entry
 stage buffer of 269 bits a column).
 
 .. list-table::
