@@ -529,7 +529,7 @@ max = 272
 # Flat timing: a branch of the slice's clock tree built of the smallest buffer, so its flops clock late
 [[fault]]
 name = "slice_clock_branch_downsized"
-build = '''sed -i 's/^ BUFx12f_ASAP7_75t_L clkbuf_5_2__f__06555_ / BUFx2_ASAP7_75t_L clkbuf_5_2__f__06555_ /' build/checks/inputs/kvg_slice/layout/final.v && grep -q ' BUFx2_ASAP7_75t_L clkbuf_5_2__f__06555_ ' build/checks/inputs/kvg_slice/layout/final.v'''
+build = '''sed -i 's/^ BUFx12f_ASAP7_75t_L clkbuf_3_4__f__06563_ / BUFx2_ASAP7_75t_L clkbuf_3_4__f__06563_ /' build/checks/inputs/kvg_slice/layout/final.v && grep -q ' BUFx2_ASAP7_75t_L clkbuf_3_4__f__06563_ ' build/checks/inputs/kvg_slice/layout/final.v'''
 command = "make --no-print-directory check-flat CHECK_RUNS=build/checks/inputs"
 says = "FAIL: hold misses by"
 release = true
