@@ -1537,6 +1537,7 @@ taps. From a clean checkout of commit b26dd9f, ``make signoff`` built both level
 passed (Runs, record 018). The own checks passed (flat timing, the clock report by slice and macro, the cell
 mix, idle power, the scan shift, the drop report and the LEF against the GDS) except the engine's views
 against flat timing, which are 5.9 ps off on the setup of one scan input, ``scan_in[11]``, against the
-project's 5 ps. The engine's setup at SS is +149.2 ps and its hold at FF
+project's 5 ps. The release run of the slice passed, and the engine's failed on two planted faults, one of
+which the view check's failure blocks (Runs, record 019). The engine's setup at SS is +149.2 ps and its hold at FF
 +7.6 ps. ``signoff/pending`` is empty. Releases 1.0 and 1.1 are rebuilt from their own commits, as the
 README says. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.

@@ -229,3 +229,13 @@ beside this file.
      - 0
      - 0
      - 15,319 / 163,821 die (33,995 / 41,270 cells)
+   * - `019 <019-release.rst>`_
+     - d27b10e
+     - both
+     - release 2.0 sign-off on the build of 018: slice PASS, engine FAIL on two faults
+     - +0.065 / +0.149
+     - 0
+     - +0.006 / +0.008 (FF)
+     - 0
+     - 0
+     - as 018
