@@ -57,7 +57,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS)/kvg_slice.lef $(TO
 
 # Placement: global placement, scan stitch, repair, legal placement and the spine's route estimate
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_SCRIPTS) flow/kvg_top/place.tcl flow/kvg_top/scan.tcl \
-		flow/kvg_top/spine_use.tcl
+		flow/kvg_top/port_buffers.tcl flow/kvg_top/spine_use.tcl
 	@echo "kvg_top: placement, log in $(TOP_DIR)/3_place.log"
 	@$(top_env) $(pnr_run) flow/kvg_top/place.tcl > $(TOP_DIR)/3_place.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/3_place.log; exit 1)
@@ -75,7 +75,7 @@ TOP_VIEWS := $(SLICE_VIEWS)/kvg_slice_ss.lib $(SLICE_VIEWS)/kvg_slice_ff.lib
 
 # Clock trunk, trees and delay matching, then repair at SS and FF
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/kvg_top/clock.tcl flow/kvg_top/clock_groups.tcl flow/kvg_top/scan.tcl \
-		flow/kvg_top/spine_use.tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+		flow/kvg_top/port_buffers.tcl flow/kvg_top/spine_use.tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_VIEWS)
 	@echo "kvg_top: clock tree, log in $(TOP_DIR)/4_cts.log"
 	@$(top_env) $(pnr_run) flow/kvg_top/clock.tcl > $(TOP_DIR)/4_cts.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/4_cts.log; exit 1)

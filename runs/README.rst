@@ -239,3 +239,13 @@ beside this file.
      - 0
      - 0
      - as 018
+   * - `020 <020-port-buffers.rst>`_
+     - (this record's commit)
+     - kvg_top
+     - port buffers on their ports; timing group of sign-off, check-view and check-flat PASS
+     - +0.137
+     - 0
+     - +0.007 (FF)
+     - 0
+     - not run
+     - as 018

@@ -323,8 +323,15 @@ foreach bit {32 33 34 35 36 37 38 39 40} {
         $si connect $previous
         set previous [[iterm_of $flop QN] getNet]
     }
+    # The scan output's port buffer is held against repair since placement, not against the new order.
+    if {$tail ne $out_net} {
+        [$tail getInst] setDoNotTouch 0
+    }
     $tail disconnect
     $tail connect $previous
+    if {$tail ne $out_net} {
+        [$tail getInst] setDoNotTouch 1
+    }
     puts "clock: scan chain $bit of [llength $order] flops over [dict size $ranks] clock leaves"
 }
 
@@ -371,19 +378,11 @@ unset_case_analysis [get_ports scan_en]
 
 # Port buffers
 # Repair took the buffer off part_valid as if it served no purpose, and sign-off wants one at every port.
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [$inst getName] ni $tree_cells} {
-            lappend port_buffers [$inst getName]
-        }
-    }
-}
-set_dont_touch [lsort -unique $port_buffers]
-puts "clock: [llength [lsort -unique $port_buffers]] port buffers kept"
+# Placement kept them already; the tree's cells on the clock ports are left out.
+source flow/kvg_top/port_buffers.tcl
+set port_buffers [port_buffer_names $tree_cells]
+set_dont_touch $port_buffers
+puts "clock: [llength $port_buffers] port buffers kept"
 
 # Timing repair
 # Hold waits for the extracted routes, where the trees' arrivals are known.

@@ -60,6 +60,36 @@ global_placement -timing_driven -incremental -density $density
 # Every port gets a buffer. scan_en reaches every flop, so a fan-out limit gives it a buffer tree.
 estimate_parasitics -placement
 buffer_ports
+
+# Port buffers at their ports
+# buffer_ports leaves alone a port whose net already drives a single buffer, as synthesis gave 50 of the inputs
+# (most of the scan inputs among them), and global placement had put those up to 83 um inside. The engine's
+# view gives each port one lumped pin load, which over such a wire timed scan_in[11] 5.9 ps apart from flat
+# timing (Runs, record 020). Every port buffer moves onto its port, and repair keeps it there from here on.
+source flow/kvg_top/port_buffers.tcl
+set port_buffers [port_buffer_names]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set pin [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] ni $port_buffers} continue
+        set master [$inst getMaster]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        if {abs($x - [lindex [$inst getLocation] 0]) + abs($y - [lindex [$inst getLocation] 1]) > 2000} {
+            incr moved
+        }
+        $inst setLocation $x $y
+    }
+}
+detailed_placement
+set_dont_touch $port_buffers
+puts "place: [llength $port_buffers] port buffers kept at their ports, $moved of them moved there"
 set_max_fanout 24 [current_design]
 repair_design
 detailed_placement
