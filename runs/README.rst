@@ -240,7 +240,7 @@ beside this file.
      - 0
      - as 018
    * - `020 <020-port-buffers.rst>`_
-     - (this record's commit)
+     - a13b1c6
      - kvg_top
      - port buffers on their ports; timing group of sign-off, check-view and check-flat PASS
      - +0.137
@@ -249,3 +249,13 @@ beside this file.
      - 0
      - not run
      - as 018
+   * - `021 <021-clean-signoff.rst>`_
+     - a13b1c6
+     - both
+     - release 2.0 from a clean checkout: SIGNOFF PASS both, every own check PASS
+     - +0.065 / +0.137
+     - 0
+     - +0.006 / +0.007 (FF)
+     - 0
+     - 0
+     - 15,319 / 163,821 die (33,995 / 41,115 cells)

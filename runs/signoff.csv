@@ -27,16 +27,16 @@ kvg_top,bench_lone_page_cycles,271
 kvg_top,bench_merge_cycles,64
 kvg_top,bench_page_cycles,256
 kvg_top,bench_request_latency,6
-kvg_top,cell_area_um2,6097.3
+kvg_top,cell_area_um2,6092.24
 kvg_top,core_area_um2,163203
 kvg_top,die_area_um2,163821
 kvg_top,excepted_endpoints,336
 kvg_top,exceptions,14
-kvg_top,hold_slack_ns,0.00763
+kvg_top,hold_slack_ns,0.007381
 kvg_top,max_delays_ns,11.25
 kvg_top,period_ns,1.25
-kvg_top,power_mw,269.589
-kvg_top,setup_slack_ns,0.149181
+kvg_top,power_mw,269.57
+kvg_top,setup_slack_ns,0.136623
 kvg_top,synth_cells,21484
 kvg_top,timed_endpoints,47910
-kvg_top,wire_length_um,842917
+kvg_top,wire_length_um,841208
