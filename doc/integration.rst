@@ -54,9 +54,9 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
      - ``make slice-views``, one corner a session, after the slice's sign-off run, on the sign-off's
        extraction of that corner and the functional SDC without its driving cells.
      - The modelled clock latency against flat timing in each of the eight placements at SS and FF, at
-       most 1.9 ps apart against the 25 ps allowed (runs/018). The engine is synthesized, laid out and
+       most 1.9 ps apart against the 25 ps allowed (runs/021). The engine is synthesized, laid out and
        signed off with them, and ``make check-view`` compares the engine's ports, which pass through them,
-       with flat timing (runs/018).
+       with flat timing (runs/021).
    * - ``kvg_top_ss.lib``, ``kvg_top_tt.lib``, ``kvg_top_ff.lib``
      - top
      - ``make top-views``, one corner a session, after the engine's sign-off run, on the sign-off's extraction
@@ -65,10 +65,9 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        given with ``-through`` or ``-to``, so they may be slightly tighter than the engine.
      - ``make check-view``, against flat timing of the routed engine on the sign-off's netlists and extraction
        at SS and FF, port by port, every port judged at 5 ps, the resets with their clock latency counted on
-       both sides. In release 2.0 every port agrees within 3.0 ps and the clock tree paths within 2.4 ps,
-       except the setup of ``scan_in[11]``, which the view gives 5.9 ps more than flat timing at SS and
-       5.0 ps more at FF, so the check fails there (runs/018). A chip timer should allow 6 ps on that scan
-       input.
+       both sides. In release 2.0 every port agrees within 3.1 ps at SS and 2.1 ps at FF, the clock tree paths
+       within 2.4 ps and the resets within 2.2 ps (runs/021). Every port's first cell inside the engine
+       stands on the port, so the view's lumped pin load holds (runs/020).
    * - ``kvg_slice_logical.v``, ``kvg_top_logical.v``
      - both
      - The sign-off's export of the final database (``layout/final.v`` of each level's run), without tap and
@@ -240,7 +239,7 @@ sets the shift length of a pattern, 1,489 cycles.
 The chains are stitched by location after global placement, and the RTL ties ``scan_out`` to 0 until
 then. Every flop of both levels is a scan flop on a chain, the six registers of the core down flag included.
 The lengths are those of the routed netlists of both levels, which the project's scan shift check traced and
-shifted without a wrong or unknown bit in Runs, record 018 (release 2.0). The clock stage orders each of the top's chains again by clock leaf but keeps its flops and its
+shifted without a wrong or unknown bit in Runs, record 021 (release 2.0). The clock stage orders each of the top's chains again by clock leaf but keeps its flops and its
 ends. No chain ends on a synchronizer's first stage.
 
 Bits 35 to 40 were added after the RTL freeze, when the top's two core chains of 5,823 flops each were split
@@ -258,29 +257,30 @@ delay of 0. They assume a BUFx4_ASAP7_75t_R driver on every input and a 5 fF loa
 
 The port clock latency of a clock is the mean arrival at the engine's own registers, from the clock pin
 (specification, section Port reference). The chip balances the registers that face the engine's ports to
-it. The flat timing across both levels measured it at SS and FF with ``make check-flat`` on the released
-layout (Runs, record 010, commit 63e4fc1), and at TT the sign-off's own run of that layout.
+it. The flat timing across both levels measured it on release 2.0's layout with ``make check-flat`` at SS
+and FF (Runs, record 021, commit a13b1c6), and at TT with the same script run at TT on that build.
 
 .. list-table:: Port clock latency
    :header-rows: 1
    :widths: 20 40 40
 
    * - Corner
-     - ``clk``, ps (11,646 registers)
-     - ``ring_clk``, ps (355 registers)
+     - ``clk``, ps (9,083 registers)
+     - ``ring_clk``, ps (358 registers)
    * - SS
-     - 462.5
-     - 143.6
+     - 431.5
+     - 152.4
    * - TT
-     - 349.3
-     - 102.1
+     - 324.7
+     - 108.2
    * - FF
-     - 282.8
-     - 79.5
+     - 265.1
+     - 84.2
 
-The engine's registers on port paths lie within 15 ps of the ``clk`` figure at every corner. On
-``ring_clk`` they spread from 82 ps before to 9 ps after it at SS, because some of the ring node's registers,
-such as that of ``ring_out_valid``, take the clock ahead of the node's clock gate.
+The engine's registers on port paths lie within 18 ps of the ``clk`` figure at every corner (from 12.3 ps
+before to 18.0 ps after it at SS). On ``ring_clk`` they spread from 84 ps before to 14 ps after it at SS,
+because some of the ring node's registers, such as that of ``ring_out_valid``, take the clock ahead of the
+node's clock gate.
 
 .. list-table::
    :header-rows: 1

@@ -126,8 +126,8 @@ and 9,441 registers.
 
 Placement adds buffers on the long spine nets and at the ports, and the clock and hold steps add the trees,
 the delay matching of the top's columns and the hold buffers. At the top, buffers and delay cells are
-10,224 of the placed cells after placement and 19,776 at the end. The table gives release 1.0's sizes
-(Runs, record 010, whose layouts release 1.1 kept but for its ECO) and release 2.0's (Runs, record 018),
+10,224 of the placed cells after placement and 19,623 at the end. The table gives release 1.0's sizes
+(Runs, record 010, whose layouts release 1.1 kept but for its ECO) and release 2.0's (Runs, record 021),
 both with MERGE_LANES = 2.
 
 .. list-table:: Sizes in cells
@@ -148,12 +148,12 @@ both with MERGE_LANES = 2.
      - 12,000
      - 23,736 and 21,484
      - 36,066 and 31,716
-     - 47,775 and 41,270
+     - 47,775 and 41,115
    * - Engine
      - 220,000
      - 243,384 and 242,508
      - 284,282 and 277,132
-     - 326,135 and 313,230
+     - 326,135 and 313,075
 
 The engine is still about 42% over the first estimate, because the slice's merge unit and the spine's
 repair and hold buffers came out larger than planned, and no limit binds the engine's total.
@@ -1506,7 +1506,7 @@ One RTL change has been made since the freeze, and its reason is a design review
 review, row CR-1). The review found that the top's two core scan chains held 5,823 flops each, four times
 the 1,486 of a slice chain, so the top's chains alone set the engine's shift time. We therefore widened
 ``scan_in`` and ``scan_out`` from 35 to 41 bits. The top's core flops now form eight chains on bits 32, 33
-and 35 to 40, cut into strips of equal count along the spine (1,135 and 1,136 flops in release 2.0, Runs, record 018),
+and 35 to 40, cut into strips of equal count along the spine (1,135 and 1,136 flops in release 2.0, Runs, record 021),
 and bit 34 keeps the ring chain, so no bit that existed before changed its meaning. The longest chain of the engine is now a
 slice chain of 1,489 flops in release 2.0, against 5,823 before. The chain lengths are listed in the integration notes,
 section Scan. Runs, records 006 and 007 describe the engine before this change, and records 010 and 011 the
@@ -1525,7 +1525,7 @@ every other flop, the ring node's three the ring chain and the register file's t
 chain ends on a synchronizer's first stage. The ECO stage stays for a later functional change on a routed
 engine (``make top-eco`` with ``ECO_START_DIR``).
 
-The slice is built to GDS and signed off (Runs, record 018). Its whole sign-off passes with setup +64.8 ps at
+The slice is built to GDS and signed off (Runs, record 021). Its whole sign-off passes with setup +64.8 ps at
 SS and hold +6.1 ps at FF, a clock insertion of 242 ps and a skew of 26.1 ps with the slice alone, and a
 static drop of 0.88% against its 1.0% share. Its clock tree has the root gate and the port gates at the
 clock pin and the unit gates below the root gate, with the table SRAM and the register file buffered onto
@@ -1533,11 +1533,12 @@ the register tree.
 
 The engine is routed with the eight slices and its GDS merged with the slice's. A hand-placed trunk takes
 ``clk`` from the south pin up the middle channel to the spine centre and along the spine to four column
-taps. From a clean checkout of commit b26dd9f, ``make signoff`` built both levels and both whole sign-offs
-passed (Runs, record 018). The own checks passed (flat timing, the clock report by slice and macro, the cell
-mix, idle power, the scan shift, the drop report and the LEF against the GDS) except the engine's views
-against flat timing, which are 5.9 ps off on the setup of one scan input, ``scan_in[11]``, against the
-project's 5 ps. The release run of the slice passed, and the engine's failed on two planted faults, one of
-which the view check's failure blocks (Runs, record 019). The engine's setup at SS is +149.2 ps and its hold at FF
-+7.6 ps. ``signoff/pending`` is empty. Releases 1.0 and 1.1 are rebuilt from their own commits, as the
+taps. The port buffers stand on their ports, so that each port's wire inside the engine is short and the
+engine's view, which gives a port one lumped pin load, agrees with flat timing (Runs, record 020). From a
+clean checkout of commit a13b1c6, ``make signoff`` built both levels, both whole sign-offs passed and every
+own check passed: flat timing, the clock report by slice and macro, the cell mix, idle power, the scan shift,
+the drop report, the LEF against the GDS and the engine's views against flat timing, every port within
+3.1 ps (Runs, record 021). The engine's setup at SS is +136.6 ps and its hold at FF +7.4 ps.
+Both release runs passed, with every planted fault caught (Runs, record 022). ``signoff/pending`` is
+empty. Releases 1.0 and 1.1 are rebuilt from their own commits, as the
 README says. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.

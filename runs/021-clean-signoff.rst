@@ -95,3 +95,19 @@ the request arbiter's output clock gate enable (``u_req_arbiter.u_output_gate.u_
 queue gates next; why that path came out 12.6 ps slower in the new placement was not traced. Placed cells are counted
 from each level's ``final.def`` without tap, fill and decap cells. The clock report by slice and SRAM pin is in
 ``021-clock-report-SS.txt`` and ``021-clock-report-FF.txt``, copied from ``build/checks/kvg_top``.
+
+Port clock latency
+------------------
+
+``make check-flat`` prints the mean clock arrival at the top's own registers, which chip integration balances
+to (``doc/integration.rst``, Port timing). At TT, ``checks/flat_timing.tcl`` was run by hand on this build in
+functional mode, after the release commit; it passed there as well.
+
+.. code-block:: text
+
+    kvg_top SS func reference clk: 431.5 ps, mean of 9083 registers; 957 port registers from 419.2 to 449.5 ps
+    kvg_top SS func reference ring_clk: 152.4 ps, mean of 358 registers; 136 port registers from 68.5 to 166.2 ps
+    kvg_top TT func reference clk: 324.7 ps, mean of 9083 registers; 957 port registers from 317.3 to 337.4 ps
+    kvg_top TT func reference ring_clk: 108.2 ps, mean of 358 registers; 136 port registers from 48.8 to 117.8 ps
+    kvg_top FF func reference clk: 265.1 ps, mean of 9083 registers; 957 port registers from 259.1 to 275.1 ps
+    kvg_top FF func reference ring_clk: 84.2 ps, mean of 358 registers; 136 port registers from 38.5 to 91.5 ps

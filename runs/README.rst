@@ -259,3 +259,13 @@ beside this file.
      - 0
      - 0
      - 15,319 / 163,821 die (33,995 / 41,115 cells)
+   * - `022 <022-release.rst>`_
+     - b000dcc
+     - both
+     - release 2.0 sign-off on the build of 021: SIGNOFF PASS both, faults 10 of 10 at the engine
+     - +0.065 / +0.137
+     - 0
+     - +0.006 / +0.007 (FF)
+     - 0
+     - 0
+     - as 021
