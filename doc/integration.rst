@@ -175,6 +175,13 @@ The engine relies on the following. The interface notes give each rule in full.
    * - Fabric, responses
      - The 16 beats of a request come in order, with ``fab_rsp_last`` on the sixteenth. Beats of different
        requests may interleave in any way.
+   * - Attention cores, write stream (``wr_``)
+     - Nothing on timing: ``wr_ready`` may stay low for any number of cycles or toggle every cycle, and no
+       beat is lost or repeated. The cores sort beats by ``wr_tag``, since the slices' streams interleave
+       beat by beat; within a slice pages and flushes come whole and in beat order, taking turns. A slice
+       writing alone sends one beat a cycle. After a core or soft reset the first beat at the port is beat
+       0 of a page or flush that started after the reset; a stream that the reset cut gets no ``wr_last``
+       and is sent again by software as above (interface notes, section Write stream).
    * - Partial sender
      - Every partial is a header beat and exactly 16 data beats. A partial of another length leaves the
        merge results of its slice undefined until the next core reset and can stall the partial link for
@@ -365,8 +372,8 @@ Limitations
 -----------
 
 Everything above is built by make from the repository. These limitations stay, each with its figure.
-The sign-off and the project's own checks report nothing open for the released layout (runs/010), and
-``signoff/pending`` is empty.
+The sign-off and the project's own checks report nothing open for release 2.0's layout (runs/021, and
+the release runs of runs/022), and ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +398,5 @@ The sign-off and the project's own checks report nothing open for the released l
      - Three mutants of the slice survive every bench run, a stuck write-data bit in the reserved bits 30 to
        27 of a block-table entry, a root clock gate held open, and a response payload gate held open out of
        reset.
-     - The bench catches 93.3% of all mutants and 100% in control logic at the slice, 96.7% and 100% at
-       the engine (runs/011). The open gates show only in clock power, the root gate's 1.8% of full load in
-       idle power for one slice (runs/010).
+     - The bench catches 93.3% of all mutants and 100% in control logic at each level (runs/022). The open
+       gates show only in clock power, within the slice's idle power of 1.4% of full load (runs/021).
