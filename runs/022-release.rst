@@ -46,3 +46,6 @@ proof.
 
 ``make handoff`` on this build gathered both levels' views and passed its LEF against GDS checks
 (``handoff: PASS``).
+
+A fresh clone of commit 308df8d, the first after the release with the README brought up to date, passed
+``bash .ci/run`` with an empty HOME in 10 min 55 s on 8 threads, with no other run on the machine.
