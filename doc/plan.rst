@@ -835,8 +835,9 @@ register file keeps a core-down flag, ``ring_down``, in the core domain:
 
 - it is set in every cycle in which the hard-reset register holds the reset, so every pin reset sets it;
 - it is cleared only when three things hold at once: the hard reset has ended, the register file's
-  registers have left reset one cycle or more before (the same condition that ends the error answers of the
-  core side), and the node's echo of the flag, synchronized into the core domain, is high;
+  registers have left reset three cycles or more before (two cycles after the core side's error answers
+  end, so that the flag stays up at least 10 ns after the hard reset in both speed grades), and the node's
+  echo of the flag, synchronized into the core domain, is high;
 - while it is high, the core side answers every access it takes with the error bit and performs none.
 
 The node synchronizes the flag into ``ring_clk`` (``down_seen``, two flops), delays it by one more ring flop
@@ -956,7 +957,7 @@ passes the node is there after edge 2, and a served access after edge 6 or 7.
      - See below.
 
 ``down_seen`` falls two to five ring cycles after the hard-reset register releases. The register file leaves
-reset 6 ``clk`` cycles after that register, the flag clears 2 cycles later when the echo is already high,
+reset 6 ``clk`` cycles after that register, the flag clears 4 cycles later when the echo is already high,
 and the node's synchronizer takes one to two ring edges more. After a reset shorter than about 20 ``clk``
 cycles, the echo arrives later than that and sets the upper end.
 
@@ -1495,6 +1496,158 @@ Credits
 The loop is the number of cycles from a credit's use to its return to the sender, without contention. For
 the write slots it counts from the grant register to the beat leaving the port buffer (G to G + 9). Since
 the arbiter reads the promised count from registers, a loop of 9 needs 10 places.
+
+Speed grades
+------------
+
+The engine is built in two speed grades from the same RTL, floorplan and outline. The 800 MHz grade
+(1.25 ns) is release 2.0, and the 900 MHz grade (1.111 ns at SS, 0.63 V, 100 C, hold at FF) is release 3.0.
+A layout closed at 1.111 ns also serves 800 MHz, because the delays outside the engine are fixed in ps, every
+share inside the engine grows with the period, and hold does not depend on it. The locked limits (a period
+of at most 1.25 ns) therefore hold for both grades.
+
+make takes the grade as ``GRADE`` (900 by default, or 800) and passes its core period in ps to synthesis,
+the layout flow, the own checks and the sign-off as ``KVG_PERIOD_PS`` (1111 or 1250). The functional
+constraints of both levels read the period from it and from nothing else. The table lists what the grade
+changes. The ring clock (100 MHz), scan shift (100 MHz), the uncertainty (40 ps setup, 10 ps hold), the
+delays outside the engine, insertion (600 ps) and skew (100 ps), hold buffers (under 8% a level), idle power
+(15% of full load), the drop shares (1.0% in a slice, 2.0% at the top), the request latency (7 cycles), the
+bench's figures, the floorplan and both outlines are the same in both grades.
+
+.. list-table:: What the grade changes
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 800 MHz
+     - 900 MHz
+   * - Core period at SS
+     - 1,250 ps
+     - 1,111 ps
+   * - Thresholds
+     - LVT, RVT clock gates
+     - LVT, RVT clock gates, SLVT in combinational logic (at most 25% of cells)
+   * - Top port shares inside the engine
+     - see the first table below
+     - see the first table below
+   * - Slice port budgets, 60% in and 70% out
+     - 750 / 500 ps in, 875 / 375 ps out
+     - 667 / 444 ps in, 778 / 333 ps out
+   * - Macro power for the drop, 256x128 / 256x32 / 64x64
+     - 5.0 / 2.0 / 1.0 mW
+     - 5.625 / 2.25 / 1.125 mW
+
+Port shares
+~~~~~~~~~~~
+
+Each top port group keeps the specification's outside delay in ps. What is left inside the engine is the
+period less that delay and the 40 ps setup uncertainty, counted from the port reference (section Port
+reference). The last column times release 2.0's routed engine at 1.111 ns (SS, the top's own registers
+with each slice by its view, Runs, record 023), so it shows what the new layout must gain.
+
+.. list-table:: Port shares inside the engine, ps
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - Group
+     - Outside
+     - Inside at 800 MHz
+     - Inside at 900 MHz
+     - Release 2.0's layout at 1.111 ns, worst slack
+   * - Descriptors
+     - 500
+     - 710
+     - 571
+     - +243.1 (``desc_data`` to the pin register)
+   * - Fabric
+     - 560
+     - 650
+     - 511
+     - -1.3 (``fab_req_ready`` to the arbiter's output clock gate)
+   * - Write stream
+     - 625
+     - 585
+     - 446
+     - +14.7 (``wr_ready`` to the output clock gate); outputs +151.2
+   * - Partial link
+     - 685
+     - 525
+     - 386
+     - +19.4 (``part_valid`` to the pin clock gate); ``part_ready`` +37.6 flat
+   * - Scan ports in functional mode, 20% outside
+     - 250 / 222
+     - 960
+     - 849
+     - not binding
+
+The ready inputs are the tight ones, because each drives the enable of a clock gate that sits at the top
+of its unit's tree. Its clock comes about 180 ps ahead of the port reference at SS, and the RVT gate wants
+about 60 ps of setup, so ``fab_req_ready`` has about 270 ps for its wire from the west edge and its logic.
+The layout at 1.111 ns keeps the ready inputs' logic short and near the gate, and may take SLVT cells there.
+The gates stay RVT cells, as the RTL's wrapper names them.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice's budget keeps its shares, 60% of the period outside on inputs and 70% on outputs, so at
+1.111 ns the top has 667 ps to reach a slice input and 778 ps from a slice output, and the slice keeps
+444 ps and 333 ps. Every slice port is a flop at the pin, so the slice side needs a clock-to-output or a
+setup time and a short wire. The top side holds the column registers (under 60 um from the pins) and the
+credit and status paths to the centre (about 260 um). Release 2.0's flat timing at 1.111 ns gave +20.6 ps
+between the levels, on a slice's write data into its column's stage register, which the new layout must
+raise. The shift mode budgets are unchanged (6,000 and 7,000 ps of 10 ns).
+
+The two one-cycle grant paths along the whole spine (section Grant loop), about 450 um each, have the
+period less 40 ps of uncertainty, about 1,000 ps after clock-to-output and setup. The port's grant register
+reaches column 0's grant register with a wire and buffers alone. Column 0's request registers feed the
+port's waiting counts, whose adders follow the wire, and at 1.111 ns on release 2.0's layout the worst of
+those paths has +37.0 ps.
+
+Thresholds
+~~~~~~~~~~
+
+Flops, the clock tree and the hold buffers stay LVT, and the clock gates RVT, in both grades. SLVT cells are
+given to synthesis and to setup repair for combinational logic only, so they land on the setup-critical
+cones: the merge lanes' multipliers and adders, the exp unit, the logic behind the register file's and the
+SRAMs' read data, and the ready inputs' paths to their clock gates. They are not wanted on hold-critical
+short paths, where a faster cell only costs hold buffers, and the clock tree gets none, because its LVT
+insertion already meets the 600 ps and a faster tree would move the slice latency that the top balances.
+The share counts the standard cells of a level, fill and taps left out, and the engine's share counts the
+top and eight slices. The own cell-mix check (``make check-cells``) fails above 25% for either level and
+for the engine. A first layout of the slice at 1.111 ns held 2,984 SLVT cells of 34,092 (8.8%).
+
+SLVT leaks several times more than LVT, so idle power rises with the SLVT share. It stays within 15% of full
+load as long as the share stays small, because full load at 900 MHz is 12.5% above 800 MHz while leakage is
+not.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Switching and internal power scale with the clock, so the engine's 269.6 mW at TT of release 2.0 becomes
+about 303 mW at 900 MHz. The specification's macro figures are full-load figures at 800 MHz, and at 900 MHz
+we take 5.625 mW for a 256x128 SRAM, 2.25 mW for a 256x32 SRAM and 1.125 mW for the register file. The
+sign-off's drop check keeps the locked 800 MHz macro figures and draws the logic's current at the bench's
+clock, which is the grade's. Since the grid is linear, the drop with every current scaled by 1.125 is
+1.125 times the drop, and the drop with only the macros scaled lies below that. The own drop report
+(``make check-ir``) therefore judges 1.125 times the sign-off's figure against each level's share.
+
+Release 2.0's slice dropped 0.88% and its top 1.63% (VDD). If everything scales, the slice reaches about
+0.99% of its 1.0% share and the top about 1.83% of its 2.0%. The slice is the tight one, with its worst
+node at the register file, and the slice's grid may need more metal there for the bound to hold.
+
+Core down flag
+~~~~~~~~~~~~~~
+
+The interface promises that ``down_seen`` falls two to five ring cycles after the core's hard reset ends
+(section Core down flag). The lower end holds only while the flag stays up for at least one ring cycle
+(10 ns) after the hard reset, since the node's synchronizer can take the flag's fall within a little more
+than one ring cycle. In release 2.0 the flag falls 8 ``clk`` cycles after the hard-reset register releases,
+which is exactly 10 ns at 800 MHz and 8.9 ns at 900 MHz, and the bench's reset runs at 1.111 ns see
+``down_seen`` low 1.99 ring cycles after the reset. The flag therefore waits until the register file's
+registers have been out of reset for three cycles instead of one, which makes 10 cycles, 12.5 ns at
+800 MHz and 11.1 ns at 900 MHz. The node refuses accesses for two more core cycles after a reset, and
+nothing else changes. This is the one RTL change of the grade, and both grades build from it (Design review, section
+Speed grades).
 
 State of the implementation
 ---------------------------
