@@ -75,6 +75,7 @@ module reg_file (
   logic in_soft;
   logic refused;
   logic core_rst_n_prev;
+  logic [1:0] core_rst_n_late;
 
   // Access decode
   logic [31:0] read_data;
@@ -138,8 +139,14 @@ module reg_file (
     .q(down_echo)
   );
 
+  // The flag stays up two cycles past the end of the core side's error answers, so that it falls at least
+  // 10 ns after the hard reset at either speed grade and down_seen never falls within two ring cycles of it.
   always_ff @(posedge clk) begin
-    ring_down <= !hard_rst_n || (ring_down && !(down_echo && rst_n && core_rst_n_prev));
+    core_rst_n_late <= {core_rst_n_late[0], core_rst_n_prev};
+  end
+
+  always_ff @(posedge clk) begin
+    ring_down <= !hard_rst_n || (ring_down && !(down_echo && rst_n && core_rst_n_prev && (&core_rst_n_late)));
   end
 
   // The ring side holds these stable while its request is high.
