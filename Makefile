@@ -11,6 +11,9 @@ THREADS ?= 8
 
 all: ci
 
+# speed grade: the core clock's period
+include flow/grade.mk
+
 # tool commands and options
 include tools/tools.mk
 
@@ -49,18 +52,18 @@ SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci-source slice-ci top-early
 
 ci-source:
-	signoff run signoff/kvg_slice.toml --only $(SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-kvg_slice
-	signoff run signoff/kvg_top.toml --only $(SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-kvg_top
+	signoff run signoff/kvg_slice.toml -D period_ps=$(KVG_PERIOD_PS) --only $(SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-kvg_slice
+	signoff run signoff/kvg_top.toml -D period_ps=$(KVG_PERIOD_PS) --only $(SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-kvg_top
 
 # The top's netlist for CI, with each slice a black box without timing, since CI does not route the slice
 TOP_EARLY_DIR := $(BUILD)/kvg_top_early
 
 top-early: $(TOP_EARLY_DIR)/synth.v
-	signoff run signoff/kvg_top.toml --early $< --out $(TOP_EARLY_DIR)/early > $(TOP_EARLY_DIR)/early.log 2>&1 \
+	signoff run signoff/kvg_top.toml -D period_ps=$(KVG_PERIOD_PS) --early $< --out $(TOP_EARLY_DIR)/early > $(TOP_EARLY_DIR)/early.log 2>&1 \
 	  || { tail -15 $(TOP_EARLY_DIR)/early.log; exit 1; }
 	@tail -1 $(TOP_EARLY_DIR)/early.log
 
-$(TOP_EARLY_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
+$(TOP_EARLY_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(GRADE_STAMP)
 	@mkdir -p $(@D)
 	SYNTH_TOP=kvg_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=kvg_slice \
 	SYNTH_LIBS="$(KIT_LIBS_SS) $(TOP_EXTRA_LIBS_SS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" \

@@ -58,10 +58,9 @@ check-view:
 	@$(call check_sessions,checks/view_ports.tcl,kvg_top,SS FF,func)
 	@$(call check_sessions,checks/engine_view.tcl,kvg_top,SS FF,func)
 
-# Cell mix of each level, the slice first, since the top's engine figure counts its eight copies. The kit's
-# SLVT cells are read as well, so that a layout holding any is counted instead of failing to load, and an
-# earlier run's figures are removed so that the engine figure never counts a stale slice.
-CHECK_CELL_LEFS := $(KIT_CELL_LEFS) $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+# Cell mix of each level, the slice first, since the top's engine figure counts its eight copies. An earlier
+# run's figures are removed so that the engine figure never counts a stale slice.
+CHECK_CELL_LEFS := $(KIT_CELL_LEFS)
 
 check-cells:
 	@failed=0; \

@@ -30,7 +30,7 @@ slice-final: $(SLICE_BUILD)/final.gds
 slice-views: $(SLICE_BUILD)/views/kvg_slice.lef
 
 # Synthesis at the slow corner
-$(SLICE_BUILD)/synth.v: $(SLICE_RTL) constraints/kvg_slice/func.sdc $(SYNTH_SCRIPT) flow/kit.mk
+$(SLICE_BUILD)/synth.v: $(SLICE_RTL) constraints/kvg_slice/func.sdc $(SYNTH_SCRIPT) flow/kit.mk $(GRADE_STAMP)
 	@mkdir -p $(@D)
 	@echo "synthesis: see $(@D)/synth.log"
 	@SYNTH_TOP=kvg_slice SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=constraints/kvg_slice/func.sdc \
@@ -82,7 +82,7 @@ $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_route.odb flow/kvg_slice/final.tcl $(
 
 # GDS: the final DEF merged with the cells' layouts. The kit draws no SRAM or register file, so those cells
 # stay empty.
-SLICE_CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+SLICE_CELL_GDS := $(KIT_CELL_GDS)
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/stream_gds.py
 	$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(SLICE_BUILD)/final.def -rd out=$@ \
 	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" \
@@ -125,7 +125,7 @@ $(SLICE_BUILD)/kvg_slice_route.png: $(SLICE_BUILD)/final.odb flow/picture.tcl
 # Whole sign-off of the slice from the files of the build folder (signoff/kvg_slice.toml). SIGNOFF_FLAGS adds
 # options, such as --record or --release. make slice-signoff always runs it; the views ask for a run only
 # where there is none newer than the GDS. A failed run's report is kept for reading.
-slice_signoff = signoff run signoff/kvg_slice.toml -D build=$(BUILD) --out $(SLICE_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) \
+slice_signoff = signoff run signoff/kvg_slice.toml -D build=$(BUILD) -D period_ps=$(KVG_PERIOD_PS) --out $(SLICE_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	> $(SLICE_BUILD)/signoff.log 2>&1; status=$$?; grep "^[A-Z]\+ \|^SIGNOFF" $(SLICE_BUILD)/signoff.log; exit $$status
 
 .PRECIOUS: $(SLICE_SIGNOFF_DIR)/report.json
@@ -148,7 +148,7 @@ slice-check: $(SLICE_BUILD)/3_place.odb
 	@grep "^utilization\|^scan\|^targets" $(SLICE_BUILD)/check_targets.log
 
 slice-early: $(SLICE_BUILD)/3_place.odb
-	signoff run signoff/kvg_slice.toml --early $(SLICE_BUILD)/3_place.def --out $(SLICE_BUILD)/early -j $(THREADS) > $(SLICE_BUILD)/early.log 2>&1 \
+	signoff run signoff/kvg_slice.toml -D period_ps=$(KVG_PERIOD_PS) --early $(SLICE_BUILD)/3_place.def --out $(SLICE_BUILD)/early -j $(THREADS) > $(SLICE_BUILD)/early.log 2>&1 \
 	  || { tail -15 $(SLICE_BUILD)/early.log; exit 1; }
 	@tail -1 $(SLICE_BUILD)/early.log
 

@@ -36,7 +36,7 @@ $(TOP_DIR)/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/
 	$(TOP_DIR)/6_eco.odb $(TOP_DIR)/final.odb: THREADS := $(TOP_THREADS)
 
 # Synthesis, with each slice a black box timed by its Liberty view
-$(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNTH_SCRIPT)
+$(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNTH_SCRIPT) $(GRADE_STAMP)
 	@mkdir -p $(TOP_DIR)
 	@echo "kvg_top: synthesis, log in $(TOP_DIR)/synth.log"
 	@SYNTH_TOP=kvg_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=kvg_slice \
@@ -139,7 +139,7 @@ $(TOP_DIR)/6_eco.odb: $(ECO_DIR)/patch.tcl flow/kvg_top/eco.tcl flow/kvg_top/fro
 # comes with it, is one of the floorplan's.
 KLAYOUT ?= klayout
 SLICE_GDS ?= $(BUILD)/kvg_slice/final.gds
-TOP_CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+TOP_CELL_GDS := $(KIT_CELL_GDS)
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/stream_gds.py flow/kvg_top/merge_gds.py
 	@test -f $(SLICE_GDS) || (echo "kvg_top: no slice GDS at $(SLICE_GDS)"; exit 1)
 	@echo "kvg_top: GDS, log in $(TOP_DIR)/gds.log"
@@ -158,5 +158,5 @@ $(TOP_DIR)/kvg_top_route.png: $(TOP_DIR)/final.odb flow/kvg_top/picture.tcl
 # Whole sign-off of the engine from the files of the build folder (signoff/kvg_top.toml), with SIGNOFF_FLAGS as
 # for the slice. Its levels check reads the slice's own run, which the slice's views already need.
 top-signoff: $(TOP_DIR)/final.gds
-	signoff run signoff/kvg_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/kvg_top -j $(THREADS) $(SIGNOFF_FLAGS) > $(TOP_DIR)/signoff.log 2>&1; \
+	signoff run signoff/kvg_top.toml -D build=$(BUILD) -D period_ps=$(KVG_PERIOD_PS) --out $(BUILD)/signoff/kvg_top -j $(THREADS) $(SIGNOFF_FLAGS) > $(TOP_DIR)/signoff.log 2>&1; \
 	  status=$$?; grep "^[A-Z]\+ \|^SIGNOFF" $(TOP_DIR)/signoff.log; exit $$status

@@ -5,15 +5,23 @@ design = "designs/kvg_slice.json"
 # Build folder, which a layout experiment can redirect with -D build=FOLDER
 [vars]
 build = "build"
+# The core clock's period in ps of the speed grade (plan, Speed grades); make passes its own GRADE's
+period_ps = "1111"
 
 [files]
 synth = "$build/kvg_slice/synth.v"
 def = "$build/kvg_slice/final.def"
 gds = "$build/kvg_slice/final.gds"
 
+# The 900 MHz speed grade (plan, Speed grades): the core clock's period at SS
+[[goal]]
+figure = "period_ns"
+max = 1.111
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kvg_slice/func.sdc"]
+vars = { KVG_PERIOD_PS = "$period_ps" }
 
 [[mode]]
 name = "shift"

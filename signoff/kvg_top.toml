@@ -6,15 +6,23 @@ patience = 4
 # Build folder, which a layout experiment can redirect with -D build=FOLDER
 [vars]
 build = "build"
+# The core clock's period in ps of the speed grade (plan, Speed grades); make passes its own GRADE's
+period_ps = "1111"
 
 [files]
 synth = "$build/kvg_top/synth.v"
 def = "$build/kvg_top/final.def"
 gds = "$build/kvg_top/final.gds"
 
+# The 900 MHz speed grade (plan, Speed grades): the core clock's period at SS
+[[goal]]
+figure = "period_ns"
+max = 1.111
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kvg_top/func.sdc"]
+vars = { KVG_PERIOD_PS = "$period_ps" }
 
 [[mode]]
 name = "shift"

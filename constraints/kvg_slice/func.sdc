@@ -1,6 +1,8 @@
 # kvg_slice functional mode (times in ps, loads in fF)
 
-set period 1250
+# The core clock's period of the speed grade being built (plan, Speed grades): 1111 for 900 MHz, 1250 for
+# 800 MHz. make and the sign-off configuration set it; a session without it stops here.
+set period $::env(KVG_PERIOD_PS)
 
 # Clock
 create_clock -name clk -period $period [get_ports clk]

@@ -1,6 +1,9 @@
 # kvg_top functional mode (times in ps, loads in fF)
 
-set core_period 1250
+# The core clock's period of the speed grade being built (plan, Speed grades): 1111 for 900 MHz, 1250 for
+# 800 MHz. make and the sign-off configuration set it; a session without it stops here. The ring clock is the
+# same in both grades.
+set core_period $::env(KVG_PERIOD_PS)
 set ring_period 10000
 
 # Clocks

@@ -41,12 +41,12 @@ foreach inst [$block getInsts] {
 set core_area [expr {$macro_area + $cell_area / $utilization}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 
-# The prefetch SRAMs stand 84 um tall; keep at least a 14 um band of rows below them for a netlist that is
-# still small.
-set least_rows [expr {int(ceil((84.0 + 14.0) / $row_height))}]
-if {$rows < $least_rows} {
-    puts "floorplan: $rows rows raised to $least_rows to fit the macros"
-    set rows $least_rows
+# The released outline of 420 rows serves every speed grade, so a netlist that needs fewer rows at 52% keeps
+# it, and the engine's floorplan stays as released.
+set released_rows 420
+if {$rows < $released_rows} {
+    puts "floorplan: $rows rows at 52% raised to the released $released_rows"
+    set rows $released_rows
 }
 incr rows [expr {$rows % 2}]
 set core_height [expr {$rows * $row_height}]

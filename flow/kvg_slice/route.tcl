@@ -37,8 +37,9 @@ if {$antennas > 0} {
 }
 
 # Row fill
-# The clock gates are RVT cells, and a gap beside one takes an RVT filler.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The clock gates are RVT cells and some logic SLVT, and a gap beside one takes a filler of its threshold.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

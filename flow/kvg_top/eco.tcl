@@ -336,7 +336,8 @@ proc legalize_new_cells {} {
     if {[llength $moved]} {
         error "eco: [llength $moved] start cells moved in legalization: [lrange $moved 0 9]"
     }
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
 }
 
