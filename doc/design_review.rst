@@ -8,7 +8,10 @@ Rows SR-1 to SR-5 come from a second reading of the plan, rows OR-1 onwards from
 specification while it was written, and rows CR-1 onwards from a design review of the closure. Rows ER-1
 to ER-4 come from a fault hunt on the release 1.1 change (the core down flag, OR-7), worked cycle by cycle
 from the requirements and the changed sections alone, before the RTL was changed. Rows WR-1 onwards come
-from the same kind of fault hunt on the write path of release 2.0 (OR-6), before its RTL was written. Test names
+from the same kind of fault hunt on the write path of release 2.0 (OR-6), before its RTL was written. Rows
+SG-1 to SG-5 come from a fault hunt on the 900 MHz speed grade's budgets (specification, section Speed
+grades), worked from the requirements and the changed sections alone, before the grade's layout, and row
+SG-6 is the grade's one RTL change, which the bench's reset runs at 1.111 ns showed. Test names
 are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in ``tb/pending``.
 
 .. list-table::
@@ -303,3 +306,51 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        started, and the two one-cycle paths along the whole spine had no figure.
      - Each corrected in the plan and the interface notes. The two long paths are reported by the layout.
      - The RTL's protocol checks (every run), and the engine's sign-off for the long paths.
+   * - SG-1
+     - medium
+     - The own drop figure at 900 MHz was to be 1.125 times the sign-off's. The sign-off already draws the
+       logic's current at the bench's 1.111 ns clock, so the figure counts the logic's scaling twice. With
+       the logic near 40% of a slice's drop, release 2.0's slice grid would read about 1.04% against its
+       1.0% share while its true drop at 900 MHz is at most 0.99%.
+     - The plan states that the figure is conservative by an eighth of the logic's part and keeps it. The
+       slice's grid gets M5 straps four times as dense over the macros, where the worst node is, so that the
+       conservative figure meets the share.
+     - ``make check-ir`` on the 900 MHz layouts (Runs, the grade's clean run).
+   * - SG-2
+     - low
+     - The plan argued that idle power stays within 15% because full load rises by 12.5%. Leakage rises
+       with the SLVT share by more than that once SLVT leaks over 2.4 times as much as LVT, so the ratio
+       grows.
+     - The argument is removed. Idle power is measured on the 900 MHz layout.
+     - ``make check-power`` on the 900 MHz layouts.
+   * - SG-3
+     - low
+     - The plan called the 800 MHz grade release 2.0, but both grades build from the changed RTL (row SG-6),
+       so a ``GRADE=800`` netlist is not release 2.0's and cannot be proven equal to it.
+     - Release 2.0 stays the 800 MHz reference from its own commit. The 900 MHz layout's timing at 1.25 ns
+       is reported separately, and release 2.0's figures are named as its own build's.
+     - The 900 MHz layout timed at 1.25 ns (Runs, the grade's release record).
+   * - SG-4
+     - low
+     - The plan said that the node refuses accesses for two more core cycles after a reset. The flag falls
+       2.2 to 2.5 ns later, so ``down_seen`` falls at the same ring edge or one later. The minimum length of
+       ``rst_n`` was given as 8 cycles (10 ns), which is 8.9 ns at 900 MHz.
+     - Reworded: at most one ring cycle longer; the minimum length gives both grades' ns.
+     - ``resets`` at 1.111 ns.
+   * - SG-5
+     - low
+     - The plan said that the LVT tree already meets the 600 ps of insertion, while its section Clocks still
+       gives only a budget.
+     - The plan cites release 2.0's measured insertion, 445.0 to 525.5 ps at SS (Runs, record 021).
+     - ``make check-clock`` on the 900 MHz layouts.
+   * - SG-6
+     - medium
+     - At 1.111 ns the core down flag falls 8 ``clk`` cycles (8.9 ns) after the hard-reset register
+       releases, less than one ring cycle, so ``down_seen`` can fall within two ring cycles of the hard
+       reset and an access is served where the interface promises the error bit. The bench's ``resets`` runs
+       at 1.111 ns saw ``down_seen`` low 1.99 and 1.97 ring cycles after the reset.
+     - RTL: the flag waits until the register file's registers have been out of reset for three cycles, 10
+       cycles after the hard reset (11.1 ns at 900 MHz, 12.5 ns at 800 MHz). Specification, sections Core
+       down flag and Speed grades.
+     - ``resets`` with both seeds at 1.111 ns (``down_seen`` low from 2.13 ring cycles) and at 1.25 ns (from
+       2.26).

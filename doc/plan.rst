@@ -892,7 +892,7 @@ Minimum lengths
      - In the other clock
      - Both clocks must run
    * - ``rst_n``
-     - 8 ``clk`` cycles (10 ns)
+     - 8 ``clk`` cycles (10 ns at 800 MHz, 8.9 ns at 900 MHz)
      - 1 ``ring_clk`` cycle
      - ``ring_clk`` need not run during the reset. The node serves local accesses again only once
        ``ring_clk`` has run two to five cycles after the hard reset ends, since the core down flag falls only
@@ -1500,8 +1500,11 @@ the arbiter reads the promised count from registers, a loop of 9 needs 10 places
 Speed grades
 ------------
 
-The engine is built in two speed grades from the same RTL, floorplan and outline. The 800 MHz grade
-(1.25 ns) is release 2.0, and the 900 MHz grade (1.111 ns at SS, 0.63 V, 100 C, hold at FF) is release 3.0.
+The engine is built in two speed grades from the same RTL, floorplan and outline: 800 MHz (1.25 ns) and
+900 MHz (1.111 ns at SS, 0.63 V, 100 C, hold at FF). Release 3.0 is the 900 MHz grade. Release 2.0 stays the
+800 MHz reference, built from its own commit. Its core down flag falls two cycles earlier than release
+3.0's (section Core down flag below), so a release 3.0 netlist built with ``GRADE=800`` is not release 2.0's,
+and release 2.0's figures in this section are of release 2.0's own build.
 A layout closed at 1.111 ns also serves 800 MHz, because the delays outside the engine are fixed in ps, every
 share inside the engine grows with the period, and hold does not depend on it. The locked limits (a period
 of at most 1.25 ns) therefore hold for both grades.
@@ -1610,15 +1613,17 @@ Flops, the clock tree and the hold buffers stay LVT, and the clock gates RVT, in
 given to synthesis and to setup repair for combinational logic only, so they land on the setup-critical
 cones: the merge lanes' multipliers and adders, the exp unit, the logic behind the register file's and the
 SRAMs' read data, and the ready inputs' paths to their clock gates. They are not wanted on hold-critical
-short paths, where a faster cell only costs hold buffers, and the clock tree gets none, because its LVT
-insertion already meets the 600 ps and a faster tree would move the slice latency that the top balances.
+short paths, where a faster cell only costs hold buffers, and the clock tree gets none, because release
+2.0's LVT tree measured 445.0 to 525.5 ps of insertion at SS against the 600 ps (Runs, record 021), and a
+faster tree would move the slice latency that the top balances.
 The share counts the standard cells of a level, fill and taps left out, and the engine's share counts the
 top and eight slices. The own cell-mix check (``make check-cells``) fails above 25% for either level and
 for the engine. A first layout of the slice at 1.111 ns held 2,984 SLVT cells of 34,092 (8.8%).
 
-SLVT leaks several times more than LVT, so idle power rises with the SLVT share. It stays within 15% of full
-load as long as the share stays small, because full load at 900 MHz is 12.5% above 800 MHz while leakage is
-not.
+SLVT leaks several times more than LVT, so idle power, which is mostly leakage and the clock's root, rises
+with the SLVT share faster than full load does. Release 2.0 idled at 1.4% of full load in a slice and 3.8%
+at the top (Runs, record 021), so the share has room, but the idle power check (``make check-power``)
+measures it on the 900 MHz layout.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -1627,13 +1632,19 @@ Switching and internal power scale with the clock, so the engine's 269.6 mW at T
 about 303 mW at 900 MHz. The specification's macro figures are full-load figures at 800 MHz, and at 900 MHz
 we take 5.625 mW for a 256x128 SRAM, 2.25 mW for a 256x32 SRAM and 1.125 mW for the register file. The
 sign-off's drop check keeps the locked 800 MHz macro figures and draws the logic's current at the bench's
-clock, which is the grade's. Since the grid is linear, the drop with every current scaled by 1.125 is
-1.125 times the drop, and the drop with only the macros scaled lies below that. The own drop report
-(``make check-ir``) therefore judges 1.125 times the sign-off's figure against each level's share.
+clock, which is the grade's, and the leakage of the cells as placed, SLVT included. Since the grid is
+linear, the drop with every current scaled by 1.125 is 1.125 times the drop, and the drop with only the
+macros scaled lies below that. The own drop report (``make check-ir``) judges 1.125 times the sign-off's
+figure against each level's share. That figure counts the logic's scaling twice, since the logic already
+draws its 900 MHz current, so it overstates the drop by an eighth of the logic's part. We keep the
+conservative figure and give the grid the metal to meet it.
 
 Release 2.0's slice dropped 0.88% and its top 1.63% (VDD). If everything scales, the slice reaches about
-0.99% of its 1.0% share and the top about 1.83% of its 2.0%. The slice is the tight one, with its worst
-node at the register file, and the slice's grid may need more metal there for the bound to hold.
+0.99% of its 1.0% share and the top about 1.83% of its 2.0%, and the conservative figure reads about 1.04%
+for the slice. The slice is the tight one, with its worst node at the register file. Each macro draws its
+current from the M5 straps that cross its M4 stripes, and on the 5.4 um pitch only one or two straps of a
+rail cross the register file, so the slice's grid gets M5 straps four times as dense over the macros (a
+1.35 um pitch).
 
 Core down flag
 ~~~~~~~~~~~~~~
@@ -1645,9 +1656,9 @@ than one ring cycle. In release 2.0 the flag falls 8 ``clk`` cycles after the ha
 which is exactly 10 ns at 800 MHz and 8.9 ns at 900 MHz, and the bench's reset runs at 1.111 ns see
 ``down_seen`` low 1.99 ring cycles after the reset. The flag therefore waits until the register file's
 registers have been out of reset for three cycles instead of one, which makes 10 cycles, 12.5 ns at
-800 MHz and 11.1 ns at 900 MHz. The node refuses accesses for two more core cycles after a reset, and
-nothing else changes. This is the one RTL change of the grade, and both grades build from it (Design review, section
-Speed grades).
+800 MHz and 11.1 ns at 900 MHz. ``down_seen`` then falls at the same ring edge as before or one edge
+later, so the node refuses local accesses for at most one ring cycle longer after a reset, and nothing else
+changes. This is the one RTL change of the grade, and both grades build from it (Design review, row SG-6).
 
 State of the implementation
 ---------------------------
