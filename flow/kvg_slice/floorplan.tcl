@@ -186,8 +186,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 # The wide power vias would stand their cuts 34 nm apart, under the deck's 45 nm; a pitch of 80 nm leaves 56.
 add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.08 0.08}
 
+# Over the macros M5 straps stand four times as dense, since each macro draws its whole current through the M5
+# straps that cross its M4 stripes, and the register file's drop sets the slice's worst node.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo {1.08 0.54}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6} -cut_pitch {0.08 0.08}
 
 pdngen
 fail_on_open_supplies {VDD VSS}
