@@ -114,7 +114,7 @@ check-slew:
 
 # Static drop of each level, as the sign-off's ir check judged it
 check-ir:
-	@$(PYTHON) checks/ir_report.py kvg_slice=$(CHECK_SLICE_DIR) kvg_top=$(CHECK_TOP_DIR)
+	@$(PYTHON) checks/ir_report.py --period-ps $(KVG_PERIOD_PS) kvg_slice=$(CHECK_SLICE_DIR) kvg_top=$(CHECK_TOP_DIR)
 
 # What the checks read of both levels' sign-off runs, linked into a folder that is no run folder. The sign-off
 # copies only the report of a run folder when it plants a fault, so the faults of signoff/kvg_top.toml run

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Static drop of each level as the sign-off's ir check judged it, read from its report."""
+"""Static drop of each level as the sign-off's ir check judged it, read from its report, and the same drop with
+the macros' power at the grade's clock."""
 
 import argparse
 import hashlib
@@ -11,6 +12,11 @@ import sys
 # The specification's 3% is shared between the levels, since their drops add.
 SHARE_PCT = {"kvg_slice": 1.0, "kvg_top": 2.0}
 
+# The specification's macro power is a full-load figure at 800 MHz. The sign-off keeps it and draws the logic
+# at the grade's clock, so scaling the whole drop by the clock ratio bounds the drop with the macros scaled too,
+# counting the logic's share twice (specification, section Speed grades).
+MACRO_PERIOD_PS = 1250.0
+
 
 def digest(path):
     hasher = hashlib.sha256()
@@ -20,7 +26,8 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def judge(level, folder):
+def judge(level, folder, period_ps):
+    scale = max(1.0, MACRO_PERIOD_PS / period_ps)
     report_path = os.path.join(folder, "report.json")
     if not os.path.isfile(report_path):
         return [f"{level}: missing {report_path}"]
@@ -55,17 +62,29 @@ def judge(level, folder):
                                 f"not the {SHARE_PCT[level]}% share")
             if item["status"] != "pass":
                 failures.append(f"{level}: {item['name']} {item['status']}: {item['text']}")
+            drop = re.match(r"([\d.]+) %", item["text"])
+            if not drop:
+                failures.append(f"{level}: no drop in {item['name']}: {item['text']}")
+                continue
+            scaled = float(drop.group(1)) * scale
+            verdict = "pass" if scaled <= SHARE_PCT[level] else "FAIL"
+            print(f"  {verdict:5s} {item['name']} with the macros at {1e6 / period_ps:.0f} MHz: at most {scaled:.3f}% "
+                  f"({scale:.4f} times the sign-off's)")
+            if verdict != "pass":
+                failures.append(f"{level}: {item['name']} with the macros at the grade's clock, {scaled:.3f}%, is over "
+                                f"the {SHARE_PCT[level]}% share")
     return failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="LEVEL=FOLDER, the sign-off's out folder of each level")
+    parser.add_argument("--period-ps", type=float, required=True, help="the grade's core period in ps")
     arguments = parser.parse_args()
     failures = []
     for entry in arguments.reports:
         level, folder = entry.split("=", 1)
-        failures += judge(level, folder)
+        failures += judge(level, folder, arguments.period_ps)
     for failure in failures:
         print(f"FAIL: {failure}")
     print(f"ir_report: {'FAIL' if failures else 'PASS'}")
