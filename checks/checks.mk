@@ -18,7 +18,7 @@ check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_
 	CHECK_SLICE_DIR=$(CHECK_SLICE_DIR) CHECK_TOP_DIR=$(CHECK_TOP_DIR) CHECK_SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
 	CHECK_TOP_VIEWS=$(CHECK_TOP_VIEWS)
 
-CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view
+CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view check-port-cells
 
 .PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice
 
@@ -71,6 +71,15 @@ check-cells:
 	  grep -h "^kvg_\|^engine\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
 	done; \
 	[ $$failed -eq 0 ] && echo "cell_mix: PASS" || { echo "cell_mix: FAIL"; exit 1; }
+
+# First cell of every engine port against its pin, on the routed layout. The exit status and the verdict line
+# must both say PASS.
+check-port-cells:
+	@out=$(CHECK_BUILD)/kvg_top/port_cells; mkdir -p $$out; \
+	$(check_env) CHECK_OUT=$$out $(pnr_run) checks/port_cells.tcl > $$out/run.log 2>&1; status=$$?; \
+	grep -h "^kvg_top\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
+	[ $$status -eq 0 ] && grep -q "^port_cells: PASS" $$out/run.log \
+	  && echo "port_cells: PASS" || { echo "port_cells: FAIL"; exit 1; }
 
 # Zero-delay cell models for the simulations, from the kit's Liberty functions
 CHECK_MODELS := $(CHECK_BUILD)/models/cells.v
