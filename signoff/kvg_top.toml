@@ -629,3 +629,12 @@ needs = ["build/kvg_top/views/kvg_top_ss.lib", "build/kvg_top/views/kvg_top_ff.l
     "build/checks/inputs/kvg_slice/layout/final.v", "build/checks/inputs/kvg_top/layout/final.v",
     "build/checks/inputs/kvg_slice/parasitics/SS.spef", "build/checks/inputs/kvg_slice/parasitics/FF.spef",
     "build/checks/inputs/kvg_top/parasitics/SS.spef", "build/checks/inputs/kvg_top/parasitics/FF.spef"]
+
+# Port cells: the output buffer of wr_valid moved 20 um inward from its pin on the east edge
+[[fault]]
+name = "port_buffer_inward"
+build = "python3 tests/faults/port_buffer_inward.py build/checks/inputs/kvg_top/layout/final.def wr_valid 20"
+command = "make --no-print-directory check-port-cells CHECK_RUNS=build/checks/inputs"
+says = "FAIL: wr_valid: first cell"
+release = true
+needs = ["build/checks/inputs/kvg_top/layout/final.def", "build/kvg_slice/views/kvg_slice.lef"]
