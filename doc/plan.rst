@@ -1092,6 +1092,21 @@ routed engine.
 The second row is what the top's flow placed. Its end bays held rows but almost no cells, about 13% of the
 die, which is why the slice was widened.
 
+Placement moves every port buffer to its pin, clamped into the core, and legalization then stacks the port
+cells of one edge into the rows beside their pins (Runs, record 020). The south end of the middle channel is
+the most crowded, where 271 port cells (77 um of cell width) fill about nine rows of 8.96 um and reach 2.9 um
+from the edge. The first cell of each port must stand within 10 um of its pin, ``ring_clk`` aside, counted as
+the Manhattan gap between the pin's shape and the cell's outline. That is more than three times this stack,
+which leaves room for the channel's own logic in those rows, and far below the 34 to 83 um at which global
+placement had left the port buffers from synthesis. The bound holds for ``clk`` as well, whose first cell is
+the trunk's first stage, which the clock stage places 1 um from the pin's inner end. The first cell of
+``ring_clk`` is the ring tree's root buffer, which the tree builder places among the ring node's registers in
+the middle channel. Its wire from the pin is clock wire, timed on the extraction and counted in the ring
+clock's port clock latency, so the root only has to stay in the channel below the spine, within 114.48 um of
+the pin. The 14 reserved descriptor inputs drive nothing, and they are the only ports without a cell. ``make
+check-port-cells`` checks all of this on the routed engine. On release 2.0's layout (Runs, record 021) the
+farthest first cell stands 3.9 um from its pin (``part_data[197]``), and the ring clock's root 35.2 um.
+
 Spine tracks by cut
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1702,7 +1717,9 @@ engine's view, which gives a port one lumped pin load, agrees with flat timing (
 clean checkout of commit a13b1c6, ``make signoff`` built both levels, both whole sign-offs passed and every
 own check passed: flat timing, the clock report by slice and macro, the cell mix, idle power, the scan shift,
 the drop report, the LEF against the GDS and the engine's views against flat timing, every port within
-3.1 ps (Runs, record 021). The engine's setup at SS is +136.6 ps and its hold at FF +7.4 ps.
+3.1 ps (Runs, record 021). The engine's setup at SS is +136.6 ps and its hold at FF +7.4 ps. The port cell
+check (section Floorplan) was written after that run. It passes on that run's layout, run by hand, and has not
+yet run within ``make signoff``.
 Both release runs passed, with every planted fault caught (Runs, record 022). ``signoff/pending`` is
 empty. Releases 1.0 and 1.1 are rebuilt from their own commits, as the
 README says. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.
