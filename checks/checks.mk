@@ -20,9 +20,9 @@ check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_
 
 CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view check-port-cells
 
-.PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice
+.PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice port-latency
 
-$(CHECKS) check-flat-slice check-clock-slice: THREADS := $(CHECK_THREADS)
+$(CHECKS) check-flat-slice check-clock-slice port-latency: THREADS := $(CHECK_THREADS)
 
 # A timing script at one level, one session for each corner and mode: $(1) script, $(2) level, $(3) corners,
 # $(4) modes
@@ -42,6 +42,19 @@ check-flat:
 
 check-flat-slice:
 	@$(call check_sessions,checks/flat_timing.tcl,kvg_slice,SS FF,func shift)
+
+# Port clock latency of the engine for chip integration: the flat timing's port reference of clk and ring_clk
+# in functional mode at each corner, on the sign-off's extraction. The table is printed even when a session
+# fails, and the target then fails.
+LATENCY_CORNERS := SS TT FF
+
+port-latency:
+	@failed=0; \
+	( $(call check_sessions,checks/flat_timing.tcl,kvg_top,$(LATENCY_CORNERS),func) ) || failed=1; \
+	$(PYTHON) checks/port_latency.py \
+	  $(foreach corner,$(LATENCY_CORNERS),$(corner)=$(CHECK_BUILD)/kvg_top/flat_timing_$(corner)_func/run.log) \
+	  || failed=1; \
+	exit $$failed
 
 # Clock insertion, skew and the slice's modelled latency. At the top, the slice pins' arrival and slew come from
 # a session of their own, with the slices linked as their views.
