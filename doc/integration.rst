@@ -263,9 +263,12 @@ the share of the period outside the engine, counted from the engine's port clock
 delay of 0. They assume a BUFx4_ASAP7_75t_R driver on every input and a 5 fF load on every output.
 
 The port clock latency of a clock is the mean arrival at the engine's own registers, from the clock pin
-(specification, section Port reference). The chip balances the registers that face the engine's ports to
-it. The flat timing across both levels measured it on release 2.0's layout with ``make check-flat`` at SS
-and FF (Runs, record 021, commit a13b1c6), and at TT with the same script run at TT on that build.
+(specification, section Port reference). The chip balances the registers that face the engine's ports to it.
+``make port-latency`` measures it with the flat timing across both levels, one session at each of SS, TT and
+FF on the sign-off's extraction, and prints the table below with the spread of the port registers. The
+sign-off extracts each level once, with the kit's one set of extraction rules, and its TT and FF parasitics
+are copies of that extraction, so the three rows differ only in the cells' Liberty. The figures are that
+target's on release 2.0's build (Runs, record 021, commit a13b1c6).
 
 .. list-table:: Port clock latency
    :header-rows: 1
