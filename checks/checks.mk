@@ -18,11 +18,11 @@ check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_
 	CHECK_SLICE_DIR=$(CHECK_SLICE_DIR) CHECK_TOP_DIR=$(CHECK_TOP_DIR) CHECK_SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
 	CHECK_TOP_VIEWS=$(CHECK_TOP_VIEWS)
 
-CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view
+CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view check-port-cells
 
-.PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice
+.PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice port-latency
 
-$(CHECKS) check-flat-slice check-clock-slice: THREADS := $(CHECK_THREADS)
+$(CHECKS) check-flat-slice check-clock-slice port-latency: THREADS := $(CHECK_THREADS)
 
 # A timing script at one level, one session for each corner and mode: $(1) script, $(2) level, $(3) corners,
 # $(4) modes
@@ -42,6 +42,19 @@ check-flat:
 
 check-flat-slice:
 	@$(call check_sessions,checks/flat_timing.tcl,kvg_slice,SS FF,func shift)
+
+# Port clock latency of the engine for chip integration: the flat timing's port reference of clk and ring_clk
+# in functional mode at each corner, on the sign-off's extraction. The table is printed even when a session
+# fails, and the target then fails.
+LATENCY_CORNERS := SS TT FF
+
+port-latency:
+	@failed=0; \
+	( $(call check_sessions,checks/flat_timing.tcl,kvg_top,$(LATENCY_CORNERS),func) ) || failed=1; \
+	$(PYTHON) checks/port_latency.py \
+	  $(foreach corner,$(LATENCY_CORNERS),$(corner)=$(CHECK_BUILD)/kvg_top/flat_timing_$(corner)_func/run.log) \
+	  || failed=1; \
+	exit $$failed
 
 # Clock insertion, skew and the slice's modelled latency. At the top, the slice pins' arrival and slew come from
 # a session of their own, with the slices linked as their views.
@@ -71,6 +84,15 @@ check-cells:
 	  grep -h "^kvg_\|^engine\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
 	done; \
 	[ $$failed -eq 0 ] && echo "cell_mix: PASS" || { echo "cell_mix: FAIL"; exit 1; }
+
+# First cell of every engine port against its pin, on the routed layout. The exit status and the verdict line
+# must both say PASS.
+check-port-cells:
+	@out=$(CHECK_BUILD)/kvg_top/port_cells; mkdir -p $$out; \
+	$(check_env) CHECK_OUT=$$out $(pnr_run) checks/port_cells.tcl > $$out/run.log 2>&1; status=$$?; \
+	grep -h "^kvg_top\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
+	[ $$status -eq 0 ] && grep -q "^port_cells: PASS" $$out/run.log \
+	  && echo "port_cells: PASS" || { echo "port_cells: FAIL"; exit 1; }
 
 # Zero-delay cell models for the simulations, from the kit's Liberty functions
 CHECK_MODELS := $(CHECK_BUILD)/models/cells.v
