@@ -16,7 +16,7 @@ slice_env = BLOCK_DIR=$(SLICE_BUILD) SYNTH_NETLIST=$(SLICE_BUILD)/synth.v \
 	KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) KIT_DONT_USE="$(KIT_DONT_USE)" \
 	KIT_RCX=$(PLATFORM)/rcx_patterns.rules
 
-SLICE_LATE_FLOW := flow/lib.tcl flow/kvg_slice/corners.tcl
+SLICE_LATE_FLOW := flow/lib.tcl flow/corners.tcl flow/kvg_slice/corners.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-picture \
 	slice-route-picture slice-signoff slice-ci slice-equiv slice-check slice-early

@@ -70,7 +70,7 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/kvg_top/picture.tcl
 	@$(top_env) $(picture_run) flow/kvg_top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/picture.log; exit 1)
 
-TOP_LATE_FLOW := flow/lib.tcl flow/kvg_top/corners.tcl
+TOP_LATE_FLOW := flow/lib.tcl flow/corners.tcl flow/kvg_top/corners.tcl
 TOP_VIEWS := $(SLICE_VIEWS)/kvg_slice_ss.lib $(SLICE_VIEWS)/kvg_slice_ff.lib
 
 # Clock trunk, trees and delay matching, then repair at SS and FF
