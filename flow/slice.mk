@@ -73,7 +73,7 @@ $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/4_cts.odb flow/kvg_slice/route.tcl $(
 	@cat $(SLICE_BUILD)/reports/groute_summary.txt
 
 # Final database, extraction and sign-off reports of the flow
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_route.odb flow/kvg_slice/final.tcl $(SLICE_LATE_FLOW) $(SLICE_SDC)
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_route.odb flow/kvg_slice/final.tcl flow/final.tcl $(SLICE_LATE_FLOW) $(SLICE_SDC)
 	@echo "$(@F): see $(SLICE_BUILD)/final.log"
 	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/final.log flow/kvg_slice/final.tcl > /dev/null \
 	|| { tail -20 $(SLICE_BUILD)/final.log; exit 1; }

@@ -94,7 +94,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/kvg_top/route.tcl flow/kvg_top
 # Final database, extraction and the flow's own timing reports, from routing or, where ECO_START_DIR is set,
 # from the functional ECO below
 FINAL_START = $(if $(ECO_START_DIR),$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/5_route.odb)
-$(TOP_DIR)/final.odb: $(FINAL_START) flow/kvg_top/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
+$(TOP_DIR)/final.odb: $(FINAL_START) flow/kvg_top/final.tcl flow/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
 	@echo "kvg_top: final database from $(notdir $<), log in $(TOP_DIR)/final.log"
 	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules FINAL_START=$< $(pnr_run) flow/kvg_top/final.tcl > $(TOP_DIR)/final.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/final.log; exit 1)
