@@ -69,6 +69,27 @@ proc save_stage {dir name} {
     write_verilog $dir/$name.v
 }
 
+# Setup and hold paths, the summary with the worst slack of each of slack_delays, and the electrical
+# violators of a stage, in files that begin with prefix
+proc report_stage {prefix hold_paths slack_delays} {
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > ${prefix}_setup.txt
+    report_checks -path_delay min -group_path_count $hold_paths -digits 1 > ${prefix}_hold.txt
+    report_worst_slack -[lindex $slack_delays 0] -digits 1 > ${prefix}_summary.txt
+    foreach delay [lrange $slack_delays 1 end] {
+        report_worst_slack -$delay -digits 1 >> ${prefix}_summary.txt
+    }
+    report_tns -digits 1 >> ${prefix}_summary.txt
+    report_design_area >> ${prefix}_summary.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
+}
+
+# The clock gates are RVT cells and some logic SLVT, and a gap beside one takes a filler of its threshold.
+proc fill_rows {} {
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+}
+
 # Macros
 proc macros_of {master_name} {
     set found {}
@@ -278,6 +299,14 @@ proc fail_on_unconstrained {report} {
     if {$text ne ""} {
         puts $text
         error "timing constraints have gaps, see $report"
+    }
+}
+
+# The kit's technology LEF has no antenna rules and the library no diode, so the count is only checked.
+proc fail_on_antennas {report} {
+    set antennas [check_antennas -report_file $report]
+    if {$antennas > 0} {
+        error "$antennas nets break antenna rules, see $report"
     }
 }
 

@@ -137,13 +137,7 @@ estimate_parasitics -placement
 foreach corner {SS FF} {
     report_clock_skew -corner $corner -digits 1 > $reports/cts_skew_[string tolower $corner].txt
 }
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/cts_hold.txt
-report_worst_slack -max -digits 1 > $reports/cts_summary.txt
-report_worst_slack -min -digits 1 >> $reports/cts_summary.txt
-report_tns -digits 1 >> $reports/cts_summary.txt
-report_design_area >> $reports/cts_summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+report_stage $reports/cts 20 {max min}
 fail_on_unconstrained $reports/cts_check_setup.txt
 
 save_stage $block_dir 4_cts

@@ -103,12 +103,7 @@ check_placement -verbose
 
 # Reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
-report_worst_slack -max -digits 1 > $reports/place_summary.txt
-report_tns -digits 1 >> $reports/place_summary.txt
-report_design_area >> $reports/place_summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_stage $reports/place 5 max
 fail_on_unconstrained $reports/place_check_setup.txt
 fail_on_illegal_macros
 fail_on_open_supplies {VDD VSS}

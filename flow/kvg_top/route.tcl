@@ -144,18 +144,9 @@ for {set round 1} {$round <= 4} {incr round} {
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 
-# Antennas
-# The kit's technology LEF has no antenna rules and the library no diode, so the count is only checked.
-set antennas [check_antennas -report_file $reports/route_antenna.txt]
-if {$antennas > 0} {
-    error "$antennas nets break antenna rules, see $reports/route_antenna.txt"
-}
-
-# Row fill
-# The clock gates are RVT cells and some logic SLVT, and a gap beside one takes a filler of its threshold.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
+# Antennas and row fill
+fail_on_antennas $reports/route_antenna.txt
+fill_rows
 check_placement -verbose
 
 save_stage $block_dir 5_route
