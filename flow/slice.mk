@@ -16,7 +16,7 @@ slice_env = BLOCK_DIR=$(SLICE_BUILD) SYNTH_NETLIST=$(SLICE_BUILD)/synth.v \
 	KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) KIT_DONT_USE="$(KIT_DONT_USE)" \
 	KIT_RCX=$(PLATFORM)/rcx_patterns.rules
 
-SLICE_LATE_FLOW := flow/lib.tcl flow/kvg_slice/corners.tcl
+SLICE_LATE_FLOW := flow/lib.tcl flow/corners.tcl flow/kvg_slice/corners.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-picture \
 	slice-route-picture slice-signoff slice-ci slice-equiv slice-check slice-early
@@ -73,7 +73,7 @@ $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/4_cts.odb flow/kvg_slice/route.tcl $(
 	@cat $(SLICE_BUILD)/reports/groute_summary.txt
 
 # Final database, extraction and sign-off reports of the flow
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_route.odb flow/kvg_slice/final.tcl $(SLICE_LATE_FLOW) $(SLICE_SDC)
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_route.odb flow/kvg_slice/final.tcl flow/final.tcl $(SLICE_LATE_FLOW) $(SLICE_SDC)
 	@echo "$(@F): see $(SLICE_BUILD)/final.log"
 	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/final.log flow/kvg_slice/final.tcl > /dev/null \
 	|| { tail -20 $(SLICE_BUILD)/final.log; exit 1; }

@@ -70,7 +70,7 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/kvg_top/picture.tcl
 	@$(top_env) $(picture_run) flow/kvg_top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/picture.log; exit 1)
 
-TOP_LATE_FLOW := flow/lib.tcl flow/kvg_top/corners.tcl
+TOP_LATE_FLOW := flow/lib.tcl flow/corners.tcl flow/kvg_top/corners.tcl
 TOP_VIEWS := $(SLICE_VIEWS)/kvg_slice_ss.lib $(SLICE_VIEWS)/kvg_slice_ff.lib
 
 # Clock trunk, trees and delay matching, then repair at SS and FF
@@ -94,7 +94,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/kvg_top/route.tcl flow/kvg_top
 # Final database, extraction and the flow's own timing reports, from routing or, where ECO_START_DIR is set,
 # from the functional ECO below
 FINAL_START = $(if $(ECO_START_DIR),$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/5_route.odb)
-$(TOP_DIR)/final.odb: $(FINAL_START) flow/kvg_top/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
+$(TOP_DIR)/final.odb: $(FINAL_START) flow/kvg_top/final.tcl flow/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
 	@echo "kvg_top: final database from $(notdir $<), log in $(TOP_DIR)/final.log"
 	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules FINAL_START=$< $(pnr_run) flow/kvg_top/final.tcl > $(TOP_DIR)/final.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/final.log; exit 1)
