@@ -131,7 +131,7 @@ done
 endef
 
 # The kit has one set of extraction rules, so the SPEF of every corner is a copy of the one extraction, as in
-# the sign-off's own runs. The corners differ only in the cells' Liberty. The LVS netlist is the one with power
+# the sign-off's own runs. Each SDC starts by setting the core period of the grade that was built. The corners differ only in the cells' Liberty. The LVS netlist is the one with power
 # and ground pins. It leaves out the fill and tap cells, which hold no devices and have no subcircuit in the
 # kit's CDL.
 define handoff_level
@@ -142,7 +142,8 @@ cp $(2)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(cor
 cp $(3)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1)_logical.v
 cp $(3)/layout/final.pg.v $(HANDOFF_DIR)/$(1)/$(1)_pg.v
 $(foreach corner,$(HANDOFF_CORNERS),cp $(2)/final.spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef;)
-$(foreach mode,func shift,cp constraints/$(1)/$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc;)
+$(foreach mode,func shift,{ echo "# Speed grade $(GRADE) MHz: the functional constraints read the core period from KVG_PERIOD_PS"; \
+  echo 'set ::env(KVG_PERIOD_PS) $(KVG_PERIOD_PS)'; cat constraints/$(1)/$(mode).sdc; } > $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc;)
 @cd $(HANDOFF_DIR)/$(1) && sha256sum $(1)* > SHA256SUMS
 endef
 

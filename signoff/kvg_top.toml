@@ -534,10 +534,11 @@ max = 272
 # that make check-inputs links into build/checks/inputs. make checks makes them first, and it must have run
 # on the current layouts of both levels before a release run.
 
-# Flat timing: a branch of the slice's clock tree built of the smallest buffer, so its flops clock late
+# Flat timing: a branch of the slice's clock tree built of the smallest buffer, so its flops clock late. The
+# branch's buffer is found by its tree position, since its number follows the synthesized netlist.
 [[fault]]
 name = "slice_clock_branch_downsized"
-build = '''sed -i 's/^ BUFx12f_ASAP7_75t_L clkbuf_3_4__f__06563_ / BUFx2_ASAP7_75t_L clkbuf_3_4__f__06563_ /' build/checks/inputs/kvg_slice/layout/final.v && grep -q ' BUFx2_ASAP7_75t_L clkbuf_3_4__f__06563_ ' build/checks/inputs/kvg_slice/layout/final.v'''
+build = '''sed -i 's/^ BUFx12f_ASAP7_75t_L \(clkbuf_3_4__f__[0-9]*_\) / BUFx2_ASAP7_75t_L \1 /' build/checks/inputs/kvg_slice/layout/final.v && grep -q ' BUFx2_ASAP7_75t_L clkbuf_3_4__f__' build/checks/inputs/kvg_slice/layout/final.v'''
 command = "make --no-print-directory check-flat CHECK_RUNS=build/checks/inputs"
 says = "FAIL: hold misses by"
 release = true
@@ -563,10 +564,11 @@ patch = "tests/faults/clock_slew_limit.patch"
 command = "make --no-print-directory check-slew"
 says = "FAIL: clock-path slew limit set but not measured"
 
-# Cell mix: the slice's buffers, inverters and hold cells taken from the SLVT library
+# Cell mix: the slice's buffers, inverters and hold cells taken from the SLVT library. The hold cells have no SLVT
+# copy in the layout, so the guard looks for one.
 [[fault]]
 name = "slice_repair_cells_slvt"
-build = '''sed -i 's/ \(INV\|BUF\|HB\)\([0-9a-z]*\)_ASAP7_75t_L / \1\2_ASAP7_75t_SL /' build/checks/inputs/kvg_slice/layout/final.def && grep -q '_ASAP7_75t_SL ' build/checks/inputs/kvg_slice/layout/final.def'''
+build = '''sed -i 's/ \(INV\|BUF\|HB\)\([0-9a-z]*\)_ASAP7_75t_L / \1\2_ASAP7_75t_SL /' build/checks/inputs/kvg_slice/layout/final.def && grep -q ' HB[0-9a-z]*_ASAP7_75t_SL ' build/checks/inputs/kvg_slice/layout/final.def'''
 command = "make --no-print-directory check-cells CHECK_RUNS=build/checks/inputs"
 says = "FAIL: SLVT share"
 release = true
