@@ -109,7 +109,10 @@ $(BUILD)/kvg_top/views/kvg_top.lef: $(BUILD)/kvg_top/final.odb $(TOP_SIGNOFF_RUN
 
 # Hand-off to chip integration, gathered from the build. It builds nothing, so a view that is missing, or older
 # than its level's final database, stops it before anything is copied.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
+# A layout closed at 900 MHz also serves 800 MHz with the same views, so the grade of the hand-off's SDCs is a
+# choice of its own (HANDOFF_GRADE=800, into another HANDOFF_DIR).
+HANDOFF_GRADE ?= $(GRADE)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_RUNS ?= $(BUILD)/signoff
 
@@ -142,8 +145,8 @@ cp $(2)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(cor
 cp $(3)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1)_logical.v
 cp $(3)/layout/final.pg.v $(HANDOFF_DIR)/$(1)/$(1)_pg.v
 $(foreach corner,$(HANDOFF_CORNERS),cp $(2)/final.spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef;)
-$(foreach mode,func shift,{ echo "# Speed grade $(GRADE) MHz: the functional constraints read the core period from KVG_PERIOD_PS"; \
-  echo 'set ::env(KVG_PERIOD_PS) $(KVG_PERIOD_PS)'; cat constraints/$(1)/$(mode).sdc; } > $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc;)
+$(foreach mode,func shift,{ echo "# Speed grade $(HANDOFF_GRADE) MHz: the functional constraints read the core period from KVG_PERIOD_PS"; \
+  echo 'set ::env(KVG_PERIOD_PS) $(grade_period_ps.$(HANDOFF_GRADE))'; cat constraints/$(1)/$(mode).sdc; } > $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc;)
 @cd $(HANDOFF_DIR)/$(1) && sha256sum $(1)* > SHA256SUMS
 endef
 
