@@ -2,10 +2,12 @@ Integration notes
 =================
 
 The KV gather and reduction engine (``kvg_top``) is one hard block of the die, placed four times. It is a
-2:1 rectangle with eight hardened slices (``kvg_slice``) inside, built in ASAP7 for 800 MHz at SS, 0.63 V,
-100 C. The slice outline is 133.81 x 114.48 um, and the engine's die is 572.4 x 286.2 um (specification,
-section Clocking and floorplan). Its ports and registers are specified in the interface notes (Interfaces of the KV gather engine),
-and its design, budgets and reset lengths in the specification (KV gather and reduction engine).
+2:1 rectangle with eight hardened slices (``kvg_slice``) inside, built in ASAP7 at SS, 0.63 V, 100 C, in
+two speed grades: 900 MHz (release 3.0) and 800 MHz (release 2.0, which a release 3.0 layout also meets).
+The slice outline is 133.81 x 114.48 um, and the engine's die is 572.4 x 286.2 um (specification, section
+Clocking and floorplan). Its ports and registers are specified in the interface notes (Interfaces of the KV
+gather engine), and its design, budgets and reset lengths in the specification (KV gather and reduction
+engine).
 
 Views
 -----
@@ -54,9 +56,9 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
      - ``make slice-views``, one corner a session, after the slice's sign-off run, on the sign-off's
        extraction of that corner and the functional SDC without its driving cells.
      - The modelled clock latency against flat timing in each of the eight placements at SS and FF, at
-       most 1.9 ps apart against the 25 ps allowed (runs/021). The engine is synthesized, laid out and
+       most 2.2 ps apart against the 25 ps allowed (runs/024). The engine is synthesized, laid out and
        signed off with them, and ``make check-view`` compares the engine's ports, which pass through them,
-       with flat timing (runs/021).
+       with flat timing (runs/024).
    * - ``kvg_top_ss.lib``, ``kvg_top_tt.lib``, ``kvg_top_ff.lib``
      - top
      - ``make top-views``, one corner a session, after the engine's sign-off run, on the sign-off's extraction
@@ -65,9 +67,10 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        given with ``-through`` or ``-to``, so they may be slightly tighter than the engine.
      - ``make check-view``, against flat timing of the routed engine on the sign-off's netlists and extraction
        at SS and FF, port by port, every port judged at 5 ps, the resets with their clock latency counted on
-       both sides. In release 2.0 every port agrees within 3.1 ps at SS and 2.1 ps at FF, the clock tree paths
-       within 2.4 ps and the resets within 2.2 ps (runs/021). Every port's first cell inside the engine
-       stands on the port, so the view's lumped pin load holds (runs/020).
+       both sides. In release 3.0 every port agrees within 3.4 ps at SS and 2.1 ps at FF, the clock tree paths
+       within 2.8 ps and the resets within 2.5 ps (runs/024). Every port's first cell inside the engine
+       stands on the port, 9.1 um from its pin at most (``make check-port-cells``), so the view's lumped pin
+       load holds (runs/020).
    * - ``kvg_slice_logical.v``, ``kvg_top_logical.v``
      - both
      - The sign-off's export of the final database (``layout/final.v`` of each level's run), without tap and
@@ -98,6 +101,34 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        source the sign-off's helper to find the reference pin of the port budgets. A chip timer without
        it takes the port clock latency of section Port timing instead.
 
+The views are those of the layout that was built, and a layout closed at 1.111 ns serves both speed grades.
+A timing model holds the arcs of the layout, not the period, so release 3.0's GDS, LEF, Liberty, netlists and
+SPEF are the same for either grade, and only the period in the SDCs differs. Each SDC of the hand-off begins
+by setting ``KVG_PERIOD_PS``, which the functional constraints read, to the period of ``HANDOFF_GRADE``
+(the built grade by default). ``make handoff HANDOFF_GRADE=800 HANDOFF_DIR=build/handoff-800`` on the same
+build gives the 800 MHz SDCs with the same views.
+
+.. list-table:: Views by grade
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Grade
+     - Layout and views
+     - SDC period
+     - Signed off
+   * - 900 MHz
+     - release 3.0 (``make handoff``)
+     - 1111 ps
+     - both levels at 1.111 ns (Runs, records 024 and 025)
+   * - 800 MHz
+     - release 3.0, the same files
+     - 1250 ps (``HANDOFF_GRADE=800``)
+     - the timing group of both levels at 1.25 ns on the same layouts (Runs, record 025)
+   * - 800 MHz, release 2.0
+     - release 2.0's own build, from commit b000dcc
+     - 1250 ps
+     - both levels at 1.25 ns (Runs, records 021 and 022)
+
 The kit has one set of extraction rules, so each level has a single extraction, and its three SPEF files
 are the same file under each corner's name. The sign-off does the same. It extracts once, from its own
 export of the final database and with a resistance set on each via layer, and times SS, TT and FF on that
@@ -110,7 +141,8 @@ sign-off's timing and the flat timing of runs/007 use the sign-off's extraction.
 Clocks
 ------
 
-``clk`` is the core clock, 1.25 ns in functional mode. ``ring_clk`` is the register ring's clock, 10 ns,
+``clk`` is the core clock, 1.111 ns in functional mode in the 900 MHz grade and 1.25 ns in the 800 MHz grade
+(specification, section Speed grades). ``ring_clk`` is the register ring's clock, 10 ns,
 asynchronous to ``clk``. In scan shift both run at 10 ns. The ``clk`` pin is on M7 at the centre of the
 south edge, and the engine's own tree takes it from there. Both clocks must run while either reset is
 asserted. The only paths between the two domains are the reset synchronizers and the ring crossing, whose
@@ -143,7 +175,8 @@ specification, section Resets.
 After ``rst_n`` the reset tree releases the slices first and the top's own units four cycles later.
 ``desc_ready``, ``part_ready`` and ``fab_rsp_ready`` stay low until the top leaves reset. Then every block
 table sweeps for 256 cycles, the response drop window runs for at least 1,024 cycles, and ring accesses are
-answered with the error bit until one cycle after the core registers have left reset. Descriptors are taken
+answered with the error bit until three cycles after the core registers have left reset (one cycle before
+release 3.0). Descriptors are taken
 during the sweep and wait in the slices' queues. After ``ring_rst_n`` the ring node takes flits again once
 ``ring_in_ready`` rises, and up to four flits that it held are lost.
 
@@ -213,7 +246,7 @@ sets the shift length of a pattern, 1,489 cycles.
    * - 33
      - ``clk``
      - Core chain, strip 2.
-     - 1,135
+     - 1,136
    * - 34
      - ``ring_clk``
      - The top's ring chain.
@@ -221,32 +254,32 @@ sets the shift length of a pattern, 1,489 cycles.
    * - 35
      - ``clk``
      - Core chain, strip 3.
-     - 1,136
+     - 1,135
    * - 36
      - ``clk``
      - Core chain, strip 4.
-     - 1,135
+     - 1,136
    * - 37
      - ``clk``
      - Core chain, strip 5.
-     - 1,135
+     - 1,136
    * - 38
      - ``clk``
      - Core chain, strip 6.
-     - 1,136
+     - 1,135
    * - 39
      - ``clk``
      - Core chain, strip 7.
-     - 1,135
+     - 1,136
    * - 40
      - ``clk``
      - Core chain, strip 8, the eastmost.
      - 1,136
 
 The chains are stitched by location after global placement, and the RTL ties ``scan_out`` to 0 until
-then. Every flop of both levels is a scan flop on a chain, the six registers of the core down flag included.
+then. Every flop of both levels is a scan flop on a chain, the eight registers of the core down flag included.
 The lengths are those of the routed netlists of both levels, which the project's scan shift check traced and
-shifted without a wrong or unknown bit in Runs, record 021 (release 2.0). The clock stage orders each of the top's chains again by clock leaf but keeps its flops and its
+shifted without a wrong or unknown bit in Runs, record 024 (release 3.0). The clock stage orders each of the top's chains again by clock leaf but keeps its flops and its
 ends. No chain ends on a synchronizer's first stage.
 
 Bits 35 to 40 were added after the RTL freeze, when the top's two core chains of 5,823 flops each were split
@@ -268,62 +301,98 @@ The port clock latency of a clock is the mean arrival at the engine's own regist
 FF on the sign-off's extraction, and prints the table below with the spread of the port registers. The
 sign-off extracts each level once, with the kit's one set of extraction rules, and its TT and FF parasitics
 are copies of that extraction, so the three rows differ only in the cells' Liberty. The figures are that
-target's on release 2.0's build (Runs, record 021, commit a13b1c6).
+target's on release 3.0's build (Runs, record 024, layouts of commit d661fae), with release 2.0's (Runs,
+record 021) beside them. The latency is a property of the layout, not of the period, so a release 3.0
+engine used at 800 MHz has the release 3.0 figures.
 
 .. list-table:: Port clock latency
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 20 20 20 20
 
    * - Corner
-     - ``clk``, ps (9,083 registers)
-     - ``ring_clk``, ps (358 registers)
+     - ``clk``, ps, release 3.0 (9,085 registers)
+     - ``ring_clk``, ps, release 3.0 (358 registers)
+     - ``clk``, ps, release 2.0
+     - ``ring_clk``, ps, release 2.0
    * - SS
+     - 435.8
+     - 148.8
      - 431.5
      - 152.4
    * - TT
+     - 328.9
+     - 105.4
      - 324.7
      - 108.2
    * - FF
+     - 269.0
+     - 82.2
      - 265.1
      - 84.2
 
-The engine's registers on port paths lie within 18 ps of the ``clk`` figure at every corner (from 12.3 ps
-before to 18.0 ps after it at SS). On ``ring_clk`` they spread from 84 ps before to 14 ps after it at SS,
+In release 3.0 the engine's registers on port paths lie within 22 ps of the ``clk`` figure at every corner
+(from 14.8 ps before to 21.8 ps after it at SS). On ``ring_clk`` they spread from 82 ps before to 10 ps after it at SS,
 because some of the ring node's registers, such as that of ``ring_out_valid``, take the clock ahead of the
 node's clock gate.
 
-.. list-table::
+.. list-table:: Port budgets and release 3.0's flat slack at 1.111 ns (Runs, record 024), inputs / outputs
    :header-rows: 1
-   :widths: 34 16 16 34
+   :widths: 24 8 12 14 12 15 15
 
    * - Interface
      - Edge
      - Outside, functional
      - Clock
+     - Inside at 900 MHz
+     - Setup at SS, ps
+     - Hold at FF, ps
    * - Descriptors (``desc_``)
      - south
      - 500 ps
      - ``clk``
+     - 571 ps
+     - +180.0 / +239.4
+     - +30.5 / +88.1
    * - Fabric requests and responses (``fab_``)
      - west
      - 560 ps
      - ``clk``
+     - 511 ps
+     - +87.4 / +91.6
+     - +32.3 / +43.8
    * - Partial link (``part_``)
      - north
      - 685 ps
      - ``clk``
+     - 386 ps
+     - +39.7 / +39.2
+     - +30.1 / +95.3
    * - Write stream (``wr_``)
      - east
      - 625 ps
      - ``clk``
+     - 446 ps
+     - +41.6 / +182.1
+     - +43.9 / +28.6
    * - Register ring (``ring_in_``, ``ring_out_``)
      - south
      - 4 ns
      - ``ring_clk``
+     - 5.96 ns
+     - +5,582 / +5,779
+     - +24.3 / +33.1
    * - Scan ports, idle
      - south
      - 20% of their clock's period
      - ``clk``, bit 34 ``ring_clk``
+     - 849 ps
+     - +218.2 / +169.1
+     - +33.7 / +36.2
+
+The inside share is the period less the outside delay and the 40 ps setup uncertainty. The partial link and
+the ready inputs have the least room. The partial link has the smallest share, and ``fab_req_ready`` and
+``wr_ready`` each drive the enable of a clock gate whose clock comes ahead of the port reference
+(specification, section Speed grades).
 
 In scan shift every port gets 40% of the 10 ns period outside. The path from a reset pin to its
 synchronizer is bounded to one core period in functional mode (one 10 ns period in shift), and hold does
@@ -375,8 +444,8 @@ Limitations
 -----------
 
 Everything above is built by make from the repository. These limitations stay, each with its figure.
-The sign-off and the project's own checks report nothing open for release 2.0's layout (runs/021, and
-the release runs of runs/022), and ``signoff/pending`` is empty.
+The sign-off and the project's own checks report nothing open for release 3.0's layout (runs/024, and
+the release runs of runs/025), and ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -401,5 +470,5 @@ the release runs of runs/022), and ``signoff/pending`` is empty.
      - Three mutants of the slice survive every bench run, a stuck write-data bit in the reserved bits 30 to
        27 of a block-table entry, a root clock gate held open, and a response payload gate held open out of
        reset.
-     - The bench catches 93.3% of all mutants and 100% in control logic at each level (runs/022). The open
-       gates show only in clock power, within the slice's idle power of 1.4% of full load (runs/021).
+     - The bench catches 93.3% of all mutants and 100% in control logic at each level (runs/024). The open
+       gates show only in clock power, within the slice's idle power of 1.7% of full load (runs/024).

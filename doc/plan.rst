@@ -12,10 +12,10 @@ online-softmax rescaling. A flush descriptor sends that running output out on th
 The engine is ``kvg_top``. It holds eight copies of the hardened slice ``kvg_slice`` (``u_slice_0`` to
 ``u_slice_7``) in two rows of four across a horizontal spine, and the spine holds what the slices share:
 descriptor ingress, the read-request arbiter, the response router, the partial router, the write-stream
-multiplexer, the register file and the ring node. The core runs at 800 MHz (1.25 ns) at SS, 0.63 V,
-100 C. The register ring runs at 100 MHz, asynchronous to the core. Every port, format and register is
-given in the interface notes (Interfaces of the KV gather engine), and this document does not repeat
-them.
+multiplexer, the register file and the ring node. The core runs at 900 MHz (1.111 ns) at SS, 0.63 V,
+100 C, in release 3.0, and at 800 MHz (1.25 ns) in release 2.0 (section Speed grades). The register ring
+runs at 100 MHz, asynchronous to the core. Every port, format and register is given in the interface
+notes (Interfaces of the KV gather engine), and this document does not repeat them.
 
 Data flow
 ---------
@@ -121,14 +121,16 @@ write-stream multiplexer held 6,748 of them (two write slots of 266 bits for eac
 stage buffer of 269 bits in each column), and the partial router 1,840 (its pin register, skid buffer and
 column registers, 258 bits each). Release 2.0's write path (section Write path) holds 4,182 registers
 (the port buffer's 2,690, the output register's 270, four stage registers of 269 bits with their valid
-bits, and 142 grant, request, count and pointer registers), so the top now synthesizes to 21,484 cells
-and 9,441 registers.
+bits, and 142 grant, request, count and pointer registers), so the top synthesized to 21,484 cells
+and 9,441 registers. Release 3.0 adds the core down flag's two registers (section Speed grades), 21,494
+cells by the sign-off's count and 9,443 registers at 1.111 ns.
 
 Placement adds buffers on the long spine nets and at the ports, and the clock and hold steps add the trees,
 the delay matching of the top's columns and the hold buffers. At the top, buffers and delay cells are
-10,224 of the placed cells after placement and 19,623 at the end. The table gives release 1.0's sizes
-(Runs, record 010, whose layouts release 1.1 kept but for its ECO) and release 2.0's (Runs, record 021),
-both with MERGE_LANES = 2.
+10,224 of the placed cells after placement and 19,623 at the end in release 2.0, and 9,635 and 22,498 in
+release 3.0, whose tighter period takes more repair buffers. The table gives release 1.0's sizes (Runs,
+record 010, whose layouts release 1.1 kept but for its ECO), release 2.0's (Runs, record 021) and release
+3.0's (Runs, record 024), all with MERGE_LANES = 2.
 
 .. list-table:: Sizes in cells
    :header-rows: 1
@@ -136,26 +138,26 @@ both with MERGE_LANES = 2.
 
    * - Level
      - First estimate
-     - Synthesized, 1.0 and 2.0
-     - Placed after placement, 1.0 and 2.0
-     - Placed in the final database, 1.0 and 2.0
+     - Synthesized, 1.0, 2.0 and 3.0
+     - Placed after placement, 1.0, 2.0 and 3.0
+     - Placed in the final database, 1.0, 2.0 and 3.0
    * - Slice
      - 26,000
-     - 27,456 and 27,628
-     - 31,027 and 30,677
-     - 34,795 and 33,995
+     - 27,456, 27,628 and 27,467
+     - 31,027, 30,677 and 30,426
+     - 34,795, 33,995 and 33,738
    * - Top
      - 12,000
-     - 23,736 and 21,484
-     - 36,066 and 31,716
-     - 47,775 and 41,115
+     - 23,736, 21,484 and 21,494
+     - 36,066, 31,716 and 31,148
+     - 47,775, 41,115 and 44,028
    * - Engine
      - 220,000
-     - 243,384 and 242,508
-     - 284,282 and 277,132
-     - 326,135 and 313,075
+     - 243,384, 242,508 and 241,230
+     - 284,282, 277,132 and 274,556
+     - 326,135, 313,075 and 313,932
 
-The engine is still about 42% over the first estimate, because the slice's merge unit and the spine's
+The engine is still about 43% over the first estimate, because the slice's merge unit and the spine's
 repair and hold buffers came out larger than planned, and no limit binds the engine's total.
 
 Synthesized counts are the sign-off's, without buffers and ties. Placed counts are the standard cells in the
@@ -1704,22 +1706,27 @@ every other flop, the ring node's three the ring chain and the register file's t
 chain ends on a synchronizer's first stage. The ECO stage stays for a later functional change on a routed
 engine (``make top-eco`` with ``ECO_START_DIR``).
 
-The slice is built to GDS and signed off (Runs, record 021). Its whole sign-off passes with setup +64.8 ps at
-SS and hold +6.1 ps at FF, a clock insertion of 242 ps and a skew of 26.1 ps with the slice alone, and a
-static drop of 0.88% against its 1.0% share. Its clock tree has the root gate and the port gates at the
-clock pin and the unit gates below the root gate, with the table SRAM and the register file buffered onto
-the register tree.
+The fourth change is the 900 MHz grade of release 3.0 (section Speed grades), whose one RTL change holds
+the core down flag up two more cycles (Design review, row SG-6). Both levels were laid out anew at
+1.111 ns with SLVT in combinational logic and M5 straps four times as dense over the slice's macros (Runs,
+record 023).
+
+The slice is built to GDS and signed off at 1.111 ns (Runs, record 024). Its whole sign-off passes with
+setup +58.0 ps at SS and hold +8.6 ps at FF, a static drop of 0.41% against its 1.0% share, and 5.3% of its
+cells SLVT. Its clock tree has the root gate and the port gates at the clock pin and the unit gates below
+the root gate, with the table SRAM and the register file buffered onto the register tree, all of LVT
+buffers.
 
 The engine is routed with the eight slices and its GDS merged with the slice's. A hand-placed trunk takes
 ``clk`` from the south pin up the middle channel to the spine centre and along the spine to four column
 taps. The port buffers stand on their ports, so that each port's wire inside the engine is short and the
-engine's view, which gives a port one lumped pin load, agrees with flat timing (Runs, record 020). From a
-clean checkout of commit a13b1c6, ``make signoff`` built both levels, both whole sign-offs passed and every
-own check passed: flat timing, the clock report by slice and macro, the cell mix, idle power, the scan shift,
-the drop report, the LEF against the GDS and the engine's views against flat timing, every port within
-3.1 ps (Runs, record 021). The engine's setup at SS is +136.6 ps and its hold at FF +7.4 ps. The port cell
-check (section Floorplan) was written after that run. It passes on that run's layout, run by hand, and has not
-yet run within ``make signoff``.
-Both release runs passed, with every planted fault caught (Runs, record 022). ``signoff/pending`` is
-empty. Releases 1.0 and 1.1 are rebuilt from their own commits, as the
-README says. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.
+engine's view, which gives a port one lumped pin load, agrees with flat timing (Runs, record 020), and
+``make check-port-cells`` holds them there (section Floorplan). From a clean checkout of commit d661fae,
+``make signoff`` built both levels at 1.111 ns, both whole sign-offs passed and every own check passed: flat
+timing, the clock report by slice and macro, the cell mix, idle power, the scan shift, the drop report with
+the macros at 900 MHz, the LEF against the GDS, the engine's views against flat timing and the port cells
+(Runs, record 024). The engine's setup at SS is +40.0 ps and its hold at FF +6.8 ps, flat +39.2 ps and
++6.8 ps. Timed at 1.25 ns, the same layouts have +141.6 ps in the slice and +179.0 ps in the engine (Runs,
+record 025). ``signoff/pending`` is empty. Release 2.0 stays the 800 MHz reference, and releases 1.0, 1.1
+and 2.0 are rebuilt from their own commits, as the README says. In the RTL the scan outputs are tied to 0
+and the layout flow stitches the chains.

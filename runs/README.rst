@@ -3,8 +3,8 @@ Runs
 
 One row a run that decided something, failed ones too. Slack is at the slow corner (SS, 0.63 V, 100 C) with
 5% derates and 40 ps of setup uncertainty, in ns. Until the clock tree is built, slack is taken with ideal
-clocks and the SRAMs' typical-only views, so every figure below is an estimate. Each run has a record
-beside this file.
+clocks and the SRAMs' typical-only views, so every figure below is an estimate. Runs 001 to 022 time a
+1.25 ns period, and runs 023 on the 900 MHz grade's 1.111 ns. Each run has a record beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +269,24 @@ beside this file.
      - 0
      - 0
      - as 021
+   * - `023 <023-speed-grade-first-layouts.rst>`_
+     - a1afbeb
+     - both
+     - 900 MHz grade trials: release 2.0 timed at 1.111 ns, the slice with SLVT, the flag and grid fixes, the
+       engine's timing group and six own checks PASS
+     - +0.058 / +0.040
+     - 0
+     - +0.009 / +0.007 (FF)
+     - 0
+     - not run at the top
+     - 15,319 / 163,821 die (33,738 / 44,028 cells)
+   * - `024 <024-clean-signoff.rst>`_
+     - d661fae
+     - both
+     - release 3.0 at 1.111 ns from a clean checkout: SIGNOFF PASS both, every own check PASS
+     - +0.058 / +0.040
+     - 0
+     - +0.009 / +0.007 (FF)
+     - 0
+     - 0
+     - 15,319 / 163,821 die (33,738 / 44,028 cells)
