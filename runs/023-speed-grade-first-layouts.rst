@@ -140,8 +140,49 @@ from synthesis to GDS):
      - +137.3 / +8.1 ps
      - +38.2 / +6.7 ps
 
-The ready inputs' clock gate paths, which missed by 1.3 ps on release 2.0's layout at 1.111 ns, are not
-among the worst after repair at the new period. The worst path of the flow's final report runs into the
+Synthesis's estimate misses only on the register file's 32-bit page and flush counters and its head group
+register (-12.0 to -1.9 ps), all cells. After placement, with ideal clocks, the classes stand as follows
+(cells include the buffers of the long wires, and a slice's view arc counts as a cell):
+
+.. list-table:: Worst setup path by class, the engine's placement at 1.111 ns, ideal clocks, SS
+   :header-rows: 1
+   :widths: 28 12 12 12 36
+
+   * - Class
+     - Slack, ps
+     - Cells, ps
+     - Wires, ps
+     - Path
+   * - Spine, waiting counts
+     - +109.2
+     - 922.4
+     - 17.1
+     - port buffer count to column 0's waiting count, a chain of full adders
+   * - Engine outputs
+     - +109.6
+     - 259.1
+     - 17.4
+     - the partial router's ready register to ``part_ready``
+   * - Ready input to a clock gate
+     - +135.5
+     - 261.5
+     - 60.3
+     - ``fab_req_ready`` to a request queue's gate
+   * - Slice output into the spine
+     - +229.3
+     - 1000.8
+     - 66.6
+     - ``u_slice_2`` write data to column 2's stage register
+   * - Spine into a slice
+     - +396.2
+     - 226.0
+     - 75.2
+     - ``scan_in[14]`` into ``u_slice_3``
+
+With ideal clocks the clock gates' early clock does not show, and every class has room. We judged that the
+layout alone would close the grade, with SLVT and repair at the new period, and kept the engine's flow as
+released. The ready inputs' clock gate paths, which missed by 1.3 ps on release 2.0's layout at 1.111 ns,
+are not among the worst after repair at the new period. The worst path of the flow's final report runs into the
 partial router's pin register.
 
 The sign-off's timing group on that engine (``signoff run --only timing``, 6 threads, 10 min 21 s) passed
