@@ -94,15 +94,17 @@ gates), and none into flops, clock buffers or hold cells, as the plan asks. Both
 slack, because repair stops at its margin, but SLVT makes the slice 506 cells smaller, so we keep it.
 
 The first SLVT slice, signed off as a whole (8 threads, 15 min), passed slack (+37.0 ps setup at SS) and
-every layout check, and failed two kinds of check:
+every layout check. It failed the bench, coverage, mutants and gate simulation, which all repeat the bench's
+runs, and the record, whose figures were release 2.0's. Two findings followed:
 
 - the bench's ``resets`` runs at 1.111 ns saw ``down_seen`` low 1.99 and 1.97 ring cycles after a hard
   reset, where the interface promises two (Design review, row SG-6). The core down flag falls 8 cycles after
   the hard reset, which was exactly one ring cycle at 800 MHz and is 8.9 ns at 900 MHz. The flag now waits
   two cycles more (commit d2bb54d), and both seeds pass at 1.111 ns and at 1.25 ns, with ``down_seen`` low
   from 2.13 and 2.26 ring cycles. The same runs on the old RTL fail at 1.111 ns, run in the simulator alone.
-- its static drop was 0.938% on VDD (0.586% on VSS) with the macros at their 800 MHz figures, at the
-  register file. The drop at 900 MHz macro power bounds to 1.055%, over the slice's 1.0% share.
+- its static drop passed the sign-off at 0.938% on VDD (0.586% on VSS) with the macros at their 800 MHz
+  figures, at the register file, but the drop at 900 MHz macro power bounds to 1.055%, over the slice's
+  1.0% share.
 
 The drop's worst node sat on the register file, which takes its current from the one or two M5 straps of each
 rail that cross its 8.4 um width on the 5.4 um pitch. A macro grid of M5 straps at 1.35 um over every macro
