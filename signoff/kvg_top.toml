@@ -594,11 +594,11 @@ release = true
 needs = ["build/checks/inputs/kvg_slice/layout/final.v", "build/checks/inputs/kvg_top/layout/final.v"]
 
 # Drop report: one buffer of the routed slice resized after its sign-off run. The engine's run plants it, when
-# the slice's report is complete.
+# the slice's report is complete. The period is the 900 MHz grade's, which make passes in a normal run.
 [[fault]]
 name = "slice_changed_after_signoff"
 build = "sed -i '0,/ BUFx2_ASAP7_75t_L /s// BUFx4_ASAP7_75t_L /' build/kvg_slice/final.def"
-command = "python3 checks/ir_report.py kvg_slice=build/signoff/kvg_slice"
+command = "python3 checks/ir_report.py --period-ps 1111 kvg_slice=build/signoff/kvg_slice"
 says = "FAIL: kvg_slice: the report is of an older build/kvg_slice/final.def"
 release = true
 needs = ["build/kvg_slice/final.def"]
@@ -609,12 +609,13 @@ patch = "tests/faults/arbiter_valid_reset.patch"
 command = "make --no-print-directory xcheck"
 says = "xcheck: fab_req_valid unknown"
 
-# LEF against GDS: the engine's abstract with one pin a track off its shape in the layout
+# LEF against GDS: the engine's abstract with one pin a track off its shape in the layout, on whichever layer
+# the pin placer gave it
 [[fault]]
 name = "engine_lef_pin_moved"
 build = '''python3 -c "import re; p='build/kvg_top/views/kvg_top.lef'; s=open(p).read(); m=re.search(r'(PIN desc_data\[0\]\n(?:.*\n)*?\s*RECT\s+)([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)', s); v=[float(x) for x in m.groups()[1:]]; open(p, 'w').write(s[:m.start(2)] + '%.3f %g %.3f %g' % (v[0] + 0.144, v[1], v[2] + 0.144, v[3]) + s[m.end(5):])"'''
 command = "make --no-print-directory check-lef"
-says = "FAIL: pin desc_data[0]: M5"
+says = "FAIL: pin desc_data[0]: M"
 release = true
 needs = ["build/kvg_top/views/kvg_top.lef", "build/kvg_top/final.gds", "build/kvg_slice/views/kvg_slice.lef",
     "build/kvg_slice/final.gds"]
