@@ -315,21 +315,21 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - The plan states that the figure is conservative by an eighth of the logic's part and keeps it. The
        slice's grid gets M5 straps four times as dense over the macros, where the worst node is, so that the
        conservative figure meets the share.
-     - ``make check-ir`` on the 900 MHz layouts (Runs, the grade's clean run).
+     - ``make check-ir`` on the 900 MHz layouts: slice at most 0.46%, top at most 1.90% (Runs, record 024).
    * - SG-2
      - low
      - The plan argued that idle power stays within 15% because full load rises by 12.5%. Leakage rises
        with the SLVT share by more than that once SLVT leaks over 2.4 times as much as LVT, so the ratio
        grows.
      - The argument is removed. Idle power is measured on the 900 MHz layout.
-     - ``make check-power`` on the 900 MHz layouts.
+     - ``make check-power`` on the 900 MHz layouts: 1.7% for a slice, 4.1% for the top (Runs, record 024).
    * - SG-3
      - low
      - The plan called the 800 MHz grade release 2.0, but both grades build from the changed RTL (row SG-6),
        so a ``GRADE=800`` netlist is not release 2.0's and cannot be proven equal to it.
      - Release 2.0 stays the 800 MHz reference from its own commit. The 900 MHz layout's timing at 1.25 ns
        is reported separately, and release 2.0's figures are named as its own build's.
-     - The 900 MHz layout timed at 1.25 ns (Runs, the grade's release record).
+     - The 900 MHz layouts timed at 1.25 ns (Runs, record 025).
    * - SG-4
      - low
      - The plan said that the node refuses accesses for two more core cycles after a reset. The flag falls
@@ -342,7 +342,7 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - The plan said that the LVT tree already meets the 600 ps of insertion, while its section Clocks still
        gives only a budget.
      - The plan cites release 2.0's measured insertion, 445.0 to 525.5 ps at SS (Runs, record 021).
-     - ``make check-clock`` on the 900 MHz layouts.
+     - ``make check-clock`` on the 900 MHz layouts: 448.6 to 532.1 ps at SS (Runs, record 024).
    * - SG-6
      - medium
      - At 1.111 ns the core down flag falls 8 ``clk`` cycles (8.9 ns) after the hard-reset register

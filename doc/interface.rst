@@ -37,7 +37,8 @@ outputs are flops and are decided a cycle ahead, with a two-entry buffer behind 
      - in
      - 1
      -
-     - Core clock, 800 MHz (1.25 ns). Scan shift runs it at 100 MHz.
+     - Core clock, 900 MHz (1.111 ns) in release 3.0 and 800 MHz (1.25 ns) in release 2.0. Scan shift runs it at
+       100 MHz.
    * - ``ring_clk``
      - in
      - 1

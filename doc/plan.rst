@@ -1726,7 +1726,7 @@ engine's view, which gives a port one lumped pin load, agrees with flat timing (
 timing, the clock report by slice and macro, the cell mix, idle power, the scan shift, the drop report with
 the macros at 900 MHz, the LEF against the GDS, the engine's views against flat timing and the port cells
 (Runs, record 024). The engine's setup at SS is +40.0 ps and its hold at FF +6.8 ps, flat +39.2 ps and
-+6.8 ps. Timed at 1.25 ns, the same layouts have +141.6 ps in the slice and +179.0 ps in the engine (Runs,
++6.8 ps. Timed at 1.25 ns, the same layouts have +131.2 ps in the slice and +179.0 ps in the engine (Runs,
 record 025). ``signoff/pending`` is empty. Release 2.0 stays the 800 MHz reference, and releases 1.0, 1.1
 and 2.0 are rebuilt from their own commits, as the README says. In the RTL the scan outputs are tied to 0
 and the layout flow stitches the chains.
