@@ -290,3 +290,14 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - 0
      - 0
      - 15,319 / 163,821 die (33,738 / 44,028 cells)
+   * - `025 <025-release.rst>`_
+     - 58a8cf3
+     - both
+     - release 3.0 sign-off on the build of 024: slice PASS (at b476278), engine FAIL on two fault entries,
+       then PASS with faults 11 of 11; both levels' timing at 1.25 ns on the same layouts
+     - +0.058 / +0.040
+     - 0
+     - +0.009 / +0.007 (FF)
+     - 0
+     - 0
+     - as 024
