@@ -63,3 +63,9 @@ Hand-off
 ``make handoff`` on the clean run's build passed (both LEFs against their GDS), with SDCs that set
 ``KVG_PERIOD_PS`` to 1111, and ``make handoff HANDOFF_GRADE=800 HANDOFF_DIR=build/handoff-800`` passed with
 the same views and SDCs set to 1250.
+
+CI
+--
+
+A fresh clone of commit 11c3080, the first with the README on release 3.0, passed ``bash .ci/run`` with an
+empty HOME in 11 min 48 s on 8 threads, with no other run on the machine.
