@@ -27,6 +27,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Modules that keep their level and ports, such as the revision cells, whose constants must reach the
+# layout as cells of their own
+set kept_modules [env_or SYNTH_KEEP_PORTS ""]
+if {[llength $kept_modules]} {
+    set_keep_hierarchy -ports {*}$kept_modules
+}
+
 # Sources
 set rtl_options [list -top $top]
 foreach include [env_or SYNTH_INCLUDE ""] {
