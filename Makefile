@@ -65,7 +65,7 @@ top-early: $(TOP_EARLY_DIR)/synth.v
 
 $(TOP_EARLY_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(GRADE_STAMP)
 	@mkdir -p $(@D)
-	SYNTH_TOP=kvg_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=kvg_slice \
+	SYNTH_TOP=kvg_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=kvg_slice SYNTH_KEEP_PORTS="$(TOP_KEEP_MODULES)" \
 	SYNTH_LIBS="$(KIT_LIBS_SS) $(TOP_EXTRA_LIBS_SS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" \
 	SYNTH_SDC=$(firstword $(TOP_SDC)) SYNTH_OUT=$@ THREADS=$(THREADS) \
 	$(synth_run) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }

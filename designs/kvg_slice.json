@@ -38,6 +38,8 @@
     "files": [
       "rtl/desc_ingress.sv",
       "rtl/input_skid.sv",
+      "rtl/kvg_rev_bit.sv",
+      "rtl/kvg_revision.sv",
       "rtl/kvg_top.sv",
       "rtl/out_mux.sv",
       "rtl/part_router.sv",

@@ -7,6 +7,8 @@
     "rtl/fetch_ctrl.sv",
     "rtl/input_skid.sv",
     "rtl/kvg_clock_gate.sv",
+    "rtl/kvg_rev_bit.sv",
+    "rtl/kvg_revision.sv",
     "rtl/kvg_rf_64x64.sv",
     "rtl/kvg_slice.sv",
     "rtl/kvg_sram_256x128.sv",

@@ -9,6 +9,8 @@ TOP_THREADS ?= 4
 SLICE_VIEWS ?= $(BUILD)/kvg_slice/views
 TOP_RTL = rtl/kvg_pkg.sv $(filter-out rtl/kvg_pkg.sv,$(wildcard rtl/*.sv))
 TOP_SDC := constraints/kvg_top/func.sdc constraints/kvg_top/shift.sdc
+# The revision cells stay modules of their own up to the layout, which draws each as a pair of tie cells
+TOP_KEEP_MODULES := kvg_rev_bit
 TOP_SCRIPTS := flow/lib.tcl flow/kvg_top/setup.tcl
 TOP_EXTRA_LIBS_SS := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 TOP_EXTRA_LIBS_TT := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
@@ -39,7 +41,7 @@ $(TOP_DIR)/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/
 $(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNTH_SCRIPT) $(GRADE_STAMP)
 	@mkdir -p $(TOP_DIR)
 	@echo "kvg_top: synthesis, log in $(TOP_DIR)/synth.log"
-	@SYNTH_TOP=kvg_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=kvg_slice \
+	@SYNTH_TOP=kvg_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=kvg_slice SYNTH_KEEP_PORTS="$(TOP_KEEP_MODULES)" \
 	SYNTH_LIBS="$(KIT_LIBS_SS) $(TOP_EXTRA_LIBS_SS)" SYNTH_MACRO_LIBS="$(SLICE_VIEWS)/kvg_slice_ss.lib" \
 	SYNTH_DONT_USE="$(KIT_DONT_USE)" SYNTH_SDC=$(firstword $(TOP_SDC)) SYNTH_OUT=$@ THREADS=$(THREADS) \
 	$(synth_run) > $(TOP_DIR)/synth.log 2>&1 || (tail -20 $(TOP_DIR)/synth.log; exit 1)

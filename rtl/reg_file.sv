@@ -45,7 +45,7 @@ module reg_file (
 
   import kvg_pkg::*;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B56_4701;
+  localparam logic [23:0] ID_PART = 24'h4B_5647;
   localparam logic [23:0] HEAD_GROUP_RESET = 24'hFA_C688;
   localparam logic [31:0] RST_KEY = 32'h0000_000A;
   localparam int SOFT_RESET_CYCLES = 8;
@@ -196,12 +196,17 @@ module reg_file (
 
   assign soft_reset = soft_count != 5'd0;
 
+  // Revision field, drawn in metal
+  logic [7:0] revision;
+
+  kvg_revision #(.REVISION(8'h01)) u_revision (.revision(revision));
+
   // Read data
   always_comb begin
     read_data = 32'h0;
     case (access_addr)
       ADDR_RST: read_data = 32'h0;
-      ADDR_ID: read_data = ID_VALUE;
+      ADDR_ID: read_data = {ID_PART, revision};
       ADDR_HEAD_GROUP: read_data = {8'h00, head_group};
       ADDR_STATUS: read_data = {8'h00, ready_q, 5'h00, dropping, in_soft, ingress_busy, busy_q};
       ADDR_ERROR: read_data = {22'h0, error_bits};
