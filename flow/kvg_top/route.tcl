@@ -129,6 +129,20 @@ proc worst_hold {} {
 set port_hold_margin 12
 read_sdc_with_port_hold_margin $sdc $block_dir $port_hold_margin
 unset_case_analysis [get_ports scan_en]
+
+# Port nets
+# Hold repair is kept off the nets between the pins and their port buffers, so that its delay cells go behind
+# the buffer. In front of it they stood at the pin, where the middle channel's foot is full of port buffers,
+# and legalization pushed them up to 9 um inside (ring_in_data[2] in release 3.0).
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend port_nets [$net getName]
+    }
+}
+set_dont_touch $port_nets
+
 for {set round 1} {$round <= 4} {incr round} {
     extract_for_timing
     set worst [worst_hold]
