@@ -301,3 +301,14 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - 0
      - 0
      - as 024
+   * - `026 <026-port-cells.rst>`_
+     - 9278a13
+     - kvg_top
+     - routing and final database on run 024's clock tree, port nets held through hold repair: farthest input's
+       first cell 9.06 to 4.52 um; no sign-off
+     - +0.038 (flow, SS)
+     - 0
+     - +0.007 (flow, FF)
+     - 0
+     - 0
+     - as 024
