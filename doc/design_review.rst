@@ -11,7 +11,10 @@ from the requirements and the changed sections alone, before the RTL was changed
 from the same kind of fault hunt on the write path of release 2.0 (OR-6), before its RTL was written. Rows
 SG-1 to SG-5 come from a fault hunt on the 900 MHz speed grade's budgets (specification, section Speed
 grades), worked from the requirements and the changed sections alone, before the grade's layout, and row
-SG-6 is the grade's one RTL change, which the bench's reset runs at 1.111 ns showed. Test names
+SG-6 is the grade's one RTL change, which the bench's reset runs at 1.111 ns showed. Rows SP-1 to SP-8 come
+from a fault hunt on the plan of release 3.1's spare cells, revision cells and decoupling fill
+(specification, section Spare cells and fill), worked from the requirements and that section alone, before
+the layout. Test names
 are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in ``tb/pending``.
 
 .. list-table::
@@ -354,3 +357,65 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        down flag and Speed grades.
      - ``resets`` with both seeds at 1.111 ns (``down_seen`` low from 2.13 ring cycles) and at 1.25 ns (from
        2.26).
+   * - SP-1
+     - high
+     - A uniform grid of some 55 groups at the top puts no column inside a 10 um port channel, so a
+       partial-link register 80 um up a channel is over 80 um from any group. In the slice the channels
+       between the SRAM pairs run 84 um deep, and a register at a channel's north end is some 80 um from a
+       group in the band below.
+     - Each channel gets a column of two-row groups on its centre line, at most 50 um apart, on top of the
+       grid over the open areas; the end bays hold no registers and get none. Specification, section Spare
+       cell groups.
+     - ``make check-spares``: worst register distance a level (Runs, record 027).
+   * - SP-2
+     - high
+     - A fix that uses a spare flop on a short spine-to-slice path hangs its clock pin on some leaf without
+       balancing and has no delay cell for hold, which the requirements name as the failing case at FF.
+     - A used flop or clock gate takes its clock from the leaf net of the registers it works with, within
+       about 15 um of the leaf driver; each group gets two HB1xp67 hold cells; every metal fix is judged by
+       the sign-off's timing in every mode, ``make check-flat`` and ``make check-clock``.
+     - The metal-only ECO stage's qualification, timed by the sign-off (Runs, record 028).
+   * - SP-3
+     - medium
+     - A used spare clock gate keeps SE tied low, so in shift mode its registers get no clock and the chain
+       breaks. A used flop stitched between any two flops may cross a clock domain without a lockup latch.
+     - A used gate's SE goes to the scan enable. A used flop joins a chain of its own domain between two
+       flops of the same leaf branch; the shift mode times the new hop.
+     - The sign-off's shift mode and ``make check-scan`` on a fix; not yet run on a fix that uses a flop.
+   * - SP-4
+     - medium
+     - A metal fix that sets the revision to 0x02 fails the equivalence check and ``make check-spares``,
+       since both compare with an RTL and a synthesis netlist that still hold 0x01.
+     - The fix carries a patch of ``REVISION`` in ``eco/``, its sign-off runs the rtl check against the
+       patched RTL, and ``make check-spares`` reads the value from the RTL of its checkout. The reviewer's
+       wish for a release 3.1 value of its own is not taken: the release keeps the ID value 0x4B564701, so
+       software can't tell 3.1 from 3.0 by it, which the integration notes say.
+     - The metal-only ECO stage's qualification with the revision at 0x02 (Runs, record 028).
+   * - SP-5
+     - medium
+     - The first fix that uses a spare makes ``make check-spares`` fail by design (an input off its tie, a
+       loaded output). Checks that accept spares by name would also pass a used spare flop whose clock was
+       forgotten, and ``check-scan`` would count a used flop off the chain as an idle spare.
+     - Unused and used spares are told apart by their connections, not by name: the flow's unclocked check
+       accepts only clock pins on spare tie nets, ``check-scan`` fails a connected spare off the chains, and
+       ``check-spares`` lists used spares and reports the reach of the whole groups.
+     - ``make check-spares`` and ``make check-scan`` on the base (Runs, record 027); the planted fault of
+       ``check-spares``.
+   * - SP-6
+     - low
+     - The kit's Liberty gives the tie cell no load limit, so "as many pins as the limit allows" allowed one
+       tie for every input of a group.
+     - The clock pins get a tie of their own and the other inputs ties of at most 16 pins.
+     - ``make check-spares`` (Runs, record 027).
+   * - SP-7
+     - low
+     - A slice fix changes the slice's views, but the plan did not say that the engine is timed again.
+     - The engine's flat timing, view check and sign-off run again on the new slice views.
+     - Not run: no slice fix has been made.
+   * - SP-8
+     - low
+     - The plan said that the stage checks antennas and reroutes only the touched nets. The kit's LEF has no
+       antenna rules, and the router can move neighbouring wires.
+     - The plan says what the antenna check can show, and the ``[frozen]`` layers are those that the router
+       may use, with ``nets_rerouted`` counted.
+     - The qualification's frozen and antenna checks (Runs, record 028).

@@ -1677,6 +1677,224 @@ registers have been out of reset for three cycles instead of one, which makes 10
 later, so the node refuses local accesses for at most one ring cycle longer after a reset, and nothing else
 changes. This is the one RTL change of the grade, and both grades build from it (Design review, row SG-6).
 
+Spare cells and fill
+--------------------
+
+Release 3.1 is release 3.0's function at the same 900 MHz grade, with base layers made for late fixes in
+metal alone. Both levels get groups of spare cells, the ID register's revision field is drawn in metal, and
+the row fill holds decoupling capacitance. A later fix then changes only wires and vias.
+
+Spare cell groups
+~~~~~~~~~~~~~~~~~
+
+The group's mix follows the small fixes this design has needed. Release 1.1's ECO for OR-7 (the core down
+flag) added six registers and a few gates of reset logic, and release 3.0's change of that flag (SG-6) two
+registers and an AND of their outputs. A usual late fix is of the same kind: a flop or two that delay or hold
+a signal, and up to ten gates that qualify an enable, add a term to a condition or repair a polarity.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - SDFHx1 (LVT)
+     - 2
+     - A register, the chains' own scan flop, so a used spare joins a chain like any other
+   * - NAND2x1, NAND3x1, NOR2x1, NOR3x1
+     - 4
+     - Conditions and enables
+   * - AOI21x1, OAI21x1
+     - 2
+     - An added term in a set or clear condition
+   * - AO22x1 with an inverter
+     - 1
+     - A 2-to-1 mux, since the kit has no mux cell
+   * - XOR2x1
+     - 1
+     - A polarity or a parity
+   * - INVx2
+     - 2
+     - Polarity, and the mux's select
+   * - BUFx2, BUFx4
+     - 2
+     - A repeater or a delay on a repaired net
+   * - HB1xp67
+     - 2
+     - Hold delay on a new short path, such as a used flop's data or a chain's new hop
+   * - ICGx1 (RVT)
+     - 1
+     - A clock gate for a new enable, the cell that the RTL's gates use
+   * - TIELOx1
+     - 1 or 2
+     - Holds every input of the group, clock pins too
+
+That is 17 logic cells and the ties, about 9.5 um of row and 2.6 um2 a group. The kit's flops have no reset
+pin, so a fix that needs a reset builds it with gates at D, as the RTL's synchronous resets do, and no fix
+can add an asynchronously reset register. All logic spares but the clock gate are LVT, the threshold of the
+flops and of most repair cells, and the clock gate is the RVT cell of the RTL's gates, so a fix in metal
+never needs another threshold implant. A group
+stands as one compact block on one or two adjacent rows, FIXED, named ``spare_rRcC_KIND`` after its place in the
+level's grid (``spare_r2c5_nand2``, ``spare_r2c5_flop0``), and each of its nets starts with ``spare_`` too.
+
+Every input is tied low through the group's tie cells, the flops' and the clock gate's clock pins
+included. The clock pins therefore never join a clock net, so the tree builder and hold repair do not see
+the spares, and no spare input floats. Outputs stay open. The kit's Liberty gives the tie cell no load
+limit, so we set one: the clock pins of the two flops and the clock gate hang on a tie of their own, and the
+other inputs on ties of at most 16 pins each, well inside the sign-off's fan-out and capacitance limits. Repair, the tree, hold repair, routing and fill keep
+the groups: they are FIXED, the gates, the ties and their nets are dont_touch, and the flops, which the tree
+builder refuses under dont_touch, have no clock net and no load for repair to act on. The groups are placed
+in the floorplan, before global placement, so every later stage finds them in place. The flow's check for
+unclocked registers accepts a register only where its clock pin is on a spare tie net, so a used spare flop
+whose clock was forgotten fails it like any other.
+
+The slice's core is 132.7 um by 113.4 um, with the four prefetch SRAMs, the table SRAM and the register file
+along its north edge and its logic in the band below them and in the 14 um channels between the SRAM pairs.
+The engine's die is 572.4 um by 286.2 um, with the slices in two rows of four, a 57.2 um spine between the
+rows, 10.0 um port channels between the slice columns, and bays of a few um at the west and east ends. The
+top's registers lie in the spine and the channels. The groups stand on a regular grid over each level's standard-cell area, found by a script that reads the
+floorplan (``flow/spares.tcl``): the core and its rows, the macros with their halos, the taps, and at the top
+the slices' blockages, so that the top's groups lie in the spine, the port channels and the end bays. The
+distance bound counts from a register's centre to the nearest full group's centre, along the axes, since a
+fix's wires run on the routing grid. A uniform grid alone misses the long channels: the slice's 14 um
+channels run 84 um up between the SRAM pairs, and the top's 10 um port channels run about 114 um from the
+spine to the die edge, where registers of the partial link and the ports stand. Each channel therefore gets
+a column of groups on its centre line, in two rows each so that they fit between the halos, at most 50 um
+apart, and the grid over the open areas comes on top. The end bays are too narrow for a group and hold no
+registers. The bound is judged on the base layout; after a fix ``make check-spares`` reports the reach of
+the groups that are still whole.
+
+.. list-table:: Spares by level (planned, the figures of the final layouts are in Runs, record 027)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Slice
+     - Top
+   * - Standard cells of release 3.0, placed
+     - 33,738
+     - 44,028
+   * - Share of spare cells, aimed at
+     - about 2%
+     - about 2%
+   * - Distance bound, register to group
+     - 30 um
+     - 30 um
+
+Two percent is the usual share for a block past its last functional change. It gives each level some 40 to 60
+groups, so any register finds a group within the bound and a fix of release 1.1's size (six flops) finds its
+flops in three neighbouring groups. A larger share would cost area and leakage for fixes that would need a
+new base anyway. The spares leak but never switch: at TT they add under 0.1 mW a level.
+
+A used spare flop or clock gate takes its clock from the leaf net of the registers it works with, at a
+leaf driver within about 15 um, so its insertion stays within a few ps of its neighbours'. Since a new
+register on a short path can miss hold at FF, the group's two hold cells go on its data where the fix's
+timing needs them. Every metal fix is then judged like the base: the sign-off's timing in every mode at SS
+and FF, flat timing with ``make check-flat``, and insertion and skew with ``make check-clock``.
+
+A used spare flop joins a scan chain by metal, a chain of its own clock domain, between two flops on the
+same leaf branch, so no lockup latch is needed. Its SE pin goes from the tie to the scan enable's nearest
+buffer net, SI to the QN of the chain's flop before it, and its QN to the SI of the flop after it. The
+sign-off's shift mode times the new hop for hold. The kit's scan flop has QN only, so every bit shifted past
+a new stage is inverted once more, and the test program must take the chain's new length and polarity from
+the ECO's chain list. A used clock gate's SE goes to the scan enable, so the registers behind it shift.
+Until a fix uses one, spare flops are on no chain. ``make check-scan`` tells an unused spare flop by its
+connections (every input on a spare tie net, QN unloaded), reports how many it left out, and fails a spare
+flop that is connected but on no chain.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The ID register reads 0x4B5647 in bits 31:8 and the revision in bits 7:0. The revision comes from eight
+revision cells (``kvg_revision`` with eight ``kvg_rev_bit``), and synthesis keeps each cell a module of its
+own, so its constant reaches the layout as a tie cell rather than folding into the register file's read
+logic. The layout draws each bit as a pair, one TIEHIx1 and one TIELOx1 side by side, with the bit's net
+joined to the one that the RTL's value names and the other's output open. A fix changes a bit by moving that
+net's pin connection from one tie to the other, in metal alone. Such a fix carries a patch of the RTL's
+``REVISION`` value in ``eco/``, and its sign-off compares the layout with the patched RTL (the rtl check),
+since the synthesis netlist of the base still holds the old value. ``make check-spares`` takes the expected
+value from the RTL of the checkout it runs in, the patched copy for a fix. The pairs are FIXED and dont_touch, so
+repair cannot buffer or clone their nets, and the fill leaves them in place. The value is 0x01 in release 3.1,
+as in every release before it, because the release keeps the ID register's value. Software therefore can't
+tell a release 3.1 part from a release 3.0 part by the ID register, and the integration notes list the value
+by release. Synthesis keeps the revision cells through one setting of the synthesis script, which keeps the
+module with its ports, and the layout flow fails if the eight pairs are not found.
+
+Decoupling fill
+~~~~~~~~~~~~~~~
+
+Fill puts the kit's DECAP cells into every row gap where one fits and plain fillers of the neighbours'
+threshold in the rest, at both levels. The decaps therefore lie wherever the placement left room. The places
+that draw the largest current steps, the clock roots, the SRAMs' pin edges in the slice and the spine's
+repeaters at the top, are dense with cells, so we report how much decap stands within 10 um of each, from
+the final layouts (Runs, record 027). The kit's Liberty files have no DECAP cell, so the capacitance and
+leakage of each size are measured with the kit's transistor models (``checks/decap_cells.py``, table
+``doc/decap_cells.csv``). Neither the sign-off's power check nor its drop check counts them. Their leakage, at TT as the sign-off's power check reads the cells (about seven times that at SS), is added
+by ``make check-power`` to its idle and full-load figures, and the static drop changes only by that leakage,
+which the own report states beside the sign-off's drop. A decap carries M1 inside its outline where a filler
+has none, so a metal fix finds fewer M1 tracks over fill than before.
+No dynamic drop analysis is run, so the decaps' effect on supply noise is not measured here.
+
+Sizes and checks
+~~~~~~~~~~~~~~~~
+
+Spares, revision cells and decaps are counted apart from the logic in every cell count and in utilization.
+The slice keeps its locked outline at 52% utilization of its logic, and the engine release 3.0's outline.
+The sign-off reads them as follows.
+
+.. list-table:: How the sign-off's checks read the additions
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Check
+     - Spares
+     - Revision cells
+     - Decaps
+   * - size
+     - Not in the synthesis netlist, which the check counts
+     - Eight tie cells, which the check leaves aside
+     - Not in the synthesis netlist
+   * - structure
+     - In the final netlist with tied inputs and open outputs; any finding is listed under ``[[allow]]`` by
+       the name ``spare_*`` with its reason
+     - One tie of each pair has an open output; listed the same way if found
+     - Physical cells with supply pins only
+   * - equiv, rtl
+     - No output depends on a spare, and a spare flop is never clocked, so no compare point reads one
+     - Compared as constants against the RTL's revision; a fix that changes it is judged by rtl against the
+       patched RTL
+     - Not in the netlist
+   * - LVS
+     - In both the GDS and the final netlist
+     - In both
+     - In the GDS, as fill
+   * - power
+     - Leakage only, from Liberty
+     - Leakage only
+     - Not counted (no Liberty view), added by the own report
+   * - frozen (a metal-only fix)
+     - Connections change, cells and places do not
+     - A pin moves from one tie to the other
+     - Kept as placed
+
+``make check-spares`` holds the final layouts to this section: every planned group at its place with its whole
+mix, FIXED, and of each spare cell whether it is unused (every input on a spare tie net, every output
+unloaded, no clock pin on a clock net) or used; every register within the level's bound of a group whose cells
+are all unused; and on the engine the eight revision pairs with the RTL's value. On the base every spare
+must be unused. After a fix the used ones are listed, not failed, and the reach of the whole groups is
+reported.
+
+A metal-only fix is a scripted stage on a copy of the routed database (``make top-metal-eco``): a change list
+names the new connections to spare and revision cells, only the touched nets are rerouted, fill and decaps
+stay, antennas are checked, and the sign-off's ``[frozen]`` check keeps ``base_layers`` with the changed
+metal and via layers named. The router can move neighbouring wires as it routes the touched nets, so the
+``[frozen]`` layers are those that the router may use, and ``nets_rerouted`` counts what it did. The kit's
+technology LEF has no antenna rules and the library no diode, so the antenna check can only count
+violations, and a diode would break the base layers anyway. A slice fix goes through the same stage on the
+slice and changes all eight placements at once, since they share one layout. It changes the slice's views,
+so the engine's flat timing, its view check and its sign-off run again on the new views.
+
 State of the implementation
 ---------------------------
 
