@@ -1,5 +1,6 @@
 # Holds the placed slice to its floorplan and scan targets; exits 1 on the first list of misses
 
+source flow/lib.tcl
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set misses {}
@@ -14,27 +15,31 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set row_height 0.27
 
-# Utilization: standard cells over core less macros, 52% at the floorplan, at most 58% once placement has
-# added port, fan-out and timing buffers, which leaves room for the clock tree and hold repair.
-set cell_area 0.0
-set macro_area 0.0
+# Utilization: logic cells over core less macros, 52% at the floorplan, at most 58% once placement has
+# added port, fan-out and timing buffers, which leaves room for the clock tree and hold repair. Spare cells
+# count apart and not in the utilization, since synthesis, which sizes the core, has none.
 set macros {}
 set cells {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+    set class [cell_class $inst]
+    if {$class eq "macro"} {
         lappend macros $inst
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
-        set cell_area [expr {$cell_area + $area}]
+    } elseif {$class ne "physical"} {
         lappend cells $inst
     }
+    if {$class eq "spare" && [string match SDF* [[$inst getMaster] getName]]} {
+        lappend spare_flops $inst
+    }
 }
+set classes [cell_classes]
+set cell_area [lindex [dict get $classes logic] 1]
+set macro_area [lindex [dict get $classes macro] 1]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-puts [format "utilization %.1f%% (%.0f um2 of cells, %.0f um2 of macros, core %.2f x %.2f um)" \
+puts [format "utilization %.1f%% (%.0f um2 of logic cells, %.0f um2 of macros, core %.2f x %.2f um)" \
     $utilization $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
+puts "utilization: [cell_count_line]"
 if {$utilization < 51.0 || $utilization > 58.0} {
     miss [format "utilization %.1f%% lies outside 51 to 58%%" $utilization]
 }
@@ -136,7 +141,7 @@ if {$lowest ne "M2" || $highest ne "M6"} {
     miss "routing layers are $lowest to $highest, not M2 to M6"
 }
 
-# Scan: four chains from scan_in[k] to scan_out[k] through every scan flop once, of near equal length, none
+# Scan: four chains from scan_in[k] to scan_out[k] through every scan flop but the spares once, of near equal length, none
 # ending on a synchronizer's first stage (kvg_sync's meta register), and scan_en reaching every SE pin through
 # buffers alone. Repair may have put buffers or inverter pairs into any of these nets.
 proc next_loads {net} {
@@ -183,7 +188,7 @@ proc reaches_port {net name} {
 
 set scan_flops {}
 foreach cell $cells {
-    if {[string match SDFH* [[$cell getMaster] getName]]} {
+    if {[string match SDFH* [[$cell getMaster] getName]] && $cell ni $spare_flops} {
         dict set scan_flops [$cell getName] 0
     }
 }
@@ -229,6 +234,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     lappend lengths $length
 }
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
+puts "scan: [llength $spare_flops] spare flops left off the chains"
 if {$unchained} {
     miss "$unchained scan flops are on no chain"
 }

@@ -41,4 +41,7 @@ puts $summary "antenna violations $antennas"
 close $summary
 report_tns -digits 1 >> $reports/final_summary.txt
 report_design_area >> $reports/final_summary.txt
+set summary [open $reports/final_summary.txt a]
+puts $summary [cell_count_line]
+close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt

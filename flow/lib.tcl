@@ -63,6 +63,55 @@ proc read_sdc_with_port_hold_margin {sdc work_dir margin} {
     puts "constraints: $moved minimum port delays moved by $margin ps for hold repair"
 }
 
+# Cell classes: the spare groups, the revision cells and decaps count apart from the logic, and fill, tap and
+# macros in none of them.
+proc cell_class {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        return macro
+    }
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
+            || [string match FILLER* $name] || [string match TAPCELL* $name]} {
+        return physical
+    }
+    if {[string match spare_* [$inst getName]]} {
+        return spare
+    }
+    if {[string match revision_* [$inst getName]]} {
+        return revision
+    }
+    if {[string match DECAP* $name]} {
+        return decap
+    }
+    return logic
+}
+
+# {class {count area}} of every class
+proc cell_classes {} {
+    set classes [dict create]
+    foreach class {logic spare revision decap physical macro} {
+        dict set classes $class {0 0.0}
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        lassign [dict get $classes [cell_class $inst]] count total
+        dict set classes [cell_class $inst] [list [incr count] [expr {$total + $area}]]
+    }
+    return $classes
+}
+
+proc cell_count_line {} {
+    set classes [cell_classes]
+    set parts {}
+    foreach {class label} {logic "logic cells" spare spares revision "revision cells" decap decaps} {
+        lassign [dict get $classes $class] count area
+        lappend parts [format "%s %d (%.1f um2)" $label $count $area]
+    }
+    return "cells: [join $parts {, }]"
+}
+
 proc save_stage {dir name} {
     write_db $dir/$name.odb
     write_def $dir/$name.def
@@ -80,6 +129,9 @@ proc report_stage {prefix hold_paths slack_delays} {
     }
     report_tns -digits 1 >> ${prefix}_summary.txt
     report_design_area >> ${prefix}_summary.txt
+    set summary [open ${prefix}_summary.txt a]
+    puts $summary [cell_count_line]
+    close $summary
     report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
 }
 
@@ -222,12 +274,12 @@ proc chain_end_off {walk no_end_pattern} {
 
 # Orders the scan flops into chains by place: the flops are cut into as many vertical strips as chains, of equal
 # counts, and each strip into columns that the chain walks up and down, so that it starts and ends at the
-# south edge, where the scan ports are. A flop that matches no_end_pattern (a synchronizer's first stage) never
+# south edge, where the scan ports are. Spare flops stay off the chains. A flop that matches no_end_pattern (a synchronizer's first stage) never
 # ends a chain. Each chain is one clock domain, since a level has one scan clock.
 proc scan_chain_order {masters chains column_width no_end_pattern} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] in $masters} {
+        if {[[$inst getMaster] getName] in $masters && ![string match spare_* [$inst getName]]} {
             lassign [inst_center $inst] x y
             lappend flops [list $inst $x $y]
         }
@@ -293,12 +345,30 @@ proc stitch_scan_chains {order in_port out_port {bits {}}} {
 }
 
 # Checks that stop the flow
-proc fail_on_unconstrained {report} {
+# The spare flops have their clock pins tied, so the report lists them as unclocked. Those pins alone pass:
+# every other line but the headings is a gap.
+proc unconstrained_gaps {report} {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
-    set text [string trim [exec cat $report]]
-    if {$text ne ""} {
-        puts $text
-        error "timing constraints have gaps, see $report"
+    set gaps {}
+    set spares 0
+    foreach line [split [exec cat $report] "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Warning: There*" $name]} continue
+        if {[string match spare_* $name]} {
+            incr spares
+            continue
+        }
+        lappend gaps $name
+    }
+    puts "constraints: $spares spare pins without clock or constraint passed"
+    return $gaps
+}
+
+proc fail_on_unconstrained {report} {
+    set gaps [unconstrained_gaps $report]
+    if {[llength $gaps]} {
+        puts [join $gaps "\n"]
+        error "timing constraints have gaps at [llength $gaps] places, see $report"
     }
 }
 

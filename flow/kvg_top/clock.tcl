@@ -9,13 +9,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Once the budgets count from a register, the timer lists the input ports that drive nothing (reserved bits of
-# desc_data) as unconstrained endpoints. Those pass; anything else stops the flow.
+# desc_data) as unconstrained endpoints. Those pass, as do the spare cells; anything else stops the flow.
 proc check_unconstrained {report} {
-    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
     set gaps {}
-    foreach line [split [exec cat $report] "\n"] {
-        set name [string trim $line]
-        if {$name eq "" || [string match "Warning: There are*unconstrained endpoints." $name]} continue
+    foreach name [unconstrained_gaps $report] {
         set port [[ord::get_db_block] findBTerm $name]
         if {$port ne "NULL" && [$port getIoType] eq "INPUT"
                 && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {

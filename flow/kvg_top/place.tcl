@@ -29,7 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^DFF} $master]} {
         error "scan: [$inst getName] is a $master, which has no scan twin"
     }
-    if {$master ni $scan_masters} continue
+    if {$master ni $scan_masters || [string match spare_* [$inst getName]]} continue
     if {![dict exists $clock_of [$inst getName]]} {
         error "scan: [$inst getName] is clocked by no top clock"
     }
