@@ -59,12 +59,12 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS)/kvg_slice.lef $(TO
 
 # Placement: global placement, scan stitch, repair, legal placement and the spine's route estimate
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_SCRIPTS) flow/kvg_top/place.tcl flow/kvg_top/scan.tcl \
-		flow/kvg_top/port_buffers.tcl flow/kvg_top/spine_use.tcl
+		flow/kvg_top/port_buffers.tcl flow/kvg_top/spine_use.tcl flow/revision.tcl flow/spares.tcl
 	@echo "kvg_top: placement, log in $(TOP_DIR)/3_place.log"
 	@$(top_env) $(pnr_run) flow/kvg_top/place.tcl > $(TOP_DIR)/3_place.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/3_place.log; exit 1)
 	@! $(pnr_unmatched) $(TOP_DIR)/3_place.log
-	@grep -h "^scan:" $(TOP_DIR)/3_place.log
+	@grep -h "^scan:\|^revision:" $(TOP_DIR)/3_place.log
 	@cat $(TOP_DIR)/reports/place_summary.txt $(TOP_DIR)/reports/spine_congestion.txt
 
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/kvg_top/picture.tcl

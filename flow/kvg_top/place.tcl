@@ -11,6 +11,9 @@ file mkdir $reports
 set density 0.55
 global_placement -timing_driven -density $density
 
+# Revision cells
+source flow/revision.tcl
+
 # Scan chains
 # Eight chains of clk flops, in strips of equal count from west to east on bits 32, 33 and 35 to 40 of the scan
 # ports, and one chain of ring_clk flops on bit 34. Each chain loops out from the end of its strip nearer the
