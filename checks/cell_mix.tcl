@@ -23,8 +23,9 @@ read_def $def
 set block [ord::get_db_block]
 
 # Counts
-# Fill and tap cells carry no logic and count in neither the cells nor their area. Hold buffers are the
-# instances that hold repair names hold1, hold2 and so on, delay cells among them.
+# Fill and tap cells carry no logic and count in neither the cells nor their area. Spares, revision cells and
+# decaps are counted apart, outside the logic's shares and utilization. Hold buffers are the instances that
+# hold repair names hold1, hold2 and so on, delay cells among them.
 proc area_of {master} {
     expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
@@ -37,16 +38,22 @@ set hold_area 0.0
 set macro_area 0.0
 set physical_area 0.0
 set vt_counts [dict create]
+set apart [dict create spare {0 0.0} revision {0 0.0} decap {0 0.0}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [area_of $master]
-    if {[$master isBlock]} {
+    set class [cell_class $inst]
+    if {$class eq "macro"} {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP_PRE ENDCAP_POST}
-            || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+    if {$class eq "physical"} {
         set physical_area [expr {$physical_area + $area}]
+        continue
+    }
+    if {$class ne "logic"} {
+        lassign [dict get $apart $class] count total
+        dict set apart $class [list [incr count] [expr {$total + $area}]]
         continue
     }
     incr cells
@@ -68,6 +75,9 @@ if {$cells == 0} {
     fail "no standard cells in $def"
     finish
 }
+
+puts [format "%s logic cells %d, spares %d (%.1f um2), revision cells %d, decaps %d (%.1f um2)" $level $cells \
+    {*}[dict get $apart spare] [lindex [dict get $apart revision] 0] {*}[dict get $apart decap]]
 
 # Share of SLVT cells
 set summary [open $out/figures.txt w]

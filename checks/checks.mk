@@ -18,7 +18,8 @@ check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_
 	CHECK_SLICE_DIR=$(CHECK_SLICE_DIR) CHECK_TOP_DIR=$(CHECK_TOP_DIR) CHECK_SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
 	CHECK_TOP_VIEWS=$(CHECK_TOP_VIEWS)
 
-CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view check-port-cells
+CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view check-port-cells \
+	check-spares
 
 .PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice port-latency
 
@@ -93,6 +94,18 @@ check-port-cells:
 	grep -h "^kvg_top\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
 	[ $$status -eq 0 ] && grep -q "^port_cells: PASS" $$out/run.log \
 	  && echo "port_cells: PASS" || { echo "port_cells: FAIL"; exit 1; }
+
+# Spare groups of both levels, at their planned places with every input tied, every register near one, and the
+# engine's revision cells against the RTL's value. The exit status and the verdict line must both say PASS.
+check-spares:
+	@failed=0; \
+	for level in kvg_slice kvg_top; do \
+	  out=$(CHECK_BUILD)/$$level/spares; mkdir -p $$out; \
+	  $(check_env) CHECK_LEVEL=$$level $(pnr_run) checks/spares.tcl > $$out/run.log 2>&1 || failed=1; \
+	  grep -h "^kvg_\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
+	  grep -q "^check-spares of $$level: PASS" $$out/run.log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] && echo "check-spares: PASS" || { echo "check-spares: FAIL"; exit 1; }
 
 # Zero-delay cell models for the simulations, from the kit's Liberty functions
 CHECK_MODELS := $(CHECK_BUILD)/models/cells.v

@@ -17,6 +17,8 @@ SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"DFF\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"INV\w*_ASAP7_75t_\w+$")
+# Spare flops stand on no chain: their inputs are tied and their outputs open.
+SPARE = re.compile(r"\\?spare_")
 EXTRA_CYCLES = 200
 
 
@@ -112,10 +114,20 @@ def chains_of(module, blocks):
 def flops_in(module, modules, kind):
     found = []
     for cell, name, pins in module.instances:
-        if kind.match(cell):
+        if kind.match(cell) and not SPARE.match(name):
             found.append(name)
         elif cell in modules:
             found += [f"{name}/{inner}" for inner in flops_in(modules[cell], modules, kind)]
+    return found
+
+
+def spare_flops(module, modules):
+    found = 0
+    for cell, name, pins in module.instances:
+        if SCAN_FLOP.match(cell) and SPARE.match(name):
+            found += 1
+        elif cell in modules:
+            found += spare_flops(modules[cell], modules)
     return found
 
 
@@ -215,6 +227,7 @@ def main():
         print(f"{arguments.level} chain {chain.port}: {len(chain.flops)} flops, {chain.inversions} inversions, "
               f"out at {chain.end}")
     on_chains = [flop for chain in chains for flop in chain.flops]
+    print(f"{arguments.level}: {spare_flops(module, modules)} spare flops left off the chains")
     total = len(flops_in(module, modules, SCAN_FLOP))
     plain = flops_in(module, modules, PLAIN_FLOP)
     if plain:

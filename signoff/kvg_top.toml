@@ -641,3 +641,13 @@ command = "make --no-print-directory check-port-cells CHECK_RUNS=build/checks/in
 says = "FAIL: wr_valid: first cell"
 release = true
 needs = ["build/checks/inputs/kvg_top/layout/final.def", "build/kvg_slice/views/kvg_slice.lef"]
+
+# Spares: one input of a spare gate in the engine's spine taken off its tie cell
+[[fault]]
+name = "spare_input_untied"
+build = '''grep -q ' ( spare_r4c10_nand2 A )' build/checks/inputs/kvg_top/layout/final.def && sed -i 's/ ( spare_r4c10_nand2 A )//' build/checks/inputs/kvg_top/layout/final.def && ! grep -q ' ( spare_r4c10_nand2 A )' build/checks/inputs/kvg_top/layout/final.def'''
+command = "make --no-print-directory check-spares CHECK_RUNS=build/checks/inputs"
+says = "FAIL: spare_r4c10_nand2/A is not tied"
+release = true
+needs = ["build/checks/inputs/kvg_slice/layout/final.def", "build/checks/inputs/kvg_top/layout/final.def",
+    "build/kvg_slice/views/kvg_slice.lef"]
