@@ -6,20 +6,12 @@ source checks/common.tcl
 set level [env_or CHECK_LEVEL kvg_slice]
 set out [env_or CHECK_OUT build/checks/$level/cell_mix]
 file mkdir $out
-set def [need_file [env_or CHECK_[string toupper [string range $level 4 end]]_DIR build/signoff/$level]/layout/final.def]
 
 set slvt_limit 25.0
 set hold_limit 8.0
 
 # Layout
-read_lef $::env(KIT_TECH_LEF)
-foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
-    read_lef $lef
-}
-if {$level eq "kvg_top"} {
-    read_lef [need_file [env_or CHECK_SLICE_VIEWS build/kvg_slice/views]/kvg_slice.lef]
-}
-read_def $def
+set def [read_level_layout $level]
 set block [ord::get_db_block]
 
 # Counts

@@ -33,6 +33,21 @@ proc need_file {path} {
     return $path
 }
 
+# Reads a level's routed layout from the sign-off run that CHECK_SLICE_DIR or CHECK_TOP_DIR names, with the
+# slice's abstract for the engine, and returns the DEF's path
+proc read_level_layout {level} {
+    set def [need_file [env_or CHECK_[string toupper [string range $level 4 end]]_DIR build/signoff/$level]/layout/final.def]
+    read_lef $::env(KIT_TECH_LEF)
+    foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
+        read_lef $lef
+    }
+    if {$level eq "kvg_top"} {
+        read_lef [need_file [env_or CHECK_SLICE_VIEWS build/kvg_slice/views]/kvg_slice.lef]
+    }
+    read_def $def
+    return $def
+}
+
 # Reads a level's constraints without the line that sources the sign-off's port reference, from a copy in out.
 # The caller defines at_mean_arrival in its place.
 proc read_sdc_without_port_reference {sdc out} {
