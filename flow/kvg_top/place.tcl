@@ -11,6 +11,9 @@ file mkdir $reports
 set density 0.55
 global_placement -timing_driven -density $density
 
+# Revision cells
+source flow/revision.tcl
+
 # Scan chains
 # Eight chains of clk flops, in strips of equal count from west to east on bits 32, 33 and 35 to 40 of the scan
 # ports, and one chain of ring_clk flops on bit 34. Each chain loops out from the end of its strip nearer the
@@ -29,7 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^DFF} $master]} {
         error "scan: [$inst getName] is a $master, which has no scan twin"
     }
-    if {$master ni $scan_masters} continue
+    if {$master ni $scan_masters || [string match spare_* [$inst getName]]} continue
     if {![dict exists $clock_of [$inst getName]]} {
         error "scan: [$inst getName] is clocked by no top clock"
     }
