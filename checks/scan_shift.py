@@ -17,8 +17,10 @@ SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"DFF\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"INV\w*_ASAP7_75t_\w+$")
-# Spare flops stand on no chain: their inputs are tied and their outputs open.
+# A spare flop that no fix has used has every input on its group's tie nets and QN open, and stands on no
+# chain. One that a fix connected must stand on a chain like any other flop.
 SPARE = re.compile(r"\\?spare_")
+SPARE_TIE = re.compile(r"\\?spare_r\d+c\d+_tie\d+_net$")
 EXTRA_CYCLES = 200
 
 
@@ -111,10 +113,23 @@ def chains_of(module, blocks):
     return chains
 
 
+def unused_spare(name, pins, loads):
+    if not SPARE.match(name):
+        return False
+    for pin, bits in pins.items():
+        if pin == "QN":
+            if any(len(loads.get(bit, [])) > 1 for bit in bits):
+                return False
+        elif not all(SPARE_TIE.match(bit) for bit in bits):
+            return False
+    return True
+
+
 def flops_in(module, modules, kind):
     found = []
+    loads = loads_by_net(module)
     for cell, name, pins in module.instances:
-        if kind.match(cell) and not SPARE.match(name):
+        if kind.match(cell) and not unused_spare(name, pins, loads):
             found.append(name)
         elif cell in modules:
             found += [f"{name}/{inner}" for inner in flops_in(modules[cell], modules, kind)]
@@ -123,8 +138,9 @@ def flops_in(module, modules, kind):
 
 def spare_flops(module, modules):
     found = 0
+    loads = loads_by_net(module)
     for cell, name, pins in module.instances:
-        if SCAN_FLOP.match(cell) and SPARE.match(name):
+        if SCAN_FLOP.match(cell) and unused_spare(name, pins, loads):
             found += 1
         elif cell in modules:
             found += spare_flops(modules[cell], modules)
@@ -227,7 +243,7 @@ def main():
         print(f"{arguments.level} chain {chain.port}: {len(chain.flops)} flops, {chain.inversions} inversions, "
               f"out at {chain.end}")
     on_chains = [flop for chain in chains for flop in chain.flops]
-    print(f"{arguments.level}: {spare_flops(module, modules)} spare flops left off the chains")
+    print(f"{arguments.level}: {spare_flops(module, modules)} unused spare flops left off the chains")
     total = len(flops_in(module, modules, SCAN_FLOP))
     plain = flops_in(module, modules, PLAIN_FLOP)
     if plain:

@@ -6,6 +6,11 @@ set level [env_or CHECK_LEVEL kvg_slice]
 set check_name "check-spares of $level"
 set tie_fanout_limit 24
 
+# Spares that a metal fix used, from its change list: these are listed and leave their group short, and the
+# reach of the remaining full groups is only reported. On the base every spare must be unused.
+set used_spares [env_or CHECK_SPARES_USED ""]
+set used_found {}
+
 # Layout
 set def [read_level_layout $level]
 set block [ord::get_db_block]
@@ -38,6 +43,7 @@ set planned_names {}
 foreach group $plan {
     lassign $group row column left bottom orients
     set misses [llength $::failures]
+    set whole 1
     set y $bottom
     set boxes {}
     foreach cells $spare_rows orient $orients {
@@ -56,6 +62,9 @@ foreach group $plan {
                 fail "$name is [$inst getPlacementStatus], not fixed"
             } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
                 fail "$name stands at [$inst getLocation] [$inst getOrient], not at $x $y $orient"
+            } elseif {$name in $used_spares} {
+                lappend used_found $name
+                set whole 0
             } else {
                 lappend boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
                 set ties [spare_name $row $column $tie]
@@ -94,7 +103,7 @@ foreach group $plan {
         }
         set y [expr {$y + $height}]
     }
-    if {[llength $::failures] == $misses} {
+    if {[llength $::failures] == $misses && $whole} {
         incr full
         set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
         set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
@@ -148,7 +157,15 @@ foreach inst $registers {
 if {![llength $registers]} {
     fail "no register in $def"
 }
-if {$beyond} {
+foreach name $used_spares {
+    if {$name ni $used_found} {
+        fail "$name, named as used, is no planned spare of $level"
+    }
+}
+if {[llength $used_found]} {
+    puts "$level spares used by the fix: [join [lsort $used_found] {, }]"
+}
+if {$beyond && ![llength $used_found]} {
     fail [format "%d registers lie over %.0f um from a full spare group, the worst %.1f um (%s)" $beyond \
         $spare_reach [ord::dbu_to_microns $worst] $worst_name]
 }

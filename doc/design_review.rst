@@ -363,9 +363,10 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        partial-link register 80 um up a channel is over 80 um from any group. In the slice the channels
        between the SRAM pairs run 84 um deep, and a register at a channel's north end is some 80 um from a
        group in the band below.
-     - Each channel gets a column of two-row groups on its centre line, at most 50 um apart, on top of the
-       grid over the open areas; the end bays hold no registers and get none. Specification, section Spare
-       cell groups.
+     - Each grid point takes the nearest legal place within half a pitch, so points beside a channel put
+       their groups into it; the engine's grid is phased so that one column runs up the middle channel and
+       two rows lie in the spine, and every register is measured against the bound. The end bays hold no
+       registers and get none. Specification, section Spare cell groups.
      - ``make check-spares``: worst register distance a level (Runs, record 027).
    * - SP-2
      - high
@@ -405,7 +406,8 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - low
      - The kit's Liberty gives the tie cell no load limit, so "as many pins as the limit allows" allowed one
        tie for every input of a group.
-     - The clock pins get a tie of their own and the other inputs ties of at most 16 pins.
+     - Each of the two ties of a group drives at most 21 inputs, under the fan-out limit of 24 that repair
+       works to, and ``make check-spares`` fails a tie over 24.
      - ``make check-spares`` (Runs, record 027).
    * - SP-7
      - low

@@ -1727,22 +1727,22 @@ a signal, and up to ten gates that qualify an enable, add a term to a condition 
      - 1
      - A clock gate for a new enable, the cell that the RTL's gates use
    * - TIELOx1
-     - 1 or 2
+     - 2
      - Holds every input of the group, clock pins too
 
-That is 17 logic cells and the ties, about 9.5 um of row and 2.6 um2 a group. The kit's flops have no reset
+That is 17 logic cells and two ties, 19 cells in a block of three rows, 3.40 um by 0.81 um. The kit's flops have no reset
 pin, so a fix that needs a reset builds it with gates at D, as the RTL's synchronous resets do, and no fix
 can add an asynchronously reset register. All logic spares but the clock gate are LVT, the threshold of the
 flops and of most repair cells, and the clock gate is the RVT cell of the RTL's gates, so a fix in metal
 never needs another threshold implant. A group
-stands as one compact block on one or two adjacent rows, FIXED, named ``spare_rRcC_KIND`` after its place in the
+stands FIXED, named ``spare_rRcC_KIND`` after its place in the
 level's grid (``spare_r2c5_nand2``, ``spare_r2c5_flop0``), and each of its nets starts with ``spare_`` too.
 
 Every input is tied low through the group's tie cells, the flops' and the clock gate's clock pins
 included. The clock pins therefore never join a clock net, so the tree builder and hold repair do not see
 the spares, and no spare input floats. Outputs stay open. The kit's Liberty gives the tie cell no load
-limit, so we set one: the clock pins of the two flops and the clock gate hang on a tie of their own, and the
-other inputs on ties of at most 16 pins each, well inside the sign-off's fan-out and capacitance limits. Repair, the tree, hold repair, routing and fill keep
+limit, so we set one: each of the two ties drives at most 21 inputs (18 and 21), under the fan-out limit of
+24 that repair works to. Repair, the tree, hold repair, routing and fill keep
 the groups: they are FIXED, the gates, the ties and their nets are dont_touch, and the flops, which the tree
 builder refuses under dont_touch, have no clock net and no load for repair to act on. The groups are placed
 in the floorplan, before global placement, so every later stage finds them in place. The flow's check for
@@ -1753,17 +1753,19 @@ The slice's core is 132.7 um by 113.4 um, with the four prefetch SRAMs, the tabl
 along its north edge and its logic in the band below them and in the 14 um channels between the SRAM pairs.
 The engine's die is 572.4 um by 286.2 um, with the slices in two rows of four, a 57.2 um spine between the
 rows, 10.0 um port channels between the slice columns, and bays of a few um at the west and east ends. The
-top's registers lie in the spine and the channels. The groups stand on a regular grid over each level's standard-cell area, found by a script that reads the
-floorplan (``flow/spares.tcl``): the core and its rows, the macros with their halos, the taps, and at the top
-the slices' blockages, so that the top's groups lie in the spine, the port channels and the end bays. The
+top's registers lie in the spine and the channels. The groups stand on a regular grid over each level's
+standard-cell area, placed by a script that reads the floorplan (``flow/spares.tcl``): the core and its rows,
+the macros, the taps and at the top the slices' blockages. The
 distance bound counts from a register's centre to the nearest full group's centre, along the axes, since a
-fix's wires run on the routing grid. A uniform grid alone misses the long channels: the slice's 14 um
-channels run 84 um up between the SRAM pairs, and the top's 10 um port channels run about 114 um from the
-spine to the die edge, where registers of the partial link and the ports stand. Each channel therefore gets
-a column of groups on its centre line, in two rows each so that they fit between the halos, at most 50 um
-apart, and the grid over the open areas comes on top. The end bays are too narrow for a group and hold no
-registers. The bound is judged on the base layout; after a fix ``make check-spares`` reports the reach of
-the groups that are still whole.
+fix's wires run on the routing grid. Each grid point takes the nearest legal place within half a pitch of
+it, so a point over an SRAM or a slice finds none and is left out, and a point beside a channel puts its
+group into the channel. The long channels need this: the slice's 14 um channels run 84 um up between the
+SRAM pairs, and the top's 10 um port channels about 114 um from the spine to the die edge, where registers
+of the partial link and the ports stand. The slice's grid has a 16 um pitch. The top's has 28 um by
+28.62 um, phased so that one column runs up the middle channel and two rows lie in the spine, a quarter of
+its height from each edge, and the columns nearest the outer channels come within half a pitch of them. The
+end bays are too narrow for a group and hold no registers. The bound is judged on the base layout; after a
+fix ``make check-spares`` reports the reach of the groups that are still whole.
 
 .. list-table:: Spares by level (planned, the figures of the final layouts are in Runs, record 027)
    :header-rows: 1
@@ -1782,7 +1784,7 @@ the groups that are still whole.
      - 30 um
      - 30 um
 
-Two percent is the usual share for a block past its last functional change. It gives each level some 40 to 60
+Two percent is the usual share for a block past its last functional change. It gives each level some 45 to 50
 groups, so any register finds a group within the bound and a fix of release 1.1's size (six flops) finds its
 flops in three neighbouring groups. A larger share would cost area and leakage for fixes that would need a
 new base anyway. The spares leak but never switch: at TT they add under 0.1 mW a level.

@@ -345,8 +345,24 @@ proc stitch_scan_chains {order in_port out_port {bits {}}} {
 }
 
 # Checks that stop the flow
-# The spare flops have their clock pins tied, so the report lists them as unclocked. Those pins alone pass:
+# The spare flops and clock gates have their clock pins tied, so the report lists them as unclocked. A pin
+# passes only while it hangs on its group's tie net, so a used spare whose clock was left off still fails:
 # every other line but the headings is a gap.
+proc on_spare_tie {pin_name} {
+    if {![regexp {^(spare_r\d+c\d+_\w+)/(\w+)$} $pin_name -> inst_name pin]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    regexp {^spare_r\d+c\d+_tie\d+_net$} [[$iterm getNet] getName]
+}
+
 proc unconstrained_gaps {report} {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
     set gaps {}
@@ -354,7 +370,7 @@ proc unconstrained_gaps {report} {
     foreach line [split [exec cat $report] "\n"] {
         set name [string trim $line]
         if {$name eq "" || [string match "Warning: There*" $name]} continue
-        if {[string match spare_* $name]} {
+        if {[on_spare_tie $name]} {
             incr spares
             continue
         }

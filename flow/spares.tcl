@@ -1,8 +1,9 @@
 # Spare cell groups for metal-only changes, and the search for legal places of small fixed blocks
 
 # Group rows, bottom first: {kind master tie}. AO22 with one of the group's inverters makes the 2-to-1 mux
-# that the kit lacks. Each tie drives at most 19 inputs, under the fan-out limit of 24 that repair works to,
-# since the kit's Liberty gives a tie cell no capacitance limit.
+# that the kit lacks, and the hold cells give a new short path its delay. Each tie drives at most 21 inputs,
+# under the fan-out limit of 24 that repair works to, since the kit's Liberty gives a tie cell no capacitance
+# limit.
 set spare_rows {
     {{flop0 SDFHx1_ASAP7_75t_L tie0} {tie0 TIELOx1_ASAP7_75t_L {}} {flop1 SDFHx1_ASAP7_75t_L tie0}}
     {{icg ICGx1_ASAP7_75t_R tie0} {nand2 NAND2x1_ASAP7_75t_L tie0} {nand3 NAND3x1_ASAP7_75t_L tie0}
@@ -10,7 +11,7 @@ set spare_rows {
      {aoi21 AOI21x1_ASAP7_75t_L tie1}}
     {{oai21 OAI21x1_ASAP7_75t_L tie1} {ao22 AO22x1_ASAP7_75t_L tie1} {xor2 XOR2x1_ASAP7_75t_L tie1}
      {inv0 INVx2_ASAP7_75t_L tie1} {inv1 INVx2_ASAP7_75t_L tie1} {buf2 BUFx2_ASAP7_75t_L tie1}
-     {buf4 BUFx4_ASAP7_75t_L tie1}}
+     {buf4 BUFx4_ASAP7_75t_L tie1} {hold0 HB1xp67_ASAP7_75t_L tie1} {hold1 HB1xp67_ASAP7_75t_L tie1}}
 }
 
 # Grid of each level: pitch and the phase of the points from the core's centre, in pitches. Every register
