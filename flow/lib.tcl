@@ -83,10 +83,19 @@ proc report_stage {prefix hold_paths slack_delays} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
 }
 
-# The clock gates are RVT cells and some logic SLVT, and a gap beside one takes a filler of its threshold.
+# Row fill with decaps
+# The clock gates are RVT cells and some logic SLVT, and a gap beside one takes fill of its threshold. The placer
+# fills each gap from the widest master down whatever the order given, so every gap of four sites or more gets
+# a decap. DECAPx2 is left out because it is as wide as DECAPx2b, which holds more charge, and the placer's
+# choice between masters of one width is not defined.
 proc fill_rows {} {
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
-        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    set masters {}
+    foreach vt {L R SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2b DECAPx1 FILLER FILLERxp5} {
+            lappend masters ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $masters
     global_connect
 }
 
