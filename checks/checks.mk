@@ -176,3 +176,21 @@ signoff:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-views || failed="$$failed top-views"; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks || failed="$$failed checks"; \
 	[ -z "$$failed" ] && echo "SIGNOFF AND CHECKS PASS" || { echo "SIGNOFF OR CHECKS FAIL:$$failed"; exit 1; }
+
+# Decap cells: the table of the kit's decaps, simulated from its cell netlists, and the decaps of one level's
+# final database. The exit status and the verdict line must both say PASS.
+DECAP_TABLE ?= doc/decap_cells.csv
+
+.PHONY: decap-cells decap-report
+
+decap-cells decap-report: THREADS := $(CHECK_THREADS)
+
+decap-cells:
+	$(PYTHON) checks/decap_cells.py --work $(BUILD)/decap_cells --out $(DECAP_TABLE) --threads $(THREADS)
+
+decap-report:
+	@out=$(CHECK_BUILD)/$(CHECK_LEVEL)/decap_report; mkdir -p $$out; \
+	DECAP_DB=$(BUILD)/$(CHECK_LEVEL)/final.odb DECAP_TABLE=$(DECAP_TABLE) $(pnr_run) checks/decap_report.tcl \
+	  > $$out/run.log 2>&1; status=$$?; \
+	grep -h "^kvg_\|^decap\|^fill\|^figures\|^clock\|^macro\|^spine\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
+	[ $$status -eq 0 ] && grep -q "^decap_report: PASS" $$out/run.log
