@@ -647,7 +647,8 @@ bit.
      - ID
      - R
      - 0x4B564701
-     - Identification.
+     - Identification. Bits [31:8] read 0x4B5647, and bits [7:0] are the revision, which is drawn in metal so
+       that a fix in metal alone can change it. It reads 0x01 in every release up to 3.1.
    * - 0x008
      - HEAD_GROUP
      - R/W
