@@ -1826,15 +1826,18 @@ module with its ports, and the layout flow fails if the eight pairs are not foun
 Decoupling fill
 ~~~~~~~~~~~~~~~
 
-Fill puts the kit's DECAP cells into every row gap where one fits and plain fillers of the neighbours'
-threshold in the rest, at both levels. The decaps therefore lie wherever the placement left room. The places
+Fill puts the kit's DECAP cells into every row gap of four sites or more, widest first (DECAPx10, x6, x4,
+x2b, x1), and plain fillers into the rest, each of its left neighbour's threshold, at both levels. The decaps therefore lie wherever the placement left room. The places
 that draw the largest current steps, the clock roots, the SRAMs' pin edges in the slice and the spine's
 repeaters at the top, are dense with cells, so we report how much decap stands within 10 um of each, from
 the final layouts (Runs, record 027). The kit's Liberty files have no DECAP cell, so the capacitance and
 leakage of each size are measured with the kit's transistor models (``checks/decap_cells.py``, table
-``doc/decap_cells.csv``). Neither the sign-off's power check nor its drop check counts them. Their leakage, at TT as the sign-off's power check reads the cells (about seven times that at SS), is added
-by ``make check-power`` to its idle and full-load figures, and the static drop changes only by that leakage,
-which the own report states beside the sign-off's drop. A decap carries M1 inside its outline where a filler
+``doc/decap_cells.csv``). Neither the sign-off's power check nor its drop check counts them. A DECAPx10 holds 5.4 fF and leaks 0.03 nW at TT (0.05 nW at SS and 100 C),
+gate tunnelling alone, so a slice's fill of some 17,600 decaps holds about 43 pF and leaks about 0.2 uW, under
+a thousandth of its idle power. ``make decap-report`` gives a level's count, capacitance and leakage and the
+decap charge within 10 um of the clock tree's first stages, each SRAM's pin edge and the spine's buffers. The
+idle figure and the static drop change by that leakage alone, below their last digit, so ``make check-power``
+and ``make check-ir`` do not add it. A decap carries M1 inside its outline where a filler
 has none, so a metal fix finds fewer M1 tracks over fill than before.
 No dynamic drop analysis is run, so the decaps' effect on supply noise is not measured here.
 
@@ -1874,7 +1877,7 @@ The sign-off reads them as follows.
    * - power
      - Leakage only, from Liberty
      - Leakage only
-     - Not counted (no Liberty view), added by the own report
+     - Not counted (no Liberty view); ``make decap-report`` gives their leakage
    * - frozen (a metal-only fix)
      - Connections change, cells and places do not
      - A pin moves from one tie to the other
