@@ -71,6 +71,9 @@ proc cell_class {inst} {
     if {[$master isBlock]} {
         return macro
     }
+    if {[string match DECAP* $name]} {
+        return decap
+    }
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
             || [string match FILLER* $name] || [string match TAPCELL* $name]} {
         return physical
@@ -80,9 +83,6 @@ proc cell_class {inst} {
     }
     if {[string match revision_* [$inst getName]]} {
         return revision
-    }
-    if {[string match DECAP* $name]} {
-        return decap
     }
     return logic
 }
