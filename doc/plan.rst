@@ -1744,8 +1744,9 @@ the spares, and no spare input floats. Outputs stay open. The kit's Liberty give
 limit, so we set one: each of the two ties drives at most 21 inputs (18 and 21), under the fan-out limit of
 24 that repair works to. Repair, the tree, hold repair, routing and fill keep
 the groups: they are FIXED, the gates, the ties and their nets are dont_touch, and the flops, which the tree
-builder refuses under dont_touch, have no clock net and no load for repair to act on. The groups are placed
-in the floorplan, before global placement, so every later stage finds them in place. The flow's check for
+builder refuses under dont_touch, have no clock net and no load for repair to act on. The groups go in after
+the first global placement, whose incremental pass then spreads the logic around them. Placed in the
+floorplan they cost the slice 11 to 13 ps of setup at SS in the flow's trials, against 8 ps so. The flow's check for
 unclocked registers accepts a register only where its clock pin is on a spare tie net, so a used spare flop
 whose clock was forgotten fails it like any other.
 

@@ -41,15 +41,15 @@ $(SLICE_BUILD)/synth.v: $(SLICE_RTL) constraints/kvg_slice/func.sdc $(SYNTH_SCRI
 	@grep -h "cells\|area\|slack" $(@D)/synth_results.txt
 
 # Floorplan, scan flops, pins, taps and grid
-$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/synth.v flow/kvg_slice/floorplan.tcl flow/spares.tcl $(SLICE_FLOW) $(SLICE_SDC)
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/synth.v flow/kvg_slice/floorplan.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	@echo "$(@F): see $(SLICE_BUILD)/$(basename $(@F)).log"
 	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/2_floorplan.log flow/kvg_slice/floorplan.tcl > /dev/null \
 	|| { tail -20 $(SLICE_BUILD)/2_floorplan.log; exit 1; }
 	@! $(pnr_unmatched) $(SLICE_BUILD)/2_floorplan.log
-	@grep -h "^floorplan: core\|^scan:\|^spares:" $(SLICE_BUILD)/2_floorplan.log
+	@grep -h "^floorplan: core\|^scan:" $(SLICE_BUILD)/2_floorplan.log
 
 # Global placement, scan chains, repair at the slow corner with ideal clocks
-$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_floorplan.odb flow/kvg_slice/place.tcl $(SLICE_FLOW) $(SLICE_SDC)
+$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_floorplan.odb flow/kvg_slice/place.tcl flow/spares.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	@echo "$(@F): see $(SLICE_BUILD)/$(basename $(@F)).log"
 	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/3_place.log flow/kvg_slice/place.tcl > /dev/null \
 	|| { tail -20 $(SLICE_BUILD)/3_place.log; exit 1; }

@@ -192,7 +192,8 @@ proc spare_grid_points {design} {
 }
 
 # The places of the groups as the floorplan leaves them: {row column left bottom orients}. The search sees
-# only rows, taps, macros and blockages, so the check can plan the same groups again on a finished layout.
+# only rows, taps, macros and blockages, never the placed logic, so the check can plan the same groups again on
+# a finished layout.
 proc spare_plan {design} {
     global spare_rows
     set db [ord::get_db]
@@ -274,6 +275,7 @@ proc insert_spares {design} {
     }
     set_dont_touch $kept
     set_dont_touch $kept_nets
+    global_connect
     puts [format "spares: %d groups of %d cells, %d cells, on a %s um grid" [llength $plan] \
         [expr {$cells / max(1, [llength $plan])}] $cells [dict get $::spare_grids $design pitch]]
     return $plan

@@ -50,12 +50,12 @@ $(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNT
 
 # Floorplan: slices, keep-outs, taps, power grid, pins and the scan swap
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS)/kvg_slice.lef $(TOP_SDC) $(TOP_SCRIPTS) \
-		flow/kvg_top/floorplan.tcl flow/kvg_top/pdn.tcl flow/kvg_top/pins.tcl flow/spares.tcl
+		flow/kvg_top/floorplan.tcl flow/kvg_top/pdn.tcl flow/kvg_top/pins.tcl
 	@echo "kvg_top: floorplan, log in $(TOP_DIR)/2_floorplan.log"
 	@$(top_env) START_NETLIST=$< $(pnr_run) flow/kvg_top/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/2_floorplan.log; exit 1)
 	@! $(pnr_unmatched) $(TOP_DIR)/2_floorplan.log
-	@grep -h "^floorplan:\|^scan:\|^spares:" $(TOP_DIR)/2_floorplan.log
+	@grep -h "^floorplan:\|^scan:" $(TOP_DIR)/2_floorplan.log
 
 # Placement: global placement, scan stitch, repair, legal placement and the spine's route estimate
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_SCRIPTS) flow/kvg_top/place.tcl flow/kvg_top/scan.tcl \
@@ -64,7 +64,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_SCRIPTS) flow/kvg_top/p
 	@$(top_env) $(pnr_run) flow/kvg_top/place.tcl > $(TOP_DIR)/3_place.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/3_place.log; exit 1)
 	@! $(pnr_unmatched) $(TOP_DIR)/3_place.log
-	@grep -h "^scan:\|^revision:" $(TOP_DIR)/3_place.log
+	@grep -h "^spares:\|^scan:\|^revision:" $(TOP_DIR)/3_place.log
 	@cat $(TOP_DIR)/reports/place_summary.txt $(TOP_DIR)/reports/spine_congestion.txt
 
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/kvg_top/picture.tcl

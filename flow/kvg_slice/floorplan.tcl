@@ -165,11 +165,6 @@ set halo_y 0.54
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Spare cells
-source flow/spares.tcl
-set spare_plan [insert_spares kvg_slice]
-puts [format "spares: every row site within %.1f um of a group" [spare_coverage $spare_plan]]
-
 # Power grid
 # M1 and M2 rails along the rows, M5 straps across the core and over the macros, whose M4 supply stripes they
 # meet, and M6 straps, which are the slice's supply pins for the top's M7 straps. With a strap pair every

@@ -10,6 +10,13 @@ file mkdir $reports
 # 52% of the floorplan, with taps and the repair buffers still to come.
 global_placement -timing_driven -density 0.62
 
+# Spare cells
+# The groups go in after the first placement, and the incremental pass spreads the logic around them. Placed
+# in the floorplan they cost the slice 11 to 13 ps of setup at SS in the flow's trials, against 8 ps so.
+source flow/spares.tcl
+set spare_plan [insert_spares kvg_slice]
+puts [format "spares: every row site within %.1f um of a group" [spare_coverage $spare_plan]]
+
 # Scan chains
 # Four chains stitched by place. No chain may end on a synchronizer's first stage (the meta register of
 # kvg_sync), whose output would then leave the slice straight from an asynchronous capture.

@@ -134,11 +134,6 @@ foreach row [$block getRows] {
 }
 puts "floorplan: removed $removed_rows rows and $removed_taps taps beside the slices"
 
-# Spare cells, in the spine and the middle channel, the rows that are left
-source flow/spares.tcl
-set spare_plan [insert_spares kvg_top]
-puts [format "spares: every row site within %.1f um of a group" [spare_coverage $spare_plan]]
-
 # Power grid
 source flow/kvg_top/pdn.tcl
 

@@ -11,6 +11,11 @@ file mkdir $reports
 set density 0.55
 global_placement -timing_driven -density $density
 
+# Spare cells, in the spine and the channels, placed as in the slice after the first placement
+source flow/spares.tcl
+set spare_plan [insert_spares kvg_top]
+puts [format "spares: every row site within %.1f um of a group" [spare_coverage $spare_plan]]
+
 # Revision cells
 source flow/revision.tcl
 
