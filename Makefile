@@ -75,7 +75,7 @@ figures: doc/figures/kvg_slice_place.png doc/figures/kvg_slice_route.png doc/fig
 
 doc/figures/kvg_slice_place.png: $(BUILD)/kvg_slice/3_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
-	$(slice_env) LAYOUT_DEF=$(BUILD)/kvg_slice/3_place.def LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=0.2 \
+	$(slice_env) LAYOUT_DEF=$(BUILD)/kvg_slice/3_place.def LAYOUT_IMAGE=$@ LAYOUT_RESOLUTION=0.2 LAYOUT_MARK_SPARES=1 \
 	  $(picture_run) flow/picture.tcl > $(BUILD)/kvg_slice/figure.log 2>&1 || { tail -20 $(BUILD)/kvg_slice/figure.log; exit 1; }
 
 doc/figures/kvg_slice_route.png: $(BUILD)/kvg_slice/final.odb flow/picture.tcl

@@ -112,6 +112,32 @@ proc cell_count_line {} {
     return "cells: [join $parts {, }]"
 }
 
+# Pictures have no selection outside the GUI, so each spare group is marked by an M7 obstruction around it,
+# made in the picture's session only.
+proc mark_spare_groups {} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_r\d+c\d+)_} [$inst getName] -> group]} continue
+        set box [$inst getBBox]
+        set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $groups $group]} {
+            lassign [dict get $groups $group] x0 y0 x1 y1
+            set edges [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        dict set groups $group $edges
+    }
+    set layer [[ord::get_db_tech] findLayer M7]
+    set margin [ord::microns_to_dbu 0.4]
+    dict for {group edges} $groups {
+        lassign $edges x0 y0 x1 y1
+        odb::dbObstruction_create $block $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+            [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+    }
+    puts "picture: [dict size $groups] spare groups marked"
+}
+
 proc save_stage {dir name} {
     write_db $dir/$name.odb
     write_def $dir/$name.def
