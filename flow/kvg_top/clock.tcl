@@ -259,28 +259,6 @@ detailed_placement
 # cells. Each chain keeps its flops and its ends, and is ordered again so that the flops of one clock leaf
 # follow each other: leaves in the order of their flops' mean place in the old chain, flops within a leaf in
 # their old order. A flop of a synchronizer's first stage never ends a chain.
-proc chain_successor {net} {
-    foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-            return end
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            return $inst
-        }
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            set next [chain_successor [[iterm_of $inst Y] getNet]]
-            if {$next ne ""} {
-                return $next
-            }
-        }
-    }
-    return ""
-}
-
 foreach bit {32 33 34 35 36 37 38 39 40} {
     set in_net [port_net "scan_in\[$bit\]"]
     set first [chain_successor $in_net]

@@ -39,3 +39,27 @@ proc spine_chain_order {flops direction spine_middle column_width no_end_pattern
     }
     chain_end_off $walk $no_end_pattern
 }
+
+# The next flop of a scan chain from a net on it, past buffers and the hold cells that routing adds: a flop,
+# or end at a scan output port
+proc chain_successor {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return end
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return $inst
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set next [chain_successor [[iterm_of $inst Y] getNet]]
+            if {$next ne ""} {
+                return $next
+            }
+        }
+    }
+    return ""
+}
