@@ -35,7 +35,7 @@ top-final: $(TOP_DIR)/final.gds
 top-route-picture: $(TOP_DIR)/kvg_top_route.png
 
 $(TOP_DIR)/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_route.odb \
-	$(TOP_DIR)/6_eco.odb $(TOP_DIR)/final.odb: THREADS := $(TOP_THREADS)
+	$(TOP_DIR)/final.odb: THREADS := $(TOP_THREADS)
 
 # Synthesis, with each slice a black box timed by its Liberty view
 $(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNTH_SCRIPT) $(GRADE_STAMP)
@@ -93,47 +93,13 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/kvg_top/route.tcl flow/kvg_top
 	@! $(pnr_unmatched) $(TOP_DIR)/5_route.log
 	@cat $(TOP_DIR)/reports/groute_summary.txt
 
-# Final database, extraction and the flow's own timing reports, from routing or, where ECO_START_DIR is set,
-# from the functional ECO below
-FINAL_START = $(if $(ECO_START_DIR),$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/5_route.odb)
-$(TOP_DIR)/final.odb: $(FINAL_START) flow/kvg_top/final.tcl flow/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
-	@echo "kvg_top: final database from $(notdir $<), log in $(TOP_DIR)/final.log"
-	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules FINAL_START=$< $(pnr_run) flow/kvg_top/final.tcl > $(TOP_DIR)/final.log 2>&1 \
+# Final database, extraction and the flow's own timing reports
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/kvg_top/final.tcl flow/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
+	@echo "kvg_top: final database, log in $(TOP_DIR)/final.log"
+	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules $(pnr_run) flow/kvg_top/final.tcl > $(TOP_DIR)/final.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/final.log; exit 1)
 	@! $(pnr_unmatched) $(TOP_DIR)/final.log
 	@cat $(TOP_DIR)/reports/final_summary.txt
-
-# Functional ECO on a routed engine: the cones that the changed RTL alters, found by comparing the new netlist
-# (ECO_NETLIST) with the one the start was built from, are copied into the start's routed database, which is
-# neither placed nor routed again. ECO_START_DIR holds that layout's final.odb, final.def and synth.v, for
-# example the build folder of a released commit built by git archive in a folder of its own (release 1.1 was
-# made so on release 1.0, commit 6a83c14). The ECO writes the [frozen] section that its sign-off must include.
-ECO_START_DIR ?=
-ECO_NETLIST ?= $(TOP_DIR)/synth.v
-ECO_DIR := $(TOP_DIR)/eco
-
-# The start as the sign-off reads it, by its [vars] entry build where it lies in the build folder
-ECO_FROZEN_START ?= $(patsubst $(BUILD)/%,$$build/%,$(ECO_START_DIR)/final.def)
-
-.PHONY: top-eco
-top-eco: $(TOP_DIR)/6_eco.odb
-
-$(ECO_DIR)/patch.tcl: $(ECO_NETLIST) $(if $(ECO_START_DIR),$(ECO_START_DIR)/synth.v $(ECO_START_DIR)/final.odb) \
-		flow/kvg_top/eco_diff.py
-	@test -n "$(ECO_START_DIR)" || (echo "kvg_top: set ECO_START_DIR to the routed start of the ECO"; exit 1)
-	@mkdir -p $(ECO_DIR)
-	@echo "kvg_top: ECO patch against $(ECO_START_DIR), report in $(ECO_DIR)/diff.txt"
-	@$(PYTHON) flow/kvg_top/eco_diff.py --old $(ECO_START_DIR)/synth.v --new $(ECO_NETLIST) \
-	  --lib $(KIT_LIBS_SS) $(TOP_EXTRA_LIBS_SS) $(SLICE_VIEWS)/kvg_slice_ss.lib --out $@ --report $(ECO_DIR)/diff.txt
-
-$(TOP_DIR)/6_eco.odb: $(ECO_DIR)/patch.tcl flow/kvg_top/eco.tcl flow/kvg_top/frozen_toml.py $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_VIEWS)
-	@echo "kvg_top: ECO on $(ECO_START_DIR)/final.odb, log in $(TOP_DIR)/6_eco.log"
-	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules ECO_START=$(ECO_START_DIR)/final.odb ECO_PATCH=$< \
-	  $(pnr_run) flow/kvg_top/eco.tcl > $(TOP_DIR)/6_eco.log 2>&1 || (tail -20 $(TOP_DIR)/6_eco.log; exit 1)
-	@! $(pnr_unmatched) $(TOP_DIR)/6_eco.log
-	@grep -h "^eco:" $(TOP_DIR)/6_eco.log
-	@$(PYTHON) flow/kvg_top/frozen_toml.py --start '$(ECO_FROZEN_START)' $(TOP_DIR)/reports/eco_changes.txt $(ECO_DIR)/frozen.toml
-	@echo "kvg_top: the sign-off's [frozen] section for this ECO is $(ECO_DIR)/frozen.toml"
 
 # GDS: the final DEF streamed with the cells' layouts and an empty slice cell, into which the routed slice's
 # GDS is then read. The slice's LEF is named by its full path, since the technology file reads LEFs from the
