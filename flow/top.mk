@@ -108,15 +108,21 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/kvg_top/final.tcl flow/final.t
 KLAYOUT ?= klayout
 SLICE_GDS ?= $(BUILD)/kvg_slice/final.gds
 TOP_CELL_GDS := $(KIT_CELL_GDS)
+
+# $(1) the engine's build folder
+define top_gds
+@test -f $(SLICE_GDS) || (echo "kvg_top: no slice GDS at $(SLICE_GDS)"; exit 1)
+@echo "kvg_top: GDS, log in $(1)/gds.log"
+@$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(1)/final.def -rd out=$(1)/final_cells.gds \
+  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(abspath $(SLICE_VIEWS)/kvg_slice.lef)" \
+  -rd cells="$(TOP_CELL_GDS)" -rd empty="kvg_slice" > $(1)/gds.log 2>&1 \
+  && $(KLAYOUT) -zz -r flow/kvg_top/merge_gds.py -rd top=$(1)/final_cells.gds -rd block=$(SLICE_GDS) \
+  -rd out=$(1)/final.gds >> $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
+@tail -2 $(1)/gds.log
+endef
+
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/stream_gds.py flow/kvg_top/merge_gds.py
-	@test -f $(SLICE_GDS) || (echo "kvg_top: no slice GDS at $(SLICE_GDS)"; exit 1)
-	@echo "kvg_top: GDS, log in $(TOP_DIR)/gds.log"
-	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(TOP_DIR)/final.def -rd out=$(TOP_DIR)/final_cells.gds \
-	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(abspath $(SLICE_VIEWS)/kvg_slice.lef)" \
-	  -rd cells="$(TOP_CELL_GDS)" -rd empty="kvg_slice" > $(TOP_DIR)/gds.log 2>&1 \
-	  && $(KLAYOUT) -zz -r flow/kvg_top/merge_gds.py -rd top=$(TOP_DIR)/final_cells.gds -rd block=$(SLICE_GDS) \
-	  -rd out=$@ >> $(TOP_DIR)/gds.log 2>&1 || (tail -20 $(TOP_DIR)/gds.log; exit 1)
-	@tail -2 $(TOP_DIR)/gds.log
+	$(call top_gds,$(TOP_DIR))
 
 $(TOP_DIR)/kvg_top_route.png: $(TOP_DIR)/final.odb flow/kvg_top/picture.tcl
 	@$(top_env) PICTURE_STAGE=final $(picture_run) flow/kvg_top/picture.tcl > $(TOP_DIR)/route_picture.log 2>&1 \
@@ -128,3 +134,77 @@ $(TOP_DIR)/kvg_top_route.png: $(TOP_DIR)/final.odb flow/kvg_top/picture.tcl
 top-signoff: $(TOP_DIR)/final.gds
 	signoff run signoff/kvg_top.toml -D build=$(BUILD) -D period_ps=$(KVG_PERIOD_PS) --out $(BUILD)/signoff/kvg_top -j $(THREADS) $(SIGNOFF_FLAGS) > $(TOP_DIR)/signoff.log 2>&1; \
 	  status=$$?; grep "^[A-Z]\+ \|^SIGNOFF" $(TOP_DIR)/signoff.log; exit $$status
+
+# Metal-only ECO on a routed engine: the change list METAL_ECO_CHANGES (format in eco/README.rst) rewires cells
+# that the start already holds, spares and revision cells among them. METAL_ECO_START_DIR holds the start's
+# final.odb, final.def and synth.v. They are copied into the stage's own folder, which the sign-off's [frozen]
+# section then names as its start, and the copy is read-only.
+METAL_ECO_START_DIR ?=
+METAL_ECO_CHANGES ?= eco/revision_02_spine_buffer.txt
+METAL_ECO_DIR ?= $(BUILD)/kvg_top_metal_eco
+METAL_ECO_START := $(METAL_ECO_DIR)/start
+# The RTL of the change, for the sign-off's RTL check: the patches of METAL_ECO_PATCHES applied to a copy
+METAL_ECO_PATCHES ?= eco/revision_02.patch
+METAL_ECO_FROZEN := signoff/kvg_top_metal_eco.frozen.toml
+
+.PHONY: top-metal-eco top-metal-eco-rtl
+top-metal-eco: $(METAL_ECO_DIR)/final.gds $(METAL_ECO_DIR)/frozen.ok top-metal-eco-rtl
+top-metal-eco-rtl: $(METAL_ECO_DIR)/kvg_top.json
+
+$(METAL_ECO_START)/final.odb: $(if $(METAL_ECO_START_DIR),$(METAL_ECO_START_DIR)/final.odb)
+	@test -n "$(METAL_ECO_START_DIR)" || (echo "kvg_top: set METAL_ECO_START_DIR to the routed start of the ECO"; exit 1)
+	@mkdir -p $(@D)
+	@chmod -f u+w $(@D)/* || true
+	cp $(METAL_ECO_START_DIR)/final.odb $(METAL_ECO_START_DIR)/final.def $(METAL_ECO_START_DIR)/synth.v $(@D)/
+	@chmod a-w $(@D)/*
+
+$(METAL_ECO_DIR)/6_metal_eco.odb $(METAL_ECO_DIR)/final.odb: THREADS := $(TOP_THREADS)
+
+$(METAL_ECO_DIR)/6_metal_eco.odb: $(METAL_ECO_START)/final.odb $(METAL_ECO_CHANGES) flow/kvg_top/metal_eco.tcl \
+		flow/kvg_top/scan.tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+	@echo "kvg_top: metal-only ECO $(METAL_ECO_CHANGES), log in $(METAL_ECO_DIR)/6_metal_eco.log"
+	@$(top_env) BLOCK_DIR=$(METAL_ECO_DIR) METAL_ECO_START=$< METAL_ECO_CHANGES=$(METAL_ECO_CHANGES) \
+	  $(pnr_run) flow/kvg_top/metal_eco.tcl > $(METAL_ECO_DIR)/6_metal_eco.log 2>&1 \
+	  || (tail -20 $(METAL_ECO_DIR)/6_metal_eco.log; exit 1)
+	@! $(pnr_unmatched) $(METAL_ECO_DIR)/6_metal_eco.log
+	@grep -h "^metal_eco:" $(METAL_ECO_DIR)/6_metal_eco.log
+
+$(METAL_ECO_DIR)/final.odb: $(METAL_ECO_DIR)/6_metal_eco.odb flow/kvg_top/final.tcl flow/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
+	@echo "kvg_top: final database of the metal-only ECO, log in $(METAL_ECO_DIR)/final.log"
+	@$(top_env) BLOCK_DIR=$(METAL_ECO_DIR) KIT_RCX=$(PLATFORM)/rcx_patterns.rules FINAL_START=$< \
+	  $(pnr_run) flow/kvg_top/final.tcl > $(METAL_ECO_DIR)/final.log 2>&1 || (tail -20 $(METAL_ECO_DIR)/final.log; exit 1)
+	@! $(pnr_unmatched) $(METAL_ECO_DIR)/final.log
+	@cat $(METAL_ECO_DIR)/reports/final_summary.txt
+
+$(METAL_ECO_DIR)/final.gds: $(METAL_ECO_DIR)/final.odb flow/stream_gds.py flow/kvg_top/merge_gds.py
+	$(call top_gds,$(METAL_ECO_DIR))
+
+# The sign-off reads the committed section, so a change of layers or kept items must be committed to pass.
+$(METAL_ECO_DIR)/frozen.ok: $(METAL_ECO_DIR)/final.odb flow/kvg_top/frozen_toml.py $(METAL_ECO_FROZEN)
+	@$(PYTHON) flow/kvg_top/frozen_toml.py --start-def $(METAL_ECO_START)/final.def --final-def $(METAL_ECO_DIR)/final.def \
+	  --tech-lef $(KIT_TECH_LEF) --nets $(METAL_ECO_DIR)/reports/metal_eco_nets.txt \
+	  --changes $(METAL_ECO_DIR)/reports/metal_eco_changes.txt \
+	  --start '$(patsubst $(BUILD)/%,$$build/%,$(METAL_ECO_START)/final.def)' $(METAL_ECO_DIR)/frozen.toml
+	@diff -u $(METAL_ECO_FROZEN) $(METAL_ECO_DIR)/frozen.toml \
+	  || (echo "kvg_top: $(METAL_ECO_DIR)/frozen.toml differs from $(METAL_ECO_FROZEN)"; exit 1)
+	@touch $@
+
+$(METAL_ECO_DIR)/kvg_top.json: designs/kvg_top.json $(TOP_RTL) $(METAL_ECO_PATCHES)
+	@rm -rf $(METAL_ECO_DIR)/rtl
+	@mkdir -p $(METAL_ECO_DIR)/rtl
+	@cp $(TOP_RTL) $(METAL_ECO_DIR)/rtl/
+	@for patch in $(METAL_ECO_PATCHES); do patch -s -d $(METAL_ECO_DIR) -p1 < $$patch || exit 1; done
+	@$(PYTHON) -c "import json, sys; design = json.load(open('designs/kvg_top.json')); \
+	  design['files'] = [name.replace('rtl/', '$(METAL_ECO_DIR)/rtl/', 1) for name in design['files']]; \
+	  json.dump(design, open('$@', 'w'), indent=2)"
+	@echo "kvg_top: RTL of the metal-only ECO in $(METAL_ECO_DIR)/rtl"
+
+# Spine nets with loads far from their driver, and the free spare buffer nearest each, to choose an ECO's buffer
+LONG_NETS_DB ?= $(if $(METAL_ECO_START_DIR),$(METAL_ECO_START_DIR)/final.odb,$(TOP_DIR)/final.odb)
+.PHONY: top-long-nets
+top-long-nets:
+	@mkdir -p $(METAL_ECO_DIR)
+	@LONG_NETS_DB=$(LONG_NETS_DB) LONG_NETS_REPORT=$(METAL_ECO_DIR)/long_nets.txt $(pnr_run) flow/kvg_top/long_nets.tcl \
+	  > $(METAL_ECO_DIR)/long_nets.log 2>&1 || (tail -20 $(METAL_ECO_DIR)/long_nets.log; exit 1)
+	@grep -h "^long_nets:" $(METAL_ECO_DIR)/long_nets.log
+	@head -11 $(METAL_ECO_DIR)/long_nets.txt
