@@ -9,7 +9,7 @@ file mkdir $out
 file delete $out/ports.txt
 set def [need_file $top_dir/layout/final.def]
 set slice_lef [need_file [env_or CHECK_SLICE_VIEWS build/kvg_slice/views]/kvg_slice.lef]
-set config [need_file signoff/kvg_top.toml]
+set config [need_file signoff/kvg_top.common.toml]
 
 # Bounds in um
 # The ring clock's first cell is the ring tree's root, which may stand anywhere among the ring node's registers

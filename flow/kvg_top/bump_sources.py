@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] table of signoff/kvg_top.toml: the package bumps as feed points on the M9 straps.
+"""Print the [power] table of signoff/kvg_top.common.toml: the package bumps as feed points on the M9 straps.
 
 usage: bump_sources.py FINAL.def
 """
