@@ -1,9 +1,15 @@
 # kvg_top metal-only ECO: a change list applied to a routed engine by rewiring its cells and spares
 
+# The level's corner setup, the engine's unless METAL_ECO_CORNERS names the slice's, gives the routing layers.
 set start_db $::env(METAL_ECO_START)
 set clock_tree_built 1
-source flow/kvg_top/corners.tcl
+set level_corners flow/kvg_top/corners.tcl
+if {[info exists ::env(METAL_ECO_CORNERS)]} {
+    set level_corners $::env(METAL_ECO_CORNERS)
+}
+source $level_corners
 source flow/kvg_top/scan.tcl
+lassign [split $routing_layers -] bottom_layer top_layer
 
 set block [ord::get_db_block]
 set changes [open $reports/metal_eco_changes.txt w]
@@ -304,7 +310,8 @@ foreach net [lsort -unique $touched] {
     lappend rerouted [$net getName]
 }
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/metal_eco_route_drc.rpt -verbose 1
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $reports/metal_eco_route_drc.rpt \
+    -verbose 1
 set nets_file [open $reports/metal_eco_nets.txt w]
 puts $nets_file [join [lsort $rerouted] "\n"]
 close $nets_file
