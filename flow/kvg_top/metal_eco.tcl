@@ -91,22 +91,32 @@ proc is_tie {iterm} {
 }
 
 # Connections
-# Every net that a pin leaves or joins loses its wires later and is routed again. The clock tree's nets are
-# dont_touch in the routed database, so each edit lifts that for its one connection.
+# Every net that a pin leaves or joins loses its wires later and is routed again. The clock tree's nets, the
+# spares and the revision cells are dont_touch in the routed database, so each edit lifts that for its one
+# connection and puts it back.
 set touched {}
 
 proc pin_text {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc untouched {objects script} {
+    set held [lmap object $objects {$object isDoNotTouch}]
+    foreach object $objects {
+        $object setDoNotTouch 0
+    }
+    uplevel 1 $script
+    foreach object $objects flag $held {
+        $object setDoNotTouch $flag
+    }
+}
+
 proc move_pin {iterm net} {
     global touched changes
+    set inst [$iterm getInst]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
-        set held [$old isDoNotTouch]
-        $old setDoNotTouch 0
-        $iterm disconnect
-        $old setDoNotTouch $held
+        untouched [list $inst $old] {$iterm disconnect}
         lappend touched $old
     }
     set from [expr {$old eq "NULL" ? "open" : [$old getName]}]
@@ -114,10 +124,7 @@ proc move_pin {iterm net} {
         puts $changes "pin [pin_text $iterm] from $from to open"
         return
     }
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    $iterm connect $net
-    $net setDoNotTouch $held
+    untouched [list $inst $net] {$iterm connect $net}
     lappend touched $net
     puts $changes "pin [pin_text $iterm] from $from to [$net getName]"
 }
@@ -128,7 +135,7 @@ proc move_pin {iterm net} {
 set revision_cell_names {revision_hi_%d revision_lo_%d}
 
 proc set_revision_bit {bit value} {
-    global revision_cell_names changes
+    global revision_cell_names changes touched
     if {$value ni {0 1}} {
         error "metal_eco: revision bit $bit value $value is neither 0 nor 1"
     }
@@ -148,6 +155,8 @@ proc set_revision_bit {bit value} {
     move_pin [lindex $outputs $from] NULL
     if {$idle ne "NULL"} {
         move_pin [lindex $outputs $to] NULL
+        set touched [lsearch -all -inline -not -exact $touched $idle]
+        $idle setDoNotTouch 0
         odb::dbNet_destroy $idle
     }
     move_pin [lindex $outputs $to] $net
@@ -303,7 +312,7 @@ foreach flop $stitched {
 # branch would otherwise stay as a stub.
 set rerouted {}
 foreach net [lsort -unique $touched] {
-    if {[catch {$net getName}] || [$net isSpecial]} continue
+    if {[$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
