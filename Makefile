@@ -42,7 +42,7 @@ lock:
 	signoff lock
 
 clean:
-	rm -rf $(BUILD)/kvg_slice $(BUILD)/kvg_top $(BUILD)/signoff
+	rm -rf $(BUILD)/kvg_slice $(BUILD)/kvg_top $(BUILD)/kvg_top_metal_eco $(BUILD)/signoff
 
 # CI: sign-off's source checks of both levels (lock, design, bench, coverage, mutants), the slice flow
 # through global placement with its checks (equivalence, floorplan and scan targets, early sign-off), and

@@ -301,3 +301,14 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - 0
      - 0
      - as 024
+   * - `027 <027-metal-eco.rst>`_
+     - 1edb351
+     - kvg_top
+     - metal-only ECO stage on release 3.0's engine with test spares (9 and 5 nets routed again, no cell
+       changed) and a trial on a first 3.1 engine (5 nets); sign-off not run
+     - +0.038
+     - 0
+     - +0.007 (FF)
+     - n/a
+     - 0
+     - as 024

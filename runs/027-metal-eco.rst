@@ -1,0 +1,101 @@
+027: the metal-only ECO stage, tried on release 3.0's engine
+============================================================
+
+Release 3.1 changes the routed engine by metal alone: ``make top-metal-eco`` applies a change list from
+``eco/`` to a read-only copy of the routed engine, rewires cells that the layout already holds (spares,
+revision cells, scan links) and routes again only the nets that the list touches. It replaces release 1.1's
+functional ECO stage (``make top-eco``), which patched synthesized cones into the layout and was last run
+for release 1.1's layouts at 00f65ab.
+
+Start
+-----
+
+No engine with spares was routed when the stage was written, so it was tried on a copy of release 3.0's
+routed engine (the build of runs/024). A throwaway script, which is not part of the project, took fill out
+of a few gaps near the long spine net ``_14351_`` and put in one tie-low cell, a BUFx4, a SDFHx1 and a NAND2,
+with every spare input on the tie, and two revision pairs (``revision_hi_K``, ``revision_lo_K``) whose nets
+feed the NAND2. It then routed them and filled the rest of the gaps: 0 DRC errors and 0 antenna violations.
+``_14351_`` runs from its driver (``_26421_``, AND2x4) 64 um east to all five of its loads, the farthest of
+the spine's nets with four loads or more (``make top-long-nets``).
+
+Runs
+----
+
+Two change lists were run. The first moved both revision bits, put the BUFx4 on ``_14351_`` for its five
+loads, took the spare flop's clock off its tie to the leaf net of its nearest chain flop, and stitched it
+into scan chain 33 after that flop (its 409th). The second is the shape of the qualification list: the two
+revision bits and the buffer alone.
+
+.. code-block:: text
+
+    metal_eco: 9 nets routed again
+    metal_eco: 988433 cells, none added, removed, moved or resized
+    frozen_toml: cells 988433 at the start, 0 added, 0 removed, 0 moved or resized
+    frozen_toml: nets 47320, 9 with other pins or wires, 0 of them not touched by the change list
+    frozen_toml: layers M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
+
+.. list-table:: Stage results (both lists on the same start)
+   :header-rows: 1
+
+   * - Change list
+     - Nets routed again
+     - Other nets changed
+     - Cells added, moved, removed
+     - Router's violations by pass
+     - check_drc
+     - Antennas
+   * - revision, buffer, scan stitch
+     - 9
+     - 0
+     - 0
+     - 4, 4, 3, 0, 0
+     - 0
+     - 0
+   * - revision, buffer
+     - 5
+     - 0
+     - 0
+     - 0, 0
+     - 0
+     - 0
+
+The nets are the two revision nets, the buffered net and the spare's output net, the spare group's tie net,
+and in the first run the clock leaf net, the scan link that the spare now takes and the scan enable's net.
+Routing took 2 s in each run. Every other net of the 47,319 has the same wires in the final DEF as in the
+start, and the start's cells are all where they were. The layers changed are M2 to M6 and their vias, and M1
+where a via lands on a cell pin. The final reports equal release 3.0's: setup +38.2 ps at SS and hold +6.7
+ps at FF. The spare buffer takes 24 to 27 ps on its five paths (``_35030_/A`` from +727.9 to +701.2 ps at SS),
+which still have over 680 ps.
+
+Make then wrote the GDS and the ``[frozen]`` section. A section that differs from the committed
+``signoff/kvg_top_metal_eco.frozen.toml`` stops make, as the first list's section did (its clock pin takes
+``clock_tree`` out of the kept items). The stage's own checks were each seen to fail once: a list that leaves
+an input open (``1 cell inputs left open``), a revision bit set to the value it has (``revision bit 0 is 1
+already``), a final DEF with one cell moved (``cells differ from the start``) and a list of touched nets with
+one left out (``the router changed nets that the change list did not touch``).
+
+Trial on a 3.1 engine
+---------------------
+
+A first routed 3.1 engine with spares (50 groups of 19 cells, revision pairs ``revision_hi_K`` and
+``revision_lo_K``) took the qualification list ``eco/revision_02_spine_buffer.txt`` as a trial. The first
+try stopped at ``ODB-0370``: the spares and revision cells are dont_touch there, and the stage now lifts
+that for each connection. Then:
+
+.. code-block:: text
+
+    metal_eco: 5 nets routed again
+    metal_eco: 177883 cells, none added, removed, moved or resized
+    frozen_toml: nets 47534, 5 with other pins or wires, 0 of them not touched by the change list
+    frozen_toml: layers M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
+
+The router reported no violation in either pass, check_drc and check_antennas found none, and the final
+report equals the start's (setup +39.1 ps at SS, hold +8.6 ps at FF). The generated ``[frozen]`` section
+equals the committed one. That engine was rebuilt afterwards, so the trial's net names are not those of
+the engine that the qualification reads.
+
+Not run
+-------
+
+The sign-off was not run on these layouts: they hold cells that no RTL has. DRC and LVS decks did not read
+the GDS. The scan shift simulation did not run on the stitched chain. The slice has no ECO target.
