@@ -4,7 +4,7 @@
 revision 0 0
 revision 1 1
 
-# _18862_ runs from its driver _30959_ about 55 um along the spine to nine of its ten loads, bit 30 of the output
-# buffer's entries and a hold cell (make top-long-nets). The free spare BUFx4 of group r4c18 stands 6.3 um from
-# their centre, so the driver keeps the long wire with one load on it and the spare drives the nine.
-buffer spare_r4c18_buf4 _18862_ u_out_mux.u_buffer.g_entry\[0\].value\[30\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[1\].value\[30\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[2\].value\[30\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[4\].value\[30\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[5\].value\[30\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[6\].value\[30\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[8\].value\[30\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[9\].value\[30\]$_DFF_P_/D hold22872/A
+# net8508 runs from its driver rebuffer8508 about 53 um along the spine to all ten of its loads, bit 55 of the
+# output buffer's entries (make top-long-nets). The free spare BUFx4 of group r5c18 stands 13.7 um from their
+# centre, so the driver keeps the long wire with one load on it and the spare drives the ten.
+buffer spare_r5c18_buf4 net8508 u_out_mux.u_buffer.g_entry\[0\].value\[55\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[1\].value\[55\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[2\].value\[55\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[3\].value\[55\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[4\].value\[55\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[5\].value\[55\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[6\].value\[55\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[7\].value\[55\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[8\].value\[55\]$_DFF_P_/D u_out_mux.u_buffer.g_entry\[9\].value\[55\]$_DFF_P_/D

@@ -90,12 +90,19 @@ that for each connection. Then:
     frozen_toml: layers M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
 
 The router reported no violation in either pass, check_drc and check_antennas found none, and the final
-report equals the start's (setup +39.1 ps at SS, hold +8.6 ps at FF). The generated ``[frozen]`` section
-equals the committed one. That engine was rebuilt afterwards, so the trial's net names are not those of
-the engine that the qualification reads.
+report equals the start's (setup +39.1 ps at SS, hold +8.6 ps at FF). That engine was then rebuilt, and its
+``_18862_`` kept one load, so ``make top-long-nets`` chose again on the rebuilt one: ``net8508``, whose ten
+loads all lie about 53 um from their driver, with the spare BUFx4 of group r5c18 13.7 um from them. The
+stage alone (no final database or GDS) ran that list on a copy: 5 nets routed again, 178,016 cells
+unchanged, no router, DRC or antenna violation. Its wires reached M7 this time, so the generated section
+named V6 and M7 as well and differed from the committed one, which was then replaced by it. The
+qualification list and the section are those of this second trial.
 
 Not run
 -------
 
-The sign-off was not run on these layouts: they hold cells that no RTL has. DRC and LVS decks did not read
-the GDS. The scan shift simulation did not run on the stitched chain. The slice has no ECO target.
+The 3.1 engine was not marked ready for the qualification while this was written, so the qualification
+list did not run on it to GDS, and the sign-off of ``signoff/kvg_top_metal_eco.toml`` was not run. The test
+layouts on release 3.0 hold cells that no RTL has, so no sign-off ran on them either. No DRC or LVS deck read
+any of the GDS files. The scan shift simulation did not run on the stitched chain. The slice has no ECO
+target.
