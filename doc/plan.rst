@@ -1927,13 +1927,18 @@ OR-6. It changes write-out in the slice, the slice's write ports (``wr_request``
 of ``wr_credit``) and the top's write-stream multiplexer and column stages. No other RTL changed. Both
 levels are laid out anew from the RTL. The six registers of the core down flag now join the chains like
 every other flop, the ring node's three the ring chain and the register file's three a core chain, and no
-chain ends on a synchronizer's first stage. The ECO stage stays for a later functional change on a routed
-engine (``make top-eco`` with ``ECO_START_DIR``).
+chain ends on a synchronizer's first stage. Release 3.1 retired that all-layer ECO stage, and later fixes go
+through the metal-only stage (section Spare cells and fill).
 
 The fourth change is the 900 MHz grade of release 3.0 (section Speed grades), whose one RTL change holds
 the core down flag up two more cycles (Design review, row SG-6). Both levels were laid out anew at
 1.111 ns with SLVT in combinational logic and M5 straps four times as dense over the slice's macros (Runs,
 record 023).
+
+The fifth change is release 3.1's revision field (section Spare cells and fill), whose reason is that a fix
+in metal alone must be able to change the ID register's revision. The register file reads bits 7:0 of ID
+from eight revision cells instead of a constant, with the same value 0x01, and nothing else in the RTL
+changed. Both levels were laid out anew with spare groups, revision pairs and decoupling fill.
 
 The slice is built to GDS and signed off at 1.111 ns (Runs, record 024). Its whole sign-off passes with
 setup +58.0 ps at SS and hold +8.6 ps at FF, a static drop of 0.41% against its 1.0% share, and 5.3% of its
