@@ -134,16 +134,20 @@ done
 endef
 
 # The kit has one set of extraction rules, so the SPEF of every corner is a copy of the one extraction, as in
-# the sign-off's own runs. Each SDC starts by setting the core period of the grade that was built. The corners differ only in the cells' Liberty. The LVS netlist is the one with power
-# and ground pins. It leaves out the fill and tap cells, which hold no devices and have no subcircuit in the
-# kit's CDL.
+# the sign-off's own runs. Each SDC starts by setting the core period of the grade that was built. The corners
+# differ only in the cells' Liberty. The LVS netlist is written from the final database with power and ground
+# pins. It holds the decaps, which are transistors in the GDS although the sign-off's export leaves them out
+# with the fill, and it leaves out the fill and tap cells, which hold no devices and have no subcircuit in the
+# kit's CDL. Its other instances must be those of the sign-off's export.
 define handoff_level
 @rm -rf $(HANDOFF_DIR)/$(1)
 @mkdir -p $(HANDOFF_DIR)/$(1)
 cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
 cp $(2)/views/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
 cp $(3)/layout/final.v $(HANDOFF_DIR)/$(1)/$(1)_logical.v
-cp $(3)/layout/final.pg.v $(HANDOFF_DIR)/$(1)/$(1)_pg.v
+LVS_DB=$(2)/final.odb LVS_NETLIST=$(HANDOFF_DIR)/$(1)/$(1)_pg.v $(pnr_run) -log $(HANDOFF_DIR)/$(1)_lvs_netlist.log \
+  flow/lvs_netlist.tcl > /dev/null
+$(PYTHON) checks/lvs_netlist.py --lvs $(HANDOFF_DIR)/$(1)/$(1)_pg.v --signoff $(3)/layout/final.pg.v
 $(foreach corner,$(HANDOFF_CORNERS),cp $(2)/final.spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef;)
 $(foreach mode,func shift,{ echo "# Speed grade $(HANDOFF_GRADE) MHz: the functional constraints read the core period from KVG_PERIOD_PS"; \
   echo 'set ::env(KVG_PERIOD_PS) $(grade_period_ps.$(HANDOFF_GRADE))'; cat constraints/$(1)/$(mode).sdc; } > $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc;)

@@ -80,15 +80,15 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        older than the level's final database.
    * - ``kvg_slice_pg.v``, ``kvg_top_pg.v``
      - both
-     - The sign-off's export of the same database with supply pins (``layout/final.pg.v``), for LVS. Every cell,
-       SRAM and slice has its ``VDD`` and ``VSS`` pins wired to the level's ``VDD`` and ``VSS`` ports.
-     - On the build of runs/010 its instances and signal pins agree with those of the logical netlist and of
-       the flow's ``final.v`` less its fill and tap cells. That was a one-off comparison when the hand-off
-       took this netlist, and ``make handoff`` does not repeat it. The fill and tap cells (908,868 in the
-       engine, 113,032 in a slice) are left out because they hold no devices and have no subcircuit in the
-       kit's CDL, so an LVS source that named them would need empty stubs for them. The flow's own
-       ``final.v`` holds them but has no supply pins. The kit has no LVS deck, and no LVS was run on this
-       netlist.
+     - The final database with supply pins, for LVS (``flow/lvs_netlist.tcl``, run by ``make handoff``). Every
+       cell, SRAM, slice and decap has its ``VDD`` and ``VSS`` pins wired to the level's ``VDD`` and ``VSS``
+       ports. Spare cells and revision cells are in it like any other cell.
+     - ``make handoff`` holds it to the sign-off's export of the same database with supply pins
+       (``layout/final.pg.v``): the same instances of the same cells, and the decaps besides
+       (``checks/lvs_netlist.py``). The export leaves the decaps out with the fill, although each is
+       transistors in the GDS and a subcircuit in the kit's CDL, so a chip-level LVS against it would find
+       devices that the netlist lacks. The fill and tap cells are left out because they hold no devices and
+       have no subcircuit in the kit's CDL. The kit has no LVS deck, and no LVS was run on this netlist.
    * - ``kvg_slice_ss.spef`` and the others of each corner and level
      - both
      - ``make slice-final``, ``make top-final``, one extraction with the kit's rules, copied for each corner
