@@ -1874,7 +1874,8 @@ The sign-off reads them as follows.
    * - LVS
      - In both the GDS and the final netlist
      - In both
-     - In the GDS, as fill
+     - In the GDS; the sign-off's export leaves them out with the fill, and the hand-off's LVS netlist holds
+       them (``make handoff``)
    * - power
      - Leakage only, from Liberty
      - Leakage only
