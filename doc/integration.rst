@@ -440,6 +440,57 @@ earlier grid with M7 on a 10.8 um pitch read 2.10% on each rail (runs/006). One 
 each bump read 2.32% on VDD and 2.14% on VSS on that grid, and a grid locked to the slices with 48 bumps a
 rail read 2.45% and 2.40% (runs/006).
 
+Spare cells and the revision field
+----------------------------------
+
+Both levels hold groups of spare cells for fixes in metal alone (specification, section Spare cells and
+fill). A group is a fixed block of three rows, 3.40 um by 0.81 um, named ``spare_rRcC_KIND``: two scan flops
+(SDFHx1), NAND2, NAND3, NOR2, NOR3, AOI21, OAI21, AO22, XOR2, two INVx2, BUFx2, BUFx4, two HB1xp67 hold
+cells, a clock gate (ICGx1, RVT) and two tie-low cells that hold every input, clock pins included. Outputs
+are open, and no spare flop is on a scan chain. The spares are in both netlists of the hand-off and in the
+GDS like any other cell, and the decaps of the fill are in the GDS and in the LVS netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Grid and reach
+   * - ``kvg_slice`` (each of eight)
+     - 45
+     - 855
+     - 16 um pitch; every register within 30 um of a group
+   * - ``kvg_top``
+     - 50
+     - 950
+     - 28 by 28.62 um, in the spine and the middle channel; every register within 30 um of a group
+
+A fix is a change list applied to a copy of the routed engine by ``make top-metal-eco`` (``eco/README.rst``),
+with its own sign-off configuration (``signoff/kvg_top_metal_eco.toml``), whose ``[frozen]`` check keeps the
+base layers. A fix inside the slice changes all eight placements, since they share one layout, and the
+engine's flat timing and sign-off run again on the slice's new views.
+
+The ID register reads 0x4B5647 in bits 31:8 and the revision in bits 7:0. In release 3.1 the revision comes
+from eight pairs of tie cells (``revision_hi_K`` and ``revision_lo_K``), the bit's net on one of each pair, so
+that a fix can change it in metal. Software cannot tell release 3.1 from 3.0 by the ID register, since both
+read 0x01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Release
+     - Revision
+     - Source
+   * - 1.0, 1.1, 2.0, 3.0
+     - 0x01
+     - A constant in the RTL
+   * - 3.1
+     - 0x01
+     - Eight revision cells, drawn in metal
+
 Limitations
 -----------
 
