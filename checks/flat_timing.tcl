@@ -75,13 +75,21 @@ if {$mode eq "shift"} {
 }
 
 # Constraint gaps
-# An input port that drives nothing is listed as an unconstrained endpoint, and is no gap.
+# An input port that drives nothing is listed as an unconstrained endpoint, and is no gap. Nor is the clock pin
+# of a spare flop or clock gate while it hangs on its group's tie net; a used spare's clock is judged as any.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $out/check_setup.txt
 set gaps {}
 set unloaded {}
+set spare_clocks 0
 foreach line [split [read_file $out/check_setup.txt] "\n"] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]} {
+    if {$name eq "" || [regexp {^Warning: There are \d+ (unconstrained endpoints|unclocked register/latch pins)\.$} $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [regexp {(^|/)spare_r\d+c\d+_[a-z0-9]+/[A-Z]+$} $name]
+            && [regexp {(^|/)spare_r\d+c\d+_tie\d+_net$} [get_full_name [get_nets -of_objects $pin]]]} {
+        incr spare_clocks
         continue
     }
     set port [get_ports -quiet $name]
@@ -94,6 +102,7 @@ foreach line [split [read_file $out/check_setup.txt] "\n"] {
 if {[llength $unloaded]} {
     puts "$level $corner_mode: [llength $unloaded] input ports drive nothing: [lrange $unloaded 0 9]"
 }
+puts "$level $corner_mode: $spare_clocks clock pins of unused spares on their tie nets"
 if {[llength $gaps]} {
     puts [join $gaps "\n"]
     fail "constraint gaps, see $out/check_setup.txt"
