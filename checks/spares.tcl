@@ -6,9 +6,10 @@ set level [env_or CHECK_LEVEL kvg_slice]
 set check_name "check-spares of $level"
 set tie_fanout_limit 24
 
-# Spares that a metal fix used, from its change list: these are listed and leave their group short, and the
-# reach of the remaining full groups is only reported. On the base every spare must be unused.
-set used_spares [env_or CHECK_SPARES_USED ""]
+# Spares that a metal fix used at this level (CHECK_SPARES_USED_kvg_top, for one), from its change list: these
+# are listed and leave their group short, and the reach of the remaining full groups is only reported. On the
+# base every spare must be unused.
+set used_spares [env_or CHECK_SPARES_USED_$level ""]
 set used_found {}
 
 # Layout
@@ -176,9 +177,11 @@ puts [format "%s spares: %d of %d groups full, %d spare cells, %.2f%% of %d logi
 # Revision cells of the engine: a tie-high and tie-low pair a bit, side by side and fixed, the bit's loads on
 # the cell of the RTL's value and nothing on the other
 if {$level eq "kvg_top"} {
-    set rtl [read_file [need_file rtl/reg_file.sv]]
+    # A metal fix names its patched copy of the register file, whose revision the layout must now draw.
+    set register_file [env_or CHECK_SPARES_RTL rtl/reg_file.sv]
+    set rtl [read_file [need_file $register_file]]
     if {![regexp {kvg_revision\s*#\(\s*\.REVISION\(\s*8'h([0-9a-fA-F]{2})\s*\)\s*\)\s*u_revision} $rtl -> hex]} {
-        fail "no REVISION parameter of u_revision in rtl/reg_file.sv"
+        fail "no REVISION parameter of u_revision in $register_file"
         finish
     }
     set value [expr {"0x$hex"}]
@@ -217,6 +220,6 @@ if {$level eq "kvg_top"} {
             fail "revision bit $bit is drawn [expr {($read >> $bit) & 1}], the RTL gives $expected"
         }
     }
-    puts [format "kvg_top revision: 0x%02x drawn in eight pairs, 0x%02x in rtl/reg_file.sv" $read $value]
+    puts [format "kvg_top revision: 0x%02x drawn in eight pairs, 0x%02x in %s" $read $value $register_file]
 }
 finish
