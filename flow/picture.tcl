@@ -17,4 +17,6 @@ set resolution 0.05
 if {[info exists ::env(LAYOUT_RESOLUTION)]} {
     set resolution $::env(LAYOUT_RESOLUTION)
 }
-save_image -resolution $resolution $::env(LAYOUT_IMAGE)
+# The supply grid hides the cells, so it is left out of the picture.
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(LAYOUT_IMAGE)
