@@ -3,7 +3,9 @@ Integration notes
 
 The KV gather and reduction engine (``kvg_top``) is one hard block of the die, placed four times. It is a
 2:1 rectangle with eight hardened slices (``kvg_slice``) inside, built in ASAP7 at SS, 0.63 V, 100 C, in
-two speed grades: 900 MHz (release 3.0) and 800 MHz (release 2.0, which a release 3.0 layout also meets).
+two speed grades: 900 MHz (releases 3.0 and 3.1) and 800 MHz (release 2.0, which a layout of the 900 MHz grade
+also meets). Release 3.1 is release 3.0's function with spare cells, a revision field drawn in metal and decaps
+in the fill (section Spare cells and the revision field).
 The slice outline is 133.81 x 114.48 um, and the engine's die is 572.4 x 286.2 um (specification, section
 Clocking and floorplan). Its ports and registers are specified in the interface notes (Interfaces of the KV
 gather engine), and its design, budgets and reset lengths in the specification (KV gather and reduction
@@ -67,9 +69,9 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        given with ``-through`` or ``-to``, so they may be slightly tighter than the engine.
      - ``make check-view``, against flat timing of the routed engine on the sign-off's netlists and extraction
        at SS and FF, port by port, every port judged at 5 ps, the resets with their clock latency counted on
-       both sides. In release 3.0 every port agrees within 3.4 ps at SS and 2.1 ps at FF, the clock tree paths
-       within 2.8 ps and the resets within 2.5 ps (runs/024). Every port's first cell inside the engine
-       stands on the port, 9.1 um from its pin at most (``make check-port-cells``), so the view's lumped pin
+       both sides. In release 3.1 every port agrees within 3.6 ps at SS and 2.2 ps at FF, the clock tree paths
+       within 2.9 ps and the resets within 2.6 ps (runs/027). Every port's first cell inside the engine
+       stands on the port, 4.5 um from its pin at most (``make check-port-cells``), so the view's lumped pin
        load holds (runs/020).
    * - ``kvg_slice_logical.v``, ``kvg_top_logical.v``
      - both
@@ -102,7 +104,7 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        it takes the port clock latency of section Port timing instead.
 
 The views are those of the layout that was built, and a layout closed at 1.111 ns serves both speed grades.
-A timing model holds the arcs of the layout, not the period, so release 3.0's GDS, LEF, Liberty, netlists and
+A timing model holds the arcs of the layout, not the period, so release 3.1's GDS, LEF, Liberty, netlists and
 SPEF are the same for either grade, and only the period in the SDCs differs. Each SDC of the hand-off begins
 by setting ``KVG_PERIOD_PS``, which the functional constraints read, to the period of ``HANDOFF_GRADE``
 (the built grade by default). ``make handoff HANDOFF_GRADE=800 HANDOFF_DIR=build/handoff-800`` on the same
@@ -117,13 +119,18 @@ build gives the 800 MHz SDCs with the same views.
      - SDC period
      - Signed off
    * - 900 MHz
-     - release 3.0 (``make handoff``)
+     - release 3.1 (``make handoff``)
      - 1111 ps
-     - both levels at 1.111 ns (Runs, records 024 and 025)
+     - both levels at 1.111 ns (Runs, records 027 and 029)
    * - 800 MHz
-     - release 3.0, the same files
+     - release 3.1, the same files
      - 1250 ps (``HANDOFF_GRADE=800``)
-     - the timing group of both levels at 1.25 ns on the same layouts (Runs, record 025)
+     - not timed at 1.25 ns; release 3.0's layouts, with the same grade and at most 13 ps less setup
+       margin than release 3.1's, were (Runs, record 025)
+   * - 900 and 800 MHz, release 3.0
+     - release 3.0's own build, from commit d661fae
+     - 1111 or 1250 ps
+     - both levels at 1.111 ns, and the timing group at 1.25 ns (Runs, records 024 and 025)
    * - 800 MHz, release 2.0
      - release 2.0's own build, from commit b000dcc
      - 1250 ps
@@ -279,7 +286,7 @@ sets the shift length of a pattern, 1,489 cycles.
 The chains are stitched by location after global placement, and the RTL ties ``scan_out`` to 0 until
 then. Every flop of both levels is a scan flop on a chain, the eight registers of the core down flag included.
 The lengths are those of the routed netlists of both levels, which the project's scan shift check traced and
-shifted without a wrong or unknown bit in Runs, record 024 (release 3.0). The clock stage orders each of the top's chains again by clock leaf but keeps its flops and its
+shifted without a wrong or unknown bit in Runs, record 027 (release 3.1). The spare flops are on no chain. The clock stage orders each of the top's chains again by clock leaf but keeps its flops and its
 ends. No chain ends on a synchronizer's first stage.
 
 Bits 35 to 40 were added after the RTL freeze, when the top's two core chains of 5,823 flops each were split
@@ -301,37 +308,37 @@ The port clock latency of a clock is the mean arrival at the engine's own regist
 FF on the sign-off's extraction, and prints the table below with the spread of the port registers. The
 sign-off extracts each level once, with the kit's one set of extraction rules, and its TT and FF parasitics
 are copies of that extraction, so the three rows differ only in the cells' Liberty. The figures are that
-target's on release 3.0's build (Runs, record 024, layouts of commit d661fae), with release 2.0's (Runs,
-record 021) beside them. The latency is a property of the layout, not of the period, so a release 3.0
-engine used at 800 MHz has the release 3.0 figures.
+target's on release 3.1's layout (Runs, record 027, layouts of commit 6997eb5), with release 3.0's (Runs,
+record 024) beside them. The latency is a property of the layout, not of the period, so an engine used at
+800 MHz has the figures of its layout.
 
 .. list-table:: Port clock latency
    :header-rows: 1
    :widths: 20 20 20 20 20
 
    * - Corner
-     - ``clk``, ps, release 3.0 (9,085 registers)
-     - ``ring_clk``, ps, release 3.0 (358 registers)
-     - ``clk``, ps, release 2.0
-     - ``ring_clk``, ps, release 2.0
+     - ``clk``, ps, release 3.1 (9,085 registers)
+     - ``ring_clk``, ps, release 3.1 (358 registers)
+     - ``clk``, ps, release 3.0
+     - ``ring_clk``, ps, release 3.0
    * - SS
+     - 433.7
+     - 147.9
      - 435.8
      - 148.8
-     - 431.5
-     - 152.4
    * - TT
+     - 327.0
+     - 105.3
      - 328.9
      - 105.4
-     - 324.7
-     - 108.2
    * - FF
+     - 267.5
+     - 82.1
      - 269.0
      - 82.2
-     - 265.1
-     - 84.2
 
-In release 3.0 the engine's registers on port paths lie within 22 ps of the ``clk`` figure at every corner
-(from 14.8 ps before to 21.8 ps after it at SS). On ``ring_clk`` they spread from 82 ps before to 10 ps after it at SS,
+In release 3.1 the engine's registers on port paths lie within 16 ps of the ``clk`` figure at every corner
+(from 13.0 ps before to 14.2 ps after it at SS). On ``ring_clk`` they spread from 84 ps before to 10 ps after it at SS,
 because some of the ring node's registers, such as that of ``ring_out_valid``, take the clock ahead of the
 node's clock gate.
 
@@ -495,8 +502,8 @@ Limitations
 -----------
 
 Everything above is built by make from the repository. These limitations stay, each with its figure.
-The sign-off and the project's own checks report nothing open for release 3.0's layout (runs/024, and
-the release runs of runs/025), and ``signoff/pending`` is empty.
+The sign-off and the project's own checks report nothing open for release 3.1's layout (runs/027, and
+the release runs of runs/029), and ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1

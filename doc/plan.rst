@@ -130,7 +130,8 @@ the delay matching of the top's columns and the hold buffers. At the top, buffer
 10,224 of the placed cells after placement and 19,623 at the end in release 2.0, and 9,635 and 22,498 in
 release 3.0, whose tighter period takes more repair buffers. The table gives release 1.0's sizes (Runs,
 record 010, whose layouts release 1.1 kept but for its ECO), release 2.0's (Runs, record 021) and release
-3.0's (Runs, record 024), all with MERGE_LANES = 2.
+3.0's (Runs, record 024), all with MERGE_LANES = 2. Release 3.1's counts leave out its spares, revision
+cells and decaps, which are given apart in section Spare cells and fill (Runs, record 027).
 
 .. list-table:: Sizes in cells
    :header-rows: 1
@@ -138,24 +139,24 @@ record 010, whose layouts release 1.1 kept but for its ECO), release 2.0's (Runs
 
    * - Level
      - First estimate
-     - Synthesized, 1.0, 2.0 and 3.0
-     - Placed after placement, 1.0, 2.0 and 3.0
-     - Placed in the final database, 1.0, 2.0 and 3.0
+     - Synthesized, 1.0, 2.0, 3.0 and 3.1
+     - Placed after placement, 1.0, 2.0, 3.0 and 3.1
+     - Placed in the final database, 1.0, 2.0, 3.0 and 3.1
    * - Slice
      - 26,000
-     - 27,456, 27,628 and 27,467
-     - 31,027, 30,677 and 30,426
-     - 34,795, 33,995 and 33,738
+     - 27,456, 27,628, 27,467 and 27,467
+     - 31,027, 30,677, 30,426 and 30,611
+     - 34,795, 33,995, 33,738 and 33,749
    * - Top
      - 12,000
-     - 23,736, 21,484 and 21,494
-     - 36,066, 31,716 and 31,148
-     - 47,775, 41,115 and 44,028
+     - 23,736, 21,484, 21,494 and 21,528
+     - 36,066, 31,716, 31,148 and 31,204
+     - 47,775, 41,115, 44,028 and 44,206
    * - Engine
      - 220,000
-     - 243,384, 242,508 and 241,230
-     - 284,282, 277,132 and 274,556
-     - 326,135, 313,075 and 313,932
+     - 243,384, 242,508, 241,230 and 241,264
+     - 284,282, 277,132, 274,556 and 276,092
+     - 326,135, 313,075, 313,932 and 314,198
 
 The engine is still about 43% over the first estimate, because the slice's merge unit and the spine's
 repair and hold buffers came out larger than planned, and no limit binds the engine's total.
@@ -1768,7 +1769,7 @@ its height from each edge, and the columns nearest the outer channels come withi
 end bays are too narrow for a group and hold no registers. The bound is judged on the base layout; after a
 fix ``make check-spares`` reports the reach of the groups that are still whole.
 
-.. list-table:: Spares by level (planned, the figures of the final layouts are in Runs, record 027)
+.. list-table:: Spares by level (planned, and as built in release 3.1, Runs, record 027)
    :header-rows: 1
    :widths: 34 33 33
 
@@ -1784,6 +1785,15 @@ fix ``make check-spares`` reports the reach of the groups that are still whole.
    * - Distance bound, register to group
      - 30 um
      - 30 um
+   * - Grid pitch, release 3.1
+     - 16 um
+     - 28 um by 28.62 um
+   * - Groups and spare cells, release 3.1
+     - 45 and 855, 2.53% of 33,749 logic cells
+     - 50 and 950, 2.15% of 44,206
+   * - Worst register to a whole group, release 3.1
+     - 17.3 um
+     - 27.8 um
 
 Two percent is the usual share for a block past its last functional change. It gives each level some 45 to 50
 groups, so any register finds a group within the bound and a fix of release 1.1's size (six flops) finds its
@@ -1957,6 +1967,14 @@ timing, the clock report by slice and macro, the cell mix, idle power, the scan 
 the macros at 900 MHz, the LEF against the GDS, the engine's views against flat timing and the port cells
 (Runs, record 024). The engine's setup at SS is +40.0 ps and its hold at FF +6.8 ps, flat +39.2 ps and
 +6.8 ps. Timed at 1.25 ns, the same layouts have +131.2 ps in the slice and +179.0 ps in the engine (Runs,
-record 025). ``signoff/pending`` is empty. Release 2.0 stays the 800 MHz reference, and releases 1.0, 1.1
-and 2.0 are rebuilt from their own commits, as the README says. In the RTL the scan outputs are tied to 0
+record 025).
+
+Release 3.1's layouts carry the spare groups, the revision pairs and the decap fill. From a clean checkout of
+commit 6997eb5, ``make signoff`` built both levels at 1.111 ns, both whole sign-offs passed and every own
+check passed, ``make check-spares`` among them (Runs, record 027). The slice's setup at SS is +45.4 ps and
+its hold at FF +5.8 ps, the engine's +39.7 ps and +6.7 ps, and flat +40.0 ps and +5.8 ps. The spares cost
+the slice about 13 ps of setup against release 3.0's layout (section Spare cells and fill). The metal-only
+ECO stage was qualified on a copy of this engine with the revision set to 0x02 and a spare buffer on a spine
+net (Runs, record 028). ``signoff/pending`` is empty. Release 2.0 stays the 800 MHz reference, and releases
+1.0, 1.1, 2.0 and 3.0 are rebuilt from their own commits, as the README says. In the RTL the scan outputs are tied to 0
 and the layout flow stitches the chains.
