@@ -125,8 +125,8 @@ build gives the 800 MHz SDCs with the same views.
    * - 800 MHz
      - release 3.1, the same files
      - 1250 ps (``HANDOFF_GRADE=800``)
-     - not timed at 1.25 ns; release 3.0's layouts, with the same grade and at most 13 ps less setup
-       margin than release 3.1's, were (Runs, record 025)
+     - the timing group of both levels at 1.25 ns on the same layouts: slice +112.7 ps, engine +178.7 ps
+       of setup (Runs, record 027)
    * - 900 and 800 MHz, release 3.0
      - release 3.0's own build, from commit d661fae
      - 1111 or 1250 ps
