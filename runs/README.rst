@@ -312,6 +312,17 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - 0
      - 0
      - as 024
+   * - `027 <027-clean-signoff.rst>`_
+     - 6997eb5
+     - both
+     - release 3.1 from a clean checkout: spares, revision pairs and decap fill; SIGNOFF PASS at both levels
+       and every own check, check-spares included; spare placement trials in the slice
+     - +0.045 / +0.040
+     - 0
+     - +0.006 / +0.007 (FF)
+     - 0
+     - 0
+     - as 024
    * - `028 <028-metal-eco.rst>`_
      - 1edb351
      - kvg_top
