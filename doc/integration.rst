@@ -530,3 +530,19 @@ the release runs of runs/029), and ``signoff/pending`` is empty.
        reset.
      - The bench catches 93.3% of all mutants and 100% in control logic at each level (runs/024). The open
        gates show only in clock power, within the slice's idle power of 1.7% of full load (runs/024).
+   * - Spares
+     - A fix in metal can use only the cells that a group holds. No spare flop has a reset pin, so a reset
+       goes in as gates at D, and no fix can add an asynchronously reset register. A used spare flop must be
+       stitched into a chain of its own clock domain, and each stitched flop inverts the chain's later bits.
+       The spares cost the slice about 13 ps of setup against release 3.0's layout.
+     - Slice setup +45.4 ps at SS against +58.0 ps in release 3.0; the ECO stage's qualification on the engine
+       (runs/027, runs/028).
+   * - Revision
+     - The ID register reads 0x4B564701 in release 3.1 as in every release before it, so software cannot tell
+       a release 3.1 part from a release 3.0 part by it.
+     - ``make check-spares`` reads 0x01 drawn and in the RTL (runs/027).
+   * - Decaps
+     - The kit's Liberty has no decap, so the sign-off's power and drop checks do not count them; their
+       capacitance and leakage come from the kit's transistor models. No dynamic drop analysis was run, so
+       their effect on supply noise is not measured. No LVS deck compares their devices.
+     - 42.0 pF and 0.20 uW a slice, 439.7 pF and 2.52 uW at the top at TT (``make decap-report``, runs/027).
