@@ -324,13 +324,26 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - 0
      - as 024
    * - `028 <028-metal-eco.rst>`_
-     - 1edb351
+     - 8e43717
      - kvg_top
-     - metal-only ECO stage on release 3.0's engine with test spares (9 and 5 nets routed again, no cell
-       changed) and a trial on a first 3.1 engine (5 nets); sign-off not run
-     - +0.038
+     - metal-only ECO stage on test copies of release 3.0's engine, and its qualification on release 3.1's:
+       revision 0x02 and a spare buffer by metal, 5 nets routed again, no cell changed; rtl (0x02), routing,
+       lvs, drc and timing pass, frozen passes after its section was fixed
+     - +0.040
      - 0
      - +0.007 (FF)
      - n/a
+     - 0
+     - as 024
+   * - `029 <029-release.rst>`_
+     - a858a82
+     - both
+     - release 3.1 sign-off: slice PASS at a17ba5f; engine stopped on a full disk, then FAIL on one fault
+       entry that named a release 3.0 clock buffer; both levels again at a858a82: SIGNOFF PASS, slice 30 and engine 31
+       passed, faults 12 of 12
+     - +0.045 / +0.040
+     - 0
+     - +0.006 / +0.007 (FF)
+     - 0
      - 0
      - as 024
