@@ -21,7 +21,7 @@ check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_
 CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view check-port-cells \
 	check-spares
 
-.PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice port-latency
+.PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice port-latency area-report
 
 $(CHECKS) check-flat-slice check-clock-slice port-latency: THREADS := $(CHECK_THREADS)
 
@@ -207,3 +207,13 @@ decap-report:
 	  > $$out/run.log 2>&1; status=$$?; \
 	grep -h "^kvg_\|^decap\|^fill\|^figures\|^clock\|^macro\|^spine\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
 	[ $$status -eq 0 ] && grep -q "^decap_report: PASS" $$out/run.log
+
+# Where each level's area goes, by region, on the routed layouts: a report for the documents, not a target
+area-report:
+	@failed=0; \
+	for level in kvg_slice kvg_top; do \
+	  out=$(CHECK_BUILD)/$$level/area; mkdir -p $$out; \
+	  $(check_env) CHECK_LEVEL=$$level $(pnr_run) checks/area_report.tcl > $$out/run.log 2>&1 || failed=1; \
+	  grep -E "^(kvg_|region|lanes|core|margin|slices|spine|west|outer|middle|east|area_report|FAIL)" $$out/run.log; \
+	done; \
+	exit $$failed
