@@ -13,9 +13,8 @@ set config [need_file signoff/kvg_top.common.toml]
 
 # Bounds in um
 # The ring clock's first cell is the ring tree's root, which may stand anywhere among the ring node's registers
-# in the middle channel below the spine.
+# in the middle channel below the spine, so its bound is the slice's height (below).
 set port_bound 10.0
-set ring_clock_bound 114.48
 
 # Inputs that may drive nothing, the sign-off's allowed unread inputs
 set lines [split [read_file $config] "\n"]
@@ -46,6 +45,7 @@ if {[llength $slices] != 8} {
     fail "$def holds [llength $slices] slices, not 8"
     finish
 }
+set ring_clock_bound [ord::dbu_to_microns [[[lindex $slices 0] getMaster] getHeight]]
 
 # Gap between two boxes, in um
 proc gap {a b} {

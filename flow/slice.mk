@@ -41,7 +41,7 @@ $(SLICE_BUILD)/synth.v: $(SLICE_RTL) constraints/kvg_slice/func.sdc $(SYNTH_SCRI
 	@grep -h "cells\|area\|slack" $(@D)/synth_results.txt
 
 # Floorplan, scan flops, pins, taps and grid
-$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/synth.v flow/kvg_slice/floorplan.tcl $(SLICE_FLOW) $(SLICE_SDC)
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/synth.v flow/kvg_slice/floorplan.tcl flow/outline.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	@echo "$(@F): see $(SLICE_BUILD)/$(basename $(@F)).log"
 	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/2_floorplan.log flow/kvg_slice/floorplan.tcl > /dev/null \
 	|| { tail -20 $(SLICE_BUILD)/2_floorplan.log; exit 1; }

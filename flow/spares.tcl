@@ -16,12 +16,38 @@ set spare_rows {
 
 # Grid of each level: pitch and the phase of the points from the core's centre, in pitches. Every register
 # must lie within spare_reach um of a group's centre (Manhattan).
-# The slice's grid gives about 2% of its cells as spares. The engine's has a column on the middle channel and
-# two rows in the spine, a quarter of its height from each edge.
+# The slice's grid gives about 2% of its cells as spares. The engine's fits its outline (fit_spine): a column on
+# the middle channel and whole pitches of at most 28 um from there to within end um of each end, and two rows
+# in the spine, a quarter of its height from each edge. Phased on the middle alone, a narrower die left the
+# spine's ends 25 um from the last column.
 set spare_reach 30.0
 set spare_grids {
     kvg_slice {pitch {16.0 16.0} phase {0.5 0.5}}
-    kvg_top {pitch {28.0 28.62} phase {0.0 0.5}}
+    kvg_top {pitch {28.0 28.62} phase {0.0 0.5} fit_spine {end 4.0}}
+}
+
+# Grid pitches {x y} in dbu of a level on the current layout
+proc spare_grid_steps {design} {
+    global spare_grids
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    lassign [dict get $spare_grids $design pitch] pitch_x pitch_y
+    set step_x [ord::microns_to_dbu $pitch_x]
+    set step_y [ord::microns_to_dbu $pitch_y]
+    if {[dict exists $spare_grids $design fit_spine]} {
+        set end [ord::microns_to_dbu [dict get $spare_grids $design fit_spine end]]
+        set half [expr {[$core dx] / 2 - $end}]
+        set step_x [expr {int($half / ceil(double($half) / $step_x))}]
+        set block_height 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set block_height [[$inst getMaster] getHeight]
+                break
+            }
+        }
+        set step_y [expr {([$core dy] - 2 * $block_height) / 2}]
+    }
+    list $step_x $step_y
 }
 
 proc spare_name {row column kind} {
@@ -168,10 +194,8 @@ proc spare_grid_points {design} {
     global spare_grids
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    lassign [dict get $spare_grids $design pitch] pitch_x pitch_y
     lassign [dict get $spare_grids $design phase] phase_x phase_y
-    set step_x [ord::microns_to_dbu $pitch_x]
-    set step_y [ord::microns_to_dbu $pitch_y]
+    lassign [spare_grid_steps $design] step_x step_y
     set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
     set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
     set first_x [expr {$center_x + round($phase_x * $step_x) - $step_x * int(ceil(double($center_x - [$core xMin]) / $step_x))}]
@@ -277,7 +301,7 @@ proc insert_spares {design} {
     set_dont_touch $kept_nets
     global_connect
     puts [format "spares: %d groups of %d cells, %d cells, on a %s um grid" [llength $plan] \
-        [expr {$cells / max(1, [llength $plan])}] $cells [dict get $::spare_grids $design pitch]]
+        [expr {$cells / max(1, [llength $plan])}] $cells [lmap step [spare_grid_steps $design] {ord::dbu_to_microns $step}]]
     return $plan
 }
 

@@ -50,7 +50,7 @@ $(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNT
 
 # Floorplan: slices, keep-outs, taps, power grid, pins and the scan swap
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS)/kvg_slice.lef $(TOP_SDC) $(TOP_SCRIPTS) \
-		flow/kvg_top/floorplan.tcl flow/kvg_top/pdn.tcl flow/kvg_top/pins.tcl
+		flow/kvg_top/floorplan.tcl flow/kvg_top/pdn.tcl flow/kvg_top/pins.tcl flow/outline.tcl
 	@echo "kvg_top: floorplan, log in $(TOP_DIR)/2_floorplan.log"
 	@$(top_env) START_NETLIST=$< $(pnr_run) flow/kvg_top/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
 		|| (tail -20 $(TOP_DIR)/2_floorplan.log; exit 1)

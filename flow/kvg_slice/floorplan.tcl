@@ -5,17 +5,13 @@ source flow/kvg_slice/setup.tcl
 set block [ord::get_db_block]
 
 # Core size
-# The width is the slice column of the top's floorplan. The height follows from 52% utilization (standard-cell
-# area over core area less macro area) in an even number of rows, so that the copies mirrored into the lower row
-# keep the row pattern. Flops count at the area of their scan twins.
-# The engine is a 2:1 rectangle of four slice columns with three 10.4 um channels, and a 57 um spine between
-# two slice rows, so its width 4w + 31 um must come to 4h + 114 um: a slice about 21 um wider than tall fills
-# the die but for bays of a few um at the west and east ends. At about 15,000 um2 of core that is 132.7 um by
-# 113.4 um (2,458 sites, 420 rows).
+# The core holds the macros and the standard cells at 52% utilization (cell area over core area less macro area),
+# flops counted at the area of their scan twins. Its height is an even number of rows, so that the copies
+# mirrored into the lower row keep the row pattern, and its width makes the engine a 2:1 rectangle of four slice
+# columns over a spine and four under it (flow/outline.tcl).
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set core_width 132.732
 set margin 0.54
 set utilization 0.52
 set twins {
@@ -38,17 +34,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {$macro_area + $cell_area / $utilization}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
-
-# The released outline of 420 rows serves every speed grade, so a netlist that needs fewer rows at 52% keeps
-# it, and the engine's floorplan stays as released.
-set released_rows 420
-if {$rows < $released_rows} {
-    puts "floorplan: $rows rows at 52% raised to the released $released_rows"
-    set rows $released_rows
-}
-incr rows [expr {$rows % 2}]
+source flow/outline.tcl
+lassign [outline_slice_core [expr {$macro_area + $cell_area / $utilization}] $margin $site_width $row_height] \
+    core_width rows
 set core_height [expr {$rows * $row_height}]
 
 set die_width [expr {$core_width + 2 * $margin}]

@@ -7,13 +7,6 @@ set block [ord::get_db_block]
 proc microns {dbu} {
     ord::dbu_to_microns $dbu
 }
-proc snap_up {value grid} {
-    expr {ceil($value / $grid - 1e-6) * $grid}
-}
-proc snap_down {value grid} {
-    expr {floor($value / $grid + 1e-6) * $grid}
-}
-
 # Slices
 set slices {}
 foreach inst [$block getInsts] {
@@ -29,24 +22,27 @@ set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
 # Sizes
-# A slice origin must sit on the sites (0.054 um) and on the M3 and M5 tracks (0.036, 0.048 um) that its pins
-# use, which meet every 0.432 um. Rows go in pairs so that the mirrored row keeps its rail order.
-set column_grid 0.432
-set row_pair 0.54
-set column_pitch [snap_up [expr {$slice_width + 10.0}] $column_grid]
-set channel [expr {$column_pitch - $slice_width}]
-if {$channel > 12.0} {
-    error "floorplan: channel of $channel um is over 12 um"
-}
-set spine_target 57.0
-set die_height [snap_up [expr {2 * $slice_height + $spine_target}] $row_pair]
-set die_width [expr {2 * $die_height}]
+# The die is the 2:1 rectangle of flow/outline.tcl around the slices. A slice origin must sit on the sites
+# (0.054 um) and on the M3 and M5 tracks (0.036, 0.048 um) that its pins use, which meet every 0.432 um. Rows go
+# in pairs so that the mirrored row keeps its rail order.
+source flow/outline.tcl
+set row_pair $outline_row_pair
+lassign [outline_die $slice_width $slice_height] die_width die_height
+lassign [outline_columns $slice_width $die_width] column_xs west_margin east_margin
 set spine [expr {$die_height - 2 * $slice_height}]
-set slice_span [expr {4 * $column_pitch - $channel}]
-set west_margin [snap_down [expr {($die_width - $slice_span) / 2}] $column_grid]
-set east_margin [expr {$die_width - $west_margin - $slice_span}]
-puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um, channel %.3f um, spine %.3f um, margins %.3f / %.3f um" \
-    $die_width $die_height $slice_width $slice_height $channel $spine $west_margin $east_margin]
+set channels {}
+foreach left [lrange $column_xs 0 2] right [lrange $column_xs 1 3] {
+    set channel [expr {$right - $left - $slice_width}]
+    if {$channel > 12.0} {
+        error "floorplan: channel of $channel um is over 12 um"
+    }
+    lappend channels [format %.3f $channel]
+}
+if {min($west_margin, $east_margin) < 0} {
+    error "floorplan: the slices do not fit into the die"
+}
+puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um, channels %s um, spine %.3f um, margins %.3f / %.3f um" \
+    $die_width $die_height $slice_width $slice_height [join $channels " / "] $spine $west_margin $east_margin]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
     -site asap7sc7p5t
@@ -70,7 +66,7 @@ foreach inst $slices {
     if {![regexp {u_slice_([0-7])$} [$inst getName] -> slice]} {
         error "floorplan: unexpected block instance [$inst getName]"
     }
-    set x [expr {$west_margin + ($slice % 4) * $column_pitch}]
+    set x [lindex $column_xs [expr {$slice % 4}]]
     if {$slice < 4} {
         place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0 -exact
     } else {
@@ -91,8 +87,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # in the west and the write-stream end in the east. The rows of the other channels and of narrow bays are
 # removed with their taps, since no top logic belongs there. The row pair at the north and south edges goes too,
 # because the rails and vias of a row on the die's edge stand a few nanometres past the outline.
-set middle_left [expr {$west_margin + 2 * $column_pitch - $channel}]
-set middle_right [expr {$middle_left + $channel}]
+set middle_left [expr {[lindex $column_xs 1] + $slice_width}]
+set middle_right [lindex $column_xs 2]
 set middle [expr {($middle_left + $middle_right) / 2}]
 set open_columns [list [list $middle_left $middle_right]]
 if {$west_margin >= 14.0} {
@@ -161,7 +157,7 @@ set_io_pin_constraint -region bottom:[expr {$middle - 36}]-[expr {$middle + 36}]
 # The core clock enters at the centre of the south edge and runs up the middle channel to the spine.
 set m7_pitch 0.064
 set m7_track_offset 0.016
-set clock_x [expr {[snap_down [expr {$middle - $m7_track_offset}] $m7_pitch] + $m7_track_offset}]
+set clock_x [expr {[outline_snap_down [expr {$middle - $m7_track_offset}] $m7_pitch] + $m7_track_offset}]
 place_pin -pin_name clk -layer M7 -location [list $clock_x 0.5] -pin_size {0.032 1.0}
 
 # Pins keep clear of the slices' edges. The closed stretches count from the pins' centres, so they take half the
