@@ -20,7 +20,8 @@ include tools/tools.mk
 # four-state reset check of the engine's ports
 include tools/xcheck.mk
 
-# flow of each level
+# flow of each level, and the metal-only ECO recipes that both share
+include flow/metal_eco.mk
 -include flow/slice.mk
 -include flow/top.mk
 
@@ -42,7 +43,7 @@ lock:
 	signoff lock
 
 clean:
-	rm -rf $(BUILD)/kvg_slice $(BUILD)/kvg_top $(BUILD)/kvg_top_metal_eco $(BUILD)/signoff
+	rm -rf $(BUILD)/kvg_slice $(BUILD)/kvg_top $(BUILD)/kvg_top_metal_eco $(BUILD)/kvg_slice_metal_eco $(BUILD)/signoff
 
 # CI: sign-off's source checks of both levels (lock, design, bench, coverage, mutants), the slice flow
 # through global placement with its checks (equivalence, floorplan and scan targets, early sign-off), and

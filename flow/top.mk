@@ -152,22 +152,13 @@ top-metal-eco: $(METAL_ECO_DIR)/final.gds $(METAL_ECO_DIR)/frozen.ok top-metal-e
 top-metal-eco-rtl: $(METAL_ECO_DIR)/kvg_top.json
 
 $(METAL_ECO_START)/final.odb: $(if $(METAL_ECO_START_DIR),$(METAL_ECO_START_DIR)/final.odb)
-	@test -n "$(METAL_ECO_START_DIR)" || (echo "kvg_top: set METAL_ECO_START_DIR to the routed start of the ECO"; exit 1)
-	@mkdir -p $(@D)
-	@chmod -f u+w $(@D)/* || true
-	cp $(METAL_ECO_START_DIR)/final.odb $(METAL_ECO_START_DIR)/final.def $(METAL_ECO_START_DIR)/synth.v $(@D)/
-	@chmod a-w $(@D)/*
+	$(call metal_eco_start,METAL_ECO_START_DIR,$(METAL_ECO_DIR))
 
 $(METAL_ECO_DIR)/6_metal_eco.odb $(METAL_ECO_DIR)/final.odb: THREADS := $(TOP_THREADS)
 
-$(METAL_ECO_DIR)/6_metal_eco.odb: $(METAL_ECO_START)/final.odb $(METAL_ECO_CHANGES) flow/kvg_top/metal_eco.tcl \
-		flow/kvg_top/scan.tcl $(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_VIEWS)
-	@echo "kvg_top: metal-only ECO $(METAL_ECO_CHANGES), log in $(METAL_ECO_DIR)/6_metal_eco.log"
-	@$(top_env) BLOCK_DIR=$(METAL_ECO_DIR) METAL_ECO_START=$< METAL_ECO_CHANGES=$(METAL_ECO_CHANGES) \
-	  $(pnr_run) flow/kvg_top/metal_eco.tcl > $(METAL_ECO_DIR)/6_metal_eco.log 2>&1 \
-	  || (tail -20 $(METAL_ECO_DIR)/6_metal_eco.log; exit 1)
-	@! $(pnr_unmatched) $(METAL_ECO_DIR)/6_metal_eco.log
-	@grep -h "^metal_eco:" $(METAL_ECO_DIR)/6_metal_eco.log
+$(METAL_ECO_DIR)/6_metal_eco.odb: $(METAL_ECO_START)/final.odb $(METAL_ECO_CHANGES) flow/metal_eco.tcl \
+		$(TOP_LATE_FLOW) $(TOP_SDC) $(TOP_VIEWS)
+	$(call metal_eco_stage,$(top_env),$(METAL_ECO_DIR),$(METAL_ECO_CHANGES),flow/kvg_top/corners.tcl,6_metal_eco)
 
 $(METAL_ECO_DIR)/final.odb: $(METAL_ECO_DIR)/6_metal_eco.odb flow/kvg_top/final.tcl flow/final.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
 	@echo "kvg_top: final database of the metal-only ECO, log in $(METAL_ECO_DIR)/final.log"
@@ -179,25 +170,11 @@ $(METAL_ECO_DIR)/final.odb: $(METAL_ECO_DIR)/6_metal_eco.odb flow/kvg_top/final.
 $(METAL_ECO_DIR)/final.gds: $(METAL_ECO_DIR)/final.odb flow/stream_gds.py flow/kvg_top/merge_gds.py
 	$(call top_gds,$(METAL_ECO_DIR))
 
-# The sign-off reads the committed section, so a change of layers or kept items must be committed to pass.
-$(METAL_ECO_DIR)/frozen.ok: $(METAL_ECO_DIR)/final.odb flow/kvg_top/frozen_toml.py $(METAL_ECO_FROZEN)
-	@$(PYTHON) flow/kvg_top/frozen_toml.py --start-def $(METAL_ECO_START)/final.def --final-def $(METAL_ECO_DIR)/final.def \
-	  --tech-lef $(KIT_TECH_LEF) --nets $(METAL_ECO_DIR)/reports/metal_eco_nets.txt \
-	  --changes $(METAL_ECO_DIR)/reports/metal_eco_changes.txt \
-	  --start '$(patsubst $(BUILD)/%,$$build/%,$(METAL_ECO_START)/final.def)' $(METAL_ECO_DIR)/frozen.toml
-	@diff -u $(METAL_ECO_FROZEN) $(METAL_ECO_DIR)/frozen.toml \
-	  || (echo "kvg_top: $(METAL_ECO_DIR)/frozen.toml differs from $(METAL_ECO_FROZEN)"; exit 1)
-	@touch $@
+$(METAL_ECO_DIR)/frozen.ok: $(METAL_ECO_DIR)/final.odb flow/frozen_toml.py $(METAL_ECO_FROZEN)
+	$(call metal_eco_frozen,$(METAL_ECO_DIR),$(METAL_ECO_FROZEN),top-metal-eco)
 
 $(METAL_ECO_DIR)/kvg_top.json: designs/kvg_top.json $(TOP_RTL) $(METAL_ECO_PATCHES)
-	@rm -rf $(METAL_ECO_DIR)/rtl
-	@mkdir -p $(METAL_ECO_DIR)/rtl
-	@cp $(TOP_RTL) $(METAL_ECO_DIR)/rtl/
-	@for patch in $(METAL_ECO_PATCHES); do patch -s -d $(METAL_ECO_DIR) -p1 < $$patch || exit 1; done
-	@$(PYTHON) -c "import json, sys; design = json.load(open('designs/kvg_top.json')); \
-	  design['files'] = [name.replace('rtl/', '$(METAL_ECO_DIR)/rtl/', 1) for name in design['files']]; \
-	  json.dump(design, open('$@', 'w'), indent=2)"
-	@echo "kvg_top: RTL of the metal-only ECO in $(METAL_ECO_DIR)/rtl"
+	$(call metal_eco_rtl,designs/kvg_top.json,$(METAL_ECO_DIR),$(TOP_RTL),$(METAL_ECO_PATCHES))
 
 # Spine nets with loads far from their driver, and the free spare buffer nearest each, to choose an ECO's buffer
 LONG_NETS_DB ?= $(if $(METAL_ECO_START_DIR),$(METAL_ECO_START_DIR)/final.odb,$(TOP_DIR)/final.odb)

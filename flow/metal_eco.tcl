@@ -1,14 +1,9 @@
-# kvg_top metal-only ECO: a change list applied to a routed engine by rewiring its cells and spares
+# Metal-only ECO of either level: a change list applied to a routed block by rewiring its cells and spares
 
-# The level's corner setup, the engine's unless METAL_ECO_CORNERS names the slice's, gives the routing layers.
+# The level's corner setup (METAL_ECO_CORNERS) gives the routing layers.
 set start_db $::env(METAL_ECO_START)
 set clock_tree_built 1
-set level_corners flow/kvg_top/corners.tcl
-if {[info exists ::env(METAL_ECO_CORNERS)]} {
-    set level_corners $::env(METAL_ECO_CORNERS)
-}
-source $level_corners
-source flow/kvg_top/scan.tcl
+source $::env(METAL_ECO_CORNERS)
 lassign [split $routing_layers -] bottom_layer top_layer
 
 set block [ord::get_db_block]
@@ -191,31 +186,63 @@ proc buffer_loads {spare net_name loads} {
     puts $changes "buffer $spare on $net_name for [llength $loads] loads"
 }
 
+# New net on a spare's output
+# The open output drives a new net, named after the spare and its pin (spare_r5c4_nor2_y), which later lines
+# can name.
+proc drive_output {spare pin} {
+    global changes
+    set output [pin_named [inst_named $spare] $pin]
+    if {![$output isOutputSignal]} {
+        error "metal_eco: $spare/$pin is no output"
+    }
+    if {[$output getNet] ne "NULL"} {
+        error "metal_eco: $spare/$pin drives [[$output getNet] getName] already"
+    }
+    move_pin $output [new_net ${spare}_[string tolower $pin]]
+    puts $changes "drive ${spare}_[string tolower $pin] from $spare/$pin"
+}
+
 # Scan stitch
 # A spare flop enters chain N between the flop AFTER and the next element: its SI takes the link that fed the
 # next SI, its QN feeds that SI, and SE joins the scan enable of AFTER. The kit's scan flop has QN alone, so
-# every bit past the spare is inverted once more.
-proc chain_pin_after {flop} {
-    set net [[pin_named $flop QN] getNet]
-    for {set hops 0} {$hops < 16} {incr hops} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-                return $iterm
-            }
+# every bit past the spare is inverted once more. A link may hold buffers, hold cells and inverters, which
+# repair puts on the slice's chains.
+proc link_cell {iterm} {
+    expr {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]}
+}
+
+# The SI pin that the net reaches through link cells, end at a scan output port, or "" if neither
+proc next_scan_input {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return end
         }
-        set next ""
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                set next [[pin_named $inst Y] getNet]
-            }
-        }
-        if {$next eq ""} {
-            error "metal_eco: no scan input follows [$flop getName]; a spare never goes after a chain's last flop"
-        }
-        set net $next
     }
-    error "metal_eco: no scan input within 16 buffers of [$flop getName]"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[link_cell $iterm]} {
+            set next [next_scan_input [[pin_named [$iterm getInst] Y] getNet]]
+            if {$next ne ""} {
+                return $next
+            }
+        }
+    }
+    return ""
+}
+
+proc chain_pin_after {flop} {
+    set next [next_scan_input [[pin_named $flop QN] getNet]]
+    if {$next eq "end"} {
+        error "metal_eco: [$flop getName] ends its chain; a spare never goes after a chain's last flop"
+    }
+    if {$next eq ""} {
+        error "metal_eco: no scan input follows [$flop getName]"
+    }
+    return $next
 }
 
 proc stitch_spare {spare chain after} {
@@ -224,12 +251,16 @@ proc stitch_spare {spare chain after} {
     set previous [inst_named $after]
     set walked 0
     set found 0
-    for {set inst [chain_successor [port_net "scan_in\[$chain\]"]]} {$inst ne "end"} \
-            {set inst [chain_successor [[pin_named $inst QN] getNet]]} {
-        if {$inst eq "" || [incr walked] > 20000} {
+    set port [[ord::get_db_block] findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "metal_eco: no scan chain $chain"
+    }
+    for {set si [next_scan_input [$port getNet]]} {$si ne "end"} \
+            {set si [next_scan_input [[pin_named [$si getInst] QN] getNet]]} {
+        if {$si eq "" || [incr walked] > 20000} {
             error "metal_eco: scan chain $chain is broken after $walked flops"
         }
-        if {$inst eq $previous} {
+        if {[$si getInst] eq $previous} {
             set found 1
             break
         }
@@ -284,6 +315,10 @@ while {[gets $source line] >= 0} {
         revision {
             if {$count != 2} { error "metal_eco: line $line_number: revision BIT VALUE" }
             set_revision_bit {*}$arguments
+        }
+        drive {
+            if {$count != 2} { error "metal_eco: line $line_number: drive SPARE PIN" }
+            drive_output {*}$arguments
         }
         buffer {
             if {$count < 3} { error "metal_eco: line $line_number: buffer SPARE NET LOAD..." }
@@ -356,4 +391,4 @@ fail_on_antennas $reports/metal_eco_antenna.txt
 check_placement -verbose
 close $changes
 
-save_stage $block_dir 6_metal_eco
+save_stage $block_dir $::env(METAL_ECO_STAGE)
