@@ -83,32 +83,44 @@ $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/5_route.odb flow/kvg_slice/final.tcl fl
 # GDS: the final DEF merged with the cells' layouts. The kit draws no SRAM or register file, so those cells
 # stay empty.
 SLICE_CELL_GDS := $(KIT_CELL_GDS)
+
+# $(1) the slice's build folder
+define slice_gds
+$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(1)/final.def -rd out=$(1)/final.gds \
+  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" \
+  -rd cells="$(SLICE_CELL_GDS)" -rd empty="fake(ram|regfile).*" > $(1)/gds.log 2>&1 \
+  || { tail -20 $(1)/gds.log; exit 1; }
+@tail -1 $(1)/gds.log
+endef
+
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/stream_gds.py
-	$(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(SLICE_BUILD)/final.def -rd out=$@ \
-	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" \
-	  -rd cells="$(SLICE_CELL_GDS)" -rd empty="fake(ram|regfile).*" > $(SLICE_BUILD)/gds.log 2>&1 \
-	  || { tail -20 $(SLICE_BUILD)/gds.log; exit 1; }
-	@tail -1 $(SLICE_BUILD)/gds.log
+	$(call slice_gds,$(SLICE_BUILD))
 
 # Abstract and timing views of the routed slice for the top, on the sign-off's extraction of each corner, so
 # that the top is timed against the same wires as the slice's own sign-off. Each corner is written in a session
 # of its own, so that no corner's delays leak into another's view.
 SLICE_SIGNOFF_DIR := $(BUILD)/signoff/kvg_slice
-SLICE_VIEW_FILES := $(addprefix $(SLICE_BUILD)/views/,kvg_slice.lef kvg_slice_ss.lib kvg_slice_tt.lib kvg_slice_ff.lib)
-$(SLICE_VIEW_FILES) &: $(SLICE_BUILD)/final.odb $(SLICE_SIGNOFF_DIR)/report.json flow/kvg_slice/views.tcl flow/views.tcl \
-		$(SLICE_FLOW) $(SLICE_SDC)
-	@mkdir -p $(@D)
-	@for corner in FF TT SS; do \
-	  spef=$(SLICE_SIGNOFF_DIR)/parasitics/$$corner.spef; \
-	  test -f $$spef || { echo "slice-views: no $$spef"; exit 1; }; \
-	  test ! $$spef -ot $(SLICE_BUILD)/final.odb \
-	    || { echo "slice-views: the sign-off's parasitics are older than the slice's final database"; exit 1; }; \
-	  $(slice_env) CORNER=$$corner VIEW_SPEF=$$spef $(pnr_run) -log $(@D)/views_$$corner.log flow/kvg_slice/views.tcl > /dev/null \
-	  || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
-	  ! $(pnr_unmatched) $(@D)/views_$$corner.log || exit 1; \
-	  grep -h "^views:" $(@D)/views_$$corner.log; \
-	done
-	@ls $(@D)
+slice_view_files = $(addprefix $(1)/views/,kvg_slice.lef kvg_slice_ss.lib kvg_slice_tt.lib kvg_slice_ff.lib)
+
+# $(1) the slice's build folder, $(2) the folder of its sign-off run
+define slice_views
+@mkdir -p $(1)/views
+@for corner in FF TT SS; do \
+  spef=$(2)/parasitics/$$corner.spef; \
+  test -f $$spef || { echo "slice-views: no $$spef"; exit 1; }; \
+  test ! $$spef -ot $(1)/final.odb \
+    || { echo "slice-views: the sign-off's parasitics are older than the slice's final database"; exit 1; }; \
+  $(slice_env) BLOCK_DIR=$(1) CORNER=$$corner VIEW_SPEF=$$spef $(pnr_run) -log $(1)/views/views_$$corner.log \
+    flow/kvg_slice/views.tcl > /dev/null || { tail -20 $(1)/views/views_$$corner.log; exit 1; }; \
+  ! $(pnr_unmatched) $(1)/views/views_$$corner.log || exit 1; \
+  grep -h "^views:" $(1)/views/views_$$corner.log; \
+done
+@ls $(1)/views
+endef
+
+$(call slice_view_files,$(SLICE_BUILD)) &: $(SLICE_BUILD)/final.odb $(SLICE_SIGNOFF_DIR)/report.json flow/kvg_slice/views.tcl \
+		flow/views.tcl $(SLICE_FLOW) $(SLICE_SDC)
+	$(call slice_views,$(SLICE_BUILD),$(SLICE_SIGNOFF_DIR))
 
 # Placed layout picture
 slice-picture: $(SLICE_BUILD)/kvg_slice_place.png
@@ -155,3 +167,56 @@ slice-early: $(SLICE_BUILD)/3_place.odb
 # The flow through global placement, with its checks; the CI run starts it from a clean slice build
 slice-ci: slice-place
 	$(MAKE) --no-print-directory slice-equiv slice-check slice-early
+
+# Metal-only ECO on a routed slice: the change list SLICE_METAL_ECO_CHANGES (format in eco/README.rst) rewires
+# cells that the start in SLICE_METAL_ECO_START_DIR already holds (its final.odb, final.def and synth.v). The
+# stage saves its database as 5_route in its own folder, the name that the slice's final stage reads, so that
+# the final database, GDS and views come from the slice's own scripts.
+SLICE_METAL_ECO_START_DIR ?=
+SLICE_METAL_ECO_CHANGES ?= eco/slice_spare_flop.txt
+SLICE_METAL_ECO_DIR ?= $(BUILD)/kvg_slice_metal_eco
+SLICE_METAL_ECO_PATCHES ?=
+SLICE_METAL_ECO_FROZEN := signoff/kvg_slice_metal_eco.frozen.toml
+SLICE_METAL_ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/kvg_slice_metal_eco
+
+.PHONY: slice-metal-eco slice-metal-eco-rtl slice-metal-eco-layout slice-metal-eco-engine
+slice-metal-eco: slice-metal-eco-layout $(call slice_view_files,$(SLICE_METAL_ECO_DIR))
+slice-metal-eco-layout: $(SLICE_METAL_ECO_DIR)/final.gds $(SLICE_METAL_ECO_DIR)/frozen.ok slice-metal-eco-rtl
+slice-metal-eco-rtl: $(SLICE_METAL_ECO_DIR)/kvg_slice.json
+
+$(SLICE_METAL_ECO_DIR)/start/final.odb: $(if $(SLICE_METAL_ECO_START_DIR),$(SLICE_METAL_ECO_START_DIR)/final.odb)
+	$(call metal_eco_start,SLICE_METAL_ECO_START_DIR,$(SLICE_METAL_ECO_DIR))
+
+$(SLICE_METAL_ECO_DIR)/5_route.odb: $(SLICE_METAL_ECO_DIR)/start/final.odb $(SLICE_METAL_ECO_CHANGES) flow/metal_eco.tcl \
+		$(SLICE_LATE_FLOW) $(SLICE_SDC)
+	$(call metal_eco_stage,$(slice_env),$(SLICE_METAL_ECO_DIR),$(SLICE_METAL_ECO_CHANGES),flow/kvg_slice/corners.tcl,5_route)
+
+$(SLICE_METAL_ECO_DIR)/final.odb: $(SLICE_METAL_ECO_DIR)/5_route.odb flow/kvg_slice/final.tcl flow/final.tcl $(SLICE_LATE_FLOW) \
+		$(SLICE_SDC)
+	@echo "kvg_slice: final database of the metal-only ECO, log in $(SLICE_METAL_ECO_DIR)/final.log"
+	@$(slice_env) BLOCK_DIR=$(SLICE_METAL_ECO_DIR) $(pnr_run) -log $(SLICE_METAL_ECO_DIR)/final.log flow/kvg_slice/final.tcl \
+	  > /dev/null || { tail -20 $(SLICE_METAL_ECO_DIR)/final.log; exit 1; }
+	@! $(pnr_unmatched) $(SLICE_METAL_ECO_DIR)/final.log
+	@cat $(SLICE_METAL_ECO_DIR)/reports/final_summary.txt
+
+$(SLICE_METAL_ECO_DIR)/final.gds: $(SLICE_METAL_ECO_DIR)/final.odb flow/stream_gds.py
+	$(call slice_gds,$(SLICE_METAL_ECO_DIR))
+
+$(SLICE_METAL_ECO_DIR)/frozen.ok: $(SLICE_METAL_ECO_DIR)/final.odb flow/frozen_toml.py $(SLICE_METAL_ECO_FROZEN)
+	$(call metal_eco_frozen,$(SLICE_METAL_ECO_DIR),$(SLICE_METAL_ECO_FROZEN),slice-metal-eco)
+
+$(SLICE_METAL_ECO_DIR)/kvg_slice.json: designs/kvg_slice.json $(SLICE_RTL) $(SLICE_METAL_ECO_PATCHES)
+	$(call metal_eco_rtl,designs/kvg_slice.json,$(SLICE_METAL_ECO_DIR),$(SLICE_RTL),$(SLICE_METAL_ECO_PATCHES))
+
+# The views follow the ECO's own sign-off, as the slice's follow the slice's; SIGNOFF_FLAGS can narrow it with
+# --only. A failed run's report is kept for reading.
+.PRECIOUS: $(SLICE_METAL_ECO_SIGNOFF_DIR)/report.json
+$(SLICE_METAL_ECO_SIGNOFF_DIR)/report.json: $(SLICE_METAL_ECO_DIR)/final.gds $(SLICE_METAL_ECO_DIR)/frozen.ok \
+		$(SLICE_METAL_ECO_DIR)/kvg_slice.json
+	signoff run signoff/kvg_slice_metal_eco.toml -D build=$(BUILD) -D period_ps=$(KVG_PERIOD_PS) --out $(@D) -j $(THREADS) \
+	  $(SIGNOFF_FLAGS) > $(SLICE_METAL_ECO_DIR)/signoff.log 2>&1; status=$$?; \
+	  grep "^[A-Z]\+ \|^SIGNOFF" $(SLICE_METAL_ECO_DIR)/signoff.log; exit $$status
+
+$(call slice_view_files,$(SLICE_METAL_ECO_DIR)) &: $(SLICE_METAL_ECO_DIR)/final.odb $(SLICE_METAL_ECO_SIGNOFF_DIR)/report.json \
+		flow/kvg_slice/views.tcl flow/views.tcl $(SLICE_FLOW) $(SLICE_SDC)
+	$(call slice_views,$(SLICE_METAL_ECO_DIR),$(SLICE_METAL_ECO_SIGNOFF_DIR))
