@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Shifts a pattern through every scan chain of a routed netlist with scan_en at 1 and checks what comes out."""
+"""Shifts a pattern through every scan chain of a routed netlist with scan_en at 1 and checks what comes out.
+
+The chains' lengths and polarities are traced from the netlist and written as a chain list (chains.txt in the
+output folder), which a test program takes. --expect judges the shift against such a list instead of the trace.
+"""
 
 import argparse
 import os
@@ -25,9 +29,13 @@ EXTRA_CYCLES = 200
 
 
 class Chain:
-    def __init__(self, port, flops, inversions, end):
+    """A chain from its scan input port to its scan output port. before holds, for each flop, the inversions
+    between the port and the flop's SI."""
+
+    def __init__(self, port, flops, before, inversions, end):
         self.port = port
         self.flops = flops
+        self.before = before
         self.inversions = inversions
         self.end = end
 
@@ -62,6 +70,7 @@ def trace(module, start_port, blocks):
     instances = {name: (cell, pins) for cell, name, pins in module.instances}
     net = start_port
     flops = []
+    before = []
     inversions = 0
     while True:
         # Terminals on this net, through buffers and inverters
@@ -89,9 +98,10 @@ def trace(module, start_port, blocks):
         kind, target, inverted = terminals[0]
         inversions += inverted
         if kind == "port":
-            return Chain(start_port, flops, inversions, target)
+            return Chain(start_port, flops, before, inversions, target)
         if kind == "flop":
             flops.append(target)
+            before.append(inversions)
             inversions += 1
             net = output_net(instances[target][1], "QN")
             if net is None:
@@ -100,6 +110,7 @@ def trace(module, start_port, blocks):
         name, bit = target
         block_chain = blocks[instances[name][0]][bit]
         flops += [f"{name}/{flop}" for flop in block_chain.flops]
+        before += [inversions + count for count in block_chain.before]
         inversions += block_chain.inversions
         end_bit = bit_of(block_chain.end)
         pins = instances[name][1]["scan_out"]
@@ -111,6 +122,27 @@ def chains_of(module, blocks):
     for port in module.port_bits("scan_in"):
         chains.append(trace(module, port, blocks))
     return chains
+
+
+def write_chain_list(path, chains):
+    """One line for each chain, then one for each of its flops: its place from the scan input, its name, and
+    whether the bit shifted in is inverted when the flop holds it (load) and when it comes out (unload)."""
+    with open(path, "w") as handle:
+        for chain in chains:
+            handle.write(f"chain {chain.port} {chain.end} length {len(chain.flops)} inversions {chain.inversions}\n")
+            for place, (flop, count) in enumerate(zip(chain.flops, chain.before)):
+                handle.write(f"  {place} {flop} load {count & 1} unload {(chain.inversions - count) & 1}\n")
+
+
+def read_chain_list(path):
+    """Length and inversions of each chain of a chain list, by scan input port"""
+    expected = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"chain (\S+) \S+ length (\d+) inversions (\d+)$", line.strip())
+            if match:
+                expected[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    return expected
 
 
 def unused_spare(name, pins, loads):
@@ -213,6 +245,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a file list (-f)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--expect", help="a chain list to judge the shift by, in place of the netlist's trace")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -242,6 +275,9 @@ def main():
     for chain in chains:
         print(f"{arguments.level} chain {chain.port}: {len(chain.flops)} flops, {chain.inversions} inversions, "
               f"out at {chain.end}")
+    chain_list = os.path.join(arguments.out, "chains.txt")
+    write_chain_list(chain_list, chains)
+    print(f"{arguments.level}: chain list in {chain_list}")
     on_chains = [flop for chain in chains for flop in chain.flops]
     print(f"{arguments.level}: {spare_flops(module, modules)} unused spare flops left off the chains")
     total = len(flops_in(module, modules, SCAN_FLOP))
@@ -256,9 +292,20 @@ def main():
     if len(set(ends)) != len(ends):
         failures.append("two chains end at one scan output")
 
+    # Length and inversions that the shift is judged by
+    judged = {chain.port: (len(chain.flops), chain.inversions) for chain in chains}
+    if arguments.expect:
+        expected = read_chain_list(arguments.expect)
+        if set(expected) != set(judged):
+            print(f"FAIL: {arguments.expect} lists the chains {sorted(expected)}, the netlist {sorted(judged)}")
+            return 1
+        for port, (length, inversions) in sorted(expected.items()):
+            print(f"{arguments.level} {port} judged by {arguments.expect}: {length} flops, {inversions} inversions")
+        judged = expected
+
     # Pattern and bench
     generator = random.Random(arguments.seed)
-    longest = max(len(chain.flops) for chain in chains)
+    longest = max(max(len(chain.flops), judged[chain.port][0]) for chain in chains)
     cycles = longest + EXTRA_CYCLES
     width = len(chains)
     pattern = [[generator.randint(0, 1) for _ in range(width)] for _ in range(cycles)]
@@ -296,13 +343,13 @@ def main():
 
     # Each bit comes out after as many cycles as its chain has flops, inverted once for each inversion.
     for chain in chains:
-        length = len(chain.flops)
+        length, inversions = judged[chain.port]
         column = width - 1 - bit_of(chain.end)
         wrong = 0
         unknown = 0
         for cycle in range(cycles - length):
             seen = samples[cycle + length][column]
-            expected = pattern[cycle][bit_of(chain.port)] ^ (chain.inversions & 1)
+            expected = pattern[cycle][bit_of(chain.port)] ^ (inversions & 1)
             if seen not in "01":
                 unknown += 1
             elif int(seen) != expected:
