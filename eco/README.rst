@@ -1,14 +1,45 @@
-Engine ECOs
-===========
+Metal-only ECOs
+===============
 
-A metal-only ECO rewires the routed engine without adding, moving or removing a cell. It uses the spare cell
-groups (instances ``spare_rRcC_KIND``, every input on a tie cell, outputs open) and the revision cells, a
-tie-high and a tie-low cell for each bit of the ID register's revision field with the bit's net on one of them.
-``make top-metal-eco METAL_ECO_START_DIR=FOLDER METAL_ECO_CHANGES=eco/FILE.txt`` applies a change list to a
-copy of the routed engine in ``FOLDER`` (its ``final.odb``, ``final.def`` and ``synth.v``) and writes the
-result to ``build/kvg_top_metal_eco``. Only the nets that the list touches lose their wires and are routed
-again. The stage fails if a cell was added, moved, resized or removed, if an input was left open, or if the
-new wiring breaks a design or antenna rule.
+A metal-only ECO rewires a routed level without adding, moving or removing a cell. It uses the spare cell
+groups (instances ``spare_rRcC_KIND``, every input on a tie cell, outputs open) and, in the engine, the
+revision cells, a tie-high and a tie-low cell for each bit of the ID register's revision field with the bit's
+net on one of them. Both levels run the same stage (``flow/metal_eco.tcl``) with their own corner setup and
+routing layers, and the recipes that they share are in ``flow/metal_eco.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Engine
+     - Slice
+   * - Target
+     - ``make top-metal-eco``
+     - ``make slice-metal-eco``
+   * - Routed start (its ``final.odb``, ``final.def`` and ``synth.v``)
+     - ``METAL_ECO_START_DIR``
+     - ``SLICE_METAL_ECO_START_DIR``
+   * - Change list
+     - ``METAL_ECO_CHANGES``
+     - ``SLICE_METAL_ECO_CHANGES``
+   * - RTL patches
+     - ``METAL_ECO_PATCHES``
+     - ``SLICE_METAL_ECO_PATCHES``
+   * - Result
+     - ``build/kvg_top_metal_eco``
+     - ``build/kvg_slice_metal_eco``
+   * - Sign-off configuration
+     - ``signoff/kvg_top_metal_eco.toml``
+     - ``signoff/kvg_slice_metal_eco.toml``
+
+The start is copied into the result's folder and made read-only, since the sign-off's ``[frozen]`` section
+names it. Only the nets that the list touches lose their wires and are routed again. The stage fails if a
+cell was added, moved, resized or removed, if an input was left open, or if the new wiring breaks a design or
+antenna rule. Make then writes the final database, DEF, netlist and GDS with the level's own final stage, and
+the ``[frozen]`` section, which must equal the committed one: it keeps the base layers and the clock tree, and
+holds the layers that the fix does not reach. A cell whose clock pin the list moves is a new sink of the
+tree, and the section allows that one change by name (``except``).
 
 Change lists
 ------------
@@ -28,6 +59,9 @@ DEF (``u_queue.entry_0\[12\]$_DFF_P_``). A pin is ``INSTANCE/PIN``.
      - The pin is left open. An input may only be opened if another line connects it again.
    * - ``untie INSTANCE PIN NET``
      - A spare's input leaves its tie cell for ``NET``. It fails if the pin is not on a tie.
+   * - ``drive SPARE PIN``
+     - The spare's open output drives a new net, ``SPARE_pin`` in lower case (``spare_r5c4_nor2_y``), which
+       later lines name.
    * - ``revision BIT VALUE``
      - Revision bit ``BIT`` moves to its tie-high (``VALUE`` 1) or tie-low (0) cell.
    * - ``buffer SPARE NET PIN...``
@@ -37,7 +71,8 @@ DEF (``u_queue.entry_0\[12\]$_DFF_P_``). A pin is ``INSTANCE/PIN``.
      - The spare flop enters scan chain ``CHAIN`` right after the flop ``AFTER``, on a new net ``SPARE_qn``.
 
 A spare flop put to use also needs its clock and data, each by an ``untie`` line, and the stage fails if a
-stitched flop's clock is still tied. It cannot go after the last flop of a chain.
+stitched flop's clock is still tied. It cannot go after the last flop of a chain. The stage finds the next
+flop of a chain through buffers, hold cells and inverters, which repair leaves on the slice's chains.
 
 Scan polarity
 -------------
@@ -46,16 +81,19 @@ The kit's scan flop has only an inverting output (QN), so each flop in a chain i
 spare flop stitched into chain N makes the chain one flop longer and adds one inversion: the bits loaded
 into the flops after the spare, and the bits unloaded from the flops before it, are inverted against the
 chain without the spare. A test program for the ECO's layout must use the new length and these polarities,
-taken from the ECO's netlist. The hold cells of the old link stay between the flop ``AFTER`` and the spare,
-and the link from the spare to the next flop has none, so its shift hold rests on the sign-off's timing in
-the shift mode.
+taken from the ECO's netlist. ``checks/scan_shift.py`` traces them and writes them as a chain list
+(``chains.txt`` in its output folder), one line for each chain and one for each flop with its load and unload
+polarity, and ``--expect LIST`` judges the shift by a given list in place of the trace. The hold cells of the
+old link stay between the flop ``AFTER`` and the spare, and the link from the spare to the next flop has none,
+so its shift hold rests on the sign-off's timing in the shift mode.
 
 Patches
 -------
 
 An ECO that changes function keeps the RTL in ``rtl/`` as it was built and carries the change as a patch
-here. ``make top-metal-eco-rtl`` applies ``METAL_ECO_PATCHES`` to a copy of the RTL in the ECO's folder and
-writes a design file list for it, which ``signoff/kvg_top_metal_eco.toml`` names.
+here. ``make top-metal-eco-rtl`` and ``make slice-metal-eco-rtl`` apply the patches to a copy of the RTL in
+the ECO's folder and write a design file list for it, which the ECO's sign-off configuration names. With no
+patch the copy equals ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -66,4 +104,30 @@ writes a design file list for it, which ``signoff/kvg_top_metal_eco.toml`` names
    * - ``revision_02.patch``
      - The ID register's revision field at 0x02 (``rtl/reg_file.sv``).
    * - ``revision_02_spine_buffer.txt``
-     - The qualification change list: revision 0x02 by metal, and a spare BUFx4 on a long spine net.
+     - The engine's qualification change list: revision 0x02 by metal, and a spare BUFx4 on a long spine net.
+   * - ``slice_spare_flop.txt``
+     - The slice's qualification change list: a spare flop on scan chain 1 that registers a condition of two
+       existing registers through a spare NOR2, read by scan alone (runs/030).
+
+A fix inside the slice
+----------------------
+
+The slice's stage saves its database as ``5_route`` in its own folder, the name that the slice's final
+stage reads, so the final database, GDS and views come from the slice's own scripts. The views (LEF, and a
+Liberty view for each of SS, TT and FF, each written in a session of its own) are written on the
+extraction of the ECO's own sign-off run, ``SLICE_METAL_ECO_SIGNOFF_DIR``, which make starts with
+``SIGNOFF_FLAGS`` where it has none newer than the GDS. A fix inside the slice changes all eight placements,
+since they share one layout, so the engine is timed again around the new views. ``make slice-metal-eco-engine
+SLICE_METAL_ECO_ENGINE_DIR=FOLDER`` lays out a build folder in ``build/kvg_slice_metal_eco/engine`` that
+links the routed engine of ``FOLDER`` and the ECO's slice views, and holds the engine's GDS merged anew with
+the ECO's slice. The engine's sign-off then runs on it with ``-D build=build/kvg_slice_metal_eco/engine``,
+and the own checks with ``CHECK_SLICE_DIR`` set to the ECO's sign-off run and ``CHECK_TOP_DIR`` to the
+engine's:
+
+.. code-block:: text
+
+    make slice-metal-eco SLICE_METAL_ECO_START_DIR=FOLDER SIGNOFF_FLAGS="--only frozen,rtl,routing,antenna,lvs,drc,timing"
+    make slice-metal-eco-engine SLICE_METAL_ECO_START_DIR=FOLDER SLICE_METAL_ECO_ENGINE_DIR=ENGINE
+    signoff run signoff/kvg_top.toml -D build=build/kvg_slice_metal_eco/engine --only timing --out RUN
+    make check-flat check-view CHECK_SLICE_DIR=build/signoff/kvg_slice_metal_eco CHECK_TOP_DIR=RUN \
+      CHECK_SLICE_VIEWS=build/kvg_slice_metal_eco/views CHECK_TOP_VIEWS=...

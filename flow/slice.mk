@@ -220,3 +220,21 @@ $(SLICE_METAL_ECO_SIGNOFF_DIR)/report.json: $(SLICE_METAL_ECO_DIR)/final.gds $(S
 $(call slice_view_files,$(SLICE_METAL_ECO_DIR)) &: $(SLICE_METAL_ECO_DIR)/final.odb $(SLICE_METAL_ECO_SIGNOFF_DIR)/report.json \
 		flow/kvg_slice/views.tcl flow/views.tcl $(SLICE_FLOW) $(SLICE_SDC)
 	$(call slice_views,$(SLICE_METAL_ECO_DIR),$(SLICE_METAL_ECO_SIGNOFF_DIR))
+
+# The routed engine of SLICE_METAL_ECO_ENGINE_DIR around the ECO's slice, as a build folder for the engine's
+# sign-off (-D build=) and checks: kvg_top links the engine's database, DEF and netlist and holds its GDS merged
+# anew with the ECO's slice, and kvg_slice links the ECO's views and GDS.
+SLICE_METAL_ECO_ENGINE_DIR ?=
+SLICE_METAL_ECO_ENGINE := $(SLICE_METAL_ECO_DIR)/engine
+
+slice-metal-eco-engine: $(SLICE_METAL_ECO_ENGINE)/kvg_top/final.gds
+
+$(SLICE_METAL_ECO_ENGINE)/kvg_top/final.gds: SLICE_GDS := $(SLICE_METAL_ECO_DIR)/final.gds
+$(SLICE_METAL_ECO_ENGINE)/kvg_top/final.gds: SLICE_VIEWS := $(SLICE_METAL_ECO_DIR)/views
+$(SLICE_METAL_ECO_ENGINE)/kvg_top/final.gds: $(SLICE_METAL_ECO_DIR)/final.gds $(call slice_view_files,$(SLICE_METAL_ECO_DIR))
+	@test -n "$(SLICE_METAL_ECO_ENGINE_DIR)" || (echo "kvg_slice: set SLICE_METAL_ECO_ENGINE_DIR to a routed engine"; exit 1)
+	@mkdir -p $(@D) $(SLICE_METAL_ECO_ENGINE)/kvg_slice
+	@for file in final.odb final.def synth.v; do ln -sfn $(abspath $(SLICE_METAL_ECO_ENGINE_DIR))/$$file $(@D)/$$file; done
+	@ln -sfn $(abspath $(SLICE_METAL_ECO_DIR))/views $(SLICE_METAL_ECO_ENGINE)/kvg_slice/views
+	@ln -sfn $(abspath $(SLICE_METAL_ECO_DIR))/final.gds $(SLICE_METAL_ECO_ENGINE)/kvg_slice/final.gds
+	$(call top_gds,$(@D))
