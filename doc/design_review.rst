@@ -382,7 +382,8 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        breaks. A used flop stitched between any two flops may cross a clock domain without a lockup latch.
      - A used gate's SE goes to the scan enable. A used flop joins a chain of its own domain between two
        flops of the same leaf branch; the shift mode times the new hop.
-     - The sign-off's shift mode and ``make check-scan`` on a fix; not yet run on a fix that uses a flop.
+     - The sign-off's shift mode and ``make check-scan`` on the slice's qualification fix, which stitches a
+       spare flop into chain 1 (Runs, record 030).
    * - SP-4
      - medium
      - A metal fix that sets the revision to 0x02 fails the equivalence check and ``make check-spares``,
@@ -413,7 +414,8 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - low
      - A slice fix changes the slice's views, but the plan did not say that the engine is timed again.
      - The engine's flat timing, view check and sign-off run again on the new slice views.
-     - Not run: no slice fix has been made.
+     - The engine's timing group, ``make check-flat`` and ``make check-view`` around the views of the
+       slice's qualification fix (Runs, record 030).
    * - SP-8
      - low
      - The plan said that the stage checks antennas and reroutes only the touched nets. The kit's LEF has no

@@ -120,14 +120,19 @@ extraction of the ECO's own sign-off run, ``SLICE_METAL_ECO_SIGNOFF_DIR``, which
 since they share one layout, so the engine is timed again around the new views. ``make slice-metal-eco-engine
 SLICE_METAL_ECO_ENGINE_DIR=FOLDER`` lays out a build folder in ``build/kvg_slice_metal_eco/engine`` that
 links the routed engine of ``FOLDER`` and the ECO's slice views, and holds the engine's GDS merged anew with
-the ECO's slice. The engine's sign-off then runs on it with ``-D build=build/kvg_slice_metal_eco/engine``,
-and the own checks with ``CHECK_SLICE_DIR`` set to the ECO's sign-off run and ``CHECK_TOP_DIR`` to the
-engine's:
+the ECO's slice. The engine's sign-off then runs on it with ``-D build=build/kvg_slice_metal_eco/engine``, the engine's views
+are written again on that run's extraction, and the own checks take the ECO's sign-off run as
+``CHECK_SLICE_DIR`` and the engine's as ``CHECK_TOP_DIR`` (runs/030):
 
 .. code-block:: text
 
-    make slice-metal-eco SLICE_METAL_ECO_START_DIR=FOLDER SIGNOFF_FLAGS="--only frozen,rtl,routing,antenna,lvs,drc,timing"
-    make slice-metal-eco-engine SLICE_METAL_ECO_START_DIR=FOLDER SLICE_METAL_ECO_ENGINE_DIR=ENGINE
+    make slice-metal-eco SLICE_METAL_ECO_START_DIR=SLICE SIGNOFF_FLAGS="--only frozen,rtl,routing,antenna,lvs,drc,timing"
+    make slice-metal-eco-engine SLICE_METAL_ECO_START_DIR=SLICE SLICE_METAL_ECO_ENGINE_DIR=ENGINE
     signoff run signoff/kvg_top.toml -D build=build/kvg_slice_metal_eco/engine --only timing --out RUN
-    make check-flat check-view CHECK_SLICE_DIR=build/signoff/kvg_slice_metal_eco CHECK_TOP_DIR=RUN \
-      CHECK_SLICE_VIEWS=build/kvg_slice_metal_eco/views CHECK_TOP_VIEWS=...
+    make top-views BUILD=build/kvg_slice_metal_eco/engine SLICE_VIEWS=build/kvg_slice_metal_eco/views \
+      TOP_SIGNOFF_RUN=RUN -o build/kvg_slice_metal_eco/engine/kvg_top/final.odb
+    make check-flat check-view check-scan CHECK_SLICE_DIR=build/signoff/kvg_slice_metal_eco CHECK_TOP_DIR=RUN \
+      CHECK_SLICE_VIEWS=build/kvg_slice_metal_eco/views CHECK_TOP_VIEWS=build/kvg_slice_metal_eco/engine/kvg_top/views
+
+``-o`` keeps make from rebuilding the engine's linked database from a routing stage that the folder does not
+hold.

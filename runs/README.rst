@@ -347,3 +347,15 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - 0
      - 0
      - as 024
+   * - `030 <030-slice-metal-eco.rst>`_
+     - 013e529
+     - kvg_slice
+     - metal-only ECO on a copy of release 3.1's slice: a spare flop on scan chain 1 with a spare NOR2 at D,
+       8 nets routed again, no cell changed; frozen, rtl, routing, lvs, drc and timing pass; chain 1 shifts
+       at 1,490 flops; the engine's timing group, flat timing and view check pass around the new views
+     - +0.045 / +0.040
+     - 0
+     - +0.006 / +0.007 (FF)
+     - n/a
+     - 0
+     - as 024
