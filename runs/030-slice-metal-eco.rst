@@ -25,6 +25,10 @@ inversions), and the stage's chain walk knew only buffers and hold cells. It now
 the engine's script moved to ``flow/`` with its ``[frozen]`` generator and make recipes
 (``flow/metal_eco.mk``) so that both levels use one copy.
 
+After the move, ``make top-metal-eco`` ran the engine's qualification list once more on release 3.1's engine,
+into a scratch folder: 5 nets routed again and no cell changed, as in runs/028, and its ``[frozen]`` section
+differed from the committed one only in the start's folder name, which names the scratch folder.
+
 Stage
 -----
 
