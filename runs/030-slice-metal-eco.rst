@@ -5,7 +5,7 @@ The engine's metal-only ECO stage now serves the slice too. ``make slice-metal-e
 (``flow/metal_eco.tcl``) with the slice's corner setup on a read-only copy of a routed slice, then the slice's
 own final stage, GDS and views. We qualified it once with ``eco/slice_spare_flop.txt`` on a copy of the clean
 release 3.1 build (runs/027), and then timed the engine again around the new slice views, as review row SP-7
-asks. Everything below was built at commit 013e529 with ``THREADS=4``.
+asks. The runs below used the scripts of commits b7c2d1b to d831383, with ``THREADS=4``.
 
 The change
 ----------
