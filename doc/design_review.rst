@@ -14,7 +14,10 @@ grades), worked from the requirements and the changed sections alone, before the
 SG-6 is the grade's one RTL change, which the bench's reset runs at 1.111 ns showed. Rows SP-1 to SP-8 come
 from a fault hunt on the plan of release 3.1's spare cells, revision cells and decoupling fill
 (specification, section Spare cells and fill), worked from the requirements and that section alone, before
-the layout. Test names
+the layout. Rows AR-1 to AR-6 come from a fault hunt on release 4.0's area recovery (specification,
+section Area recovery and the sections it changes), worked from the requirements and those sections alone,
+before the release's layout. The trials of Runs, record 031 confirmed AR-2 to AR-4 and showed that the
+windows of AR-1 did not grow as the spine was lowered. Test names
 are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in ``tb/pending``.
 
 .. list-table::
@@ -423,3 +426,60 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - The plan says what the antenna check can show, and the ``[frozen]`` layers are those that the router
        may use, with ``nets_rerouted`` counted.
      - The qualification's frozen and antenna checks (Runs, record 028).
+   * - AR-1
+     - high
+     - The spine's worst 7 x 7 gcell window used 83.5% of M4 at release 3.1's 57.24 um. Scaled by track
+       count alone, a 51.84 um spine reads 92% and a 46.44 um spine 103%, over the 85% that a window may
+       use, and the plan's own cut estimate at 70% routing efficiency puts the centre cut at 83% and 93%.
+       The new section quoted the router's cut use against all tracks beside that estimate on usable ones.
+     - The 85% bound is the global router's use of all tracks in a 7 x 7 gcell window on the routed flow's
+       global route, as the flow reports it; the 70% estimate of section Spine tracks by cut is only a first
+       guess. Each trial is judged on that report at placement and after the routing stage's global
+       route, and a trial over 85% in any window is dropped. The hot windows lie at the lower row's pin
+       edge beside the middle channel, where the use did not follow the spine's height in the trials.
+     - Spine window report of each trial (Runs, record 031).
+   * - AR-2
+     - high
+     - T3's middle channel of 8.046 um leaves 7.45 um for the 285 south pins on M5 and M7 after the 0.3 um
+       clearance, about 273 places. The new section also said that the pins could lie over the slices,
+       which breaks the clearance rule and the 10 um first-cell bound. T3's floorplan stopped in pin
+       placement with 284 pins for 270 places.
+     - The middle channel stays at 10 um and every north and south pin inside it. The goal's trial lowers
+       the spine further instead (T3b, 45.36 um). The section's pin statement is corrected.
+     - T3's pin placement failure and T3b (Runs, record 031); ``make check-port-cells``.
+   * - AR-3
+     - high
+     - With M7 straps drawn for each half of the engine, the nearest strap lies 8 to 9 um from the middle
+       channel's centre line, inside the slices, so the channel's rows (port cells, trunk buffers, the ring
+       clock's root) have no M7 over them. In T1's first floorplan the grid generator filled the gap with
+       a pair of its own on the channel's centre line, the clock trunk's track.
+     - One M7 pair stands half a pitch either side of the middle channel's centre line, as in release 3.1,
+       besides the pairs of each half.
+     - T1's floorplan (M7 strap list), the routing stage, the sign-off's grid and drop checks.
+   * - AR-4
+     - medium
+     - The top's spare grid was phased on the middle channel alone with a 28 um column pitch, so on a
+       narrower die the last column stands 22 to 26 um from the spine's ends, and a register there is up
+       to 37.5 um from a group (T2's placement: every row site within 40.9 um, against 30).
+     - The engine's grid fits its outline: whole column pitches of at most 28 um from the middle channel to
+       within 4 um of each end, and rows a quarter of the spine's height from its edges.
+     - Spare coverage of each trial's placement and ``make check-spares`` (Runs, record 031).
+   * - AR-5
+     - medium
+     - The top's drop share was not re-derived for a smaller die with the same power: 4 to 9% more power
+       density at the same bump pitch, against a margin of 0.2 points (1.686% of the 1.897% bound with the
+       macros at 900 MHz).
+     - The chosen outline is timed and its drop checked through the sign-off's ir and power checks before
+       the release run, and the section gives the drop of the chosen outline.
+     - ``signoff run --only power,ir`` on the chosen trial and the release's sign-off (Runs, records 031
+       and 032).
+   * - AR-6
+     - low
+     - Trials judged only at placement with ideal clocks cannot show hold at FF on the shorter spine paths,
+       the clock tree or the slice's model gap. The slice table double-counted 376 um2 of halo in the lanes'
+       channels; the 0.27 um margin saves about 1,200 um2, not 1,000; several sections still gave release
+       3.1's die, the 114.48 um ring clock bound and the spare grid's 28.62 um rows.
+     - Each trial also runs the top through routing and the flow's final timing (hold at FF included); the
+       chosen one gets the whole sign-off and the own checks. The tables and stale figures are corrected,
+       and the ring clock bound follows the slice's height.
+     - Runs, record 031; ``make check-clock``, ``make check-flat`` on the release build.

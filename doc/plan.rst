@@ -1036,8 +1036,8 @@ the ring node and its chain. In scan shift both clocks run at 100 MHz and ``scan
 Floorplan
 ~~~~~~~~~
 
-The engine is a 2:1 rectangle. The slice rows stand against the north and south edges with a spine of at
-least 57 um between them. The upper row keeps its orientation and the lower row is mirrored about the x
+The engine is a 2:1 rectangle. The slice rows stand against the north and south edges with the spine
+between them (45.36 um from release 4.0, 57.24 um before). The upper row keeps its orientation and the lower row is mirrored about the x
 axis, so every slice's pin edge faces the spine. The fabric pins are on the west edge and the write stream
 on the east edge, both across the spine. The partial link comes in on the north edge and the descriptors,
 ring, clocks, resets and scan on the south edge, both at the middle channel. The north and south pins reach
@@ -1062,18 +1062,20 @@ under the macro column, and the partial link under the merge logic. Slices route
 M2 to M7. M8 and M9 carry power only.
 
 Utilization is standard-cell area over core area less macro area, and a slice starts at 52%. We size the
-slice from the engine. Four slices of width w and three channels of about 10.4 um must fit in the width of
-a 2:1 die whose height is two slices of height h and a 57 um spine, so 4w + 31 um = 2 (2h + 57 um), and w
-is about 21 um more than h. The macros take 6,203 um2 (four of 16.72 x 84 um, 8.36 x 42 and 8.36 x 28). The
-synthesized slice has 4,565 um2 of cells, counting flops at their scan-flop area, so at 52% the core needs
-6,203 + 4,565 / 0.52 = 14,982 um2. We fixed the core width at 132.732 um (2,458 sites), and the height
-follows as 420 rows (an even number, so that the mirrored row keeps its rail order) of 0.27 um, 113.40 um.
-Utilization at the floorplan is 51.6%. With a 0.54 um margin the slice outline is 133.81 x 114.48 um.
+slice from the engine (``flow/outline.tcl``). Four slices of width w, a middle channel, two outer channels
+and two end bays must fit in the width of a 2:1 die whose height is two slices of height h and the spine,
+so w follows from h (section Area recovery). The macros take 6,203 um2 (four of 16.72 x 84 um, 8.36 x 42 and
+8.36 x 28). Release 3.1's synthesized slice has 4,562 um2 of cells, counting flops at their scan-flop area,
+so at 52% the core needs 6,203 + 4,562 / 0.52 = 14,976 um2. The flow takes the smallest even number of
+rows (so that the mirrored row keeps its rail order) whose core, as wide as the engine allows, holds that
+area: 420 rows of 0.27 um (113.40 um) and 132.408 um (2,452 sites), which start at 51.8%. With a 0.54 um
+margin the slice outline is 133.488 x 114.48 um.
 
-The top's floorplan takes the die from the slice outline. With two slice rows and a 57.24 um spine the 2:1
-die is 572.4 x 286.2 um (0.164 mm2). The four columns stand 10.044 um apart, against the 12 um allowed, and
-leave margins of 3.46 and 3.56 um at the west and east ends for the port cells. These are the figures of the
-routed engine.
+The top's floorplan takes the die from the slice outline. With two slice rows and a 45.36 um spine the 2:1
+die is 548.64 x 274.32 um (0.1505 mm2). The middle channel is 10.368 um, against the 12 um allowed, the
+outer channels 1.296 um and the end bays 0.864 um: each is the smallest width of ``flow/outline.tcl`` that
+puts the slice origins on the 0.432 um grid of their pin tracks. Release 3.1's engine was 572.4 x 286.2 um,
+with a 57.24 um spine, channels of 10.044 um and bays of 3.46 and 3.56 um.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -1088,9 +1090,12 @@ routed engine.
    * - First synthesis, 122.04 um wide (placed top)
      - 123.12 x 124.20
      - 611.28 x 305.64, with end bays of 43.6 and 44.1 um
-   * - Current slice (132.732 um wide, routed)
+   * - Releases 1.0 to 3.1 (132.732 um wide, routed)
      - 133.81 x 114.48
      - 572.4 x 286.2
+   * - Release 4.0 (132.408 um wide; section Area recovery)
+     - 133.488 x 114.48
+     - 548.64 x 274.32
 
 The second row is what the top's flow placed. Its end bays held rows but almost no cells, about 13% of the
 die, which is why the slice was widened.
@@ -1170,8 +1175,8 @@ middle channel (cut 1-2, where we count each of their buses once), and the write
      - 1,033
      - 921
 
-The spine is 57.24 um high, which gives 1,192 M4 tracks (0.048 um pitch) and 894 M6 tracks (0.064 um
-pitch). The M6 power straps take about 130 of those, which leaves about 1,960 tracks, and at 70% routing
+Up to release 3.1 the spine was 57.24 um high, which gives 1,192 M4 tracks (0.048 um pitch) and 894 M6
+tracks (0.064 um pitch). The M6 power straps take about 130 of those, which leaves about 1,960 tracks, and at 70% routing
 efficiency about 1,370 are usable. The busiest cut then uses 75%, under the 85% that we allow a spine
 gcell. The centre cut also carries the centre units' own wiring, which is why its margin matters most.
 
@@ -1184,6 +1189,13 @@ worst window is 83.6% of M4 and 83.4% of M6, counted against all tracks, none ov
 flops in eight scan chains instead of two, the estimate after placement reads 82.6% of M4 and 83.6% of M6 at
 the worst window (placement at commit 290408b), against 82.4% and 83.4% in the placement of Runs, record 006.
 
+That estimate of 70% efficiency proved pessimistic: on release 3.1's routed engine the busiest cut used
+59.8% of all M4 tracks and 56.8% of M6, while the worst windows (83.5% and 83.1%) lay at the lower row's pin
+edge beside the middle channel. Release 4.0's 45.36 um spine (Area recovery, trial T3b) has 945 M4 and 709
+M6 tracks; there the busiest cut used 70.5% of M4 and 67.1% of M6 and the worst window 83.5% and 80.5% at the
+routing stage's global route, under the 85% that a window may use. The window bound, counted against all
+tracks on the router's report, is what the flow and the trials judge.
+
 Power grid and IR drop
 ----------------------
 
@@ -1191,12 +1203,15 @@ A slice has M1 and M2 rails along the rows, M5 straps across the core and over t
 the macros' M4 supply stripes, and M6 straps, which are the slice's supply pins. Both strap layers are on a
 5.4 um pitch. The top has rails in its rows, M5 straps in the spine on the same pitch, M6 straps in the
 spine on 10.8 um (M6 carries most of the spine's wires and the top draws little current), M7 straps over
-the whole engine, and an M8 and M9 mesh on 10.8 um. Every M7 strap crosses the slices' M6 pins. The M7 pitch
-is a thirteenth of the slice column pitch (143.856 / 13 = 11.066 um), with a VSS and a VDD strap 0.53 um
-either side of every slice's centre line. The drop check draws a slice's current at the middle of each of
-its M6 strips, and on the first 10.8 um pitch the nearest strap could lie 5.4 um away, which was over half of
-the drop (Runs, record 009). Since 13 is odd, the middle channel's centre line lies half a pitch from the
-nearest pairs and stays free for the clock trunk. The top's supply pins are its M9 straps.
+the whole engine, and an M8 and M9 mesh on 10.8 um. Every M7 strap crosses the slices' M6 pins. Each half of
+the engine (columns 0 and 1, columns 2 and 3) has its own M7 straps, a thirteenth of its column pitch apart,
+with a VSS and a VDD strap 0.53 um either side of every slice's centre line. The drop check draws a slice's
+current at the middle of each of its M6 strips, and on the first 10.8 um pitch the nearest strap could lie
+5.4 um away, which was over half of the drop (Runs, record 009). Up to release 3.1 all four columns had one
+pitch (143.856 / 13 = 11.066 um). Since release 4.0's outer channels are narrower than the middle one, one
+pitch can no longer centre a pair on every slice, so the two halves are drawn apart and each stops at its
+last pair before the middle channel's centre line, which stays free for the clock trunk. The top's supply
+pins are its M9 straps.
 
 The specification allows a static drop of 3% per rail. Since the drops of the two levels add, we give 1.0%
 to the inside of a slice and 2.0% to the path from the bumps to the slice pins. The drop is computed with
@@ -1751,22 +1766,25 @@ floorplan they cost the slice 11 to 13 ps of setup at SS in the flow's trials, a
 unclocked registers accepts a register only where its clock pin is on a spare tie net, so a used spare flop
 whose clock was forgotten fails it like any other.
 
-The slice's core is 132.7 um by 113.4 um, with the four prefetch SRAMs, the table SRAM and the register file
-along its north edge and its logic in the band below them and in the 14 um channels between the SRAM pairs.
-The engine's die is 572.4 um by 286.2 um, with the slices in two rows of four, a 57.2 um spine between the
-rows, 10.0 um port channels between the slice columns, and bays of a few um at the west and east ends. The
-top's registers lie in the spine and the channels. The groups stand on a regular grid over each level's
+The slice's core is 132.4 um by 113.4 um (release 4.0), with the four prefetch SRAMs, the table SRAM and
+the register file along its north edge and its logic in the band below them and in the 14 um channels
+between the SRAM pairs. The engine's die is 548.64 um by 274.32 um, with the slices in two rows of four, a
+45.36 um spine between the rows, a 10.4 um middle channel, outer channels of 1.3 um and bays of 0.9 um at
+the west and east ends (release 3.1: 572.4 by 286.2 um, a 57.2 um spine and 10.0 um channels). The top's
+registers lie in the spine and the middle channel. The groups stand on a regular grid over each level's
 standard-cell area, placed by a script that reads the floorplan (``flow/spares.tcl``): the core and its rows,
 the macros, the taps and at the top the slices' blockages. The
 distance bound counts from a register's centre to the nearest full group's centre, along the axes, since a
 fix's wires run on the routing grid. Each grid point takes the nearest legal place within half a pitch of
 it, so a point over an SRAM or a slice finds none and is left out, and a point beside a channel puts its
 group into the channel. The long channels need this: the slice's 14 um channels run 84 um up between the
-SRAM pairs, and the top's 10 um port channels about 114 um from the spine to the die edge, where registers
-of the partial link and the ports stand. The slice's grid has a 16 um pitch. The top's has 28 um by
-28.62 um, phased so that one column runs up the middle channel and two rows lie in the spine, a quarter of
-its height from each edge, and the columns nearest the outer channels come within half a pitch of them. The
-end bays are too narrow for a group and hold no registers. The bound is judged on the base layout; after a
+SRAM pairs, and the top's middle channel about 114 um from the spine to the die edge, where registers
+of the partial link and the ports stand. The slice's grid has a 16 um pitch. The top's fits its outline: one
+column runs up the middle channel and whole pitches of at most 28 um reach to within 4 um of each end, and
+two rows lie in the spine, a quarter of its height from each edge. Release 3.1's grid was 28 um by 28.62 um,
+phased on the middle channel alone, and on a narrower die it left the spine's ends 25 um from the last
+column (Design review, row AR-4). In release 4.0 the pitch is 27.03 um by 22.68 um. The outer channels and
+the end bays hold no rows and no registers. The bound is judged on the base layout; after a
 fix ``make check-spares`` reports the reach of the groups that are still whole.
 
 .. list-table:: Spares by level (planned, and as built in release 3.1, Runs, record 027)
@@ -1856,7 +1874,8 @@ Sizes and checks
 ~~~~~~~~~~~~~~~~
 
 Spares, revision cells and decaps are counted apart from the logic in every cell count and in utilization.
-The slice keeps its locked outline at 52% utilization of its logic, and the engine release 3.0's outline.
+The slice starts at 52% utilization of its logic, and from release 4.0 both outlines are those of section
+Area recovery, inside the locked outline goals.
 The sign-off reads them as follows.
 
 .. list-table:: How the sign-off's checks read the additions
@@ -1911,6 +1930,224 @@ technology LEF has no antenna rules and the library no diode, so the antenna che
 violations, and a diode would break the base layers anyway. A slice fix goes through the same stage on the
 slice and changes all eight placements at once, since they share one layout. It changes the slice's views,
 so the engine's flat timing, its view check and its sign-off run again on the new views.
+
+Area recovery
+-------------
+
+Release 3.1 closes at 900 MHz with margin to spare: +45.4 ps of setup in the slice and +39.7 ps in the engine
+at 1.111 ns, and +112.7 and +178.7 ps at 1.25 ns. Each die holds four engines and shares its area with three
+other engines (specification, item Floorplan), so release 4.0 gives the same function at the same grade and
+with every target of release 3.1 in a smaller outline. The RTL, the bench, the spares, the revision cells and
+the decap fill stay as they are. The specification also fixes the slice's start at 52% utilization, and that
+decides where the area can come from.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+``make area-report`` splits each level's routed layout into regions and sums the rows and the cells of each.
+On release 3.1's layouts (clean build of commit 6997eb5, Runs, record 027) it gives the following.
+
+.. list-table:: Release 3.1's engine, 572.4 x 286.2 um
+   :header-rows: 1
+   :widths: 34 14 10 42
+
+   * - Region
+     - um2
+     - Share
+     - Content
+   * - Eight slices (133.81 x 114.48 um each)
+     - 122,550
+     - 74.8%
+     - See the next table
+   * - Spine (57.24 um high)
+     - 32,764
+     - 20.0%
+     - 31,599 um2 of rows holding 5,648 um2 of logic (18%), 25,208 um2 of decaps and 107 um2 of spares
+   * - Middle channel (10.044 um)
+     - 2,300
+     - 1.4%
+     - 2,043 um2 of rows holding 693 um2 of logic (the north and south port cells) and the clock trunk
+   * - Two outer channels (10.044 um)
+     - 4,599
+     - 2.8%
+     - No rows and no cells
+   * - End bays (3.456 and 3.564 um)
+     - 1,607
+     - 1.0%
+     - No rows and no cells
+
+.. list-table:: Release 3.1's slice, 133.81 x 114.48 um (15,319 um2)
+   :header-rows: 1
+   :widths: 34 14 10 42
+
+   * - Part
+     - um2
+     - Share
+     - Content
+   * - Macros (four 256x128 SRAMs, the table SRAM and the register file)
+     - 6,203
+     - 40.5%
+     - 
+   * - Lanes' channels (two of 14 um by 84 um)
+     - 2,353
+     - 15.4%
+     - 1,977 um2 of rows with 1,154 um2 of logic, and 376 um2 of the SRAMs' halos
+   * - Rows of the logic band and beside the macro column
+     - 6,334
+     - 41.3%
+     - 3,905 um2 of logic, 83 um2 of spares, 2,044 um2 of decaps
+   * - Other halos without rows
+     - 162
+     - 1.1%
+     - The 1.08 um side and 0.54 um bottom halos outside the lanes' channels
+   * - Margin (0.54 um round the core)
+     - 267
+     - 1.7%
+     - 
+
+The slice's rows hold 5,059 um2 of logic cells after placement and repair (61% of the rows) and 113 um2 of
+spares, and decaps fill the rest. The slices' macros alone are 30% of the die.
+
+What sets each dimension
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine is a 2:1 rectangle of height H and width W = 2H. With slices of w by h, a spine of height s, a
+middle channel c_m, two outer channels c_o and end bays b_w and b_e:
+
+    H = 2h + s,   W = 4w + c_m + 2 c_o + b_w + b_e = 2H
+
+So w = h + (2s - c_m - 2 c_o - b_w - b_e) / 4. Because the specification fixes the slice's area at 52%
+utilization, its shape follows from s and the channels, and so does the die. Each um taken off the spine or
+off the channels and bays makes the slice a little shorter and wider and the die smaller. At release 3.1's
+figures (s = 57.24, channels and bays 37.15 um in all) the slice is 19.3 um wider than tall.
+
+- The spine holds the top's buses (section Spine tracks by cut). On release 3.1's routed engine the global
+  router's use at the busiest cut is 59.8% of the M4 tracks and 56.8% of the M6 tracks, counted against all
+  tracks, and 83.5% and 83.1% at the worst 7 x 7 gcell window. Those windows lie on the lower slice row's
+  pin edge beside the middle channel, where the slices' pins open into the spine. The spine's rows are
+  only 18% logic, so cells never set its height.
+- The slice's height is its 84 um SRAMs against the north edge plus the logic band under them: 113.4 um of
+  core in release 3.1, where 418 rows would have met 52% and the flow kept the 420 rows of release 1.0.
+- The slice's pin edge holds 889 signal pins, 518 on M3 (0.036 um pitch) and 371 on M5 (0.048 um), which
+  use 14% and 13% of the tracks along a 133.8 um edge. It does not set the width.
+- The middle channel holds the clock trunk on M7 at its centre line and the north and south port cells in
+  its rows (271 port cells, 77 um of cell width, in about nine rows at the south foot). Its 284 south and
+  260 north pins take every M5 and M7 track between the slices' edges, less 0.3 um at each (281.5 to
+  290.8 um in release 3.1), so it cannot be much narrower than 10 um.
+- The outer channels and the end bays hold nothing. They were 10.044 um only because one column pitch served
+  all four columns, and the middle channel needed that width.
+
+Candidates
+~~~~~~~~~~
+
+Die areas below come from the outline procedure of the flow (``flow/outline.tcl``) at release 3.1's
+synthesized cell area (4,562 um2 with flops counted as scan flops, 6,203 um2 of macros).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Candidate
+     - Engine die
+     - Risk
+   * - A higher start utilization of the slice, with release 3.1's spine and channels
+     - 150,503 um2 at 61.5%
+     - Not taken: the specification starts the slices at 52%. It would also crowd the lanes' channels and the
+       pin edge and add legalization moves on the merge lanes' worst paths, which already lost 12.6 ps to
+       the spares.
+   * - Outer channels of about 1 um and end bays of about 1 um, the slice reshaped at 52%
+     - 157,697 um2 (-3.7%)
+     - The M7 straps no longer fit one pitch over both halves of the engine, so each half gets its own
+       (section Power grid and IR drop). The slice's logic band shrinks from 29.4 to 26.7 um and its pin edge
+       grows by 3 um.
+   * - The spine 5.4 um lower (51.84 um), with those channels
+     - 154,079 um2 (-5.9%)
+     - About 10% more use of the spine's tracks, and shorter wires from the spine to the slices, so less
+       hold margin at FF.
+   * - The spine 10.8 um lower (46.44 um) and a middle channel of 8 um, with those channels
+     - 150,503 um2 (-8.1%)
+     - About 23% more use of the spine's tracks. The narrower channel has about 273 places for the 284
+       south pins.
+   * - The spine 11.9 um lower (45.36 um), with those channels and the middle one at 10 um
+     - 150,503 um2 (-8.1%)
+     - About 26% more use of the spine's tracks, which would put the busiest cut near 75% of all tracks
+       and could put the pin-edge windows over the 85% that a window may use.
+   * - Smaller keep-outs or another macro arrangement in the slice
+     - None
+     - Utilization counts keep-outs as free area, so at 52% they do not change the core. The lanes'
+       channel width is set by its 540 SRAM pins.
+   * - A slice margin of 0.27 um
+     - About 1,200 um2
+     - Not taken: rails and vias of the outer rows would stand at the outline.
+
+Trials
+~~~~~~
+
+The trials below are the second to fifth candidates, in that order, each from release 3.1's synthesis
+netlists. Each is judged at placement and at the routing stage's global route: overflow and the spine's
+window use, counted against all tracks, where no 7 x 7 gcell window may pass 85%; setup and hold from the
+flow's final reports at SS and FF; the spares' reach. The 70% routing efficiency of section Spine tracks by
+cut is a first estimate only, and the router's report decides. Runs, record 031 keeps the table. The
+release takes the smallest outline that closes with every target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 11 17 15 12 15 22
+
+   * - Trial
+     - Spine, um
+     - Channels, um
+     - Slice, um
+     - Rows, start
+     - Die, um
+     - Result
+   * - T1
+     - 57.24
+     - 1.026 / 10.098 / 1.026
+     - 136.78 x 111.78
+     - 410, 51.7%
+     - 561.60 x 280.80
+     - Routed window 83.3% of M4; the slice missed hold at one input register
+   * - T2
+     - 51.84
+     - 1.404 / 10.044 / 1.404
+     - 135.11 x 112.86
+     - 414, 52.0%
+     - 555.12 x 277.56
+     - Routed window 83.8%; closes in the flow
+   * - T3
+     - 46.44
+     - 1.134 / 8.046 / 1.134
+     - 134.08 x 113.94
+     - 418, 51.8%
+     - 548.64 x 274.32
+     - Stopped in pin placement: 270 places for 284 south pins
+   * - T3b
+     - 45.36
+     - 1.296 / 10.368 / 1.296
+     - 133.49 x 114.48
+     - 420, 51.8%
+     - 548.64 x 274.32
+     - Routed window 83.5%, worst cut 70.5%; closes in the flow; chosen
+
+The worst windows stayed at 83 to 84% of M4 in every trial, because they lie at the lower row's pin edge
+beside the middle channel, where the wires fan out of the slices' pins, and not on the cuts, whose use rose
+as the spine's tracks fell (59.8% at 57.24 um, 64.6% at 51.84 um, 70.5% at 45.36 um). So the spine's height
+could follow the cut use, and the pin edge sets the window.
+
+The goal is an engine die of at most 150,700 um2, 8% under release 3.1's, as a goal on ``die_area_um2`` in
+the engine's sign-off settings (``signoff/kvg_top.common.toml``), and the slice's own outline, at most
+15,282 um2, in the slice's (``signoff/kvg_slice.common.toml``). The locked outline goals (15,319 and 163,821
+um2) are upper bounds that a smaller outline meets. T3b meets the goal at a 52% start, and release 4.0
+takes its outline: the engine 548.64 x 274.32 um (150,503 um2) and the slice 133.488 x 114.48 um
+(15,282 um2), with a spine of 45.36 um, a middle channel of 10.368 um, outer channels of 1.296 um and end
+bays of 0.864 um. The slice is 0.32 um narrower than release 3.1's and as tall, and its 420 rows start at
+51.8%.
+
+Every trial keeps the specification's floorplan: a 2:1 rectangle, two rows of four slices across the spine,
+the lower row mirrored so every slice pin faces the spine, channels of at most 12 um, fabric pins west, the
+partial link north, the write stream east, descriptors and ring south, the slices routed to M6 and the top
+to M7, and the slices at 52%.
 
 State of the implementation
 ---------------------------

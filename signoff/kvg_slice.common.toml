@@ -5,6 +5,11 @@
 figure = "period_ns"
 max = 1.111
 
+# Release 4.0's outline (plan, Area recovery): 133.488 x 114.480 um, the slice that fills the smaller engine at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 15282
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kvg_slice/func.sdc"]
