@@ -38,14 +38,22 @@ proc spare_grid_steps {design} {
         set end [ord::microns_to_dbu [dict get $spare_grids $design fit_spine end]]
         set half [expr {[$core dx] / 2 - $end}]
         set step_x [expr {int($half / ceil(double($half) / $step_x))}]
-        set block_height 0
+        # The spine from the slices themselves: read from a DEF, the core is the rows' extent, which stops
+        # short of the die's edges.
+        set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
+        set spine_bottom [$core yMin]
+        set spine_top [$core yMax]
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] isBlock]} {
-                set block_height [[$inst getMaster] getHeight]
-                break
+                set box [$inst getBBox]
+                if {[$box yMax] <= $center_y} {
+                    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+                } else {
+                    set spine_top [expr {min($spine_top, [$box yMin])}]
+                }
             }
         }
-        set step_y [expr {([$core dy] - 2 * $block_height) / 2}]
+        set step_y [expr {($spine_top - $spine_bottom) / 2}]
     }
     list $step_x $step_y
 }

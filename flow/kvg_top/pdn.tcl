@@ -39,8 +39,8 @@ add_pdn_stripe -grid engine -layer M7 -width $m7_width -spacing $m7_spacing -pit
     -offset $m7_east_offset -number_of_straps $m7_east_count -extend_to_boundary
 add_pdn_stripe -grid engine -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_strap_pitch \
     -offset $m7_middle_offset -number_of_straps 2 -extend_to_boundary
-add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M5}
 add_pdn_connect -grid engine -layers {M5 M6}
