@@ -2,7 +2,8 @@
 """Shifts a pattern through every scan chain of a routed netlist with scan_en at 1 and checks what comes out.
 
 The chains' lengths and polarities are traced from the netlist and written as a chain list (chains.txt in the
-output folder), which a test program takes. --expect judges the shift against such a list instead of the trace.
+output folder), which a test program takes. --expect judges the shift against such a list instead of the trace,
+and fails where the list gives a flop another name or polarity than the trace.
 """
 
 import argparse
@@ -124,24 +125,37 @@ def chains_of(module, blocks):
     return chains
 
 
+def listed_flops(chain):
+    return [(flop, count & 1, (chain.inversions - count) & 1) for flop, count in zip(chain.flops, chain.before)]
+
+
 def write_chain_list(path, chains):
     """One line for each chain, then one for each of its flops: its place from the scan input, its name, and
     whether the bit shifted in is inverted when the flop holds it (load) and when it comes out (unload)."""
     with open(path, "w") as handle:
         for chain in chains:
             handle.write(f"chain {chain.port} {chain.end} length {len(chain.flops)} inversions {chain.inversions}\n")
-            for place, (flop, count) in enumerate(zip(chain.flops, chain.before)):
-                handle.write(f"  {place} {flop} load {count & 1} unload {(chain.inversions - count) & 1}\n")
+            for place, (flop, load, unload) in enumerate(listed_flops(chain)):
+                handle.write(f"  {place} {flop} load {load} unload {unload}\n")
 
 
 def read_chain_list(path):
-    """Length and inversions of each chain of a chain list, by scan input port"""
+    """Length, inversions and flops (name, load and unload polarity) of each chain of a chain list, by scan
+    input port"""
     expected = {}
+    flops = None
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             match = re.match(r"chain (\S+) \S+ length (\d+) inversions (\d+)$", line.strip())
             if match:
-                expected[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+                flops = []
+                expected[match.group(1)] = (int(match.group(2)), int(match.group(3)), flops)
+                continue
+            match = re.match(r"\d+ (\S+) load ([01]) unload ([01])$", line.strip())
+            if match and flops is not None:
+                flops.append((match.group(1), int(match.group(2)), int(match.group(3))))
+            elif line.strip():
+                raise ValueError(f"{path}:{number}: not a chain list line: {line.strip()[:80]}")
     return expected
 
 
@@ -295,13 +309,29 @@ def main():
     # Length and inversions that the shift is judged by
     judged = {chain.port: (len(chain.flops), chain.inversions) for chain in chains}
     if arguments.expect:
-        expected = read_chain_list(arguments.expect)
+        try:
+            expected = read_chain_list(arguments.expect)
+        except ValueError as error:
+            print(f"FAIL: {error}")
+            return 1
         if set(expected) != set(judged):
             print(f"FAIL: {arguments.expect} lists the chains {sorted(expected)}, the netlist {sorted(judged)}")
             return 1
-        for port, (length, inversions) in sorted(expected.items()):
-            print(f"{arguments.level} {port} judged by {arguments.expect}: {length} flops, {inversions} inversions")
-        judged = expected
+        # A shift sees only a chain's length and total inversion, so each flop's polarities are held to the trace.
+        for chain in chains:
+            length, inversions, flops = expected[chain.port]
+            print(f"{arguments.level} {chain.port} judged by {arguments.expect}: {length} flops, "
+                  f"{inversions} inversions")
+            traced = listed_flops(chain)
+            differ = [place for place in range(max(len(flops), len(traced)))
+                      if place >= len(flops) or place >= len(traced) or flops[place] != traced[place]]
+            if differ:
+                place = differ[0]
+                listed = " ".join(map(str, flops[place])) if place < len(flops) else "nothing"
+                found = " ".join(map(str, traced[place])) if place < len(traced) else "nothing"
+                failures.append(f"{chain.port}: the list differs from the netlist at {len(differ)} of {len(traced)} "
+                                f"places, first {place}: listed {listed}, traced {found}")
+        judged = {port: (length, inversions) for port, (length, inversions, _) in expected.items()}
 
     # Pattern and bench
     generator = random.Random(arguments.seed)

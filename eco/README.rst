@@ -83,7 +83,9 @@ into the flops after the spare, and the bits unloaded from the flops before it, 
 chain without the spare. A test program for the ECO's layout must use the new length and these polarities,
 taken from the ECO's netlist. ``checks/scan_shift.py`` traces them and writes them as a chain list
 (``chains.txt`` in its output folder), one line for each chain and one for each flop with its load and unload
-polarity, and ``--expect LIST`` judges the shift by a given list in place of the trace. The hold cells of the
+polarity, and ``--expect LIST`` judges the shift by a given list in place of the trace. Because a shift
+only shows a chain's length and total inversion, ``--expect`` also fails where the list gives a flop another
+place, name or polarity than the netlist. The hold cells of the
 old link stay between the flop ``AFTER`` and the spare, and the link from the spare to the next flop has none,
 so its shift hold rests on the sign-off's timing in the shift mode.
 
