@@ -32,6 +32,10 @@ routing layers, and the recipes that they share are in ``flow/metal_eco.mk``.
    * - Sign-off configuration
      - ``signoff/kvg_top_metal_eco.toml``
      - ``signoff/kvg_slice_metal_eco.toml``
+   * - ``[frozen]`` section
+     - ``signoff/kvg_top_metal_eco.frozen.toml``
+     - ``signoff/kvg_slice_metal_eco.LIST.frozen.toml``, where ``LIST`` is the change list's name without
+       ``.txt``
 
 The start is copied into the result's folder and made read-only, since the sign-off's ``[frozen]`` section
 names it. Only the nets that the list touches lose their wires and are routed again. The stage fails if a
@@ -39,7 +43,16 @@ cell was added, moved, resized or removed, if an input was left open, or if the 
 antenna rule. Make then writes the final database, DEF, netlist and GDS with the level's own final stage, and
 the ``[frozen]`` section, which must equal the committed one: it keeps the base layers and the clock tree, and
 holds the layers that the fix does not reach. A cell whose clock pin the list moves is a new sink of the
-tree, and the section allows that one change by name (``except``).
+tree, and the section allows that one change by name (``except``). Its header holds the SHA-256 of the
+start's ``final.def``, so a list run on any other start fails there.
+
+That last point matters because a list names synthesized nets (``_05810_``), clock leaves and chain places
+of one routed build, and a later release can reuse those names for other wires. Release 4.0's slice still
+has ``clknet_leaf_62__06563_`` and ``u_writeout.page_active``, so the list for release 3.1 ran on it without
+an error (runs/034). On release 4.0, though, that leaf drives ``u_fetch.beat_count`` registers 20 um away,
+and ``page_active`` is no longer followed by ``half_state[1][1]`` on the chain. Each slice list therefore has
+its own section, and make passes the list's name to the sign-off (``-D changes=LIST``). A run of the
+sign-off without ``-D changes`` reads the section of ``slice_spare_flop_40.txt``.
 
 Change lists
 ------------
@@ -108,8 +121,11 @@ patch the copy equals ``rtl/``.
    * - ``revision_02_spine_buffer.txt``
      - The engine's qualification change list: revision 0x02 by metal, and a spare BUFx4 on a long spine net.
    * - ``slice_spare_flop.txt``
-     - The slice's qualification change list: a spare flop on scan chain 1 that registers a condition of two
-       existing registers through a spare NOR2, read by scan alone (runs/030).
+     - The slice's qualification change list for release 3.1: a spare flop on scan chain 1 that registers a
+       condition of two existing registers through a spare NOR2, read by scan alone (runs/030).
+   * - ``slice_spare_flop_40.txt``
+     - The same change for release 4.0's slice, with that release's clock leaf and chain place (runs/034).
+       It is the default of ``SLICE_METAL_ECO_CHANGES``.
 
 A fix inside the slice
 ----------------------

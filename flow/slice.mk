@@ -173,10 +173,11 @@ slice-ci: slice-place
 # stage saves its database as 5_route in its own folder, the name that the slice's final stage reads, so that
 # the final database, GDS and views come from the slice's own scripts.
 SLICE_METAL_ECO_START_DIR ?=
-SLICE_METAL_ECO_CHANGES ?= eco/slice_spare_flop.txt
+SLICE_METAL_ECO_CHANGES ?= eco/slice_spare_flop_40.txt
 SLICE_METAL_ECO_DIR ?= $(BUILD)/kvg_slice_metal_eco
 SLICE_METAL_ECO_PATCHES ?=
-SLICE_METAL_ECO_FROZEN := signoff/kvg_slice_metal_eco.frozen.toml
+SLICE_METAL_ECO_LIST := $(basename $(notdir $(SLICE_METAL_ECO_CHANGES)))
+SLICE_METAL_ECO_FROZEN := signoff/kvg_slice_metal_eco.$(SLICE_METAL_ECO_LIST).frozen.toml
 SLICE_METAL_ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/kvg_slice_metal_eco
 
 .PHONY: slice-metal-eco slice-metal-eco-rtl slice-metal-eco-layout slice-metal-eco-engine
@@ -213,7 +214,8 @@ $(SLICE_METAL_ECO_DIR)/kvg_slice.json: designs/kvg_slice.json $(SLICE_RTL) $(SLI
 .PRECIOUS: $(SLICE_METAL_ECO_SIGNOFF_DIR)/report.json
 $(SLICE_METAL_ECO_SIGNOFF_DIR)/report.json: $(SLICE_METAL_ECO_DIR)/final.gds $(SLICE_METAL_ECO_DIR)/frozen.ok \
 		$(SLICE_METAL_ECO_DIR)/kvg_slice.json
-	signoff run signoff/kvg_slice_metal_eco.toml -D build=$(BUILD) -D period_ps=$(KVG_PERIOD_PS) --out $(@D) -j $(THREADS) \
+	signoff run signoff/kvg_slice_metal_eco.toml -D build=$(BUILD) -D period_ps=$(KVG_PERIOD_PS) -D changes=$(SLICE_METAL_ECO_LIST) \
+	  --out $(@D) -j $(THREADS) \
 	  $(SIGNOFF_FLAGS) > $(SLICE_METAL_ECO_DIR)/signoff.log 2>&1; status=$$?; \
 	  grep "^[A-Z]\+ \|^SIGNOFF" $(SLICE_METAL_ECO_DIR)/signoff.log; exit $$status
 
