@@ -44,7 +44,9 @@ antenna rule. Make then writes the final database, DEF, netlist and GDS with the
 the ``[frozen]`` section, which must equal the committed one: it keeps the base layers and the clock tree, and
 holds the layers that the fix does not reach. A cell whose clock pin the list moves is a new sink of the
 tree, and the section allows that one change by name (``except``). Its header holds the SHA-256 of the
-start's ``final.def``, so a list run on any other start fails there.
+start's ``final.def``, so a list run on any other start fails there. A rebuild of the same release that
+differs in any byte fails as well, and its list must then be checked against the new start before the
+section is written again.
 
 That last point matters because a list names synthesized nets (``_05810_``), clock leaves and chain places
 of one routed build, and a later release can reuse those names for other wires. Release 4.0's slice still

@@ -359,3 +359,16 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - as 024
+   * - `034 <034-slice-metal-eco-40.rst>`_
+     - 5b121a6
+     - kvg_slice
+     - metal-only ECO on a copy of release 4.0's slice: the same spare flop on chain 1 with the new slice's
+       clock leaf and chain place, 7 nets routed again, no cell changed; frozen, rtl, routing, lvs, drc and
+       timing pass; chain 1 shifts at 1,490 flops; the engine's timing group, flat timing, view check and
+       scan shift equal the release's around the new views
+     - +0.052 / +0.051
+     - 0
+     - +0.006 / +0.007 (FF)
+     - n/a
+     - 0
+     - 15,282 die, as release 4.0
