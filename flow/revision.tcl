@@ -73,7 +73,12 @@ foreach bit [lsort -integer [dict keys $bits]] {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
+    # The engine's placement holds the synthesized tie and buffer as dont_touch until here.
+    foreach net [concat $inner_nets [list $bit_net]] {
+        $net setDoNotTouch false
+    }
     foreach inst $insts {
+        $inst setDoNotTouch false
         odb::dbInst_destroy $inst
     }
     foreach net $inner_nets {

@@ -5,6 +5,29 @@ source flow/kvg_top/setup.tcl
 set reports $block_dir/reports
 file mkdir $reports
 
+# Revision bits
+# Synthesis leaves each bit of the revision field as a tie cell and a buffer, which the revision cells replace
+# after global placement. Until then they are dont_touch: timing-driven placement removes buffers, and on
+# release 4.0's first engine it gave one of the two pins by which a cell loads bit 1 a tie of its own, which no
+# metal fix of the revision would reach (runs/035).
+set revision_parts {}
+set revision_part_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {u_revision\.g_bit\\?\[\d+\\?\]\.u_cell/} [$inst getName]]} {
+        lappend revision_parts [$inst getName]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+                lappend revision_part_nets [[$iterm getNet] getName]
+            }
+        }
+    }
+}
+if {[llength $revision_parts] != 16} {
+    error "place: [llength $revision_parts] cells of the revision bits, not 16"
+}
+set_dont_touch $revision_parts
+set_dont_touch $revision_part_nets
+
 # Global placement
 # The top's cells fill about a third of the spine. A density target above that keeps each unit close to the
 # slice pins and ports that it serves instead of spreading it along the spine.
