@@ -359,6 +359,30 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - as 024
+   * - `031 <031-area-trials.rst>`_
+     - 30727d9
+     - both
+     - release 4.0's outline trials from release 3.1's netlists, each to the flow's final reports: T1 (channels
+       and bays of about 1 um), T2 (spine 51.84 um), T3 (stopped in pin placement, 8 um middle channel) and
+       T3b (spine 45.36 um, 150,503 um2 die, chosen); the spine's worst window 83.3 to 83.8% of M4 in all
+     - +0.043 / +0.076 (T3b, flow)
+     - 0
+     - +0.005 / +0.010 (FF, T3b, flow)
+     - 0
+     - 0
+     - 150,503 die (T3b)
+   * - `032 <032-clean-signoff.rst>`_
+     - 8d47e56
+     - both
+     - release 4.0 from clean checkouts: at 39734ff both sign-offs passed and check-ir and check-spares
+       failed (drop 2.167% with the macros at 900 MHz; the spare grid planned from the rows' core); at
+       14b7531 all passed; at 8d47e56, the layout: SIGNOFF AND CHECKS PASS, 58 min 5 s
+     - +0.052 / +0.031
+     - 0
+     - +0.006 / +0.007 (FF)
+     - 0
+     - 0
+     - 15,282 / 150,503 die
    * - `034 <034-slice-metal-eco-40.rst>`_
      - 5b121a6
      - kvg_slice
