@@ -5,9 +5,10 @@ The KV gather and reduction engine (``kvg_top``) is one hard block of the die, p
 2:1 rectangle with eight hardened slices (``kvg_slice``) inside, built in ASAP7 at SS, 0.63 V, 100 C, in
 two speed grades: 900 MHz (releases 3.0 and 3.1) and 800 MHz (release 2.0, which a layout of the 900 MHz grade
 also meets). Release 3.1 is release 3.0's function with spare cells, a revision field drawn in metal and decaps
-in the fill (section Spare cells and the revision field).
-The slice outline is 133.81 x 114.48 um, and the engine's die is 572.4 x 286.2 um (specification, section
-Clocking and floorplan). Its ports and registers are specified in the interface notes (Interfaces of the KV
+in the fill (section Spare cells and the revision field). Release 4.0 is release 3.1's function and grade in a
+smaller outline (section Outline and pins): the slice is 133.488 x 114.48 um and the engine's die 548.64 x
+274.32 um, against 133.81 x 114.48 um and 572.4 x 286.2 um up to release 3.1 (specification, sections
+Clocking and floorplan and Area recovery). Its ports and registers are specified in the interface notes (Interfaces of the KV
 gather engine), and its design, budgets and reset lengths in the specification (KV gather and reduction
 engine).
 
@@ -69,9 +70,9 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        given with ``-through`` or ``-to``, so they may be slightly tighter than the engine.
      - ``make check-view``, against flat timing of the routed engine on the sign-off's netlists and extraction
        at SS and FF, port by port, every port judged at 5 ps, the resets with their clock latency counted on
-       both sides. In release 3.1 every port agrees within 3.6 ps at SS and 2.2 ps at FF, the clock tree paths
-       within 2.9 ps and the resets within 2.6 ps (runs/027). Every port's first cell inside the engine
-       stands on the port, 4.5 um from its pin at most (``make check-port-cells``), so the view's lumped pin
+       both sides. In release 4.0 every port agrees within 2.9 ps at SS and 2.0 ps at FF, and the resets
+       within 1.9 ps (runs/032). Every port's first cell inside the engine
+       stands on the port, 4.8 um from its pin at most (``make check-port-cells``), so the view's lumped pin
        load holds (runs/020).
    * - ``kvg_slice_logical.v``, ``kvg_top_logical.v``
      - both
@@ -104,7 +105,7 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        it takes the port clock latency of section Port timing instead.
 
 The views are those of the layout that was built, and a layout closed at 1.111 ns serves both speed grades.
-A timing model holds the arcs of the layout, not the period, so release 3.1's GDS, LEF, Liberty, netlists and
+A timing model holds the arcs of the layout, not the period, so release 4.0's GDS, LEF, Liberty, netlists and
 SPEF are the same for either grade, and only the period in the SDCs differs. Each SDC of the hand-off begins
 by setting ``KVG_PERIOD_PS``, which the functional constraints read, to the period of ``HANDOFF_GRADE``
 (the built grade by default). ``make handoff HANDOFF_GRADE=800 HANDOFF_DIR=build/handoff-800`` on the same
@@ -119,14 +120,14 @@ build gives the 800 MHz SDCs with the same views.
      - SDC period
      - Signed off
    * - 900 MHz
-     - release 3.1 (``make handoff``)
+     - release 4.0 (``make handoff``)
      - 1111 ps
-     - both levels at 1.111 ns (Runs, records 027 and 029)
+     - both levels at 1.111 ns (Runs, records 032 and 033)
    * - 800 MHz
-     - release 3.1, the same files
+     - release 4.0, the same files
      - 1250 ps (``HANDOFF_GRADE=800``)
-     - the timing group of both levels at 1.25 ns on the same layouts: slice +112.7 ps, engine +178.7 ps
-       of setup (Runs, record 027)
+     - the timing group of both levels at 1.25 ns on the same layouts: slice +125.8 ps, engine +169.8 ps
+       of setup (Runs, record 033)
    * - 900 and 800 MHz, release 3.0
      - release 3.0's own build, from commit d661fae
      - 1111 or 1250 ps
@@ -144,6 +145,50 @@ Liberty. The two extractions are not equal. On the layouts of runs/005 and runs/
 the hand-off and the Liberty views carry, hold 51.3 pF of net capacitance for the slice against the
 sign-off's 47.6 pF, and 176.8 against 164.3 pF for the top, about 8% more, with 1 to 2% less resistance. The
 sign-off's timing and the flat timing of runs/007 use the sign-off's extraction.
+
+Outline and pins
+----------------
+
+Release 4.0's engine is 23.76 um narrower and 11.88 um lower than release 3.1's, so the die's floorplan must
+place its new LEF abstract and move the wires to its pins. The function, the ports and their order are
+unchanged. Each edge keeps its ports, and every pin moved along its edge. Pin positions count from the
+engine's lower left corner, at the pin's centre, on the routed engine of the clean build (Runs, record 032).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 12 28 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Release 4.0, um, layers
+     - Release 3.1, um
+   * - West
+     - ``fab_*``
+     - 317
+     - y 121.10 to 145.17, M4 and M6
+     - y 122.26 to 149.10
+   * - East
+     - ``wr_*``
+     - 271
+     - y 119.00 to 151.44, M4 and M6
+     - y 125.07 to 155.24
+   * - North
+     - ``part_*``
+     - 260
+     - x 269.48 to 279.18, M5 and M7
+     - x 281.48 to 290.84
+   * - South
+     - ``desc_*``, ``ring_*``, ``clk``, ``rst_n``, ``scan_*``
+     - 284
+     - x 269.48 to 279.18, M5 and M7
+     - x 281.48 to 290.84
+
+The north and south pins stand in the middle channel (x 269.136 to 279.504 um), the west and east pins on
+the spine (y 114.48 to 159.84 um). Inside the engine the slices' pins kept their edge and layers, but the
+pin placer put them anew on the 0.324 um narrower slice, 14.3 um west to 28.3 um east of their release 3.1
+places; that is inside the hard block and changes nothing for the die. A release 3.1 floorplan of the die
+cannot take release 4.0's LEF unchanged.
 
 Clocks
 ------
@@ -308,8 +353,8 @@ The port clock latency of a clock is the mean arrival at the engine's own regist
 FF on the sign-off's extraction, and prints the table below with the spread of the port registers. The
 sign-off extracts each level once, with the kit's one set of extraction rules, and its TT and FF parasitics
 are copies of that extraction, so the three rows differ only in the cells' Liberty. The figures are that
-target's on release 3.1's layout (Runs, record 027, layouts of commit 6997eb5), with release 3.0's (Runs,
-record 024) beside them. The latency is a property of the layout, not of the period, so an engine used at
+target's on release 4.0's layout (Runs, record 032, layouts of commit 8d47e56), with release 3.1's (Runs,
+record 027) beside them. The latency is a property of the layout, not of the period, so an engine used at
 800 MHz has the figures of its layout.
 
 .. list-table:: Port clock latency
@@ -317,28 +362,29 @@ record 024) beside them. The latency is a property of the layout, not of the per
    :widths: 20 20 20 20 20
 
    * - Corner
-     - ``clk``, ps, release 3.1 (9,085 registers)
-     - ``ring_clk``, ps, release 3.1 (358 registers)
-     - ``clk``, ps, release 3.0
-     - ``ring_clk``, ps, release 3.0
+     - ``clk``, ps, release 4.0 (9,085 registers)
+     - ``ring_clk``, ps, release 4.0 (358 registers)
+     - ``clk``, ps, release 3.1
+     - ``ring_clk``, ps, release 3.1
    * - SS
+     - 418.1
+     - 150.7
      - 433.7
      - 147.9
-     - 435.8
-     - 148.8
    * - TT
+     - 314.2
+     - 107.0
      - 327.0
      - 105.3
-     - 328.9
-     - 105.4
    * - FF
+     - 256.5
+     - 83.5
      - 267.5
      - 82.1
-     - 269.0
-     - 82.2
 
-In release 3.1 the engine's registers on port paths lie within 16 ps of the ``clk`` figure at every corner
-(from 13.0 ps before to 14.2 ps after it at SS). On ``ring_clk`` they spread from 84 ps before to 10 ps after it at SS,
+In release 4.0 the engine's registers on port paths lie within 15 ps of the ``clk`` figure at every corner
+(from 14.1 ps before to 14.2 ps after it at SS). The shorter spine and trunk take about 15 ps off the
+latency at SS. On ``ring_clk`` they spread from 82 ps before to 11 ps after it at SS,
 because some of the ring node's registers, such as that of ``ring_out_valid``, take the clock ahead of the
 node's clock gate.
 
@@ -433,16 +479,21 @@ it at points 2 um apart along the strap. Centres are given from the engine's low
      - Centres in x, um
      - Centres in y, um
    * - VDD
-     - 66 (11 x 6)
-     - 36.2 to 536.2, every 50
-     - 18.1 to 268.1, every 50
+     - 60 (10 x 6)
+     - 49.3 to 499.3, every 50
+     - 12.2 to 262.2, every 50
    * - VSS
-     - 60 (12 x 5)
-     - 11.2 to 561.2, every 50
-     - 43.1 to 243.1, every 50
+     - 55 (11 x 5)
+     - 24.3 to 524.3, every 50
+     - 37.2 to 237.2, every 50
 
-With these bumps the released engine reads 1.64% of static drop on VDD and 1.53% on VSS against the top's
-2.0% share (runs/010, whole sign-off), so the chip's bumps over the engine must be at least this dense. The
+These are release 4.0's bumps. Release 3.1's die had 66 VDD bumps (x 36.2 to 536.2, y 18.1 to 268.1) and 60
+VSS bumps (x 11.2 to 561.2, y 43.1 to 243.1) on the same pitch.
+
+With these bumps release 4.0's engine reads 0.961% of static drop on VDD and 1.062% on VSS against the top's
+2.0% share (runs/032, whole sign-off), with its M8 and M9 straps every 5.4 um, so the chip's bumps over the
+engine must be at least this dense. With the straps every 10.8 um, as in release 3.1, the smaller die read
+1.926% and 1.832% (runs/032), and release 3.1's die read 1.686% and 1.575% (runs/027). The
 earlier grid with M7 on a 10.8 um pitch read 2.10% on each rail (runs/006). One feed point at the centre of
 each bump read 2.32% on VDD and 2.14% on VSS on that grid, and a grid locked to the slices with 48 bumps a
 rail read 2.45% and 2.40% (runs/006).
@@ -502,8 +553,8 @@ Limitations
 -----------
 
 Everything above is built by make from the repository. These limitations stay, each with its figure.
-The sign-off and the project's own checks report nothing open for release 3.1's layout (runs/027, and
-the release runs of runs/029), and ``signoff/pending`` is empty.
+The sign-off and the project's own checks report nothing open for release 4.0's layout (runs/032, and
+the release runs of runs/033), and ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -538,8 +589,8 @@ the release runs of runs/029), and ``signoff/pending`` is empty.
      - Slice setup +45.4 ps at SS against +58.0 ps in release 3.0; the ECO stage's qualification on the engine
        (runs/027, runs/028).
    * - Revision
-     - The ID register reads 0x4B564701 in release 3.1 as in every release before it, so software cannot tell
-       a release 3.1 part from a release 3.0 part by it.
+     - The ID register reads 0x4B564701 in releases 3.0, 3.1 and 4.0, so software cannot tell these parts
+       apart by it; only the outline (section Outline and pins) differs between 3.1 and 4.0.
      - ``make check-spares`` reads 0x01 drawn and in the RTL (runs/027).
    * - Decaps
      - The kit's Liberty has no decap, so the sign-off's power and drop checks do not count them; their

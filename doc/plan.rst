@@ -1203,7 +1203,7 @@ A slice has M1 and M2 rails along the rows, M5 straps across the core and over t
 the macros' M4 supply stripes, and M6 straps, which are the slice's supply pins. Both strap layers are on a
 5.4 um pitch. The top has rails in its rows, M5 straps in the spine on the same pitch, M6 straps in the
 spine on 10.8 um (M6 carries most of the spine's wires and the top draws little current), M7 straps over
-the whole engine, and an M8 and M9 mesh on 10.8 um. Every M7 strap crosses the slices' M6 pins. Each half of
+the whole engine, and an M8 and M9 mesh on 5.4 um (10.8 um up to release 3.1). Every M7 strap crosses the slices' M6 pins. Each half of
 the engine (columns 0 and 1, columns 2 and 3) has its own M7 straps, a thirteenth of its column pitch apart,
 with a VSS and a VDD strap 0.53 um either side of every slice's centre line. The drop check draws a slice's
 current at the middle of each of its M6 strips, and on the first 10.8 um pitch the nearest strap could lie
@@ -2144,6 +2144,13 @@ takes its outline: the engine 548.64 x 274.32 um (150,503 um2) and the slice 133
 bays of 0.864 um. The slice is 0.32 um narrower than release 3.1's and as tall, and its 420 rows start at
 51.8%.
 
+Two faults showed only on the clean build of the chosen outline (Runs, record 032). The drop at the top
+read 1.926% on VDD, 2.167% with the macros at 900 MHz, over the 2.0% share: the same 280 mW on a smaller die
+reaches fewer bumps (60 and 55 a rail instead of 66 and 60). With the M8 and M9 straps twice as dense it
+read 0.961% and 1.062% (review row AR-5). And the engine's metal-only ECO could not change revision bit 1,
+because timing-driven placement had given one of its loads a tie of its own; the placement now holds the
+revision bits' cells until they are replaced (Runs, record 035).
+
 Every trial keeps the specification's floorplan: a 2:1 rectangle, two rows of four slices across the spine,
 the lower row mirrored so every slice pin faces the spine, channels of at most 12 um, fabric pins west, the
 partial link north, the write stream east, descriptors and ring south, the slices routed to M6 and the top
@@ -2212,6 +2219,14 @@ check passed, ``make check-spares`` among them (Runs, record 027). The slice's s
 its hold at FF +5.8 ps, the engine's +39.7 ps and +6.7 ps, and flat +40.0 ps and +5.8 ps. The spares cost
 the slice about 13 ps of setup against release 3.0's layout (section Spare cells and fill). The metal-only
 ECO stage was qualified on a copy of this engine with the revision set to 0x02 and a spare buffer on a spine
-net (Runs, record 028). ``signoff/pending`` is empty. Release 2.0 stays the 800 MHz reference, and releases
-1.0, 1.1, 2.0 and 3.0 are rebuilt from their own commits, as the README says. In the RTL the scan outputs are tied to 0
-and the layout flow stitches the chains.
+net (Runs, record 028).
+
+Release 4.0 is release 3.1's function and grade in the outline of section Area recovery, with no RTL
+change: the engine 548.64 x 274.32 um (150,503 um2) and the slice 133.488 x 114.48 um. From a clean
+checkout of commit 8d47e56, ``make signoff`` built both levels at 1.111 ns, both whole sign-offs passed with
+both outline goals met, and every own check passed (Runs, record 032). The slice's setup at SS is +51.6 ps
+and its hold at FF +6.4 ps, the engine's +30.8 ps and +7.3 ps, and flat +31.5 ps and +6.5 ps; the static
+drop is 0.368% in the slice and 0.961% / 1.062% at the top. The metal-only ECO stage was qualified on
+release 4.0's engine (Runs, record 035) and slice (Runs, record 034). ``signoff/pending`` is empty. Release
+2.0 stays the 800 MHz reference, and releases 1.0, 1.1, 2.0, 3.0 and 3.1 are rebuilt from their own commits,
+as the README says. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.

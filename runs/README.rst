@@ -383,6 +383,17 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - 0
      - 0
      - 15,282 / 150,503 die
+   * - `033 <033-release.rst>`_
+     - e84a002
+     - both
+     - release 4.0 sign-off at the release commit: SIGNOFF PASS, slice 30 and engine 31 passed, faults 12 of 12,
+       lock and record passing; the same layouts at 1.25 ns: slice +0.126, engine +0.170 ns
+     - +0.052 / +0.031
+     - 0
+     - +0.006 / +0.007 (FF)
+     - 0
+     - 0
+     - 15,282 / 150,503 die
    * - `034 <034-slice-metal-eco-40.rst>`_
      - 5b121a6
      - kvg_slice
@@ -396,3 +407,15 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - 15,282 die, as release 4.0
+   * - `035 <035-metal-eco-40.rst>`_
+     - 8d47e56
+     - kvg_top
+     - the engine's metal-only ECO qualified on release 4.0's engine: on 14b7531's build rtl failed on revision
+       bit 1 (one load on a tie of its own, fixed in 8d47e56); on 8d47e56's clean build revision 0x02 and a
+       spare buffer on net4935, 5 nets routed again, no cell changed; frozen, rtl, routing, lvs, drc, timing pass
+     - +0.033
+     - 0
+     - +0.007 (FF)
+     - n/a
+     - 0
+     - 150,503 die

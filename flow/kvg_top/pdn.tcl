@@ -7,8 +7,9 @@ set_voltage_domain -power VDD -ground VSS
 
 # Engine grid
 # Rails on M1 and M2 in the rows, M5 and M6 straps in the spine, and an M7 to M9 mesh over the whole engine.
-# The spine's M6 straps take the M8 and M9 pitch of 10.8 um, since M6 carries most of the spine's horizontal
-# wires and the top draws little current.
+# The spine's M6 straps stand every 10.8 um, since M6 carries most of the spine's horizontal wires and the top
+# draws little current. The M8 and M9 straps stand every 5.4 um: on 10.8 um the smaller die of release 4.0,
+# with the same power over fewer bumps, dropped 1.93% against the top's 2.0% share (runs/032).
 # Each half of the engine has its own M7 straps, a thirteenth of its column pitch apart, with a VSS and VDD
 # pair centred on each slice. The drop check draws a slice's current at the middle of its M6 strips, and on a
 # 10.8 um pitch the nearest M7 strap could lie 5.4 um away, which was over half of the drop (runs/009). The
