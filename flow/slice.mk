@@ -65,7 +65,7 @@ $(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/3_place.odb flow/kvg_slice/clock.tcl $(
 	@cat $(SLICE_BUILD)/reports/cts_summary.txt
 
 # Global and detailed routing, fill
-$(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/4_cts.odb flow/kvg_slice/route.tcl $(SLICE_LATE_FLOW) $(SLICE_SDC)
+$(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/4_cts.odb flow/kvg_slice/route.tcl flow/route_repair.tcl $(SLICE_LATE_FLOW) $(SLICE_SDC)
 	@echo "$(@F): see $(SLICE_BUILD)/$(basename $(@F)).log"
 	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/5_route.log flow/kvg_slice/route.tcl > /dev/null \
 	|| { tail -20 $(SLICE_BUILD)/5_route.log; exit 1; }

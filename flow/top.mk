@@ -85,7 +85,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/kvg_top/clock.tcl flow/kvg_top
 	@tail -5 $(TOP_DIR)/reports/cts_groups.txt; cat $(TOP_DIR)/reports/cts_summary.txt
 
 # Global route with repair, the spine's track use, detailed route to M7 and row fill
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/kvg_top/route.tcl flow/kvg_top/pins.tcl flow/kvg_top/spine_use.tcl \
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/kvg_top/route.tcl flow/route_repair.tcl flow/kvg_top/pins.tcl flow/kvg_top/spine_use.tcl \
 		flow/kvg_top/clock_groups.tcl $(TOP_LATE_FLOW) $(TOP_SDC)
 	@echo "kvg_top: routing, log in $(TOP_DIR)/5_route.log"
 	@$(top_env) KIT_RCX=$(PLATFORM)/rcx_patterns.rules $(pnr_run) flow/kvg_top/route.tcl > $(TOP_DIR)/5_route.log 2>&1 \
