@@ -19,7 +19,7 @@ check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_
 	CHECK_TOP_VIEWS=$(CHECK_TOP_VIEWS)
 
 CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view check-port-cells \
-	check-spares
+	check-spares check-revision
 
 .PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice port-latency area-report
 
@@ -106,6 +106,18 @@ check-spares:
 	  grep -q "^check-spares of $$level: PASS" $$out/run.log || failed=1; \
 	done; \
 	[ $$failed -eq 0 ] && echo "check-spares: PASS" || { echo "check-spares: FAIL"; exit 1; }
+
+# Each revision bit's load pins in the routed engine against synthesis, and its tie against the RTL's value. The
+# routed engine is the sign-off run's DEF, as for check-spares, and synthesis the netlist that the sign-off
+# names as its synth file.
+CHECK_TOP_SYNTH ?= $(BUILD)/kvg_top/synth.v
+
+check-revision:
+	@out=$(CHECK_BUILD)/kvg_top/revision; mkdir -p $$out; \
+	$(check_env) CHECK_TOP_SYNTH=$(CHECK_TOP_SYNTH) $(pnr_run) checks/revision.tcl > $$out/run.log 2>&1; status=$$?; \
+	grep -h "^kvg_top\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
+	[ $$status -eq 0 ] && grep -q "^check-revision: PASS" $$out/run.log \
+	  && echo "check-revision: PASS" || { echo "check-revision: FAIL"; exit 1; }
 
 # Zero-delay cell models for the simulations, from the kit's Liberty functions
 CHECK_MODELS := $(CHECK_BUILD)/models/cells.v

@@ -33,6 +33,16 @@ proc need_file {path} {
     return $path
 }
 
+# The revision that the register file gives u_revision
+proc rtl_revision {register_file} {
+    set rtl [read_file [need_file $register_file]]
+    if {![regexp {kvg_revision\s*#\(\s*\.REVISION\(\s*8'h([0-9a-fA-F]{2})\s*\)\s*\)\s*u_revision} $rtl -> hex]} {
+        fail "no REVISION parameter of u_revision in $register_file"
+        finish
+    }
+    return [expr {"0x$hex"}]
+}
+
 # Reads a level's routed layout from the sign-off run that CHECK_SLICE_DIR or CHECK_TOP_DIR names, with the
 # slice's abstract for the engine, and returns the DEF's path
 proc read_level_layout {level} {

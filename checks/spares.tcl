@@ -179,12 +179,7 @@ puts [format "%s spares: %d of %d groups full, %d spare cells, %.2f%% of %d logi
 if {$level eq "kvg_top"} {
     # A metal fix names its patched copy of the register file, whose revision the layout must now draw.
     set register_file [env_or CHECK_SPARES_RTL rtl/reg_file.sv]
-    set rtl [read_file [need_file $register_file]]
-    if {![regexp {kvg_revision\s*#\(\s*\.REVISION\(\s*8'h([0-9a-fA-F]{2})\s*\)\s*\)\s*u_revision} $rtl -> hex]} {
-        fail "no REVISION parameter of u_revision in $register_file"
-        finish
-    }
-    set value [expr {"0x$hex"}]
+    set value [rtl_revision $register_file]
     set read 0
     for {set bit 0} {$bit < 8} {incr bit} {
         set high [$block findInst revision_hi_$bit]
