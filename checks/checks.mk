@@ -21,9 +21,10 @@ check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_
 CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view check-port-cells \
 	check-spares check-revision
 
-.PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice port-latency area-report
+.PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice port-latency area-report \
+	check-revision-fault
 
-$(CHECKS) check-flat-slice check-clock-slice port-latency: THREADS := $(CHECK_THREADS)
+$(CHECKS) check-revision-fault check-flat-slice check-clock-slice port-latency: THREADS := $(CHECK_THREADS)
 
 # A timing script at one level, one session for each corner and mode: $(1) script, $(2) level, $(3) corners,
 # $(4) modes
@@ -118,6 +119,24 @@ check-revision:
 	grep -h "^kvg_top\|^FAIL\|^Error" $$out/run.log || tail -5 $$out/run.log; \
 	[ $$status -eq 0 ] && grep -q "^check-revision: PASS" $$out/run.log \
 	  && echo "check-revision: PASS" || { echo "check-revision: FAIL"; exit 1; }
+
+# Planted fault of check-revision: a copy of the routed engine with one load pin of a revision bit on a tie of
+# its own, as on the first release 4.0 engine (runs/035). The target passes when the check fails on that pin.
+REVISION_FAULT_BIT ?= 1
+
+check-revision-fault:
+	@out=$(CHECK_BUILD)/kvg_top/revision_fault; mkdir -p $$out/layout; \
+	cp $(CHECK_TOP_DIR)/layout/final.def $$out/layout/final.def \
+	  && pin=$$($(PYTHON) tests/faults/revision_load_on_tie.py $$out/layout/final.def $(REVISION_FAULT_BIT)) \
+	  || { echo "check-revision-fault: FAIL, no fault planted"; exit 1; }; \
+	echo "check-revision-fault: $$pin moved onto a tie of its own"; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-revision CHECK_TOP_DIR=$$out \
+	    CHECK_BUILD=$$out > $$out/check.log 2>&1; then \
+	  echo "check-revision-fault: FAIL, check-revision passed"; exit 1; \
+	fi; \
+	grep "^FAIL\|^kvg_top revision bit $(REVISION_FAULT_BIT):\|^check-revision" $$out/check.log; \
+	grep -q "^FAIL: revision bit $(REVISION_FAULT_BIT): $$pin loads the bit in synthesis" $$out/check.log \
+	  && echo "check-revision-fault: PASS" || { echo "check-revision-fault: FAIL, $$pin not named"; exit 1; }
 
 # Zero-delay cell models for the simulations, from the kit's Liberty functions
 CHECK_MODELS := $(CHECK_BUILD)/models/cells.v
