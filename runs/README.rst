@@ -419,3 +419,15 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - 150,503 die
+   * - `036 <036-revision-check.rst>`_
+     - a73595b
+     - kvg_top
+     - own check of the revision bits' loads against synthesis on release 4.0's engine: passes with release
+       4.0's RTL (9 pins of 8 bits) and on the ECO of runs/035 with 0x02; fails on the checkout's 0x02, on
+       the planted fault and on a pre-fix engine, naming ``_30383_/A3``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 150,503 die, as release 4.0
