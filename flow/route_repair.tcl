@@ -152,10 +152,15 @@ proc repair_on_extracted_wires {hold_corners hold_goal hold_margin setup_margin 
         error [format "route: extracted setup %.1f ps at SS fell under %.1f ps" $setup $setup_floor]
     }
     set added 0
+    set kinds [dict create]
     foreach inst [changed_cells $start] {
         if {![dict exists $start [$inst getName]]} {
             incr added
+            dict incr kinds [[$inst getMaster] getName]
         }
+    }
+    dict for {kind count} $kinds {
+        puts "route: added $count $kind"
     }
     return [list $rounds $added $nets]
 }
