@@ -3,12 +3,14 @@ Integration notes
 
 The KV gather and reduction engine (``kvg_top``) is one hard block of the die, placed four times. It is a
 2:1 rectangle with eight hardened slices (``kvg_slice``) inside, built in ASAP7 at SS, 0.63 V, 100 C, in
-two speed grades: 900 MHz (releases 3.0 and 3.1) and 800 MHz (release 2.0, which a layout of the 900 MHz grade
+two speed grades: 900 MHz (releases 3.0 to 4.1) and 800 MHz (release 2.0, which a layout of the 900 MHz grade
 also meets). Release 3.1 is release 3.0's function with spare cells, a revision field drawn in metal and decaps
 in the fill (section Spare cells and the revision field). Release 4.0 is release 3.1's function and grade in a
 smaller outline (section Outline and pins): the slice is 133.488 x 114.48 um and the engine's die 548.64 x
 274.32 um, against 133.81 x 114.48 um and 572.4 x 286.2 um up to release 3.1 (specification, sections
-Clocking and floorplan and Area recovery). Its ports and registers are specified in the interface notes (Interfaces of the KV
+Clocking and floorplan and Area recovery). Release 4.1 is release 4.0's function, grade and outline on new
+base layers of both levels, with the slice's hold repaired on extracted wires (specification, section Repair
+after routing) and the ID register's revision at 0x02. Its ports and registers are specified in the interface notes (Interfaces of the KV
 gather engine), and its design, budgets and reset lengths in the specification (KV gather and reduction
 engine).
 
@@ -530,10 +532,11 @@ with its own sign-off configuration (``signoff/kvg_top_metal_eco.toml``), whose 
 base layers. A fix inside the slice changes all eight placements, since they share one layout, and the
 engine's flat timing and sign-off run again on the slice's new views.
 
-The ID register reads 0x4B5647 in bits 31:8 and the revision in bits 7:0. In release 3.1 the revision comes
-from eight pairs of tie cells (``revision_hi_K`` and ``revision_lo_K``), the bit's net on one of each pair, so
-that a fix can change it in metal. Software cannot tell release 3.1 from 3.0 by the ID register, since both
-read 0x01.
+The ID register reads 0x4B5647 in bits 31:8 and the revision in bits 7:0. From release 3.1 on the revision
+comes from eight pairs of tie cells (``revision_hi_K`` and ``revision_lo_K``), the bit's net on one of each
+pair, so that a fix can change it in metal. Release 4.1 has new base layers in release 4.0's outline and
+reads 0x02, so software reads the revision to tell a release 4.1 part from a release 4.0 part, which has the
+same outline and reads 0x01. Releases up to 4.0 can't be told apart by the ID register.
 
 .. list-table::
    :header-rows: 1
@@ -545,9 +548,12 @@ read 0x01.
    * - 1.0, 1.1, 2.0, 3.0
      - 0x01
      - A constant in the RTL
-   * - 3.1
+   * - 3.1, 4.0
      - 0x01
      - Eight revision cells, drawn in metal
+   * - 4.1
+     - 0x02
+     - Eight revision cells, drawn in metal, on new base layers
 
 Limitations
 -----------
@@ -589,9 +595,11 @@ the release runs of runs/033), and ``signoff/pending`` is empty.
      - Slice setup +45.4 ps at SS against +58.0 ps in release 3.0; the ECO stage's qualification on the engine
        (runs/027, runs/028).
    * - Revision
-     - The ID register reads 0x4B564701 in releases 3.0, 3.1 and 4.0, so software cannot tell these parts
-       apart by it; only the outline (section Outline and pins) differs between 3.1 and 4.0.
-     - ``make check-spares`` reads 0x01 drawn and in the RTL (runs/027).
+     - The ID register reads 0x4B564701 in releases 1.0 to 4.0, so software cannot tell these parts apart by
+       it; only the outline (section Outline and pins) differs between 3.1 and 4.0. Release 4.1 reads
+       0x4B564702.
+     - ``make check-spares`` and ``make check-revision`` read 0x02 drawn and in the RTL, with the loads of
+       each bit as synthesized (release 4.1's clean build).
    * - Decaps
      - The kit's Liberty has no decap, so the sign-off's power and drop checks do not count them; their
        capacitance and leakage come from the kit's transistor models. No dynamic drop analysis was run, so

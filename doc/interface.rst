@@ -646,9 +646,10 @@ bit.
    * - 0x004
      - ID
      - R
-     - 0x4B564701
+     - 0x4B564702
      - Identification. Bits [31:8] read 0x4B5647, and bits [7:0] are the revision, which is drawn in metal so
-       that a fix in metal alone can change it. It reads 0x01 in every release up to 3.1.
+       that a fix in metal alone can change it. It reads 0x02 in release 4.1 and 0x01 in every release up to
+       4.0, so software reads it to tell release 4.1 from the earlier ones.
    * - 0x008
      - HEAD_GROUP
      - R/W

@@ -1846,10 +1846,27 @@ net's pin connection from one tie to the other, in metal alone. Such a fix carri
 ``REVISION`` value in ``eco/``, and its sign-off compares the layout with the patched RTL (the rtl check),
 since the synthesis netlist of the base still holds the old value. ``make check-spares`` takes the expected
 value from the RTL of the checkout it runs in, the patched copy for a fix. The pairs are FIXED and dont_touch, so
-repair cannot buffer or clone their nets, and the fill leaves them in place. The value is 0x01 in release 3.1,
-as in every release before it, because the release keeps the ID register's value. Software therefore can't
-tell a release 3.1 part from a release 3.0 part by the ID register, and the integration notes list the value
-by release. Synthesis keeps the revision cells through one setting of the synthesis script, which keeps the
+repair cannot buffer or clone their nets, and the fill leaves them in place. The revision changes where a release has
+base layers of its own, and a metal fix on a release's base moves it on from that release's value.
+
+.. list-table:: The ID register by release
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Release
+     - ID
+     - Base layers
+   * - 1.0, 1.1, 2.0, 3.0, 3.1, 4.0
+     - 0x4B564701
+     - Laid out anew in 1.0, 2.0, 3.0, 3.1 and 4.0, and release 1.1 by a fix on 1.0's layout; the revision kept
+       its value
+   * - 4.1
+     - 0x4B564702
+     - New, in release 4.0's outline (section Repair after routing)
+
+Software reads the revision to tell release 4.1 from the earlier ones. It can't tell releases 1.0 to 4.0
+apart by the ID register, since their revision stayed 0x01, and the integration notes list the value by
+release. Synthesis keeps the revision cells through one setting of the synthesis script, which keeps the
 module with its ports, and the layout flow fails if the eight pairs are not found.
 
 Decoupling fill
@@ -2155,6 +2172,200 @@ Every trial keeps the specification's floorplan: a 2:1 rectangle, two rows of fo
 the lower row mirrored so every slice pin faces the spine, channels of at most 12 um, fabric pins west, the
 partial link north, the write stream east, descriptors and ring south, the slices routed to M6 and the top
 to M7, and the slices at 52%.
+
+Repair after routing
+--------------------
+
+Release 4.0 repairs the slice's hold on global-route estimates alone: the route stage pads hold paths after
+``estimate_parasitics -global_routing``, routes in detail and stops. In trial T1 of section Area recovery
+that left the partial link's input register ``part_data_q[119]`` at +10 ps on global routes and at -8.5 ps
+at FF after extraction, on the netlist and scripts of the release (Runs, record 031). The register sits on a
+clock branch that arrives 45 ps after the mean arrival that its port budget counts from, and the estimate
+missed its wire by 20 ps. The engine has repaired hold on extracted wires since release 2.0, because its
+estimates of the clock groups came out up to 60 ps off. Release 4.1 gives the slice the same stage, by one
+procedure that both levels share, on new base layers of both levels in release 4.0's outline and at the same
+900 MHz grade. Its only RTL change is the revision field, 0x02 (section Revision field). Nothing else in the
+function changes, and the bench, the locked limits, the outline goals, the spares, the revision cells and the
+decaps stay as in release 4.0.
+
+The flow's extraction against the sign-off's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A repair in the flow must leave enough margin to cover how far the flow's extraction and timing read from
+the sign-off's. ``make extraction-gap`` times a routed slice in the flow's own session (both corners, the
+flow's SPEF) and pairs every endpoint with the sign-off's slack of the same pin and check. On release 4.0's
+slice (Runs, record 037) it gives, as the sign-off's slack minus the flow's:
+
+.. list-table:: Release 4.0's slice, the flow against the sign-off, ps
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Endpoints
+     - Flow worst
+     - Sign-off worst
+     - Mean gap
+     - Lowest gap
+     - Highest gap
+   * - Hold at FF, worst 100
+     - +5.1
+     - +6.4
+     - -0.2
+     - -2.7
+     - +1.3
+   * - Hold at FF, under 20 ps (4,465)
+     -
+     -
+     - -0.3
+     - -2.8
+     - +4.7
+   * - Hold at FF, all 12,899
+     -
+     -
+     - +0.1
+     - -4.8
+     - +16.7
+   * - Setup at SS, worst 100
+     - +43.3
+     - +51.6
+     - +11.6
+     - +1.0
+     - +27.8
+
+Most of it is the extraction: the flow's holds 8.7% more capacitance than the sign-off's, which makes setup
+pessimistic and moves hold either way by up to 2.8 ps where it is short. Loading one corner a session, the
+port reference register and the cut resistances account for under 0.4 ps on the worst paths (the flow
+already writes the sign-off's cut resistances into its database through the kit's RC script). The rest is the
+flow's timer, which reads some wide AND-OR arcs faster than the tables, and errs on the safe side.
+
+So the repair ends when the flow's worst hold at SS and FF is at least 3 ps, which covers the 2.8 ps that the
+flow read above the sign-off on every endpoint under 20 ps, and it pads the paths that it repairs to 5 ps,
+so that the wires it adds can shift a path by 2 ps before that path drops under 3 ps again. Setup at SS keeps
+5 ps, as on global routes. The flow never read setup more than 4.9 ps above the sign-off, and only on port
+paths with over 150 ps to spare.
+
+The repair
+~~~~~~~~~~
+
+After detailed routing each round extracts with the kit's rules, reads the constraints again (the port
+budgets count from the mean arrival on the extracted tree) and measures hold at SS and FF, setup at SS and
+the pins over their slew, load or fan-out limits. A round that finds hold short or a pin over a limit:
+
+* pads the hold paths to 5 ps with the kit's delay cells and buffers, which only this repair and the one on
+  global routes may take, without taking setup under 5 ps;
+* mends slew, load and fan-out on the nets that the padding changed;
+* resizes cells in place where setup at SS fell under 5 ps, without moving any;
+* legalizes, removes the wires of every net of a new, moved or resized cell, and routes those nets, and only
+  those, again with the global and the detailed router.
+
+It never touches the clock nets, the macros, the spares and revision cells (FIXED and dont_touch), the
+port nets and their port buffers (held for the rounds), other dont_touch cells, or the scan order, which
+no repair changes. The port buffers are held because in the first trial of this stage, hold repair resized
+the partial link's port buffer ``input3440`` into a delay cell, which then drove its register at 0.40 ns of
+slew against the 0.32 ns limit. Delay cells in front of a port buffer would stand at the pin, as the
+engine's did in release 3.0 (section Floorplan).
+
+The stage runs at most four repair rounds. It fails if hold at SS or FF is still under 3 ps, or a pin over a
+limit, after the fourth, and it fails if setup at SS ends under 5 ps and under what it was before the first
+round. It prints each round's worst hold and setup, the nets routed again and the cells added by kind.
+
+Hold on global routes
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0's route stage pads hold to 10 ps on global routes. With the repair on extracted wires behind it,
+that margin can be less. Each outline below was routed three times from the same clock tree database, with
+the global-route margin at 10, 5 and 0 ps and the repair on extracted wires as above (Runs, record 038).
+
+.. list-table:: Global-route hold margin, same netlist and tree
+   :header-rows: 1
+   :widths: 16 10 14 14 14 14 18
+
+   * - Outline
+     - Margin
+     - Extracted hold, first round
+     - Cells added on extracted wires
+     - Hold cells
+     - Logic cells
+     - Final setup SS / hold FF
+   * - Release 4.0
+     - 10 ps
+     - +5.1
+     - 0
+     - 3,825
+     - 34,187
+     - +43.3 / +5.1
+   * - Release 4.0
+     - 5 ps
+     - +5.2
+     - 0
+     - 3,348
+     - 33,912
+     - +41.0 / +5.2
+   * - Release 4.0
+     - 0 ps
+     - +5.0
+     - 0
+     - 3,641
+     - 34,044
+     - +44.0 / +5.0
+   * - T1
+     - 10 ps
+     - -11.9
+     - 427
+     - 3,917
+     - 34,981
+     - +38.3 / +9.8
+   * - T1
+     - 5 ps
+     - +0.3
+     - 456
+     - 3,818
+     - 34,884
+     - +37.1 / +9.8
+   * - T1
+     - 0 ps
+     - -2.2
+     - 511
+     - 3,751
+     - 34,842
+     - +38.0 / +9.8
+
+On both outlines the stage ends with the same hold, and a margin of 0 leaves 140 to 180 fewer hold cells
+than 10 ps, although 5 ps on the release's outline came out lower still: the count moves by a few hundred
+cells from one route to the next, since the clock tree stage already pads hold to 10 ps and the global
+routes decide little. Release 4.1 takes a margin of 0 on global routes, so that repair there only mends what
+misses, and the margin is kept on extracted wires, as in the engine.
+
+What the levels share
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/route_repair.tcl`` holds the extraction, the cell snapshots, the routing of changed nets, the port
+nets and the rounds, and both route stages source it. Each level keeps its differences where they are used:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Slice
+     - Engine
+   * - Routing layers
+     - M2 to M6
+     - M2 to M7
+   * - Before the rounds
+     - Nothing
+     - Delay matching of the clock groups to the slices' views, in rounds of its own
+   * - Constraints in the rounds
+     - The functional constraints, read again after each extraction
+     - A copy with 12 ps of port hold margin (section Floorplan), read once before the rounds
+   * - Hold goal and padding
+     - 3 ps and 5 ps at SS and FF
+     - 0.2 ps and 0.5 ps at SS and FF, beyond the port margin
+   * - Setup kept at SS
+     - 5 ps
+     - 0 ps
+   * - Hold on global routes
+     - Misses only
+     - None
 
 State of the implementation
 ---------------------------
