@@ -217,3 +217,26 @@ area-report:
 	  grep -E "^(kvg_|region|lanes|core|margin|slices|spine|west|outer|middle|east|area_report|FAIL)" $$out/run.log; \
 	done; \
 	exit $$failed
+
+# The flow's extraction and timing session against the sign-off's, endpoint by endpoint, on a routed slice:
+# each side's worst hold endpoints at FF and setup endpoints at SS, with the other side's slack of the same
+# endpoint. Settings of the session for a diagnosis (GAP_CORNERS, GAP_SPEF, GAP_CUTS and the others in
+# checks/extraction_gap.tcl) pass through the environment.
+EXTRACTION_GAP_SLICE ?= $(BUILD)/kvg_slice
+EXTRACTION_GAP_SIGNOFF ?= $(CHECK_SLICE_DIR)
+EXTRACTION_GAP_OUT ?= $(CHECK_BUILD)/kvg_slice/extraction_gap
+EXTRACTION_GAP_COUNT ?= 100
+
+.PHONY: extraction-gap
+extraction-gap: THREADS := $(CHECK_THREADS)
+
+extraction-gap:
+	@mkdir -p $(EXTRACTION_GAP_OUT); rm -f $(EXTRACTION_GAP_OUT)/slacks.tsv
+	@$(slice_env) GAP_SLICE_DIR=$(EXTRACTION_GAP_SLICE) GAP_OUT=$(EXTRACTION_GAP_OUT) \
+	  $(pnr_run) checks/extraction_gap.tcl > $(EXTRACTION_GAP_OUT)/run.log 2>&1 \
+	  || { grep -h "^FAIL\|^Error\|^extraction_gap" $(EXTRACTION_GAP_OUT)/run.log || tail -5 $(EXTRACTION_GAP_OUT)/run.log; \
+	       echo "extraction_gap: FAIL"; exit 1; }
+	@! $(pnr_unmatched) $(EXTRACTION_GAP_OUT)/run.log || { echo "extraction_gap: FAIL"; exit 1; }
+	@grep -h "^extraction_gap" $(EXTRACTION_GAP_OUT)/run.log
+	@$(PYTHON) checks/extraction_gap.py --flow $(EXTRACTION_GAP_OUT)/slacks.tsv --signoff $(EXTRACTION_GAP_SIGNOFF) \
+	  --layout $(EXTRACTION_GAP_SLICE)/final.def --count $(EXTRACTION_GAP_COUNT) --detail $(EXTRACTION_GAP_OUT)/endpoints.tsv
