@@ -11,8 +11,8 @@ set sdc constraints/kvg_slice/func.sdc
 
 # Port reference
 # GAP_REFERENCE names the register clock pin that the port budgets count from, in place of the one nearest the
-# mean arrival, which the sign-off's helper picks anew in each session. The helper also propagates the clocks,
-# so that is done here in its place.
+# mean arrival, which the sign-off's port reference script picks anew in each session. That script also
+# propagates the clocks, so this does it in its place.
 set reference [env_or GAP_REFERENCE ""]
 proc read_constraints {} {
     if {$::reference eq ""} {
