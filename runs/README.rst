@@ -419,3 +419,16 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - 150,503 die
+   * - `037 <037-extraction-gap.rst>`_
+     - c6addfe
+     - kvg_slice
+     - the flow's extraction and timing session against the sign-off's on release 4.0's slice, endpoint by
+       endpoint (``make extraction-gap``): gap on the worst 100 hold at FF -0.2 ps mean, -2.7 ps lowest;
+       setup at SS +11.6 ps mean; the extraction holds 8.7% more capacitance; margins 5 ps hold (FF), 5 ps
+       setup (SS)
+     - +0.043 flow / +0.052 sign-off
+     - 0
+     - +0.005 / +0.006 (FF)
+     - n/a
+     - n/a
+     - as 032
