@@ -162,8 +162,8 @@ takes both sessions' files.
      - -16.6
 
 Holding ``scan_en`` at 0, reading the SPEF for each corner by name, reading it again after the constraints,
-and reading the constraints once, after the SPEF, moved no endpoint's slack by 0.01 ps or more. Holding ``scan_en`` only
-removes the scan enable pins.
+and reading the constraints once, after the SPEF, moved no endpoint's slack by 0.01 ps or more. Holding
+``scan_en`` only removes the scan enable pins.
 
 Split endpoint by endpoint on the released session's sets, the gap is the extraction's part (the sign-off's
 SPEF in the flow's session), the part of the session and port reference (one corner a session with the
@@ -229,10 +229,10 @@ and 34.5 ps less setup, and never more than 0.9 ps more. Output ports (+7.9 to +
 through the wide AND-OR cells carry it. On ``u_merge.u_exp.factor[0]$_DFFE_PP_/D`` the flow's timer gives
 40.6 ps of hold, while a diagnostic session in OpenROAD's timer on the sign-off's layout and SPEF gives 56.9 ps,
 the sign-off's own figure. The difference sits in two AO332x1 cells, whose A2-to-Y fall the flow's timer
-reads as 13.5 and 13.9 ps against 21.4 and 22.3 ps. The kit's tables for that arc give 23.0 to 31.6 ps at
-the path's slew and load over the cell's 18 conditions (21.8 to 30.0 ps after the 0.95 early derate), so the
-flow's timer reads it faster than any of them. That errs on the safe side for both checks and costs only
-padding. We did not trace it further.
+reads as 13.5 and 13.9 ps against 21.4 and 22.3 ps. The kit's tables for that arc (18 conditions and the
+default) give 23.0 to 31.6 ps at the path's slew and load, 21.8 to 30.0 ps after the 0.95 early derate, and
+no less than 15.8 ps after it even at the tables' lightest load, so the flow's timer reads the arc faster than
+any of them. That errs on the safe side for both checks and costs only padding. We did not trace it further.
 
 Cut resistances
 ---------------
