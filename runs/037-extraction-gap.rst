@@ -289,14 +289,14 @@ Margins for the repair on extracted wires
 Hold at FF: 5 ps in the flow. A repair leaves the endpoints it fixes at its margin, so the margin has to cover
 the gap of any endpoint that may end there, and those cannot be told apart beforehand. On release 4.0 the
 sign-off reads up to 2.7 ps less than the flow on the worst 100, 2.8 ps on every endpoint under 20 ps, and
-4.8 ps at most on any endpoint. 5 ps covers the worst of these. The lowest gaps are on the input registers of
-the partial link and the fabric responses and on the register file's write data, the class of T1's -8.5 ps
-register. On release 4.0 the flow's worst hold at FF is +5.1 ps, so the repair would add nothing there.
+4.8 ps at most on any endpoint. 5 ps covers the worst of these. The lowest gaps are on the merge lanes'
+``lane_y`` registers, the register file's write data and the input registers of the partial link and the
+fabric responses, the class of T1's -8.5 ps register. On release 4.0 the flow's worst hold at FF is +5.1 ps, so the repair would add nothing there.
 
 Setup at SS: 5 ps, as the route stage's repair already takes. The flow reads less setup than the sign-off on
-every endpoint within 150 ps of slack, but up to 4.9 ps more on the partial link's input registers
-(``part_data_q``, 155 to 211 ps in the flow). Hold padding lands on such port paths, and 5 ps keeps them
-covered when it eats into their setup.
+every endpoint within 150 ps of slack, but up to 4.9 ps more on 132 endpoints with 158 ps or more, most of
+all on the partial link's input registers (``part_data_q``). Hold padding lands on such port paths, and 5 ps
+keeps them covered when it eats into their setup.
 
 Both margins rest on one layout. A layout whose critical paths run through other cells, or an outline with
 other wire lengths, can move the extraction's part.
