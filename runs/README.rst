@@ -444,3 +444,15 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - n/a
      - as 032
+   * - `038 <038-route-repair-trials.rst>`_
+     - 2187e1a
+     - kvg_slice
+     - the slice's hold repair on extracted wires: on trial T1's outline the -8.8 ps at FF of runs/031 is
+       repaired in one round (427 cells at a 10 ps global-route margin, 511 at 0), and the sign-off's timing group
+       passes (+9.5 ps at FF); global-route margins 10, 5 and 0 ps on two outlines, 0 taken
+     - +0.053
+     - 0
+     - +0.010 (FF)
+     - n/a
+     - 0
+     - 15,282 die, as release 4.0
