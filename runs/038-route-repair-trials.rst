@@ -31,7 +31,8 @@ extraction finds the same miss. One round repairs it:
    route: hold repair on extracted wires: 1 rounds, 427 cells added, 851 nets routed again
 
 With release 4.1's margin of 0 ps the first extraction reads -2.2 ps, and the round adds 477 HB1xp67 and 34
-HB2xp67 (511 cells, 1,026 nets routed again). The sign-off's timing group passes on both:
+HB2xp67 (511 cells, 1,026 nets routed again). The sign-off's timing group passes on both. (Runs, record 031 gives -8.5 ps for T1, the flow's final report at
+FF; the sign-off's timing run of that trial read -8.8 ps.)
 
 .. list-table:: T1's slice, sign-off timing group
    :header-rows: 1
