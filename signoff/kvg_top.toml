@@ -128,6 +128,16 @@ says = "FAIL: wr_valid: first cell"
 release = true
 needs = ["build/checks/inputs/kvg_top/layout/final.def", "build/kvg_slice/views/kvg_slice.lef"]
 
+# Revision loads: the last load pin of revision bit 1 moved onto a tie cell of its own, of the bit's value, as
+# placement did on the first engine of release 4.0's outline
+[[fault]]
+name = "revision_load_on_tie"
+build = "python3 tests/faults/revision_load_on_tie.py build/checks/inputs/kvg_top/layout/final.def 1"
+command = "make --no-print-directory check-revision CHECK_RUNS=build/checks/inputs"
+says = "loads the bit in synthesis and sits on"
+release = true
+needs = ["build/checks/inputs/kvg_top/layout/final.def", "build/kvg_top/synth.v", "build/kvg_slice/views/kvg_slice.lef"]
+
 # Spares: one input of a spare gate in the engine's spine taken off its tie cell
 [[fault]]
 name = "spare_input_untied"
