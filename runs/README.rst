@@ -456,3 +456,15 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - 15,282 die, as release 4.0
+   * - `039 <039-clean-signoff.rst>`_
+     - 5bf2e8b
+     - both
+     - release 4.1 from a clean checkout, ``make signoff``: SIGNOFF PASS at both levels, CHECKS PASS with
+       check-revision (0x02, 8 load pins as synthesized), 56 min 44 s; slice +52.2 / +6.3 ps, engine +53.0 /
+       +6.4 ps, flat +23.6 / +6.4 ps; the slice's repair on extracted wires found nothing to mend
+     - +0.053
+     - 0
+     - +0.006 (FF)
+     - n/a
+     - 0
+     - 150,503 die, 15,282 slice
