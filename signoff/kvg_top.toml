@@ -96,12 +96,13 @@ command = "make --no-print-directory xcheck"
 says = "xcheck: fab_req_valid unknown"
 
 # LEF against GDS: the engine's abstract with one pin a track off its shape in the layout, on whichever layer
-# the pin placer gave it
+# the pin placer gave it. On release 4.1's engine the moved shape lands on the next pin's (scan_in[10]), and the
+# check names the pin by its label, which then lies on none of its shapes.
 [[fault]]
 name = "engine_lef_pin_moved"
 build = '''python3 -c "import re; p='build/kvg_top/views/kvg_top.lef'; s=open(p).read(); m=re.search(r'(PIN desc_data\[0\]\n(?:.*\n)*?\s*RECT\s+)([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)', s); v=[float(x) for x in m.groups()[1:]]; open(p, 'w').write(s[:m.start(2)] + '%.3f %g %.3f %g' % (v[0] + 0.144, v[1], v[2] + 0.144, v[3]) + s[m.end(5):])"'''
 command = "make --no-print-directory check-lef"
-says = "FAIL: pin desc_data[0]: M"
+says = "FAIL: pin desc_data[0]"
 release = true
 needs = ["build/kvg_top/views/kvg_top.lef", "build/kvg_top/final.gds", "build/kvg_slice/views/kvg_slice.lef",
     "build/kvg_slice/final.gds"]
