@@ -145,7 +145,8 @@ METAL_ECO_DIR ?= $(BUILD)/kvg_top_metal_eco
 METAL_ECO_START := $(METAL_ECO_DIR)/start
 # The RTL of the change, for the sign-off's RTL check: the patches of METAL_ECO_PATCHES applied to a copy
 METAL_ECO_PATCHES ?= eco/revision_02.patch
-METAL_ECO_FROZEN := signoff/kvg_top_metal_eco.frozen.toml
+METAL_ECO_LIST := $(basename $(notdir $(METAL_ECO_CHANGES)))
+METAL_ECO_FROZEN := signoff/kvg_top_metal_eco.$(METAL_ECO_LIST).frozen.toml
 
 .PHONY: top-metal-eco top-metal-eco-rtl
 top-metal-eco: $(METAL_ECO_DIR)/final.gds $(METAL_ECO_DIR)/frozen.ok top-metal-eco-rtl

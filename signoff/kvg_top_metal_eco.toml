@@ -1,5 +1,5 @@
 # kvg_top metal-only ECO: the routed engine rewired by make top-metal-eco, against its own start
-include = ["signoff/kvg_top.limits.toml", "signoff/kvg_top.common.toml", "signoff/kvg_top_metal_eco.frozen.toml"]
+include = ["signoff/kvg_top.limits.toml", "signoff/kvg_top.common.toml", "signoff/kvg_top_metal_eco.$changes.frozen.toml"]
 # The RTL with the ECO's patches from eco/, which make top-metal-eco copies and patches into the ECO's folder
 design = "$build/kvg_top_metal_eco/kvg_top.json"
 patience = 4
@@ -7,6 +7,8 @@ patience = 4
 [vars]
 build = "build"
 period_ps = "1111"
+# Each change list has its own [frozen] section, as the slice's lists do, since a section holds for one start.
+changes = "revision_02_spine_buffer"
 
 # The ECO makes no new netlist: synth is the start's, which the rtl check does not read.
 [files]
