@@ -24,11 +24,13 @@ endef
 
 # The [frozen] section from the start and the final DEF, against the committed one: $(1) the ECO's folder,
 # $(2) the committed section, $(3) the make target. The sign-off reads the committed section, so a change of
-# layers or kept items must be committed to pass.
+# layers or kept items must be committed to pass. The section is no prerequisite where it is missing, so that a
+# new list's stage still writes its first one.
 define metal_eco_frozen
 @$(PYTHON) flow/frozen_toml.py --start-def $(1)/start/final.def --final-def $(1)/final.def \
   --tech-lef $(KIT_TECH_LEF) --nets $(1)/reports/metal_eco_nets.txt --changes $(1)/reports/metal_eco_changes.txt \
   --start '$(patsubst $(BUILD)/%,$$build/%,$(1)/start/final.def)' --target $(3) $(1)/frozen.toml
+@test -f $(2) || (echo "no committed section $(2): check the list against its start, then commit $(1)/frozen.toml"; exit 1)
 @diff -u $(2) $(1)/frozen.toml || (echo "$(1)/frozen.toml differs from $(2)"; exit 1)
 @touch $(1)/frozen.ok
 endef

@@ -203,7 +203,7 @@ $(SLICE_METAL_ECO_DIR)/final.odb: $(SLICE_METAL_ECO_DIR)/5_route.odb flow/kvg_sl
 $(SLICE_METAL_ECO_DIR)/final.gds: $(SLICE_METAL_ECO_DIR)/final.odb flow/stream_gds.py
 	$(call slice_gds,$(SLICE_METAL_ECO_DIR))
 
-$(SLICE_METAL_ECO_DIR)/frozen.ok: $(SLICE_METAL_ECO_DIR)/final.odb flow/frozen_toml.py $(SLICE_METAL_ECO_FROZEN)
+$(SLICE_METAL_ECO_DIR)/frozen.ok: $(SLICE_METAL_ECO_DIR)/final.odb flow/frozen_toml.py $(wildcard $(SLICE_METAL_ECO_FROZEN))
 	$(call metal_eco_frozen,$(SLICE_METAL_ECO_DIR),$(SLICE_METAL_ECO_FROZEN),slice-metal-eco)
 
 $(SLICE_METAL_ECO_DIR)/kvg_slice.json: designs/kvg_slice.json $(SLICE_RTL) $(SLICE_METAL_ECO_PATCHES)

@@ -171,7 +171,7 @@ $(METAL_ECO_DIR)/final.odb: $(METAL_ECO_DIR)/6_metal_eco.odb flow/kvg_top/final.
 $(METAL_ECO_DIR)/final.gds: $(METAL_ECO_DIR)/final.odb flow/stream_gds.py flow/kvg_top/merge_gds.py
 	$(call top_gds,$(METAL_ECO_DIR))
 
-$(METAL_ECO_DIR)/frozen.ok: $(METAL_ECO_DIR)/final.odb flow/frozen_toml.py $(METAL_ECO_FROZEN)
+$(METAL_ECO_DIR)/frozen.ok: $(METAL_ECO_DIR)/final.odb flow/frozen_toml.py $(wildcard $(METAL_ECO_FROZEN))
 	$(call metal_eco_frozen,$(METAL_ECO_DIR),$(METAL_ECO_FROZEN),top-metal-eco)
 
 $(METAL_ECO_DIR)/kvg_top.json: designs/kvg_top.json $(TOP_RTL) $(METAL_ECO_PATCHES)
