@@ -173,7 +173,7 @@ slice-ci: slice-place
 # stage saves its database as 5_route in its own folder, the name that the slice's final stage reads, so that
 # the final database, GDS and views come from the slice's own scripts.
 SLICE_METAL_ECO_START_DIR ?=
-SLICE_METAL_ECO_CHANGES ?= eco/slice_spare_flop_40.txt
+SLICE_METAL_ECO_CHANGES ?= eco/slice_spare_flop_41.txt
 SLICE_METAL_ECO_DIR ?= $(BUILD)/kvg_slice_metal_eco
 SLICE_METAL_ECO_PATCHES ?=
 SLICE_METAL_ECO_LIST := $(basename $(notdir $(SLICE_METAL_ECO_CHANGES)))

@@ -7,7 +7,7 @@ design = "$build/kvg_slice_metal_eco/kvg_slice.json"
 build = "build"
 period_ps = "1111"
 # Each change list has its own [frozen] section, since the layers and the clocked cells follow the list and its base.
-changes = "slice_spare_flop_40"
+changes = "slice_spare_flop_41"
 
 # The ECO makes no new netlist: synth is the start's, which the rtl check does not read.
 [files]
