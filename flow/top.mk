@@ -140,11 +140,11 @@ top-signoff: $(TOP_DIR)/final.gds
 # final.odb, final.def and synth.v. They are copied into the stage's own folder, which the sign-off's [frozen]
 # section then names as its start, and the copy is read-only.
 METAL_ECO_START_DIR ?=
-METAL_ECO_CHANGES ?= eco/revision_02_spine_buffer.txt
+METAL_ECO_CHANGES ?= eco/revision_03_spine_buffer.txt
 METAL_ECO_DIR ?= $(BUILD)/kvg_top_metal_eco
 METAL_ECO_START := $(METAL_ECO_DIR)/start
 # The RTL of the change, for the sign-off's RTL check: the patches of METAL_ECO_PATCHES applied to a copy
-METAL_ECO_PATCHES ?= eco/revision_02.patch
+METAL_ECO_PATCHES ?= eco/revision_03.patch
 METAL_ECO_LIST := $(basename $(notdir $(METAL_ECO_CHANGES)))
 METAL_ECO_FROZEN := signoff/kvg_top_metal_eco.$(METAL_ECO_LIST).frozen.toml
 

@@ -8,7 +8,7 @@ patience = 4
 build = "build"
 period_ps = "1111"
 # Each change list has its own [frozen] section, as the slice's lists do, since a section holds for one start.
-changes = "revision_02_spine_buffer"
+changes = "revision_03_spine_buffer"
 
 # The ECO makes no new netlist: synth is the start's, which the rtl check does not read.
 [files]
