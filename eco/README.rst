@@ -33,9 +33,8 @@ routing layers, and the recipes that they share are in ``flow/metal_eco.mk``.
      - ``signoff/kvg_top_metal_eco.toml``
      - ``signoff/kvg_slice_metal_eco.toml``
    * - ``[frozen]`` section
-     - ``signoff/kvg_top_metal_eco.frozen.toml``
-     - ``signoff/kvg_slice_metal_eco.LIST.frozen.toml``, where ``LIST`` is the change list's name without
-       ``.txt``
+     - ``signoff/kvg_top_metal_eco.LIST.frozen.toml``
+     - ``signoff/kvg_slice_metal_eco.LIST.frozen.toml``
 
 The start is copied into the result's folder and made read-only, since the sign-off's ``[frozen]`` section
 names it. Only the nets that the list touches lose their wires and are routed again. The stage fails if a
@@ -46,15 +45,18 @@ holds the layers that the fix does not reach. A cell whose clock pin the list mo
 tree, and the section allows that one change by name (``except``). Its header holds the SHA-256 of the
 start's ``final.def``, so a list run on any other start fails there. A rebuild of the same release that
 differs in any byte fails as well, and its list must then be checked against the new start before the
-section is written again.
+section is written again. ``LIST`` is the change list's name without ``.txt``. A list that has no committed
+section yet still runs its stage, and make then stops and names the section to commit.
 
 That last point matters because a list names synthesized nets (``_05810_``), clock leaves and chain places
 of one routed build, and a later release can reuse those names for other wires. Release 4.0's slice still
 has ``clknet_leaf_62__06563_`` and ``u_writeout.page_active``, so the list for release 3.1 ran on it without
 an error (runs/034). On release 4.0, though, that leaf drives ``u_fetch.beat_count`` registers 20 um away,
-and ``page_active`` is no longer followed by ``half_state[1][1]`` on the chain. Each slice list therefore has
-its own section, and make passes the list's name to the sign-off (``-D changes=LIST``). A run of the
-sign-off without ``-D changes`` reads the section of ``slice_spare_flop_40.txt``.
+and ``page_active`` is no longer followed by ``half_state[1][1]`` on the chain. Each list of either level
+therefore has its own section. Make passes the slice list's name to the slice's sign-off (``-D
+changes=LIST``), and the engine's sign-off, which is run by hand, needs the same option for any list but the
+default. Without it the sign-off reads the section of the default list, ``revision_03_spine_buffer.txt`` or
+``slice_spare_flop_41.txt``.
 
 Change lists
 ------------
@@ -114,20 +116,42 @@ patch the copy equals ``rtl/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 62
+   :widths: 30 14 56
 
    * - File
+     - Base
      - Content
+   * - ``revision_03.patch``
+     - Release 4.1
+     - The ID register's revision field from 0x02 to 0x03 (``rtl/reg_file.sv``). It is the default of
+       ``METAL_ECO_PATCHES``.
+   * - ``revision_03_spine_buffer.txt``
+     - Release 4.1
+     - The engine's qualification change list: revision 0x03 by metal (bit 0 to its tie-high cell), and a
+       spare BUFx4 on the engine's longest spine net (runs/037). It is the default of ``METAL_ECO_CHANGES``.
+   * - ``slice_spare_flop_41.txt``
+     - Release 4.1
+     - The slice's qualification change list: a spare flop on scan chain 1 that registers a condition of two
+       existing registers through a spare NOR2, read by scan alone (runs/037). It is the default of
+       ``SLICE_METAL_ECO_CHANGES``.
    * - ``revision_02.patch``
-     - The ID register's revision field at 0x02 (``rtl/reg_file.sv``).
+     - Release 4.0
+     - The revision field from 0x01 to 0x02. It applies only to release 4.0's ``rtl/reg_file.sv``, so
+       runs/035 is rebuilt from a checkout of release 4.0 (e84a002).
    * - ``revision_02_spine_buffer.txt``
-     - The engine's qualification change list: revision 0x02 by metal, and a spare BUFx4 on a long spine net.
-   * - ``slice_spare_flop.txt``
-     - The slice's qualification change list for release 3.1: a spare flop on scan chain 1 that registers a
-       condition of two existing registers through a spare NOR2, read by scan alone (runs/030).
+     - Release 4.0
+     - The engine's list of runs/035: revision 0x02 by metal, and a spare BUFx4 on that engine's longest
+       spine net.
    * - ``slice_spare_flop_40.txt``
-     - The same change for release 4.0's slice, with that release's clock leaf and chain place (runs/034).
-       It is the default of ``SLICE_METAL_ECO_CHANGES``.
+     - Release 4.0
+     - The slice's list of runs/034.
+   * - ``slice_spare_flop.txt``
+     - Release 3.1
+     - The slice's list of runs/030.
+
+Release 4.1's slice list makes the same change as the lists of 3.1 and 4.0 with the same names as 4.0's,
+since the new layout kept the nets, the clock leaf and the chain place. It was checked against the new
+netlist before its section was written (runs/037), as every list for a new base must be.
 
 A fix inside the slice
 ----------------------
