@@ -128,11 +128,11 @@ patch the copy equals ``rtl/``.
    * - ``revision_03_spine_buffer.txt``
      - Release 4.1
      - The engine's qualification change list: revision 0x03 by metal (bit 0 to its tie-high cell), and a
-       spare BUFx4 on the engine's longest spine net (runs/037). It is the default of ``METAL_ECO_CHANGES``.
+       spare BUFx4 on the engine's longest spine net (runs/040). It is the default of ``METAL_ECO_CHANGES``.
    * - ``slice_spare_flop_41.txt``
      - Release 4.1
      - The slice's qualification change list: a spare flop on scan chain 1 that registers a condition of two
-       existing registers through a spare NOR2, read by scan alone (runs/037). It is the default of
+       existing registers through a spare NOR2, read by scan alone (runs/040). It is the default of
        ``SLICE_METAL_ECO_CHANGES``.
    * - ``revision_02.patch``
      - Release 4.0
@@ -151,7 +151,7 @@ patch the copy equals ``rtl/``.
 
 Release 4.1's slice list makes the same change as the lists of 3.1 and 4.0 with the same names as 4.0's,
 since the new layout kept the nets, the clock leaf and the chain place. It was checked against the new
-netlist before its section was written (runs/037), as every list for a new base must be.
+netlist before its section was written (runs/040), as every list for a new base must be.
 
 A fix inside the slice
 ----------------------

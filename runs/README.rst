@@ -431,3 +431,16 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - n/a
      - 150,503 die, as release 4.0
+   * - `040 <040-metal-eco-41.rst>`_
+     - aff6951
+     - both
+     - both levels' metal-only ECOs on copies of release 4.1's clean build (5bf2e8b): engine revision 0x03
+       and a spare buffer on net5, 4 nets routed again; slice spare flop on chain 1, 7 nets; no cell
+       changed; frozen, rtl, routing, lvs, drc and timing pass at both; check-revision passes at 0x03 and
+       fails at 0x02; the engine around the new slice equals the release
+     - +0.052 / +0.053
+     - 0
+     - +0.006 / +0.006 (FF)
+     - n/a
+     - 0
+     - 15,282 / 150,503 die, as release 4.1
