@@ -173,7 +173,7 @@ slice-ci: slice-place
 # stage saves its database as 5_route in its own folder, the name that the slice's final stage reads, so that
 # the final database, GDS and views come from the slice's own scripts.
 SLICE_METAL_ECO_START_DIR ?=
-SLICE_METAL_ECO_CHANGES ?= eco/slice_spare_flop_40.txt
+SLICE_METAL_ECO_CHANGES ?= eco/slice_spare_flop_41.txt
 SLICE_METAL_ECO_DIR ?= $(BUILD)/kvg_slice_metal_eco
 SLICE_METAL_ECO_PATCHES ?=
 SLICE_METAL_ECO_LIST := $(basename $(notdir $(SLICE_METAL_ECO_CHANGES)))
@@ -203,7 +203,7 @@ $(SLICE_METAL_ECO_DIR)/final.odb: $(SLICE_METAL_ECO_DIR)/5_route.odb flow/kvg_sl
 $(SLICE_METAL_ECO_DIR)/final.gds: $(SLICE_METAL_ECO_DIR)/final.odb flow/stream_gds.py
 	$(call slice_gds,$(SLICE_METAL_ECO_DIR))
 
-$(SLICE_METAL_ECO_DIR)/frozen.ok: $(SLICE_METAL_ECO_DIR)/final.odb flow/frozen_toml.py $(SLICE_METAL_ECO_FROZEN)
+$(SLICE_METAL_ECO_DIR)/frozen.ok: $(SLICE_METAL_ECO_DIR)/final.odb flow/frozen_toml.py $(wildcard $(SLICE_METAL_ECO_FROZEN))
 	$(call metal_eco_frozen,$(SLICE_METAL_ECO_DIR),$(SLICE_METAL_ECO_FROZEN),slice-metal-eco)
 
 $(SLICE_METAL_ECO_DIR)/kvg_slice.json: designs/kvg_slice.json $(SLICE_RTL) $(SLICE_METAL_ECO_PATCHES)

@@ -140,12 +140,13 @@ top-signoff: $(TOP_DIR)/final.gds
 # final.odb, final.def and synth.v. They are copied into the stage's own folder, which the sign-off's [frozen]
 # section then names as its start, and the copy is read-only.
 METAL_ECO_START_DIR ?=
-METAL_ECO_CHANGES ?= eco/revision_02_spine_buffer.txt
+METAL_ECO_CHANGES ?= eco/revision_03_spine_buffer.txt
 METAL_ECO_DIR ?= $(BUILD)/kvg_top_metal_eco
 METAL_ECO_START := $(METAL_ECO_DIR)/start
 # The RTL of the change, for the sign-off's RTL check: the patches of METAL_ECO_PATCHES applied to a copy
-METAL_ECO_PATCHES ?= eco/revision_02.patch
-METAL_ECO_FROZEN := signoff/kvg_top_metal_eco.frozen.toml
+METAL_ECO_PATCHES ?= eco/revision_03.patch
+METAL_ECO_LIST := $(basename $(notdir $(METAL_ECO_CHANGES)))
+METAL_ECO_FROZEN := signoff/kvg_top_metal_eco.$(METAL_ECO_LIST).frozen.toml
 
 .PHONY: top-metal-eco top-metal-eco-rtl
 top-metal-eco: $(METAL_ECO_DIR)/final.gds $(METAL_ECO_DIR)/frozen.ok top-metal-eco-rtl
@@ -170,7 +171,7 @@ $(METAL_ECO_DIR)/final.odb: $(METAL_ECO_DIR)/6_metal_eco.odb flow/kvg_top/final.
 $(METAL_ECO_DIR)/final.gds: $(METAL_ECO_DIR)/final.odb flow/stream_gds.py flow/kvg_top/merge_gds.py
 	$(call top_gds,$(METAL_ECO_DIR))
 
-$(METAL_ECO_DIR)/frozen.ok: $(METAL_ECO_DIR)/final.odb flow/frozen_toml.py $(METAL_ECO_FROZEN)
+$(METAL_ECO_DIR)/frozen.ok: $(METAL_ECO_DIR)/final.odb flow/frozen_toml.py $(wildcard $(METAL_ECO_FROZEN))
 	$(call metal_eco_frozen,$(METAL_ECO_DIR),$(METAL_ECO_FROZEN),top-metal-eco)
 
 $(METAL_ECO_DIR)/kvg_top.json: designs/kvg_top.json $(TOP_RTL) $(METAL_ECO_PATCHES)
