@@ -72,9 +72,9 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        given with ``-through`` or ``-to``, so they may be slightly tighter than the engine.
      - ``make check-view``, against flat timing of the routed engine on the sign-off's netlists and extraction
        at SS and FF, port by port, every port judged at 5 ps, the resets with their clock latency counted on
-       both sides. In release 4.0 every port agrees within 2.9 ps at SS and 2.0 ps at FF, and the resets
-       within 1.9 ps (runs/032). Every port's first cell inside the engine
-       stands on the port, 4.8 um from its pin at most (``make check-port-cells``), so the view's lumped pin
+       both sides. In release 4.1 every port agrees within 2.9 ps at SS and 1.9 ps at FF, and the resets
+       within 1.9 ps (runs/039). Every port's first cell inside the engine
+       stands on the port, 4.4 um from its pin at most (``make check-port-cells``), so the view's lumped pin
        load holds (runs/020).
    * - ``kvg_slice_logical.v``, ``kvg_top_logical.v``
      - both
@@ -107,7 +107,7 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        it takes the port clock latency of section Port timing instead.
 
 The views are those of the layout that was built, and a layout closed at 1.111 ns serves both speed grades.
-A timing model holds the arcs of the layout, not the period, so release 4.0's GDS, LEF, Liberty, netlists and
+A timing model holds the arcs of the layout, not the period, so release 4.1's GDS, LEF, Liberty, netlists and
 SPEF are the same for either grade, and only the period in the SDCs differs. Each SDC of the hand-off begins
 by setting ``KVG_PERIOD_PS``, which the functional constraints read, to the period of ``HANDOFF_GRADE``
 (the built grade by default). ``make handoff HANDOFF_GRADE=800 HANDOFF_DIR=build/handoff-800`` on the same
@@ -122,14 +122,14 @@ build gives the 800 MHz SDCs with the same views.
      - SDC period
      - Signed off
    * - 900 MHz
-     - release 4.0 (``make handoff``)
+     - release 4.1 (``make handoff``)
      - 1111 ps
-     - both levels at 1.111 ns (Runs, records 032 and 033)
+     - both levels at 1.111 ns (Runs, records 039 and 040)
    * - 800 MHz
-     - release 4.0, the same files
+     - release 4.1, the same files
      - 1250 ps (``HANDOFF_GRADE=800``)
-     - the timing group of both levels at 1.25 ns on the same layouts: slice +125.8 ps, engine +169.8 ps
-       of setup (Runs, record 033)
+     - the timing group of both levels at 1.25 ns on the same layouts: slice +125.9 ps, engine +192.0 ps
+       of setup (Runs, record 040)
    * - 900 and 800 MHz, release 3.0
      - release 3.0's own build, from commit d661fae
      - 1111 or 1250 ps
@@ -158,32 +158,37 @@ engine's lower left corner, at the pin's centre, on the routed engine of the cle
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 12 28 28
+   :widths: 10 20 8 22 20 20
 
    * - Edge
      - Ports
      - Pins
-     - Release 4.0, um, layers
+     - Release 4.1, um, layers
+     - Release 4.0, um
      - Release 3.1, um
    * - West
      - ``fab_*``
      - 317
-     - y 121.10 to 145.17, M4 and M6
+     - y 120.44 to 145.02, M4 and M6
+     - y 121.10 to 145.17
      - y 122.26 to 149.10
    * - East
      - ``wr_*``
      - 271
-     - y 119.00 to 151.44, M4 and M6
+     - y 117.66 to 151.69, M4 and M6
+     - y 119.00 to 151.44
      - y 125.07 to 155.24
    * - North
      - ``part_*``
      - 260
      - x 269.48 to 279.18, M5 and M7
+     - x 269.48 to 279.18
      - x 281.48 to 290.84
    * - South
      - ``desc_*``, ``ring_*``, ``clk``, ``rst_n``, ``scan_*``
      - 284
      - x 269.48 to 279.18, M5 and M7
+     - x 269.48 to 279.18
      - x 281.48 to 290.84
 
 The north and south pins stand in the middle channel (x 269.136 to 279.504 um), the west and east pins on
@@ -191,6 +196,11 @@ the spine (y 114.48 to 159.84 um). Inside the engine the slices' pins kept their
 pin placer put them anew on the 0.324 um narrower slice, 14.3 um west to 28.3 um east of their release 3.1
 places; that is inside the hard block and changes nothing for the die. A release 3.1 floorplan of the die
 cannot take release 4.0's LEF unchanged.
+
+Release 4.1 keeps release 4.0's outline, edges and layers, but its pin placer put 1,114 of the 1,135 pins
+anew along their edges, 5.6 um from their release 4.0 places on average and 32.5 um at most, since the
+engine's netlist changed with the revision value. A die floorplan of release 4.0 therefore takes release
+4.1's LEF and routes to its pins again (runs/039 builds that LEF).
 
 Clocks
 ------
@@ -355,8 +365,8 @@ The port clock latency of a clock is the mean arrival at the engine's own regist
 FF on the sign-off's extraction, and prints the table below with the spread of the port registers. The
 sign-off extracts each level once, with the kit's one set of extraction rules, and its TT and FF parasitics
 are copies of that extraction, so the three rows differ only in the cells' Liberty. The figures are that
-target's on release 4.0's layout (Runs, record 032, layouts of commit 8d47e56), with release 3.1's (Runs,
-record 027) beside them. The latency is a property of the layout, not of the period, so an engine used at
+target's on release 4.1's layout (Runs, record 039, layouts of commit 5bf2e8b), with release 4.0's (Runs,
+record 032) beside them. The latency is a property of the layout, not of the period, so an engine used at
 800 MHz has the figures of its layout.
 
 .. list-table:: Port clock latency
@@ -364,29 +374,29 @@ record 027) beside them. The latency is a property of the layout, not of the per
    :widths: 20 20 20 20 20
 
    * - Corner
-     - ``clk``, ps, release 4.0 (9,085 registers)
-     - ``ring_clk``, ps, release 4.0 (358 registers)
-     - ``clk``, ps, release 3.1
-     - ``ring_clk``, ps, release 3.1
+     - ``clk``, ps, release 4.1 (9,085 registers)
+     - ``ring_clk``, ps, release 4.1 (358 registers)
+     - ``clk``, ps, release 4.0
+     - ``ring_clk``, ps, release 4.0
    * - SS
+     - 418.9
+     - 154.9
      - 418.1
      - 150.7
-     - 433.7
-     - 147.9
    * - TT
+     - 315.4
+     - 110.0
      - 314.2
      - 107.0
-     - 327.0
-     - 105.3
    * - FF
+     - 257.8
+     - 85.7
      - 256.5
      - 83.5
-     - 267.5
-     - 82.1
 
-In release 4.0 the engine's registers on port paths lie within 15 ps of the ``clk`` figure at every corner
-(from 14.1 ps before to 14.2 ps after it at SS). The shorter spine and trunk take about 15 ps off the
-latency at SS. On ``ring_clk`` they spread from 82 ps before to 11 ps after it at SS,
+In release 4.1 the engine's registers on port paths lie within 14 ps of the ``clk`` figure at every corner
+(from 12.7 ps before to 13.6 ps after it at SS). Release 4.0's shorter spine and trunk took about 15 ps off
+release 3.1's latency at SS. On ``ring_clk`` they spread from 88 ps before to 11 ps after it at SS,
 because some of the ring node's registers, such as that of ``ring_out_valid``, take the clock ahead of the
 node's clock gate.
 

@@ -2438,6 +2438,15 @@ checkout of commit 8d47e56, ``make signoff`` built both levels at 1.111 ns, both
 both outline goals met, and every own check passed (Runs, record 032). The slice's setup at SS is +51.6 ps
 and its hold at FF +6.4 ps, the engine's +30.8 ps and +7.3 ps, and flat +31.5 ps and +6.5 ps; the static
 drop is 0.368% in the slice and 0.961% / 1.062% at the top. The metal-only ECO stage was qualified on
-release 4.0's engine (Runs, record 035) and slice (Runs, record 034). ``signoff/pending`` is empty. Release
-2.0 stays the 800 MHz reference, and releases 1.0, 1.1, 2.0, 3.0 and 3.1 are rebuilt from their own commits,
-as the README says. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.
+release 4.0's engine (Runs, record 035) and slice (Runs, record 034).
+
+Release 4.1 lays both levels out anew in release 4.0's outline with the slice's repair on extracted wires
+(section Repair after routing) and the revision at 0x02. From a clean checkout of commit 5bf2e8b, ``make
+signoff`` built both levels, both whole sign-offs passed, and every own check passed, ``make check-revision``
+among them (Runs, record 039). The slice's setup at SS is +52.2 ps and its hold at FF +6.3 ps, the engine's
++53.0 ps and +6.4 ps, and flat +23.6 ps and +6.4 ps. The slice's repair found nothing to mend on that
+outline, and on trial T1's it mended the miss of release 4.0's stage (Runs, record 038). The spine's worst
+window read 85.2% of M4 at the routing stage's first global route, over the 85% of section Spine tracks by
+cut in one window, and the routes came out clean. ``signoff/pending`` is empty. Release 2.0 stays the
+800 MHz reference, and releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 are rebuilt from their own commits, as the
+README says. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.

@@ -143,5 +143,21 @@ Flat setup is lower than the engine's own (+23.6 ps at the output ``part_ready``
 outputs from the mean arrival at the engine's registers. The lowest port hold is 12.9 ps, the margin that the
 engine's route stage keeps at every port (12 ps); release 4.0 had more by chance.
 
+The spine's worst 7 x 7 gcell window at the routing stage's first global route read 85.2% of M4, one window
+over the plan's 85% bound (section Spine tracks by cut), and 84.3% after the repair on global routes:
+
+.. code-block:: text
+
+    route_spine.txt   M4  1656 windows, mean 53.9%, max 85.2% at 247.4, 154.5 um, 1 over 85%, worst cut 67.5%
+                      M6  1656 windows, mean 50.6%, max 82.7%, 0 over 85%, worst cut 64.2%
+    groute_spine.txt  M4  max 84.3%, M6 82.3%, none over 85%; gcells over capacity: M4 1
+    release 4.0       route_spine.txt M4 max 84.7%, M6 84.4%, none over 85%
+
+No gcell was over capacity at the first global route, and detailed routing and the sign-off's routing and drc
+checks passed. The window lies at the upper row's pin edge, 27 um west of the middle channel; release 4.0's
+worst lay on the same edge at x = 387.0 um. The engine's netlist changed with the revision value (21,549
+synthesized cells against 21,555), and placement moved. The flow reports the bound and does not fail on it;
+it stays listed as a miss of the plan's bound.
+
 Not run on this build: the metal-only ECO stages (their qualification on these layouts is in a record of its
 own), and the engine's extraction against its sign-off's (``make extraction-gap`` covers the slice only).

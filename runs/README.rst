@@ -481,3 +481,16 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - 15,282 / 150,503 die, as release 4.1
+   * - `040 <040-release.rst>`_
+     - 370890e
+     - both
+     - release 4.1's release runs on the build of 039: at f38910b the engine failed one fault entry's expected
+       words (engine_lef_pin_moved); at 370890e SIGNOFF PASS kvg_slice (30) and kvg_top (31, faults 13 of 13);
+       the same layouts at 1.25 ns (+125.9 and +192.0 ps); the bench on the new ID value and failing on the old
+       one; handoff; CI
+     - +0.053
+     - 0
+     - +0.006 (FF)
+     - n/a
+     - 0
+     - 150,503 die, 15,282 slice
