@@ -84,6 +84,9 @@ Against release 4.0 (runs/032)
    * - Slice setup SS / hold FF: the flow's final report; the sign-off
      - +44.0 / +5.0 ps; +52.2 / +6.3 ps
      - +43.3 / +5.1 ps; +51.6 / +6.4 ps
+   * - Slice setup SS / hold SS / setup FF / hold FF: the flow's final report; the sign-off
+     - +44.0 / +13.3 / +171.9 / +5.0 ps; +52.2 / +14.8 / +183.1 / +6.3 ps
+     - +43.3 / +13.3 / +172.8 / +5.1 ps; +51.6 / +14.8 / +184.0 / +6.4 ps
    * - Slice's route stage: rounds on extracted wires, cells added, nets routed again
      - 0, 0, 0 (first extraction +5.0 ps at SS and FF)
      - no such stage; hold padded to 10 ps on global routes
