@@ -2250,8 +2250,8 @@ After detailed routing each round extracts with the kit's rules, reads the const
 budgets count from the mean arrival on the extracted tree) and measures hold at SS and FF, setup at SS and
 the pins over their slew, load or fan-out limits. A round that finds hold short or a pin over a limit:
 
-* pads the hold paths to 5 ps with the kit's delay cells and buffers, which only this repair and the one on
-  global routes may take, without taking setup under 5 ps;
+* pads the hold paths to 5 ps with the kit's delay cells and buffers, which only the hold repairs of the clock
+  tree stage and the route stage may take, without taking setup under 5 ps;
 * mends slew, load and fan-out on the nets that the padding changed;
 * resizes cells in place where setup at SS fell under 5 ps, without moving any;
 * legalizes, removes the wires of every net of a new, moved or resized cell, and routes those nets, and only
