@@ -202,6 +202,33 @@ anew along their edges, 5.6 um from their release 4.0 places on average and 32.5
 engine's netlist changed with the revision value. A die floorplan of release 4.0 therefore takes release
 4.1's LEF and routes to its pins again (runs/039 builds that LEF).
 
+From release 4.2 on, both levels place their pins from committed pin maps (specification, section Pin map):
+``flow/kvg_top/pin_map.csv`` holds the engine's 1,133 signal pins and ``flow/kvg_slice/pin_map.csv`` the
+slice's 889, each by name, edge, layer, and the centre and size of its rectangle in microns from the level's
+lower left corner. The supply pins are the grid's and are not in them. The maps keep release 4.1's pins, and
+the floorplan stages stop on a port that a map lacks or a row that no port has. A pin moves only by a change
+of the map, and this table lists the changes by release.
+
+.. list-table:: Engine pins moved, by release
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Release
+     - Source of the pins
+     - Moved against the release before
+   * - 4.2
+     - The pin map of release 4.1's pins
+     - None
+   * - 4.1
+     - The pin placer, on every build
+     - 1,114 of 1,135 along their edges, 5.6 um on average, 32.5 um at most; edges and layers kept
+   * - 4.0
+     - The pin placer, on every build
+     - All, with the smaller outline; edges and layers kept
+   * - 1.0 to 3.1
+     - The pin placer, on every build
+     - Not listed; each release's LEF is its own
+
 Clocks
 ------
 

@@ -2367,6 +2367,111 @@ nets and the rounds, and both route stages source it. Each level keeps its diffe
      - Misses only
      - None
 
+Pin map
+-------
+
+Up to release 4.1 both floorplan stages placed their pins with the pin placer inside edge regions, on every
+build. The placer weighs wire length and the tightest paths between ports, so any change of the netlist
+moves pins: release 4.1's engine changed only by the revision value, and 1,114 of its 1,135 pins moved
+along their edges, 5.6 um on average and 32.5 um at most (integration notes, section Outline and pins).
+Chip integration routes to a block's LEF and takes a block whose pins stay where its last LEF put them.
+From release 4.2 on, each level places its pins from a committed pin map, and a pin moves only when the map
+changes, which the integration notes list by release.
+
+What the map holds
+~~~~~~~~~~~~~~~~~~
+
+``flow/kvg_slice/pin_map.csv`` and ``flow/kvg_top/pin_map.csv`` hold one row for each signal pin of their
+level: the port's name, the edge, the layer, and the centre and size of the pin's one rectangle in microns,
+counted from the level's lower left corner. The supply pins are not in it: the power grid draws them (the
+slice's M6 straps, the engine's straps and bump rails). Both maps keep release 4.1's pins, the routed
+layouts of layout commit 5bf2e8b as the clean build of Runs, record 039 made them: 889 slice pins and 1,133
+engine pins (1,135 with the two supplies). Each map's header names the layout that it was written from and
+the generator that wrote it. The map is the contract with chip integration for the engine, and with the
+engine's floorplan for the slice, whose eight copies take the slice's pins from its LEF.
+
+Placing from the map
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan stage reads the map that ``PIN_MAP`` names (``make`` gives each level its committed map) and
+draws every signal port's pin at its row's rectangle, marked fixed, in place of the pin placer. A port of the
+netlist without a row, or a row that names no port, stops the stage, which names them (the first 20 of
+each). The stage keeps its pin rules and checks every pin against them, from the map or from the placer:
+
+- one rectangle, inside the die, touching an edge that takes pins, on a layer of that edge: the slice's
+  south edge on M3 and M5; the engine's west and east edges on M4 and M6, its north and south edges on M5
+  and M7;
+- its centre on a track of its layer;
+- its centre within the stretch of the edge that its group of ports may use: in the slice, the low bit
+  lane's response and write-stream bits under that lane, the high lane's under theirs, control and scan
+  under the macro column, the partial link east of it; in the engine, ``fab_*`` on the west edge and
+  ``wr_*`` on the east edge across the spine less 1.08 um at either end, ``part_*`` within 30 um of the
+  middle channel's centre line on the north edge, and ``desc_*``, ``ring_*``, ``rst_n`` and ``scan_*``
+  within 36 um of it on the south edge;
+- in the engine, its centre outside the closed stretches, 0.316 um either side of every slice edge that
+  meets the die's edge, and no pin within 0.3 um of a slice's outline (section Floorplan);
+- at least two tracks of its layer from the next pin of that layer on its edge in the slice, and one in the
+  engine, the placer's settings up to release 4.1;
+- the engine's ``clk`` on its fixed place: the M7 track at the middle channel's centre line, 0.032 x 1.0 um
+  from the south edge.
+
+Every pin has a stretch or a fixed place; a pin with neither stops the stage. ``clk`` thus stays where the
+rule puts it, and it is a row of the map like every other pin, so that the map is the engine's whole pin
+list. With ``PIN_MAP=rule`` the stage places the pins with the pin placer as up to release 4.1; only the
+trials of a map's change use it, and no release.
+
+Making the map
+~~~~~~~~~~~~~~
+
+``flow/pin_map.py`` reads a routed layout's DEF and writes its map: every signal pin with one rectangle on one
+edge of the die, in the order of the edges and along each. It stops on a pin with several shapes, a polygon
+or a via, a shape off the die's edges, and on any line of the DEF's pin section that it does not read. ``make
+pin-map PIN_MAP_FROM=DIR`` writes both levels' maps from ``DIR/kvg_slice/final.def`` and
+``DIR/kvg_top/final.def`` into the build folder, then runs each level's floorplan stage from its new map on
+DIR's netlists (and DIR's slice abstract for the engine) in a scratch folder, and copies the maps into
+``flow/`` only when both stages pass. A pin that breaks a rule above therefore fails the target, which names
+it. The maps of release 4.2 come from one run of it on release 4.1's clean build.
+
+On that build, the floorplan stages with ``PIN_MAP=rule`` wrote DEFs equal to release 4.1's byte for byte,
+and from the map they differed only in the pins' placement status (placed against fixed); the flow from
+those floorplans to the GDS gave the same netlists, extraction and GDS records as release 4.1, but the GDS's
+dates (Runs, record 042). The GDS writer put the time of writing into the library's header and each cell's,
+so two builds of one layout never compared byte for byte. From release 4.2 both GDS writers
+(``flow/stream_gds.py``, ``flow/kvg_top/merge_gds.py``) leave the dates out, and the same layout gives the
+same bytes. Release 4.1's GDS keeps its dates, so release 4.2's GDS can equal it in every record except
+those dates, not byte for byte. Those records hold no layer. Where every other record of both levels' GDS
+equals release 4.1's, release 4.2 shares release 4.1's base layers and keeps revision 0x02 (section Revision
+field); otherwise the base layers are new and the revision moves on.
+
+Changing the map
+~~~~~~~~~~~~~~~~
+
+A later release that changes the pins changes the map on purpose and lists the change in the integration
+notes:
+
+- A new outline: the stretches move with it. The trial builds its floorplans with ``PIN_MAP=rule``, the
+  chosen layout is routed and signed off, and ``make pin-map`` takes its pins. The integration notes list
+  every pin as moved.
+- The pins of one interface (added ports, or a group that moves): the rows of that interface are edited, or
+  taken from a layout placed by rule, and the other rows stay. The floorplan stage checks the edited map
+  against the rules before anything is placed, and the integration notes list the interface's pins.
+- The slice's pin edge or order: the slice's map changes; the engine's stays, but its floorplan, routing and
+  views follow the new slice abstract. The slice's map moves nothing at the engine's edge.
+
+The engine mirrors its lower row of slices about the x axis. The slice's map is in the slice's own
+coordinates, and the engine's floorplan places the abstract, so a lower-row slice's pins stand at the mirror
+of its map's places, as in every release before.
+
+What a kept pin can cost
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer chose release 4.1's pins for release 4.1's netlist. A later netlist with the same map keeps them
+where its own logic may not want them: placement moves each port buffer onto its pin (section Floorplan), so
+the buffers follow the map, but the logic behind them may sit farther away. Runs, record 042 builds a
+changed netlist of each level once with the placer and once from the map, and compares the placed timing, the
+spine's worst M4 window and the first cells' distances from their pins. The fault hunt on this section is
+Design review, rows PM-1 onwards.
+
 State of the implementation
 ---------------------------
 
