@@ -22,6 +22,7 @@ include tools/xcheck.mk
 
 # flow of each level, and the metal-only ECO recipes that both share
 include flow/metal_eco.mk
+-include flow/pin_map.mk
 -include flow/slice.mk
 -include flow/top.mk
 

@@ -8,13 +8,15 @@ SLICE_BUILD ?= $(BUILD)/kvg_slice
 SLICE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/kvg_slice.json"))["files"]))')
 SLICE_SDC := constraints/kvg_slice/func.sdc constraints/kvg_slice/shift.sdc
 SLICE_FLOW := flow/lib.tcl flow/kvg_slice/setup.tcl
+# The slice's pin map, or 'rule' for the pin placer (flow/pin_map.tcl)
+SLICE_PIN_MAP ?= flow/kvg_slice/pin_map.csv
 
 # What the layout scripts read from the environment
 slice_env = BLOCK_DIR=$(SLICE_BUILD) SYNTH_NETLIST=$(SLICE_BUILD)/synth.v \
 	KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MACRO_LEFS="$(KIT_MACRO_LEFS)" \
 	KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_TT="$(KIT_LIBS_TT)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
 	KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) KIT_DONT_USE="$(KIT_DONT_USE)" \
-	KIT_RCX=$(PLATFORM)/rcx_patterns.rules
+	KIT_RCX=$(PLATFORM)/rcx_patterns.rules PIN_MAP=$(SLICE_PIN_MAP)
 
 SLICE_LATE_FLOW := flow/lib.tcl flow/corners.tcl flow/kvg_slice/corners.tcl
 
@@ -41,12 +43,13 @@ $(SLICE_BUILD)/synth.v: $(SLICE_RTL) constraints/kvg_slice/func.sdc $(SYNTH_SCRI
 	@grep -h "cells\|area\|slack" $(@D)/synth_results.txt
 
 # Floorplan, scan flops, pins, taps and grid
-$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/synth.v flow/kvg_slice/floorplan.tcl flow/outline.tcl $(SLICE_FLOW) $(SLICE_SDC)
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/synth.v flow/kvg_slice/floorplan.tcl flow/outline.tcl flow/pin_map.tcl \
+		$(filter-out rule,$(SLICE_PIN_MAP)) $(SLICE_FLOW) $(SLICE_SDC)
 	@echo "$(@F): see $(SLICE_BUILD)/$(basename $(@F)).log"
 	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/2_floorplan.log flow/kvg_slice/floorplan.tcl > /dev/null \
-	|| { tail -20 $(SLICE_BUILD)/2_floorplan.log; exit 1; }
+	|| { grep -h "^FAIL" $(SLICE_BUILD)/2_floorplan.log; tail -20 $(SLICE_BUILD)/2_floorplan.log; exit 1; }
 	@! $(pnr_unmatched) $(SLICE_BUILD)/2_floorplan.log
-	@grep -h "^floorplan: core\|^scan:" $(SLICE_BUILD)/2_floorplan.log
+	@grep -h "^floorplan: core\|^scan:\|^pins:" $(SLICE_BUILD)/2_floorplan.log
 
 # Global placement, scan chains, repair at the slow corner with ideal clocks
 $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/2_floorplan.odb flow/kvg_slice/place.tcl flow/spares.tcl $(SLICE_FLOW) $(SLICE_SDC)

@@ -50,5 +50,9 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(out)
+# No dates in the library and cell headers, so that the same layout gives the same bytes on every build
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"stream_gds: wrote {out}, top cell {top.name}, {len(used)} kinds of cell")

@@ -12,6 +12,8 @@ TOP_SDC := constraints/kvg_top/func.sdc constraints/kvg_top/shift.sdc
 # The revision cells stay modules of their own up to the layout, which draws each as a pair of tie cells
 TOP_KEEP_MODULES := kvg_rev_bit
 TOP_SCRIPTS := flow/lib.tcl flow/kvg_top/setup.tcl
+# The engine's pin map, or 'rule' for the pin placer (flow/pin_map.tcl)
+TOP_PIN_MAP ?= flow/kvg_top/pin_map.csv
 TOP_EXTRA_LIBS_SS := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 TOP_EXTRA_LIBS_TT := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 TOP_EXTRA_LIBS_FF := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
@@ -21,7 +23,8 @@ top_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_MA
 	KIT_LIBS_SS="$(KIT_LIBS_SS)" KIT_LIBS_TT="$(KIT_LIBS_TT)" KIT_LIBS_FF="$(KIT_LIBS_FF)" \
 	KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" KIT_RC="$(KIT_RC)" KIT_TRACKS="$(KIT_TRACKS)" KIT_DONT_USE="$(KIT_DONT_USE)" \
 	TOP_EXTRA_LIBS_SS="$(TOP_EXTRA_LIBS_SS)" TOP_EXTRA_LIBS_TT="$(TOP_EXTRA_LIBS_TT)" \
-	TOP_EXTRA_LIBS_FF="$(TOP_EXTRA_LIBS_FF)" SLICE_VIEWS="$(SLICE_VIEWS)" BLOCK_DIR="$(TOP_DIR)"
+	TOP_EXTRA_LIBS_FF="$(TOP_EXTRA_LIBS_FF)" SLICE_VIEWS="$(SLICE_VIEWS)" BLOCK_DIR="$(TOP_DIR)" \
+	PIN_MAP=$(TOP_PIN_MAP)
 
 .PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-final top-route-picture top-signoff
 
@@ -50,12 +53,13 @@ $(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNT
 
 # Floorplan: slices, keep-outs, taps, power grid, pins and the scan swap
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS)/kvg_slice.lef $(TOP_SDC) $(TOP_SCRIPTS) \
-		flow/kvg_top/floorplan.tcl flow/kvg_top/pdn.tcl flow/kvg_top/pins.tcl flow/outline.tcl
+		flow/kvg_top/floorplan.tcl flow/kvg_top/pdn.tcl flow/kvg_top/pins.tcl flow/outline.tcl flow/pin_map.tcl \
+		$(filter-out rule,$(TOP_PIN_MAP))
 	@echo "kvg_top: floorplan, log in $(TOP_DIR)/2_floorplan.log"
 	@$(top_env) START_NETLIST=$< $(pnr_run) flow/kvg_top/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
-		|| (tail -20 $(TOP_DIR)/2_floorplan.log; exit 1)
+		|| (grep -h "^FAIL" $(TOP_DIR)/2_floorplan.log; tail -20 $(TOP_DIR)/2_floorplan.log; exit 1)
 	@! $(pnr_unmatched) $(TOP_DIR)/2_floorplan.log
-	@grep -h "^floorplan:\|^scan:" $(TOP_DIR)/2_floorplan.log
+	@grep -h "^floorplan:\|^scan:\|^pins:" $(TOP_DIR)/2_floorplan.log
 
 # Placement: global placement, scan stitch, repair, legal placement and the spine's route estimate
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_SCRIPTS) flow/kvg_top/place.tcl flow/kvg_top/scan.tcl \

@@ -111,7 +111,9 @@ fail_on_illegal_macros
 # Pins
 # Every pin is on the south edge, which faces the spine in all eight copies. Each bit lane's response and
 # write-stream bits lie under that lane's SRAM pair, control and scan under the macro column, and the partial
-# link under the merge logic in the east.
+# link under the merge logic in the east. The pins come from the pin map that PIN_MAP names (release 4.1's
+# pins, flow/kvg_slice/pin_map.csv) and must keep these rules; with PIN_MAP=rule the pin placer places them
+# by the rules (flow/pin_map.tcl).
 proc port_names {patterns} {
     set names {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -135,15 +137,15 @@ proc bits {bus first last} {
 set lane_end(low) $lane_left(high)
 set lane_end(high) $column_left
 set control_end [expr {$column_right + 4.0}]
-set_io_pin_constraint -region bottom:0-$lane_end(low) \
-    -pin_names [concat [bits rsp_data 0 127] [bits wr_data 0 127]]
-set_io_pin_constraint -region bottom:$lane_end(low)-$lane_end(high) \
-    -pin_names [concat [bits rsp_data 128 255] [bits wr_data 128 255]]
-set_io_pin_constraint -region bottom:$lane_end(high)-$control_end \
-    -pin_names [port_names {clk rst_n scan_* cfg_* grp_* table_* desc_* req_* stat_* rsp_valid rsp_half rsp_request* wr_request wr_valid wr_kind wr_beat* wr_last wr_grant}]
-set_io_pin_constraint -region bottom:$control_end-$die_width \
-    -pin_names [port_names {part_*}]
-place_pins -hor_layers M4 -ver_layers {M3 M5} -exclude left:* -exclude right:* -exclude top:*
+source flow/pin_map.tcl
+pin_rule_layers {bottom {M3 M5}}
+pin_rule_min_tracks 2
+pin_rule_region bottom 0 $lane_end(low) [concat [bits rsp_data 0 127] [bits wr_data 0 127]]
+pin_rule_region bottom $lane_end(low) $lane_end(high) [concat [bits rsp_data 128 255] [bits wr_data 128 255]]
+pin_rule_region bottom $lane_end(high) $control_end \
+    [port_names {clk rst_n scan_* cfg_* grp_* table_* desc_* req_* stat_* rsp_valid rsp_half rsp_request* wr_request wr_valid wr_kind wr_beat* wr_last wr_grant}]
+pin_rule_region bottom $control_end $die_width [port_names {part_*}]
+place_level_pins {place_pins -hor_layers M4 -ver_layers {M3 M5} -exclude left:* -exclude right:* -exclude top:*}
 
 # Taps
 # Rows stop 1.08 um short of a macro's side, which leaves the router room to reach the SRAM pins from the

@@ -136,7 +136,9 @@ source flow/kvg_top/pdn.tcl
 # Pins
 # Fabric port west and write stream east, both across the spine; partial link north and descriptors, ring,
 # clocks, resets and scan south, both centred on the middle channel. Pins take every track of M5 and M7 there,
-# and those beyond the channel lie on M7, which passes over the slices.
+# and those beyond the channel lie on M7, which passes over the slices. The pins come from the pin map that
+# PIN_MAP names (release 4.1's pins, flow/kvg_top/pin_map.csv) and must keep these rules; with PIN_MAP=rule
+# the pin placer places them by the rules (flow/pin_map.tcl).
 set spine_low [expr {$spine_bottom + $slice_halo_y}]
 set spine_high [expr {$spine_top - $slice_halo_y}]
 proc port_names {patterns} {
@@ -148,17 +150,19 @@ proc port_names {patterns} {
     }
     return $names
 }
-set_io_pin_constraint -region left:$spine_low-$spine_high -pin_names [port_names {fab_*}]
-set_io_pin_constraint -region right:$spine_low-$spine_high -pin_names [port_names {wr_*}]
-set_io_pin_constraint -region top:[expr {$middle - 30}]-[expr {$middle + 30}] -pin_names [port_names {part_*}]
-set_io_pin_constraint -region bottom:[expr {$middle - 36}]-[expr {$middle + 36}] \
-    -pin_names [port_names {desc_* ring_* rst_n scan_*}]
+source flow/pin_map.tcl
+pin_rule_layers {left {M4 M6} right {M4 M6} bottom {M5 M7} top {M5 M7}}
+pin_rule_min_tracks 1
+pin_rule_region left $spine_low $spine_high [port_names {fab_*}]
+pin_rule_region right $spine_low $spine_high [port_names {wr_*}]
+pin_rule_region top [expr {$middle - 30}] [expr {$middle + 30}] [port_names {part_*}]
+pin_rule_region bottom [expr {$middle - 36}] [expr {$middle + 36}] [port_names {desc_* ring_* rst_n scan_*}]
 
 # The core clock enters at the centre of the south edge and runs up the middle channel to the spine.
 set m7_pitch 0.064
 set m7_track_offset 0.016
 set clock_x [expr {[outline_snap_down [expr {$middle - $m7_track_offset}] $m7_pitch] + $m7_track_offset}]
-place_pin -pin_name clk -layer M7 -location [list $clock_x 0.5] -pin_size {0.032 1.0}
+pin_rule_fixed clk M7 $clock_x 0.5 0.032 1.0
 
 # Pins keep clear of the slices' edges. The closed stretches count from the pins' centres, so they take half the
 # widest pin as well.
@@ -183,7 +187,12 @@ foreach inst $slices {
 }
 set regions [lsort -unique [lmap {edge stretch} $closed {format "%s:%.3f-%.3f" $edge {*}$stretch}]]
 set excludes [concat {*}[lmap region $regions {list -exclude $region}]]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks {*}$excludes
+foreach region $regions {
+    regexp {^(\w+):([-0-9.]+)-([-0-9.]+)$} $region -> edge low high
+    pin_rule_exclude $edge $low $high
+}
+place_level_pins [concat {place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks} \
+    $excludes]
 fail_on_pins_near_edges kvg_slice $pin_clearance
 
 # Checks and database

@@ -22,5 +22,9 @@ slice_cell = layout.cell("kvg_slice")
 if slice_cell.is_empty():
     print("merge_gds: " + block + " has no kvg_slice layout")
     sys.exit(1)
-layout.write(out)
+# No dates in the library and cell headers, so that the same layout gives the same bytes on every build
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"merge_gds: wrote {out}, kvg_slice {slice_cell.dbbox()} from {block}")
