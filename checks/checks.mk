@@ -271,3 +271,13 @@ extraction-gap:
 	@grep -h "^extraction_gap" $(EXTRACTION_GAP_OUT)/run.log
 	@$(PYTHON) checks/extraction_gap.py --flow $(EXTRACTION_GAP_OUT)/slacks.tsv --signoff $(EXTRACTION_GAP_SIGNOFF) \
 	  --layout $(EXTRACTION_GAP_SLICE)/final.def --count $(EXTRACTION_GAP_COUNT) --detail $(EXTRACTION_GAP_OUT)/endpoints.tsv
+
+# This build's layouts, views, netlists and extraction against another build's, file by file: the GDS by
+# record with the date records named, the DEF by line with the pins' placement states named
+COMPARE_REF ?=
+
+.PHONY: compare-build
+
+compare-build:
+	@test -n "$(COMPARE_REF)" || { echo "compare-build: FAIL, COMPARE_REF names no build"; exit 1; }
+	@$(PYTHON) checks/compare_builds.py --new $(BUILD) --ref $(COMPARE_REF)
