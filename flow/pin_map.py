@@ -14,6 +14,9 @@ import re
 import sys
 
 
+PIN_KEYWORDS = {"NET", "DIRECTION", "USE", "SPECIAL", "PORT", "LAYER", "PLACED", "FIXED", "COVER"}
+
+
 class Unread(Exception):
     pass
 
@@ -45,6 +48,9 @@ def read_def_pins(path):
         if not head:
             raise Unread(f"{path}: unread pin statement '{statement[:80]}'")
         name = head.group(1)
+        for keyword in re.findall(r"\+ (\w+)", statement):
+            if keyword not in PIN_KEYWORDS:
+                raise Unread(f"{path}: pin {name} has '+ {keyword}', which this generator does not read")
         use = re.search(r"\+ USE (\w+)", statement)
         use = use.group(1) if use else "SIGNAL"
         shapes = []
@@ -57,6 +63,8 @@ def read_def_pins(path):
                 continue
             if not layers or not place:
                 raise Unread(f"{path}: pin {name} has a port without shapes or placement")
+            if len(layers) != port.count("+ LAYER "):
+                raise Unread(f"{path}: pin {name} has a LAYER shape with a rule (SPACING or DESIGNRULEWIDTH)")
             if re.search(r"\+ (POLYGON|VIA) ", port):
                 raise Unread(f"{path}: pin {name} has a polygon or via shape, which this generator does not read")
             px, py, orient = int(place.group(2)), int(place.group(3)), place.group(4)

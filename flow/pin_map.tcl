@@ -1,16 +1,14 @@
 # Pins of a level: from the committed pin map, or by rule with the pin placer
 #
-# The floorplan stage of each level states its pin rules (which edges and layers take pins, the stretch of an
-# edge that each group of ports may use, the stretches closed to pins, the least distance between pins in
-# tracks, and pins placed at a given point), then calls place_level_pins. With PIN_MAP naming a map, every
-# signal port is placed at the map's rectangle, and the stage fails on a port that the map lacks or a map row
-# that no port has. With PIN_MAP=rule, the pin placer places them by the rules, as up to release 4.1. Either
-# way the placed pins are then checked against the rules, and the stage fails on a pin that breaks one.
+# The floorplan stage states its pin rules, then calls place_level_pins. With PIN_MAP naming a map, every signal
+# port goes to its row's rectangle, and a port without a row or a row without a port stops the stage. The pins
+# keep the placer's states (fixed where the rules give a point, placed elsewhere), so that a layout rebuilt
+# from its own map comes out equal. With PIN_MAP=rule the pin placer places them. Either way every pin is then
+# checked against the rules.
 #
-# A map row is name,edge,layer,x,y,width,height: the centre and size of the pin's one rectangle in microns.
-# Lines that start with '#' are comments.
+# A map row is name,edge,layer,x,y,width,height: centre and size of the pin's one rectangle in microns.
 
-set ::pin_rules [dict create layers {} regions {} excludes {} fixed {} min_tracks 2]
+set ::pin_rules [dict create layers {} regions {} excludes {} fixed {} min_tracks 2 sizes {}]
 
 # Edges that take pins and their layers, as {edge {layer ...} ...}
 proc pin_rule_layers {layers} {
@@ -20,6 +18,11 @@ proc pin_rule_layers {layers} {
 # Least distance between two pins of one layer on one edge, in that layer's tracks
 proc pin_rule_min_tracks {tracks} {
     dict set ::pin_rules min_tracks $tracks
+}
+
+# Size of every pin on layer but a fixed one, along its edge and into the die, in microns
+proc pin_rule_size {layer along depth} {
+    dict set ::pin_rules sizes $layer [list $along $depth]
 }
 
 # The ports in names place their centres within low to high microns along edge
@@ -120,6 +123,18 @@ proc pin_rect_dbu {x y width height} {
     list $x1 $y1 $x2 $y2
 }
 
+# Edges of the die that a rectangle in database units touches
+proc pin_edges_of {rect} {
+    set die [[ord::get_db_block] getDieArea]
+    lassign $rect x1 y1 x2 y2
+    set edges {}
+    if {$y1 == [$die yMin]} { lappend edges bottom }
+    if {$y2 == [$die yMax]} { lappend edges top }
+    if {$x1 == [$die xMin]} { lappend edges left }
+    if {$x2 == [$die xMax]} { lappend edges right }
+    return $edges
+}
+
 # Places every signal port from the map in path
 proc place_pins_from_map {path} {
     set block [ord::get_db_block]
@@ -141,9 +156,18 @@ proc place_pins_from_map {path} {
         if {$layer eq "NULL" || $layer eq ""} {
             error "pins: $name is on layer $layer_name, which the technology lacks"
         }
+        set rect [pin_rect_dbu $x $y $width $height]
+        set touched [pin_edges_of $rect]
+        if {$touched ne [list $edge]} {
+            error "pins: $name: the map's edge $edge is not the edge that its rectangle touches ($touched)"
+        }
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $layer {*}[pin_rect_dbu $x $y $width $height]
-        $bpin setPlacementStatus FIRM
+        odb::dbBox_create $bpin $layer {*}$rect
+        if {[dict exists $::pin_rules fixed $name]} {
+            $bpin setPlacementStatus FIRM
+        } else {
+            $bpin setPlacementStatus PLACED
+        }
         dict unset rows $name
         incr placed
     }
@@ -253,9 +277,24 @@ proc check_pins_against_rules {} {
         if {$edge in {bottom top}} {
             set axis x
             set twice [expr {$x1 + $x2}]
+            set size [expr {$x2 - $x1}]
+            set depth [expr {$y2 - $y1}]
         } else {
             set axis y
             set twice [expr {$y1 + $y2}]
+            set size [expr {$y2 - $y1}]
+            set depth [expr {$x2 - $x1}]
+        }
+        if {![dict exists $::pin_rules fixed $name]} {
+            if {![dict exists $::pin_rules sizes $layer_name]} {
+                lappend faults "$name is on $layer_name, which has no pin size in the rules"
+            } else {
+                lassign [dict get $::pin_rules sizes $layer_name] rule_size rule_depth
+                if {$size != round($rule_size * $units) || $depth != round($rule_depth * $units)} {
+                    lappend faults [format "%s: %.3f x %.3f um is not the pin size of %s, %s x %s um" $name \
+                        [expr {double($size) / $units}] [expr {double($depth) / $units}] $layer_name $rule_size $rule_depth]
+                }
+            }
         }
         if {![dict exists $tracks $layer_name,$axis]} {
             dict set tracks $layer_name,$axis [pin_track_positions $layer $axis]
@@ -288,7 +327,7 @@ proc check_pins_against_rules {} {
                 lappend faults "$name is not at its fixed place $fixed_layer ($x $y) size $width x $height um"
             }
         }
-        dict lappend along_edge $edge,$layer_name [list $twice $name $pitch]
+        dict lappend along_edge $edge,$layer_name [list $twice $name $pitch $size [$layer getSpacing]]
     }
     set fixed_names [dict keys [dict get $::pin_rules fixed]]
     foreach name [concat [dict keys $region_of] $fixed_names] {
@@ -299,8 +338,11 @@ proc check_pins_against_rules {} {
     dict for {key pins} $along_edge {
         set sorted [lsort -integer -index 0 $pins]
         foreach left [lrange $sorted 0 end-1] right [lrange $sorted 1 end] {
-            lassign $left twice_left name_left pitch
-            lassign $right twice_right name_right
+            lassign $left twice_left name_left pitch size_left spacing
+            lassign $right twice_right name_right - size_right
+            if {$twice_right - $twice_left - $size_left - $size_right < 2 * $spacing} {
+                lappend faults [format "%s and %s on %s are under the layer's spacing apart" $name_left $name_right $key]
+            }
             if {$twice_right - $twice_left < 2 * $min_tracks * $pitch} {
                 lappend faults [format "%s and %s on %s are %.4f um apart, under %d tracks" $name_left $name_right \
                     $key [expr {($twice_right - $twice_left) / 2.0 / $units}] $min_tracks]
@@ -315,4 +357,48 @@ proc check_pins_against_rules {} {
     }
     puts "pins: $count pins on tracks, [expr {$by_region + [llength $fixed_names]}] within their regions or\
         places, none in a closed stretch, each at least $min_tracks tracks from the next"
+}
+
+# Fails on every signal pin within clearance um of a shape of the power grid on its layer. The grid must be drawn.
+proc check_pins_against_grid {clearance} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set margin [ord::microns_to_dbu $clearance]
+    set band [ord::microns_to_dbu 1.0]
+    set shapes [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                if {[$box xMin] > [$die xMin] + $band && [$box xMax] < [$die xMax] - $band
+                        && [$box yMin] > [$die yMin] + $band && [$box yMax] < [$die yMax] - $band} continue
+                dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set close {}
+    foreach bterm [signal_bterms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer_name [[$box getTechLayer] getName]
+                if {![dict exists $shapes $layer_name]} continue
+                foreach shape [dict get $shapes $layer_name] {
+                    lassign $shape x1 y1 x2 y2
+                    if {[$box xMin] - $margin < $x2 && [$box xMax] + $margin > $x1
+                            && [$box yMin] - $margin < $y2 && [$box yMax] + $margin > $y1} {
+                        lappend close "[$bterm getName] ($layer_name)"
+                        break
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $close]} {
+        foreach pin [lrange $close 0 19] {
+            puts "FAIL: pins: $pin lies within $clearance um of a grid shape"
+        }
+        error "pins: [llength $close] pins lie within $clearance um of the power grid"
+    }
+    puts "pins: none within $clearance um of the power grid"
 }

@@ -10,6 +10,9 @@ SLICE_SDC := constraints/kvg_slice/func.sdc constraints/kvg_slice/shift.sdc
 SLICE_FLOW := flow/lib.tcl flow/kvg_slice/setup.tcl
 # The slice's pin map, or 'rule' for the pin placer (flow/pin_map.tcl)
 SLICE_PIN_MAP ?= flow/kvg_slice/pin_map.csv
+# The map's name as the floorplan was built from it, so that another map or 'rule' builds the floorplan again
+SLICE_PIN_MAP_STAMP := $(SLICE_BUILD)/pin_map_name.txt
+$(shell mkdir -p $(SLICE_BUILD) && { echo "$(SLICE_PIN_MAP)" | cmp -s - $(SLICE_PIN_MAP_STAMP) || echo "$(SLICE_PIN_MAP)" > $(SLICE_PIN_MAP_STAMP); })
 
 # What the layout scripts read from the environment
 slice_env = BLOCK_DIR=$(SLICE_BUILD) SYNTH_NETLIST=$(SLICE_BUILD)/synth.v \
@@ -44,7 +47,7 @@ $(SLICE_BUILD)/synth.v: $(SLICE_RTL) constraints/kvg_slice/func.sdc $(SYNTH_SCRI
 
 # Floorplan, scan flops, pins, taps and grid
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/synth.v flow/kvg_slice/floorplan.tcl flow/outline.tcl flow/pin_map.tcl \
-		$(filter-out rule,$(SLICE_PIN_MAP)) $(SLICE_FLOW) $(SLICE_SDC)
+		$(filter-out rule,$(SLICE_PIN_MAP)) $(SLICE_PIN_MAP_STAMP) $(SLICE_FLOW) $(SLICE_SDC)
 	@echo "$(@F): see $(SLICE_BUILD)/$(basename $(@F)).log"
 	@$(slice_env) $(pnr_run) -log $(SLICE_BUILD)/2_floorplan.log flow/kvg_slice/floorplan.tcl > /dev/null \
 	|| { grep -h "^FAIL" $(SLICE_BUILD)/2_floorplan.log; tail -20 $(SLICE_BUILD)/2_floorplan.log; exit 1; }

@@ -14,6 +14,9 @@ TOP_KEEP_MODULES := kvg_rev_bit
 TOP_SCRIPTS := flow/lib.tcl flow/kvg_top/setup.tcl
 # The engine's pin map, or 'rule' for the pin placer (flow/pin_map.tcl)
 TOP_PIN_MAP ?= flow/kvg_top/pin_map.csv
+# The map's name as the floorplan was built from it, so that another map or 'rule' builds the floorplan again
+TOP_PIN_MAP_STAMP := $(TOP_DIR)/pin_map_name.txt
+$(shell mkdir -p $(TOP_DIR) && { echo "$(TOP_PIN_MAP)" | cmp -s - $(TOP_PIN_MAP_STAMP) || echo "$(TOP_PIN_MAP)" > $(TOP_PIN_MAP_STAMP); })
 TOP_EXTRA_LIBS_SS := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 TOP_EXTRA_LIBS_TT := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 TOP_EXTRA_LIBS_FF := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
@@ -54,7 +57,7 @@ $(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS)/kvg_slice_ss.lib $(SYNT
 # Floorplan: slices, keep-outs, taps, power grid, pins and the scan swap
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v $(SLICE_VIEWS)/kvg_slice.lef $(TOP_SDC) $(TOP_SCRIPTS) \
 		flow/kvg_top/floorplan.tcl flow/kvg_top/pdn.tcl flow/kvg_top/pins.tcl flow/outline.tcl flow/pin_map.tcl \
-		$(filter-out rule,$(TOP_PIN_MAP))
+		$(filter-out rule,$(TOP_PIN_MAP)) $(TOP_PIN_MAP_STAMP)
 	@echo "kvg_top: floorplan, log in $(TOP_DIR)/2_floorplan.log"
 	@$(top_env) START_NETLIST=$< $(pnr_run) flow/kvg_top/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
 		|| (grep -h "^FAIL" $(TOP_DIR)/2_floorplan.log; tail -20 $(TOP_DIR)/2_floorplan.log; exit 1)

@@ -140,6 +140,8 @@ set control_end [expr {$column_right + 4.0}]
 source flow/pin_map.tcl
 pin_rule_layers {bottom {M3 M5}}
 pin_rule_min_tracks 2
+pin_rule_size M3 0.018 0.037
+pin_rule_size M5 0.024 0.084
 pin_rule_region bottom 0 $lane_end(low) [concat [bits rsp_data 0 127] [bits wr_data 0 127]]
 pin_rule_region bottom $lane_end(low) $lane_end(high) [concat [bits rsp_data 128 255] [bits wr_data 128 255]]
 pin_rule_region bottom $lane_end(high) $control_end \
@@ -184,6 +186,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6} -cut_pitch {0.08 0.08}
 
 pdngen
+check_pins_against_grid 0.072
 fail_on_open_supplies {VDD VSS}
 
 save_stage $block_dir 2_floorplan

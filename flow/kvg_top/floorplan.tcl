@@ -150,13 +150,21 @@ proc port_names {patterns} {
     }
     return $names
 }
+source flow/kvg_top/pins.tcl
+set reach [expr {$pin_clearance + 0.016}]
 source flow/pin_map.tcl
 pin_rule_layers {left {M4 M6} right {M4 M6} bottom {M5 M7} top {M5 M7}}
 pin_rule_min_tracks 1
+pin_rule_size M4 0.024 0.084
+pin_rule_size M5 0.024 0.084
+pin_rule_size M6 0.032 0.069
+pin_rule_size M7 0.032 0.069
 pin_rule_region left $spine_low $spine_high [port_names {fab_*}]
 pin_rule_region right $spine_low $spine_high [port_names {wr_*}]
-pin_rule_region top [expr {$middle - 30}] [expr {$middle + 30}] [port_names {part_*}]
-pin_rule_region bottom [expr {$middle - 36}] [expr {$middle + 36}] [port_names {desc_* ring_* rst_n scan_*}]
+set channel_low [expr {$middle_left + $reach}]
+set channel_high [expr {$middle_right - $reach}]
+pin_rule_region top $channel_low $channel_high [port_names {part_*}]
+pin_rule_region bottom $channel_low $channel_high [port_names {desc_* ring_* rst_n scan_*}]
 
 # The core clock enters at the centre of the south edge and runs up the middle channel to the spine.
 set m7_pitch 0.064
@@ -166,8 +174,6 @@ pin_rule_fixed clk M7 $clock_x 0.5 0.032 1.0
 
 # Pins keep clear of the slices' edges. The closed stretches count from the pins' centres, so they take half the
 # widest pin as well.
-source flow/kvg_top/pins.tcl
-set reach [expr {$pin_clearance + 0.016}]
 set die [$block getDieArea]
 set closed {}
 foreach inst $slices {
@@ -194,6 +200,7 @@ foreach region $regions {
 place_level_pins [concat {place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks} \
     $excludes]
 fail_on_pins_near_edges kvg_slice $pin_clearance
+check_pins_against_grid 0.072
 
 # Checks and database
 fail_on_illegal_macros
