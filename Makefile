@@ -7,7 +7,7 @@ BUILD := build
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all model vectors model-test ci ci-source top-early top-views handoff figures lock clean
+.PHONY: all model vectors model-test ci ci-source top-early map-ports top-views handoff figures lock clean
 
 all: ci
 
@@ -47,11 +47,11 @@ clean:
 	rm -rf $(BUILD)/kvg_slice $(BUILD)/kvg_top $(BUILD)/kvg_top_metal_eco $(BUILD)/kvg_slice_metal_eco $(BUILD)/signoff
 
 # CI: sign-off's source checks of both levels (lock, design, bench, coverage, mutants), the slice flow
-# through global placement with its checks (equivalence, floorplan and scan targets, early sign-off), and
-# the early sign-off of the top's netlist
+# through global placement with its checks (equivalence, floorplan and scan targets, early sign-off), the
+# early sign-off of the top's netlist, and both netlists' ports against the pin maps
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-source slice-ci top-early
+ci: ci-source slice-ci top-early map-ports
 
 ci-source:
 	signoff run signoff/kvg_slice.toml -D period_ps=$(KVG_PERIOD_PS) --only $(SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci-kvg_slice
@@ -71,6 +71,12 @@ $(TOP_EARLY_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(GRADE_STAMP)
 	SYNTH_LIBS="$(KIT_LIBS_SS) $(TOP_EXTRA_LIBS_SS)" SYNTH_DONT_USE="$(KIT_DONT_USE)" \
 	SYNTH_SDC=$(firstword $(TOP_SDC)) SYNTH_OUT=$@ THREADS=$(THREADS) \
 	$(synth_run) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# Every port bit of both levels' synthesized netlists has a row in its pin map, and every row is a port bit.
+# The engine's floorplan makes the same check, but CI does not build it.
+map-ports: $(TOP_EARLY_DIR)/synth.v $(SLICE_BUILD)/synth.v
+	@$(PYTHON) checks/map_ports.py --netlist $(SLICE_BUILD)/synth.v --module kvg_slice --map flow/kvg_slice/pin_map.csv
+	@$(PYTHON) checks/map_ports.py --netlist $(TOP_EARLY_DIR)/synth.v --module kvg_top --map flow/kvg_top/pin_map.csv
 
 # Layout pictures for the documents, made from the placed and routed databases
 figures: doc/figures/kvg_slice_place.png doc/figures/kvg_slice_route.png doc/figures/kvg_top_route.png
