@@ -17,7 +17,9 @@ from a fault hunt on the plan of release 3.1's spare cells, revision cells and d
 the layout. Rows AR-1 to AR-6 come from a fault hunt on release 4.0's area recovery (specification,
 section Area recovery and the sections it changes), worked from the requirements and those sections alone,
 before the release's layout. The trials of Runs, record 031 confirmed AR-2 to AR-4 and showed that the
-windows of AR-1 did not grow as the spine was lowered. Test names
+windows of AR-1 did not grow as the spine was lowered. Rows PM-1 onwards come from a fault hunt on release
+4.2's pin map (specification, section Pin map), worked from the requirements, that section and its code,
+before the release's layouts. Test names
 are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in ``tb/pending``.
 
 .. list-table::
@@ -483,3 +485,137 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        chosen one gets the whole sign-off and the own checks. The tables and stale figures are corrected,
        and the ring clock bound follows the slice's height.
      - Runs, record 031; ``make check-clock``, ``make check-flat`` on the release build.
+   * - PM-1
+     - high
+     - The floorplan's make rule depends on the map file but not on ``PIN_MAP``, and nothing compares a built
+       layout's pins with the committed map. After ``make top-floorplan TOP_PIN_MAP=rule``, or a floorplan
+       from an edited map, the same target with the committed map finds ``2_floorplan.odb`` up to date (a
+       floorplan built from an edited map read as up to date both for the committed map and for ``rule``),
+       so that build's LEF carries the trial's pins, and every check passes, since placer pins keep the rules
+       too.
+     - A stamp of each level's map name and contents is a prerequisite of its floorplan, as the grade's stamp
+       is. ``make check-pin-map`` writes a map from each level's final DEF with ``flow/pin_map.py`` and fails
+       on every pin that differs from the committed map, by name. ``make pin-map`` lists the pins that its
+       new maps move against the committed ones, for the integration notes.
+     - ``make check-pin-map`` seen to fail on a build placed with ``PIN_MAP=rule`` and to pass on release
+       4.2's build, in the release run.
+   * - PM-2
+     - high
+     - The slice's map keeps 185 of its 260 ``part_*`` pins within slice x 108 to 116 um, packed at the least
+       distance. In column 1 of the upper row that is engine x 243.6 to 251.6 um, where release 4.1's worst
+       spine window read 85.2% of M4 (x 247.4, y 154.5 um, Runs, record 039), over the 85% bound. With every
+       pin kept, a later engine netlist that adds spine wiring there, or a slice netlist that adds partial-link
+       logic, can only raise that window, and nothing fails on it. The placement and routing stages only
+       report it, and ``make pin-map`` runs the floorplan stages alone.
+     - The section says that the maps keep that window over the bound. The slice's ``part_*`` rows are spread
+       over their whole stretch (slice x 107.8 to 132.8 um), a slice map change that moves no engine pin. Once
+       that map is in, the routing stage fails on any spine window over 85% at its first global route, and a
+       map is taken only after the engine's placement and first global route on it.
+     - The spine reports of an engine built on the spread slice map; the routing stage seen to fail on release
+       4.1's layout (85.2%).
+   * - PM-3
+     - medium
+     - Placement moves every port buffer onto its pin, and ``make check-port-cells`` measures the nearest cell
+       on the port's net, which is that buffer. The 10 um bound and the first cells' distances that the section
+       compares therefore pass whatever the logic behind the buffers does. On release 4.1's final DEF the first
+       cells stand within 4.41 um, while the port registers stand up to 64.4 um (``fab_rsp_last``), 81.8 um
+       (``part_data[217]``) and 71.9 um (``desc_data[42]``) from their pins, Manhattan from the pin's centre to
+       the register's origin. ``fab_rsp_data[181]``, the lowest port hold, is 61.9 um away behind hold cells. A
+       later netlist on the same map can move those registers anywhere and no figure shows it.
+     - The comparison of kept and placed pins gives, by interface, the distance from each pin to its port
+       register through the port buffer and the hold cells (mean and largest), with the port paths' setup at
+       SS and hold at FF. ``make check-port-cells`` reports those distances beside the first cells'. The
+       section says that the buffers' distance is set by placement and shows nothing about a kept pin.
+     - Runs, record 042 (changed netlists of both levels, pin placer against map).
+   * - PM-4
+     - medium
+     - The engine's floorplan stage, run on release 4.1's netlist and slice abstract with an edited map,
+       passed three bad rows. ``ring_in_data[34]`` stood on M5 at x 249.996 um of the south edge, inside
+       ``u_slice_5``, whose abstract blocks M5. ``desc_data[29]`` stood on M7 at x 278.928 um, on the grid's
+       M7 strap from 278.704 to 279.248 um, which reaches the south edge. ``part_data[116]`` was 0.3 um wide,
+       across ``part_data[135]`` and ``part_data[22]``. The north and south stretches (30 and 36 um from the
+       middle channel's centre line) reach over the slices, against row AR-2's fix, and no rule reads the
+       grid's shapes, a pin's size or the row's edge. A pin over a slice also puts its port buffer inside the
+       slice, and legalization must then move it up to about 31 um to the channel's rows, past the 10 um
+       bound. Each shows only at routing,
+       in DRC and LVS, or in ``make check-port-cells``.
+     - The north and south stretches are the middle channel less its closed stretches (x 269.452 to
+       279.188 um). No pin shape comes within its layer's spacing of a grid shape on that layer, no two pin
+       shapes of a layer overlap, each row has its layer's pin size (M3 0.018 x 0.037, M4 0.084 x 0.024, M5
+       0.024 x 0.084, M6 0.069 x 0.032 and M7 0.032 x 0.069 um, ``clk`` at its fixed size), and a row's edge
+       is the edge that its rectangle touches.
+     - The floorplan stage seen to fail on an edited map with each of these rows and to pass on the committed
+       maps.
+   * - PM-5
+     - medium
+     - The section lets release 4.2 share release 4.1's base layers, but release 4.2's final DEFs differ from
+       release 4.1's in the status of 1,132 engine and 889 slice pins (fixed against placed). Their SHA-256 is
+       then not the one in the headers of the committed ``[frozen]`` sections of
+       ``eco/revision_03_spine_buffer.txt`` and ``eco/slice_spare_flop_41.txt``, the default lists, so ``make
+       top-metal-eco`` and ``make slice-metal-eco`` on release 4.2's build stop at the section's comparison. A
+       fix qualified on the shared base can't be applied to release 4.2's database as it stands.
+     - The section says that each list qualified on release 4.1 runs again on release 4.2's build and gets a
+       ``[frozen]`` section of its own before release 4.2 is handed off, as ``eco/README.rst`` asks of a
+       rebuild that differs in any byte.
+     - Both metal-only ECO stages on release 4.2's build, seen to fail on release 4.1's sections and to pass on
+       their new ones.
+   * - PM-6
+     - medium
+     - Where release 4.2's GDS differs from release 4.1's in a record other than the dates, the section moves
+       the revision on. From 0x02 that is 0x03, the value that the fix qualified on release 4.1's base writes
+       (``eco/revision_03_spine_buffer.txt``, Runs, record 041), so a fixed release 4.1 part and a release 4.2
+       part on new base layers would read the same ID. The revision is also a value of the RTL, so it must be
+       chosen before the layout, not from a comparison of the GDS after it, and no target in the repository
+       makes that comparison.
+     - A release on new base layers takes the next revision that no release and no qualified change list has
+       used (0x04 while ``revision_03_spine_buffer.txt`` stands for release 4.1). Release 4.2 keeps 0x02 only
+       where its netlists equal release 4.1's, and a make target compares both levels' GDS with release 4.1's
+       record by record, dates left out, and names the layer of the first record that differs.
+     - ``make check-revision`` and the GDS comparison on release 4.2's build (Runs, record 042).
+   * - PM-7
+     - medium
+     - A new ``desc_`` bit stops the engine's floorplan, as it should, but only in ``make signoff``, since CI
+       builds the engine's netlist without a floorplan. The section then takes the interface's rows from a
+       layout placed by rule, but ``PIN_MAP=rule`` places all the engine's pins anew (1,114 of 1,135 moved
+       for a new revision value in release 4.1). Its rows would move all 67 descriptor pins, and they would
+       land on tracks that the kept ``ring_*``, ``rst_n`` and ``scan_*`` rows of the same stretch hold, which
+       the least-distance rule fails. A renamed port gives a row without a port and a port without a row, and
+       the section does not say that the row is renamed in place.
+     - In map mode the floorplan stage places the ports that have no row with the pin placer around the
+       map's pins, held fixed, writes their rows and stops, so that the rows are committed on purpose. A
+       renamed port's row is renamed. CI compares the engine's synthesized ports with the map's rows.
+     - The engine's floorplan on a netlist with one added and one renamed port, seen to stop with the rows to
+       commit and then to pass; CI on that netlist.
+   * - PM-8
+     - low
+     - ``flow/pin_map.py`` is said to stop on any line of the pin section that it does not read, but it skips
+       a ``LAYER`` shape with ``SPACING`` or ``DESIGNRULEWIDTH`` and ignores ``PROPERTY`` and other keywords. On
+       a test DEF, a pin with an M5 shape and a second M5 shape with ``SPACING``, and a pin with a
+       ``DESIGNRULEWIDTH`` shape beside its M3 shape, each gave a row of one rectangle and no error.
+     - The generator stops on any keyword of a pin other than ``NET``, ``DIRECTION``, ``USE``, ``SPECIAL``,
+       ``PORT``, ``LAYER`` (with ``MASK``), ``PLACED``, ``FIXED`` and ``COVER``, and on a port whose ``LAYER``
+       count differs from the rectangles read.
+     - The generator seen to fail on that DEF and to give the committed maps from release 4.1's DEFs.
+   * - PM-9
+     - low
+     - The section and the integration notes say that a pin moves only by a change of the map, but the supply
+       pins come from the grid and move with ``flow/kvg_top/pdn.tcl``, and the table of engine pins moved by
+       release counts no supply pin. The kept signal pins also fit only between the grid's shapes. The middle
+       channel's M7 pins lie between the straps at x 269.392 to 269.936 um and 278.704 to 279.248 um, so a
+       change of the grid, such as row AR-3's pair, can put a strap on kept pins.
+     - The integration notes list the supply pins' changes by release, from the LEF's ``VDD`` and ``VSS``
+       ports, and the section counts a change of the grid at the edges as a change of the map, checked by
+       PM-4's rule against the grid.
+     - The floorplan stage's grid rule (PM-4) on every build; the LEF's supply ports compared by release in
+       the release record.
+   * - PM-10
+     - low
+     - "None" in the table of engine pins moved reads as an unchanged engine, but a changed netlist on a kept
+       map still moves the port clock latency and the views. From release 4.0 to 4.1, a new revision value
+       alone, ``clk`` moved 1.3 ps and ``ring_clk`` 2.2 ps at FF. The ``fab_`` inputs hold by +12.9 ps at FF,
+       just the 12 ps that the route stage keeps for the chip's balance to that latency, so a chip that keeps
+       release 4.1's balance and views loses that shift. The kept pin itself costs the engine no hold, because
+       the route stage repairs every port to 12 ps again.
+     - The integration notes say that each release's port clock latency and views apply where no pin moved,
+       and the table gives the latency's shift beside the pins moved.
+     - ``make port-latency`` on each release's layout (Runs, record 042 for release 4.2).
