@@ -493,12 +493,11 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        floorplan built from an edited map read as up to date both for the committed map and for ``rule``),
        so that build's LEF carries the trial's pins, and every check passes, since placer pins keep the rules
        too.
-     - A stamp of each level's map name and contents is a prerequisite of its floorplan, as the grade's stamp
-       is. ``make check-pin-map`` writes a map from each level's final DEF with ``flow/pin_map.py`` and fails
-       on every pin that differs from the committed map, by name. ``make pin-map`` lists the pins that its
-       new maps move against the committed ones, for the integration notes.
-     - ``make check-pin-map`` seen to fail on a build placed with ``PIN_MAP=rule`` and to pass on release
-       4.2's build, in the release run.
+     - A stamp of each level's map name is a prerequisite of its floorplan, beside the map file itself, so
+       another map or ``rule`` builds the floorplan again. ``make check-pins``, one of the own checks of ``make
+       signoff``, compares every signal pin of each level's LEF, routed DEF and GDS with the committed map.
+       ``flow/pin_moves.py`` counts the pins that a new map moves against the committed one.
+     - ``make check-pins`` in the release build (Runs, record 043) and its planted faults (Runs, record 042).
    * - PM-2
      - high
      - The slice's map keeps 185 of its 260 ``part_*`` pins within slice x 108 to 116 um, packed at the least
@@ -507,12 +506,14 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        pin kept, a later engine netlist that adds spine wiring there, or a slice netlist that adds partial-link
        logic, can only raise that window, and nothing fails on it. The placement and routing stages only
        report it, and ``make pin-map`` runs the floorplan stages alone.
-     - The section says that the maps keep that window over the bound. The slice's ``part_*`` rows are spread
-       over their whole stretch (slice x 107.8 to 132.8 um), a slice map change that moves no engine pin. Once
-       that map is in, the routing stage fails on any spine window over 85% at its first global route, and a
-       map is taken only after the engine's placement and first global route on it.
-     - The spine reports of an engine built on the spread slice map; the routing stage seen to fail on release
-       4.1's layout (85.2%).
+     - Not fixed in release 4.2, whose aim is release 4.1's layouts: spreading the ``part_*`` rows moves slice
+       pins and makes both layouts new. The section says that the maps keep that window over the bound, and
+       that a release that changes either netlist reads the window at the routing stage's first global route
+       and, over 85%, spreads the slice's ``part_*`` rows over their stretch (slice x 107.8 to 132.8 um), a
+       slice map change that moves no engine pin. The flow still only reports the window. Listed as open in
+       the README.
+     - The routing stage's spine report in each release record (Runs, record 043); the trials of Runs, record
+       042 (85.2% with the pin placer, 85.5% from the map, on a changed engine netlist).
    * - PM-3
      - medium
      - Placement moves every port buffer onto its pin, and ``make check-port-cells`` measures the nearest cell
@@ -523,9 +524,9 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        the register's origin. ``fab_rsp_data[181]``, the lowest port hold, is 61.9 um away behind hold cells. A
        later netlist on the same map can move those registers anywhere and no figure shows it.
      - The comparison of kept and placed pins gives, by interface, the distance from each pin to its port
-       register through the port buffer and the hold cells (mean and largest), with the port paths' setup at
-       SS and hold at FF. ``make check-port-cells`` reports those distances beside the first cells'. The
+       register through the port buffer and the hold cells (``checks/port_reach.py``, mean and largest). The
        section says that the buffers' distance is set by placement and shows nothing about a kept pin.
+       ``make check-port-cells`` keeps its first-cell bound alone.
      - Runs, record 042 (changed netlists of both levels, pin placer against map).
    * - PM-4
      - medium
@@ -545,7 +546,7 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        0.024 x 0.084, M6 0.069 x 0.032 and M7 0.032 x 0.069 um, ``clk`` at its fixed size), and a row's edge
        is the edge that its rectangle touches.
      - The floorplan stage seen to fail on an edited map with each of these rows and to pass on the committed
-       maps.
+       maps (Runs, record 042).
    * - PM-5
      - medium
      - The section lets release 4.2 share release 4.1's base layers, but release 4.2's final DEFs differ from
@@ -554,11 +555,11 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        ``eco/revision_03_spine_buffer.txt`` and ``eco/slice_spare_flop_41.txt``, the default lists, so ``make
        top-metal-eco`` and ``make slice-metal-eco`` on release 4.2's build stop at the section's comparison. A
        fix qualified on the shared base can't be applied to release 4.2's database as it stands.
-     - The section says that each list qualified on release 4.1 runs again on release 4.2's build and gets a
-       ``[frozen]`` section of its own before release 4.2 is handed off, as ``eco/README.rst`` asks of a
-       rebuild that differs in any byte.
-     - Both metal-only ECO stages on release 4.2's build, seen to fail on release 4.1's sections and to pass on
-       their new ones.
+     - The floorplan stage gives each pin the state that the pin placer gave it (placed, and fixed for the
+       engine's ``clk``), so that a layout rebuilt from its own map has release 4.1's DEF byte for byte, and the
+       ``[frozen]`` sections qualified on release 4.1 stand for release 4.2's build.
+     - ``make compare-build`` of release 4.2's build against release 4.1's, and the SHA-256 of both final DEFs
+       against the sections' headers (Runs, record 043).
    * - PM-6
      - medium
      - Where release 4.2's GDS differs from release 4.1's in a record other than the dates, the section moves
@@ -569,9 +570,9 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        makes that comparison.
      - A release on new base layers takes the next revision that no release and no qualified change list has
        used (0x04 while ``revision_03_spine_buffer.txt`` stands for release 4.1). Release 4.2 keeps 0x02 only
-       where its netlists equal release 4.1's, and a make target compares both levels' GDS with release 4.1's
-       record by record, dates left out, and names the layer of the first record that differs.
-     - ``make check-revision`` and the GDS comparison on release 4.2's build (Runs, record 042).
+       where its netlists equal release 4.1's. ``make compare-build`` compares both levels' GDS with another
+       build's record by record, naming the date records, and the DEF, netlists, extraction and views by line.
+     - ``make check-revision`` and ``make compare-build`` on release 4.2's build (Runs, record 043).
    * - PM-7
      - medium
      - A new ``desc_`` bit stops the engine's floorplan, as it should, but only in ``make signoff``, since CI
@@ -581,11 +582,12 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        land on tracks that the kept ``ring_*``, ``rst_n`` and ``scan_*`` rows of the same stretch hold, which
        the least-distance rule fails. A renamed port gives a row without a port and a port without a row, and
        the section does not say that the row is renamed in place.
-     - In map mode the floorplan stage places the ports that have no row with the pin placer around the
-       map's pins, held fixed, writes their rows and stops, so that the rows are committed on purpose. A
-       renamed port's row is renamed. CI compares the engine's synthesized ports with the map's rows.
-     - The engine's floorplan on a netlist with one added and one renamed port, seen to stop with the rows to
-       commit and then to pass; CI on that netlist.
+     - CI compares both synthesized netlists' ports with the maps' rows (``make map-ports``). The section says
+       that a renamed port's row is renamed in place, and that rows for added ports are written for their
+       interface alone and checked by the floorplan's rules. The placing of added ports around the kept pins
+       by the pin placer is not built.
+     - ``make map-ports`` in CI, seen to fail on a map without one port and with a row for a port that does
+       not exist (Runs, record 042).
    * - PM-8
      - low
      - ``flow/pin_map.py`` is said to stop on any line of the pin section that it does not read, but it skips
@@ -595,7 +597,8 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - The generator stops on any keyword of a pin other than ``NET``, ``DIRECTION``, ``USE``, ``SPECIAL``,
        ``PORT``, ``LAYER`` (with ``MASK``), ``PLACED``, ``FIXED`` and ``COVER``, and on a port whose ``LAYER``
        count differs from the rectangles read.
-     - The generator seen to fail on that DEF and to give the committed maps from release 4.1's DEFs.
+     - The generator seen to fail on that DEF and to give the committed maps from release 4.1's DEFs (Runs,
+       record 042).
    * - PM-9
      - low
      - The section and the integration notes say that a pin moves only by a change of the map, but the supply
@@ -606,8 +609,8 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - The integration notes list the supply pins' changes by release, from the LEF's ``VDD`` and ``VSS``
        ports, and the section counts a change of the grid at the edges as a change of the map, checked by
        PM-4's rule against the grid.
-     - The floorplan stage's grid rule (PM-4) on every build; the LEF's supply ports compared by release in
-       the release record.
+     - The floorplan stage's grid rule (PM-4) on every build; ``make compare-build`` (the LEFs equal release
+       4.1's) in Runs, record 043.
    * - PM-10
      - low
      - "None" in the table of engine pins moved reads as an unchanged engine, but a changed netlist on a kept
@@ -618,4 +621,4 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        the route stage repairs every port to 12 ps again.
      - The integration notes say that each release's port clock latency and views apply where no pin moved,
        and the table gives the latency's shift beside the pins moved.
-     - ``make port-latency`` on each release's layout (Runs, record 042 for release 4.2).
+     - ``make port-latency`` on each release's layout (Runs, record 043 for release 4.2).

@@ -229,6 +229,12 @@ of the map, and this table lists the changes by release.
      - The pin placer, on every build
      - Not listed; each release's LEF is its own
 
+A release with no pin moved is not a release with the same timing at its ports. A changed netlist on a kept
+map still moves the port clock latency and the views (release 4.1's revision value alone moved ``clk`` by
+1.3 ps at FF), so each release's latency table and views in section Port timing apply. The supply pins are
+the power grid's. They moved with the grid in release 4.0 and kept release 4.0's places in release 4.1 and
+4.2; a later change of the grid at the edges is listed here.
+
 Clocks
 ------
 

@@ -2394,24 +2394,31 @@ Placing from the map
 ~~~~~~~~~~~~~~~~~~~~
 
 The floorplan stage reads the map that ``PIN_MAP`` names (``make`` gives each level its committed map) and
-draws every signal port's pin at its row's rectangle, marked fixed, in place of the pin placer. A port of the
-netlist without a row, or a row that names no port, stops the stage, which names them (the first 20 of
-each). The stage keeps its pin rules and checks every pin against them, from the map or from the placer:
+draws every signal port's pin at its row's rectangle in place of the pin placer. Each pin keeps the state
+that the placer gave it, placed, or fixed for a pin that the rules put at a given point, so that a layout
+rebuilt from its own map has the same DEF. No later stage moves a pin. A port of the netlist without a row,
+or a row that names no port, stops the stage, which names them (the first 20 of each). The floorplan also
+depends on a stamp of the map's name, so another map builds it again. The stage keeps its pin rules and
+checks every pin against them, from the map or from the placer:
 
-- one rectangle, inside the die, touching an edge that takes pins, on a layer of that edge: the slice's
-  south edge on M3 and M5; the engine's west and east edges on M4 and M6, its north and south edges on M5
-  and M7;
+- one rectangle, inside the die, touching the edge that its row names, which takes pins, on a layer of that
+  edge: the slice's south edge on M3 and M5; the engine's west and east edges on M4 and M6, its north and
+  south edges on M5 and M7;
+- the pin size of its layer as the pin placer draws it, along the edge by into the die: M3 0.018 x 0.037 um,
+  M4 and M5 0.024 x 0.084 um, M6 and M7 0.032 x 0.069 um (``clk`` aside);
 - its centre on a track of its layer;
 - its centre within the stretch of the edge that its group of ports may use: in the slice, the low bit
   lane's response and write-stream bits under that lane, the high lane's under theirs, control and scan
   under the macro column, the partial link east of it; in the engine, ``fab_*`` on the west edge and
-  ``wr_*`` on the east edge across the spine less 1.08 um at either end, ``part_*`` within 30 um of the
-  middle channel's centre line on the north edge, and ``desc_*``, ``ring_*``, ``rst_n`` and ``scan_*``
-  within 36 um of it on the south edge;
+  ``wr_*`` on the east edge across the spine less 1.08 um at either end, ``part_*`` on the north edge and
+  ``desc_*``, ``ring_*``, ``rst_n`` and ``scan_*`` on the south edge within the middle channel less its
+  closed stretches (x 269.452 to 279.188 um), so that no pin lies over a slice (Design review, row AR-2);
 - in the engine, its centre outside the closed stretches, 0.316 um either side of every slice edge that
   meets the die's edge, and no pin within 0.3 um of a slice's outline (section Floorplan);
 - at least two tracks of its layer from the next pin of that layer on its edge in the slice, and one in the
-  engine, the placer's settings up to release 4.1;
+  engine, the placer's settings up to release 4.1, and at least the layer's spacing from it;
+- at least 0.072 um, the kit's wide-metal spacing, from every shape of the power grid on its layer (the
+  middle channel's M7 straps reach the north and south edges);
 - the engine's ``clk`` on its fixed place: the M7 track at the middle channel's centre line, 0.032 x 1.0 um
   from the south edge.
 
@@ -2425,23 +2432,32 @@ Making the map
 
 ``flow/pin_map.py`` reads a routed layout's DEF and writes its map: every signal pin with one rectangle on one
 edge of the die, in the order of the edges and along each. It stops on a pin with several shapes, a polygon
-or a via, a shape off the die's edges, and on any line of the DEF's pin section that it does not read. ``make
+or a via, a shape off the die's edges, and on any pin keyword other than ``NET``, ``DIRECTION``, ``USE``,
+``SPECIAL``, ``PORT``, ``LAYER``, ``PLACED``, ``FIXED`` and ``COVER``, or a ``LAYER`` shape with a rule. ``make
 pin-map PIN_MAP_FROM=DIR`` writes both levels' maps from ``DIR/kvg_slice/final.def`` and
 ``DIR/kvg_top/final.def`` into the build folder, then runs each level's floorplan stage from its new map on
 DIR's netlists (and DIR's slice abstract for the engine) in a scratch folder, and copies the maps into
 ``flow/`` only when both stages pass. A pin that breaks a rule above therefore fails the target, which names
-it. The maps of release 4.2 come from one run of it on release 4.1's clean build.
+it. The maps of release 4.2 come from one run of it on release 4.1's clean build. ``flow/pin_moves.py``
+counts the pins that one map moves against another, for the integration notes.
 
-On that build, the floorplan stages with ``PIN_MAP=rule`` wrote DEFs equal to release 4.1's byte for byte,
-and from the map they differed only in the pins' placement status (placed against fixed); the flow from
-those floorplans to the GDS gave the same netlists, extraction and GDS records as release 4.1, but the GDS's
-dates (Runs, record 042). The GDS writer put the time of writing into the library's header and each cell's,
-so two builds of one layout never compared byte for byte. From release 4.2 both GDS writers
+Besides the floorplan stage, two checks hold the builds to the maps. ``make check-pins``, one of the own checks of ``make
+signoff``, compares every signal pin of each level's LEF abstract, routed DEF and GDS (shapes and labels)
+with the committed map, and CI runs it on the slice's floorplan. ``make map-ports`` in CI compares both
+synthesized netlists' ports with the maps' rows, since CI builds no engine floorplan.
+
+On that build, the floorplan stages from the maps wrote DEFs equal to release 4.1's byte for byte, and the
+flow from there to the GDS gave the same netlists, extraction and GDS records as release 4.1, all but the
+GDS's dates (Runs, record 042). The GDS writer put the time of writing into the library's header and each
+cell's, so two builds of one layout never compared byte for byte. From release 4.2 both GDS writers
 (``flow/stream_gds.py``, ``flow/kvg_top/merge_gds.py``) leave the dates out, and the same layout gives the
 same bytes. Release 4.1's GDS keeps its dates, so release 4.2's GDS can equal it in every record except
-those dates, not byte for byte. Those records hold no layer. Where every other record of both levels' GDS
-equals release 4.1's, release 4.2 shares release 4.1's base layers and keeps revision 0x02 (section Revision
-field); otherwise the base layers are new and the revision moves on.
+those dates, not byte for byte. Those records hold no layer. ``make compare-build`` compares two builds'
+GDS record by record, naming the date records, and their DEF, netlists, extraction and views by line.
+Release 4.2 keeps revision 0x02 (section Revision field) only where its netlists equal release 4.1's and
+every GDS record but the dates does. Otherwise its base layers are new, and it takes the next revision that
+no release and no qualified change list has used: 0x04, since ``eco/revision_03_spine_buffer.txt`` writes
+0x03 on release 4.1's base.
 
 Changing the map
 ~~~~~~~~~~~~~~~~
@@ -2452,11 +2468,16 @@ notes:
 - A new outline: the stretches move with it. The trial builds its floorplans with ``PIN_MAP=rule``, the
   chosen layout is routed and signed off, and ``make pin-map`` takes its pins. The integration notes list
   every pin as moved.
-- The pins of one interface (added ports, or a group that moves): the rows of that interface are edited, or
-  taken from a layout placed by rule, and the other rows stay. The floorplan stage checks the edited map
-  against the rules before anything is placed, and the integration notes list the interface's pins.
+- The pins of one interface (added ports, or a group that moves): the rows of that interface are written
+  for it alone and the other rows stay, since a layout placed by rule moves every pin. A renamed port's row
+  is renamed in place. The floorplan stage checks the edited map against the rules before anything is
+  placed, and the integration notes list the interface's pins. Placing added ports with the pin placer
+  around the kept pins is not built.
 - The slice's pin edge or order: the slice's map changes; the engine's stays, but its floorplan, routing and
   views follow the new slice abstract. The slice's map moves nothing at the engine's edge.
+- The engine's power grid at its edges: the supply pins are the grid's, and the kept signal pins stand
+  between its shapes, so a grid change is checked by the grid rule above and its supply pins are listed by
+  release in the integration notes.
 
 The engine mirrors its lower row of slices about the x axis. The slice's map is in the slice's own
 coordinates, and the engine's floorplan places the abstract, so a lower-row slice's pins stand at the mirror
@@ -2467,10 +2488,18 @@ What a kept pin can cost
 
 The placer chose release 4.1's pins for release 4.1's netlist. A later netlist with the same map keeps them
 where its own logic may not want them: placement moves each port buffer onto its pin (section Floorplan), so
-the buffers follow the map, but the logic behind them may sit farther away. Runs, record 042 builds a
-changed netlist of each level once with the placer and once from the map, and compares the placed timing, the
-spine's worst M4 window and the first cells' distances from their pins. The fault hunt on this section is
-Design review, rows PM-1 onwards.
+the buffers follow the map, but the logic behind them may sit farther away. The first cells' distances
+therefore show nothing about a kept pin. Runs, record 042 builds a changed netlist of each level once with
+the placer and once from the map, and compares the placed and final timing, the spine's worst M4 window and,
+by interface, the distance from each pin to its port register through the port buffer and hold cells
+(``checks/port_reach.py``).
+
+Release 4.2 keeps the slice's ``part_*`` pins under the window where release 4.1 read 85.2% of M4 at the
+routing stage's first global route (section Spine tracks by cut). The slice's map packs 185 of its 260
+``part_*`` rows into slice x 108 to 116 um. A release that changes either netlist reads that window at its
+first global route, and where it is over 85% it spreads those rows over their stretch (slice x 107.8 to
+132.8 um), a change of the slice's map that moves no engine pin. The flow reports the window and does not
+fail on it. The fault hunt on this section is Design review, rows PM-1 onwards.
 
 State of the implementation
 ---------------------------
