@@ -19,7 +19,7 @@ check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_
 	CHECK_TOP_VIEWS=$(CHECK_TOP_VIEWS)
 
 CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view check-port-cells \
-	check-spares check-revision
+	check-spares check-revision check-pins
 
 .PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice port-latency area-report \
 	check-revision-fault
@@ -137,6 +137,21 @@ check-revision-fault:
 	grep "^FAIL\|^kvg_top revision bit $(REVISION_FAULT_BIT):\|^check-revision" $$out/check.log; \
 	grep -q "^FAIL: revision bit $(REVISION_FAULT_BIT): $$pin loads the bit in synthesis" $$out/check.log \
 	  && echo "check-revision-fault: PASS" || { echo "check-revision-fault: FAIL, $$pin not named"; exit 1; }
+
+# Both levels' pins in their abstract, routed DEF and GDS against the maps that their floorplans placed from.
+# The exit status and the verdict line must both say PASS.
+check-pins:
+	@failed=0; \
+	for level in kvg_slice kvg_top; do \
+	  dir=$(SLICE_BUILD); map=$(SLICE_PIN_MAP); \
+	  [ $$level = kvg_top ] && { dir=$(TOP_DIR); map=$(TOP_PIN_MAP); }; \
+	  log=$(CHECK_BUILD)/$$level/pins.log; mkdir -p $$(dirname $$log); \
+	  $(call pin_check,$$level,$$map,-rd lef=$$dir/views/$$level.lef -rd def_file=$$dir/final.def -rd gds=$$dir/final.gds) \
+	    > $$log 2>&1 || failed=1; \
+	  cat $$log; \
+	  grep -q "^check-pins of $$level: PASS" $$log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] && echo "check-pins: PASS" || { echo "check-pins: FAIL"; exit 1; }
 
 # Zero-delay cell models for the simulations, from the kit's Liberty functions
 CHECK_MODELS := $(CHECK_BUILD)/models/cells.v

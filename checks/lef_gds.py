@@ -230,9 +230,11 @@ def main():
     return 1 if failures else 0
 
 
-try:
-    status = main()
-except Exception as error:
-    print(f"FAIL: lef_gds {cell}: {error}")
-    status = 1
-sys.exit(status)
+# The readers above are also imported by checks/pin_map_check.py, which must not run this check.
+if __name__ == "__main__":
+    try:
+        status = main()
+    except Exception as error:
+        print(f"FAIL: lef_gds {cell}: {error}")
+        status = 1
+    sys.exit(status)

@@ -29,3 +29,8 @@ pin-map:
 	@cp $(PIN_MAP_WORK)/kvg_slice.csv flow/kvg_slice/pin_map.csv
 	@cp $(PIN_MAP_WORK)/kvg_top.csv flow/kvg_top/pin_map.csv
 	@echo "pin-map: PASS, flow/kvg_slice/pin_map.csv and flow/kvg_top/pin_map.csv written"
+
+# A level's views against a pin map: $(1) level, $(2) map, $(3) the views, as any of -rd lef=FILE,
+# -rd def_file=FILE and -rd gds=FILE. It prints a line for each view and a verdict.
+pin_check = $(KLAYOUT) -zz -r checks/pin_map_check.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd level=$(1) \
+	-rd pin_map=$(2) $(3)
