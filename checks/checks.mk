@@ -22,7 +22,7 @@ CHECKS := check-flat check-clock check-cells check-power check-scan check-slew c
 	check-spares check-revision check-pins
 
 .PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice port-latency area-report \
-	check-revision-fault
+	check-revision-fault check-pins-fault
 
 $(CHECKS) check-revision-fault check-flat-slice check-clock-slice port-latency: THREADS := $(CHECK_THREADS)
 
@@ -152,6 +152,40 @@ check-pins:
 	  grep -q "^check-pins of $$level: PASS" $$log || failed=1; \
 	done; \
 	[ $$failed -eq 0 ] && echo "check-pins: PASS" || { echo "check-pins: FAIL"; exit 1; }
+
+# Planted faults of check-pins: (a) a copy of the engine's abstract with one pin moved by one track of its layer,
+# beside its own DEF and GDS, and (b) a copy of the slice's map with a row for a port that does not exist. The
+# target passes when check-pins fails on each and names the pin, in the abstract for (a) and in every view for (b).
+PIN_FAULT_MOVED ?= wr_valid
+PIN_FAULT_EXTRA ?= cfg_absent
+PIN_FAULT_ROW = $(PIN_FAULT_EXTRA),bottom,M3,1.0170,0.0185,0.0180,0.0370
+
+check-pins-fault:
+	@out=$(CHECK_BUILD)/pins_fault; rm -rf $$out; mkdir -p $$out/kvg_top/views; failed=0; \
+	for file in final.def final.gds; do ln -s $(abspath $(TOP_DIR))/$$file $$out/kvg_top/$$file; done; \
+	cp $(TOP_DIR)/views/kvg_top.lef $$out/kvg_top/views/kvg_top.lef \
+	  && moved=$$($(PYTHON) tests/faults/pin_moved.py $$out/kvg_top/views/kvg_top.lef $(PIN_FAULT_MOVED) \
+	    --tracks-file $(KIT_TRACKS)) || { echo "check-pins-fault: FAIL, no pin moved"; exit 1; }; \
+	echo "check-pins-fault: (a) $$moved in the engine's abstract"; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pins TOP_DIR=$$out/kvg_top \
+	    CHECK_BUILD=$$out/moved > $$out/moved.log 2>&1; then \
+	  echo "check-pins-fault: FAIL, check-pins passed on the moved pin"; failed=1; \
+	fi; \
+	grep "^FAIL\|: FAIL$$" $$out/moved.log; \
+	grep -qF "FAIL: kvg_top LEF: $(PIN_FAULT_MOVED) moved:" $$out/moved.log \
+	  || { echo "check-pins-fault: FAIL, $(PIN_FAULT_MOVED) not named"; failed=1; }; \
+	{ cat $(SLICE_PIN_MAP); echo "$(PIN_FAULT_ROW)"; } > $$out/kvg_slice.csv; \
+	echo "check-pins-fault: (b) row $(PIN_FAULT_ROW) added to the slice's map"; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pins SLICE_PIN_MAP=$$out/kvg_slice.csv \
+	    CHECK_BUILD=$$out/extra > $$out/extra.log 2>&1; then \
+	  echo "check-pins-fault: FAIL, check-pins passed on the extra row"; failed=1; \
+	fi; \
+	grep "^FAIL\|: FAIL$$" $$out/extra.log; \
+	for view in LEF DEF GDS; do \
+	  grep -qF "FAIL: kvg_slice $$view: $(PIN_FAULT_EXTRA) of the map is missing" $$out/extra.log \
+	    || { echo "check-pins-fault: FAIL, $(PIN_FAULT_EXTRA) not named in the $$view"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ] && echo "check-pins-fault: PASS" || exit 1
 
 # Zero-delay cell models for the simulations, from the kit's Liberty functions
 CHECK_MODELS := $(CHECK_BUILD)/models/cells.v
