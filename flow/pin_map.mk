@@ -34,3 +34,46 @@ pin-map:
 # -rd def_file=FILE and -rd gds=FILE. It prints a line for each view and a verdict.
 pin_check = $(KLAYOUT) -zz -r checks/pin_map_check.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd level=$(1) \
 	-rd pin_map=$(2) $(3)
+
+# Planted faults of the floorplan's pin checks, outside CI since each runs the slice's floorplan stage: (c) the
+# stage on a copy of the slice's map without the row of one port, and (d) make pin-map, in a build folder of its
+# own, from a copy of the routed slice DEF with one pin moved off its track by half a track. The target passes
+# when each fails and names the pin, and the maps in flow/ are unchanged.
+PIN_FAULT_FROM ?= $(BUILD)
+PIN_FAULT_DIR ?= $(BUILD)/pin_map_fault
+PIN_FAULT_DROPPED ?= cfg_leader
+PIN_FAULT_OFF_TRACK ?= desc_credit
+
+.PHONY: pin-map-fault
+
+pin-map-fault:
+	@out=$(PIN_FAULT_DIR); rm -rf $$out; mkdir -p $$out/dropped/kvg_slice $$out/from/kvg_slice $$out/from/kvg_top; failed=0; \
+	maps=$$(cat flow/kvg_slice/pin_map.csv flow/kvg_top/pin_map.csv | sha256sum); \
+	cp $(PIN_FAULT_FROM)/kvg_slice/synth.v $$out/dropped/kvg_slice/synth.v || exit 1; \
+	grep -v "^$(PIN_FAULT_DROPPED)," $(SLICE_PIN_MAP) > $$out/dropped/kvg_slice.csv; \
+	echo "pin-map-fault: (c) the row of $(PIN_FAULT_DROPPED) left out of the slice's map"; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $$out/dropped/kvg_slice/synth.v \
+	    SLICE_BUILD=$$out/dropped/kvg_slice SLICE_PIN_MAP=$$out/dropped/kvg_slice.csv THREADS=$(THREADS) \
+	    $$out/dropped/kvg_slice/2_floorplan.odb > $$out/dropped.log 2>&1; then \
+	  echo "pin-map-fault: FAIL, the floorplan stage passed without the row"; failed=1; \
+	fi; \
+	awk '/^FAIL/ && !seen[$$0]++' $$out/dropped.log; \
+	grep -qxF "FAIL: pins: 1 ports of the netlist have no row in $$out/dropped/kvg_slice.csv: $(PIN_FAULT_DROPPED)" \
+	  $$out/dropped.log || { echo "pin-map-fault: FAIL, $(PIN_FAULT_DROPPED) not named"; failed=1; }; \
+	cp $(PIN_FAULT_FROM)/kvg_slice/final.def $$out/from/kvg_slice/final.def \
+	  && moved=$$($(PYTHON) tests/faults/pin_moved.py $$out/from/kvg_slice/final.def $(PIN_FAULT_OFF_TRACK) --tracks 0.5 \
+	    --tracks-file $(KIT_TRACKS)) || { echo "pin-map-fault: FAIL, no pin moved"; exit 1; }; \
+	echo "pin-map-fault: (d) $$moved in the routed slice DEF"; \
+	for file in kvg_slice/synth.v kvg_slice/views kvg_top/final.def kvg_top/synth.v; do \
+	  ln -s $(abspath $(PIN_FAULT_FROM))/$$file $$out/from/$$file; \
+	done; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pin-map BUILD=$$out/build PIN_MAP_FROM=$$out/from \
+	    THREADS=$(THREADS) > $$out/off_track.log 2>&1; then \
+	  echo "pin-map-fault: FAIL, make pin-map passed on the moved pin"; failed=1; \
+	fi; \
+	awk '/^(FAIL|pin-map)/ && !seen[$$0]++' $$out/off_track.log; \
+	grep -F "FAIL: pins: $(PIN_FAULT_OFF_TRACK): centre " $$out/off_track.log | grep -q " um is on no M[0-9] track$$" \
+	  || { echo "pin-map-fault: FAIL, $(PIN_FAULT_OFF_TRACK) not named off its track"; failed=1; }; \
+	[ "$$(cat flow/kvg_slice/pin_map.csv flow/kvg_top/pin_map.csv | sha256sum)" = "$$maps" ] \
+	  || { echo "pin-map-fault: FAIL, a map in flow/ was changed"; failed=1; }; \
+	[ $$failed -eq 0 ] && echo "pin-map-fault: PASS" || exit 1
