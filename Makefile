@@ -47,8 +47,8 @@ clean:
 	rm -rf $(BUILD)/kvg_slice $(BUILD)/kvg_top $(BUILD)/kvg_top_metal_eco $(BUILD)/kvg_slice_metal_eco $(BUILD)/signoff
 
 # CI: sign-off's source checks of both levels (lock, design, bench, coverage, mutants), the slice flow
-# through global placement with its checks (equivalence, floorplan and scan targets, early sign-off), and
-# the early sign-off of the top's netlist
+# through global placement with its checks (equivalence, floorplan and scan targets, the floorplan's pins
+# against the pin map, early sign-off), and the early sign-off of the top's netlist
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-source slice-ci top-early

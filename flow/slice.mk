@@ -150,7 +150,7 @@ $(SLICE_SIGNOFF_DIR)/report.json: $(SLICE_BUILD)/final.gds
 slice-signoff: $(SLICE_BUILD)/final.gds
 	$(slice_signoff)
 
-# Checks of CI on the placed slice
+# Checks of CI on the placed slice. The floorplan's pins are held to the map that it placed from.
 slice-equiv: $(SLICE_BUILD)/3_place.odb
 	THREADS=$(THREADS) $(equiv_run) kvg_slice $(SLICE_BUILD)/3_place.v $(SLICE_BUILD)/stages $(SLICE_BUILD)/equiv \
 	  "$(KIT_LIBS_SS) $(KIT_MACRO_LIBS)" $(SLICE_RTL) > $(SLICE_BUILD)/equiv.log 2>&1 \
@@ -161,6 +161,10 @@ slice-check: $(SLICE_BUILD)/3_place.odb
 	CHECK_DB=$< $(pnr_run) -log $(SLICE_BUILD)/check_targets.log flow/check_targets.tcl > /dev/null \
 	  || { grep "^MISS\|^targets" $(SLICE_BUILD)/check_targets.log; exit 1; }
 	@grep "^utilization\|^scan\|^targets" $(SLICE_BUILD)/check_targets.log
+	@$(call pin_check,kvg_slice,$(SLICE_PIN_MAP),-rd def_file=$(SLICE_BUILD)/2_floorplan.def) \
+	  > $(SLICE_BUILD)/pin_check.log 2>&1; status=$$?; \
+	grep "^FAIL\|DEF" $(SLICE_BUILD)/pin_check.log; \
+	[ $$status -eq 0 ] && grep -q "^check-pins of kvg_slice: PASS" $(SLICE_BUILD)/pin_check.log
 
 slice-early: $(SLICE_BUILD)/3_place.odb
 	signoff run signoff/kvg_slice.toml -D period_ps=$(KVG_PERIOD_PS) --early $(SLICE_BUILD)/3_place.def --out $(SLICE_BUILD)/early -j $(THREADS) > $(SLICE_BUILD)/early.log 2>&1 \
