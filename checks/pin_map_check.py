@@ -198,6 +198,10 @@ def gds_pins(path, level, tech):
     if not layout.has_cell(level):
         raise Unread(f"{path} has no cell {level}")
     top = layout.cell(level)
+    # Database units in a nanometre; shapes are compared in whole nanometres.
+    step = max(1, round(1 / (layout.dbu * NM)))
+    if step * layout.dbu * NM < 1 - 1e-9:
+        raise Unread(f"{path}: database unit {layout.dbu} um does not divide a nanometre")
 
     pins = {}
     for metal in metals:
@@ -209,6 +213,9 @@ def gds_pins(path, level, tech):
                 continue
             for shape in top.shapes(index).each():
                 if kind == "PIN" and shape.is_box():
+                    box = shape.box
+                    if any(value % step for value in (box.left, box.bottom, box.right, box.top)):
+                        raise Unread(f"{path}: a pin shape on {metal} is off the nanometre grid: {shape}")
                     boxes.append(box_nm(shape.dbox))
                 elif kind == "LABEL" and shape.is_text():
                     labels.append((shape.dtext.string, nm(shape.dtext.x), nm(shape.dtext.y)))

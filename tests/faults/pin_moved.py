@@ -72,4 +72,4 @@ else:
 with open(args.view + ".new", "w") as target:
     target.write(text)
 os.replace(args.view + ".new", args.view)
-print("%s moved by %g %s tracks (%g um) along %s" % (args.pin, args.tracks, layer, distance / 1000, "x" if along_x else "y"))
+print("%s moved %g um along %s (%g %s track)" % (args.pin, distance / 1000, "x" if along_x else "y", args.tracks, layer))
