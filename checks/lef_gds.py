@@ -124,6 +124,37 @@ def box_nm(box):
     return (nm(box.left), nm(box.bottom), nm(box.right), nm(box.top))
 
 
+def read_gds_pins(layout, top, layers, metals):
+    """Pin boxes {(layer, box)} and labels [(layer, text, x, y)] of the top cell on each metal's PIN and LABEL
+    layers, in nanometres, and a message for each pin shape that is no box or lies off the nanometre grid."""
+    per_nm = 1 / (layout.dbu * NM)
+    step = max(1, round(per_nm))
+    boxes = set()
+    labels = []
+    unread = []
+    if min(abs(per_nm - round(per_nm)), abs(1 / per_nm - round(1 / per_nm))) > 1e-6:
+        unread.append(f"the database unit {layout.dbu} um is no whole multiple or fraction of a nanometre")
+    for layer in metals:
+        for kind in ("PIN", "LABEL"):
+            if f"{layer}.{kind}" not in layers:
+                continue
+            index = layout.find_layer(*layers[f"{layer}.{kind}"])
+            if index is None:
+                continue
+            for shape in top.shapes(index).each():
+                if kind == "LABEL" and shape.is_text():
+                    text = shape.dtext
+                    labels.append((layer, text.string, nm(text.x), nm(text.y)))
+                elif kind == "PIN" and not shape.is_box():
+                    unread.append(f"a pin shape on {layer} is not a box: {shape}")
+                elif kind == "PIN" and any(value % step for value in (shape.box.left, shape.box.bottom,
+                                                                      shape.box.right, shape.box.top)):
+                    unread.append(f"a pin shape on {layer} is off the nanometre grid: {shape}")
+                elif kind == "PIN":
+                    boxes.add((layer, box_nm(shape.dbox)))
+    return boxes, labels, unread
+
+
 def show(box):
     return "(" + " ".join(f"{value / NM:g}" for value in box) + ")"
 
@@ -180,25 +211,10 @@ def main():
             owner = lef_shapes.setdefault((layer, box), pin)
             if owner != pin:
                 failures.append(f"pins {owner} and {pin} share the shape {layer} {show(box)}")
-    gds_shapes = set()
-    labels = []
-    for layer in sorted({layer for layer, _ in lef_shapes} | {name[:-4] for name in layers if name.endswith(".PIN")}):
-        for kind in ("PIN", "LABEL"):
-            if f"{layer}.{kind}" not in layers:
-                if kind == "PIN":
-                    failures.append(f"the technology maps no pin layer for {layer}")
-                continue
-            index = layout.find_layer(*layers[f"{layer}.{kind}"])
-            if index is None:
-                continue
-            for shape in top.shapes(index).each():
-                if kind == "LABEL" and shape.is_text():
-                    text = shape.dtext
-                    labels.append((layer, text.string, nm(text.x), nm(text.y)))
-                elif kind == "PIN" and shape.is_box():
-                    gds_shapes.add((layer, box_nm(shape.dbox)))
-                elif kind == "PIN":
-                    failures.append(f"a pin shape on {layer} is not a box: {shape}")
+    metals = sorted({layer for layer, _ in lef_shapes} | {name[:-4] for name in layers if name.endswith(".PIN")})
+    failures += [f"the technology maps no pin layer for {layer}" for layer in metals if f"{layer}.PIN" not in layers]
+    gds_shapes, labels, unread = read_gds_pins(layout, top, layers, metals)
+    failures += unread
     for layer, box in sorted(set(lef_shapes) - gds_shapes):
         failures.append(f"pin {lef_shapes[(layer, box)]}: {layer} {show(box)} is no pin shape in the GDS")
     for layer, box in sorted(gds_shapes - set(lef_shapes)):

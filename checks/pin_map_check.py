@@ -10,7 +10,7 @@ import sys
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from lef_gds import NM, Unread, box_nm, nm, read_lef, show, stream_layers  # noqa: E402
+from lef_gds import NM, Unread, read_gds_pins, read_lef, show, stream_layers  # noqa: E402
 
 SUPPLY_USES = ("POWER", "GROUND")
 SUPPLY_LABELS = {"VDD": "POWER", "VSS": "GROUND"}
@@ -198,33 +198,15 @@ def gds_pins(path, level, tech):
     if not layout.has_cell(level):
         raise Unread(f"{path} has no cell {level}")
     top = layout.cell(level)
-    # Database units in a nanometre; shapes are compared in whole nanometres.
-    step = max(1, round(1 / (layout.dbu * NM)))
-    if step * layout.dbu * NM < 1 - 1e-9:
-        raise Unread(f"{path}: database unit {layout.dbu} um does not divide a nanometre")
+    boxes, labels, unread = read_gds_pins(layout, top, layers, metals)
+    if unread:
+        raise Unread(f"{path}: {unread[0]}")
 
     pins = {}
-    for metal in metals:
-        boxes = []
-        labels = []
-        for kind in ("PIN", "LABEL"):
-            index = layout.find_layer(*layers[f"{metal}.{kind}"])
-            if index is None:
-                continue
-            for shape in top.shapes(index).each():
-                if kind == "PIN" and shape.is_box():
-                    box = shape.box
-                    if any(value % step for value in (box.left, box.bottom, box.right, box.top)):
-                        raise Unread(f"{path}: a pin shape on {metal} is off the nanometre grid: {shape}")
-                    boxes.append(box_nm(shape.dbox))
-                elif kind == "LABEL" and shape.is_text():
-                    labels.append((shape.dtext.string, nm(shape.dtext.x), nm(shape.dtext.y)))
-                elif kind == "PIN":
-                    raise Unread(f"{path}: a pin shape on {metal} is not a box: {shape}")
-        for name, x, y in labels:
-            held = [box for box in boxes if box[0] <= x <= box[2] and box[1] <= y <= box[3]] or [(x, y)]
-            entry = pins.setdefault(name, (SUPPLY_LABELS.get(name, "SIGNAL"), []))
-            entry[1].extend((metal, box) for box in held if (metal, box) not in entry[1])
+    for metal, name, x, y in labels:
+        held = [box for layer, box in boxes if layer == metal and box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+        entry = pins.setdefault(name, (SUPPLY_LABELS.get(name, "SIGNAL"), []))
+        entry[1].extend((metal, box) for box in sorted(held) or [(x, y)] if (metal, box) not in entry[1])
     return pins
 
 
