@@ -2443,6 +2443,31 @@ those dates, not byte for byte. Those records hold no layer. Where every other r
 equals release 4.1's, release 4.2 shares release 4.1's base layers and keeps revision 0x02 (section Revision
 field); otherwise the base layers are new and the revision moves on.
 
+Checking the pins
+~~~~~~~~~~~~~~~~~
+
+``make check-pins`` (``checks/pin_map_check.py``) holds each level's views to the map that its floorplan
+placed from: the abstract (``views/LEVEL.lef``), the routed DEF (``final.def``) and the GDS. In each view
+every signal pin must have exactly its row's rectangle on its row's layer, so a pin that a view lacks, a pin
+that no row names and a pin moved by a single nanometre all fail the check, which names the pin. The supply
+pins are left out, in the LEF and DEF by their use (power or ground) and in the GDS by their labels (VDD and
+VSS). In the GDS a pin is the set of pin shapes under the labels of its name. Pin shapes without a label are
+not judged there, because the supply straps carry one label each, and ``make check-lef`` already ties every
+GDS pin shape to a pin of the LEF. A missing view, a row of the map or a word of the DEF's pin section that
+the check does not read, and a GDS pin shape off the nanometre grid fail it.
+
+The check is one of the own checks, so ``make checks`` and ``make signoff`` run it. CI runs it on the
+slice's floorplan DEF in ``make slice-check``, where it takes about 2 s. Two targets plant faults and pass
+only when each fault fails and is named:
+
+- ``make check-pins-fault``: the engine's ``wr_valid`` moved by one M6 track in a copy of its abstract, and
+  a row for a port that does not exist added to a copy of the slice's map;
+- ``make pin-map-fault``: the slice's floorplan stage on a copy of its map without the row of ``cfg_leader``,
+  and ``make pin-map``, in a build folder of its own, on a copy of the routed slice DEF with ``desc_credit``
+  half an M5 track off. It also requires that the maps in ``flow/`` are unchanged afterwards.
+
+Runs, record 043 gives their results on release 4.1's views.
+
 Changing the map
 ~~~~~~~~~~~~~~~~
 
