@@ -494,3 +494,16 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - 150,503 die, 15,282 slice
+   * - `043 <043-pin-check.rst>`_
+     - df2ca8d
+     - both
+     - own check of both levels' pins against the pin maps on release 4.1's views: LEF, final DEF and GDS pass
+       at both levels (889 and 1,133 pins), and the floorplan DEF in slice-check; fails on a pin one track
+       off in the engine's LEF and on a map row without a port; the floorplan stage fails on a map without
+       cfg_leader, and make pin-map on desc_credit half a track off, with flow/ unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
