@@ -43,14 +43,16 @@ PIN_FAULT_FROM ?= $(BUILD)
 PIN_FAULT_DIR ?= $(BUILD)/pin_map_fault
 PIN_FAULT_DROPPED ?= cfg_leader
 PIN_FAULT_OFF_TRACK ?= desc_credit
+PIN_FAULT_THREADS ?= 4
 
 .PHONY: pin-map-fault
+pin-map-fault: THREADS := $(PIN_FAULT_THREADS)
 
 pin-map-fault:
 	@out=$(PIN_FAULT_DIR); rm -rf $$out; mkdir -p $$out/dropped/kvg_slice $$out/from/kvg_slice $$out/from/kvg_top; failed=0; \
 	maps=$$(cat flow/kvg_slice/pin_map.csv flow/kvg_top/pin_map.csv | sha256sum); \
 	cp $(PIN_FAULT_FROM)/kvg_slice/synth.v $$out/dropped/kvg_slice/synth.v || exit 1; \
-	grep -v "^$(PIN_FAULT_DROPPED)," $(SLICE_PIN_MAP) > $$out/dropped/kvg_slice.csv; \
+	awk -F, '$$1 != "$(PIN_FAULT_DROPPED)"' $(SLICE_PIN_MAP) > $$out/dropped/kvg_slice.csv; \
 	echo "pin-map-fault: (c) the row of $(PIN_FAULT_DROPPED) left out of the slice's map"; \
 	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $$out/dropped/kvg_slice/synth.v \
 	    SLICE_BUILD=$$out/dropped/kvg_slice SLICE_PIN_MAP=$$out/dropped/kvg_slice.csv THREADS=$(THREADS) \
