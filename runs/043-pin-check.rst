@@ -14,7 +14,8 @@ Runs
 Every run used the scripts of commit df2ca8d with ``THREADS=4``. Release 4.1's clean build (layout commit
 5bf2e8b, Runs, record 039) was read in place through a scratch build folder whose ``kvg_slice``,
 ``kvg_top`` and ``signoff`` were links to it. Each fault was planted in a copy in that scratch folder, and
-nothing was written into the build.
+nothing was written into the build. ``make pin-map-fault`` was run again at b967cea, which gives its
+floorplan stages 4 threads by default, with the same lines.
 
 .. code-block:: text
 
