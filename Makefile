@@ -47,8 +47,9 @@ clean:
 	rm -rf $(BUILD)/kvg_slice $(BUILD)/kvg_top $(BUILD)/kvg_top_metal_eco $(BUILD)/kvg_slice_metal_eco $(BUILD)/signoff
 
 # CI: sign-off's source checks of both levels (lock, design, bench, coverage, mutants), the slice flow
-# through global placement with its checks (equivalence, floorplan and scan targets, early sign-off), the
-# early sign-off of the top's netlist, and both netlists' ports against the pin maps
+# through global placement with its checks (equivalence, floorplan and scan targets, the floorplan's pins
+# against the pin map, early sign-off), the early sign-off of the top's netlist, and both netlists' ports
+# against the pin maps
 SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-source slice-ci top-early map-ports

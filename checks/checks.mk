@@ -19,10 +19,10 @@ check_env = KIT_TECH_LEF="$(KIT_TECH_LEF)" KIT_CELL_LEFS="$(KIT_CELL_LEFS)" KIT_
 	CHECK_TOP_VIEWS=$(CHECK_TOP_VIEWS)
 
 CHECKS := check-flat check-clock check-cells check-power check-scan check-slew check-ir check-lef check-view check-port-cells \
-	check-spares check-revision
+	check-spares check-revision check-pins
 
 .PHONY: signoff checks check-inputs $(CHECKS) check-flat-slice check-clock-slice port-latency area-report \
-	check-revision-fault
+	check-revision-fault check-pins-fault
 
 $(CHECKS) check-revision-fault check-flat-slice check-clock-slice port-latency: THREADS := $(CHECK_THREADS)
 
@@ -137,6 +137,55 @@ check-revision-fault:
 	grep "^FAIL\|^kvg_top revision bit $(REVISION_FAULT_BIT):\|^check-revision" $$out/check.log; \
 	grep -q "^FAIL: revision bit $(REVISION_FAULT_BIT): $$pin loads the bit in synthesis" $$out/check.log \
 	  && echo "check-revision-fault: PASS" || { echo "check-revision-fault: FAIL, $$pin not named"; exit 1; }
+
+# Both levels' pins in their abstract, routed DEF and GDS against the maps that their floorplans placed from.
+# The exit status and the verdict line must both say PASS.
+check-pins:
+	@failed=0; \
+	for level in kvg_slice kvg_top; do \
+	  dir=$(SLICE_BUILD); map=$(SLICE_PIN_MAP); \
+	  [ $$level = kvg_top ] && { dir=$(TOP_DIR); map=$(TOP_PIN_MAP); }; \
+	  log=$(CHECK_BUILD)/$$level/pins.log; mkdir -p $$(dirname $$log); \
+	  $(call pin_check,$$level,$$map,-rd lef=$$dir/views/$$level.lef -rd def_file=$$dir/final.def -rd gds=$$dir/final.gds) \
+	    > $$log 2>&1 || failed=1; \
+	  cat $$log; \
+	  grep -q "^check-pins of $$level: PASS" $$log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] && echo "check-pins: PASS" || { echo "check-pins: FAIL"; exit 1; }
+
+# Planted faults of check-pins: (a) a copy of the engine's abstract with one pin moved by one track of its layer,
+# beside its own DEF and GDS, and (b) a copy of the slice's map with a row for a port that does not exist. The
+# target passes when check-pins fails on each and names the pin, in the abstract for (a) and in every view for (b).
+PIN_FAULT_MOVED ?= wr_valid
+PIN_FAULT_EXTRA ?= cfg_absent
+PIN_FAULT_ROW = $(PIN_FAULT_EXTRA),bottom,M3,1.0170,0.0185,0.0180,0.0370
+
+check-pins-fault:
+	@out=$(CHECK_BUILD)/pins_fault; rm -rf $$out; mkdir -p $$out/kvg_top/views; failed=0; \
+	for file in final.def final.gds; do ln -s $(abspath $(TOP_DIR))/$$file $$out/kvg_top/$$file; done; \
+	cp $(TOP_DIR)/views/kvg_top.lef $$out/kvg_top/views/kvg_top.lef \
+	  && moved=$$($(PYTHON) tests/faults/pin_moved.py $$out/kvg_top/views/kvg_top.lef $(PIN_FAULT_MOVED) \
+	    --tracks-file $(KIT_TRACKS)) || { echo "check-pins-fault: FAIL, no pin moved"; exit 1; }; \
+	echo "check-pins-fault: (a) $$moved in the engine's abstract"; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pins TOP_DIR=$$out/kvg_top \
+	    CHECK_BUILD=$$out/moved > $$out/moved.log 2>&1; then \
+	  echo "check-pins-fault: FAIL, check-pins passed on the moved pin"; failed=1; \
+	fi; \
+	grep "^FAIL\|: FAIL$$" $$out/moved.log; \
+	grep -qF "FAIL: kvg_top LEF: $(PIN_FAULT_MOVED) moved:" $$out/moved.log \
+	  || { echo "check-pins-fault: FAIL, $(PIN_FAULT_MOVED) not named"; failed=1; }; \
+	{ cat $(SLICE_PIN_MAP); echo "$(PIN_FAULT_ROW)"; } > $$out/kvg_slice.csv; \
+	echo "check-pins-fault: (b) row $(PIN_FAULT_ROW) added to the slice's map"; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-pins SLICE_PIN_MAP=$$out/kvg_slice.csv \
+	    CHECK_BUILD=$$out/extra > $$out/extra.log 2>&1; then \
+	  echo "check-pins-fault: FAIL, check-pins passed on the extra row"; failed=1; \
+	fi; \
+	grep "^FAIL\|: FAIL$$" $$out/extra.log; \
+	for view in LEF DEF GDS; do \
+	  grep -qF "FAIL: kvg_slice $$view: $(PIN_FAULT_EXTRA) of the map is missing" $$out/extra.log \
+	    || { echo "check-pins-fault: FAIL, $(PIN_FAULT_EXTRA) not named in the $$view"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ] && echo "check-pins-fault: PASS" || exit 1
 
 # Zero-delay cell models for the simulations, from the kit's Liberty functions
 CHECK_MODELS := $(CHECK_BUILD)/models/cells.v
