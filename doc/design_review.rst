@@ -497,7 +497,7 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        another map or ``rule`` builds the floorplan again. ``make check-pins``, one of the own checks of ``make
        signoff``, compares every signal pin of each level's LEF, routed DEF and GDS with the committed map.
        ``flow/pin_moves.py`` counts the pins that a new map moves against the committed one.
-     - ``make check-pins`` in the release build (Runs, record 043) and its planted faults (Runs, record 042).
+     - ``make check-pins`` in the release build (Runs, record 044) and its planted faults (Runs, record 043).
    * - PM-2
      - high
      - The slice's map keeps 185 of its 260 ``part_*`` pins within slice x 108 to 116 um, packed at the least
@@ -512,7 +512,7 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        and, over 85%, spreads the slice's ``part_*`` rows over their stretch (slice x 107.8 to 132.8 um), a
        slice map change that moves no engine pin. The flow still only reports the window. Listed as open in
        the README.
-     - The routing stage's spine report in each release record (Runs, record 043); the trials of Runs, record
+     - The routing stage's spine report in each release record (Runs, record 044); the trials of Runs, record
        042 (85.2% with the pin placer, 85.5% from the map, on a changed engine netlist).
    * - PM-3
      - medium
@@ -559,7 +559,7 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        engine's ``clk``), so that a layout rebuilt from its own map has release 4.1's DEF byte for byte, and the
        ``[frozen]`` sections qualified on release 4.1 stand for release 4.2's build.
      - ``make compare-build`` of release 4.2's build against release 4.1's, and the SHA-256 of both final DEFs
-       against the sections' headers (Runs, record 043).
+       against the sections' headers (Runs, record 044).
    * - PM-6
      - medium
      - Where release 4.2's GDS differs from release 4.1's in a record other than the dates, the section moves
@@ -572,7 +572,7 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        used (0x04 while ``revision_03_spine_buffer.txt`` stands for release 4.1). Release 4.2 keeps 0x02 only
        where its netlists equal release 4.1's. ``make compare-build`` compares both levels' GDS with another
        build's record by record, naming the date records, and the DEF, netlists, extraction and views by line.
-     - ``make check-revision`` and ``make compare-build`` on release 4.2's build (Runs, record 043).
+     - ``make check-revision`` and ``make compare-build`` on release 4.2's build (Runs, record 044).
    * - PM-7
      - medium
      - A new ``desc_`` bit stops the engine's floorplan, as it should, but only in ``make signoff``, since CI
@@ -610,7 +610,7 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        ports, and the section counts a change of the grid at the edges as a change of the map, checked by
        PM-4's rule against the grid.
      - The floorplan stage's grid rule (PM-4) on every build; ``make compare-build`` (the LEFs equal release
-       4.1's) in Runs, record 043.
+       4.1's) in Runs, record 044.
    * - PM-10
      - low
      - "None" in the table of engine pins moved reads as an unchanged engine, but a changed netlist on a kept
@@ -621,4 +621,4 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        the route stage repairs every port to 12 ps again.
      - The integration notes say that each release's port clock latency and views apply where no pin moved,
        and the table gives the latency's shift beside the pins moved.
-     - ``make port-latency`` on each release's layout (Runs, record 043 for release 4.2).
+     - ``make port-latency`` on each release's layout (Runs, record 044 for release 4.2).
