@@ -8,16 +8,14 @@ import statistics
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from netlist import read_modules  # noqa: E402
+from pin_map import Unread, read_def_pins, section_statements  # noqa: E402
 
 # Inverters count singly as well as in pairs, so the walk does not follow polarity
 BUFFERING = re.compile(r"^(BUF|HB|INV|CKINV)")
 SEQUENTIAL = {"register", "macro"}
 FLIPPED = {"N": (False, False), "FN": (True, False), "S": (True, True), "FS": (False, True)}
-
-
-class Unread(Exception):
-    pass
 
 
 class Cell:
@@ -89,64 +87,37 @@ def def_name(text):
 
 
 def read_def(path):
+    units, _, def_pins = read_def_pins(path)
     with open(path) as source:
         text = source.read()
-
     match = re.search(r"^DESIGN (\S+) ;", text, re.M)
     if not match:
         raise Unread(f"{path}: no DESIGN line")
     design = match.group(1)
-    match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    if not match:
-        raise Unread(f"{path}: no UNITS DISTANCE MICRONS")
-    units = int(match.group(1))
 
     # Components
-    match = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
-    if not match:
-        raise Unread(f"{path}: no COMPONENTS section")
+    count, statements = section_statements(text, "COMPONENTS", path)
     places = {}
-    for statement in match.group(2).split(";"):
-        statement = " ".join(statement.split())
-        if not statement:
-            continue
+    for statement in statements:
         head = re.match(r"^- (\S+) (\S+)( .*)?$", statement)
         if not head:
             raise Unread(f"{path}: unread component '{statement[:80]}'")
         spot = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", statement)
         origin = (int(spot.group(1)) / units, int(spot.group(2)) / units, spot.group(3)) if spot else None
         places[def_name(head.group(1))] = (head.group(2), origin)
-    if len(places) != int(match.group(1)):
-        raise Unread(f"{path}: COMPONENTS says {match.group(1)}, {len(places)} read")
+    if len(places) != count:
+        raise Unread(f"{path}: COMPONENTS says {count}, {len(places)} read")
 
     # Pin centres, the middle of the box around all of a pin's shapes
-    match = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
-    if not match:
-        raise Unread(f"{path}: no PINS section")
     pins = {}
-    for statement in match.group(2).split(";"):
-        statement = " ".join(statement.split())
-        if not statement:
+    for name, (use, shapes) in def_pins.items():
+        if use in ("POWER", "GROUND"):
             continue
-        head = re.match(r"^- (\S+) \+ NET (\S+)", statement)
-        if not head:
-            raise Unread(f"{path}: unread pin '{statement[:80]}'")
-        if re.search(r"\+ USE (POWER|GROUND)", statement):
-            continue
-        if re.search(r"\+ (POLYGON|VIA) ", statement):
-            raise Unread(f"{path}: pin {head.group(1)} has a polygon or via shape, which is not read")
-        xs, ys = [], []
-        for port in statement.split("+ PORT"):
-            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) N\b", port)
-            rects = re.findall(r"\+ LAYER \w+ (?:MASK \d+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
-            if rects and not place:
-                raise Unread(f"{path}: pin {head.group(1)} is not placed with orientation N")
-            for rect in rects:
-                xs += [int(place.group(1)) + int(rect[0]), int(place.group(1)) + int(rect[2])]
-                ys += [int(place.group(2)) + int(rect[1]), int(place.group(2)) + int(rect[3])]
-        if not xs:
-            raise Unread(f"{path}: pin {head.group(1)} has no shape")
-        pins[def_name(head.group(1))] = ((min(xs) + max(xs)) / 2 / units, (min(ys) + max(ys)) / 2 / units)
+        if not shapes:
+            raise Unread(f"{path}: pin {name} has no shape")
+        xs = [x for _, rect in shapes for x in (rect[0], rect[2])]
+        ys = [y for _, rect in shapes for y in (rect[1], rect[3])]
+        pins[def_name(name)] = ((min(xs) + max(xs)) / 2 / units, (min(ys) + max(ys)) / 2 / units)
     return design, places, pins
 
 

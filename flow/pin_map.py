@@ -21,6 +21,15 @@ class Unread(Exception):
     pass
 
 
+def section_statements(text, section, path):
+    """The count that a DEF section declares and its statements, each on one line."""
+    match = re.search(rf"^{section} (\d+) ;\n(.*?)^END {section}", text, re.M | re.S)
+    if not match:
+        raise Unread(f"{path}: no {section} section")
+    statements = [" ".join(statement.split()) for statement in match.group(2).split(";")]
+    return int(match.group(1)), [statement for statement in statements if statement]
+
+
 def read_def_pins(path):
     """Units, die rectangle and {name: (use, [(layer, rect, point, orient)])} of the DEF's pins."""
     units = None
@@ -36,14 +45,8 @@ def read_def_pins(path):
     if not match:
         raise Unread(f"{path}: no rectangular DIEAREA")
     die = tuple(int(value) for value in match.groups())
-    match = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
-    if not match:
-        raise Unread(f"{path}: no PINS section")
-    count = int(match.group(1))
-    for statement in match.group(2).split(";"):
-        statement = " ".join(statement.split())
-        if not statement:
-            continue
+    count, statements = section_statements(text, "PINS", path)
+    for statement in statements:
         head = re.match(r"^- (\S+) \+ NET (\S+)", statement)
         if not head:
             raise Unread(f"{path}: unread pin statement '{statement[:80]}'")
@@ -148,8 +151,9 @@ def main():
     return 0
 
 
-try:
-    sys.exit(main())
-except Unread as error:
-    print(f"FAIL: pin_map: {error}")
-    sys.exit(1)
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Unread as error:
+        print(f"FAIL: pin_map: {error}")
+        sys.exit(1)
