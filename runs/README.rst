@@ -494,6 +494,20 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - 150,503 die, 15,282 slice
+   * - `042 <042-pin-map.rst>`_
+     - a44bcd1, c7b4518
+     - both
+     - release 4.1's pins written as pin maps and both levels rebuilt from them (floorplan DEFs equal release
+       4.1's; to GDS, netlists and extraction equal, GDS equal but for dates); a changed netlist of each level
+       with the pin placer and from the map: 358 of 1,133 engine pins and 847 of 889 slice pins moved by rule,
+       none from the map, no timing cost shown; pin to port register by interface; faults of the floorplan's
+       rules, the generator and the CI port check
+     - +0.075 (engine 0x03, map, flow)
+     - 0
+     - +0.008 (FF, flow)
+     - n/a
+     - n/a
+     - 150,503 die, 15,282 slice
    * - `043 <043-pin-check.rst>`_
      - df2ca8d
      - both
