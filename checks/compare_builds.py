@@ -2,10 +2,10 @@
 
 python3 checks/compare_builds.py --new BUILD --ref OTHER_BUILD
 
-A file is equal when its bytes are. Two kinds of difference are named and allowed: GDS records that hold only
-the dates of writing (BGNLIB and BGNSTR), and DEF pin lines that differ only in the placement status (PLACED
-against FIXED). Every other difference is printed with its first place, and the builds then differ. A file
-missing on either side fails.
+A file is equal when its bytes are. Three kinds of difference are named and allowed: GDS records that hold
+only the dates of writing (BGNLIB and BGNSTR), DEF pin lines that differ only in the placement status (PLACED
+against FIXED), and the ``*DATE`` line of a SPEF header. Every other difference is printed with its first
+place, and the builds then differ. A file missing on either side fails.
 """
 
 import argparse
@@ -69,7 +69,7 @@ def pin_status_only(new_line, ref_line):
     return False
 
 
-def compare_text(new, ref, allow_pin_status):
+def compare_text(new, ref, allow_pin_status, allow_date):
     with open(new, "rb") as source:
         new_lines = source.read().split(b"\n")
     with open(ref, "rb") as source:
@@ -77,6 +77,7 @@ def compare_text(new, ref, allow_pin_status):
     if len(new_lines) != len(ref_lines):
         return False, f"{len(new_lines)} lines against {len(ref_lines)}"
     status = 0
+    dates = 0
     in_pins = False
     for number, (new_line, ref_line) in enumerate(zip(new_lines, ref_lines), 1):
         if new_line.startswith(b"PINS "):
@@ -88,7 +89,12 @@ def compare_text(new, ref, allow_pin_status):
         if allow_pin_status and in_pins and pin_status_only(new_line.decode(), ref_line.decode()):
             status += 1
             continue
+        if allow_date and new_line.startswith(b"*DATE ") and ref_line.startswith(b"*DATE "):
+            dates += 1
+            continue
         return False, f"line {number} differs"
+    if dates:
+        return True, f"{len(new_lines)} lines, equal but for the header's date"
     if status:
         return True, f"{len(new_lines)} lines, equal but for {status} pin placement states"
     return True, f"{len(new_lines)} lines, equal"
@@ -103,7 +109,7 @@ def compare(new, ref):
             return True, "equal byte for byte"
     if new.endswith(".gds"):
         return compare_gds(new, ref)
-    return compare_text(new, ref, new.endswith(".def"))
+    return compare_text(new, ref, new.endswith(".def"), new.endswith(".spef"))
 
 
 def main():
