@@ -3,14 +3,16 @@ Integration notes
 
 The KV gather and reduction engine (``kvg_top``) is one hard block of the die, placed four times. It is a
 2:1 rectangle with eight hardened slices (``kvg_slice``) inside, built in ASAP7 at SS, 0.63 V, 100 C, in
-two speed grades: 900 MHz (releases 3.0 to 4.1) and 800 MHz (release 2.0, which a layout of the 900 MHz grade
+two speed grades: 900 MHz (releases 3.0 to 4.2) and 800 MHz (release 2.0, which a layout of the 900 MHz grade
 also meets). Release 3.1 is release 3.0's function with spare cells, a revision field drawn in metal and decaps
 in the fill (section Spare cells and the revision field). Release 4.0 is release 3.1's function and grade in a
 smaller outline (section Outline and pins): the slice is 133.488 x 114.48 um and the engine's die 548.64 x
 274.32 um, against 133.81 x 114.48 um and 572.4 x 286.2 um up to release 3.1 (specification, sections
 Clocking and floorplan and Area recovery). Release 4.1 is release 4.0's function, grade and outline on new
 base layers of both levels, with the slice's hold repaired on extracted wires (specification, section Repair
-after routing) and the ID register's revision at 0x02. Its ports and registers are specified in the interface notes (Interfaces of the KV
+after routing) and the ID register's revision at 0x02. Release 4.2 is release 4.1's layouts, rebuilt with
+both levels' pins placed from committed pin maps of release 4.1's pins, so that a later netlist moves no pin
+(section Outline and pins). Its ports and registers are specified in the interface notes (Interfaces of the KV
 gather engine), and its design, budgets and reset lengths in the specification (KV gather and reduction
 engine).
 
@@ -107,7 +109,7 @@ checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the che
        it takes the port clock latency of section Port timing instead.
 
 The views are those of the layout that was built, and a layout closed at 1.111 ns serves both speed grades.
-A timing model holds the arcs of the layout, not the period, so release 4.1's GDS, LEF, Liberty, netlists and
+A timing model holds the arcs of the layout, not the period, so release 4.2's GDS, LEF, Liberty, netlists and
 SPEF are the same for either grade, and only the period in the SDCs differs. Each SDC of the hand-off begins
 by setting ``KVG_PERIOD_PS``, which the functional constraints read, to the period of ``HANDOFF_GRADE``
 (the built grade by default). ``make handoff HANDOFF_GRADE=800 HANDOFF_DIR=build/handoff-800`` on the same
@@ -122,14 +124,14 @@ build gives the 800 MHz SDCs with the same views.
      - SDC period
      - Signed off
    * - 900 MHz
-     - release 4.1 (``make handoff``)
+     - release 4.2 (``make handoff``)
      - 1111 ps
-     - both levels at 1.111 ns (Runs, records 039 and 040)
+     - both levels at 1.111 ns (Runs, records 044 and 045)
    * - 800 MHz
-     - release 4.1, the same files
+     - release 4.2, the same files
      - 1250 ps (``HANDOFF_GRADE=800``)
      - the timing group of both levels at 1.25 ns on the same layouts: slice +125.9 ps, engine +192.0 ps
-       of setup (Runs, record 040)
+       of setup (Runs, record 045)
    * - 900 and 800 MHz, release 3.0
      - release 3.0's own build, from commit d661fae
      - 1111 or 1250 ps
@@ -579,7 +581,8 @@ The ID register reads 0x4B5647 in bits 31:8 and the revision in bits 7:0. From r
 comes from eight pairs of tie cells (``revision_hi_K`` and ``revision_lo_K``), the bit's net on one of each
 pair, so that a fix can change it in metal. Release 4.1 has new base layers in release 4.0's outline and
 reads 0x02, so software reads the revision to tell a release 4.1 part from a release 4.0 part, which has the
-same outline and reads 0x01. Releases up to 4.0 can't be told apart by the ID register.
+same outline and reads 0x01. Releases up to 4.0 can't be told apart by the ID register. Release 4.2 has release
+4.1's layouts and base layers and reads 0x02 as well.
 
 .. list-table::
    :header-rows: 1
@@ -597,13 +600,16 @@ same outline and reads 0x01. Releases up to 4.0 can't be told apart by the ID re
    * - 4.1
      - 0x02
      - Eight revision cells, drawn in metal, on new base layers
+   * - 4.2
+     - 0x02
+     - Release 4.1's layouts and base layers
 
 Limitations
 -----------
 
 Everything above is built by make from the repository. These limitations stay, each with its figure.
-The sign-off and the project's own checks report nothing open for release 4.0's layout (runs/032, and
-the release runs of runs/033), and ``signoff/pending`` is empty.
+The sign-off and the project's own checks report nothing open for release 4.2's layout (runs/044, and
+the release runs of runs/045), and ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1

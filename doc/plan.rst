@@ -1863,6 +1863,9 @@ base layers of its own, and a metal fix on a release's base moves it on from tha
    * - 4.1
      - 0x4B564702
      - New, in release 4.0's outline (section Repair after routing)
+   * - 4.2
+     - 0x4B564702
+     - Release 4.1's, rebuilt from the pin maps (section Pin map)
 
 Software reads the revision to tell release 4.1 from the earlier ones. It can't tell releases 1.0 to 4.0
 apart by the ID register, since their revision stayed 0x01, and the integration notes list the value by
@@ -2606,6 +2609,12 @@ among them (Runs, record 039). The slice's setup at SS is +52.2 ps and its hold 
 +53.0 ps and +6.4 ps, and flat +23.6 ps and +6.4 ps. The slice's repair found nothing to mend on that
 outline, and on trial T1's it mended the miss of release 4.0's stage (Runs, record 038). The spine's worst
 window read 85.2% of M4 at the routing stage's first global route, over the 85% of section Spine tracks by
-cut in one window, and the routes came out clean. ``signoff/pending`` is empty. Release 2.0 stays the
-800 MHz reference, and releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 are rebuilt from their own commits, as the
-README says. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.
+cut in one window, and the routes came out clean. ``signoff/pending`` is empty.
+
+Release 4.2 keeps release 4.1's pins in the committed maps of section Pin map, with no change of the RTL.
+From a clean checkout of commit 621690d, ``make signoff`` built both levels from the maps, both whole
+sign-offs passed, and every own check passed, ``make check-pins`` among them (Runs, record 044). Every DEF,
+netlist, extraction and view equals release 4.1's, and the GDS of both levels equals it record by record but
+for the dates of writing, so release 4.2 shares release 4.1's base layers and revision 0x02. Release 2.0
+stays the 800 MHz reference, and releases 1.0, 1.1, 2.0, 3.0, 3.1, 4.0 and 4.1 are rebuilt from their own
+commits, as the README says. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.

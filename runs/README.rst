@@ -521,3 +521,15 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - n/a
      - n/a
+   * - `044 <044-clean-signoff.rst>`_
+     - 621690d
+     - both
+     - release 4.2 from a clean checkout (57 min 13 s): pins from the maps, SIGNOFF PASS kvg_slice (29) and
+       kvg_top (30), CHECKS PASS with check-pins; every DEF, netlist, extraction and view equal to release
+       4.1's, the GDS equal but for its dates (make compare-build); revision 0x02 kept
+     - +0.052 / +0.053
+     - 0
+     - +0.006 (FF)
+     - n/a
+     - 0
+     - 150,503 die, 15,282 slice
