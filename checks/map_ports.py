@@ -4,6 +4,7 @@ python3 checks/map_ports.py --netlist synth.v --module kvg_top --map flow/kvg_to
 """
 
 import argparse
+import csv
 import re
 import sys
 
@@ -39,25 +40,16 @@ def netlist_ports(path, module):
 
 
 def map_rows(path):
-    names = set()
-    header = None
     with open(path) as source:
-        for number, line in enumerate(source, 1):
-            line = line.strip()
-            if not line or line.startswith("#"):
-                continue
-            if header is None:
-                header = line
-                if header != "name,edge,layer,x,y,width,height":
-                    raise ValueError(f"{path}:{number}: header '{line}'")
-                continue
-            name = line.split(",")[0]
-            if name in names:
-                raise ValueError(f"{path}:{number}: {name} has a second row")
-            names.add(name)
-    if header is None:
-        raise ValueError(f"{path}: no rows")
-    return names
+        reader = csv.reader(line for line in source if line.strip() and not line.startswith("#"))
+        rows = list(reader)
+    if not rows or rows[0] != ["name", "edge", "layer", "x", "y", "width", "height"]:
+        raise ValueError(f"{path} is no pin map")
+    names = [row[0] for row in rows[1:]]
+    twice = sorted({name for name in names if names.count(name) > 1})
+    if twice:
+        raise ValueError(f"{path}: rows named twice: {' '.join(twice[:10])}")
+    return set(names)
 
 
 def main():
