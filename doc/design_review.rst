@@ -19,7 +19,8 @@ section Area recovery and the sections it changes), worked from the requirements
 before the release's layout. The trials of Runs, record 031 confirmed AR-2 to AR-4 and showed that the
 windows of AR-1 did not grow as the spine was lowered. Rows PM-1 onwards come from a fault hunt on release
 4.2's pin map (specification, section Pin map), worked from the requirements, that section and its code,
-before the release's layouts. Test names
+before the release's layouts. Row PM-11 records a case that the hunt was asked to look at and found no
+fault in. Test names
 are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in ``tb/pending``.
 
 .. list-table::
@@ -622,3 +623,15 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - The integration notes say that each release's port clock latency and views apply where no pin moved,
        and the table gives the latency's shift beside the pins moved.
      - ``make port-latency`` on each release's layout (Runs, record 044 for release 4.2).
+   * - PM-11
+     - none
+     - A lower-row slice is mirrored about the x axis, while the slice's map is in the slice's own
+       coordinates, so a kept slice pin could land off the engine's tracks or on the wrong side. On release
+       4.1's build the slice's LEF holds every one of the 889 map rows, and a lower-row slice (MX, written FS
+       in the DEF) keeps each pin's x and mirrors its y: ``rsp_data[7]`` stands at x 17.577 um, y 159.8585 um in
+       the upper row and y 114.4615 um in the lower. The slice origins sit on the 0.432 um grid of the pin
+       tracks, so the pins stay on the engine's tracks. No fault.
+     - None. The engine's floorplan places the abstract as before, and the slice's map moves nothing at the
+       engine's edge.
+     - ``make check-pins`` on the slice's LEF (Runs, record 044); the engine's sign-off routing, drc and lvs,
+       which trace every slice pin in all eight placements (Runs, record 044).

@@ -400,8 +400,8 @@ The port clock latency of a clock is the mean arrival at the engine's own regist
 FF on the sign-off's extraction, and prints the table below with the spread of the port registers. The
 sign-off extracts each level once, with the kit's one set of extraction rules, and its TT and FF parasitics
 are copies of that extraction, so the three rows differ only in the cells' Liberty. The figures are that
-target's on release 4.1's layout (Runs, record 039, layouts of commit 5bf2e8b), with release 4.0's (Runs,
-record 032) beside them. The latency is a property of the layout, not of the period, so an engine used at
+target's on release 4.1's layout (Runs, record 039, layouts of commit 5bf2e8b), and release 4.2's layout gave
+the same (Runs, record 044), with release 4.0's (Runs, record 032) beside them. The latency is a property of the layout, not of the period, so an engine used at
 800 MHz has the figures of its layout.
 
 .. list-table:: Port clock latency

@@ -533,3 +533,14 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - 150,503 die, 15,282 slice
+   * - `045 <045-release.rst>`_
+     - 7e974fb
+     - both
+     - release 4.2's release runs on the build of 044: SIGNOFF PASS kvg_slice (30) and kvg_top (31, faults 13
+       of 13); the same layouts at 1.25 ns (+125.9 and +192.0 ps); handoff; CI 10 min 14 s
+     - +0.052 / +0.053
+     - 0
+     - +0.006 (FF)
+     - n/a
+     - 0
+     - 150,503 die, 15,282 slice
