@@ -47,7 +47,8 @@ Every planted fault of the engine was caught at 7e974fb, ``engine_lef_pin_moved`
 ``desc_data[0]`` one track off) and ``revision_load_on_tie`` among them; the pins and cells that the entries
 name are those of release 4.1's layout, which release 4.2's is.
 
-CI: a fresh clone of 7e974fb, ``.ci/run`` with an empty HOME, passed in 10 min 14 s, with the new lines:
+CI: a fresh clone of 7e974fb, ``.ci/run`` with an empty HOME, passed in 10 min 14 s, and a fresh clone of
+844436e (the map-ports reader of f3e0463 and the documents) in 9 min 58 s, each with the new lines:
 
 .. code-block:: text
 
