@@ -177,8 +177,14 @@ handoff:
 	@failed=0; \
 	for level in kvg_slice kvg_top; do \
 	  $(call lef_check,$$level,$(HANDOFF_DIR)/$$level/$$level.lef,$(HANDOFF_DIR)/$$level/$$level.gds) || failed=1; \
+	  map=$(SLICE_PIN_MAP); [ $$level = kvg_top ] && map=$(TOP_PIN_MAP); \
+	  $(call pin_check,$$level,$$map,-rd lef=$(HANDOFF_DIR)/$$level/$$level.lef -rd gds=$(HANDOFF_DIR)/$$level/$$level.gds) \
+	    > $(BUILD)/handoff_pins_$$level.log 2>&1 || failed=1; \
+	  grep "^FAIL\|^check-pins of $$level: [A-Z]*$$" $(BUILD)/handoff_pins_$$level.log; \
+	  grep -q "^check-pins of $$level: PASS" $(BUILD)/handoff_pins_$$level.log || failed=1; \
 	done; \
-	[ $$failed -eq 0 ] && echo "handoff: PASS" || { echo "handoff: gathered, but a LEF does not match its GDS"; exit 1; }
+	[ $$failed -eq 0 ] && echo "handoff: PASS" \
+	  || { echo "handoff: gathered, but a LEF does not match its GDS or its pin map"; exit 1; }
 
 # Each level's abstract LEF against its GDS: outline, extent and pins
 check-lef:

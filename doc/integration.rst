@@ -27,7 +27,8 @@ functional SDC than the one checked out stops it before anything is copied, and 
 (``build/signoff/LEVEL``, or the folder that HANDOFF_RUNS names) whose equivalence check did not pass, since
 both netlists come from that run. The targets in the table build the views. ``make signoff`` builds all of
 them, the engine's LEF and Liberty after the engine's sign-off run, whose extraction they are written on. ``make handoff`` then
-checks each LEF against its GDS, and ``SHA256SUMS`` in each folder lists the checksums of its files.
+checks each LEF against its GDS and both against the level's pin map (section Outline and pins), and
+``SHA256SUMS`` in each folder lists the checksums of its files.
 
 .. list-table::
    :header-rows: 1

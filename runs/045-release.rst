@@ -43,6 +43,18 @@ Hand-off and CI
     lef_gds kvg_top: 1135 LEF pins (1133 signal), 2896 LEF pin shapes, 2896 GDS pin shapes, 1145 GDS labels
     handoff: PASS
 
+After the release runs, ``make handoff`` also compares each delivered LEF and GDS with the level's pin map
+(the commit after 5b1fb00). On the same build it passed, and with a copy of the engine's map whose
+``desc_data[0]`` row stands one M5 track east it failed:
+
+.. code-block:: text
+
+    check-pins of kvg_slice: PASS
+    FAIL: kvg_top LEF: desc_data[0] moved: map M5 (277.824 0 277.848 0.084), LEF M5 (277.776 0 277.8 0.084)
+    FAIL: kvg_top GDS: desc_data[0] moved: map M5 (277.824 0 277.848 0.084), GDS M5 (277.776 0 277.8 0.084)
+    check-pins of kvg_top: FAIL
+    handoff: gathered, but a LEF does not match its GDS or its pin map
+
 Every planted fault of the engine was caught at 7e974fb, ``engine_lef_pin_moved`` (the LEF shape of
 ``desc_data[0]`` one track off) and ``revision_load_on_tie`` among them; the pins and cells that the entries
 name are those of release 4.1's layout, which release 4.2's is.
