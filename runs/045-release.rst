@@ -44,7 +44,7 @@ Hand-off and CI
     handoff: PASS
 
 After the release runs, ``make handoff`` also compares each delivered LEF and GDS with the level's pin map
-(the commit after 5b1fb00). On the same build it passed, and with a copy of the engine's map whose
+(43d1ebd). On the same build it passed, and with a copy of the engine's map whose
 ``desc_data[0]`` row stands one M5 track east it failed:
 
 .. code-block:: text
