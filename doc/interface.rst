@@ -267,11 +267,13 @@ requests only while it holds request credits, and a slice takes every response b
    * - ``desc_index``
      - in
      - 8
-     - Table entry number of a TABLE.
+     - Table entry number of a TABLE. For a FLUSH or CLEAR, the number of the slice's partial headers that
+       the top had sent before the command's place among them (n, modulo 256, section Command order of
+       the specification).
    * - ``desc_payload``
      - in
      - 32
-     - Logical page index in [7:0] (PAGE), entry value (TABLE), partial count in [3:0] (FLUSH).
+     - Logical page index in [7:0] (PAGE), entry value (TABLE). Ignored for FLUSH and CLEAR.
    * - ``desc_credit``
      - out
      - 1
@@ -303,7 +305,8 @@ requests only while it holds request credits, and a slice takes every response b
    * - ``part_data``
      - in
      - 256
-     - Partial beat.
+     - Partial beat. In a header, bits [79:72] carry the number of the slice's FLUSH and CLEAR descriptors
+       that the top placed before the partial (N, modulo 256).
    * - ``part_credit``
      - out
      - 1
@@ -660,7 +663,8 @@ bit.
      - STATUS
      - R
      -
-     - [7:0] slice s busy, [8] descriptor ingress busy, [9] soft reset in progress, [10] response drop
+     - [7:0] slice s busy (its ``stat_busy``, or a FLUSH or CLEAR of it waiting in the top), [8] descriptor
+       ingress busy, [9] soft reset in progress, [10] response drop
        window active, [23:16] block table of slice s ready (no sweep running). Other bits 0.
    * - 0x010
      - ERROR
@@ -705,7 +709,8 @@ and the response drop window runs.
 A soft reset loses whatever work has not been done when the reset reaches the slices:
 
 - up to three descriptors that the ingress took before edge A but had not handed on, one in its pin
-  register and two in its skid buffer, which are never delivered,
+  register and two in its skid buffer, which are never delivered, and the FLUSH and CLEAR descriptors
+  that wait in the top for their place or for a credit,
 - descriptors in the ingress's dispatch and column registers and in the slices' queues (at most four a
   slice, the slice's descriptor credits), which reach their slice but are lost if it has not carried them
   out by then,
@@ -765,14 +770,20 @@ order is free.
      - Each member sends its own copy, under its own slice number, and the copies interleave beat by beat
        like any other streams.
    * - FLUSH(c) and partials of its slice
-     - The flush takes in every partial merged or skipped since the last FLUSH or CLEAR, waiting until
-       there are c of them. Partials that arrive after the count is reached wait until the flush has
-       streamed. If more than c partials were already taken when the FLUSH reaches the merge unit, it
-       flushes them all at once.
+     - Ordered as taken at the pins, a partial whose header is taken in the same cycle as the FLUSH or
+       earlier coming first. The flush takes every partial before it that no earlier FLUSH or CLEAR took,
+       and if those are fewer than c, the partials after it that no earlier FLUSH takes, up to c in all.
+       Partials after those wait until the flush has streamed. A FLUSH(c) sent after more than c
+       partials of its set flushes them all.
    * - FLUSH(0)
-     - Flushes what has been taken, at once.
+     - Flushes the partials before it, at once.
    * - CLEAR and partials of its slice
-     - The partial being merged finishes, then the state is emptied. Later partials wait until then.
+     - In the same order, the CLEAR empties the state of the partials before it that no earlier FLUSH
+       took. The partial being merged finishes first. The partials after it that no earlier FLUSH takes
+       wait until the state is empty.
+   * - FLUSH or CLEAR held up in the ingress or behind a PAGE of its slice
+     - The order of the pins holds. The command waits in the top, and the partials after it wait in their
+       slice until it arrives.
    * - FLUSH of an empty state
      - Sends 16 beats of +0 and the statistics m = 0xFF800000, l = +0.
    * - Partials for a slice with no free partial slot

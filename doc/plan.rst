@@ -54,9 +54,10 @@ Units and pipeline
    * - ``slice_clock``
      - Root clock gate of the slice, and the gates of the payload port registers.
    * - ``slice_desc``
-     - Four-entry descriptor queue, in order. PAGE goes to a block-table lookup, TABLE to a block-table
-       write, FLUSH and CLEAR to the merge unit's command register. Every descriptor that leaves returns a
-       credit. While the queue is empty, the port register drives the table directly.
+     - Four-entry descriptor queue, in order. PAGE goes to a block-table lookup and TABLE to a block-table
+       write. FLUSH and CLEAR wait in a four-entry command queue of their own for the merge unit's command
+       register. Every descriptor that leaves either queue returns a credit. While the descriptor queue is
+       empty, the port register drives the table directly.
    * - ``block_table``
      - The 256x32 table SRAM, one access a cycle, and the invalidation sweep.
    * - ``fetch_ctrl``
@@ -68,8 +69,8 @@ Units and pipeline
      - Drains full halves, one row a cycle, and passes the merge unit's flush beats through the same port.
        Asks for a write slot for each beat and sends the queue head on each grant.
    * - ``merge_ctrl``
-     - Partial buffer (six beats), header register, factor preparation, command register, flush, and the
-       64x64 register file that holds the running output.
+     - Partial buffer (six beats), header register, factor preparation, command register and the counts
+       that keep the top's command order, flush, and the 64x64 register file that holds the running output.
    * - ``merge_lane`` x MERGE_LANES
      - ``add(mul(a, x), mul(b, y))`` in FP32, seven register stages, behind a clock gate of its own.
    * - ``merge_exp``
@@ -96,6 +97,9 @@ Units and pipeline
        the multicast to the group.
    * - ``part_router``
      - Pin register and skid buffer, header decode, six credits a slice, one register a column.
+   * - ``command_order``
+     - For each slice, a queue of eight FLUSH and CLEAR descriptors, each placed among the slice's partials
+       in the order in which both were taken at the pins (section Command order).
    * - ``out_mux``, ``wr_column``
      - A request and a grant register for each slice and one stage register in each column, chained
        eastward. At the port the waiting requests of each slice, the round-robin grant and its delay line,
@@ -748,21 +752,85 @@ cycle, and only when every member holds one of its four descriptor credits, so o
 later descriptor. Inside a slice the queue is in order too, so a TABLE and a later PAGE of the same entry take
 effect in that order. A table write at one edge and a lookup at the next see the new entry.
 
-FLUSH and CLEAR go to the merge unit's one-entry command register and wait in the queue while it is full.
-A partial is taken when the merge unit starts to prepare its factors, skipped partials included. Let us
-call the number taken since the last flush or CLEAR ``taken``.
+FLUSH and CLEAR bound the sets of partials that a slice merges, and software can order them against the
+partials only at the pins. The engine therefore orders each slice's FLUSH and CLEAR descriptors and
+partials as they are taken at the pins, and a partial whose header is taken in the same cycle as a
+descriptor, or earlier, comes before it. A partial counts from its header, empty partials included. In that
+order:
 
-- FLUSH(c) holds until ``taken`` >= c, and from then on no further partial is taken. Once the last word of
-  every taken partial has entered the lanes, the 17 beats stream out and the state empties (empty flag
-  set, ``taken`` = 0). Later partials wait in the partial buffer and the link until then.
-- FLUSH(0) therefore flushes at once whatever was taken. If more than c partials were already taken when the
-  FLUSH arrives, it flushes them all, so software sends FLUSH(c) no later than its c-th partial.
-- CLEAR stops new partials at once, lets the partial in progress finish and its words be written back,
-  and empties the state.
+- FLUSH(c) covers every partial before it that no earlier FLUSH or CLEAR covered. If those are fewer than c,
+  it also covers the partials after it that no earlier FLUSH covers, until it holds c in all. Once the last
+  word of every partial it covers has entered the lanes, the 17 beats stream out and the state empties.
+- FLUSH(0) therefore flushes at once what came before it, and a FLUSH(c) sent after more than c partials of
+  its set flushes them all, so software sends FLUSH(c) no later than its c-th partial.
+- CLEAR empties the state of the partials before it that no earlier FLUSH covered. The partial being merged
+  finishes and its words are written back first. The partials after it that no earlier FLUSH covers wait
+  until the state is empty.
 - A flush of an empty state sends the empty beats of the Flush output section.
 
 For example, software that sends FLUSH(3) and then four partials to one slice gets the first three merged
-and flushed, and the fourth becomes the first partial of the next flush.
+and flushed, and the fourth becomes the first partial of the next flush. Software that sends FLUSH(1),
+FLUSH(1) and then two partials gets each partial flushed alone, however long PAGE descriptors of that slice
+or of other slices hold the two descriptors up in the ingress or the slice.
+
+Command order
+~~~~~~~~~~~~~
+
+Only the top sees both links' pins, so the top decides where each FLUSH and CLEAR falls among its slice's
+partials (``command_order``), and the slice only keeps that order. Both links' pin registers report each beat
+in the cycle after its pin edge, so a descriptor and a header taken at the same edge are seen together. For
+each slice the top keeps the number of the slice's headers taken at the pins, the number that the partial
+router has sent toward the slice, and an eight-entry queue of the slice's FLUSH and CLEAR descriptors. A
+FLUSH or CLEAR enters its queue straight from the ingress pin register, whatever waits ahead of it in the
+ingress, with its type, its count c and its place P, which is the number of the slice's headers taken at the
+pins up to and including its own cycle.
+
+The oldest command in the queue that has no place among the partials yet is placed once the router has sent
+every header before it (sent >= P). A FLUSH(c) also waits until c headers have been sent since the
+slice's previous command was placed. The command is placed at the number of headers sent so far (n), and
+every header sent from that cycle on falls after it. A slice's commands are placed in order, one a cycle at
+most. As the router sends a header it writes into bits [79:72] the number of the slice's commands placed
+before it (N, counting one placed in the same cycle). Those bits are ignored at the pins.
+
+Placed commands go to the slice through the ingress's dispatch register, one a cycle, round robin over the
+slices that hold a descriptor credit, with n in ``desc_index``. A command goes ahead of the descriptor at
+the head of the ingress, which waits a cycle. The copy of a FLUSH or CLEAR that went on from the pin register
+into the skid buffer is dropped when it reaches the head, and takes no credit. In the slice a FLUSH or
+CLEAR goes from the port register into a four-entry command queue of its own, so it never waits behind a
+PAGE, and it returns its credit when it leaves that queue for the merge unit's one-entry command register.
+If a descriptor of the slice's other queue leaves in the same cycle, the second credit follows a cycle later.
+
+The merge unit counts the partials it has taken (t) and the commands that have entered its command register
+(k). It takes the next partial only while its command register is empty and the header's N equals k, or while
+the register holds a command whose n differs from t. So a partial placed after a command waits until the
+command has reached the merge unit and ended, however long the command took on its way. A command holds
+until t equals its n. A FLUSH then streams once the last word of the set has issued to the lanes, and a
+CLEAR empties the state once the lanes have written back.
+
+Nothing that a placed command waits for depends on the partial link, and a partial waits only for commands
+placed before it. A command that is not placed yet waits only for partials of its own slice, in the top's
+queue, where it holds no credit and stops no other descriptor. The ingress's ready falls while any slice's
+queue holds six commands or more, since three more descriptors can still be taken before ready falls, so a
+command taken at the pins always finds its place in the queue. When software has sent many FLUSH
+descriptors ahead of their partials, the descriptor link can stall for every slice until those partials
+arrive, as a full slice queue could stall it before.
+
+Placed commands take the descriptor credits that PAGE and TABLE share, so a command waits in the top while
+its slice's four credits are held, for instance by PAGE descriptors waiting for a free half, and the
+slice's partials placed after it wait in the partial buffer. Once its six partial slots are full, the partial
+link stalls for every slice, as for any slice with no free slot.
+
+All counts are 8 bits wide and compared modulo 256, since the differences they stand for are small. For the
+oldest command not yet placed, sent - P lies between -3 (headers still in the partial link's pin register
+and skid buffer) and +119 (seven older FLUSH(15) placed after it was taken, and 14 headers toward its own
+count), so it is read as a signed number. N - k is at most 12 (eight placed commands in the top and four in
+flight to or queued in the slice), and n - t at most the few partials in flight from the router to the
+merge unit.
+
+STATUS shows a slice busy while its queue in the top holds a command. A soft reset loses the commands in
+the queues with the rest of the work in flight. After a partial with the wrong number of data beats, the
+top's and the slice's counts of headers disagree, and the slice's FLUSH and CLEAR may wait until the next
+core reset, like its other results.
 
 Merge unit
 ----------
