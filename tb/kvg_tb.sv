@@ -294,7 +294,6 @@ module kvg_tb;
     if (core_armed && desc_valid && desc_ready) begin
       if (desc_closed)
         fail($sformatf("descriptor %h taken between the answer to an RST write and the soft reset", desc_data));
-      model.descriptor(desc_data);
       desc_accept_cycle = cycle;
       descriptors_sent++;
     end
@@ -345,7 +344,6 @@ module kvg_tb;
   logic [1:0] part_queue_mark [$];
   int part_queue_id [$];
   int part_present_id = 0;
-  int part_open_id = -1;
   longint part_beats_sent = 0;
   longint partials_sent = 0;
   longint header_accept_cycle = -1;
@@ -353,15 +351,8 @@ module kvg_tb;
   always @(posedge clk) begin
     if (core_armed && part_valid && part_ready) begin
       part_beats_sent++;
-      if (part_first) begin
-        part_open_id = part_present_id;
-        if (header_accept_cycle < 0)
-          header_accept_cycle = cycle;
-      end
-      if (part_last && part_open_id == part_present_id) begin
-        part_open_id = -1;
-        model.partial_taken(part_present_id);
-      end
+      if (part_first && header_accept_cycle < 0)
+        header_accept_cycle = cycle;
     end
     if (!part_valid || part_ready) begin
       if (part_queue_data.size() != 0 && !drop()) begin
@@ -373,6 +364,14 @@ module kvg_tb;
         part_valid <= 1'b0;
       end
     end
+  end
+
+  // Both links in the order of the pins, a header ahead of a descriptor taken at the same edge
+  always @(posedge clk) begin
+    if (core_armed && part_valid && part_ready && part_first)
+      model.partial_header(part_present_id);
+    if (core_armed && desc_valid && desc_ready)
+      model.descriptor(desc_data);
   end
 
   // A partial of a header and data_beats data beats other than 16, which is an error of the sender
@@ -1137,8 +1136,9 @@ module kvg_tb;
     wait_cycles(24);
   endtask
 
-  // A CLEAR or FLUSH(0) acts on what the slice has taken, so it goes only once the slice has merged every
-  // partial sent to it: 64 cycles a partial and two in its buffer.
+  // The merge vectors list events in the order they take effect in the merge unit, so a CLEAR or FLUSH(0)
+  // from them goes only once the slice has merged every partial sent to it: 64 cycles a partial and two in
+  // its buffer.
   task automatic wait_partials_taken(input int slice);
     wait_slice_settled(slice, 20000);
     wait_cycles(300);
@@ -1205,9 +1205,6 @@ module kvg_tb;
 
   function automatic void core_reset_done();
     model.reset();
-    if (part_open_id >= 0)
-      model.part_void[part_open_id] = 1'b1;
-    part_open_id = -1;
     last_reset_cycle = cycle;
     sweep_until = cycle + SWEEP_CYCLES + 64;
   endfunction
@@ -2866,7 +2863,7 @@ module kvg_tb;
     /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
       load_entries(s, 0, 6);
 
-    // One FLUSH a slice for all its partials: a FLUSH can reach the slice after partials that follow it
+    // One FLUSH a slice for all its partials, sent ahead of them
     /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
       send_flush(s, 5);
     /*verilator unroll_disable*/ for (int round = 0; round < 5; round++) begin

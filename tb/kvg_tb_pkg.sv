@@ -231,8 +231,11 @@ package kvg_tb_pkg;
     return {1'b1, x};
   endfunction
 
+  // A compare with a NaN is false, so the partial's maximum wins against a NaN on either side
   function automatic logic fp_ge(input logic [31:0] x, input logic [31:0] y);
     /* verilator no_inline_task */
+    if (fp_is_nan(x) || fp_is_nan(y))
+      return 1'b0;
     return fp_key(x) >= fp_key(y);
   endfunction
 
@@ -342,7 +345,6 @@ package kvg_tb_pkg;
     logic [31:0] part_m [PART_SLOTS];
     logic [31:0] part_l [PART_SLOTS];
     logic [4095:0] part_o [PART_SLOTS];
-    bit part_void [PART_SLOTS];
     int part_next_id = 0;
 
     // Counts and times for the report
@@ -357,8 +359,6 @@ package kvg_tb_pkg;
     longint last_write_cycle [8];
 
     function new();
-      /*verilator unroll_disable*/ for (int i = 0; i < PART_SLOTS; i++)
-        part_void[i] = 1'b0;
       /*verilator unroll_disable*/ for (int s = 0; s < 8; s++) begin
         flush_start_cycle[s] = 0;
         last_write_cycle[s] = 0;
@@ -481,7 +481,8 @@ package kvg_tb_pkg;
       merge_m[slice] = maximum;
     endfunction
 
-    // Commands take effect in order; a FLUSH waits for its count of partials
+    // Commands and partials of a slice in the order of the pins. A FLUSH takes the partials before it and
+    // waits for more up to its count, and a CLEAR acts once the commands ahead of it are done.
     function void merge_progress(input int slice);
       forever begin
         if (merge_command[slice].size() != 0) begin
@@ -506,9 +507,10 @@ package kvg_tb_pkg;
       end
     endfunction
 
-    // A partial whose last beat the engine took
-    function void partial_taken(input int id);
-      if (part_void[id] || merge_undefined[part_slice[id]])
+    // A partial whose header the engine took. It takes its place among the slice's commands there, and
+    // a header taken in the same cycle as a descriptor comes first.
+    function void partial_header(input int id);
+      if (merge_undefined[part_slice[id]])
         return;
       merge_waiting[part_slice[id]].push_back(id);
       merge_progress(int'(part_slice[id]));
@@ -523,7 +525,6 @@ package kvg_tb_pkg;
       part_l[id] = beats[0][63:32];
       /*verilator unroll_disable*/ for (int b = 0; b < 16; b++)
         part_o[id][256*b +: 256] = beats[b + 1];
-      part_void[id] = 1'b0;
       return id;
     endfunction
 
