@@ -72,7 +72,8 @@
       "+test=merge",
       "+test=idle_wake",
       "+test=sweep",
-      "+test=turns"
+      "+test=turns",
+      "+test=order"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_0"

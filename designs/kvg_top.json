@@ -84,7 +84,8 @@
       "+test=merge",
       "+test=idle_wake",
       "+test=sweep",
-      "+test=turns"
+      "+test=turns",
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -347,12 +347,15 @@ module kvg_tb;
   longint part_beats_sent = 0;
   longint partials_sent = 0;
   longint header_accept_cycle = -1;
+  longint header_last_cycle = -1;
 
   always @(posedge clk) begin
     if (core_armed && part_valid && part_ready) begin
       part_beats_sent++;
       if (part_first && header_accept_cycle < 0)
         header_accept_cycle = cycle;
+      if (part_first)
+        header_last_cycle = cycle;
     end
     if (!part_valid || part_ready) begin
       if (part_queue_data.size() != 0 && !drop()) begin
@@ -3220,6 +3223,442 @@ module kvg_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Test: FLUSH and CLEAR among the partials in the order of the pins, NaN maxima, and the drop window
+  // with no beat after the reset
+
+  localparam int ORDER_HOLD = 400;
+
+  // Flushes that must be one partial copied bit for bit, or the empty flush for slot -1, by slice. The first
+  // beat that differs is reported.
+  int copy_expect [8][$];
+  bit copy_differs [8];
+
+  always @(posedge clk)
+    if (core_armed && wr_valid && wr_ready && wr_tag[8] == 1'b1 && copy_expect[wr_tag[11:9]].size() != 0) begin
+      int slice;
+      int beat;
+      int id;
+      logic [255:0] expected;
+      slice = int'(wr_tag[11:9]);
+      beat = int'(wr_tag[7:0]);
+      id = copy_expect[slice][0];
+      if (id < 0)
+        expected = (beat < 16) ? 256'd0 : {224'd0, FP_NEG_INF};
+      else
+        expected = (beat < 16) ? model.part_o[id][256*beat +: 256] : {192'd0, model.part_l[id], model.part_m[id]};
+      if (beat == 0)
+        copy_differs[slice] = 1'b0;
+      if (wr_data != expected && !copy_differs[slice]) begin
+        copy_differs[slice] = 1'b1;
+        fail($sformatf("slice %0d flush beat %0d is %h, but the flush must be the partial of slot %0d copied: %h",
+                       slice, beat, wr_data, id, expected));
+      end
+      if (wr_last)
+        void'(copy_expect[slice].pop_front());
+    end
+
+  // Longest run of cycles with a descriptor offered and desc_ready low
+  longint desc_wait = 0;
+  longint desc_wait_worst = 0;
+
+  always @(posedge clk) begin
+    if (core_armed && desc_valid && !desc_ready)
+      desc_wait++;
+    else
+      desc_wait = 0;
+    if (desc_wait > desc_wait_worst)
+      desc_wait_worst = desc_wait;
+  end
+
+  // Edge after which fab_rsp_ready last rose
+  longint rsp_ready_rise = -1;
+  logic rsp_ready_sampled = 1'b0;
+
+  always @(posedge clk) begin
+    if (fab_rsp_ready && !rsp_ready_sampled)
+      rsp_ready_rise = cycle - 1;
+    rsp_ready_sampled = fab_rsp_ready;
+  end
+
+  // A partial whose header carries random bits where the pins ignore them. With copy set, the next flush of
+  // its slice must be this partial copied.
+  task automatic send_order_partial(input int slice, input logic [31:0] m, input logic [31:0] l, input bit copy);
+    logic [255:0] beats [17];
+    /*verilator unroll_disable*/ for (int k = 0; k < 8; k++)
+      beats[0][32*k +: 32] = random32();
+    beats[0][31:0] = m;
+    beats[0][63:32] = l;
+    beats[0][66:64] = 3'(slice);
+    /*verilator unroll_disable*/ for (int b = 1; b < 17; b++)
+      for (int k = 0; k < 8; k++)
+        beats[b][32*k +: 32] = random_value();
+    if (copy)
+      copy_expect[slice].push_back(model.part_next_id);
+    send_partial_words(beats);
+  endtask
+
+  task automatic send_copied_partial(input int slice);
+    send_order_partial(slice, {random32() % 2 == 0, 8'(8'd124 + random_below(8)), 23'(random32())},
+                       {1'b0, 8'(8'd127 + random_below(6)), 23'(random32())}, 1'b1);
+  endtask
+
+  // Every descriptor offered so far taken at the pins
+  task automatic wait_descriptors_taken(input int limit, input string what, output bit taken);
+    longint give_up;
+    give_up = cycle + limit;
+    while (cycle < give_up && (desc_queue.size() != 0 || desc_valid))
+      @(posedge clk);
+    taken = desc_queue.size() == 0 && !desc_valid;
+    if (!taken)
+      fail($sformatf("%s: the descriptor link stopped, %0d descriptors not taken after %0d cycles with desc_ready low for the last %0d",
+                     what, desc_queue.size() + int'(desc_valid), limit, desc_wait));
+  endtask
+
+  task automatic wait_requests(input longint count, input int limit, input string what);
+    longint give_up;
+    give_up = cycle + limit;
+    while (cycle < give_up && model.requests_seen < count)
+      @(posedge clk);
+    if (model.requests_seen < count)
+      fail($sformatf("%s: %0d read requests of %0d seen", what, model.requests_seen, count));
+  endtask
+
+  // Each case starts from a core reset, so that a slice left waiting by one case does not hold up the next
+  task automatic order_case(input string what);
+    desc_queue.delete();
+    part_queue_data.delete();
+    part_queue_mark.delete();
+    part_queue_id.delete();
+    core_reset_minimum(0);
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      copy_expect[s].delete();
+    fab_latency_min = 8;
+    wait_core_ready();
+    $display("order: %s", what);
+  endtask
+
+  // Pages, flushes and partials written by a slice since the marks
+  task automatic check_written(input int slice, input longint pages_before, input longint flushes_before,
+                               input int pages, input int flushes, input string what);
+    if (model.pages_written - pages_before != pages)
+      fail($sformatf("%s: %0d pages written, expected %0d", what, model.pages_written - pages_before, pages));
+    if (model.flushes_written - flushes_before != flushes)
+      fail($sformatf("%s: %0d flushes written, expected %0d", what, model.flushes_written - flushes_before, flushes));
+    if (copy_expect[slice].size() != 0)
+      fail($sformatf("%s: %0d copied partials of slice %0d never flushed", what, copy_expect[slice].size(), slice));
+  endtask
+
+  // FLUSH(1), FLUSH(1) and then two partials, while two pages of the slice fill their halves, a third waits
+  // in the entry register and a fourth at the head of the slice's queue
+  task automatic order_behind_pages(input int slice);
+    longint pages_before;
+    longint flushes_before;
+    bit taken;
+    order_case($sformatf("two FLUSH(1) behind four pages of slice %0d", slice));
+    load_entries(slice, 0, 4);
+    wait_settled(4000, "tables for the flushes behind pages");
+    pages_before = model.pages_written;
+    flushes_before = model.flushes_written;
+    fab_latency_min = ORDER_HOLD;
+    /*verilator unroll_disable*/ for (int p = 0; p < 4; p++)
+      send_page(slice, p);
+    send_flush(slice, 1);
+    send_flush(slice, 1);
+    wait_requests(model.requests_seen + 32, 2000, "flushes behind pages");
+    wait_descriptors_taken(2000, "flushes behind pages", taken);
+    send_copied_partial(slice);
+    send_copied_partial(slice);
+    wait_settled(20000, "flushes behind pages");
+    check_written(slice, pages_before, flushes_before, 4, 2, "flushes behind pages");
+  endtask
+
+  // PAGE, FLUSH(1) and a partial twelve times, each partial once its FLUSH is taken, then four more pages.
+  // The fabric holds every response for ORDER_HOLD cycles, so the pages back up into the ingress.
+  task automatic order_interleaved(input int slice);
+    longint pages_before;
+    longint flushes_before;
+    bit taken;
+    int rounds;
+    order_case($sformatf("PAGE, FLUSH(1) and a partial twelve times on slice %0d", slice));
+    load_entries(slice, 0, 4);
+    wait_settled(4000, "tables for the interleaved flushes");
+    pages_before = model.pages_written;
+    flushes_before = model.flushes_written;
+    fab_latency_min = ORDER_HOLD;
+    desc_wait_worst = 0;
+    rounds = 0;
+    /*verilator unroll_disable*/ for (int round = 0; round < 12; round++) begin
+      send_page(slice, round % 4);
+      send_flush(slice, 1);
+      wait_descriptors_taken(8000, $sformatf("interleaved flushes, round %0d", round + 1), taken);
+      if (!taken)
+        break;
+      send_copied_partial(slice);
+      rounds++;
+    end
+    if (rounds == 12) begin
+      /*verilator unroll_disable*/ for (int p = 0; p < 4; p++)
+        send_page(slice, p);
+      wait_descriptors_taken(8000, "interleaved flushes, last pages", taken);
+    end
+    wait_settled(40000, "interleaved flushes");
+    check_written(slice, pages_before, flushes_before, 16, 12, "interleaved flushes");
+    $display("order: interleaved flushes, %0d of 12 rounds sent, desc_ready low for at most %0d cycles with a descriptor offered",
+             rounds, desc_wait_worst);
+  endtask
+
+  // Eight pages of another slice, the last waiting in the ingress for a credit, then FLUSH(1), FLUSH(1) and
+  // two partials for a slice with nothing queued
+  task automatic order_behind_ingress(input int slice, input int other);
+    longint pages_before;
+    longint flushes_before;
+    bit taken;
+    order_case($sformatf("two FLUSH(1) of slice %0d behind eight pages of slice %0d in the ingress", slice, other));
+    load_entries(other, 0, 4);
+    wait_settled(4000, "tables for the flushes behind the ingress");
+    pages_before = model.pages_written;
+    flushes_before = model.flushes_written;
+    fab_latency_min = ORDER_HOLD;
+    /*verilator unroll_disable*/ for (int p = 0; p < 8; p++)
+      send_page(other, p % 4);
+    wait_requests(model.requests_seen + 32, 2000, "flushes behind the ingress");
+    wait_descriptors_taken(2000, "pages ahead of the flushes", taken);
+    send_flush(slice, 1);
+    send_flush(slice, 1);
+    wait_descriptors_taken(2000, "flushes behind the ingress", taken);
+    send_copied_partial(slice);
+    send_copied_partial(slice);
+    wait_settled(20000, "flushes behind the ingress");
+    check_written(slice, pages_before, flushes_before, 8, 2, "flushes behind the ingress");
+  endtask
+
+  // A merged partial, then four pages, CLEAR and FLUSH(1), then a partial
+  task automatic order_clear(input int slice);
+    longint pages_before;
+    longint flushes_before;
+    bit taken;
+    order_case($sformatf("CLEAR and FLUSH(1) behind four pages of slice %0d", slice));
+    load_entries(slice, 0, 4);
+    wait_settled(4000, "tables for the clear behind pages");
+    send_order_partial(slice, 32'h4000_0000, 32'h3F80_0000, 1'b0);
+    wait_partials_taken(slice);
+    pages_before = model.pages_written;
+    flushes_before = model.flushes_written;
+    fab_latency_min = ORDER_HOLD;
+    /*verilator unroll_disable*/ for (int p = 0; p < 4; p++)
+      send_page(slice, p);
+    send_clear(slice);
+    send_flush(slice, 1);
+    wait_requests(model.requests_seen + 32, 2000, "clear behind pages");
+    wait_descriptors_taken(2000, "clear behind pages", taken);
+    send_copied_partial(slice);
+    wait_settled(20000, "clear behind pages");
+    check_written(slice, pages_before, flushes_before, 4, 1, "clear behind pages");
+  endtask
+
+  // An empty partial leaves a NaN maximum as it is, whether the NaN was copied or won a merge, and a
+  // partial after a NaN maximum wins the compare
+  task automatic order_nan_maximum(input int copied, input int merged, input int after);
+    longint flushes_before;
+    bit taken;
+    order_case($sformatf("NaN maxima on slices %0d, %0d and %0d", copied, merged, after));
+    flushes_before = model.flushes_written;
+    send_flush(copied, 2);
+    send_flush(merged, 3);
+    send_flush(after, 2);
+    wait_descriptors_taken(200, "NaN maxima", taken);
+    send_order_partial(copied, FP_QNAN, 32'h47EE_48AC, 1'b1);
+    send_order_partial(copied, FP_NEG_INF, 32'h3F80_0000, 1'b0);
+
+    // The NaN partial's maximum wins, a is exp(NaN) = +0 and b is 1, so the flush is that partial again
+    send_order_partial(merged, 32'h3FC0_0000, 32'h4100_0000, 1'b0);
+    send_order_partial(merged, FP_QNAN, 32'h47EE_48AC, 1'b1);
+    send_order_partial(merged, FP_NEG_INF, 32'h4000_0000, 1'b0);
+
+    // Against a NaN state the partial wins in the same way
+    send_order_partial(after, FP_QNAN, 32'h47EE_48AC, 1'b0);
+    send_order_partial(after, 32'h3FC0_0000, 32'h4100_0000, 1'b1);
+    wait_settled(4000, "NaN maxima");
+    if (model.flushes_written - flushes_before != 3)
+      fail($sformatf("NaN maxima: %0d flushes written, expected 3", model.flushes_written - flushes_before));
+    if (copy_expect[copied].size() != 0 || copy_expect[merged].size() != 0 || copy_expect[after].size() != 0)
+      fail("NaN maxima: an expected flush never came");
+  endtask
+
+  // A FLUSH(0) or CLEAR taken one edge before a header, at the same edge or one edge after it, and then a
+  // FLUSH(0) once the partial is in. A header taken at the same edge as the command comes first.
+  task automatic command_at_header(input int slice, input bit clear, input int offset);
+    longint give_up;
+    int id;
+    bit taken;
+    string what;
+    what = $sformatf("%s taken %0d edges after a header of slice %0d", clear ? "CLEAR" : "FLUSH(0)", offset, slice);
+    give_up = cycle + 2000;
+    while (cycle < give_up && (desc_queue.size() != 0 || desc_valid || part_queue_data.size() != 0 || part_valid
+                               || !desc_ready || !part_ready))
+      @(posedge clk);
+
+    // Command and header a set number of edges apart
+    @(negedge clk);
+    if (offset < 0) begin
+      if (clear)
+        send_clear(slice);
+      else
+        send_flush(slice, 0);
+      @(negedge clk);
+    end
+    id = model.part_next_id;
+    send_order_partial(slice, {1'b0, 8'(8'd124 + random_below(8)), 23'(random32())}, 32'h3F80_0000, 1'b0);
+    if (offset > 0)
+      @(negedge clk);
+    if (offset >= 0) begin
+      if (clear)
+        send_clear(slice);
+      else
+        send_flush(slice, 0);
+    end
+
+    // The command's own flush, then the one that follows
+    if (!clear)
+      copy_expect[slice].push_back((offset < 0) ? -1 : id);
+    copy_expect[slice].push_back((offset < 0) ? id : -1);
+
+    wait_link_drained(2000, what);
+    if (desc_accept_cycle - header_last_cycle != offset)
+      fail($sformatf("%s: the descriptor was taken %0d edges after the header", what, desc_accept_cycle - header_last_cycle));
+    wait_cycles(40);
+    send_flush(slice, 0);
+    wait_descriptors_taken(200, what, taken);
+    wait_slice_settled(slice, 4000);
+    if (copy_expect[slice].size() != 0)
+      fail($sformatf("%s: %0d expected flushes never came", what, copy_expect[slice].size()));
+    copy_expect[slice].delete();
+  endtask
+
+  task automatic order_at_header(input int slice);
+    order_case($sformatf("FLUSH(0) and CLEAR around a header of slice %0d", slice));
+    /*verilator unroll_disable*/ for (int offset = -1; offset <= 1; offset++) begin
+      command_at_header(slice, 1'b0, offset);
+      command_at_header(slice, 1'b1, offset);
+    end
+  endtask
+
+  // An old request that the fabric drops without returning its other beats
+  function automatic void fabric_forget(input int index);
+    if (fab_old[index])
+      fab_old_pending--;
+    fab_address.delete(index);
+    fab_tag.delete(index);
+    fab_beat.delete(index);
+    fab_ready_cycle.delete(index);
+    fab_old.delete(index);
+    fab_hold.delete(index);
+  endfunction
+
+  // The drop window after a core reset, with 16 requests of slice 0 open and the fabric quiet from edge R,
+  // where fab_rsp_ready rises. With no beat the window ends at edge R + 1025, and a request waiting for it
+  // is valid after edge R + 1026. With the first beat of the old request 0 at edge R + 1024, after 1023
+  // quiet cycles, that beat is dropped and the window runs another 1025 edges. The new page uses the same
+  // tags and another physical page, so an old beat that lands shows in its rows.
+  task automatic drop_window_quiet(input bit old_beat);
+    longint give_up;
+    longint ready_edge;
+    longint rise_before;
+    longint returned;
+    longint expected;
+    longint offered;
+    int kept;
+    string what;
+    what = old_beat ? "drop window with an old beat at R + 1024" : "drop window with no old beat";
+    order_case(what);
+    load_entry(0, 9, random_entry());
+    wait_settled(4000, what);
+    fab_latency_min = 1000000;
+    send_page(0, 9);
+    wait_requests(model.requests_seen + 16, 2000, what);
+    wait_cycles(8);
+    core_reset_minimum(0);
+    fab_latency_min = 8;
+    load_entry(0, 9, random_entry());
+    send_page(0, 9);
+    rise_before = request_rise_cycle;
+
+    // Edge R, then only the old request 0 stays open, and only with an old beat
+    give_up = cycle + 100;
+    while (cycle < give_up && rsp_ready_rise <= last_reset_cycle)
+      @(posedge clk);
+    ready_edge = rsp_ready_rise;
+    @(negedge clk);
+    if (fab_index >= 0 || fab_old_pending != fab_address.size())
+      fail($sformatf("%s: the fabric holds %0d requests, %0d of them old, and drives index %0d", what,
+                     fab_address.size(), fab_old_pending, fab_index));
+    kept = -1;
+    /*verilator unroll_disable*/ for (int i = fab_address.size() - 1; i >= 0; i--) begin
+      if (old_beat && fab_tag[i] == 8'h00)
+        kept = i;
+      else
+        fabric_forget(i);
+    end
+
+    expected = ready_edge + FAB_QUIET + 2;
+    if (old_beat) begin
+      if (kept < 0) begin
+        fail($sformatf("%s: no open request with tag 00 at the reset", what));
+        return;
+      end
+      fab_ready_cycle[0] = ready_edge + FAB_QUIET - 1;
+      returned = beats_returned;
+      give_up = cycle + 2 * FAB_QUIET;
+      while (cycle < give_up && fab_index < 0)
+        @(negedge clk);
+      fab_ready_cycle[0] = cycle + 1000000;
+      while (cycle < give_up && beats_returned == returned)
+        @(negedge clk);
+      if (fab_last_beat_cycle != ready_edge + FAB_QUIET)
+        fail($sformatf("%s: the bench's beat was taken at R + %0d", what, fab_last_beat_cycle - ready_edge));
+      fabric_forget(0);
+      expected = fab_last_beat_cycle + FAB_QUIET + 2;
+    end
+
+    // The first new request
+    give_up = cycle + 4 * FAB_QUIET;
+    while (cycle < give_up && request_rise_cycle == rise_before)
+      @(posedge clk);
+    offered = request_rise_cycle - 1;
+    if (request_rise_cycle == rise_before)
+      fail($sformatf("%s: no request after the reset", what));
+    else if (offered != expected)
+      fail($sformatf("%s: the first request after the reset is valid after edge R + %0d, expected R + %0d", what,
+                     offered - ready_edge, expected - ready_edge));
+    $display("order: %s, first request valid after edge R + %0d", what, offered - ready_edge);
+    wait_settled(6000, what);
+  endtask
+
+  // +case=NAME runs one case alone
+  task automatic test_order();
+    string only;
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    if (only == "" || only == "pages")
+      order_behind_pages(1);
+    if (only == "" || only == "interleaved")
+      order_interleaved(2);
+    if (only == "" || only == "ingress")
+      order_behind_ingress(6, 5);
+    if (only == "" || only == "clear")
+      order_clear(3);
+    if (only == "" || only == "header")
+      order_at_header(0);
+    if (only == "" || only == "nan")
+      order_nan_maximum(4, 7, 5);
+    if (only == "" || only == "quiet")
+      drop_window_quiet(1'b0);
+    if (only == "" || only == "beat")
+      drop_window_quiet(1'b1);
+    check_registers("after the order test");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Test: a slice woken right after it went idle
 
   task automatic test_idle_wake();
@@ -3344,6 +3783,7 @@ module kvg_tb;
       "idle_wake": test_idle_wake();
       "sweep": test_sweep();
       "turns": test_turns();
+      "order": test_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
