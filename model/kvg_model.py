@@ -274,7 +274,7 @@ def is_empty_partial(mp):
 
 
 class MergeState:
-    """Running state of one slice: empty flag, m, l, O and partials taken since the last flush."""
+    """Running state of one slice: empty flag, m, l, O and the partials taken into it since it was last emptied."""
 
     def __init__(self):
         self.clear()
@@ -432,6 +432,11 @@ def head_groups(register=HEAD_GROUP_RESET):
 class Engine:
     """Transaction-level engine: what each descriptor and partial makes the engine do, in order.
 
+    Descriptors and partials are given in the order in which the pins took them, a partial at its header, and
+    a partial whose header was taken in the same cycle as a descriptor goes first. FLUSH and CLEAR wait in a
+    queue of their slice: a FLUSH(c) takes the partials before it and, if they are fewer than c, the next ones
+    up to c in all, and a CLEAR empties the state once the commands ahead of it are done.
+
     Events are tuples: ("request", address, tag), ("page", slice, half, rows) for every member,
     ("error", slice), ("flush", slice, beats), ("desc_error",).
     """
@@ -440,6 +445,7 @@ class Engine:
         self.head_group = head_group
         self.tables = [[0] * 256 for _ in range(SLICES)]
         self.merge = [MergeState() for _ in range(SLICES)]
+        self.commands = [[] for _ in range(SLICES)]
         self.fill_half = [0] * SLICES
         self.events = []
 
@@ -465,15 +471,31 @@ class Engine:
             self._page(members, payload & 0xFF)
             return
         if op == DESC_FLUSH:
-            state = self.merge[slice_number]
-            if not state.ready_to_flush(payload & 15):
-                raise ValueError("FLUSH(%d) with %d partials taken" % (payload & 15, state.taken))
-            self.events.append(("flush", slice_number, state.flush()))
+            self.commands[slice_number].append(("flush", payload & 15))
+            self._commands_due(slice_number)
             return
         if op == DESC_CLEAR:
-            self.merge[slice_number].clear()
+            self.commands[slice_number].append(("clear", 0))
+            self._commands_due(slice_number)
             return
         self.events.append(("desc_error",))
+
+    def waiting_commands(self, slice_number):
+        """FLUSH and CLEAR descriptors of the slice still waiting for partials or for a FLUSH ahead of them."""
+        return len(self.commands[slice_number])
+
+    def _commands_due(self, slice_number):
+        state = self.merge[slice_number]
+        queue = self.commands[slice_number]
+        while queue:
+            kind, count = queue[0]
+            if kind == "clear":
+                state.clear()
+            elif state.ready_to_flush(count):
+                self.events.append(("flush", slice_number, state.flush()))
+            else:
+                return
+            queue.pop(0)
 
     def _page(self, members, index):
         leader = members[0]
@@ -492,6 +514,7 @@ class Engine:
 
     def partial(self, slice_number, m, l, values):
         self.merge[slice_number].partial(m, l, values)
+        self._commands_due(slice_number)
 
 
 def constants_table():

@@ -260,6 +260,117 @@ def test_merge_order_of_maxima():
     assert model.merge_factors(fp(-3.0e38), fp(3.0e38)) == (fp(3.0e38), model.FP_POS_ZERO, model.FP_ONE)
 
 
+def test_merge_nan_maximum():
+    state = model.MergeState()
+    state.partial(model.FP_QNAN, 0x47EE48AC, values(1))
+    state.partial(model.FP_NEG_INF, fp(1.0), values(9))
+    assert state.flush() == model.data_beats(values(1)) + [model.stats_beat(model.FP_QNAN, 0x47EE48AC)]
+
+    state.partial(fp(1.5), fp(8.0), values(3))
+    state.partial(model.FP_QNAN, 0x47EE48AC, values(1))
+    state.partial(model.FP_NEG_INF, fp(2.0), values(9))
+    assert state.flush() == model.data_beats(values(1)) + [model.stats_beat(model.FP_QNAN, 0x47EE48AC)]
+
+    state.partial(model.FP_QNAN, 0x47EE48AC, values(1))
+    state.partial(fp(1.5), fp(8.0), values(3))
+    assert state.flush() == model.data_beats(values(3)) + [model.stats_beat(fp(1.5), fp(8.0))]
+
+
+# Command order
+
+def flush_of(*partials):
+    state = model.MergeState()
+    for m, l, elements in partials:
+        state.partial(m, l, elements)
+    return state.flush()
+
+
+def flushes(engine, slice_number):
+    return [event[2] for event in engine.events if event[0] == "flush" and event[1] == slice_number]
+
+
+def flush_descriptor(slice_number, count):
+    return model.descriptor(model.DESC_FLUSH, slice_number=slice_number, payload=count)
+
+
+def clear_descriptor(slice_number):
+    return model.descriptor(model.DESC_CLEAR, slice_number=slice_number)
+
+
+def test_engine_flushes_before_partials():
+    partials = [(fp(float(index)), fp(2.0), values(10 * index)) for index in range(5)]
+    engine = model.Engine()
+    engine.descriptor(flush_descriptor(3, 1))
+    engine.descriptor(flush_descriptor(3, 1))
+    assert engine.waiting_commands(3) == 2 and flushes(engine, 3) == []
+    engine.partial(3, *partials[0])
+    assert engine.waiting_commands(3) == 1
+    engine.partial(3, *partials[1])
+    assert flushes(engine, 3) == [flush_of(partials[0]), flush_of(partials[1])]
+
+    # FLUSH(3) and four partials: the fourth starts the next set
+    engine = model.Engine()
+    engine.descriptor(flush_descriptor(5, 3))
+    for partial in partials[:4]:
+        engine.partial(5, *partial)
+    engine.descriptor(flush_descriptor(5, 0))
+    assert flushes(engine, 5) == [flush_of(*partials[:3]), flush_of(partials[3])]
+
+    # FLUSH(2), FLUSH(1) and three partials
+    engine = model.Engine()
+    engine.descriptor(flush_descriptor(0, 2))
+    engine.descriptor(flush_descriptor(0, 1))
+    for partial in partials[:3]:
+        engine.partial(0, *partial)
+    assert flushes(engine, 0) == [flush_of(*partials[:2]), flush_of(partials[2])]
+    assert engine.waiting_commands(0) == 0
+
+
+def test_engine_flushes_after_partials():
+    partials = [(fp(float(index)), fp(3.0), values(7 * index)) for index in range(4)]
+    engine = model.Engine()
+    engine.descriptor(flush_descriptor(1, 0))
+    assert flushes(engine, 1) == [[0] * 16 + [model.FP_NEG_INF]]
+    for partial in partials[:3]:
+        engine.partial(1, *partial)
+    engine.descriptor(flush_descriptor(1, 2))
+    engine.descriptor(flush_descriptor(1, 1))
+    assert flushes(engine, 1)[1:] == [flush_of(*partials[:3])]
+    engine.partial(1, *partials[3])
+    assert flushes(engine, 1)[2:] == [flush_of(partials[3])]
+    assert engine.waiting_commands(1) == 0
+
+
+def test_engine_clear_order():
+    partials = [(fp(float(index)), fp(1.0), values(5 * index)) for index in range(4)]
+
+    # The CLEAR empties what came before it, and FLUSH(1) waits for the partial after it
+    engine = model.Engine()
+    engine.partial(2, *partials[0])
+    engine.descriptor(clear_descriptor(2))
+    engine.descriptor(flush_descriptor(2, 1))
+    assert flushes(engine, 2) == []
+    engine.partial(2, *partials[1])
+    assert flushes(engine, 2) == [flush_of(partials[1])]
+
+    # FLUSH(2), CLEAR and three partials: the flush takes two, the third follows the CLEAR
+    engine = model.Engine()
+    engine.descriptor(flush_descriptor(4, 2))
+    engine.descriptor(clear_descriptor(4))
+    for partial in partials[:3]:
+        engine.partial(4, *partial)
+    engine.descriptor(flush_descriptor(4, 0))
+    assert flushes(engine, 4) == [flush_of(*partials[:2]), flush_of(partials[2])]
+
+    # Another slice's commands do not hold a slice up
+    engine = model.Engine()
+    engine.descriptor(flush_descriptor(6, 1))
+    engine.partial(7, *partials[0])
+    engine.descriptor(flush_descriptor(7, 1))
+    assert flushes(engine, 7) == [flush_of(partials[0])] and flushes(engine, 6) == []
+    assert engine.waiting_commands(6) == 1
+
+
 # Pages and descriptors
 
 def test_fabric_rule():
