@@ -20,7 +20,10 @@ before the release's layout. The trials of Runs, record 031 confirmed AR-2 to AR
 windows of AR-1 did not grow as the spine was lowered. Rows PM-1 onwards come from a fault hunt on release
 4.2's pin map (specification, section Pin map), worked from the requirements, that section and its code,
 before the release's layouts. Row PM-11 records a case that the hunt was asked to look at and found no
-fault in. Test names
+fault in. Rows FO-1 to FO-4 come from a fault hunt on release 4.3's command order (specification, section
+Descriptors, flush and clear, with Command order), worked from the requirements, the specification and the
+interface notes alone, before the RTL was changed, and rows FO-5 to FO-7 record cases that it worked
+through and found no fault in. Test names
 are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in ``tb/pending``.
 
 .. list-table::
@@ -635,3 +638,65 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        engine's edge.
      - ``make check-pins`` on the slice's LEF (Runs, record 044); the engine's sign-off routing, drc and lvs,
        which trace every slice pin in all eight placements (Runs, record 044).
+   * - FO-1
+     - high
+     - ``desc_ready`` falls for the work of any slice, so a FLUSH can be taken long after software offered
+       it. Slice 1 holds four PAGEs and a fifth of its group waits at the ingress head for a half, TABLEs
+       fill the skid buffer and ready falls. FLUSH(1), FLUSH(1) for slice 0 wait at the pins while p1 and p2
+       of slice 0 are taken. Hundreds of cycles later the first FLUSH is taken with P = 2 and flushes p1 and
+       p2 together, against the section's second example, which promised each partial flushed alone.
+     - The rule stays the pin order of the handshakes, which the specification states. The example now
+       speaks of FLUSH descriptors that have been taken, and the section says that ``desc_ready`` can stay
+       low for other slices' work, so software that needs a FLUSH(c) to close a set of c lets the set's next
+       partial onto the link only after the FLUSH has been taken.
+     - ``order`` (FLUSH descriptors held up after their handshake, in the ingress and in the slice)
+   * - FO-2
+     - medium
+     - A placed command waited for a descriptor credit, which PAGE descriptors of its slice could hold for a
+       whole page stream. With four PAGEs queued in slice 0, its FLUSH(1) is placed at n = 1 and waits in
+       the top until a half is free. p2 of the next set (N = 1) fills slice 0's six slots meanwhile, and the
+       partial link stalls for all eight slices for two page streams and the flush.
+     - PAGE and TABLE go to a slice only while it holds two credits, so one of the four always stays for
+       FLUSH and CLEAR, and a placed command waits at most for the commands ahead of it. Table loads stream
+       at three descriptors in five cycles.
+     - ``order`` (case A, FLUSH descriptors behind four PAGEs of their slice)
+   * - FO-3
+     - low
+     - The test that a FLUSH(c) has seen c headers since the previous placement was written as a
+       difference of 8-bit counts. After a CLEAR, 256 partials and then FLUSH(1) would wait for a 257th
+       header and take it into the set.
+     - The count of headers sent since the slice's last placement is four bits, held at 15, and compared
+       with c (section Command order).
+     - ``order``
+   * - FO-4
+     - low
+     - The documents left open whether a FLUSH or CLEAR waiting in the top keeps a HEAD_GROUP write that
+       moves its slice from being taken, so two RTLs could differ and the bench could not tell.
+     - A waiting command sets its slice's STATUS busy bit and leaves the ingress's bit alone. A slice is
+       idle only with that bit low, so the write is refused meanwhile (interface notes, section Registers).
+     - ``order``
+   * - FO-5
+     - none
+     - The placement rule gives n = max(P, n_prev + c), with c = 0 for a CLEAR. FLUSH(1), FLUSH(1), p1, p2
+       give n = 1 and 2. p0, CLEAR, FLUSH(1), p1 give n = 1 and 2, so the CLEAR erases p0 and p1 is flushed
+       alone. FLUSH(2), CLEAR, p1, p2 give n = 2 and 2. Three FLUSH(0) in a row give one flush and two empty
+       flushes, and a header taken at the same edge as a command is counted in P and comes first. No fault.
+     - None. The placement leaves out a header that the router sends in the placing cycle, as the section
+       says.
+     - ``order`` (cases A, B and C); model ``order``
+   * - FO-6
+     - none
+     - Can the two links wait for each other? Slice 0 holds six FLUSH(1) in the top waiting for their
+       partials, so ``desc_ready`` is low. Those partials wait behind q0 of slice 1, placed after a CLEAR of
+       slice 1 that waits for a credit held by four PAGEs waiting for a half. The half frees through fetch and
+       write-out alone, the CLEAR goes ahead of the ingress head, q0 moves and the FLUSH descriptors are
+       placed. A placed command waits only for a credit and for partials already sent. No fault.
+     - None, while the fabric answers, ``wr_ready`` rises at some time and every partial has 16 data beats.
+     - Model ``order`` (deadlock)
+   * - FO-7
+     - none
+     - Ready falls at six commands in a slice's queue, with three descriptors still to come. With five
+       queued, commands taken at edges E, E + 1 and E + 2 enter at E + 1 to E + 3, the ready flop loaded at
+       E + 2 reads six, and the queue peaks at eight. A threshold of seven would reach nine. No fault.
+     - None. A command enters its queue from the pin register, so the skid buffer adds nothing.
+     - Model ``order``

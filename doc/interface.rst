@@ -685,7 +685,8 @@ bit.
 
 Writes to ID, STATUS, PAGES and FLUSHES are answered with the error bit and change nothing. The data of any
 response with the error bit set has no meaning. The group leader is the lowest-numbered member. A slice is
-idle when ``stat_busy`` is low and all four of its descriptor credits are home.
+idle when its STATUS busy bit is low (its ``stat_busy``, and no FLUSH or CLEAR of it waiting in the top)
+and all four of its descriptor credits are home.
 
 A HEAD_GROUP write is taken only if the descriptor ingress is idle and every slice of the old and the new
 group of each slice that moves is idle. Otherwise it is answered with the error bit, sets ERROR[9] and
@@ -743,8 +744,8 @@ order is free.
    * - Two TABLE of one entry
      - The later one stays.
    * - Descriptors of different groups
-     - The ingress is in order. A descriptor waits until every slice it goes to holds a credit, and every
-       later descriptor waits behind it, whatever its group.
+     - The ingress is in order. A PAGE or TABLE waits until every slice it goes to holds two credits (one
+       always stays for FLUSH and CLEAR), and every later descriptor waits behind it, whatever its group.
    * - PAGE while the next half of the leader is not free in the whole group
      - The PAGE waits, and the slice's later descriptors wait behind it.
    * - Beats of two requests for one half

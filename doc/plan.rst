@@ -748,7 +748,7 @@ Descriptors, flush and clear
 ----------------------------
 
 The ingress takes descriptors in order. It hands a PAGE or TABLE to every member of the group on the same
-cycle, and only when every member holds one of its four descriptor credits, so one full member stalls every
+cycle, and only when every member holds two of its four descriptor credits, so one full member stalls every
 later descriptor. Inside a slice the queue is in order too, so a TABLE and a later PAGE of the same entry take
 effect in that order. A table write at one edge and a lookup at the next see the new entry.
 
@@ -769,9 +769,12 @@ order:
 - A flush of an empty state sends the empty beats of the Flush output section.
 
 For example, software that sends FLUSH(3) and then four partials to one slice gets the first three merged
-and flushed, and the fourth becomes the first partial of the next flush. Software that sends FLUSH(1),
-FLUSH(1) and then two partials gets each partial flushed alone, however long PAGE descriptors of that slice
-or of other slices hold the two descriptors up in the ingress or the slice.
+and flushed, and the fourth becomes the first partial of the next flush. Software that has FLUSH(1),
+FLUSH(1) taken and then sends two partials gets each partial flushed alone, however long PAGE descriptors
+of that slice or of other slices hold the two descriptors up inside the ingress or the slice. What counts is
+the handshake: ``desc_ready`` can stay low for hundreds of cycles while other slices' descriptors wait, and
+a partial taken meanwhile comes before the FLUSH. Software that needs a FLUSH(c) to close a set of c
+therefore lets the set's next partial onto the link only after the FLUSH has been taken.
 
 Command order
 ~~~~~~~~~~~~~
@@ -787,13 +790,16 @@ pins up to and including its own cycle.
 
 The oldest command in the queue that has no place among the partials yet is placed once the router has sent
 every header before it (sent >= P). A FLUSH(c) also waits until c headers have been sent since the
-slice's previous command was placed. The command is placed at the number of headers sent so far (n), and
+slice's previous command was placed, which a four-bit count held at 15 gives. The command is placed at the number of headers sent so far (n), and
 every header sent from that cycle on falls after it. A slice's commands are placed in order, one a cycle at
 most. As the router sends a header it writes into bits [79:72] the number of the slice's commands placed
 before it (N, counting one placed in the same cycle). Those bits are ignored at the pins.
 
 Placed commands go to the slice through the ingress's dispatch register, one a cycle, round robin over the
-slices that hold a descriptor credit, with n in ``desc_index``. A command goes ahead of the descriptor at
+slices that hold a descriptor credit, with n in ``desc_index``. PAGE and TABLE go to a slice only while it
+holds two credits or more, so one of its four credits always stays for FLUSH and CLEAR, and a placed command
+waits at most for the commands ahead of it, which leave as the merge unit ends each one. Table loads
+therefore stream at three descriptors in five cycles, the credit's round trip. A command goes ahead of the descriptor at
 the head of the ingress, which waits a cycle. The copy of a FLUSH or CLEAR that went on from the pin register
 into the skid buffer is dropped when it reaches the head, and takes no credit. In the slice a FLUSH or
 CLEAR goes from the port register into a four-entry command queue of its own, so it never waits behind a
@@ -815,10 +821,10 @@ command taken at the pins always finds its place in the queue. When software has
 descriptors ahead of their partials, the descriptor link can stall for every slice until those partials
 arrive, as a full slice queue could stall it before.
 
-Placed commands take the descriptor credits that PAGE and TABLE share, so a command waits in the top while
-its slice's four credits are held, for instance by PAGE descriptors waiting for a free half, and the
-slice's partials placed after it wait in the partial buffer. Once its six partial slots are full, the partial
-link stalls for every slice, as for any slice with no free slot.
+A partial placed after a command waits in its slice's partial buffer until the command has reached the
+merge unit and ended, and a FLUSH ends only once write-out has taken its turn, which can follow a whole page
+stream. Once the slice's six partial slots are full, the partial link stalls for every slice, as for any
+slice with no free slot.
 
 All counts are 8 bits wide and compared modulo 256, since the differences they stand for are small. For the
 oldest command not yet placed, sent - P lies between -3 (headers still in the partial link's pin register
@@ -827,7 +833,8 @@ count), so it is read as a signed number. N - k is at most 12 (eight placed comm
 flight to or queued in the slice), and n - t at most the few partials in flight from the router to the
 merge unit.
 
-STATUS shows a slice busy while its queue in the top holds a command. A soft reset loses the commands in
+STATUS shows a slice busy while its queue in the top holds a command, so a HEAD_GROUP write that moves the
+slice is refused meanwhile. The ingress's own busy bit does not count the queues. A soft reset loses the commands in
 the queues with the rest of the work in flight. After a partial with the wrong number of data beats, the
 top's and the slice's counts of headers disagree, and the slice's FLUSH and CLEAR may wait until the next
 core reset, like its other results.
