@@ -36,6 +36,7 @@
   "bench": {
     "top": "kvg_tb",
     "files": [
+      "rtl/command_order.sv",
       "rtl/desc_ingress.sv",
       "rtl/input_skid.sv",
       "rtl/kvg_rev_bit.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/kvg_pkg.sv",
     "rtl/block_table.sv",
+    "rtl/command_order.sv",
     "rtl/desc_ingress.sv",
     "rtl/fetch_ctrl.sv",
     "rtl/input_skid.sv",

@@ -10,13 +10,16 @@ module input_skid #(
   input logic rst_n,
   input logic scan_en,
   input logic hold,
+  input logic stop,
   input logic in_valid,
   input logic [WIDTH-1:0] in_data,
   output logic in_ready,
   output logic out_valid,
   output logic [WIDTH-1:0] out_data,
   input logic out_pop,
-  output logic occupied
+  output logic occupied,
+  output logic taken,
+  output logic [WIDTH-1:0] taken_data
 );
 
   logic pin_valid;
@@ -32,12 +35,14 @@ module input_skid #(
   assign pop = out_pop & out_valid;
   assign push = pin_valid & ((count != 2'd2) | pop);
 
-  // Pin register
+  // Pin register, and a flag for the cycle in which it holds a beat just taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
+      taken <= 1'b0;
     end else begin
       pin_valid <= accept | (pin_valid & !push);
+      taken <= accept;
     end
   end
 
@@ -68,6 +73,7 @@ module input_skid #(
   );
 
   assign occupied = pin_valid | out_valid;
+  assign taken_data = pin_data;
 
   // Registered ready
   assign occupancy = {2'b00, pin_valid} + {1'b0, count} + {2'b00, in_ready} - {2'b00, pop};
@@ -76,7 +82,7 @@ module input_skid #(
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= !hold && (occupancy <= 3'd2);
+      in_ready <= !hold && !stop && (occupancy <= 3'd2);
     end
   end
 

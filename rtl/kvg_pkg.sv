@@ -14,6 +14,9 @@ package kvg_pkg;
   parameter int PART_CREDITS = 6;
   parameter int REQ_CREDITS = 2;
 
+  // FLUSH and CLEAR waiting in the top for their place among a slice's partials, or for a credit
+  parameter int ORDER_QUEUE = 8;
+
   // Write slots: edges from the port's grant register to the port buffer, and the buffer's places
   parameter int WR_LOOP = 8;
   parameter int WR_BUFFER_DEPTH = 10;

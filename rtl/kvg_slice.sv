@@ -84,7 +84,7 @@ module kvg_slice (
   logic [31:0] lookup_entry;
   logic cmd_valid;
   logic cmd_clear;
-  logic [3:0] cmd_count;
+  logic [7:0] cmd_place;
   logic cmd_ready;
   logic land_valid;
   logic land_half;
@@ -184,7 +184,7 @@ module kvg_slice (
     .update_entry(update_entry),
     .cmd_valid(cmd_valid),
     .cmd_clear(cmd_clear),
-    .cmd_count(cmd_count),
+    .cmd_place(cmd_place),
     .cmd_ready(cmd_ready),
     .busy(desc_busy)
   );
@@ -285,7 +285,7 @@ module kvg_slice (
     .part_credit(merge_part_credit),
     .cmd_valid(cmd_valid),
     .cmd_clear(cmd_clear),
-    .cmd_count(cmd_count),
+    .cmd_place(cmd_place),
     .cmd_ready(cmd_ready),
     .out_valid(merge_out_valid),
     .out_beat(merge_out_beat),

@@ -91,6 +91,23 @@ module kvg_top (
   logic [7:0] slice_part_last;
   logic [2047:0] slice_part_data;
   logic [7:0] slice_part_credit;
+
+  // Command order
+  logic desc_pin_taken;
+  logic [63:0] desc_pin_word;
+  logic part_pin_taken;
+  logic part_pin_first;
+  logic [2:0] part_pin_slice;
+  logic part_send_header;
+  logic [2:0] part_header_slice;
+  logic [7:0] header_order;
+  logic [7:0] placed_valid;
+  logic [7:0] placed_clear;
+  logic [63:0] placed_count;
+  logic [7:0] placed_taken;
+  logic [7:0] commands_waiting;
+  logic order_stop;
+  logic [7:0] slice_busy;
   logic [7:0] slice_req_valid;
   logic [255:0] slice_req_data;
   logic [7:0] slice_req_credit;
@@ -116,9 +133,16 @@ module kvg_top (
     .rst_n(top_rst_n),
     .scan_en(scan_en),
     .hold(soft_pending || soft_reset),
+    .stop(order_stop),
     .desc_valid(desc_valid),
     .desc_data(desc_data),
     .desc_ready(desc_ready),
+    .pin_taken(desc_pin_taken),
+    .pin_word(desc_pin_word),
+    .placed_valid(placed_valid),
+    .placed_clear(placed_clear),
+    .placed_count(placed_count),
+    .placed_taken(placed_taken),
     .head_group(head_group),
     .slice_desc_valid(slice_desc_valid),
     .slice_desc_op(slice_desc_op),
@@ -173,12 +197,40 @@ module kvg_top (
     .part_first(part_first),
     .part_last(part_last),
     .part_ready(part_ready),
+    .pin_taken(part_pin_taken),
+    .pin_first(part_pin_first),
+    .pin_slice(part_pin_slice),
+    .send_header(part_send_header),
+    .header_slice(part_header_slice),
+    .header_order(header_order),
     .slice_part_valid(slice_part_valid),
     .slice_part_first(slice_part_first),
     .slice_part_last(slice_part_last),
     .slice_part_data(slice_part_data),
     .slice_part_credit(slice_part_credit)
   );
+
+  command_order u_command_order (
+    .clk(clk),
+    .rst_n(top_rst_n),
+    .desc_taken(desc_pin_taken),
+    .desc_word(desc_pin_word),
+    .part_taken(part_pin_taken),
+    .part_first(part_pin_first),
+    .part_slice(part_pin_slice),
+    .send_header(part_send_header),
+    .send_slice(part_header_slice),
+    .header_order(header_order),
+    .placed_valid(placed_valid),
+    .placed_clear(placed_clear),
+    .placed_count(placed_count),
+    .placed_taken(placed_taken),
+    .waiting(commands_waiting),
+    .stop(order_stop)
+  );
+
+  // A slice shows busy while a command of it waits in the top
+  assign slice_busy = stat_busy | commands_waiting;
 
   out_mux u_out_mux (
     .clk(clk),
@@ -223,7 +275,7 @@ module kvg_top (
     .grp_half_free(grp_half_free),
     .table_sweep(table_sweep),
     .stat_half_free(stat_half_free),
-    .stat_busy(stat_busy),
+    .stat_busy(slice_busy),
     .stat_error(stat_error),
     .stat_ready(stat_ready),
     .ingress_busy(ingress_busy),

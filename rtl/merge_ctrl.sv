@@ -6,6 +6,8 @@
 // then passes word by word through the lanes (register file read, scale and
 // add, write back eight cycles later), long before the next partial reads the
 // same word. A FLUSH streams the output and statistics and empties the state.
+// The top has placed each FLUSH and CLEAR among the partials, so a partial is
+// taken only in its place, counted against the header's and the command's.
 module merge_ctrl
   import kvg_pkg::*;
 (
@@ -19,7 +21,7 @@ module merge_ctrl
   output logic         part_credit,
   input  logic         cmd_valid,
   input  logic         cmd_clear,
-  input  logic [3:0]   cmd_count,
+  input  logic [7:0]   cmd_place,
   output logic         cmd_ready,
   output logic         out_valid,
   output logic [7:0]   out_beat,
@@ -126,21 +128,27 @@ module merge_ctrl
   logic        empty;
   logic [31:0] state_m;
   logic [31:0] state_l;
-  logic [3:0]  taken;
 
-  // Command register
+  // Command register, and the partials and commands that have reached the merge unit
   logic       command_valid;
   logic       command_clear;
-  logic [3:0] command_count;
+  logic [7:0] command_place;
+  logic [7:0] partials_taken;
+  logic [7:0] commands_entered;
   logic       blocked;
+  logic       in_place;
 
   assign cmd_ready = !command_valid;
-  assign blocked = command_valid && (command_clear || (taken >= command_count));
+  assign blocked = command_valid && (partials_taken == command_place);
 
   // Header register
   logic        header_valid;
   logic [31:0] header_m;
   logic [31:0] header_l;
+  logic [7:0]  header_order;
+
+  // Before a command's place, or with no command waiting and every command placed ahead of it ended
+  assign in_place = command_valid ? !blocked : (header_order == commands_entered);
 
   assign header_load = head_valid && head_first && !header_valid;
   assign header_direct = part_valid && part_first && !header_valid && (buffer_headers == '0);
@@ -157,7 +165,7 @@ module merge_ctrl
   logic [31:0] next_a;
   logic [31:0] next_b;
 
-  assign prep_start = header_valid && !blocked && (prep_state == PREP_IDLE) && !next_valid;
+  assign prep_start = header_valid && in_place && (prep_state == PREP_IDLE) && !next_valid;
 
   // FP order of state m against the header's m, subnormals taken as zero
   logic        m_nan;
@@ -290,7 +298,8 @@ module merge_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       empty <= 1'b1;
-      taken <= 4'd0;
+      partials_taken <= 8'd0;
+      commands_entered <= 8'd0;
       command_valid <= 1'b0;
       header_valid <= 1'b0;
       prep_state <= PREP_IDLE;
@@ -309,6 +318,7 @@ module merge_ctrl
       // commands
       if (cmd_valid && cmd_ready) begin
         command_valid <= 1'b1;
+        commands_entered <= commands_entered + 8'd1;
       end
 
       // header
@@ -356,7 +366,7 @@ module merge_ctrl
       endcase
 
       if (prep_start) begin
-        taken <= (taken == 4'd15) ? taken : taken + 4'd1;
+        partials_taken <= partials_taken + 8'd1;
         if (header_m != FP_NEG_INF && empty) begin
           empty <= 1'b0;
         end
@@ -406,7 +416,6 @@ module merge_ctrl
           flush_active <= 1'b0;
           command_valid <= 1'b0;
           empty <= 1'b1;
-          taken <= 4'd0;
         end
       end else if (flush_active && !out_valid) begin
         if (flush_empty || (flush_beat == 5'd16)) begin
@@ -416,10 +425,9 @@ module merge_ctrl
         end
       end
 
-      if (command_valid && command_clear && drained) begin
+      if (command_valid && command_clear && blocked && drained) begin
         command_valid <= 1'b0;
         empty <= 1'b1;
-        taken <= 4'd0;
       end
     end
   end
@@ -428,26 +436,30 @@ module merge_ctrl
   always_ff @(posedge clk) begin
     if (cmd_valid && cmd_ready) begin
       command_clear <= cmd_clear;
-      command_count <= cmd_count;
+      command_place <= cmd_place;
     end
 
     if (header_load) begin
       header_m <= head_data[31:0];
       header_l <= head_data[63:32];
+      header_order <= head_data[79:72];
     end else if (header_direct) begin
       header_m <= part_data[31:0];
       header_l <= part_data[63:32];
+      header_order <= part_data[79:72];
     end
 
     // state m and l of a first partial, and the order of a merge
     if (prep_start) begin
       prep_lp <= header_l;
       prep_ge <= m_ge_mp;
-      if (empty) begin
-        state_m <= header_m;
-        state_l <= header_l;
-      end else if (!m_ge_mp) begin
-        state_m <= header_m;
+      if (header_m != FP_NEG_INF) begin
+        if (empty) begin
+          state_m <= header_m;
+          state_l <= header_l;
+        end else if (!m_ge_mp) begin
+          state_m <= header_m;
+        end
       end
       if (m_ge_mp) begin
         add_x <= header_m;

@@ -3,6 +3,7 @@
 // A header (part_first) names the slice in data[66:64], and the beats up to part_last follow it there. A
 // beat leaves the skid buffer only when its slice holds a partial credit, so one busy slice stalls the link.
 // Beats outside a partial, which after a core reset means every beat up to the first header, are dropped.
+// A header leaves with its place among the slice's commands in bits [79:72], which the pins ignore.
 module part_router (
   input logic clk,
   input logic rst_n,
@@ -12,6 +13,12 @@ module part_router (
   input logic part_first,
   input logic part_last,
   output logic part_ready,
+  output logic pin_taken,
+  output logic pin_first,
+  output logic [2:0] pin_slice,
+  output logic send_header,
+  output logic [2:0] header_slice,
+  input logic [7:0] header_order,
   output logic [7:0] slice_part_valid,
   output logic [7:0] slice_part_first,
   output logic [7:0] slice_part_last,
@@ -27,6 +34,8 @@ module part_router (
   logic head_first;
   logic head_last;
   logic [255:0] head_data;
+  logic [255:0] send_data;
+  logic [257:0] pin_word;
   logic in_partial;
   logic [2:0] target;
   logic [2:0] destination;
@@ -49,14 +58,20 @@ module part_router (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .hold(1'b0),
+    .stop(1'b0),
     .in_valid(part_valid),
     .in_data({part_first, part_last, part_data}),
     .in_ready(part_ready),
     .out_valid(head_valid),
     .out_data(head),
     .out_pop(head_pop),
-    .occupied()
+    .occupied(),
+    .taken(pin_taken),
+    .taken_data(pin_word)
   );
+
+  assign pin_first = pin_word[257];
+  assign pin_slice = pin_word[66:64];
 
   assign head_first = head[257];
   assign head_last = head[256];
@@ -79,6 +94,10 @@ module part_router (
     send_slice = 8'h00;
     send_slice[destination] = send;
   end
+
+  assign send_header = send && head_first;
+  assign header_slice = destination;
+  assign send_data = head_first ? {head_data[255:80], header_order, head_data[71:0]} : head_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,7 +137,7 @@ module part_router (
     always_ff @(posedge column_clk[c]) begin
       first_q <= head_first;
       last_q <= head_last;
-      data_q <= head_data;
+      data_q <= send_data;
     end
 
     assign column_first[c] = first_q;

@@ -81,13 +81,16 @@ module ring_node (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .hold(1'b0),
+    .stop(1'b0),
     .in_valid(ring_in_valid),
     .in_data(ring_in_data),
     .in_ready(ring_in_ready),
     .out_valid(head_valid),
     .out_data(head),
     .out_pop(head_pop),
-    .occupied()
+    .occupied(),
+    .taken(),
+    .taken_data()
   );
 
   // Decode [63:62] op, [61:56] node, [55:44] address, [43] error, [31:0] data

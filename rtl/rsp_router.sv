@@ -31,6 +31,7 @@ module rsp_router (
   logic [7:0] root_tag;
   logic root_last;
   logic [9:0] quiet_cycles;
+  logic ready_counted;
   logic [7:0] root_targets;
   logic [7:0] stage_targets [COLUMNS];
   logic [4:0] stage_tag [COLUMNS];
@@ -63,13 +64,25 @@ module rsp_router (
   end
 
   // Drop window: restarts at every beat, ends after FAB_QUIET quiet cycles
+  //
+  // A cycle counts only once its edge has sampled fab_rsp_ready high. The copy of ready lags the pin by the
+  // same edge as root_valid, so a window with no beat at all ends where a beat taken at the first ready
+  // edge would have ended it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_counted <= 1'b0;
+    end else begin
+      ready_counted <= fab_rsp_ready;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropping <= 1'b1;
       quiet_cycles <= 10'd0;
     end else if (root_valid) begin
       quiet_cycles <= 10'd0;
-    end else if (dropping) begin
+    end else if (dropping && ready_counted) begin
       if (quiet_cycles == 10'(FAB_QUIET - 1)) begin
         dropping <= 1'b0;
       end

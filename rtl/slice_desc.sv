@@ -1,7 +1,8 @@
-// Descriptor queue of the slice. Descriptors from the port register wait in a 4-entry queue and
-// leave it in order: PAGE to a block-table lookup, TABLE to a block-table write, FLUSH and CLEAR to
-// the merge command register. With the queue empty, the port register drives the table directly,
-// which saves a cycle on the request path. Every descriptor that leaves returns one credit.
+// Descriptor queues of the slice. PAGE and TABLE wait in a 4-entry queue and leave it in order for a
+// block-table lookup or write. With that queue empty, the port register drives the table directly, which
+// saves a cycle on the request path. FLUSH and CLEAR, which the top has already placed among the
+// partials, wait in a queue of their own for the merge command register, so they never wait behind a
+// PAGE. Every descriptor that leaves either queue returns one credit.
 module slice_desc (
   input logic clk,
   input logic rst_n,
@@ -19,7 +20,7 @@ module slice_desc (
   output logic [31:0] update_entry,
   output logic cmd_valid,
   output logic cmd_clear,
-  output logic [3:0] cmd_count,
+  output logic [7:0] cmd_place,
   input logic cmd_ready,
   output logic busy
 );
@@ -39,14 +40,26 @@ module slice_desc (
   logic [1:0] head_op;
   logic [7:0] head_index;
   logic [31:0] head_payload;
+  logic page_arrival;
+  logic command_arrival;
   logic take;
   logic push;
   logic pop;
+  logic [8:0] command_queue [DEPTH];
+  logic [1:0] command_read;
+  logic [1:0] command_write;
+  logic [2:0] command_count;
+  logic command_pop;
+  logic [1:0] credits_owed;
+  logic [2:0] credit_events;
+
+  assign command_arrival = desc_valid & desc_op[1];
+  assign page_arrival = desc_valid & ~desc_op[1];
 
   // Head of the queue, or the port register when the queue is empty
   assign queue_empty = count == 3'd0;
   assign head = queue_empty ? {desc_op, desc_index, desc_payload} : queue[read_pointer];
-  assign head_valid = ~queue_empty | desc_valid;
+  assign head_valid = ~queue_empty | page_arrival;
   assign head_op = head[41:40];
   assign head_index = head[39:32];
   assign head_payload = head[31:0];
@@ -57,13 +70,10 @@ module slice_desc (
   assign update_valid = head_valid & ~table_sweeping & (head_op == SOP_TABLE);
   assign update_index = head_index;
   assign update_entry = head_payload;
-  assign cmd_valid = head_valid & ~table_sweeping & ((head_op == SOP_FLUSH) | (head_op == SOP_CLEAR));
-  assign cmd_clear = head_op == SOP_CLEAR;
-  assign cmd_count = head_payload[3:0];
-  assign take = lookup_valid | update_valid | (cmd_valid & cmd_ready);
+  assign take = lookup_valid | update_valid;
 
   // Queue
-  assign push = desc_valid & ~(queue_empty & take);
+  assign push = page_arrival & ~(queue_empty & take);
   assign pop = ~queue_empty & take;
 
   always_ff @(posedge clk) begin
@@ -88,15 +98,50 @@ module slice_desc (
     end
   end
 
-  // Credit
+  // Command queue
+  assign cmd_valid = (command_count != 3'd0) & ~table_sweeping;
+  assign cmd_clear = command_queue[command_read][8];
+  assign cmd_place = command_queue[command_read][7:0];
+  assign command_pop = cmd_valid & cmd_ready;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      desc_credit <= 1'b0;
-    end else begin
-      desc_credit <= take;
+    if (command_arrival) begin
+      command_queue[command_write] <= {desc_op == SOP_CLEAR, desc_index};
     end
   end
 
-  assign busy = desc_valid | ~queue_empty;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_read <= 2'd0;
+      command_write <= 2'd0;
+      command_count <= 3'd0;
+    end else begin
+      if (command_arrival) begin
+        command_write <= command_write + 2'd1;
+      end
+      if (command_pop) begin
+        command_read <= command_read + 2'd1;
+      end
+      command_count <= command_count + {2'd0, command_arrival} - {2'd0, command_pop};
+    end
+  end
+
+  // Credits. Both queues can free a slot in one cycle, and the port sends one pulse a cycle, so the
+  // second credit is owed and sent in a later cycle.
+  assign credit_events = {2'b0, take} + {2'b0, command_pop} + {1'b0, credits_owed};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_credit <= 1'b0;
+      credits_owed <= 2'd0;
+    end else begin
+      desc_credit <= credit_events != 3'd0;
+      if (credit_events != 3'd0) begin
+        credits_owed <= 2'(credit_events - 3'd1);
+      end
+    end
+  end
+
+  assign busy = desc_valid | ~queue_empty | (command_count != 3'd0);
 
 endmodule

@@ -18,7 +18,7 @@ package kvg_tb_pkg;
   localparam logic [11:0] REG_ERROR = 12'h010;
   localparam logic [11:0] REG_PAGES = 12'h014;
   localparam logic [11:0] REG_FLUSHES = 12'h018;
-  localparam logic [31:0] ID_VALUE = 32'h4B56_4702;
+  localparam logic [31:0] ID_VALUE = 32'h4B56_4704;
   localparam logic [31:0] HEAD_GROUP_RESET = 32'h00FA_C688;
   localparam logic [31:0] RST_KEY = 32'h0000_000A;
 
