@@ -499,7 +499,9 @@ After every core reset the engine takes and drops response beats, and holds back
 has arrived for 1024 consecutive cycles of ``clk`` with ``fab_rsp_ready`` high. The count starts when
 ``fab_rsp_ready`` rises after the reset and starts again at every dropped beat, and a reset during the
 window starts the window again. With a beat taken at edge E and no other after it, the window ends at edge
-E + 1025, and the first new request can be valid after edge E + 1026. STATUS[10] shows the window.
+E + 1025, and the first new request can be valid after edge E + 1026. With no beat at all after the
+reset, the window ends as if a beat had been taken at edge R, after which ``fab_rsp_ready`` is high: at edge
+R + 1025, with the first new request valid after edge R + 1026. STATUS[10] shows the window.
 
 The fabric must promise the following. While ``fab_rsp_ready`` is high and the fabric holds a response
 beat, it never lets 1024 consecutive cycles pass without offering a beat, so two beats are at most 1024
@@ -649,10 +651,10 @@ bit.
    * - 0x004
      - ID
      - R
-     - 0x4B564702
+     - 0x4B564704
      - Identification. Bits [31:8] read 0x4B5647, and bits [7:0] are the revision, which is drawn in metal so
-       that a fix in metal alone can change it. It reads 0x02 in release 4.1 and 0x01 in every release up to
-       4.0, so software reads it to tell release 4.1 from the earlier ones.
+       that a fix in metal alone can change it. It reads 0x04 in release 4.3, 0x02 in releases 4.1 and 4.2
+       and 0x01 in every release up to 4.0.
    * - 0x008
      - HEAD_GROUP
      - R/W

@@ -87,7 +87,7 @@ Units and pipeline
      - Core reset synchronizer and the pipelined reset tree, one register a column.
    * - ``desc_ingress``
      - Pin register and skid buffer, decode, group lookup, four credits a slice, a dispatch register and
-       one register a column.
+       one register a column. Placed FLUSH and CLEAR descriptors go out ahead of the buffer's head.
    * - ``req_arbiter``, ``req_column``
      - A request stage in each column that forwards its two slices' requests in turn, two-entry queues per
        slice at the west end, a round-robin grant in one cycle, the ``fab_req_`` output register and the
@@ -1941,8 +1941,13 @@ base layers of its own, and a metal fix on a release's base moves it on from tha
    * - 4.2
      - 0x4B564702
      - Release 4.1's, rebuilt from the pin maps (section Pin map)
+   * - 4.3
+     - 0x4B564704
+     - New at both levels, for the RTL's command order, drop window and NaN fixes (section Descriptors,
+       flush and clear), with the pins of the maps. 0x03 was written by a qualified change list on release
+       4.1's base (section Pin map)
 
-Software reads the revision to tell release 4.1 from the earlier ones. It can't tell releases 1.0 to 4.0
+Software reads the revision to tell releases 4.1 and 4.2 (0x02) and 4.3 (0x04) from the earlier ones. It can't tell releases 1.0 to 4.0
 apart by the ID register, since their revision stayed 0x01, and the integration notes list the value by
 release. Synthesis keeps the revision cells through one setting of the synthesis script, which keeps the
 module with its ports, and the layout flow fails if the eight pairs are not found.
