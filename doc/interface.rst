@@ -267,9 +267,7 @@ requests only while it holds request credits, and a slice takes every response b
    * - ``desc_index``
      - in
      - 8
-     - Table entry number of a TABLE. For a FLUSH or CLEAR, the number of the slice's partial headers that
-       the top had sent before the command's place among them (n, modulo 256, section Command order of
-       the specification).
+     - Table entry number of a TABLE. Ignored for FLUSH and CLEAR.
    * - ``desc_payload``
      - in
      - 32
@@ -305,8 +303,8 @@ requests only while it holds request credits, and a slice takes every response b
    * - ``part_data``
      - in
      - 256
-     - Partial beat. In a header, bits [79:72] carry the number of the slice's FLUSH and CLEAR descriptors
-       that the top placed before the partial (N, modulo 256).
+     - Partial beat. In a header, bits [75:72] carry the number of the slice's FLUSH and CLEAR descriptors
+       that the top placed before the partial (N, modulo 16, specification, section Command order).
    * - ``part_credit``
      - out
      - 1
@@ -801,7 +799,8 @@ order is free.
    * - Invalid-entry error and an ERROR clear in the same cycle
      - The error bit stays set.
    * - Descriptors during a block-table sweep
-     - They are taken into the slice queue while credits last and wait for the sweep to end.
+     - They are taken into the slice's queues while credits last. PAGE and TABLE wait for the sweep to end,
+       and FLUSH and CLEAR, which do not use the table, do not wait for it.
    * - Descriptors in flight when an RST write is answered
      - Lost unless carried out before the reset reaches their slice (see Soft reset).
    * - Two ring accesses during a soft reset

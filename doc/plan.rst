@@ -55,8 +55,8 @@ Units and pipeline
      - Root clock gate of the slice, and the gates of the payload port registers.
    * - ``slice_desc``
      - Four-entry descriptor queue, in order. PAGE goes to a block-table lookup and TABLE to a block-table
-       write. FLUSH and CLEAR wait in a four-entry command queue of their own for the merge unit's command
-       register. Every descriptor that leaves either queue returns a credit. While the descriptor queue is
+       write. FLUSH and CLEAR wait in a four-entry command queue of their own, whose head is the merge
+       unit's command. Every descriptor that leaves either queue returns a credit. While the descriptor queue is
        empty, the port register drives the table directly.
    * - ``block_table``
      - The 256x32 table SRAM, one access a cycle, and the invalidation sweep.
@@ -69,8 +69,8 @@ Units and pipeline
      - Drains full halves, one row a cycle, and passes the merge unit's flush beats through the same port.
        Asks for a write slot for each beat and sends the queue head on each grant.
    * - ``merge_ctrl``
-     - Partial buffer (six beats), header register, factor preparation, command register and the counts
-       that keep the top's command order, flush, and the 64x64 register file that holds the running output.
+     - Partial buffer (six beats), header register, factor preparation, the count of ended commands that
+       keeps the top's command order, flush, and the 64x64 register file that holds the running output.
    * - ``merge_lane`` x MERGE_LANES
      - ``add(mul(a, x), mul(b, y))`` in FP32, seven register stages, behind a clock gate of its own.
    * - ``merge_exp``
@@ -790,28 +790,32 @@ pins up to and including its own cycle.
 
 The oldest command in the queue that has no place among the partials yet is placed once the router has sent
 every header before it (sent >= P). A FLUSH(c) also waits until c headers have been sent since the
-slice's previous command was placed, which a four-bit count held at 15 gives. The command is placed at the number of headers sent so far (n), and
-every header sent from that cycle on falls after it. A slice's commands are placed in order, one a cycle at
-most. As the router sends a header it writes into bits [79:72] the number of the slice's commands placed
-before it (N, counting one placed in the same cycle). Those bits are ignored at the pins.
+slice's previous command was placed, which a four-bit count held at 15 gives. Every header sent from the
+placing cycle on falls after the command. A slice's commands are placed in order, one a cycle at most. As
+the router sends a header it writes into bits [75:72] the number of the slice's commands placed before it
+(N, modulo 16, counting one placed in the same cycle). Those bits are ignored at the pins.
 
-Placed commands go to the slice through the ingress's dispatch register, one a cycle, round robin over the
-slices that hold a descriptor credit, with n in ``desc_index``. PAGE and TABLE go to a slice only while it
-holds two credits or more, so one of its four credits always stays for FLUSH and CLEAR, and a placed command
-waits at most for the commands ahead of it, which leave as the merge unit ends each one. Table loads
-therefore stream at three descriptors in five cycles, the credit's round trip. A command goes ahead of the descriptor at
-the head of the ingress, which waits a cycle. The copy of a FLUSH or CLEAR that went on from the pin register
-into the skid buffer is dropped when it reaches the head, and takes no credit. In the slice a FLUSH or
-CLEAR goes from the port register into a four-entry command queue of its own, so it never waits behind a
-PAGE, and it returns its credit when it leaves that queue for the merge unit's one-entry command register.
-If a descriptor of the slice's other queue leaves in the same cycle, the second credit follows a cycle later.
+Placed commands go to the slice in order through the ingress's dispatch register, one a cycle, round robin
+over the slices that hold a descriptor credit. A command goes ahead of the descriptor at the head of the
+ingress, which waits a cycle. PAGE and TABLE go to a slice only while it holds two credits or more, so one of
+its four credits always stays for FLUSH and CLEAR, and a placed command waits at most for the commands ahead
+of it, which leave as the merge unit ends each one. Table loads therefore stream at three descriptors in
+five cycles, the credit's round trip. The copy of a FLUSH or CLEAR that went on from the pin register into
+the skid buffer is dropped when it reaches the head, and takes no credit. In the slice a FLUSH or CLEAR goes
+from the port register into a four-entry command queue of its own, so it never waits behind a PAGE. The
+queue's head is the merge unit's command, and it returns its credit when the command ends. If the PAGE
+queue frees a slot in the same cycle, the second credit follows a cycle later.
 
-The merge unit counts the partials it has taken (t) and the commands that have entered its command register
-(k). It takes the next partial only while its command register is empty and the header's N equals k, or while
-the register holds a command whose n differs from t. So a partial placed after a command waits until the
-command has reached the merge unit and ended, however long the command took on its way. A command holds
-until t equals its n. A FLUSH then streams once the last word of the set has issued to the lanes, and a
-CLEAR empties the state once the lanes have written back.
+The merge unit counts the commands that have ended (k, modulo 16) and takes the next partial only when the
+header's N equals k. A partial placed after a command therefore waits until the command has reached the
+merge unit and ended, however long the command took on its way. A command needs no count of its own, since
+it reaches the slice at least three cycles after the last header of its set: placing reads the count of
+headers sent, and the dispatch, column and port registers and the queue take four edges, against the column
+and port registers and the buffer's two for a header. So the set is complete once no header with N = k
+waits in the header register, and no header waits in the partial buffer or the port register. A FLUSH then
+streams once the last word of the set has issued to the lanes, and a CLEAR empties the state once the lanes
+have written back. A simulation assertion stops the simulation if a header arrives after the command of
+its set has ended.
 
 Nothing that a placed command waits for depends on the partial link, and a partial waits only for commands
 placed before it. A command that is not placed yet waits only for partials of its own slice, in the top's
@@ -826,12 +830,11 @@ merge unit and ended, and a FLUSH ends only once write-out has taken its turn, w
 stream. Once the slice's six partial slots are full, the partial link stalls for every slice, as for any
 slice with no free slot.
 
-All counts are 8 bits wide and compared modulo 256, since the differences they stand for are small. For the
-oldest command not yet placed, sent - P lies between -3 (headers still in the partial link's pin register
-and skid buffer) and +119 (seven older FLUSH(15) placed after it was taken, and 14 headers toward its own
-count), so it is read as a signed number. N - k is at most 12 (eight placed commands in the top and four in
-flight to or queued in the slice), and n - t at most the few partials in flight from the router to the
-merge unit.
+The top's counts of headers taken and sent are 8 bits wide and compared modulo 256. For the oldest command
+not yet placed, sent - P lies between -3 (headers still in the partial link's pin register and skid buffer)
+and +119 (seven older FLUSH(15) placed after it was taken, and 14 headers toward its own count), so it is read
+as a signed number. N - k is at most 12 (eight placed commands in the top and four in flight to or queued in
+the slice), so N and k are four bits wide.
 
 STATUS shows a slice busy while its queue in the top holds a command, so a HEAD_GROUP write that moves the
 slice is refused meanwhile. The ingress's own busy bit does not count the queues. A soft reset loses the commands in
@@ -880,8 +883,8 @@ Block-table sweep
 
 After every core reset, and after an accepted HEAD_GROUP write that involves the slice, the block table
 writes every entry invalid, one a cycle for 256 cycles. ``stat_ready`` is low meanwhile and STATUS[23:16]
-shows it. Descriptors still arrive into the four-entry queue while credits last, but none leaves it until
-the sweep ends, so no lookup can see an old entry. A HEAD_GROUP write is taken only when every affected
+shows it. Descriptors still arrive into the four-entry queue while credits last, but no PAGE or TABLE leaves
+it until the sweep ends, so no lookup can see an old entry. FLUSH and CLEAR do not wait for the sweep. A HEAD_GROUP write is taken only when every affected
 slice is idle, so the sweep never meets a page in flight. Software then reloads the tables of the slices
 that moved.
 

@@ -3,8 +3,8 @@
 // A command enters its slice's queue from the ingress pin register, with its place P, the number of the
 // slice's headers taken at the pins up to its own cycle. The oldest unplaced command is placed once the
 // router has sent every header before it and, for FLUSH(c), c headers since the last placement. Each header
-// that the router sends carries N, the number of the slice's commands placed before it, and each placed
-// command goes to the slice with n, the number of headers sent before its place.
+// that the router sends carries N, the number of the slice's commands placed before it, modulo 16, and the
+// placed commands go to the slice in order.
 module command_order (
   input logic clk,
   input logic rst_n,
@@ -15,10 +15,9 @@ module command_order (
   input logic [2:0] part_slice,
   input logic send_header,
   input logic [2:0] send_slice,
-  output logic [7:0] header_order,
+  output logic [3:0] header_order,
   output logic [7:0] placed_valid,
   output logic [7:0] placed_clear,
-  output logic [63:0] placed_count,
   input logic [7:0] placed_taken,
   output logic [7:0] waiting,
   output logic stop
@@ -33,7 +32,7 @@ module command_order (
   logic command_clear;
   logic [3:0] command_count;
   logic [2:0] command_slice;
-  logic [7:0] order [SLICES];
+  logic [3:0] order [SLICES];
   logic [7:0] full;
 
   assign command_taken = desc_taken && ((desc_word[63:60] == DESC_FLUSH) || (desc_word[63:60] == DESC_CLEAR));
@@ -48,7 +47,7 @@ module command_order (
     logic place;
     logic [7:0] headers_taken;
     logic [7:0] headers_sent;
-    logic [7:0] placed;
+    logic [3:0] placed;
     logic [3:0] since_placed;
     logic [POINTER_BITS:0] write_pointer;
     logic [POINTER_BITS:0] place_pointer;
@@ -77,12 +76,12 @@ module command_order (
       if (!rst_n) begin
         headers_taken <= 8'd0;
         headers_sent <= 8'd0;
-        placed <= 8'd0;
+        placed <= 4'd0;
         since_placed <= 4'd0;
       end else begin
         headers_taken <= headers_taken + {7'd0, header_taken};
         headers_sent <= headers_sent + {7'd0, header_sent};
-        placed <= placed + {7'd0, place};
+        placed <= placed + {3'd0, place};
         if (place) begin
           since_placed <= {3'd0, header_sent};
         end else if (header_sent && (since_placed != 4'd15)) begin
@@ -117,15 +116,11 @@ module command_order (
         entry_count[write_pointer[POINTER_BITS-1:0]] <= command_count;
         entry_place[write_pointer[POINTER_BITS-1:0]] <= headers_taken + {7'd0, header_taken};
       end
-      if (place) begin
-        entry_place[head] <= headers_sent;
-      end
     end
 
-    assign order[s] = placed + {7'd0, place};
+    assign order[s] = placed + {3'd0, place};
     assign placed_valid[s] = place_pointer != read_pointer;
     assign placed_clear[s] = entry_clear[read_pointer[POINTER_BITS-1:0]];
-    assign placed_count[8*s +: 8] = entry_place[read_pointer[POINTER_BITS-1:0]];
     assign waiting[s] = write_pointer != read_pointer;
 
     // Room for the three descriptors that can still be taken before ready falls

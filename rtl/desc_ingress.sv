@@ -17,7 +17,6 @@ module desc_ingress (
   output logic [63:0] pin_word,
   input logic [7:0] placed_valid,
   input logic [7:0] placed_clear,
-  input logic [63:0] placed_count,
   output logic [7:0] placed_taken,
   input logic [23:0] head_group,
   output logic [7:0] slice_desc_valid,
@@ -160,7 +159,7 @@ module desc_ingress (
   always_ff @(posedge dispatch_clk) begin
     if (command_send) begin
       dispatch_op <= placed_clear[command_slice] ? SOP_CLEAR : SOP_FLUSH;
-      dispatch_index <= placed_count[8*command_slice +: 8];
+      dispatch_index <= 8'd0;
       dispatch_payload <= 32'd0;
     end else begin
       dispatch_op <= op[1:0] - 2'd1;

@@ -84,8 +84,7 @@ module kvg_slice (
   logic [31:0] lookup_entry;
   logic cmd_valid;
   logic cmd_clear;
-  logic [7:0] cmd_place;
-  logic cmd_ready;
+  logic cmd_done;
   logic land_valid;
   logic land_half;
   logic [7:0] land_row;
@@ -184,8 +183,7 @@ module kvg_slice (
     .update_entry(update_entry),
     .cmd_valid(cmd_valid),
     .cmd_clear(cmd_clear),
-    .cmd_place(cmd_place),
-    .cmd_ready(cmd_ready),
+    .cmd_done(cmd_done),
     .busy(desc_busy)
   );
 
@@ -285,8 +283,7 @@ module kvg_slice (
     .part_credit(merge_part_credit),
     .cmd_valid(cmd_valid),
     .cmd_clear(cmd_clear),
-    .cmd_place(cmd_place),
-    .cmd_ready(cmd_ready),
+    .cmd_done(cmd_done),
     .out_valid(merge_out_valid),
     .out_beat(merge_out_beat),
     .out_last(merge_out_last),

@@ -100,10 +100,9 @@ module kvg_top (
   logic [2:0] part_pin_slice;
   logic part_send_header;
   logic [2:0] part_header_slice;
-  logic [7:0] header_order;
+  logic [3:0] header_order;
   logic [7:0] placed_valid;
   logic [7:0] placed_clear;
-  logic [63:0] placed_count;
   logic [7:0] placed_taken;
   logic [7:0] commands_waiting;
   logic order_stop;
@@ -141,7 +140,6 @@ module kvg_top (
     .pin_word(desc_pin_word),
     .placed_valid(placed_valid),
     .placed_clear(placed_clear),
-    .placed_count(placed_count),
     .placed_taken(placed_taken),
     .head_group(head_group),
     .slice_desc_valid(slice_desc_valid),
@@ -223,7 +221,6 @@ module kvg_top (
     .header_order(header_order),
     .placed_valid(placed_valid),
     .placed_clear(placed_clear),
-    .placed_count(placed_count),
     .placed_taken(placed_taken),
     .waiting(commands_waiting),
     .stop(order_stop)

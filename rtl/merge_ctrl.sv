@@ -6,8 +6,10 @@
 // then passes word by word through the lanes (register file read, scale and
 // add, write back eight cycles later), long before the next partial reads the
 // same word. A FLUSH streams the output and statistics and empties the state.
-// The top has placed each FLUSH and CLEAR among the partials, so a partial is
-// taken only in its place, counted against the header's and the command's.
+// The top has placed each FLUSH and CLEAR among the partials and stamped each
+// header with the commands placed before it, so a partial is taken only once
+// those commands have ended, and a command ends its set once no partial stamped
+// for it is left in the slice.
 module merge_ctrl
   import kvg_pkg::*;
 (
@@ -21,8 +23,7 @@ module merge_ctrl
   output logic         part_credit,
   input  logic         cmd_valid,
   input  logic         cmd_clear,
-  input  logic [7:0]   cmd_place,
-  output logic         cmd_ready,
+  output logic         cmd_done,
   output logic         out_valid,
   output logic [7:0]   out_beat,
   output logic         out_last,
@@ -129,26 +130,27 @@ module merge_ctrl
   logic [31:0] state_m;
   logic [31:0] state_l;
 
-  // Command register, and the partials and commands that have reached the merge unit
-  logic       command_valid;
-  logic       command_clear;
-  logic [7:0] command_place;
-  logic [7:0] partials_taken;
-  logic [7:0] commands_entered;
+  // Commands ended, modulo 16, against the header's count of commands placed before it
+  logic [3:0] commands_ended;
   logic       blocked;
   logic       in_place;
+  logic       set_pending;
+  logic       flush_done;
+  logic       clear_done;
 
-  assign cmd_ready = !command_valid;
-  assign blocked = command_valid && (partials_taken == command_place);
+  assign cmd_done = flush_done || clear_done;
 
   // Header register
   logic        header_valid;
   logic [31:0] header_m;
   logic [31:0] header_l;
-  logic [7:0]  header_order;
+  logic [3:0]  header_order;
 
-  // Before a command's place, or with no command waiting and every command placed ahead of it ended
-  assign in_place = command_valid ? !blocked : (header_order == commands_entered);
+  // A command reaches the slice at least three cycles after the last header of its set, so its set is
+  // complete once no header of the set waits in the header register, the buffer or the port register.
+  assign in_place = header_order == commands_ended;
+  assign set_pending = header_valid ? in_place : ((buffer_headers != '0) || (part_valid && part_first));
+  assign blocked = cmd_valid && !set_pending;
 
   assign header_load = head_valid && head_first && !header_valid;
   assign header_direct = part_valid && part_first && !header_valid && (buffer_headers == '0);
@@ -290,7 +292,9 @@ module merge_ctrl
   // CLEAR waits for the write-backs, because a copy could follow at once.
   assign issued = (prep_state == PREP_IDLE) && !next_valid && !current_valid && !work_valid;
   assign drained = issued && !read_valid && !lane_valid && (track_valid == '0);
-  assign flush_start = command_valid && !command_clear && blocked && issued && !flush_active;
+  assign flush_start = cmd_valid && !cmd_clear && blocked && issued && !flush_active;
+  assign flush_done = out_valid && out_ready && out_last;
+  assign clear_done = cmd_valid && cmd_clear && blocked && drained;
   assign flush_read = flush_active && !flush_empty && (flush_beat != 5'd16) && !out_valid
                       && (flush_issued != 3'd4);
 
@@ -298,9 +302,7 @@ module merge_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       empty <= 1'b1;
-      partials_taken <= 8'd0;
-      commands_entered <= 8'd0;
-      command_valid <= 1'b0;
+      commands_ended <= 4'd0;
       header_valid <= 1'b0;
       prep_state <= PREP_IDLE;
       next_valid <= 1'b0;
@@ -316,9 +318,8 @@ module merge_ctrl
       out_valid <= 1'b0;
     end else begin
       // commands
-      if (cmd_valid && cmd_ready) begin
-        command_valid <= 1'b1;
-        commands_entered <= commands_entered + 8'd1;
+      if (cmd_done) begin
+        commands_ended <= commands_ended + 4'd1;
       end
 
       // header
@@ -366,7 +367,6 @@ module merge_ctrl
       endcase
 
       if (prep_start) begin
-        partials_taken <= partials_taken + 8'd1;
         if (header_m != FP_NEG_INF && empty) begin
           empty <= 1'b0;
         end
@@ -414,7 +414,6 @@ module merge_ctrl
         out_valid <= 1'b0;
         if (out_last) begin
           flush_active <= 1'b0;
-          command_valid <= 1'b0;
           empty <= 1'b1;
         end
       end else if (flush_active && !out_valid) begin
@@ -425,8 +424,7 @@ module merge_ctrl
         end
       end
 
-      if (command_valid && command_clear && blocked && drained) begin
-        command_valid <= 1'b0;
+      if (clear_done) begin
         empty <= 1'b1;
       end
     end
@@ -434,19 +432,14 @@ module merge_ctrl
 
   // Datapath registers
   always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
-      command_clear <= cmd_clear;
-      command_place <= cmd_place;
-    end
-
     if (header_load) begin
       header_m <= head_data[31:0];
       header_l <= head_data[63:32];
-      header_order <= head_data[79:72];
+      header_order <= head_data[75:72];
     end else if (header_direct) begin
       header_m <= part_data[31:0];
       header_l <= part_data[63:32];
-      header_order <= part_data[79:72];
+      header_order <= part_data[75:72];
     end
 
     // state m and l of a first partial, and the order of a merge
@@ -649,7 +642,7 @@ module merge_ctrl
 
   assign busy = head_valid || header_valid || (prep_state != PREP_IDLE) || exp_busy || next_valid
                 || current_valid || work_valid || read_valid || read_flush || lane_valid || lane_flush
-                || (track_valid != '0) || command_valid || flush_active || out_valid;
+                || (track_valid != '0) || flush_active || out_valid;
 
   // Flush read against pending write-backs
   logic flush_hazard;
@@ -674,6 +667,8 @@ module merge_ctrl
         else $error("merge_ctrl: partial beat without a credit");
       assert (!flush_hazard)
         else $error("merge_ctrl: flush reads a word before its write-back");
+      assert (!(part_valid && part_first && (4'(part_data[75:72] - commands_ended) > 4'd12)))
+        else $error("merge_ctrl: a header arrives after the command of its set ended");
     end
   end
 

@@ -3,7 +3,7 @@
 // A header (part_first) names the slice in data[66:64], and the beats up to part_last follow it there. A
 // beat leaves the skid buffer only when its slice holds a partial credit, so one busy slice stalls the link.
 // Beats outside a partial, which after a core reset means every beat up to the first header, are dropped.
-// A header leaves with its place among the slice's commands in bits [79:72], which the pins ignore.
+// A header leaves with its place among the slice's commands in bits [75:72], which the pins ignore.
 module part_router (
   input logic clk,
   input logic rst_n,
@@ -18,7 +18,7 @@ module part_router (
   output logic [2:0] pin_slice,
   output logic send_header,
   output logic [2:0] header_slice,
-  input logic [7:0] header_order,
+  input logic [3:0] header_order,
   output logic [7:0] slice_part_valid,
   output logic [7:0] slice_part_first,
   output logic [7:0] slice_part_last,
@@ -97,7 +97,7 @@ module part_router (
 
   assign send_header = send && head_first;
   assign header_slice = destination;
-  assign send_data = head_first ? {head_data[255:80], header_order, head_data[71:0]} : head_data;
+  assign send_data = head_first ? {head_data[255:76], header_order, head_data[71:0]} : head_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,8 +1,8 @@
 // Descriptor queues of the slice. PAGE and TABLE wait in a 4-entry queue and leave it in order for a
 // block-table lookup or write. With that queue empty, the port register drives the table directly, which
 // saves a cycle on the request path. FLUSH and CLEAR, which the top has already placed among the
-// partials, wait in a queue of their own for the merge command register, so they never wait behind a
-// PAGE. Every descriptor that leaves either queue returns one credit.
+// partials, wait in a queue of their own, whose head is the merge unit's command, so they never wait
+// behind a PAGE. Every descriptor that leaves either queue returns one credit.
 module slice_desc (
   input logic clk,
   input logic rst_n,
@@ -20,8 +20,7 @@ module slice_desc (
   output logic [31:0] update_entry,
   output logic cmd_valid,
   output logic cmd_clear,
-  output logic [7:0] cmd_place,
-  input logic cmd_ready,
+  input logic cmd_done,
   output logic busy
 );
 
@@ -45,7 +44,7 @@ module slice_desc (
   logic take;
   logic push;
   logic pop;
-  logic [8:0] command_queue [DEPTH];
+  logic command_queue [DEPTH];
   logic [1:0] command_read;
   logic [1:0] command_write;
   logic [2:0] command_count;
@@ -99,14 +98,13 @@ module slice_desc (
   end
 
   // Command queue
-  assign cmd_valid = (command_count != 3'd0) & ~table_sweeping;
-  assign cmd_clear = command_queue[command_read][8];
-  assign cmd_place = command_queue[command_read][7:0];
-  assign command_pop = cmd_valid & cmd_ready;
+  assign cmd_valid = command_count != 3'd0;
+  assign cmd_clear = command_queue[command_read];
+  assign command_pop = cmd_done;
 
   always_ff @(posedge clk) begin
     if (command_arrival) begin
-      command_queue[command_write] <= {desc_op == SOP_CLEAR, desc_index};
+      command_queue[command_write] <= desc_op == SOP_CLEAR;
     end
   end
 
