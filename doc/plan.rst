@@ -782,14 +782,17 @@ Command order
 Only the top sees both links' pins, so the top decides where each FLUSH and CLEAR falls among its slice's
 partials (``command_order``), and the slice only keeps that order. Both links' pin registers report each beat
 in the cycle after its pin edge, so a descriptor and a header taken at the same edge are seen together. For
-each slice the top keeps the number of the slice's headers taken at the pins, the number that the partial
-router has sent toward the slice, and an eight-entry queue of the slice's FLUSH and CLEAR descriptors. A
-FLUSH or CLEAR enters its queue straight from the ingress pin register, whatever waits ahead of it in the
-ingress, with its type, its count c and its place P, which is the number of the slice's headers taken at the
-pins up to and including its own cycle.
+each slice the top keeps the number of the slice's headers that the partial link has taken but the router
+has not yet sent (at most three, in the pin register and the skid buffer), and an eight-entry queue of the
+slice's FLUSH and CLEAR descriptors. A FLUSH or CLEAR enters its queue straight from the ingress pin
+register, whatever waits ahead of it in the ingress, with its type, its count c and the number of the
+slice's headers before it that are still in the router, a header taken in the same cycle included. The
+router sends headers in order, so each header sent for the slice counts down every command that still
+counts.
 
-The oldest command in the queue that has no place among the partials yet is placed once the router has sent
-every header before it (sent >= P). A FLUSH(c) also waits until c headers have been sent since the
+The oldest command in the queue that has no place among the partials yet is placed once its count of
+headers in the router is zero, that is, once the router has sent every header before it. A FLUSH(c) also
+waits until c headers have been sent since the
 slice's previous command was placed, which a four-bit count held at 15 gives. Every header sent from the
 placing cycle on falls after the command. A slice's commands are placed in order, one a cycle at most. As
 the router sends a header it writes into bits [75:72] the number of the slice's commands placed before it
@@ -830,11 +833,8 @@ merge unit and ended, and a FLUSH ends only once write-out has taken its turn, w
 stream. Once the slice's six partial slots are full, the partial link stalls for every slice, as for any
 slice with no free slot.
 
-The top's counts of headers taken and sent are 8 bits wide and compared modulo 256. For the oldest command
-not yet placed, sent - P lies between -3 (headers still in the partial link's pin register and skid buffer)
-and +119 (seven older FLUSH(15) placed after it was taken, and 14 headers toward its own count), so it is read
-as a signed number. N - k is at most 12 (eight placed commands in the top and four in flight to or queued in
-the slice), so N and k are four bits wide.
+N - k is at most 12 (eight placed commands in the top and four in flight to or queued in the slice), so N
+and k are four bits wide and compared modulo 16.
 
 STATUS shows a slice busy while its queue in the top holds a command, so a HEAD_GROUP write that moves the
 slice is refused meanwhile. The ingress's own busy bit does not count the queues. A soft reset loses the commands in

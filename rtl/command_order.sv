@@ -1,8 +1,8 @@
 // Command order: places each slice's FLUSH and CLEAR among its partials as both were taken at the pins
 //
-// A command enters its slice's queue from the ingress pin register, with its place P, the number of the
-// slice's headers taken at the pins up to its own cycle. The oldest unplaced command is placed once the
-// router has sent every header before it and, for FLUSH(c), c headers since the last placement. Each header
+// A command enters its slice's queue from the ingress pin register, and counts the slice's headers that
+// were taken at the pins up to its own cycle but are still in the router. The oldest unplaced command is
+// placed once the router has sent all of those and, for FLUSH(c), c headers since the last placement. Each header
 // that the router sends carries N, the number of the slice's commands placed before it, modulo 16, and the
 // placed commands go to the slice in order.
 module command_order (
@@ -45,8 +45,8 @@ module command_order (
     logic header_sent;
     logic push;
     logic place;
-    logic [7:0] headers_taken;
-    logic [7:0] headers_sent;
+    logic [1:0] routed;
+    logic [1:0] ahead_now;
     logic [3:0] placed;
     logic [3:0] since_placed;
     logic [POINTER_BITS:0] write_pointer;
@@ -55,9 +55,8 @@ module command_order (
     logic [POINTER_BITS:0] occupancy;
     logic entry_clear [DEPTH];
     logic [3:0] entry_count [DEPTH];
-    logic [7:0] entry_place [DEPTH];
+    logic [1:0] entry_ahead [DEPTH];
     logic [POINTER_BITS-1:0] head;
-    logic [7:0] behind;
 
     assign header_taken = part_taken && part_first && (part_slice == s);
     assign header_sent = send_header && (send_slice == s);
@@ -65,22 +64,19 @@ module command_order (
     assign head = place_pointer[POINTER_BITS-1:0];
     assign occupancy = write_pointer - read_pointer;
 
-    // Headers sent since the place, read as a signed number: the oldest unplaced command is at most 3
-    // headers ahead of the router and at most 119 behind it
-    assign behind = headers_sent - entry_place[head];
-    assign place = (place_pointer != write_pointer) && !behind[7]
+    // Headers in the pin register and the skid buffer, and those of them that come before a command taken now
+    assign ahead_now = routed + {1'b0, header_taken} - {1'b0, header_sent};
+    assign place = (place_pointer != write_pointer) && (entry_ahead[head] == 2'd0)
                    && (entry_clear[head] || (since_placed >= entry_count[head]));
 
     // Counts
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        headers_taken <= 8'd0;
-        headers_sent <= 8'd0;
+        routed <= 2'd0;
         placed <= 4'd0;
         since_placed <= 4'd0;
       end else begin
-        headers_taken <= headers_taken + {7'd0, header_taken};
-        headers_sent <= headers_sent + {7'd0, header_sent};
+        routed <= ahead_now;
         placed <= placed + {3'd0, place};
         if (place) begin
           since_placed <= {3'd0, header_sent};
@@ -109,12 +105,22 @@ module command_order (
       end
     end
 
-    // A header taken in the same cycle comes before the command
+    // A header taken in the same cycle comes before the command. The router sends the headers in order, so
+    // each one sent is ahead of every command still counting.
     always_ff @(posedge clk) begin
       if (push) begin
         entry_clear[write_pointer[POINTER_BITS-1:0]] <= command_clear;
         entry_count[write_pointer[POINTER_BITS-1:0]] <= command_count;
-        entry_place[write_pointer[POINTER_BITS-1:0]] <= headers_taken + {7'd0, header_taken};
+      end
+    end
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (push && (write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(e))) begin
+          entry_ahead[e] <= ahead_now;
+        end else if (header_sent && (entry_ahead[e] != 2'd0)) begin
+          entry_ahead[e] <= entry_ahead[e] - 2'd1;
+        end
       end
     end
 
@@ -130,6 +136,8 @@ module command_order (
       if (rst_n) begin
         assert (!(push && (occupancy == (POINTER_BITS + 1)'(DEPTH)) && !placed_taken[s]))
           else $error("command_order: FLUSH or CLEAR of slice %0d finds its queue full", s);
+        assert (!(header_sent && (routed == 2'd0)) && !(header_taken && !header_sent && (routed == 2'd3)))
+          else $error("command_order: count of slice %0d's headers in the router out of range", s);
       end
     end
   end
