@@ -267,9 +267,7 @@ requests only while it holds request credits, and a slice takes every response b
    * - ``desc_index``
      - in
      - 8
-     - Table entry number of a TABLE. For a FLUSH or CLEAR, the number of the slice's partial headers that
-       the top had sent before the command's place among them (n, modulo 256, section Command order of
-       the specification).
+     - Table entry number of a TABLE. Ignored for FLUSH and CLEAR.
    * - ``desc_payload``
      - in
      - 32
@@ -305,8 +303,8 @@ requests only while it holds request credits, and a slice takes every response b
    * - ``part_data``
      - in
      - 256
-     - Partial beat. In a header, bits [79:72] carry the number of the slice's FLUSH and CLEAR descriptors
-       that the top placed before the partial (N, modulo 256).
+     - Partial beat. In a header, bits [75:72] carry the number of the slice's FLUSH and CLEAR descriptors
+       that the top placed before the partial (N, modulo 16, specification, section Command order).
    * - ``part_credit``
      - out
      - 1
@@ -499,7 +497,9 @@ After every core reset the engine takes and drops response beats, and holds back
 has arrived for 1024 consecutive cycles of ``clk`` with ``fab_rsp_ready`` high. The count starts when
 ``fab_rsp_ready`` rises after the reset and starts again at every dropped beat, and a reset during the
 window starts the window again. With a beat taken at edge E and no other after it, the window ends at edge
-E + 1025, and the first new request can be valid after edge E + 1026. STATUS[10] shows the window.
+E + 1025, and the first new request can be valid after edge E + 1026. With no beat at all after the
+reset, the window ends as if a beat had been taken at edge R, after which ``fab_rsp_ready`` is high: at edge
+R + 1025, with the first new request valid after edge R + 1026. STATUS[10] shows the window.
 
 The fabric must promise the following. While ``fab_rsp_ready`` is high and the fabric holds a response
 beat, it never lets 1024 consecutive cycles pass without offering a beat, so two beats are at most 1024
@@ -649,10 +649,10 @@ bit.
    * - 0x004
      - ID
      - R
-     - 0x4B564702
+     - 0x4B564704
      - Identification. Bits [31:8] read 0x4B5647, and bits [7:0] are the revision, which is drawn in metal so
-       that a fix in metal alone can change it. It reads 0x02 in release 4.1 and 0x01 in every release up to
-       4.0, so software reads it to tell release 4.1 from the earlier ones.
+       that a fix in metal alone can change it. It reads 0x04 in release 4.3, 0x02 in releases 4.1 and 4.2
+       and 0x01 in every release up to 4.0.
    * - 0x008
      - HEAD_GROUP
      - R/W
@@ -685,7 +685,8 @@ bit.
 
 Writes to ID, STATUS, PAGES and FLUSHES are answered with the error bit and change nothing. The data of any
 response with the error bit set has no meaning. The group leader is the lowest-numbered member. A slice is
-idle when ``stat_busy`` is low and all four of its descriptor credits are home.
+idle when its STATUS busy bit is low (its ``stat_busy``, and no FLUSH or CLEAR of it waiting in the top)
+and all four of its descriptor credits are home.
 
 A HEAD_GROUP write is taken only if the descriptor ingress is idle and every slice of the old and the new
 group of each slice that moves is idle. Otherwise it is answered with the error bit, sets ERROR[9] and
@@ -743,8 +744,8 @@ order is free.
    * - Two TABLE of one entry
      - The later one stays.
    * - Descriptors of different groups
-     - The ingress is in order. A descriptor waits until every slice it goes to holds a credit, and every
-       later descriptor waits behind it, whatever its group.
+     - The ingress is in order. A PAGE or TABLE waits until every slice it goes to holds two credits (one
+       always stays for FLUSH and CLEAR), and every later descriptor waits behind it, whatever its group.
    * - PAGE while the next half of the leader is not free in the whole group
      - The PAGE waits, and the slice's later descriptors wait behind it.
    * - Beats of two requests for one half
@@ -798,7 +799,8 @@ order is free.
    * - Invalid-entry error and an ERROR clear in the same cycle
      - The error bit stays set.
    * - Descriptors during a block-table sweep
-     - They are taken into the slice queue while credits last and wait for the sweep to end.
+     - They are taken into the slice's queues while credits last. PAGE and TABLE wait for the sweep to end,
+       and FLUSH and CLEAR, which do not use the table, do not wait for it.
    * - Descriptors in flight when an RST write is answered
      - Lost unless carried out before the reset reaches their slice (see Soft reset).
    * - Two ring accesses during a soft reset

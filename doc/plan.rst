@@ -55,8 +55,8 @@ Units and pipeline
      - Root clock gate of the slice, and the gates of the payload port registers.
    * - ``slice_desc``
      - Four-entry descriptor queue, in order. PAGE goes to a block-table lookup and TABLE to a block-table
-       write. FLUSH and CLEAR wait in a four-entry command queue of their own for the merge unit's command
-       register. Every descriptor that leaves either queue returns a credit. While the descriptor queue is
+       write. FLUSH and CLEAR wait in a four-entry command queue of their own, whose head is the merge
+       unit's command. Every descriptor that leaves either queue returns a credit. While the descriptor queue is
        empty, the port register drives the table directly.
    * - ``block_table``
      - The 256x32 table SRAM, one access a cycle, and the invalidation sweep.
@@ -69,8 +69,8 @@ Units and pipeline
      - Drains full halves, one row a cycle, and passes the merge unit's flush beats through the same port.
        Asks for a write slot for each beat and sends the queue head on each grant.
    * - ``merge_ctrl``
-     - Partial buffer (six beats), header register, factor preparation, command register and the counts
-       that keep the top's command order, flush, and the 64x64 register file that holds the running output.
+     - Partial buffer (six beats), header register, factor preparation, the count of ended commands that
+       keeps the top's command order, flush, and the 64x64 register file that holds the running output.
    * - ``merge_lane`` x MERGE_LANES
      - ``add(mul(a, x), mul(b, y))`` in FP32, seven register stages, behind a clock gate of its own.
    * - ``merge_exp``
@@ -87,7 +87,7 @@ Units and pipeline
      - Core reset synchronizer and the pipelined reset tree, one register a column.
    * - ``desc_ingress``
      - Pin register and skid buffer, decode, group lookup, four credits a slice, a dispatch register and
-       one register a column.
+       one register a column. Placed FLUSH and CLEAR descriptors go out ahead of the buffer's head.
    * - ``req_arbiter``, ``req_column``
      - A request stage in each column that forwards its two slices' requests in turn, two-entry queues per
        slice at the west end, a round-robin grant in one cycle, the ``fab_req_`` output register and the
@@ -748,7 +748,7 @@ Descriptors, flush and clear
 ----------------------------
 
 The ingress takes descriptors in order. It hands a PAGE or TABLE to every member of the group on the same
-cycle, and only when every member holds one of its four descriptor credits, so one full member stalls every
+cycle, and only when every member holds two of its four descriptor credits, so one full member stalls every
 later descriptor. Inside a slice the queue is in order too, so a TABLE and a later PAGE of the same entry take
 effect in that order. A table write at one edge and a lookup at the next see the new entry.
 
@@ -769,9 +769,12 @@ order:
 - A flush of an empty state sends the empty beats of the Flush output section.
 
 For example, software that sends FLUSH(3) and then four partials to one slice gets the first three merged
-and flushed, and the fourth becomes the first partial of the next flush. Software that sends FLUSH(1),
-FLUSH(1) and then two partials gets each partial flushed alone, however long PAGE descriptors of that slice
-or of other slices hold the two descriptors up in the ingress or the slice.
+and flushed, and the fourth becomes the first partial of the next flush. Software that has FLUSH(1),
+FLUSH(1) taken and then sends two partials gets each partial flushed alone, however long PAGE descriptors
+of that slice or of other slices hold the two descriptors up inside the ingress or the slice. What counts is
+the handshake: ``desc_ready`` can stay low for hundreds of cycles while other slices' descriptors wait, and
+a partial taken meanwhile comes before the FLUSH. Software that needs a FLUSH(c) to close a set of c
+therefore lets the set's next partial onto the link only after the FLUSH has been taken.
 
 Command order
 ~~~~~~~~~~~~~
@@ -779,33 +782,43 @@ Command order
 Only the top sees both links' pins, so the top decides where each FLUSH and CLEAR falls among its slice's
 partials (``command_order``), and the slice only keeps that order. Both links' pin registers report each beat
 in the cycle after its pin edge, so a descriptor and a header taken at the same edge are seen together. For
-each slice the top keeps the number of the slice's headers taken at the pins, the number that the partial
-router has sent toward the slice, and an eight-entry queue of the slice's FLUSH and CLEAR descriptors. A
-FLUSH or CLEAR enters its queue straight from the ingress pin register, whatever waits ahead of it in the
-ingress, with its type, its count c and its place P, which is the number of the slice's headers taken at the
-pins up to and including its own cycle.
+each slice the top keeps the number of the slice's headers that the partial link has taken but the router
+has not yet sent (at most three, in the pin register and the skid buffer), and an eight-entry queue of the
+slice's FLUSH and CLEAR descriptors. A FLUSH or CLEAR enters its queue straight from the ingress pin
+register, whatever waits ahead of it in the ingress, with its type, its count c and the number of the
+slice's headers before it that are still in the router, a header taken in the same cycle included. The
+router sends headers in order, so each header sent for the slice counts down every command that still
+counts.
 
-The oldest command in the queue that has no place among the partials yet is placed once the router has sent
-every header before it (sent >= P). A FLUSH(c) also waits until c headers have been sent since the
-slice's previous command was placed. The command is placed at the number of headers sent so far (n), and
-every header sent from that cycle on falls after it. A slice's commands are placed in order, one a cycle at
-most. As the router sends a header it writes into bits [79:72] the number of the slice's commands placed
-before it (N, counting one placed in the same cycle). Those bits are ignored at the pins.
+The oldest command in the queue that has no place among the partials yet is placed once its count of
+headers in the router is zero, that is, once the router has sent every header before it. A FLUSH(c) also
+waits until c headers have been sent since the
+slice's previous command was placed, which a four-bit count held at 15 gives. Every header sent from the
+placing cycle on falls after the command. A slice's commands are placed in order, one a cycle at most. As
+the router sends a header it writes into bits [75:72] the number of the slice's commands placed before it
+(N, modulo 16, counting one placed in the same cycle). Those bits are ignored at the pins.
 
-Placed commands go to the slice through the ingress's dispatch register, one a cycle, round robin over the
-slices that hold a descriptor credit, with n in ``desc_index``. A command goes ahead of the descriptor at
-the head of the ingress, which waits a cycle. The copy of a FLUSH or CLEAR that went on from the pin register
-into the skid buffer is dropped when it reaches the head, and takes no credit. In the slice a FLUSH or
-CLEAR goes from the port register into a four-entry command queue of its own, so it never waits behind a
-PAGE, and it returns its credit when it leaves that queue for the merge unit's one-entry command register.
-If a descriptor of the slice's other queue leaves in the same cycle, the second credit follows a cycle later.
+Placed commands go to the slice in order through the ingress's dispatch register, one a cycle, round robin
+over the slices that hold a descriptor credit. A command goes ahead of the descriptor at the head of the
+ingress, which waits a cycle. PAGE and TABLE go to a slice only while it holds two credits or more, so one of
+its four credits always stays for FLUSH and CLEAR, and a placed command waits at most for the commands ahead
+of it, which leave as the merge unit ends each one. Table loads therefore stream at three descriptors in
+five cycles, the credit's round trip. The copy of a FLUSH or CLEAR that went on from the pin register into
+the skid buffer is dropped when it reaches the head, and takes no credit. In the slice a FLUSH or CLEAR goes
+from the port register into a four-entry command queue of its own, so it never waits behind a PAGE. The
+queue's head is the merge unit's command, and it returns its credit when the command ends. If the PAGE
+queue frees a slot in the same cycle, the second credit follows a cycle later.
 
-The merge unit counts the partials it has taken (t) and the commands that have entered its command register
-(k). It takes the next partial only while its command register is empty and the header's N equals k, or while
-the register holds a command whose n differs from t. So a partial placed after a command waits until the
-command has reached the merge unit and ended, however long the command took on its way. A command holds
-until t equals its n. A FLUSH then streams once the last word of the set has issued to the lanes, and a
-CLEAR empties the state once the lanes have written back.
+The merge unit counts the commands that have ended (k, modulo 16) and takes the next partial only when the
+header's N equals k. A partial placed after a command therefore waits until the command has reached the
+merge unit and ended, however long the command took on its way. A command needs no count of its own, since
+it reaches the slice at least three cycles after the last header of its set: placing reads the count of
+headers sent, and the dispatch, column and port registers and the queue take four edges, against the column
+and port registers and the buffer's two for a header. So the set is complete once no header with N = k
+waits in the header register, and no header waits in the partial buffer or the port register. A FLUSH then
+streams once the last word of the set has issued to the lanes, and a CLEAR empties the state once the lanes
+have written back. A simulation assertion stops the simulation if a header arrives after the command of
+its set has ended.
 
 Nothing that a placed command waits for depends on the partial link, and a partial waits only for commands
 placed before it. A command that is not placed yet waits only for partials of its own slice, in the top's
@@ -815,19 +828,16 @@ command taken at the pins always finds its place in the queue. When software has
 descriptors ahead of their partials, the descriptor link can stall for every slice until those partials
 arrive, as a full slice queue could stall it before.
 
-Placed commands take the descriptor credits that PAGE and TABLE share, so a command waits in the top while
-its slice's four credits are held, for instance by PAGE descriptors waiting for a free half, and the
-slice's partials placed after it wait in the partial buffer. Once its six partial slots are full, the partial
-link stalls for every slice, as for any slice with no free slot.
+A partial placed after a command waits in its slice's partial buffer until the command has reached the
+merge unit and ended, and a FLUSH ends only once write-out has taken its turn, which can follow a whole page
+stream. Once the slice's six partial slots are full, the partial link stalls for every slice, as for any
+slice with no free slot.
 
-All counts are 8 bits wide and compared modulo 256, since the differences they stand for are small. For the
-oldest command not yet placed, sent - P lies between -3 (headers still in the partial link's pin register
-and skid buffer) and +119 (seven older FLUSH(15) placed after it was taken, and 14 headers toward its own
-count), so it is read as a signed number. N - k is at most 12 (eight placed commands in the top and four in
-flight to or queued in the slice), and n - t at most the few partials in flight from the router to the
-merge unit.
+N - k is at most 12 (eight placed commands in the top and four in flight to or queued in the slice), so N
+and k are four bits wide and compared modulo 16.
 
-STATUS shows a slice busy while its queue in the top holds a command. A soft reset loses the commands in
+STATUS shows a slice busy while its queue in the top holds a command, so a HEAD_GROUP write that moves the
+slice is refused meanwhile. The ingress's own busy bit does not count the queues. A soft reset loses the commands in
 the queues with the rest of the work in flight. After a partial with the wrong number of data beats, the
 top's and the slice's counts of headers disagree, and the slice's FLUSH and CLEAR may wait until the next
 core reset, like its other results.
@@ -873,8 +883,8 @@ Block-table sweep
 
 After every core reset, and after an accepted HEAD_GROUP write that involves the slice, the block table
 writes every entry invalid, one a cycle for 256 cycles. ``stat_ready`` is low meanwhile and STATUS[23:16]
-shows it. Descriptors still arrive into the four-entry queue while credits last, but none leaves it until
-the sweep ends, so no lookup can see an old entry. A HEAD_GROUP write is taken only when every affected
+shows it. Descriptors still arrive into the four-entry queue while credits last, but no PAGE or TABLE leaves
+it until the sweep ends, so no lookup can see an old entry. FLUSH and CLEAR do not wait for the sweep. A HEAD_GROUP write is taken only when every affected
 slice is idle, so the sweep never meets a page in flight. Software then reloads the tables of the slices
 that moved.
 
@@ -1934,8 +1944,13 @@ base layers of its own, and a metal fix on a release's base moves it on from tha
    * - 4.2
      - 0x4B564702
      - Release 4.1's, rebuilt from the pin maps (section Pin map)
+   * - 4.3
+     - 0x4B564704
+     - New at both levels, for the RTL's command order, drop window and NaN fixes (section Descriptors,
+       flush and clear), with the pins of the maps. 0x03 was written by a qualified change list on release
+       4.1's base (section Pin map)
 
-Software reads the revision to tell release 4.1 from the earlier ones. It can't tell releases 1.0 to 4.0
+Software reads the revision to tell releases 4.1 and 4.2 (0x02) and 4.3 (0x04) from the earlier ones. It can't tell releases 1.0 to 4.0
 apart by the ID register, since their revision stayed 0x01, and the integration notes list the value by
 release. Synthesis keeps the revision cells through one setting of the synthesis script, which keeps the
 module with its ports, and the layout flow fails if the eight pairs are not found.
