@@ -73,8 +73,7 @@
       "+test=merge",
       "+test=idle_wake",
       "+test=sweep",
-      "+test=turns",
-      "+test=order"
+      "+test=turns"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_0"

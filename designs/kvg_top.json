@@ -85,8 +85,7 @@
       "+test=merge",
       "+test=idle_wake",
       "+test=sweep",
-      "+test=turns",
-      "+test=order"
+      "+test=turns"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3634,7 +3634,7 @@ module kvg_tb;
     wait_settled(6000, what);
   endtask
 
-  // +case=NAME runs one case alone
+  // The merge run ends with these cases. +test=order runs them alone, and +case=NAME one of them.
   task automatic test_order();
     string only;
     only = "";
@@ -3779,7 +3779,10 @@ module kvg_tb;
       "resets": test_resets();
       "stalls": test_stalls();
       "errors": test_errors();
-      "merge": test_merge();
+      "merge": begin
+        test_merge();
+        test_order();
+      end
       "idle_wake": test_idle_wake();
       "sweep": test_sweep();
       "turns": test_turns();
