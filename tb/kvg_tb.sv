@@ -3456,6 +3456,43 @@ module kvg_tb;
     check_written(slice, pages_before, flushes_before, 4, 1, "clear behind pages");
   endtask
 
+  // Twelve FLUSH(1) ahead of their partials. The slice's queue in the top holds eight commands and the link
+  // stops while it holds six, so six to eight are taken before desc_ready falls. Each partial goes once its
+  // FLUSH is taken.
+  task automatic order_many_flushes(input int slice);
+    longint pages_before;
+    longint flushes_before;
+    longint sent_before;
+    longint give_up;
+    longint held;
+    order_case($sformatf("twelve FLUSH(1) of slice %0d ahead of their partials", slice));
+    pages_before = model.pages_written;
+    flushes_before = model.flushes_written;
+    sent_before = descriptors_sent;
+    /*verilator unroll_disable*/ for (int i = 0; i < 12; i++)
+      send_flush(slice, 1);
+    give_up = cycle + 2000;
+    while (cycle < give_up && desc_wait < 64 && (desc_queue.size() != 0 || desc_valid))
+      @(posedge clk);
+    held = descriptors_sent - sent_before;
+    if (held < 6 || held > 8)
+      fail($sformatf("many flushes: %0d FLUSH taken ahead of their partials before the link stopped, expected 6 to 8",
+                     held));
+    give_up = cycle + 20000;
+    /*verilator unroll_disable*/ for (int i = 0; i < 12; i++) begin
+      while (cycle < give_up && descriptors_sent - sent_before <= i)
+        @(posedge clk);
+      if (descriptors_sent - sent_before <= i) begin
+        fail($sformatf("many flushes: FLUSH %0d never taken", i + 1));
+        break;
+      end
+      send_copied_partial(slice);
+    end
+    wait_settled(20000, "many flushes");
+    check_written(slice, pages_before, flushes_before, 0, 12, "many flushes");
+    $display("order: many flushes, %0d taken before desc_ready fell", held);
+  endtask
+
   // An empty partial leaves a NaN maximum as it is, whether the NaN was copied or won a merge, and a
   // partial after a NaN maximum wins the compare
   task automatic order_nan_maximum(input int copied, input int merged, input int after);
@@ -3647,6 +3684,8 @@ module kvg_tb;
       order_behind_ingress(6, 5);
     if (only == "" || only == "clear")
       order_clear(3);
+    if (only == "" || only == "many")
+      order_many_flushes(1);
     if (only == "" || only == "header")
       order_at_header(0);
     if (only == "" || only == "nan")
