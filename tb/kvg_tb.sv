@@ -3456,16 +3456,17 @@ module kvg_tb;
     check_written(slice, pages_before, flushes_before, 4, 1, "clear behind pages");
   endtask
 
-  // Twelve FLUSH(1) ahead of their partials. The slice's queue in the top holds eight commands and the link
-  // stops while it holds six, so six to eight are taken before desc_ready falls. Each partial goes once its
-  // FLUSH is taken.
-  task automatic order_many_flushes(input int slice);
+  // Twelve FLUSH(1) ahead of their partials, for each slice in turn. The slice's queue in the top holds
+  // eight commands and the link stops while it holds six, so six to eight are taken before desc_ready falls.
+  // Each partial goes once its FLUSH is taken.
+  task automatic flushes_ahead(input int slice);
     longint pages_before;
     longint flushes_before;
     longint sent_before;
     longint give_up;
     longint held;
-    order_case($sformatf("twelve FLUSH(1) of slice %0d ahead of their partials", slice));
+    string what;
+    what = $sformatf("twelve FLUSH(1) of slice %0d ahead of their partials", slice);
     pages_before = model.pages_written;
     flushes_before = model.flushes_written;
     sent_before = descriptors_sent;
@@ -3476,50 +3477,107 @@ module kvg_tb;
       @(posedge clk);
     held = descriptors_sent - sent_before;
     if (held < 6 || held > 8)
-      fail($sformatf("many flushes: %0d FLUSH taken ahead of their partials before the link stopped, expected 6 to 8",
-                     held));
+      fail($sformatf("%s: %0d taken before the link stopped, expected 6 to 8", what, held));
     give_up = cycle + 20000;
     /*verilator unroll_disable*/ for (int i = 0; i < 12; i++) begin
       while (cycle < give_up && descriptors_sent - sent_before <= i)
         @(posedge clk);
       if (descriptors_sent - sent_before <= i) begin
-        fail($sformatf("many flushes: FLUSH %0d never taken", i + 1));
+        fail($sformatf("%s: FLUSH %0d never taken", what, i + 1));
         break;
       end
       send_copied_partial(slice);
     end
-    wait_settled(20000, "many flushes");
-    check_written(slice, pages_before, flushes_before, 0, 12, "many flushes");
-    $display("order: many flushes, %0d taken before desc_ready fell", held);
+    wait_settled(20000, what);
+    check_written(slice, pages_before, flushes_before, 0, 12, what);
+    $display("order: %s, %0d taken before desc_ready fell", what, held);
   endtask
 
-  // An empty partial leaves a NaN maximum as it is, whether the NaN was copied or won a merge, and a
-  // partial after a NaN maximum wins the compare
-  task automatic order_nan_maximum(input int copied, input int merged, input int after);
+  task automatic order_many_flushes();
+    order_case("twelve FLUSH(1) ahead of their partials, each slice in turn");
+    /*verilator unroll_disable*/ for (int s = 0; s < 8; s++)
+      flushes_ahead(s);
+  endtask
+
+  // A FLUSH waiting in the top for its partial keeps its slice busy in STATUS, and a HEAD_GROUP write that
+  // moves the slice is refused until the flush is done
+  task automatic order_group_write(input int slice);
+    bit taken;
+    logic [31:0] moved;
+    order_case($sformatf("HEAD_GROUP write while a FLUSH(1) of slice %0d waits", slice));
+    moved = HEAD_GROUP_RESET;
+    moved[3*slice +: 3] = 3'(slice ^ 1);
+    send_flush(slice, 1);
+    wait_descriptors_taken(200, "HEAD_GROUP write while a FLUSH waits", taken);
+    wait_cycles(40);
+    expect_read(REG_STATUS, 32'h00FF_0000 | (32'd1 << slice), "STATUS while a FLUSH waits");
+    write_head_group(moved, 0);
+    send_copied_partial(slice);
+    wait_settled(4000, "HEAD_GROUP write while a FLUSH waits");
+    check_registers("after a HEAD_GROUP write refused while a FLUSH waited");
+    clear_errors(32'h200);
+    write_head_group(moved, 1);
+    write_head_group(HEAD_GROUP_RESET, 1);
+  endtask
+
+  // A CLEAR, 256 partials and a FLUSH(1), which flushes all of them at once, however many headers came
+  // since the CLEAR was placed, and a FLUSH(1) with one partial after it
+  task automatic order_long_set(input int slice);
+    bit taken;
+    order_case($sformatf("FLUSH(1) after a CLEAR and 256 partials of slice %0d", slice));
+    send_clear(slice);
+    wait_descriptors_taken(200, "FLUSH(1) after 256 partials", taken);
+    /*verilator unroll_disable*/ for (int i = 0; i < 256; i++)
+      send_random_partial(slice, 1'b1);
+    wait_link_drained(40000, "FLUSH(1) after 256 partials");
+    send_flush(slice, 1);
+    wait_descriptors_taken(200, "FLUSH(1) after 256 partials", taken);
+    wait_slice_settled(slice, 4000);
+    send_flush(slice, 1);
+    wait_descriptors_taken(200, "FLUSH(1) after 256 partials", taken);
+    send_copied_partial(slice);
+    wait_settled(4000, "FLUSH(1) after 256 partials");
+    if (copy_expect[slice].size() != 0)
+      fail("FLUSH(1) after 256 partials: the last partial was not flushed alone");
+  endtask
+
+  // An empty partial leaves a NaN maximum as it is, whether the NaN was copied or won a merge. A compare
+  // with a NaN of either sign is false, so the partial wins against one on either side, and infinities of
+  // equal sign tie, so the state keeps its own.
+  task automatic order_nan_maximum();
     longint flushes_before;
     bit taken;
-    order_case($sformatf("NaN maxima on slices %0d, %0d and %0d", copied, merged, after));
+    order_case("NaN and infinite maxima");
     flushes_before = model.flushes_written;
-    send_flush(copied, 2);
-    send_flush(merged, 3);
-    send_flush(after, 2);
+    send_flush(4, 2);
+    send_flush(7, 3);
+    send_flush(5, 2);
+    send_flush(6, 2);
+    send_flush(3, 2);
     wait_descriptors_taken(200, "NaN maxima", taken);
-    send_order_partial(copied, FP_QNAN, 32'h47EE_48AC, 1'b1);
-    send_order_partial(copied, FP_NEG_INF, 32'h3F80_0000, 1'b0);
+    send_order_partial(4, FP_QNAN, 32'h47EE_48AC, 1'b1);
+    send_order_partial(4, FP_NEG_INF, 32'h3F80_0000, 1'b0);
 
     // The NaN partial's maximum wins, a is exp(NaN) = +0 and b is 1, so the flush is that partial again
-    send_order_partial(merged, 32'h3FC0_0000, 32'h4100_0000, 1'b0);
-    send_order_partial(merged, FP_QNAN, 32'h47EE_48AC, 1'b1);
-    send_order_partial(merged, FP_NEG_INF, 32'h4000_0000, 1'b0);
+    send_order_partial(7, 32'h3FC0_0000, 32'h4100_0000, 1'b0);
+    send_order_partial(7, FP_QNAN, 32'h47EE_48AC, 1'b1);
+    send_order_partial(7, FP_NEG_INF, 32'h4000_0000, 1'b0);
 
-    // Against a NaN state the partial wins in the same way
-    send_order_partial(after, FP_QNAN, 32'h47EE_48AC, 1'b0);
-    send_order_partial(after, 32'h3FC0_0000, 32'h4100_0000, 1'b1);
+    // Against a NaN state, and with a NaN of negative sign
+    send_order_partial(5, FP_QNAN, 32'h47EE_48AC, 1'b0);
+    send_order_partial(5, 32'h3FC0_0000, 32'h4100_0000, 1'b1);
+    send_order_partial(6, 32'h3FC0_0000, 32'h4100_0000, 1'b0);
+    send_order_partial(6, 32'hFFC0_0000, 32'h47EE_48AC, 1'b1);
+
+    // +inf against +inf: a is 1 and b is exp(inf - inf) = +0
+    send_order_partial(3, 32'h7F80_0000, 32'h4100_0000, 1'b1);
+    send_order_partial(3, 32'h7F80_0000, 32'h47EE_48AC, 1'b0);
     wait_settled(4000, "NaN maxima");
-    if (model.flushes_written - flushes_before != 3)
-      fail($sformatf("NaN maxima: %0d flushes written, expected 3", model.flushes_written - flushes_before));
-    if (copy_expect[copied].size() != 0 || copy_expect[merged].size() != 0 || copy_expect[after].size() != 0)
-      fail("NaN maxima: an expected flush never came");
+    if (model.flushes_written - flushes_before != 5)
+      fail($sformatf("NaN maxima: %0d flushes written, expected 5", model.flushes_written - flushes_before));
+    /*verilator unroll_disable*/ for (int s = 3; s < 8; s++)
+      if (copy_expect[s].size() != 0)
+        fail($sformatf("NaN maxima: the flush of slice %0d never came", s));
   endtask
 
   // A FLUSH(0) or CLEAR taken one edge before a header, at the same edge or one edge after it, and then a
@@ -3685,11 +3743,15 @@ module kvg_tb;
     if (only == "" || only == "clear")
       order_clear(3);
     if (only == "" || only == "many")
-      order_many_flushes(1);
+      order_many_flushes();
+    if (only == "" || only == "group")
+      order_group_write(6);
+    if (only == "" || only == "long")
+      order_long_set(3);
     if (only == "" || only == "header")
       order_at_header(0);
     if (only == "" || only == "nan")
-      order_nan_maximum(4, 7, 5);
+      order_nan_maximum();
     if (only == "" || only == "quiet")
       drop_window_quiet(1'b0);
     if (only == "" || only == "beat")
