@@ -798,6 +798,16 @@ placing cycle on falls after the command. A slice's commands are placed in order
 the router sends a header it writes into bits [75:72] the number of the slice's commands placed before it
 (N, modulo 16, counting one placed in the same cycle). Those bits are ignored at the pins.
 
+Placing one command a cycle is enough only because of a timing fact. A header sent for the slice can make
+several commands ready at once, for instance FLUSH(1) followed by two CLEAR descriptors taken while the
+partial's data beats still pass, and every one of them must be placed before the slice's next header leaves
+the router, or that header would land in front of a command that came before it at the pins. The queue holds
+at most eight commands, so such a chain is placed within eight cycles, and a slice's headers leave the
+router at least 17 cycles apart, because each is followed by its 16 data beats. The order model found the
+trace with headers two cycles apart (section Protocol models), and a simulation assertion stops the
+simulation if a header is sent while a command ready behind the one being placed waits. After a partial
+with too few data beats the fact no longer holds, like the rest of that slice's results.
+
 Placed commands go to the slice in order through the ingress's dispatch register, one a cycle, round robin
 over the slices that hold a descriptor credit. A command goes ahead of the descriptor at the head of the
 ingress, which waits a cycle. PAGE and TABLE go to a slice only while it holds two credits or more, so one of

@@ -57,11 +57,13 @@ module command_order (
     logic [3:0] entry_count [DEPTH];
     logic [1:0] entry_ahead [DEPTH];
     logic [POINTER_BITS-1:0] head;
+    logic [POINTER_BITS-1:0] next;
 
     assign header_taken = part_taken && part_first && (part_slice == s);
     assign header_sent = send_header && (send_slice == s);
     assign push = command_taken && (command_slice == s);
     assign head = place_pointer[POINTER_BITS-1:0];
+    assign next = head + 1'b1;
     assign occupancy = write_pointer - read_pointer;
 
     // Headers in the pin register and the skid buffer, and those of them that come before a command taken now
@@ -138,6 +140,9 @@ module command_order (
           else $error("command_order: FLUSH or CLEAR of slice %0d finds its queue full", s);
         assert (!(header_sent && (routed == 2'd0)) && !(header_taken && !header_sent && (routed == 2'd3)))
           else $error("command_order: count of slice %0d's headers in the router out of range", s);
+        assert (!(header_sent && place && (place_pointer + 1'b1 != write_pointer) && (entry_ahead[next] == 2'd0)
+                  && (entry_clear[next] || (entry_count[next] == 4'd0))))
+          else $error("command_order: a header of slice %0d is sent before a command placed ahead of it", s);
       end
     end
   end
