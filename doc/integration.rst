@@ -3,7 +3,7 @@ Integration notes
 
 The KV gather and reduction engine (``kvg_top``) is one hard block of the die, placed four times. It is a
 2:1 rectangle with eight hardened slices (``kvg_slice``) inside, built in ASAP7 at SS, 0.63 V, 100 C, in
-two speed grades: 900 MHz (releases 3.0 to 4.2) and 800 MHz (release 2.0, which a layout of the 900 MHz grade
+two speed grades: 900 MHz (releases 3.0 to 4.3) and 800 MHz (release 2.0, which a layout of the 900 MHz grade
 also meets). Release 3.1 is release 3.0's function with spare cells, a revision field drawn in metal and decaps
 in the fill (section Spare cells and the revision field). Release 4.0 is release 3.1's function and grade in a
 smaller outline (section Outline and pins): the slice is 133.488 x 114.48 um and the engine's die 548.64 x
@@ -12,7 +12,12 @@ Clocking and floorplan and Area recovery). Release 4.1 is release 4.0's function
 base layers of both levels, with the slice's hold repaired on extracted wires (specification, section Repair
 after routing) and the ID register's revision at 0x02. Release 4.2 is release 4.1's layouts, rebuilt with
 both levels' pins placed from committed pin maps of release 4.1's pins, so that a later netlist moves no pin
-(section Outline and pins). Its ports and registers are specified in the interface notes (Interfaces of the KV
+(section Outline and pins). Release 4.3 mends three faults of release 4.2's function in the RTL and lays both
+levels out again on new base layers with revision 0x04, keeping the pin maps: a FLUSH or CLEAR that waited
+behind other descriptors could let the next set's partials into its set and stop the slice, the response
+drop window after a reset ended two cycles early when no beat came, and an empty partial after a NaN
+maximum set the maximum to -inf (section Software and the fabric, and the specification's sections
+Descriptors, flush and clear and Running state and partials). Its ports and registers are specified in the interface notes (Interfaces of the KV
 gather engine), and its design, budgets and reset lengths in the specification (KV gather and reduction
 engine).
 
@@ -219,6 +224,9 @@ of the map, and this table lists the changes by release.
    * - Release
      - Source of the pins
      - Moved against the release before
+   * - 4.3
+     - The pin maps of release 4.2, unchanged
+     - None
    * - 4.2
      - The pin map of release 4.1's pins
      - None
@@ -315,6 +323,14 @@ The engine relies on the following. The interface notes give each rule in full.
        writing alone sends one beat a cycle. After a core or soft reset the first beat at the port is beat
        0 of a page or flush that started after the reset; a stream that the reset cut gets no ``wr_last``
        and is sent again by software as above (interface notes, section Write stream).
+   * - Software, FLUSH and CLEAR
+     - From release 4.3 a FLUSH or CLEAR takes its place among its slice's partials in the order in which
+       the descriptor and the partials' headers were taken at the pins, a header taken in the same cycle
+       coming first, however long the descriptor then waits inside the engine. Software that needs a
+       FLUSH(c) to close a set of c partials has the descriptor taken before it lets the set's next partial
+       onto the partial link, since ``desc_ready`` can stay low for other slices' work. PAGE and TABLE go
+       to a slice only while it holds two of its four descriptor credits, so table loads stream at three
+       descriptors in five cycles (interface notes, section Where requests meet).
    * - Partial sender
      - Every partial is a header beat and exactly 16 data beats. A partial of another length leaves the
        merge results of its slice undefined until the next core reset and can stall the partial link for
@@ -583,7 +599,8 @@ comes from eight pairs of tie cells (``revision_hi_K`` and ``revision_lo_K``), t
 pair, so that a fix can change it in metal. Release 4.1 has new base layers in release 4.0's outline and
 reads 0x02, so software reads the revision to tell a release 4.1 part from a release 4.0 part, which has the
 same outline and reads 0x01. Releases up to 4.0 can't be told apart by the ID register. Release 4.2 has release
-4.1's layouts and base layers and reads 0x02 as well.
+4.1's layouts and base layers and reads 0x02 as well. Release 4.3 has new base layers at both levels and reads
+0x04, since the change list of ``eco/revision_03_spine_buffer.txt`` wrote 0x03 on release 4.1's base.
 
 .. list-table::
    :header-rows: 1
@@ -604,6 +621,9 @@ same outline and reads 0x01. Releases up to 4.0 can't be told apart by the ID re
    * - 4.2
      - 0x02
      - Release 4.1's layouts and base layers
+   * - 4.3
+     - 0x04
+     - Eight revision cells, drawn in metal, on new base layers
 
 Limitations
 -----------
