@@ -1,4 +1,4 @@
-# Murphi models of the read and write protocols
+# Murphi models of the read and write protocols and of the command order
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -16,6 +16,10 @@ messages.flags := --deadlock-detection stuttering
 fetch.flags := --deadlock-detection off
 write.flags := --deadlock-detection off
 
+# The order model restarts its scripts from their end state, so any other state in which no edge
+# changes anything is a deadlock.
+order.flags := --deadlock-detection stuttering
+
 # broken variants and the check each must fail
 messages_m1 := half issued while a member holds it
 messages_m2 := beat of a request from before the reset lands
@@ -29,14 +33,18 @@ write_m1 := port buffer overflows
 write_m2 := two beats meet in a spine stage
 write_m3 := grant finds no beat
 write_m4 := grant finds no beat
+order_m1 := partial merged into a set other than the pin order gives
+order_m2 := flush or clear ends with a set other than the pin order gives
+order_m3 := command queue in the top overflows
+order_m4 := partial merged into a set other than the pin order gives
 
 # Variant 2 also breaks the promised count one edge later, so it runs breadth first on one
 # thread to report the first error reached.
 write_m2.threads := 1
 
-MODELS := messages fetch write
+MODELS := messages fetch write order
 MUTANTS := messages_m1 messages_m2 messages_m3 messages_m4 fetch_m1 fetch_m2 fetch_m3 fetch_m4 \
-  write_m1 write_m2 write_m3 write_m4
+  write_m1 write_m2 write_m3 write_m4 order_m1 order_m2 order_m3 order_m4
 
 .PHONY: all clean
 all: $(MODELS:%=$(OUT)/%.pass) $(MUTANTS:%=$(OUT)/%.fail)
