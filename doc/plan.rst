@@ -399,8 +399,8 @@ queued but not yet accepted by the fabric are lost. Software sends its pages aga
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Three Murphi models in ``proto/`` check the read protocol and the write path, each at the smallest size at
-which requests collide. The first two are about reads.
+Four Murphi models in ``proto/`` check the read protocol, the write path and the command order, each at
+the smallest size at which requests collide. The first two are about reads.
 ``messages.m`` has a leader and a follower, two halves, pages of 2 requests of 2 beats, a fabric that
 returns any outstanding request's next beat, the lagging ``grp_half_free``, and a core reset with requests
 outstanding. ``fetch.m`` follows the leader's and the follower's pipelines edge by edge with their queues,
@@ -411,8 +411,8 @@ lands, that the table port is used once an edge, and that the group always retur
 Half ownership, Leader and follower, and Drop window after a reset are the ones the models needed, and the two
 timing facts are what the models fail without.
 
-``make model`` runs all three with rumur, compiled with ``-O2 -mcx16`` and 4 threads, each under a limit of
-300 s (output in ``build/proto``). It then runs twelve broken variants, and each must fail on the check
+``make model`` runs all four with rumur, compiled with ``-O2 -mcx16`` and 4 threads, each under a limit of
+300 s (output in ``build/proto``). It then runs sixteen broken variants, and each must fail on the check
 named in ``proto/Makefile``. The target fails if a model finds an error or does not finish in time, and
 if a variant passes or fails on another check. The run at commit c97842f gave these results, in 5 min 9 s for the whole target.
 
@@ -732,6 +732,87 @@ More credits alone would make the top larger still, and lending keeps the regist
 lending rule in each column and still halves a slice whose neighbour writes. Grants ahead make the loop
 longer, which costs a few cycles on the first beat of each stream, but the loop is the same for every
 slice, the buffer sits once at the port and the spine loses its handshake. We therefore build the third.
+
+``order.m`` follows the rules of section Command order edge by edge at the smallest size at which a
+command, its partials and another slice's partial collide. It has both links' pin registers and two-entry
+skid buffers with their registered ready, the top's command queue of each slice with its place P, the
+counts at the pins and sent, the placement and the N stamped into each header, the dispatch of placed
+commands ahead of the ingress head with the skid copy dropped there, and both credit loops. Each slice has
+its port registers, its PAGE and command queues on the shared descriptor credits (the second credit of a
+cycle owed), its partial buffer, the one-entry command register and the counts t and k with the take rule.
+Software sends, at free times on both links, up to three FLUSH(c) (c from 0 to 2) or CLEAR descriptors,
+two partials and one PAGE to slice 0, and one partial to slice 1, which shares the in-order partial link.
+A PAGE leaves its slice at a free time and a command ends at a free time once t = n.
+
+A partial is a header and one data beat (16), a slice has 2 descriptor credits (4) and 2 partial slots
+(6), and the top's queue holds 3 commands (8) with ready falling at 1 (6), which keeps the margin of
+three descriptors taken after the queue is read. Counts are exact in the model, and every compare is made
+on 3-bit values that start one short of the wrap and is checked against the exact difference. A checker
+computes from the order at the pins the set of every FLUSH and CLEAR, by the rules of section
+Descriptors, flush and clear, and the model checks that every partial the merge unit takes and every set a
+command ends with are the ones the pin order gives. It also checks that no queue, buffer or pin register
+overflows and no credit is returned twice, that sent - P never falls below -3, that N - k and n - t stay in
+their ranges, and that the scripts always end (deadlock detection, with the end of the scripts starting
+them again).
+
+The model leaves out the header register and the overlap of a header with the previous partial's data
+(the merge unit takes a header once the data beat before it has gone), the owed partial credit, the column
+registers of the descriptor path, TABLE descriptors and head groups, resets, partials of the wrong length
+and STATUS. Slice 1 sends no command or PAGE. With one data beat and two slots, the credit loop keeps two
+headers of a slice at least four cycles apart. With four slots they can be two cycles apart, and a run
+with that change (slice 0 alone) fails on the set check in 14 edges, after software sent PAGE, FLUSH(1),
+a header with a CLEAR, a data beat with a second CLEAR, and the next header. The FLUSH waits for its header,
+the CLEARs are placed one a cycle after it, and the next header is sent before the second CLEAR is placed,
+so that CLEAR empties a partial that came after it at the pins. The rules of section Command order are
+therefore correct only while a slice's commands that are ready to be placed all take their place before the
+router sends the slice's next header. In the design a slice's headers are at least 17 cycles apart and a
+queue holds 8 commands, but the bound is not shown by a model at this size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Model
+     - Result
+     - States
+     - Time
+   * - ``order``
+     - no error (safety, deadlock)
+     - 2,128,928
+     - 108 s
+   * - ``order``, four commands to slice 0 (run once)
+     - undecided after 300 s, not a pass
+     -
+     -
+
+The run with four commands is the one in which the queue of three could overflow, so the margin of the
+ready rule is shown only by variant 3, which fails once ready no longer looks at the queue.
+
+.. list-table:: Broken variants
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Variant
+     - Change
+     - Fails on
+   * - order 1
+     - The merge unit takes every partial while its command register is empty, whatever its N.
+     - partial merged into a set other than the pin order gives
+   * - order 2
+     - Placement ignores P.
+     - flush or clear ends with a set other than the pin order gives
+   * - order 3
+     - Ready ignores the top's queues, and slice 0 gets four commands.
+     - command queue in the top overflows
+   * - order 4
+     - Commands wait in the in-order ingress and enter the top's queue from its head.
+     - partial merged into a set other than the pin order gives
+
+The figures are from ``make model`` with 4 threads at commit 64cdf64, in which ``messages``, ``fetch``
+and ``write`` gave the states of the tables above (``messages`` in 123 s). That run stopped at variant
+messages 3, which failed on "tag reused while its request is outstanding" rather than its own check,
+because with 4 threads the first error reported can differ from run to run. The target run again from
+there passed every remaining variant, messages 3 included, in 3 min 13 s.
 
 Write path model
 ~~~~~~~~~~~~~~~~
