@@ -37,6 +37,8 @@ order_m1 := partial merged into a set other than the pin order gives
 order_m2 := flush or clear ends with a set other than the pin order gives
 order_m3 := command queue in the top overflows
 order_m4 := partial merged into a set other than the pin order gives
+order_m5 := partial merged into a set other than the pin order gives
+order_m6 := flush or clear ends with a set other than the pin order gives
 
 # Variant 2 also breaks the promised count one edge later, so it runs breadth first on one
 # thread to report the first error reached.
@@ -44,7 +46,7 @@ write_m2.threads := 1
 
 MODELS := messages fetch write order
 MUTANTS := messages_m1 messages_m2 messages_m3 messages_m4 fetch_m1 fetch_m2 fetch_m3 fetch_m4 \
-  write_m1 write_m2 write_m3 write_m4 order_m1 order_m2 order_m3 order_m4
+  write_m1 write_m2 write_m3 write_m4 order_m1 order_m2 order_m3 order_m4 order_m5 order_m6
 
 .PHONY: all clean
 all: $(MODELS:%=$(OUT)/%.pass) $(MUTANTS:%=$(OUT)/%.fail)

@@ -2,21 +2,28 @@
 
 -- Sizes cut for the state space: a partial is a header and 1 data beat (16), a slice has 2
 -- descriptor credits (4) and 2 partial slots (6), the top's command queue holds 3 (8) and
--- ready falls at 1 (6), which keeps the margin of three descriptors. Counts are 3 bits wide
--- (8) and start one short of the wrap, so the modulo compares are used across it.
+-- ready falls at 1 (6), which keeps the margin of three descriptors. The router sends a
+-- header at least QUEUE + 1 cycles after the previous one, as the 16 data beats do in the
+-- design. N and k are 4 bits wide and start one short of the wrap, and the count of headers
+-- since the last placement is held at the largest c rather than at 15.
 -- Slice 0 gets up to 3 commands, 2 partials and a PAGE, and slice 1 one partial, which
--- shares the partial link. Variant 3 sends one command more than the queue holds.
+-- shares the partial link. Variant 3 sends one command more than the queue holds, and
+-- variant 5 has 4 partial slots and no gap between headers.
 const
   DATA_BEATS: 1;
   DESC_CREDITS: 2;
-  PART_SLOTS: 2;
+  -- 0 is the design, the Makefile sets 1 to 6 for the runs that must fail, and 7 is a trial
+  -- that passes
+  MUTATION: 0;
+  PART_SLOTS: MUTATION = 5 ? 4 : 2;
   QUEUE: 3;
   QUEUE_STOP: QUEUE - 2;
-  COUNT_MOD: 8;
-  COUNT_START: COUNT_MOD - 1;
+  HEADER_GAP: MUTATION = 5 ? 1 : QUEUE + 1;
+  STAMP_MOD: 16;
+  STAMP_START: STAMP_MOD - 1;
+  STAMP_RANGE: 12;
   MAX_COUNT: 2;
-  -- 0 is the design; the Makefile sets 1 to 4 for the runs that must fail
-  MUTATION: 0;
+  ROUTED_MAX: 3;
   COMMANDS: MUTATION = 3 ? 4 : 3;
   PARTIALS: 2;
   PAGES: 1;
@@ -26,7 +33,6 @@ const
 
 type
   slice_t: 0..1;
-  count_t: 0..COUNT_MOD-1;
   flush_count_t: 0..MAX_COUNT;
   kind_t: enum { DESC_PAGE, DESC_FLUSH, DESC_CLEAR };
   command_t: 0..COMMANDS;
@@ -42,14 +48,7 @@ type
   queued_rec: record
     flush: boolean;
     count: flush_count_t;
-    place: partial_t;
-    n: partial_t;
-  end;
-
-  -- dispatch register, the slice's port register and command queue
-  slice_desc_rec: record
-    kind: kind_t;
-    n: partial_t;
+    ahead: 0..ROUTED_MAX;
   end;
 
   beat_rec: record
@@ -68,12 +67,12 @@ type
   slice_rec: record
     -- descriptors
     desc_valid: boolean;
-    desc: slice_desc_rec;
+    desc: kind_t;
     pages: 0..DESC_CREDITS;
     commands: 0..DESC_CREDITS;
-    command: array [0..DESC_CREDITS-1] of slice_desc_rec;
+    command: array [0..DESC_CREDITS-1] of kind_t;
     desc_credit: boolean;
-    owed: 0..1;
+    desc_owed: 0..1;
 
     -- partials
     part_valid: boolean;
@@ -81,13 +80,15 @@ type
     buffered: 0..PART_SLOTS;
     buffer: array [0..PART_SLOTS-1] of beat_rec;
     part_credit: boolean;
+    part_owed: 0..1;
 
     -- merge unit
-    register_valid: boolean;
-    register: slice_desc_rec;
-    taken: partial_t;
-    entered: command_t;
+    header_valid: boolean;
+    header: beat_rec;
+    next_valid: boolean;
     data_left: 0..DATA_BEATS;
+    taken: partial_t;
+    ended: command_t;
   end;
 
   -- what software has sent to a slice, and the pin order's sets
@@ -108,22 +109,26 @@ type
     pointer: slice_t;
     dispatch_valid: boolean;
     dispatch_slice: slice_t;
-    dispatch: slice_desc_rec;
+    dispatch: kind_t;
+    desc_column_valid: array [slice_t] of boolean;
+    desc_column: array [slice_t] of kind_t;
 
     -- command order
     queued: array [slice_t] of 0..QUEUE;
     placed: array [slice_t] of 0..QUEUE;
     queue: array [slice_t] of array [0..QUEUE-1] of queued_rec;
-    at_pins: array [slice_t] of partial_t;
-    sent: array [slice_t] of partial_t;
+    routed: array [slice_t] of 0..ROUTED_MAX;
+    since: array [slice_t] of flush_count_t;
     placed_total: array [slice_t] of command_t;
-    last_n: array [slice_t] of partial_t;
 
     -- partial link
     part: skid_rec;
     part_pin: beat_rec;
     part_skid: array [0..1] of beat_rec;
     part_credits: array [slice_t] of 0..PART_SLOTS;
+    gap: 0..HEADER_GAP-1;
+    part_column_valid: array [slice_t] of boolean;
+    part_column: array [slice_t] of beat_rec;
 
     slice: array [slice_t] of slice_rec;
 
@@ -136,25 +141,17 @@ type
 var
   s: state_rec;
 
--- The model keeps every count exact. The design's count is (COUNT_START + count) mod
--- COUNT_MOD, and each compare is made on those values, read as a signed difference, and
--- checked against the exact one.
-function counted(value: 0..COMMANDS+PARTIALS): count_t;
+-- The model keeps N and k exact. The design compares (STAMP_START + N) mod STAMP_MOD with the
+-- same form of k, and the exact difference must lie in 0..STAMP_RANGE for that to be right.
+function stamped(value: 0..COMMANDS): 0..STAMP_MOD-1;
 begin
-  return (COUNT_START + value) % COUNT_MOD;
+  return (STAMP_START + value) % STAMP_MOD;
 end;
 
-function ahead(a: 0..COMMANDS+PARTIALS; b: 0..COMMANDS+PARTIALS): -COUNT_MOD..COUNT_MOD;
-var
-  d: 0..COUNT_MOD-1;
+function in_place(number: command_t; ended: command_t): boolean;
 begin
-  d := (counted(a) + COUNT_MOD - counted(b)) % COUNT_MOD;
-  if d >= COUNT_MOD / 2 then
-    assert d - COUNT_MOD = a - b "count difference outside the range of its compare";
-    return d - COUNT_MOD;
-  end;
-  assert d = a - b "count difference outside the range of its compare";
-  return d;
+  assert number >= ended & number - ended <= STAMP_RANGE "count difference outside its stated range";
+  return stamped(number) = stamped(ended);
 end;
 
 -- owner of a partial in the pin order, COMMANDS while the next command is still to come
@@ -198,17 +195,21 @@ begin
   undefine s.dispatch_slice;
   undefine s.dispatch;
   undefine s.queue;
+  undefine s.desc_column;
+  undefine s.part_column;
+  s.gap := 0;
   s.part_slice := 0;
   s.part_data_left := 0;
   for k: slice_t do
+    s.desc_column_valid[k] := false;
+    s.part_column_valid[k] := false;
     s.desc_credits[k] := DESC_CREDITS;
     s.part_credits[k] := PART_SLOTS;
     s.queued[k] := 0;
     s.placed[k] := 0;
-    s.at_pins[k] := 0;
-    s.sent[k] := 0;
+    s.routed[k] := 0;
+    s.since[k] := 0;
     s.placed_total[k] := 0;
-    s.last_n[k] := 0;
     alias sl: s.slice[k] do
       sl.desc_valid := false;
       undefine sl.desc;
@@ -216,17 +217,19 @@ begin
       sl.commands := 0;
       undefine sl.command;
       sl.desc_credit := false;
-      sl.owed := 0;
+      sl.desc_owed := 0;
       sl.part_valid := false;
       undefine sl.part;
       sl.buffered := 0;
       undefine sl.buffer;
       sl.part_credit := false;
-      sl.register_valid := false;
-      undefine sl.register;
-      sl.taken := 0;
-      sl.entered := 0;
+      sl.part_owed := 0;
+      sl.header_valid := false;
+      undefine sl.header;
+      sl.next_valid := false;
       sl.data_left := 0;
+      sl.taken := 0;
+      sl.ended := 0;
     end;
     alias sc: s.script[k] do
       sc.commands := 0;
@@ -275,7 +278,7 @@ begin
 end;
 
 -- software keeps to its script and sends no FLUSH(c) that its remaining partials cannot fill
-function desc_allowed(desc_in: 0..10): boolean;
+function desc_allowed(desc_in: 0..5): boolean;
 var
   kind: 0..4;
   extra: 0..MAX_COUNT;
@@ -311,31 +314,65 @@ begin
   return s.part_data_left = 0 & s.script[part_in - 1].partials < partials_of(part_in - 1);
 end;
 
-function bit(mask: 0..3; k: slice_t): boolean;
+function chosen_for(choice: boolean; k: slice_t): boolean;
 begin
-  return (k = 0 & mask % 2 = 1) | (k = 1 & mask >= 2);
+  return choice & k = 0;
+end;
+
+function buffer_headers(sl: slice_rec): 0..PART_SLOTS;
+var
+  total: 0..PART_SLOTS;
+begin
+  total := 0;
+  for i: 0..PART_SLOTS-1 do
+    if i < sl.buffered & sl.buffer[i].header then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+-- A header of the command's set can still be in the header register, the buffer or the port
+-- register. Behind a header register that holds a later set's header, every header is later too.
+function set_pending(sl: slice_rec): boolean;
+begin
+  if sl.header_valid then
+    return in_place(sl.header.number, sl.ended);
+  end;
+  return (buffer_headers(sl) > 0 & MUTATION != 6) | (sl.part_valid & sl.part.header);
 end;
 
 function end_allowed(sl: slice_rec): boolean;
 begin
-  return sl.register_valid & ahead(sl.taken, sl.register.n) = 0 & sl.data_left = 0;
+  return sl.commands > 0 & !set_pending(sl) & !sl.next_valid & sl.data_left = 0;
 end;
 
--- Descriptor offered: 0 none, else slice (in - 1) / 5 and kind (in - 1) % 5, which is PAGE,
+-- placement of the oldest command without a place, from the registered counts
+function placing(k: slice_t): boolean;
+begin
+  if s.placed[k] = s.queued[k] then
+    return false;
+  end;
+  alias q: s.queue[k][s.placed[k]] do
+    return (q.ahead = 0 | MUTATION = 2) & (!q.flush | s.since[k] >= q.count);
+  end;
+end;
+
+-- Only slice 0 gets descriptors. Descriptor offered: 0 none, else kind in - 1, which is PAGE,
 -- CLEAR or FLUSH(c) with c = kind - 2. Partial beat offered: 0 none, 1 and 2 a header of
--- slice 0 and 1, 3 the next data beat. Bit k of page_leaves and command_ends is slice k's.
+-- slice 0 and 1, 3 the next data beat. Slice 0's PAGE leaves or its command ends.
 ruleset
-  desc_in: 0..10;
+  desc_in: 0..5;
   part_in: 0..3;
-  page_leaves: 0..3;
-  command_ends: 0..3
+  page_leaves: boolean;
+  command_ends: boolean
 do
   rule "clock edge"
     (desc_in = 0 | s.desc.ready) & (part_in = 0 | s.part.ready)
     & desc_allowed(desc_in) & part_allowed(part_in)
     & forall k: slice_t do
-        (!bit(page_leaves, k) | s.slice[k].pages > 0)
-        & (!bit(command_ends, k) | end_allowed(s.slice[k]))
+        (!chosen_for(page_leaves, k) | s.slice[k].pages > 0)
+        & (!chosen_for(command_ends, k) | end_allowed(s.slice[k]))
       end
   ==>
   var
@@ -350,13 +387,20 @@ do
     chosen: 0..2;
     held: 0..2;
     filled: 0..PART_SLOTS;
-    freed: 0..3;
-    took: boolean;
+    events: 0..3;
+    popped: boolean;
+    direct: boolean;
     found: boolean;
     uncovered: partial_t;
-    e: 0..COMMANDS-1;
+    e: command_t;
     j: 0..COMMANDS-1;
     occupancy: 0..4;
+    place: array [slice_t] of boolean;
+    header_taken: array [slice_t] of boolean;
+    header_sent: array [slice_t] of boolean;
+    send: boolean;
+    arrival: boolean;
+    kind: kind_t;
   begin
     o := s;
 
@@ -424,23 +468,83 @@ do
       end;
     end;
 
-    -- placement, the oldest command without a place first
+    -- router: the head beat goes to its slice while the slice holds a credit, a header only
+    -- once the gap since the last header has passed
+    send := false;
     for k: slice_t do
-      if o.placed[k] < o.queued[k] then
-        alias q: o.queue[k][o.placed[k]] do
-          assert o.sent[k] - q.place >= -3 "count difference outside its stated range";
-          if (ahead(o.sent[k], q.place) >= 0 | MUTATION = 2)
-             & (!q.flush | ahead(o.sent[k], o.last_n[k]) >= q.count) then
-            s.queue[k][o.placed[k]].n := o.sent[k];
-            s.placed[k] := o.placed[k] + 1;
-            s.placed_total[k] := o.placed_total[k] + 1;
-            s.last_n[k] := o.sent[k];
+      place[k] := placing(k);
+      header_taken[k] := o.part.pin_valid & o.part.pin_new & o.part_pin.header & o.part_pin.slice = k;
+      header_sent[k] := false;
+      s.part_column_valid[k] := false;
+      undefine s.part_column[k];
+    end;
+    if o.part.held > 0 then
+      head := o.part_skid[0];
+      if o.part_credits[head.slice] > 0 & (!head.header | o.gap = 0) then
+        send := true;
+        s.part_credits[head.slice] := o.part_credits[head.slice] - 1;
+        if head.header then
+          head.number := o.placed_total[head.slice] + (place[head.slice] ? 1 : 0);
+          header_sent[head.slice] := true;
+        end;
+        s.part_column_valid[head.slice] := true;
+        s.part_column[head.slice] := head;
+      end;
+    end;
+    if send & head.header then
+      s.gap := HEADER_GAP - 1;
+    elsif o.gap > 0 then
+      s.gap := o.gap - 1;
+    end;
+
+    -- command order: counts of headers still in the router, placement and the queues
+    for k: slice_t do
+      if header_sent[k] then
+        assert o.routed[k] > 0 "count difference outside its stated range";
+      end;
+      if header_taken[k] & !header_sent[k] then
+        assert o.routed[k] < ROUTED_MAX "count difference outside its stated range";
+      end;
+      s.routed[k] := o.routed[k] + (header_taken[k] ? 1 : 0) - (header_sent[k] ? 1 : 0);
+
+      if place[k] then
+        s.placed[k] := o.placed[k] + 1;
+        s.placed_total[k] := o.placed_total[k] + 1;
+        s.since[k] := header_sent[k] ? 1 : 0;
+      elsif header_sent[k] & o.since[k] < MAX_COUNT then
+        s.since[k] := o.since[k] + 1;
+      end;
+
+      if header_sent[k] then
+        for i: 0..QUEUE-1 do
+          if i < o.queued[k] & o.queue[k][i].ahead > 0 then
+            s.queue[k][i].ahead := o.queue[k][i].ahead - 1;
           end;
         end;
       end;
     end;
 
-    -- dispatch, a placed command going ahead of the ingress head
+    -- a command enters its queue from the ingress pin register, or late from the head in variant 4
+    if o.desc.pin_valid & o.desc.pin_new & o.desc_pin.kind != DESC_PAGE & MUTATION != 4 then
+      alias k: o.desc_pin.slice do
+        assert o.queued[k] < QUEUE "command queue in the top overflows";
+        s.queue[k][o.queued[k]].flush := o.desc_pin.kind = DESC_FLUSH;
+        s.queue[k][o.queued[k]].count := o.desc_pin.count;
+        s.queue[k][o.queued[k]].ahead := s.routed[k];
+        s.queued[k] := o.queued[k] + 1;
+      end;
+    end;
+    if MUTATION = 4 & o.desc.held > 0 & o.desc_skid[0].kind != DESC_PAGE then
+      alias k: o.desc_skid[0].slice do
+        assert o.queued[k] < QUEUE "command queue in the top overflows";
+        s.queue[k][o.queued[k]].flush := o.desc_skid[0].kind = DESC_FLUSH;
+        s.queue[k][o.queued[k]].count := o.desc_skid[0].count;
+        s.queue[k][o.queued[k]].ahead := s.routed[k];
+        s.queued[k] := o.queued[k] + 1;
+      end;
+    end;
+
+    -- dispatch register: a placed command goes ahead of the ingress head, round robin
     if o.placed[o.pointer] > 0 & o.desc_credits[o.pointer] > 0 then
       chosen := o.pointer;
     elsif o.placed[1 - o.pointer] > 0 & o.desc_credits[1 - o.pointer] > 0 then
@@ -455,58 +559,41 @@ do
     if chosen != 2 then
       s.dispatch_valid := true;
       s.dispatch_slice := chosen;
-      s.dispatch.kind := o.queue[chosen][0].flush ? DESC_FLUSH : DESC_CLEAR;
-      s.dispatch.n := o.queue[chosen][0].n;
+      s.dispatch := o.queue[chosen][0].flush ? DESC_FLUSH : DESC_CLEAR;
       s.pointer := 1 - chosen;
       for i: 0..QUEUE-2 do
         s.queue[chosen][i] := s.queue[chosen][i + 1];
       end;
       undefine s.queue[chosen][QUEUE - 1];
-      s.queued[chosen] := o.queued[chosen] - 1;
+      s.queued[chosen] := s.queued[chosen] - 1;
       s.placed[chosen] := s.placed[chosen] - 1;
       s.desc_credits[chosen] := o.desc_credits[chosen] - 1;
-    elsif o.desc.held > 0 then
+    end;
+
+    -- The copy of a command is dropped at the head even while a placed command goes. A PAGE
+    -- needs two credits, so one always stays for the commands.
+    if o.desc.held > 0 then
       alias h: o.desc_skid[0] do
-        if h.kind = DESC_PAGE then
-          if o.desc_credits[h.slice] > 0 then
-            head_pop := true;
-            s.dispatch_valid := true;
-            s.dispatch_slice := h.slice;
-            s.dispatch.kind := DESC_PAGE;
-            s.dispatch.n := 0;
-            s.desc_credits[h.slice] := o.desc_credits[h.slice] - 1;
-          end;
-        else
-          -- the copy of a command is dropped here, or enters its queue late in variant 4
+        if h.kind != DESC_PAGE then
           head_pop := true;
-          if MUTATION = 4 then
-            assert s.queued[h.slice] < QUEUE "command queue in the top overflows";
-            s.queue[h.slice][s.queued[h.slice]].flush := h.kind = DESC_FLUSH;
-            s.queue[h.slice][s.queued[h.slice]].count := h.count;
-            s.queue[h.slice][s.queued[h.slice]].place := o.at_pins[h.slice]
-              + (o.part.pin_valid & o.part.pin_new & o.part_pin.header
-                 & o.part_pin.slice = h.slice ? 1 : 0);
-            s.queue[h.slice][s.queued[h.slice]].n := 0;
-            s.queued[h.slice] := s.queued[h.slice] + 1;
-          end;
+        elsif chosen = 2 & o.desc_credits[h.slice] >= 2 then
+          head_pop := true;
+          s.dispatch_valid := true;
+          s.dispatch_slice := h.slice;
+          s.dispatch := DESC_PAGE;
+          s.desc_credits[h.slice] := o.desc_credits[h.slice] - 1;
         end;
       end;
     end;
 
-    -- command from the ingress pin register into its slice's queue
-    if o.desc.pin_valid & o.desc.pin_new & o.desc_pin.kind != DESC_PAGE & MUTATION != 4 then
-      alias k: o.desc_pin.slice do
-        assert s.queued[k] < QUEUE "command queue in the top overflows";
-        s.queue[k][s.queued[k]].flush := o.desc_pin.kind = DESC_FLUSH;
-        s.queue[k][s.queued[k]].count := o.desc_pin.count;
-        s.queue[k][s.queued[k]].place := o.at_pins[k]
-          + (o.part.pin_valid & o.part.pin_new & o.part_pin.header & o.part_pin.slice = k ? 1 : 0);
-        s.queue[k][s.queued[k]].n := 0;
-        s.queued[k] := s.queued[k] + 1;
+    -- descriptor column registers
+    for k: slice_t do
+      s.desc_column_valid[k] := o.dispatch_valid & o.dispatch_slice = k;
+      if s.desc_column_valid[k] then
+        s.desc_column[k] := o.dispatch;
+      else
+        undefine s.desc_column[k];
       end;
-    end;
-    if o.part.pin_valid & o.part.pin_new & o.part_pin.header then
-      s.at_pins[o.part_pin.slice] := o.at_pins[o.part_pin.slice] + 1;
     end;
 
     -- descriptor pin register and skid buffer
@@ -540,32 +627,12 @@ do
       end;
     end;
 
-    -- partial router sends the head beat to its slice while the slice holds a credit
-    head_pop := false;
-    for k: slice_t do
-      s.slice[k].part_valid := false;
-      undefine s.slice[k].part;
-    end;
-    if o.part.held > 0 then
-      head := o.part_skid[0];
-      if o.part_credits[head.slice] > 0 then
-        head_pop := true;
-        s.part_credits[head.slice] := o.part_credits[head.slice] - 1;
-        if head.header then
-          head.number := s.placed_total[head.slice];
-          s.sent[head.slice] := o.sent[head.slice] + 1;
-        end;
-        s.slice[head.slice].part_valid := true;
-        s.slice[head.slice].part := head;
-      end;
-    end;
-
     -- partial pin register and skid buffer
-    push := o.part.pin_valid & (o.part.held != 2 | head_pop);
-    occupancy := (o.part.pin_valid ? 1 : 0) + o.part.held + (o.part.ready ? 1 : 0) - (head_pop ? 1 : 0);
+    push := o.part.pin_valid & (o.part.held != 2 | send);
+    occupancy := (o.part.pin_valid ? 1 : 0) + o.part.held + (o.part.ready ? 1 : 0) - (send ? 1 : 0);
     s.part.ready := occupancy <= 2;
     held := o.part.held;
-    if head_pop then
+    if send then
       if held = 2 then
         s.part_skid[0] := o.part_skid[1];
       end;
@@ -602,9 +669,25 @@ do
       end;
 
       alias sl: s.slice[k]; ol: o.slice[k] do
-        -- command end
-        if bit(command_ends, k) then
-          e := ol.entered - 1;
+        -- port registers
+        sl.desc_valid := o.desc_column_valid[k];
+        undefine sl.desc;
+        if sl.desc_valid then
+          sl.desc := o.desc_column[k];
+        end;
+        sl.part_valid := o.part_column_valid[k];
+        undefine sl.part;
+        if sl.part_valid then
+          sl.part := o.part_column[k];
+        end;
+        if ol.part_valid & ol.part.header then
+          assert ol.part.number >= ol.ended "header arrives after the command of its set has ended";
+        end;
+
+        -- command end, with the set the pin order gives
+        events := ol.desc_owed;
+        if chosen_for(command_ends, k) then
+          e := ol.ended;
           alias sc: o.script[k] do
             assert sc.need[e] = 0
                    & forall i: 0..PARTIALS-1 do
@@ -612,79 +695,91 @@ do
                      end
               "flush or clear ends with a set other than the pin order gives";
           end;
-          sl.register_valid := false;
-          undefine sl.register;
-        end;
-
-        -- descriptor queues and the command register
-        freed := 0;
-        if bit(page_leaves, k) then
-          sl.pages := ol.pages - 1;
-          freed := freed + 1;
-        end;
-        if ol.commands > 0 & !ol.register_valid then
-          sl.register_valid := true;
-          sl.register := ol.command[0];
+          sl.ended := ol.ended + 1;
           if DESC_CREDITS > 1 then
             for i: 0..DESC_CREDITS-2 do
-              sl.command[i] := ol.command[i + 1];
+              if i + 1 < ol.commands then
+                sl.command[i] := ol.command[i + 1];
+              end;
             end;
           end;
           undefine sl.command[DESC_CREDITS - 1];
           sl.commands := ol.commands - 1;
-          sl.entered := ol.entered + 1;
-          freed := freed + 1;
+          events := events + 1;
         end;
-        if ol.desc_valid then
-          if ol.desc.kind = DESC_PAGE then
-            assert sl.pages + sl.commands < DESC_CREDITS "descriptor queue in the slice overflows";
+
+        -- PAGE queue and the command queue on the shared credits
+        if chosen_for(page_leaves, k) then
+          sl.pages := ol.pages - 1;
+          events := events + 1;
+        end;
+        -- commands into the queue, straight from the dispatch register in variant 7
+        if MUTATION = 7 then
+          arrival := o.dispatch_valid & o.dispatch_slice = k;
+          if arrival then
+            kind := o.dispatch;
+          end;
+        else
+          arrival := ol.desc_valid;
+          if arrival then
+            kind := ol.desc;
+          end;
+        end;
+        if arrival then
+          assert sl.pages + sl.commands < DESC_CREDITS "descriptor queue in the slice overflows";
+          if kind = DESC_PAGE then
             sl.pages := sl.pages + 1;
           else
-            assert sl.pages + sl.commands < DESC_CREDITS "descriptor queue in the slice overflows";
-            sl.command[sl.commands] := ol.desc;
+            sl.command[sl.commands] := kind;
             sl.commands := sl.commands + 1;
           end;
         end;
-        sl.desc_valid := o.dispatch_valid & o.dispatch_slice = k;
-        if sl.desc_valid then
-          sl.desc := o.dispatch;
-        else
-          undefine sl.desc;
-        end;
-        freed := freed + ol.owed;
-        sl.desc_credit := freed > 0;
-        if freed > 0 then
-          assert freed <= 2 "descriptor credit owed twice";
-          sl.owed := freed - 1;
+        assert events <= 2 "descriptor credit owed twice";
+        sl.desc_credit := events > 0;
+        if events > 0 then
+          sl.desc_owed := events - 1;
         end;
 
-        -- merge unit takes the head of its partial buffer
-        took := false;
+        -- header register, from the port register or the buffer head
+        direct := ol.part_valid & ol.part.header & !ol.header_valid & buffer_headers(ol) = 0;
+        popped := false;
+        if ol.header_valid & !ol.next_valid
+           & (in_place(ol.header.number, ol.ended) | MUTATION = 1) then
+          assert owner(o.script[k], ol.taken) = ol.ended
+            "partial merged into a set other than the pin order gives";
+          sl.taken := ol.taken + 1;
+          sl.header_valid := false;
+          undefine sl.header;
+          sl.next_valid := true;
+        end;
+        if ol.next_valid & ol.data_left = 0 then
+          sl.next_valid := false;
+          sl.data_left := DATA_BEATS;
+        end;
+        if direct then
+          sl.header_valid := true;
+          sl.header := ol.part;
+        end;
         if ol.buffered > 0 then
           alias h: ol.buffer[0] do
             if h.header then
-              if ol.data_left = 0
-                 & ((!ol.register_valid & (ahead(h.number, ol.entered) = 0 | MUTATION = 1))
-                    | (ol.register_valid & ahead(ol.taken, ol.register.n) != 0)) then
-                assert h.number - ol.entered >= -1 & h.number - ol.entered <= QUEUE + DESC_CREDITS
-                  "count difference outside its stated range";
-                assert !ol.register_valid | ol.register.n > ol.taken
-                  "count difference outside its stated range";
-                assert owner(o.script[k], ol.taken) = ol.entered - (ol.register_valid ? 1 : 0)
-                  "partial merged into a set other than the pin order gives";
-                sl.taken := ol.taken + 1;
-                sl.data_left := DATA_BEATS;
-                took := true;
+              if !ol.header_valid then
+                sl.header_valid := true;
+                sl.header := h;
+                popped := true;
               end;
-            else
-              assert ol.data_left > 0 "data beat without its header";
+            elsif ol.data_left > 0 then
               sl.data_left := ol.data_left - 1;
-              took := true;
+              popped := true;
+            else
+              assert ol.header_valid | ol.next_valid "data beat without its header";
             end;
           end;
         end;
+
+        -- partial buffer
         filled := ol.buffered;
-        if took then
+        if popped then
           if PART_SLOTS > 1 then
             for i: 0..PART_SLOTS-2 do
               if i + 1 < filled then
@@ -695,13 +790,20 @@ do
           undefine sl.buffer[filled - 1];
           filled := filled - 1;
         end;
-        if ol.part_valid then
+        if ol.part_valid & !direct then
           assert filled < PART_SLOTS "partial buffer overflows";
           sl.buffer[filled] := ol.part;
           filled := filled + 1;
         end;
         sl.buffered := filled;
-        sl.part_credit := took;
+
+        -- A pop and a header that skips the buffer free two slots, and the second credit is owed.
+        events := ol.part_owed + (popped ? 1 : 0) + (direct ? 1 : 0);
+        assert events <= 2 "partial credit owed twice";
+        sl.part_credit := events > 0;
+        if events > 0 then
+          sl.part_owed := events - 1;
+        end;
       end;
     end;
   end;
@@ -711,14 +813,16 @@ end;
 -- again and every other state without a move is reported as a deadlock.
 rule "scripts end and start again"
   !s.desc.pin_valid & s.desc.held = 0 & !s.dispatch_valid & !s.part.pin_valid & s.part.held = 0
+  & s.gap = 0
   & forall k: slice_t do
       s.script[k].commands = commands_of(k) & s.script[k].partials = partials_of(k)
       & s.script[k].pages = pages_of(k)
-      & s.queued[k] = 0 & !s.slice[k].desc_valid & s.slice[k].pages = 0 & s.slice[k].commands = 0
-      & !s.slice[k].register_valid & !s.slice[k].part_valid & s.slice[k].buffered = 0
-      & s.slice[k].data_left = 0 & s.slice[k].taken = partials_of(k)
-      & s.slice[k].entered = commands_of(k) & !s.slice[k].desc_credit & !s.slice[k].part_credit
-      & s.slice[k].owed = 0
+      & s.queued[k] = 0 & !s.desc_column_valid[k] & !s.part_column_valid[k]
+      & !s.slice[k].desc_valid & s.slice[k].pages = 0 & s.slice[k].commands = 0
+      & !s.slice[k].part_valid & s.slice[k].buffered = 0 & !s.slice[k].header_valid
+      & !s.slice[k].next_valid & s.slice[k].data_left = 0 & s.slice[k].taken = partials_of(k)
+      & s.slice[k].ended = commands_of(k) & !s.slice[k].desc_credit & !s.slice[k].part_credit
+      & s.slice[k].desc_owed = 0 & s.slice[k].part_owed = 0
     end
 ==>
   power_up();
