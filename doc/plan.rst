@@ -412,7 +412,7 @@ Half ownership, Leader and follower, and Drop window after a reset are the ones 
 timing facts are what the models fail without.
 
 ``make model`` runs all four with rumur, compiled with ``-O2 -mcx16`` and 4 threads, each under a limit of
-300 s (output in ``build/proto``). It then runs sixteen broken variants, and each must fail on the check
+300 s (output in ``build/proto``). It then runs eighteen broken variants, and each must fail on the check
 named in ``proto/Makefile``. The target fails if a model finds an error or does not finish in time, and
 if a variant passes or fails on another check. The run at commit c97842f gave these results, in 5 min 9 s for the whole target.
 
@@ -735,38 +735,48 @@ slice, the buffer sits once at the port and the spine loses its handshake. We th
 
 ``order.m`` follows the rules of section Command order edge by edge at the smallest size at which a
 command, its partials and another slice's partial collide. It has both links' pin registers and two-entry
-skid buffers with their registered ready, the top's command queue of each slice with its place P, the
-counts at the pins and sent, the placement and the N stamped into each header, the dispatch of placed
-commands ahead of the ingress head with the skid copy dropped there, and both credit loops. Each slice has
-its port registers, its PAGE and command queues on the shared descriptor credits (the second credit of a
-cycle owed), its partial buffer, the one-entry command register and the counts t and k with the take rule.
+skid buffers with their registered ready, and for each slice the top's count of headers still in the
+router, the command queue whose entries count the headers ahead of them, the count of headers since the
+last placement, the placement and the N stamped into each header. Placed commands go through the
+dispatch register ahead of the ingress head, where a command's copy is dropped, and a PAGE needs two
+descriptor credits. Both paths are followed register by register. A header goes from the router to the
+column register, the slice's port register and then the header register or the partial buffer. A command
+goes from placement to the dispatch register, the column register, the port register and the slice's
+command queue, whose head is the merge unit's command. The slice has both credit loops with their owed
+credits, the count k of ended commands and the take rule on N = k. The set rule is read as the merge unit
+reads it. While the header register holds a header of a later set, every header behind it is later too,
+so the buffer and the port register count only while the header register is empty.
+
 Software sends, at free times on both links, up to three FLUSH(c) (c from 0 to 2) or CLEAR descriptors,
 two partials and one PAGE to slice 0, and one partial to slice 1, which shares the in-order partial link.
-A PAGE leaves its slice at a free time and a command ends at a free time once t = n.
+A PAGE leaves its slice at a free time. A command ends at a free time once its set is complete and the
+merge unit has no partial in hand, which covers the time a FLUSH streams.
 
-A partial is a header and one data beat (16), a slice has 2 descriptor credits (4) and 2 partial slots
-(6), and the top's queue holds 3 commands (8) with ready falling at 1 (6), which keeps the margin of
-three descriptors taken after the queue is read. Counts are exact in the model, and every compare is made
-on 3-bit values that start one short of the wrap and is checked against the exact difference. A checker
-computes from the order at the pins the set of every FLUSH and CLEAR, by the rules of section
-Descriptors, flush and clear, and the model checks that every partial the merge unit takes and every set a
-command ends with are the ones the pin order gives. It also checks that no queue, buffer or pin register
-overflows and no credit is returned twice, that sent - P never falls below -3, that N - k and n - t stay in
-their ranges, and that the scripts always end (deadlock detection, with the end of the scripts starting
-them again).
+A partial is a header and one data beat (16 in the design), a slice has 2 descriptor credits (4) and 2
+partial slots (6), and the top's queue holds 3 commands (8) with ready falling at 1 (6). The router sends
+a header at least four cycles after the previous one, which stands for the 16 data beats. That keeps the
+ratio of the timing fact in section Command order (the paragraph on placing one command a cycle), since
+a queue of three is placed within three cycles. The count since the last placement is held at 2, the
+largest c. N and k are four bits wide and start one short of the wrap, and each compare is checked
+against the exact difference. A checker computes from the order at the pins the set of every FLUSH and
+CLEAR by the rules of section Descriptors, flush and clear. The model checks that every partial the merge
+unit takes and every set a command ends with are the ones the pin order gives. It also checks that no
+queue, buffer or pin register overflows, that no credit is returned twice, that the count of headers in
+the router stays within 0 to 3 and N - k within 0 to 12, that no header reaches the slice after its
+command has ended, and that the scripts always end (deadlock detection, with the end of the scripts
+starting them again).
 
-The model leaves out the header register and the overlap of a header with the previous partial's data
-(the merge unit takes a header once the data beat before it has gone), the owed partial credit, the column
-registers of the descriptor path, TABLE descriptors and head groups, resets, partials of the wrong length
-and STATUS. Slice 1 sends no command or PAGE. With one data beat and two slots, the credit loop keeps two
-headers of a slice at least four cycles apart. With four slots they can be two cycles apart, and a run
-with that change (slice 0 alone) fails on the set check in 14 edges, after software sent PAGE, FLUSH(1),
-a header with a CLEAR, a data beat with a second CLEAR, and the next header. The FLUSH waits for its header,
-the CLEARs are placed one a cycle after it, and the next header is sent before the second CLEAR is placed,
-so that CLEAR empties a partial that came after it at the pins. The rules of section Command order are
-therefore correct only while a slice's commands that are ready to be placed all take their place before the
-router sends the slice's next header. In the design a slice's headers are at least 17 cycles apart and a
-queue holds 8 commands, but the bound is not shown by a model at this size.
+The model leaves out the preparation and lane timing, which it folds into free times and a one-cycle
+hand-over from the header register, the PAGE path from the port register straight to the table, TABLE
+descriptors and head groups, resets, partials of the wrong length and STATUS. Slice 1 sends no command or
+PAGE. In the model a partial counts as issued in the cycle its last data beat leaves the buffer, which is
+earlier than in the design, so variant 6 may fail only because of that. A trial with the command path two
+edges shorter (variant 7, the queue fed straight from the dispatch register) found no error in 5,000,607
+states. The set rule watches the port register, which a header reaches two edges after it is sent, and
+placement reads a count of headers already sent, so a command placed at once after the last header of
+its set still finds that header in the slice. The three cycles of section Command order are therefore a
+margin, not a bound that the model reaches. A trial with headers three cycles apart and four partial
+slots was not run.
 
 .. list-table::
    :header-rows: 1
@@ -778,15 +788,12 @@ queue holds 8 commands, but the bound is not shown by a model at this size.
      - Time
    * - ``order``
      - no error (safety, deadlock)
-     - 2,128,928
-     - 108 s
-   * - ``order``, four commands to slice 0 (run once)
-     - undecided after 300 s, not a pass
-     -
-     -
-
-The run with four commands is the one in which the queue of three could overflow, so the margin of the
-ready rule is shown only by variant 3, which fails once ready no longer looks at the queue.
+     - 4,993,526
+     - 72 s
+   * - ``order``, command path two edges shorter (variant 7, run once)
+     - no error (safety, deadlock)
+     - 5,000,607
+     - 72 s
 
 .. list-table:: Broken variants
    :header-rows: 1
@@ -796,23 +803,31 @@ ready rule is shown only by variant 3, which fails once ready no longer looks at
      - Change
      - Fails on
    * - order 1
-     - The merge unit takes every partial while its command register is empty, whatever its N.
+     - The merge unit takes a partial whatever its N.
      - partial merged into a set other than the pin order gives
    * - order 2
-     - Placement ignores P.
+     - Placement ignores the count of headers ahead.
      - flush or clear ends with a set other than the pin order gives
    * - order 3
      - Ready ignores the top's queues, and slice 0 gets four commands.
      - command queue in the top overflows
    * - order 4
-     - Commands wait in the in-order ingress and enter the top's queue from its head.
+     - Commands enter the top's queue from the ingress head.
      - partial merged into a set other than the pin order gives
+   * - order 5
+     - Headers leave the router with no gap, and a slice has four partial slots.
+     - partial merged into a set other than the pin order gives
+   * - order 6
+     - The set rule ignores headers in the partial buffer.
+     - flush or clear ends with a set other than the pin order gives
 
-The figures are from ``make model`` with 4 threads at commit 64cdf64, in which ``messages``, ``fetch``
-and ``write`` gave the states of the tables above (``messages`` in 123 s). That run stopped at variant
-messages 3, which failed on "tag reused while its request is outstanding" rather than its own check,
-because with 4 threads the first error reported can differ from run to run. The target run again from
-there passed every remaining variant, messages 3 included, in 3 min 13 s.
+The figures are from ``make model`` with 4 threads from a clean build at commit cf1221e, except variant 7,
+which was run once by hand at the same commit. In that run ``messages``, ``fetch`` and ``write`` gave
+9,371,352, 242,927 and 250,362 states in 138 s, 15 s and 11 s. The target stopped after 4 min 49 s at
+variant messages 3, which failed on "tag reused while its request is outstanding" rather than its own check,
+as in the run at commit 64cdf64, because with 4 threads the first error reported can differ from run to
+run. The target run again from there passed every remaining variant, messages 3 included, in 4 min 22 s.
+The whole target therefore did not pass in one run.
 
 Write path model
 ~~~~~~~~~~~~~~~~
