@@ -920,8 +920,10 @@ header's N equals k. A partial placed after a command therefore waits until the 
 merge unit and ended, however long the command took on its way. A command needs no count of its own, since
 it reaches the slice at least three cycles after the last header of its set: placing reads the count of
 headers sent, and the dispatch, column and port registers and the queue take four edges, against the column
-and port registers and the buffer's two for a header. So the set is complete once no header with N = k
-waits in the header register, and no header waits in the partial buffer or the port register. A FLUSH then
+and port registers and the buffer's two for a header. So the set is complete once the header register holds
+a header with another N, or, with the header register empty, no header waits in the partial buffer or the
+port register. (The order model finds the rule safe with the command path two edges shorter as well, since a
+header is in the port register two edges after the router sends it.) A FLUSH then
 streams once the last word of the set has issued to the lanes, and a CLEAR empties the state once the lanes
 have written back. A simulation assertion stops the simulation if a header arrives after the command of
 its set has ended.
