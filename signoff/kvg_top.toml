@@ -21,10 +21,10 @@ gds = "$build/kvg_top/final.gds"
 
 # Flat timing: a branch of the slice's clock tree built of the smallest buffer, so its flops clock late. The
 # branch's buffer is found by its tree position, since its number follows the synthesized netlist. Release
-# 3.1's slice tree has a fourth level of branches under the core gate, which the position names.
+# 4.3's slice tree has a fifth level of branches under the core gate, which the position names.
 [[fault]]
 name = "slice_clock_branch_downsized"
-build = '''sed -i 's/^ BUFx12f_ASAP7_75t_L \(clkbuf_4_4__f__[0-9]*_\) / BUFx2_ASAP7_75t_L \1 /' build/checks/inputs/kvg_slice/layout/final.v && grep -q ' BUFx2_ASAP7_75t_L clkbuf_4_4__f__' build/checks/inputs/kvg_slice/layout/final.v'''
+build = '''sed -i 's/^ BUFx12f_ASAP7_75t_L \(clkbuf_5_4__f__[0-9]*_\) / BUFx2_ASAP7_75t_L \1 /' build/checks/inputs/kvg_slice/layout/final.v && grep -q ' BUFx2_ASAP7_75t_L clkbuf_5_4__f__' build/checks/inputs/kvg_slice/layout/final.v'''
 command = "make --no-print-directory check-flat CHECK_RUNS=build/checks/inputs"
 says = "FAIL: hold misses by"
 release = true
