@@ -399,8 +399,8 @@ queued but not yet accepted by the fabric are lost. Software sends its pages aga
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Three Murphi models in ``proto/`` check the read protocol and the write path, each at the smallest size at
-which requests collide. The first two are about reads.
+Four Murphi models in ``proto/`` check the read protocol, the write path and the command order, each at
+the smallest size at which requests collide. The first two are about reads.
 ``messages.m`` has a leader and a follower, two halves, pages of 2 requests of 2 beats, a fabric that
 returns any outstanding request's next beat, the lagging ``grp_half_free``, and a core reset with requests
 outstanding. ``fetch.m`` follows the leader's and the follower's pipelines edge by edge with their queues,
@@ -411,8 +411,8 @@ lands, that the table port is used once an edge, and that the group always retur
 Half ownership, Leader and follower, and Drop window after a reset are the ones the models needed, and the two
 timing facts are what the models fail without.
 
-``make model`` runs all three with rumur, compiled with ``-O2 -mcx16`` and 4 threads, each under a limit of
-300 s (output in ``build/proto``). It then runs twelve broken variants, and each must fail on the check
+``make model`` runs all four with rumur, compiled with ``-O2 -mcx16`` and 4 threads, each under a limit of
+300 s (output in ``build/proto``). It then runs eighteen broken variants, and each must fail on the check
 named in ``proto/Makefile``. The target fails if a model finds an error or does not finish in time, and
 if a variant passes or fails on another check. The run at commit c97842f gave these results, in 5 min 9 s for the whole target.
 
@@ -733,6 +733,102 @@ lending rule in each column and still halves a slice whose neighbour writes. Gra
 longer, which costs a few cycles on the first beat of each stream, but the loop is the same for every
 slice, the buffer sits once at the port and the spine loses its handshake. We therefore build the third.
 
+``order.m`` follows the rules of section Command order edge by edge at the smallest size at which a
+command, its partials and another slice's partial collide. It has both links' pin registers and two-entry
+skid buffers with their registered ready, and for each slice the top's count of headers still in the
+router, the command queue whose entries count the headers ahead of them, the count of headers since the
+last placement, the placement and the N stamped into each header. Placed commands go through the
+dispatch register ahead of the ingress head, where a command's copy is dropped, and a PAGE needs two
+descriptor credits. Both paths are followed register by register. A header goes from the router to the
+column register, the slice's port register and then the header register or the partial buffer. A command
+goes from placement to the dispatch register, the column register, the port register and the slice's
+command queue, whose head is the merge unit's command. The slice has both credit loops with their owed
+credits, the count k of ended commands and the take rule on N = k. The set rule is read as the merge unit
+reads it. While the header register holds a header of a later set, every header behind it is later too,
+so the buffer and the port register count only while the header register is empty.
+
+Software sends, at free times on both links, up to three FLUSH(c) (c from 0 to 2) or CLEAR descriptors,
+two partials and one PAGE to slice 0, and one partial to slice 1, which shares the in-order partial link.
+A PAGE leaves its slice at a free time. A command ends at a free time once its set is complete and the
+merge unit has no partial in hand, which covers the time a FLUSH streams.
+
+A partial is a header and one data beat (16 in the design), a slice has 2 descriptor credits (4) and 2
+partial slots (6), and the top's queue holds 3 commands (8) with ready falling at 1 (6). The router sends
+a header at least four cycles after the previous one, which stands for the 16 data beats. That keeps the
+ratio of the timing fact in section Command order (the paragraph on placing one command a cycle), since
+a queue of three is placed within three cycles. The count since the last placement is held at 2, the
+largest c. N and k are four bits wide and start one short of the wrap, and each compare is checked
+against the exact difference. A checker computes from the order at the pins the set of every FLUSH and
+CLEAR by the rules of section Descriptors, flush and clear. The model checks that every partial the merge
+unit takes and every set a command ends with are the ones the pin order gives. It also checks that no
+queue, buffer or pin register overflows, that no credit is returned twice, that the count of headers in
+the router stays within 0 to 3 and N - k within 0 to 12, that no header reaches the slice after its
+command has ended, and that the scripts always end (deadlock detection, with the end of the scripts
+starting them again).
+
+The model leaves out the preparation and lane timing, which it folds into free times and a one-cycle
+hand-over from the header register, the PAGE path from the port register straight to the table, TABLE
+descriptors and head groups, resets, partials of the wrong length and STATUS. Slice 1 sends no command or
+PAGE. In the model a partial counts as issued in the cycle its last data beat leaves the buffer, which is
+earlier than in the design, so variant 6 may fail only because of that. A trial with the command path two
+edges shorter (variant 7, the queue fed straight from the dispatch register) found no error in 5,000,607
+states. The set rule watches the port register, which a header reaches two edges after it is sent, and
+placement reads a count of headers already sent, so a command placed at once after the last header of
+its set still finds that header in the slice. The three cycles of section Command order are therefore a
+margin, not a bound that the model reaches. A trial with headers three cycles apart and four partial
+slots was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Model
+     - Result
+     - States
+     - Time
+   * - ``order``
+     - no error (safety, deadlock)
+     - 4,993,526
+     - 72 s
+   * - ``order``, command path two edges shorter (variant 7, run once)
+     - no error (safety, deadlock)
+     - 5,000,607
+     - 72 s
+
+.. list-table:: Broken variants
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Variant
+     - Change
+     - Fails on
+   * - order 1
+     - The merge unit takes a partial whatever its N.
+     - partial merged into a set other than the pin order gives
+   * - order 2
+     - Placement ignores the count of headers ahead.
+     - flush or clear ends with a set other than the pin order gives
+   * - order 3
+     - Ready ignores the top's queues, and slice 0 gets four commands.
+     - command queue in the top overflows
+   * - order 4
+     - Commands enter the top's queue from the ingress head.
+     - partial merged into a set other than the pin order gives
+   * - order 5
+     - Headers leave the router with no gap, and a slice has four partial slots.
+     - partial merged into a set other than the pin order gives
+   * - order 6
+     - The set rule ignores headers in the partial buffer.
+     - flush or clear ends with a set other than the pin order gives
+
+The figures are from ``make model`` with 4 threads from a clean build at commit cf1221e, except variant 7,
+which was run once by hand at the same commit. In that run ``messages``, ``fetch`` and ``write`` gave
+9,371,352, 242,927 and 250,362 states in 138 s, 15 s and 11 s. The target stopped after 4 min 49 s at
+variant messages 3, which failed on "tag reused while its request is outstanding" rather than its own check,
+as in the run at commit 64cdf64, because with 4 threads the first error reported can differ from run to
+run. The target run again from there passed every remaining variant, messages 3 included, in 4 min 22 s.
+The whole target therefore did not pass in one run.
+
 Write path model
 ~~~~~~~~~~~~~~~~
 
@@ -798,6 +894,16 @@ placing cycle on falls after the command. A slice's commands are placed in order
 the router sends a header it writes into bits [75:72] the number of the slice's commands placed before it
 (N, modulo 16, counting one placed in the same cycle). Those bits are ignored at the pins.
 
+Placing one command a cycle is enough only because of a timing fact. A header sent for the slice can make
+several commands ready at once, for instance FLUSH(1) followed by two CLEAR descriptors taken while the
+partial's data beats still pass, and every one of them must be placed before the slice's next header leaves
+the router, or that header would land in front of a command that came before it at the pins. The queue holds
+at most eight commands, so such a chain is placed within eight cycles, and a slice's headers leave the
+router at least 17 cycles apart, because each is followed by its 16 data beats. The order model found the
+trace with headers two cycles apart (section Protocol models), and a simulation assertion stops the
+simulation if a header is sent while a command ready behind the one being placed waits. After a partial
+with too few data beats the fact no longer holds, like the rest of that slice's results.
+
 Placed commands go to the slice in order through the ingress's dispatch register, one a cycle, round robin
 over the slices that hold a descriptor credit. A command goes ahead of the descriptor at the head of the
 ingress, which waits a cycle. PAGE and TABLE go to a slice only while it holds two credits or more, so one of
@@ -814,8 +920,10 @@ header's N equals k. A partial placed after a command therefore waits until the 
 merge unit and ended, however long the command took on its way. A command needs no count of its own, since
 it reaches the slice at least three cycles after the last header of its set: placing reads the count of
 headers sent, and the dispatch, column and port registers and the queue take four edges, against the column
-and port registers and the buffer's two for a header. So the set is complete once no header with N = k
-waits in the header register, and no header waits in the partial buffer or the port register. A FLUSH then
+and port registers and the buffer's two for a header. So the set is complete once the header register holds
+a header with another N, or, with the header register empty, no header waits in the partial buffer or the
+port register. (The order model finds the rule safe with the command path two edges shorter as well, since a
+header is in the port register two edges after the router sends it.) A FLUSH then
 streams once the last word of the set has issued to the lanes, and a CLEAR empties the state once the lanes
 have written back. A simulation assertion stops the simulation if a header arrives after the command of
 its set has ended.
