@@ -115,7 +115,7 @@ checks each LEF against its GDS and both against the level's pin map (section Ou
        it takes the port clock latency of section Port timing instead.
 
 The views are those of the layout that was built, and a layout closed at 1.111 ns serves both speed grades.
-A timing model holds the arcs of the layout, not the period, so release 4.2's GDS, LEF, Liberty, netlists and
+A timing model holds the arcs of the layout, not the period, so release 4.3's GDS, LEF, Liberty, netlists and
 SPEF are the same for either grade, and only the period in the SDCs differs. Each SDC of the hand-off begins
 by setting ``KVG_PERIOD_PS``, which the functional constraints read, to the period of ``HANDOFF_GRADE``
 (the built grade by default). ``make handoff HANDOFF_GRADE=800 HANDOFF_DIR=build/handoff-800`` on the same
@@ -130,14 +130,18 @@ build gives the 800 MHz SDCs with the same views.
      - SDC period
      - Signed off
    * - 900 MHz
-     - release 4.2 (``make handoff``)
+     - release 4.3 (``make handoff``)
      - 1111 ps
-     - both levels at 1.111 ns (Runs, records 044 and 045)
+     - both levels at 1.111 ns (Runs, records 047 and 048)
    * - 800 MHz
-     - release 4.2, the same files
+     - release 4.3, the same files
      - 1250 ps (``HANDOFF_GRADE=800``)
-     - the timing group of both levels at 1.25 ns on the same layouts: slice +125.9 ps, engine +192.0 ps
-       of setup (Runs, record 045)
+     - the timing group of both levels at 1.25 ns on the same layouts: slice +126.8 ps, engine +189.4 ps
+       of setup (Runs, record 047)
+   * - 900 and 800 MHz, release 4.2
+     - release 4.2's own build, from commit 621690d
+     - 1111 or 1250 ps
+     - both levels at 1.111 ns, and the timing group at 1.25 ns (Runs, records 044 and 045)
    * - 900 and 800 MHz, release 3.0
      - release 3.0's own build, from commit d661fae
      - 1111 or 1250 ps
@@ -341,7 +345,7 @@ Scan
 
 Scan is full scan with muxed scan flops and no lockup latches, and every chain stays in one clock domain.
 ``scan_en`` high selects shift and opens every clock gate. The engine has 41 chains, and the longest one
-sets the shift length of a pattern, 1,489 cycles.
+sets the shift length of a pattern, 1,492 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -354,15 +358,15 @@ sets the shift length of a pattern, 1,489 cycles.
    * - 4s + k (s = 0 to 7, k = 0 to 3)
      - ``clk``
      - Chain k of slice s, wired straight through the top.
-     - 1,488 (k = 0, 2), 1,489 (k = 1, 3)
+     - 1,491 (k = 0, 1, 2), 1,492 (k = 3)
    * - 32
      - ``clk``
      - The top's core chain of strip 1 of 8, the westmost.
-     - 1,135
+     - 1,213
    * - 33
      - ``clk``
      - Core chain, strip 2.
-     - 1,136
+     - 1,214
    * - 34
      - ``ring_clk``
      - The top's ring chain.
@@ -370,32 +374,32 @@ sets the shift length of a pattern, 1,489 cycles.
    * - 35
      - ``clk``
      - Core chain, strip 3.
-     - 1,135
+     - 1,213
    * - 36
      - ``clk``
      - Core chain, strip 4.
-     - 1,136
+     - 1,214
    * - 37
      - ``clk``
      - Core chain, strip 5.
-     - 1,136
+     - 1,214
    * - 38
      - ``clk``
      - Core chain, strip 6.
-     - 1,135
+     - 1,213
    * - 39
      - ``clk``
      - Core chain, strip 7.
-     - 1,136
+     - 1,214
    * - 40
      - ``clk``
      - Core chain, strip 8, the eastmost.
-     - 1,136
+     - 1,214
 
 The chains are stitched by location after global placement, and the RTL ties ``scan_out`` to 0 until
 then. Every flop of both levels is a scan flop on a chain, the eight registers of the core down flag included.
-The lengths are those of the routed netlists of both levels, which the project's scan shift check traced and
-shifted without a wrong or unknown bit in Runs, record 027 (release 3.1). The spare flops are on no chain. The clock stage orders each of the top's chains again by clock leaf but keeps its flops and its
+The lengths are those of release 4.3's routed netlists of both levels, which the project's scan shift check
+traced and shifted without a wrong or unknown bit (Runs, record 047). The spare flops are on no chain. The clock stage orders each of the top's chains again by clock leaf but keeps its flops and its
 ends. No chain ends on a synchronizer's first stage.
 
 Bits 35 to 40 were added after the RTL freeze, when the top's two core chains of 5,823 flops each were split
@@ -417,8 +421,8 @@ The port clock latency of a clock is the mean arrival at the engine's own regist
 FF on the sign-off's extraction, and prints the table below with the spread of the port registers. The
 sign-off extracts each level once, with the kit's one set of extraction rules, and its TT and FF parasitics
 are copies of that extraction, so the three rows differ only in the cells' Liberty. The figures are that
-target's on release 4.1's layout (Runs, record 039, layouts of commit 5bf2e8b), and release 4.2's layout gave
-the same (Runs, record 044), with release 4.0's (Runs, record 032) beside them. The latency is a property of the layout, not of the period, so an engine used at
+target's on release 4.3's layout (Runs, record 047, layouts of commit f3c061e), with release 4.1's (Runs,
+record 039), which release 4.2's layout gave as well (Runs, record 044), beside them. The latency is a property of the layout, not of the period, so an engine used at
 800 MHz has the figures of its layout.
 
 .. list-table:: Port clock latency
@@ -426,28 +430,28 @@ the same (Runs, record 044), with release 4.0's (Runs, record 032) beside them. 
    :widths: 20 20 20 20 20
 
    * - Corner
-     - ``clk``, ps, release 4.1 (9,085 registers)
-     - ``ring_clk``, ps, release 4.1 (358 registers)
-     - ``clk``, ps, release 4.0
-     - ``ring_clk``, ps, release 4.0
+     - ``clk``, ps, release 4.3 (9,709 registers)
+     - ``ring_clk``, ps, release 4.3 (358 registers)
+     - ``clk``, ps, releases 4.1 and 4.2 (9,085 registers)
+     - ``ring_clk``, ps, releases 4.1 and 4.2
    * - SS
+     - 428.2
+     - 152.0
      - 418.9
      - 154.9
-     - 418.1
-     - 150.7
    * - TT
+     - 322.6
+     - 107.5
      - 315.4
      - 110.0
-     - 314.2
-     - 107.0
    * - FF
+     - 263.6
+     - 83.5
      - 257.8
      - 85.7
-     - 256.5
-     - 83.5
 
-In release 4.1 the engine's registers on port paths lie within 14 ps of the ``clk`` figure at every corner
-(from 12.7 ps before to 13.6 ps after it at SS). Release 4.0's shorter spine and trunk took about 15 ps off
+In release 4.3 the engine's registers on port paths lie from 14.7 ps before to 25.7 ps after the ``clk``
+figure at SS (release 4.1 within 14 ps at every corner), inside the port check's 5% of the period. Release 4.0's shorter spine and trunk took about 15 ps off
 release 3.1's latency at SS. On ``ring_clk`` they spread from 88 ps before to 11 ps after it at SS,
 because some of the ring node's registers, such as that of ``ring_out_valid``, take the clock ahead of the
 node's clock gate.
@@ -629,8 +633,8 @@ Limitations
 -----------
 
 Everything above is built by make from the repository. These limitations stay, each with its figure.
-The sign-off and the project's own checks report nothing open for release 4.2's layout (runs/044, and
-the release runs of runs/045), and ``signoff/pending`` is empty.
+The sign-off and the project's own checks report nothing open for release 4.3's layout (runs/047, and
+the release runs of runs/048), and ``signoff/pending`` is empty.
 
 .. list-table::
    :header-rows: 1
@@ -666,12 +670,13 @@ the release runs of runs/045), and ``signoff/pending`` is empty.
        (runs/027, runs/028).
    * - Revision
      - The ID register reads 0x4B564701 in releases 1.0 to 4.0, so software cannot tell these parts apart by
-       it; only the outline (section Outline and pins) differs between 3.1 and 4.0. Release 4.1 reads
-       0x4B564702.
+       it; only the outline (section Outline and pins) differs between 3.1 and 4.0. Releases 4.1 and 4.2
+       read 0x4B564702, and release 4.3 reads 0x4B564704.
      - ``make check-spares`` and ``make check-revision`` read 0x02 drawn and in the RTL, with the loads of
-       each bit as synthesized (release 4.1's clean build).
+       each bit as synthesized (release 4.1's clean build); 0x04 in release 4.3's (Runs, record 047).
    * - Decaps
      - The kit's Liberty has no decap, so the sign-off's power and drop checks do not count them; their
        capacitance and leakage come from the kit's transistor models. No dynamic drop analysis was run, so
        their effect on supply noise is not measured. No LVS deck compares their devices.
-     - 42.0 pF and 0.20 uW a slice, 439.7 pF and 2.52 uW at the top at TT (``make decap-report``, runs/027).
+     - 42.0 pF and 0.20 uW a slice, 301.0 pF and 1.69 uW at the top at TT (``make decap-report``, runs/047;
+       439.7 pF at the top in release 3.1's larger die, runs/027).

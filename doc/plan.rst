@@ -2807,5 +2807,14 @@ From a clean checkout of commit 621690d, ``make signoff`` built both levels from
 sign-offs passed, and every own check passed, ``make check-pins`` among them (Runs, record 044). Every DEF,
 netlist, extraction and view equals release 4.1's, and the GDS of both levels equals it record by record but
 for the dates of writing, so release 4.2 shares release 4.1's base layers and revision 0x02. Release 2.0
-stays the 800 MHz reference, and releases 1.0, 1.1, 2.0, 3.0, 3.1, 4.0 and 4.1 are rebuilt from their own
-commits, as the README says. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.
+stays the 800 MHz reference, and releases 1.0, 1.1, 2.0, 3.0, 3.1, 4.0, 4.1 and 4.2 are rebuilt from their own
+commits, as the README says.
+
+Release 4.3 mends three faults of release 4.2's function in the RTL: FLUSH and CLEAR take their place among a
+slice's partials in the order of the pins (section Command order), the drop window with no beat ends at edge
+R + 1025, and an empty partial no longer writes the running maximum. From a clean checkout of commit f3c061e,
+``make signoff`` built both levels on new base layers with revision 0x04 and the pins of the maps, both whole
+sign-offs passed, and every own check passed (Runs, record 047). The slice keeps release 4.2's outline at
+51.8% utilization, its setup at SS is +49.6 ps and its hold at FF +3.8 ps, the engine's +50.4 ps and +8.0
+ps, and flat +47.4 ps and +7.9 ps. The spine's worst window reads 84.9% of M4 at the routing stage's first
+global route. In the RTL the scan outputs are tied to 0 and the layout flow stitches the chains.

@@ -124,7 +124,9 @@ patch the copy equals ``rtl/``.
    * - ``revision_03.patch``
      - Release 4.1
      - The ID register's revision field from 0x02 to 0x03 (``rtl/reg_file.sv``). It is the default of
-       ``METAL_ECO_PATCHES``.
+       ``METAL_ECO_PATCHES``. It applies only to the ``rtl/reg_file.sv`` of releases 4.1 and 4.2, so the
+       lists of runs/041 run from a checkout of commit 621690d (release 4.2's layouts, which are release
+       4.1's) on that commit's build. Release 4.3 has new base layers and needs none of these lists.
    * - ``revision_03_spine_buffer.txt``
      - Release 4.1
      - The engine's qualification change list: revision 0x03 by metal (bit 0 to its tie-high cell), and a
