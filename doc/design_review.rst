@@ -649,7 +649,7 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        speaks of FLUSH descriptors that have been taken, and the section says that ``desc_ready`` can stay
        low for other slices' work, so software that needs a FLUSH(c) to close a set of c lets the set's next
        partial onto the link only after the FLUSH has been taken.
-     - ``order`` (FLUSH descriptors held up after their handshake, in the ingress and in the slice)
+     - The order cases of run ``merge`` (``+test=order`` alone): FLUSH descriptors held up after their handshake, in the ingress and in the slice
    * - FO-2
      - medium
      - A placed command waited for a descriptor credit, which PAGE descriptors of its slice could hold for a
@@ -659,7 +659,7 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
      - PAGE and TABLE go to a slice only while it holds two credits, so one of the four always stays for
        FLUSH and CLEAR, and a placed command waits at most for the commands ahead of it. Table loads stream
        at three descriptors in five cycles.
-     - ``order`` (case A, FLUSH descriptors behind four PAGEs of their slice)
+     - The order cases of run ``merge``: case A, FLUSH descriptors behind four PAGEs of their slice
    * - FO-3
      - low
      - The test that a FLUSH(c) has seen c headers since the previous placement was written as a
@@ -667,14 +667,14 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        header and take it into the set.
      - The count of headers sent since the slice's last placement is four bits, held at 15, and compared
        with c (section Command order).
-     - ``order``
+     - The order cases of run ``merge`` (256 partials after a CLEAR, then FLUSH(1))
    * - FO-4
      - low
      - The documents left open whether a FLUSH or CLEAR waiting in the top keeps a HEAD_GROUP write that
        moves its slice from being taken, so two RTLs could differ and the bench could not tell.
      - A waiting command sets its slice's STATUS busy bit and leaves the ingress's bit alone. A slice is
        idle only with that bit low, so the write is refused meanwhile (interface notes, section Registers).
-     - ``order``
+     - The order cases of run ``merge`` (HEAD_GROUP write while a FLUSH waits)
    * - FO-5
      - none
      - The placement rule gives n = max(P, n_prev + c), with c = 0 for a CLEAR. FLUSH(1), FLUSH(1), p1, p2
@@ -683,7 +683,7 @@ are the bench's runs (``+test=NAME``); a run that does not pass yet is listed in
        flushes, and a header taken at the same edge as a command is counted in P and comes first. No fault.
      - None. The placement leaves out a header that the router sends in the placing cycle, as the section
        says.
-     - ``order`` (cases A, B and C); model ``order``
+     - The order cases of run ``merge`` (cases A, B and C, commands around a header); model ``order``
    * - FO-6
      - none
      - Can the two links wait for each other? Slice 0 holds six FLUSH(1) in the top waiting for their

@@ -965,7 +965,8 @@ Each data beat is four register-file words. A word is read, passes a lane's seve
 back nine cycles after its read, long before the next partial reads the same word. Back-to-back partials
 take 64 cycles each because the next header arrives, with six partial credits, while up to five data beats
 of the current partial still wait. The engine testbench's workload run measured 64 cycles a partial
-(``merge_cycles``, 85 cycles for one partial and 597 for nine).
+(``merge_cycles``, 91 cycles for one partial and 603 for nine in release 4.3, where each FLUSH reaches the
+merge unit through the top's command order, against 85 and 597 before).
 
 A data beat that leaves the buffer and a header that skips it in the same cycle free two slots, but the
 credit port carries one pulse a cycle, so the merge unit counts the second credit as owed and sends it in a

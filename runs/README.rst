@@ -544,3 +544,28 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - 150,503 die, 15,282 slice
+   * - `046 <046-order-faults.rst>`_
+     - 67a4484, 30ab636
+     - both
+     - release 4.2's three functional faults: the bench's order cases fail on release 4.2's RTL and pass on
+       release 4.3's (also with MERGE_LANES = 1); three forms of the RTL judged by flow runs (the first grew
+       the slice to the next outline; the third kept it and read 84.9% of M4 in the spine); each new
+       assertion seen failing
+     - +0.037 / +0.047 (flow)
+     - 0
+     - +0.006 / +0.008 (FF, flow)
+     - 2 gcells of M4 at the first global route, 0 after routing
+     - 0
+     - 150,503 die, 15,282 slice
+   * - `047 <047-clean-signoff.rst>`_
+     - f3c061e
+     - both
+     - release 4.3 from a clean checkout (71 min 57 s): SIGNOFF PASS kvg_slice (29) and kvg_top (30), CHECKS
+       PASS; revision 0x04, pins from the maps, slice outline kept; the same layouts at 1.25 ns (+126.8 and
+       +189.4 ps)
+     - +0.050 / +0.050
+     - 0
+     - +0.004 / +0.008 (FF)
+     - n/a
+     - 0
+     - 150,503 die, 15,282 slice
