@@ -569,3 +569,15 @@ clocks and the SRAMs' typical-only views, so every figure below is an estimate. 
      - n/a
      - 0
      - 150,503 die, 15,282 slice
+   * - `048 <048-release.rst>`_
+     - daf7806
+     - both
+     - release 4.3's release runs on the build of 047: SIGNOFF PASS kvg_slice (30) and kvg_top (31, faults 13
+       of 13); at 51fe7f9 the slice's planted fault had failed without the fault (a DEF missing from the
+       sign-off's copy); handoff; CI 12 min 45 s
+     - +0.050 / +0.050
+     - 0
+     - +0.004 / +0.008 (FF)
+     - n/a
+     - 0
+     - 150,503 die, 15,282 slice
