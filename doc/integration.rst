@@ -151,6 +151,9 @@ build gives the 800 MHz SDCs with the same views.
      - 1250 ps
      - both levels at 1.25 ns (Runs, records 021 and 022)
 
+The slice's margins in every grade are estimates on typical-only SRAM views with a 10% corner derate (section
+Limitations, row SRAM views). The engine's own margins pass no macro arc.
+
 The kit has one set of extraction rules, so each level has a single extraction, and its three SPEF files
 are the same file under each corner's name. The sign-off does the same. It extracts once, from its own
 export of the final database and with a resistance set on each via layer, and times SS, TT and FF on that
@@ -256,19 +259,19 @@ Clocks
 ``clk`` is the core clock, 1.111 ns in functional mode in the 900 MHz grade and 1.25 ns in the 800 MHz grade
 (specification, section Speed grades). ``ring_clk`` is the register ring's clock, 10 ns,
 asynchronous to ``clk``. In scan shift both run at 10 ns. The ``clk`` pin is on M7 at the centre of the
-south edge, and the engine's own tree takes it from there. Both clocks must run while either reset is
-asserted. The only paths between the two domains are the reset synchronizers and the ring crossing, whose
-request and acknowledge pass two-flop synchronizers while their data is held stable.
+south edge, and the engine's own tree takes it from there. ``clk`` must run during ``ring_rst_n``, and
+``ring_clk`` need not run during ``rst_n`` (section Resets). The only paths between the two domains are the
+reset synchronizers and the ring crossing, whose request and acknowledge pass two-flop synchronizers while
+their data is held stable.
 
 Resets
 ------
 
-``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted and released at any time,
-since each passes a two-flop synchronizer inside the engine. Each clears its own domain only, and both
-clocks must run while either reset is asserted. The chip needs no order between the two, neither when they
-are asserted nor when they are released, because the ring crossing waits for a low request on the core side
-and a low acknowledge on the ring side before it starts again. The lengths below are derived in the
-specification, section Resets.
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and may be asserted and released at any time, since
+each passes a two-flop synchronizer inside the engine. Each clears its own domain only. The chip needs no
+order between the two, neither when they are asserted nor when they are released, because the ring crossing
+waits for a low request on the core side and a low acknowledge on the ring side before it starts again. The
+lengths below are derived in the specification, section Resets.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -276,13 +279,13 @@ specification, section Resets.
 
    * - Reset
      - Asserted for at least
-     - While the other clock runs for at least
+     - The other clock
    * - ``rst_n``
-     - 8 ``clk`` cycles (10 ns)
-     - 1 ``ring_clk`` cycle
+     - 8 ``clk`` cycles and one ``ring_clk`` period (10 ns)
+     - ``ring_clk`` need not run
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (80 ns)
-     - 64 ``clk`` cycles
+     - ``clk`` runs for at least 64 cycles
 
 After ``rst_n`` the reset tree releases the slices first and the top's own units four cycles later.
 ``desc_ready``, ``part_ready`` and ``fab_rsp_ready`` stay low until the top leaves reset. Then every block
@@ -661,13 +664,22 @@ the release runs of runs/048), and ``signoff/pending`` is empty.
        reset.
      - The bench catches 93.3% of all mutants and 100% in control logic at each level (runs/024). The open
        gates show only in clock power, within the slice's idle power of 1.7% of full load (runs/024).
+   * - SRAM views
+     - The kit's views of ``fakeram_256x128``, ``fakeram7_256x32`` and ``fakeregfile_64x64`` are characterized
+       at the typical corner only (tt_1.0_25.0). The slice's constraints and the flat timing check time their
+       arcs at SS and FF from that view, 10% slower late and 10% faster early, so every setup and hold margin
+       of the slice and of the flat timing is an estimate. The engine's own sign-off times each slice by its
+       view, whose arcs all start or end at the slice's pin registers and pass no macro.
+     - Release 4.3, estimates: slice +49.6 ps setup at SS and +3.8 ps hold at FF, flat +47.4 and +7.9 ps,
+       slice +126.8 ps at 1.25 ns (Runs, record 047). Among the slice's worst setup paths are those from the
+       register file's read data.
    * - Spares
      - A fix in metal can use only the cells that a group holds. No spare flop has a reset pin, so a reset
        goes in as gates at D, and no fix can add an asynchronously reset register. A used spare flop must be
        stitched into a chain of its own clock domain, and each stitched flop inverts the chain's later bits.
        The spares cost the slice about 13 ps of setup against release 3.0's layout.
-     - Slice setup +45.4 ps at SS against +58.0 ps in release 3.0; the ECO stage's qualification on the engine
-       (runs/027, runs/028).
+     - Slice setup +45.4 ps at SS against +58.0 ps in release 3.0, estimates as in row SRAM views; the ECO
+       stage's qualification on the engine (runs/027, runs/028).
    * - Revision
      - The ID register reads 0x4B564701 in releases 1.0 to 4.0, so software cannot tell these parts apart by
        it; only the outline (section Outline and pins) differs between 3.1 and 4.0. Releases 4.1 and 4.2

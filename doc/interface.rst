@@ -403,6 +403,8 @@ Descriptor
      - PAGE: logical page index in [7:0], [31:8] must be 0. TABLE: the new entry. FLUSH: the number of
        partials to wait for in [3:0], [31:4] ignored. CLEAR: ignored.
 
+A field that the op does not use is ignored.
+
 A PAGE or TABLE goes to every member of its group, so every member holds the same table and steps through
 the same pages. A FLUSH or CLEAR goes to one slice. A bad descriptor (unknown op, a PAGE or TABLE for a
 group with no member, a PAGE with a nonzero payload[31:8]) is dropped and sets ERROR[8].
@@ -433,8 +435,8 @@ Block-table entry
      - ppage
      - Physical page.
 
-Every entry of a slice is invalid after a core reset and after an accepted head-group change that involves
-the slice.
+Every entry of a slice is invalid after a core reset and after an accepted HEAD_GROUP write that sweeps the
+slice (see Registers).
 
 Read request and response
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -665,7 +667,10 @@ bit.
      -
      - [7:0] slice s busy (its ``stat_busy``, or a FLUSH or CLEAR of it waiting in the top), [8] descriptor
        ingress busy, [9] soft reset in progress, [10] response drop
-       window active, [23:16] block table of slice s ready (no sweep running). Other bits 0.
+       window active, [23:16] block table of slice s ready (no sweep running). Other bits 0. A merge state
+       with no partial, command or flush in progress does not count, and a HEAD_GROUP write leaves it
+       unchanged. A follower counts a page from its first beat, so its bit can be low
+       between its lookup of the PAGE and that beat while the leader's requests are out.
    * - 0x010
      - ERROR
      - R/W1C
@@ -689,10 +694,11 @@ idle when its STATUS busy bit is low (its ``stat_busy``, and no FLUSH or CLEAR o
 and all four of its descriptor credits are home.
 
 A HEAD_GROUP write is taken only if the descriptor ingress is idle and every slice of the old and the new
-group of each slice that moves is idle. Otherwise it is answered with the error bit, sets ERROR[9] and
-changes nothing. A taken write that moves slices sweeps the block tables of all those slices invalid, so
-software reloads them, and starts each of those slices' next fill and next drain at half 0. A write of the current value is taken whenever the ingress is idle, and sweeps
-nothing.
+group of each slice that moves is idle. Otherwise it is answered with the error bit, sets ERROR[9] and changes
+nothing. A taken write sweeps the block table of every slice in the old or the new group of a moving slice
+invalid, whether that slice moves or not, and starts each such slice's next fill and next drain at half 0.
+Software then reloads the tables of every swept slice. A write of the current value is taken whenever the
+ingress is idle, and sweeps nothing.
 
 Soft reset
 ~~~~~~~~~~
@@ -793,7 +799,9 @@ order is free.
      - Refused (see Registers).
    * - HEAD_GROUP write and a descriptor sent at about the same time
      - Order free. Either the descriptor makes the ingress busy and the write is refused, or the write is
-       taken and the descriptor is decoded with the new groups.
+       taken and the descriptor is decoded with the new groups, or the descriptor is carried out with the
+       old groups before the write reaches the core, the write is then taken, and its sweep clears what a
+       TABLE wrote.
    * - PAGE or TABLE for a group with no member
      - Dropped, ERROR[8] set.
    * - Invalid-entry error and an ERROR clear in the same cycle

@@ -204,6 +204,14 @@ The two ports of a prefetch half never run in the same cycle. A half is written 
 FILLING and read only while it is DRAINING, so single-port SRAMs are enough. The clock gate of a half opens
 only in cycles that access it.
 
+The kit characterizes the three macros at the typical corner only (tt_1.0_25.0). The slice's constraints and
+the flat timing check therefore time their arcs at SS and FF from that view, 10% slower late and 10% faster
+early, as the sign-off asks of an instance with only a typical view. Every setup and hold margin of the slice
+and of the flat timing in this document, of any release or trial, is an estimate on typical-only SRAM views
+with a 10% corner derate, and some of the slice's worst setup paths start at the register file's read data in
+release 4.3. The engine's own timing takes each slice by its view, whose arcs all start or end at the slice's
+pin registers, so its margins pass no macro arc.
+
 Merge arithmetic
 ----------------
 
@@ -990,15 +998,16 @@ simulation when ``part_last`` is not on the sixteenth data beat.
 Block-table sweep
 -----------------
 
-After every core reset, and after an accepted HEAD_GROUP write that involves the slice, the block table
-writes every entry invalid, one a cycle for 256 cycles. ``stat_ready`` is low meanwhile and STATUS[23:16]
-shows it. Descriptors still arrive into the four-entry queue while credits last, but no PAGE or TABLE leaves
-it until the sweep ends, so no lookup can see an old entry. FLUSH and CLEAR do not wait for the sweep. A HEAD_GROUP write is taken only when every affected
-slice is idle, so the sweep never meets a page in flight. Software then reloads the tables of the slices
-that moved.
+After every core reset, and after an accepted HEAD_GROUP write that sweeps the slice, the block table writes
+every entry invalid, one a cycle for 256 cycles. A taken write sweeps every slice in the old or the new group
+of a moving slice, whether that slice moves or not. ``stat_ready`` is low meanwhile and STATUS[23:16] shows
+it. Descriptors still arrive into the four-entry queue while credits last, but no PAGE or TABLE leaves it
+until the sweep ends, so no lookup can see an old entry. FLUSH and CLEAR do not wait for the sweep. A
+HEAD_GROUP write is taken only when every slice that it sweeps is idle, so the sweep never meets a page in
+flight. Software then reloads the tables of every swept slice.
 
-The sweep pulse of a group change also restarts the fill half and the drain half of every affected slice
-at half 0. Without that, a new leader could fill its next half while a member that had drained an odd
+The sweep pulse of a group change also restarts the fill half and the drain half of every swept slice at
+half 0. Without that, a new leader could fill its next half while a member that had drained an odd
 number of pages waited on the other half, and the group's first page would never come out.
 
 Register ring
@@ -1080,17 +1089,18 @@ Minimum lengths
    * - Reset
      - In its own clock
      - In the other clock
-     - Both clocks must run
+     - Clocks during the reset
    * - ``rst_n``
      - 8 ``clk`` cycles (10 ns at 800 MHz, 8.9 ns at 900 MHz)
-     - 1 ``ring_clk`` cycle
+     - 1 ``ring_clk`` period (10 ns)
      - ``ring_clk`` need not run during the reset. The node serves local accesses again only once
        ``ring_clk`` has run two to five cycles after the hard reset ends, since the core down flag falls only
        after the node has seen it.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (80 ns)
      - 64 ``clk`` cycles
-     - The core side drops its acknowledge within 6 ``clk`` cycles of the request falling.
+     - ``clk`` must run. The core side drops its acknowledge within 6 ``clk`` cycles of the request
+       falling.
    * - soft reset
      - exactly 8 ``clk`` cycles at the tree root
      -
@@ -1727,7 +1737,8 @@ The engine is built in two speed grades from the same RTL, floorplan and outline
 and release 2.0's figures in this section are of release 2.0's own build.
 A layout closed at 1.111 ns also serves 800 MHz, because the delays outside the engine are fixed in ps, every
 share inside the engine grows with the period, and hold does not depend on it. The locked limits (a period
-of at most 1.25 ns) therefore hold for both grades.
+of at most 1.25 ns) therefore hold for both grades. The slice's margins in either grade are estimates on
+typical-only SRAM views with a 10% corner derate (section Memories).
 
 make takes the grade as ``GRADE`` (900 by default, or 800) and passes its core period in ps to synthesis,
 the layout flow, the own checks and the sign-off as ``KVG_PERIOD_PS`` (1111 or 1250). The functional
@@ -2147,11 +2158,12 @@ Area recovery
 -------------
 
 Release 3.1 closes at 900 MHz with margin to spare: +45.4 ps of setup in the slice and +39.7 ps in the engine
-at 1.111 ns, and +112.7 and +178.7 ps at 1.25 ns. Each die holds four engines and shares its area with three
-other engines (specification, item Floorplan), so release 4.0 gives the same function at the same grade and
-with every target of release 3.1 in a smaller outline. The RTL, the bench, the spares, the revision cells and
-the decap fill stay as they are. The specification also fixes the slice's start at 52% utilization, and that
-decides where the area can come from.
+at 1.111 ns, and +112.7 and +178.7 ps at 1.25 ns (the slice's figures estimates on typical-only SRAM views,
+section Memories). Each die holds four engines and shares its area with three other engines (specification,
+item Floorplan), so release 4.0 gives the same function at the same grade and with every target of release 3.1
+in a smaller outline. The RTL, the bench, the spares, the revision cells and the decap fill stay as they are.
+The specification also fixes the slice's start at 52% utilization, and that decides where the area can come
+from.
 
 Where the area goes
 ~~~~~~~~~~~~~~~~~~~
@@ -2296,11 +2308,12 @@ Trials
 ~~~~~~
 
 The trials below are the second to fifth candidates, in that order, each from release 3.1's synthesis
-netlists. Each is judged at placement and at the routing stage's global route: overflow and the spine's
-window use, counted against all tracks, where no 7 x 7 gcell window may pass 85%; setup and hold from the
-flow's final reports at SS and FF; the spares' reach. The 70% routing efficiency of section Spine tracks by
-cut is a first estimate only, and the router's report decides. Runs, record 031 keeps the table. The
-release takes the smallest outline that closes with every target.
+netlists. Each is judged at placement and at the routing stage's global route: overflow and the spine's window
+use, counted against all tracks, where no 7 x 7 gcell window may pass 85%; setup and hold from the flow's
+final reports at SS and FF, estimates on typical-only SRAM views (section Memories); the spares' reach. The
+70% routing efficiency of section Spine tracks by cut is a first estimate only, and the router's report
+decides. Runs, record 031 keeps the table. The release takes the smallest outline that closes with every
+target.
 
 .. list-table::
    :header-rows: 1
@@ -2469,6 +2482,7 @@ Hold on global routes
 Release 4.0's route stage pads hold to 10 ps on global routes. With the repair on extracted wires behind it,
 that margin can be less. Each outline below was routed three times from the same clock tree database, with
 the global-route margin at 10, 5 and 0 ps and the repair on extracted wires as above (Runs, record 038).
+Its slacks are estimates on typical-only SRAM views (section Memories).
 
 .. list-table:: Global-route hold margin, same netlist and tree
    :header-rows: 1
@@ -2759,6 +2773,9 @@ The fifth change is release 3.1's revision field (section Spare cells and fill),
 in metal alone must be able to change the ID register's revision. The register file reads bits 7:0 of ID
 from eight revision cells instead of a constant, with the same value 0x01, and nothing else in the RTL
 changed. Both levels were laid out anew with spare groups, revision pairs and decoupling fill.
+
+Every slice and flat margin below is an estimate on typical-only SRAM views with a 10% corner derate
+(section Memories).
 
 The slice is built to GDS and signed off at 1.111 ns (Runs, record 024). Its whole sign-off passes with
 setup +58.0 ps at SS and hold +8.6 ps at FF, a static drop of 0.41% against its 1.0% share, and 5.3% of its
