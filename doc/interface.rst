@@ -357,7 +357,8 @@ requests only while it holds request credits, and a slice takes every response b
    * - ``stat_busy``
      - out
      - 1
-     - Level. The descriptor queue, fetch, write-out or merge holds work. A sweep alone does not set it.
+     - Level. The descriptor queue, fetch or write-out holds work, or the merge unit a partial, a command
+       or a flush. A sweep alone does not set it.
    * - ``stat_error``
      - out
      - 1
