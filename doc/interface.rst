@@ -754,7 +754,7 @@ order is free.
      - The ingress is in order. A PAGE or TABLE waits until every slice it goes to holds two credits (one
        always stays for FLUSH and CLEAR), and every later descriptor waits behind it, whatever its group.
    * - PAGE while the next half of the leader is not free in the whole group
-     - The PAGE waits, and the slice's later descriptors wait behind it.
+     - The PAGE waits, and the slice's later PAGE and TABLE descriptors wait behind it.
    * - Beats of two requests for one half
      - Their order is free. Each request lands by its own beat counter, so every interleaving fills the
        half the same way.

@@ -488,7 +488,7 @@ credits are exact queue room, and its router stages are one beat each, so a foll
 beat behind the leader. The fetch model has one table entry, a sweep of 2 cycles, a descriptor queue of 2,
 4 descriptors a run, at most 2 outstanding requests, ``fab_rsp_ready`` always high and no reset after the
 start. The leader's write slots free at once and the follower's at random, the ingress is the slice's port
-register itself, and FLUSH, CLEAR, the merge command register and HEAD_GROUP changes are left out.
+register itself, and FLUSH, CLEAR and HEAD_GROUP changes are left out.
 
 Write-out frees a half in the fetch model at the edge of its last row's read, a few edges earlier than the
 RTL, which frees it when that row reaches the output register, so the model allows the half to be reused
@@ -1703,7 +1703,8 @@ Credits
    * - Descriptors
      - 4
      - 5
-     - The ingress runs ahead of a slice, and table loads stream at four descriptors per five cycles.
+     - The ingress runs ahead of a slice. One of the four credits is kept for FLUSH and CLEAR, so table loads
+       stream at three descriptors in five cycles.
    * - Partial beats
      - 6
      - 4
