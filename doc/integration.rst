@@ -337,7 +337,7 @@ The engine relies on the following. The interface notes give each rule in full.
        FLUSH(c) to close a set of c partials has the descriptor taken before it lets the set's next partial
        onto the partial link, since ``desc_ready`` can stay low for other slices' work. PAGE and TABLE go
        to a slice only while it holds two of its four descriptor credits, so table loads stream at three
-       descriptors in five cycles (interface notes, section Where requests meet).
+       descriptors in five cycles (specification, section Command order).
    * - Partial sender
      - Every partial is a header beat and exactly 16 data beats. A partial of another length leaves the
        merge results of its slice undefined until the next core reset and can stall the partial link for
